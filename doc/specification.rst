@@ -272,7 +272,10 @@ it. The event page is the event number modulo 8.
 
 A unit must have written its last output by the end of its pipeline budget.
 A stage only reads memory pages that the stage before it has finished, so the
-results do not depend on pipeline depths.
+results do not depend on pipeline depths. The simple dual-port block RAMs are
+therefore built without read-during-write logic. A read and a write of one
+address in one tick would return undefined data on the device, so the RAM
+model reports an error in simulation if one occurs.
 
 Latency
 ~~~~~~~

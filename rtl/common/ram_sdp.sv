@@ -13,6 +13,8 @@ module ram_sdp #(
   output logic [WIDTH-1:0]         rdata
 );
 
+  // No read-during-write logic is built, because a stage never reads a page that is being written.
+  (* no_rw_check *)
   logic [WIDTH-1:0] mem [DEPTH];
 
   initial if (INIT_FILE != "") $readmemh(INIT_FILE, mem);
@@ -21,5 +23,12 @@ module ram_sdp #(
     if (we) mem[waddr] <= wdata;
     if (re) rdata <= mem[raddr];
   end
+
+  // COLLISION CHECK
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (we && re && waddr == raddr)
+      $error("ram_sdp: read and write of address %0d in one tick", waddr);
+`endif
 
 endmodule

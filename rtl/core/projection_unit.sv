@@ -65,22 +65,23 @@ module projection_unit
       else if (trk_we_b) count_b[trk_page_b] <= count_b[trk_page_b] + 6'd1;
     end
 
+  logic running;                           // a read is used only while running
+
   ram_sdp #(.WIDTH(TRACKLET_W), .DEPTH(512)) memory_a (
     .clk,
     .we(trk_we_a), .waddr({trk_page_a, trk_clear_a ? 6'd0 : count_a[trk_page_a]}),
     .wdata(trk_data_a),
-    .re(1'b1), .raddr({page, pos_a}), .rdata(rdata_a));
+    .re(running), .raddr({page, pos_a}), .rdata(rdata_a));
 
   ram_sdp #(.WIDTH(TRACKLET_W), .DEPTH(512)) memory_b (
     .clk,
     .we(trk_we_b), .waddr({trk_page_b, trk_clear_b ? 6'd0 : count_b[trk_page_b]}),
     .wdata(trk_data_b),
-    .re(1'b1), .raddr({page, pos_b}), .rdata(rdata_b));
+    .re(running), .raddr({page, pos_b}), .rdata(rdata_b));
 
   // READ ORDER
   // Tracklet t is read at tick t + 1, alternating A and B from A, and the
   // first read slot carries the projection store clear.
-  logic       running;
   logic [5:0] total_a, total_b;
   logic [5:0] number;
   logic       prefer_b;

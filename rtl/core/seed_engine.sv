@@ -72,23 +72,24 @@ module seed_engine
       else if (outer_we) outer_count[stub_page] <= outer_count[stub_page] + 6'd1;
     end
 
+  logic running;                           // a read is used only while running
+
   ram_sdp #(.WIDTH(STUB_MEM_W), .DEPTH(512)) inner_memory (
     .clk,
     .we(inner_we), .waddr({stub_page, stub_clear ? 6'd0 : inner_count[stub_page]}),
     .wdata(inner_code),
-    .re(1'b1), .raddr({page, inner_pos}), .rdata(inner_rdata));
+    .re(running), .raddr({page, inner_pos}), .rdata(inner_rdata));
 
   ram_sdp #(.WIDTH(STUB_MEM_W), .DEPTH(512)) outer_memory (
     .clk,
     .we(outer_we), .waddr({stub_page, stub_clear ? 6'd0 : outer_count[stub_page]}),
     .wdata(outer_code),
-    .re(1'b1), .raddr({page, outer_pos}), .rdata(outer_rdata));
+    .re(running), .raddr({page, outer_pos}), .rdata(outer_rdata));
 
   // PAIR LOOP
   // Pair t of the window is read at tick t + 1. The first read slot also
   // carries the tracklet memory clear, so the clear follows the last write of
   // the previous event and shares a tick with at most the first write.
-  logic       running;
   logic [5:0] inner_total, outer_total;
   logic [5:0] pair;                         // read slot, 0 to 39
   logic       issue, first, more, truncate_next;
