@@ -121,6 +121,44 @@ such a reset and of the 8.5 us after it are therefore not measurements and are
 not checked. An event whose reference lane frame was refused by the router has
 no start time and carries stamp 0.
 
+Output after a lane reset
+-------------------------
+
+A reset of one lane-clock side costs output frames until that side has
+realigned, which takes about 50 us with the default eye search. Lane 0 is the
+reference lane and sits on the left side. Its frame strobe drives the phase
+compare of the sequencer and the frame counter of the right transmit side, so a
+reset of the left side reaches the right side as well. Both count every missing
+reference frame as a mismatch, and the three-mismatch rule of the
+specification forces a reload of each.
+
+.. list-table:: Frames lost to a lane reset
+   :header-rows: 1
+
+   * - Frames
+     - Left side reset
+     - Right side reset
+   * - Output frames of the reset side, from the frame on the wire at the
+       reset until the side has realigned
+     - lanes 0 to 3, cut or invalid
+     - lanes 4 to 7, cut or invalid
+   * - Events whose input frames reach the reset side before it has realigned
+     - sent without the stubs of lanes 0 to 11, lane errors counted
+     - sent without the stubs of lanes 12 to 23, lane errors counted
+   * - Output frames of the other side
+     - invalid from the third missing reference frame until lane 0 has
+       realigned
+     - none
+   * - Events in flight at the forced phase reload, which takes place at the
+       first orbit marker that the realigned lane 0 receives
+     - invalid on every lane
+     - none
+
+Every other frame is sent as usual. A frame cut by the reset reaches the
+receiver as a line code or CRC error. The clocks run on through a lane reset,
+so the reload finds the phase where it was, and the orbit-marker event and the
+events after it are valid on every lane.
+
 SPI protocol
 ------------
 

@@ -150,8 +150,9 @@ short. ``+events=N`` limits each pass to the first N events of the case.
        reset shows in-reset and refused, configuration kept, case replayed
    * - Lane, left or right
      - Forced for 400 ns
-     - Frames of the events in flight may differ. Output resumes in sequence,
-       or at event 0 after a replay if the image dropped its phase
+     - Only the frames that the interface note lets a lane reset take may be
+       missing. Every output lane must send valid frames again, after the
+       forced phase reload when the left side was reset
    * - SPI
      - Forced at the hand-over of a write
      - The handed-over write completes and reads as done

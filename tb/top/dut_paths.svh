@@ -3,7 +3,29 @@
 // A reset path must be a continuously driven net or a register written on every clock, because a
 // released force leaves a variable at the forced value until its next assignment.
 
-`ifdef TB_IMAGE_MODEL
+`ifdef TB_PORT_SHELL
+
+// The port list alone has no paths.
+`define DUT_PROC_RESET               tb_extender.placeholder_reset[0]
+`define DUT_PROC_RESET_ACTIVE        1'b1
+`define DUT_PROC_RESET_MAPPED        0
+`define DUT_LANE_RESET_LEFT          tb_extender.placeholder_reset[1]
+`define DUT_LANE_RESET_LEFT_ACTIVE   1'b1
+`define DUT_LANE_RESET_LEFT_MAPPED   0
+`define DUT_LANE_RESET_RIGHT         tb_extender.placeholder_reset[2]
+`define DUT_LANE_RESET_RIGHT_ACTIVE  1'b1
+`define DUT_LANE_RESET_RIGHT_MAPPED  0
+`define DUT_SPI_RESET                tb_extender.placeholder_reset[3]
+`define DUT_SPI_RESET_ACTIVE         1'b1
+`define DUT_SPI_RESET_MAPPED         0
+`define DUT_PROC_CLK                 tb_extender.placeholder_clock
+`define DUT_STUB_WRITE(m)            tb_extender.placeholder_write[m]
+`define DUT_STUB_WRITE_PAGE(m)       tb_extender.placeholder_page[m]
+`define DUT_STUB_READ_OPEN(m)        tb_extender.placeholder_open[m]
+`define DUT_STUB_READ_PAGE(m)        tb_extender.placeholder_page[m]
+`define DUT_STUB_PAGES_MAPPED        0
+
+`elsif TB_IMAGE_MODEL
 
 `define DUT_PROC_RESET               tb_extender.dut.proc_reset
 `define DUT_PROC_RESET_ACTIVE        1'b1

@@ -32,19 +32,6 @@ expect_fail() {
   grep -m1 ERROR "$log"
 }
 
-# A listed miss runs and reports, and does not end the run. It is listed in the README.
-known_miss() {
-  local log=$1; shift
-  echo "run (listed miss): $*"
-  if "$@" > "$log" 2>&1 && grep -Eq '^[0-9]+ passed, 0 failed$' "$log"; then
-    grep -E '^[0-9]+ passed' "$log"
-    echo "listed miss passes now, remove it from the list: $log"
-  else
-    grep -E '^[0-9]+ passed' "$log" || tail -3 "$log"
-    echo "listed miss still fails: $log"
-  fi
-}
-
 rtl_files() {
   find rtl -name '*_pkg.sv' | sort
   find rtl -name '*.sv' ! -name '*_pkg.sv' | sort
@@ -90,9 +77,14 @@ selftest() {
   expect_fail $build/model_resume.log $build/model/Vtb_extender +scenario=stall +image_fault=resume
   expect_fail $build/model_r7.log $build/model/Vtb_extender +scenario=resets +resets=processing \
     +image_fault=r7
+  expect_fail $build/model_lane_silent.log $build/model/Vtb_extender +scenario=resets \
+    +resets=lane_right +image_fault=lane_silent
+  expect_fail $build/model_lane_other.log $build/model/Vtb_extender +scenario=resets \
+    +resets=lane_left +image_fault=lane_other
 
   # FIXED PORT LIST, NO IMAGE BEHIND IT
-  $verilate --top-module tb_extender -Mdir $build/shell $components tb/top/tb_port_shell.sv $top \
+  $verilate --top-module tb_extender +define+TB_PORT_SHELL -Mdir $build/shell $components \
+    tb/top/tb_port_shell.sv $top \
     > $build/shell.log 2>&1 || { tail -40 $build/shell.log; exit 1; }
   expect_fail $build/shell_nominal.log $build/shell/Vtb_extender +timeout_us=30
 
@@ -136,7 +128,7 @@ case "${1:-ci}" in
     expect_pass $build/ci_drift.log $sim +scenario=drift +case=tests/cases/nominal +seed=3
     expect_pass $build/ci_stall.log $sim +scenario=stall +case=tests/cases/nominal +events=12
     xcheck
-    known_miss $build/ci_resets.log $sim +scenario=resets +case=tests/cases/nominal +events=8
+    expect_pass $build/ci_resets.log $sim +scenario=resets +case=tests/cases/nominal +events=8
     ;;
   release)
     selftest

@@ -27,7 +27,10 @@ module tb_extender;
   real   ready_us = 400.0;                  // power-up: PLL hold-off, edge switch, eye search
   bit    image_ready = 1'b0;
   localparam real STAMP_HOLD_NS = 13000.0;  // latency plus one lane timer period
+  localparam real FRAME_NS = FRAME_BITS * UI_NS;
+  localparam real HEADER_NS = PAYLOAD_CHAR * 10 * UI_NS;   // frame start to first stub or payload bit
   int    holdoff = 200;                            // crystal periods, shortened for simulation
+  bit    trace = 1'b0;                             // print every output frame and status change
 
   // PLACEHOLDERS FOR UNMAPPED PATHS
   logic [3:0]  placeholder_reset = '0;
@@ -89,6 +92,7 @@ module tb_extender;
 
   always @(negedge status[STATUS_PHASE]) phase_dropped = 1'b1;
   always @(negedge status[STATUS_BX]) clock_dropped = 1'b1;
+  always @(status) if (trace) note($sformatf("status %b", status));
 
   // RECEIVERS
   for (genvar lane = 0; lane < 8; lane++) begin : rx
@@ -112,8 +116,14 @@ module tb_extender;
   int          last_serial [8];
   bit          matched [string];
   int          frames_checked = 0;
+  real         last_valid [8];                     // latest valid frame that matched
+  real         last_orbit_input [8];               // input time of the latest matched orbit frame
 
-  initial for (int lane = 0; lane < 8; lane++) state[lane] = WAITING;
+  initial for (int lane = 0; lane < 8; lane++) begin
+    state[lane] = WAITING;
+    last_valid[lane] = -1.0;
+    last_orbit_input[lane] = -1.0;
+  end
 
   function automatic frame_t filler_output(int lane, int bx);
     frame_t frame = '0;
@@ -132,6 +142,7 @@ module tb_extender;
     frame_t mask = output_compare_mask();
 
     if (line_error || !crc_ok) begin
+      if (trace) note($sformatf("lane %0d frame with a line or CRC error", lane));
       // Output lanes are unspecified until the image reports itself ready.
       if (!window && image_ready) fail($sformatf("lane %0d: frame with %s", lane,
                                   line_error ? "a line code error" : "a CRC error"));
@@ -139,6 +150,7 @@ module tb_extender;
     end
 
     if (!field_valid(data)) begin
+      if (trace) note($sformatf("lane %0d invalid BX %0d", lane, field_bx(data)));
       if (field_count(data) != 0 || field_payload(data) != '0)
         fail($sformatf("lane %0d: invalid frame with count %0d and a payload", lane,
                        field_count(data)));
@@ -173,12 +185,18 @@ module tb_extender;
     expected = (item.event_index < 0) ? filler_output(lane, item.bx)
                                       : out_frame[item.event_index * LANES_OUT + lane];
     frames_checked++;
+    if (trace)
+      note($sformatf("lane %0d pass %0d event %0d BX %0d count %0d/%0d %s", lane, item.pass,
+                     item.event_index, item.bx, field_count(data), field_count(expected),
+                     ((data & mask) === (expected & mask)) ? "match" : "differs"));
     if ((data & mask) !== (expected & mask)) begin
       if (!(window && allow_mismatch))
         fail($sformatf("lane %0d BX %0d event %0d: frame %h, expected %h", lane, item.bx,
                        item.event_index, data & mask, expected & mask));
     end else begin
       pass();
+      last_valid[lane] = $realtime;
+      if (item.orbit) last_orbit_input[lane] = item.stub_time;
       if (item.event_index >= 0)
         matched[$sformatf("%0d:%0d:%0d", item.pass, lane, item.event_index)] = 1'b1;
     end
@@ -266,6 +284,7 @@ module tb_extender;
   endtask
 
   task automatic assert_reset(string kind, bit on);
+    if (trace) note($sformatf("%s reset %s", kind, on ? "asserted" : "released"));
     case (kind)
       "board": board_rst_n = !on;
       "processing":
@@ -295,6 +314,79 @@ module tb_extender;
     endcase
   endfunction
 
+  // LANE RESET LOSSES
+  // The frames that the interface lets a lane reset take. Lane 0, the reference lane, is on
+  // the left side.
+  typedef struct {
+    bit  reference;                                // the reset side holds the reference lane
+    real from;                                     // reset asserted
+    real back;                                     // every lane aligned again
+    real close;                                    // window closed
+  } lane_loss_t;
+
+  lane_loss_t lane_losses [$];
+
+  // Frame times come from lane 0's first stub bit and the latency of the first event.
+  function automatic bit lost_to_lane_reset(int lane, int number);
+    real input_start, output_start, close;
+    int  index = -1;
+
+    foreach (sent[i])
+      if (sent[i].pass == source.pass_number && sent[i].event_index == number) index = i;
+    if (index < 0 || sent[index].stub_time < 0.0 || monitor.first < 0.0) return 1'b0;
+    input_start  = sent[index].stub_time - HEADER_NS;
+    output_start = sent[index].stub_time + monitor.first - HEADER_NS;
+
+    foreach (lane_losses[i]) begin
+      // A window closed by a replay covers nothing past the realignment.
+      close = (lane_losses[i].close > 0.0) ? lane_losses[i].close : lane_losses[i].back;
+
+      // Input frames of the reset side are refused until it has realigned. The router
+      // reads a mailbox up to one frame after the frame has ended.
+      if (input_start + 2 * FRAME_NS > lane_losses[i].from && input_start < lane_losses[i].back)
+        return 1'b1;
+
+      // The reset side's own output stops from the frame on the wire.
+      if ((lane < 4) == lane_losses[i].reference && output_start + FRAME_NS > lane_losses[i].from
+          && output_start < close)
+        return 1'b1;
+
+      // The right side loses its reference from the third missing frame, and the forced
+      // phase reload at the next orbit marker spoils the events in flight on every lane.
+      if (lane_losses[i].reference && output_start > lane_losses[i].from + 2 * FRAME_NS
+          && output_start < close)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit orbit_seen_after(real time_ns);
+    for (int lane = 0; lane < 8; lane++) if (last_orbit_input[lane] < time_ns) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Every lane must send valid frames again. After a reset of the reference side the phase
+  // compare has missed frames, so the window also spans the forced reload, which takes place
+  // at the first orbit marker that the realigned lane 0 receives.
+  task automatic lane_recover(string name, int loss);
+    real limit;
+    bit  every_lane = 1'b1;
+    if (lane_losses[loss].reference) begin
+      limit = $realtime + (ORBIT_BX / BX_PER_EVENT + 20) * FRAME_NS;
+      while (!orbit_seen_after(lane_losses[loss].back) && $realtime < limit) #(100.0);
+      if (!orbit_seen_after(lane_losses[loss].back))
+        fail($sformatf("%s: no valid orbit marker frame on every lane within an orbit", name));
+    end else #(5000.0);
+
+    for (int lane = 0; lane < 8; lane++)
+      if (last_valid[lane] < lane_losses[loss].back) begin
+        fail($sformatf("%s: lane %0d sends no valid frame after the realignment", name, lane));
+        every_lane = 1'b0;
+      end
+    if (every_lane) note("every output lane resumed");
+    lane_losses[loss].close = $realtime;
+  endtask
+
   // DISTURBANCES
   task automatic open_window(bit mismatch, bit reload);
     window = 1'b1;
@@ -307,8 +399,9 @@ module tb_extender;
   endtask
 
   // Replays the case once the image is back, if it has lost its phase.
-  task automatic recover(string name, bit reload);
+  task automatic recover(string name, bit reload, int loss = -1);
     wait_ready(name);
+    if (loss >= 0) lane_losses[loss].back = $realtime;
     #(2000.0);
     if (reload && !phase_dropped)
       fail($sformatf("%s: phase loaded never dropped", name));
@@ -318,7 +411,8 @@ module tb_extender;
     end
     source.hold = 1'b0;
     if (!reload_expected) begin
-      #(5000.0);
+      if (loss >= 0) lane_recover(name, loss);
+      else #(5000.0);
       window = 1'b0;
       allow_mismatch = 1'b0;
     end
@@ -340,6 +434,7 @@ module tb_extender;
     logic [7:0]  status_byte, first;
     logic [15:0] old, value, expected;
     bit reload = (kind == "board" || kind == "processing");
+    int loss = -1;
 
     note($sformatf("%s reset", kind));
     if (!reset_mapped(kind)) begin
@@ -365,6 +460,11 @@ module tb_extender;
         end
       join
     end else assert_reset(kind, 1'b1);
+    if (kind == "lane_left" || kind == "lane_right") begin
+      loss = lane_losses.size();
+      lane_losses.push_back('{reference: kind == "lane_left", from: $realtime, back: 0.0,
+                              close: 0.0});
+    end
 
     // A write lost to a processing reset must not read as done, and new ones are refused.
     if (kind == "processing") begin
@@ -394,13 +494,14 @@ module tb_extender;
       fail($sformatf("%s reset: SCRUB_INTERVAL reads %0d, expected %0d", kind, value, expected));
     else pass();
 
-    recover({kind, " reset"}, reload);
+    recover({kind, " reset"}, reload, loss);
   endtask
 
   // RUN
   initial begin
     string kinds [$];
     int length;
+    int excused = 0;
 
     $timeformat(-9, 2, " ns", 12);
     void'($value$plusargs("case=%s", case_dir));
@@ -411,6 +512,7 @@ module tb_extender;
     void'($value$plusargs("outage_ns=%f", outage_ns));
     void'($value$plusargs("timeout_us=%f", timeout_us));
     void'($value$plusargs("ready_us=%f", ready_us));
+    trace = $test$plusargs("trace");
     note($sformatf("scenario %s, case %s, seed %0d", scenario, case_dir, seed));
 
     if (load_case(case_dir, 1'b1) != 0) finish_run();
@@ -463,6 +565,8 @@ module tb_extender;
         wait (source.position >= length / 2 && !source.hold && !window);
         domain_reset(kinds[i]);
       end
+      // normal traffic after the last window
+      #(10 * FRAME_NS);
     end else if (scenario != "nominal" && scenario != "drift") begin
       fail($sformatf("unknown scenario %s", scenario));
       finish_run();
@@ -473,8 +577,13 @@ module tb_extender;
     if (window) fail("output did not resume after the last disturbance");
     for (int lane = 0; lane < 8; lane++)
       for (int number = 0; number < length; number++)
-        if (!matched.exists($sformatf("%0d:%0d:%0d", source.pass_number, lane, number)))
-          fail($sformatf("lane %0d: event %0d of the last pass never matched", lane, number));
+        if (!matched.exists($sformatf("%0d:%0d:%0d", source.pass_number, lane, number))) begin
+          if (lost_to_lane_reset(lane, number)) excused++;
+          else fail($sformatf("lane %0d: event %0d of the last pass never matched", lane, number));
+        end
+    if (excused > 0)
+      note($sformatf("%0d frames of the last pass lost to lane resets as the interface allows",
+                     excused));
     note($sformatf("%0d output frames compared, %0d disturbances", frames_checked, disturbances));
     monitor.summary();
     finish_run();

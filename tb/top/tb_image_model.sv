@@ -60,6 +60,18 @@ module extender_top (
 
   always @(posedge proc_reset) phase_loaded = 1'b0;
 
+  // Planted lane reset faults: the reset side never sends valid frames again, or the
+  // right side drops its frames at once when the left side is reset.
+  bit  left_was_reset = 1'b0;
+  bit  right_was_reset = 1'b0;
+  real left_reset_time = -1.0e9;
+
+  always @(posedge lane_reset_left) begin
+    left_was_reset = 1'b1;
+    left_reset_time = $realtime;
+  end
+  always @(posedge lane_reset_right) right_was_reset = 1'b1;
+
   // REFERENCE LANE
   tb_lane_receiver #(.LANE(0)) reference (.line(stub_in[0]));
 
@@ -127,6 +139,10 @@ module extender_top (
     while (arrivals.size() > 0 && arrivals[0].start_edge < start_edge - latency_edges - 10)
       void'(arrivals.pop_front());
     frame[155 -: 3] = lane[2:0];
+    if (fault == "lane_silent" && ((lane < 4) ? left_was_reset : right_was_reset))
+      return with_crc(frame);
+    if (fault == "lane_other" && lane >= 4 && $realtime - left_reset_time < 900.0)
+      return with_crc(frame);
     if (!phase_loaded || !bx_present || arrivals.size() == 0 ||
         arrivals[0].start_edge > start_edge - latency_edges + 10) return with_crc(frame);
 

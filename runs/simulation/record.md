@@ -52,6 +52,59 @@ event carries stamp 0. The run went from 3,970 passed and 52 failed to 2,566
 passed and 4 failed; the 4 left are the last event of the final pass missing
 on the left output lanes.
 
+## Lane resets in traffic (RTL of commit 2c01e7a)
+
+With the stamps fixed, the resets run still ended with 2,566 passed and 4
+failed, all of them "event 7 of the last pass never matched" on output lanes 0
+to 3. Each reset alone showed the same pattern: board, processing and SPI
+passed, while lane_left and lane_right failed on the events in flight at the
+reset. A frame trace (`+trace`, new in the testbench) of the 8-event run gave
+the cause.
+
+```
+283576.06 ns lane_left reset asserted
+284050.85 ns lane 0 frame with a line or CRC error
+284050.93 ns lane 4 pass 2 event 7 BX 140 count 2/2   match
+337484.32 ns lane 0 frame with a line or CRC error
+341622.75 ns status 1111
+367550.86 ns lane 0 invalid BX 3480
+```
+
+The left transmit side was reset while it was sending event 7, so that frame
+was cut on the wire. The left lanes sent nothing valid again until lane 0 had
+finished its eye search 54 us later, and the specification requires exactly
+this of a lane-domain reset. The image followed the specification and the
+testbench did not. It opened a window for the lane reset but still required every event of the
+last pass at the end, and no replay follows a lane reset. Alone, with 24-event
+passes, the resets hit more events. The right side also went invalid from the
+third missing reference frame, because its frame counter follows lane 0. A
+forced phase reload at the next orbit marker then marked five events invalid
+on every lane (BX 3480 to 3560 above). In the full run that reload fell inside
+the following lane_right window, and in the single run the simulation ended
+before it, so neither had been checked.
+
+Both effects follow from the three-mismatch rule of the specification, whose
+reset table does not mention them. The interface now lists the frames that a
+lane reset takes. The testbench excuses exactly those frames in the last-pass
+check and reports how many. After a lane reset it now waits until every lane
+sends valid frames again. For a left reset it also waits for the orbit marker
+that carries the reload. Ten frames of normal traffic then follow the last
+reset. Two planted faults in the behavioural image prove the new checks
+(`lane_silent` and `lane_other` in the self-test).
+
+| Run | Before | After |
+|---|---|---|
+| resets, all five, 8-event passes | 2,566 passed, 4 failed | 3,110 passed, 0 failed |
+| resets=board | 816 passed, 0 failed | 816 passed, 0 failed |
+| resets=processing | 904 passed, 0 failed | 904 passed, 0 failed |
+| resets=lane_left | 559 passed, 36 failed | 959 passed, 0 failed (36 frames lost as allowed) |
+| resets=lane_right | 1,589 passed, 24 failed | 1,689 passed, 0 failed (24 frames lost as allowed) |
+| resets=spi | 766 passed, 0 failed | 866 passed, 0 failed |
+
+No case event reaches the image after a lane reset has realigned, because a
+lane reset does not replay the case. Routing from realigned lanes is therefore
+seen only in filler frames at the top level.
+
 ## Results
 
 | Run | Result | Latency on lane 0 |
@@ -59,6 +112,7 @@ on the left output lanes.
 | nominal, 24 events | 499 passed, 0 failed | 3553.06 to 3553.31 ns |
 | lane_errors, 8 events | 211 passed, 0 failed | 3553.20 to 3553.31 ns |
 | drift, bunch clock +60 ppm drifting 4 ppm/us, crystal -45 ppm | 499 passed, 0 failed | 3546.26 to 3546.63 ns |
+| resets, all five, 8-event passes | 3,110 passed, 0 failed | 3548.85 to 3553.31 ns |
 | four-state run in Icarus, 6 us after reset | 5 passed, 0 failed | |
 
 The latency is 426.4 lane ticks against the specification's limit of 432
