@@ -3,6 +3,7 @@ module match_engine #(
   parameter int         LAYER       = 3,
   parameter int         REGION      = 0,
   parameter logic [5:0] UNIT_MASK   = 6'b111111,   // projection units with a store here
+  parameter logic [5:0] BLOCK_MASK  = UNIT_MASK & ~(UNIT_MASK - 6'd1),   // stores in an EBR
   parameter             WINDOW_INIT = (LAYER == 3) ? "rtl/tables/window_l3.hex" : "rtl/tables/window_l4.hex"
 ) (
   input  logic                 clk,
@@ -84,12 +85,20 @@ module match_engine #(
 
   // PROJECTION STORES
   // Stores exist only for the units in UNIT_MASK. A projection from any other
-  // unit is ignored here, because the projection unit already counts it.
+  // unit is ignored here, because the projection unit already counts it. The
+  // stores in BLOCK_MASK are EBRs. They are read in the issue tick and reset
+  // their output unless their unit is the one issued, and the word is
+  // registered once more, so the EBR clock to output delay ends in a register.
   logic [35:0] proj_rdata [UNITS];
   logic [2:0]  proj_fill [UNITS];          // fill of the page named by the strobe
   logic [UNITS-1:0] store_overflow;
   logic [3:0]  proj_raddr;
   logic [UNITS-1:0] issue_select;          // one-hot unit being issued
+  logic [UNITS-1:0] select_1;              // the same one tick later
+  logic [UNITS-1:0] proj_select;           // and two ticks later
+  logic [3:0]  block_raddr;
+  logic [35:0] block_read;
+  logic [35:0] block_word;
 
   for (genvar u = 0; u < UNITS; u++) begin : g_store
     if (UNIT_MASK[u]) begin : g_built
@@ -119,9 +128,15 @@ module match_engine #(
           fill_count[pj_page[u]] <= count;
         end
 
-      ram_lut #(.WIDTH(36), .DEPTH(16)) store (
-        .wclk(clk), .we(write), .waddr({pj_page[u], fill[1:0]}), .wdata(pj_word[u]),
-        .raddr(proj_raddr), .rdata(proj_rdata[u]));
+      if (BLOCK_MASK[u]) begin : g_block
+        back_ram #(.WIDTH(36), .DEPTH(16)) store (
+          .clk, .we(write), .waddr({pj_page[u], fill[1:0]}), .wdata(pj_word[u]),
+          .clear(!issue_select[u]), .raddr(block_raddr), .rdata(proj_rdata[u]));
+      end else begin : g_lut
+        ram_lut #(.WIDTH(36), .DEPTH(16)) store (
+          .wclk(clk), .we(write), .waddr({pj_page[u], fill[1:0]}), .wdata(pj_word[u]),
+          .raddr(proj_raddr), .rdata(proj_rdata[u]));
+      end
     end else begin : g_absent
       /* verilator lint_off UNUSEDSIGNAL */
       logic unused;
@@ -137,9 +152,17 @@ module match_engine #(
   logic [35:0] proj_word;
 
   always_comb begin
-    proj_word = '0;
+    block_read = '0;
     for (int u = 0; u < UNITS; u++)
-      if (UNIT_MASK[u]) proj_word |= issue_select[u] ? proj_rdata[u] : 36'd0;
+      if (BLOCK_MASK[u]) block_read |= proj_rdata[u];
+  end
+
+  always_ff @(posedge clk) block_word <= block_read;
+
+  always_comb begin
+    proj_word = block_word;
+    for (int u = 0; u < UNITS; u++)
+      if (UNIT_MASK[u] && !BLOCK_MASK[u]) proj_word |= proj_select[u] ? proj_rdata[u] : 36'd0;
   end
 
   // WINDOW SETUP
@@ -279,7 +302,6 @@ module match_engine #(
                       + (issue_valid && last_stub && !next_fits ? pending : 5'd0);
 
   assign stub_raddr = {issue_page, stub_number};
-  assign proj_raddr = {issue_page[1:0], issue_slot};
 
   // Unit number of the issued projection
   logic [2:0] issue_unit;
@@ -291,7 +313,8 @@ module match_engine #(
   end
 
   // COMPARISON PIPELINE
-  // Stage 1 takes the projection word, stage 2 the stub codeword from the EBR.
+  // The projection stores are read two ticks after the issue, so the word
+  // arrives with the stub codeword and is not carried through two stages.
   typedef struct packed {
     logic        valid;
     logic        clear;
@@ -305,20 +328,32 @@ module match_engine #(
   /* verilator lint_off UNUSEDSIGNAL */
   tag_t        tag_8;
   /* verilator lint_on UNUSEDSIGNAL */
-  extender_pkg::projection_t proj_1, proj_2, proj_3;
-  logic [49:0] code_2;
+  extender_pkg::projection_t proj_word_2;   // the selected word, by field
+  logic        [10:0] proj_phi_3;
+  logic signed [8:0]  proj_z_3;
+  logic        [5:0]  number_3;
+  logic signed [17:0] slopes_3;
 
-  always_ff @(posedge clk)
+  assign proj_word_2 = proj_word;
+  logic [49:0] code_2;
+  logic [1:0]  slot_1, slot_2;
+
+  always_ff @(posedge clk) begin
+    tag_1       <= {issue_valid, issue_clear, stub_number == 0, last_stub, issue_page[1:0], issue_unit};
+    select_1    <= issue_select;
+    slot_1      <= issue_slot;
+    tag_2       <= tag_1;
+    proj_select <= select_1;
+    slot_2      <= slot_1;
+    code_2      <= stub_rdata;
     if (rst) begin
       tag_1 <= '0;
       tag_2 <= '0;
-    end else begin
-      tag_1  <= {issue_valid, issue_clear, stub_number == 0, last_stub, issue_page[1:0], issue_unit};
-      proj_1 <= proj_word;
-      tag_2  <= tag_1;
-      proj_2 <= proj_1;
-      code_2 <= stub_rdata;
     end
+  end
+
+  assign block_raddr = {issue_page[1:0], issue_slot};
+  assign proj_raddr  = {tag_2.page, slot_2};
 
   // Stub decode
   logic [42:0] stub_data;
@@ -331,19 +366,22 @@ module match_engine #(
   logic        stub_single_3, stub_double_3;
   extender_pkg::stub_t stub_3;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    tag_3         <= tag_2;
+    proj_phi_3    <= proj_word_2.phi;
+    proj_z_3      <= proj_word_2.z;
+    number_3      <= proj_word_2.number;
+    slopes_3      <= {7'(proj_word_2.rinv_slope) - 7'(proj_word_2.tanl_slope[3]), 11'(proj_word_2.tanl_slope)};
+    stub_3        <= stub_data[35:0];
+    index_3       <= stub_data[42:36];
+    stub_single_3 <= tag_2.valid && stub_single;
+    stub_double_3 <= tag_2.valid && stub_double;
     if (rst) begin
       tag_3         <= '0;
       stub_single_3 <= 1'b0;
       stub_double_3 <= 1'b0;
-    end else begin
-      tag_3         <= tag_2;
-      proj_3        <= proj_2;
-      stub_3        <= stub_data[35:0];
-      index_3       <= stub_data[42:36];
-      stub_single_3 <= tag_2.valid && stub_single;
-      stub_double_3 <= tag_2.valid && stub_double;
     end
+  end
 
   // Window table and radius correction
   logic [17:0] window_code;
@@ -367,25 +405,23 @@ module match_engine #(
   logic        [9:0]  z_high_3;
 
   // The operand rinv_slope * 2048 + tanl_slope is a concatenation with a
-  // borrow from the upper field when tanl_slope is negative
-  logic signed [17:0] slopes_3;
-
-  assign slopes_3 = {7'(proj_3.rinv_slope) - 7'(proj_3.tanl_slope[3]), 11'(proj_3.tanl_slope)};
+  // borrow from the upper field when tanl_slope is negative. It is formed
+  // before the stage 3 register, so the multiplier starts from a register.
 
   // The projected z has three zero bits below it
-  assign z_high_3 = 10'($signed(stub_3.z[11:3])) - 10'($signed(proj_3.z));
+  assign z_high_3 = 10'($signed(stub_3.z[11:3])) - 10'($signed(proj_z_3));
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    tag_4        <= tag_3;
+    index_4      <= index_3;
+    number_4     <= number_3;
+    product_4    <= 23'((25'(stub_3.roff) * 25'(slopes_3)) >>> 2);
+    phi_offset_4 <= $signed({2'b00, stub_3.phi}) - $signed({2'b00, 3'(REGION), proj_phi_3});
+    z_offset_4   <= {z_high_3, stub_3.z[2:0]};
     if (rst) begin
       tag_4 <= '0;
-    end else begin
-      tag_4        <= tag_3;
-      index_4      <= index_3;
-      number_4     <= proj_3.number;
-      product_4    <= 23'((25'(stub_3.roff) * 25'(slopes_3)) >>> 2);
-      phi_offset_4 <= $signed({2'b00, stub_3.phi}) - $signed({2'b00, 3'(REGION), proj_3.phi});
-      z_offset_4   <= {z_high_3, stub_3.z[2:0]};
     end
+  end
 
   // Residuals
   logic signed [15:0] dphi_5;
@@ -393,16 +429,16 @@ module match_engine #(
   logic [6:0]  index_5;
   logic [5:0]  number_5;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    tag_5    <= tag_4;
+    index_5  <= index_4;
+    number_5 <= number_4;
+    dphi_5   <= phi_offset_4 + 16'($signed(product_4[24:14])) + 16'(&product_4[13:10]);
+    dz_5     <= 14'(z_offset_4) - 14'($signed(product_4[10:2]));
     if (rst) begin
       tag_5 <= '0;
-    end else begin
-      tag_5    <= tag_4;
-      index_5  <= index_4;
-      number_5 <= number_4;
-      dphi_5   <= phi_offset_4 + 16'($signed(product_4[24:14])) + 16'(&product_4[13:10]);
-      dz_5     <= 14'(z_offset_4) - 14'($signed(product_4[10:2]));
     end
+  end
 
   // Window decode
   // The table word is registered before decoding because the EBR clock to
@@ -428,24 +464,24 @@ module match_engine #(
   logic [6:0]  index_6;
   logic [5:0]  number_6;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    tag_6           <= tag_5;
+    window_phi_6    <= window_data[7:0];
+    window_z_6      <= window_data[11:8];
+    window_single_6 <= tag_5.valid && window_single;
+    window_double_6 <= tag_5.valid && window_double;
+    phi_near_6      <= dphi_5[15:8] == {8{dphi_5[8]}};
+    z_near_6        <= dz_5[13:7] == {7{dz_5[7]}};
+    dphi_abs_6      <= dphi_5[8] ? 9'(-dphi_5[8:0]) : dphi_5[8:0];
+    dz_abs_6        <= dz_5[7] ? 8'(-dz_5[7:0]) : dz_5[7:0];
+    index_6         <= index_5;
+    number_6        <= number_5;
     if (rst) begin
       tag_6           <= '0;
       window_single_6 <= 1'b0;
       window_double_6 <= 1'b0;
-    end else begin
-      tag_6           <= tag_5;
-      window_phi_6    <= window_data[7:0];
-      window_z_6      <= window_data[11:8];
-      window_single_6 <= tag_5.valid && window_single;
-      window_double_6 <= tag_5.valid && window_double;
-      phi_near_6      <= dphi_5[15:8] == {8{dphi_5[8]}};
-      z_near_6        <= dz_5[13:7] == {7{dz_5[7]}};
-      dphi_abs_6      <= dphi_5[8] ? 9'(-dphi_5[8:0]) : dphi_5[8:0];
-      dz_abs_6        <= dz_5[7] ? 8'(-dz_5[7:0]) : dz_5[7:0];
-      index_6         <= index_5;
-      number_6        <= number_5;
     end
+  end
 
   // Window pass
   logic        pass_7;
@@ -453,17 +489,17 @@ module match_engine #(
   logic [6:0]  index_7;
   logic [5:0]  number_7;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    tag_7    <= tag_6;
+    pass_7   <= phi_near_6 && z_near_6 && dphi_abs_6 <= {1'b0, window_phi_6}
+                && dz_abs_6 <= {1'b0, window_z_6, 3'b000};
+    score_7  <= dphi_abs_6[7:0];
+    index_7  <= index_6;
+    number_7 <= number_6;
     if (rst) begin
       tag_7 <= '0;
-    end else begin
-      tag_7    <= tag_6;
-      pass_7   <= phi_near_6 && z_near_6 && dphi_abs_6 <= {1'b0, window_phi_6}
-                  && dz_abs_6 <= {1'b0, window_z_6, 3'b000};
-      score_7  <= dphi_abs_6[7:0];
-      index_7  <= index_6;
-      number_7 <= number_6;
     end
+  end
 
   // BEST STUB
   logic        best_valid;
@@ -510,7 +546,13 @@ module match_engine #(
   assign count_base = tag_8.clear ? 5'd0 : result_count;
   assign emit       = tag_8.valid && tag_8.last && best_valid;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    res_clear       <= tag_8.clear;
+    res_page        <= tag_8.page;
+    res_we          <= emit && !count_base[4];
+    res_data        <= {tag_8.unit, number_8, best_index, best_score};
+    result_count    <= count_base + 5'(emit && !count_base[4]);
+    result_overflow <= emit && count_base[4];
     if (rst) begin
       res_clear       <= 1'b0;
       res_we          <= 1'b0;
@@ -518,14 +560,8 @@ module match_engine #(
       res_data        <= '0;
       result_count    <= '0;
       result_overflow <= 1'b0;
-    end else begin
-      res_clear       <= tag_8.clear;
-      res_page        <= tag_8.page;
-      res_we          <= emit && !count_base[4];
-      res_data        <= {tag_8.unit, number_8, best_index, best_score};
-      result_count    <= count_base + 5'(emit && !count_base[4]);
-      result_overflow <= emit && count_base[4];
     end
+  end
 
   // ERROR AND TRUNCATION PULSES
   logic [5:0] truncations;

@@ -54,13 +54,15 @@ module ranker (
   // taken once, in engine order, which is exactly the round robin with the
   // pointer after the last take. All buffers are therefore read at slot r.
   // Each read is issued one tick ahead of its take, so the EBR clock to
-  // output delay ends in a register.
+  // output delay ends in a register. Every buffer but the one picked for
+  // the next take resets its output, so the words are combined with an OR.
   logic [ENGINES-1:0][4:0]  ahead_fill;      // fill of the page read ahead
   logic [ENGINES-1:0]       ahead_ready;     // that page holds a result
   logic [ENGINES-1:0]       ahead_ready_next;
   logic [ENGINES-1:0][23:0] result_rdata;
   logic [1:0]               ahead_page;
   logic [5:0]               buffer_raddr;
+  logic [ENGINES-1:0]       pick_following;   // engine of the next take, one-hot
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_buffer
     logic [4:0] fill_count [4];
@@ -92,7 +94,7 @@ module ranker (
 
     back_ram #(.WIDTH(24), .DEPTH(64)) buffer (
       .clk, .we(write), .waddr({res_page[e], base[3:0]}), .wdata(res_data[e]),
-      .clear(1'b0), .raddr(buffer_raddr), .rdata(result_rdata[e]));
+      .clear(!pick_following[e]), .raddr(buffer_raddr), .rdata(result_rdata[e]));
   end
 
   // PARAMETER STORES
@@ -187,16 +189,16 @@ module ranker (
       single_next = single_left ? at_most_one(next_left) : at_most_one(after_left);
     end
 
-  // The pick of the next tick is registered as well, because the buffer words
-  // arrive late in the tick and the mapper does not know it.
-  logic [ENGINES-1:0] pick_q, pick_following;
+  // The pick of the next tick goes to the buffer reads, because the buffer
+  // words arrive late in the tick.
+  logic pick_high;
 
   always_comb
     if (!window_next)   pick_following = first_of(ahead_ready_next);
     else if (begin_now) pick_following = single_ahead ? first_of(next_ahead) : first_of(after_ahead);
     else                pick_following = single_left ? first_of(next_left) : first_of(after_left);
 
-  always_ff @(posedge clk) pick_q <= pick_following;
+  always_ff @(posedge clk) pick_high <= pick_following[ENGINES-1:ENGINES/2] != 0;
 
   // The window reads ahead while a take follows for certain. A take that
   // empties the window is followed by one tick of reading ahead on an idle
@@ -274,7 +276,7 @@ module ranker (
       pick_valid  <= take;
       pick_first  <= takes_now == 0;
       pick_second <= takes_now == 1;
-      pick_layer  <= pick_q[ENGINES-1:ENGINES/2] != 0;
+      pick_layer  <= pick_high;
       pick_event  <= take_event;
     end
 
@@ -282,7 +284,7 @@ module ranker (
 
   always_comb begin
     pick_word = '0;
-    for (int e = 0; e < ENGINES; e++) pick_word |= pick_q[e] ? result_rdata[e] : 24'd0;
+    for (int e = 0; e < ENGINES; e++) pick_word |= result_rdata[e];
   end
 
   always_ff @(posedge clk) picked <= pick_word;
@@ -538,7 +540,7 @@ module ranker (
     for (genvar b = 0; b < a; b++) begin : g_share
       always_ff @(posedge clk)
         if (item_c.valid && !self_drop) begin
-          if (place[a])      share_row[LIST * a + b] <= new_share[source[b]];
+          if (place[a])      share_row[LIST * a + b] <= new_share[b];
           else if (place[b]) share_row[LIST * a + b] <= new_share[source[a]];
           else               share_row[LIST * a + b] <= share_row[LIST * source[a] + 32'(source[b])];
         end
@@ -549,16 +551,18 @@ module ranker (
   // One copy per output candidate, so the twelve can be read in one tick.
   // Writes reach the store three ticks late, so the last write of an event
   // lands at tick 45 and the next event's first write at tick 46, on the edge
-  // where the frame builder takes the candidates.
-  logic [95:0] cand_word;
-  logic [2:0][95:0] write_word;
+  // where the frame builder takes the candidates. The two spare bits and the
+  // hit count at the top of the quality are not stored, which saves one
+  // DPR16X4 per copy.
+  logic [91:0] cand_word;
+  logic [2:0][91:0] write_word;
   logic [2:0][3:0] write_slot;
   logic [2:0]  write_enable;
   logic [OUTPUTS-1:0][3:0] out_slot;
 
   assign cand_word = {tracklet[71:58], tracklet[57:40], tracklet[39:26], tracklet[24:15],
                       tracklet[13:7], tracklet[6:0], new_entry.index3, new_entry.index4,
-                      new_entry.hits, quality_new, 2'b00};
+                      new_entry.hits, quality_new[5:0]};
 
   always_ff @(posedge clk) begin
     if (rst) write_enable <= '0;
@@ -572,9 +576,13 @@ module ranker (
   end
 
   for (genvar c = 0; c < OUTPUTS; c++) begin : g_cand
-    ram_lut #(.WIDTH(96), .DEPTH(16)) store (
+    logic [91:0] stored;
+
+    ram_lut #(.WIDTH(92), .DEPTH(16)) store (
       .wclk(clk), .we(write_enable[2]), .waddr(write_slot[2]), .wdata(write_word[2]),
-      .raddr(out_slot[c]), .rdata(cand[c]));
+      .raddr(out_slot[c]), .rdata(stored));
+
+    assign cand[c] = {stored[91:6], stored[7] & stored[6], stored[7] ^ stored[6], stored[5:0], 2'b00};
   end
 
   // DUPLICATE REMOVAL

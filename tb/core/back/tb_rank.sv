@@ -187,10 +187,14 @@ module tb_rank;
   // A window that starts late has lost the page read ahead of its strobe
   always @(posedge clk) if (!rst && dut.restart) late_windows++;
 
-  // The registered pick must equal the pick of the take
+  // The pick sent to the buffer reads must equal the pick of the take
+  logic [15:0] pick_sent;
+
+  always @(posedge clk) pick_sent <= dut.pick_following;
+
   always @(posedge clk)
-    if (!rst && dut.take && dut.pick_q !== (dut.begin_now ? dut.pick_ahead : dut.pick_left))
-      fail("registered pick differs");
+    if (!rst && dut.take && pick_sent !== (dut.begin_now ? dut.pick_ahead : dut.pick_left))
+      fail("pick sent to the buffers differs");
 
   always @(posedge clk) if (!rst && truncated) truncation_pulses++;
 
