@@ -19,18 +19,23 @@ tick. A word phase counter (bits received since the last character boundary)
 selects a 10-bit window whenever ten or more bits are waiting, which gives two
 characters every five ticks.
 
-The decoder is split in two registered stages to meet 160 MHz. The first
-classifies the 6-bit and 4-bit sub-blocks on their own. Most 6-bit codes carry
-EDCBA unchanged as edcba, so only the correction is tabulated, together with
-the validity of the block at each running disparity, its weight and the A7
-flags. The second stage checks the whole code at both running disparities and
-updates the disparity. K28.y needs no table of its own, because its 4-bit codes
-are those of D.x.y with y complemented where the code is balanced and the
-disparity before it is negative. A code valid only at the other disparity is a
-disparity error and the disparity follows the received code; a code valid at
-neither is a code error and decodes as 0. This matches the line-code model bit
-for bit over all 2048 inputs. A K28.5 of the wrong disparity is not flagged,
-because either version marks the frame start.
+The decoder has two registered stages. The first decodes the character from
+the code alone and finds whether the code is valid at each running disparity
+and which disparity follows it there. This is possible because a code that is
+valid at both disparities decodes to the same character at either, and a code
+valid at one only is decoded there. The second stage only picks by the running
+disparity. A code valid only at the other disparity is a disparity error and
+the disparity follows the received code; a code valid at neither is a code
+error and decodes as 0. K28.y needs no table of its own, because its 4-bit
+codes are those of D.x.y with y complemented where the code is balanced and
+the block before it is 110000. This matches the line-code model bit for bit
+over all 2048 inputs. A K28.5 of the wrong disparity is not flagged, because
+either version marks the frame start.
+
+Every function of the 6-bit block is written as two kept parts of four of its
+bits and one LUT that combines them with the other two bits. Synthesis from
+the code tables took about three times as many LUTs, because it does not know
+which codes never occur.
 
 The framer expects K28.5 and then 23 data characters with no idle. A comma
 before character 23, or data after it, is a framing error and the frame is
@@ -68,9 +73,11 @@ only steers the delay moves; the delay actually applied is held in DELAYF.
 Mailbox
 ~~~~~~~
 
-The mailbox is a 16 x 52 distributed RAM with two pages of five words,
-addressed ``{page, word}``. The frame in progress is written to page
-``count mod 2``, where count is the number of completed frames.
+The mailbox has two pages of five words, addressed ``{page, word}``. Bits
+35:0 of every word are held in a 16 x 36 distributed RAM. Bits 51:36 are zero
+in a stub word, so for the status word they are kept in flip-flops, one set
+per page, and read through a multiplexer. The frame in progress is written to
+page ``count mod 2``, where count is the number of completed frames.
 
 .. list-table:: Mailbox words
    :header-rows: 1
@@ -131,7 +138,10 @@ after a lane reset. The header is loaded at count 56.
 Characters are encoded two every five ticks, the even one at count mod 5 = 3
 and the odd one at count mod 5 = 0, four ticks after their byte is selected.
 Both disparity versions of a character are encoded in two registered steps
-ahead of use, so the disparity loop is a single multiplexer.
+ahead of use, so the disparity loop is a single multiplexer. K28.5 is the only
+control character the side sends, so the encoder in ``tx_lane`` handles only
+that one. It differs from D.28 only in bit i of its 6-bit block at negative
+disparity, and its 4-bit block is 1010 or 0101.
 Payload bytes are read directly from the page flip-flops through a one-hot
 select, so the page must stay unchanged until count 52, which holds because a
 page is rewritten two events after it is loaded. Lane ``2j`` sends bits 287:144
@@ -218,40 +228,74 @@ I/O primitives need pads, so they are left out of these runs.
      - CCU2C
      - Distributed RAM
      - Flip-flops
+     - LUT4 sites
      - Fmax (MHz)
    * - ``rx_lane_core``
-     - 606
-     - 43
-     - 13 DPR16X4
-     - 331
-     - 154.7
+     - 411
+     - 26
+     - 9 DPR16X4
+     - 349
+     - 517
+     - 170.4
    * - ``tx_side_core`` (four lanes)
-     - 1558
+     - 1563
      - 16
      - 0
-     - 435
-     - 149.1
+     - 438
+     - 1595
+     - 167.3
 
-The counts include the ``tmr_cell`` copies. The receive lane misses the 160 MHz
-margin target on a routing-dominated path from the voted lock state through
-``hunt`` and the alignment next-state logic into the search timer clear. The
-transmit side misses it on the 6-bit encoder step. Both run above the 120 MHz
-lane clock.
+LUT4 sites count 2 per CCU2C and 6 per DPR16X4, and the counts include the
+``tmr_cell`` copies. Seeds 2 and 3 give 190.0 and 190.0 MHz for the receive
+lane and 166.1 and 172.8 MHz for the transmit side. The slowest receive path
+runs from the voted lock state through the alignment next-state logic.
 
-Both units are well above their budgets (about 300 LUT4 sites per receive lane
-and 800 per transmit side, counting 2 per CCU2C and 6 per DPR16X4). A receive
-lane takes 770 sites. Its triplicated alignment state costs 102 LUT4 (17 bits,
-two LUTs per bit and copy, because ``tmr_cell`` keeps its load multiplexer),
-the mailbox 78 sites of distributed RAM and 52 LUT4 of write multiplexer, and
-the decoder about 150 LUT4. In the transmit side each lane selects one of 36
-page bytes with a one-hot AND-OR of about 195 LUT4, because the output pages
-are flip-flops and both pages must be readable. A binary multiplexer indexed by
-the character count maps to more LUT4 (about 245 per lane) without wide LUTs.
+Both units are still above their budgets (about 250 LUT4 sites per receive
+lane and 800 per transmit side). In the receive lane the mailbox takes 107
+sites (54 of distributed RAM, 36 LUT4 of write multiplexer and 17 of status
+read multiplexer), the triplicated state 51 LUT4 for its voters, the decoder
+about 65 LUT4 and the gearbox with its comma search about 60. In the transmit
+side each lane selects one of 36 page bytes with a one-hot AND-OR of about
+225 LUT4, because the output pages are flip-flops and both pages must
+be readable. With LUT4 only, 42 one-hot terms need 28 LUT4 per bit, and a
+binary multiplexer needs more.
+
+The lane units were reduced from 717 to 517 LUT4 sites per receive lane and
+from 1642 to 1595 per transmit side without a change at their ports.
+
+.. list-table:: Reduction by change, receive lane (LUT4 sites, measured after each step)
+   :header-rows: 1
+
+   * - Change
+     - Saved
+   * - framer: status word bits 51:36 in flip-flops and the RAM narrowed to 36
+       bits, frame data registers without reset
+     - 50
+   * - decoder in 4-input pieces, character decoded before the disparity
+       stage, outputs without reset
+     - 73
+   * - alignment: no state compare for the timer clear, LFSR timer, direction
+       taken from the centred flag, centre of the best run kept
+     - 73
+   * - gearbox: character select in two 2:1 steps
+     - 4
+
+``tb/lane/run.sh equiv`` compares both units tick by tick with the same units
+at another revision (``HEAD`` by default), on every output and on all 16
+mailbox words after every tick. The receive lane gets a 4,000-frame stream
+with code, disparity, CRC and framing errors, stray control characters,
+idles and noise, through a model of the eye that follows the delay controls,
+with lane and processing resets in traffic. The transmit side gets random
+pages, page counts and reference strobes with jitter, gaps and extra
+strobes, and lane resets. Each run lasts a million lane ticks. The runs
+against commit 2c01e7a found no difference, and a planted one-tick
+difference is caught.
+
 Testbenches
 -----------
 
 ``tb/lane/run.sh`` runs lint, the testbenches, the checks on bad inputs and the
-unit timing. The reference vectors come from the line-code and CRC model.
+unit timing (``all``). The reference vectors come from the line-code and CRC model.
 
 .. list-table:: Testbenches
    :header-rows: 1
@@ -270,6 +314,10 @@ unit timing. The reference vectors come from the line-code and CRC model.
        all eight lanes, CRC, lane field, payload and stamp of every frame,
        one-tick strobe jitter, a single late strobe, three mismatches and the
        reload, stale pages, follower lane time, and a loopback into ``rx_lane``
+   * - ``tb_rx_equiv``, ``tb_tx_equiv``
+     - every output of ``rx_lane_core`` and ``tx_side_core`` and every mailbox
+       word against the units of another revision, run by
+       ``tb/lane/run.sh equiv`` outside ``all``
 
 Open points
 -----------

@@ -9,9 +9,11 @@ module dec_8b10b (
   output logic       rd_out
 );
 
-  logic [23:0] info;
+  logic [13:0] info;
 
   dec_8b10b_table table_lookup (.code, .info);
-  dec_8b10b_resolve resolve (.info, .rd_in, .data, .k, .code_err, .disp_err, .rd_out);
+  /* verilator lint_off PINCONNECTEMPTY */
+  dec_8b10b_resolve resolve (.info, .rd_in, .data, .k, .comma(), .code_err, .disp_err, .rd_out);
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

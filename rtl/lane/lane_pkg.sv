@@ -71,10 +71,6 @@ package lane_pkg;
                         : (x == 5'd17 || x == 5'd18 || x == 5'd20);
   endfunction
 
-  function automatic logic is_kx7(input logic [4:0] x);
-    return x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30;
-  endfunction
-
   // Disparity after a block, spelled out per code so that it maps to a truth table
   function automatic logic after_six(input logic [5:0] six, input logic rd);
     logic result;

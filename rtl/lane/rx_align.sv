@@ -32,7 +32,9 @@ module rx_align #(
   localparam logic [2:0] DECIDE = 3'd6;
   localparam logic [2:0] LOCKED = 3'd7;
 
-  localparam int MAX_TAP = 127;
+  localparam int MAX_TAP   = 127;
+  localparam int LAST_STEP = MAX_TAP - TAP_STEP;      // highest tap from which the sweep goes on
+  localparam int CHAR_BITS = $clog2(DWELL_CHARS + 2);
 
   // PROTECTED STATE
   logic [2:0] state, state_next;
@@ -51,110 +53,132 @@ module rx_align #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // SEARCH BOOKKEEPING
-  logic [7:0] timer;
-  logic [6:0] chars;
-  logic       error_seen, tap_good;
-  logic [6:0] target;
-  logic [6:0] run_start, best_start;
-  logic [5:0] run_length, best_length;
-  logic       move_high;
-  logic [1:0] move_phase;   // 0 check, 1 pulse high, 2 wait for the compares
-  logic       at_target, above_target;
-  logic       down;
+  // The tick timer is a 9-bit LFSR, which needs no carry chain. It is compared
+  // only with counts below 256, and its first 511 states are all different.
+  function automatic logic [8:0] timer_step(input logic [8:0] value);
+    return {value[7:0], !(value[8] ^ value[4])};
+  endfunction
+
+  function automatic logic [8:0] timer_at(input int ticks);
+    logic [8:0] value;
+    value = '0;
+    for (int n = 0; n < ticks; n++) value = timer_step(value);
+    return value;
+  endfunction
+
+  logic [8:0]           timer;
+  logic [CHAR_BITS-1:0] chars;
+  logic                 error_seen, tap_good;
+  logic [6:0]           target;
+  logic [6:0]           run_start, best_centre;
+  logic [5:0]           run_length, best_length;  // the best run is never shorter than the current one
+  logic                 move_high, down;
+  logic [1:0]           move_phase;   // 0 check, 1 pulse high, 2 wait for the compare
+  logic                 at_target;
+  logic                 sweep_on;     // another step fits below the top tap
+  logic                 timer_load, timer_settle, timer_hunt, timer_full, timer_comma;
+  logic                 leave, missed;
+
+  assign timer_load   = timer == timer_at(3);
+  assign timer_settle = timer == timer_at(SETTLE_TICKS);
+  assign timer_hunt   = timer == timer_at(HUNT_TICKS);
+  assign timer_full   = timer == timer_at(255);
+  assign timer_comma  = timer == timer_at(COMMA_TIMEOUT);
+  assign sweep_on     = tap <= 7'(LAST_STEP);
+  assign missed       = frame_bad || timer_comma;
 
   always_comb begin
     state_next   = state;
     centred_next = centred;
     bad_next     = bad;
     tap_next     = tap;
+    leave        = 1'b0;
 
     case (state)
       LOAD:
-        if (timer == 8'd3) begin
+        if (timer_load) begin
           state_next   = SETTLE;
           centred_next = 1'b0;
           tap_next     = 7'd0;
+          leave        = 1'b1;
         end
       MOVE:
-        if (move_phase == 2'd1)                  tap_next = down ? tap - 7'd1 : tap + 7'd1;
-        else if (move_phase == 2'd0 && at_target) state_next = SETTLE;
+        if (move_phase == 2'd1) begin
+          tap_next = tap + {{6{down}}, 1'b1};
+        end else if (move_phase == 2'd0 && at_target) begin
+          state_next = SETTLE;
+          leave      = 1'b1;
+        end
       SETTLE:
-        if (timer == 8'(SETTLE_TICKS)) state_next = HUNT;
+        if (timer_settle) begin
+          state_next = HUNT;
+          leave      = 1'b1;
+        end
       HUNT:
-        if (locked_now)                    state_next = COUNT;
-        else if (timer == 8'(HUNT_TICKS))  state_next = EVAL;
+        if (locked_now || timer_hunt) begin
+          state_next = locked_now ? COUNT : EVAL;
+          leave      = 1'b1;
+        end
       COUNT:
-        if (chars == 7'(DWELL_CHARS) || timer == 8'hFF) state_next = EVAL;
-      EVAL:
+        if (chars == CHAR_BITS'(DWELL_CHARS) || timer_full) begin
+          state_next = EVAL;
+          leave      = 1'b1;
+        end
+      EVAL: begin
+        leave = 1'b1;
         if (centred) begin
-          if (tap_good) state_next = LOCKED;
-          else          state_next = LOAD;
+          state_next = tap_good ? LOCKED : LOAD;
           bad_next   = 2'd0;
         end else begin
           state_next = DECIDE;
         end
-      DECIDE:
-        if (int'(tap) + TAP_STEP <= MAX_TAP) state_next = MOVE;
-        else if (best_length == 6'd0)        state_next = LOAD;
+      end
+      DECIDE: begin
+        leave = 1'b1;
+        if (sweep_on)                 state_next = MOVE;
+        else if (best_length == 6'd0) state_next = LOAD;
         else begin
           state_next   = MOVE;
           centred_next = 1'b1;
         end
-      LOCKED:
-        if (frame_bad || timer == 8'(COMMA_TIMEOUT)) begin
+      end
+      default:  // LOCKED
+        if (missed) begin
           if (bad == 2'(BAD_FRAMES - 1)) begin
             state_next = LOAD;
             bad_next   = 2'd0;
+            leave      = 1'b1;
           end else begin
             bad_next = bad + 2'd1;
           end
         end else if (frame_good) begin
           bad_next = 2'd0;
         end
-      default: state_next = LOAD;
     endcase
   end
 
+  // Timer cleared on every state change
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                                                      timer <= '0;
+    else if (leave || (locked && (comma_decoded || timer_comma))) timer <= '0;
+    else                                                          timer <= timer_step(timer);
+
+  // The sweep only steps up and the move to the centre only steps down, so the
+  // direction is the centred flag.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      timer       <= '0;
-      chars       <= '0;
-      error_seen  <= 1'b0;
-      tap_good    <= 1'b0;
-      target      <= '0;
-      run_start   <= '0;
-      run_length  <= '0;
-      best_start  <= '0;
-      best_length <= '0;
-      move_high   <= 1'b0;
-      move_phase  <= 2'd2;
-      at_target   <= 1'b0;
-      above_target <= 1'b0;
-      down        <= 1'b0;
+      move_high  <= 1'b0;
+      move_phase <= 2'd2;
+      down       <= 1'b0;
     end else begin
-      // Target compares are registered to keep them off the 160 MHz path, so each
-      // step takes three ticks and ends with a tick in which the compares settle.
-      at_target    <= tap == target;
-      above_target <= tap > target;
-
-      if (state_next != state || (state == LOCKED && (comma_decoded || timer == 8'(COMMA_TIMEOUT))))
-        timer <= 8'd0;
-      else
-        timer <= timer + 8'd1;
-
       case (state)
-        LOAD: begin
-          target      <= '0;
-          run_length  <= '0;
-          best_length <= '0;
-        end
         MOVE:
           case (move_phase)
             2'd0:
               if (!at_target) begin
                 move_high  <= 1'b1;
                 move_phase <= 2'd1;
-                down       <= above_target;
+                down       <= centred;
               end
             2'd1: begin
               move_high  <= 1'b0;
@@ -162,37 +186,49 @@ module rx_align #(
             end
             default: move_phase <= 2'd0;
           endcase
-        HUNT: begin
-          chars      <= '0;
-          error_seen <= 1'b0;
-          tap_good   <= 1'b0;
-        end
-        COUNT: begin
-          if (char_valid) chars <= chars + 7'd1;
-          if ((char_valid && char_error) || comma_slip) error_seen <= 1'b1;
-          tap_good <= chars == 7'(DWELL_CHARS) && !error_seen;
-        end
-        EVAL:
-          if (!tap_good) begin
-            run_length <= '0;
-          end else begin
-            run_length <= run_length + 6'd1;
-            if (run_length == 6'd0) run_start <= tap;
-            if (run_length + 6'd1 > best_length) begin
-              best_length <= run_length + 6'd1;
-              best_start  <= (run_length == 6'd0) ? tap : run_start;
-            end
-          end
-        DECIDE:
-          if (int'(tap) + TAP_STEP <= MAX_TAP)
-            target <= tap + 7'(TAP_STEP);
-          else
-            target <= best_start + 7'(((int'(best_length) - 1) * TAP_STEP) / 2);
-        SETTLE:
-          move_phase <= 2'd2;
+        SETTLE: move_phase <= 2'd2;
         default: ;
       endcase
     end
+
+  // The search registers are loaded in the search before they are read, so they
+  // carry no reset. The target compare is registered to keep it off the 160 MHz
+  // path, so each step takes three ticks and ends with a tick in which it settles.
+  always_ff @(posedge clk) begin
+    at_target <= tap == target;
+
+    if (state == HUNT) begin
+      chars      <= '0;
+      error_seen <= 1'b0;
+      tap_good   <= 1'b0;
+    end else if (state == COUNT) begin
+      if (char_valid) chars <= chars + CHAR_BITS'(1);
+      if ((char_valid && char_error) || comma_slip) error_seen <= 1'b1;
+      tap_good <= chars == CHAR_BITS'(DWELL_CHARS) && !error_seen;
+    end
+
+    // RUNS OF GOOD TAPS
+    // A run starts at the tap being checked whenever no run is open, and the centre
+    // of the best run is kept instead of its start.
+    if (state == HUNT && run_length == 6'd0) run_start <= tap;
+
+    if (state == LOAD) begin
+      run_length  <= '0;
+      best_length <= '0;
+    end else if (state == EVAL) begin
+      if (!tap_good) begin
+        run_length <= '0;
+      end else begin
+        run_length <= run_length + 6'd1;
+        if (run_length == best_length) begin
+          best_length <= run_length + 6'd1;
+          best_centre <= run_start + 7'((int'(run_length) * TAP_STEP) / 2);
+        end
+      end
+    end
+
+    if (state == DECIDE) target <= sweep_on ? tap + 7'(TAP_STEP) : best_centre;
+  end
 
   // DELAY LINE CONTROL
   always_ff @(posedge clk or posedge rst)

@@ -10,6 +10,7 @@ module rx_framer
   input  logic        dec_valid,
   input  logic [7:0]  dec_data,
   input  logic        dec_k,
+  input  logic        dec_comma,    // K28.5
   input  logic        dec_error,
   input  logic        dec_early,
   input  logic [9:0]  lane_time,
@@ -26,10 +27,9 @@ module rx_framer
   output logic        frame_bad
 );
 
-  logic        comma;
+  logic        comma, restart, advance;
   logic        in_frame;
-  logic [4:0]  position;
-  logic [4:0]  next_position;
+  logic [4:0]  position;            // characters after the comma
   logic [7:0]  crc;
   logic        code_ok;
   logic [39:0] header;
@@ -51,27 +51,16 @@ module rx_framer
   logic        code_error, framing_error;
   logic        crc_ok;
 
-  logic        we;
-  logic [3:0]  waddr;
-  logic [51:0] wdata;
+  assign comma   = dec_valid && dec_comma;
+  assign restart = locked && comma;
+  assign advance = locked && !comma && dec_valid && in_frame && position != 5'd23;
+  assign crc_ok  = crc == header[7:0];
 
-  assign comma         = dec_valid && dec_k && dec_data == K28_5;
-  assign next_position = position + 5'd1;
-  assign crc_ok        = crc == header[7:0];
-
-  // FRAMING
+  // FRAME CONTROL
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       in_frame         <= 1'b0;
-      position         <= '0;
-      crc              <= '0;
-      code_ok          <= 1'b0;
-      header           <= '0;
-      nibbles          <= '0;
-      low_nibble       <= '0;
       low_pending      <= 1'b0;
-      rx_time          <= '0;
-      stub             <= '0;
       write_stub_now   <= 1'b0;
       write_stub_later <= 1'b0;
       write_stub_after <= 1'b0;
@@ -80,60 +69,71 @@ module rx_framer
       code_error       <= 1'b0;
       framing_error    <= 1'b0;
     end else begin
-      write_stub_now   <= 1'b0;
-      write_stub_later <= 1'b0;
+      if (!locked)                             in_frame <= 1'b0;
+      else if (comma)                          in_frame <= 1'b1;
+      else if (dec_valid && position == 5'd23) in_frame <= 1'b0;
+
+      low_pending      <= advance && position >= 5'd5;
+      write_stub_now   <= advance && (position == 5'd9 || position == 5'd18);
+      write_stub_later <= advance && (position == 5'd13 || position == 5'd22);
       write_stub_after <= write_stub_later;
-      write_status     <= 1'b0;
+      write_status     <= advance && position == 5'd22;
       publish          <= write_status;
-      code_error       <= 1'b0;
-      framing_error    <= 1'b0;
-      low_pending      <= 1'b0;
-
-      if (low_pending) nibbles <= {nibbles[31:0], low_nibble};
-      if (write_stub_now || write_stub_after) stub <= stub + 2'd1;
-
-      if (!locked) begin
-        in_frame <= 1'b0;
-      end else if (comma) begin
-        framing_error <= in_frame && position != 5'd23;
-        in_frame      <= 1'b1;
-        position      <= '0;
-        crc           <= '0;
-        code_ok       <= 1'b1;
-        stub          <= '0;
-      end else if (dec_valid && in_frame) begin
-        if (position == 5'd23) begin
-          framing_error <= 1'b1;
-          in_frame      <= 1'b0;
-        end else begin
-          position <= next_position;
-          if (dec_error || dec_k) begin
-            code_ok    <= 1'b0;
-            code_error <= 1'b1;
-          end
-          if (next_position <= 5'd5) header <= {header[31:0], dec_data};
-          if (next_position != 5'd5) crc <= crc8_byte(crc, dec_data);
-          if (next_position >= 5'd6) begin
-            nibbles     <= {nibbles[31:0], dec_data[7:4]};
-            low_nibble  <= dec_data[3:0];
-            low_pending <= 1'b1;
-          end
-          if (next_position == 5'd6)
-            rx_time <= lane_time - 10'(RX_DEPTH) - {9'd0, dec_early};
-          write_stub_now   <= next_position == 5'd10 || next_position == 5'd19;
-          write_stub_later <= next_position == 5'd14 || next_position == 5'd23;
-          write_status     <= next_position == 5'd23;
-        end
-      end
+      code_error       <= advance && (dec_error || dec_k);
+      framing_error    <= locked && dec_valid && in_frame && (comma ^ (position == 5'd23));
     end
 
+  // FRAME DATA
+  // These registers are reloaded after every comma before they are used, so they
+  // carry no reset, and the comma clear and the enables map to the flip-flop controls.
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      position <= '0;
+      crc      <= '0;
+      code_ok  <= 1'b1;
+      stub     <= '0;
+    end else begin
+      if (advance) begin
+        position <= position + 5'd1;
+        if (dec_error || dec_k) code_ok <= 1'b0;
+        if (position != 5'd4)   crc <= crc8_byte(crc, dec_data);
+      end
+      if (write_stub_now || write_stub_after) stub <= stub + 2'd1;
+    end
+
+    if (advance && position <= 5'd4) header <= {header[31:0], dec_data};
+    if (advance && position == 5'd5) rx_time <= lane_time - 10'(RX_DEPTH) - {9'd0, dec_early};
+    if (advance && position >= 5'd5) begin
+      nibbles    <= {nibbles[31:0], dec_data[7:4]};
+      low_nibble <= dec_data[3:0];
+    end else if (low_pending) begin
+      nibbles    <= {nibbles[31:0], low_nibble};
+    end
+  end
+
   // MAILBOX
+  // Stubs and the low part of the status word share a 16 x 36 distributed RAM. The
+  // upper 16 bits are zero in a stub word, so the status word keeps them in flip-flops.
+  logic        we;
+  logic [3:0]  waddr;
+  logic [35:0] wdata, low_rdata;
+  logic [15:0] status_high_even, status_high_odd;
+
   assign we    = write_stub_now || write_stub_after || write_status;
   assign waddr = {sequence_count[0], write_status ? 3'd4 : {1'b0, stub}};
-  assign wdata = write_status ? {crc_ok, code_ok, header, rx_time} : {16'd0, nibbles};
+  assign wdata = write_status ? {header[25:0], rx_time} : nibbles;
 
-  ram_lut #(.WIDTH(52), .DEPTH(16)) mailbox (
-    .wclk(clk), .we, .waddr, .wdata, .raddr(mb_raddr), .rdata(mb_rdata));
+  ram_lut #(.WIDTH(36), .DEPTH(16)) mailbox (
+    .wclk(clk), .we, .waddr, .wdata, .raddr(mb_raddr), .rdata(low_rdata));
+
+  always_ff @(posedge clk)
+    if (write_status) begin
+      if (sequence_count[0]) status_high_odd  <= {crc_ok, code_ok, header[39:26]};
+      else                   status_high_even <= {crc_ok, code_ok, header[39:26]};
+    end
+
+  assign mb_rdata = {mb_raddr[2:0] != 3'd4 ? 16'd0 : mb_raddr[3] ? status_high_odd : status_high_even,
+                      low_rdata};
 
   always_ff @(posedge clk or posedge rst)
     if (rst)               mb_head <= '0;
@@ -169,8 +169,8 @@ module rx_framer
       frame_good    <= 1'b0;
       frame_bad     <= 1'b0;
     end else begin
-      strobe_late   <= locked && comma && !dec_early;
-      frame_strobe  <= (locked && comma && dec_early) || strobe_late;
+      strobe_late   <= restart && !dec_early;
+      frame_strobe  <= (restart && dec_early) || strobe_late;
       error_pulse   <= locked && (code_error || framing_error || (write_status && !crc_ok));
       comma_decoded <= comma;
       frame_good    <= write_status && code_ok;

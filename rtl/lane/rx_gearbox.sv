@@ -16,12 +16,12 @@ module rx_gearbox
 
   logic [12:0] history;             // bit 0 is the newest
   logic [3:0]  comma_found;
-  logic [3:0]  comma_rd_plus;
   logic [3:0]  phase, phase_next;   // bits newer than the last boundary
   logic [3:0]  filled;
   logic [1:0]  hunt_offset;
   logic        emit;
   logic [1:0]  emit_offset;
+  logic [11:0] emit_window;
   logic [3:0]  comma_now;
 
   always_ff @(posedge clk or posedge rst)
@@ -57,6 +57,10 @@ module rx_gearbox
 
   assign emit_offset = 2'(filled - 4'd10);
 
+  // The offset is odd or even for a whole run between word locks, so the
+  // character select is two 2:1 steps instead of one 4:1 step.
+  assign emit_window = emit_offset[0] ? history[12:1] : history[11:0];
+
   // Copy outputs are left open because the phase feeds one local tree
   /* verilator lint_off PINCONNECTEMPTY */
   tmr_reg #(.WIDTH(4), .ALWAYS_LOAD(1'b1)) word_phase (
@@ -67,7 +71,6 @@ module rx_gearbox
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       comma_found   <= '0;
-      comma_rd_plus <= '0;
       char_valid    <= 1'b0;
       char_code     <= '0;
       char_early    <= 1'b0;
@@ -76,15 +79,15 @@ module rx_gearbox
       comma_slip    <= 1'b0;
     end else begin
       comma_found <= comma_now;
-      for (int k = 0; k < 4; k++)
-        comma_rd_plus[k] <= history[k +: 10] == COMMA_MINUS;
       char_valid  <= emit;
       if (emit) begin
-        char_code  <= history[{2'b00, emit_offset} +: 10];
+        char_code  <= emit_offset[1] ? emit_window[11:2] : emit_window[9:0];
         char_early <= emit_offset == 2'd3;
       end
       locked_now  <= hunt && comma_found != 4'b0000;
-      comma_plus  <= comma_rd_plus[hunt_offset];
+      // The two commas differ in their last bit, which has moved up four places since
+      // the search. The polarity is only used in a tick that takes a boundary.
+      comma_plus  <= !history[4 + 32'(hunt_offset)];
       comma_slip  <= comma_now != 4'b0000 && !(emit && comma_now[emit_offset]);
     end
 

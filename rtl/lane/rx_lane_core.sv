@@ -36,56 +36,57 @@ module rx_lane_core #(
     .locked_now, .comma_plus, .comma_slip);
 
   // DECODE
-  // The sub-block lookup is registered before the disparity stage to meet 160 MHz.
-  logic [23:0] code_info, info;
+  // The first stage decodes the character and its validity at both disparities, so
+  // the second stage only picks by the running disparity.
+  logic [13:0] code_info, info;
   logic        info_valid, info_early, info_locked, info_plus;
   logic        disparity;
   logic [7:0]  code_data;
-  logic        code_k, code_err, disp_err, disparity_next;
-  logic        dec_valid, dec_k, dec_error, dec_early;
+  logic        code_k, code_comma, code_err, disp_err, disparity_next;
+  logic        dec_valid, dec_k, dec_comma, dec_error, dec_early;
   logic [7:0]  dec_data;
 
   dec_8b10b_table lookup (.code(char_code), .info(code_info));
 
   always_ff @(posedge sclk or posedge lane_rst)
     if (lane_rst) begin
-      info        <= '0;
       info_valid  <= 1'b0;
-      info_early  <= 1'b0;
       info_locked <= 1'b0;
-      info_plus   <= 1'b0;
     end else begin
-      info        <= code_info;
       info_valid  <= char_valid;
-      info_early  <= char_early;
       info_locked <= locked_now;
-      info_plus   <= comma_plus;
     end
 
+  // Decoder data is only read with its valid flag, so it carries no reset
+  always_ff @(posedge sclk) begin
+    info       <= code_info;
+    info_early <= char_early;
+    info_plus  <= comma_plus;
+  end
+
   dec_8b10b_resolve resolve (
-    .info, .rd_in(disparity), .data(code_data), .k(code_k), .code_err, .disp_err,
+    .info, .rd_in(disparity), .data(code_data), .k(code_k), .comma(code_comma), .code_err, .disp_err,
     .rd_out(disparity_next));
 
-  // The disparity is taken from the comma at word lock, and a wrong-disparity
-  // K28.5 is not an error because either version marks the frame start.
+  // The disparity is taken from the comma at word lock
   always_ff @(posedge sclk or posedge lane_rst)
     if (lane_rst) begin
       disparity <= 1'b0;
       dec_valid <= 1'b0;
-      dec_data  <= '0;
-      dec_k     <= 1'b0;
-      dec_error <= 1'b0;
-      dec_early <= 1'b0;
     end else begin
       dec_valid <= info_valid;
       if (info_locked)     disparity <= info_plus;
       else if (info_valid) disparity <= disparity_next;
-      if (info_valid) begin
-        dec_data  <= code_data;
-        dec_k     <= code_k;
-        dec_error <= code_err || (disp_err && !(code_k && code_data == lane_pkg::K28_5));
-        dec_early <= info_early;
-      end
+    end
+
+  // A wrong-disparity K28.5 is not an error because either version marks the frame start
+  always_ff @(posedge sclk)
+    if (info_valid) begin
+      dec_data  <= code_data;
+      dec_k     <= code_k;
+      dec_comma <= code_comma;
+      dec_error <= code_err || (disp_err && !code_comma);
+      dec_early <= info_early;
     end
 
   rx_align #(.TAP_STEP(TAP_STEP), .DWELL_CHARS(DWELL_CHARS)) align (
@@ -101,7 +102,7 @@ module rx_lane_core #(
     else          framer_locked <= aligned;
 
   rx_framer #(.RX_DEPTH(RX_DEPTH)) framer (
-    .clk(sclk), .rst(lane_rst), .locked(framer_locked), .dec_valid, .dec_data, .dec_k, .dec_error,
+    .clk(sclk), .rst(lane_rst), .locked(framer_locked), .dec_valid, .dec_data, .dec_k, .dec_comma, .dec_error,
     .dec_early, .lane_time, .proc_clk, .proc_rst, .mb_seq, .mb_head, .mb_raddr, .mb_rdata,
     .frame_strobe, .error_pulse, .comma_decoded, .frame_good, .frame_bad);
 

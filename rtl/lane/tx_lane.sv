@@ -38,14 +38,20 @@ module tx_lane
     else     crc <= header_crc ^ LANE_CRC ^ (crc_usable ? payload_crc[crc_page] : 8'h00);
 
   // BYTE SELECT
+  // The selects are one-hot, so every byte is an AND-OR of 42 terms. Two terms fit
+  // one LUT, and the pairs are kept so that the OR tree above them stays balanced.
+  (* keep *) logic [7:0] pair [21];
+
   always_comb begin
-    byte_next = sel_k ? K28_5 : 8'h00;
     for (int i = 0; i < 18; i++)
-      byte_next |= ({8{sel_payload[0][i]}} & payload[0][143 - 8 * i -: 8])
-                 | ({8{sel_payload[1][i]}} & payload[1][143 - 8 * i -: 8]);
-    for (int h = 0; h < 4; h++)
-      byte_next |= {8{sel_header[h]}} & (header[31 - 8 * h -: 8] | LANE_FIELD[31 - 8 * h -: 8]);
-    byte_next |= {8{sel_crc}} & crc;
+      pair[i] = ({8{sel_payload[0][i]}} & payload[0][143 - 8 * i -: 8])
+              | ({8{sel_payload[1][i]}} & payload[1][143 - 8 * i -: 8]);
+    for (int h = 0; h < 2; h++)
+      pair[18 + h] = ({8{sel_header[2 * h]}} & (header[31 - 16 * h -: 8] | LANE_FIELD[31 - 16 * h -: 8]))
+                   | ({8{sel_header[2 * h + 1]}} & (header[23 - 16 * h -: 8] | LANE_FIELD[23 - 16 * h -: 8]));
+    pair[20] = ({8{sel_crc}} & crc) | (sel_k ? K28_5 : 8'h00);
+    byte_next = '0;
+    for (int i = 0; i < 21; i++) byte_next |= pair[i];
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -59,30 +65,28 @@ module tx_lane
 
   // ENCODE
   // Both disparity versions are encoded in two registered steps, the 6-bit block and
-  // then the 4-bit block, so the disparity loop is a single multiplexer.
-  logic [5:0] six_minus_q, six_plus_q;
-  logic       mid_minus_q, mid_plus_q;
+  // then the 4-bit block, so the disparity loop is a single multiplexer. K28.5 is the
+  // only control character sent, which makes the K28 block D.28 with bit i set and
+  // its 4-bit block 0101 or 1010. The disparity after the 6-bit block is always the
+  // opposite for the two versions.
+  logic [5:0] six_minus_q;
+  logic       alternates_q, mid_minus_q;
   logic [2:0] y_q;
   logic       k_block_q, a7_after_minus_q, a7_after_plus_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       six_minus_q      <= '0;
-      six_plus_q       <= '0;
+      alternates_q     <= 1'b0;
       mid_minus_q      <= 1'b0;
-      mid_plus_q       <= 1'b0;
       y_q              <= '0;
       k_block_q        <= 1'b0;
       a7_after_minus_q <= 1'b0;
       a7_after_plus_q  <= 1'b0;
     end else begin
-      logic [5:0] six_m, six_p;
-      six_m = (k_q && byte_q[4:0] == 5'd28) ? K28_SIX_MINUS : six_code(byte_q[4:0], 1'b0);
-      six_p = (k_q && byte_q[4:0] == 5'd28) ? ~K28_SIX_MINUS : six_code(byte_q[4:0], 1'b1);
-      six_minus_q      <= six_m;
-      six_plus_q       <= six_p;
-      mid_minus_q      <= after_six(six_m, 1'b0);
-      mid_plus_q       <= after_six(six_p, 1'b1);
+      six_minus_q      <= six_code(byte_q[4:0], 1'b0) | {5'd0, k_q};
+      alternates_q     <= six_alternates(byte_q[4:0]) || k_q;
+      mid_minus_q      <= after_six(six_code(byte_q[4:0], 1'b0), 1'b0) || k_q;
       y_q              <= byte_q[7:5];
       k_block_q        <= k_q;
       a7_after_minus_q <= byte_q[7:5] == 3'd7 && needs_a7(byte_q[4:0], 1'b0);
@@ -91,7 +95,7 @@ module tx_lane
 
   function automatic logic [3:0] four_block(input logic [2:0] y, input logic k, input logic mid,
                                             input logic a7_minus, input logic a7_plus);
-    if (k)                             return mid ? ~k_four_minus(y) : k_four_minus(y);
+    if (k)                             return mid ? 4'b1010 : 4'b0101;
     if (mid ? a7_plus : a7_minus)      return mid ? ~A7_MINUS : A7_MINUS;
     return four_code(y, mid);
   endfunction
@@ -105,11 +109,11 @@ module tx_lane
     end else begin
       logic [3:0] four_m, four_p;
       four_m = four_block(y_q, k_block_q, mid_minus_q, a7_after_minus_q, a7_after_plus_q);
-      four_p = four_block(y_q, k_block_q, mid_plus_q, a7_after_minus_q, a7_after_plus_q);
+      four_p = four_block(y_q, k_block_q, !mid_minus_q, a7_after_minus_q, a7_after_plus_q);
       code_minus  <= {six_minus_q, four_m};
-      code_plus   <= {six_plus_q, four_p};
+      code_plus   <= {six_minus_q ^ {6{alternates_q}}, four_p};
       after_minus <= after_four(four_m, mid_minus_q);
-      after_plus  <= after_four(four_p, mid_plus_q);
+      after_plus  <= after_four(four_p, !mid_minus_q);
     end
 
   always_ff @(posedge clk or posedge rst)

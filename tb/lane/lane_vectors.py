@@ -118,12 +118,61 @@ def write_rx_stream(out, lane, frames, seed, errors, name="rx"):
     (out / f"{name}_frames.mem").write_text("".join(lines))
 
 
+def write_equiv_stream(out, frames, seed):
+    """Frames with every kind of line and frame error, idles and noise, for the equivalence runs."""
+    rng = random.Random(seed)
+    rd = line_code.RD_MINUS
+    bits = []
+    kinds = ["", "code", "disparity", "crc", "drop", "repeat", "control", "comma", "k28", "all_control",
+             "idle", "noise"]
+    weights = [60, 3, 3, 3, 3, 3, 3, 3, 2, 1, 3, 2]
+    for index in range(frames):
+        _, _, body = input_frame(rng.randrange(24), (index * 20) % 3564, rng)
+        kind = rng.choices(kinds, weights)[0]
+        if kind == "crc":
+            body[rng.randrange(23)] ^= 1 << rng.randrange(8)
+        codes, before, rd = encode_chars(body, rd)
+        place = rng.randrange(1, 24)
+        if kind == "code":
+            codes[place] = rng.choice([0b1111111111, 0, 0b1111000000, 0b0000011111, rng.randrange(1024)])
+        elif kind == "disparity":
+            codes[place] = line_code.encode(body[place - 1], -before[place])[0]
+        elif kind == "drop":
+            del codes[place]
+        elif kind == "repeat":
+            codes.insert(place, codes[place])
+        elif kind == "control":
+            codes[place] = line_code.encode(rng.choice(line_code.CONTROL_CODES), before[place], control=True)[0]
+        elif kind == "comma":
+            codes[place] = line_code.encode(line_code.K28_5, before[place], control=True)[0]
+        elif kind == "k28":
+            byte = (rng.randrange(8) << 5) | 28
+            codes[place] = line_code.encode(byte, rng.choice([-1, 1]), control=True)[0]
+        elif kind == "all_control":
+            codes = [line_code.encode(rng.choice(line_code.CONTROL_CODES), rng.choice([-1, 1]), control=True)[0]
+                     for _ in codes]
+        for code in codes:
+            bits.extend((code >> (9 - i)) & 1 for i in range(10))
+        if kind == "idle":
+            for _ in range(rng.randrange(1, 4)):
+                code, rd = line_code.encode(rng.randrange(256), rd)
+                bits.extend((code >> (9 - i)) & 1 for i in range(10))
+        elif kind == "noise":
+            bits.extend(rng.randrange(2) for _ in range(rng.randrange(1, 400)))
+    (out / "equiv_bits.mem").write_text("".join(f"{bit}\n" for bit in bits))
+    (out / "equiv_bits.count").write_text(f"{len(bits)}\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", type=pathlib.Path)
     parser.add_argument("--corrupt", choices=["enc", "dec", "crc", "frames"], default=None)
+    parser.add_argument("--equiv-frames", type=int, default=0)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
+    if args.equiv_frames:
+        write_equiv_stream(args.out, args.equiv_frames, 7)
+        return
     write_codec(args.out, args.corrupt)
     errors = {130: "code", 134: "disparity", 138: "crc", 142: "framing"}
     write_rx_stream(args.out, 5, 170, 1, errors)

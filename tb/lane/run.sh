@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Lane unit checks: lint, testbenches, checks on bad inputs, unit synthesis and timing.
-# Usage: tb/lane/run.sh [lint|sim|bad|timing|all]
+# Usage: tb/lane/run.sh [lint|sim|bad|timing|all|equiv [REVISION]]
 set -u
 cd "$(dirname "$0")/../.."
 out=${LANE_BUILD:-build/lane}
@@ -96,13 +96,48 @@ timing() {
   done
 }
 
+# Tick-by-tick comparison of rx_lane_core and tx_side_core with the same units at
+# another revision (HEAD by default). It shows that a change inside the lanes keeps
+# their port behaviour, and it needs the git history, so it is not part of all.
+equiv() {
+  local rev=${1:-HEAD} ref=$out/equiv/ref
+  if ! git rev-parse -q --verify "$rev^{commit}" > /dev/null; then
+    echo "FAIL  equiv: no revision $rev"; failures=$((failures + 1)); return
+  fi
+  rm -rf "$ref" && mkdir -p "$ref"
+  for file in $common $lane; do
+    git show "$rev:$file" > "$ref/$(basename "$file")" 2> /dev/null || rm -f "$ref/$(basename "$file")"
+  done
+  names=$(cat "$ref"/*.sv | sed -nE 's/^\s*(module|package)\s+(\w+).*/\2/p' | sort -u | paste -sd'|')
+  sed -i -E "s/\b($names)\b/\1_ref/g" "$ref"/*.sv
+  python3 tb/lane/lane_vectors.py "$out/vectors" --equiv-frames 4000 || { echo "FAIL  equiv stream"; failures=$((failures + 1)); return; }
+  local bits=$(cat "$out/vectors/equiv_bits.count")
+  local verilate="verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps"
+  for step in 4 8; do
+    $verilate -GTAP_STEP=$step --top-module tb_rx_equiv -Mdir "$out/equiv/rx$step" $models $common $lane \
+      "$ref"/*.sv tb/lane/tb_rx_equiv.sv > "$out/equiv/rx$step.log" 2>&1 || { echo "FAIL  equiv build rx$step"; failures=$((failures + 1)); return; }
+  done
+  for first in 0 4; do
+    $verilate -GFIRST_LANE=$first --top-module tb_tx_equiv -Mdir "$out/equiv/tx$first" $models $common $lane \
+      "$ref"/*.sv tb/lane/tb_tx_equiv.sv > "$out/equiv/tx$first.log" 2>&1 || { echo "FAIL  equiv build tx$first"; failures=$((failures + 1)); return; }
+  done
+  expect_pass equiv_rx_step4 "$out/equiv/rx4/Vtb_rx_equiv" +vectors="$out/vectors" +bits=$bits +seed=1
+  expect_pass equiv_rx_step8 "$out/equiv/rx8/Vtb_rx_equiv" +vectors="$out/vectors" +bits=$bits +seed=2
+  expect_pass equiv_rx_resets "$out/equiv/rx4/Vtb_rx_equiv" +vectors="$out/vectors" +bits=$bits +seed=3 +reset_ns=200000
+  expect_pass equiv_tx_left "$out/equiv/tx0/Vtb_tx_equiv" +seed=4
+  expect_pass equiv_tx_right "$out/equiv/tx4/Vtb_tx_equiv" +seed=5
+  expect_fail bad_equiv_rx "$out/equiv/rx4/Vtb_rx_equiv" +vectors="$out/vectors" +bits=$bits +seed=1 +plant=500000
+  expect_fail bad_equiv_tx "$out/equiv/tx0/Vtb_tx_equiv" +ticks=20000 +plant=5000
+}
+
 case "${1:-all}" in
   lint) lint ;;
   sim) sim ;;
   bad) bad ;;
   timing) timing ;;
   all) lint; sim; bad; timing ;;
-  *) echo "usage: $0 [lint|sim|bad|timing|all]"; exit 2 ;;
+  equiv) equiv "${2:-}" ;;
+  *) echo "usage: $0 [lint|sim|bad|timing|all|equiv [REVISION]]"; exit 2 ;;
 esac
 
 if [ "$failures" -ne 0 ]; then
