@@ -3,12 +3,15 @@ BUILD   := build
 RTL     := $(shell cat rtl/files.f)
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
+PLACER  ?= static
+REGIONS ?= flow/regions.py
+RUN     ?= seed$(SEED)
 
 export TMPDIR := /tmp
 
 .PHONY: test lint model-test cases check-lpf unit unit-front unit-back unit-lane \
         unit-control unit-clocking sim sim-long synth check-tmr pack faults \
-        pnr pnr-seeds release clean
+        unit-timing pnr pnr-seeds release clean
 
 # CI
 test:
@@ -55,6 +58,10 @@ unit-clocking:
 	  rtl/top/clocking.sv rtl/top/reset_sync.sv sim/ecp5/tests/clocking_tb.sv
 	vvp -n $(BUILD)/clocking/clocking_tb.vvp
 
+# Each unit alone, out of context, at a third above its clock.
+unit-timing:
+	flow/unit_timing.sh $(BUILD)/unit_timing
+
 # TOP-LEVEL SIMULATION
 sim:
 	tb/top/run.sh ci
@@ -84,12 +91,13 @@ faults:
 
 # FULL-SIZE RUNS
 pnr: synth
-	flow/pnr.sh $(BUILD)/synth/extender_top.json $(BUILD)/pnr/seed$(SEED) $(SEED)
-	python3 flow/report.py $(BUILD)/pnr/seed$(SEED)/report.json $(BUILD)/pnr/seed$(SEED)/pnr.log \
-	  --output $(BUILD)/pnr/seed$(SEED)/summary.txt
-	python3 flow/placement_check.py $(BUILD)/pnr/seed$(SEED)/routed.json
-	python3 flow/placement_picture.py $(BUILD)/pnr/seed$(SEED)/routed.json \
-	  $(BUILD)/pnr/seed$(SEED)/placement.png
+	flow/pnr.sh $(BUILD)/synth/extender_top.json $(BUILD)/pnr/$(RUN) $(SEED) $(PLACER) $(REGIONS)
+	python3 flow/placement_picture.py $(BUILD)/pnr/$(RUN)/routed.json $(BUILD)/pnr/$(RUN)/placement.png
+	status=0; \
+	python3 flow/report.py $(BUILD)/pnr/$(RUN)/report.json $(BUILD)/pnr/$(RUN)/pnr.log \
+	  --output $(BUILD)/pnr/$(RUN)/summary.txt || status=1; \
+	python3 flow/placement_check.py $(BUILD)/pnr/$(RUN)/routed.json || status=1; \
+	exit $$status
 
 pnr-seeds: synth
 	for seed in $(SEEDS); do $(MAKE) pnr SEED=$$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & done; wait

@@ -1,19 +1,24 @@
 #!/bin/sh
-# Usage: pnr.sh NETLIST_JSON OUTPUT_DIR SEED [LPF] [PRE_PLACE_SCRIPT]
+# Usage: pnr.sh NETLIST_JSON OUTPUT_DIR SEED [PLACER] [PRE_PLACE_SCRIPT|none]
 set -eu
 
 netlist=$1
 out=$2
 seed=$3
-lpf=${4:-$(dirname "$0")/../constraints/extender.lpf}
+placer=${4:-static}
 pre_place=${5:-$(dirname "$0")/regions.py}
+lpf=$(dirname "$0")/../constraints/extender.lpf
 
 mkdir -p "$out"
 
+# The copy regions come from the pre-place script; "none" places without them.
+regions=""
+[ "$pre_place" = none ] || regions="--pre-place $pre_place"
+
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$lpf" \
-  --placer static --seed "$seed" \
-  --pre-place "$pre_place" \
+  --placer "$placer" --seed "$seed" $regions \
+  --router router2 \
   --report "$out/report.json" \
   --write "$out/routed.json" \
   --textcfg "$out/image.config" \
