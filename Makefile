@@ -41,7 +41,7 @@ unit-front:
 unit-back:
 	tb/core/back/run.sh all
 
-# Unit timing (tb/lane/run.sh timing) is a design study, listed in the README.
+# The lane units are timed out of context by make unit-timing, outside CI.
 unit-lane:
 	tb/lane/run.sh lint
 	tb/lane/run.sh sim

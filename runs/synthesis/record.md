@@ -63,3 +63,53 @@ about 19,000 LUT4 sites above the estimate. The largest remaining overruns are
 the receive lanes (about 770 sites each against 250), the match engines
 (16,700 against 11,200) and the ranker (7,330 against 3,500). Memory inference
 takes about a third of the synthesis time.
+
+## Third run: 73% (RTL of commit cf55592)
+
+Three changes went in after the second run, each checked by the unit benches
+and `tb/top/run.sh ci` before the whole image was synthesized again.
+
+- The simple dual-port RAMs of the seed engines and projection units carried
+  Yosys's read-during-write bypass, a write-data register, an address compare
+  and a multiplexer per memory. The pages never collide, so the RAMs are now
+  marked `no_rw_check` and read only while their engine runs, and the RAM
+  model stops a simulation on a collision. The check fired in the seed bench
+  and the stall scenario while the read port was still always enabled.
+- The receive lane's mailbox narrowed to 36 bits, its decoder resolves both
+  disparities in the first stage, and its aligner lost two comparators
+  (`doc/lanes.rst`).
+- The match engines read their projection stores two ticks after the issue and
+  keep one store each in an EBR, and the ranker ORs its result buffers.
+
+Per-unit figures from `flow/unit_area.py` (LUT4 sites as the packer counts
+them):
+
+| Instance | f2a7496 | cf55592 | Estimate |
+|---|---|---|---|
+| Receive lanes (24) | 17,195 | 11,715 | 6,000 |
+| Match engines (16) | 17,065 | 15,884 | 11,200 |
+| Seed engines (12) | 13,973 | 11,646 | 14,400 |
+| Ranker | 7,274 | 7,074 | 3,500 |
+| Projection units (6) | 2,199 | 2,477 | 5,400 |
+| Router | 2,104 | 2,587 | 4,000 |
+| Frame builder and transmit sides | 5,011 | 4,904 | 1,600 |
+| Control | 4,387 | 4,366 | 4,200 |
+| Total | 69,435 | 61,082 | 50,300 |
+
+```
+Info:     Total LUT4s:     61082/83640    73%
+Info:         logic LUTs:  45530/83640    54%
+Info:         carry LUTs:   9900/83640    11%
+Info:           RAM LUTs:   3768/10455    36%
+Info:      Total DFFs:     45428/83640    54%
+Info: 	              DP16KD:     188/    208    90%
+Info: 	          MULT18X18D:      88/    156    56%
+Info: 	        TRELLIS_COMB:   65639/  83640    78%
+check_tmr: PASS 100 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 98), 2808 flip-flops in copies, 3 synchronizer groups, 165 tree nodes, 0 errors
+```
+
+Synthesis took 15 minutes (900 s, of which `memory_libmap` 308 s). The router
+and the projection units grew by a few hundred sites with no change to their
+RTL besides the read enables, which is within the spread that small edits
+cause after ABC. The image is still 10,800 sites above the estimate, mostly in
+the receive lanes, the match engines and the ranker.
