@@ -75,6 +75,12 @@ gaps keep two copies out of one tile, so a single upset of a routing or tile
 configuration bit can reach at most one copy. A configuration upset is outside
 the scope of the image and is repaired by reloading from slow control.
 
+nextpnr 0.11 does not yet place the image with these regions. Its static
+placer does not finish legalising, and its analytical placer cannot bring a
+copy cell back into a region once the spreader has moved it away. The
+full-size runs and the attempts to bind the copies before placement are in
+``runs/pnr/record.md``.
+
 Lanes and engines
 -----------------
 

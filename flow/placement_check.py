@@ -42,6 +42,7 @@ def main():
     regions = load_regions()
     errors = [f"regions {a} and {b} overlap" for a, b in regions.overlapping_regions()]
     counts = {}
+    outside = {}
     try:
         for name, x, y in placed_cells(args.routed):
             placement = regions.region_of(name)
@@ -50,6 +51,7 @@ def main():
             region, box = placement
             counts[region] = counts.get(region, 0) + 1
             if not regions.inside(box, x, y):
+                outside[region] = outside.get(region, 0) + 1
                 errors.append(f"{name} at X{x}/Y{y} is outside {region} {box}")
     except (OSError, ValueError, KeyError) as error:
         errors.append(str(error))
@@ -57,7 +59,8 @@ def main():
     if not counts:
         errors.append("no kept copy cell found, so nothing was checked")
     for region in sorted(counts):
-        print(f"placement: {region}: {counts[region]} cells inside")
+        inside = counts[region] - outside.get(region, 0)
+        print(f"placement: {region}: {inside} of {counts[region]} cells inside")
     groups = {}
     for region, count in counts.items():
         groups.setdefault(region.rsplit("_copy_", 1)[0], []).append(count)

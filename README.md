@@ -26,15 +26,18 @@ make test
 ```
 
 `.ci/run` installs the Python packages of `model/requirements.txt` and calls
-`make test`, which runs these checks in four groups side by side
+`make test`, which runs these checks in five groups side by side
 (`scripts/run_checks.sh`) and ends with a line `checks: N passed, N failed`:
 Verilator lint of the whole image, the model's pytest suite, the pin plan check
 of the LPF, the unit testbenches of every block, the top-level testbench
 against the model's vectors with the four-state run in Icarus, synthesis of the
 whole image with the triplication netlist check, packing for the device, and
 the planted-fault check (`tests/faults/table.tsv`, drawn by
-`scripts/plant_faults.py` before it was first run). Full-size runs are `make pnr-seeds` (place and route
-on four seeds) and `make release` (everything, plus the long simulations).
+`scripts/plant_faults.py` before it was first run). Full-size runs are `make pnr`
+(one place and route; `SEED`, `PLACER` (static or heap), `REGIONS` (the
+pre-place script, or none) and `RUN` (the folder under `build/pnr`) choose the
+run), `make pnr-seeds` (four seeds) and `make release` (everything, plus the
+long simulations). `make unit-timing` times every unit alone.
 `make cases` regenerates the test vectors and default tables from the model.
 
 ## What is met and what is open
@@ -45,18 +48,20 @@ older than the files around it; the run records in `runs/` say what was run.
 | Target | Status | Figure | Commit |
 |---|---|---|---|
 | At least 95% of isolated tracks above 2 GeV found as triplets | met in the model | 0.9996 +- 0.0001 on 10,000 events with pileup 12 per layer (`runs/model/study.md`) | a042ab4 |
-| Bit-exact agreement of RTL and model | met on the top-level testbench for `nominal` (24 events), `lane_errors`, drifting clocks and a 3 us bunch-clock outage, and on the unit benches for all seven vector cases | 499 passed, 0 failed (nominal) | 73b0b6c |
-| Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3.553 us on every event, spread 0.25 ns | 73b0b6c |
-| Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, except after a lane reset (known issue 3) | | 73b0b6c |
+| Bit-exact agreement of RTL and model | met on the top-level testbench for `nominal`, `lane_errors`, drifting clocks, a 3 us bunch-clock outage and resets in traffic, and on the unit benches for all seven vector cases | 475 passed, 0 failed (nominal); resets 3,110 passed, 0 failed | cf55592 |
+| Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3.553 us on every event, spread 0.25 ns | cf55592 |
+| Latency stamp on every event | met in simulation, within one lane tick of the pin measurement; stamps in the 8.5 us after a lane reset are not measurements (`doc/interface.rst`) | | cf55592 |
 | Every single upset in protected state masked | partly shown: netlist check, control campaign, table and stub-memory flips in the unit benches | see known issue 6 | b43d3f1 |
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | 466ec82 |
-| Triplication survives synthesis | met | `check_tmr: PASS 100 triplicated groups, 2808 flip-flops in copies` | f2a7496 |
+| Triplication survives synthesis | met | `check_tmr: PASS 100 triplicated groups, 2808 flip-flops in copies` | cf55592 |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
-| Fits the device | met, at 83% of LUT4 sites | 69,435 LUT4 sites, 47,719 flip-flops, 172 DP16KD, 88 MULT18X18D | f2a7496 |
-| About 50,000 LUTs (customer estimate) | not met | 69,435 LUT4 sites | f2a7496 |
-| Closed at 80 MHz, hold too, on the committed seed and one of three others | open | see `runs/pnr/record.md` | f2a7496 |
+| Fits the device | met, at 73% of LUT4 sites | 61,082 LUT4 sites, 45,428 flip-flops, 188 DP16KD, 88 MULT18X18D | cf55592 |
+| About 50,000 LUTs (customer estimate) | not met | 61,082 LUT4 sites | cf55592 |
+| Each unit out of context a third faster than its clock | met except the ranker | ranker 96.1 MHz against 107; the others 116.6 to 180.8 MHz (`runs/units/record.md`) | 05dcf8c |
+| Copies placed in three separate regions | open, see known issue 1 | | 05dcf8c |
+| Closed at 80 MHz, hold too, on the committed seed and one of three others | open: placed, not routed | estimate after placement 55.4 MHz (proc_clk) and 76.1 MHz (lane clock); router2 stalls at 23,762 overused wires (`runs/pnr/record.md`) | 05dcf8c |
 | Fault campaign of the whole image with unchanged outputs | open (only the control block's own campaign exists) | 410 flips, no output change | b43d3f1 |
-| No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset | 88b8af5 |
+| No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset | cf55592 |
 | 90% line coverage, netlist smoke test | open | | |
 
 ## Known issues
@@ -64,33 +69,45 @@ older than the files around it; the run records in `runs/` say what was run.
 Each item is a missed target, a failing test, a part not built or a weakness
 found by a check or by reasoning, with its reason.
 
-1. **Placement and routing of the whole image not completed.** The netlist of
-   commit f2a7496 fits at 83% of the LUT4 sites, but the static placer did not
-   leave strict legalisation within the session on two seeds, and the
-   analytical placer failed with the copy regions of `flow/regions.py` ("Unable
-   to find legal placement" for a carry cell). A run without the regions placed
-   the image in 31 minutes with an estimate of 62.9 MHz for the processing
-   clock and 65.3 MHz for the lane clock (targets 80 and 120), and was still
-   routing at the stop. No routed Fmax, hold or routed-delay figure and no
-   placement picture exist yet; `runs/pnr/record.md` has the details.
-2. **LUT use above the estimate.** 69,435 LUT4 sites against 50,300. The
-   receive lanes take about 770 sites each against 250 (decoder, triplicated
-   alignment state, mailbox), the match engines 16,700 against 11,200, the
-   ranker 7,330 against 3,500 and the control 5,041 against 4,200. Three
-   reduction attempts were made (tables, stores and block RAM; lanes; match
-   engines and ranker) and are recorded in `runs/synthesis/record.md`.
-3. **Resets scenario of the top-level testbench fails** (listed miss in CI).
-   The run resets the board, the processing domain, each lane side and the SPI
-   domain in turn in traffic. It now ends with 2,566 checks passed and 4
-   failed: the last event of the final pass never appears on the four left
-   output lanes after the lane resets; the cause is not found yet. Wrong
-   latency stamps after a left lane reset were traced to events whose
-   reference lane frame the router had refused, which now carry stamp 0.
-4. **Unit timing short of the one-third margin.** Out of context, the ranker
-   reaches 104 MHz against an aim of 107 MHz and the receive lane 155 MHz
-   against 160 MHz (`tb/lane/run.sh timing` fails on it); both meet their own
-   clocks of 80 and 120 MHz. The transmit side now reaches 163 to 180 MHz.
-   These unit timing runs are not part of `make test`.
+1. **Whole image placed but not routed, and the copy regions not honoured.**
+   The netlist of commit 05dcf8c places in about 25 minutes with either placer
+   when the copy regions are left out, but neither router finishes. router2's
+   overuse falls from 117,962 to 23,762 wires in eight iterations and then
+   rises again; router1 stalls at about 218,000 unrouted arcs. The overuse is
+   spread over the middle of the device, on span-2 and span-6 wires, and most
+   of the congested nets belong to the seed and match engines and the ranker.
+   The placement estimate is 55.4 MHz for the 80 MHz processing clock and 76.1
+   MHz for the 120 MHz lane clock. With `flow/regions.py` the static placer
+   does not finish legalising and the analytical placer fails on a copy's
+   carry cell, because its legaliser searches only around the spread position;
+   binding the copies before placement stalled or crashed the placers, which
+   fits packed clusters that a pre-place script cannot see. Three routing attempts (router1 at 89%
+   of the logic sites, router2 at 89%, both routers at 78%) and three region
+   attempts are recorded in `runs/pnr/record.md`. No routed Fmax, hold or
+   crossing delay exists, so the crossing bounds and the 80 MHz closure are
+   open.
+2. **LUT use above the estimate.** 61,082 LUT4 sites against 50,300 (commit
+   cf55592). The receive lanes take 11,715 against 6,000, the match engines
+   15,884 against 11,200 and the ranker 7,074 against 3,500; the seed engines,
+   projection units and router are below their estimates. Four reduction steps
+   are recorded in `runs/synthesis/record.md`. The larger remaining items are
+   the ranker's sorted-list multiplexers and its twelve candidate-store copies,
+   and each transmit lane's byte select (about 225 LUT4, set by the page
+   interface of the frame builder).
+3. **A left lane reset costs five events on every lane.** The right transmit
+   side and the sequencer's phase compare follow lane 0, so while the left side
+   realigns the right side's frames go invalid, and the missing reference
+   frames force a phase reload at the next orbit marker that marks five events
+   invalid on all eight lanes (`doc/interface.rst`, output after a lane reset).
+   The testbench checks exactly these losses. No case event reaches the image
+   after a lane reset has realigned, because the testbench does not replay the
+   case then, so routing from realigned lanes is seen only in filler frames.
+4. **Ranker short of the one-third margin.** Out of context the ranker reaches
+   96.1 MHz against an aim of 107 MHz (it meets its own 80 MHz); the path
+   through the list match into the quality sum needs a register
+   (`runs/units/record.md`). Every other unit meets its aim, the receive lane
+   at 180.8 MHz and the transmit side at 165.4 MHz against 160. The unit timing
+   (`make unit-timing`) is not part of `make test`.
 5. **Latency three ticks above the design budget.** The testbench measures
    3.553 us against the budget of 3.51 us; the limit of 3.6 us is met with 47 ns
    to spare.
@@ -115,13 +132,15 @@ found by a check or by reasoning, with its reason.
     model finds 0.944 of the tracks, below the 95% target, because the upstream
     limit of 24 stubs per layer drops stubs. The target is met at the nominal
     pileup of 12.
-12. **CI time.** `make test` took 22 minutes from a clean clone of commit
-    73b0b6c, above the aim of 20 minutes, because whole-image synthesis alone
-    takes 19 minutes (memory inference about a third of it) and the planted
-    faults 17 minutes.
+12. **CI time close to the aim.** `.ci/run` took 18 minutes 23 seconds on a
+    fresh clone of commit 6affd8f with an empty HOME (13 checks passed, 0
+    failed), with place-and-route runs sharing the machine. Whole-image
+    synthesis (15 minutes) and the planted faults set the time, so a slower
+    machine can pass 20 minutes.
 13. **Window set 1 is not exercised** by any vector case, and no case sends a
     projection to an engine without a store for its unit.
 14. **Repeated code.** The projection unit and seed engine share their vote
     and tracklet-memory boilerplate, and the front-end benches repeat their
-    vector readers; the testbench's 8b/10b tables repeat the RTL's on purpose,
-    so that the two are written independently.
+    vector readers, and the two lane equivalence benches share the shape of
+    their comparison loop; the testbench's 8b/10b tables repeat the RTL's on
+    purpose, so that the two are written independently.

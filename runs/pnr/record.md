@@ -1,26 +1,26 @@
 # Place and route of the whole image
 
-All runs take the netlist of commit f2a7496 (69,435 LUT4 sites, 83% of the
-device; `runs/synthesis/record.md`) through `nextpnr-ecp5 --85k --package
-CABGA554 --speed 8` with `constraints/extender.lpf`, no allow-fail or
-allow-unconstrained option.
+Every run uses `nextpnr-ecp5 --85k --package CABGA554 --speed 8` with
+`constraints/extender.lpf` and no allow-fail or allow-unconstrained option.
+nextpnr is version 0.11.1. The first runs take the netlist of commit f2a7496
+(69,435 LUT4 sites, 89% of the TRELLIS_COMB sites after packing), the later ones
+the netlist of commit 05dcf8c (RTL of cf55592, 61,082 LUT4 sites, 78%).
 
-## Static placer with the copy regions (seeds 1 and 2)
+## Netlist of f2a7496: placed, never routed
 
-`flow/pnr.sh` runs `--placer static` with `--pre-place flow/regions.py`. Two
-further seeds were started and stopped to free their cores for the runs below.
-The spreading stalled with about 13% of the logic cells still overlapping, and
-the placer then stayed in strict legalisation of all 79,833 cells for more than
-40 minutes.
+### Static placer with the copy regions
+
+`flow/pnr.sh` ran `--placer static` with `--pre-place flow/regions.py`. The
+spreading stalled with about 13% of the logic cells still overlapping, and the
+placer then stayed in strict legalisation of all 79,833 cells for more than 40
+minutes on two seeds.
 
 ```
-Info: overlap: COMB=99.2%, FF=99.0%, RAM=97.4%, MUL=95.5%      (iteration 1)
-Info: overlap: COMB=30.7%, FF=15.2%, RAM=0.0%, MUL=0.0%
 Info: overlap: COMB=13.2%, FF=4.2%, RAM=0.0%, MUL=0.0%         (iteration 697)
 Info: Strict legalising 79833 cells...
 ```
 
-## Analytical placer with the copy regions (seeds 1 and 2)
+### Analytical placer with the copy regions
 
 Both seeds stopped within five minutes:
 
@@ -29,37 +29,108 @@ ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_2487$CCU2_COMB0' 
 'TRELLIS_COMB' after 10001 attempts, check constraints and utilisation.
 ```
 
-The carry chain belongs to a triplicated counter, and the copy regions are
-sized for about 1,200 protected control bits. The counters and the sequencer
-copies need more room, so the regions have to grow before a constrained run
-can pass.
+The cell belongs to a carry chain of a triplicated counter. The cause is in the
+strict legaliser of the analytical placer (`legalise_placement_strict` in
+`common/place/placer_heap.cc`). It searches random sites in a window centred
+on the position that the spreader chose, and for a cell with a region the
+window is at most half the region wide. The spreader moves cells without
+regard to their regions, so a copy cell pushed more than half a region away
+from its rectangle can never be legalised. With the attempt limit switched off
+(`--placer-heap-cell-placement-timeout 0`) the run did not finish its first
+placer iteration in 20 minutes and was stopped.
 
-## Analytical placer without regions (seed 1)
+### Copy cells bound before placement
 
-This run checks whether the density alone can be placed. It placed the image in
-31 minutes (878 s of analytical placement, 985 s of annealing refinement) and
-went on to routing 326,731 arcs, where it was still working at the stop. The
-timing estimate after placement misses both fabric clocks:
+To avoid the legalisers, `flow/regions.py` was changed to bind every copy cell
+to a site of its rectangle before placement, carry chains first (slices A to D
+of a tile, then the tile to the right), then LUT and flip-flop pairs, then the
+rest. Four runs tried it.
+
+| Run | Placer | Outcome |
+|---|---|---|
+| copy cells outside chains bound, chains constrained | static | overlap stalled at 11.3%, stopped |
+| every copy cell bound, regions kept | static | strict legalisation not finished after 70 minutes |
+| every copy cell bound, regions dropped | static | placed in 25 minutes, then `Assertion failure: bel != BelId()` when routing the global nets |
+| every copy cell bound | analytical | `dict::at()` before the first placer iteration, three variants |
+
+Both crashes fit a packed cluster with one cell bound and another left free.
+The packer forms clusters that the Python API does not show, so a pre-place
+script cannot bind them whole. The binding was dropped, and `flow/regions.py`
+is back to the plain region constraints.
+
+### Without regions
+
+| Run | Placement | Estimate after placement | Routing |
+|---|---|---|---|
+| analytical placer, router1 | 31 min | proc_clk 62.85 MHz, sclk 65.33 MHz | about 260,000 arcs left after 167,000 iterations, stopped at the end of the session |
+| analytical placer, router2 | 35 min | as above | overuse 144,472, 93,595, 72,406 in the first three iterations, stopped |
+| static placer, router2 | 23 min | proc_clk 52.33 MHz, sclk 74.68 MHz | overuse fell to 46,871 in six iterations and then rose to 54,206 by the ninth, stopped after 80 minutes |
 
 ```
-Info: Max frequency for clock                       'proc_clk': 62.85 MHz (FAIL at 80.00 MHz)
-Info: Max frequency for clock              '$glbnet$sclk_left': 65.33 MHz (FAIL at 120.00 MHz)
-Info: Max frequency for clock                'xo_clk_buffered': 156.05 MHz (PASS at 40.00 MHz)
-Info: Max frequency for clock '$glbnet$spi_sclk$TRELLIS_IO_IN': 175.69 MHz (PASS at 20.00 MHz)
-Info: Max delay posedge $glbnet$sclk_left              -> posedge proc_clk                      : 8.86 ns
-Info: Max delay posedge $glbnet$spi_sclk$TRELLIS_IO_IN -> posedge proc_clk                      : 10.42 ns
+Info:     iter=1 wires=1392676 overused=111435 overuse=134109 archfail=NA
+Info:     iter=6 wires=1520480 overused=45331 overuse=46871 archfail=NA
+Info:     iter=9 wires=1559083 overused=52484 overuse=54206 archfail=NA
 ```
 
-The units met 104 to 180 MHz out of context, so the loss comes from the spread
-of a full device: nets between units that the placer could not keep short at
-this density. No critical path report exists yet, because nextpnr prints it
-after routing. The routing log shows about 260,000 arcs still to route after
-167,000 iterations, so the router was not going to finish within the session.
+At 89% of the logic sites the router could not resolve the congestion, so the
+image had to shrink before a full run could finish (`runs/synthesis/record.md`,
+third run). A simulated-annealing run with the regions was also started and
+stopped after 15 iterations, with 12.2 million units of wire against about
+760,000 for the analytical placers.
 
-## What follows
+## Netlist of 05dcf8c
 
-- The image must shrink, mainly in the receive lanes, the match engines and
-  the ranker, to leave the placer room; 83% of the LUT4 sites with carry
-  chains and distributed RAM is above what either placer handled here.
-- The copy regions must be sized from the netlist's real copy cell counts, not
-  from an estimate.
+The netlist needs 73% of the LUT4 sites and 78% of the TRELLIS_COMB sites
+after packing (`runs/synthesis/record.md`, third run). Four runs started
+together with `make pnr SEED=1 RUN=... PLACER=... REGIONS=...`, router2 in
+each, and two more followed with direct nextpnr commands.
+
+| Run | Placement | Estimate after placement (proc_clk, sclk) | Routing |
+|---|---|---|---|
+| static placer, copy regions (`make pnr SEED=1`) | strict legalisation not finished after 42 minutes, stopped | | |
+| analytical placer, copy regions | failed in its first placer iterations: "Unable to find legal placement" for a carry cell of a copy | | |
+| static placer, no regions | 23 min | 55.44 MHz, 76.09 MHz | overuse 117,962 in the first iteration, lowest 23,762 in the eighth, 27,782 by the eleventh, stopped |
+| analytical placer, no regions | 25 min | 54.83 MHz, 58.89 MHz | overuse 128,516, then 43,525 by the sixth iteration, stopped |
+| analytical placer, no regions, `--placer-heap-beta 0.75` and router2 heat maps | identical to the run above, so the option has no effect here | | heat maps of five iterations |
+| static placer, no regions, router1 | 23 min | as the static run above | 288,762 arcs after 1,000 iterations, lowest 218,497 after 156,000, then rising with 30 to 65 s per 1,000 iterations |
+
+```
+Info:     iter=1 wires=1259075 overused=96654 overuse=117962 archfail=NA
+Info:     iter=8 wires=1380340 overused=23387 overuse=23762 archfail=NA
+Info:     iter=11 wires=1405175 overused=27243 overuse=27782 archfail=NA
+Info:     175000 |    37917     137082 |  393   607 |    220168|      65.00    1032.21|
+```
+
+The router2 heat maps show no single hot spot. Overuse is spread over the
+middle of the device and lies mostly on the span-2 vertical and span-6
+horizontal wires (10,031 and 8,143 units of overuse in the fifth iteration).
+By net, the seed engines hold the most congested nets (24,431), then the match
+engines (19,283), the ranker (10,063) and the projection units (5,082). The
+placement estimate misses both fabric clocks by a wide margin as well, about
+55 MHz for the 80 MHz processing clock.
+
+## Where this leaves the image
+
+- No run has routed the image. Both routers stall with a fifth to a third of
+  the first iteration's overuse left, so the image must shrink further or its
+  wiring must be brought closer together before a full run can finish. The
+  engines' own logic is the place to look, because they hold most of the
+  congested nets.
+- The copy regions cannot be honoured by nextpnr 0.11 as written. The static
+  placer does not finish legalising, the analytical placer's legaliser cannot
+  return a spread copy cell to its region, and binding the copies in the
+  pre-place script breaks packed clusters that the script cannot see.
+- No routed Fmax, hold figure or routed crossing delay exists.
+- The placement picture (`runs/pnr/placement_static_seed1.png`) is drawn
+  from a placement-only run (`--no-route --write`) of the static placer with
+  seed 1, which places exactly as the routed static runs (same wire length at
+  every refinement iteration). Copy cells are red, green and blue, the regions
+  yellow. Without the regions the three control copies mix in the top right
+  corner, and `flow/placement_check.py` fails on that placement as it must:
+
+```
+placement: control_copy_a: 0 of 1603 cells inside
+placement: control_copy_c: 283 of 1603 cells inside
+placement: right_lanes_copy_c: 10 of 408 cells inside
+placement: FAILED with 6468 errors
+```
