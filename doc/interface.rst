@@ -393,5 +393,6 @@ Where requests meet
      - Frames sent during the switch are marked invalid. The transmit side
        never stretches or cuts a frame; its frame counter runs on.
    * - Router reading a lane mailbox while the lane realigns
-     - The mailbox is cleared at the lane reset, so the router sees no
-       complete frame and counts a lane error for that event.
+     - The lane reset clears the mailbox header and stops the frame count,
+       while the mailbox words keep their contents. The router therefore sees
+       no new complete frame and counts a lane error for that event.
