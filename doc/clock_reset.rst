@@ -215,9 +215,8 @@ released on its own clock.
 The two resets with the most loads, the board reset of the processing domain
 (about 10,500 flip-flops) and the left lane reset (about 3,400), leave their
 synchronizers through a DCCA and run on global networks. In the fabric their
-trees took a large share of the routing of a full device. The global network
-adds insertion delay but no skew of concern to the release, which is already
-synchronous to the domain clock.
+trees took a large share of the routing of a full device. The release is
+still launched by the domain clock.
 
 .. list-table::
    :header-rows: 1
