@@ -55,11 +55,11 @@ older than the files around it; the run records in `runs/` say what was run.
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | 466ec82 |
 | Triplication survives synthesis | met | `check_tmr: PASS 100 triplicated groups, 2808 flip-flops in copies` | cf55592 |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
-| Fits the device | met, at 73% of LUT4 sites | 61,082 LUT4 sites, 45,428 flip-flops, 188 DP16KD, 88 MULT18X18D | cf55592 |
-| About 50,000 LUTs (customer estimate) | not met | 61,082 LUT4 sites | cf55592 |
+| Fits the device | met in packing, at 72% of LUT4 sites (routing open, known issue 1) | 60,934 LUT4 sites, 45,428 flip-flops, 188 DP16KD, 88 MULT18X18D | bd37cce |
+| About 50,000 LUTs (customer estimate) | not met | 60,934 LUT4 sites | bd37cce |
 | Each unit out of context a third faster than its clock | met except the ranker | ranker 96.1 MHz against 107; the others 116.6 to 180.8 MHz (`runs/units/record.md`) | 05dcf8c |
 | Copies placed in three separate regions | open, see known issue 1 | | 05dcf8c |
-| Closed at 80 MHz, hold too, on the committed seed and one of three others | open: placed, not routed | estimate after placement 55.4 MHz (proc_clk) and 76.1 MHz (lane clock); router2 stalls at 23,762 overused wires (`runs/pnr/record.md`) | 05dcf8c |
+| Closed at 80 MHz, hold too, on the committed seed and one of three others | open: placed, not routed | estimate after placement 53.1 MHz (proc_clk) and 78.4 MHz (lane clock); router2 stalls above 20,000 overused wires (`runs/pnr/record.md`) | bd37cce |
 | Fault campaign of the whole image with unchanged outputs | open (only the control block's own campaign exists) | 410 flips, no output change | b43d3f1 |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset | cf55592 |
 | 90% line coverage, netlist smoke test | open | | |
@@ -76,18 +76,20 @@ found by a check or by reasoning, with its reason.
    rises again; router1 stalls at about 218,000 unrouted arcs. The overuse is
    spread over the middle of the device, on span-2 and span-6 wires, and most
    of the congested nets belong to the seed and match engines and the ranker.
-   The placement estimate is 55.4 MHz for the 80 MHz processing clock and 76.1
-   MHz for the 120 MHz lane clock. With `flow/regions.py` the static placer
-   does not finish legalising and the analytical placer fails on a copy's
-   carry cell, because its legaliser searches only around the spread position;
-   binding the copies before placement stalled or crashed the placers, which
-   fits packed clusters that a pre-place script cannot see. Three routing attempts (router1 at 89%
-   of the logic sites, router2 at 89%, both routers at 78%) and three region
-   attempts are recorded in `runs/pnr/record.md`. No routed Fmax, hold or
-   crossing delay exists, so the crossing bounds and the 80 MHz closure are
+   Moving the two largest resets to global networks (commit bd37cce) did not
+   change this. The placement estimate is 53 to 55 MHz for the 80 MHz
+   processing clock and 76 to 78 MHz for the 120 MHz lane clock. With
+   `flow/regions.py` the static placer does not finish legalising and the
+   analytical placer fails on a copy's carry cell, because its legaliser
+   searches only around the spread position; binding the copies before
+   placement stalled or crashed the placers, which fits packed clusters that a
+   pre-place script cannot see. The routing attempts (router1 and router2 at
+   89% of the logic sites, both at 78%, and with the resets on globals) and the
+   region attempts are recorded in `runs/pnr/record.md`. No routed Fmax, hold
+   or crossing delay exists, so the crossing bounds and the 80 MHz closure are
    open.
-2. **LUT use above the estimate.** 61,082 LUT4 sites against 50,300 (commit
-   cf55592). The receive lanes take 11,715 against 6,000, the match engines
+2. **LUT use above the estimate.** 60,934 LUT4 sites against 50,300 (commit
+   bd37cce). At cf55592 the receive lanes take 11,715 against 6,000, the match engines
    15,884 against 11,200 and the ranker 7,074 against 3,500; the seed engines,
    projection units and router are below their estimates. Four reduction steps
    are recorded in `runs/synthesis/record.md`. The larger remaining items are

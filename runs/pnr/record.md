@@ -134,3 +134,31 @@ placement: control_copy_c: 283 of 1603 cells inside
 placement: right_lanes_copy_c: 10 of 408 cells inside
 placement: FAILED with 6468 errors
 ```
+
+## Resets on global networks (RTL of commit bd37cce)
+
+The two largest fabric nets were resets, `proc_board_rst` with 10,558 loads
+and `left_rst` with 3,355, both routed in the fabric because nextpnr promotes
+only clocks. Each now leaves its synchronizer through a DCCA, and nextpnr
+routes both on global networks:
+
+```
+Info:     promoting clock net proc_board_rst to global network
+Info:     promoting clock net left_rst to global network
+```
+
+The netlist needs 60,934 LUT4 sites. It did not help router2. With the
+static placer and seed 1, router2 started from about the same overuse and
+fell more slowly:
+
+| Iteration | overuse, resets in the fabric (05dcf8c) | overuse, resets on globals (bd37cce) |
+|---|---|---|
+| 1 | 117,962 | 123,087 |
+| 2 | 67,388 | 71,852 |
+| 3 | 44,179 | 50,119 |
+| 4 | 33,454 | 40,468 |
+| 6 | 25,026 | 34,334 |
+
+The placement estimate is 53.08 MHz for the processing clock and 78.41 MHz for
+the lane clock. The change stays in the image, because a reset with 10,000
+loads belongs on a global network, but it is not the cause of the congestion.
