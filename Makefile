@@ -6,6 +6,7 @@ SEEDS   ?= 1 2 3 4
 PLACER  ?= static
 REGIONS ?= flow/regions.py
 RUN     ?= seed$(SEED)
+ROUTER  ?= router1
 
 export TMPDIR := /tmp
 
@@ -91,7 +92,7 @@ faults:
 
 # FULL-SIZE RUNS
 pnr: synth
-	flow/pnr.sh $(BUILD)/synth/extender_top.json $(BUILD)/pnr/$(RUN) $(SEED) $(PLACER) $(REGIONS)
+	flow/pnr.sh $(BUILD)/synth/extender_top.json $(BUILD)/pnr/$(RUN) $(SEED) $(PLACER) $(REGIONS) $(ROUTER)
 	python3 flow/placement_picture.py $(BUILD)/pnr/$(RUN)/routed.json $(BUILD)/pnr/$(RUN)/placement.png
 	status=0; \
 	python3 flow/report.py $(BUILD)/pnr/$(RUN)/report.json $(BUILD)/pnr/$(RUN)/pnr.log \

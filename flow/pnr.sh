@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: pnr.sh NETLIST_JSON OUTPUT_DIR SEED [PLACER] [PRE_PLACE_SCRIPT|none]
+# Usage: pnr.sh NETLIST_JSON OUTPUT_DIR SEED [PLACER] [PRE_PLACE_SCRIPT|none] [ROUTER]
 set -eu
 
 netlist=$1
@@ -7,6 +7,7 @@ out=$2
 seed=$3
 placer=${4:-static}
 pre_place=${5:-$(dirname "$0")/regions.py}
+router=${6:-router1}
 lpf=$(dirname "$0")/../constraints/extender.lpf
 
 mkdir -p "$out"
@@ -18,7 +19,7 @@ regions=""
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$lpf" \
   --placer "$placer" --seed "$seed" $regions \
-  --router router2 \
+  --router "$router" \
   --report "$out/report.json" \
   --write "$out/routed.json" \
   --textcfg "$out/image.config" \

@@ -35,8 +35,8 @@ whole image with the triplication netlist check, packing for the device, and
 the planted-fault check (`tests/faults/table.tsv`, drawn by
 `scripts/plant_faults.py` before it was first run). Full-size runs are `make pnr`
 (one place and route; `SEED`, `PLACER` (static or heap), `REGIONS` (the
-pre-place script, or none) and `RUN` (the folder under `build/pnr`) choose the
-run), `make pnr-seeds` (four seeds) and `make release` (everything, plus the
+pre-place script, or none), `ROUTER` (router1 or router2) and `RUN` (the
+folder under `build/pnr`) choose the run), `make pnr-seeds` (four seeds) and `make release` (everything, plus the
 long simulations). `make unit-timing` times every unit alone.
 `make cases` regenerates the test vectors and default tables from the model.
 
@@ -59,7 +59,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | About 50,000 LUTs (customer estimate) | not met | 60,934 LUT4 sites | bd37cce |
 | Each unit out of context a third faster than its clock | met except the ranker | ranker 96.1 MHz against 107; the others 116.6 to 180.8 MHz (`runs/units/record.md`) | 05dcf8c |
 | Copies placed in three separate regions | open, see known issue 1 | | 05dcf8c |
-| Closed at 80 MHz, hold too, on the committed seed and one of three others | open: placed, not routed | estimate after placement 53.1 MHz (proc_clk) and 78.4 MHz (lane clock); router2 stalls above 20,000 overused wires (`runs/pnr/record.md`) | bd37cce |
+| Closed at 80 MHz, hold too, on the committed seed and one of three others | open: placed, not routed | estimate after placement 53.1 MHz (proc_clk) and 78.4 MHz (lane clock); router2 stalls above 20,000 overused wires, router1 was still converging when stopped (`runs/pnr/record.md`) | bd37cce |
 | Fault campaign of the whole image with unchanged outputs | open (only the control block's own campaign exists) | 410 flips, no output change | b43d3f1 |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset | cf55592 |
 | 90% line coverage, netlist smoke test | open | | |
@@ -77,17 +77,20 @@ found by a check or by reasoning, with its reason.
    spread over the middle of the device, on span-2 and span-6 wires, and most
    of the congested nets belong to the seed and match engines and the ranker.
    Moving the two largest resets to global networks (commit bd37cce) did not
-   change this. The placement estimate is 53 to 55 MHz for the 80 MHz
-   processing clock and 76 to 78 MHz for the 120 MHz lane clock. With
-   `flow/regions.py` the static placer does not finish legalising and the
-   analytical placer fails on a copy's carry cell, because its legaliser
-   searches only around the spread position; binding the copies before
-   placement stalled or crashed the placers, which fits packed clusters that a
-   pre-place script cannot see. The routing attempts (router1 and router2 at
-   89% of the logic sites, both at 78%, and with the resets on globals) and the
-   region attempts are recorded in `runs/pnr/record.md`. No routed Fmax, hold
-   or crossing delay exists, so the crossing bounds and the 80 MHz closure are
-   open.
+   help router2, but router1 then kept converging, from 287,204 to 134,510
+   unrouted arcs in 39 minutes, and was stopped while still falling. `make pnr`
+   therefore uses router1 again, and the next full-size run (`make pnr
+   REGIONS=none`) should be given several hours. The placement estimate is 53
+   to 55 MHz for the 80 MHz processing clock and 76 to 78 MHz for the 120 MHz
+   lane clock. With `flow/regions.py` the static placer does not finish
+   legalising and the analytical placer fails on a copy's carry cell, because
+   its legaliser searches only around the spread position; binding the copies
+   before placement stalled or crashed the placers, which fits packed clusters
+   that a pre-place script cannot see. The routing attempts (router1 and
+   router2 at 89% of the logic sites, both at 78%, and with the resets on
+   globals) and the region attempts are recorded in `runs/pnr/record.md`. No
+   routed Fmax, hold or crossing delay exists, so the crossing bounds and the
+   80 MHz closure are open.
 2. **LUT use above the estimate.** 60,934 LUT4 sites against 50,300 (commit
    bd37cce). At cf55592 the receive lanes take 11,715 against 6,000, the match engines
    15,884 against 11,200 and the ranker 7,074 against 3,500; the seed engines,

@@ -159,6 +159,17 @@ fell more slowly:
 | 4 | 33,454 | 40,468 |
 | 6 | 25,026 | 34,334 |
 
+router1 on the same placement did better than before. It went from 287,204
+arcs to 134,510 after 422,000 iterations (the earlier run stalled at 218,497),
+still falling by about 1,400 arcs a minute after 39 minutes of routing. It was
+stopped soon after, so whether it would have finished is not known.
+
+```
+Info:     422000 |   116244     305073 |  285   708 |    134510|       8.04    2318.96|
+```
+
 The placement estimate is 53.08 MHz for the processing clock and 78.41 MHz for
 the lane clock. The change stays in the image, because a reset with 10,000
-loads belongs on a global network, but it is not the cause of the congestion.
+loads belongs on a global network. It is not what stops router2, and router1
+may finish with it given a few more hours, so `flow/pnr.sh` uses router1 again
+by default (`ROUTER=router2` selects the other).
