@@ -137,11 +137,11 @@ found by a check or by reasoning, with its reason.
     model finds 0.944 of the tracks, below the 95% target, because the upstream
     limit of 24 stubs per layer drops stubs. The target is met at the nominal
     pileup of 12.
-12. **CI time close to the aim.** `.ci/run` took 18 minutes 23 seconds on a
-    fresh clone of commit 6affd8f with an empty HOME (13 checks passed, 0
-    failed), with place-and-route runs sharing the machine. Whole-image
-    synthesis (15 minutes) and the planted faults set the time, so a slower
-    machine can pass 20 minutes.
+12. **CI time close to the aim.** `.ci/run` on a fresh clone with an empty
+    HOME passed all 13 checks in 19 minutes 30 seconds on commit 1d24c45 (18
+    minutes 23 seconds on 6affd8f). Whole-image synthesis sets the time (19
+    minutes in that run, 15 in another), so a slower machine can pass 20
+    minutes.
 13. **Window set 1 is not exercised** by any vector case, and no case sends a
     projection to an engine without a store for its unit.
 14. **Repeated code.** The projection unit and seed engine share their vote
