@@ -735,7 +735,9 @@ Internal interfaces
 
 A memory between two stages belongs to its reader, which instantiates it. The
 writer drives a write interface and the reader keeps the fill count of every
-page in flip-flops. The writer pulses ``clear`` with the page it is about to
+page in flip-flops. The match engine keeps its stub page counts in LUT RAM
+instead, with a flip-flop per page that reads the page as empty until it is
+written after a reset. The writer pulses ``clear`` with the page it is about to
 fill together with its first write slot, because the previous event's last
 writes may still be on the shared bus at tick 0 of the window. The reader
 zeroes that page's count, and a write in the same tick goes to address 0.

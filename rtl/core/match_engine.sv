@@ -56,24 +56,33 @@ module match_engine #(
   // STUB MEMORY
   // The router fills one page at a time after clearing it, so a single running
   // count addresses the writes and each page keeps a copy of its final fill.
-  logic [6:0]  stub_fill [8];
+  // The copies are LUT RAM, which has no reset, so a page reads as empty
+  // until it has been written after the reset.
   logic [6:0]  stub_written;             // bit 6 marks a full page
+  logic [7:0]  stub_filled;              // page written since the reset
   logic [5:0]  stub_waddr;
   logic        stub_write;
+  logic [6:0]  stub_count;
+  logic [6:0]  stub_fill;                // copy of the page named by the strobe
   logic [8:0]  stub_raddr;
   logic [49:0] stub_rdata;
 
   assign stub_waddr = stub_clear ? 6'd0 : stub_written[5:0];
   assign stub_write = stub_we && (stub_clear || !stub_written[6]);
+  assign stub_count = 7'(stub_waddr) + 7'(stub_write);
 
   always_ff @(posedge clk)
     if (rst) begin
       stub_written <= '0;
-      for (int p = 0; p < 8; p++) stub_fill[p] <= '0;
+      stub_filled  <= '0;
     end else if (stub_clear || stub_write) begin
-      stub_written         <= 7'(stub_waddr) + 7'(stub_write);
-      stub_fill[stub_page] <= 7'(stub_waddr) + 7'(stub_write);
+      stub_written           <= stub_count;
+      stub_filled[stub_page] <= 1'b1;
     end
+
+  ram_lut #(.WIDTH(7), .DEPTH(8)) stub_fills (
+    .wclk(clk), .we(stub_clear || stub_write), .waddr(stub_page), .wdata(stub_count),
+    .raddr(sched.event_number[2:0]), .rdata(stub_fill));
 
   back_ram #(.WIDTH(36), .DEPTH(512)) stub_memory_low (
     .clk, .we(stub_write), .waddr({stub_page, stub_waddr}), .wdata(stub_code[35:0]),
@@ -89,13 +98,16 @@ module match_engine #(
   // stores in BLOCK_MASK are EBRs. They are read in the issue tick and reset
   // their output unless their unit is the one issued, and the word is
   // registered once more, so the EBR clock to output delay ends in a register.
+  // The LUT stores are read one tick later into a register that is cleared in
+  // the same way, so every store enters the select as a plain OR.
   logic [35:0] proj_rdata [UNITS];
   logic [2:0]  proj_fill [UNITS];          // fill of the page named by the strobe
   logic [UNITS-1:0] store_overflow;
-  logic [3:0]  proj_raddr;
+  logic [3:0]  lut_raddr;
   logic [UNITS-1:0] issue_select;          // one-hot unit being issued
+  /* verilator lint_off UNUSEDSIGNAL */  // only the LUT stores use it
   logic [UNITS-1:0] select_1;              // the same one tick later
-  logic [UNITS-1:0] proj_select;           // and two ticks later
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  block_raddr;
   logic [35:0] block_read;
   logic [35:0] block_word;
@@ -133,9 +145,13 @@ module match_engine #(
           .clk, .we(write), .waddr({pj_page[u], fill[1:0]}), .wdata(pj_word[u]),
           .clear(!issue_select[u]), .raddr(block_raddr), .rdata(proj_rdata[u]));
       end else begin : g_lut
+        logic [35:0] read;
+
         ram_lut #(.WIDTH(36), .DEPTH(16)) store (
           .wclk(clk), .we(write), .waddr({pj_page[u], fill[1:0]}), .wdata(pj_word[u]),
-          .raddr(proj_raddr), .rdata(proj_rdata[u]));
+          .raddr(lut_raddr), .rdata(read));
+
+        always_ff @(posedge clk) proj_rdata[u] <= select_1[u] ? read : 36'd0;
       end
     end else begin : g_absent
       /* verilator lint_off UNUSEDSIGNAL */
@@ -148,7 +164,7 @@ module match_engine #(
     end
   end
 
-  // Projection word of the issued unit, as an AND-OR over the stores
+  // Projection word of the issued unit, as an OR over the stores
   logic [35:0] proj_word;
 
   always_comb begin
@@ -162,7 +178,7 @@ module match_engine #(
   always_comb begin
     proj_word = block_word;
     for (int u = 0; u < UNITS; u++)
-      if (UNIT_MASK[u] && !BLOCK_MASK[u]) proj_word |= proj_select[u] ? proj_rdata[u] : 36'd0;
+      if (UNIT_MASK[u] && !BLOCK_MASK[u]) proj_word |= proj_rdata[u];
   end
 
   // WINDOW SETUP
@@ -175,15 +191,11 @@ module match_engine #(
   logic [2:0]        next_fill [UNITS];
   logic [UNITS-1:0]  next_units;          // units with projections
   logic [UNITS-1:0]  next_first;          // first of them, one-hot
-  logic [1:0]        next_first_last;     // its last slot
+  logic [1:0]        next_first_stop;     // its fill modulo 4
   logic [4:0]        next_total;
   logic [6:0]        next_spare;          // window ticks left after the first projection
   logic [UNITS-1:0]  fill_units, fill_first;
-  logic [1:0]        fill_first_last;
-
-  function automatic logic [1:0] last_slot(input logic [1:0] fill);
-    return {fill[1] ~^ fill[0], !fill[0]};
-  endfunction
+  logic [1:0]        fill_first_stop;
 
   function automatic logic [UNITS-1:0] first_of(input logic [UNITS-1:0] units);
     logic [UNITS-1:0] below;
@@ -195,9 +207,9 @@ module match_engine #(
   always_comb begin
     for (int u = 0; u < UNITS; u++) fill_units[u] = next_fill[u] != 0;
     fill_first      = first_of(fill_units);
-    fill_first_last = '0;
+    fill_first_stop = '0;
     for (int u = 0; u < UNITS; u++)
-      if (UNIT_MASK[u]) fill_first_last |= fill_first[u] ? last_slot(next_fill[u][1:0]) : 2'd0;
+      if (UNIT_MASK[u]) fill_first_stop |= fill_first[u] ? next_fill[u][1:0] : 2'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -205,7 +217,7 @@ module match_engine #(
     setup_2 <= !rst && setup_1;
     if (sched.start) begin
       next_page  <= sched.event_number[2:0];
-      next_stubs <= stub_fill[sched.event_number[2:0]];
+      next_stubs <= stub_filled[sched.event_number[2:0]] ? stub_fill : 7'd0;
       for (int u = 0; u < UNITS; u++) next_fill[u] <= proj_fill[u];
     end
     if (setup_1) begin
@@ -213,7 +225,7 @@ module match_engine #(
                        + 5'(next_fill[3]) + 5'(next_fill[4]) + 5'(next_fill[5]);
       next_units      <= fill_units;
       next_first      <= fill_first;
-      next_first_last <= fill_first_last;
+      next_first_stop <= fill_first_stop;
       {next_long, next_spare} <= 8'(WINDOW) - {1'b0, next_stubs};
     end
   end
@@ -229,7 +241,8 @@ module match_engine #(
   logic [5:0]        stub_number;
   logic [6:0]        stub_next;
   logic [1:0]        issue_slot;
-  logic [1:0]        slot_last;
+  logic [1:0]        slot_next;
+  logic [1:0]        slot_stop;           // the slot after the unit's last, modulo 4
   logic [UNITS-1:0]  units_left;          // units after the current one with projections
   logic [4:0]        pending;             // projections not yet started
   logic [6:0]        spare;
@@ -238,8 +251,8 @@ module match_engine #(
   logic              next_fits;
   logic              advance;
   logic [UNITS-1:0]  unit_first;
-  logic [1:0]        walk_last [UNITS];   // last slot of every unit in this walk
-  logic [1:0]        first_last;
+  logic [1:0]        walk_stop [UNITS];   // slot_stop of every unit in this walk
+  logic [1:0]        first_stop;
   logic [4:0]        dropped;
 
   assign stub_next   = 7'(stub_number) + 7'd1;
@@ -247,14 +260,15 @@ module match_engine #(
   assign spare_after = {1'b0, spare} - {1'b0, stubs};
   assign next_fits   = !spare_after[7];
   assign advance     = issue_valid && last_stub && pending != 0 && next_fits;
+  assign slot_next   = issue_slot + 2'd1;
 
   // Next unit with projections
   assign unit_first = first_of(units_left);
 
   always_comb begin
-    first_last = '0;
+    first_stop = '0;
     for (int u = 0; u < UNITS; u++)
-      if (UNIT_MASK[u]) first_last |= unit_first[u] ? walk_last[u] : 2'd0;
+      if (UNIT_MASK[u]) first_stop |= unit_first[u] ? walk_stop[u] : 2'd0;
   end
 
   always_ff @(posedge clk)
@@ -269,10 +283,10 @@ module match_engine #(
         spare        <= next_spare;
         stub_number  <= '0;
         issue_slot   <= '0;
-        slot_last    <= next_first_last;
+        slot_stop    <= next_first_stop;
         issue_select <= next_first;
         units_left   <= next_units & ~next_first;
-        for (int u = 0; u < UNITS; u++) walk_last[u] <= last_slot(next_fill[u][1:0]);
+        for (int u = 0; u < UNITS; u++) walk_stop[u] <= next_fill[u][1:0];
         pending      <= next_total - 5'd1;
         issue_valid  <= next_stubs != 0 && next_total != 0 && !next_long;
       end else if (issue_valid) begin
@@ -280,11 +294,11 @@ module match_engine #(
         if (advance) begin
           pending <= pending - 5'd1;
           spare   <= spare_after[6:0];
-          if (issue_slot != slot_last) begin
-            issue_slot <= {issue_slot[1] ^ issue_slot[0], !issue_slot[0]};
+          if (slot_next != slot_stop) begin
+            issue_slot <= slot_next;
           end else begin
             issue_slot   <= '0;
-            slot_last    <= first_last;
+            slot_stop    <= first_stop;
             issue_select <= unit_first;
             units_left   <= units_left & ~unit_first;
           end
@@ -313,8 +327,8 @@ module match_engine #(
   end
 
   // COMPARISON PIPELINE
-  // The projection stores are read two ticks after the issue, so the word
-  // arrives with the stub codeword and is not carried through two stages.
+  // The projection word arrives two ticks after the issue, together with the
+  // stub codeword, so it is not carried through two stages.
   typedef struct packed {
     logic        valid;
     logic        clear;
@@ -336,15 +350,13 @@ module match_engine #(
 
   assign proj_word_2 = proj_word;
   logic [49:0] code_2;
-  logic [1:0]  slot_1, slot_2;
+  logic [1:0]  slot_1;
 
   always_ff @(posedge clk) begin
     tag_1       <= {issue_valid, issue_clear, stub_number == 0, last_stub, issue_page[1:0], issue_unit};
     select_1    <= issue_select;
     slot_1      <= issue_slot;
     tag_2       <= tag_1;
-    proj_select <= select_1;
-    slot_2      <= slot_1;
     code_2      <= stub_rdata;
     if (rst) begin
       tag_1 <= '0;
@@ -353,7 +365,7 @@ module match_engine #(
   end
 
   assign block_raddr = {issue_page[1:0], issue_slot};
-  assign proj_raddr  = {tag_2.page, slot_2};
+  assign lut_raddr   = {tag_1.page, slot_1};
 
   // Stub decode
   logic [42:0] stub_data;
@@ -454,13 +466,17 @@ module match_engine #(
     .single_error(window_single), .double_error(window_double));
 
   // Only residuals within 256 of zero can pass, so the absolute values and
-  // window tests use the low bits and a range flag.
+  // window tests use the low bits and a range flag. The z window is a multiple
+  // of 8, so |dz| is kept as whole eighths and a flag for a remainder. For a
+  // negative dz the complement of dz >>> 3 gives the eighths and the flag is
+  // always set, which spares the negation.
   logic [7:0]  window_phi_6;
   logic [3:0]  window_z_6;
   logic        window_single_6, window_double_6;
   logic        phi_near_6, z_near_6;
   logic [8:0]  dphi_abs_6;
-  logic [7:0]  dz_abs_6;
+  logic [3:0]  dz_eighths_6;
+  logic        dz_rest_6;
   logic [6:0]  index_6;
   logic [5:0]  number_6;
 
@@ -473,7 +489,8 @@ module match_engine #(
     phi_near_6      <= dphi_5[15:8] == {8{dphi_5[8]}};
     z_near_6        <= dz_5[13:7] == {7{dz_5[7]}};
     dphi_abs_6      <= dphi_5[8] ? 9'(-dphi_5[8:0]) : dphi_5[8:0];
-    dz_abs_6        <= dz_5[7] ? 8'(-dz_5[7:0]) : dz_5[7:0];
+    dz_eighths_6    <= dz_5[6:3] ^ {4{dz_5[7]}};
+    dz_rest_6       <= dz_5[7] || dz_5[2:0] != 3'd0;
     index_6         <= index_5;
     number_6        <= number_5;
     if (rst) begin
@@ -492,7 +509,7 @@ module match_engine #(
   always_ff @(posedge clk) begin
     tag_7    <= tag_6;
     pass_7   <= phi_near_6 && z_near_6 && dphi_abs_6 <= {1'b0, window_phi_6}
-                && dz_abs_6 <= {1'b0, window_z_6, 3'b000};
+                && {dz_eighths_6, dz_rest_6} <= {window_z_6, 1'b0};
     score_7  <= dphi_abs_6[7:0];
     index_7  <= index_6;
     number_7 <= number_6;

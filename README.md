@@ -91,11 +91,12 @@ found by a check or by reasoning, with its reason.
    globals) and the region attempts are recorded in `runs/pnr/record.md`. No
    routed Fmax, hold or crossing delay exists, so the crossing bounds and the
    80 MHz closure are open.
-2. **LUT use above the estimate.** 60,934 LUT4 sites against 50,300 (commit
-   bd37cce). At cf55592 the receive lanes take 11,715 against 6,000, the match engines
-   15,884 against 11,200 and the ranker 7,074 against 3,500; the seed engines,
-   projection units and router are below their estimates. Four reduction steps
-   are recorded in `runs/synthesis/record.md`. The larger remaining items are
+2. **LUT use above the estimate.** 59,775 LUT4 sites against 50,300 (d9e6dff
+   with the match engine trimmed, 76% of the logic cells). The receive lanes
+   take 11,752 against 6,000, the match engines 14,784 against 11,200 and the
+   ranker 7,070 against 3,500; the seed engines, projection units and router
+   are below their estimates. The reduction steps are recorded in
+   `runs/synthesis/record.md`. The larger remaining items are
    the ranker's sorted-list multiplexers and its twelve candidate-store copies,
    and each transmit lane's byte select (about 225 LUT4, set by the page
    interface of the frame builder).

@@ -113,3 +113,51 @@ and the projection units grew by a few hundred sites with no change to their
 RTL besides the read enables, which is within the spread that small edits
 cause after ABC. The image is still 10,800 sites above the estimate, mostly in
 the receive lanes, the match engines and the ranker.
+
+## Fourth run: match engine trimmed (RTL of commit d9e6dff and the change)
+
+The match engine alone was taken apart by removing one piece of logic at a
+time from a trial netlist and counting what went with it. Four changes
+followed, described in `tb/core/back/README.rst`: the LUT RAM projection
+stores feed cleared registers in their own slices so that the store select is
+a plain OR, the stub page fills moved into LUT RAM with a written flag per
+page, the issue walk keeps slot counts modulo 4, and the z window is tested in
+eighths. The engine's outputs are unchanged tick for tick. The unit benches,
+`tb/core/back/run.sh selftest` and `tb/top/run.sh ci` pass with the same
+counts and logs as before, and `check_tmr` passes on the new netlist.
+
+Both netlists come from `flow/synth.sh extender_top` and were packed with
+`nextpnr-ecp5 --pack-only` and the real LPF. LUT4 sites per instance from
+`flow/unit_area.py`:
+
+| Instance | d9e6dff | With the change | Estimate |
+|---|---|---|---|
+| Receive lanes (24) | 11,734 | 11,752 | 6,000 |
+| Match engines (16) | 16,099 | 14,784 | 11,200 |
+| Seed engines (12) | 11,528 | 11,650 | 14,400 |
+| Ranker | 6,993 | 7,070 | 3,500 |
+| Projection units (6) | 2,478 | 2,460 | 5,400 |
+| Router | 2,592 | 2,572 | 4,000 |
+| Frame builder and transmit sides | 4,914 | 4,890 | 1,600 |
+| Control | 4,400 | 4,401 | 4,200 |
+| Total | 60,934 | 59,775 | 50,300 |
+
+```
+d9e6dff
+Info:     Total LUT4s:     60934/83640    72%
+Info:      Total DFFs:     45428/83640    54%
+Info: 	        TRELLIS_COMB:   65483/  83640    78%
+with the change
+Info:     Total LUT4s:     59775/83640    71%
+Info:      Total DFFs:     46330/83640    55%
+Info: 	              DP16KD:     188/    208    90%
+Info: 	        TRELLIS_COMB:   64206/  83640    76%
+```
+
+The engines give up 1,315 sites and take 902 more flip-flops, most of them the
+store registers. Out of context every store register is placed in the tile of
+its DPR16X4, where the flip-flops were unused. The seed engines and the ranker
+moved by about 100 sites with no change to their RTL, which is the spread that
+ABC gives. Synthesis took 22 minutes (1,327 s). The whole image was not placed
+or routed with the change, so whether the middle of the device routes now is
+not known.
