@@ -177,9 +177,13 @@ Clock domain crossings
        reads stable data. The count arrives within 3 processing ticks.
    * - Output frame pages
      - processing, lane
-     - two pages in flip-flops, 2-bit Gray page count through two flip-flops
+     - two pages, fields and payload CRC in flip-flops, payload in three
+       EBRs per side written on the processing clock and read on the lane
+       clock, 2-bit Gray page count through two flip-flops
      - a page is rewritten two events after it was loaded. The count arrives
-       within 4 processing ticks, as budgeted in the latency table.
+       within 4 processing ticks, as budgeted in the latency table. The
+       payload and its CRC follow the count by up to 6 processing ticks
+       (75 ns), see below.
    * - SPI command and reply
      - SPI, processing
      - toggle request and acknowledge through two flip-flops each, command and
@@ -198,6 +202,21 @@ Clock domain crossings
      - any, each domain
      - ``reset_sync``, three flip-flops
      - asynchronous assertion, release after three domain clocks
+
+The output page is the one crossing whose data arrives after its Gray count.
+The frame builder advances the count and loads the fields word in the tick in
+which it takes the candidates, and it writes the six payload chunks into the
+transmit sides' EBRs in the next six ticks, the payload CRC with the last.
+The transmit side picks the page at frame count 55, at least two lane ticks
+after the Gray count changed. It takes the payload CRC at frame count 6 and
+issues its first payload read at frame count 8, so nothing of the page is read
+earlier than 13 lane ticks (108 ns) after the Gray count changed, 33 ns after
+the last write. The count is not held back until the payload is written,
+because the pick would then miss it and the latency would grow by a frame.
+The simulation model of the RAM (``ram_dual_clock``) raises an error on any
+read less than two read clocks after the write of its word, so every testbench
+that includes the transmit sides checks this margin. ``tb/lane/run.sh bad``
+shows the error on a read one read clock after the write.
 
 The routed maximum delay of every crossing is listed by ``flow/report.py``
 (section "Crossings and asynchronous paths"). Every one must stay below one

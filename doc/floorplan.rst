@@ -93,8 +93,9 @@ Lanes and engines
 * The seed engines take layers 1 and 2 (left lanes) and are expected in the left
   half, the match engines take layers 3 and 4 (right lanes) and the right half.
   The projection units sit between them.
-* The ranker and frame builder sit near the bottom centre, because the output
-  frame pages feed transmit lanes on both sides.
+* The ranker and frame builder sit near the bottom centre, because the frame
+  builder writes the page EBRs and CRC words of the transmit lanes on both
+  sides.
 * Each of the 28 engines votes the three sequencer copies locally. The three
   distribution trees start in the three control regions at the top and run down
   through the middle, so they stay apart until the engine that votes them.

@@ -142,11 +142,19 @@ ahead of use, so the disparity loop is a single multiplexer. K28.5 is the only
 control character the side sends, so the encoder in ``tx_lane`` handles only
 that one. It differs from D.28 only in bit i of its 6-bit block at negative
 disparity, and its 4-bit block is 1010 or 0101.
-Payload bytes are read directly from the page flip-flops through a one-hot
-select, so the page must stay unchanged until count 52, which holds because a
-page is rewritten two events after it is loaded. Lane ``2j`` sends bits 287:144
-and lane ``2j+1`` bits 143:0 of pair j, which is bits ``1151 - 144 l`` down of
-the page for lane l.
+Payload bytes are read from the side's three page RAMs, which the frame
+builder writes on the processing clock (``specification.rst``, internal
+interfaces). RAM r holds the bytes r, r + 3, r + 6 and so on of the side's
+lanes at address ``{page, chunk}``. A RAM that is not read clears its output
+register, so a lane ORs the three words with its header, CRC and comma terms
+and needs no payload select. The RAM clock-to-output leaves too little of the
+tick for that OR, so the words are registered once more in the fabric and
+every read is issued one tick ahead of the other selects. The RAM and chunk of
+a read are registered from the count one further tick ahead, and a counter
+load in the tick before the read replaces them, so the bytes follow a load
+exactly as the selects do. The last payload read is at count 50, and a page is
+rewritten two events after it is loaded. Lane ``2j`` sends bits 287:144 and
+lane ``2j+1`` bits 143:0 of pair j.
 
 The lane CRC is composed as the CRC of header bytes 1 to 4 with the lane field
 at 0, advanced over 144 zero bits, XOR a per-lane constant for the lane field,
@@ -226,7 +234,7 @@ I/O primitives need pads, so they are left out of these runs.
    * - Unit
      - LUT4
      - CCU2C
-     - Distributed RAM
+     - RAM
      - Flip-flops
      - LUT4 sites
      - Fmax (MHz)
@@ -238,16 +246,16 @@ I/O primitives need pads, so they are left out of these runs.
      - 517
      - 170.4
    * - ``tx_side_core`` (four lanes)
-     - 1563
+     - 811
      - 16
-     - 0
-     - 438
-     - 1595
-     - 167.3
+     - 3 DP16KD
+     - 504
+     - 843
+     - 179.7
 
 LUT4 sites count 2 per CCU2C and 6 per DPR16X4, and the counts include the
 ``tmr_cell`` copies. Seeds 2 and 3 give 190.0 and 190.0 MHz for the receive
-lane and 166.1 and 172.8 MHz for the transmit side. The slowest receive path
+lane and 168.2 and 172.4 MHz for the transmit side. The slowest receive path
 runs from the voted lock state through the alignment next-state logic.
 
 Both units are still above their budgets (about 250 LUT4 sites per receive
@@ -255,13 +263,14 @@ lane and 800 per transmit side). In the receive lane the mailbox takes 107
 sites (54 of distributed RAM, 36 LUT4 of write multiplexer and 17 of status
 read multiplexer), the triplicated state 51 LUT4 for its voters, the decoder
 about 65 LUT4 and the gearbox with its comma search about 60. In the transmit
-side each lane selects one of 36 page bytes with a one-hot AND-OR of about
-225 LUT4, because the output pages are flip-flops and both pages must
-be readable. With LUT4 only, 42 one-hot terms need 28 LUT4 per bit, and a
-binary multiplexer needs more.
+side a lane's byte select is now an OR of three RAM words and three pairs of
+header, CRC and comma terms, about 40 LUT4 per lane. With the flip-flop pages
+it was a one-hot AND-OR over 36 page bytes of about 225 LUT4.
 
 The lane units were reduced from 717 to 517 LUT4 sites per receive lane and
-from 1642 to 1595 per transmit side without a change at their ports.
+from 1642 to 1595 per transmit side without a change at their ports. The
+transmit side then went from 1595 to 843 sites when its payload pages moved
+into block RAM, which changed its ports (``runs/units/record.md``).
 
 .. list-table:: Reduction by change, receive lane (LUT4 sites, measured after each step)
    :header-rows: 1
@@ -287,9 +296,19 @@ with code, disparity, CRC and framing errors, stray control characters,
 idles and noise, through a model of the eye that follows the delay controls,
 with lane and processing resets in traffic. The transmit side gets random
 pages, page counts and reference strobes with jitter, gaps and extra
-strobes, and lane resets. Each run lasts a million lane ticks. The runs
-against commit 2c01e7a found no difference, and a planted one-tick
-difference is caught.
+strobes, and lane resets. Each run lasts a million lane ticks. A planted
+one-tick difference is caught.
+
+The transmit side is compared with revision d9e6dff, the last one that read
+the pages as flip-flops, because its ports differ from the current ones. The
+bench loads the reference's flip-flop pages and writes the same data through
+the design's RAM port at the frame builder's timing, a new page 40 processing
+ticks or more after the last. No page is written in the 64 lane ticks after a
+counter load. The frame stretched by a load reads its page for up to 47 more
+ticks, and a rewrite of that page would reach the reference at once and the
+design a few ticks later, so their running disparity would differ from there
+on. That frame is lost at the receiver with either design. The last runs,
+both units against d9e6dff, found no difference.
 
 Testbenches
 -----------

@@ -773,24 +773,38 @@ zeroes that page's count, and a write in the same tick goes to address 0.
      - match engine
      - ranker
      - ``clear``, ``we``, ``page[1:0]``, ``result[23:0]``
-   * - Output frame pages (2, flip-flops)
+   * - Output frame pages (2, three EBRs per transmit side)
      - frame builder
      - transmit sides
-     - per page ``payload[1151:0]`` (``{c0, ..., c11}``), ``crc[63:0]``
-       (payload CRC-8 of lanes 7 to 0), ``fields[31:0]``, and the Gray count
-       ``seq[1:0]`` of completed pages
+     - ``we``, ``addr[3:0]`` (``{page, chunk}``) and ``data[23:0]`` of every
+       lane; per page in flip-flops ``crc[63:0]`` (payload CRC-8 of lanes 7
+       to 0) and ``fields[31:0]``; the Gray count ``seq[1:0]`` of completed
+       pages
 
-The output frame pages are flip-flops rather than EBRs. The ranker finishes
-its list 6 ticks before the frame must be published, which is too short to
-write twenty buffer words, so the frame builder loads a whole page in one
-tick. A page is rewritten two events after it was loaded, so the transmit
-sides read it as stable data. The fields word is ``{bx[11:0], orbit, valid,
-count[3:0], rx_time[9:0], 3'b0, no_reference}``, where ``no_reference`` is set
-when the router refused the reference lane's frame of the event, and the
-transmit side then sends stamp 0. The payload CRC of a lane covers its 18
-payload bytes with initial value 0. The transmit side computes the CRC-8 of
-header bytes 1 to 4, advances it over 144 zero bits and adds the payload CRC,
-which by linearity equals the CRC over bytes 1 to 4 and 6 to 23.
+The ranker finishes its list 6 ticks before the frame must be published and
+holds the candidates for one tick only, which is too short to write twenty
+buffer words. The frame builder therefore takes all twelve candidates into
+flip-flops in that tick, loads the page's fields word and advances the Gray
+count in the same tick. In the six ticks after it, the payload goes to the
+transmit sides in chunks of 24 bits per lane, chunk k being bits
+``143 - 24 k`` down to ``120 - 24 k`` of the lane payload. Each side keeps the
+payload of its four lanes in three EBRs written on the processing clock and
+read on its own lane clock. EBR r holds the bytes r, r + 3, r + 6 and so on of
+the four lanes, one 32-bit word per chunk at address ``{page, chunk}`` with
+the side's first lane in the top byte. The payload CRC of every lane is
+accumulated over the six chunks as they are written and is loaded into the
+page's CRC word with the last chunk.
+
+A page is rewritten two events after it was loaded, so the transmit sides
+read it as stable data. The payload and its CRC arrive after the Gray count,
+and the crossing rule that keeps them ahead of the first read is in the clock
+and reset plan. The fields word is ``{bx[11:0], orbit, valid, count[3:0],
+rx_time[9:0], 3'b0, no_reference}``, where ``no_reference`` is set when the
+router refused the reference lane's frame of the event, and the transmit side
+then sends stamp 0. The payload CRC of a lane covers its 18 payload bytes with
+initial value 0. The transmit side computes the CRC-8 of header bytes 1 to 4,
+advances it over 144 zero bits and adds the payload CRC, which by linearity
+equals the CRC over bytes 1 to 4 and 6 to 23.
 
 The router encodes the SECDED code once per layer stream. Receive lanes hand
 frames to the router through a mailbox of two frame pages. Each page holds

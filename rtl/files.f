@@ -2,6 +2,7 @@ rtl/common/extender_pkg.sv
 rtl/common/secded_pkg.sv
 rtl/control/control_pkg.sv
 rtl/lane/lane_pkg.sv
+rtl/common/ram_dual_clock.sv
 rtl/common/ram_lut.sv
 rtl/common/ram_sdp.sv
 rtl/common/ram_tdp.sv

@@ -47,7 +47,9 @@ module extender_core
   output logic [N_SEED+N_PROJ+N_MATCH:0]    truncation,
 
   // OUTPUT FRAME PAGES
-  output logic [1151:0]                     fb_payload [2],
+  output logic                              fb_we,
+  output logic [3:0]                        fb_waddr,
+  output logic [23:0]                       fb_wdata [8],
   output logic [63:0]                       fb_crc [2],
   output logic [31:0]                       fb_fields [2],
   output logic [1:0]                        fb_seq
@@ -188,7 +190,7 @@ module extender_core
     .frame_bx, .frame_orbit,
     .ev_we, .ev_page, .ev_rx_time,
     .cand, .cand_count,
-    .fb_payload, .fb_crc, .fb_fields, .fb_seq);
+    .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq);
 
   assign truncation = {rank_truncated, match_truncated, projection_truncated, seed_truncated};
 

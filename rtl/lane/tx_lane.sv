@@ -6,9 +6,8 @@ module tx_lane
 ) (
   input  logic         clk,
   input  logic         rst,
-  input  logic [143:0] payload [2],       // this lane's slice of each page, first byte on top
+  input  logic [7:0]   payload [3],       // byte of each page RAM, zero unless read
   input  logic [7:0]   payload_crc [2],
-  input  logic [17:0]  sel_payload [2],   // one-hot payload byte of each page
   input  logic [31:0]  header,            // bytes 1 to 4 with the lane number field at 0
   input  logic [3:0]   sel_header,
   input  logic         sel_crc,
@@ -38,20 +37,17 @@ module tx_lane
     else     crc <= header_crc ^ LANE_CRC ^ (crc_usable ? payload_crc[crc_page] : 8'h00);
 
   // BYTE SELECT
-  // The selects are one-hot, so every byte is an AND-OR of 42 terms. Two terms fit
-  // one LUT, and the pairs are kept so that the OR tree above them stays balanced.
-  (* keep *) logic [7:0] pair [21];
+  // The header, CRC and comma terms go in pairs of two per LUT. The payload RAMs
+  // give zero when they are not read, so their words are only ORed in.
+  (* keep *) logic [7:0] pair [3];
 
   always_comb begin
-    for (int i = 0; i < 18; i++)
-      pair[i] = ({8{sel_payload[0][i]}} & payload[0][143 - 8 * i -: 8])
-              | ({8{sel_payload[1][i]}} & payload[1][143 - 8 * i -: 8]);
     for (int h = 0; h < 2; h++)
-      pair[18 + h] = ({8{sel_header[2 * h]}} & (header[31 - 16 * h -: 8] | LANE_FIELD[31 - 16 * h -: 8]))
-                   | ({8{sel_header[2 * h + 1]}} & (header[23 - 16 * h -: 8] | LANE_FIELD[23 - 16 * h -: 8]));
-    pair[20] = ({8{sel_crc}} & crc) | (sel_k ? K28_5 : 8'h00);
-    byte_next = '0;
-    for (int i = 0; i < 21; i++) byte_next |= pair[i];
+      pair[h] = ({8{sel_header[2 * h]}} & (header[31 - 16 * h -: 8] | LANE_FIELD[31 - 16 * h -: 8]))
+              | ({8{sel_header[2 * h + 1]}} & (header[23 - 16 * h -: 8] | LANE_FIELD[23 - 16 * h -: 8]));
+    pair[2] = ({8{sel_crc}} & crc) | (sel_k ? K28_5 : 8'h00);
+    byte_next = pair[0] | pair[1] | pair[2];
+    for (int r = 0; r < 3; r++) byte_next |= payload[r];
   end
 
   always_ff @(posedge clk or posedge rst)

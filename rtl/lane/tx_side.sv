@@ -9,7 +9,10 @@ module tx_side #(
   output logic [3:0]      serial_out,
   input  logic [9:0]      lane_time,
   input  logic            ref_strobe,
-  input  logic [1151:0]   fb_payload [2],
+  input  logic            fb_clk,
+  input  logic            fb_we,
+  input  logic [3:0]      fb_waddr,
+  input  logic [23:0]     fb_wdata [8],
   input  logic [63:0]     fb_crc [2],
   input  logic [31:0]     fb_fields [2],
   input  logic [1:0]      fb_seq,
@@ -20,8 +23,8 @@ module tx_side #(
   logic [3:0] out_bits [4];
 
   tx_side_core #(.FIRST_LANE(FIRST_LANE), .TX_FRAME_OFFSET(TX_FRAME_OFFSET)) core (
-    .sclk, .lane_rst, .out_bits, .lane_time, .ref_strobe, .fb_payload, .fb_crc, .fb_fields,
-    .fb_seq, .aligned, .mismatch_pulse);
+    .sclk, .lane_rst, .out_bits, .lane_time, .ref_strobe, .fb_clk, .fb_we, .fb_waddr, .fb_wdata,
+    .fb_crc, .fb_fields, .fb_seq, .aligned, .mismatch_pulse);
 
   // OUTPUT GEARING
   for (genvar l = 0; l < 4; l++) begin : lane

@@ -17,7 +17,10 @@ module tx_side_core
   output logic [3:0]      out_bits [4],   // bit 3 is sent first
   input  logic [9:0]      lane_time,
   input  logic            ref_strobe,
-  input  logic [1151:0]   fb_payload [2],
+  input  logic            fb_clk,         // processing clock of the page write port
+  input  logic            fb_we,
+  input  logic [3:0]      fb_waddr,
+  input  logic [23:0]     fb_wdata [8],
   input  logic [63:0]     fb_crc [2],
   input  logic [31:0]     fb_fields [2],
   input  logic [1:0]      fb_seq,
@@ -155,7 +158,6 @@ module tx_side_core
   logic [5:0]  upcoming;
   logic        sel_k, sel_crc;
   logic [3:0]  sel_header;
-  logic [17:0] sel_payload [2];
   logic        enc_now, enc_even;
   logic [4:0]  gear;
 
@@ -195,32 +197,93 @@ module tx_side_core
       sel_k       <= 1'b0;
       sel_crc     <= 1'b0;
       sel_header  <= '0;
-      sel_payload[0] <= '0;
-      sel_payload[1] <= '0;
     end else begin
       sel_k   <= upcoming[5] && upcoming[4:0] == 5'd0;
       sel_crc <= upcoming[5] && upcoming[4:0] == 5'd5;
       for (int h = 0; h < 4; h++)
         sel_header[h] <= upcoming[5] && upcoming[4:0] == 5'(h + 1);
-      for (int p = 0; p < 2; p++)
-        for (int i = 0; i < 18; i++)
-          sel_payload[p][i] <= upcoming[5] && upcoming[4:0] == 5'(i + 6) && usable && page == p[0];
     end
 
+  // PAYLOAD PAGES
+  // Block RAM r holds bytes r, r + 3 and so on up to r + 15 of the side's four
+  // lanes, one word per chunk at address {page, chunk}, the first lane on top.
+  // A RAM that is not read in a tick clears its read register, so a lane takes
+  // the OR of the three words. The RAM output is too slow for the OR in the
+  // same tick, so the words are registered once more and the read is issued a
+  // tick ahead of the other selects. Its RAM and chunk are planned one further
+  // tick ahead from the count, and a counter load in between replaces the plan.
+  function automatic logic [5:0] read_plan(input int tick);   // {chunk, one-hot RAM}
+    logic [5:0] char;
+    int         index;
+    char  = char_at(tick % 60);
+    index = int'(char[4:0]) - 6;
+    if (char[5] && index >= 0) return {3'(index / 3), 3'(1 << (index % 3))};
+    return 6'd0;
+  endfunction
+
+  localparam logic [5:0] LOAD_PLAN = read_plan(LOAD_COUNT + 4);
+
+  logic       loading, picking;
+  logic [5:0] plan, plan_q, read;
+
+  assign loading = !loaded && ref_strobe;
+
+  always_comb begin
+    plan = read_plan(LOAD_COUNT + 5);
+    if (!loading) begin
+      plan = '0;
+      for (int t = 0; t < 60; t++)
+        if (count == 6'(t)) plan = read_plan(t + 6);
+    end
+  end
+
+  always_ff @(posedge sclk or posedge lane_rst)
+    if (lane_rst) begin
+      plan_q  <= '0;
+      picking <= 1'b0;
+    end else begin
+      plan_q  <= plan;
+      picking <= count_next == 6'(PICK_COUNT);
+    end
+
+  // A load in the pick tick finds the side not loaded, so that pick is unusable.
+  assign read = !usable || (loading && picking) ? 6'd0 : loading ? LOAD_PLAN : plan_q;
+
+  logic [31:0] ram_word [3];
+  logic [31:0] page_word [3];
+
+  for (genvar r = 0; r < 3; r++) begin : payload_ram
+    logic [31:0] write_word;
+
+    for (genvar l = 0; l < 4; l++) begin : lane_byte
+      assign write_word[31 - 8 * l -: 8] = fb_wdata[FIRST_LANE + l][23 - 8 * r -: 8];
+    end
+
+    ram_dual_clock #(.WIDTH(32), .DEPTH(16)) memory (
+      .wclk(fb_clk), .we(fb_we), .waddr(fb_waddr), .wdata(write_word),
+      .rclk(sclk), .rclear(!read[r]), .raddr({page, read[5:3]}), .rdata(ram_word[r]));
+
+    always_ff @(posedge sclk or posedge lane_rst)
+      if (lane_rst) page_word[r] <= '0;
+      else          page_word[r] <= ram_word[r];
+  end
 
   // LANES
   for (genvar l = 0; l < 4; l++) begin : lane
     localparam int NUMBER = FIRST_LANE + l;
-    logic [143:0] payload [2];
-    logic [7:0]   payload_crc [2];
+    logic [7:0] payload [3];
+    logic [7:0] payload_crc [2];
 
-    for (genvar p = 0; p < 2; p++) begin : page_slice
-      assign payload[p]     = fb_payload[p][1151 - 144 * NUMBER -: 144];
+    for (genvar r = 0; r < 3; r++) begin : ram_byte
+      assign payload[r] = page_word[r][31 - 8 * l -: 8];
+    end
+
+    for (genvar p = 0; p < 2; p++) begin : page_crc
       assign payload_crc[p] = fb_crc[p][8 * NUMBER +: 8];
     end
 
     tx_lane #(.LANE(NUMBER)) encoder (
-      .clk(sclk), .rst(lane_rst), .payload, .payload_crc, .sel_payload, .header, .sel_header,
+      .clk(sclk), .rst(lane_rst), .payload, .payload_crc, .header, .sel_header,
       .sel_crc, .sel_k, .header_crc(header_crc_advanced), .crc_page(page), .crc_usable(usable),
       .enc_now, .enc_even, .gear, .out_bits(out_bits[l]));
   end

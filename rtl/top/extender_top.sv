@@ -105,7 +105,9 @@ module extender_top
   end
 
   // TRANSMIT SIDES
-  logic [1151:0] fb_payload [2];
+  logic          fb_we;
+  logic [3:0]    fb_waddr;
+  logic [23:0]   fb_wdata [8];
   logic [63:0]   fb_crc [2];
   logic [31:0]   fb_fields [2];
   logic [1:0]    fb_seq;
@@ -119,7 +121,7 @@ module extender_top
   tx_side #(.FIRST_LANE(0)) tx_left (
     .eclk(eclk_left), .sclk(sclk_left), .lane_rst(left_rst),
     .serial_out(cand_out[3:0]), .lane_time(time_left), .ref_strobe(lane_strobe[0]),
-    .fb_payload, .fb_crc, .fb_fields, .fb_seq,
+    .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq,
     .aligned(tx_aligned[0]), .mismatch_pulse(tx_mismatch[0]));
 
   // The reference strobe reaches the right side three lane ticks late, so its
@@ -127,7 +129,7 @@ module extender_top
   tx_side #(.FIRST_LANE(4), .TX_FRAME_OFFSET(52)) tx_right (
     .eclk(eclk_right), .sclk(sclk_right), .lane_rst(right_rst || !timer_right_locked),
     .serial_out(cand_out[7:4]), .lane_time(time_right), .ref_strobe(ref_strobe_right),
-    .fb_payload, .fb_crc, .fb_fields, .fb_seq,
+    .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq,
     .aligned(tx_aligned[1]), .mismatch_pulse(tx_mismatch[1]));
 
   // LANE STATUS INTO THE PROCESSING DOMAIN
@@ -190,7 +192,7 @@ module extender_top
     .router_bx, .frame_bx, .frame_orbit, .cfg,
     .tb_en, .tb_we, .tb_addr, .tb_wdata, .tb_rdata,
     .lane_error, .ecc_corrected, .ecc_uncorrectable, .truncation,
-    .fb_payload, .fb_crc, .fb_fields, .fb_seq);
+    .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq);
 
   // CONTROL
   logic spi_miso_out, spi_miso_oe;

@@ -7,7 +7,7 @@ out=${LANE_BUILD:-build/lane}
 mkdir -p "$out"
 failures=0
 
-common="rtl/common/tmr_cell.sv rtl/common/tmr_reg.sv rtl/common/ram_lut.sv"
+common="rtl/common/tmr_cell.sv rtl/common/tmr_reg.sv rtl/common/ram_lut.sv rtl/common/ram_dual_clock.sv"
 lane="rtl/lane/lane_pkg.sv rtl/lane/crc8.sv rtl/lane/enc_8b10b.sv rtl/lane/dec_8b10b_table.sv rtl/lane/dec_8b10b_resolve.sv rtl/lane/dec_8b10b.sv
   rtl/lane/rx_gearbox.sv rtl/lane/rx_align.sv rtl/lane/rx_framer.sv rtl/lane/rx_lane_core.sv
   rtl/lane/rx_lane.sv rtl/lane/tx_lane.sv rtl/lane/tx_side_core.sv rtl/lane/tx_side.sv
@@ -18,7 +18,7 @@ lane=$(echo $lane)
 # A run passes only with exit status 0 and its PASS line.
 expect_pass() {
   local name=$1; shift
-  if "$@" > "$out/$name.log" 2>&1 && grep -q "^PASS" "$out/$name.log"; then
+  if "$@" > "$out/$name.log" 2>&1 && grep -q "^PASS" "$out/$name.log" && ! grep -q "^ERROR" "$out/$name.log"; then
     echo "pass  $name: $(grep '^PASS' "$out/$name.log")"
   else
     echo "FAIL  $name (see $out/$name.log)"
@@ -26,11 +26,14 @@ expect_pass() {
   fi
 }
 
-# A check on a bad input passes only when it reports FAIL.
+# A check on a bad input passes only when it reports FAIL, or an assertion in
+# the RTL reports ERROR.
 expect_fail() {
   local name=$1; shift
   "$@" > "$out/$name.log" 2>&1
-  if grep -q "^FAIL" "$out/$name.log" && ! grep -q "^PASS" "$out/$name.log"; then
+  if grep -q "^ERROR" "$out/$name.log"; then
+    echo "pass  $name: caught, $(grep -m1 '^ERROR' "$out/$name.log")"
+  elif grep -q "^FAIL" "$out/$name.log" && ! grep -q "^PASS" "$out/$name.log"; then
     echo "pass  $name: caught, $(grep -m1 '^FAIL' "$out/$name.log")"
   else
     echo "FAIL  $name: bad input not caught (see $out/$name.log)"
@@ -56,7 +59,8 @@ build() {
     2> "$out/iverilog.log" &&
   iverilog -g2012 -o "$out/tb_rx_lane.vvp" $common $lane $models tb/lane/tb_rx_lane.sv 2>> "$out/iverilog.log" &&
   iverilog -g2012 -P tb_rx_lane.TAP_STEP=8 -o "$out/tb_rx_lane_step8.vvp" $common $lane $models tb/lane/tb_rx_lane.sv 2>> "$out/iverilog.log" &&
-  iverilog -g2012 -o "$out/tb_tx_side.vvp" $common $lane $models tb/lane/tb_tx_side.sv 2>> "$out/iverilog.log"
+  iverilog -g2012 -o "$out/tb_tx_side.vvp" $common $lane $models tb/lane/tb_tx_side.sv 2>> "$out/iverilog.log" &&
+  iverilog -g2012 -o "$out/tb_ram_crossing.vvp" rtl/common/ram_dual_clock.sv tb/lane/tb_ram_crossing.sv 2>> "$out/iverilog.log"
 }
 
 sim() {
@@ -69,6 +73,7 @@ sim() {
   expect_pass tx_phase1300 vvp -N "$out/tb_tx_side.vvp" +right_phase_ps=1300
   expect_pass tx_phase2083 vvp -N "$out/tb_tx_side.vvp" +right_phase_ps=2083
   expect_pass tx_phase3900 vvp -N "$out/tb_tx_side.vvp" +right_phase_ps=3900
+  expect_pass ram_crossing vvp -N "$out/tb_ram_crossing.vvp" +gap=3
 }
 
 bad() {
@@ -77,6 +82,7 @@ bad() {
   expect_fail bad_missing_vectors vvp -N "$out/tb_codec.vvp" +vectors="$out/missing"
   expect_fail bad_rx_expectation vvp -N "$out/tb_rx_lane.vvp" +vectors="$out/vectors_bad_frames"
   expect_fail bad_tx_page_crc vvp -N "$out/tb_tx_side.vvp" +bad_crc
+  expect_fail bad_ram_crossing vvp -N "$out/tb_ram_crossing.vvp" +gap=2
 }
 
 # Out-of-context synthesis and placement of the fabric part of each unit at 160 MHz.
@@ -99,17 +105,27 @@ timing() {
 # Tick-by-tick comparison of rx_lane_core and tx_side_core with the same units at
 # another revision (HEAD by default). It shows that a change inside the lanes keeps
 # their port behaviour, and it needs the git history, so it is not part of all.
-equiv() {
-  local rev=${1:-HEAD} ref=$out/equiv/ref
-  if ! git rev-parse -q --verify "$rev^{commit}" > /dev/null; then
-    echo "FAIL  equiv: no revision $rev"; failures=$((failures + 1)); return
-  fi
-  rm -rf "$ref" && mkdir -p "$ref"
+# The transmit side is compared with d9e6dff, the last revision that read the
+# output pages as flip-flops, because its bench drives both page interfaces.
+reference() {
+  local rev=$1 dir=$2
+  rm -rf "$dir" && mkdir -p "$dir"
   for file in $common $lane; do
-    git show "$rev:$file" > "$ref/$(basename "$file")" 2> /dev/null || rm -f "$ref/$(basename "$file")"
+    git show "$rev:$file" > "$dir/$(basename "$file")" 2> /dev/null || rm -f "$dir/$(basename "$file")"
   done
-  names=$(cat "$ref"/*.sv | sed -nE 's/^\s*(module|package)\s+(\w+).*/\2/p' | sort -u | paste -sd'|')
-  sed -i -E "s/\b($names)\b/\1_ref/g" "$ref"/*.sv
+  names=$(cat "$dir"/*.sv | sed -nE 's/^\s*(module|package)\s+(\w+).*/\2/p' | sort -u | paste -sd'|')
+  sed -i -E "s/\b($names)\b/\1_ref/g" "$dir"/*.sv
+}
+
+equiv() {
+  local rev=${1:-HEAD} tx_rev=d9e6dff ref=$out/equiv/ref tx_ref=$out/equiv/tx_ref
+  for r in "$rev" "$tx_rev"; do
+    if ! git rev-parse -q --verify "$r^{commit}" > /dev/null; then
+      echo "FAIL  equiv: no revision $r"; failures=$((failures + 1)); return
+    fi
+  done
+  reference "$rev" "$ref"
+  reference "$tx_rev" "$tx_ref"
   python3 tb/lane/lane_vectors.py "$out/vectors" --equiv-frames 4000 || { echo "FAIL  equiv stream"; failures=$((failures + 1)); return; }
   local bits=$(cat "$out/vectors/equiv_bits.count")
   local verilate="verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps"
@@ -119,7 +135,7 @@ equiv() {
   done
   for first in 0 4; do
     $verilate -GFIRST_LANE=$first --top-module tb_tx_equiv -Mdir "$out/equiv/tx$first" $models $common $lane \
-      "$ref"/*.sv tb/lane/tb_tx_equiv.sv > "$out/equiv/tx$first.log" 2>&1 || { echo "FAIL  equiv build tx$first"; failures=$((failures + 1)); return; }
+      "$tx_ref"/*.sv tb/lane/tb_tx_equiv.sv > "$out/equiv/tx$first.log" 2>&1 || { echo "FAIL  equiv build tx$first"; failures=$((failures + 1)); return; }
   done
   expect_pass equiv_rx_step4 "$out/equiv/rx4/Vtb_rx_equiv" +vectors="$out/vectors" +bits=$bits +seed=1
   expect_pass equiv_rx_step8 "$out/equiv/rx8/Vtb_rx_equiv" +vectors="$out/vectors" +bits=$bits +seed=2

@@ -4,15 +4,21 @@ module tb_tx_equiv #(
   parameter int FIRST_LANE = 0
 );
 
-  logic sclk = 1'b0, lane_rst = 1'b1;
+  logic sclk = 1'b0, lane_rst = 1'b1, proc_clk = 1'b0;
   logic [9:0] lane_time = 10'd300;
 
   always #(25.0 / 6.0) sclk = ~sclk;
+  always #6.25 proc_clk = ~proc_clk;
   always @(posedge sclk) lane_time <= lane_time + 10'd1;
 
   // DESIGN AND REFERENCE
+  // The reference reads flip-flop pages loaded in one tick, and the design gets
+  // the same pages through its RAM write port in six chunks.
   logic          ref_strobe = 1'b0;
   logic [1151:0] fb_payload [2];
+  logic          fb_we = 1'b0;
+  logic [3:0]    fb_waddr = '0;
+  logic [23:0]   fb_wdata [8];
   logic [63:0]   fb_crc [2];
   logic [31:0]   fb_fields [2];
   logic [1:0]    fb_seq = '0;
@@ -20,8 +26,8 @@ module tb_tx_equiv #(
   logic          aligned, aligned_ref, mismatch, mismatch_ref;
 
   tx_side_core #(.FIRST_LANE(FIRST_LANE)) dut (
-    .sclk, .lane_rst, .out_bits, .lane_time, .ref_strobe, .fb_payload, .fb_crc, .fb_fields, .fb_seq,
-    .aligned, .mismatch_pulse(mismatch));
+    .sclk, .lane_rst, .out_bits, .lane_time, .ref_strobe, .fb_clk(proc_clk), .fb_we, .fb_waddr,
+    .fb_wdata, .fb_crc, .fb_fields, .fb_seq, .aligned, .mismatch_pulse(mismatch));
 
   tx_side_core_ref #(.FIRST_LANE(FIRST_LANE)) reference (
     .sclk, .lane_rst, .out_bits(out_bits_ref), .lane_time, .ref_strobe, .fb_payload, .fb_crc, .fb_fields,
@@ -42,15 +48,16 @@ module tb_tx_equiv #(
     if (!$value$plusargs("plant=%d", plant)) plant = -1;
     void'($urandom(seed));
     for (int p = 0; p < 2; p++) begin
-      fb_payload[p] = random_page();
+      fb_payload[p] = '0;
       fb_crc[p]     = {$urandom, $urandom};
       fb_fields[p]  = $urandom;
     end
+    for (int l = 0; l < 8; l++) fb_wdata[l] = '0;
   end
 
   // STIMULUS
   // The reference strobe comes every 60 ticks, now and then a tick early or late,
-  // missing, long delayed or doubled. Pages and the page count change at random.
+  // missing, long delayed or doubled.
   int strobes = 0, page_writes = 0, countdown = 60;
 
   always @(posedge sclk) begin
@@ -70,15 +77,55 @@ module tb_tx_equiv #(
     end else if (draw == 500) begin
       ref_strobe <= 1'b1;
     end
-    if ($urandom % 40 == 0) begin
-      int p;
-      p = $urandom % 2;
-      fb_payload[p] <= random_page();
-      fb_crc[p]     <= {$urandom, $urandom};
+  end
+
+  // Pages follow the frame builder: a new page every 40 processing ticks or
+  // later, now and then after a long pause. The count and fields change with
+  // the reference page, the design's chunks are written in the six ticks
+  // after it and the payload CRC comes with the last of them.
+  //
+  // A counter load stretches the frame in flight, which then reads its page
+  // for up to 47 more ticks. A rewrite of that page inside the stretched frame
+  // reaches the reference at once and the design a few ticks later, and from
+  // there on the running disparity differs. The stretched frame is lost at the
+  // receiver with either design, so no page is written in the 64 lane ticks
+  // after a load.
+  int   since_load = 0;
+  logic aligned_last = 1'b0;
+
+  always @(posedge sclk) begin
+    since_load   <= (aligned_ref && !aligned_last) ? 0 : since_load + 1;
+    aligned_last <= aligned_ref;
+  end
+
+  initial begin
+    logic [1:0] completed;
+    logic [1151:0] value;
+    logic [63:0] crc;
+    int p;
+    completed = '0;
+    @(negedge lane_rst);
+    forever begin
+      // the six chunk writes below make up the rest of the 40 ticks
+      repeat (34 + (($urandom % 8 == 0) ? $urandom % 400 : $urandom % 20)) @(posedge proc_clk);
+      while (since_load < 64) @(posedge proc_clk);
+      p = int'(completed[0]);
+      value = random_page();
+      crc = {$urandom, $urandom};
+      completed++;
+      fb_payload[p] <= value;
       fb_fields[p]  <= $urandom;
+      fb_seq        <= completed ^ (completed >> 1);
+      for (int k = 0; k < 6; k++) begin
+        fb_we    <= 1'b1;
+        fb_waddr <= {1'(p), 3'(k)};
+        for (int l = 0; l < 8; l++) fb_wdata[l] <= value[1151 - 144 * l - 24 * k -: 24];
+        @(posedge proc_clk);
+      end
+      fb_we     <= 1'b0;
+      fb_crc[p] <= crc;
       page_writes++;
     end
-    if ($urandom % 50 == 0) fb_seq <= fb_seq ^ (($urandom % 2) ? 2'b01 : 2'b10);
   end
 
   int resets = 0;

@@ -60,6 +60,9 @@ module tb_tx_side;
   logic [63:0]   page_crc [2];
   logic [31:0]   fields [2];
   logic [1:0]    seq = '0;
+  logic          page_we = 1'b0;
+  logic [3:0]    page_waddr = '0;
+  logic [23:0]   page_wdata [8];
   bit            stall = 0;
   int            events = 0;
 
@@ -75,12 +78,24 @@ module tb_tx_side;
     return crc;
   endfunction
 
+  task automatic hand_over(input logic p, input logic [63:0] crc);
+    for (int k = 0; k < 6; k++) begin
+      page_we    <= 1'b1;
+      page_waddr <= {p, 3'(k)};
+      for (int l = 0; l < 8; l++) page_wdata[l] <= payload[p][1151 - 144 * l - 24 * k -: 24];
+      @(posedge proc_clk);
+    end
+    page_we     <= 1'b0;
+    page_crc[p] <= crc;
+  endtask
+
   initial begin
     for (int p = 0; p < 2; p++) begin
       payload[p] = '0;
       page_crc[p] = '0;
       fields[p] = '0;
     end
+    for (int l = 0; l < 8; l++) page_wdata[l] = '0;
     #100;
     left_rst = 1'b0;
     right_rst = 1'b0;
@@ -90,6 +105,7 @@ module tb_tx_side;
       if (!stall) begin
         int bx;
         logic [3:0] number;
+        logic [63:0] page_crc_next;
         logic p;
         bx = (events * 20) % 3564;
         number = 4'($urandom_range(12));
@@ -100,17 +116,23 @@ module tb_tx_side;
           logic [7:0] crc;
           crc = 8'h00;
           for (int b = 0; b < 18; b++) crc = crc_bytes(crc, payload[p][1151 - 144 * l - 8 * b -: 8]);
-          page_crc[p][8 * l +: 8] = crc;
+          page_crc_next[8 * l +: 8] = crc;
         end
         // a wrong payload CRC in one page must be caught by the frame checkers
-        if ($test$plusargs("bad_crc") && events == 50) page_crc[p] = page_crc[p] ^ 64'h01;
+        if ($test$plusargs("bad_crc") && events == 50) page_crc_next = page_crc_next ^ 64'h01;
         fields[p] = {12'(bx), bx < 20, 1'b1, number, left_time, 4'd0};
         sent_payload[bx] = payload[p];
         sent_count[bx] = number;
         sent_rx_time[bx] = left_time;
         sent[bx] = 1'b1;
+
+        // The count moves first, and the payload follows in six chunks with
+        // its CRC on the last, as the frame builder hands them over.
         @(posedge proc_clk);
         seq <= seq ^ ((seq == 2'b00 || seq == 2'b11) ? 2'b01 : 2'b10);
+        fork
+          hand_over(p, page_crc_next);
+        join_none
         events++;
       end
     end
@@ -122,12 +144,14 @@ module tb_tx_side;
 
   tx_side #(.FIRST_LANE(0), .TX_FRAME_OFFSET(LEFT_OFFSET)) left (
     .eclk(left_eclk), .sclk(left_sclk), .lane_rst(left_rst), .serial_out(left_serial),
-    .lane_time(left_time), .ref_strobe(left_strobe), .fb_payload(payload), .fb_crc(page_crc),
+    .lane_time(left_time), .ref_strobe(left_strobe), .fb_clk(proc_clk), .fb_we(page_we),
+    .fb_waddr(page_waddr), .fb_wdata(page_wdata), .fb_crc(page_crc),
     .fb_fields(fields), .fb_seq(seq), .aligned(left_aligned), .mismatch_pulse(left_mismatch));
 
   tx_side #(.FIRST_LANE(4), .TX_FRAME_OFFSET(LEFT_OFFSET - 2)) right (
     .eclk(right_eclk), .sclk(right_sclk), .lane_rst(right_rst), .serial_out(right_serial),
-    .lane_time(right_time), .ref_strobe(right_strobe), .fb_payload(payload), .fb_crc(page_crc),
+    .lane_time(right_time), .ref_strobe(right_strobe), .fb_clk(proc_clk), .fb_we(page_we),
+    .fb_waddr(page_waddr), .fb_wdata(page_wdata), .fb_crc(page_crc),
     .fb_fields(fields), .fb_seq(seq), .aligned(right_aligned), .mismatch_pulse(right_mismatch));
 
   // LOOPBACK RECEIVER ON LANE 0

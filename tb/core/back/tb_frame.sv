@@ -96,7 +96,9 @@ module tb_frame;
   logic [9:0]    ev_rx_time;
   logic [95:0]   cand [12];
   logic [3:0]    cand_count;
-  logic [1151:0] fb_payload [2];
+  logic          fb_we;
+  logic [3:0]    fb_waddr;
+  logic [23:0]   fb_wdata [8];
   logic [63:0]   fb_crc [2];
   logic [31:0]   fb_fields [2];
   logic [1:0]    fb_seq;
@@ -104,12 +106,25 @@ module tb_frame;
   frame_builder dut (
     .clk, .rst, .sched_a, .sched_b, .sched_c, .frame_bx, .frame_orbit,
     .ev_we, .ev_page, .ev_rx_time, .cand, .cand_count,
-    .fb_payload, .fb_crc, .fb_fields, .fb_seq);
+    .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq);
 
   always_comb begin
     sched_b = sched_a;
     sched_c = sched_a;
   end
+
+  // PAGE WRITES
+  // Chunks as the transmit sides' RAMs would hold them, chunk k of lane l at
+  // bits 24 (8 k + l) and up
+  logic [1151:0] written [2];
+  int          writes;
+
+  always @(posedge clk)
+    if (fb_we) begin
+      if (fb_waddr[2:0] > 3'd5) fail($sformatf("write to chunk %0d of page %0d", fb_waddr[2:0], fb_waddr[3]));
+      else for (int l = 0; l < 8; l++) written[fb_waddr[3]][24 * (8 * fb_waddr[2:0] + l) +: 24] = fb_wdata[l];
+      writes++;
+    end
 
   // CHECKS
   int passed, failed;
@@ -125,34 +140,29 @@ module tb_frame;
 
   task automatic check_page(input int n, input logic expect_valid);
     logic [1:0]   before_seq;
-    logic [1151:0] other_payload;
+    logic [1151:0] other_written;
     logic [63:0]  other_crc;
     logic [31:0]  other_fields;
     logic         page;
-    logic [287:0] pair_word;
     logic [143:0] lane_payload;
     logic [39:0]  header;
     logic [7:0]   payload_crc, whole_crc, composed_crc;
-    int           count, errors;
+    int           count, errors, before_writes;
 
     logic [1:0]   before_binary;
     before_seq = fb_seq;
     before_binary = binary_of(before_seq);
     page = before_binary[0];
-    other_payload = fb_payload[!page];
+    other_written = written[!page];
     other_crc = fb_crc[!page];
     other_fields = fb_fields[!page];
+    before_writes = writes;
     @(posedge clk);
     #1;
     sched_a.start = 1'b0;
     errors = 0;
     if (binary_of(fb_seq) != before_binary + 2'd1) begin
       fail($sformatf("event %0d: sequence %b after %b", n, fb_seq, before_seq));
-      errors++;
-    end
-    if (fb_payload[!page] !== other_payload || fb_crc[!page] !== other_crc
-        || fb_fields[!page] !== other_fields) begin
-      fail($sformatf("event %0d: the page not being loaded changed", n));
       errors++;
     end
 
@@ -167,9 +177,22 @@ module tb_frame;
       errors++;
     end
 
+    // The payload follows in six chunks and the CRC with the last of them
+    repeat (6) @(posedge clk);
+    #1;
+    if (writes != before_writes + 6) begin
+      fail($sformatf("event %0d: %0d page writes, expected 6", n, writes - before_writes));
+      errors++;
+    end
+    if (written[!page] !== other_written || fb_crc[!page] !== other_crc
+        || fb_fields[!page] !== other_fields) begin
+      fail($sformatf("event %0d: the page not being loaded changed", n));
+      errors++;
+    end
+
     for (int lane = 0; lane < 8; lane++) begin
-      pair_word = fb_payload[page][1151 - 288 * (lane / 2) -: 288];
-      lane_payload = lane % 2 == 0 ? pair_word[287:144] : pair_word[143:0];
+      for (int k = 0; k < 6; k++)
+        lane_payload[143 - 24 * k -: 24] = written[page][24 * (8 * k + lane) +: 24];
       if (expect_valid && lane_payload !== frame_word[n][lane][143:0]) begin
         fail($sformatf("event %0d lane %0d: payload %036h, expected %036h",
                        n, lane, lane_payload, frame_word[n][lane][143:0]));
@@ -234,6 +257,7 @@ module tb_frame;
     events = 0;
     passed = 0;
     failed = 0;
+    writes = 0;
     sched_a = '0;
     ev_we = 1'b0;
     for (int n = 0; n <= EVENTS; n++) frame_seen[n] = 0;

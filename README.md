@@ -91,15 +91,13 @@ found by a check or by reasoning, with its reason.
    globals) and the region attempts are recorded in `runs/pnr/record.md`. No
    routed Fmax, hold or crossing delay exists, so the crossing bounds and the
    80 MHz closure are open.
-2. **LUT use above the estimate.** 59,775 LUT4 sites against 50,300 (d9e6dff
-   with the match engine trimmed, 76% of the logic cells). The receive lanes
-   take 11,752 against 6,000, the match engines 14,784 against 11,200 and the
-   ranker 7,070 against 3,500; the seed engines, projection units and router
-   are below their estimates. The reduction steps are recorded in
-   `runs/synthesis/record.md`. The larger remaining items are
-   the ranker's sorted-list multiplexers and its twelve candidate-store copies,
-   and each transmit lane's byte select (about 225 LUT4, set by the page
-   interface of the frame builder).
+2. **LUT use above the estimate.** 60,934 LUT4 sites against 50,300 (commit
+   bd37cce). The match engines (trimmed to 14,784 sites) and the frame
+   builder's hand-over through six EBRs each bring the image down by 1,100 to
+   1,700 sites, measured one at a time (`runs/synthesis/record.md`,
+   `runs/units/record.md`). The receive lanes take about 11,700 against 6,000
+   and the ranker 7,000 against 3,500; the seed engines, projection units and
+   router are below their estimates.
 3. **A left lane reset costs five events on every lane.** The right transmit
    side and the sequencer's phase compare follow lane 0, so while the left side
    realigns the right side's frames go invalid, and the missing reference
@@ -112,7 +110,7 @@ found by a check or by reasoning, with its reason.
    96.1 MHz against an aim of 107 MHz (it meets its own 80 MHz); the path
    through the list match into the quality sum needs a register
    (`runs/units/record.md`). Every other unit meets its aim, the receive lane
-   at 180.8 MHz and the transmit side at 165.4 MHz against 160. The unit timing
+   at 180.8 MHz and the transmit side at 177.4 MHz against 160. The unit timing
    (`make unit-timing`) is not part of `make test`.
 5. **Latency three ticks above the design budget.** The testbench measures
    3.553 us against the budget of 3.51 us; the limit of 3.6 us is met with 47 ns
