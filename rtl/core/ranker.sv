@@ -64,12 +64,14 @@ module ranker (
   logic [5:0]               buffer_raddr;
   logic [ENGINES-1:0]       pick_following;   // engine of the next take, one-hot
 
+  // The page fills are LUT RAM without a reset, so a fill is only taken
+  // behind the ready flag of its page, which is reset.
   for (genvar e = 0; e < ENGINES; e++) begin : g_buffer
-    logic [4:0] fill_count [4];
     logic [3:0] ready;
     logic [4:0] written;
     logic [4:0] base;
     logic       write;
+    logic [4:0] fill;
 
     assign base  = res_clear[e] ? 5'd0 : written;
     assign write = res_we[e] && !base[4];
@@ -78,17 +80,19 @@ module ranker (
       if (rst) begin
         written <= '0;
         ready   <= '0;
-        for (int p = 0; p < 4; p++) fill_count[p] <= '0;
       end else if (res_clear[e] || write) begin
-        written                 <= base + 5'(write);
-        fill_count[res_page[e]] <= base + 5'(write);
-        ready[res_page[e]]      <= write;
+        written            <= base + 5'(write);
+        ready[res_page[e]] <= write;
       end
+
+    ram_lut #(.WIDTH(5), .DEPTH(4)) fill_store (
+      .wclk(clk), .we(res_clear[e] || write), .waddr(res_page[e]), .wdata(base + 5'(write)),
+      .raddr(ahead_page), .rdata(fill));
 
     assign ahead_ready_next[e] = ready[ahead_page];
 
     always_ff @(posedge clk) begin
-      ahead_fill[e]  <= fill_count[ahead_page];
+      ahead_fill[e]  <= ahead_ready_next[e] ? fill : 5'd0;
       ahead_ready[e] <= ahead_ready_next[e];
     end
 
@@ -305,6 +309,8 @@ module ranker (
     end
 
   // LIST
+  // An entry keeps its slot while it moves down the list. The merge lookup
+  // reads copies of its fields that are kept by slot and never move.
   typedef struct packed {
     logic        valid;
     logic [3:0]  slot;
@@ -320,47 +326,89 @@ module ranker (
 
   logic [LIST-1:0] list_valid;
   logic [LIST-1:0][3:0] list_slot;
-  logic [LIST-1:0][8:0] list_tag;
   logic [LIST-1:0][1:0] list_hits;
-  logic [LIST-1:0][7:0] list_score;
   logic [LIST-1:0][7:0] list_quality;
   logic [LIST-1:0][6:0] list_index1;
   logic [LIST-1:0][6:0] list_index2;
   logic [LIST-1:0][6:0] list_index3;
   logic [LIST-1:0][6:0] list_index4;
 
+  logic [LIST-1:0]      slot_used;        // slots 0 to entries - 1
+  logic [LIST-1:0][8:0] slot_tag;
+  logic [LIST-1:0][1:0] slot_hits;
+  logic [LIST-1:0][7:0] slot_score;
+  logic [LIST-1:0][6:0] slot_index3;
+  logic [LIST-1:0][6:0] slot_index4;
+
   // MERGE LOOKUP
-  // The other layer's entry is looked up one tick before the insertion. When
-  // the item ahead holds the same tracklet, its score and stub are forwarded.
-  // The match vector is moved with the insertion of this tick, so the merge
-  // decision starts from a register.
-  logic [LIST-1:0] match_b, match_moved, match_q;
+  // The tag is compared in the tick of the parameter read, against the slots
+  // as they stand before the insertion of that tick. The slot written by that
+  // insertion is then corrected, so the merge tick starts from a register.
+  logic [LIST-1:0] compare_a, match_next, match_q;
+  logic            match_any, match_kept;
   logic            merge_q, merge_next;
-  logic            forward;
-  logic            last_drops;
+  logic            forward_a, forward_ready, forward;
+  logic [3:0]      match_slot_next, match_slot_q;
+  logic [LIST-1:0] position_b, position_next, position_q;   // list position of the match
+  logic            merge, self_drop, insert;
+  logic [LIST-1:0] place, shift;
+  logic [3:0]      new_slot;
+  logic [LIST-1:0] insert_slot;              // one-hot new_slot
 
   logic [7:0]  other_score;
   logic [6:0]  quality_single_sum, quality_merged_sum;   // quarter sums
   logic [7:0]  quality_single_c, quality_merged_c;
-  logic [1:0]  other_hits_b;
-
-  assign other_hits_b = item_b.layer ? 2'b01 : 2'b10;
-
   logic [6:0]  other_index_b;
   logic [6:0]  other_index;
 
   always_comb begin
+    for (int s = 0; s < LIST; s++)
+      compare_a[s] = !pick_first && !pick_second && slot_used[s] && slot_tag[s] == picked[23:15]
+                     && slot_hits[s] == (pick_layer ? 2'b01 : 2'b10);
+    forward_a = !pick_first && !pick_second && !merge && {item_c.unit, item_c.number} == picked[23:15]
+                && item_c.layer != pick_layer;
+    for (int s = 0; s < LIST; s++)
+      match_next[s] = insert && insert_slot[s] ? forward_a : !fresh && compare_a[s];
+  end
+
+  always_comb begin
+    forward_ready = !item_b.first && item_c.valid && {item_c.unit, item_c.number} == {item_b.unit, item_b.number}
+                    && item_c.layer != item_b.layer;
+    forward       = forward_ready && !merge && !self_drop;
+
+    // The slot written by this insertion no longer holds the matched entry.
+    // The late insert decision only selects at the end.
+    match_any  = match_q != 0;
+    match_kept = (match_q & ~insert_slot) != 0;
+    merge_next = forward || (!fresh && (insert ? match_kept : match_any));
+
+    match_slot_next = '0;
+    for (int s = 0; s < LIST; s++) match_slot_next |= match_q[s] ? 4'(s) : 4'd0;
+    if (forward) match_slot_next = new_slot;
+
+    // The position is moved with the insertion of this tick, so the shift
+    // range of the merge tick starts from a register.
+    for (int i = 0; i < LIST; i++) position_b[i] = list_valid[i] && match_q[list_slot[i]];
+    for (int i = 0; i < LIST; i++)
+      if (fresh)
+        position_next[i] = forward && place[i];
+      else if (insert && place[i])
+        position_next[i] = forward;
+      else if (item_c.valid && shift[i])
+        position_next[i] = position_b[i == 0 ? 0 : i - 1];
+      else
+        position_next[i] = position_b[i];
+
     other_score   = '0;
     other_index_b = '0;
-    if (!item_b.first && item_c.valid && {item_c.unit, item_c.number} == {item_b.unit, item_b.number}
-        && item_c.layer != item_b.layer) begin
+    if (forward_ready) begin
       other_score   = item_c.score;
       other_index_b = item_c.index;
-    end else if (!item_b.first && !item_b.second) begin
-      for (int i = 0; i < LIST; i++)
-        if (list_valid[i] && list_tag[i] == {item_b.unit, item_b.number} && list_hits[i] == other_hits_b) begin
-          other_score   |= list_score[i];
-          other_index_b |= item_b.layer ? list_index3[i] : list_index4[i];
+    end else begin
+      for (int s = 0; s < LIST; s++)
+        if (match_q[s]) begin
+          other_score   |= slot_score[s];
+          other_index_b |= item_b.layer ? slot_index3[s] : slot_index4[s];
         end
     end
     quality_single_sum = 7'(item_b.score >> 2);
@@ -387,8 +435,10 @@ module ranker (
       match_q <= '0;
       merge_q <= 1'b0;
     end else begin
-      match_q          <= match_moved;
+      match_q          <= match_next;
       merge_q          <= merge_next;
+      match_slot_q     <= match_slot_next;
+      position_q       <= position_next;
       item_c           <= item_b;
       tracklet_c       <= param_word;
       other_index      <= other_index_b;
@@ -398,15 +448,13 @@ module ranker (
 
   // INSERTION
   logic [LIST-1:0] live, match, at_or_above_single, at_or_above_merged, at_or_above;
-  logic [LIST-1:0] place, shift, below_match;
-  logic            merge, self_drop, full;
+  logic [LIST-1:0] below_match;
+  logic            full;
   logic [7:0]      quality_new;
   /* verilator lint_off UNUSEDSIGNAL */  // candidates carry z0 in 10 bits of 2 kz
   logic [71:0]     tracklet;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0]      match_slot;
   logic [4:0]      entries;
-  logic [3:0]      new_slot;
   entry_t          new_entry;
   logic            list_drop;
 
@@ -418,12 +466,13 @@ module ranker (
       at_or_above_single[i] = live[i] && list_quality[i] >= quality_single_c;
       at_or_above_merged[i] = live[i] && list_quality[i] >= quality_merged_c;
     end
-    match       = match_q;
     merge       = merge_q;
+    match       = position_q;
     at_or_above = merge ? at_or_above_merged : at_or_above_single;
     quality_new = merge ? quality_merged_c : quality_single_c;
-    self_drop   = at_or_above == '1;
+    self_drop   = at_or_above[LIST - 1];     // sorted, so the rest are at or above too
     full        = live[LIST - 1];
+    insert      = item_c.valid && !self_drop;
 
     for (int i = 0; i < LIST; i++) below_match[i] = (match >> i) != 0;
 
@@ -432,10 +481,8 @@ module ranker (
       shift[i] = i != 0 && !at_or_above[i] && !place[i] && (!merge || below_match[i]);
     end
 
-    match_slot = '0;
-    for (int i = 0; i < LIST; i++) match_slot |= match[i] ? list_slot[i] : 4'd0;
-
-    new_slot = merge ? match_slot : full ? list_slot[LIST - 1] : 4'((fresh ? 5'd0 : entries));
+    new_slot = merge ? match_slot_q : full ? list_slot[LIST - 1] : 4'((fresh ? 5'd0 : entries));
+    for (int s = 0; s < LIST; s++) insert_slot[s] = new_slot == 4'(s);
 
     new_entry.valid   = 1'b1;
     new_entry.slot    = new_slot;
@@ -451,40 +498,17 @@ module ranker (
     list_drop = item_c.valid && !merge && (full || self_drop);
   end
 
-  always_comb begin
-    for (int i = 0; i < LIST; i++)
-      match_b[i] = !item_b.first && !item_b.second && list_valid[i]
-                   && list_tag[i] == {item_b.unit, item_b.number} && list_hits[i] == other_hits_b;
-    forward = !item_b.first && item_c.valid && !merge && !self_drop
-              && {item_c.unit, item_c.number} == {item_b.unit, item_b.number}
-              && item_c.layer != item_b.layer;
-    // The last entry leaves for a new entry, a merged entry no longer matches
-    last_drops = item_c.valid && !merge && !self_drop && full;
-    merge_next = forward || (!fresh && (match_b & {!last_drops, {LIST-1{1'b1}}}
-                                        & ~(item_c.valid && merge ? match : '0)) != 0);
-    for (int i = 0; i < LIST; i++)
-      if (fresh)
-        match_moved[i] = forward && place[i];
-      else if (item_c.valid && !self_drop && place[i])
-        match_moved[i] = forward;
-      else if (item_c.valid && !self_drop && shift[i])
-        match_moved[i] = match_b[i == 0 ? 0 : i - 1];
-      else
-        match_moved[i] = match_b[i];
-  end
-
   always_ff @(posedge clk)
     if (rst) begin
       for (int i = 0; i < LIST; i++) list_valid[i] <= 1'b0;
-      entries <= '0;
+      entries   <= '0;
+      slot_used <= '0;
     end else begin
       for (int i = 0; i < LIST; i++) begin
-        if (item_c.valid && place[i] && !self_drop) begin
+        if (insert && place[i]) begin
           list_valid[i] <= new_entry.valid;
           list_slot[i] <= new_entry.slot;
-          list_tag[i] <= new_entry.tag;
           list_hits[i] <= new_entry.hits;
-          list_score[i] <= new_entry.score;
           list_quality[i] <= new_entry.quality;
           list_index1[i] <= new_entry.index1;
           list_index2[i] <= new_entry.index2;
@@ -495,9 +519,7 @@ module ranker (
         end else if (item_c.valid && shift[i]) begin
           list_valid[i] <= list_valid[i == 0 ? 0 : i - 1];
           list_slot[i] <= list_slot[i == 0 ? 0 : i - 1];
-          list_tag[i] <= list_tag[i == 0 ? 0 : i - 1];
           list_hits[i] <= list_hits[i == 0 ? 0 : i - 1];
-          list_score[i] <= list_score[i == 0 ? 0 : i - 1];
           list_quality[i] <= list_quality[i == 0 ? 0 : i - 1];
           list_index1[i] <= list_index1[i == 0 ? 0 : i - 1];
           list_index2[i] <= list_index2[i == 0 ? 0 : i - 1];
@@ -505,11 +527,24 @@ module ranker (
           list_index4[i] <= list_index4[i == 0 ? 0 : i - 1];
         end
       end
-      if (fresh)
-        entries <= 5'(item_c.valid);
-      else if (item_c.valid && !merge && !full)
-        entries <= entries + 5'd1;
+      if (fresh) begin
+        entries   <= 5'(item_c.valid);
+        slot_used <= LIST'(item_c.valid);
+      end else if (item_c.valid && !merge && !full) begin
+        entries   <= entries + 5'd1;
+        slot_used <= {slot_used[LIST-2:0], 1'b1};
+      end
     end
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < LIST; s++)
+      if (insert && insert_slot[s]) begin
+        slot_tag[s]    <= new_entry.tag;
+        slot_hits[s]   <= new_entry.hits;
+        slot_score[s]  <= new_entry.score;
+        slot_index3[s] <= new_entry.index3;
+        slot_index4[s] <= new_entry.index4;
+      end
 
   // SHARED STUBS
   // The share matrix follows the list through every insertion. Only the new
@@ -539,7 +574,7 @@ module ranker (
   for (genvar a = 1; a < LIST; a++) begin : g_share_row
     for (genvar b = 0; b < a; b++) begin : g_share
       always_ff @(posedge clk)
-        if (item_c.valid && !self_drop) begin
+        if (insert) begin
           if (place[a])      share_row[LIST * a + b] <= new_share[b];
           else if (place[b]) share_row[LIST * a + b] <= new_share[source[a]];
           else               share_row[LIST * a + b] <= share_row[LIST * source[a] + 32'(source[b])];
@@ -566,7 +601,7 @@ module ranker (
 
   always_ff @(posedge clk) begin
     if (rst) write_enable <= '0;
-    else     write_enable <= {write_enable[1:0], item_c.valid && !self_drop};
+    else     write_enable <= {write_enable[1:0], insert};
     write_word[0] <= cand_word;
     write_slot[0] <= new_slot;
     for (int d = 1; d < 3; d++) begin

@@ -39,9 +39,8 @@ ERROR: Max frequency for clock 'clk': 96.14 MHz (FAIL at 107.00 MHz)
 ```
 
 A register between the sharing compare and the quality sum would split it,
-at the cost of one tick in the ranker's pipeline. Whether its pipeline budget
-of six ticks after the window has that tick spare was not checked, and the
-change is not built. The control
+at the cost of one tick in the ranker's pipeline. The next section splits it
+without that tick. The control
 block has the least margin of the passing units (116.6 MHz), and the full-size
 runs in `runs/pnr/record.md` show where the device takes more.
 
@@ -111,3 +110,64 @@ the top-level testbench. The comparison writes no page in the 64 lane ticks
 after a counter load, because a page rewritten inside the frame stretched by
 the load reaches the two versions at different ticks (`doc/lanes.rst`). The
 full place and route was not repeated (known issue 1 of the README).
+
+## Ranker merge lookup by slot
+
+The ranker has no spare tick. Its last take is at window tick 39, the insertion
+of that take at tick 42, the greedy walk at ticks 43 and 44, the output
+slots at tick 45, and the frame builder loads the candidates at tick 46, which
+is `FRAME_READY - RANK_START` (223 - 177). One more register would therefore
+move the frame one tick (12.5 ns) later. The tick of the parameter read has
+room, though. The tag of the taken result is known there, so the tag compare
+now runs in that tick against copies of the list fields kept by slot. A slot
+never moves, so only the slot written by the insertion of that tick has to be
+corrected. The merge tick then starts from a registered match vector and only
+selects the other layer's score and adds it. The latency and every output are
+unchanged.
+
+The same change keeps tag and score only by slot, which removes 17 bits of
+shift multiplexers from each of the 16 list positions. The page fills of the
+result buffers are LUT RAM again, which an earlier netlist had given up only
+because its placement stalled. The new limiting path is the output selection
+at tick 45, which was second before:
+
+```
+Info:   clk-to-q  0.40  0.40 Source kept_high_TRELLIS_FF_Q_1.Q
+Info:      logic  0.18  9.11 Source out_slot_LUT4_B_2_Z_LUT4_Z_1.F
+Info:      setup  0.00  9.23 Source out_slot_LUT4_B_2_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.DI
+Info: 2.38 ns logic, 6.85 ns routing
+Info: Max frequency for clock 'clk': 108.39 MHz (PASS at 107.00 MHz)
+```
+
+| Ranker, `flow/ooc_timing.sh ranker 107`, seed 1 | Before (d9e6dff) | After |
+|---|---|---|
+| Fmax | 96.14 MHz | 108.39 MHz |
+| LUT4 (nextpnr) | 7,328 | 7,087 |
+| Flip-flops | 2,678 | 2,648 |
+| LUT4 sites (LUT4, CCU2C, DPR16X4) | 7,086 (4,998, 216, 276) | 6,841 (4,555, 219, 308) |
+| EBR | 28 | 28 |
+
+The sites row comes from the synthesis statistics of the same run. In the
+whole image (`flow/synth.sh extender_top`, counted by `flow/unit_area.py`) the
+ranker takes 6,809 sites and 2,648 flip-flops, against 7,074 sites in the
+synthesis record, and the image 60,716 sites. The margin is small. The paths behind it are within a few percent: the round robin from
+the sweep state through the pick of the next take into the output resets of
+the result buffers, and the insertion from the quality compare through the
+placement decision into the list enables. More than half of the intermediate
+netlists and extra seeds that we ran never finished placing, because the
+static placer's overlap of the 28 EBRs stopped at 21 to 29% against the 15%
+it needs before legalising. With the final netlist, seed 3 stalled this way.
+
+Tried and dropped:
+
+- all four stub indices by slot as well (about 250 LUT4 and 250 flip-flops
+  fewer), which puts a 16-way select of the share bits into the insertion
+  tick: 88.4 MHz on seed 1
+- the kept entries packed into output order per half of the list: 104.2 MHz
+  on seed 1, then limited by the round robin
+- with the sweep compare of the round robin registered as well: 102.7 MHz on
+  seed 1, limited by the pick at the window start
+- with the second engine picked in one prefix as well: seed 1 stalled in
+  placement, and seed 3 (with seven-bit qualities) gave 106.6 MHz
+- the list qualities in seven bits alone (bit 6 is the complement of bit 7):
+  106.0 MHz on seed 1
