@@ -63,7 +63,10 @@ Alignment runs at every lane reset and after every run of bad frames.
 
 With the default settings the search takes about 50 us. ``TAP_STEP`` and
 ``DWELL_CHARS`` are parameters of ``rx_lane`` so that a long simulation can use
-a coarser search.
+a coarser search. ``TAP_STEP`` must be a power of two of at least 4 and
+``DWELL_CHARS`` at most 61, and other values stop the elaboration. A sweep step
+ends when a move lands on a multiple of ``TAP_STEP``, and the run length and
+character count are 6-bit LFSRs with 63 distinct states.
 
 The word phase, the selected tap and the lock state (search state, centred
 flag and bad-frame count) are triplicated with ``tmr_reg`` instances named
@@ -239,12 +242,12 @@ I/O primitives need pads, so they are left out of these runs.
      - LUT4 sites
      - Fmax (MHz)
    * - ``rx_lane_core``
-     - 411
-     - 26
+     - 405
+     - 12
      - 9 DPR16X4
-     - 349
-     - 517
-     - 170.4
+     - 340
+     - 483
+     - 209.7
    * - ``tx_side_core`` (four lanes)
      - 811
      - 16
@@ -254,20 +257,23 @@ I/O primitives need pads, so they are left out of these runs.
      - 179.7
 
 LUT4 sites count 2 per CCU2C and 6 per DPR16X4, and the counts include the
-``tmr_cell`` copies. Seeds 2 and 3 give 190.0 and 190.0 MHz for the receive
+``tmr_cell`` copies. Seeds 2 and 3 give 186.2 and 185.9 MHz for the receive
 lane and 168.2 and 172.4 MHz for the transmit side. The slowest receive path
-runs from the voted lock state through the alignment next-state logic.
+runs from the voted lock state through the alignment next-state logic on seeds
+2 and 3, and from the character position to the payload shift enable on seed 1.
 
 Both units are still above their budgets (about 250 LUT4 sites per receive
 lane and 800 per transmit side). In the receive lane the mailbox takes 107
 sites (54 of distributed RAM, 36 LUT4 of write multiplexer and 17 of status
 read multiplexer), the triplicated state 51 LUT4 for its voters, the decoder
-about 65 LUT4 and the gearbox with its comma search about 60. In the transmit
-side a lane's byte select is now an OR of three RAM words and three pairs of
-header, CRC and comma terms, about 40 LUT4 per lane. With the flip-flop pages
-it was a one-hot AND-OR over 36 page bytes of about 225 LUT4.
+about 65 LUT4 and the gearbox with its comma search about 50. The voters of
+copies b and c drive nothing in the lane, because the next state is computed
+once from copy a, but the netlist check requires a voter in every copy. In the
+transmit side a lane's byte select is now an OR of three RAM words and three
+pairs of header, CRC and comma terms, about 40 LUT4 per lane. With the
+flip-flop pages it was a one-hot AND-OR over 36 page bytes of about 225 LUT4.
 
-The lane units were reduced from 717 to 517 LUT4 sites per receive lane and
+The lane units were reduced from 717 to 483 LUT4 sites per receive lane and
 from 1642 to 1595 per transmit side without a change at their ports. The
 transmit side then went from 1595 to 843 sites when its payload pages moved
 into block RAM, which changed its ports (``runs/units/record.md``).
@@ -288,6 +294,15 @@ into block RAM, which changed its ports (``runs/units/record.md``).
      - 73
    * - gearbox: character select in two 2:1 steps
      - 4
+   * - gearbox: comma search as three overlapping 4-bit agreement checks per
+       bit position
+     - 10
+   * - alignment: sweep step end taken from the low tap bits, top tap test
+       without a carry chain, character and run counts as LFSRs, run centre
+       from both ends of the run
+     - 16
+   * - framer: character position as an LFSR, with a flag for the payload
+     - 8
 
 ``tb/lane/run.sh equiv`` compares both units tick by tick with the same units
 at another revision (``HEAD`` by default), on every output and on all 16
@@ -296,7 +311,8 @@ with code, disparity, CRC and framing errors, stray control characters,
 idles and noise, through a model of the eye that follows the delay controls,
 with lane and processing resets in traffic. The transmit side gets random
 pages, page counts and reference strobes with jitter, gaps and extra
-strobes, and lane resets. Each run lasts a million lane ticks. A planted
+strobes, and lane resets. Each run lasts a million lane ticks. The runs
+against commits 2c01e7a and d9e6dff found no difference, and a planted
 one-tick difference is caught.
 
 The transmit side is compared with revision d9e6dff, the last one that read
@@ -337,6 +353,10 @@ unit timing (``all``). The reference vectors come from the line-code and CRC mod
      - every output of ``rx_lane_core`` and ``tx_side_core`` and every mailbox
        word against the units of another revision, run by
        ``tb/lane/run.sh equiv`` outside ``all``
+   * - ``tb_ram_crossing``
+     - the crossing check of ``ram_dual_clock``, silent on reads three read
+       clocks after the write and raising an error on reads two clocks after
+       it (``bad``)
 
 Open points
 -----------

@@ -32,9 +32,16 @@ module rx_align #(
   localparam logic [2:0] DECIDE = 3'd6;
   localparam logic [2:0] LOCKED = 3'd7;
 
-  localparam int MAX_TAP   = 127;
-  localparam int LAST_STEP = MAX_TAP - TAP_STEP;      // highest tap from which the sweep goes on
-  localparam int CHAR_BITS = $clog2(DWELL_CHARS + 2);
+  localparam int STEP_BITS = $clog2(TAP_STEP);
+
+  // Sweep steps start on multiples of TAP_STEP, and runs and character counts must
+  // stay within the 63 states of a 6-bit LFSR.
+  if (TAP_STEP < 4 || TAP_STEP != 1 << STEP_BITS) begin : step_check
+    $error("TAP_STEP must be a power of two from 4");
+  end
+  if (DWELL_CHARS > 61) begin : dwell_check
+    $error("DWELL_CHARS must be at most 61");
+  end
 
   // PROTECTED STATE
   logic [2:0] state, state_next;
@@ -53,8 +60,9 @@ module rx_align #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // SEARCH BOOKKEEPING
-  // The tick timer is a 9-bit LFSR, which needs no carry chain. It is compared
-  // only with counts below 256, and its first 511 states are all different.
+  // The tick timer is a 9-bit LFSR and the character and run counts are 6-bit
+  // LFSRs, which need no carry chain. Their first 511 and 63 states are all
+  // different, and the counts are only compared for equality.
   function automatic logic [8:0] timer_step(input logic [8:0] value);
     return {value[7:0], !(value[8] ^ value[4])};
   endfunction
@@ -66,12 +74,26 @@ module rx_align #(
     return value;
   endfunction
 
+  function automatic logic [5:0] count_step(input logic [5:0] value);
+    return {value[4:0], !(value[5] ^ value[4])};
+  endfunction
+
+  function automatic logic [5:0] count_at(input int count);
+    logic [5:0] value;
+    value = '0;
+    for (int n = 0; n < count; n++) value = count_step(value);
+    return value;
+  endfunction
+
+  localparam logic [5:0] COUNT_DWELL = count_at(DWELL_CHARS);
+
   logic [8:0]           timer;
-  logic [CHAR_BITS-1:0] chars;
+  logic [5:0]           chars;
   logic                 error_seen, tap_good;
-  logic [6:0]           target;
-  logic [6:0]           run_start, best_centre;
+  logic [6:STEP_BITS]   run_start;
+  logic [6:0]           best_centre;
   logic [5:0]           run_length, best_length;  // the best run is never shorter than the current one
+  logic [7:0]           run_span;
   logic                 move_high, down;
   logic [1:0]           move_phase;   // 0 check, 1 pulse high, 2 wait for the compare
   logic                 at_target;
@@ -84,7 +106,7 @@ module rx_align #(
   assign timer_hunt   = timer == timer_at(HUNT_TICKS);
   assign timer_full   = timer == timer_at(255);
   assign timer_comma  = timer == timer_at(COMMA_TIMEOUT);
-  assign sweep_on     = tap <= 7'(LAST_STEP);
+  assign sweep_on     = tap[6:STEP_BITS] != '1;
   assign missed       = frame_bad || timer_comma;
 
   always_comb begin
@@ -120,7 +142,7 @@ module rx_align #(
           leave      = 1'b1;
         end
       COUNT:
-        if (chars == CHAR_BITS'(DWELL_CHARS) || timer_full) begin
+        if (chars == COUNT_DWELL || timer_full) begin
           state_next = EVAL;
           leave      = 1'b1;
         end
@@ -136,7 +158,7 @@ module rx_align #(
       DECIDE: begin
         leave = 1'b1;
         if (sweep_on)                 state_next = MOVE;
-        else if (best_length == 6'd0) state_next = LOAD;
+        else if (best_length == '0)   state_next = LOAD;
         else begin
           state_next   = MOVE;
           centred_next = 1'b1;
@@ -194,23 +216,31 @@ module rx_align #(
   // The search registers are loaded in the search before they are read, so they
   // carry no reset. The target compare is registered to keep it off the 160 MHz
   // path, so each step takes three ticks and ends with a tick in which it settles.
+  // A sweep step starts on a multiple of TAP_STEP, so it has reached its target
+  // when a move has just been made (delay_move) and the tap is on the next multiple.
+  logic step_done;
+
+  assign step_done = delay_move && tap[STEP_BITS-1:0] == '0;
+  assign run_span = 8'(run_start) + 8'(tap[6:STEP_BITS]);
+
   always_ff @(posedge clk) begin
-    at_target <= tap == target;
+    at_target <= centred ? tap == best_centre : step_done;
 
     if (state == HUNT) begin
       chars      <= '0;
       error_seen <= 1'b0;
       tap_good   <= 1'b0;
     end else if (state == COUNT) begin
-      if (char_valid) chars <= chars + CHAR_BITS'(1);
+      if (char_valid) chars <= count_step(chars);
       if ((char_valid && char_error) || comma_slip) error_seen <= 1'b1;
-      tap_good <= chars == CHAR_BITS'(DWELL_CHARS) && !error_seen;
+      tap_good <= chars == COUNT_DWELL && !error_seen;
     end
 
     // RUNS OF GOOD TAPS
     // A run starts at the tap being checked whenever no run is open, and the centre
-    // of the best run is kept instead of its start.
-    if (state == HUNT && run_length == 6'd0) run_start <= tap;
+    // of the best run is kept instead of its start. The tap being checked ends the
+    // run, so the centre is half the sum of both ends, which are multiples of TAP_STEP.
+    if (state == HUNT && run_length == '0) run_start <= tap[6:STEP_BITS];
 
     if (state == LOAD) begin
       run_length  <= '0;
@@ -219,15 +249,13 @@ module rx_align #(
       if (!tap_good) begin
         run_length <= '0;
       end else begin
-        run_length <= run_length + 6'd1;
+        run_length <= count_step(run_length);
         if (run_length == best_length) begin
-          best_length <= run_length + 6'd1;
-          best_centre <= run_start + 7'((int'(run_length) * TAP_STEP) / 2);
+          best_length <= count_step(run_length);
+          best_centre <= 7'(run_span << (STEP_BITS - 1));
         end
       end
     end
-
-    if (state == DECIDE) target <= sweep_on ? tap + 7'(TAP_STEP) : best_centre;
   end
 
   // DELAY LINE CONTROL

@@ -27,9 +27,23 @@ module rx_framer
   output logic        frame_bad
 );
 
+  // The character position is a 5-bit LFSR, which needs no carry chain. Its first
+  // 31 states are all different, and it is only compared for equality.
+  function automatic logic [4:0] position_step(input logic [4:0] value);
+    return {value[3:0], !(value[4] ^ value[2])};
+  endfunction
+
+  function automatic logic [4:0] position_at(input int count);
+    logic [4:0] value;
+    value = '0;
+    for (int n = 0; n < count; n++) value = position_step(value);
+    return value;
+  endfunction
+
   logic        comma, restart, advance;
   logic        in_frame;
   logic [4:0]  position;            // characters after the comma
+  logic        payload;             // position 5 or later
   logic [7:0]  crc;
   logic        code_ok;
   logic [39:0] header;
@@ -53,7 +67,7 @@ module rx_framer
 
   assign comma   = dec_valid && dec_comma;
   assign restart = locked && comma;
-  assign advance = locked && !comma && dec_valid && in_frame && position != 5'd23;
+  assign advance = locked && !comma && dec_valid && in_frame && position != position_at(23);
   assign crc_ok  = crc == header[7:0];
 
   // FRAME CONTROL
@@ -69,18 +83,18 @@ module rx_framer
       code_error       <= 1'b0;
       framing_error    <= 1'b0;
     end else begin
-      if (!locked)                             in_frame <= 1'b0;
-      else if (comma)                          in_frame <= 1'b1;
-      else if (dec_valid && position == 5'd23) in_frame <= 1'b0;
+      if (!locked)                                       in_frame <= 1'b0;
+      else if (comma)                                    in_frame <= 1'b1;
+      else if (dec_valid && position == position_at(23)) in_frame <= 1'b0;
 
-      low_pending      <= advance && position >= 5'd5;
-      write_stub_now   <= advance && (position == 5'd9 || position == 5'd18);
-      write_stub_later <= advance && (position == 5'd13 || position == 5'd22);
+      low_pending      <= advance && payload;
+      write_stub_now   <= advance && (position == position_at(9) || position == position_at(18));
+      write_stub_later <= advance && (position == position_at(13) || position == position_at(22));
       write_stub_after <= write_stub_later;
-      write_status     <= advance && position == 5'd22;
+      write_status     <= advance && position == position_at(22);
       publish          <= write_status;
       code_error       <= advance && (dec_error || dec_k);
-      framing_error    <= locked && dec_valid && in_frame && (comma ^ (position == 5'd23));
+      framing_error    <= locked && dec_valid && in_frame && (comma ^ (position == position_at(23)));
     end
 
   // FRAME DATA
@@ -88,22 +102,24 @@ module rx_framer
   // carry no reset, and the comma clear and the enables map to the flip-flop controls.
   always_ff @(posedge clk) begin
     if (restart) begin
-      position <= '0;
+      position <= position_at(0);
+      payload  <= 1'b0;
       crc      <= '0;
       code_ok  <= 1'b1;
       stub     <= '0;
     end else begin
       if (advance) begin
-        position <= position + 5'd1;
-        if (dec_error || dec_k) code_ok <= 1'b0;
-        if (position != 5'd4)   crc <= crc8_byte(crc, dec_data);
+        position <= position_step(position);
+        if (position == position_at(4)) payload <= 1'b1;
+        if (dec_error || dec_k)         code_ok <= 1'b0;
+        if (position != position_at(4)) crc     <= crc8_byte(crc, dec_data);
       end
       if (write_stub_now || write_stub_after) stub <= stub + 2'd1;
     end
 
-    if (advance && position <= 5'd4) header <= {header[31:0], dec_data};
-    if (advance && position == 5'd5) rx_time <= lane_time - 10'(RX_DEPTH) - {9'd0, dec_early};
-    if (advance && position >= 5'd5) begin
+    if (advance && !payload) header <= {header[31:0], dec_data};
+    if (advance && position == position_at(5)) rx_time <= lane_time - 10'(RX_DEPTH) - {9'd0, dec_early};
+    if (advance && payload) begin
       nibbles    <= {nibbles[31:0], dec_data[7:4]};
       low_nibble <= dec_data[3:0];
     end else if (low_pending) begin

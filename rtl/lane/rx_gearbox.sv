@@ -29,9 +29,20 @@ module rx_gearbox
     else     history <= {history[8:0], bits};
 
   // COMMA SEARCH
+  // The two commas are complements, so a window holds one when its ten bits all
+  // agree or all disagree with COMMA_MINUS. Three kept pieces of four bits make that
+  // check in one LUT each, and they overlap in bits 3 and 6 to chain the result.
+  (* keep *) logic [3:0] agree_low, agree_mid, agree_high;
+  logic [9:0] window_xor [4];
+
   always_comb
-    for (int k = 0; k < 4; k++)
-      comma_now[k] = history[k +: 10] == COMMA_MINUS || history[k +: 10] == COMMA_PLUS;
+    for (int k = 0; k < 4; k++) begin
+      window_xor[k] = history[k +: 10] ^ COMMA_MINUS;
+      agree_low[k]  = window_xor[k][3:0] == '0 || window_xor[k][3:0] == '1;
+      agree_mid[k]  = window_xor[k][6:3] == '0 || window_xor[k][6:3] == '1;
+      agree_high[k] = window_xor[k][9:6] == '0 || window_xor[k][9:6] == '1;
+      comma_now[k]  = agree_low[k] && agree_mid[k] && agree_high[k];
+    end
 
   always_comb begin
     hunt_offset = 2'd0;

@@ -171,3 +171,43 @@ Tried and dropped:
   placement, and seed 3 (with seven-bit qualities) gave 106.6 MHz
 - the list qualities in seven bits alone (bit 6 is the complement of bit 7):
   106.0 MHz on seed 1
+
+## Receive lane without carry chains for counts
+
+The receive lane was taken further below its earlier figure with no change at
+its ports. Most of the saving came from carry chains. Yosys maps every counter
+and every ordered compare with a constant (the top tap test, `position >= 5`) to
+CCU2C cells, two LUT4 sites each, even where only equality is ever tested.
+
+- The aligner's character and run counts and the framer's character position
+  are now LFSRs, and the payload part of the frame is marked by a flag.
+- The sweep target register and its adder were removed. A sweep step starts on
+  a multiple of `TAP_STEP`, so it ends when a move lands on the next one, and
+  the centred move compares the tap with the best centre directly. The centre
+  is half the sum of both ends of the run.
+- The comma search checks each of its four windows with three kept 4-bit
+  pieces that test whether the bits all agree or all disagree with
+  `COMMA_MINUS`, instead of two 10-bit compares.
+
+`flow/ooc_timing.sh rx_lane_core 160` on the RTL of d9e6dff and after the
+change, with seeds 2 and 3 placed from the same netlist:
+
+| Figure | d9e6dff | After |
+|---|---|---|
+| LUT4 (nextpnr) | 551 | 493 |
+| LUT4, CCU2C, DPR16X4 (synthesis) | 411, 26, 9 | 401, 12, 9 |
+| Flip-flops | 349 | 340 |
+| Fmax seed 1, MHz | 180.83 | 186.78 |
+| Fmax seeds 2 and 3, MHz | 174.98, 175.32 | 183.96, 191.64 |
+
+```
+Info: Max frequency for clock     'sclk': 186.78 MHz (PASS at 160.00 MHz)
+check_tmr: PASS 3 triplicated groups (tmr_cell 3), 51 flip-flops in copies, 0 synchronizer groups, 0 tree nodes, 0 errors
+```
+
+`tb/lane/run.sh equiv` against d9e6dff and against 2c01e7a found no difference
+on any output or mailbox word in the three receive runs of a million ticks each
+(`TAP_STEP` 4 and 8, and one with lane and processing resets). `TAP_STEP` must now be a
+power of two of at least 4 and `DWELL_CHARS` at most 61, which covers every
+value in use. The whole image was not synthesized or routed again, so the
+saving across 24 lanes in the packed image is not measured.
