@@ -143,7 +143,9 @@ found by a check or by reasoning, with its reason.
     HOME passed all 13 checks in 19 minutes 30 seconds on commit 1d24c45 (18
     minutes 23 seconds on 6affd8f). Whole-image synthesis sets the time (19
     minutes in that run, 15 in another), so a slower machine can pass 20
-    minutes.
+    minutes. Mapping the RAM wrappers before the image is flattened brought
+    `make synth` from 20 to 13 minutes on a shared machine
+    (`runs/synthesis/record.md`), and `.ci/run` has not been timed since.
 13. **Window set 1 is not exercised** by any vector case, and no case sends a
     projection to an engine without a store for its unit.
 14. **Repeated code.** The projection unit and seed engine share their vote

@@ -161,3 +161,79 @@ moved by about 100 sites with no change to their RTL, which is the spread that
 ABC gives. Synthesis took 22 minutes (1,327 s). The whole image was not placed
 or routed with the change, so whether the middle of the device routes now is
 not known.
+
+## Synthesis time (flow/synth.sh after d9e6dff)
+
+Whole-image synthesis took 15 to 20 minutes and set the CI time. We timed the
+old flow with `yosys -d`, which prints the full table at the end, and with
+`-t`, which stamps every log line, with synth_ecp5 split at its memory labels
+to keep checkpoints. The largest entries were:
+
+```
+   24%     1 calls  279.788 sec memory_libmap
+   12%    48 calls  142.764 sec opt_clean
+   12%    62 calls  138.407 sec opt_expr
+   10%   476 calls  118.869 sec abc9_exe
+    7%     2 calls   84.037 sec stat
+```
+
+Two of these scale badly with the flattened image.
+
+- memory_libmap rebuilds its index of the module after every memory that it
+  places in a RAM primitive, and in the flattened image that module is the
+  whole design. Each of the 232 RAMs (the `ram_sdp`, `ram_tdp`, `ram_lut` and
+  `back_ram` instances) cost about 1.1 s. The 319 memories left to flip-flops
+  (`fill_count`, `stage_page`, the seed engine pipelines) trigger no rebuild
+  and cost almost nothing, and `memory_map` took 0.3 s.
+- The stat of synth_ecp5's check step took 90 s before printing its first
+  line, and the stat after `blackbox =A:whitebox` took 2 s on the same
+  netlist. At the first one the cell models are still whiteboxes.
+
+`flow/synth.sh` now runs `opt`, `memory -nomap`, `memory_libmap` and the RAM
+techmap on the wrapper modules before synth_ecp5 flattens the image, with the
+libraries that synth_ecp5 uses. synth_ecp5 then stops before its check step,
+and the same check commands follow with a single stat. memory_libmap takes
+5 s on the wrappers and 4 s on the flip-flop memories.
+
+| Figure | Before | After |
+|---|---|---|
+| `make synth`, wall time | 20 min 6 s | 13 min 7 s |
+| Yosys time | 1,203 s | 784 s |
+| memory_libmap (`-d` runs) | 280 s | 10 s |
+| LUT4 | 45,394 | 44,356 |
+| TRELLIS_FF | 45,428 | 45,416 |
+| CCU2C | 4,944 | 4,916 |
+| TRELLIS_DPR16X4 | 942 | 942 |
+| DP16KD | 188 | 188 |
+| MULT18X18D | 88 | 88 |
+| LUT4 sites after packing | 60,934 | 59,840 |
+
+```
+Time spent: 29% 1x memory_libmap (371 sec), 11% 62x opt_expr (146 sec), ...
+Time spent: 18% 66x opt_expr (154 sec), 17% 53x opt_clean (150 sec), ...
+check_tmr: PASS 100 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 98), 2808 flip-flops in copies, 3 synchronizer groups, 165 tree nodes, 0 errors
+```
+
+The machine was shared with other synthesis and place-and-route runs. Three
+runs of the old flow took 20 to 22 minutes and two of the new flow 13 minutes.
+The old flow gave the same counts with two other `--hash-seed` values. Both
+netlists pass `check_tmr` and `make pack`.
+
+Most of the 1,038 fewer LUT4 are in the seed engines (11,528 to 10,499 LUT4
+sites). The cell order of the flattened module changes, and `memory_share`
+then merges the read ports of the engines' pipeline arrays (`dphi`, `dz`,
+`r1`, `z1`) in another order. One seed engine synthesized alone moves the
+other way (609 to 615 LUT4), so we treat the gain as the spread of the
+heuristics rather than a property of the flow. The wrapper memories no longer
+see constant lanes in the parent (bits 48 and 49 of the seed engines' stub
+memories), which costs no EBR here.
+
+The remaining time is the opt passes and ABC on the fine-grained netlist,
+which were left as they are.
+
+Equivalence of the old and new netlists is not shown. We ran the seed bench
+in Verilator on out-of-context netlists of one seed engine from both flows,
+with the Yosys cell models and a plain multiplier model. Both failed in the
+same way with identical logs (no tracklet written), so the gate-level setup is
+at fault and the run says nothing about the flow. `equiv_simple` on the same
+two netlists was stopped after 25 minutes with 20,542 unproven cells.
