@@ -27,6 +27,7 @@ module ram_dual_clock #(
   // The ports share no clock, so a word must have been written at least two
   // read clocks before it is read. Ages are counted in read clocks.
 `ifndef SYNTHESIS
+  /* verilator lint_off BLKSEQ */
   int age [DEPTH];
 
   initial for (int a = 0; a < DEPTH; a++) age[a] = 1000;
@@ -39,6 +40,7 @@ module ram_dual_clock #(
       $error("ram_dual_clock: address %0d read %0d read clocks after its write", raddr, age[raddr]);
     for (int a = 0; a < DEPTH; a++) if (age[a] < 1000) age[a] = age[a] + 1;
   end
+  /* verilator lint_on BLKSEQ */
 `endif
 
 endmodule
