@@ -179,7 +179,8 @@ Clock domain crossings
      - processing, lane
      - two pages, fields and payload CRC in flip-flops, payload in three
        EBRs per side written on the processing clock and read on the lane
-       clock, 2-bit Gray page count through two flip-flops
+       clock, 2-bit Gray page count held in a triplicated register and
+       crossed through three voted two-flop chains
      - a page is rewritten two events after it was loaded. The count arrives
        within 4 processing ticks, as budgeted in the latency table. The
        payload and its CRC follow the count by up to 6 processing ticks

@@ -67,9 +67,14 @@ A frame is seen on the tick where ``ref_seq`` differs from its value one tick
 earlier, and ``ref_head`` is sampled on that tick. With ``t0`` that tick, the
 load sets the phase so that router tick 0 arrives at the leaves at
 ``t0 + PHASE_OFFSET``, and the router event gets the frame's BX. Later events
-step the BX by 20 modulo 3564. ``PHASE_OFFSET`` must lie between 4 and 43
-(``TREE_DEPTH`` + 1 to ``TREE_DEPTH`` + 40). Other values are taken modulo 40
-into that range and the loaded event is then not the frame's own event.
+step the BX by 20 modulo 3564. The sequencer accepts ``PHASE_OFFSET`` from 4
+to 43 (``TREE_DEPTH`` + 1 to ``TREE_DEPTH`` + 40), and other values are taken
+modulo 40 into that range, so the loaded event is then not the frame's own
+event. The transmit sides pick each page at a fixed frame count, though, and
+at 8 or more the page count reaches them after the pick, so every frame
+carries the event before and the latency grows by 500 ns. The legal range is
+therefore 4 to 7. The default of 5 leaves 41.6 ns between the page count and
+the pick.
 
 Once loaded, a frame is expected on the tick where ``phase`` equals
 ``(TREE_DEPTH - PHASE_OFFSET) mod 40``. A frame seen up to one tick before or

@@ -7,7 +7,9 @@ S1 to S5 were found while the specification was written, by working the
 event schedule, the memory budget and the geometry through concrete cases.
 Findings T1 to T6 were found by the top-level testbench and the first
 whole-image synthesis, and they changed the design.
-Findings C1 to C6 are cases from a second review of the plan. Each row names
+Findings C1 to C6 are cases from a second review of the plan. Findings V1 to
+V4 come from a review of the output hand-over through block RAM, which
+replaced the flip-flop pages of S2. Each row names
 the test or run that covers it; where that test is not yet built the row says
 so.
 
@@ -219,4 +221,37 @@ so.
        buffers and parameter stores in block RAM, tables in one DP16KD each.
        The image now needs 83%, still 19,000 sites above the estimate.
      - ``runs/synthesis/record.md``.
-
+   * - V1
+     - medium
+     - The transmit pick is tied to the reference strobe while the page count
+       follows the router start. With ``PHASE_OFFSET`` 9 the count moves after
+       the pick on both sides (5 gives 41.6 ns before it, each step takes
+       12.5 ns), so every frame carries the previous event and the latency
+       becomes 4.05 us.
+     - The legal range is stated as 4 to 7 in ``doc/interface.rst``. The
+       register still accepts larger values, which is listed as a known issue.
+     - Not built: a top-level run with ``PHASE_OFFSET`` 7 and 9.
+   * - V2
+     - medium
+     - ``seq_last`` and ``primed`` in the transmit side carried a value from one
+       pick to the next in plain flip-flops. A flip of ``seq_last`` after a pick
+       made the next frame on four lanes invalid, and during a stall it would
+       send the old page again as valid.
+     - The page count crosses through three voted synchronizer chains, and the
+       count of the last pick and the primed flag are triplicated.
+     - ``check_tmr``; the flip itself is not in a testbench.
+   * - V3
+     - low
+     - The page count crossed as the Gray code of the voted binary count, so
+       on a step that changes both binary bits a Gray bit that must hold could
+       pulse for the skew between the two voters.
+     - The triplicated count is held in Gray code, so each voted bit changes
+       alone.
+     - Not testable in a zero-delay simulation.
+   * - V4
+     - low
+     - An upset of the unvoted page bit of the chunk writes between the start
+       and the first chunk filed event N under the other page with a matching
+       CRC, so a frame of event N carried event N-2's candidates undetected.
+     - The chunk writes take their page from the voted count.
+     - Not in a testbench.

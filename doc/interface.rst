@@ -276,7 +276,8 @@ their defaults by the board reset only.
      - PHASE_OFFSET
      - RW
      - 5
-     - router start after the crossed reference strobe, 6 bits
+     - router start after the crossed reference strobe, 6 bits, legal
+       from 4 to 7
    * - 0x09
      - HOLDOFF
      - RW

@@ -194,8 +194,9 @@ first mark it receives, which leaves it equal to the left count or one behind,
 and afterwards applies the same three-mismatch rule as the frame counter, so a
 reset of the left side alone is followed within three marks (about 26 us).
 ``strobe_sync`` is a toggle synchronizer whose output comes two to three
-destination ticks after its input. The reference strobe for the right side
-goes through one, so the right side uses ``TX_FRAME_OFFSET`` minus 2.
+destination ticks after its input, and exactly three on the shared lane clock
+of this build. The reference strobe for the right side goes through one, so
+the right side uses ``TX_FRAME_OFFSET`` minus 3 (52).
 
 Latencies
 ---------

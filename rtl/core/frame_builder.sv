@@ -58,16 +58,17 @@ module frame_builder (
   end
 
   // PAGE COUNTER
-  // Completed pages are counted in a triplicated register, so an upset can
-  // neither repeat nor skip a page.
+  // Completed pages are counted in Gray code in a triplicated register, so an
+  // upset can neither repeat nor skip a page, and the count crosses to the lane
+  // clock with one voted bit changing per page.
   logic [1:0] completed;
   logic       page;
 
   tmr_reg #(.WIDTH(2)) page_counter (
-    .clk, .rst, .load(sched.start), .d(completed + 2'd1), .q(completed), .q_copy());
+    .clk, .rst, .load(sched.start), .d({completed[0], !completed[1]}), .q(completed), .q_copy());
 
-  assign page   = completed[0];
-  assign fb_seq = completed ^ (completed >> 1);
+  assign page   = completed[1] ^ completed[0];
+  assign fb_seq = completed;
 
   // FIELDS WORD
   always_ff @(posedge clk)
@@ -119,16 +120,15 @@ module frame_builder (
     if (rst) step <= '0;
     else     step <= {step[CHUNKS-2:0], sched.start};
 
+  // The page being written is the one before the voted count, so a single
+  // upset cannot file the chunks under the other page.
   always_ff @(posedge clk)
-    if (sched.start) begin
-      write_page  <= page;
-      write_chunk <= '0;
-    end else begin
-      write_chunk <= write_chunk + 3'd1;
-    end
+    if (sched.start) write_chunk <= '0;
+    else             write_chunk <= write_chunk + 3'd1;
 
-  assign fb_we    = |step;
-  assign fb_waddr = {write_page, write_chunk};
+  assign write_page = !page;
+  assign fb_we      = |step;
+  assign fb_waddr   = {write_page, write_chunk};
 
   // PAYLOAD CRC
   // The lane CRC runs over the chunks as they pass the write port, from a zero

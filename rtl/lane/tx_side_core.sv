@@ -101,26 +101,27 @@ module tx_side_core
   assign aligned = loaded;
 
   // PAGE PICK
-  logic [1:0] seq_meta, seq_sync, seq_last;
+  // The page count and the count of the last pick carry from one frame to the
+  // next, so they are triplicated. page and usable serve the frame in flight.
+  logic [1:0] seq_sync, seq_last;
   logic       primed, page, usable;
+
+  sync_tmr #(.WIDTH(2)) seq_crossing (
+    .clk(sclk), .rst(lane_rst), .in_a(fb_seq), .in_b(fb_seq), .in_c(fb_seq), .q(seq_sync));
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_reg #(.WIDTH(3)) pick_state (
+    .clk(sclk), .rst(lane_rst), .load(count == 6'(PICK_COUNT)), .d({seq_sync, 1'b1}),
+    .q({seq_last, primed}), .q_copy());
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge sclk or posedge lane_rst)
     if (lane_rst) begin
-      seq_meta <= '0;
-      seq_sync <= '0;
-      seq_last <= '0;
-      primed   <= 1'b0;
-      page     <= 1'b0;
-      usable   <= 1'b0;
-    end else begin
-      seq_meta <= fb_seq;
-      seq_sync <= seq_meta;
-      if (count == 6'(PICK_COUNT)) begin
-        primed   <= 1'b1;
-        seq_last <= seq_sync;
-        usable   <= primed && loaded && seq_sync != seq_last;
-        page     <= !(seq_sync[1] ^ seq_sync[0]);   // newest completed page
-      end
+      page   <= 1'b0;
+      usable <= 1'b0;
+    end else if (count == 6'(PICK_COUNT)) begin
+      usable <= primed && loaded && seq_sync != seq_last;
+      page   <= !(seq_sync[1] ^ seq_sync[0]);   // newest completed page
     end
 
   // HEADER
