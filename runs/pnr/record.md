@@ -173,3 +173,31 @@ the lane clock. The change stays in the image, because a reset with 10,000
 loads belongs on a global network. It is not what stops router2, and router1
 may finish with it given a few more hours, so `flow/pnr.sh` uses router1 again
 by default (`ROUTER=router2` selects the other).
+
+## Router1 for three hours (netlist of bd37cce)
+
+The static placer with seed 1 and no regions, then router1, was left to run
+on the same netlist as above. The unrouted arcs fell steadily for two hours and
+then stopped falling at about 73,000, where each thousand iterations took 60
+to 90 seconds:
+
+| Routing time | Unrouted arcs |
+|---|---|
+| 10 min | 212,308 |
+| 36 min | 149,158 |
+| 72 min | 119,682 |
+| 111 min | 101,306 |
+| 142 min | 75,117 |
+| 167 min | 73,850 |
+| 168 min | 73,703 |
+
+```
+Info:     800000 |   264197     533060 |  397   603 |     73850|      64.69   10016.31|
+Info:     801000 |   264580     533677 |  383   617 |     73703|      83.32   10099.63|
+```
+
+It was stopped after 168 minutes of routing. A second static run with seed 2
+spent its first 24 minutes between 265,418 and 264,729 arcs and was stopped,
+and the analytical placer with seed 1 fell to 112,201 arcs in 144 minutes
+before it was stopped. The lesson is that router1 does not finish at 78% of
+the logic sites on this device either, so the netlist had to shrink.

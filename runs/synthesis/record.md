@@ -237,3 +237,42 @@ with the Yosys cell models and a plain multiplier model. Both failed in the
 same way with identical logs (no tracklet written), so the gate-level setup is
 at fault and the run says nothing about the flow. `equiv_simple` on the same
 two netlists was stopped after 25 minutes with 20,542 unproven cells.
+
+## Fifth run: all reductions (commit 41c0911)
+
+The match engine, the output hand-over through block RAM, the ranker's slot
+lookup, the receive lane counts and the new `flow/synth.sh` together. LUT4
+sites per instance from `flow/unit_area.py`:
+
+| Instance | d9e6dff | 41c0911 | Estimate |
+|---|---|---|---|
+| Receive lanes (24) | 11,734 | 10,986 | 6,000 |
+| Match engines (16) | 16,099 | 14,493 | 11,200 |
+| Seed engines (12) | 11,528 | 10,435 | 14,400 |
+| Ranker | 6,993 | 7,678 | 3,500 |
+| Projection units (6) | 2,478 | 2,458 | 5,400 |
+| Router | 2,592 | 2,541 | 4,000 |
+| Frame builder and transmit sides | 4,914 | 2,181 | 1,600 |
+| Control | 4,400 | 4,634 | 4,200 |
+| Top level | 196 | 190 | |
+| Total | 60,934 | 55,596 | 50,300 |
+
+```
+Info:     Total LUT4s:     55596/83640    66%
+Info:         logic LUTs:  40520/83640    48%
+Info:         carry LUTs:   9040/83640    10%
+Info:           RAM LUTs:   4024/10455    38%
+Info:      Total DFFs:     45167/83640    54%
+Info: 	              DP16KD:     194/    208    93%
+Info: 	          MULT18X18D:      88/    156    56%
+Info: 	        TRELLIS_COMB:   59563/  83640    71%
+```
+
+Synthesis took 10 minutes (599 s in `make test`). The ranker row grew because
+the netlist is flat and the LUT4 that feed the frame builder's chunk
+registers carry the ranker's names. The ranker, frame builder and transmit
+sides together went from 11,907 to 9,859 sites. The seed engines lost about
+1,000 sites with no change to their RTL, which comes from `memory_share`
+merging their pipeline arrays differently once the RAM wrappers are mapped
+first. The image is still 5,300 sites above the estimate, mostly in the
+receive lanes, the match engines and the ranker.
