@@ -5,7 +5,25 @@
 --out-of-context --placer static --seed 1` on the LFE5U-85F. The aim is a third
 above the unit's clock, 107 MHz for the 80 MHz processing clock and 160 MHz for
 the 120 MHz lane clock, because the full device takes that margin back. The
-table is from commit 05dcf8c (RTL of cf55592).
+first table is from commit 4a3d205 and the second, kept for comparison, from
+commit 05dcf8c (RTL of cf55592).
+
+| Unit | Aim MHz | Fmax MHz | LUT4 | Result |
+|---|---|---|---|---|
+| control | 107 | 109.49 | 5,072 | pass |
+| frame_builder | 107 | 229.89 | 1,578 | pass |
+| match_engine (all six stores) | 107 | 174.34 | 1,197 | pass |
+| projection_unit | 107 | 165.76 | 489 | pass |
+| ranker | 107 | 107.04 | 6,987 | pass |
+| router | 107 | 125.93 | 2,465 | pass |
+| rx_lane_core | 160 | 190.44 | 496 | pass |
+| seed_engine | 107 | 142.29 | 965 | pass |
+| tx_side_core | 160 | 177.71 | 874 | pass |
+
+The ranker passes by 0.004 ns. The control unit and the router have no RTL
+change since 05dcf8c and still lost 7 and 12 MHz, which is the spread of the
+new synthesis flow and of placement, so their margins are thinner than the
+old table suggests.
 
 | Unit | Aim MHz | Fmax MHz | LUT4 | Result |
 |---|---|---|---|---|
