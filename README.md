@@ -48,20 +48,20 @@ older than the files around it; the run records in `runs/` say what was run.
 | Target | Status | Figure | Commit |
 |---|---|---|---|
 | At least 95% of isolated tracks above 2 GeV found as triplets | met in the model | 0.9996 +- 0.0001 on 10,000 events with pileup 12 per layer (`runs/model/study.md`) | a042ab4 |
-| Bit-exact agreement of RTL and model | met on the top-level testbench for `nominal`, `lane_errors`, drifting clocks, a 3 us bunch-clock outage and resets in traffic, and on the unit benches for all seven vector cases | 475 passed, 0 failed (nominal); resets 3,110 passed, 0 failed | cf55592 |
-| Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3.553 us on every event, spread 0.25 ns | cf55592 |
-| Latency stamp on every event | met in simulation, within one lane tick of the pin measurement; stamps in the 8.5 us after a lane reset are not measurements (`doc/interface.rst`) | | cf55592 |
+| Bit-exact agreement of RTL and model | met on the top-level testbench for `nominal`, `lane_errors`, drifting clocks, a 3 us bunch-clock outage and resets in traffic, and on the unit benches for all seven vector cases | 475 passed, 0 failed (nominal); resets 3,110 passed, 0 failed | 4a3d205 |
+| Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3.553 us on every event, spread 0.25 ns | 4a3d205 |
+| Latency stamp on every event | met in simulation, within one lane tick of the pin measurement; stamps in the 8.5 us after a lane reset are not measurements (`doc/interface.rst`) | | 4a3d205 |
 | Every single upset in protected state masked | partly shown: netlist check, control campaign, table and stub-memory flips in the unit benches | see known issue 6 | b43d3f1 |
-| Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | 466ec82 |
-| Triplication survives synthesis | met | `check_tmr: PASS 100 triplicated groups, 2808 flip-flops in copies` | cf55592 |
+| Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | 4a3d205 |
+| Triplication survives synthesis | met | `check_tmr: PASS 102 triplicated groups, 2826 flip-flops in copies, 5 synchronizer groups` | 4a3d205 |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
-| Fits the device | met in packing, at 72% of LUT4 sites (routing open, known issue 1) | 60,934 LUT4 sites, 45,428 flip-flops, 188 DP16KD, 88 MULT18X18D | bd37cce |
-| About 50,000 LUTs (customer estimate) | not met | 60,934 LUT4 sites | bd37cce |
-| Each unit out of context a third faster than its clock | met, the ranker by 0.12 ns | ranker 108.4 MHz against 107 after its slot lookup; the others 116.6 to 180.8 MHz at 05dcf8c (`runs/units/record.md`) | |
+| Fits the device | met in packing, at 66% of LUT4 sites and 71% of the logic cells (routing open, known issue 1) | 55,761 LUT4 sites, 45,194 flip-flops, 194 DP16KD, 88 MULT18X18D | 4a3d205 |
+| About 50,000 LUTs (customer estimate) | not met | 55,761 LUT4 sites | 4a3d205 |
+| Each unit out of context a third faster than its clock | met, the ranker by 0.004 ns | ranker 107.04 MHz and control 109.49 MHz against 107; the others 125.9 to 229.9 MHz (`runs/units/record.md`) | 4a3d205 |
 | Copies placed in three separate regions | open, see known issue 1 | | 05dcf8c |
-| Closed at 80 MHz, hold too, on the committed seed and one of three others | open: placed, not routed | estimate after placement 53.1 MHz (proc_clk) and 78.4 MHz (lane clock); router2 stalls above 20,000 overused wires, router1 was still converging when stopped (`runs/pnr/record.md`) | bd37cce |
+| Closed at 80 MHz, hold too, on the committed seed and one of three others | open: placed, not routed | estimate after placement 48.3 to 53.3 MHz (proc_clk) and 55.6 to 72.7 MHz (lane clock); router2 stalls near 20,000 overused wires, router1 stops falling at 43,281 unrouted arcs (`runs/pnr/record.md`) | 41c0911 |
 | Fault campaign of the whole image with unchanged outputs | open (only the control block's own campaign exists) | 410 flips, no output change | b43d3f1 |
-| No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset | cf55592 |
+| No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset | 4a3d205 |
 | 90% line coverage, netlist smoke test | open | | |
 
 ## Known issues
@@ -70,34 +70,33 @@ Each item is a missed target, a failing test, a part not built or a weakness
 found by a check or by reasoning, with its reason.
 
 1. **Whole image placed but not routed, and the copy regions not honoured.**
-   The netlist of commit 05dcf8c places in about 25 minutes with either placer
-   when the copy regions are left out, but neither router finishes. router2's
-   overuse falls from 117,962 to 23,762 wires in eight iterations and then
-   rises again; router1 stalls at about 218,000 unrouted arcs. The overuse is
-   spread over the middle of the device, on span-2 and span-6 wires, and most
-   of the congested nets belong to the seed and match engines and the ranker.
-   Moving the two largest resets to global networks (commit bd37cce) did not
-   help router2, but router1 then kept converging, from 287,204 to 134,510
-   unrouted arcs in 39 minutes, and was stopped while still falling. `make pnr`
-   therefore uses router1 again, and the next full-size run (`make pnr
-   REGIONS=none`) should be given several hours. The placement estimate is 53
-   to 55 MHz for the 80 MHz processing clock and 76 to 78 MHz for the 120 MHz
-   lane clock. With `flow/regions.py` the static placer does not finish
-   legalising and the analytical placer fails on a copy's carry cell, because
-   its legaliser searches only around the spread position; binding the copies
-   before placement stalled or crashed the placers, which fits packed clusters
-   that a pre-place script cannot see. The routing attempts (router1 and
-   router2 at 89% of the logic sites, both at 78%, and with the resets on
-   globals) and the region attempts are recorded in `runs/pnr/record.md`. No
-   routed Fmax, hold or crossing delay exists, so the crossing bounds and the
-   80 MHz closure are open.
-2. **LUT use above the estimate.** 60,934 LUT4 sites against 50,300 (commit
-   bd37cce). The match engines (trimmed to 14,784 sites) and the frame
-   builder's hand-over through six EBRs each bring the image down by 1,100 to
-   1,700 sites, measured one at a time (`runs/synthesis/record.md`,
-   `runs/units/record.md`). The receive lanes take about 11,700 against 6,000
-   and the ranker 7,000 against 3,500; the seed engines, projection units and
-   router are below their estimates.
+   No full-size run has finished routing. At 78% of the logic sites (netlist
+   of bd37cce) router2 stalls above 20,000 overused wires, and router1 fell
+   from 287,879 unrouted arcs to about 73,000 in two and a half hours and then
+   stopped falling. The image was then cut to 71% of the logic sites (netlist
+   of 41c0911). On it router2 still stalls near 20,000 overused wires, and
+   router1 on the best of five placements fell to 43,281 arcs in 109 minutes
+   and then stopped falling. The other placements stalled above 125,000. The
+   overuse is spread over the middle of the device, and the seed engines
+   (23%), match engines (20%) and projection units (12%) own most of it,
+   together with the broadcast buses between units. Registering those buses
+   near their loads is the next step. The placement estimate for the
+   processing clock is 48 to 55 MHz against 80 MHz, and 56 to 78 MHz for the
+   120 MHz lane clock. With `flow/regions.py` the
+   static placer does not finish legalising and the analytical placer fails on
+   a copy's carry cell, because its legaliser searches only around the spread
+   position; binding the copies before placement stalled or crashed the
+   placers. Every attempt is recorded in `runs/pnr/record.md`. No routed Fmax,
+   hold or crossing delay exists, so the crossing bounds and the 80 MHz
+   closure are open.
+2. **LUT use above the estimate.** 55,761 LUT4 sites against 50,300 (commit
+   4a3d205). Per unit (`runs/synthesis/record.md`, netlist of 41c0911) the
+   receive lanes take 10,986 against 6,000, the match engines 14,493 against
+   11,200 and the ranker with the frame builder and transmit sides 9,859
+   against 5,100. The seed engines, projection units and router are below
+   their estimates. The twelve candidate-store copies of the ranker (1,656
+   sites) remain because the frame builder takes all twelve candidates in one
+   tick, and block RAM for them would need about 36 DP16KD when 14 are free.
 3. **A left lane reset costs five events on every lane.** The right transmit
    side and the sequencer's phase compare follow lane 0, so while the left side
    realigns the right side's frames go invalid, and the missing reference
@@ -106,15 +105,13 @@ found by a check or by reasoning, with its reason.
    The testbench checks exactly these losses. No case event reaches the image
    after a lane reset has realigned, because the testbench does not replay the
    case then, so routing from realigned lanes is seen only in filler frames.
-4. **Ranker barely above the one-third margin.** Out of context the ranker
-   now reaches 108.4 MHz against an aim of 107 MHz on seed 1, after its merge
-   lookup moved to slot-indexed copies of the list fields. The output
-   selection limits it, and the round robin and the insertion are within a few
-   percent. Other seeds and nearby netlists gave 96 to 107 MHz, or stalled in
-   the static placer's EBR spreading (`runs/units/record.md`). Every other unit
-   meets its aim, the receive lane at 180.8 MHz and the transmit side at 165.4
-   MHz against 160. The unit timing (`make unit-timing`) is not part of `make
-   test`.
+4. **Ranker and control barely above the one-third margin.** Out of context
+   the ranker reaches 107.04 MHz and the control block 109.49 MHz against an
+   aim of 107 MHz on seed 1 (commit 4a3d205). The ranker's output selection
+   limits it, and its round robin and insertion are within a few percent.
+   Other seeds and nearby netlists gave 96 to 107 MHz for the ranker, or
+   stalled in the static placer's EBR spreading (`runs/units/record.md`). The
+   unit timing (`make unit-timing`) is not part of `make test`.
 5. **Latency three ticks above the design budget.** The testbench measures
    3.553 us against the budget of 3.51 us; the limit of 3.6 us is met with 47 ns
    to spare.
@@ -140,16 +137,26 @@ found by a check or by reasoning, with its reason.
     limit of 24 stubs per layer drops stubs. The target is met at the nominal
     pileup of 12.
 12. **CI time close to the aim.** `.ci/run` on a fresh clone with an empty
-    HOME passed all 13 checks in 19 minutes 30 seconds on commit 1d24c45 (18
-    minutes 23 seconds on 6affd8f). Whole-image synthesis sets the time (19
-    minutes in that run, 15 in another), so a slower machine can pass 20
-    minutes. Mapping the RAM wrappers before the image is flattened brought
-    `make synth` from 20 to 13 minutes on a shared machine
-    (`runs/synthesis/record.md`), and `.ci/run` has not been timed since.
+    HOME passed all 13 checks in 18 minutes 28 seconds on commit 4a3d205, with
+    whole-image synthesis at 11 minutes (663 s) after the RAM wrappers are
+    mapped before flattening (`runs/synthesis/record.md`). The landing before
+    that change took 20 minutes 52 seconds in CI, so a slower machine can still
+    pass 20 minutes.
 13. **Window set 1 is not exercised** by any vector case, and no case sends a
     projection to an engine without a store for its unit.
 14. **Repeated code.** The projection unit and seed engine share their vote
     and tracklet-memory boilerplate, and the front-end benches repeat their
     vector readers, and the two lane equivalence benches share the shape of
-    their comparison loop; the testbench's 8b/10b tables repeat the RTL's on
-    purpose, so that the two are written independently.
+    their comparison loop, and the aligner and framer define three LFSR step
+    and preset function pairs of one shape; the testbench's 8b/10b tables
+    repeat the RTL's on purpose, so that the two are written independently.
+15. **PHASE_OFFSET range not enforced.** Above 7 the page count reaches the
+    transmit sides after their pick, so every frame carries the previous
+    event and the latency becomes 4.05 us (finding V1 in
+    `doc/design_review.rst`). The legal range of 4 to 7 is stated in
+    `doc/interface.rst`, but the register accepts any 6-bit value and no
+    top-level run covers 7 or 9.
+16. **Upsets of the new output-page state not simulated.** The page count in
+    Gray code, the last pick and the primed flag are now triplicated
+    (findings V2 to V4), and `check_tmr` counts them, but no testbench flips
+    them.

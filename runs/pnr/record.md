@@ -62,7 +62,7 @@ is back to the plain region constraints.
 
 | Run | Placement | Estimate after placement | Routing |
 |---|---|---|---|
-| analytical placer, router1 | 31 min | proc_clk 62.85 MHz, sclk 65.33 MHz | about 260,000 arcs left after 167,000 iterations, stopped at the end of the session |
+| analytical placer, router1 | 31 min | proc_clk 62.85 MHz, sclk 65.33 MHz | about 260,000 arcs left after 167,000 iterations, stopped |
 | analytical placer, router2 | 35 min | as above | overuse 144,472, 93,595, 72,406 in the first three iterations, stopped |
 | static placer, router2 | 23 min | proc_clk 52.33 MHz, sclk 74.68 MHz | overuse fell to 46,871 in six iterations and then rose to 54,206 by the ninth, stopped after 80 minutes |
 
@@ -201,3 +201,60 @@ spent its first 24 minutes between 265,418 and 264,729 arcs and was stopped,
 and the analytical placer with seed 1 fell to 112,201 arcs in 144 minutes
 before it was stopped. The lesson is that router1 does not finish at 78% of
 the logic sites on this device either, so the netlist had to shrink.
+
+## Netlist of 41c0911: 71% of the logic sites
+
+The reductions recorded in `runs/synthesis/record.md` (fifth run) bring the
+image to 55,596 LUT4 sites, 59,563 of 83,640 logic cells (71%) and 194
+DP16KD. Every run below is `flow/pnr.sh` with no regions.
+
+| Run | Placement estimate proc_clk / lane clock | Router | Result |
+|---|---|---|---|
+| static, seed 1 | 53.29 / 63.78 MHz | router1 | stuck between 218,601 and 211,177 arcs for 27 min, stopped |
+| static, seed 2 | 48.31 / 72.69 MHz | router1 | fell to 43,281 arcs, then rose to 45,112, stopped after 124 min |
+| analytical, seed 1 | 51.17 / 55.64 MHz | router1 | stuck at about 228,000 arcs for 17 min, stopped |
+| static, seed 2 | as above | router2 | overuse 89,096 falling to 19,813 at iteration 8, then rising to 22,282 at iteration 12, stopped |
+| static, seeds 3 and 4 | 48.34 / 62.06 and 52.45 / 67.24 MHz | router1 | 125,940 and 128,404 arcs after 36 min, barely falling, stopped |
+
+router1 on seed 2 fell faster than on the larger netlist and stopped falling
+lower, at about 43,000 arcs instead of 73,000. Times are the router's own:
+
+| Routing time | Unrouted arcs, 41c0911 seed 2 | Unrouted arcs, bd37cce seed 1 |
+|---|---|---|
+| 15 min | 162,372 | 196,149 |
+| 30 min | 123,466 | 160,622 |
+| 60 min | 84,668 | 125,874 |
+| 90 min | 55,298 | 104,023 |
+| 107 min | 45,735 | 96,331 |
+| 124 min | 45,112 | 83,576 |
+
+```
+Info:     694000 |   188094     502249 |  360   624 |     43281|      10.40    6550.55|
+Info:     702000 |   191679     506663 |  422   578 |     45112|      76.76    7463.93|
+```
+
+router2 stalls as before, at 20,000 instead of 34,000 overused wires. Its
+congestion heatmap at iteration 7 (the same command with `--router2-heatmap`
+added) puts the overuse in
+the middle of the device, X 32 to 95 and Y 13 to 90, and by net family:
+
+| Nets | Share of the overuse |
+|---|---|
+| seed engines | 23.3% |
+| match engines | 20.1% |
+| projection units | 12.2% |
+| receive lanes | 7.3% |
+| projection words, match codes and parameter data between units | 6.6% |
+| router stub code, its word registers and the parameter pages | 5.2% |
+
+The projection units hold 4% of the logic and 12% of the overuse, and the
+single nets with most overuse are broadcast buses: the router's stub code,
+the parameter and stub page numbers, and the write address of the seed
+engines' stub memories, which synthesis merges into one driver with 608
+loads. The next step is therefore to register these buses once per group of
+engines near their loads, so that each device-wide net becomes a few short
+ones, and to look at the projection units' write ports into the sixteen match
+engines. The placement picture of seed 2 is
+`runs/pnr/placement_static_seed2_41c0911.png` (drawn from a placement-only run
+with `--no-route`, which places exactly as the routed run). The placement
+check still fails, because no region is honoured.
