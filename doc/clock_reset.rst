@@ -232,11 +232,17 @@ The board reset pin resets every domain. Each domain has one ``reset_sync``
 instance (``rtl/top/reset_sync.sv``, three stages), asserted asynchronously and
 released on its own clock.
 
-The two resets with the most loads, the board reset of the processing domain
-(about 10,500 flip-flops) and the left lane reset (about 3,400), leave their
-synchronizers through a DCCA and run on global networks. In the fabric their
-trees took a large share of the routing of a full device. The release is
-still launched by the domain clock.
+The resets of the processing and lane domains leave their synchronizers
+through a DCCA each and run on global networks: the processing reset (about
+6,800 loads), the board reset of the processing domain and the two lane
+resets. In the fabric their trees take a large share of the routing of a full
+device. Synthesis merges synchronizers that share a clock and a request (the
+processing reset request is the board reset, and both sides' lane resets share
+the lane clock), so every synchronizer has its own buffer; with a buffer on
+only one of a merged pair, the netlist of commit 41c0911 left the processing
+reset with 5,881 reset pins and 480 logic and clock-enable pins in the fabric,
+and the router2 congestion map of that netlist puts more overuse on it than on
+any other net. The release is still launched by the domain clock.
 
 .. list-table::
    :header-rows: 1

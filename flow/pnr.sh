@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: pnr.sh NETLIST_JSON OUTPUT_DIR SEED [PLACER] [PRE_PLACE_SCRIPT|none] [ROUTER]
+# Usage: [PNR_OPTIONS=...] pnr.sh NETLIST_JSON OUTPUT_DIR SEED [PLACER] [PRE_PLACE_SCRIPT|none] [ROUTER]
 set -eu
 
 netlist=$1
@@ -16,10 +16,13 @@ mkdir -p "$out"
 regions=""
 [ "$pre_place" = none ] || regions="--pre-place $pre_place"
 
+# PNR_OPTIONS adds nextpnr options, for example --no-tmdriv.
+extra=${PNR_OPTIONS:-}
+
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$lpf" \
   --placer "$placer" --seed "$seed" $regions \
-  --router "$router" \
+  --router "$router" $extra \
   --report "$out/report.json" \
   --write "$out/routed.json" \
   --textcfg "$out/image.config" \

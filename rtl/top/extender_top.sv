@@ -32,7 +32,7 @@ module extender_top
   // monitor asks for realignment after the bunch clock returns.
   logic board_rst, proc_rst, proc_board_rst, left_rst, right_rst, spi_rst, spi_board_rst;
   logic proc_rst_request, left_rst_request, right_rst_request, spi_rst_request;
-  logic proc_board_sync, left_sync;
+  logic proc_sync, proc_board_sync, left_sync, right_sync;
 
   assign board_rst         = !board_rst_n;
   assign proc_rst_request  = board_rst;
@@ -41,16 +41,22 @@ module extender_top
   assign spi_rst_request   = board_rst;
 
   reset_sync xo_reset          (.clk(xo_clk_buffered), .async_rst(board_rst),         .rst(xo_rst));
-  reset_sync proc_reset        (.clk(proc_clk),        .async_rst(proc_rst_request),  .rst(proc_rst));
+  reset_sync proc_reset        (.clk(proc_clk),        .async_rst(proc_rst_request),  .rst(proc_sync));
   reset_sync proc_board_reset  (.clk(proc_clk),        .async_rst(board_rst),         .rst(proc_board_sync));
   reset_sync left_reset        (.clk(sclk_left),       .async_rst(left_rst_request),  .rst(left_sync));
-  reset_sync right_reset       (.clk(sclk_right),      .async_rst(right_rst_request), .rst(right_rst));
+  reset_sync right_reset       (.clk(sclk_right),      .async_rst(right_rst_request), .rst(right_sync));
 
-  // The board reset of the processing domain (about 10,500 loads) and the left
-  // lane reset (about 3,400) go out on global networks, because in the fabric
-  // their trees took routing that the engines need.
+  // Every reset of the processing and lane domains goes out on a global
+  // network, because in the fabric their trees take routing that the engines
+  // need: the processing reset has about 6,800 loads and the board reset of
+  // that domain about 10,500 with it, the lane resets about 3,400 together.
+  // Each synchronizer has its own buffer, because synthesis merges
+  // synchronizers with the same clock and request, and a buffer on only one
+  // of them would then leave the merged net in the fabric.
+  DCCA proc_reset_buffer       (.CLKI(proc_sync),       .CE(1'b1), .CLKO(proc_rst));
   DCCA proc_board_reset_buffer (.CLKI(proc_board_sync), .CE(1'b1), .CLKO(proc_board_rst));
   DCCA left_reset_buffer       (.CLKI(left_sync),       .CE(1'b1), .CLKO(left_rst));
+  DCCA right_reset_buffer      (.CLKI(right_sync),      .CE(1'b1), .CLKO(right_rst));
 
   // SPI RESETS
   // SCLK runs only inside a transaction, so a synchronizer on it would eat the
