@@ -4,7 +4,7 @@ RTL     := $(shell cat rtl/files.f)
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
 PLACER  ?= static
-REGIONS ?= flow/regions.py
+REGIONS ?= flow/block_floorplan.py
 RUN     ?= seed$(SEED)
 ROUTER  ?= router1
 

@@ -3,9 +3,11 @@ Floorplan
 
 The LFE5U-85F is a grid of 127 by 96 tiles. The lanes sit against their banks on
 the left and right edges, the control copies along the top edge next to the SPI
-pins in bank 1, and the engines fill the middle. Only the triplicated copies are
-constrained. Everything else is placed freely by the static placer, which pulls
-it between its lanes and the control trees.
+pins in bank 1, and the engines fill the middle. The triplicated copies have
+regions of their own, which nextpnr 0.11 does not yet honour (below), so the
+full-size runs bind only the block RAMs and multipliers and place everything
+else freely with the static placer, which pulls the logic between its lanes,
+its blocks and the control trees.
 
 Copy regions
 ------------
@@ -88,21 +90,54 @@ Lanes and engines
   to 93) on the left, lanes 12 to 23 and 4 to 7 beside bank 3 on the right. The
   gearing registers are in the IOLOGIC, and the alignment, decode and mailbox
   logic sits in the first 20 columns next to it.
-* The stub router sits in the middle of the lower half, between the two lane
-  groups, so both mailbox crossings have the same length.
-* The seed engines take layers 1 and 2 (left lanes) and are expected in the left
-  half, the match engines take layers 3 and 4 (right lanes) and the right half.
-  The projection units sit between them.
-* The ranker and frame builder sit near the bottom centre, because the frame
-  builder writes the page EBRs and CRC words of the transmit lanes on both
-  sides.
-* Each of the 28 engines votes the three sequencer copies locally. The three
-  distribution trees start in the three control regions at the top and run down
-  through the middle, so they stay apart until the engine that votes them.
+* The control block sits at the top centre beside the SPI pins.
+* Each of the 28 engines votes the three sequencer copies locally.
 
-We do not constrain the engines. If the full design misses 80 MHz on the voted
-enables, a region per engine group is the next step, and this note will carry
-its coordinates.
+Block RAM and multipliers
+-------------------------
+
+The image uses 194 of the 208 DP16KD sites, so without constraints every block
+RAM row fills from end to end and a unit's block RAMs land wherever a site is
+left. On the netlist of commit 41c0911 the nets that touch a block RAM were 8%
+of the nets and 38% of the placed wire length, with an average span of 25 tiles
+against 3.4 for logic nets. The ranker, whose 28 block RAMs were spread along
+the rows, had cells in 10 of the 13 ten-column strips of the device.
+
+``flow/block_floorplan.py`` runs before placement and binds every DP16KD and
+MULT18X18D. Each unit's blocks sit together, and the units follow the data flow
+from the top of the device to the bottom. The logic is not constrained and the
+placer pulls it around its blocks.
+
+.. list-table:: Block rows, units from left to right
+   :header-rows: 1
+
+   * - Row (tile Y)
+     - Contents
+   * - MULT 10
+     - seed engines 0, 2, 4, 6, 8, 10
+   * - DP16KD 22
+     - for p = 0 to 5: seed engine 2p, first tracklet memory of projection unit p
+   * - MULT 34
+     - for p = 0 to 5: seed engine 2p + 1, projection unit p
+   * - DP16KD 46
+     - for p = 0 to 5: seed engine 2p + 1, second tracklet memory of projection unit p
+   * - MULT 58
+     - match engines, regions 7 to 0, both layers of a region side by side
+   * - DP16KD 70
+     - layer 3 match engines for regions 7 to 4, the ranker's 16 result buffers,
+       regions 3 to 0
+   * - DP16KD 82
+     - left transmit side, layer 4 match engines for regions 7 to 4, the ranker's
+       12 parameter stores, regions 3 to 0, right transmit side
+
+The match regions run from right to left because region r takes the projections
+of the units near 5 - r (``UNIT_MASK`` in ``rtl/core/extender_core.sv``), so each
+match engine sits below the projection units that feed it. The stub router is
+left to the placer between the two lane groups. The script fails when a block
+RAM or multiplier has no group or a row has too many, so a renamed instance
+cannot fall out of the floorplan unnoticed. The copy regions of
+``flow/regions.py`` and this floorplan are separate pre-place scripts, and
+nextpnr takes one.
 
 Checks
 ------
