@@ -67,14 +67,14 @@ A frame is seen on the tick where ``ref_seq`` differs from its value one tick
 earlier, and ``ref_head`` is sampled on that tick. With ``t0`` that tick, the
 load sets the phase so that router tick 0 arrives at the leaves at
 ``t0 + PHASE_OFFSET``, and the router event gets the frame's BX. Later events
-step the BX by 20 modulo 3564. The sequencer accepts ``PHASE_OFFSET`` from 4
-to 43 (``TREE_DEPTH`` + 1 to ``TREE_DEPTH`` + 40), and other values are taken
-modulo 40 into that range, so the loaded event is then not the frame's own
-event. The transmit sides pick each page at a fixed frame count, though, and
-at 8 or more the page count reaches them after the pick, so every frame
-carries the event before and the latency grows by 500 ns. The legal range is
-therefore 4 to 7. The default of 5 leaves 41.6 ns between the page count and
-the pick.
+step the BX by 20 modulo 3564. The sequencer logic works for ``PHASE_OFFSET``
+from 4 to 43 (``TREE_DEPTH`` + 1 to ``TREE_DEPTH`` + 40), and it would take
+other values modulo 40 into that range, so that the loaded event would not be
+the frame's own event. The transmit sides pick each page at a fixed frame
+count, though, and at 8 or more the page count would reach them after the
+pick, so every frame would carry the event before and the latency would grow
+by 500 ns. The register therefore holds only 4 to 7 (see Register file). The
+default of 5 leaves 41.6 ns between the page count and the pick.
 
 Once loaded, a frame is expected on the tick where ``phase`` equals
 ``(TREE_DEPTH - PHASE_OFFSET) mod 40``. A frame seen up to one tick before or
@@ -241,6 +241,14 @@ the router and wraps, since it is the low half of a running number. Counter
 pulses must be in the processing domain. The scrubber's own corrections and
 uncorrectable words are counted with the external ECC pulses. Writes to
 read-only registers and to undefined addresses are executed without effect.
+
+A write of PHASE_OFFSET is executed without effect unless the written 16-bit
+word is 4 to 7. The range check (``offset_legal``) gates the load of the
+register's ``tmr_reg``, which is built as for every other configuration
+register. The command completes as usual and sets done. The control
+testbench (``tb_spi``) writes 7 and then 3, 8, 9, 63 and 0x0044, and
+reads 7 back after each, with done set and the sequencer's input at 7. With
+``+break=range`` it forces the check open, which must fail.
 
 Table port and scrubber
 -----------------------

@@ -228,9 +228,12 @@ so.
        the pick on both sides (5 gives 41.6 ns before it, each step takes
        12.5 ns), so every frame carries the previous event and the latency
        becomes 4.05 us.
-     - The legal range is stated as 4 to 7 in ``doc/interface.rst``. The
-       register still accepts larger values, which is listed as a known issue.
-     - Not built: a top-level run with ``PHASE_OFFSET`` 7 and 9.
+     - The register holds only 4 to 7. A write of any other value is executed
+       without effect, so the register keeps the offset in use
+       (``doc/interface.rst``).
+     - Control testbench ``tb_spi``: writes of 3, 8, 9, 63 and 0x0044 after a
+       legal 7 read back 7, and ``+break=range`` must fail. A top-level run
+       with ``PHASE_OFFSET`` 7 is not built.
    * - V2
      - medium
      - ``seq_last`` and ``primed`` in the transmit side carried a value from one
@@ -239,7 +242,11 @@ so.
        send the old page again as valid.
      - The page count crosses through three voted synchronizer chains, and the
        count of the last pick and the primed flag are triplicated.
-     - ``check_tmr``; the flip itself is not in a testbench.
+     - ``check_tmr``; lane testbench ``tb_tx_flip`` flips one copy of
+       ``seq_last``, ``primed`` and each count synchronizer stage on both
+       sides, in the pick tick, just after it and at random ticks, and
+       compares every lane bit with an undisturbed twin. With
+       ``+all_copies`` it must fail.
    * - V3
      - low
      - The page count crossed as the Gray code of the voted binary count, so
@@ -254,4 +261,7 @@ so.
        and the first chunk filed event N under the other page with a matching
        CRC, so a frame of event N carried event N-2's candidates undetected.
      - The chunk writes take their page from the voted count.
-     - Not in a testbench.
+     - Lane testbench ``tb_tx_flip`` flips one copy of each Gray bit of
+       ``page_counter`` in the start tick, between the start and the first
+       chunk, during the chunks and just after a pick, and compares the lanes
+       and the page port with an undisturbed twin.

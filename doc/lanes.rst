@@ -350,6 +350,14 @@ unit timing (``all``). The reference vectors come from the line-code and CRC mod
        all eight lanes, CRC, lane field, payload and stamp of every frame,
        one-tick strobe jitter, a single late strobe, three mismatches and the
        reload, stale pages, follower lane time, and a loopback into ``rx_lane``
+   * - ``tb_tx_flip``
+     - the frame builder feeding both sides, next to an undisturbed twin, with
+       one copy of ``seq_last``, ``primed``, each count synchronizer stage and
+       each Gray bit of the builder's page count flipped at a time (in the
+       pick tick, just after it, between the start and the first chunk and at
+       random ticks), and every lane bit and page port write compared with the
+       twin. Flips of all three copies at once (``+all_copies``, in ``bad``)
+       must fail.
    * - ``tb_rx_equiv``, ``tb_tx_equiv``
      - every output of ``rx_lane_core`` and ``tx_side_core`` and every mailbox
        word against the units of another revision, run by

@@ -135,6 +135,13 @@ module control_regs
   // Kept through a processing reset, only the board reset restores defaults.
   logic [15:0] control_q, rinv_max_q, tanl_max_q, z0_max_q;
   logic [15:0] lane_low_q, lane_high_q, offset_q, holdoff_q, scrub_q;
+  logic        offset_legal;
+
+  // A PHASE_OFFSET write outside 4 to 7 is dropped, so the register keeps the
+  // offset in use. Below 4 the sequencer would load an event other than the
+  // frame's own, and from 8 the page count reaches the transmit sides after
+  // their pick.
+  assign offset_legal = held_data >= 16'd4 && held_data <= 16'd7;
 
   config_register #(.ADDRESS(8'h02), .MASK(16'h0001), .DEFAULT(16'h0000)) control_reg (
     .clk, .rst(board_rst), .strobe(write_strobe), .address(register_address), .data(held_data), .q(control_q));
@@ -149,7 +156,8 @@ module control_regs
   config_register #(.ADDRESS(8'h07), .MASK(16'h00FF), .DEFAULT(16'h00FF)) lane_high_reg (
     .clk, .rst(board_rst), .strobe(write_strobe), .address(register_address), .data(held_data), .q(lane_high_q));
   config_register #(.ADDRESS(8'h08), .MASK(16'h003F), .DEFAULT(16'd5)) offset_reg (
-    .clk, .rst(board_rst), .strobe(write_strobe), .address(register_address), .data(held_data), .q(offset_q));
+    .clk, .rst(board_rst), .strobe(write_strobe && offset_legal), .address(register_address), .data(held_data),
+    .q(offset_q));
   config_register #(.ADDRESS(8'h09), .MASK(16'hFFFF), .DEFAULT(16'd4000)) holdoff_reg (
     .clk, .rst(board_rst), .strobe(write_strobe), .address(register_address), .data(held_data), .q(holdoff_q));
   config_register #(.ADDRESS(8'h0A), .MASK(16'hFFFF), .DEFAULT(16'd64)) scrub_reg (

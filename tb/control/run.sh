@@ -30,7 +30,7 @@ run() {
 }
 
 run tb_sequencer load jitter reload reset clock tree
-run tb_spi read dropped held
+run tb_spi read dropped held range
 run tb_tmr_flip double
 
 exit $status

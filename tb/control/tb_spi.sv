@@ -188,6 +188,7 @@ module tb_spi;
   endtask
 
   // SCENARIO
+  logic [15:0] illegal_offsets [5] = '{16'd3, 16'd8, 16'd9, 16'd63, 16'h0044};
   int          corrected_before;
   logic [17:0] original, damaged, word;
   bit          flipped;
@@ -319,13 +320,26 @@ module tb_spi;
     `CHECK(status[7], "handed-over command lost to the SPI reset")
     expect_register(16'h0004, 16'd999, "handed-over write");
 
-    // board reset restores the defaults, opening access new_value it works
+    // board reset restores the defaults, first access after it works
     #1 {proc_board_rst, proc_rst, spi_board_rst, spi_rst, xo_rst} = '1;
     #200;
     release_resets();
-    spi_write(16'h0008, 16'd9, status);
-    expect_register(16'h0008, 16'd9, "opening write new_value the board reset");
-    expect_register(16'h0003, 16'd6340, "RINV_MAX default new_value the board reset");
+    spi_write(16'h0008, 16'd6, status);
+    expect_register(16'h0008, 16'd6, "first write after the board reset");
+    expect_register(16'h0003, 16'd6340, "RINV_MAX default after the board reset");
+
+    // PHASE_OFFSET keeps its value on a write outside 4 to 7
+    if (break_mode == "range") force dut.registers.offset_legal = 1'b1;
+    spi_write(16'h0008, 16'd7, status);
+    expect_register(16'h0008, 16'd7, "PHASE_OFFSET write of 7");
+    foreach (illegal_offsets[i]) begin
+      spi_write(16'h0008, illegal_offsets[i], status);
+      spi_status(status);
+      `CHECK(status[7] && !status[5], $sformatf("PHASE_OFFSET write of %0d: status 0x%02h", illegal_offsets[i], status))
+      expect_register(16'h0008, 16'd7, $sformatf("PHASE_OFFSET after a write of %0d", illegal_offsets[i]));
+    end
+    `CHECK(dut.phase_offset == 6'd7, $sformatf("sequencer offset %0d", dut.phase_offset))
+    if (break_mode == "range") release dut.registers.offset_legal;
 
     // scrubber corrects a single error by inverting the flagged bit
     spi_write(16'h000A, 16'd4, status);

@@ -62,6 +62,8 @@ build() {
   iverilog -g2012 -o "$out/tb_rx_lane.vvp" $common $lane $models tb/lane/tb_rx_lane.sv 2>> "$out/iverilog.log" &&
   iverilog -g2012 -P tb_rx_lane.TAP_STEP=8 -o "$out/tb_rx_lane_step8.vvp" $common $lane $models tb/lane/tb_rx_lane.sv 2>> "$out/iverilog.log" &&
   iverilog -g2012 -o "$out/tb_tx_side.vvp" $common $lane $models tb/lane/tb_tx_side.sv 2>> "$out/iverilog.log" &&
+  iverilog -g2012 -s tb_tx_flip -o "$out/tb_tx_flip.vvp" rtl/common/extender_pkg.sv $common $lane \
+    rtl/core/frame_builder.sv tb/lane/tb_tx_flip.sv 2>> "$out/iverilog.log" &&
   iverilog -g2012 -o "$out/tb_ram_crossing.vvp" rtl/common/ram_dual_clock.sv tb/lane/tb_ram_crossing.sv 2>> "$out/iverilog.log"
 }
 
@@ -75,6 +77,7 @@ sim() {
   expect_pass tx_phase1300 vvp -N "$out/tb_tx_side.vvp" +right_phase_ps=1300
   expect_pass tx_phase2083 vvp -N "$out/tb_tx_side.vvp" +right_phase_ps=2083
   expect_pass tx_phase3900 vvp -N "$out/tb_tx_side.vvp" +right_phase_ps=3900
+  expect_pass tx_flip vvp -N "$out/tb_tx_flip.vvp"
   expect_pass ram_crossing vvp -N "$out/tb_ram_crossing.vvp" +gap=3
 }
 
@@ -84,6 +87,7 @@ bad() {
   expect_fail bad_missing_vectors vvp -N "$out/tb_codec.vvp" +vectors="$out/missing"
   expect_fail bad_rx_expectation vvp -N "$out/tb_rx_lane.vvp" +vectors="$out/vectors_bad_frames"
   expect_fail bad_tx_page_crc vvp -N "$out/tb_tx_side.vvp" +bad_crc
+  expect_fail bad_tx_flip_all_copies vvp -N "$out/tb_tx_flip.vvp" +all_copies
   expect_fail bad_ram_crossing vvp -N "$out/tb_ram_crossing.vvp" +gap=2
 }
 

@@ -51,7 +51,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | Bit-exact agreement of RTL and model | met on the top-level testbench for `nominal`, `lane_errors`, drifting clocks, a 3 us bunch-clock outage and resets in traffic, and on the unit benches for all seven vector cases | 475 passed, 0 failed (nominal); resets 3,110 passed, 0 failed | 4a3d205 |
 | Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3.553 us on every event, spread 0.25 ns | 4a3d205 |
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement; stamps in the 8.5 us after a lane reset are not measurements (`doc/interface.rst`) | | 4a3d205 |
-| Every single upset in protected state masked | partly shown: netlist check, control campaign, table and stub-memory flips in the unit benches | see known issue 6 | b43d3f1 |
+| Every single upset in protected state masked | partly shown: netlist check, control campaign, table and stub-memory flips in the unit benches, output-page state in the lane bench | see known issue 6 | b43d3f1 |
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | 4a3d205 |
 | Triplication survives synthesis | met | `check_tmr: PASS 102 triplicated groups, 2826 flip-flops in copies, 5 synchronizer groups` | 4a3d205 |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
@@ -150,13 +150,14 @@ found by a check or by reasoning, with its reason.
     their comparison loop, and the aligner and framer define three LFSR step
     and preset function pairs of one shape; the testbench's 8b/10b tables
     repeat the RTL's on purpose, so that the two are written independently.
-15. **PHASE_OFFSET range not enforced.** Above 7 the page count reaches the
-    transmit sides after their pick, so every frame carries the previous
-    event and the latency becomes 4.05 us (finding V1 in
-    `doc/design_review.rst`). The legal range of 4 to 7 is stated in
-    `doc/interface.rst`, but the register accepts any 6-bit value and no
-    top-level run covers 7 or 9.
-16. **Upsets of the new output-page state not simulated.** The page count in
-    Gray code, the last pick and the primed flag are now triplicated
-    (findings V2 to V4), and `check_tmr` counts them, but no testbench flips
-    them.
+15. **PHASE_OFFSET 7 not run at the top level.** Above 7 the page count
+    reaches the transmit sides after their pick, so every frame would carry
+    the previous event and the latency would become 4.05 us (finding V1 in
+    `doc/design_review.rst`). The register drops writes outside 4 to 7,
+    which the control testbench checks, but no top-level run covers 7, the
+    offset with the least margin.
+16. **Upsets of the output-page state simulated in a unit bench only.** The
+    lane testbench `tb_tx_flip` flips one copy of the page count in Gray
+    code, the last pick, the primed flag and the count synchronizers, with
+    unchanged lane output (findings V2 and V4). The whole-image campaign is
+    still open (known issue 6).
