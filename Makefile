@@ -7,6 +7,9 @@ PLACER  ?= static
 REGIONS ?= flow/block_floorplan.py
 RUN     ?= seed$(SEED)
 ROUTER  ?= router1
+# Timing-driven placement left the full image unroutable (runs/pnr/record.md).
+PNR_OPTIONS ?= --no-tmdriv
+export PNR_OPTIONS
 
 export TMPDIR := /tmp
 
@@ -93,7 +96,7 @@ faults:
 # FULL-SIZE RUNS
 pnr: synth
 	flow/pnr.sh $(BUILD)/synth/extender_top.json $(BUILD)/pnr/$(RUN) $(SEED) $(PLACER) $(REGIONS) $(ROUTER)
-	python3 flow/placement_picture.py $(BUILD)/pnr/$(RUN)/routed.json $(BUILD)/pnr/$(RUN)/placement.png
+	python3 flow/placement_picture.py --units $(BUILD)/pnr/$(RUN)/routed.json $(BUILD)/pnr/$(RUN)/placement.png
 	status=0; \
 	python3 flow/report.py $(BUILD)/pnr/$(RUN)/report.json $(BUILD)/pnr/$(RUN)/pnr.log \
 	  --output $(BUILD)/pnr/$(RUN)/summary.txt || status=1; \

@@ -13,6 +13,19 @@ LOGIC = (150, 150, 150)
 COPY_COLOURS = {"copy_a": (230, 70, 60), "copy_b": (70, 200, 90), "copy_c": (80, 130, 240)}
 OUTLINE = (250, 220, 80)
 
+# Colours by unit, first match of the path wins
+UNIT_COLOURS = (
+    ("core.seed[", (230, 160, 50)),
+    ("core.projection[", (240, 90, 200)),
+    ("core.layers[", (70, 130, 240)),
+    ("core.ranker", (230, 60, 60)),
+    ("core.frame_builder", (250, 240, 120)),
+    ("core.router", (80, 220, 220)),
+    ("rx[", (90, 200, 90)),
+    ("tx_", (250, 240, 120)),
+    ("control", (180, 120, 250)),
+)
+
 
 def png(pixels, width, height):
     raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
@@ -30,6 +43,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("routed", help="JSON written by nextpnr --write")
     parser.add_argument("output", help="PNG file to write")
+    parser.add_argument("--units", action="store_true", help="colour by unit, without copy regions")
     args = parser.parse_args()
 
     regions = load_regions()
@@ -41,16 +55,26 @@ def main():
                 pixels[row][column] = colour
 
     tiles = {}
-    for name, x, y in placed_cells(args.routed):
-        copy = regions.copy_of(name)
-        colour = COPY_COLOURS.get(copy, LOGIC)
-        if tiles.get((x, y)) in COPY_COLOURS.values():
-            continue
-        tiles[(x, y)] = colour
+    if args.units:
+        # Majority unit of each tile
+        votes = {}
+        for name, x, y in placed_cells(args.routed):
+            colour = next((colour for prefix, colour in UNIT_COLOURS if name.startswith(prefix)), LOGIC)
+            tile = votes.setdefault((x, y), {})
+            tile[colour] = tile.get(colour, 0) + 1
+        for tile, counts in votes.items():
+            tiles[tile] = max(counts, key=counts.get)
+    else:
+        for name, x, y in placed_cells(args.routed):
+            copy = regions.copy_of(name)
+            colour = COPY_COLOURS.get(copy, LOGIC)
+            if tiles.get((x, y)) in COPY_COLOURS.values():
+                continue
+            tiles[(x, y)] = colour
     for (x, y), colour in tiles.items():
         fill(x, y, colour)
 
-    for x0, y0, x1, y1 in regions.all_regions().values():
+    for x0, y0, x1, y1 in ([] if args.units else regions.all_regions().values()):
         for column in range(x0 * SCALE, (x1 + 1) * SCALE):
             pixels[y0 * SCALE][column] = OUTLINE
             pixels[(y1 + 1) * SCALE - 1][column] = OUTLINE

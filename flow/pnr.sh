@@ -16,13 +16,14 @@ mkdir -p "$out"
 regions=""
 [ "$pre_place" = none ] || regions="--pre-place $pre_place"
 
-# PNR_OPTIONS adds nextpnr options, for example --no-tmdriv.
+# PNR_OPTIONS adds nextpnr options, for example --no-tmdriv. A timing miss
+# still writes the bitstream, and flow/report.py judges the timing afterwards.
 extra=${PNR_OPTIONS:-}
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$lpf" \
   --placer "$placer" --seed "$seed" $regions \
-  --router "$router" $extra \
+  --router "$router" --timing-allow-fail $extra \
   --report "$out/report.json" \
   --write "$out/routed.json" \
   --textcfg "$out/image.config" \

@@ -4,11 +4,17 @@ import json
 import re
 import sys
 
-FMAX_LINE = re.compile(r"^Info: Max frequency for clock +'(?P<clock>[^']+)': (?P<achieved>[0-9.]+) MHz "
+FMAX_LINE = re.compile(r"^(Info|ERROR): Max frequency for clock +'(?P<clock>[^']+)': (?P<achieved>[0-9.]+) MHz "
                        r"\((?P<verdict>PASS|FAIL) at (?P<target>[0-9.]+) MHz\)$")
 DELAY_LINE = re.compile(r"^Info: Max delay (?P<source>.+?) +-> (?P<sink>.+?) *: (?P<delay>[0-9.]+) ns$")
+NO_PATHS_LINE = re.compile(r"^Info: Clock '[^']+' has no interior paths$")
 HOLD_HEADER = re.compile(r"^Info: (?P<count>\d+) Hold/min time violations")
 HOLD_LINE = re.compile(r"Hold/min time violation for (path|clock) '(?P<name>[^']+)'.*?(?P<slack>-?[0-9.]+) ?ns")
+PATH_HEADER = re.compile(r"^Info: Critical path report for (clock '(?P<clock>[^']+)'|cross-domain path "
+                         r"'(?P<source>[^']+)' -> '(?P<sink>[^']+)')")
+PATH_STEP = re.compile(r"^Info: +(?P<kind>clk-to-q|routing|logic|setup) +(?P<delay>-?[0-9.]+) +(?P<total>-?[0-9.]+) "
+                       r"(Source|Net) (?P<name>\S+)")
+PATH_SPLIT = re.compile(r"^Info: (?P<logic>[0-9.]+) ns logic, (?P<routing>[0-9.]+) ns routing$")
 
 RESOURCES = {"LUT4": "TRELLIS_COMB", "FF": "TRELLIS_FF", "EBR": "DP16KD", "MULT18X18D": "MULT18X18D"}
 
@@ -23,33 +29,58 @@ def read_log(path):
     if not any(line.strip() == "Info: Program finished normally." for line in lines):
         raise ReportError(f"{path}: nextpnr did not finish normally")
 
-    # Only the last timing report counts, the earlier ones are from placement.
-    fmax_starts = [index for index, line in enumerate(lines) if line.startswith("Info: Max frequency for clock")]
-    if not fmax_starts:
-        raise ReportError(f"{path}: no Fmax section")
-    first = fmax_starts[0]
-    for index in reversed(fmax_starts):
-        if index == 0 or not lines[index - 1].startswith("Info: Max frequency for clock"):
-            first = index
-            break
+    # Only the timing report after routing counts, the earlier ones are estimates.
+    routed = [index for index, line in enumerate(lines) if line.strip() == "Info: Routing complete."]
+    if not routed:
+        raise ReportError(f"{path}: routing did not complete")
+    histograms = [index for index, line in enumerate(lines) if line.startswith("Info: Slack histogram")]
+    histograms = [index for index in histograms if index > routed[-1]]
+    if not histograms:
+        raise ReportError(f"{path}: no slack histogram after routing, timing analysis did not complete")
+    final = lines[routed[-1]:histograms[0]]
 
+    fmax_starts = [index for index, line in enumerate(final) if FMAX_LINE.match(line)]
+    if not fmax_starts:
+        raise ReportError(f"{path}: no Fmax section after routing")
     fmax = {}
     delays = []
-    index = first
-    while index < len(lines) and (lines[index].startswith("Info: Max ") or not lines[index].strip()):
-        line = lines[index]
-        if not line.strip():
-            index += 1
+    for offset, line in enumerate(final[fmax_starts[0]:]):
+        if not line.strip() or NO_PATHS_LINE.match(line):
             continue
         match = FMAX_LINE.match(line)
         if match:
             fmax[match["clock"]] = (float(match["achieved"]), float(match["target"]), match["verdict"])
-        else:
-            match = DELAY_LINE.match(line)
-            if not match:
-                raise ReportError(f"{path}:{index + 1}: cannot parse '{line}'")
-            delays.append((match["source"].strip(), match["sink"].strip(), float(match["delay"])))
-        index += 1
+            continue
+        match = DELAY_LINE.match(line)
+        if not match:
+            raise ReportError(f"{path}:{routed[-1] + fmax_starts[0] + offset + 1}: cannot parse '{line}'")
+        delays.append((match["source"].strip(), match["sink"].strip(), float(match["delay"])))
+
+    # CRITICAL PATHS
+    paths = []
+    current = None
+    for line in final[:fmax_starts[0]]:
+        header = PATH_HEADER.match(line)
+        if header:
+            name = header["clock"] or f"{header['source']} -> {header['sink']}"
+            current = {"name": name, "start": None, "end": None, "total": None, "split": None}
+            paths.append(current)
+            continue
+        if current is None:
+            continue
+        step = PATH_STEP.match(line)
+        if step:
+            if current["start"] is None:
+                current["start"] = step["name"]
+            current["end"] = step["name"]
+            current["total"] = float(step["total"])
+            continue
+        split = PATH_SPLIT.match(line)
+        if split:
+            current["split"] = (float(split["logic"]), float(split["routing"]))
+    for entry in paths:
+        if entry["total"] is None or entry["split"] is None:
+            raise ReportError(f"{path}: critical path report for {entry['name']} is incomplete")
 
     holds = []
     for number, line in enumerate(lines):
@@ -61,9 +92,7 @@ def read_log(path):
             if not match:
                 raise ReportError(f"{path}:{number + 1}: cannot parse '{line}'")
             holds.append((match["name"], float(match["slack"])))
-    if not any(line.startswith("Info: Slack histogram") for line in lines):
-        raise ReportError(f"{path}: no slack histogram, timing analysis did not complete")
-    return fmax, delays, holds
+    return fmax, delays, holds, paths
 
 
 def read_json(path):
@@ -88,7 +117,7 @@ def read_json(path):
 
 def summarise(json_path, log_path):
     usage, fmax_json = read_json(json_path)
-    fmax_log, delays, holds = read_log(log_path)
+    fmax_log, delays, holds, paths = read_log(log_path)
     failures = []
 
     if set(fmax_json) != set(fmax_log):
@@ -121,6 +150,13 @@ def summarise(json_path, log_path):
     lines += ["", "Crossings and asynchronous paths (routed maximum delay)", ""]
     for source, sink, delay in delays:
         lines.append(f"  {source} -> {sink}: {delay:.2f} ns")
+
+    lines += ["", "Critical paths (routed)", ""]
+    for entry in paths:
+        logic, routing = entry["split"]
+        lines.append(f"  {entry['name']}: {entry['total']:.2f} ns ({logic:.2f} logic, {routing:.2f} routing)")
+        lines.append(f"    from {entry['start']}")
+        lines.append(f"    to   {entry['end']}")
 
     return "\n".join(lines), failures
 

@@ -34,10 +34,13 @@ against the model's vectors with the four-state run in Icarus, synthesis of the
 whole image with the triplication netlist check, packing for the device, and
 the planted-fault check (`tests/faults/table.tsv`, drawn by
 `scripts/plant_faults.py` before it was first run). Full-size runs are `make pnr`
-(one place and route; `SEED`, `PLACER` (static or heap), `REGIONS` (the
-pre-place script, or none), `ROUTER` (router1 or router2) and `RUN` (the
-folder under `build/pnr`) choose the run), `make pnr-seeds` (four seeds) and `make release` (everything, plus the
-long simulations). `make unit-timing` times every unit alone.
+(one place and route with the block RAM and multiplier floorplan of
+`flow/block_floorplan.py` and no timing-driven placement; `SEED`, `PLACER`
+(static or heap), `REGIONS` (the pre-place script, or none), `ROUTER` (router1
+or router2), `PNR_OPTIONS` (extra nextpnr options) and `RUN` (the folder under
+`build/pnr`) choose the run), `make pnr-seeds` (four seeds) and `make release`
+(everything, plus the long simulations). `make unit-timing` times every unit
+alone.
 `make cases` regenerates the test vectors and default tables from the model.
 
 ## What is met and what is open
@@ -55,11 +58,11 @@ older than the files around it; the run records in `runs/` say what was run.
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | 4a3d205 |
 | Triplication survives synthesis | met | `check_tmr: PASS 102 triplicated groups, 2826 flip-flops in copies, 5 synchronizer groups` | 4a3d205 |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
-| Fits the device | met in packing, at 66% of LUT4 sites and 71% of the logic cells (routing open, known issue 1) | 55,761 LUT4 sites, 45,194 flip-flops, 194 DP16KD, 88 MULT18X18D | 4a3d205 |
+| Fits the device | met: placed and routed at 66% of LUT4 sites and 71% of the logic cells | 55,668 LUT4 sites, 45,194 flip-flops, 194 DP16KD, 88 MULT18X18D; router1 done in 30.5 min (seed 2) and 34.5 min (seed 1) with the floorplan of 4833082 (`runs/pnr/record.md`) | a9d45e2 |
 | About 50,000 LUTs (customer estimate) | not met | 55,761 LUT4 sites | 4a3d205 |
 | Each unit out of context a third faster than its clock | met, the ranker by 0.004 ns | ranker 107.04 MHz and control 109.49 MHz against 107; the others 125.9 to 229.9 MHz (`runs/units/record.md`) | 4a3d205 |
 | Copies placed in three separate regions | open, see known issue 1 | | 05dcf8c |
-| Closed at 80 MHz, hold too, on the committed seed and one of three others | open: placed, not routed | estimate after placement 48.3 to 53.3 MHz (proc_clk) and 55.6 to 72.7 MHz (lane clock); router2 stalls near 20,000 overused wires, router1 stops falling at 43,281 unrouted arcs (`runs/pnr/record.md`) | 41c0911 |
+| Closed at 80 MHz, hold too, on the committed seed and one of three others | not met, see known issue 1 | routed Fmax 57.13 MHz (proc_clk) and 98.49 MHz (lane clock, 120 MHz target) on seed 2, 57.78 and 98.77 MHz on seed 1; no hold violation reported | a9d45e2 |
 | Fault campaign of the whole image with unchanged outputs | open (only the control block's own campaign exists) | 410 flips, no output change | b43d3f1 |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset | 4a3d205 |
 | 90% line coverage, netlist smoke test | open | | |
@@ -69,26 +72,25 @@ older than the files around it; the run records in `runs/` say what was run.
 Each item is a missed target, a failing test, a part not built or a weakness
 found by a check or by reasoning, with its reason.
 
-1. **Whole image placed but not routed, and the copy regions not honoured.**
-   No full-size run has finished routing. At 78% of the logic sites (netlist
-   of bd37cce) router2 stalls above 20,000 overused wires, and router1 fell
-   from 287,879 unrouted arcs to about 73,000 in two and a half hours and then
-   stopped falling. The image was then cut to 71% of the logic sites (netlist
-   of 41c0911). On it router2 still stalls near 20,000 overused wires, and
-   router1 on the best of five placements fell to 43,281 arcs in 109 minutes
-   and then stopped falling. The other placements stalled above 125,000. The
-   overuse is spread over the middle of the device, and the seed engines
-   (23%), match engines (20%) and projection units (12%) own most of it,
-   together with the broadcast buses between units. Registering those buses
-   near their loads is the next step. The placement estimate for the
-   processing clock is 48 to 55 MHz against 80 MHz, and 56 to 78 MHz for the
-   120 MHz lane clock. With `flow/regions.py` the
-   static placer does not finish legalising and the analytical placer fails on
-   a copy's carry cell, because its legaliser searches only around the spread
-   position; binding the copies before placement stalled or crashed the
-   placers. Every attempt is recorded in `runs/pnr/record.md`. No routed Fmax,
-   hold or crossing delay exists, so the crossing bounds and the 80 MHz
-   closure are open.
+1. **Timing not closed on the routed image, and the copy regions not
+   honoured.** The netlist of a9d45e2 routes in about 40 minutes with the
+   block RAM and multiplier floorplan of `flow/block_floorplan.py` and without
+   timing-driven placement. The routed processing clock reaches 57.13 MHz
+   against 80 MHz and the lane clock 98.49 MHz against 120 MHz (seed 2; seed 1
+   gives 57.78 and 98.77 MHz). The worst processing path is the table port,
+   which gathers the read words of 40 tables from every block RAM row into
+   the control block in one tick, and the worst lane path is a transmit
+   encoder placed 46 columns from its output gearing. Timing-driven placement
+   with the same floorplan had 133,769 unrouted arcs after 23 minutes, so it
+   is not used. The routed crossing delays exceed the 4.17 ns rule of
+   `doc/clock_reset.rst` on three clock pairs (lane to processing 10.58 ns,
+   SPI to processing 15.01 ns, processing to lane 5.15 ns). The first two are
+   held words, but nextpnr reports only the maximum per clock pair, so the
+   Gray count paths are not shown separately. With the copy regions of
+   `flow/regions.py` the static placer does not finish legalising and the
+   analytical placer fails on a copy's carry cell, so the placement check
+   fails with 6,369 copy cells outside their regions. Every run is in
+   `runs/pnr/record.md`.
 2. **LUT use above the estimate.** 55,761 LUT4 sites against 50,300 (commit
    4a3d205). Per unit (`runs/synthesis/record.md`, netlist of 41c0911) the
    receive lanes take 10,986 against 6,000, the match engines 14,493 against
@@ -155,9 +157,18 @@ found by a check or by reasoning, with its reason.
     the previous event and the latency would become 4.05 us (finding V1 in
     `doc/design_review.rst`). The register drops writes outside 4 to 7,
     which the control testbench checks, but no top-level run covers 7, the
-    offset with the least margin.
+    offset with the least margin. If the 41.6 ns at offset 5 is counted from
+    the page count change to the pick, offset 7 leaves 16.6 ns, just under the
+    two lane ticks (16.7 ns) that the count synchronizer needs, so 7 may not
+    be legal at all; no run settles this.
 16. **Upsets of the output-page state simulated in a unit bench only.** The
     lane testbench `tb_tx_flip` flips one copy of the page count in Gray
     code, the last pick, the primed flag and the count synchronizers, with
     unchanged lane output (findings V2 and V4). The whole-image campaign is
     still open (known issue 6).
+17. **Bad-input checks and state not exercised.** `tb/core/back/run.sh
+    selftest`, which shows the back-end benches' checks failing on bad input,
+    is run by neither `make unit-back` nor CI. The top-level testbench's
+    register model (`tb/top/tb_spi_slave.sv`) applies neither the register
+    masks nor the PHASE_OFFSET range, which no top-level run writes yet. The
+    triplicated frame counter of the transmit side is flipped by no testbench.

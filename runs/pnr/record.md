@@ -1,7 +1,9 @@
 # Place and route of the whole image
 
 Every run uses `nextpnr-ecp5 --85k --package CABGA554 --speed 8` with
-`constraints/extender.lpf` and no allow-fail or allow-unconstrained option.
+`constraints/extender.lpf` and no allow-unconstrained option. Runs before the
+first routed image used no allow-fail option either, and from then on
+`--timing-allow-fail` lets a timing miss still write the bitstream.
 nextpnr is version 0.11.1. The first runs take the netlist of commit f2a7496
 (69,435 LUT4 sites, 89% of the TRELLIS_COMB sites after packing), the later ones
 the netlist of commit 05dcf8c (RTL of cf55592, 61,082 LUT4 sites, 78%).
@@ -258,3 +260,125 @@ engines. The placement picture of seed 2 is
 `runs/pnr/placement_static_seed2_41c0911.png` (drawn from a placement-only run
 with `--no-route`, which places exactly as the routed run). The placement
 check still fails, because no region is honoured.
+
+## First routed image (netlist of a9d45e2, block floorplan)
+
+Two changes made the image route, both found by reading the placed netlist
+of 41c0911 rather than by trying settings.
+
+The processing reset was in the fabric again. Synthesis merged the
+processing reset synchronizer with the board reset synchronizer of the same
+domain, which has the same clock and request, so the DCCA on the board reset
+served six loads and the processing reset reached 5,881 reset pins and 480
+logic and clock-enable pins through the fabric. In the router2 congestion map
+of 41c0911 it carried more overuse than any other net. Commit a9d45e2 gives
+every synchronizer its own DCCA. The image then packs to 55,668 LUT4 sites,
+59,625 of 83,640 logic cells (71%), 45,194 flip-flops, 194 DP16KD, 88
+MULT18X18D and 10 DCCA.
+
+The larger cause was the block RAM placement. With 194 of 208 DP16KD in use,
+every block RAM row fills from end to end and each unit's block RAMs land
+wherever a site is left. On the seed 2 placement of 41c0911 the nets that
+touch a block RAM were 9,568 of 121,000 nets (8%) but 38% of the placed wire
+length, with an average span of 25 tiles against 3.4 for logic nets, and the
+ranker had cells in 10 of the 13 ten-column strips of the device.
+`flow/block_floorplan.py` now binds every block RAM and multiplier before
+placement, each unit's together and in the order of the data flow
+(`doc/floorplan.rst`). The static placer's legaliser had also roughly
+doubled the wire length of its own spread solution, and with the blocks fixed
+the final wire length falls by a quarter:
+
+| Placement of a9d45e2, static, no timing-driven placement | Wire length | Block RAM nets, average span |
+|---|---|---|
+| seed 4, no floorplan | 611,230 | |
+| seed 2, placement only, no floorplan (41c0911, timing-driven) | 640,671 | 25.2 tiles |
+| seed 2, block floorplan | 462,007 | 15.0 tiles |
+
+Timing-driven placement was switched off (`--no-tmdriv`) first, on 41c0911,
+because the overuse was spread over 19,500 nets and total wire demand was the
+problem. It cut the wire length by 5 to 8% and helped both routers
+(router1 at 122,000 to 134,000 arcs after 19 minutes against 162,000 after
+15 minutes before, router2 at 11,808 overused wires at iteration 10 against
+19,813 at best before), but no run finished. With the floorplan, router1
+finished on both seeds tried first:
+
+| Routing time | Unrouted arcs, floorplan, seed 2 | floorplan, seed 1 | no floorplan, seed 4 |
+|---|---|---|---|
+| 5 min | 186,193 | 203,290 | 178,933 |
+| 10 min | 109,654 | 136,430 | 136,341 |
+| 15 min | 64,065 | 83,194 | 106,785 |
+| 20 min | 41,784 | 55,562 | 94,401 |
+| 25 min | 25,123 | 34,604 | 81,379 |
+| 30 min | 3,298 | 18,519 | 72,724 |
+| done | 30.5 min | 34.5 min | 62,549 at 35 min, stopped |
+
+```
+Info: Routing complete.
+Info: Router1 time 1830.35s
+```
+
+Each run took about 40 minutes from the netlist to the routed design (about
+10 minutes of placement). `ecppack` writes a 2.4 MB bitstream from either.
+The same floorplan with timing-driven placement (seed 1) still had 133,769
+arcs after 23 minutes of routing, so `make pnr` places with `--no-tmdriv`
+(`PNR_OPTIONS` in the Makefile), and `flow/pnr.sh` passes
+`--timing-allow-fail` so that a timing miss still writes the bitstream and
+`flow/report.py` judges the timing.
+
+### Seed 2 result
+
+| Resource | Used | Available | Estimate |
+|---|---|---|---|
+| LUT4 sites (logic cells) | 55,668 (59,625) | 83,640 | 50,300 |
+| Flip-flops | 45,194 | 83,640 | |
+| DP16KD | 194 | 208 | 146 |
+| MULT18X18D | 88 | 156 | 92 |
+
+| Clock | Target | Fmax seed 2 | Slack | Fmax seed 1 |
+|---|---|---|---|---|
+| processing (`proc_clk`) | 80 MHz | 57.13 MHz | -5.003 ns | 57.78 MHz |
+| lane (`sclk_left`, both sides) | 120 MHz | 98.49 MHz | -1.820 ns | 98.77 MHz |
+| SPI | 20 MHz | 190.69 MHz | 44.756 ns | 194.59 MHz |
+| bunch clock | 40 MHz | 816.33 MHz | 23.775 ns | 931.10 MHz |
+| crystal | 40 MHz | 124.78 MHz | 16.986 ns | 132.24 MHz |
+
+No hold violation was reported on either seed (nextpnr lists only violating
+paths, known issue 10). The slack histogram of seed 2 puts fewer than 2,040
+endpoints below 0.43 ns of slack. The critical paths, from `flow/report.py`:
+
+```
+proc_clk: 17.50 ns (2.19 logic, 15.31 routing)
+  from control.tables.port_state.copy_a.q_TRELLIS_FF_Q_51.Q
+  to   control.tables.port_state.copy_b.q_TRELLIS_FF_Q_12.M
+$glbnet$sclk_left: 10.15 ns (2.02 logic, 8.14 routing)
+  from tx_left.core.lane[0].encoder.pair_LUT4_Z_11_D_TRELLIS_FF_Q.Q
+  to   tx_left.core.lane[0].encoder...TRELLIS_FF_Q.DI
+```
+
+The processing clock path is the table port: the voted table number selects
+one of the 40 tables' read words, gathered from every block RAM row to the
+control block and back into the triplicated port state, in one tick across
+the device. On seed 1 the worst path is the same port's write data into a
+window table. The table bus must be registered on the way out and the read
+words gathered in registered groups, with the port waiting for them. The
+lane clock path is a transmit encoder that the wire-length-only placement put
+in the middle of the device, 46 columns from its output gearing. Every unit
+met a third above its clock alone, so the remaining misses are placement and
+distance.
+
+The routed crossing delays exceed the 4.17 ns rule of `doc/clock_reset.rst`
+on three clock pairs: lane to processing 10.58 ns (a receive mailbox head
+word into the sequencer), SPI to processing 15.01 ns (the held SPI command
+into a table address) and processing to lane 5.15 ns (the fields word into a
+transmit encoder). The first two are held words that the protocol keeps
+stable for many destination ticks, but nextpnr gives only the maximum per
+clock pair, so the Gray count paths are not separated from them.
+
+The placement check still fails (6,369 copy cells outside their regions),
+because the copy regions are not used. The picture is
+`runs/pnr/placement_floorplan_seed2_a9d45e2.png`: seed engines in orange,
+projection units in magenta, match engines in blue, ranker in red, router in
+cyan, receive lanes in green, transmit sides and frame builder in yellow and
+control in violet. The left receive lanes were pushed into the top left
+corner, away from their bank at rows 47 to 74, and the right ones spread up
+the right edge.
