@@ -255,8 +255,13 @@ Table port and scrubber
 
 One sequencer drives port B of all 40 tables. An SPI table write is encoded
 once and written to every copy of the table in one tick. An SPI table read and
-a scrub read both enable a single table, capture its word one tick later into
-the held word and decode it. An address beyond the used words of a table, or
+a scrub read both enable a single table. The read word of every table is
+registered next to it and cleared unless that table was read, the 40 words
+are ORed in the following tick into the held word, and the held word is
+decoded. The write word, whether from SPI or from the scrubber, is held in the
+port state, so port B is driven from registers. The tables sit in every block
+RAM row, and the multiplexer and the decoder that the port once had in front
+of and behind port B made the longest paths of the routed image. An address beyond the used words of a table, or
 a copy number that does not exist, is executed without a port access and reads
 as 0.
 
@@ -271,8 +276,14 @@ as "write back on a single error", since flipping the position named by a
 double-error syndrome would add a third error.
 
 SPI accesses are taken only while the port is idle, so an SPI write never
-falls between a scrub read and its write-back. A read-modify-write takes four
-ticks, so intervals below 4 give back-to-back scrubbing.
+falls between a scrub read and its write-back. A read-modify-write takes six
+ticks, so intervals below 6 give back-to-back scrubbing.
+
+The read strobes that clear the read words are triplicated. A single strobe
+raised by an upset during a scrub read would OR a second table's word into the
+one being checked, and the decoder could take the result for a single error of
+another codeword and write it back. An upset of a read word itself changes at
+most one bit of the held word, which the decoder corrects.
 
 Protected state
 ---------------
@@ -298,7 +309,10 @@ Protected state
    * - acknowledge, execution state and done (4 bits)
      - processing
      - ``tmr_reg``
-   * - port state, scrub address, interval timer, held word (52 bits)
+   * - port state, scrub address, interval timer, write and held words (70 bits)
+     - processing
+     - ``tmr_reg``
+   * - table read strobes (40 bits)
      - processing
      - ``tmr_reg``
    * - SPI transaction and held command (75 bits)
@@ -356,8 +370,7 @@ each clock. Spy buffers are not built yet and are not in these figures.
 The block does not meet the 4,200 LUT estimate: 4,283 LUT4 plus 758 LUT4 in
 carry cells is 5,041, before spy buffers. Most of it is the price of
 triplication in 4-input LUTs: a loadable ``tmr_cell`` bit needs two LUT4 per
-copy, and the 343 bits held in ``tmr_reg`` take about 2,060 LUT4. The 40-way
-read multiplexer of the table port takes about 650 LUT4. It would shrink to
-about 250 if the tables cleared their port B output when not enabled, so that
-the words could be ORed. The 1,650 flip-flops of the distribution trees need
+copy, and the 343 bits held in ``tmr_reg`` take about 2,060 LUT4. The table port
+gathers its read words through cleared registers and an OR instead of a 40-way
+multiplexer. The 1,650 flip-flops of the distribution trees need
 no LUTs.

@@ -27,7 +27,7 @@ module table_port
   output logic                              scrub_uncorrectable
 );
 
-  typedef enum logic [2:0] {IDLE, SPI_WRITE, READ, HOLD, CHECK, WRITE_BACK} port_state_t;
+  typedef enum logic [2:0] {IDLE, SPI_WRITE, READ, HOLD, CHECK, WRITE_BACK, GATHER} port_state_t;
 
   // TABLE GEOMETRY
   function automatic logic [7:0] last_word(logic [5:0] table_index);
@@ -45,6 +45,7 @@ module table_port
     logic [5:0]  scrub_table;
     logic [7:0]  scrub_word;
     logic [15:0] timer;
+    logic [17:0] code;                    // codeword to write
     logic [17:0] held;                    // codeword as read
   } port_t;
 
@@ -109,28 +110,22 @@ module table_port
   assign correctable = single_error && int'(syndrome) < TABLE_W;
 
   // PORT B
-  // The read word is picked with an AND-OR over a one-hot select, which is
-  // smaller than a 40-way multiplexer in 4-input LUTs.
+  // The write word comes straight from the port state, because the decoder in
+  // front of it and the way to the farthest table do not fit in one tick.
   logic [N_TABLES-1:0] select;
-  logic [TABLE_W-1:0]  selected;
 
-  always_comb begin
-    select = '0;
+  always_comb
     for (int i = 0; i < N_TABLES; i++) select[i] = now.op_table == 6'(i);
-    selected = '0;
-    for (int i = 0; i < N_TABLES; i++) selected |= tb_rdata[i] & {TABLE_W{select[i]}};
-  end
 
   always_comb begin
     tb_en    = '0;
     tb_we    = 1'b0;
     tb_addr  = {2'b00, now.scrub_op ? now.scrub_word : request_address};
-    tb_wdata = corrected_code;
+    tb_wdata = now.code;
     case (now.state)
       SPI_WRITE: begin
-        tb_en    = spi_valid ? spi_mask : '0;
-        tb_we    = 1'b1;
-        tb_wdata = spi_code;
+        tb_en = spi_valid ? spi_mask : '0;
+        tb_we = 1'b1;
       end
       READ:
         if (now.op_valid) tb_en = select;
@@ -140,6 +135,29 @@ module table_port
       end
       default: ;
     endcase
+  end
+
+  // READ GATHER
+  // Every table's read word is registered on its own, cleared unless that
+  // table was read, and the 40 words meet in a plain OR one tick later. The
+  // read strobes are triplicated, because a strobe raised by an upset during
+  // a scrub read would OR a second word into the one being checked, and the
+  // scrubber could then write back a wrong codeword.
+  logic [N_TABLES-1:0]              read_strobe;
+  logic [N_TABLES-1:0][TABLE_W-1:0] read_word;
+  logic [TABLE_W-1:0]               gathered;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_reg #(.WIDTH(N_TABLES), .ALWAYS_LOAD(1'b1)) read_strobes (
+    .clk, .rst, .load(1'b1), .d(tb_we ? '0 : tb_en), .q(read_strobe), .q_copy());
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < N_TABLES; i++) read_word[i] <= read_strobe[i] ? tb_rdata[i] : '0;
+
+  always_comb begin
+    gathered = '0;
+    for (int i = 0; i < N_TABLES; i++) gathered |= read_word[i];
   end
 
   // SEQUENCE
@@ -164,6 +182,7 @@ module table_port
         if (request) begin
           if (request_write) next.state = SPI_WRITE;
           else               next.state = READ;
+          next.code     = spi_code;
           next.scrub_op = 1'b0;
           next.op_table = spi_table;
           next.op_valid = spi_valid;
@@ -179,9 +198,11 @@ module table_port
         next.state   = IDLE;
       end
       READ:
+        next.state = GATHER;
+      GATHER:
         next.state = HOLD;
       HOLD: begin
-        next.held  = selected;
+        next.held  = gathered;
         next.state = CHECK;
       end
       CHECK:
@@ -192,6 +213,7 @@ module table_port
         end else begin
           scrub_corrected     = correctable;
           scrub_uncorrectable = double_error || (single_error && !correctable);
+          next.code           = corrected_code;
           if (correctable) next.state = WRITE_BACK;
           else             next.state = IDLE;
         end

@@ -368,12 +368,12 @@ module tb_spi;
     while (!flipped) begin
       @(negedge proc_clk);
       if (dut.tables.now.state == 3'd4 && dut.tables.now.scrub_table == 6'd26 && dut.tables.now.scrub_word == 8'd9) begin
-        logic [63:0] upset;
-        upset = dut.tables.port_state.copy_b.q ^ 64'h00004;
+        logic [$bits(dut.tables.port_state.copy_b.q)-1:0] upset;
+        upset = dut.tables.port_state.copy_b.q ^ 'h00004;
         force dut.tables.port_state.copy_b.q = upset;
         release dut.tables.port_state.copy_b.q;
         if (break_mode == "held") begin
-          upset = dut.tables.port_state.copy_c.q ^ 64'h00024;
+          upset = dut.tables.port_state.copy_c.q ^ 'h00024;
           force dut.tables.port_state.copy_b.q = upset;
           release dut.tables.port_state.copy_b.q;
           force dut.tables.port_state.copy_c.q = upset;

@@ -317,8 +317,11 @@ Info: Routing complete.
 Info: Router1 time 1830.35s
 ```
 
-Each run took about 40 minutes from the netlist to the routed design (about
-10 minutes of placement). `ecppack` writes a 2.4 MB bitstream from either.
+Seeds 3 and 4 routed as well, in 30.0 and 27.3 minutes of router1, so all
+four seeds tried finish. router2 on the seed 2 placement fell to 1,564
+overused wires at iteration 20 and then rose again to 6,362 at iteration 33,
+when it was stopped. Each router1 run took about 40 minutes from the netlist
+to the routed design (about 10 minutes of placement). `ecppack` writes a 2.4 MB bitstream from either.
 The same floorplan with timing-driven placement (seed 1) still had 133,769
 arcs after 23 minutes of routing, so `make pnr` places with `--no-tmdriv`
 (`PNR_OPTIONS` in the Makefile), and `flow/pnr.sh` passes
@@ -334,13 +337,13 @@ arcs after 23 minutes of routing, so `make pnr` places with `--no-tmdriv`
 | DP16KD | 194 | 208 | 146 |
 | MULT18X18D | 88 | 156 | 92 |
 
-| Clock | Target | Fmax seed 2 | Slack | Fmax seed 1 |
-|---|---|---|---|---|
-| processing (`proc_clk`) | 80 MHz | 57.13 MHz | -5.003 ns | 57.78 MHz |
-| lane (`sclk_left`, both sides) | 120 MHz | 98.49 MHz | -1.820 ns | 98.77 MHz |
-| SPI | 20 MHz | 190.69 MHz | 44.756 ns | 194.59 MHz |
-| bunch clock | 40 MHz | 816.33 MHz | 23.775 ns | 931.10 MHz |
-| crystal | 40 MHz | 124.78 MHz | 16.986 ns | 132.24 MHz |
+| Clock | Target | Fmax seed 2 | Slack | Fmax seed 1 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|
+| processing (`proc_clk`) | 80 MHz | 57.13 MHz | -5.003 ns | 57.78 MHz | 57.42 MHz | 57.10 MHz |
+| lane (`sclk_left`, both sides) | 120 MHz | 98.49 MHz | -1.820 ns | 98.77 MHz | 102.07 MHz | 99.51 MHz |
+| SPI | 20 MHz | 190.69 MHz | 44.756 ns | 194.59 MHz | | |
+| bunch clock | 40 MHz | 816.33 MHz | 23.775 ns | 931.10 MHz | | |
+| crystal | 40 MHz | 124.78 MHz | 16.986 ns | 132.24 MHz | | |
 
 No hold violation was reported on either seed (nextpnr lists only violating
 paths, known issue 10). The slack histogram of seed 2 puts fewer than 2,040
@@ -359,8 +362,12 @@ The processing clock path is the table port: the voted table number selects
 one of the 40 tables' read words, gathered from every block RAM row to the
 control block and back into the triplicated port state, in one tick across
 the device. On seed 1 the worst path is the same port's write data into a
-window table. The table bus must be registered on the way out and the read
-words gathered in registered groups, with the port waiting for them. The
+window table (seed 4 too), through the SECDED decoder of the scrubber's
+write-back. On seed 3 it is a router path from its stage group register to the
+match code register, 15.22 ns of it routing, because without timing-driven
+placement nothing keeps the two ends of a register-to-register path together.
+The table port must drive port B from registers and gather the read words
+through registers, with the port waiting for them. The
 lane clock path is a transmit encoder that the wire-length-only placement put
 in the middle of the device, 46 columns from its output gearing. Every unit
 met a third above its clock alone, so the remaining misses are placement and
