@@ -7,8 +7,7 @@ PLACER  ?= static
 REGIONS ?= flow/block_floorplan.py
 RUN     ?= seed$(SEED)
 ROUTER  ?= router1
-# Timing-driven placement left the full image unroutable (runs/pnr/record.md).
-PNR_OPTIONS ?= --no-tmdriv
+PNR_OPTIONS ?=
 export PNR_OPTIONS
 
 export TMPDIR := /tmp

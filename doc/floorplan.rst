@@ -148,7 +148,11 @@ Checks
   no copy cell is found, because then nothing was checked.
 * ``flow/placement_picture.py ROUTED_JSON PNG`` draws the used tiles (copy a in
   red, b in green, c in blue, other logic in grey) with the region outlines, at
-  4 pixels per tile (508 by 384 pixels, a few kB).
+  4 pixels per tile (508 by 384 pixels, a few kB). With ``--units``, which
+  ``make pnr`` uses, each tile takes the colour of the unit with most cells in
+  it: seed engines orange, projection units magenta, match engines blue,
+  ranker red, router cyan, receive lanes green, transmit sides and frame
+  builder yellow, control violet.
 
 A small design with three ``tmr_reg`` instances (``flow/regions_test``) places
 48 cells in each of the nine regions, and the check passes. Placed without the

@@ -4,7 +4,7 @@ import json
 import re
 import sys
 
-FMAX_LINE = re.compile(r"^(Info|ERROR): Max frequency for clock +'(?P<clock>[^']+)': (?P<achieved>[0-9.]+) MHz "
+FMAX_LINE = re.compile(r"^(Info|Warning|ERROR): Max frequency for clock +'(?P<clock>[^']+)': (?P<achieved>[0-9.]+) MHz "
                        r"\((?P<verdict>PASS|FAIL) at (?P<target>[0-9.]+) MHz\)$")
 DELAY_LINE = re.compile(r"^Info: Max delay (?P<source>.+?) +-> (?P<sink>.+?) *: (?P<delay>[0-9.]+) ns$")
 NO_PATHS_LINE = re.compile(r"^Info: Clock '[^']+' has no interior paths$")

@@ -389,3 +389,76 @@ cyan, receive lanes in green, transmit sides and frame builder in yellow and
 control in violet. The left receive lanes were pushed into the top left
 corner, away from their bank at rows 47 to 74, and the right ones spread up
 the right edge.
+
+## Table port from registers (netlist of af44f29)
+
+The table port now drives port B from its triplicated state and gathers the
+40 read words through registers cleared by triplicated read strobes, so
+neither direction crosses the device through logic in one tick. The netlist
+packs to 55,585 LUT4 sites, 59,536 logic cells (71%) and 46,088 flip-flops
+(the read registers add 894). With the block floorplan and without
+timing-driven placement both seeds tried routed, in 27.3 and 29.7 minutes of
+router1:
+
+| Clock | Target | a9d45e2 seed 1 | af44f29 seed 1 | af44f29 seed 2 |
+|---|---|---|---|---|
+| processing | 80 MHz | 57.78 MHz | 60.96 MHz | 62.48 MHz |
+| lane | 120 MHz | 98.77 MHz | 100.73 MHz | 98.61 MHz |
+
+The table port no longer appears among the critical paths. On both seeds
+the processing clock is now limited by the router, from its stage group
+register through the lane select and the SECDED encoder to the match code
+register (16.40 ns, 14.21 ns of it routing, seed 1), and the lane clock by
+the byte select of the right transmit side, where synthesis shares the
+header terms of the four lanes (9.93 ns, 8.99 ns routing). Both are
+placement: every unit met a third above its clock alone, and without
+timing-driven placement nothing keeps the ends of a register-to-register
+path together. The crossing maxima are 8.33 and 8.91 ns from lane to
+processing clock and 14.55 and 14.40 ns from SPI to processing clock, still
+above the 4.17 ns rule.
+
+### Timing-driven placement on af44f29: closed at 80 MHz
+
+With the table port fixed, timing-driven placement routes as well. Three
+static placements with the block floorplan, seeds 1 to 3, all finished
+router1, in 59.8, 54.0 and 56.7 minutes of routing (about 70 minutes from the
+netlist, of which 16 are placement). Two of them meet every clock:
+
+| Clock | Target | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|
+| processing | 80 MHz | 84.93 MHz (+0.726 ns) | 81.72 MHz (+0.263 ns) | 78.48 MHz (-0.242 ns) |
+| lane | 120 MHz | 125.47 MHz (+0.363 ns) | 131.98 MHz (+0.756 ns) | 127.65 MHz (+0.499 ns) |
+| SPI | 20 MHz | 186.01 MHz | 180.47 MHz | 179.40 MHz |
+| bunch clock | 40 MHz | 931.10 MHz | 931.10 MHz | 984.25 MHz |
+| crystal | 40 MHz | 136.74 MHz | 139.76 MHz | 139.86 MHz |
+
+```
+Info: Max frequency for clock                       'proc_clk': 84.93 MHz (PASS at 80.00 MHz)
+Info: Max frequency for clock              '$glbnet$sclk_left': 125.47 MHz (PASS at 120.00 MHz)
+```
+
+No hold violation was reported on any of the three (nextpnr lists only
+violating paths). The placement estimates were 59.8 to 60.5 MHz for the
+processing clock; routing made it a third faster. router1 needed twice as
+long as without timing-driven placement but fell steadily:
+
+| Routing time | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| 15 min | 170,999 | 158,294 | 174,610 |
+| 30 min | 78,666 | 72,249 | 80,254 |
+| 45 min | 34,491 | 26,849 | 29,177 |
+
+The worst processing path on seeds 1 and 3 is now the table port address
+into a window table at the far corner (11.77 ns on seed 1, of which 10.31 ns
+routing, and 12.74 ns on seed 3), which still passes through one LUT, the
+select between the SPI and scrub addresses. The worst lane path on seeds 1
+and 3 is a receive framer's position count into its nibble enables (7.97 ns),
+and on seed 2 the ranker takes the voted schedule from its tree leaf
+(12.24 ns). The crossing maxima are 6.33 to 7.25 ns from lane to processing
+clock, 13.39 to 14.36 ns from SPI to processing clock and 4.06 to 4.42 ns
+from processing to lane clock, so the lane to processing and SPI paths are
+still above the 4.17 ns rule of `doc/clock_reset.rst`, and seed 3 is above it
+from processing to lane too.
+
+`make pnr` therefore places timing-driven again (`PNR_OPTIONS` empty), with
+seed 1 as the committed seed and seed 2 as the second seed that closes.
