@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 
 .PHONY: test lint model-test cases check-lpf unit unit-front unit-back unit-lane \
         unit-control unit-clocking sim sim-long synth check-tmr pack faults \
-        unit-timing pnr pnr-seeds release clean
+        unit-timing pnr pnr-seeds coverage smoke release clean
 
 # CI
 test:
@@ -72,6 +72,13 @@ sim:
 sim-long:
 	tb/top/run.sh release
 
+# RELEASE CHECKS
+coverage:
+	scripts/coverage.sh
+
+smoke: synth
+	tb/top/run.sh netlist $(BUILD)/synth/extender_top.json
+
 # SYNTHESIS AND PACKING
 $(BUILD)/synth/inputs.txt: FORCE
 	mkdir -p $(BUILD)/synth
@@ -106,7 +113,7 @@ pnr-seeds: synth
 	for seed in $(SEEDS); do $(MAKE) pnr SEED=$$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & done; wait
 	for seed in $(SEEDS); do tail -n 20 $(BUILD)/pnr/seed$$seed/summary.txt; done
 
-release: test sim-long pnr-seeds
+release: test sim-long coverage smoke pnr-seeds
 
 clean:
 	rm -rf $(BUILD)/*

@@ -218,6 +218,12 @@ Running
      - Icarus run of the image that fails on an unknown ``status`` or
        ``cand_out``, on MISO unknown while selected, or on MISO not high
        impedance while deselected
+   * - ``run.sh coverage``
+     - The ci runs without the four-state run, built with line coverage,
+       each writing its coverage file into ``$COVERAGE_DIR``
+   * - ``run.sh netlist JSON [CASE]``
+     - The synthesized netlist in place of the RTL, nominal scenario on one
+       case (``rank_limits`` by default)
 
 The loopback top ``tb_loopback`` sends eight of the input lanes through a
 3.4 us delay line into the receivers and runs the SPI master against a
@@ -237,6 +243,190 @@ marker, and a write replayed after a processing reset. The loopback plants a
 bit error, a one-bit slip, a late and a wandering delay, a wrong stamp, three
 SPI slave faults, a missing case and an unparsed line.
 
+Line coverage
+-------------
+
+``make coverage`` runs ``scripts/coverage.sh``. It builds the Verilator
+testbenches with ``--coverage-line``, runs them, merges their coverage files
+with ``verilator_coverage`` and counts the lines of the files under ``rtl/``.
+A release needs at least 90.0% of these lines. The script lists the ten least
+covered files and ends with the line ``coverage: NN.N% of N lines in rtl/``.
+It fails below the threshold, on a failing run, on a bench that left no
+coverage file, on a missing tool, on a report line it cannot parse, and on an
+RTL file that holds a process but has no coverage data.
+``scripts/coverage.sh report [THRESHOLD]`` repeats only the merge and the
+count on the files of the last run.
+
+.. list-table:: Benches in the coverage run
+   :header-rows: 1
+
+   * - Bench
+     - Runs
+   * - Top-level testbench (``run.sh coverage``)
+     - The ci runs: nominal, ``lane_errors``, drift (seed 3), stall on
+       12-event passes and the five resets on 8-event passes
+   * - Router, seed engine and projection unit (``tb/core/front``)
+     - All cases and the directed run of each unit
+   * - Match engine, ranker and frame builder (``tb/core/back``,
+       ``SIM=verilator``)
+     - All cases, the stub and window upset runs and the late-window run
+   * - Lane codec (``tb/lane/tb_codec.sv``)
+     - The lane vectors, built here in Verilator. It is the only bench that
+       instantiates ``enc_8b10b``, which the image does not use
+
+The four-state runs, the control and clocking benches and the other lane
+benches run in Icarus and are not included, nor are the lane equivalence
+benches, which compare against a copy of the lanes at another revision.
+
+Verilator places line points in processes only, that is in ``always`` and
+``initial`` blocks and the branches inside them. Continuous assignments,
+instances and package functions carry no points, so the 16 files that hold
+nothing else (the packages, the voters, the trees, ``extender_core``,
+``rx_lane``, ``tx_side`` and a few more, listed by the script) do not enter
+the figure. The files under ``sim/`` and ``tb/`` are excluded by
+``scripts/coverage.vlt`` and by the count. A line is hit when all points on it
+ran at least once, summed over all instances and benches. Functions that are
+evaluated only at elaboration, such as the CRC and SECDED masks, count as
+missed lines.
+
+.. list-table:: Coverage at a9d45e2
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Hit
+     - Line %
+   * - ``rtl/core/back_secded.sv``
+     - 12
+     - 4
+     - 33.3
+   * - ``rtl/core/frame_builder.sv``
+     - 52
+     - 28
+     - 53.8
+   * - ``rtl/control/table_port.sv``
+     - 93
+     - 51
+     - 54.8
+   * - ``rtl/control/control_regs.sv``
+     - 46
+     - 29
+     - 63.0
+   * - ``rtl/control/counter_tmr.sv``
+     - 4
+     - 3
+     - 75.0
+   * - ``rtl/top/clocking.sv``
+     - 41
+     - 39
+     - 95.1
+   * - ``rtl/lane/rx_align.sv``
+     - 124
+     - 119
+     - 96.0
+   * - ``rtl/control/sequencer_copy.sv``
+     - 77
+     - 76
+     - 98.7
+   * - The other files with line points (32 files)
+     - 1423
+     - 1423
+     - 100.0
+   * - All of ``rtl/`` (40 files)
+     - 1872
+     - 1772
+     - 94.7
+
+The missed lines in ``back_secded`` and ``frame_builder`` are the
+elaboration-time mask functions. Those in ``table_port`` and ``control_regs``
+are the SPI table writes and most register reads, which no bench performs.
+The run took 18 minutes on the shared machine, most of it in the
+Verilator builds.
+
+Netlist smoke test
+------------------
+
+``make smoke`` runs ``tb/top/run.sh netlist build/synth/extender_top.json`` on
+the netlist of ``make synth``. Yosys turns the JSON netlist into Verilog
+(``read_json``, ``write_verilog -noattr``) and the top-level testbench drives it
+in Verilator, nominal scenario, on the ``rank_limits`` case. That case is the
+shortest with candidates in every event (four events). The run must end with
+``N passed, 0 failed``, as on the RTL.
+
+The cell models of the installed Yosys (``ecp5/cells_sim.v`` under
+``yosys-config --datdir``) are read from their installed place. That file
+holds DP16KD only as an empty black box and has no MULT18X18D, so the project
+models both in ``sim/ecp5/netlist``. They cover the forms that
+synthesis produces and stop the run on any other setting. The MISO tristate
+buffer is mapped to an assignment with ``techmap -map +/simcells.v`` during
+the conversion.
+
+.. list-table:: Cells of the netlist and their models
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Model
+   * - TRELLIS_FF
+     - 45,194
+     - ``cells_sim.v``
+   * - LUT4
+     - 40,596
+     - ``cells_sim.v``
+   * - CCU2C
+     - 4,518
+     - ``cells_sim.v``
+   * - TRELLIS_DPR16X4
+     - 1,006
+     - ``cells_sim.v``
+   * - DP16KD
+     - 194
+     - ``sim/ecp5/netlist/dp16kd.sv``, x18 true dual port and x36 simple dual port,
+       no output register
+   * - MULT18X18D
+     - 88
+     - ``sim/ecp5/netlist/mult18x18d.sv``, unregistered only
+   * - DELAYF, IDDRX2F, ODDRX2F
+     - 24, 24, 8
+     - ``sim/ecp5``
+   * - DCCA, EHXPLLL, DCSC, CLKDIVF, ECLKSYNCB, ECLKBRIDGECS
+     - 8, 2, 1, 1, 1, 1
+     - ``sim/ecp5``
+
+The netlist keeps the top-level reset nets, so ``dut_paths.svh`` maps the
+forced resets to them under ``TB_NETLIST``. The match engines are flattened,
+and their ``issue_valid`` and the router's ``match_we`` are optimized away, so
+the stub page guard (``tb_page_checker`` on the 16 match engines) is switched
+off in the netlist run. The other checks of the nominal scenario run as on
+the RTL.
+
+.. list-table:: Netlist run at a9d45e2
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Conversion to Verilog
+     - 12 s, 57 MB, 488 modules
+   * - Verilator build
+     - 669 s, of which 444 s to C++ and 189 s to compile on four cores
+   * - ``rank_limits``, nominal scenario
+     - 155 passed, 0 failed, 88 output frames compared, latency 3553.20
+       to 3553.31 ns, 183 us simulated in 397 s
+   * - Same binary, one payload bit of the expected frame of event 0
+       flipped
+     - 154 passed, 2 failed (``lane 0 BX 0 event 0: frame ...`` and
+       ``event 0 of the last pass never matched``)
+
+``make smoke`` took 18 minutes in all. The generated C++ is compiled at -O0,
+because at the default -Os its compile took 2,992 s on four cores. The -Os
+binary ran the case in 100 s with the same result.
+
+The smoke test is a functional check of one case. The simulation has no cell
+delays, Verilator is two-state, so unknowns after reset are not seen (the
+four-state run in Icarus covers the RTL only), and the flip-flop models start
+at their set or reset value. The resets, stall and drift scenarios have not
+been run on the netlist.
+
 Limits
 ------
 
@@ -251,9 +441,10 @@ Limits
 Status
 ------
 
-The self-test passes. The image top level did not exist when it was run, so no
-scenario has been run against the RTL yet, and the four-state run has only
-seen the port list.
+The self-test below was run before the image top level existed. Every
+scenario now runs against the RTL in ``make sim``, with the results in
+``runs/simulation/record.md`` and the README, and the four-state run sees the
+whole image.
 
 .. list-table:: Self-test results
    :header-rows: 1

@@ -21,6 +21,24 @@ module EHXPLLL #(
   parameter int    CLKOS2_FPHASE = 0,
   parameter int    CLKOS3_FPHASE = 0,
   parameter        FEEDBK_PATH = "CLKOP",
+  // Synthesis writes every primitive parameter into the netlist. These are accepted and not modelled.
+  parameter int    CLKOP_TRIM_DELAY = 0,
+  parameter        CLKOP_TRIM_POL = "RISING",
+  parameter int    CLKOS_TRIM_DELAY = 0,
+  parameter        CLKOS_TRIM_POL = "RISING",
+  parameter        DPHASE_SOURCE = "DISABLED",
+  parameter        INTFB_WAKE = "DISABLED",
+  parameter        INT_LOCK_STICKY = "ENABLED",
+  parameter        OUTDIVIDER_MUXA = "DIVA",
+  parameter        OUTDIVIDER_MUXB = "DIVB",
+  parameter        OUTDIVIDER_MUXC = "DIVC",
+  parameter        OUTDIVIDER_MUXD = "DIVD",
+  parameter        PLLRST_ENA = "DISABLED",
+  parameter int    PLL_LOCK_DELAY = 200,
+  parameter int    PLL_LOCK_MODE = 0,
+  parameter        REFIN_RESET = "DISABLED",
+  parameter        STDBY_ENABLE = "DISABLED",
+  parameter        SYNC_ENABLE = "DISABLED",
   parameter int    LOCK_CYCLES = 64,     // reference cycles from a stable input to LOCK
   parameter int    LOST_PERIODS = 3      // missing reference periods before LOCK drops
 ) (

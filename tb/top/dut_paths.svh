@@ -46,6 +46,29 @@
 `define DUT_STUB_READ_PAGE(m)        tb_extender.dut.read_page
 `define DUT_STUB_PAGES_MAPPED        1
 
+`elsif TB_NETLIST
+
+// The synthesized netlist keeps the reset nets of the top level. The match engines are
+// flattened, and issue_valid and match_we are optimized away, so the page guard has no paths.
+`define DUT_PROC_RESET               tb_extender.dut.proc_rst
+`define DUT_PROC_RESET_ACTIVE        1'b1
+`define DUT_PROC_RESET_MAPPED        1
+`define DUT_LANE_RESET_LEFT          tb_extender.dut.left_rst
+`define DUT_LANE_RESET_LEFT_ACTIVE   1'b1
+`define DUT_LANE_RESET_LEFT_MAPPED   1
+`define DUT_LANE_RESET_RIGHT         tb_extender.dut.right_rst
+`define DUT_LANE_RESET_RIGHT_ACTIVE  1'b1
+`define DUT_LANE_RESET_RIGHT_MAPPED  1
+`define DUT_SPI_RESET                tb_extender.dut.spi_rst
+`define DUT_SPI_RESET_ACTIVE         1'b1
+`define DUT_SPI_RESET_MAPPED         1
+`define DUT_PROC_CLK                 tb_extender.placeholder_clock
+`define DUT_STUB_WRITE(m)            tb_extender.placeholder_write[m]
+`define DUT_STUB_WRITE_PAGE(m)       tb_extender.placeholder_page[m]
+`define DUT_STUB_READ_OPEN(m)        tb_extender.placeholder_open[m]
+`define DUT_STUB_READ_PAGE(m)        tb_extender.placeholder_page[m]
+`define DUT_STUB_PAGES_MAPPED        0
+
 `else
 
 // DOMAIN RESETS

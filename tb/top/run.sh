@@ -115,6 +115,47 @@ case "${1:-ci}" in
   xcheck)
     xcheck
     ;;
+  coverage)
+    # The ci runs without the four-state run, each writing its own coverage file.
+    out=${COVERAGE_DIR:?COVERAGE_DIR must name the folder for the coverage files}
+    mkdir -p "$out"
+    $verilate --coverage-line scripts/coverage.vlt --top-module tb_extender -Mdir $build/coverage \
+      $(rtl_files) $components $top > $build/coverage.log 2>&1 || { tail -40 $build/coverage.log; exit 1; }
+    sim=$build/coverage/Vtb_extender
+    file=+verilator+coverage+file+$out
+    expect_pass $build/cov_nominal.log $sim +scenario=nominal +case=tests/cases/nominal $file/top_nominal.dat
+    expect_pass $build/cov_errors.log $sim +scenario=nominal +case=tests/cases/lane_errors \
+      $file/top_lane_errors.dat
+    expect_pass $build/cov_drift.log $sim +scenario=drift +case=tests/cases/nominal +seed=3 \
+      $file/top_drift.dat
+    expect_pass $build/cov_stall.log $sim +scenario=stall +case=tests/cases/nominal +events=12 \
+      $file/top_stall.dat
+    expect_pass $build/cov_resets.log $sim +scenario=resets +case=tests/cases/nominal +events=8 \
+      $file/top_resets.dat
+    ;;
+  netlist)
+    json=${2:?usage: $0 netlist NETLIST_JSON [CASE]}
+    case_dir=${3:-tests/cases/rank_limits}
+    command -v yosys >/dev/null || { echo "missing tool: yosys"; exit 1; }
+    [ -f "$json" ] || { echo "missing netlist: $json"; exit 1; }
+    cells=$(yosys-config --datdir)/ecp5
+    [ -f "$cells/cells_sim.v" ] || { echo "missing cell models: $cells/cells_sim.v"; exit 1; }
+    mkdir -p $build/netlist
+    # The MISO tristate buffer is the one internal cell left, and Verilator has no model of it.
+    yosys -q -l $build/netlist/convert.log -p "read_json $json; techmap -map +/simcells.v t:\$_TBUF_;
+      write_verilog -noattr $build/netlist/extender_top.v" > /dev/null
+
+    # cells_sim.v declares DP16KD as an empty black box. The project models are read first,
+    # because Verilator keeps the first of two declarations. The C++ is compiled at -O0, which
+    # takes 3 minutes instead of 50 at -Os, and the run is about four times slower.
+    models="$(find sim/ecp5/netlist sim/ecp5 -maxdepth 1 -name '*.sv')"
+    verilator --binary --timing -j 4 -MAKEFLAGS OPT_FAST=-O0 -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-MODDUP --timescale 1ns/1ps -Itb/top -I$cells +define+TB_NETLIST --top-module tb_extender \
+      -Mdir $build/netlist/obj $models $cells/cells_sim.v $build/netlist/extender_top.v \
+      $components $top > $build/netlist/build.log 2>&1 || { tail -40 $build/netlist/build.log; exit 1; }
+    expect_pass $build/netlist/$(basename $case_dir).log timeout ${NETLIST_TIMEOUT:-7200} \
+      $build/netlist/obj/Vtb_extender +scenario=nominal +case=$case_dir
+    ;;
   ci)
     if [ ! -f rtl/top/extender_top.sv ]; then
       echo "no image top level yet: testbench self-test only"
@@ -152,7 +193,7 @@ case "${1:-ci}" in
     XCHECK_US=40 xcheck
     ;;
   *)
-    echo "usage: $0 selftest | ci | release | sim SCENARIO CASE [PLUSARGS] | xcheck"
+    echo "usage: $0 selftest | ci | release | coverage | netlist NETLIST_JSON [CASE] | sim SCENARIO CASE [PLUSARGS] | xcheck"
     exit 1
     ;;
 esac

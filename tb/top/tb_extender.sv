@@ -518,7 +518,11 @@ module tb_extender;
     if (load_case(case_dir, 1'b1) != 0) finish_run();
     length = (pass_length > 0 && pass_length < events) ? pass_length : events;
     source.pass_length = length;
+`ifdef TB_NETLIST
+    note("stub page guard off for the netlist");
+`else
     if (!`DUT_STUB_PAGES_MAPPED) fail("stub page guard: no paths in dut_paths.svh");
+`endif
 
     // Lane phases and clock offsets
     void'($urandom(seed));

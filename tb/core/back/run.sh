@@ -23,7 +23,7 @@ build() {
     frame) sources="$common rtl/core/frame_builder.sv tb/core/back/tb_frame.sv" ;;
   esac
   if [ "$sim" = verilator ]; then
-    verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --top-module "tb_$unit" \
+    verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style ${VERILATOR_FLAGS:-} --top-module "tb_$unit" \
       -Mdir "$out/obj_$unit" -o "tb_$unit" $sources > "$out/build_$unit.log" 2>&1
   else
     iverilog -g2012 -o "$out/tb_$unit.vvp" $sources > "$out/build_$unit.log" 2>&1
@@ -47,7 +47,8 @@ run_case() {
   shift 2
   name=$(basename "$directory")$(echo "$*" | tr -c 'a-z0-9\n' '_' | sed 's/^_*/_/; s/_*$//; s/^_$//')
   log=$out/${unit}_$name.log
-  simulate "$unit" "+case=$directory" "$@" > "$log" 2>&1
+  simulate "$unit" "+case=$directory" "$@" \
+    ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/back_${unit}_$name.dat"} > "$log" 2>&1
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
   if [ -z "$summary" ]; then
     echo "$unit $name: no result (see $log)"

@@ -3,7 +3,7 @@ set -uo pipefail
 
 unit=${1:?usage: run.sh router|seed|proj|xcheck}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/front/$unit
+build=${FRONT_BUILD:-$root/build/front}/$unit
 cases_dir=${CASES_DIR:-$root/tests/cases}
 required="nominal max_occupancy page_overlap two_writers full_tracklets lane_errors"
 
@@ -40,7 +40,7 @@ sources="rtl/common/extender_pkg.sv rtl/common/secded_pkg.sv rtl/common/tmr_vote
 
 mkdir -p "$build"
 cd "$root"
-if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style ${VERILATOR_FLAGS:-} --top-module "$top" \
     -Mdir "$build/obj" -o "$top" $sources > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "0 passed, 1 failed"
@@ -67,7 +67,8 @@ PY
     return
   fi
   local log="$build/$name.log"
-  timeout 600 "$build/obj/$top" +case="$dir" $plusargs "$@" > "$log" 2>&1
+  timeout 600 "$build/obj/$top" +case="$dir" $plusargs "$@" \
+    ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/front_${unit}_$name.dat"} > "$log" 2>&1
   if grep -q "^RESULT .* PASS" "$log"; then
     echo "PASS $name"
     passed=$((passed + 1))

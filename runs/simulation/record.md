@@ -107,6 +107,10 @@ seen only in filler frames at the top level.
 
 ## Results
 
+The table is from an earlier commit. The `make sim` runs of af44f29 give 475
+passed for nominal and 187 for `lane_errors`, with 0 failed, because the runs
+now hold fewer checks.
+
 | Run | Result | Latency on lane 0 |
 |---|---|---|
 | nominal, 24 events | 499 passed, 0 failed | 3553.06 to 3553.31 ns |
@@ -122,3 +126,38 @@ bunch clock runs fast.
 
 Not run here: the longer release set of `tb/top/run.sh release` (every case,
 four drift seeds, five outage lengths).
+
+## Netlist smoke test (netlist of a9d45e2)
+
+`tb/top/run.sh netlist` converts the netlist of `make synth` to Verilog with
+Yosys and runs the top-level testbench on it in Verilator. The first builds
+stopped in Verilator on two parts of the netlist. The EHXPLLL instances carry
+every parameter of the primitive, which the PLL model did not declare, and
+the MISO tristate buffer is left as an internal Yosys cell.
+
+```
+%Error: build/tb_top/netlist/extender_top.v:1007277:13: Can't resolve module reference: '$_TBUF_'
+%Error-PINNOTFOUND: build/tb_top/netlist/extender_top.v:48177:6: Parameter not found: 'SYNC_ENABLE'
+%Error: Exiting due to 34 error(s)
+```
+
+The PLL model now accepts those parameters without modelling them, and the
+buffer is mapped to an assignment with `techmap -map +/simcells.v`. The
+installed `cells_sim.v` declares DP16KD only as an empty black box and has no
+MULT18X18D, so both got project models in `sim/ecp5/netlist`, read ahead of
+`cells_sim.v`.
+
+The next build compiled the generated C++ at Verilator's default -Os. Two of
+the four compile units took over 40 minutes each, so the script now passes
+`OPT_FAST=-O0`.
+
+| Netlist testbench build | -Os | -O0 |
+|---|---|---|
+| Verilator to C++ | 450 s | 419 s |
+| C++ compile on four cores | 2,992 s | 185 s |
+| `rank_limits`, 183 us simulated | 100 s | 419 s |
+| Result | 155 passed, 0 failed | 155 passed, 0 failed |
+
+The stub page guard is off in the netlist run, because the engine signals it
+watches are optimized away. The resets, stall and drift scenarios were not run
+on the netlist.
