@@ -35,12 +35,13 @@ whole image with the triplication netlist check, packing for the device, and
 the planted-fault check (`tests/faults/table.tsv`, drawn by
 `scripts/plant_faults.py` before it was first run). Full-size runs are `make pnr`
 (one place and route with the block RAM and multiplier floorplan of
-`flow/block_floorplan.py` and no timing-driven placement; `SEED`, `PLACER`
+`flow/block_floorplan.py`, timing-driven, seed 1; `SEED`, `PLACER`
 (static or heap), `REGIONS` (the pre-place script, or none), `ROUTER` (router1
 or router2), `PNR_OPTIONS` (extra nextpnr options) and `RUN` (the folder under
-`build/pnr`) choose the run), `make pnr-seeds` (four seeds) and `make release`
-(everything, plus the long simulations). `make unit-timing` times every unit
-alone.
+`build/pnr`) choose the run), `make pnr-seeds` (four seeds), `make coverage`
+(line coverage of the RTL, at least 90%), `make smoke` (the top-level
+testbench on the synthesized netlist) and `make release` (everything, plus the
+long simulations). `make unit-timing` times every unit alone.
 `make cases` regenerates the test vectors and default tables from the model.
 
 ## What is met and what is open
@@ -58,41 +59,42 @@ older than the files around it; the run records in `runs/` say what was run.
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | 4a3d205 |
 | Triplication survives synthesis | met | `check_tmr: PASS 102 triplicated groups, 2826 flip-flops in copies, 5 synchronizer groups` | 4a3d205 |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
-| Fits the device | met: placed and routed at 66% of LUT4 sites and 71% of the logic cells | 55,668 LUT4 sites, 45,194 flip-flops, 194 DP16KD, 88 MULT18X18D; router1 done in 30.5 min (seed 2) and 34.5 min (seed 1) with the floorplan of 4833082 (`runs/pnr/record.md`) | a9d45e2 |
+| Fits the device | met: placed and routed at 66% of LUT4 sites and 71% of the logic cells | 55,585 LUT4 sites, 46,088 flip-flops, 194 DP16KD, 88 MULT18X18D; timing-driven router1 done in 54 to 60 min on seeds 1 to 3 (`runs/pnr/record.md`) | af44f29 |
 | About 50,000 LUTs (customer estimate) | not met | 55,761 LUT4 sites | 4a3d205 |
 | Each unit out of context a third faster than its clock | met, the ranker by 0.004 ns | ranker 107.04 MHz and control 109.49 MHz against 107; the others 125.9 to 229.9 MHz (`runs/units/record.md`) | 4a3d205 |
 | Copies placed in three separate regions | open, see known issue 1 | | 05dcf8c |
-| Closed at 80 MHz, hold too, on the committed seed and one of three others | not met, see known issue 1 | routed Fmax 57.13 MHz (proc_clk) and 98.49 MHz (lane clock, 120 MHz target) on seed 2, 57.78 and 98.77 MHz on seed 1; no hold violation reported | a9d45e2 |
+| Closed at 80 MHz, hold too, on the committed seed and one of three others | met on seeds 1 and 2, seed 3 misses by 0.242 ns; hold only as "no violation reported" (known issue 10) | seed 1: processing 84.93 MHz, lane 125.47 MHz; seed 2: 81.72 and 131.98 MHz; seed 3: 78.48 and 127.65 MHz | af44f29 |
 | Fault campaign of the whole image with unchanged outputs | open (only the control block's own campaign exists) | 410 flips, no output change | b43d3f1 |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset | 4a3d205 |
-| 90% line coverage, netlist smoke test | open | | |
+| 90% line coverage of the RTL | met on the lines that Verilator counts (known issue 8) | 94.7% of 1,872 lines in `rtl/` (`make coverage`: top-level ci runs and the Verilator unit benches) | a9d45e2 |
+| Smoke test on the synthesized netlist | met on one case | `rank_limits` on the netlist of `make synth`: 155 passed, 0 failed, stub page guard off (`make smoke`, 18 minutes) | a9d45e2 |
 
 ## Known issues
 
 Each item is a missed target, a failing test, a part not built or a weakness
 found by a check or by reasoning, with its reason.
 
-1. **Timing not closed on the routed image, and the copy regions not
-   honoured.** The netlist of a9d45e2 routes in about 40 minutes with the
-   block RAM and multiplier floorplan of `flow/block_floorplan.py` and without
-   timing-driven placement. The routed processing clock reaches 57.13 MHz
-   against 80 MHz and the lane clock 98.49 MHz against 120 MHz (seed 2; seed 1
-   gives 57.78 and 98.77 MHz). The worst processing path is the table port,
-   which gathers the read words of 40 tables from every block RAM row into
-   the control block in one tick, and the worst lane path is a transmit
-   encoder placed 46 columns from its output gearing. Timing-driven placement
-   with the same floorplan had 133,769 unrouted arcs after 23 minutes, so it
-   is not used. The routed crossing delays exceed the 4.17 ns rule of
-   `doc/clock_reset.rst` on three clock pairs (lane to processing 10.58 ns,
-   SPI to processing 15.01 ns, processing to lane 5.15 ns). The first two are
-   held words, but nextpnr reports only the maximum per clock pair, so the
-   Gray count paths are not shown separately. With the copy regions of
+1. **One seed of three misses 80 MHz, crossing delays above their rule, and
+   the copy regions not honoured.** With the block RAM and multiplier
+   floorplan of `flow/block_floorplan.py`, timing-driven placement and the
+   table port driven from registers, the netlist of af44f29 routes on seeds 1
+   to 3 in about 70 minutes each. Seeds 1 and 2 meet every clock, seed 3
+   reaches 78.48 MHz on the processing clock, 0.242 ns short, on the table
+   port address into a window table at the far corner, which still passes
+   through the select between the SPI and scrub addresses. Hold is known only
+   as "no violation reported" (known issue 10). The routed crossing maxima
+   exceed the 4.17 ns rule of `doc/clock_reset.rst` from lane to processing
+   clock (6.33 to 7.25 ns) and from SPI to processing clock (13.39 to
+   14.36 ns), and on seed 3 from processing to lane clock (4.42 ns). The SPI
+   and mailbox paths are held words that the protocol keeps stable for many
+   destination ticks, but nextpnr reports only the maximum per clock pair, so
+   the Gray count paths are not shown separately. With the copy regions of
    `flow/regions.py` the static placer does not finish legalising and the
    analytical placer fails on a copy's carry cell, so the placement check
-   fails with 6,369 copy cells outside their regions. Every run is in
+   fails with 6,764 copy cells outside their regions on seed 1. Every run is in
    `runs/pnr/record.md`.
-2. **LUT use above the estimate.** 55,761 LUT4 sites against 50,300 (commit
-   4a3d205). Per unit (`runs/synthesis/record.md`, netlist of 41c0911) the
+2. **LUT use above the estimate.** 55,585 LUT4 sites against 50,300 (commit
+   af44f29). Per unit (`runs/synthesis/record.md`, netlist of 41c0911) the
    receive lanes take 10,986 against 6,000, the match engines 14,493 against
    11,200 and the ranker with the frame builder and transmit sides 9,859
    against 5,100. The seed engines, projection units and router are below
@@ -122,9 +124,15 @@ found by a check or by reasoning, with its reason.
    triplicated bit, no output change). Table and stub-memory flips are covered
    by the unit benches of the seed and match engines.
 7. **Spy buffers not built** (8 EBR in the estimate).
-8. **Coverage and netlist smoke test not run.** The 90% line coverage of the
-   RTL and the smoke test on the synthesized netlist are release checks that
-   were not set up.
+8. **Coverage and netlist smoke test are narrow.** Verilator counts lines in
+   processes only, so 16 files of assignments and instances are outside the
+   figure, and the Icarus benches (control, clocking, most lane benches) add
+   nothing to it. SPI table writes and most register reads are not exercised
+   by any counted bench. The smoke test runs one case in the nominal scenario,
+   zero-delay and two-state, with the stub page guard off, on the project's
+   own DP16KD and MULT18X18D models (the installed cell library has none),
+   which are checked only through that run. `rtl/lane/enc_8b10b.sv` is listed
+   in `rtl/files.f` but not used by the image.
 9. **Clocking assumptions not confirmed on a device.** The processing-clock
    select (DCSC) is wired one-hot from a measurement published for the
    primitive, not from a vendor truth table. Both sides share one edge clock

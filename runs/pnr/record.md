@@ -462,3 +462,9 @@ from processing to lane too.
 
 `make pnr` therefore places timing-driven again (`PNR_OPTIONS` empty), with
 seed 1 as the committed seed and seed 2 as the second seed that closes.
+
+The placement check fails on seed 1 with 6,764 copy cells outside their
+regions, as the copy regions are not used. The picture of seed 1 is
+`runs/pnr/placement_timing_seed1_af44f29.png`, in the colours of the first
+routed image. The layout follows the block rows as before, and the receive
+lanes now sit along both edges in the upper half, above their banks.
