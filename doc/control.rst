@@ -258,8 +258,8 @@ once and written to every copy of the table in one tick. An SPI table read and
 a scrub read both enable a single table. The read word of every table is
 registered next to it and cleared unless that table was read, the 40 words
 are ORed in the following tick into the held word, and the held word is
-decoded. The write word, whether from SPI or from the scrubber, is held in the
-port state, so port B is driven from registers. The tables sit in every block
+decoded. The address and the write word, whether from SPI or from the scrubber, are
+held in the port state, so port B is driven from registers. The tables sit in every block
 RAM row, and the multiplexer and the decoder that the port once had in front
 of and behind port B made the longest paths of the routed image. An address beyond the used words of a table, or
 a copy number that does not exist, is executed without a port access and reads
@@ -309,7 +309,8 @@ Protected state
    * - acknowledge, execution state and done (4 bits)
      - processing
      - ``tmr_reg``
-   * - port state, scrub address, interval timer, write and held words (70 bits)
+   * - port state, scrub address, interval timer, access address, write and
+       held words (85 bits)
      - processing
      - ``tmr_reg``
    * - table read strobes (40 bits)

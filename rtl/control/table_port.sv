@@ -45,6 +45,7 @@ module table_port
     logic [5:0]  scrub_table;
     logic [7:0]  scrub_word;
     logic [15:0] timer;
+    logic [7:0]  address;                 // word of the current access
     logic [17:0] code;                    // codeword to write
     logic [17:0] held;                    // codeword as read
   } port_t;
@@ -110,8 +111,9 @@ module table_port
   assign correctable = single_error && int'(syndrome) < TABLE_W;
 
   // PORT B
-  // The write word comes straight from the port state, because the decoder in
-  // front of it and the way to the farthest table do not fit in one tick.
+  // The address and write word come straight from the port state, because the
+  // decoder in front of the word and the way to the farthest table do not fit
+  // in one tick.
   logic [N_TABLES-1:0] select;
 
   always_comb
@@ -120,7 +122,7 @@ module table_port
   always_comb begin
     tb_en    = '0;
     tb_we    = 1'b0;
-    tb_addr  = {2'b00, now.scrub_op ? now.scrub_word : request_address};
+    tb_addr  = {2'b00, now.address};
     tb_wdata = now.code;
     case (now.state)
       SPI_WRITE: begin
@@ -182,12 +184,14 @@ module table_port
         if (request) begin
           if (request_write) next.state = SPI_WRITE;
           else               next.state = READ;
+          next.address  = request_address;
           next.code     = spi_code;
           next.scrub_op = 1'b0;
           next.op_table = spi_table;
           next.op_valid = spi_valid;
         end else if (scrub_due) begin
           next.state    = READ;
+          next.address  = now.scrub_word;
           next.scrub_op = 1'b1;
           next.op_table = now.scrub_table;
           next.op_valid = 1'b1;
