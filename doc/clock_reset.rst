@@ -223,7 +223,12 @@ The routed maximum delay of every crossing is listed by ``flow/report.py``
 (section "Crossings and asynchronous paths"). Every one must stay below one
 period of the faster clock of the crossing (4.17 ns between lane and processing
 clocks), which keeps Gray counts and held words coherent at the destination.
-The pins-only run shows 3.4 ns from lane to processing clock.
+The pins-only run shows 3.4 ns from lane to processing clock. The routed
+image of commit af44f29 shows 6.3 to 7.3 ns from lane to processing clock and
+13.4 to 14.4 ns from SPI to processing clock on three seeds, above the rule.
+Those maxima include held words (the mailbox head word, the SPI command),
+which are read many ticks after they settle, but nextpnr gives one maximum
+per clock pair, so the Gray count paths are not shown on their own.
 
 Resets
 ------

@@ -61,7 +61,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
 | Fits the device | met: placed and routed at 66% of LUT4 sites and 71% of the logic cells | 55,585 LUT4 sites, 46,088 flip-flops, 194 DP16KD, 88 MULT18X18D; timing-driven router1 done in 54 to 60 min on seeds 1 to 3 (`runs/pnr/record.md`) | af44f29 |
 | About 50,000 LUTs (customer estimate) | not met | 55,761 LUT4 sites | 4a3d205 |
-| Each unit out of context a third faster than its clock | met, the ranker by 0.004 ns | ranker 107.04 MHz and control 109.49 MHz against 107; the others 125.9 to 229.9 MHz (`runs/units/record.md`) | 4a3d205 |
+| Each unit out of context a third faster than its clock | met, the ranker by 0.004 ns | ranker 107.04 MHz and control 114.64 MHz against 107; the others 125.9 to 229.9 MHz (`runs/units/record.md`) | f1e66f4 |
 | Copies placed in three separate regions | open, see known issue 1 | | 05dcf8c |
 | Closed at 80 MHz, hold too, on the committed seed and one of three others | met on seeds 1 and 2, seed 3 misses by 0.242 ns; hold only as "no violation reported" (known issue 10) | seed 1: processing 84.93 MHz, lane 125.47 MHz; seed 2: 81.72 and 131.98 MHz; seed 3: 78.48 and 127.65 MHz | af44f29 |
 | Fault campaign of the whole image with unchanged outputs | open (only the control block's own campaign exists) | 410 flips, no output change | b43d3f1 |
@@ -109,9 +109,9 @@ found by a check or by reasoning, with its reason.
    The testbench checks exactly these losses. No case event reaches the image
    after a lane reset has realigned, because the testbench does not replay the
    case then, so routing from realigned lanes is seen only in filler frames.
-4. **Ranker and control barely above the one-third margin.** Out of context
-   the ranker reaches 107.04 MHz and the control block 109.49 MHz against an
-   aim of 107 MHz on seed 1 (commit 4a3d205). The ranker's output selection
+4. **Ranker barely above the one-third margin.** Out of context the ranker
+   reaches 107.04 MHz against an aim of 107 MHz on seed 1 (commits 4a3d205
+   and f1e66f4), and the control block 114.64 MHz. The ranker's output selection
    limits it, and its round robin and insertion are within a few percent.
    Other seeds and nearby netlists gave 96 to 107 MHz for the ranker, or
    stalled in the static placer's EBR spreading (`runs/units/record.md`). The
@@ -160,6 +160,8 @@ found by a check or by reasoning, with its reason.
     their comparison loop, and the aligner and framer define three LFSR step
     and preset function pairs of one shape; the testbench's 8b/10b tables
     repeat the RTL's on purpose, so that the two are written independently.
+    The netlist DP16KD model repeats its port process for the two ports, and
+    the transmit flip bench repeats the frame builder bench's declarations.
 15. **PHASE_OFFSET 7 not run at the top level.** Above 7 the page count
     reaches the transmit sides after their pick, so every frame would carry
     the previous event and the latency would become 4.05 us (finding V1 in

@@ -229,3 +229,25 @@ on any output or mailbox word in the three receive runs of a million ticks each
 power of two of at least 4 and `DWELL_CHARS` at most 61, which covers every
 value in use. The whole image was not synthesized or routed again, so the
 saving across 24 lanes in the packed image is not measured.
+
+## Unit timing after the table port change (RTL of f1e66f4)
+
+`make unit-timing` on the RTL of f1e66f4, where the control block's table
+port drives port B from its triplicated state and gathers the read words
+through registers. Only the control block changed. Against 4a3d205 it gained
+5 MHz (109.49 to 114.64 MHz) for 30 LUT4 (5,072 to 5,102): the 40-way read
+multiplexer is gone, and the write word, the access address and the 40 read
+strobes are now triplicated. Every unit meets its aim, the ranker by 0.004 ns
+as before.
+
+| Unit | Aim, MHz | Fmax, MHz | LUT4 |
+|---|---|---|---|
+| control | 107 | 114.64 | 5,102 |
+| frame builder | 107 | 229.89 | 1,578 |
+| match engine | 107 | 174.34 | 1,197 |
+| projection unit | 107 | 165.76 | 489 |
+| ranker | 107 | 107.04 | 6,987 |
+| router | 107 | 125.93 | 2,465 |
+| receive lane core | 160 | 190.44 | 496 |
+| seed engine | 107 | 142.29 | 965 |
+| transmit side core | 160 | 177.71 | 874 |
