@@ -19,7 +19,7 @@ export TMPDIR := /tmp
 # CI
 test:
 	scripts/run_checks.sh synth,check-tmr,pack lint,model-test,check-lpf,sim \
-	  unit-front,unit-back,unit-control unit-lane,unit-clocking faults
+	  unit-front,unit-back unit-control,unit-lane,unit-clocking faults
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \

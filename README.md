@@ -57,7 +57,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement; stamps in the 8.5 us after a lane reset are not measurements (`doc/interface.rst`) | | 4a3d205 |
 | Every single upset in protected state masked | partly shown: netlist check, control campaign, table and stub-memory flips in the unit benches, output-page state in the lane bench | see known issue 6 | b43d3f1 |
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | 4a3d205 |
-| Triplication survives synthesis | met | `check_tmr: PASS 102 triplicated groups, 2826 flip-flops in copies, 5 synchronizer groups` | 4a3d205 |
+| Triplication survives synthesis | met | `check_tmr: PASS 103 triplicated groups, 3024 flip-flops in copies, 5 synchronizer groups` | f1e66f4 |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
 | Fits the device | met: placed and routed at 66% of LUT4 sites and 71% of the logic cells | 55,585 LUT4 sites, 46,088 flip-flops, 194 DP16KD, 88 MULT18X18D; timing-driven router1 done in 54 to 60 min on seeds 1 to 3 (`runs/pnr/record.md`) | af44f29 |
 | About 50,000 LUTs (customer estimate) | not met | 55,761 LUT4 sites | 4a3d205 |
