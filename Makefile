@@ -101,9 +101,11 @@ faults:
 
 # FULL-SIZE RUNS
 pnr: synth
-	flow/pnr.sh $(BUILD)/synth/extender_top.json $(BUILD)/pnr/$(RUN) $(SEED) $(PLACER) $(REGIONS) $(ROUTER)
-	python3 flow/placement_picture.py --units $(BUILD)/pnr/$(RUN)/routed.json $(BUILD)/pnr/$(RUN)/placement.png
 	status=0; \
+	flow/pnr.sh $(BUILD)/synth/extender_top.json $(BUILD)/pnr/$(RUN) $(SEED) $(PLACER) $(REGIONS) $(ROUTER) \
+	  || status=1; \
+	python3 flow/placement_picture.py --units $(BUILD)/pnr/$(RUN)/routed.json $(BUILD)/pnr/$(RUN)/placement.png \
+	  || status=1; \
 	python3 flow/report.py $(BUILD)/pnr/$(RUN)/report.json $(BUILD)/pnr/$(RUN)/pnr.log \
 	  --output $(BUILD)/pnr/$(RUN)/summary.txt || status=1; \
 	python3 flow/placement_check.py $(BUILD)/pnr/$(RUN)/routed.json || status=1; \
@@ -111,7 +113,15 @@ pnr: synth
 
 pnr-seeds: synth
 	for seed in $(SEEDS); do $(MAKE) pnr SEED=$$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & done; wait
-	for seed in $(SEEDS); do tail -n 20 $(BUILD)/pnr/seed$$seed/summary.txt; done
+	met=""; \
+	for seed in $(SEEDS); do \
+	  tail -n 20 $(BUILD)/pnr/seed$$seed/summary.txt; \
+	  python3 flow/report.py $(BUILD)/pnr/seed$$seed/report.json $(BUILD)/pnr/seed$$seed/pnr.log \
+	    --output /dev/null && met="$$met $$seed"; \
+	done; \
+	echo "timing met on seeds:$$met"; \
+	case " $$met " in *" $(SEED) "*) ;; *) exit 1;; esac; \
+	[ $$(echo $$met | wc -w) -ge 2 ]
 
 release: test sim-long coverage smoke pnr-seeds
 

@@ -17,16 +17,19 @@ regions=""
 [ "$pre_place" = none ] || regions="--pre-place $pre_place"
 
 # PNR_OPTIONS adds nextpnr options, for example --no-tmdriv. A timing miss
-# still writes the bitstream, and flow/report.py judges the timing afterwards.
+# makes nextpnr exit 1 after it has written its outputs, so the image is still
+# packed for the record and the status is returned last.
 extra=${PNR_OPTIONS:-}
+status=0
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$lpf" \
   --placer "$placer" --seed "$seed" $regions \
-  --router "$router" --timing-allow-fail $extra \
+  --router "$router" $extra \
   --report "$out/report.json" \
   --write "$out/routed.json" \
   --textcfg "$out/image.config" \
-  --log "$out/pnr.log"
+  --log "$out/pnr.log" || status=$?
 
 ecppack --input "$out/image.config" --bit "$out/image.bit"
+exit $status
