@@ -43,6 +43,7 @@ unit-front:
 
 unit-back:
 	tb/core/back/run.sh all
+	tb/core/back/run.sh selftest
 
 # The lane units are timed out of context by make unit-timing, outside CI.
 unit-lane:
