@@ -71,10 +71,72 @@ step the BX by 20 modulo 3564. The sequencer logic works for ``PHASE_OFFSET``
 from 4 to 43 (``TREE_DEPTH`` + 1 to ``TREE_DEPTH`` + 40), and it would take
 other values modulo 40 into that range, so that the loaded event would not be
 the frame's own event. The transmit sides pick each page at a fixed frame
-count, though, and at 8 or more the page count would reach them after the
-pick, so every frame would carry the event before and the latency would grow
-by 500 ns. The register therefore holds only 4 to 7 (see Register file). The
-default of 5 leaves 41.6 ns between the page count and the pick.
+count, though, while the frame builder's page count moves 12.5 ns later with
+every step of the offset. The count crosses to the lane clock through two
+flip-flops, so it must change more than two lane ticks (16.7 ns) before the
+edge that ends the pick tick. The lane and processing edges fall on a common
+4.17 ns grid, so the least working margin is 20.8 ns. With less, every frame
+carries the event before and the latency grows by 500 ns. The register
+therefore holds only 4 to 7 (see Register file).
+
+The margin also depends on where the reference lane's frame falls against the
+two clocks, which the board sets with the lane's delay. The Gray count of
+lane 0 changes on a lane edge, and the processing edge that first samples it
+comes 0, 4.17 or 8.33 ns later. The transmit frame counter is loaded from the
+frame strobe, which the receiver keeps at a fixed distance from the pin, while
+the Gray count changes one or two lane ticks before the strobe depending on
+the word phase. These give six alignments. The table gives the margin at
+offset 7, from the page count change to the pick edge, as the top-level
+testbench reports it with the input lanes delayed to reach each alignment.
+Each step of the offset takes 12.5 ns from every row.
+
+.. list-table:: Page count margin at PHASE_OFFSET 7
+   :header-rows: 1
+
+   * - Testbench lane delay
+     - Gray count to first processing edge
+     - Gray count before the strobe
+     - Margin
+   * - 0 ns
+     - 8.33 ns
+     - 2 lane ticks
+     - 33.3 ns
+   * - 6 ns
+     - 0
+     - 1 lane tick
+     - 33.3 ns
+   * - 10 ns
+     - 0
+     - 2 lane ticks
+     - 41.6 ns
+   * - 14 ns
+     - 4.17 ns
+     - 1 lane tick
+     - 29.1 ns
+   * - 18 ns
+     - 4.17 ns
+     - 2 lane ticks
+     - 37.5 ns
+   * - 22 ns
+     - 8.33 ns
+     - 1 lane tick
+     - 25.0 ns
+
+The least margin is 62.5 ns at 4, 50.0 ns at 5 (the default), 37.5 ns at 6
+and 25.0 ns at 7, which is 8.3 ns more than the two lane ticks. At 8 it would
+be 12.5 ns in the last row and 16.6 ns in the fourth, and both fail.
+
+In the rows with 0 ns the lane edge and the processing edge coincide. The
+simulation models place the lane edge a few tens of picoseconds early, so the
+processing side takes the new count on that edge. On the device the
+synchronizer may take it one processing tick later, which cuts those rows by
+12.5 ns and leaves 20.8 ns at offset 7. The page count then reaches the first
+synchronizer stage 4.17 ns after it changed, which holds only while its
+routed crossing delay stays under the 4.17 ns rule of the clock notes, with
+nothing to spare. The same rule holds the reference lane's Gray count, and a
+routed delay above 4.17 ns there moves its capture a processing tick later in
+the rows with 4.17 ns, leaving 16.6 ns at offset 7, which fails, and 29.1 ns
+at 6. Offset 6 keeps a further processing tick in every row.
 
 Once loaded, a frame is expected on the tick where ``phase`` equals
 ``(TREE_DEPTH - PHASE_OFFSET) mod 40``. A frame seen up to one tick before or

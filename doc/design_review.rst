@@ -224,16 +224,21 @@ so.
    * - V1
      - medium
      - The transmit pick is tied to the reference strobe while the page count
-       follows the router start. With ``PHASE_OFFSET`` 9 the count moves after
-       the pick on both sides (5 gives 41.6 ns before it, each step takes
+       follows the router start. With ``PHASE_OFFSET`` 9, or 8 in two of the
+       six alignments of the reference lane, the count reaches the
+       synchronizers too late for the pick on both sides (each step takes
        12.5 ns), so every frame carries the previous event and the latency
        becomes 4.05 us.
      - The register holds only 4 to 7. A write of any other value is executed
        without effect, so the register keeps the offset in use
-       (``doc/interface.rst``).
+       (``doc/interface.rst``). At 7 the least margin is 25.0 ns in
+       simulation. On the device it can be 20.8 ns, which holds only under
+       the crossing rule of the clock notes (``doc/control.rst``).
      - Control testbench ``tb_spi``: writes of 3, 8, 9, 63 and 0x0044 after a
-       legal 7 read back 7, and ``+break=range`` must fail. A top-level run
-       with ``PHASE_OFFSET`` 7 is not built.
+       legal 7 read back 7, and ``+break=range`` must fail. Top-level runs
+       with ``PHASE_OFFSET`` 7 at the six lane delays and 4 at two, a run
+       with the sequencer forced to 8 that must fail, and a write of 8 that
+       must fail its read-back.
    * - V2
      - medium
      - ``seq_last`` and ``primed`` in the transmit side carried a value from one

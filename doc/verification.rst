@@ -162,6 +162,35 @@ reset ends. The write must take effect and the read must be done, unless the
 status byte shows the image still in reset, in which case the write must read
 as refused and must not take effect (R7).
 
+The vectors do not depend on ``PHASE_OFFSET``. Every case is generated with
+the register defaults, which ``case.json`` records and the image has after
+reset, and the offset enters none of the model's arithmetic. The latency stamp
+is masked in the frame comparison. The testbench reads no ``case.json``, so a
+run at another offset is a plusarg of the testbench on the same case.
+
+.. list-table:: Plusargs for the page hand-over
+   :header-rows: 1
+
+   * - Plusarg
+     - Effect
+   * - ``+phase_offset=N``
+     - PHASE_OFFSET written after HOLDOFF and before the first event, so the
+       orbit marker loads the phase with it. The write must read back. A
+       board reset restores 5.
+   * - ``+lane_delay_ns=X``
+     - X added to the phase of every input lane, which moves the reference
+       lane to another alignment with the clocks
+   * - ``+offset_force=N``
+     - The offset input of the sequencer forced to N from the start, past
+       the register's range. This is a planted fault, and the run fails if
+       the path is not mapped.
+
+At the end the run reports, per transmit side, the least and greatest time
+from a change of the completed-page count to a pick, over the picks of lanes
+that carry valid frames (``doc/control.rst``, Phase load and compare). A value
+above one event period means that the count changed within 12.5 ns before the
+pick or after it.
+
 Review findings
 ---------------
 
@@ -189,6 +218,10 @@ Review findings
    * - R7 SPI across a processing reset
      - ``resets`` with the processing reset on a write hand-over and the first
        cycle accesses
+   * - V1 page count before the pick
+     - Nominal case at ``PHASE_OFFSET`` 7 with the six lane delays and at 4,
+       the latency limit and the frame comparison on every frame. The same
+       run with the sequencer forced to 8 must fail.
 
 Running
 -------
@@ -207,11 +240,15 @@ Running
        on the port list
    * - ``run.sh ci``
      - Self-test until ``rtl/top/extender_top.sv`` exists. Then nominal,
-       ``lane_errors``, drift, the resets on 8-event passes, a stall, and the
-       four-state run
+       ``lane_errors``, drift, the resets on 8-event passes, a stall, the
+       four-state run, nominal at ``PHASE_OFFSET`` 7 with the least page
+       margin (lane delay 22 ns) and at 4, and the offset forced to 8, which
+       must fail
    * - ``run.sh release``
      - Self-test, every case, four drift seeds, five outage lengths, each
-       reset alone, and a longer four-state run
+       reset alone, ``PHASE_OFFSET`` 7 at lane delays of 0, 6, 10, 14, 18 and
+       22 ns and 4 at 0 and 22 ns, the offset forced to 8 and a write of 8,
+       both of which must fail, and a longer four-state run
    * - ``run.sh sim SCENARIO CASE``
      - One run, with further plusargs passed on
    * - ``run.sh xcheck``
@@ -434,6 +471,13 @@ Limits
 * Table loads over SPI are not exercised; the tables come from the EBR initial
   values.
 * The four-state run drives filler frames only.
+* The page count margin is reported, not checked. A late pick fails the
+  latency limit and the frame comparison. The simulation cannot show a
+  synchronizer that takes a change one clock later on coinciding edges, so
+  the device margin of ``doc/control.rst`` is derived, not simulated.
+* The lane delays reach the six alignments with the present clock models. A
+  change to the PLL or divider models can move them, which the margin report
+  shows.
 * The receiver tolerates a frame phase jump before the first valid frame and
   inside a disturbance window, so the 240-bit rule is not checked across the
   initial alignment.

@@ -24,6 +24,14 @@
 `define DUT_STUB_READ_OPEN(m)        tb_extender.placeholder_open[m]
 `define DUT_STUB_READ_PAGE(m)        tb_extender.placeholder_page[m]
 `define DUT_STUB_PAGES_MAPPED        0
+`define DUT_PHASE_OFFSET             tb_extender.placeholder_offset
+`define DUT_PHASE_OFFSET_MAPPED      0
+`define DUT_PAGE_COUNT               tb_extender.placeholder_seq
+`define DUT_TX_LEFT_CLOCK            tb_extender.placeholder_clock
+`define DUT_TX_LEFT_COUNT            tb_extender.placeholder_count
+`define DUT_TX_RIGHT_CLOCK           tb_extender.placeholder_clock
+`define DUT_TX_RIGHT_COUNT           tb_extender.placeholder_count
+`define DUT_PAGE_PICK_MAPPED         0
 
 `elsif TB_IMAGE_MODEL
 
@@ -45,6 +53,14 @@
 `define DUT_STUB_READ_OPEN(m)        tb_extender.dut.page_open
 `define DUT_STUB_READ_PAGE(m)        tb_extender.dut.read_page
 `define DUT_STUB_PAGES_MAPPED        1
+`define DUT_PHASE_OFFSET             tb_extender.placeholder_offset
+`define DUT_PHASE_OFFSET_MAPPED      0
+`define DUT_PAGE_COUNT               tb_extender.placeholder_seq
+`define DUT_TX_LEFT_CLOCK            tb_extender.placeholder_clock
+`define DUT_TX_LEFT_COUNT            tb_extender.placeholder_count
+`define DUT_TX_RIGHT_CLOCK           tb_extender.placeholder_clock
+`define DUT_TX_RIGHT_COUNT           tb_extender.placeholder_count
+`define DUT_PAGE_PICK_MAPPED         0
 
 `elsif TB_NETLIST
 
@@ -68,6 +84,14 @@
 `define DUT_STUB_READ_OPEN(m)        tb_extender.placeholder_open[m]
 `define DUT_STUB_READ_PAGE(m)        tb_extender.placeholder_page[m]
 `define DUT_STUB_PAGES_MAPPED        0
+`define DUT_PHASE_OFFSET             tb_extender.placeholder_offset
+`define DUT_PHASE_OFFSET_MAPPED      0
+`define DUT_PAGE_COUNT               tb_extender.placeholder_seq
+`define DUT_TX_LEFT_CLOCK            tb_extender.placeholder_clock
+`define DUT_TX_LEFT_COUNT            tb_extender.placeholder_count
+`define DUT_TX_RIGHT_CLOCK           tb_extender.placeholder_clock
+`define DUT_TX_RIGHT_COUNT           tb_extender.placeholder_count
+`define DUT_PAGE_PICK_MAPPED         0
 
 `else
 
@@ -97,5 +121,17 @@
 `define DUT_STUB_READ_OPEN(m)        tb_extender.dut.core.layers[3+(m)/8].match[(m)%8].engine.issue_valid
 `define DUT_STUB_READ_PAGE(m)        tb_extender.dut.core.layers[3+(m)/8].match[(m)%8].engine.issue_page
 `define DUT_STUB_PAGES_MAPPED        1
+
+// OUTPUT PAGE HAND-OVER
+// Offset input of the sequencer copies, the frame builder's completed-page count and the frame
+// counters of the transmit sides, which pick a page at count 55.
+`define DUT_PHASE_OFFSET             tb_extender.dut.control.phase_offset
+`define DUT_PHASE_OFFSET_MAPPED      1
+`define DUT_PAGE_COUNT               tb_extender.dut.fb_seq
+`define DUT_TX_LEFT_CLOCK            tb_extender.dut.sclk_left
+`define DUT_TX_LEFT_COUNT            tb_extender.dut.tx_left.core.count
+`define DUT_TX_RIGHT_CLOCK           tb_extender.dut.sclk_right
+`define DUT_TX_RIGHT_COUNT           tb_extender.dut.tx_right.core.count
+`define DUT_PAGE_PICK_MAPPED         1
 
 `endif

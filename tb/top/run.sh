@@ -170,6 +170,14 @@ case "${1:-ci}" in
     expect_pass $build/ci_stall.log $sim +scenario=stall +case=tests/cases/nominal +events=12
     xcheck
     expect_pass $build/ci_resets.log $sim +scenario=resets +case=tests/cases/nominal +events=8
+
+    # PHASE_OFFSET 7 at the lane delay with the least page margin, 4 at the nominal phases, and
+    # one offset more than 7, which must make every frame carry the event before.
+    expect_pass $build/ci_offset_7.log $sim +scenario=nominal +case=tests/cases/nominal \
+      +phase_offset=7 +lane_delay_ns=22
+    expect_pass $build/ci_offset_4.log $sim +scenario=nominal +case=tests/cases/nominal +phase_offset=4
+    expect_fail $build/ci_offset_8.log $sim +scenario=nominal +case=tests/cases/nominal \
+      +phase_offset=7 +lane_delay_ns=22 +offset_force=8
     ;;
   release)
     selftest
@@ -190,6 +198,19 @@ case "${1:-ci}" in
       expect_pass $build/rel_reset_$kind.log $sim +scenario=resets +resets=$kind \
         +case=tests/cases/nominal
     done
+    # The delays put the reference lane in each of its six alignments to the clocks.
+    for delay in 0 6 10 14 18 22; do
+      expect_pass $build/rel_offset_7_$delay.log $sim +scenario=nominal +case=tests/cases/nominal \
+        +phase_offset=7 +lane_delay_ns=$delay
+    done
+    for delay in 0 22; do
+      expect_pass $build/rel_offset_4_$delay.log $sim +scenario=nominal +case=tests/cases/nominal \
+        +phase_offset=4 +lane_delay_ns=$delay
+    done
+    expect_fail $build/rel_offset_8.log $sim +scenario=nominal +case=tests/cases/nominal \
+      +phase_offset=7 +lane_delay_ns=22 +offset_force=8
+    expect_fail $build/rel_offset_range.log $sim +scenario=nominal +case=tests/cases/nominal \
+      +phase_offset=8
     XCHECK_US=40 xcheck
     ;;
   *)

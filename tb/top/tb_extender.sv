@@ -13,6 +13,7 @@ module tb_extender;
 
   localparam logic [15:0] REG_ID             = 16'h0000;
   localparam logic [15:0] REG_STATUS         = 16'h0001;
+  localparam logic [15:0] REG_PHASE_OFFSET   = 16'h0008;
   localparam logic [15:0] REG_HOLDOFF        = 16'h0009;
   localparam logic [15:0] REG_SCRUB_INTERVAL = 16'h000A;
   localparam logic [15:0] REG_LANE_ERRORS    = 16'h0012;
@@ -30,6 +31,9 @@ module tb_extender;
   localparam real FRAME_NS = FRAME_BITS * UI_NS;
   localparam real HEADER_NS = PAYLOAD_CHAR * 10 * UI_NS;   // frame start to first stub or payload bit
   int    holdoff = 200;                            // crystal periods, shortened for simulation
+  int    phase_offset = -1;                        // written before the first event, -1 keeps 5
+  int    offset_force = -1;                        // forced on the sequencer past the register
+  real   lane_delay_ns = 0.0;                      // added to the phase of every input lane
   bit    trace = 1'b0;                             // print every output frame and status change
 
   // PLACEHOLDERS FOR UNMAPPED PATHS
@@ -38,6 +42,9 @@ module tb_extender;
   logic [15:0] placeholder_write = '0;
   logic [15:0] placeholder_open = '0;
   logic [2:0]  placeholder_page [16];
+  logic [5:0]  placeholder_offset = '0;
+  logic [1:0]  placeholder_seq = '0;
+  logic [5:0]  placeholder_count = '0;
 
   // CLOCKS AND PINS
   logic        bx_clk;
@@ -213,6 +220,40 @@ module tb_extender;
   function automatic bit all_resumed();
     for (int lane = 0; lane < 8; lane++) if (!resumed[lane]) return 1'b0;
     return 1'b1;
+  endfunction
+
+  // OUTPUT PAGE MARGIN
+  // Time from the change of the completed-page count to each transmit pick, over the picks of
+  // lanes that carry valid frames. The count is sampled before the processing edge's updates,
+  // so a change seen at one edge was made by the edge before.
+  localparam int PICK_COUNT = 55;
+
+  real        page_change = -1.0;
+  real        proc_edge = -1.0;
+  logic [1:0] page_count = '0;
+  real        pick_low [2] = '{1.0e9, 1.0e9};
+  real        pick_high [2] = '{-1.0, -1.0};
+
+  always @(posedge `DUT_PROC_CLK) begin
+    if (`DUT_PAGE_COUNT !== page_count) page_change = proc_edge;
+    page_count = `DUT_PAGE_COUNT;
+    proc_edge = $realtime;
+  end
+
+  function automatic void page_pick(int side);
+    real margin = $realtime - page_change;
+    if (window || page_change < 0.0 || state[4 * side] != RUNNING) return;
+    if (margin < pick_low[side]) pick_low[side] = margin;
+    if (margin > pick_high[side]) pick_high[side] = margin;
+  endfunction
+
+  always @(posedge `DUT_TX_LEFT_CLOCK) if (`DUT_TX_LEFT_COUNT == 6'(PICK_COUNT)) page_pick(0);
+  always @(posedge `DUT_TX_RIGHT_CLOCK) if (`DUT_TX_RIGHT_COUNT == 6'(PICK_COUNT)) page_pick(1);
+
+  function automatic void page_margin_summary();
+    if (!`DUT_PAGE_PICK_MAPPED || pick_high[0] < 0.0 || pick_high[1] < 0.0) return;
+    note($sformatf("page count before the pick: left %.2f to %.2f ns, right %.2f to %.2f ns",
+                   pick_low[0], pick_high[0], pick_low[1], pick_high[1]));
   endfunction
 
   // IMAGE READINESS
@@ -512,6 +553,9 @@ module tb_extender;
     void'($value$plusargs("outage_ns=%f", outage_ns));
     void'($value$plusargs("timeout_us=%f", timeout_us));
     void'($value$plusargs("ready_us=%f", ready_us));
+    void'($value$plusargs("phase_offset=%d", phase_offset));
+    void'($value$plusargs("offset_force=%d", offset_force));
+    void'($value$plusargs("lane_delay_ns=%f", lane_delay_ns));
     trace = $test$plusargs("trace");
     note($sformatf("scenario %s, case %s, seed %0d", scenario, case_dir, seed));
 
@@ -527,8 +571,8 @@ module tb_extender;
     // Lane phases and clock offsets
     void'($urandom(seed));
     for (int lane = 0; lane < LANES_IN; lane++)
-      source.phase_ns[lane] = (scenario == "drift") ? ($urandom_range(0, 10000) / 1000.0)
-                                                    : 0.3 * lane;
+      source.phase_ns[lane] = lane_delay_ns + ((scenario == "drift")
+                                               ? ($urandom_range(0, 10000) / 1000.0) : 0.3 * lane);
     if (scenario == "drift") begin
       bx_source.ppm = 60.0;
       bx_source.drift_ppm_per_us = 4.0;
@@ -538,6 +582,16 @@ module tb_extender;
     end
     void'($value$plusargs("bx_ppm=%f", bx_source.ppm));
     void'($value$plusargs("xo_ppm=%f", xo_source.ppm));
+
+    // Planted fault, the sequencer takes an offset that the register would drop
+    if (offset_force >= 0) begin
+      if (!`DUT_PHASE_OFFSET_MAPPED) begin
+        fail("offset force: no path in dut_paths.svh");
+        finish_run();
+      end
+      note($sformatf("sequencer offset forced to %0d", offset_force));
+      force `DUT_PHASE_OFFSET = 6'(offset_force);
+    end
 
     #(500.0);
     board_rst_n = 1'b1;
@@ -551,6 +605,12 @@ module tb_extender;
       if (value != 16'h7E58) fail($sformatf("ID reads %04h", value));
       else pass();
       write_and_verify(REG_HOLDOFF, holdoff[15:0], "HOLDOFF");
+
+      // The first orbit marker loads the phase with this offset. A board reset restores 5.
+      if (phase_offset >= 0) begin
+        note($sformatf("PHASE_OFFSET %0d", phase_offset));
+        write_and_verify(REG_PHASE_OFFSET, phase_offset[15:0], "PHASE_OFFSET");
+      end
     end
     source.hold = 1'b0;
 
@@ -590,6 +650,7 @@ module tb_extender;
                      excused));
     note($sformatf("%0d output frames compared, %0d disturbances", frames_checked, disturbances));
     monitor.summary();
+    page_margin_summary();
     finish_run();
   end
 

@@ -162,15 +162,21 @@ found by a check or by reasoning, with its reason.
     repeat the RTL's on purpose, so that the two are written independently.
     The netlist DP16KD model repeats its port process for the two ports, and
     the transmit flip bench repeats the frame builder bench's declarations.
-15. **PHASE_OFFSET 7 not run at the top level.** Above 7 the page count
-    reaches the transmit sides after their pick, so every frame would carry
-    the previous event and the latency would become 4.05 us (finding V1 in
-    `doc/design_review.rst`). The register drops writes outside 4 to 7,
-    which the control testbench checks, but no top-level run covers 7, the
-    offset with the least margin. If the 41.6 ns at offset 5 is counted from
-    the page count change to the pick, offset 7 leaves 16.6 ns, just under the
-    two lane ticks (16.7 ns) that the count synchronizer needs, so 7 may not
-    be legal at all; no run settles this.
+15. **PHASE_OFFSET 7 has no margin beyond the crossing rule on the device.**
+    The top-level testbench runs offset 7 with the reference lane in each of
+    its six alignments to the clocks, and every frame matches. The least
+    margin from the page count change to the pick is 25.0 ns, 8.3 ns more
+    than the two lane ticks of the count synchronizer, and the same run with
+    the sequencer forced to 8 fails with latency 4.05 us
+    (`runs/simulation/record.md`). In two alignments the reference lane's
+    Gray count changes on a lane edge that coincides with a processing edge,
+    and the simulation takes it on that edge. If the device takes it one
+    processing tick later, offset 7 leaves 20.8 ns, which works only while
+    the page count's routed crossing delay stays under 4.17 ns, and a routed
+    delay of the reference lane's count above 4.17 ns (known issue 1) would
+    make 7 fail in a third alignment. Offset 6 keeps 12.5 ns more in every
+    alignment. Narrowing the register to 4 to 6 is not done, because no run
+    shows 7 failing; this is derived in `doc/control.rst`.
 16. **Upsets of the output-page state simulated in a unit bench only.** The
     lane testbench `tb_tx_flip` flips one copy of the page count in Gray
     code, the last pick, the primed flag and the count synchronizers, with
@@ -180,5 +186,16 @@ found by a check or by reasoning, with its reason.
     selftest`, which shows the back-end benches' checks failing on bad input,
     is run by neither `make unit-back` nor CI. The top-level testbench's
     register model (`tb/top/tb_spi_slave.sv`) applies neither the register
-    masks nor the PHASE_OFFSET range, which no top-level run writes yet. The
-    triplicated frame counter of the transmit side is flipped by no testbench.
+    masks nor the PHASE_OFFSET range; the runs that write PHASE_OFFSET use the
+    image. The triplicated frame counter of the transmit side is flipped by no
+    testbench.
+18. **Two input lane delays give wrong frames.** With every input lane
+    delayed 2.0 ns or 2.6 ns beyond the nominal phases
+    (`tb/top/run.sh sim nominal tests/cases/nominal +lane_delay_ns=2`), the
+    nominal case ends with 469 passed and 26 failed, and 452 passed and 46
+    failed. The first fails alike at PHASE_OFFSET 4, 5 and 7, the second was
+    run at 5 only. At 2.0 ns a print of the router's lane masks shows no new
+    frame from input lane 14 (at 6.2 ns) in any event, so the stubs of that
+    lane are missing from the candidates. Delays of 1.6, 1.8, 2.2, 2.4 and
+    2.8 ns and the other even delays from 0 to 24 ns pass. The cause is not
+    analysed yet, and no run of `tb/top/run.sh` uses these delays.

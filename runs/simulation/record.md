@@ -127,6 +127,70 @@ bunch clock runs fast.
 Not run here: the longer release set of `tb/top/run.sh release` (every case,
 four drift seeds, five outage lengths).
 
+## PHASE_OFFSET 4 to 8 and the page pick (RTL of commit 9955dd8)
+
+The register accepts 4 to 7, and no top-level run had written it. The
+testbench now writes it with `+phase_offset=N` before the first event, moves
+every input lane with `+lane_delay_ns=X` and reports, per transmit side, the
+time from the change of the completed-page count to each pick. The nominal
+case ran at offset 7 with lane delays from 0 to 24 ns in 2 ns steps. The
+delays fall into six bands, one for each alignment of the reference lane with
+the lane and processing clocks, and the table gives one delay per band.
+Offsets 8 and 9, which the register drops, were reached with `+offset_force`,
+which forces the sequencer's input. Blank cells were not run.
+
+| Lane delay | Offset 4 | Offset 5 | Offset 6 | Offset 7 | Offset 8 (forced) |
+|---|---|---|---|---|---|
+| 0 ns | 70.80 ns | 58.30 ns | 45.80 ns | 33.30 ns | 20.80 ns |
+| 6 ns | | | | 33.30 ns | 20.80 ns |
+| 10 ns | | | | 41.63 ns | 29.13 ns |
+| 14 ns | | | | 29.13 ns | 16.63 ns, 26 failed |
+| 18 ns | | | | 37.47 ns | 24.97 ns |
+| 22 ns | 62.47 ns | 49.97 ns | 37.47 ns | 24.97 ns | 512.47 ns, 26 failed |
+
+Every run without a failure ended with 482 passed, 0 failed, and its latency
+was the same at every offset for one delay (3553.06 to 3553.31 ns at 0 ns,
+3547.73 to 3547.98 ns at 22 ns), so neither the frames nor the stamps depend
+on the offset while the pick gets the page. The failing runs at 8 ended with
+446 passed, 26 failed, every frame one event late (delay 22 ns):
+
+```
+186571.72 ns ERROR latency BX 0: 4047.77 ns over the limit of 3600 ns
+199503.00 ns latency over 26 events: 4047.73 to 4047.98 ns (485.7 to 485.8 lane ticks)
+```
+
+Offset 9 forced at 0 ns failed the same way (439 passed, 26 failed, 4053 ns).
+A margin of 20.80 ns still works and 16.63 ns does not, as two lane ticks of
+the count synchronizer plus the 4.17 ns grid of the two clocks predict. The
+value of 512.47 ns means that the count changed 12.47 ns before the pick, too
+late for the report's sampling, which sees a change one processing edge later.
+
+Offset 7 is therefore kept. Its least simulated margin is 25.0 ns, but in the
+alignments at 6 and 10 ns the reference lane's Gray count changes on a lane
+edge that coincides with a processing edge (30 ps apart in the clock models),
+and the simulation takes it on that edge. On the device the synchronizer may
+take it a processing tick later, which would leave 20.8 ns at offset 7, the
+least that works. `doc/control.rst` derives this, and known issue 15 keeps it
+open.
+
+A bound probe module, not kept, printed the times of lane 0's Gray count, its
+first synchronizer stage and the frame strobe, which give the bands and the
+alignment columns of the table in `doc/control.rst`. The sweeps also found
+wrong frames at lane delays of 2.0 and 2.6 ns (known issue 18).
+
+| Run in `tb/top/run.sh` | Result |
+|---|---|
+| ci: offset 7, lane delay 22 ns | 482 passed, 0 failed, page count 24.97 ns before the pick |
+| ci: offset 4 | 482 passed, 0 failed, page count 70.80 ns before the pick |
+| ci: offset 7 written, 8 forced, lane delay 22 ns (must fail) | 446 passed, 26 failed |
+| release: offset 8 written (must fail) | 481 passed, 1 failed (`PHASE_OFFSET: write of 0008, status 90, register reads 0005`) |
+| release: offset 7 at six delays, 4 at two | as in the table above |
+
+The three ci runs take about 85 s together. The release set was not run as a
+whole; its new runs were run one by one on the same build with the same
+plusargs. On the behavioural image, `+offset_force=8` ends the run at once
+with `offset force: no path in dut_paths.svh` and 0 passed, 1 failed.
+
 ## Netlist smoke test (netlist of a9d45e2)
 
 `tb/top/run.sh netlist` converts the netlist of `make synth` to Verilog with
