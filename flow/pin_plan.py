@@ -58,6 +58,7 @@ CLOCKS = [
     ("NET", "eclk_right", 240, "RIGHT LANES"),
     ("NET", "sclk_right", 120, "RIGHT LANES"),
     ("PORT", "spi_sclk", 20, "SPI"),
+    ("PORT", "spi_cs_n", 20, "SPI"),
 ]
 
 

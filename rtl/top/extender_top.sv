@@ -144,8 +144,15 @@ module extender_top
   logic       mismatch_toggle_left, mismatch_toggle_right;
   logic [1:0] mismatch_proc, mismatch_last, mismatch_seen;
 
-  assign all_aligned_left  = &lane_aligned[N_LANES_IN/2-1:0] && tx_aligned[0];
-  assign all_aligned_right = &lane_aligned[N_LANES_IN-1:N_LANES_IN/2] && tx_aligned[1];
+  // Each side's AND is registered on its own lane clock, so that no glitch of it
+  // reaches the synchronizer.
+  always_ff @(posedge sclk_left or posedge left_rst)
+    if (left_rst) all_aligned_left <= 1'b0;
+    else          all_aligned_left <= &lane_aligned[N_LANES_IN/2-1:0] && tx_aligned[0];
+
+  always_ff @(posedge sclk_right or posedge right_rst)
+    if (right_rst) all_aligned_right <= 1'b0;
+    else           all_aligned_right <= &lane_aligned[N_LANES_IN-1:N_LANES_IN/2] && tx_aligned[1];
 
   always_ff @(posedge sclk_left or posedge left_rst)
     if (left_rst) mismatch_toggle_left <= 1'b0;
