@@ -22,11 +22,13 @@ regions=""
 extra=${PNR_OPTIONS:-}
 status=0
 
+# The detailed net timings give flow/report.py the routed delay of every
+# register-to-register net between clocks, since the summary has one per pair.
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$lpf" \
   --placer "$placer" --seed "$seed" $regions \
   --router "$router" $extra \
-  --report "$out/report.json" \
+  --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" \
   --textcfg "$out/image.config" \
   --log "$out/pnr.log" || status=$?

@@ -18,6 +18,13 @@ PATH_SPLIT = re.compile(r"^Info: (?P<logic>[0-9.]+) ns logic, (?P<routing>[0-9.]
 
 RESOURCES = {"LUT4": "TRELLIS_COMB", "FF": "TRELLIS_FF", "EBR": "DP16KD", "MULT18X18D": "MULT18X18D"}
 
+# Synchronizer flip-flops, by the names that synthesis gives them
+SYNCHRONIZER_STAGE = re.compile(r"(\.stage|\.gray_meta|\.gray_sync|lock_sync|\.holdoff_sample|_crossing\.sync)"
+                                r"(\[\d+\])*_TRELLIS_FF_Q")
+
+# Set and reset inputs, which the reset plan covers rather than the synchronizer rule
+ASYNCHRONOUS_PORTS = ("LSR",)
+
 
 class ReportError(Exception):
     pass
@@ -98,7 +105,7 @@ def read_log(path):
 def read_json(path):
     with open(path) as handle:
         report = json.load(handle)
-    for section in ("utilization", "fmax"):
+    for section in ("utilization", "fmax", "detailed_net_timings"):
         if section not in report:
             raise ReportError(f"{path}: no '{section}' section")
     usage = {}
@@ -112,11 +119,65 @@ def read_json(path):
         fmax[clock] = (float(entry["achieved"]), float(entry["constraint"]))
     if not fmax:
         raise ReportError(f"{path}: no constrained clock")
-    return usage, fmax
+    timings = report["detailed_net_timings"]
+    return usage, fmax, direct_crossings(timings), logic_fed_synchronizers(timings), asynchronous_resets(timings)
+
+
+def clock_of(event):
+    return None if event == "<async>" else event.split(" ", 1)[1]
+
+
+def direct_crossings(timings):
+    """Nets between clocks whose launch is known: a register output, a global buffer
+    of one, or a net with a single timed endpoint, which the report labels with its launch."""
+    crossings = []
+    for net in timings:
+        launch = clock_of(net["event"])
+        known = net["port"] in ("Q", "CLKO") or len(net["endpoints"]) == 1
+        if launch is None or not known:
+            continue
+        for endpoint in net["endpoints"]:
+            capture = clock_of(endpoint["event"])
+            if capture is None or capture == launch or endpoint["port"] in ASYNCHRONOUS_PORTS:
+                continue
+            crossings.append((launch, capture, endpoint["cell"], net["net"], float(endpoint["delay"][1])))
+    return crossings
+
+
+def logic_fed_synchronizers(timings):
+    """Synchronizer flip-flops on nets of several endpoints driven through logic, whose launch is not known here."""
+    found = []
+    for net in timings:
+        if net["port"] in ("Q", "CLKO") or len(net["endpoints"]) == 1:
+            continue
+        for endpoint in net["endpoints"]:
+            if endpoint["port"] not in ASYNCHRONOUS_PORTS and SYNCHRONIZER_STAGE.search(endpoint["cell"]):
+                found.append((endpoint["cell"], net["net"], float(endpoint["delay"][1])))
+    return found
+
+
+def asynchronous_resets(timings):
+    """Reset inputs reached from another clock, counted per clock pair."""
+    counts = {}
+    for net in timings:
+        launch = clock_of(net["event"])
+        if net["port"] not in ("Q", "CLKO") and len(net["endpoints"]) != 1:
+            continue
+        for endpoint in net["endpoints"]:
+            capture = clock_of(endpoint["event"])
+            if endpoint["port"] in ASYNCHRONOUS_PORTS and launch and capture and launch != capture:
+                key = (launch, capture)
+                count, worst = counts.get(key, (0, 0.0))
+                counts[key] = (count + 1, max(worst, float(endpoint["delay"][1])))
+    return counts
+
+
+def group_name(cell):
+    return re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", re.sub(r"\[\d+\]", "[*]", cell))
 
 
 def summarise(json_path, log_path):
-    usage, fmax_json = read_json(json_path)
+    usage, fmax_json, direct, logic_fed, resets = read_json(json_path)
     fmax_log, delays, holds, paths = read_log(log_path)
     failures = []
 
@@ -147,9 +208,67 @@ def summarise(json_path, log_path):
     else:
         lines.append("  no hold violation reported (nextpnr lists only violating paths)")
 
-    lines += ["", "Crossings and asynchronous paths (routed maximum delay)", ""]
+    # CROSSINGS
+    period = {clock: 1000.0 / target for clock, (achieved, target) in fmax_json.items()}
+    lines += ["", "Synchronizer inputs (register to register, limit half a period of the faster clock)", ""]
+    groups = {}
+    for launch, capture, cell, net, delay in direct:
+        if not SYNCHRONIZER_STAGE.search(cell):
+            continue
+        key = (launch, capture, group_name(cell))
+        count, worst = groups.get(key, (0, 0.0))
+        groups[key] = (count + 1, max(worst, delay))
+    if not groups:
+        failures.append("no synchronizer input found in the detailed net timings")
+    for (launch, capture, name), (count, worst) in sorted(groups.items()):
+        if launch not in period or capture not in period:
+            failures.append(f"synchronizer {name}: clock {launch} or {capture} is not constrained")
+            continue
+        limit = min(period[launch], period[capture]) / 2
+        verdict = "ok" if worst < limit else "ABOVE"
+        lines.append(f"  {launch} -> {capture}: {name} ({count} bits) {worst:.2f} ns, limit {limit:.2f} ns {verdict}")
+        if worst >= limit:
+            failures.append(f"synchronizer {name} input {worst:.2f} ns, limit {limit:.2f} ns")
+
+    for cell, net, delay in logic_fed:
+        lines.append(f"  fed through logic: {cell} from {net} {delay:.2f} ns (launch clock not known)")
+
+    lines += ["", "Other direct crossings (held words, register to register)", ""]
+    held = {}
+    for launch, capture, cell, net, delay in direct:
+        if SYNCHRONIZER_STAGE.search(cell):
+            continue
+        key = (launch, capture, group_name(cell))
+        count, worst = held.get(key, (0, 0.0))
+        held[key] = (count + 1, max(worst, delay))
+    for (launch, capture, name), (count, worst) in sorted(held.items()):
+        lines.append(f"  {launch} -> {capture}: {name} ({count} bits) {worst:.2f} ns")
+    if not held:
+        lines.append("  none")
+
+    lines += ["", "Reset inputs reached from another clock (reset plan, not the synchronizer rule)", ""]
+    for (launch, capture), (count, worst) in sorted(resets.items()):
+        lines.append(f"  {launch} -> {capture}: {count} inputs, at most {worst:.2f} ns")
+    if not resets:
+        lines.append("  none")
+
+    lines += ["", "Every path between clocks (routed maximum, limit two periods of the destination clock)", ""]
     for source, sink, delay in delays:
-        lines.append(f"  {source} -> {sink}: {delay:.2f} ns")
+        launch, capture = clock_of(source), clock_of(sink)
+        if launch is None or capture is None:
+            lines.append(f"  {source} -> {sink}: {delay:.2f} ns (port or asynchronous path)")
+            continue
+        if launch == capture:
+            lines.append(f"  {source} -> {sink}: {delay:.2f} ns (one clock, both edges, timed with its Fmax)")
+            continue
+        if capture not in period:
+            failures.append(f"crossing {source} -> {sink}: clock {capture} is not constrained")
+            continue
+        limit = 2 * period[capture]
+        verdict = "ok" if delay < limit else "ABOVE"
+        lines.append(f"  {source} -> {sink}: {delay:.2f} ns, limit {limit:.2f} ns {verdict}")
+        if delay >= limit:
+            failures.append(f"crossing {source} -> {sink} {delay:.2f} ns, limit {limit:.2f} ns")
 
     lines += ["", "Critical paths (routed)", ""]
     for entry in paths:
