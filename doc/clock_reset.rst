@@ -219,16 +219,41 @@ read less than two read clocks after the write of its word, so every testbench
 that includes the transmit sides checks this margin. ``tb/lane/run.sh bad``
 shows the error on a read one read clock after the write.
 
-The routed maximum delay of every crossing is listed by ``flow/report.py``
-(section "Crossings and asynchronous paths"). Every one must stay below one
-period of the faster clock of the crossing (4.17 ns between lane and processing
-clocks), which keeps Gray counts and held words coherent at the destination.
-The pins-only run shows 3.4 ns from lane to processing clock. The routed
-image of commit af44f29 shows 6.3 to 7.3 ns from lane to processing clock and
-13.4 to 14.4 ns from SPI to processing clock on three seeds, above the rule.
-Those maxima include held words (the mailbox head word, the SPI command),
-which are read many ticks after they settle, but nextpnr gives one maximum
-per clock pair, so the Gray count paths are not shown on their own.
+``flow/report.py`` bounds the routed crossing delays in two ways, using the
+clock constraints and the detailed net timings of nextpnr.
+
+* Synchronizer inputs are the nets from another clock that end in a
+  synchronizer flip-flop (the Gray counts, toggles and levels above). Each must
+  stay below half a period of the faster clock of its crossing (4.17 ns between
+  lane and processing clocks). This keeps the bits of a Gray count well within
+  one destination period of each other and leaves room for the skew between
+  the domains, which nextpnr does not analyse for the lane clock at the left
+  banks.
+* Every other path between two clocks carries a held word (the mailbox head
+  word, the SPI command and data, the output fields word). A held word is read
+  no earlier than the destination edge after its qualifier has left a two-flop
+  synchronizer, so it has two destination periods to settle. The routed maximum
+  of each clock pair must stay below two periods of the destination clock
+  (25 ns into the processing clock, 16.7 ns into the lane clock).
+
+nextpnr prints one maximum per clock pair, which mixes the two kinds. The
+script therefore reads the synchronizer inputs from the net timings of
+``--detailed-timing-report`` and recognises the synchronizer flip-flops by
+their names. A net's launch clock is known when it leaves a register or a
+global buffer, or when each of its endpoints has one timing entry, because an
+endpoint gets one entry per launch clock of the net's fan-in. The voted page
+count and the SPI toggles pass a voter before their synchronizers and are
+judged this way. Reset inputs reached from another clock are listed apart,
+because the reset plan below covers them. nextpnr times the read-port reset
+of the payload block RAMs (``RSTB``, lane clock) against the write clock,
+so it appears among the held words.
+
+An earlier form of this rule held every path to 4.17 ns, which the held words
+of the routed images up to commit af44f29 missed by up to 10 ns
+(``runs/pnr/record.md``). The split rule found one real fault on commit
+e0a75a5: the AND of each side's aligned flags went straight into the status
+synchronizer, 6.0 to 6.5 ns from the lane clock, so a glitch of it could be
+captured. Each AND is now a flip-flop on its own lane clock.
 
 Resets
 ------

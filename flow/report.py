@@ -127,14 +127,22 @@ def clock_of(event):
     return None if event == "<async>" else event.split(" ", 1)[1]
 
 
+def launch_known(net):
+    """A register output or its global buffer has one launch clock. Otherwise every
+    endpoint lists one entry per launch clock of the net's fan-in, so a net whose
+    endpoints have one entry each has one launch clock, the one the report gives."""
+    if net["port"] in ("Q", "CLKO"):
+        return True
+    endpoints = [(endpoint["cell"], endpoint["port"]) for endpoint in net["endpoints"]]
+    return len(endpoints) == len(set(endpoints))
+
+
 def direct_crossings(timings):
-    """Nets between clocks whose launch is known: a register output, a global buffer
-    of one, or a net with a single timed endpoint, which the report labels with its launch."""
+    """Nets into a register of another clock whose launch clock is known."""
     crossings = []
     for net in timings:
         launch = clock_of(net["event"])
-        known = net["port"] in ("Q", "CLKO") or len(net["endpoints"]) == 1
-        if launch is None or not known:
+        if launch is None or not launch_known(net):
             continue
         for endpoint in net["endpoints"]:
             capture = clock_of(endpoint["event"])
@@ -145,10 +153,10 @@ def direct_crossings(timings):
 
 
 def logic_fed_synchronizers(timings):
-    """Synchronizer flip-flops on nets of several endpoints driven through logic, whose launch is not known here."""
+    """Synchronizer flip-flops on nets with several launch clocks."""
     found = []
     for net in timings:
-        if net["port"] in ("Q", "CLKO") or len(net["endpoints"]) == 1:
+        if launch_known(net):
             continue
         for endpoint in net["endpoints"]:
             if endpoint["port"] not in ASYNCHRONOUS_PORTS and SYNCHRONIZER_STAGE.search(endpoint["cell"]):
@@ -161,11 +169,11 @@ def asynchronous_resets(timings):
     counts = {}
     for net in timings:
         launch = clock_of(net["event"])
-        if net["port"] not in ("Q", "CLKO") and len(net["endpoints"]) != 1:
+        if launch is None or not launch_known(net):
             continue
         for endpoint in net["endpoints"]:
             capture = clock_of(endpoint["event"])
-            if endpoint["port"] in ASYNCHRONOUS_PORTS and launch and capture and launch != capture:
+            if endpoint["port"] in ASYNCHRONOUS_PORTS and capture and launch != capture:
                 key = (launch, capture)
                 count, worst = counts.get(key, (0, 0.0))
                 counts[key] = (count + 1, max(worst, float(endpoint["delay"][1])))
@@ -231,9 +239,9 @@ def summarise(json_path, log_path):
             failures.append(f"synchronizer {name} input {worst:.2f} ns, limit {limit:.2f} ns")
 
     for cell, net, delay in logic_fed:
-        lines.append(f"  fed through logic: {cell} from {net} {delay:.2f} ns (launch clock not known)")
+        lines.append(f"  {cell} from {net}: several launch clocks, at most {delay:.2f} ns, not judged")
 
-    lines += ["", "Other direct crossings (held words, register to register)", ""]
+    lines += ["", "Other nets between clocks with one launch clock (held words, block RAM port resets)", ""]
     held = {}
     for launch, capture, cell, net, delay in direct:
         if SYNCHRONIZER_STAGE.search(cell):
