@@ -2,8 +2,9 @@
 
 Every run uses `nextpnr-ecp5 --85k --package CABGA554 --speed 8` with
 `constraints/extender.lpf` and no allow-unconstrained option. Runs before the
-first routed image used no allow-fail option either, and from then on
-`--timing-allow-fail` lets a timing miss still write the bitstream.
+first routed image used no allow-fail option either, the runs from then on
+to af44f29 passed `--timing-allow-fail` so that a timing miss still wrote the
+bitstream, and the runs from e0a75a5 on use no allow-fail option again.
 nextpnr is version 0.11.1. The first runs take the netlist of commit f2a7496
 (69,435 LUT4 sites, 89% of the TRELLIS_COMB sites after packing), the later ones
 the netlist of commit 05dcf8c (RTL of cf55592, 61,082 LUT4 sites, 78%).
@@ -468,3 +469,48 @@ regions, as the copy regions are not used. The picture of seed 1 is
 `runs/pnr/placement_timing_seed1_af44f29.png`, in the colours of the first
 routed image. The layout follows the block rows as before, and the receive
 lanes now sit along both edges in the upper half, above their banks.
+
+### Four seeds on e0a75a5 without allow-fail (RTL of f1e66f4)
+
+The table port address now comes from the port state register (f1e66f4).
+`flow/pnr.sh` no longer passes `--timing-allow-fail`, so a seed that misses a
+clock ends with status 1 after nextpnr has written its outputs, and
+`make pnr-seeds` fails unless seed 1 and one other seed meet every clock. The
+runs also write `--detailed-timing-report` for the crossing check below.
+Four static placements with the block floorplan ran side by side. Each took
+7 to 10 minutes of annealing and 40 to 46 minutes of router1, about 57
+minutes from the netlist.
+
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| processing | 80 MHz | 83.77 MHz (+0.563 ns) | 83.65 MHz (+0.545 ns) | 81.37 MHz (+0.211 ns) | 79.97 MHz (-0.005 ns) |
+| lane | 120 MHz | 125.85 MHz (+0.387 ns) | 123.30 MHz (+0.223 ns) | 122.87 MHz (+0.194 ns) | 126.55 MHz (+0.431 ns) |
+| SPI | 20 MHz | 174.06 MHz | 161.21 MHz | 166.31 MHz | 166.03 MHz |
+| router1 | | 43.1 min | 46.0 min | 43.9 min | 39.5 min |
+
+Seeds 1 to 3 meet every clock and seed 4 misses the processing clock by 5 ps.
+No hold violation is reported on any of them. The worst processing path is
+now the held table port address into a window table at the far corner
+(10.3 to 10.9 ns of routing on seeds 2 to 4), and on seed 1 a seed engine's
+parameter check from the RINV_MAX register (11.94 ns). The worst lane path
+is a receive framer's position count into its nibble enables or the right
+lane timer into a frame time stamp (7.90 to 8.14 ns).
+
+`flow/report.py` now splits the crossings (`doc/clock_reset.rst`). Every
+synchronizer input met half a period of the faster clock except one, and
+every clock pair stayed below two destination periods (seed 1):
+
+```
+  $glbnet$sclk_left -> proc_clk: lane_status_crossing.stage (4 bits) 6.03 ns, limit 4.17 ns ABOVE
+  $glbnet$sclk_left -> proc_clk: rx[*].lane_receiver.core.framer.gray_meta (48 bits) 1.85 ns, limit 4.17 ns ok
+  proc_clk -> $glbnet$sclk_left: tx_left.core.seq_crossing.sync_a.stage (2 bits) 3.47 ns, limit 4.17 ns ok
+  posedge $glbnet$sclk_left -> posedge proc_clk: 6.78 ns, limit 25.00 ns ok
+  posedge $glbnet$spi_sclk$TRELLIS_IO_IN -> posedge proc_clk: 13.42 ns, limit 25.00 ns ok
+```
+
+The status synchronizer took the AND of twelve aligned flags straight from
+the lanes, 6.03 to 6.51 ns on the four seeds, so a glitch of the AND could be
+captured. Commit dd4cff1 registers each side's AND on its lane clock. The
+same commit constrains `spi_cs_n`, which clocks the release of the SPI resets
+and had no constraint. The placement check still fails (copy regions not
+used). The picture of seed 1 is `runs/pnr/placement_timing_seed1_e0a75a5.png`.
