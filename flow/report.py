@@ -137,19 +137,22 @@ def launch_known(net):
     return len(endpoints) == len(set(endpoints))
 
 
-def direct_crossings(timings):
-    """Nets into a register of another clock whose launch clock is known."""
-    crossings = []
+def crossing_endpoints(timings):
+    """Endpoints clocked by another clock than the known launch clock of their net."""
     for net in timings:
         launch = clock_of(net["event"])
         if launch is None or not launch_known(net):
             continue
         for endpoint in net["endpoints"]:
             capture = clock_of(endpoint["event"])
-            if capture is None or capture == launch or endpoint["port"] in ASYNCHRONOUS_PORTS:
-                continue
-            crossings.append((launch, capture, endpoint["cell"], net["net"], float(endpoint["delay"][1])))
-    return crossings
+            if capture is not None and capture != launch:
+                yield launch, capture, endpoint, net
+
+
+def direct_crossings(timings):
+    return [(launch, capture, endpoint["cell"], net["net"], float(endpoint["delay"][1]))
+            for launch, capture, endpoint, net in crossing_endpoints(timings)
+            if endpoint["port"] not in ASYNCHRONOUS_PORTS]
 
 
 def logic_fed_synchronizers(timings):
@@ -167,16 +170,10 @@ def logic_fed_synchronizers(timings):
 def asynchronous_resets(timings):
     """Reset inputs reached from another clock, counted per clock pair."""
     counts = {}
-    for net in timings:
-        launch = clock_of(net["event"])
-        if launch is None or not launch_known(net):
-            continue
-        for endpoint in net["endpoints"]:
-            capture = clock_of(endpoint["event"])
-            if endpoint["port"] in ASYNCHRONOUS_PORTS and capture and launch != capture:
-                key = (launch, capture)
-                count, worst = counts.get(key, (0, 0.0))
-                counts[key] = (count + 1, max(worst, float(endpoint["delay"][1])))
+    for launch, capture, endpoint, net in crossing_endpoints(timings):
+        if endpoint["port"] in ASYNCHRONOUS_PORTS:
+            count, worst = counts.get((launch, capture), (0, 0.0))
+            counts[(launch, capture)] = (count + 1, max(worst, float(endpoint["delay"][1])))
     return counts
 
 
@@ -219,13 +216,12 @@ def summarise(json_path, log_path):
     # CROSSINGS
     period = {clock: 1000.0 / target for clock, (achieved, target) in fmax_json.items()}
     lines += ["", "Synchronizer inputs (register to register, limit half a period of the faster clock)", ""]
-    groups = {}
+    groups, held = {}, {}
     for launch, capture, cell, net, delay in direct:
-        if not SYNCHRONIZER_STAGE.search(cell):
-            continue
+        table = groups if SYNCHRONIZER_STAGE.search(cell) else held
         key = (launch, capture, group_name(cell))
-        count, worst = groups.get(key, (0, 0.0))
-        groups[key] = (count + 1, max(worst, delay))
+        count, worst = table.get(key, (0, 0.0))
+        table[key] = (count + 1, max(worst, delay))
     if not groups:
         failures.append("no synchronizer input found in the detailed net timings")
     for (launch, capture, name), (count, worst) in sorted(groups.items()):
@@ -242,13 +238,6 @@ def summarise(json_path, log_path):
         lines.append(f"  {cell} from {net}: several launch clocks, at most {delay:.2f} ns, not judged")
 
     lines += ["", "Other nets between clocks with one launch clock (held words, block RAM port resets)", ""]
-    held = {}
-    for launch, capture, cell, net, delay in direct:
-        if SYNCHRONIZER_STAGE.search(cell):
-            continue
-        key = (launch, capture, group_name(cell))
-        count, worst = held.get(key, (0, 0.0))
-        held[key] = (count + 1, max(worst, delay))
     for (launch, capture, name), (count, worst) in sorted(held.items()):
         lines.append(f"  {launch} -> {capture}: {name} ({count} bits) {worst:.2f} ns")
     if not held:
