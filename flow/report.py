@@ -120,7 +120,8 @@ def read_json(path):
     if not fmax:
         raise ReportError(f"{path}: no constrained clock")
     timings = report["detailed_net_timings"]
-    return usage, fmax, direct_crossings(timings), logic_fed_synchronizers(timings), asynchronous_resets(timings)
+    return (usage, fmax, direct_crossings(timings), logic_fed_synchronizers(timings),
+            asynchronous_resets(timings), shortest_arrivals(timings))
 
 
 def clock_of(event):
@@ -177,12 +178,27 @@ def asynchronous_resets(timings):
     return counts
 
 
+def shortest_arrivals(timings):
+    """Least arrival time at a register input from its own clock, per clock."""
+    shortest = {}
+    for net in timings:
+        launch = clock_of(net["event"])
+        if launch is None or not launch_known(net):
+            continue
+        for endpoint in net["endpoints"]:
+            if clock_of(endpoint["event"]) == launch and endpoint["port"] not in ASYNCHRONOUS_PORTS:
+                arrival = float(endpoint["delay"][0])
+                if launch not in shortest or arrival < shortest[launch][0]:
+                    shortest[launch] = (arrival, endpoint["cell"])
+    return shortest
+
+
 def group_name(cell):
     return re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", re.sub(r"\[\d+\]", "[*]", cell))
 
 
 def summarise(json_path, log_path):
-    usage, fmax_json, direct, logic_fed, resets = read_json(json_path)
+    usage, fmax_json, direct, logic_fed, resets, shortest = read_json(json_path)
     fmax_log, delays, holds, paths = read_log(log_path)
     failures = []
 
@@ -212,6 +228,9 @@ def summarise(json_path, log_path):
         failures.append(f"{max(counts)} hold violations")
     else:
         lines.append("  no hold violation reported (nextpnr lists only violating paths)")
+    lines.append("  shortest arrival at a register input from its own clock, before hold time and skew:")
+    for clock, (arrival, cell) in sorted(shortest.items()):
+        lines.append(f"    {clock}: {arrival:.2f} ns at {cell}")
 
     # CROSSINGS
     period = {clock: 1000.0 / target for clock, (achieved, target) in fmax_json.items()}
