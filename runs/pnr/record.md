@@ -514,3 +514,49 @@ captured. Commit dd4cff1 registers each side's AND on its lane clock. The
 same commit constrains `spi_cs_n`, which clocks the release of the SPI resets
 and had no constraint. The placement check still fails (copy regions not
 used). The picture of seed 1 is `runs/pnr/placement_timing_seed1_e0a75a5.png`.
+
+### Four seeds on dd4cff1: every crossing within its limit
+
+The netlist of dd4cff1 (status AND registered, `spi_cs_n` constrained) ran
+on the same four seeds, judged by `flow/report.py` of 5e7fb8c. Placement took
+5 to 7 minutes of annealing and router1 37 to 38 minutes, about 50 minutes
+from the netlist. `make pnr-seeds` passed (`timing met on seeds: 1 2 4`).
+
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| processing | 80 MHz | 81.02 MHz (+0.158 ns) | 84.45 MHz (+0.658 ns) | 80.48 MHz (+0.074 ns) | 80.46 MHz (+0.072 ns) |
+| lane | 120 MHz | 123.47 MHz (+0.234 ns) | 125.47 MHz (+0.363 ns) | 117.97 MHz (-0.144 ns) | 126.68 MHz (+0.439 ns) |
+| SPI | 20 MHz | 198.26 MHz | 183.96 MHz | 203.46 MHz | 182.18 MHz |
+| router1 | | 37.8 min | 37.5 min | 37.1 min | 38.2 min |
+
+Seed 3 misses the lane clock by 0.144 ns on the right lane timer into a
+frame time stamp (8.48 ns). No hold violation is reported, and the shortest
+arrival at a register input from its own clock is 0.41 ns on the processing
+clock (a block RAM input) and 0.60 ns on the lane clock. The worst
+processing path on seeds 1, 3 and 4 is the table port state into the
+uncorrectable-error counter (12.34 to 12.43 ns, 10.3 to 10.4 ns of it
+routing), on seed 2 the table port address into a far window table.
+
+The status synchronizer input fell from 6.03 to 6.51 ns to 1.67 to 2.33 ns,
+and every synchronizer input and clock pair is within its limit on all four
+seeds (seed 1):
+
+```
+  $glbnet$sclk_left -> proc_clk: lane_status_crossing.stage (4 bits) 2.33 ns, limit 4.17 ns ok
+  $glbnet$sclk_left -> proc_clk: rx[*].lane_receiver.core.framer.gray_meta (48 bits) 1.55 ns, limit 4.17 ns ok
+  proc_clk -> $glbnet$sclk_left: tx_left.core.seq_crossing.sync_a.stage (2 bits) 2.76 ns, limit 4.17 ns ok
+  posedge $glbnet$sclk_left -> posedge proc_clk: 6.71 ns, limit 25.00 ns ok
+  posedge $glbnet$spi_sclk$TRELLIS_IO_IN -> posedge proc_clk: 13.39 ns, limit 25.00 ns ok
+```
+
+| Seed | Status synchronizer input, e0a75a5 | dd4cff1 |
+|---|---|---|
+| 1 | 6.03 ns | 2.33 ns |
+| 2 | 6.51 ns | 2.11 ns |
+| 3 | 6.45 ns | 2.06 ns |
+| 4 | 6.09 ns | 1.67 ns |
+
+Utilisation is 59,697 logic cells (71%), 46,114 flip-flops, 194 DP16KD and
+88 MULT18X18D. The placement check fails with 6,670 copy cells outside their
+regions on seed 1. The picture of seed 1 is
+`runs/pnr/placement_timing_seed1_dd4cff1.png`.
