@@ -35,10 +35,12 @@ whole image with the triplication netlist check, packing for the device, and
 the planted-fault check (`tests/faults/table.tsv`, drawn by
 `scripts/plant_faults.py` before it was first run). Full-size runs are `make pnr`
 (one place and route with the block RAM and multiplier floorplan of
-`flow/block_floorplan.py`, timing-driven, seed 1; `SEED`, `PLACER`
-(static or heap), `REGIONS` (the pre-place script, or none), `ROUTER` (router1
-or router2), `PNR_OPTIONS` (extra nextpnr options) and `RUN` (the folder under
-`build/pnr`) choose the run), `make pnr-seeds` (four seeds), `make coverage`
+`flow/block_floorplan.py`, timing-driven, seed 1, no allow-fail option;
+`SEED`, `PLACER` (static or heap), `REGIONS` (the pre-place script, or none),
+`ROUTER` (router1 or router2), `PNR_OPTIONS` (extra nextpnr options) and `RUN`
+(the folder under `build/pnr`) choose the run), `make pnr-seeds` (seeds 1 to 4
+side by side, failing unless seed 1 and one other meet every clock),
+`make coverage`
 (line coverage of the RTL, at least 90%), `make smoke` (the top-level
 testbench on the synthesized netlist) and `make release` (everything, plus the
 long simulations). `make unit-timing` times every unit alone.
@@ -59,40 +61,37 @@ older than the files around it; the run records in `runs/` say what was run.
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | 298ae80 |
 | Triplication survives synthesis | met | `check_tmr: PASS 103 triplicated groups, 3024 flip-flops in copies, 5 synchronizer groups` | f1e66f4 |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
-| Fits the device | met: placed and routed at 66% of LUT4 sites and 71% of the logic cells | 55,585 LUT4 sites, 46,088 flip-flops, 194 DP16KD, 88 MULT18X18D; timing-driven router1 done in 54 to 60 min on seeds 1 to 3 (`runs/pnr/record.md`) | af44f29 |
+| Fits the device | met: placed and routed at 71% of the logic cells | 59,697 logic cells, 46,114 flip-flops, 194 DP16KD, 88 MULT18X18D; timing-driven router1 done in 37 to 38 min on seeds 1 to 4 (`runs/pnr/record.md`) | dd4cff1 |
 | About 50,000 LUTs (customer estimate) | not met | 55,781 LUT4 sites | 298ae80 |
 | Each unit out of context a third faster than its clock | met, the ranker by 0.004 ns | ranker 107.04 MHz and control 114.64 MHz against 107; the others 125.9 to 229.9 MHz (`runs/units/record.md`) | f1e66f4 |
 | Copies placed in three separate regions | open, see known issue 1 | | 05dcf8c |
-| Closed at 80 MHz, hold too, on the committed seed and one of three others | met on seeds 1 and 2, seed 3 misses by 0.242 ns; hold only as "no violation reported" (known issue 10) | seed 1: processing 84.93 MHz, lane 125.47 MHz; seed 2: 81.72 and 131.98 MHz; seed 3: 78.48 and 127.65 MHz | af44f29 |
+| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | met on seeds 1, 2 and 4, seed 3 misses the lane clock by 0.144 ns; hold as "no violation reported" (known issue 10) | processing 81.02, 84.45, 80.48 and 80.46 MHz, lane 123.47, 125.47, 117.97 and 126.68 MHz on seeds 1 to 4 | dd4cff1 |
+| Every clock crossing synchronized and bounded in the routed delays | met on seeds 1 to 4 | synchronizer inputs at most 3.07 ns against 4.17 ns (lane and processing clocks), clock pairs at most 13.80 ns against 25 ns (SPI to processing) (`flow/report.py`, `doc/clock_reset.rst`) | dd4cff1 |
 | Fault campaign of the whole image with unchanged outputs | open (only the control block's own campaign exists) | 410 flips, no output change | b43d3f1 |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset | 298ae80 |
-| 90% line coverage of the RTL | met on the lines that Verilator counts (known issue 8) | 94.7% of 1,872 lines in `rtl/` (`make coverage`: top-level ci runs and the Verilator unit benches) | a9d45e2 |
-| Smoke test on the synthesized netlist | met on one case | `rank_limits` on the netlist of `make synth`: 155 passed, 0 failed, stub page guard off (`make smoke`, 18 minutes) | a9d45e2 |
+| 90% line coverage of the RTL | met on the lines that Verilator counts (known issue 8) | 94.6% of 1,879 lines in `rtl/` (`make coverage`: top-level ci runs and the Verilator unit benches) | e0a75a5 |
+| Smoke test on the synthesized netlist | met on one case | `rank_limits` on the netlist of `make synth`: 155 passed, 0 failed, stub page guard off (`make smoke`, 9 minutes) | dd4cff1 |
+| Long simulations (`tb/top/run.sh release`) | met | every case, four drift seeds, five outage lengths and each reset alone, all with 0 failed | e0a75a5 |
 
 ## Known issues
 
 Each item is a missed target, a failing test, a part not built or a weakness
 found by a check or by reasoning, with its reason.
 
-1. **One seed of three misses 80 MHz, crossing delays above their rule, and
-   the copy regions not honoured.** With the block RAM and multiplier
-   floorplan of `flow/block_floorplan.py`, timing-driven placement and the
-   table port driven from registers, the netlist of af44f29 routes on seeds 1
-   to 3 in about 70 minutes each. Seeds 1 and 2 meet every clock, seed 3
-   reaches 78.48 MHz on the processing clock, 0.242 ns short, on the table
-   port address into a window table at the far corner, which still passes
-   through the select between the SPI and scrub addresses. Hold is known only
-   as "no violation reported" (known issue 10). The routed crossing maxima
-   exceed the 4.17 ns rule of `doc/clock_reset.rst` from lane to processing
-   clock (6.33 to 7.25 ns) and from SPI to processing clock (13.39 to
-   14.36 ns), and on seed 3 from processing to lane clock (4.42 ns). The SPI
-   and mailbox paths are held words that the protocol keeps stable for many
-   destination ticks, but nextpnr reports only the maximum per clock pair, so
-   the Gray count paths are not shown separately. With the copy regions of
+1. **One seed of four misses a clock, and the copy regions are not
+   honoured.** With the block RAM and multiplier floorplan of
+   `flow/block_floorplan.py` and timing-driven static placement, the netlist
+   of dd4cff1 routes on seeds 1 to 4 in about 50 minutes each. Seeds 1, 2 and
+   4 meet every clock, and seed 3 reaches 117.97 MHz on the lane clock,
+   0.144 ns short, on the right lane timer into a frame time stamp. The
+   processing clock keeps only 0.07 to 0.16 ns on seeds 1, 3 and 4, on the
+   table port state into the uncorrectable-error counter, which crosses the
+   device from the control region. On the netlist of e0a75a5 seeds 1 to 3 met
+   every clock and seed 4 missed by 5 ps. With the copy regions of
    `flow/regions.py` the static placer does not finish legalising and the
    analytical placer fails on a copy's carry cell, so the placement check
-   fails with 6,764 copy cells outside their regions on seed 1. Every run is in
-   `runs/pnr/record.md`.
+   fails with 6,670 copy cells outside their regions on seed 1. Every run is
+   in `runs/pnr/record.md`.
 2. **LUT use above the estimate.** 55,781 LUT4 sites against 50,300 (commit
    298ae80). Per unit (`runs/synthesis/record.md`, netlist of 41c0911) the
    receive lanes take 10,986 against 6,000, the match engines 14,493 against
@@ -141,7 +140,10 @@ found by a check or by reasoning, with its reason.
    edge clock and the LVDS pin timing are not timed.
 10. **Hold slack is only seen when violated.** nextpnr prints hold results only
     for failing paths, so `flow/report.py` fails on a violation but cannot give
-    a worst hold slack.
+    a worst hold slack. It gives the shortest arrival at a register input from
+    its own clock instead (0.41 ns on the processing clock and 0.60 ns on the
+    lane clock, dd4cff1 seed 1), which is before the hold time and the clock
+    skew.
 11. **Efficiency at higher pileup.** At a pileup mean of 20 stubs per layer the
     model finds 0.944 of the tracks, below the 95% target, because the upstream
     limit of 24 stubs per layer drops stubs. The target is met at the nominal
@@ -173,8 +175,10 @@ found by a check or by reasoning, with its reason.
     and the simulation takes it on that edge. If the device takes it one
     processing tick later, offset 7 leaves 20.8 ns, which works only while
     the page count's routed crossing delay stays under 4.17 ns, and a routed
-    delay of the reference lane's count above 4.17 ns (known issue 1) would
-    make 7 fail in a third alignment. Offset 6 keeps 12.5 ns more in every
+    delay of the reference lane's count above 4.17 ns would make 7 fail in a
+    third alignment. On the four routed seeds of dd4cff1 the page count
+    reaches its synchronizers in at most 3.07 ns and the receive Gray counts
+    in at most 1.87 ns. Offset 6 keeps 12.5 ns more in every
     alignment. Narrowing the register to 4 to 6 is not done, because no run
     shows 7 failing; this is derived in `doc/control.rst`.
 16. **Upsets of the output-page state simulated in a unit bench only.** The
@@ -182,9 +186,7 @@ found by a check or by reasoning, with its reason.
     code, the last pick, the primed flag and the count synchronizers, with
     unchanged lane output (findings V2 and V4). The whole-image campaign is
     still open (known issue 6).
-17. **Bad-input checks and state not exercised.** `tb/core/back/run.sh
-    selftest`, which shows the back-end benches' checks failing on bad input,
-    is run by neither `make unit-back` nor CI. The top-level testbench's
+17. **State not exercised.** The top-level testbench's
     register model (`tb/top/tb_spi_slave.sv`) applies neither the register
     masks nor the PHASE_OFFSET range; the runs that write PHASE_OFFSET use the
     image. The triplicated frame counter of the transmit side is flipped by no
