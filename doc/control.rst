@@ -105,7 +105,7 @@ Each step of the offset takes 12.5 ns from every row.
      - 0
      - 1 lane tick
      - 33.3 ns
-   * - 10 ns
+   * - 9 ns
      - 0
      - 2 lane ticks
      - 41.6 ns

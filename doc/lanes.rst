@@ -8,6 +8,12 @@ frame of 24 characters is exactly 60 lane ticks. All depths below are in lane
 ticks and were measured with the behavioural models of DELAYF, IDDRX2F and
 ODDRX2F in ``sim/ecp5``.
 
+The IDDRX2F model takes a bit at random when the data changed less than
+0.12 ns before the sampling edge, which closes the eye by that much. The DELAYF
+model passes on every edge with the delay set when the edge arrived, so
+several edges can be in flight up to the full 3.175 ns. Both are written so
+that Verilator and Icarus give the same result.
+
 Receive lane
 ------------
 
@@ -53,6 +59,10 @@ Alignment runs at every lane reset and after every run of bad frames.
 #. At each position the lane waits 16 ticks, takes the word boundary from the
    next comma (it gives up after 150 ticks) and then checks 48 characters. Any
    code or disparity error, or a comma off the boundary, marks the position bad.
+#. A run of good positions also ends where the comma is found at another bit
+   position than in the run so far, because the sampling point has then
+   crossed a bit edge between the two taps. Neither tap has to decode badly
+   when the unreliable region around the edge is narrower than a sweep step.
 #. The widest run of good positions is kept, and the delay is moved to its
    centre. No good position restarts the search.
 #. The boundary is taken again at the centre and checked over 48 characters
@@ -262,6 +272,9 @@ LUT4 sites count 2 per CCU2C and 6 per DPR16X4, and the counts include the
 lane and 168.2 and 172.4 MHz for the transmit side. The slowest receive path
 runs from the voted lock state through the alignment next-state logic on seeds
 2 and 3, and from the character position to the payload shift enable on seed 1.
+The run split at a comma position change came later and adds six flip-flops
+and a 2-bit compare to the receive lane, and these runs were not repeated for
+it.
 
 Both units are still above their budgets (about 250 LUT4 sites per receive
 lane and 800 per transmit side). In the receive lane the mailbox takes 107
@@ -344,7 +357,8 @@ unit timing (``all``). The reference vectors come from the line-code and CRC mod
      - frames from a bit stream with 300 ps edge jitter at several line phases
        and plus or minus 3 ppm, every mailbox word, ``mb_head``, rx_time to one
        tick, injected code, disparity, CRC and framing errors, lane reset in
-       traffic
+       traffic, and a stream without jitter at ``TAP_STEP`` 8 whose bit edge
+       falls between two sweep taps (phase 533 ps)
    * - ``tb_tx_side``
      - both sides at different clock phases, commas exactly 240 bits apart on
        all eight lanes, CRC, lane field, payload and stamp of every frame,

@@ -85,6 +85,9 @@ follow the previous one in the input sequence and must be valid, and the rules
 below apply.
 
 * The frame has no code, disparity or control error and its CRC-8 is correct.
+  A frame that started before the image reported itself ready is exempt,
+  because the transmit frame counter is loaded just before that report and
+  may cut the frame on the wire.
 * A valid frame equals the model's frame with the latency stamp and the CRC
   masked. A frame for a filler event must be valid with a count of 0 and an
   all-zero payload.
@@ -241,14 +244,15 @@ Running
    * - ``run.sh ci``
      - Self-test until ``rtl/top/extender_top.sv`` exists. Then nominal,
        ``lane_errors``, drift, the resets on 8-event passes, a stall, the
-       four-state run, nominal at ``PHASE_OFFSET`` 7 with the least page
-       margin (lane delay 22 ns) and at 4, and the offset forced to 8, which
-       must fail
+       four-state run, nominal with every input lane 2 ns late, nominal at
+       ``PHASE_OFFSET`` 7 with the least page margin (lane delay 22 ns) and
+       at 4, and the offset forced to 8, which must fail
    * - ``run.sh release``
      - Self-test, every case, four drift seeds, five outage lengths, each
-       reset alone, ``PHASE_OFFSET`` 7 at lane delays of 0, 6, 10, 14, 18 and
-       22 ns and 4 at 0 and 22 ns, the offset forced to 8 and a write of 8,
-       both of which must fail, and a longer four-state run
+       reset alone, nominal at lane delays of 0.2, 2.0, 2.6, 3.8 and 5.6 ns,
+       ``PHASE_OFFSET`` 7 at lane delays of 0, 6, 9, 14, 18 and 22 ns and 4
+       at 0 and 22 ns, the offset forced to 8 and a write of 8, both of which
+       must fail, and a longer four-state run
    * - ``run.sh sim SCENARIO CASE``
      - One run, with further plusargs passed on
    * - ``run.sh xcheck``
@@ -475,9 +479,9 @@ Limits
   latency limit and the frame comparison. The simulation cannot show a
   synchronizer that takes a change one clock later on coinciding edges, so
   the device margin of ``doc/control.rst`` is derived, not simulated.
-* The lane delays reach the six alignments with the present clock models. A
-  change to the PLL or divider models can move them, which the margin report
-  shows.
+* The lane delays reach the six alignments with the present clock and input
+  models. A change to the PLL, divider, DELAYF or IDDRX2F model can move them,
+  which the margin report shows.
 * The receiver tolerates a frame phase jump before the first valid frame and
   inside a disturbance window, so the 240-bit rule is not checked across the
   initial alignment.

@@ -10,6 +10,7 @@ module rx_align #(
   input  logic clk,
   input  logic rst,
   input  logic locked_now,       // gearbox took a boundary
+  input  logic [1:0] lock_offset, // bit position of the comma it was taken from
   input  logic char_valid,       // decoded character
   input  logic char_error,
   input  logic comma_slip,
@@ -93,6 +94,8 @@ module rx_align #(
   logic [6:STEP_BITS]   run_start;
   logic [6:0]           best_centre;
   logic [5:0]           run_length, best_length;  // the best run is never shorter than the current one
+  logic [1:0]           run_offset;   // comma bit position in the open run
+  logic                 slipped;
   logic [7:0]           run_span;
   logic                 move_high, down;
   logic [1:0]           move_phase;   // 0 check, 1 pulse high, 2 wait for the compare
@@ -108,6 +111,7 @@ module rx_align #(
   assign timer_comma  = timer == timer_at(COMMA_TIMEOUT);
   assign sweep_on     = tap[6:STEP_BITS] != '1;
   assign missed       = frame_bad || timer_comma;
+  assign slipped      = locked_now && lock_offset != run_offset;
 
   always_comb begin
     state_next   = state;
@@ -240,11 +244,17 @@ module rx_align #(
     // A run starts at the tap being checked whenever no run is open, and the centre
     // of the best run is kept instead of its start. The tap being checked ends the
     // run, so the centre is half the sum of both ends, which are multiples of TAP_STEP.
-    if (state == HUNT && run_length == '0) run_start <= tap[6:STEP_BITS];
+    // A comma found at another bit position than in the open run means that the
+    // sampling point crossed a bit edge between two checked taps, so a new run starts
+    // there even when no tap near that edge decoded badly.
+    if (state == HUNT && (run_length == '0 || slipped)) run_start <= tap[6:STEP_BITS];
+    if (state == HUNT && locked_now)                     run_offset <= lock_offset;
 
     if (state == LOAD) begin
       run_length  <= '0;
       best_length <= '0;
+    end else if (state == HUNT && slipped) begin
+      run_length <= '0;
     end else if (state == EVAL) begin
       if (!tap_good) begin
         run_length <= '0;

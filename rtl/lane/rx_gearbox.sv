@@ -10,6 +10,7 @@ module rx_gearbox
   output logic [9:0] char_code,
   output logic       char_early,    // first bit of the character arrived one tick earlier
   output logic       locked_now,    // boundary taken from a comma this tick
+  output logic [1:0] lock_offset,   // bit position of that comma in the history
   output logic       comma_plus,    // that comma left the disparity positive
   output logic       comma_slip     // a comma was seen off the word boundary
 );
@@ -86,6 +87,7 @@ module rx_gearbox
       char_code     <= '0;
       char_early    <= 1'b0;
       locked_now    <= 1'b0;
+      lock_offset   <= '0;
       comma_plus    <= 1'b0;
       comma_slip    <= 1'b0;
     end else begin
@@ -96,6 +98,7 @@ module rx_gearbox
         char_early <= emit_offset == 2'd3;
       end
       locked_now  <= hunt && comma_found != 4'b0000;
+      lock_offset <= hunt_offset;
       // The two commas differ in their last bit, which has moved up four places since
       // the search. The polarity is only used in a tick that takes a boundary.
       comma_plus  <= !history[4 + 32'(hunt_offset)];

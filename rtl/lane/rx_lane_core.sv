@@ -29,17 +29,19 @@ module rx_lane_core #(
   logic       char_valid, char_early;
   logic [9:0] char_code;
   logic       locked_now, comma_plus, comma_slip;
+  logic [1:0] lock_offset;
   logic       comma_decoded, frame_good, frame_bad;
 
   rx_gearbox gearbox (
     .clk(sclk), .rst(lane_rst), .bits, .hunt, .char_valid, .char_code, .char_early,
-    .locked_now, .comma_plus, .comma_slip);
+    .locked_now, .lock_offset, .comma_plus, .comma_slip);
 
   // DECODE
   // The first stage decodes the character and its validity at both disparities, so
   // the second stage only picks by the running disparity.
   logic [13:0] code_info, info;
   logic        info_valid, info_early, info_locked, info_plus;
+  logic [1:0]  info_offset;
   logic        disparity;
   logic [7:0]  code_data;
   logic        code_k, code_comma, code_err, disp_err, disparity_next;
@@ -59,9 +61,10 @@ module rx_lane_core #(
 
   // Decoder data is only read with its valid flag, so it carries no reset
   always_ff @(posedge sclk) begin
-    info       <= code_info;
-    info_early <= char_early;
-    info_plus  <= comma_plus;
+    info        <= code_info;
+    info_early  <= char_early;
+    info_plus   <= comma_plus;
+    info_offset <= lock_offset;
   end
 
   dec_8b10b_resolve resolve (
@@ -90,7 +93,8 @@ module rx_lane_core #(
     end
 
   rx_align #(.TAP_STEP(TAP_STEP), .DWELL_CHARS(DWELL_CHARS)) align (
-    .clk(sclk), .rst(lane_rst), .locked_now(info_locked), .char_valid(dec_valid), .char_error(dec_error),
+    .clk(sclk), .rst(lane_rst), .locked_now(info_locked), .lock_offset(info_offset),
+    .char_valid(dec_valid), .char_error(dec_error),
     .comma_slip, .comma_decoded, .frame_good, .frame_bad, .hunt, .locked(aligned),
     .delay_loadn, .delay_move, .delay_direction);
 

@@ -40,8 +40,26 @@ module DELAYF #(
     CFLAG = direction_held ? (tap == 7'd0) : (tap == 7'd127);
   end
 
+  // Every edge is queued with its own due time, so that edges closer than the delay
+  // are all passed on as in the delay line. Verilator drops them from an
+  // intra-assignment delay, which made every tap above one unit interval unusable.
+  realtime due [$];
+  logic    level [$];
+  event    queued;
+
+  always @(posedge A or negedge A) begin
+    due.push_back($realtime + TAP * tap);
+    level.push_back(A);
+    -> queued;
+  end
+
   /* verilator lint_off ZERODLY */
-  always @(A) Z <= #(TAP * tap) A;
+  always begin
+    if (due.size() == 0) @(queued);
+    if (due[0] > $realtime) #(due[0] - $realtime);
+    Z <= level.pop_front();
+    void'(due.pop_front());
+  end
   /* verilator lint_on ZERODLY */
 
 endmodule

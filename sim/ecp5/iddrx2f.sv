@@ -32,7 +32,9 @@ module IDDRX2F #(
     changed = 0.0;
   end
 
-  always @(D) changed = $realtime;
+  // Both edges are named because Verilator takes a plain @(D) block for
+  // combinational logic and never runs it again, which removed the setup window.
+  always @(posedge D or negedge D) changed <= $realtime;
 
   function automatic logic sample(input logic value, input realtime age);
     return (age < SETUP) ? 1'($urandom) : value;

@@ -74,6 +74,8 @@ sim() {
   expect_pass rx_phase700_drift3 vvp -N "$out/tb_rx_lane.vvp" +vectors="$out/vectors" +phase_ps=700 +drift_ppm=3
   expect_pass rx_phase1400_drift-3 vvp -N "$out/tb_rx_lane.vvp" +vectors="$out/vectors" +phase_ps=1400 +drift_ppm=-3
   expect_pass rx_reset vvp -N "$out/tb_rx_lane_step8.vvp" +vectors="$out/vectors" +phase_ps=350 +reset_frame=60
+  # Without jitter a bit edge falls between two sweep taps at this phase, and no tap decodes badly
+  expect_pass rx_step8_phase533_jitter0 vvp -N "$out/tb_rx_lane_step8.vvp" +vectors="$out/vectors" +phase_ps=533 +jitter_ps=0
   expect_pass tx_phase1300 vvp -N "$out/tb_tx_side.vvp" +right_phase_ps=1300
   expect_pass tx_phase2083 vvp -N "$out/tb_tx_side.vvp" +right_phase_ps=2083
   expect_pass tx_phase3900 vvp -N "$out/tb_tx_side.vvp" +right_phase_ps=3900

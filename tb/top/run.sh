@@ -171,6 +171,9 @@ case "${1:-ci}" in
     xcheck
     expect_pass $build/ci_resets.log $sim +scenario=resets +case=tests/cases/nominal +events=8
 
+    # Bit edge inside a run of good taps (lane 14 at 2 ns)
+    expect_pass $build/ci_delay_2.log $sim +scenario=nominal +case=tests/cases/nominal +lane_delay_ns=2
+
     # PHASE_OFFSET 7 at the lane delay with the least page margin, 4 at the nominal phases, and
     # one offset more than 7, which must make every frame carry the event before.
     expect_pass $build/ci_offset_7.log $sim +scenario=nominal +case=tests/cases/nominal \
@@ -198,8 +201,13 @@ case "${1:-ci}" in
       expect_pass $build/rel_reset_$kind.log $sim +scenario=resets +resets=$kind \
         +case=tests/cases/nominal
     done
+    # Lane delays with a bit edge inside a run of good taps
+    for delay in 0.2 2.0 2.6 3.8 5.6; do
+      expect_pass $build/rel_delay_$delay.log $sim +scenario=nominal +case=tests/cases/nominal \
+        +lane_delay_ns=$delay
+    done
     # The delays put the reference lane in each of its six alignments to the clocks.
-    for delay in 0 6 10 14 18 22; do
+    for delay in 0 6 9 14 18 22; do
       expect_pass $build/rel_offset_7_$delay.log $sim +scenario=nominal +case=tests/cases/nominal \
         +phase_offset=7 +lane_delay_ns=$delay
     done

@@ -27,6 +27,7 @@ module tb_extender;
   real   timeout_us = 1000.0;
   real   ready_us = 400.0;                  // power-up: PLL hold-off, edge switch, eye search
   bit    image_ready = 1'b0;
+  real   ready_time = -1.0;
   localparam real STAMP_HOLD_NS = 13000.0;  // latency plus one lane timer period
   localparam real FRAME_NS = FRAME_BITS * UI_NS;
   localparam real HEADER_NS = PAYLOAD_CHAR * 10 * UI_NS;   // frame start to first stub or payload bit
@@ -150,9 +151,11 @@ module tb_extender;
 
     if (line_error || !crc_ok) begin
       if (trace) note($sformatf("lane %0d frame with a line or CRC error", lane));
-      // Output lanes are unspecified until the image reports itself ready.
-      if (!window && image_ready) fail($sformatf("lane %0d: frame with %s", lane,
-                                  line_error ? "a line code error" : "a CRC error"));
+      // Output lanes are unspecified until the image reports itself ready. The transmit
+      // counter is loaded just before that report, so the frame it cuts started earlier.
+      if (!window && image_ready && start_time > ready_time)
+        fail($sformatf("lane %0d: frame with %s", lane,
+                       line_error ? "a line code error" : "a CRC error"));
       return;
     end
 
@@ -597,6 +600,7 @@ module tb_extender;
     board_rst_n = 1'b1;
     wait_ready("start");
     image_ready = 1'b1;
+    ready_time = $realtime;
 
     // Registers and status
     begin

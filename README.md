@@ -191,13 +191,3 @@ found by a check or by reasoning, with its reason.
     masks nor the PHASE_OFFSET range; the runs that write PHASE_OFFSET use the
     image. The triplicated frame counter of the transmit side is flipped by no
     testbench.
-18. **Two input lane delays give wrong frames.** With every input lane
-    delayed 2.0 ns or 2.6 ns beyond the nominal phases
-    (`tb/top/run.sh sim nominal tests/cases/nominal +lane_delay_ns=2`), the
-    nominal case ends with 469 passed and 26 failed, and 452 passed and 46
-    failed. The first fails alike at PHASE_OFFSET 4, 5 and 7, the second was
-    run at 5 only. At 2.0 ns a print of the router's lane masks shows no new
-    frame from input lane 14 (at 6.2 ns) in any event, so the stubs of that
-    lane are missing from the candidates. Delays of 1.6, 1.8, 2.2, 2.4 and
-    2.8 ns and the other even delays from 0 to 24 ns pass. The cause is not
-    analysed yet, and no run of `tb/top/run.sh` uses these delays.

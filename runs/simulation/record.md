@@ -176,7 +176,7 @@ open.
 A bound probe module, not kept, printed the times of lane 0's Gray count, its
 first synchronizer stage and the frame strobe, which give the bands and the
 alignment columns of the table in `doc/control.rst`. The sweeps also found
-wrong frames at lane delays of 2.0 and 2.6 ns (known issue 18).
+wrong frames at lane delays of 2.0 and 2.6 ns, traced in the next section.
 
 | Run in `tb/top/run.sh` | Result |
 |---|---|
@@ -190,6 +190,129 @@ The three ci runs take about 85 s together. The release set was not run as a
 whole; its new runs were run one by one on the same build with the same
 plusargs. On the behavioural image, `+offset_force=8` ends the run at once
 with `offset force: no path in dut_paths.svh` and 0 passed, 1 failed.
+
+## Eye search across a bit edge (RTL of c70254e with this change)
+
+With every input lane delayed 2.0 ns beyond the nominal phases, input lane 14
+(at 6.2 ns) delivered no frame to the router in any event, and the nominal case
+ended with 462 passed, 26 failed. A bound probe, not kept, printed the search
+state of lane 14 and the age of the data at every IDDRX2F sampling edge, that
+is the time since the last data edge. On the bunch clock the search found every
+tap from 0 to 80 good and none from 84 up, and the comma moved to another bit
+position between taps 40 and 44. The run of 0 to 80 was kept, and the lane
+locked at its centre, tap 40, which sampled 6 ps after a data edge.
+
+```
+119131.06 ns iddr lane 14 tap 40: min age 0.005947 ns over 401 samples
+120639.40 ns iddr lane 14 tap 44: min age 1.989036 ns over 398 samples
+154597.73 ns lane 14 state 5 -> 7 tap 40 phase 0
+156564.39 ns lane 14 frame 82 crc_ok 0 code_ok 1 tap 40 phase 4
+159864.39 ns lane 14 state 7 -> 0 tap 40 phase 8
+```
+
+The edge clock of the PLL model gains 0.16 ps per us on the bunch clock,
+because its half periods are rounded down to 1 fs, so the sampling edge
+crossed the data edge 2 us after the lock. The next frame failed its CRC, four
+bad frames restarted the search, and the lane was still searching when the
+case ended. At 2.2 ns the same run was found with the bit edge between taps 32
+and 36, and tap 40 sampled 0.17 ns before the next data edge, which held to
+the end.
+
+Three faults meet here.
+
+- The eye search counts a tap as good when 48 characters decode after a new
+  word boundary. A run of good taps can therefore span a bit edge when no
+  checked tap lands in the unreliable region around it, which happens when
+  that region is narrower than a sweep step (100 ps at `TAP_STEP` 4, 200 ps
+  at 8). The centre of such a run can fall on the edge. This is a weakness of
+  the receive lane.
+- The IDDRX2F model never applied its 0.12 ns setup window in Verilator. Its
+  `always @(D)` block, which records the time of the data edge, is taken for
+  combinational logic and did not run after time 0, so every sample was clean
+  and the simulated eye had no closed region.
+- The DELAYF model lost data edges in Verilator whenever the delay exceeded
+  their spacing, because Verilator holds the process for an intra-assignment
+  delay. Every tap from 84 (2.1 ns, above the 2.083 ns unit interval) decoded
+  badly, so only 2.0 ns of the 3.175 ns range could be used.
+
+The lane benches run in Icarus, where neither model fault appears.
+
+The fix:
+
+- `rx_gearbox` passes on the bit position of the comma that set the boundary,
+  and `rx_align` ends the open run and starts a new one when that position
+  differs from the run's. This adds six flip-flops and a 2-bit compare.
+- IDDRX2F records the data edge in an edge-triggered block, and DELAYF queues
+  every edge with its own due time. A small bench of the delay line gave the
+  same output in Verilator and Icarus at 2.525 ns with edges 1 ns apart.
+- The testbench judges line and CRC errors only on frames that started after
+  the image reported itself ready. With the repaired models the lanes finish
+  their search closer together, and at 11 delays of the sweep the last lanes
+  aligned less than one frame after the reference lane. The transmit counter,
+  loaded at the reference lane's first frame strobe, was then loaded just
+  before the ready report, and the frame it cut, as the frame counter rules
+  allow, reached the receivers after it (475 passed, 8 failed, one frame per
+  output lane).
+
+New checks: `rx_step8_phase533_jitter0` in `tb/lane/run.sh sim` runs the lane
+at `TAP_STEP` 8 without jitter at a phase where the bit edge falls between
+taps 56 and 64 and the centre of the whole sweep, tap 60, samples 50 ps after
+it. On c70254e it fails (aligned only at 82 us, 5 frames checked), with the
+change it passes at tap 28. `tb/top/run.sh ci` adds nominal at 2 ns (33 s),
+and `release` adds nominal at 0.2, 2.0, 2.6, 3.8 and 5.6 ns.
+
+Sweep of the nominal case from 0 to 8.4 ns in 0.2 ns steps, 43 runs each:
+
+| Lane delay | c70254e | RTL change only | models and testbench only | this change |
+|---|---|---|---|---|
+| 0.2 ns | 466 passed, 18 failed | 475, 0 | 475, 0 | 475, 0 |
+| 0.8 ns | 453 passed, 44 failed | 475, 0 | 475, 0 | 475, 0 |
+| 2.0 ns | 462 passed, 26 failed | 475, 0 | 475, 0 | 475, 0 |
+| 2.6 ns | 452 passed, 46 failed | 475, 0 | 475, 0 | 475, 0 |
+| 3.8 ns | 379 passed, 192 failed | 475, 0 | 475, 0 | 475, 0 |
+| 4.4 ns | 347 passed, 256 failed | 475, 0 | 475, 0 | 475, 0 |
+| 5.0 ns | 459 passed, 32 failed | 475, 0 | 475, 0 | 475, 0 |
+| 5.6 ns | 451 passed, 48 failed | 475, 0 | 475, 0 | 475, 0 |
+| the other 35 | 475, 0 | 475, 0 | 475, 0 | 475, 0 |
+
+With the models repaired, the old eye search passes every delay at the top
+level, because the 0.12 ns window is wider than the 100 ps step and always
+marks a bad tap at the edge. The top-level runs therefore guard the models,
+and only the lane bench guards the run split.
+
+The repaired models also move the reference lane's taps. The alignment with
+the 41.6 ns margin now spans lane delays of 7.8 to 9.6 ns instead of 8.4 to
+10.0 ns or more, and 10 ns now gives the 29.1 ns alignment, so the release runs
+offset 7 at 9 ns instead of 10 and `doc/control.rst` lists 9 ns. The margins
+of the six alignments changed by 0.01 ns at most:
+
+| Lane delay | Offset 7 | Offset 4 | Latency |
+|---|---|---|---|
+| 0 ns | 33.30 ns | 70.80 ns | 3553.06 to 3553.31 ns |
+| 6 ns | 33.30 ns | | 3547.06 to 3547.31 ns |
+| 9 ns | 41.64 ns | | 3552.39 to 3552.64 ns |
+| 14 ns | 29.14 ns | | 3547.39 to 3547.64 ns |
+| 18 ns | 37.47 ns | | 3551.73 to 3551.98 ns |
+| 22 ns | 24.97 ns | 62.47 ns | 3547.73 to 3547.98 ns |
+
+Every one of these runs ended with 482 passed, 0 failed. Offset 8 forced at
+22 ns still fails with 446 passed, 26 failed, and a write of 8 with 481
+passed, 1 failed.
+
+| Command | Result |
+|---|---|
+| `make lint` | passed (the first try flagged a blocking assignment and a delay in the new model code, both changed) |
+| `make unit-lane` | all lane checks passed (6 lint runs, 11 simulations, 6 bad-input checks) |
+| `make sim` | nominal 475, `lane_errors` 187, drift 475, stall 475, four-state 5, resets 3,069, delay 2 ns 475, offset 7 at 22 ns 482, offset 4 482 passed with 0 failed, offset 8 forced failed as required, 8 min 51 s |
+
+Not run: `make release` as a whole (its new runs were run one by one with the
+same build and plusargs), `make coverage`, `make smoke`, the unit timing of
+`rx_lane_core` and `tb/lane/run.sh equiv`. The equivalence run compares with
+`HEAD`, whose search picks another tap wherever a run of good taps spans a bit
+edge, so it is expected to show differences there. The DELAYF model still
+takes a step on the rising edge of LOADN when the last move went up, so in the
+first search after power-up its delay is one tap (25 ps) above the fabric
+count. That was left as it is.
 
 ## Netlist smoke test (netlist of a9d45e2)
 
