@@ -191,3 +191,13 @@ found by a check or by reasoning, with its reason.
     masks nor the PHASE_OFFSET range; the runs that write PHASE_OFFSET use the
     image. The triplicated frame counter of the transmit side is flipped by no
     testbench.
+18. **Eye search fix guarded by one lane run, and one frame exempt at ready.**
+    The receive lane now ends a run of good taps where the comma changes its
+    bit position (commit 72b9949). With the repaired DELAYF and IDDRX2F
+    models the old RTL also passes every top-level lane delay, because the
+    0.12 ns setup window is wider than the 100 ps sweep step, so only
+    `rx_step8_phase533_jitter0` in `tb/lane/run.sh sim` fails without the
+    change, at one phase under the present models. The top-level testbench
+    no longer judges line and CRC errors in a frame that started before the
+    image reported itself ready, so an error in the one frame that straddles
+    the ready report would go unreported.
