@@ -273,8 +273,8 @@ lane and 168.2 and 172.4 MHz for the transmit side. The slowest receive path
 runs from the voted lock state through the alignment next-state logic on seeds
 2 and 3, and from the character position to the payload shift enable on seed 1.
 The run split at a comma position change came later and adds six flip-flops
-and a 2-bit compare to the receive lane, and these runs were not repeated for
-it.
+and a 2-bit compare to the receive lane. Only seed 1 of the receive lane was
+run again for it, at 196.50 MHz and 501 LUT4 sites (``runs/units/record.md``).
 
 Both units are still above their budgets (about 250 LUT4 sites per receive
 lane and 800 per transmit side). In the receive lane the mailbox takes 107

@@ -15,7 +15,7 @@ status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
   --json "$out/$top.json" --freq "$mhz" \
   --placer static --seed 1 \
-  --report "$out/report.json" \
+  --report "$out/report.json" --detailed-timing-report \
   --log "$out/pnr.log" || status=$?
 
 python3 "$flow/report.py" "$out/report.json" "$out/pnr.log" --output "$out/summary.txt" || status=1

@@ -241,8 +241,10 @@ def summarise(json_path, log_path):
         key = (launch, capture, group_name(cell))
         count, worst = table.get(key, (0, 0.0))
         table[key] = (count + 1, max(worst, delay))
-    if not groups:
-        failures.append("no synchronizer input found in the detailed net timings")
+    between_clocks = [1 for source, sink, delay in delays
+                      if clock_of(source) and clock_of(sink) and clock_of(source) != clock_of(sink)]
+    if between_clocks and not groups:
+        failures.append("paths between clocks but no synchronizer input found in the detailed net timings")
     for (launch, capture, name), (count, worst) in sorted(groups.items()):
         if launch not in period or capture not in period:
             failures.append(f"synchronizer {name}: clock {launch} or {capture} is not constrained")

@@ -251,3 +251,15 @@ as before.
 | receive lane core | 160 | 190.44 | 496 |
 | seed engine | 107 | 142.29 | 965 |
 | transmit side core | 160 | 177.71 | 874 |
+
+## Receive lane core after the eye search change (RTL of 72b9949)
+
+`flow/ooc_timing.sh rx_lane_core 160` alone, seed 1, after the run split at a
+comma position change (six flip-flops and a 2-bit compare). The other units
+did not change and were not run again. The script now writes nextpnr's
+detailed net timings, which `flow/report.py` needs for its crossing check.
+
+| Unit | Aim, MHz | Fmax, MHz | LUT4 |
+|---|---|---|---|
+| receive lane core, f1e66f4 | 160 | 190.44 | 496 |
+| receive lane core, 72b9949 | 160 | 196.50 | 501 |
