@@ -54,21 +54,21 @@ older than the files around it; the run records in `runs/` say what was run.
 | Target | Status | Figure | Commit |
 |---|---|---|---|
 | At least 95% of isolated tracks above 2 GeV found as triplets | met in the model | 0.9996 +- 0.0001 on 10,000 events with pileup 12 per layer (`runs/model/study.md`) | a042ab4 |
-| Bit-exact agreement of RTL and model | met on the top-level testbench for `nominal`, `lane_errors`, drifting clocks, a 3 us bunch-clock outage and resets in traffic, and on the unit benches for all seven vector cases | 475 passed, 0 failed (nominal); resets 3,110 passed, 0 failed | 298ae80 |
-| Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3.553 us on every event, spread 0.25 ns | 298ae80 |
-| Latency stamp on every event | met in simulation, within one lane tick of the pin measurement; stamps in the 8.5 us after a lane reset are not measurements (`doc/interface.rst`) | | 298ae80 |
+| Bit-exact agreement of RTL and model | met on the top-level testbench for `nominal`, `lane_errors`, drifting clocks, a 3 us bunch-clock outage, resets in traffic, input lanes 2 ns late and PHASE_OFFSET 4 and 7, and on the unit benches for all seven vector cases | 475 passed, 0 failed (nominal); resets 3,069 passed, 0 failed | 72b9949 |
+| Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3.553 us on every event, spread 0.25 ns | 72b9949 |
+| Latency stamp on every event | met in simulation, within one lane tick of the pin measurement; stamps in the 8.5 us after a lane reset are not measurements (`doc/interface.rst`) | | 72b9949 |
 | Every single upset in protected state masked | partly shown: netlist check, control campaign, table and stub-memory flips in the unit benches, output-page state in the lane bench | see known issue 6 | b43d3f1 |
-| Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | 298ae80 |
-| Triplication survives synthesis | met | `check_tmr: PASS 103 triplicated groups, 3024 flip-flops in copies, 5 synchronizer groups` | f1e66f4 |
+| Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | 72b9949 |
+| Triplication survives synthesis | met | `check_tmr: PASS 103 triplicated groups, 3024 flip-flops in copies, 5 synchronizer groups` | 72b9949 |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
 | Fits the device | met: placed and routed at 71% of the logic cells | 59,697 logic cells, 46,114 flip-flops, 194 DP16KD, 88 MULT18X18D; timing-driven router1 done in 37 to 38 min on seeds 1 to 4 (`runs/pnr/record.md`) | dd4cff1 |
-| About 50,000 LUTs (customer estimate) | not met | 55,781 LUT4 sites | 298ae80 |
-| Each unit out of context a third faster than its clock | met, the ranker by 0.004 ns | ranker 107.04 MHz and control 114.64 MHz against 107; the others 125.9 to 229.9 MHz (`runs/units/record.md`) | f1e66f4 |
+| About 50,000 LUTs (customer estimate) | not met | 55,809 LUT4 sites | 72b9949 |
+| Each unit out of context a third faster than its clock | met, the ranker by 0.004 ns | ranker 107.04 MHz and control 114.64 MHz against 107; the others 125.9 to 229.9 MHz (`runs/units/record.md`); the receive lane core again at 72b9949, 196.50 MHz against 160 | f1e66f4 |
 | Copies placed in three separate regions | open, see known issue 1 | | 05dcf8c |
 | Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | met on seeds 1, 2 and 4, seed 3 misses the lane clock by 0.144 ns; hold as "no violation reported" (known issue 10) | processing 81.02, 84.45, 80.48 and 80.46 MHz, lane 123.47, 125.47, 117.97 and 126.68 MHz on seeds 1 to 4 | dd4cff1 |
 | Every clock crossing synchronized and bounded in the routed delays | met on seeds 1 to 4 | synchronizer inputs at most 3.07 ns against 4.17 ns (lane and processing clocks), clock pairs at most 13.80 ns against 25 ns (SPI to processing) (`flow/report.py`, `doc/clock_reset.rst`) | dd4cff1 |
 | Fault campaign of the whole image with unchanged outputs | open (only the control block's own campaign exists) | 410 flips, no output change | b43d3f1 |
-| No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset | 298ae80 |
+| No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset | 72b9949 |
 | 90% line coverage of the RTL | met on the lines that Verilator counts (known issue 8) | 94.6% of 1,879 lines in `rtl/` (`make coverage`: top-level ci runs and the Verilator unit benches) | e0a75a5 |
 | Smoke test on the synthesized netlist | met on one case | `rank_limits` on the netlist of `make synth`: 155 passed, 0 failed, stub page guard off (`make smoke`, 9 minutes) | dd4cff1 |
 | Long simulations (`tb/top/run.sh release`) | met | every case, four drift seeds, five outage lengths and each reset alone, all with 0 failed | e0a75a5 |
@@ -92,8 +92,8 @@ found by a check or by reasoning, with its reason.
    analytical placer fails on a copy's carry cell, so the placement check
    fails with 6,670 copy cells outside their regions on seed 1. Every run is
    in `runs/pnr/record.md`.
-2. **LUT use above the estimate.** 55,781 LUT4 sites against 50,300 (commit
-   298ae80). Per unit (`runs/synthesis/record.md`, netlist of 41c0911) the
+2. **LUT use above the estimate.** 55,809 LUT4 sites against 50,300 (commit
+   72b9949). Per unit (`runs/synthesis/record.md`, netlist of 41c0911) the
    receive lanes take 10,986 against 6,000, the match engines 14,493 against
    11,200 and the ranker with the frame builder and transmit sides 9,859
    against 5,100. The seed engines, projection units and router are below
@@ -149,11 +149,11 @@ found by a check or by reasoning, with its reason.
     limit of 24 stubs per layer drops stubs. The target is met at the nominal
     pileup of 12.
 12. **CI time measured on this machine only.** `.ci/run` on a fresh clone
-    with an empty HOME passed all 13 checks in 13 minutes 22 seconds on
-    commit 298ae80, while three place-and-route runs shared the machine.
-    Whole-image synthesis with its checks is the longest group (667 s). The
-    landing before took 16 minutes 46 seconds in CI, with the control benches
-    still in the longest group.
+    with an empty environment (PATH only, empty HOME) passed all 13 checks in
+    7 minutes 55 seconds on commit 72b9949, while four place-and-route runs
+    shared the machine. Whole-image synthesis with its checks (446 s) and the
+    top-level simulations (458 s) are the longest groups. The CI figure of a
+    landing on the CI machine itself is not known here.
 13. **Window set 1 is not exercised** by any vector case, and no case sends a
     projection to an engine without a store for its unit.
 14. **Repeated code.** The projection unit and seed engine share their vote
