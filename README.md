@@ -70,7 +70,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | Fault campaign of the whole image with unchanged outputs | open (only the control block's own campaign exists) | 410 flips, no output change | b43d3f1 |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset | 72b9949 |
 | 90% line coverage of the RTL | met on the lines that Verilator counts (known issue 8) | 94.6% of 1,879 lines in `rtl/` (`make coverage`: top-level ci runs and the Verilator unit benches) | e0a75a5 |
-| Smoke test on the synthesized netlist | met on one case | `rank_limits` on the netlist of `make synth`: 155 passed, 0 failed, stub page guard off (`make smoke`, 9 minutes) | dd4cff1 |
+| Smoke test on the synthesized netlist | met on one case | `rank_limits` on the netlist of `make synth`: 155 passed, 0 failed, stub page guard off (`make smoke`, about 10 minutes) | 72b9949 |
 | Long simulations (`tb/top/run.sh release`) | met | every case, four drift seeds, five outage lengths and each reset alone, all with 0 failed | e0a75a5 |
 
 ## Known issues
