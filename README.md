@@ -61,12 +61,12 @@ older than the files around it; the run records in `runs/` say what was run.
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | 72b9949 |
 | Triplication survives synthesis | met | `check_tmr: PASS 103 triplicated groups, 3024 flip-flops in copies, 5 synchronizer groups` | 72b9949 |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
-| Fits the device | met: placed and routed at 71% of the logic cells | 59,697 logic cells, 46,114 flip-flops, 194 DP16KD, 88 MULT18X18D; timing-driven router1 done in 37 to 38 min on seeds 1 to 4 (`runs/pnr/record.md`) | dd4cff1 |
+| Fits the device | met: placed and routed at 71% of the logic cells | 59,768 logic cells, 46,258 flip-flops, 194 DP16KD, 88 MULT18X18D; timing-driven router1 done in 35 to 43 min on seeds 1 to 4 (`runs/pnr/record.md`) | 72b9949 |
 | About 50,000 LUTs (customer estimate) | not met | 55,809 LUT4 sites | 72b9949 |
 | Each unit out of context a third faster than its clock | met, the ranker by 0.004 ns | ranker 107.04 MHz and control 114.64 MHz against 107; the others 125.9 to 229.9 MHz (`runs/units/record.md`); the receive lane core again at 72b9949, 196.50 MHz against 160 | f1e66f4 |
 | Copies placed in three separate regions | open, see known issue 1 | | 05dcf8c |
-| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | met on seeds 1, 2 and 4, seed 3 misses the lane clock by 0.144 ns; hold as "no violation reported" (known issue 10) | processing 81.02, 84.45, 80.48 and 80.46 MHz, lane 123.47, 125.47, 117.97 and 126.68 MHz on seeds 1 to 4 | dd4cff1 |
-| Every clock crossing synchronized and bounded in the routed delays | met on seeds 1 to 4 | synchronizer inputs at most 3.07 ns against 4.17 ns (lane and processing clocks), clock pairs at most 13.80 ns against 25 ns (SPI to processing) (`flow/report.py`, `doc/clock_reset.rst`) | dd4cff1 |
+| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | met on seeds 1 and 4, seeds 2 and 3 miss the lane clock by 0.102 and 0.178 ns (known issue 1); hold as "no violation reported" (known issue 10) | processing 81.91, 86.50, 79.54 and 81.69 MHz, lane 123.56, 118.55, 117.50 and 123.17 MHz on seeds 1 to 4; on dd4cff1 seeds 1, 2 and 4 met | 72b9949 |
+| Every clock crossing synchronized and bounded in the routed delays | met on seeds 1 to 4 | synchronizer inputs at most 3.32 ns against 4.17 ns (lane and processing clocks), clock pairs at most 14.87 ns against 25 ns (SPI to processing) (`flow/report.py`, `doc/clock_reset.rst`) | 72b9949 |
 | Fault campaign of the whole image with unchanged outputs | open (only the control block's own campaign exists) | 410 flips, no output change | b43d3f1 |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset | 72b9949 |
 | 90% line coverage of the RTL | met on the lines that Verilator counts (known issue 8) | 94.6% of 1,879 lines in `rtl/` (`make coverage`: top-level ci runs and the Verilator unit benches) | e0a75a5 |
@@ -78,20 +78,21 @@ older than the files around it; the run records in `runs/` say what was run.
 Each item is a missed target, a failing test, a part not built or a weakness
 found by a check or by reasoning, with its reason.
 
-1. **One seed of four misses a clock, and the copy regions are not
+1. **Two seeds of four miss a clock, and the copy regions are not
    honoured.** With the block RAM and multiplier floorplan of
    `flow/block_floorplan.py` and timing-driven static placement, the netlist
-   of dd4cff1 routes on seeds 1 to 4 in about 50 minutes each. Seeds 1, 2 and
-   4 meet every clock, and seed 3 reaches 117.97 MHz on the lane clock,
-   0.144 ns short, on the right lane timer into a frame time stamp. The
-   processing clock keeps only 0.07 to 0.16 ns on seeds 1, 3 and 4, on the
-   table port state into the uncorrectable-error counter, which crosses the
-   device from the control region. On the netlist of e0a75a5 seeds 1 to 3 met
-   every clock and seed 4 missed by 5 ps. With the copy regions of
-   `flow/regions.py` the static placer does not finish legalising and the
-   analytical placer fails on a copy's carry cell, so the placement check
-   fails with 6,670 copy cells outside their regions on seed 1. Every run is
-   in `runs/pnr/record.md`.
+   of 72b9949 routes on seeds 1 to 4 in 45 to 55 minutes each. Seeds 1 and 4
+   meet every clock. Seeds 2 and 3 miss the lane clock by 0.102 and 0.178 ns
+   on a left transmit encoder's byte into its running disparity, and seed 3
+   also misses the processing clock by 0.072 ns on the table port address
+   into a far window table, which crosses the device from the control
+   region. On the netlist of dd4cff1 seeds 1, 2 and 4 met and seed 3 missed
+   the lane clock by 0.144 ns, and on that of e0a75a5 seeds 1 to 3 met. The
+   processing clock keeps 0.07 to 0.94 ns on the seeds that meet. With the
+   copy regions of `flow/regions.py` the static placer does not finish
+   legalising and the analytical placer fails on a copy's carry cell, so the
+   placement check fails with 6,778 copy cells outside their regions on
+   seed 1. Every run is in `runs/pnr/record.md`.
 2. **LUT use above the estimate.** 55,809 LUT4 sites against 50,300 (commit
    72b9949). Per unit (`runs/synthesis/record.md`, netlist of 41c0911) the
    receive lanes take 10,986 against 6,000, the match engines 14,493 against
@@ -142,8 +143,8 @@ found by a check or by reasoning, with its reason.
     for failing paths, so `flow/report.py` fails on a violation but cannot give
     a worst hold slack. It gives the shortest arrival at a register input from
     its own clock instead (0.41 ns on the processing clock and 0.60 ns on the
-    lane clock, dd4cff1 seed 1), which is before the hold time and the clock
-    skew.
+    lane clock on every seed of 72b9949), which is before the hold time and
+    the clock skew.
 11. **Efficiency at higher pileup.** At a pileup mean of 20 stubs per layer the
     model finds 0.944 of the tracks, below the 95% target, because the upstream
     limit of 24 stubs per layer drops stubs. The target is met at the nominal
@@ -176,9 +177,8 @@ found by a check or by reasoning, with its reason.
     processing tick later, offset 7 leaves 20.8 ns, which works only while
     the page count's routed crossing delay stays under 4.17 ns, and a routed
     delay of the reference lane's count above 4.17 ns would make 7 fail in a
-    third alignment. On the four routed seeds of dd4cff1 the page count
-    reaches its synchronizers in at most 3.07 ns and the receive Gray counts
-    in at most 1.87 ns. Offset 6 keeps 12.5 ns more in every
+    third alignment. On the four routed seeds of 72b9949 the page count
+    and the receive Gray counts reach their synchronizers in at most 2.80 ns. Offset 6 keeps 12.5 ns more in every
     alignment. Narrowing the register to 4 to 6 is not done, because no run
     shows 7 failing; this is derived in `doc/control.rst`.
 16. **Upsets of the output-page state simulated in a unit bench only.** The

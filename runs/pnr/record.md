@@ -560,3 +560,32 @@ Utilisation is 59,697 logic cells (71%), 46,114 flip-flops, 194 DP16KD and
 88 MULT18X18D. The placement check fails with 6,670 copy cells outside their
 regions on seed 1. The picture of seed 1 is
 `runs/pnr/placement_timing_seed1_dd4cff1.png`.
+
+### Four seeds on 72b9949 (eye search run split)
+
+The netlist of 72b9949 adds the comma position compare to each receive lane
+(55,809 LUT4 sites after synthesis, 59,768 logic cells and 46,258 flip-flops
+after packing). The same four seeds ran side by side, 5 to 7 minutes of
+annealing and 35 to 43 minutes of router1. `make pnr-seeds` passed
+(`timing met on seeds: 1 4`).
+
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| processing | 80 MHz | 81.91 MHz (+0.291 ns) | 86.50 MHz (+0.939 ns) | 79.54 MHz (-0.072 ns) | 81.69 MHz (+0.259 ns) |
+| lane | 120 MHz | 123.56 MHz (+0.240 ns) | 118.55 MHz (-0.102 ns) | 117.50 MHz (-0.178 ns) | 123.17 MHz (+0.214 ns) |
+| SPI | 20 MHz | 178.48 MHz | 184.64 MHz | 185.22 MHz | 163.16 MHz |
+| router1 | | 35.0 min | 43.4 min | 34.9 min | 35.7 min |
+
+Seeds 2 and 3 miss the lane clock on a left transmit encoder's byte into its
+running disparity (8.44 and 8.51 ns, about 6.1 ns of routing), a path that
+met on the earlier netlists, and seed 3 also misses the processing clock on
+the table port address into a far window table (12.57 ns, 10.92 ns routing).
+The receive lane core itself timed at 196.50 MHz alone
+(`runs/units/record.md`), so the misses are placement. No hold violation is
+reported, and the shortest same-clock arrivals are 0.41 ns (processing) and
+0.60 ns (lane). Every synchronizer input stays within its limit (at most
+3.32 ns against 4.17 ns, the status synchronizer on seed 1), and every clock
+pair within two destination periods (at most 14.87 ns from SPI to processing
+clock against 25 ns). The placement check fails with 6,778 copy cells outside
+their regions on seed 1. The picture of seed 1 is
+`runs/pnr/placement_timing_seed1_72b9949.png`.
