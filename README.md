@@ -177,10 +177,11 @@ found by a check or by reasoning, with its reason.
     processing tick later, offset 7 leaves 20.8 ns, which works only while
     the page count's routed crossing delay stays under 4.17 ns, and a routed
     delay of the reference lane's count above 4.17 ns would make 7 fail in a
-    third alignment. On the four routed seeds of 72b9949 the page count
-    and the receive Gray counts reach their synchronizers in at most 2.80 ns. Offset 6 keeps 12.5 ns more in every
-    alignment. Narrowing the register to 4 to 6 is not done, because no run
-    shows 7 failing; this is derived in `doc/control.rst`.
+    third alignment. On the four routed seeds of 72b9949 the page count and
+    the receive Gray counts reach their synchronizers in at most 2.80 ns.
+    Offset 6 keeps 12.5 ns more in every alignment. Narrowing the register
+    to 4 to 6 is not done, because no run shows 7 failing; this is derived in
+    `doc/control.rst`.
 16. **Upsets of the output-page state simulated in a unit bench only.** The
     lane testbench `tb_tx_flip` flips one copy of the page count in Gray
     code, the last pick, the primed flag and the count synchronizers, with
