@@ -260,7 +260,7 @@ Running
        ``cand_out``, on MISO unknown while selected, or on MISO not high
        impedance while deselected
    * - ``run.sh coverage``
-     - The ci runs without the four-state run, built with line coverage,
+     - The ci runs without the four-state run, built with line and toggle coverage,
        each writing its coverage file into ``$COVERAGE_DIR``
    * - ``run.sh netlist JSON [CASE]``
      - The synthesized netlist in place of the RTL, nominal scenario on one
@@ -288,22 +288,27 @@ Line coverage
 -------------
 
 ``make coverage`` runs ``scripts/coverage.sh``. It builds the Verilator
-testbenches with ``--coverage-line``, runs them, merges their coverage files
-with ``verilator_coverage`` and counts the lines of the files under ``rtl/``.
-A release needs at least 90.0% of these lines. The script lists the ten least
-covered files and ends with the line ``coverage: NN.N% of N lines in rtl/``.
-It fails below the threshold, on a failing run, on a bench that left no
-coverage file, on a missing tool, on a report line it cannot parse, and on an
-RTL file that holds a process but has no coverage data.
+testbenches with ``--coverage-line`` and ``--coverage-toggle``, runs them,
+merges their coverage files with ``verilator_coverage`` and counts every file
+of ``rtl/files.f``. A release needs at least 90.0% of the counted lines. The
+script lists the ten least covered files and ends with the line
+``coverage: NN.N% of N lines in M files of rtl/``. It fails below the
+threshold, on a failing run, on a bench that left no coverage file, on a
+missing tool, on a report line it cannot parse, on a file of the list with
+something to count but no coverage data, and on an RTL file with line data
+that is not in the list. It then repeats the count on two bad inputs, the
+data without ``rx_align`` and the data with every line count at zero, and
+fails unless each of them fails with its message.
 ``scripts/coverage.sh report [THRESHOLD]`` repeats only the merge and the
-count on the files of the last run.
+counts on the files of the last run. A run from an empty build folder takes
+about 13 minutes on three cores, and the report alone about 12 seconds.
 
 .. list-table:: Benches in the coverage run
    :header-rows: 1
 
    * - Bench
      - Runs
-   * - Top-level testbench (``run.sh coverage``)
+   * - Top-level testbench (``tb/top/run.sh coverage``)
      - The ci runs: nominal, ``lane_errors``, drift (seed 3), stall on
        12-event passes and the five resets on 8-event passes
    * - Router, seed engine and projection unit (``tb/core/front``)
@@ -311,78 +316,50 @@ count on the files of the last run.
    * - Match engine, ranker and frame builder (``tb/core/back``,
        ``SIM=verilator``)
      - All cases, the stub and window upset runs and the late-window run
-   * - Lane codec (``tb/lane/tb_codec.sv``)
-     - The lane vectors, built here in Verilator. It is the only bench that
-       instantiates ``enc_8b10b``, which the image does not use
+   * - Control block (``tb/control/run.sh coverage``)
+     - ``tb_sequencer``, ``tb_spi`` and ``tb_tmr_flip`` without a break mode
+   * - Lanes (``tb/lane/run.sh coverage``)
+     - ``tb_codec``, ``tb_rx_lane`` at 0 ps and at 1400 ps with -3 ppm, the
+       lane reset at ``TAP_STEP`` 8, and ``tb_tx_flip``
+   * - Clock generation (``sim/ecp5/tests/clocking_tb.sv``)
+     - The whole bench
 
-The four-state runs, the control and clocking benches and the other lane
-benches run in Icarus and are not included, nor are the lane equivalence
-benches, which compare against a copy of the lanes at another revision.
+The control, lane and clocking benches are written for Icarus and are built
+here in Verilator as they are. ``tb_tx_side`` and ``tb_ram_crossing`` are left
+out, because under Verilator they report wrong words that Icarus does not
+(``runs/simulation/coverage.md``). The four-state runs and the lane
+equivalence benches are not included either.
 
-Verilator places line points in processes only, that is in ``always`` and
-``initial`` blocks and the branches inside them. Continuous assignments,
-instances and package functions carry no points, so the 16 files that hold
-nothing else (the packages, the voters, the trees, ``extender_core``,
-``rx_lane``, ``tx_side`` and a few more, listed by the script) do not enter
-the figure. The files under ``sim/`` and ``tb/`` are excluded by
-``scripts/coverage.vlt`` and by the count. A line is hit when all points on it
-ran at least once, summed over all instances and benches. Functions that are
-evaluated only at elaboration, such as the CRC and SECDED masks, count as
-missed lines.
+Counting rules
+~~~~~~~~~~~~~~
 
-.. list-table:: Coverage at a9d45e2
-   :header-rows: 1
+Verilator places line points in processes only, so a file is counted in
+three kinds of line.
 
-   * - File
-     - Lines
-     - Hit
-     - Line %
-   * - ``rtl/core/back_secded.sv``
-     - 12
-     - 4
-     - 33.3
-   * - ``rtl/core/frame_builder.sv``
-     - 52
-     - 28
-     - 53.8
-   * - ``rtl/control/table_port.sv``
-     - 93
-     - 51
-     - 54.8
-   * - ``rtl/control/control_regs.sv``
-     - 46
-     - 29
-     - 63.0
-   * - ``rtl/control/counter_tmr.sv``
-     - 4
-     - 3
-     - 75.0
-   * - ``rtl/top/clocking.sv``
-     - 41
-     - 39
-     - 95.1
-   * - ``rtl/lane/rx_align.sv``
-     - 124
-     - 119
-     - 96.0
-   * - ``rtl/control/sequencer_copy.sv``
-     - 77
-     - 76
-     - 98.7
-   * - The other files with line points (32 files)
-     - 1423
-     - 1423
-     - 100.0
-   * - All of ``rtl/`` (40 files)
-     - 1872
-     - 1772
-     - 94.7
+* A line in a process is counted as before. It is hit when every point on it
+  ran at least once, summed over all instances and benches. Functions that
+  are evaluated only at elaboration, such as the CRC and SECDED masks, count
+  as missed lines.
+* A continuous assignment is one line at its ``assign``. It is hit when one
+  bit of a signal on its left side rose and fell during the runs, from the
+  toggle points of that signal in the module. A target without toggle points
+  (Verilator skips signals wider than 256 bits) is counted as missed and
+  named in the report.
+* In a file with neither processes nor assignments (the voters' wrappers, the
+  trees, ``rx_lane``, ``tx_side`` and ``dec_8b10b``), every signal of the
+  module is one line, hit when one of its bits rose and fell.
 
-The missed lines in ``back_secded`` and ``frame_builder`` are the
-elaboration-time mask functions. Those in ``table_port`` and ``control_regs``
-are the SPI table writes and most register reads, which no bench performs.
-The run took 18 minutes on the shared machine, most of it in the
-Verilator builds.
+Instances are not counted, since the lines of the instantiated module are.
+Packages stay outside the figure. Their types and constants have nothing to
+run, and their functions are inlined by Verilator into the lines that call
+them. The line figure is taken from the line and branch points alone, because
+lcov output would place every toggle point on the line that declares its
+signal.
+
+The top-level build of ``tb/top/run.sh coverage`` must have
+``--coverage-toggle`` as well, or the count stops with
+``no toggle data for rtl/core/extender_core.sv``. The result is in
+``runs/simulation/coverage.md``.
 
 Netlist smoke test
 ------------------

@@ -7,6 +7,27 @@ mkdir -p $out
 sources=$(cat tb/control/sources.f)
 status=0
 
+# COVERAGE
+# The passing runs again, built in Verilator with the flags of scripts/coverage.sh.
+if [ "${1:-}" = coverage ]; then
+  : "${COVERAGE_DIR:?COVERAGE_DIR must name the folder for the coverage files}"
+  out=build/control/coverage
+  mkdir -p $out
+  for test in tb_sequencer tb_spi tb_tmr_flip; do
+    if verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+         ${VERILATOR_FLAGS:-} --top-module $test -Itb/control -Mdir $out/$test $sources \
+         rtl/common/ram_tdp.sv tb/control/$test.sv > $out/$test.build.log 2>&1 &&
+       timeout 600 $out/$test/V$test +verilator+coverage+file+$COVERAGE_DIR/control_$test.dat \
+         > $out/$test.log 2>&1 &&
+       grep -q '^PASS' $out/$test.log && ! grep -q '^FAIL' $out/$test.log; then
+      grep '^PASS' $out/$test.log
+    else
+      echo "FAIL $test (see $out)"; status=1
+    fi
+  done
+  exit $status
+fi
+
 verilator --lint-only -Wall rtl/control/lint.vlt $sources --top-module control || status=1
 
 run() {

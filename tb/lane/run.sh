@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Lane unit checks: lint, testbenches, checks on bad inputs, unit synthesis and timing.
-# Usage: tb/lane/run.sh [lint|sim|bad|timing|all|equiv [REVISION]]
+# Usage: tb/lane/run.sh [lint|sim|bad|timing|all|equiv [REVISION]|coverage]
 set -u
 cd "$(dirname "$0")/../.."
 out=${LANE_BUILD:-build/lane}
@@ -154,6 +154,41 @@ equiv() {
   expect_fail bad_equiv_tx "$out/equiv/tx0/Vtb_tx_equiv" +ticks=20000 +plant=5000
 }
 
+# The sim benches again in Verilator, with the flags of scripts/coverage.sh, each run
+# writing its own coverage file. tb_tx_side and tb_ram_crossing are left out, because
+# under Verilator they report wrong words that Icarus does not (see the coverage record).
+coverage() {
+  : "${COVERAGE_DIR:?COVERAGE_DIR must name the folder for the coverage files}"
+  local cov=$out/coverage vectors=$out/coverage/vectors
+  local verilate="verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps ${VERILATOR_FLAGS:-}"
+  mkdir -p "$cov"
+  python3 tb/lane/lane_vectors.py "$vectors" > "$cov/vectors.log" 2>&1 || {
+    echo "FAIL  coverage vectors (see $cov/vectors.log)"; failures=$((failures + 1)); return; }
+
+  local bench
+  for bench in codec rx_lane rx_lane_step8 tx_flip; do
+    case $bench in
+      codec)         set -- --top-module tb_codec rtl/lane/lane_pkg.sv rtl/lane/crc8.sv rtl/lane/enc_8b10b.sv \
+                       rtl/lane/dec_8b10b_table.sv rtl/lane/dec_8b10b_resolve.sv rtl/lane/dec_8b10b.sv tb/lane/tb_codec.sv ;;
+      rx_lane)       set -- --top-module tb_rx_lane $common $lane $models tb/lane/tb_rx_lane.sv ;;
+      rx_lane_step8) set -- --top-module tb_rx_lane -GTAP_STEP=8 $common $lane $models tb/lane/tb_rx_lane.sv ;;
+      tx_flip)       set -- --top-module tb_tx_flip rtl/common/extender_pkg.sv $common $lane \
+                       rtl/core/frame_builder.sv tb/lane/tb_tx_flip.sv ;;
+    esac
+    $verilate -Mdir "$cov/$bench" -o bench "$@" > "$cov/$bench.build.log" 2>&1 || {
+      echo "FAIL  coverage build $bench (see $cov/$bench.build.log)"; failures=$((failures + 1)); }
+  done
+
+  local file=+verilator+coverage+file+$COVERAGE_DIR
+  expect_pass cov_codec "$cov/codec/bench" +vectors="$vectors" $file/lane_codec.dat
+  expect_pass cov_rx_phase0 "$cov/rx_lane/bench" +vectors="$vectors" +phase_ps=0 $file/lane_rx_phase0.dat
+  expect_pass cov_rx_phase1400_drift-3 "$cov/rx_lane/bench" +vectors="$vectors" +phase_ps=1400 +drift_ppm=-3 \
+    $file/lane_rx_phase1400.dat
+  expect_pass cov_rx_reset "$cov/rx_lane_step8/bench" +vectors="$vectors" +phase_ps=350 +reset_frame=60 \
+    $file/lane_rx_reset.dat
+  expect_pass cov_tx_flip "$cov/tx_flip/bench" $file/lane_tx_flip.dat
+}
+
 case "${1:-all}" in
   lint) lint ;;
   sim) sim ;;
@@ -161,7 +196,8 @@ case "${1:-all}" in
   timing) timing ;;
   all) lint; sim; bad; timing ;;
   equiv) equiv "${2:-}" ;;
-  *) echo "usage: $0 [lint|sim|bad|timing|all|equiv [REVISION]]"; exit 2 ;;
+  coverage) coverage ;;
+  *) echo "usage: $0 [lint|sim|bad|timing|all|equiv [REVISION]|coverage]"; exit 2 ;;
 esac
 
 if [ "$failures" -ne 0 ]; then

@@ -119,7 +119,7 @@ case "${1:-ci}" in
     # The ci runs without the four-state run, each writing its own coverage file.
     out=${COVERAGE_DIR:?COVERAGE_DIR must name the folder for the coverage files}
     mkdir -p "$out"
-    $verilate --coverage-line scripts/coverage.vlt --top-module tb_extender -Mdir $build/coverage \
+    $verilate --coverage-line --coverage-toggle scripts/coverage.vlt --top-module tb_extender -Mdir $build/coverage \
       $(rtl_files) $components $top > $build/coverage.log 2>&1 || { tail -40 $build/coverage.log; exit 1; }
     sim=$build/coverage/Vtb_extender
     file=+verilator+coverage+file+$out
