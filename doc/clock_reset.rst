@@ -195,10 +195,29 @@ Clock domain crossings
      - any, crystal or processing
      - two-flop synchronizer per level signal
      - levels only, held far longer than three destination periods
-   * - Reference strobe of the right side
-     - lane (left), lane (right) and processing
+   * - Reference lane number and load permission
+     - processing, lane (each side)
+     - six bits from the triplicated choice, one copy per chain through
+       three voted two-flop chains, taken after two equal samples
+     - quasi-static. The number changes only when the reference is lost, and
+       a tick in which its bits cross at different edges is not used.
+   * - Reference strobe and frame counter mark
+     - lane (one side), lane (other side)
      - pulse stretched to a level toggle and passed through two flip-flops
-     - one destination tick of uncertainty, accepted by the phase comparison
+       (``strobe_sync``). The toggle is not reset, and the output is held off
+       for three ticks after a destination reset.
+     - three destination ticks on the shared lane clock, two to three in
+       general. One tick of uncertainty is accepted by the frame counter
+       compare.
+   * - Transmit side loaded
+     - lane (one side), lane (other side)
+     - registered on its own clock, two-flop synchronizer
+     - level
+   * - Aligned flag of every receive lane, transmit sides loaded
+     - lane (each side), processing
+     - registered on its own lane clock, two-flop synchronizer
+     - levels. The reference choice needs two equal ticks before it acts on
+       a lost lane.
    * - Reset release
      - any, each domain
      - ``reset_sync``, three flip-flops
@@ -298,5 +317,8 @@ any other net. The release is still launched by the domain clock.
        clock runs only during a transfer
 
 The lane resets must also drive the RST inputs of IDDRX2F and ODDRX2F, so the
-gearing restarts with the lane logic after a switch. What a reset of one
+gearing restarts with the lane logic after a switch. The source toggle of
+each ``strobe_sync`` is the one lane register without a reset. It starts from
+its initial value at configuration, and a lane reset leaves it as it is, so
+the reset of one side never sends a pulse to the other. What a reset of one
 domain does at the ports is given in the specification (section Resets).

@@ -38,8 +38,8 @@ against its two peers every tick and computes its own next state and strobes.
    * - ``valid_history``
      - 7
      - bit j is the valid flag of event ``event_number - j``
-   * - ``mismatch_run``, ``reload_pending``, ``window_hit``
-     - 4
+   * - ``mismatch_run``, ``reload_pending``, ``window_hit``, ``frame_heard``
+     - 5
      - phase compare
    * - ``seq_last``, ``armed``
      - 3
@@ -64,7 +64,8 @@ Phase load and compare
 
 The reference lane gives ``ref_seq``, already synchronized, and ``ref_head``.
 A frame is seen on the tick where ``ref_seq`` differs from its value one tick
-earlier, and ``ref_head`` is sampled on that tick. With ``t0`` that tick, the
+earlier, except on a ``ref_switch`` tick, and ``ref_head`` is sampled on that
+tick. With ``t0`` that tick, the
 load sets the phase so that router tick 0 arrives at the leaves at
 ``t0 + PHASE_OFFSET``, and the router event gets the frame's BX. Later events
 step the BX by 20 modulo 3564. The sequencer logic works for ``PHASE_OFFSET``
@@ -81,7 +82,7 @@ therefore holds only 4 to 7 (see Register file).
 
 The margin also depends on where the reference lane's frame falls against the
 two clocks, which the board sets with the lane's delay. The Gray count of
-lane 0 changes on a lane edge, and the processing edge that first samples it
+the reference lane changes on a lane edge, and the processing edge that first samples it
 comes 0, 4.17 or 8.33 ns later. The transmit frame counter is loaded from the
 frame strobe, which the receiver keeps at a fixed distance from the pin, while
 the Gray count changes one or two lane ticks before the strobe depending on
@@ -141,9 +142,12 @@ at 6. Offset 6 keeps a further processing tick in every row.
 Once loaded, a frame is expected on the tick where ``phase`` equals
 ``(TREE_DEPTH - PHASE_OFFSET) mod 40``. A frame seen up to one tick before or
 after that tick is accepted. Two ticks after the expected tick the verdict is
-taken once per frame period: no frame inside the window is a mismatch, which
-is counted. A late or early frame therefore counts the same as a missing
-frame. Only three consecutive mismatches force a reload. The timing is compared
+taken once per frame period. A hit clears ``mismatch_run``. A period with a
+frame (``frame_heard``) but none inside the window is a mismatch, which is
+counted. A period without any frame leaves ``mismatch_run`` as it is, so a
+reference lane that stops, or whose side is in lane reset, holds the phase
+until the reference moves to another lane. Only three consecutive mismatches
+force a reload. The timing is compared
 whatever ``frame_ok`` says, because the strobe position does not depend on the
 frame content.
 
@@ -157,6 +161,43 @@ tolerance.
 The first tick after a processing reset only samples ``ref_seq``. A frame
 arriving on that tick cannot be told from a stale sequence value and is
 ignored.
+
+Reference lane
+~~~~~~~~~~~~~~
+
+``reference_select`` sits beside the control block in the top level and
+chooses the reference lane by the rule of the specification. It reads the lane
+enables of ``cfg`` and the aligned flag of every lane, which each side
+registers on its lane clock and sends through the lane status synchronizer. Its
+state is a ``tmr_reg`` of six bits (``choice``), the lane number and a flag that
+the lane was unusable on the previous tick, so a flag that drops for one tick
+after an upset in its register or synchronizer never moves the reference.
+
+.. list-table:: reference_select ports
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``lane_enable``, ``lane_aligned``, ``phase_loaded``
+     - inputs of the choice, all in the processing domain
+   * - ``mb_seq``, ``mb_head``
+     - frame count and head word of every lane
+   * - ``ref_seq``, ``ref_head``
+     - the chosen lane's count and head word, to the sequencer
+   * - ``ref_switch``
+     - high in a tick in which the mux shows another lane than in the tick
+       before
+   * - ``ref_lane``, ``ref_lane_copy``
+     - voted lane number for the router, and one copy per chain for the two
+       transmit sides
+
+The mux is an AND-OR over a registered one-hot select, two LUT levels in front
+of the sequencer copies, and it follows the choice one tick later.
+``ref_switch`` is high whenever the select differs from its value one tick
+earlier. This covers a change of lane, and also both ticks of an upset in the
+select, which would otherwise show the OR of two lanes' counts and head words
+and could load the phase on a false orbit marker. An upset in the copy of the
+previous select masks one tick of frames, which is at most one missing frame.
 
 Distribution trees
 ~~~~~~~~~~~~~~~~~~
@@ -356,9 +397,12 @@ Protected state
    * - Register
      - Clock
      - Protection
-   * - sequencer state (41 bits)
+   * - sequencer state (42 bits)
      - processing
      - three kept copies with own logic
+   * - reference lane choice (6 bits)
+     - processing
+     - ``tmr_reg``
    * - clock monitor state (26 bits)
      - crystal
      - three kept copies with own logic

@@ -9,9 +9,11 @@ Findings T1 to T6 were found by the top-level testbench and the first
 whole-image synthesis, and they changed the design.
 Findings C1 to C6 are cases from a second review of the plan. Findings V1 to
 V4 come from a review of the output hand-over through block RAM, which
-replaced the flip-flop pages of S2. Each row names
-the test or run that covers it; where that test is not yet built the row says
-so.
+replaced the flip-flop pages of S2. Findings L1 to L9 come from working the
+loss of one input lane through the design, and from the runs of the fix. Each
+row names the test or run that covers it; where that test is not yet built
+the row says so. The top-level scenarios ``lane_loss`` are written against
+``interface.rst`` (output when an input lane is lost).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -270,3 +272,102 @@ so.
        ``page_counter`` in the start tick, between the start and the first
        chunk, during the chunks and just after a pick, and compares the lanes
        and the page port with an undisturbed twin.
+   * - L1
+     - high
+     - Lane 0 disabled in LANE_EN, or without signal, from power-up. The
+       sequencer and both transmit frame counters waited for lane 0's frames,
+       so the phase never loaded and every frame left invalid.
+     - The reference is the lowest-numbered enabled and aligned lane, chosen
+       in the processing domain and held in a triplicated register. Each
+       transmit side takes that lane's strobe from its own side or across
+       from the other side, three lane ticks late on both paths.
+     - Control testbench ``tb_reference``. Top-level scenario ``lane_loss``
+       with lane 0 disabled from power-up, not yet built: every event valid
+       and equal to the model without lane 0's stubs, latency as in
+       ``nominal``.
+   * - L2
+     - high
+     - Lane 0 stops in mid-traffic. Every missing frame was a mismatch, the
+       third set a reload at the first orbit marker of the realigned lane 0
+       (about 50 us later), which marked the events in flight invalid on all
+       lanes, and both transmit sides dropped their load and sent invalid
+       frames until lane 0 was back.
+     - A frame period without any reference frame holds the phase and the
+       frame counters and keeps the mismatch count. The reference moves to
+       the lowest usable lane once the stopped lane has lost its alignment.
+     - ``tb_sequencer`` (five missing frames across an orbit marker,
+       ``+break=hold`` must fail), lane testbench ``tb_tx_peer``. Top-level
+       scenario ``lane_loss`` with lane 0 stopped and restored, not yet
+       built: no invalid frame, no PHASE_MISMATCH or FRAME_COUNTER_MISMATCH
+       count, lane errors only for lane 0.
+   * - L3
+     - high
+     - Reset of the left lanes alone. The right transmit side followed lane 0
+       across the sides and went invalid from the third missing strobe, and
+       the forced phase reload cost five events on all eight lanes.
+     - Missing frames hold, the reference moves to lane 12, and the left
+       transmit side leaving its reset takes the right side's frame count
+       from its mark.
+     - ``tb_tx_peer`` (left reset with the reference silent). Top-level
+       scenario ``lane_loss`` with a left reset, not yet built: lanes 4 to 7
+       unaffected, lanes 0 to 3 valid from 1 us after the reset ends, events
+       without the stubs of lanes 0 to 11 until they realign.
+   * - L4
+     - medium
+     - Reset of the right lanes alone. The right transmit side was held in
+       reset until the right lane timer had taken the left count again, up
+       to 8.5 us after the reset, so its four lanes lost up to 17 events.
+     - The right side no longer waits for its timer, whose stamps are not
+       measurements in that time anyway, and it loads from the left side's
+       mark.
+     - ``tb_tx_peer`` (right reset with the reference one tick late, the
+       count must follow the left side). Top-level scenario ``lane_loss``
+       with a right reset, not yet built.
+   * - L5
+     - medium
+     - ``strobe_sync`` around a reset of either side. A destination reset
+       cleared the chain while the source toggle was high, and a source
+       reset cleared a high toggle, and each gave one false pulse. A
+       transmit side loaded on it at a random count or counted a mismatch,
+       and the right lane timer could take a wrong count.
+     - The output is held low for three ticks after a destination reset, and
+       the toggle has an initial value and no reset.
+     - ``tb_tx_peer``, which failed on the right reset step (count 36 against
+       29) before the change, and with ``+break=clear``, which clears the
+       toggle at the left reset, must fail.
+   * - L6
+     - medium
+     - On a change of reference lane the mux shows another lane's frame count
+       and head word. The sequencer took that as a frame, and before the
+       load as an orbit-marker frame, which loads the phase on a wrong tick.
+       An upset in the one-hot select does the same for two ticks.
+     - ``ref_switch`` is high in every tick in which the select differs from
+       the tick before, and the sequencer only samples the count then.
+     - ``tb_sequencer`` (``+break=switch`` must fail), ``tb_reference``
+       (change of lane, and an upset forced into the select).
+   * - L7
+     - medium
+     - Lanes align in no fixed order. The transmit sides loaded from the
+       first lane to align while the phase loaded from lane 0, so the page
+       margin of ``control.rst`` shifted by a lane tick. The top-level run
+       with ``PHASE_OFFSET`` forced to 8 passed where it must fail.
+     - The transmit sides receive no reference strobe until every enabled
+       lane is aligned or the phase is loaded.
+     - ``tb_reference`` (load permission); top-level ci run with the offset
+       forced to 8, which fails again.
+   * - L8
+     - low
+     - Status bit 2 and STATUS bit 3 ANDed the aligned flags of all 24 lanes,
+       so a lane disabled for lack of signal kept them low for good, against
+       the register map, and a host waiting for them never started.
+     - Only enabled lanes count. Both transmit sides must also be loaded.
+     - Top-level scenario ``lane_loss`` with lane 0 disabled from power-up,
+       not yet built.
+   * - L9
+     - low
+     - A reference change onto a lane more than one lane tick away at the
+       pins, or a reference lane that sends noise with stray commas before it
+       loses its alignment, gives mismatches, and three reload the phase.
+     - None. The lanes come from one upstream clock, and the rule is given in
+       the specification.
+     - Not tested.

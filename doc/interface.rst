@@ -54,8 +54,9 @@ Ports
      - out
      - 4
      - LVCMOS33
-     - bit 0 bunch clock present and in use, bit 1 phase loaded, bit 2 all
-       lanes aligned, bit 3 error seen
+     - bit 0 bunch clock present and in use, bit 1 phase loaded, bit 2 every
+       enabled input lane aligned and both transmit sides loaded, bit 3 error
+       seen
 
 An LVDS port is named by its true pin. The complement pin of the pair is
 implied by the LVDS I/O type and is not a port of the RTL. Pin numbers and
@@ -109,8 +110,9 @@ Output frame header
    * - 7:0
      - CRC-8
 
-The latency stamp is the lane-clock count from the reference lane's first stub
-character to the frame's scheduled first payload character, plus the constant
+The latency stamp is the lane-clock count from the first stub character of the
+reference lane (``specification.rst``, reference lane) to the frame's
+scheduled first payload character, plus the constant
 depth of the encoder, gearbox and ODDRX2F. It is a measurement, not a model
 quantity, so the testbench masks the stamp and checks it against its own pin
 measurement to one lane tick, and checks the CRC-8 of every frame itself.
@@ -118,46 +120,74 @@ A reset of either lane-clock side restarts the 10-bit lane timers in which
 stamps are counted, and the right side takes the left side's count again at
 the next wrap of the left timer (8.5 us). Stamps of the events in flight at
 such a reset and of the 8.5 us after it are therefore not measurements and are
-not checked. An event whose reference lane frame was refused by the router has
-no start time and carries stamp 0.
+not checked. After a change of reference the stamps count from the new
+reference lane. An event whose reference lane frame was refused by the router
+has no start time and carries stamp 0.
 
-Output after a lane reset
--------------------------
+Output when an input lane is lost
+---------------------------------
 
-A reset of one lane-clock side costs output frames until that side has
-realigned, which takes about 50 us with the default eye search. Lane 0 is the
-reference lane and sits on the left side. Its frame strobe drives the phase
-compare of the sequencer and the frame counter of the right transmit side, so a
-reset of the left side reaches the right side as well. Both count every missing
-reference frame as a mismatch, and the three-mismatch rule of the
-specification forces a reload of each.
+An input lane is lost when it is disabled in LANE_EN, when its line stops, or
+while its side is in lane reset and until that side has realigned, which
+takes about 50 us with the default eye search. A lost lane never stops the
+output. Every event is sent as a valid frame on all eight lanes and equals the
+model's output for the same input frames without the lost lane's frame (its
+stubs are missing and the router counts a lane error for it). The latency
+stays the same. Frames are lost only on the transmit side of a side in lane
+reset.
 
-.. list-table:: Frames lost to a lane reset
+.. list-table:: Outcome of a lost input lane
    :header-rows: 1
 
-   * - Frames
-     - Left side reset
-     - Right side reset
-   * - Output frames of the reset side, from the frame on the wire at the
-       reset until the side has realigned
-     - lanes 0 to 3, cut or invalid
-     - lanes 4 to 7, cut or invalid
-   * - Events whose input frames reach the reset side before it has realigned
-     - sent without the stubs of lanes 0 to 11, lane errors counted
-     - sent without the stubs of lanes 12 to 23, lane errors counted
-   * - Output frames of the other side
-     - invalid from the third missing reference frame until lane 0 has
-       realigned
-     - none
-   * - Events in flight at the forced phase reload, which takes place at the
-       first orbit marker that the realigned lane 0 receives
-     - invalid on every lane
-     - none
+   * - Case
+     - Output
+     - Reference lane
+   * - A lane other than the reference is disabled or stops
+     - unchanged
+     - unchanged
+   * - The reference lane is disabled
+     - unchanged
+     - the lowest-numbered enabled and aligned lane, two processing ticks
+       after the write takes effect
+   * - The reference lane stops
+     - unchanged, its missing frames are neither hits nor mismatches
+     - the lowest-numbered enabled and aligned lane, once the stopped lane has
+       lost its alignment (four bad frames, about 5 us)
+   * - Lane 0 is disabled from power-up
+     - unchanged
+     - the lowest-numbered enabled and aligned lane loads the phase and the
+       frame counters
+   * - Lane 0 is enabled but has no signal from power-up
+     - valid from the phase load on, status bit 2 stays low
+     - the lowest-numbered aligned lane loads the phase at its first orbit
+       marker, and the frame counters load from it after that
+   * - A stopped or disabled lane returns
+     - its frames are routed again once it is aligned and enabled
+     - unchanged, the returning lane does not take over
+   * - Lane reset of the left side
+     - lanes 0 to 3 cut or invalid from the frame on the wire at the reset
+       until 1 us after the reset ends, lanes 4 to 7 unchanged
+     - the lowest-numbered usable lane of the right side (lane 12) if the
+       reference was on the left side
+   * - Lane reset of the right side
+     - lanes 4 to 7 cut or invalid from the frame on the wire at the reset
+       until 1 us after the reset ends, lanes 0 to 3 unchanged
+     - the lowest-numbered usable lane (lane 0) if the reference was on the
+       right side
 
-Every other frame is sent as usual. A frame cut by the reset reaches the
-receiver as a line code or CRC error. The clocks run on through a lane reset,
-so the reload finds the phase where it was, and the orbit-marker event and the
-events after it are valid on every lane.
+After a lane reset the side's frame counter is loaded from the other side's
+counter, so its frames start on the same lane tick as before the reset. A
+frame that starts more than 1 us after the reset ends is valid. No case in the
+table counts a phase mismatch or a frame counter mismatch, and no case reloads
+the phase.
+
+The reference lane keeps its timing role only as long as the lanes reach the
+pins within one lane tick (8.33 ns) of each other (``specification.rst``,
+reference lane). A frame that does arrive on the reference lane but outside
+the compare window is a mismatch, so a reference lane that delivers noise with
+stray commas can still force a phase reload before it loses its alignment. The
+reload then takes place at the next orbit marker of the new reference and
+marks the events in flight invalid on every lane.
 
 SPI protocol
 ------------
@@ -241,7 +271,8 @@ their defaults by the board reset only.
      - R
      -
      - bit 0 bunch clock present, bit 1 running on crystal, bit 2 phase
-       loaded, bit 3 all enabled lanes aligned
+       loaded, bit 3 every enabled input lane aligned and both transmit sides
+       loaded
    * - 0x02
      - CONTROL
      - RW
@@ -266,7 +297,7 @@ their defaults by the board reset only.
      - LANE_EN_LO
      - RW
      - 0xFFFF
-     - enable of input lanes 15 to 0
+     - enable of input lanes 15 to 0, a disabled lane is never the reference
    * - 0x07
      - LANE_EN_HI
      - RW
@@ -296,7 +327,8 @@ their defaults by the board reset only.
      - PHASE_MISMATCH
      - R
      -
-     - reference strobe mismatches
+     - reference frame periods with a frame outside the compare window and
+       none inside
    * - 0x12
      - LANE_ERRORS
      - R
@@ -306,7 +338,8 @@ their defaults by the board reset only.
      - FRAME_COUNTER_MISMATCH
      - R
      -
-     - transmit frame counter mismatches, both sides
+     - transmit frame counter mismatches, both sides, counted as
+       PHASE_MISMATCH is
    * - 0x14
      - ECC_CORRECTED
      - R

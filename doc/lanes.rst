@@ -127,14 +127,26 @@ bits of K28.5 are handed to ODDRX2F.
 
    * - Case
      - Action
-   * - Not loaded, reference strobe seen
+   * - Not loaded, other side loaded, its mark seen
+     - count loaded so that it equals the other side's count
+   * - Not loaded, other side not loaded, reference strobe seen
      - count loaded so that count 0 falls ``TX_FRAME_OFFSET`` ticks after the strobe
    * - Loaded, strobe within one tick of its expected count
      - accepted, mismatch count cleared
-   * - Loaded, no strobe within one tick of the expected count
+   * - Loaded, strobes in the frame period but none within one tick
      - ``mismatch_pulse``, mismatch count raised
+   * - Loaded, no strobe in the frame period
+     - nothing, the mismatch count is kept
    * - Third mismatch in a row
-     - loaded flag cleared, so the next strobe loads the counter again
+     - loaded flag cleared, so the next strobe or mark loads the counter again
+
+A frame period ends one tick after the expected count, so a single strobe two
+ticks late falls into the next period and counts as a missing strobe, while a
+lasting shift is counted from its second frame. The other side's mark is
+``mark`` at count ``EXPECTED - 3`` (5 at the top level), and it reaches this
+side through ``strobe_sync`` at its own expected count. The other side's
+loaded flag is registered on its lane clock and crosses through two
+flip-flops.
 
 The counter runs on while it is not loaded, so frames keep their 240-bit
 spacing and are sent invalid. A load moves the frame boundary once and the
@@ -199,14 +211,23 @@ Side timing
    * - ``locked``
      - follower has taken the leader's count (always 1 on the leader)
 
-The left side is the leader (``FOLLOWER`` 0). The right side loads 3 on the
+The left side is the leader (``FOLLOWER`` 0). The right side loads 4 on the
 first mark it receives, which leaves it equal to the left count or one behind,
-and afterwards applies the same three-mismatch rule as the frame counter, so a
-reset of the left side alone is followed within three marks (about 26 us).
+and a later mark off by more than one tick from a restarted leader is taken at
+once, so a reset of the left side alone is followed at the next wrap of the
+left timer (8.5 us). The right transmit side runs while its timer is not
+locked, and its stamps are then not measurements.
+
 ``strobe_sync`` is a toggle synchronizer whose output comes two to three
 destination ticks after its input, and exactly three on the shared lane clock
-of this build. The reference strobe for the right side goes through one, so
-the right side uses ``TX_FRAME_OFFSET`` minus 3 (52).
+of this build. After a destination reset its output is held low for three
+ticks, because the cleared chain would otherwise show a toggle that is
+already high as a pulse. The toggle has an initial value and no reset, since
+clearing it in a source reset would send a pulse whenever it was high. ``side_reference`` takes the reference lane number
+from the processing domain, selects that lane's frame strobe when the lane is
+on its own side and delays it by three ticks, and otherwise takes the other
+side's selected strobe through ``strobe_sync``. Both sides therefore use
+``TX_FRAME_OFFSET`` minus 3 (52).
 
 Latencies
 ---------
@@ -338,7 +359,11 @@ counter load. The frame stretched by a load reads its page for up to 47 more
 ticks, and a rewrite of that page would reach the reference at once and the
 design a few ticks later, so their running disparity would differ from there
 on. That frame is lost at the receiver with either design. The last runs,
-both units against d9e6dff, found no difference.
+both units against d9e6dff, found no difference. Since then the transmit side
+holds its frame counter through periods without a strobe and takes its load
+from the other side's mark, so it answers the strobe gaps of this stream
+differently from d9e6dff by design. The comparison was not run after that
+change.
 
 Testbenches
 -----------
@@ -362,8 +387,15 @@ unit timing (``all``). The reference vectors come from the line-code and CRC mod
    * - ``tb_tx_side``
      - both sides at different clock phases, commas exactly 240 bits apart on
        all eight lanes, CRC, lane field, payload and stamp of every frame,
-       one-tick strobe jitter, a single late strobe, three mismatches and the
+       one-tick strobe jitter, a single early strobe, three mismatches and the
        reload, stale pages, follower lane time, and a loopback into ``rx_lane``
+   * - ``tb_tx_peer``
+     - two sides on one lane clock linked as in the top level: ten frame
+       periods without strobes change nothing, a side leaving its reset with
+       the reference silent takes the other side's count, and a side leaving
+       its reset with the reference one tick late still takes the other
+       side's count. ``+break=peer`` cuts the link and ``+break=hold`` sends
+       the strobes three ticks late, and both must fail (``bad``).
    * - ``tb_tx_flip``
      - the frame builder feeding both sides, next to an undisturbed twin, with
        one copy of ``seq_last``, ``primed``, each count synchronizer stage and

@@ -361,7 +361,11 @@ One command rewrites the tables and every case from the repository root:
 The tests check that the committed tables and cases equal a fresh run, replay
 every ``frames_in.txt`` through the model against ``frames_out.txt``, and
 cover formats, arithmetic against the true helix, SECDED, CRC-8, 8b/10b and
-each truncation rule. They need numpy and pytest and take about 15 s:
+each truncation rule. ``test_lane_loss`` checks that a lane disabled in
+LANE_EN and a lane whose frame carries a line code violation give the same
+output, which is the model's output for an input lane lost in any way
+(``interface.rst``, output when an input lane is lost). They need numpy and
+pytest and take about 15 s:
 
 .. code-block:: sh
 

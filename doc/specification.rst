@@ -326,8 +326,8 @@ to the first payload bit. The top-level testbench measures 3.553 us on the pins
 transmit frame counter, which is loaded once from the reference lane frame
 strobe, so the latency is a constant of the design and every event sees the
 same value. The crossings on the path add at most one lane tick of uncertainty
-when a side is aligned, well inside one bunch clock. Lane 0 is the reference
-lane.
+when a side is aligned, well inside one bunch clock. The reference lane is
+lane 0 unless it is disabled or not aligned (see Reference lane).
 
 Router
 ------
@@ -621,6 +621,40 @@ stops, so tables and configuration are kept, and every frame sent meanwhile is
 invalid. When PLL_BX has been locked for ``HOLDOFF`` crystal periods the
 monitor selects it again, and the lanes are reset and realigned.
 
+Reference lane
+~~~~~~~~~~~~~~
+
+One input lane is the timing reference of the sequencer and of both transmit
+frame counters, and its frame gives the event's start time for the latency
+stamp. A lane is usable as the reference when it is enabled in LANE_EN and
+aligned. While the phase is not loaded, the reference is the lowest-numbered
+usable lane, so it is lane 0 in normal operation. Once the phase is loaded,
+the reference stays where it is as long as it is usable, and a lower-numbered
+lane that becomes usable again does not take over. When the reference has not
+been usable for two consecutive processing ticks, the lowest-numbered usable
+lane becomes the reference. With no usable lane the reference is kept.
+
+A change of reference never loads the phase or a frame counter. In the tick of
+the change the sequencer only samples the new lane's frame count, and from then
+on it compares the new lane's frames with the phase that it already has. The
+transmit frame counters do the same. All input lanes come from one upstream
+clock, so their frames reach the pins within a few nanoseconds of each other,
+and the new reference falls inside the compare window. A board whose lanes
+differ by more than one lane tick (8.33 ns) at the pins can see mismatches
+after a change, and three of them reload the phase as below.
+
+The choice is held in a triplicated register. It is made in the processing
+domain from the lane enables and the aligned flags of the lanes, which cross
+from the lane clocks through two flip-flops. Each transmit side receives the
+chosen lane number through three voted two-flop chains and takes the frame
+strobe of that lane from its own side, or through a toggle synchronizer from
+the other side. Both paths are three lane ticks long.
+
+Lanes align in no fixed order after a reset, and the choice moves down to
+lane 0 as the lanes come up. The transmit sides therefore see no reference
+strobe until every enabled lane is aligned or the phase is loaded, so that
+their first load takes the same lane as the phase load.
+
 Phase load
 ~~~~~~~~~~
 
@@ -631,12 +665,30 @@ marker. Tick 0 of the router window is placed a fixed number of ticks
 power-up, after a processing reset and after the bunch clock returns, and valid
 processing resumes with that event.
 
-Afterwards the strobe is compared with the phase at every frame. A frame whose
-strobe is off by one tick is accepted, because the asynchronous crossing can
-move it by one tick. A frame off by more than one tick, or missing, is a
-mismatch and is counted. Only three consecutive mismatches force a reload, so
-a single upset or a single bad frame on the reference lane spoils no event.
-The transmit frame counters follow the same rule.
+Afterwards the reference frames are compared with the phase, one verdict per
+frame period.
+
+* A frame within one tick of its expected tick is a hit and clears the
+  mismatch count. One tick is accepted because the asynchronous crossing can
+  move the frame by one tick.
+* A frame period with frames but none within one tick is a mismatch and is
+  counted.
+* A frame period with no reference frame at all is neither. The phase runs on
+  and the mismatch count is kept. A reference lane that stops, or whose side
+  is in reset, therefore never moves the phase.
+
+Only three consecutive mismatches force a reload, at the next frame of the
+reference lane that carries the orbit marker, so a single upset or a single
+bad frame on the reference lane spoils no event. Events stay valid until the
+reload.
+
+The transmit frame counters follow the same rule in lane ticks. A counter
+that is not loaded takes its load from the other side's frame counter when
+that side is loaded, and from the reference strobe otherwise. A side that
+comes out of its own lane reset therefore continues the frame timing of the
+other side and never moves it. The other side marks count 5 of every frame,
+and the mark reaches the side through a toggle synchronizer three lane ticks
+later, at the count where its reference strobe is expected.
 
 The orbit (3564 crossings) is not a multiple of 20, so frames are periodic and
 independent of the orbit. The BX field of a frame is the number of its first
@@ -662,7 +714,10 @@ synchronously. The board reset pin resets every domain.
    * - Lane clock, one side
      - That side's lanes lose alignment and realign. Their mailboxes are
        cleared, so the router sees no frame from them until they have
-       realigned. The side's transmit frame counter is loaded again.
+       realigned, and events are sent without their stubs. The side's
+       transmit frame counter is loaded again from the other side's. The
+       other side's output is not affected (``interface.rst``, output when
+       an input lane is lost).
    * - SPI
      - The shift register and command state restart at the next CS_N
        assertion. A command already handed to the processing side completes.
@@ -799,9 +854,10 @@ A page is rewritten two events after it was loaded, so the transmit sides
 read it as stable data. The payload and its CRC arrive after the Gray count,
 and the crossing rule that keeps them ahead of the first read is in the clock
 and reset plan. The fields word is ``{bx[11:0], orbit, valid, count[3:0],
-rx_time[9:0], 3'b0, no_reference}``, where ``no_reference`` is set when the
-router refused the reference lane's frame of the event, and the transmit side
-then sends stamp 0. The payload CRC of a lane covers its 18 payload bytes with
+rx_time[9:0], 3'b0, no_reference}``, where ``rx_time`` is that of the
+reference lane in force at the router's tick 1, ``no_reference`` is set when
+the router refused that lane's frame of the event, and the transmit side then
+sends stamp 0. The payload CRC of a lane covers its 18 payload bytes with
 initial value 0. The transmit side computes the CRC-8 of header bytes 1 to 4,
 advances it over 144 zero bits and adds the payload CRC, which by linearity
 equals the CRC over bytes 1 to 4 and 6 to 23.

@@ -17,6 +17,7 @@ rtl/control/config_register.sv
 rtl/control/control.sv
 rtl/control/control_regs.sv
 rtl/control/counter_tmr.sv
+rtl/control/reference_select.sv
 rtl/control/sequencer.sv
 rtl/control/sequencer_copy.sv
 rtl/control/sequencer_trees.sv
@@ -47,6 +48,7 @@ rtl/lane/rx_framer.sv
 rtl/lane/rx_gearbox.sv
 rtl/lane/rx_lane.sv
 rtl/lane/rx_lane_core.sv
+rtl/lane/side_reference.sv
 rtl/lane/strobe_sync.sv
 rtl/lane/tx_lane.sv
 rtl/lane/tx_side.sv

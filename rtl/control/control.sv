@@ -14,6 +14,7 @@ module control
 
   input  logic [1:0]                        ref_seq,
   input  logic [13:0]                       ref_head,
+  input  logic                              ref_switch,
 
   output sched_t                            router_sched_a,
   output sched_t                            router_sched_b,
@@ -98,7 +99,7 @@ module control
   logic       phase_mismatch, valid_event;
 
   sequencer sequencer (
-    .clk(proc_clk), .rst(proc_rst), .ref_seq, .ref_head, .phase_offset, .bunch_ok,
+    .clk(proc_clk), .rst(proc_rst), .ref_seq, .ref_head, .ref_switch, .phase_offset, .bunch_ok,
     .router_sched_a, .router_sched_b, .router_sched_c,
     .seed_sched_a, .seed_sched_b, .seed_sched_c,
     .projection_sched_a, .projection_sched_b, .projection_sched_c,

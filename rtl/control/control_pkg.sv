@@ -9,6 +9,7 @@ package control_pkg;
     logic        armed;                     // seq_last holds a sampled value
     logic [1:0]  seq_last;                  // reference sequence seen last tick
     logic        window_hit;                // frame seen inside the compare window
+    logic        frame_heard;               // any frame seen since the last verdict
     logic        reload_pending;
     logic [1:0]  mismatch_run;
     logic [6:0]  valid_history;             // bit j is event_number - j

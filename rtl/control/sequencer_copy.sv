@@ -8,6 +8,7 @@ module sequencer_copy
   input  logic                         rst,
   input  logic [1:0]                   ref_seq,
   input  logic [13:0]                  ref_head,      // orbit, frame_ok, bx
+  input  logic                         ref_switch,
   input  logic [5:0]                   phase_offset,
   input  logic                         bunch_ok,
   input  logic [SEQUENCER_STATE_W-1:0] peer_1,
@@ -76,12 +77,13 @@ module sequencer_copy
   always_comb begin
     next       = state;
     mismatch_now = 1'b0;
-    frame_seen = state.armed && ref_seq != state.seq_last;
+    frame_seen = state.armed && !ref_switch && ref_seq != state.seq_last;
     do_load    = bunch_ok && frame_seen && ref_head[13] && ref_head[12]
                  && (!state.loaded || state.reload_pending);
     in_window  = state.phase == window_low || state.phase == target || state.phase == window_high;
 
-    // The first tick after a reset only samples the reference sequence.
+    // The first tick after a reset, and the tick in which the reference changes
+    // lane, only sample the reference sequence.
     next.armed    = 1'b1;
     next.seq_last = ref_seq;
 
@@ -100,20 +102,26 @@ module sequencer_copy
                        :             history_base;
 
     // phase compare, one verdict per frame at the close of its window
+    // A period without any reference frame keeps the run as it is, so a
+    // reference lane that stops or is in reset never forces a reload.
     if (!bunch_ok || !state.loaded && !do_load) begin
       next.window_hit     = 1'b0;
+      next.frame_heard    = 1'b0;
       next.mismatch_run   = '0;
       next.reload_pending = 1'b0;
     end else if (do_load) begin
       next.window_hit     = 1'b1;
+      next.frame_heard    = 1'b1;
       next.mismatch_run   = '0;
       next.reload_pending = 1'b0;
     end else begin
       if (frame_seen && in_window) next.window_hit = 1'b1;
+      if (frame_seen)              next.frame_heard = 1'b1;
       if (state.phase == window_close) begin
-        next.window_hit = 1'b0;
+        next.window_hit  = 1'b0;
+        next.frame_heard = 1'b0;
         if (state.window_hit) next.mismatch_run = '0;
-        else begin
+        else if (state.frame_heard || frame_seen) begin
           mismatch_now = 1'b1;
           if (state.mismatch_run != 2'd3) next.mismatch_run = state.mismatch_run + 2'd1;
           if (state.mismatch_run >= 2'd2) next.reload_pending = 1'b1;

@@ -34,6 +34,7 @@ module extender_core
   input  logic [11:0]                       frame_bx,
   input  logic                              frame_orbit,
   input  cfg_t                              cfg,
+  input  logic [4:0]                        reference_lane,
 
   input  logic [N_TABLES-1:0]               tb_en,
   input  logic                              tb_we,
@@ -70,7 +71,7 @@ module extender_core
   router router (
     .clk, .rst,
     .sched_a(router_sched_a), .sched_b(router_sched_b), .sched_c(router_sched_c),
-    .cfg, .event_bx(router_bx),
+    .cfg, .reference_lane, .event_bx(router_bx),
     .mb_seq, .mb_raddr, .mb_rdata,
     .stub_clear, .stub_page,
     .inner_we, .inner_code, .outer_we, .outer_code, .match_we, .match_code,

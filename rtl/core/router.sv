@@ -10,6 +10,7 @@ module router
   /* verilator lint_off UNUSEDSIGNAL */
   input  cfg_t        cfg,                  // lane enables only
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [4:0]  reference_lane,
   input  logic [11:0] event_bx,
   input  logic [1:0]  mb_seq     [24],
   output logic [3:0]  mb_raddr   [24],
@@ -191,7 +192,7 @@ module router
       for (int lane = 0; lane < N_LANES_IN; lane++)
         slot_mask[lane] <= word_q[lane][35:32];
       ev_page    <= page;
-      ev_rx_time <= {!usable_next[0], word_q[0][9:0]};
+      ev_rx_time <= {!usable_next[reference_lane], word_q[reference_lane][9:0]};
     end
   end
 

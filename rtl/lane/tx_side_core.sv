@@ -8,8 +8,8 @@ module tx_side_core
   // stub bit (processing tick 0) 15 ticks after it, so 6 ticks after the strobe.
   // The page is published by processing tick 269, 403.5 lane ticks later, and is
   // picked 5 ticks before count 0, so count 0 must fall at least 6 + 403.5 + 5 =
-  // 414.5 ticks after the strobe, which is 54.5 modulo 60. The right side takes 2
-  // less for the strobe synchronizer.
+  // 414.5 ticks after the strobe, which is 54.5 modulo 60. The top level takes 3
+  // less, because its strobe paths are three ticks long.
   parameter int TX_FRAME_OFFSET = 55
 ) (
   input  logic            sclk,
@@ -17,6 +17,9 @@ module tx_side_core
   output logic [3:0]      out_bits [4],   // bit 3 is sent first
   input  logic [9:0]      lane_time,
   input  logic            ref_strobe,
+  input  logic            peer_mark,      // other side's mark through strobe_sync
+  input  logic            peer_loaded,    // other side loaded, synchronized
+  output logic            mark,
   input  logic            fb_clk,         // processing clock of the page write port
   input  logic            fb_we,
   input  logic [3:0]      fb_waddr,
@@ -39,12 +42,19 @@ module tx_side_core
   localparam int WINDOW_HIGH = (EXPECTED + 1) % 60;
   localparam int PICK_COUNT   = 55;
   localparam int HEADER_COUNT = 56;
+  // The mark reaches the other side three ticks later, at its expected count
+  localparam int MARK_COUNT   = (EXPECTED + 57) % 60;
 
   // PROTECTED FRAME COUNTER
   logic [5:0] count, count_next;
   logic       loaded, loaded_next;
   logic [1:0] misses, misses_next;
-  logic       seen, window, window_end, mismatch;
+  logic       seen, heard, window, window_end, hit, mismatch;
+  logic       strobe;
+
+  // An unloaded side follows the other side's counter whenever that one is loaded,
+  // so a side coming out of its own reset keeps the frame timing it had.
+  assign strobe = !loaded && peer_loaded ? peer_mark : ref_strobe;
 
   /* verilator lint_off PINCONNECTEMPTY */
   tmr_reg #(.WIDTH(9), .ALWAYS_LOAD(1'b1)) frame_state (
@@ -64,14 +74,16 @@ module tx_side_core
       window_end <= count == 6'(EXPECTED);
     end
 
-  assign mismatch = loaded && window_end && !(seen || ref_strobe);
+  // A frame period without any strobe holds the count of misses
+  assign hit      = seen || strobe;
+  assign mismatch = loaded && window_end && !hit && (heard || strobe);
 
   always_comb begin
     count_next  = (count == 6'd59) ? 6'd0 : count + 6'd1;
     loaded_next = loaded;
     misses_next = misses;
     if (!loaded) begin
-      if (ref_strobe) begin
+      if (strobe) begin
         count_next  = 6'(LOAD_COUNT);
         loaded_next = 1'b1;
         misses_next = 2'd0;
@@ -83,7 +95,7 @@ module tx_side_core
       end else begin
         misses_next = misses + 2'd1;
       end
-    end else if (window_end) begin
+    end else if (window_end && hit) begin
       misses_next = 2'd0;
     end
   end
@@ -91,14 +103,17 @@ module tx_side_core
   always_ff @(posedge sclk or posedge lane_rst)
     if (lane_rst) begin
       seen           <= 1'b0;
+      heard          <= 1'b0;
       mismatch_pulse <= 1'b0;
     end else begin
       // the loading strobe counts for the window that follows it
-      seen           <= window_end ? 1'b0 : seen || (ref_strobe && (window || !loaded));
+      seen           <= window_end ? 1'b0 : seen || (strobe && (window || !loaded));
+      heard          <= window_end ? 1'b0 : heard || strobe;
       mismatch_pulse <= mismatch;
     end
 
   assign aligned = loaded;
+  assign mark    = loaded && count == 6'(MARK_COUNT);
 
   // PAGE PICK
   // The page count and the count of the last pick carry from one frame to the
@@ -227,7 +242,7 @@ module tx_side_core
   logic       loading, picking;
   logic [5:0] plan, plan_q, read;
 
-  assign loading = !loaded && ref_strobe;
+  assign loading = !loaded && strobe;
 
   always_comb begin
     plan = read_plan(LOAD_COUNT + 5);

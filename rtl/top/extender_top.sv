@@ -72,20 +72,20 @@ module extender_top
 
   // LANE TIMERS
   logic [9:0] time_left, time_right;
-  logic       mark_left, mark_right_sync, timer_right_locked;
+  logic       mark_left, mark_right_sync;
 
   lane_timer #(.FOLLOWER(1'b0)) timer_left (
     .clk(sclk_left), .rst(left_rst), .mark_in(1'b0),
     .lane_time(time_left), .mark_out(mark_left), .locked());
 
   strobe_sync mark_crossing (
-    .src_clk(sclk_left), .src_rst(left_rst), .pulse_in(mark_left),
+    .src_clk(sclk_left), .pulse_in(mark_left),
     .dst_clk(sclk_right), .dst_rst(right_rst), .pulse_out(mark_right_sync));
 
   // The mark reaches the right side four lane ticks after the left count wraps.
   lane_timer #(.FOLLOWER(1'b1), .SYNC_TICKS(4)) timer_right (
     .clk(sclk_right), .rst(right_rst), .mark_in(mark_right_sync),
-    .lane_time(time_right), .mark_out(), .locked(timer_right_locked));
+    .lane_time(time_right), .mark_out(), .locked());
 
   // RECEIVE LANES
   logic [1:0]  mb_seq   [N_LANES_IN];
@@ -117,42 +117,85 @@ module extender_top
   logic [63:0]   fb_crc [2];
   logic [31:0]   fb_fields [2];
   logic [1:0]    fb_seq;
-  logic          ref_strobe_right;
-  logic [1:0]    tx_aligned, tx_mismatch;
+  logic [4:0]    reference_lane, reference_lane_copy [3];
+  logic          reference_ready;
+  logic [1:0]    tx_aligned, tx_mismatch, tx_mark, peer_mark, peer_loaded;
+  logic [1:0]    local_reference, remote_reference, ref_strobe;
+  logic          tx_loaded_left, tx_loaded_right;
 
-  strobe_sync reference_crossing (
-    .src_clk(sclk_left), .src_rst(left_rst), .pulse_in(lane_strobe[0]),
-    .dst_clk(sclk_right), .dst_rst(right_rst), .pulse_out(ref_strobe_right));
+  side_reference #(.FIRST_LANE(0)) reference_left (
+    .clk(sclk_left), .rst(left_rst),
+    .lane_a(reference_lane_copy[0]), .lane_b(reference_lane_copy[1]), .lane_c(reference_lane_copy[2]),
+    .ready(reference_ready), .lane_strobe(lane_strobe[N_LANES_IN/2-1:0]), .remote_strobe(remote_reference[0]),
+    .local_strobe(local_reference[0]), .ref_strobe(ref_strobe[0]));
 
-  tx_side #(.FIRST_LANE(0)) tx_left (
+  side_reference #(.FIRST_LANE(N_LANES_IN/2)) reference_right (
+    .clk(sclk_right), .rst(right_rst),
+    .lane_a(reference_lane_copy[0]), .lane_b(reference_lane_copy[1]), .lane_c(reference_lane_copy[2]),
+    .ready(reference_ready), .lane_strobe(lane_strobe[N_LANES_IN-1:N_LANES_IN/2]), .remote_strobe(remote_reference[1]),
+    .local_strobe(local_reference[1]), .ref_strobe(ref_strobe[1]));
+
+  strobe_sync reference_right_crossing (
+    .src_clk(sclk_left), .pulse_in(local_reference[0]),
+    .dst_clk(sclk_right), .dst_rst(right_rst), .pulse_out(remote_reference[1]));
+
+  strobe_sync reference_left_crossing (
+    .src_clk(sclk_right), .pulse_in(local_reference[1]),
+    .dst_clk(sclk_left), .dst_rst(left_rst), .pulse_out(remote_reference[0]));
+
+  // Each side hands its frame count to the other, so that a side leaving its own
+  // reset continues the other side's frame timing.
+  strobe_sync mark_right_crossing (
+    .src_clk(sclk_left), .pulse_in(tx_mark[0]),
+    .dst_clk(sclk_right), .dst_rst(right_rst), .pulse_out(peer_mark[1]));
+
+  strobe_sync mark_left_crossing (
+    .src_clk(sclk_right), .pulse_in(tx_mark[1]),
+    .dst_clk(sclk_left), .dst_rst(left_rst), .pulse_out(peer_mark[0]));
+
+  always_ff @(posedge sclk_left or posedge left_rst)
+    if (left_rst) tx_loaded_left <= 1'b0;
+    else          tx_loaded_left <= tx_aligned[0];
+
+  always_ff @(posedge sclk_right or posedge right_rst)
+    if (right_rst) tx_loaded_right <= 1'b0;
+    else           tx_loaded_right <= tx_aligned[1];
+
+  sync_chain loaded_right_crossing (.clk(sclk_right), .rst(right_rst), .d(tx_loaded_left), .q(peer_loaded[1]));
+  sync_chain loaded_left_crossing  (.clk(sclk_left),  .rst(left_rst),  .d(tx_loaded_right), .q(peer_loaded[0]));
+
+  // Both reference strobes arrive three lane ticks after the reference lane's own.
+  tx_side #(.FIRST_LANE(0), .TX_FRAME_OFFSET(52)) tx_left (
     .eclk(eclk_left), .sclk(sclk_left), .lane_rst(left_rst),
-    .serial_out(cand_out[3:0]), .lane_time(time_left), .ref_strobe(lane_strobe[0]),
+    .serial_out(cand_out[3:0]), .lane_time(time_left), .ref_strobe(ref_strobe[0]),
+    .peer_mark(peer_mark[0]), .peer_loaded(peer_loaded[0]), .mark(tx_mark[0]),
     .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq,
     .aligned(tx_aligned[0]), .mismatch_pulse(tx_mismatch[0]));
 
-  // The reference strobe reaches the right side three lane ticks late, so its
-  // frame offset is three ticks shorter to keep both sides' frames together.
   tx_side #(.FIRST_LANE(4), .TX_FRAME_OFFSET(52)) tx_right (
-    .eclk(eclk_right), .sclk(sclk_right), .lane_rst(right_rst || !timer_right_locked),
-    .serial_out(cand_out[7:4]), .lane_time(time_right), .ref_strobe(ref_strobe_right),
+    .eclk(eclk_right), .sclk(sclk_right), .lane_rst(right_rst),
+    .serial_out(cand_out[7:4]), .lane_time(time_right), .ref_strobe(ref_strobe[1]),
+    .peer_mark(peer_mark[1]), .peer_loaded(peer_loaded[1]), .mark(tx_mark[1]),
     .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq,
     .aligned(tx_aligned[1]), .mismatch_pulse(tx_mismatch[1]));
 
   // LANE STATUS INTO THE PROCESSING DOMAIN
-  logic       all_aligned_left, all_aligned_right, lanes_aligned;
-  logic       lanes_aligned_left_proc, lanes_aligned_right_proc;
-  logic       mismatch_toggle_left, mismatch_toggle_right;
-  logic [1:0] mismatch_proc, mismatch_last, mismatch_seen;
+  logic [N_LANES_IN/2-1:0] aligned_left, aligned_right;
+  logic [N_LANES_IN-1:0]   lane_aligned_proc;
+  logic [1:0]              tx_loaded_proc;
+  logic                    lanes_aligned;
+  logic                    mismatch_toggle_left, mismatch_toggle_right;
+  logic [1:0]              mismatch_proc, mismatch_last, mismatch_seen;
 
-  // Each side's AND is registered on its own lane clock, so that no glitch of it
-  // reaches the synchronizer.
+  // The flags are registered on their own lane clock, so that no glitch of the
+  // voters reaches the synchronizer.
   always_ff @(posedge sclk_left or posedge left_rst)
-    if (left_rst) all_aligned_left <= 1'b0;
-    else          all_aligned_left <= &lane_aligned[N_LANES_IN/2-1:0] && tx_aligned[0];
+    if (left_rst) aligned_left <= '0;
+    else          aligned_left <= lane_aligned[N_LANES_IN/2-1:0];
 
   always_ff @(posedge sclk_right or posedge right_rst)
-    if (right_rst) all_aligned_right <= 1'b0;
-    else           all_aligned_right <= &lane_aligned[N_LANES_IN-1:N_LANES_IN/2] && tx_aligned[1];
+    if (right_rst) aligned_right <= '0;
+    else           aligned_right <= lane_aligned[N_LANES_IN-1:N_LANES_IN/2];
 
   always_ff @(posedge sclk_left or posedge left_rst)
     if (left_rst) mismatch_toggle_left <= 1'b0;
@@ -162,17 +205,17 @@ module extender_top
     if (right_rst) mismatch_toggle_right <= 1'b0;
     else           mismatch_toggle_right <= mismatch_toggle_right ^ tx_mismatch[1];
 
-  sync_chain #(.WIDTH(4)) lane_status_crossing (
+  sync_chain #(.WIDTH(N_LANES_IN + 4)) lane_status_crossing (
     .clk(proc_clk), .rst(proc_rst),
-    .d({all_aligned_left, all_aligned_right, mismatch_toggle_right, mismatch_toggle_left}),
-    .q({lanes_aligned_left_proc, lanes_aligned_right_proc, mismatch_proc}));
+    .d({aligned_right, aligned_left, tx_loaded_right, tx_loaded_left, mismatch_toggle_right,
+        mismatch_toggle_left}),
+    .q({lane_aligned_proc, tx_loaded_proc, mismatch_proc}));
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) mismatch_last <= '0;
     else          mismatch_last <= mismatch_proc;
 
   assign mismatch_seen = mismatch_proc ^ mismatch_last;
-  assign lanes_aligned = lanes_aligned_left_proc && lanes_aligned_right_proc;
 
   // PROCESSING CHAIN
   sched_t                           router_sched_a, router_sched_b, router_sched_c;
@@ -202,7 +245,7 @@ module extender_top
     .match_sched_a, .match_sched_b, .match_sched_c,
     .rank_sched_a, .rank_sched_b, .rank_sched_c,
     .frame_sched_a, .frame_sched_b, .frame_sched_c,
-    .router_bx, .frame_bx, .frame_orbit, .cfg,
+    .router_bx, .frame_bx, .frame_orbit, .cfg, .reference_lane,
     .tb_en, .tb_we, .tb_addr, .tb_wdata, .tb_rdata,
     .lane_error, .ecc_corrected, .ecc_uncorrectable, .truncation,
     .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq);
@@ -210,13 +253,23 @@ module extender_top
   // CONTROL
   logic spi_miso_out, spi_miso_oe;
   logic bx_present, phase_loaded;
+  logic [1:0]  ref_seq;
+  logic [13:0] ref_head;
+  logic        ref_switch;
+
+  reference_select reference (
+    .clk(proc_clk), .rst(proc_rst), .lane_enable(cfg.lane_enable), .lane_aligned(lane_aligned_proc),
+    .phase_loaded, .mb_seq, .mb_head, .ref_seq, .ref_head, .ref_switch,
+    .ref_lane(reference_lane), .ref_lane_copy(reference_lane_copy), .ref_ready(reference_ready));
+
+  assign lanes_aligned = &(lane_aligned_proc | ~cfg.lane_enable) && &tx_loaded_proc;
 
   control #(
     .LANE_ERROR_W(1), .FRAME_MISMATCH_W(2),
     .ECC_W(N_SEED + N_MATCH), .TRUNCATION_W(N_SEED + N_PROJ + N_MATCH + 1)
   ) control (
     .proc_clk, .proc_rst, .proc_board_rst,
-    .ref_seq(mb_seq[0]), .ref_head(mb_head[0]),
+    .ref_seq, .ref_head, .ref_switch,
     .router_sched_a, .router_sched_b, .router_sched_c,
     .seed_sched_a, .seed_sched_b, .seed_sched_c,
     .projection_sched_a, .projection_sched_b, .projection_sched_c,

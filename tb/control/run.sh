@@ -50,7 +50,8 @@ run() {
   done
 }
 
-run tb_sequencer load jitter reload reset clock tree
+run tb_sequencer load jitter reload reset clock tree hold switch
+run tb_reference glitch
 run tb_spi read dropped held range
 run tb_tmr_flip double
 

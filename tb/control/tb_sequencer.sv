@@ -15,6 +15,7 @@ module tb_sequencer;
 
   logic [1:0]  ref_seq = '0;
   logic [13:0] ref_head = '0;
+  logic        ref_switch = 1'b0;
   logic [5:0]  phase_offset = 6'd5;
   logic        bunch_ok = 1'b1;
 
@@ -26,7 +27,7 @@ module tb_sequencer;
   logic        frame_orbit, phase_loaded, phase_mismatch, valid_event;
 
   sequencer dut (
-    .clk, .rst, .ref_seq, .ref_head, .phase_offset, .bunch_ok,
+    .clk, .rst, .ref_seq, .ref_head, .ref_switch, .phase_offset, .bunch_ok,
     .router_sched_a(router_a), .router_sched_b(router_b), .router_sched_c(router_c),
     .seed_sched_a(seed_a), .seed_sched_b(seed_b), .seed_sched_c(seed_c),
     .projection_sched_a(projection_a), .projection_sched_b(projection_b), .projection_sched_c(projection_c),
@@ -75,7 +76,11 @@ module tb_sequencer;
       if (jitter_pattern == 1) offset += (frames % 3) - 1;
       if (jitter_pattern == 2) offset += (frames % 2) ? 2 : -2;
       while (tick < nominal + offset - 1) @(posedge clk);
-      if (skip > 0) begin
+      if (skip > 0 && break_mode == "hold") begin
+        skip--;
+        while (tick < nominal + offset + 2) @(posedge clk);
+        send_frame();
+      end else if (skip > 0) begin
         skip--;
         @(posedge clk);
         bx = (bx + 20) % 3564;
@@ -207,12 +212,17 @@ module tb_sequencer;
     `CHECK(mismatches == 0, $sformatf("%0d mismatches under one-tick jitter", mismatches))
     for (int e = first_event; e < first_event + 12; e++) check_schedule(e % 256);
 
-    // one missing frame is counted and tolerated
+    // Missing frames hold the phase: five in a row are neither counted nor reloaded,
+    // across an orbit marker. With +break=hold they arrive three ticks late instead.
     wait_frames(2);
-    skip = 1;
-    wait_frames(4);
-    `CHECK(mismatches == 1, $sformatf("missing frame gave %0d mismatches", mismatches))
-    `CHECK(phase_loaded, "phase lost after one missing frame")
+    skip = 5;
+    wait_frames(5);
+    wait_orbit_frame();
+    next_router(number, at, valid);
+    `CHECK(valid && at == last_frame_tick + 5, $sformatf("router at %0d after missing frames, frame at %0d", at, last_frame_tick))
+    wait_frames(2);
+    `CHECK(mismatches == 0, $sformatf("missing frames gave %0d mismatches", mismatches))
+    `CHECK(phase_loaded, "phase lost after missing frames")
 
     // a lasting shift forces a reload at the next orbit marker only
     mismatches = 0;
@@ -244,6 +254,20 @@ module tb_sequencer;
     #1 rst = 1'b0;
     wait_frames(3);
     `CHECK(!phase_loaded, "phase loaded after a reset without an orbit marker")
+
+    // A change of reference lane shows the new lane's sequence and head on the
+    // ref_switch tick, which is not a frame, even with an orbit marker in the
+    // head. With +break=switch the flag is left low, and the phase loads there.
+    wait_ticks(15);
+    @(posedge clk);
+    #1;
+    ref_seq    = ~ref_seq;
+    ref_head   = {1'b1, 1'b1, 12'd0};
+    ref_switch = (break_mode != "switch");
+    @(posedge clk);
+    #1 ref_switch = 1'b0;
+    wait_ticks(2);
+    `CHECK(!phase_loaded, "phase loaded on a change of reference lane")
     while (!(bx < 20)) begin
       @(negedge clk);
       `CHECK(!(router_a.valid || seed_a[0].valid || frame_a.valid), "valid event after reset before the load")

@@ -12,7 +12,7 @@ common="rtl/common/tmr_vote.sv rtl/common/tmr_cell.sv rtl/common/tmr_reg.sv rtl/
 lane="rtl/lane/lane_pkg.sv rtl/lane/crc8.sv rtl/lane/enc_8b10b.sv rtl/lane/dec_8b10b_table.sv rtl/lane/dec_8b10b_resolve.sv rtl/lane/dec_8b10b.sv
   rtl/lane/rx_gearbox.sv rtl/lane/rx_align.sv rtl/lane/rx_framer.sv rtl/lane/rx_lane_core.sv
   rtl/lane/rx_lane.sv rtl/lane/tx_lane.sv rtl/lane/tx_side_core.sv rtl/lane/tx_side.sv
-  rtl/lane/lane_timer.sv rtl/lane/strobe_sync.sv"
+  rtl/lane/lane_timer.sv rtl/lane/strobe_sync.sv rtl/lane/side_reference.sv"
 models="sim/ecp5/delayf.sv sim/ecp5/iddrx2f.sv sim/ecp5/oddrx2f.sv"
 lane=$(echo $lane)
 common=$(echo $common)
@@ -44,7 +44,7 @@ expect_fail() {
 }
 
 lint() {
-  for top in rx_lane_core tx_side_core lane_timer strobe_sync; do
+  for top in rx_lane_core tx_side_core lane_timer strobe_sync side_reference; do
     expect_pass "lint_$top" sh -c "verilator --lint-only -Wall -Wno-UNUSEDPARAM $common $lane --top-module $top && echo PASS: lint $top"
   done
   for top in rx_lane tx_side; do
@@ -64,6 +64,7 @@ build() {
   iverilog -g2012 -o "$out/tb_tx_side.vvp" $common $lane $models tb/lane/tb_tx_side.sv 2>> "$out/iverilog.log" &&
   iverilog -g2012 -s tb_tx_flip -o "$out/tb_tx_flip.vvp" rtl/common/extender_pkg.sv $common $lane \
     rtl/core/frame_builder.sv tb/lane/tb_tx_flip.sv 2>> "$out/iverilog.log" &&
+  iverilog -g2012 -s tb_tx_peer -o "$out/tb_tx_peer.vvp" $common $lane tb/lane/tb_tx_peer.sv 2>> "$out/iverilog.log" &&
   iverilog -g2012 -o "$out/tb_ram_crossing.vvp" rtl/common/ram_dual_clock.sv tb/lane/tb_ram_crossing.sv 2>> "$out/iverilog.log"
 }
 
@@ -80,6 +81,7 @@ sim() {
   expect_pass tx_phase2083 vvp -N "$out/tb_tx_side.vvp" +right_phase_ps=2083
   expect_pass tx_phase3900 vvp -N "$out/tb_tx_side.vvp" +right_phase_ps=3900
   expect_pass tx_flip vvp -N "$out/tb_tx_flip.vvp"
+  expect_pass tx_peer vvp -N "$out/tb_tx_peer.vvp"
   expect_pass ram_crossing vvp -N "$out/tb_ram_crossing.vvp" +gap=3
 }
 
@@ -90,6 +92,9 @@ bad() {
   expect_fail bad_rx_expectation vvp -N "$out/tb_rx_lane.vvp" +vectors="$out/vectors_bad_frames"
   expect_fail bad_tx_page_crc vvp -N "$out/tb_tx_side.vvp" +bad_crc
   expect_fail bad_tx_flip_all_copies vvp -N "$out/tb_tx_flip.vvp" +all_copies
+  expect_fail bad_tx_peer_unlinked vvp -N "$out/tb_tx_peer.vvp" +break=peer
+  expect_fail bad_tx_peer_late vvp -N "$out/tb_tx_peer.vvp" +break=hold
+  expect_fail bad_tx_peer_cleared vvp -N "$out/tb_tx_peer.vvp" +break=clear
   expect_fail bad_ram_crossing vvp -N "$out/tb_ram_crossing.vvp" +gap=2
 }
 

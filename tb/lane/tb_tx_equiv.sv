@@ -26,7 +26,8 @@ module tb_tx_equiv #(
   logic          aligned, aligned_ref, mismatch, mismatch_ref;
 
   tx_side_core #(.FIRST_LANE(FIRST_LANE)) dut (
-    .sclk, .lane_rst, .out_bits, .lane_time, .ref_strobe, .fb_clk(proc_clk), .fb_we, .fb_waddr,
+    .sclk, .lane_rst, .out_bits, .lane_time, .ref_strobe, .peer_mark(1'b0), .peer_loaded(1'b0), .mark(),
+    .fb_clk(proc_clk), .fb_we, .fb_waddr,
     .fb_wdata, .fb_crc, .fb_fields, .fb_seq, .aligned, .mismatch_pulse(mismatch));
 
   tx_side_core_ref #(.FIRST_LANE(FIRST_LANE)) reference (

@@ -36,7 +36,7 @@ module tb_tx_flip;
   end
 
   strobe_sync reference_crossing (
-    .src_clk(left_sclk), .src_rst(lane_rst), .pulse_in(left_strobe), .dst_clk(right_sclk),
+    .src_clk(left_sclk), .pulse_in(left_strobe), .dst_clk(right_sclk),
     .dst_rst(lane_rst), .pulse_out(right_strobe));
 
   // DESIGN AND TWIN
@@ -332,11 +332,13 @@ module tx_flip_path (
 
   tx_side_core #(.FIRST_LANE(0)) left (
     .sclk(left_sclk), .lane_rst, .out_bits(left_out), .lane_time(left_time), .ref_strobe(left_strobe),
+    .peer_mark(1'b0), .peer_loaded(1'b0), .mark(),
     .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq,
     .aligned(left_aligned), .mismatch_pulse(left_mismatch));
 
   tx_side_core #(.FIRST_LANE(4), .TX_FRAME_OFFSET(52)) right (
     .sclk(right_sclk), .lane_rst, .out_bits(right_out), .lane_time(right_time), .ref_strobe(right_strobe),
+    .peer_mark(1'b0), .peer_loaded(1'b0), .mark(),
     .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq,
     .aligned(right_aligned), .mismatch_pulse(right_mismatch));
 

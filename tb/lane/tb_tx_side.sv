@@ -35,7 +35,7 @@ module tb_tx_side;
     .clk(left_sclk), .rst(left_rst), .mark_in(1'b0), .lane_time(left_time), .mark_out(left_mark),
     .locked(unused_locked));
   strobe_sync mark_sync (
-    .src_clk(left_sclk), .src_rst(left_rst), .pulse_in(left_mark), .dst_clk(right_sclk),
+    .src_clk(left_sclk), .pulse_in(left_mark), .dst_clk(right_sclk),
     .dst_rst(right_rst), .pulse_out(right_mark));
   lane_timer #(.FOLLOWER(1'b1)) follower (
     .clk(right_sclk), .rst(right_rst), .mark_in(right_mark), .lane_time(right_time),
@@ -52,7 +52,7 @@ module tb_tx_side;
   end
 
   strobe_sync ref_sync (
-    .src_clk(left_sclk), .src_rst(left_rst), .pulse_in(left_strobe), .dst_clk(right_sclk),
+    .src_clk(left_sclk), .pulse_in(left_strobe), .dst_clk(right_sclk),
     .dst_rst(right_rst), .pulse_out(right_strobe));
 
   // OUTPUT PAGES
@@ -144,13 +144,15 @@ module tb_tx_side;
 
   tx_side #(.FIRST_LANE(0), .TX_FRAME_OFFSET(LEFT_OFFSET)) left (
     .eclk(left_eclk), .sclk(left_sclk), .lane_rst(left_rst), .serial_out(left_serial),
-    .lane_time(left_time), .ref_strobe(left_strobe), .fb_clk(proc_clk), .fb_we(page_we),
+    .lane_time(left_time), .ref_strobe(left_strobe), .peer_mark(1'b0), .peer_loaded(1'b0), .mark(),
+    .fb_clk(proc_clk), .fb_we(page_we),
     .fb_waddr(page_waddr), .fb_wdata(page_wdata), .fb_crc(page_crc),
     .fb_fields(fields), .fb_seq(seq), .aligned(left_aligned), .mismatch_pulse(left_mismatch));
 
   tx_side #(.FIRST_LANE(4), .TX_FRAME_OFFSET(LEFT_OFFSET - 2)) right (
     .eclk(right_eclk), .sclk(right_sclk), .lane_rst(right_rst), .serial_out(right_serial),
-    .lane_time(right_time), .ref_strobe(right_strobe), .fb_clk(proc_clk), .fb_we(page_we),
+    .lane_time(right_time), .ref_strobe(right_strobe), .peer_mark(1'b0), .peer_loaded(1'b0), .mark(),
+    .fb_clk(proc_clk), .fb_we(page_we),
     .fb_waddr(page_waddr), .fb_wdata(page_wdata), .fb_crc(page_crc),
     .fb_fields(fields), .fb_seq(seq), .aligned(right_aligned), .mismatch_pulse(right_mismatch));
 
@@ -209,14 +211,15 @@ module tb_tx_side;
       errors++;
     end
 
-    // a single strobe two ticks late is counted but changes nothing
+    // A single strobe two ticks early is counted but changes nothing. One two ticks
+    // late falls after the verdict and counts as a missing strobe, which holds.
     wait_phase();
-    strobe_shift = 7;
+    strobe_shift = 3;
     wait_phase();
     strobe_shift = 5;
     #1000;
     if (mismatches[0] != 4 || mismatches[1] != 4 || loads[0] != 2 || loads[1] != 2) begin
-      $display("FAIL: one late strobe gave mismatches %0d/%0d and loads %0d/%0d", mismatches[0],
+      $display("FAIL: one early strobe gave mismatches %0d/%0d and loads %0d/%0d", mismatches[0],
                mismatches[1], loads[0], loads[1]);
       errors++;
     end

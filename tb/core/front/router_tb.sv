@@ -35,6 +35,7 @@ module router_tb;
   logic        ev_we;
   logic [2:0]  ev_page;
   logic [9:0]  ev_rx_time;
+  logic [4:0]  reference_lane = 5'd0;
   logic [23:0] lane_usable;
   logic        lane_error_pulse;
 

@@ -30,6 +30,7 @@ module xcheck_tb;
 
   router router (
     .clk, .rst, .sched_a(router_sched), .sched_b(router_sched), .sched_c(router_sched), .cfg,
+    .reference_lane(5'd0),
     .event_bx, .mb_seq, .mb_raddr, .mb_rdata, .stub_clear, .stub_page, .inner_we, .inner_code,
     .outer_we, .outer_code, .match_we, .match_code, .ev_we, .ev_page, .ev_rx_time, .lane_usable,
     .lane_error_pulse);

@@ -1,0 +1,53 @@
+// Reference strobe of one transmit side, taken from the reference lane chosen in the processing domain.
+module side_reference #(
+  parameter int FIRST_LANE = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [4:0]  lane_a,          // reference lane, one copy per chain
+  input  logic [4:0]  lane_b,
+  input  logic [4:0]  lane_c,
+  input  logic        ready,           // processing side allows loads from the lane
+  input  logic [11:0] lane_strobe,     // frame strobes of this side's receive lanes
+  input  logic        remote_strobe,   // other side's local strobe through strobe_sync
+  output logic        local_strobe,    // reference strobe when the lane is on this side
+  output logic        ref_strobe       // three ticks after the reference lane's strobe
+);
+
+  // LANE NUMBER
+  // The number is taken only after two equal samples, so a tick in which its
+  // bits cross at different edges never selects a third lane.
+  logic [5:0] lane_sync, lane_last;
+  logic [4:0] lane;
+  logic       lane_ready;
+
+  sync_tmr #(.WIDTH(6)) lane_crossing (
+    .clk, .rst, .in_a({ready, lane_a}), .in_b({ready, lane_b}), .in_c({ready, lane_c}), .q(lane_sync));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lane_last  <= '0;
+      lane       <= '0;
+      lane_ready <= 1'b0;
+    end else begin
+      lane_last <= lane_sync;
+      if (lane_sync == lane_last) {lane_ready, lane} <= lane_sync;
+    end
+
+  // STROBE
+  logic [4:0] offset;
+  logic [2:0] delay;
+
+  assign offset       = lane - 5'(FIRST_LANE);
+  // lanes of the other side wrap to offsets of 12 and above
+  assign local_strobe = offset < 5'd12 && lane_strobe[offset[3:0]];
+
+  // The local path is delayed to the depth of strobe_sync on the shared lane clock
+  always_ff @(posedge clk or posedge rst)
+    if (rst) delay <= '0;
+    else     delay <= {delay[1:0], local_strobe};
+
+  // Before the processing side allows it, the side sees no strobe, which holds it
+  assign ref_strobe = lane_ready && (delay[2] || remote_strobe);
+
+endmodule

@@ -1,0 +1,181 @@
+// Two transmit sides on one lane clock: missing strobes hold, and a side leaving its reset follows the other.
+`timescale 1ns/1ps
+module tb_tx_peer;
+
+  string break_mode = "";
+  bit    unlinked = 1'b0;
+  int    errors = 0;
+
+  initial begin
+    void'($value$plusargs("break=%s", break_mode));
+    unlinked = break_mode == "peer";
+  end
+
+  // CLOCKS AND RESETS
+  logic sclk = 1'b0, proc_clk = 1'b0;
+  logic left_rst = 1'b1, right_rst = 1'b1;
+
+  always #4.1667 sclk = ~sclk;
+  always #6.25 proc_clk = ~proc_clk;
+
+  // REFERENCE STROBE
+  // One strobe every 60 ticks at phase 20 + shift from a lane on the left side, three
+  // ticks deep on both sides as at the top level
+  int   phase = 0, shift = 0;
+  bit   strobes_on = 1'b1;
+  logic strobe = 1'b0;
+  logic [2:0] delay = '0;
+  logic remote_strobe;
+
+  always @(posedge sclk) begin
+    phase  <= (phase == 59) ? 0 : phase + 1;
+    strobe <= strobes_on && phase == 20 + shift;
+    delay  <= {delay[1:0], strobe};
+  end
+
+  strobe_sync reference_right_crossing (
+    .src_clk(sclk), .pulse_in(strobe), .dst_clk(sclk), .dst_rst(right_rst), .pulse_out(remote_strobe));
+
+  // SIDES
+  logic [3:0]  out_left [4], out_right [4];
+  logic [23:0] fb_wdata [8];
+  logic [63:0] fb_crc [2];
+  logic [31:0] fb_fields [2];
+  logic [1:0]  mark, peer_mark, peer_loaded, aligned, mismatch;
+  logic        loaded_left, loaded_right;
+
+  initial begin
+    for (int l = 0; l < 8; l++) fb_wdata[l] = '0;
+    for (int p = 0; p < 2; p++) begin
+      fb_crc[p]    = '0;
+      fb_fields[p] = '0;
+    end
+  end
+
+  tx_side_core #(.FIRST_LANE(0), .TX_FRAME_OFFSET(52)) left (
+    .sclk, .lane_rst(left_rst), .out_bits(out_left), .lane_time(10'd0), .ref_strobe(delay[2]),
+    .peer_mark(peer_mark[0]), .peer_loaded(peer_loaded[0]), .mark(mark[0]),
+    .fb_clk(proc_clk), .fb_we(1'b0), .fb_waddr(4'd0), .fb_wdata, .fb_crc, .fb_fields, .fb_seq(2'd0),
+    .aligned(aligned[0]), .mismatch_pulse(mismatch[0]));
+
+  tx_side_core #(.FIRST_LANE(4), .TX_FRAME_OFFSET(52)) right (
+    .sclk, .lane_rst(right_rst), .out_bits(out_right), .lane_time(10'd0), .ref_strobe(remote_strobe),
+    .peer_mark(peer_mark[1]), .peer_loaded(peer_loaded[1]), .mark(mark[1]),
+    .fb_clk(proc_clk), .fb_we(1'b0), .fb_waddr(4'd0), .fb_wdata, .fb_crc, .fb_fields, .fb_seq(2'd0),
+    .aligned(aligned[1]), .mismatch_pulse(mismatch[1]));
+
+  strobe_sync mark_to_right (
+    .src_clk(sclk), .pulse_in(mark[0]),
+    .dst_clk(sclk), .dst_rst(right_rst), .pulse_out(peer_mark[1]));
+
+  strobe_sync mark_to_left (
+    .src_clk(sclk), .pulse_in(mark[1]),
+    .dst_clk(sclk), .dst_rst(left_rst), .pulse_out(peer_mark[0]));
+
+  always_ff @(posedge sclk or posedge left_rst)
+    if (left_rst) loaded_left <= 1'b0;
+    else          loaded_left <= aligned[0];
+
+  always_ff @(posedge sclk or posedge right_rst)
+    if (right_rst) loaded_right <= 1'b0;
+    else           loaded_right <= aligned[1];
+
+  logic [1:0] peer_loaded_sync;
+
+  sync_chain loaded_to_right (.clk(sclk), .rst(right_rst), .d(loaded_left),  .q(peer_loaded_sync[1]));
+  sync_chain loaded_to_left  (.clk(sclk), .rst(left_rst),  .d(loaded_right), .q(peer_loaded_sync[0]));
+
+  // +break=peer cuts the link, so a side leaving its reset has no timing to follow
+  assign peer_loaded = unlinked ? 2'b00 : peer_loaded_sync;
+
+  // MONITOR
+  int mismatches = 0;
+  int loads [2] = '{0, 0};
+
+  always @(posedge sclk) if (mismatch != '0) mismatches <= mismatches + 1;
+  always @(posedge aligned[0]) loads[0]++;
+  always @(posedge aligned[1]) loads[1]++;
+
+  task automatic ticks(int count);
+    repeat (count) @(posedge sclk);
+    #1;
+  endtask
+
+  task automatic check(bit condition, string message);
+    if (!condition) begin
+      $display("FAIL %0t: %s", $time, message);
+      errors++;
+    end
+  endtask
+
+  // The delayed strobe is high at phase 24 + shift, where the count must be 8
+  function automatic bit on_strobe_timing(logic [5:0] count);
+    return count == 6'((phase + 120 - 16 - shift) % 60);
+  endfunction
+
+  // SCENARIO
+  initial begin
+    ticks(5);
+    left_rst  = 1'b0;
+    right_rst = 1'b0;
+    ticks(200);
+    check(aligned == 2'b11, "sides not loaded from the reference strobe");
+    check(left.count == right.count, "sides loaded on different counts");
+    check(on_strobe_timing(left.count), $sformatf("count %0d off the strobe timing", left.count));
+
+    // Ten frame periods without a strobe hold both counters. With +break=hold the
+    // strobes come three ticks late instead.
+    strobes_on = (break_mode == "hold");
+    if (break_mode == "hold") shift = 3;
+    ticks(600);
+    shift = 0;
+    strobes_on = 1'b1;
+    ticks(200);
+    check(mismatches == 0, $sformatf("%0d mismatches without strobes", mismatches));
+    check(aligned == 2'b11 && loads[0] == 1 && loads[1] == 1, "a side reloaded without strobes");
+    check(on_strobe_timing(left.count) && left.count == right.count, "frame timing moved without strobes");
+
+    // Left reset while the reference is silent: the left side must load from the
+    // right side's mark, on the right side's count. The reset comes with the
+    // reference crossing's toggle high, which must not reach the right side as
+    // a strobe.
+    strobes_on = 1'b0;
+    if (reference_right_crossing.toggle !== 1'b1) begin
+      strobes_on = 1'b1;
+      ticks(60);
+      strobes_on = 1'b0;
+    end
+    check(reference_right_crossing.toggle === 1'b1, "stimulus: reference toggle low at the reset");
+    ticks(30);
+    left_rst = 1'b1;
+    // +break=clear clears the toggle with the source reset, as a reset toggle would
+    if (break_mode == "clear") reference_right_crossing.toggle = 1'b0;
+    ticks(100);
+    left_rst = 1'b0;
+    ticks(150);
+    check(aligned[0] && loads[0] == 2, "left side not loaded from the right side after its reset");
+    check(left.count == right.count, $sformatf("left count %0d after its reset, right %0d", left.count, right.count));
+    check(aligned[1] && loads[1] == 1 && mismatches == 0, "right side disturbed by the left reset");
+
+    // Right reset with the reference back one tick late, which the left side
+    // accepts: the right side must take the left side's count, not the strobe's.
+    strobes_on = 1'b1;
+    shift = 1;
+    ticks(10);
+    right_rst = 1'b1;
+    ticks(100);
+    right_rst = 1'b0;
+    ticks(150);
+    check(aligned[1] && loads[1] == 2, "right side not loaded after its reset");
+    check(left.count == right.count, $sformatf("right count %0d after its reset, left %0d", right.count, left.count));
+    shift = 0;
+    ticks(300);
+    check(mismatches == 0, $sformatf("%0d mismatches in the reset steps", mismatches));
+
+    $display("%s: tb_tx_peer, loads %0d/%0d, mismatches %0d", errors == 0 ? "PASS" : "FAIL", loads[0],
+             loads[1], mismatches);
+    if (errors != 0) $fatal(1);
+    $finish;
+  end
+
+endmodule

@@ -105,6 +105,52 @@ No case event reaches the image after a lane reset has realigned, because a
 lane reset does not replay the case. Routing from realigned lanes is therefore
 seen only in filler frames at the top level.
 
+## Loss of one input lane (working tree on 18c6ca3)
+
+The phase compare of the sequencer and both transmit frame counters followed
+lane 0 alone, and every missing reference frame was a mismatch. We moved the
+reference to the lowest-numbered enabled and aligned lane, made a frame period
+without any reference frame hold, and let a transmit side that leaves its own
+reset take the other side's frame count (`specification.rst`, reference lane).
+
+The first ci run of the change passed every run but one. The run with the
+sequencer forced to `PHASE_OFFSET` 8, which must fail, passed with 482 checks.
+The transmit sides had loaded from the first lane to align, a lane one lane
+tick later than lane 0 at that delay, while the phase loaded from lane 0, so
+the pick moved 8.3 ns away from the page count. The transmit sides now receive
+no reference strobe until every enabled lane is aligned or the phase is
+loaded, and the run fails again as it must.
+
+```
+182571.81 ns ERROR latency BX 0: 4047.86 ns over the limit of 3600 ns
+```
+
+With the fix, a left lane reset alone (8-event passes, `+trace`) gives one
+invalid frame on lanes 0 to 3 about 1.1 us after the release and nothing on
+lanes 4 to 7.
+
+```
+182053.00 ns lane_left reset asserted
+182453.00 ns lane_left reset released
+183555.12 ns lane 0 invalid BX 0
+268153.00 ns latency over 187 events: 3553.05 to 3553.31 ns (426.4 to 426.4 lane ticks)
+268153.00 ns page count before the pick: left 58.29 to 58.31 ns, right 58.29 to 58.31 ns
+```
+
+The same runs on the image of 18c6ca3, with the testbench of that commit:
+
+| Run, 8-event passes, `+trace` | 18c6ca3 | With the change |
+|---|---|---|
+| resets=lane_left | 909 passed, 0 failed, latency over 81 events | 1,969 passed, 0 failed, latency over 187 events |
+| invalid frames after the left reset | 106 on each of the eight lanes | 1 on each of lanes 0 to 3 |
+| resets=lane_right | 1,525 passed, 0 failed | 1,555 passed, 0 failed |
+| invalid frames after the right reset | 1 on each of lanes 4 to 7 | 1 on each of lanes 4 to 7 |
+| ci set of `tb/top/run.sh` | 11 of 11 as expected | 11 of 11 as expected |
+
+The testbench still checks the losses of the old rule only as an allowance, so
+these runs pass with either image. No run here stops or disables a lane, and
+none checks the FRAME_COUNTER_MISMATCH or PHASE_MISMATCH counters.
+
 ## Results
 
 The table is from an earlier commit. The `make sim` runs of af44f29 give 475
