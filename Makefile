@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 
 .PHONY: test lint model-test cases check-lpf unit unit-front unit-back unit-lane \
         unit-control unit-clocking sim sim-long synth check-tmr pack faults \
-        unit-timing pnr pnr-seeds coverage smoke release clean
+        unit-timing pnr pnr-seeds coverage smoke lane-eye release clean
 
 # CI
 test:
@@ -124,7 +124,11 @@ pnr-seeds: synth
 	case " $$met " in *" $(SEED) "*) ;; *) exit 1;; esac; \
 	[ $$(echo $$met | wc -w) -ge 2 ]
 
-release: test sim-long coverage smoke pnr-seeds
+# Sampling margins of every receive lane in the top-level testbench, about 6 minutes
+lane-eye:
+	tb/lane/run.sh eye
+
+release: test sim-long coverage smoke pnr-seeds lane-eye
 
 clean:
 	rm -rf $(BUILD)/*

@@ -122,11 +122,13 @@ end of the sweep in one line phase. The kept run is then shorter than the
 window and its centre is off by up to half the cut, which costs as much margin
 on one side.
 
-Note that the simulation model of IDDRX2F takes a random bit within 0.12 ns of
-the edge, where the database gives a setup and hold window of 0.38 ns. The
-simulated eye is therefore about 260 ps wider than the device's, and the
-testbench jitter (300 ps in ``tb_rx_lane``, none in the top-level testbench)
-does not replace the budget above.
+The simulation model of IDDRX2F takes a random bit when the data changes
+between 284 ps before and 98 ps after a sampling edge, which is the window of
+the database above, so the simulated eye closes by the same 382 ps as the
+device's. The database gives the window for the rising edge of ECLK only, and
+the model uses it for the falling edge as well. The testbench jitter (300 ps
+in ``tb_rx_lane``, none in the top-level testbench) does not stand for the
+other terms of the budget.
 
 Static skew between lanes does not enter the eye, because every lane has its
 own search and word alignment. It only moves the tick at which a lane's frame

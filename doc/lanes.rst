@@ -8,8 +8,9 @@ frame of 24 characters is exactly 60 lane ticks. All depths below are in lane
 ticks and were measured with the behavioural models of DELAYF, IDDRX2F and
 ODDRX2F in ``sim/ecp5``.
 
-The IDDRX2F model takes a bit at random when the data changed less than
-0.12 ns before the sampling edge, which closes the eye by that much. The DELAYF
+The IDDRX2F model takes a bit at random when the data changes between
+0.284 ns before and 0.098 ns after the sampling edge, the setup and hold of DI
+to ECLK in the speed 8 timing database, which closes the eye by 382 ps. The DELAYF
 model passes on every edge with the delay set when the edge arrived, so
 several edges can be in flight up to the full 3.175 ns. Both are written so
 that Verilator and Icarus give the same result.
@@ -383,7 +384,9 @@ unit timing (``all``). The reference vectors come from the line-code and CRC mod
        and plus or minus 3 ppm, every mailbox word, ``mb_head``, rx_time to one
        tick, injected code, disparity, CRC and framing errors, lane reset in
        traffic, and a stream without jitter at ``TAP_STEP`` 8 whose bit edge
-       falls between two sweep taps (phase 533 ps)
+       falls between two sweep taps (phase 533 ps, with the IDDRX2F window
+       narrowed to 120 ps, because the database window always leaves a bad
+       tap at the edge)
    * - ``tb_tx_side``
      - both sides at different clock phases, commas exactly 240 bits apart on
        all eight lanes, CRC, lane field, payload and stamp of every frame,
@@ -412,6 +415,11 @@ unit timing (``all``). The reference vectors come from the line-code and CRC mod
      - the crossing check of ``ram_dual_clock``, silent on reads three read
        clocks after the write and raising an error on reads two clocks after
        it (``bad``)
+   * - ``eye_margin``
+     - bound into every ``rx_lane`` of the top-level testbench by
+       ``tb/lane/run.sh eye`` (``make lane-eye``), the least setup and hold
+       slack of each lane against the IDDRX2F window over its last aligned
+       stretch, at least 600 ps on each side at the release lane delays
 
 Open points
 -----------

@@ -320,15 +320,19 @@ about 13 minutes on three cores, and the report alone about 12 seconds.
      - ``tb_sequencer``, ``tb_spi`` and ``tb_tmr_flip`` without a break mode
    * - Lanes (``tb/lane/run.sh coverage``)
      - ``tb_codec``, ``tb_rx_lane`` at 0 ps and at 1400 ps with -3 ppm, the
-       lane reset at ``TAP_STEP`` 8, and ``tb_tx_flip``
+       lane reset at ``TAP_STEP`` 8, ``tb_tx_side`` at its three phases,
+       ``tb_tx_flip`` and ``tb_ram_crossing``
    * - Clock generation (``sim/ecp5/tests/clocking_tb.sv``)
      - The whole bench
 
 The control, lane and clocking benches are written for Icarus and are built
-here in Verilator as they are. ``tb_tx_side`` and ``tb_ram_crossing`` are left
-out, because under Verilator they report wrong words that Icarus does not
-(``runs/simulation/coverage.md``). The four-state runs and the lane
-equivalence benches are not included either.
+here in Verilator as they are. Verilator 5.046 lets a non-blocking assignment
+made by a process that has just resumed from ``@(posedge clk)`` reach the
+clocked processes of that same edge, so a bench that drives its inputs that
+way runs one clock early under Verilator. The lane benches therefore change
+their inputs 1 ns after the edge (``runs/simulation/lane_benches.md``). The
+control benches were not checked for this pattern. The four-state runs and
+the lane equivalence benches are not included.
 
 Counting rules
 ~~~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Lane unit checks: lint, testbenches, checks on bad inputs, unit synthesis and timing.
-# Usage: tb/lane/run.sh [lint|sim|bad|timing|all|equiv [REVISION]|coverage]
+# Usage: tb/lane/run.sh [lint|sim|bad|timing|all|equiv [REVISION]|coverage|eye]
 set -u
 cd "$(dirname "$0")/../.."
 out=${LANE_BUILD:-build/lane}
@@ -29,12 +29,12 @@ expect_pass() {
 }
 
 # A check on a bad input passes only when it reports FAIL, or an assertion in
-# the RTL reports ERROR.
+# the RTL reports ERROR (Icarus) or %Error with Assertion failed (Verilator).
 expect_fail() {
   local name=$1; shift
   "$@" > "$out/$name.log" 2>&1
-  if grep -q "^ERROR" "$out/$name.log"; then
-    echo "pass  $name: caught, $(grep -m1 '^ERROR' "$out/$name.log")"
+  if grep -Eq "^ERROR|%Error: .*Assertion failed" "$out/$name.log"; then
+    echo "pass  $name: caught, $(grep -Em1 '^ERROR|%Error: .*Assertion failed' "$out/$name.log")"
   elif grep -q "^FAIL" "$out/$name.log" && ! grep -q "^PASS" "$out/$name.log"; then
     echo "pass  $name: caught, $(grep -m1 '^FAIL' "$out/$name.log")"
   else
@@ -75,8 +75,11 @@ sim() {
   expect_pass rx_phase700_drift3 vvp -N "$out/tb_rx_lane.vvp" +vectors="$out/vectors" +phase_ps=700 +drift_ppm=3
   expect_pass rx_phase1400_drift-3 vvp -N "$out/tb_rx_lane.vvp" +vectors="$out/vectors" +phase_ps=1400 +drift_ppm=-3
   expect_pass rx_reset vvp -N "$out/tb_rx_lane_step8.vvp" +vectors="$out/vectors" +phase_ps=350 +reset_frame=60
-  # Without jitter a bit edge falls between two sweep taps at this phase, and no tap decodes badly
-  expect_pass rx_step8_phase533_jitter0 vvp -N "$out/tb_rx_lane_step8.vvp" +vectors="$out/vectors" +phase_ps=533 +jitter_ps=0
+  # Without jitter and with the IDDRX2F window narrowed to 120 ps, a bit edge falls between
+  # two sweep taps at this phase and no tap decodes badly. The database window of 382 ps is
+  # wider than the 200 ps step, so it always leaves a bad tap at the edge.
+  expect_pass rx_step8_phase533_jitter0 vvp -N "$out/tb_rx_lane_step8.vvp" +vectors="$out/vectors" +phase_ps=533 +jitter_ps=0 \
+    +iddrx2f_setup_ps=120 +iddrx2f_hold_ps=0
   expect_pass tx_phase1300 vvp -N "$out/tb_tx_side.vvp" +right_phase_ps=1300
   expect_pass tx_phase2083 vvp -N "$out/tb_tx_side.vvp" +right_phase_ps=2083
   expect_pass tx_phase3900 vvp -N "$out/tb_tx_side.vvp" +right_phase_ps=3900
@@ -160,8 +163,7 @@ equiv() {
 }
 
 # The sim benches again in Verilator, with the flags of scripts/coverage.sh, each run
-# writing its own coverage file. tb_tx_side and tb_ram_crossing are left out, because
-# under Verilator they report wrong words that Icarus does not (see the coverage record).
+# writing its own coverage file.
 coverage() {
   : "${COVERAGE_DIR:?COVERAGE_DIR must name the folder for the coverage files}"
   local cov=$out/coverage vectors=$out/coverage/vectors
@@ -171,14 +173,16 @@ coverage() {
     echo "FAIL  coverage vectors (see $cov/vectors.log)"; failures=$((failures + 1)); return; }
 
   local bench
-  for bench in codec rx_lane rx_lane_step8 tx_flip; do
+  for bench in codec rx_lane rx_lane_step8 tx_side tx_flip ram_crossing; do
     case $bench in
       codec)         set -- --top-module tb_codec rtl/lane/lane_pkg.sv rtl/lane/crc8.sv rtl/lane/enc_8b10b.sv \
                        rtl/lane/dec_8b10b_table.sv rtl/lane/dec_8b10b_resolve.sv rtl/lane/dec_8b10b.sv tb/lane/tb_codec.sv ;;
       rx_lane)       set -- --top-module tb_rx_lane $common $lane $models tb/lane/tb_rx_lane.sv ;;
       rx_lane_step8) set -- --top-module tb_rx_lane -GTAP_STEP=8 $common $lane $models tb/lane/tb_rx_lane.sv ;;
+      tx_side)       set -- --top-module tb_tx_side $common $lane $models tb/lane/tb_tx_side.sv ;;
       tx_flip)       set -- --top-module tb_tx_flip rtl/common/extender_pkg.sv $common $lane \
                        rtl/core/frame_builder.sv tb/lane/tb_tx_flip.sv ;;
+      ram_crossing)  set -- --top-module tb_ram_crossing rtl/common/ram_dual_clock.sv tb/lane/tb_ram_crossing.sv ;;
     esac
     $verilate -Mdir "$cov/$bench" -o bench "$@" > "$cov/$bench.build.log" 2>&1 || {
       echo "FAIL  coverage build $bench (see $cov/$bench.build.log)"; failures=$((failures + 1)); }
@@ -191,7 +195,69 @@ coverage() {
     $file/lane_rx_phase1400.dat
   expect_pass cov_rx_reset "$cov/rx_lane_step8/bench" +vectors="$vectors" +phase_ps=350 +reset_frame=60 \
     $file/lane_rx_reset.dat
+  expect_pass cov_tx_phase1300 "$cov/tx_side/bench" +right_phase_ps=1300 $file/lane_tx_side_phase1300.dat
+  expect_pass cov_tx_phase2083 "$cov/tx_side/bench" +right_phase_ps=2083 $file/lane_tx_side_phase2083.dat
+  expect_pass cov_tx_phase3900 "$cov/tx_side/bench" +right_phase_ps=3900 $file/lane_tx_side_phase3900.dat
   expect_pass cov_tx_flip "$cov/tx_flip/bench" $file/lane_tx_flip.dat
+  expect_pass cov_ram_crossing "$cov/ram_crossing/bench" +gap=3 $file/lane_ram_crossing.dat
+
+  # Planted faults in the Verilator builds, with their coverage kept out of the figure
+  expect_fail cov_bad_tx_page_crc "$cov/tx_side/bench" +bad_crc +verilator+coverage+file+$cov/bad_tx_page_crc.dat
+  expect_fail cov_bad_ram_crossing "$cov/ram_crossing/bench" +gap=2 +verilator+coverage+file+$cov/bad_ram_crossing.dat
+}
+
+# Sampling margins of every receive lane in the top-level testbench, with eye_margin
+# bound into rx_lane, at the lane delays of the release list. Without jitter the
+# simulated window is 2083 - 382 = 1701 ps, and the centre of the kept run may be
+# off by half a step (50 ps) and by half of what the end of the 3100 ps sweep cuts
+# from the run (at most 171 ps), so every lane must keep 850 - 221 = 629 ps on each
+# side. The check asks for EYE_MIN_PS, 600 ps by default.
+eye_check() {
+  awk -v least="${EYE_MIN_PS:-600}" '
+    /^EYE / {
+      lanes++
+      edges = $3; setup = $8; hold = $12
+      if (edges == 0 || setup < least || hold < least) {
+        print "FAIL: " $2 " " edges " edges, setup " setup " ps, hold " hold " ps"; bad++
+      }
+      if (lanes == 1 || setup < least_setup) least_setup = setup
+      if (lanes == 1 || hold < least_hold) least_hold = hold
+      worst = (setup > hold ? setup - hold : hold - setup); if (worst > most_skew) most_skew = worst
+    }
+    END {
+      if (lanes != 24) { print "FAIL: " lanes + 0 " lanes reported, expected 24"; exit 1 }
+      if (bad) exit 1
+      print "PASS: 24 lanes, least setup slack " least_setup " ps, least hold slack " least_hold \
+            " ps, largest difference " most_skew " ps"
+    }' "$1"
+}
+
+eye() {
+  local dir=$out/eye
+  local top_files="$(find rtl -name '*_pkg.sv' | sort) $(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)
+    $(find sim/ecp5 -maxdepth 1 -name '*.sv' | sort) tb/top/tb_codec_pkg.sv tb/top/tb_report_pkg.sv
+    tb/top/tb_case_pkg.sv tb/top/tb_clock_source.sv tb/top/tb_stub_source.sv tb/top/tb_lane_receiver.sv
+    tb/top/tb_latency_monitor.sv tb/top/tb_spi_master.sv tb/top/tb_page_checker.sv tb/top/tb_extender.sv"
+  mkdir -p "$dir"
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb/top \
+    --top-module tb_extender -Mdir "$dir/image" $top_files tb/lane/eye_margin.sv > "$dir/build.log" 2>&1 || {
+    echo "FAIL  eye build (see $dir/build.log)"; failures=$((failures + 1)); return; }
+
+  local delay
+  for delay in 0 0.2 2.0 2.6 3.8 5.6; do
+    "$dir/image/Vtb_extender" +scenario=nominal +case=tests/cases/nominal +lane_delay_ns=$delay \
+      > "$dir/delay_$delay.log" 2>&1
+    if ! grep -Eq '^[0-9]+ passed, 0 failed$' "$dir/delay_$delay.log"; then
+      echo "FAIL  eye_delay_$delay: testbench failed (see $dir/delay_$delay.log)"; failures=$((failures + 1))
+      continue
+    fi
+    expect_pass "eye_delay_$delay" eye_check "$dir/delay_$delay.log"
+  done
+
+  # A lane sampled off centre must be refused.
+  sed -E '0,/^EYE /s/setup slack [0-9-]+ ps, hold slack [0-9-]+ ps/setup slack 1100 ps, hold slack 590 ps/' \
+    "$dir/delay_0.log" > "$dir/off_centre.log"
+  expect_fail eye_bad_off_centre eye_check "$dir/off_centre.log"
 }
 
 case "${1:-all}" in
@@ -202,7 +268,8 @@ case "${1:-all}" in
   all) lint; sim; bad; timing ;;
   equiv) equiv "${2:-}" ;;
   coverage) coverage ;;
-  *) echo "usage: $0 [lint|sim|bad|timing|all|equiv [REVISION]|coverage]"; exit 2 ;;
+  eye) eye ;;
+  *) echo "usage: $0 [lint|sim|bad|timing|all|equiv [REVISION]|coverage|eye]"; exit 2 ;;
 esac
 
 if [ "$failures" -ne 0 ]; then

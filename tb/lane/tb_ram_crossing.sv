@@ -13,21 +13,27 @@ module tb_ram_crossing;
 
   ram_dual_clock #(.WIDTH(8), .DEPTH(16)) memory (.*);
 
+  // Inputs change 1 ns after the edge, and the word is checked 1 ns after the
+  // edge that loads it. Verilator applies a non-blocking assignment made right
+  // after @(posedge) before the RAM samples that edge, so a drive or a check
+  // on the edge itself moves by one clock. No edge of the other clock falls
+  // within 1 ns of an edge here.
   initial begin
     void'($value$plusargs("gap=%d", gap));
     for (int a = 0; a < 16; a++) begin
       @(posedge wclk);
-      we <= 1'b1;
-      waddr <= 4'(a);
-      wdata <= 8'(a * 17 + 3);
+      #1;
+      we    = 1'b1;
+      waddr = 4'(a);
+      wdata = 8'(a * 17 + 3);
       @(posedge wclk);
-      we <= 1'b0;
+      #1 we = 1'b0;
       repeat (gap - 1) @(posedge rclk);
-      rclear <= 1'b0;
-      raddr <= 4'(a);
+      #1;
+      rclear = 1'b0;
+      raddr  = 4'(a);
       @(posedge rclk);
-      rclear <= 1'b1;
-      @(posedge rclk);
+      #1 rclear = 1'b1;
       if (rdata !== 8'(a * 17 + 3)) errors++;
     end
     if (errors == 0) $display("PASS: tb_ram_crossing, 16 reads %0d read clocks after their writes", gap);

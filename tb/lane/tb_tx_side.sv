@@ -80,13 +80,14 @@ module tb_tx_side;
 
   task automatic hand_over(input logic p, input logic [63:0] crc);
     for (int k = 0; k < 6; k++) begin
-      page_we    <= 1'b1;
-      page_waddr <= {p, 3'(k)};
-      for (int l = 0; l < 8; l++) page_wdata[l] <= payload[p][1151 - 144 * l - 24 * k -: 24];
+      page_we    = 1'b1;
+      page_waddr = {p, 3'(k)};
+      for (int l = 0; l < 8; l++) page_wdata[l] = payload[p][1151 - 144 * l - 24 * k -: 24];
       @(posedge proc_clk);
+      #1;
     end
-    page_we     <= 1'b0;
-    page_crc[p] <= crc;
+    page_we     = 1'b0;
+    page_crc[p] = crc;
   endtask
 
   initial begin
@@ -127,9 +128,14 @@ module tb_tx_side;
         sent[bx] = 1'b1;
 
         // The count moves first, and the payload follows in six chunks with
-        // its CRC on the last, as the frame builder hands them over.
+        // its CRC on the last, as the frame builder hands them over. Both change
+        // 1 ns after the processing edge, because Verilator lets the page RAM
+        // see a non-blocking assignment made right after @(posedge) on that same
+        // edge, which loses the first chunk. No lane clock edge of the three
+        // phases falls within 1 ns after a processing edge.
         @(posedge proc_clk);
-        seq <= seq ^ ((seq == 2'b00 || seq == 2'b11) ? 2'b01 : 2'b10);
+        #1;
+        seq = seq ^ ((seq == 2'b00 || seq == 2'b11) ? 2'b01 : 2'b10);
         fork
           hand_over(p, page_crc_next);
         join_none
