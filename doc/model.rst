@@ -300,6 +300,18 @@ and records it under ``checks`` in ``case.json``.
        list and the twelve candidates. In event 2 five units each send four
        projections to match engine (4, 3), all matching its one stub, so four
        results are dropped.
+   * - ``lane_loss``
+     - 12
+     - every event has a found track at the low edge of the slice whose
+       layer 1 and 3 stubs sit on lanes 0 and 12, and one at the high edge
+       whose layer 4 stub sits on lane 23 behind 21 other layer 4 stubs. The
+       case carries the output without lane 0, 12 or 23 and without either
+       side, and every event changes in each.
+
+The ``nominal`` case also carries the output without the stubs of each side
+(``frames_out_without_left.txt`` and ``frames_out_without_right.txt``). These
+variants are the model run with the lanes cleared in LANE_EN, which the
+router treats like a refused frame.
 
 Vector format
 ~~~~~~~~~~~~~

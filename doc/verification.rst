@@ -68,12 +68,24 @@ replaced by ``111100 1010``. That code is invalid in both disparities and has
 the ones count of the character it replaces, and it is placed where it cannot
 form a false comma, so only the flagged frame is spoiled.
 
-The vectors hold one orbit marker, at event 0. A scenario that makes the image
-reload its phase therefore replays the case. The source goes back to hold
-fillers, waits for the image, and sends the countdown and the case again from
-event 0 with the BX restarting at 0. Every event sent is logged with a serial
-number, its replay pass, its event number (or filler) and the time of its first
-stub bit on lane 0.
+Outside a hold the BX runs on by 20 crossings per frame, modulo the orbit of
+3564, so the orbit marker falls where the orbit puts it. The vectors hold one
+orbit marker, at event 0. A scenario that makes the image reload its phase
+therefore replays the case. The source goes back to hold fillers, waits for
+the image, and sends the countdown and the case again from event 0 with the BX
+restarting at 0. Every other replay, and every pass after the first when
+``+passes`` or ``+orbits`` asks for several, keeps the BX running. The source
+then moves every header BX of an event by the same amount, sets the orbit
+marker from the new BX and keeps a bad CRC bad, and the scoreboard moves the
+BX and orbit marker of the expected frames in the same way. The model's output
+depends on the BX only through these two header fields, which the generator of
+the ``lane_loss`` case asserts on every event at two other BX values. Every
+event sent is logged with a serial number, its pass, its event number (or
+filler) and the time of its first stub bit on lane 0.
+
+A stopped input lane is held low, so the receive lane sees no transition. The
+encoder keeps running behind it, and the line resumes at the next bit of the
+frame in progress.
 
 Checks
 ------
@@ -92,6 +104,10 @@ below apply.
   masked. A frame for a filler event must be valid with a count of 0 and an
   all-zero payload.
 * An invalid frame has a count of 0 and an all-zero payload.
+* While input lanes are lost, a valid frame of a case event equals the model's
+  frame for the input without those lanes
+  (``frames_out_without_<variant>.txt``), and otherwise the model's frame for
+  the full input. The rules for choosing are in the next section.
 * K28.5 arrives exactly 240 bits after the previous one (R4). The rule is
   enforced on a lane once it carries valid frames.
 * The latency from the first stub bit of input lane 0 to the first payload bit
@@ -99,8 +115,18 @@ below apply.
   replays, stays within one bunch clock (25 ns).
 * The latency stamp of every lane equals its own pin measurement within one
   lane tick (8.33 ns) (R5).
-* Every event of the last pass has matched on every lane by the end of the
-  run.
+* Every event of every pass since the latest phase reload has matched on
+  every lane by the end of the run, and so has every event of the pass that is
+  sent after each disturbance. Only the frames that a side in lane reset may
+  lose are excused, and their number is reported.
+* The latency stamp is 0 only for a filler (whose input frames have the valid
+  flag clear) or for an event whose reference lane frame may have been
+  refused.
+* While input lanes are lost, every output lane keeps the latency that it had
+  before, to one lane tick (8.33 ns). A run with ``+latency_ns=X`` holds every
+  lane to X from the start.
+* PHASE_MISMATCH and FRAME_COUNTER_MISMATCH read the same before and after
+  every lane reset, SPI reset and ``lane_loss`` run.
 * A status byte has bits 2:0 at 0 and is never done together with refused or
   with processing in reset. MISO is never unknown while selected.
 * The status pins agree with the STATUS register.
@@ -108,6 +134,47 @@ below apply.
 The run ends with the line ``N passed, N failed`` and a non-zero exit on any
 failure, a time-out, a missing or unreadable file, an unparsed line, or a run
 that checked nothing.
+
+Lost input lanes
+~~~~~~~~~~~~~~~~
+
+The testbench keeps a list of episodes in which input lanes are lost. An
+episode starts when a lane is stopped, when a side's lane reset is asserted,
+or at power-up for a lane disabled in LANE_EN. It ends when the status pins
+show every enabled lane aligned after the line has returned, after the reset
+has been released, or after the lane has been enabled again. Each episode
+names its variant of the expected frames (``lane0``, ``lane12``, ``lane23``,
+``left``, ``right``). An event is placed by the start of its input frame on
+lane 0.
+
+.. list-table:: Expected frame of a case event
+   :header-rows: 1
+
+   * - Input frame starts
+     - Accepted
+   * - More than two frames (1 us) before the loss
+     - full input
+   * - From two frames before the loss to 10 ns after it
+     - either
+   * - Between the loss and two frames before the lanes are aligned again
+     - input without the lost lanes
+   * - Within two frames of the instant the lanes are aligned again
+     - either
+   * - Later
+     - full input
+
+The two frames before the loss cover a frame that is complete but still in
+the mailbox when a reset clears it. The 10 ns cover the phases of the other
+input lanes. Output frames of a side in lane reset may be cut or invalid from
+the frame on the wire at the reset until 1 us after the release, and valid
+output may then resume at any event. The other side's frames must stay valid.
+
+The testbench follows the reference lane rule of the specification. When the
+reference lane is lost, the lowest-numbered usable lane is expected to take
+over. For events that start from two frames before that loss to 7 us after it
+(four bad frames and two ticks) the stamp may count from either lane or be 0,
+and later stamps count from the new lane, whose first stub bit comes later by
+the difference of the lane phases.
 
 Scenarios
 ---------
@@ -132,8 +199,18 @@ Scenarios
        reloaded, valid output resumes at event 0 with matching frames (R6)
    * - ``resets``
      - The resets in ``+resets`` (board, processing, lane_left, lane_right,
-       spi by default), each alone in the middle of the case
+       spi by default), each alone in the middle of a pass, and the case
+       replayed after each
      - See the next table
+   * - ``lane_loss``
+     - The case in passes back to back. With ``+loss=stopped`` each lane of
+       ``+lost_lanes`` is stopped in turn for ``+stop_ns`` (10 us by
+       default) in the middle of a pass and then restored. With
+       ``+loss=disabled`` the one lane of ``+lost_lanes`` is disabled in
+       LANE_EN before the first event and enabled again in the second pass
+     - Every frame valid and equal to the expected frame of the previous
+       section, the phase never reloaded, latency held, and at least one event
+       that matches only the output without the lost lane
 
 HOLDOFF is written to 200 crystal periods at the start to keep clock-loss runs
 short. ``+events=N`` limits each pass to the first N events of the case.
@@ -153,12 +230,14 @@ short. ``+events=N`` limits each pass to the first N events of the case.
        reset shows in-reset and refused, configuration kept, case replayed
    * - Lane, left or right
      - Forced for 400 ns
-     - Only the frames that the interface note lets a lane reset take may be
-       missing. Every output lane must send valid frames again, after the
-       forced phase reload when the left side was reset
+     - Events in flight are sent without the side's stubs, the other side's
+       output stays valid, the reset side's output is valid again 1 us after
+       the release, the phase is not reloaded, and the case replayed once the
+       side has realigned matches on every lane
    * - SPI
      - Forced at the hand-over of a write
-     - The handed-over write completes and reads as done
+     - The handed-over write completes and reads as done, and the case
+       replayed after the reset matches on every lane
 
 After every reset, a write and a read start in the first SCLK cycle after the
 reset ends. The write must take effect and the read must be done, unless the
@@ -187,6 +266,30 @@ run at another offset is a plusarg of the testbench on the same case.
      - The offset input of the sequencer forced to N from the start, past
        the register's range. This is a planted fault, and the run fails if
        the path is not mapped.
+
+.. list-table:: Plusargs for lost lanes and long runs
+   :header-rows: 1
+
+   * - Plusarg
+     - Effect
+   * - ``+loss=stopped|disabled``, ``+lost_lanes=L,...``, ``+stop_ns=X``
+     - The lane loss of the ``lane_loss`` scenario
+   * - ``+latency_ns=X``
+     - Every output lane held to a pin latency of X from the start, to one
+       lane tick
+   * - ``+passes=N``
+     - N passes back to back with the BX running on
+   * - ``+orbits=N``
+     - As many passes as cover N whole orbits, and at least N + 1 orbit
+       marker events must match on lane 0
+   * - ``+mix=DIR``
+     - The events of a second case appended to every pass
+   * - ``+expect_fault=full_while_off``
+     - Planted fault, the full input's frame is required where the frame
+       without the lost lanes is
+   * - ``+wrong_pass=P``, ``+wrong_event=E``
+     - Planted fault, one payload bit of the expected frame of event E on
+       lane 0 in pass P inverted
 
 At the end the run reports, per transmit side, the least and greatest time
 from a change of the completed-page count to a pick, over the picks of lanes
@@ -246,13 +349,22 @@ Running
        ``lane_errors``, drift, the resets on 8-event passes, a stall, the
        four-state run, nominal with every input lane 2 ns late, nominal at
        ``PHASE_OFFSET`` 7 with the least page margin (lane delay 22 ns) and
-       at 4, and the offset forced to 8, which must fail
+       at 4, and the offset forced to 8, which must fail. Then
+       ``lane_loss`` with lane 0 disabled at the nominal run's latency and
+       with lanes 0 and 12 stopped in turn, and a right lane reset checked
+       against the full input, which must fail
    * - ``run.sh release``
      - Self-test, every case, four drift seeds, five outage lengths, each
        reset alone, nominal at lane delays of 0.2, 2.0, 2.6, 3.8 and 5.6 ns,
        ``PHASE_OFFSET`` 7 at lane delays of 0, 6, 9, 14, 18 and 22 ns and 4
        at 0 and 22 ns, the offset forced to 8 and a write of 8, both of which
-       must fail, and a longer four-state run
+       must fail, and a longer four-state run. Then a left lane reset with a
+       spoiled expectation of its replay, which must fail, ``lane_loss`` with
+       lanes 0, 12 and 23 each disabled and each stopped, the full input
+       required while lane 12 is stopped and a latency held 10 ns off, both of
+       which must fail, and two whole orbits of the nominal and
+       ``max_occupancy`` events back to back, also with one spoiled expected
+       frame, which must fail
    * - ``run.sh sim SCENARIO CASE``
      - One run, with further plusargs passed on
    * - ``run.sh xcheck``
@@ -280,7 +392,14 @@ fixed latency of seven frames and holds a behavioural SPI slave. It is only
 there to prove the scoreboard, the scenarios and the planted faults. Its
 planted faults are a late frame, a wrong stamp, a payload bit, an invalid frame
 in traffic, a short frame, a page overlap, output resuming without an orbit
-marker, and a write replayed after a processing reset. The loopback plants a
+marker, a write replayed after a processing reset, a reset side that stays
+silent, the other side silenced by a left lane reset, the full input's frames
+sent during a right lane reset, the right side's output moved by 10 ns after
+its reset, and a stamp of 0 on a case event. A spoiled expectation of the
+replay after an SPI reset must fail as well. The behavioural image takes the
+expected frames without the reset side's stubs for events whose reference
+frame overlaps a lane reset or the 5 us after it, in which it reports the
+lanes as not aligned. The loopback plants a
 bit error, a one-bit slip, a late and a wandering delay, a wrong stamp, three
 SPI slave faults, a missing case and an unparsed line.
 
@@ -466,6 +585,13 @@ Limits
 * The receiver tolerates a frame phase jump before the first valid frame and
   inside a disturbance window, so the 240-bit rule is not checked across the
   initial alignment.
+* The return of a lost lane is taken from the aligned status pin. A lane that
+  reported aligned before it delivered frames would be caught only if the
+  delay were longer than two frames.
+* Only one lost lane or one whole side has a model variant, and an event that
+  two episodes claim fails. Every lane-loss run keeps the input lanes 0.3 ns
+  apart, so a change of reference between lanes more than one lane tick
+  apart at the pins is not run.
 
 Status
 ------
@@ -497,3 +623,8 @@ whole image.
 Each Verilator build took 2 to 5 minutes of wall time on a shared machine
 (12 to 22 s of processor time), and each run about 1 s, so the self-test takes
 about 17 minutes.
+
+With the lost-lane checks, the replays and the behavioural image's 5 us
+realignment after a lane reset, the self-test gives 517, 517, 733 and 10042
+passed for nominal, drift, stall and resets against the behavioural image,
+and all 13 of its planted faults and the spoiled replay fail.

@@ -8,12 +8,12 @@ from . import constants as C
 from .crc import crc8
 from .formats import Stub
 from .generator import (EventGenerator, Track, TruthStub, assemble, curvature, event_bx,
-                        fiducial_phi0_range, random_track, track_stub)
-from .formats import Tracklet
+                        fiducial_phi0_range, pileup_stub, random_track, track_stub)
+from .formats import OutputHeader, Tracklet
 from .model import (Config, LaneFrame, build_input_frame, project, residual, run_event, seed_pair,
                     truncations)
 from .tables import default_bend, default_invdr, read_hex, window_address, write_hex
-from .vectors import COMMAND, write_case
+from .vectors import COMMAND, write_case, write_frames_out
 from .windows import default_windows
 
 REPOSITORY = Path(__file__).resolve().parents[2]
@@ -402,6 +402,117 @@ def rank_limits(config):
     return events, results, case_info("rank_limits", seed, events, results, config, {}, checks)
 
 
+# LANE LOSS
+
+# Input lanes missing from a variant of the expected output frames
+DROPPED_LANES = {
+    "lane0": (0,),
+    "lane12": (12,),
+    "lane23": (23,),
+    "left": tuple(range(12)),
+    "right": tuple(range(12, 24)),
+}
+VARIANTS = {
+    "nominal": ("left", "right"),
+    "lane_loss": tuple(DROPPED_LANES),
+}
+
+
+def without_lanes(config, lanes):
+    enable = config.lane_enable
+    for lane in lanes:
+        enable &= ~(1 << lane)
+    registers = dict(config.registers, LANE_EN_LO=enable & 0xFFFF, LANE_EN_HI=enable >> 16)
+    return Config(registers=registers, invdr=config.invdr, bend=config.bend, window=config.window)
+
+
+def write_variants(directory, name, events, config):
+    for variant in VARIANTS.get(name, ()):
+        results = run_case(events, without_lanes(config, DROPPED_LANES[variant]))
+        write_frames_out(directory, results, f"frames_out_without_{variant}.txt")
+
+
+def header_fields(data):
+    """Output header bits 26:8, everything but BX, orbit and CRC."""
+    return (int.from_bytes(data[:5], "big") >> 8) & ((1 << 19) - 1)
+
+
+def assert_bx_free(events, results, config, shifts=(16, 1236)):
+    """A testbench replays a case at other BX values, so the output must depend on the BX only
+    through the BX and orbit fields of the header."""
+    for event, result in zip(events, results):
+        for shift in shifts:
+            bx = (event.bx + shift) % C.ORBIT_BX
+            frames = [rebuild(frame, bx=(frame.header.bx + shift) % C.ORBIT_BX, flags=frame.flags)
+                      for frame in event.frames]
+            moved = run_event(result.number, bx, frames, config)
+            for original, data in zip(result.out_frames, moved.out_frames):
+                header = OutputHeader.unpack(int.from_bytes(data[:5], "big"))
+                assert header.bx == bx and header.orbit == int(bx < C.BX_PER_EVENT)
+                assert header_fields(data) == header_fields(original)
+                assert data[5:] == original[5:]
+
+
+def edge_event(generator, number, config, attempts=1000):
+    """An event whose lanes 0, 12 and 23 each carry a stub of a found track. One track sits at
+    the low edge of the slice in layers 1 and 3, another at the high edge in layer 4, and
+    layer 4 is filled with pileup below it up to 22 stubs."""
+    rng = generator.rng
+    for _ in range(attempts):
+        low = track_within(rng, {1: seed_bin(0), 3: region_range(0)}, 0.3)
+        high = track_within(rng, {1: seed_bin(11), 4: region_range(7)}, 0.3)
+        tracks = [low, high] + generator.tracks()
+        truth = []
+        for ident, track in enumerate(tracks):
+            for layer in C.LAYERS:
+                stub = track_stub(track, layer, rng)
+                if stub is not None:
+                    truth.append(TruthStub(layer, stub, ident))
+        ceiling = [t.stub.phi for t in truth if t.track == 1 and t.layer == 4]
+        if not ceiling:
+            continue
+        for layer in (1, 2, 3):
+            for _ in range(int(rng.poisson(generator.pileup_mean))):
+                truth.append(TruthStub(layer, pileup_stub(layer, rng), -1))
+        while sum(t.layer == 4 for t in truth) < 22:
+            stub = pileup_stub(4, rng)
+            if stub.phi < ceiling[0]:
+                truth.append(TruthStub(4, stub, -1))
+
+        event = assemble(number, event_bx(0, number), truth, tracks)
+        index = event.track_index
+        if (index[0].get(1, -1) >> 2, index[0].get(3, -1) >> 2, index[1].get(4, -1) >> 2) != \
+                (0, 12, 23):
+            continue
+        full = run_event(number, event.bx, event.frames, config).out_frames
+        if all(run_event(number, event.bx, event.frames,
+                         without_lanes(config, DROPPED_LANES[variant])).out_frames != full
+               for variant in ("lane0", "lane12", "lane23")):
+            return event
+    raise RuntimeError(f"no event {number} with lanes 0, 12 and 23 in found tracks")
+
+
+def lane_loss(config):
+    seed = 1008
+    generator = EventGenerator(seed, tracks_per_event=2, pileup_mean=6.0)
+    events = [edge_event(generator, number, config) for number in range(12)]
+    results = run_case(events, config)
+    assert_bx_free(events, results, config)
+
+    checks = {}
+    for variant, lanes in DROPPED_LANES.items():
+        reduced = run_case(events, without_lanes(config, lanes))
+        changed = [r.number for r, f in zip(reduced, results) if r.out_frames != f.out_frames]
+        checks[f"without {variant}"] = {
+            "events_changed": len(changed),
+            "candidates": sum(len(r.candidates) for r in reduced),
+        }
+    checks["full"] = {"candidates": sum(len(r.candidates) for r in results)}
+    return events, results, case_info("lane_loss", seed, events, results, config,
+                                      {"tracks_per_event": 4, "pileup_mean": 6.0,
+                                       "layer4_stubs": 22}, checks)
+
+
 CASES = {
     "nominal": nominal,
     "max_occupancy": max_occupancy,
@@ -410,6 +521,7 @@ CASES = {
     "full_tracklets": full_tracklets,
     "lane_errors": lane_errors,
     "rank_limits": rank_limits,
+    "lane_loss": lane_loss,
 }
 
 
@@ -427,6 +539,7 @@ def main(argv=None):
             continue
         events, results, info = builder(config)
         write_case(os.path.join(args.out, name), events, results, info)
+        write_variants(os.path.join(args.out, name), name, events, config)
         print(f"{name}: {len(events)} events, {info['truncations']} truncated, "
               f"{sum(len(r.candidates) for r in results)} candidates")
 

@@ -24,8 +24,8 @@ def write_frames_in(directory, events):
                 handle.write(f"{number} {frame.lane} {frame.flags} {frame.data.hex()}\n")
 
 
-def write_frames_out(directory, results):
-    with _open(directory, "frames_out.txt") as handle:
+def write_frames_out(directory, results, name="frames_out.txt"):
+    with _open(directory, name) as handle:
         for result in results:
             for lane, data in enumerate(result.out_frames):
                 masked = bytearray(data)

@@ -72,3 +72,12 @@ def test_invalid_event_frames():
         assert (header >> 9) & 7 == lane
         assert data[5:] == bytes(18)
         assert crc8(data[:4] + data[5:]) == data[4]
+
+
+@pytest.mark.parametrize("name,variant", [(name, variant) for name, variants in
+                                          cases.VARIANTS.items() for variant in variants])
+def test_variants_up_to_date(regenerated, name, variant):
+    file_name = f"frames_out_without_{variant}.txt"
+    committed = CASE_DIRECTORY / name / file_name
+    assert committed.exists(), f"{committed} is missing"
+    assert filecmp.cmp(regenerated / "cases" / name / file_name, committed, shallow=False)

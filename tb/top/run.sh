@@ -38,6 +38,14 @@ rtl_files() {
   find sim/ecp5 -maxdepth 1 -name '*.sv' | sort
 }
 
+# Pin latency of a passing run, which a run with a disabled lane must keep.
+nominal_latency() {
+  local value
+  value=$(sed -n 's/.*latency over [0-9]* events: \([0-9.]*\) to .*/\1/p' "$1")
+  [ -n "$value" ] || { echo "no latency line in $1"; return 1; }
+  echo "$value"
+}
+
 build_image() {
   [ -f rtl/top/extender_top.sv ] || { echo "rtl/top/extender_top.sv does not exist"; exit 1; }
   $verilate --top-module tb_extender -Mdir $build/image $(rtl_files) $components $top \
@@ -81,6 +89,13 @@ selftest() {
     +resets=lane_right +image_fault=lane_silent
   expect_fail $build/model_lane_other.log $build/model/Vtb_extender +scenario=resets \
     +resets=lane_left +image_fault=lane_other
+  expect_fail $build/model_no_drop.log $build/model/Vtb_extender +scenario=resets \
+    +resets=lane_right +image_fault=no_drop
+  expect_fail $build/model_shift.log $build/model/Vtb_extender +scenario=resets \
+    +resets=lane_right +image_fault=shift
+  expect_fail $build/model_unstamped.log $build/model/Vtb_extender +image_fault=unstamped
+  expect_fail $build/model_replay.log $build/model/Vtb_extender +scenario=resets +resets=spi \
+    +wrong_pass=2 +wrong_event=1
 
   # FIXED PORT LIST, NO IMAGE BEHIND IT
   $verilate --top-module tb_extender +define+TB_PORT_SHELL -Mdir $build/shell $components \
@@ -181,6 +196,17 @@ case "${1:-ci}" in
     expect_pass $build/ci_offset_4.log $sim +scenario=nominal +case=tests/cases/nominal +phase_offset=4
     expect_fail $build/ci_offset_8.log $sim +scenario=nominal +case=tests/cases/nominal \
       +phase_offset=7 +lane_delay_ns=22 +offset_force=8
+
+    # Loss of one input lane: lane 0 disabled before traffic at the latency of the nominal run,
+    # lanes 0 and 12 stopped in traffic and restored, and the output of a right lane reset
+    # checked against the full input, which must fail.
+    latency=$(nominal_latency $build/ci_nominal.log)
+    expect_pass $build/ci_loss_disabled.log $sim +scenario=lane_loss +case=tests/cases/lane_loss \
+      +loss=disabled +lost_lanes=0 +latency_ns=$latency
+    expect_pass $build/ci_loss_stopped.log $sim +scenario=lane_loss +case=tests/cases/lane_loss \
+      +loss=stopped +lost_lanes=0,12
+    expect_fail $build/ci_loss_full.log $sim +scenario=resets +resets=lane_right \
+      +case=tests/cases/nominal +events=8 +expect_fault=full_while_off
     ;;
   release)
     selftest
@@ -201,6 +227,30 @@ case "${1:-ci}" in
       expect_pass $build/rel_reset_$kind.log $sim +scenario=resets +resets=$kind \
         +case=tests/cases/nominal
     done
+    expect_fail $build/rel_reset_replay.log $sim +scenario=resets +resets=lane_left \
+      +case=tests/cases/nominal +wrong_pass=2 +wrong_event=13
+
+    # Loss of one input lane, each lane alone, disabled before traffic and stopped in traffic
+    latency=$(nominal_latency $build/rel_nominal.log)
+    for lane in 0 12 23; do
+      expect_pass $build/rel_loss_disabled_$lane.log $sim +scenario=lane_loss \
+        +case=tests/cases/lane_loss +loss=disabled +lost_lanes=$lane +latency_ns=$latency
+      expect_pass $build/rel_loss_stopped_$lane.log $sim +scenario=lane_loss \
+        +case=tests/cases/lane_loss +loss=stopped +lost_lanes=$lane
+    done
+    # The full input required while lane 12 is stopped, and a latency 10 ns off, must fail.
+    expect_fail $build/rel_loss_full.log $sim +scenario=lane_loss +case=tests/cases/lane_loss \
+      +loss=stopped +lost_lanes=12 +expect_fault=full_while_off
+    expect_fail $build/rel_loss_latency.log $sim +scenario=lane_loss +case=tests/cases/lane_loss \
+      +loss=disabled +lost_lanes=0 +latency_ns=$(awk "BEGIN { print $latency + 10 }")
+
+    # Two whole orbits of back-to-back passes with the maximum-occupancy events in every pass,
+    # and the same run with one expected frame of the last pass spoiled
+    expect_pass $build/rel_orbits.log $sim +scenario=nominal +case=tests/cases/nominal \
+      +mix=tests/cases/max_occupancy +orbits=2 +timeout_us=2000
+    expect_fail $build/rel_orbits_wrong.log $sim +scenario=nominal +case=tests/cases/nominal \
+      +mix=tests/cases/max_occupancy +orbits=2 +timeout_us=2000 +wrong_pass=11 +wrong_event=25
+
     # Lane delays with a bit edge inside a run of good taps
     for delay in 0.2 2.0 2.6 3.8 5.6; do
       expect_pass $build/rel_delay_$delay.log $sim +scenario=nominal +case=tests/cases/nominal \

@@ -127,6 +127,58 @@ package tb_case_pkg;
     return int'(field_bx(in_frame[event_index * LANES_IN]));
   endfunction
 
+  // MORE EVENTS AND EXPECTATIONS
+  // Events of a second case, appended to the loaded one
+  function automatic int append_case(string directory);
+    frame_t in_saved [$] = in_frame;
+    bit     flag_saved [$] = in_flag;
+    frame_t out_saved [$] = out_frame;
+    int     saved_events = events;
+    int     errors;
+    in_frame.delete();
+    in_flag.delete();
+    out_frame.delete();
+    errors = load_case(directory, 1'b1);
+    in_frame = {in_saved, in_frame};
+    in_flag = {flag_saved, in_flag};
+    out_frame = {out_saved, out_frame};
+    events += saved_events;
+    return errors;
+  endfunction
+
+  // Output frames of the case without the input lanes that the variant names
+  frame_t variant_frame [string][$];
+
+  function automatic int load_variant(string directory, string name);
+    frame_t saved [$] = out_frame;
+    int     errors;
+    out_frame.delete();
+    errors = load_frames_out({directory, "/frames_out_without_", name, ".txt"});
+    variant_frame[name] = out_frame;
+    out_frame = saved;
+    return errors;
+  endfunction
+
+  // BX SHIFT
+  // A case event sent at another BX. Every header BX moves by the same amount, the orbit marker
+  // follows it and a bad CRC stays bad, so the model's output moves only in its BX and orbit.
+  function automatic frame_t input_at(int event_index, int lane, int bx);
+    frame_t frame = in_frame[event_index * LANES_IN + lane];
+    frame_t moved = frame;
+    int     field = (int'(field_bx(frame)) - event_bx(event_index) + bx + ORBIT_BX) % ORBIT_BX;
+    moved[FRAME_BYTES*8-1 -: 12] = field[11:0];
+    moved[FRAME_BYTES*8-13] = (field < BX_PER_EVENT);
+    moved[144 +: 8] = frame[144 +: 8] ^ frame_crc(frame) ^ frame_crc(moved);
+    return moved;
+  endfunction
+
+  function automatic frame_t output_at(frame_t frame, int bx);
+    frame_t moved = frame;
+    moved[FRAME_BYTES*8-1 -: 12] = bx[11:0];
+    moved[FRAME_BYTES*8-13] = (bx < BX_PER_EVENT);
+    return moved;
+  endfunction
+
   // Latest sent frame with this BX that left before the given time.
   function automatic int find_sent(int bx, real limit);
     for (int i = sent.size() - 1; i >= 0; i--)

@@ -13,10 +13,14 @@ module tb_extender;
 
   localparam logic [15:0] REG_ID             = 16'h0000;
   localparam logic [15:0] REG_STATUS         = 16'h0001;
+  localparam logic [15:0] REG_LANE_EN_LO     = 16'h0006;
+  localparam logic [15:0] REG_LANE_EN_HI     = 16'h0007;
   localparam logic [15:0] REG_PHASE_OFFSET   = 16'h0008;
   localparam logic [15:0] REG_HOLDOFF        = 16'h0009;
   localparam logic [15:0] REG_SCRUB_INTERVAL = 16'h000A;
+  localparam logic [15:0] REG_PHASE_MISMATCH = 16'h0011;
   localparam logic [15:0] REG_LANE_ERRORS    = 16'h0012;
+  localparam logic [15:0] REG_FRAME_MISMATCH = 16'h0013;
 
   string case_dir = "tests/cases/nominal";
   string scenario = "nominal";
@@ -36,6 +40,16 @@ module tb_extender;
   int    offset_force = -1;                        // forced on the sequencer past the register
   real   lane_delay_ns = 0.0;                      // added to the phase of every input lane
   bit    trace = 1'b0;                             // print every output frame and status change
+  string loss = "stopped";                         // lane_loss: stopped or disabled
+  string lost_lanes = "0,12";
+  real   stop_ns = 10000.0;                        // line held without transitions
+  string mix_dir = "";                             // second case appended to every pass
+  int    passes = 1;
+  int    orbits = 0;                               // whole orbits of continuous traffic
+  real   latency_ns = -1.0;                        // pin latency to hold from the start
+  string expect_fault = "none";
+  int    wrong_pass = -1;                          // expected frame spoiled on lane 0
+  int    wrong_event = -1;
 
   // PLACEHOLDERS FOR UNMAPPED PATHS
   logic [3:0]  placeholder_reset = '0;
@@ -92,7 +106,7 @@ module tb_extender;
 
   // DISTURBANCE STATE
   bit window = 1'b0;                               // invalid or garbled frames are tolerated
-  bit allow_mismatch = 1'b0;                       // valid frames may differ (lane resets)
+  bit side_reset [2] = '{1'b0, 1'b0};              // transmit side in lane reset
   bit reload_expected = 1'b0;
   bit phase_dropped = 1'b0;
   bit clock_dropped = 1'b0;
@@ -110,10 +124,12 @@ module tb_extender;
       check_frame(lane, receiver.data, receiver.code_error | receiver.disparity_error |
                   receiver.control_error, receiver.crc_ok, receiver.start_time,
                   receiver.payload_time);
-      receiver.check_spacing = !window && state[lane] == RUNNING;
+      receiver.check_spacing = !window && !side_excused(lane, $realtime) && !excused_gap[lane] &&
+                               state[lane] == RUNNING;
     end
 
     always @(window) if (window) receiver.check_spacing = 1'b0;
+    always @(side_reset[lane / 4]) if (side_reset[lane / 4]) receiver.check_spacing = 1'b0;
   end
 
   // SCOREBOARD
@@ -121,17 +137,130 @@ module tb_extender;
 
   lane_state_t state [8];
   bit          resumed [8];                        // back to valid output after the disturbance
+  bit          excused_gap [8];                    // frames lost to a side's lane reset
   int          last_serial [8];
   bit          matched [string];
   int          frames_checked = 0;
-  real         last_valid [8];                     // latest valid frame that matched
-  real         last_orbit_input [8];               // input time of the latest matched orbit frame
 
   initial for (int lane = 0; lane < 8; lane++) begin
     state[lane] = WAITING;
-    last_valid[lane] = -1.0;
-    last_orbit_input[lane] = -1.0;
+    excused_gap[lane] = 1'b0;
   end
+
+  // LANE LOSS EPISODES
+  // Input lanes lost from one instant to the next, with the model variant that leaves them out.
+  // A stopped lane realigns after its line returns, and a side in lane reset after the release.
+  typedef enum int {FULL, DROPPED, EITHER} expectation_t;
+
+  typedef struct {
+    string variant;                                // frames_out_without_<variant>.txt
+    int    side;                                   // side in lane reset, -1 for one lane
+    int    old_reference;
+    int    new_reference;
+    real   from;                                   // lost, -1e18 from power-up
+    real   restore;                                // line back or reset released, 0 before
+    real   back;                                   // aligned again, 0 before
+  } episode_t;
+
+  localparam real LOSS_MARGIN_NS = 2 * FRAME_NS;   // router reads a mailbox up to a frame late
+  localparam real LANE_SKEW_NS = 10.0;             // input lane phases after lane 0
+  localparam real SIDE_RETURN_NS = 1000.0;         // reset side's output valid again
+  localparam real REFERENCE_MOVE_NS = 7000.0;      // four bad frames, then two ticks
+
+  episode_t episodes [$];
+  bit       lane_usable [LANES_IN];
+  int       reference_input = 0;                   // reference lane that the rule gives
+  int       checked_as [3] = '{0, 0, 0};
+  int       dropped_seen = 0;                      // frames that matched only without the lanes
+  int       orbit_frames = 0;
+
+  initial for (int lane = 0; lane < LANES_IN; lane++) lane_usable[lane] = 1'b1;
+
+  function automatic int lowest_usable();
+    for (int lane = 0; lane < LANES_IN; lane++) if (lane_usable[lane]) return lane;
+    return reference_input;
+  endfunction
+
+  function automatic int start_episode(string variant, int side, int first, int last, real from);
+    for (int lane = first; lane <= last; lane++) lane_usable[lane] = 1'b0;
+    episodes.push_back('{variant: variant, side: side, old_reference: reference_input,
+                         new_reference: reference_input, from: from, restore: 0.0, back: 0.0});
+    if (!lane_usable[reference_input]) begin
+      reference_input = lowest_usable();
+      episodes[$].new_reference = reference_input;
+      note($sformatf("reference lane %0d expected to move to %0d", episodes[$].old_reference,
+                     reference_input));
+    end
+    return episodes.size() - 1;
+  endfunction
+
+  function automatic void end_episode(int episode, int first, int last);
+    for (int lane = first; lane <= last; lane++) lane_usable[lane] = 1'b1;
+    episodes[episode].back = $realtime;
+    note($sformatf("input lanes %0d to %0d aligned again", first, last));
+  endfunction
+
+  // Which output an event must give. Around the loss and the return either is accepted,
+  // in between only the output without the lost lanes. No variant leaves out the lanes of two
+  // episodes, so an event that two episodes claim fails.
+  function automatic expectation_t expectation(sent_t item, output string variant);
+    real start = item.stub_time - HEADER_NS;
+    real back;
+    expectation_t kind = FULL;
+    expectation_t own;
+    variant = "";
+    foreach (episodes[i]) begin
+      back = (episodes[i].back > 0.0) ? episodes[i].back : 1.0e18;
+      if ((start >= episodes[i].from - LOSS_MARGIN_NS && start < episodes[i].from + LANE_SKEW_NS) ||
+          (start >= back - LOSS_MARGIN_NS && start < back + LOSS_MARGIN_NS))
+        own = EITHER;
+      else if (start >= episodes[i].from && start < back) own = DROPPED;
+      else continue;
+      if (kind != FULL)
+        fail($sformatf("BX %0d: lanes of %s and %s lost in one event", item.bx, variant,
+                       episodes[i].variant));
+      kind = own;
+      variant = episodes[i].variant;
+    end
+    return kind;
+  endfunction
+
+  // Reference lane of the stamp and whether its frame may have been refused (stamp 0).
+  function automatic void stamp_reference(sent_t item, output real shift_low,
+                                          output real shift_high, output bit zero_allowed);
+    real start = item.stub_time - HEADER_NS;
+    int  low = (episodes.size() > 0) ? episodes[0].old_reference : reference_input;
+    int  high = low;
+    zero_allowed = 1'b0;
+    foreach (episodes[i]) begin
+      if (episodes[i].old_reference == episodes[i].new_reference) continue;
+      if (start >= episodes[i].from + REFERENCE_MOVE_NS) begin
+        low = episodes[i].new_reference;
+        high = low;
+      end else if (start >= episodes[i].from - LOSS_MARGIN_NS) begin
+        high = episodes[i].new_reference;
+        zero_allowed = 1'b1;
+      end else break;
+    end
+    shift_low = source.phase_ns[low] - source.phase_ns[0];
+    shift_high = source.phase_ns[high] - source.phase_ns[0];
+    if (shift_low > shift_high) begin
+      real swap = shift_low;
+      shift_low = shift_high;
+      shift_high = swap;
+    end
+  endfunction
+
+  // Output frames of a side in lane reset may be cut or invalid, from the frame on the wire at
+  // the reset until 1 us after the release.
+  function automatic bit side_excused(int lane, real start_time);
+    foreach (episodes[i])
+      if (episodes[i].side == lane / 4 && start_time + FRAME_NS > episodes[i].from &&
+          (episodes[i].restore == 0.0 ||
+           start_time < episodes[i].restore + SIDE_RETURN_NS + LANE_SKEW_NS))
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   function automatic frame_t filler_output(int lane, int bx);
     frame_t frame = '0;
@@ -146,16 +275,23 @@ module tb_extender;
                                       real start_time, real payload_time);
     int index;
     sent_t item;
-    frame_t expected;
+    frame_t expected, dropped;
     frame_t mask = output_compare_mask();
+    bit excused = side_excused(lane, start_time);
+    expectation_t kind;
+    string variant;
+    bit agrees;
+    real shift_low, shift_high;
+    bit zero_allowed;
 
     if (line_error || !crc_ok) begin
       if (trace) note($sformatf("lane %0d frame with a line or CRC error", lane));
       // Output lanes are unspecified until the image reports itself ready. The transmit
       // counter is loaded just before that report, so the frame it cuts started earlier.
-      if (!window && image_ready && start_time > ready_time)
+      if (!window && !excused && image_ready && start_time > ready_time)
         fail($sformatf("lane %0d: frame with %s", lane,
                        line_error ? "a line code error" : "a CRC error"));
+      if (excused) excused_gap[lane] = 1'b1;
       return;
     end
 
@@ -164,7 +300,8 @@ module tb_extender;
       if (field_count(data) != 0 || field_payload(data) != '0)
         fail($sformatf("lane %0d: invalid frame with count %0d and a payload", lane,
                        field_count(data)));
-      if (state[lane] == RUNNING) begin
+      if (state[lane] == RUNNING && excused) excused_gap[lane] = 1'b1;
+      else if (state[lane] == RUNNING) begin
         if (!window) fail($sformatf("lane %0d: invalid frame in normal traffic", lane));
         state[lane] = RESUMING;
       end
@@ -180,38 +317,73 @@ module tb_extender;
     end
     item = sent[index];
 
+    // After a gap that a lane reset excuses, output resumes at any event.
     if (state[lane] != RUNNING) begin
-      if (item.event_index != 0 && !(state[lane] == RESUMING && window && allow_mismatch))
+      if (item.event_index != 0)
         fail($sformatf("lane %0d: valid output starts at BX %0d, not at the orbit marker event",
                        lane, item.bx));
       if (state[lane] == RESUMING) resumed[lane] = 1'b1;
       state[lane] = RUNNING;
-    end else if (item.serial != last_serial[lane] + 1 && !(window && allow_mismatch)) begin
+    end else if (item.serial != last_serial[lane] + 1 && !excused_gap[lane]) begin
       fail($sformatf("lane %0d: BX %0d follows frame %0d of the input sequence, not %0d", lane,
                      item.bx, last_serial[lane], item.serial - 1));
     end
+    excused_gap[lane] = 1'b0;
     last_serial[lane] = item.serial;
 
+    // Full and lane-dropped expectations
+    kind = expectation(item, variant);
     expected = (item.event_index < 0) ? filler_output(lane, item.bx)
-                                      : out_frame[item.event_index * LANES_OUT + lane];
+               : output_at(out_frame[item.event_index * LANES_OUT + lane], item.bx);
+    dropped = expected;
+    if (item.event_index >= 0 && kind != FULL) begin
+      if (variant_frame.exists(variant))
+        dropped = output_at(variant_frame[variant][item.event_index * LANES_OUT + lane], item.bx);
+      else begin
+        fail($sformatf("no expected frames without %s", variant));
+        kind = FULL;
+      end
+    end
+
+    // Planted faults of the expectation
+    if (expect_fault == "full_while_off") dropped = expected;
+    if (item.pass == wrong_pass && item.event_index == wrong_event && lane == 0) begin
+      expected[0] = !expected[0];
+      dropped[0] = !dropped[0];
+    end
+
     frames_checked++;
+    case (kind)
+      FULL:    agrees = (data & mask) === (expected & mask);
+      DROPPED: agrees = (data & mask) === (dropped & mask);
+      default: agrees = (data & mask) === (expected & mask) || (data & mask) === (dropped & mask);
+    endcase
+    if (item.event_index >= 0) begin
+      checked_as[kind]++;
+      if (agrees && (dropped & mask) !== (expected & mask) && (data & mask) === (dropped & mask))
+        dropped_seen++;
+    end
     if (trace)
-      note($sformatf("lane %0d pass %0d event %0d BX %0d count %0d/%0d %s", lane, item.pass,
+      note($sformatf("lane %0d pass %0d event %0d BX %0d count %0d/%0d %s %s", lane, item.pass,
                      item.event_index, item.bx, field_count(data), field_count(expected),
-                     ((data & mask) === (expected & mask)) ? "match" : "differs"));
-    if ((data & mask) !== (expected & mask)) begin
-      if (!(window && allow_mismatch))
-        fail($sformatf("lane %0d BX %0d event %0d: frame %h, expected %h", lane, item.bx,
-                       item.event_index, data & mask, expected & mask));
+                     kind.name(), agrees ? "match" : "differs"));
+    if (!agrees) begin
+      fail($sformatf("lane %0d BX %0d event %0d: frame %h, expected %s%h", lane, item.bx,
+                     item.event_index, data & mask,
+                     (kind == FULL) ? "" : {"without ", variant, " "},
+                     ((kind == FULL) ? expected : dropped) & mask));
     end else begin
       pass();
-      last_valid[lane] = $realtime;
-      if (item.orbit) last_orbit_input[lane] = item.stub_time;
+      if (item.orbit && item.event_index >= 0 && lane == 0) orbit_frames++;
       if (item.event_index >= 0)
         matched[$sformatf("%0d:%0d:%0d", item.pass, lane, item.event_index)] = 1'b1;
     end
 
-    monitor.check(lane, item.bx, item.stub_time, payload_time, int'(field_stamp(data)));
+    // Filler input frames have the valid flag clear, so the router refuses them.
+    stamp_reference(item, shift_low, shift_high, zero_allowed);
+    if (item.event_index < 0) zero_allowed = 1'b1;
+    monitor.check(lane, item.bx, item.stub_time, payload_time, int'(field_stamp(data)),
+                  shift_low, shift_high, zero_allowed);
 
     if (window && reload_expected && all_resumed()) begin
       window = 1'b0;
@@ -359,112 +531,97 @@ module tb_extender;
   endfunction
 
   // LANE RESET LOSSES
-  // The frames that the interface lets a lane reset take. Lane 0, the reference lane, is on
-  // the left side.
-  typedef struct {
-    bit  reference;                                // the reset side holds the reference lane
-    real from;                                     // reset asserted
-    real back;                                     // every lane aligned again
-    real close;                                    // window closed
-  } lane_loss_t;
+  function automatic int sent_index(int pass_index, int number);
+    for (int i = sent.size() - 1; i >= 0; i--)
+      if (sent[i].pass == pass_index && sent[i].event_index == number) return i;
+    return -1;
+  endfunction
 
-  lane_loss_t lane_losses [$];
+  // Output frames that a side in lane reset may lose, placed by the latency of the first event.
+  function automatic bit lost_to_side_reset(int lane, int index);
+    if (sent[index].stub_time < 0.0 || monitor.first < 0.0) return 1'b0;
+    return side_excused(lane, sent[index].stub_time + monitor.first - HEADER_NS);
+  endfunction
 
-  // Frame times come from lane 0's first stub bit and the latency of the first event.
-  function automatic bit lost_to_lane_reset(int lane, int number);
-    real input_start, output_start, close;
-    int  index = -1;
+  // PASS CHECKS
+  bit pass_checked [int];
+  int clean_pass = 0;                              // first pass after the latest phase reload
+  int excused_frames = 0;
 
-    foreach (sent[i])
-      if (sent[i].pass == source.pass_number && sent[i].event_index == number) index = i;
-    if (index < 0 || sent[index].stub_time < 0.0 || monitor.first < 0.0) return 1'b0;
-    input_start  = sent[index].stub_time - HEADER_NS;
-    output_start = sent[index].stub_time + monitor.first - HEADER_NS;
-
-    foreach (lane_losses[i]) begin
-      // A window closed by a replay covers nothing past the realignment.
-      close = (lane_losses[i].close > 0.0) ? lane_losses[i].close : lane_losses[i].back;
-
-      // Input frames of the reset side are refused until it has realigned. The router
-      // reads a mailbox up to one frame after the frame has ended.
-      if (input_start + 2 * FRAME_NS > lane_losses[i].from && input_start < lane_losses[i].back)
-        return 1'b1;
-
-      // The reset side's own output stops from the frame on the wire.
-      if ((lane < 4) == lane_losses[i].reference && output_start + FRAME_NS > lane_losses[i].from
-          && output_start < close)
-        return 1'b1;
-
-      // The right side loses its reference from the third missing frame, and the forced
-      // phase reload at the next orbit marker spoils the events in flight on every lane.
-      if (lane_losses[i].reference && output_start > lane_losses[i].from + 2 * FRAME_NS
-          && output_start < close)
-        return 1'b1;
+  // Every event sent in a pass must have matched on every output lane.
+  function automatic void check_pass(int pass_index, int length, string label);
+    int index;
+    if (pass_checked.exists(pass_index)) return;
+    pass_checked[pass_index] = 1'b1;
+    for (int number = 0; number < length; number++) begin
+      index = sent_index(pass_index, number);
+      if (index < 0) continue;
+      for (int lane = 0; lane < 8; lane++)
+        if (!matched.exists($sformatf("%0d:%0d:%0d", pass_index, lane, number))) begin
+          if (lost_to_side_reset(lane, index)) excused_frames++;
+          else fail($sformatf("lane %0d: event %0d of %s never matched", lane, number, label));
+        end
     end
-    return 1'b0;
   endfunction
 
-  function automatic bit orbit_seen_after(real time_ns);
-    for (int lane = 0; lane < 8; lane++) if (last_orbit_input[lane] < time_ns) return 1'b0;
-    return 1'b1;
-  endfunction
-
-  // Every lane must send valid frames again. After a reset of the reference side the phase
-  // compare has missed frames, so the window also spans the forced reload, which takes place
-  // at the first orbit marker that the realigned lane 0 receives.
-  task automatic lane_recover(string name, int loss);
-    real limit;
-    bit  every_lane = 1'b1;
-    if (lane_losses[loss].reference) begin
-      limit = $realtime + (ORBIT_BX / BX_PER_EVENT + 20) * FRAME_NS;
-      while (!orbit_seen_after(lane_losses[loss].back) && $realtime < limit) #(100.0);
-      if (!orbit_seen_after(lane_losses[loss].back))
-        fail($sformatf("%s: no valid orbit marker frame on every lane within an orbit", name));
-    end else #(5000.0);
-
-    for (int lane = 0; lane < 8; lane++)
-      if (last_valid[lane] < lane_losses[loss].back) begin
-        fail($sformatf("%s: lane %0d sends no valid frame after the realignment", name, lane));
-        every_lane = 1'b0;
-      end
-    if (every_lane) note("every output lane resumed");
-    lane_losses[loss].close = $realtime;
+  // The pass that starts next is sent whole and checked once its last frame is out.
+  task automatic replay_and_check(string name, int length, bit in_sequence);
+    int pass_index;
+    if (in_sequence) source.replay_in_sequence();
+    wait (source.position >= 0);
+    pass_index = source.pass_number;
+    note($sformatf("case replayed as pass %0d after the %s", pass_index, name));
+    wait (source.pass_number != pass_index || source.position >= length + 12);
+    if (window) fail($sformatf("%s: output did not resume", name));
+    check_pass(pass_index, length, $sformatf("the replay after the %s", name));
+    if (!in_sequence) clean_pass = pass_index;
   endtask
 
   // DISTURBANCES
-  task automatic open_window(bit mismatch, bit reload);
-    window = 1'b1;
-    allow_mismatch = mismatch;
-    reload_expected = reload;
+  task automatic begin_disturbance();
     phase_dropped = 1'b0;
     clock_dropped = 1'b0;
     disturbances++;
+  endtask
+
+  task automatic open_window(bit reload);
+    window = 1'b1;
+    reload_expected = reload;
     for (int lane = 0; lane < 8; lane++) resumed[lane] = 1'b0;
   endtask
 
-  // Replays the case once the image is back, if it has lost its phase.
-  task automatic recover(string name, bit reload, int loss = -1);
+  // Waits for the image to be back. Only a reload may drop the phase, and it replays the case
+  // from the countdown.
+  task automatic recover(string name, bit reload);
     wait_ready(name);
-    if (loss >= 0) lane_losses[loss].back = $realtime;
     #(2000.0);
     if (reload && !phase_dropped)
       fail($sformatf("%s: phase loaded never dropped", name));
+    if (!reload && phase_dropped)
+      fail($sformatf("%s: phase loaded dropped", name));
     if (phase_dropped) begin
       reload_expected = 1'b1;
       source.replay();
     end
     source.hold = 1'b0;
-    if (!reload_expected) begin
-      if (loss >= 0) lane_recover(name, loss);
-      else #(5000.0);
-      window = 1'b0;
-      allow_mismatch = 1'b0;
-    end
+    if (!reload_expected) window = 1'b0;
   endtask
 
-  task automatic clock_outage();
+  // Ends an episode when every enabled lane is aligned again.
+  task automatic watch_return(int episode, int first, int last);
+    real limit = $realtime + ready_us * 1000.0;
+    while (status[STATUS_ALIGNED] !== 1'b1 && $realtime < limit) #(100.0);
+    if (status[STATUS_ALIGNED] !== 1'b1)
+      fail($sformatf("input lanes %0d to %0d not aligned %.0f us after their return", first, last,
+                     ready_us));
+    end_episode(episode, first, last);
+  endtask
+
+  task automatic clock_outage(int length);
     note($sformatf("bunch clock stopped for %.0f ns", outage_ns));
-    open_window(1'b0, 1'b1);
+    begin_disturbance();
+    open_window(1'b1);
+    monitor.release_latency();
     source.hold = 1'b1;
     source.replay();
     bx_source.stop();
@@ -472,26 +629,30 @@ module tb_extender;
     bx_source.start();
     if (!clock_dropped) fail("bunch clock present stayed high through the outage");
     recover("clock outage", 1'b1);
+    replay_and_check("clock outage", length, 1'b0);
   endtask
 
-  task automatic domain_reset(string kind);
+  // The SCRUB_INTERVAL value is read before the reset is placed, so the reset finds case events
+  // in flight.
+  task automatic domain_reset(string kind, int length, logic [15:0] old);
     logic [7:0]  status_byte, first;
-    logic [15:0] old, value, expected;
+    logic [15:0] value, expected;
     bit reload = (kind == "board" || kind == "processing");
-    int loss = -1;
+    int side = (kind == "lane_left") ? 0 : (kind == "lane_right") ? 1 : -1;
+    int episode = -1;
 
     note($sformatf("%s reset", kind));
     if (!reset_mapped(kind)) begin
       fail($sformatf("%s reset: no path in dut_paths.svh", kind));
       return;
     end
-    spi.read_checked(REG_SCRUB_INTERVAL, old);
-    // An SPI reset must leave the traffic untouched, so it opens no window.
-    if (kind != "spi") open_window(kind == "lane_left" || kind == "lane_right", reload);
+    begin_disturbance();
     if (reload) begin
+      open_window(1'b1);
+      monitor.release_latency();
       source.hold = 1'b1;
       source.replay();
-    end
+    end else monitor.hold_latency();
 
     // The reset lands on the hand-over of a write, so the command is pending in the image.
     if (kind == "processing" || kind == "spi") begin
@@ -504,10 +665,9 @@ module tb_extender;
         end
       join
     end else assert_reset(kind, 1'b1);
-    if (kind == "lane_left" || kind == "lane_right") begin
-      loss = lane_losses.size();
-      lane_losses.push_back('{reference: kind == "lane_left", from: $realtime, back: 0.0,
-                              close: 0.0});
+    if (side >= 0) begin
+      side_reset[side] = 1'b1;
+      episode = start_episode(side ? "right" : "left", side, 12 * side, 12 * side + 11, $realtime);
     end
 
     // A write lost to a processing reset must not read as done, and new ones are refused.
@@ -523,7 +683,16 @@ module tb_extender;
     end else #(400.0);
 
     assert_reset(kind, 1'b0);
-    if (kind == "lane_left" || kind == "lane_right" || kind == "board")
+    if (side >= 0) begin
+      side_reset[side] = 1'b0;
+      episodes[episode].restore = $realtime;
+      fork
+        automatic int watched = episode;
+        automatic int first_lane = 12 * side;
+        watch_return(watched, first_lane, first_lane + 11);
+      join_none
+    end
+    if (side >= 0 || kind == "board")
       monitor.stamp_hold_until = $realtime + STAMP_HOLD_NS;
     access_after_reset({kind, " reset"}, holdoff[15:0] + 16'(disturbances), first);
 
@@ -538,14 +707,82 @@ module tb_extender;
       fail($sformatf("%s reset: SCRUB_INTERVAL reads %0d, expected %0d", kind, value, expected));
     else pass();
 
-    recover({kind, " reset"}, reload, loss);
+    recover({kind, " reset"}, reload);
+    if (side >= 0) while (episodes[episode].back == 0.0) #(100.0);
+    replay_and_check({kind, " reset"}, length, !reload);
+  endtask
+
+  // A lost lane or a lane reset counts no phase or frame counter mismatch.
+  logic [15:0] phase_mismatches;
+  logic [15:0] frame_mismatches;
+
+  task automatic note_mismatches();
+    spi.read_checked(REG_PHASE_MISMATCH, phase_mismatches);
+    spi.read_checked(REG_FRAME_MISMATCH, frame_mismatches);
+  endtask
+
+  task automatic check_mismatches(string name);
+    logic [15:0] phase, frame;
+    spi.read_checked(REG_PHASE_MISMATCH, phase);
+    spi.read_checked(REG_FRAME_MISMATCH, frame);
+    if (phase != phase_mismatches || frame != frame_mismatches)
+      fail($sformatf("%s: PHASE_MISMATCH %0d to %0d, FRAME_COUNTER_MISMATCH %0d to %0d", name,
+                     phase_mismatches, phase, frame_mismatches, frame));
+    else pass();
+  endtask
+
+  // LANE LOSS
+  function automatic logic [23:0] lane_mask(int lanes [$]);
+    logic [23:0] mask = '0;
+    foreach (lanes[i]) mask[lanes[i]] = 1'b1;
+    return mask;
+  endfunction
+
+  // The line is held low, so the lane loses its alignment after four bad frames.
+  task automatic stop_lane(int lane);
+    int episode;
+    note($sformatf("input lane %0d stopped for %.0f ns", lane, stop_ns));
+    begin_disturbance();
+    monitor.hold_latency();
+    source.stopped[lane] = 1'b1;
+    episode = start_episode($sformatf("lane%0d", lane), -1, lane, lane, $realtime);
+    #(stop_ns);
+    source.stopped[lane] = 1'b0;
+    episodes[episode].restore = $realtime;
+    note($sformatf("input lane %0d restored", lane));
+    watch_return(episode, lane, lane);
+    if (phase_dropped) fail($sformatf("lane %0d stopped: phase loaded dropped", lane));
+    #(2 * LOSS_MARGIN_NS);
+  endtask
+
+  task automatic write_lane_enable(logic [23:0] enable);
+    write_and_verify(REG_LANE_EN_LO, enable[15:0], "LANE_EN_LO");
+    write_and_verify(REG_LANE_EN_HI, {8'h00, enable[23:16]}, "LANE_EN_HI");
+  endtask
+
+  // The write takes effect at its hand-over, so the episode ends there and not after the check.
+  task automatic enable_lane(int episode, int lane);
+    logic [7:0]  first, status_byte;
+    logic [15:0] value;
+    logic [15:0] address = (lane < 16) ? REG_LANE_EN_LO : REG_LANE_EN_HI;
+    logic [15:0] data = (lane < 16) ? 16'hFFFF : 16'h00FF;
+    note($sformatf("input lane %0d enabled again", lane));
+    spi.write(address, data, first);
+    episodes[episode].restore = $realtime;
+    end_episode(episode, lane, lane);
+    spi.wait_done(status_byte, 8);
+    spi.read_checked(address, value);
+    if (!status_byte[7] || value != data)
+      fail($sformatf("LANE_EN write of %04h, status %02h, register reads %04h", data, status_byte,
+                     value));
+    else pass();
   endtask
 
   // RUN
   initial begin
     string kinds [$];
     int length;
-    int excused = 0;
+    int lost [$];
 
     $timeformat(-9, 2, " ns", 12);
     void'($value$plusargs("case=%s", case_dir));
@@ -559,12 +796,61 @@ module tb_extender;
     void'($value$plusargs("phase_offset=%d", phase_offset));
     void'($value$plusargs("offset_force=%d", offset_force));
     void'($value$plusargs("lane_delay_ns=%f", lane_delay_ns));
+    void'($value$plusargs("loss=%s", loss));
+    void'($value$plusargs("lost_lanes=%s", lost_lanes));
+    void'($value$plusargs("stop_ns=%f", stop_ns));
+    void'($value$plusargs("mix=%s", mix_dir));
+    void'($value$plusargs("passes=%d", passes));
+    void'($value$plusargs("orbits=%d", orbits));
+    void'($value$plusargs("latency_ns=%f", latency_ns));
+    void'($value$plusargs("expect_fault=%s", expect_fault));
+    void'($value$plusargs("wrong_pass=%d", wrong_pass));
+    void'($value$plusargs("wrong_event=%d", wrong_event));
+    void'($value$plusargs("quiet_after=%d", quiet_after));
     trace = $test$plusargs("trace");
     note($sformatf("scenario %s, case %s, seed %0d", scenario, case_dir, seed));
 
     if (load_case(case_dir, 1'b1) != 0) finish_run();
+    if (mix_dir != "" && append_case(mix_dir) != 0) finish_run();
     length = (pass_length > 0 && pass_length < events) ? pass_length : events;
     source.pass_length = length;
+
+    // Expected frames without lost lanes
+    for (int i = 0; i < resets.len(); i++) if (resets[i] == ",") resets[i] = " ";
+    split(resets, kinds);
+    for (int i = 0; i < lost_lanes.len(); i++) if (lost_lanes[i] == ",") lost_lanes[i] = " ";
+    begin
+      string tokens [$];
+      int    lane;
+      split(lost_lanes, tokens);
+      foreach (tokens[i])
+        if (!parse_number(tokens[i], lane) || lane >= LANES_IN) begin
+          fail($sformatf("unparsed lane %s", tokens[i]));
+          finish_run();
+        end else lost.push_back(lane);
+    end
+    if (scenario == "lane_loss") begin
+      if (loss != "stopped" && loss != "disabled") begin
+        fail($sformatf("unknown lane loss %s", loss));
+        finish_run();
+      end
+      if (loss == "disabled" && lost.size() != 1) begin
+        fail("a disabled lane run takes exactly one lane");
+        finish_run();
+      end
+      foreach (lost[i])
+        if (load_variant(case_dir, $sformatf("lane%0d", lost[i])) != 0) finish_run();
+      source.passes = 1000000;
+    end else begin
+      if (scenario == "resets")
+        foreach (kinds[i])
+          if ((kinds[i] == "lane_left" || kinds[i] == "lane_right") &&
+              load_variant(case_dir, kinds[i] == "lane_left" ? "left" : "right") != 0)
+            finish_run();
+      source.passes = (orbits > 0) ? (orbits * ORBIT_BX / BX_PER_EVENT) / length + 1 : passes;
+    end
+    if (source.passes > 1 && scenario != "lane_loss")
+      note($sformatf("%0d passes of %0d events back to back", source.passes, length));
 `ifdef TB_NETLIST
     note("stub page guard off for the netlist");
 `else
@@ -615,6 +901,14 @@ module tb_extender;
         note($sformatf("PHASE_OFFSET %0d", phase_offset));
         write_and_verify(REG_PHASE_OFFSET, phase_offset[15:0], "PHASE_OFFSET");
       end
+
+      // A lane disabled before the first event, so another lane loads the phase
+      if (scenario == "lane_loss" && loss == "disabled") begin
+        note($sformatf("input lane %0d disabled in LANE_EN", lost[0]));
+        write_lane_enable(~lane_mask(lost));
+        void'(start_episode($sformatf("lane%0d", lost[0]), -1, lost[0], lost[0], -1.0e18));
+      end
+      if (latency_ns > 0.0) monitor.hold_latency_at(latency_ns);
     end
     source.hold = 1'b0;
 
@@ -625,34 +919,62 @@ module tb_extender;
 
     if (scenario == "stall") begin
       wait (source.position >= length / 2);
-      clock_outage();
+      clock_outage(length);
     end else if (scenario == "resets") begin
-      for (int i = 0; i < resets.len(); i++) if (resets[i] == ",") resets[i] = " ";
-      split(resets, kinds);
+      // Each reset lands in the middle of a pass, and the case is sent again after it.
       foreach (kinds[i]) begin
+        logic [15:0] scrub_interval;
+        spi.read_checked(REG_SCRUB_INTERVAL, scrub_interval);
+        note_mismatches();
+        source.replay_in_sequence();
         wait (source.position >= length / 2 && !source.hold && !window);
-        domain_reset(kinds[i]);
+        domain_reset(kinds[i], length, scrub_interval);
+        if (kinds[i] != "board" && kinds[i] != "processing")
+          check_mismatches({kinds[i], " reset"});
       end
       // normal traffic after the last window
       #(10 * FRAME_NS);
+    end else if (scenario == "lane_loss") begin
+      // The case runs in passes back to back, and a full pass follows the last return.
+      note_mismatches();
+      if (loss == "disabled") begin
+        wait (source.pass_number >= 1 && source.position >= length / 2);
+        enable_lane(0, lost[0]);
+      end else
+        foreach (lost[i]) begin
+          wait (source.position >= length / 2 && source.position < length);
+          stop_lane(lost[i]);
+        end
+      begin
+        int last_pass;
+        last_pass = source.pass_number;
+        wait (source.pass_number >= last_pass + 2);
+      end
+      check_mismatches("lane loss");
+      source.passes_left = 1;
     end else if (scenario != "nominal" && scenario != "drift") begin
       fail($sformatf("unknown scenario %s", scenario));
       finish_run();
     end
 
-    // Drain the last pass
-    wait (source.position >= length + 12 && !source.hold);
+    // Drain the last pass, then every pass since the latest phase load must be whole
+    wait (source.position >= length + 12 && !source.hold && source.passes_left <= 1);
     if (window) fail("output did not resume after the last disturbance");
-    for (int lane = 0; lane < 8; lane++)
-      for (int number = 0; number < length; number++)
-        if (!matched.exists($sformatf("%0d:%0d:%0d", source.pass_number, lane, number))) begin
-          if (lost_to_lane_reset(lane, number)) excused++;
-          else fail($sformatf("lane %0d: event %0d of the last pass never matched", lane, number));
-        end
-    if (excused > 0)
-      note($sformatf("%0d frames of the last pass lost to lane resets as the interface allows",
-                     excused));
+    for (int p = clean_pass; p <= source.pass_number; p++)
+      check_pass(p, length, (p == source.pass_number) ? "the last pass" : $sformatf("pass %0d", p));
+    if (excused_frames > 0)
+      note($sformatf("%0d frames lost to lane resets as the interface allows", excused_frames));
     note($sformatf("%0d output frames compared, %0d disturbances", frames_checked, disturbances));
+    note($sformatf("case events checked: %0d full, %0d without lost lanes, %0d either, %0d matched only without them",
+                   checked_as[FULL], checked_as[DROPPED], checked_as[EITHER], dropped_seen));
+    if (scenario == "lane_loss" && (checked_as[DROPPED] == 0 || dropped_seen == 0))
+      fail("no event was checked against the output without the lost lane");
+    if (orbits > 0) begin
+      note($sformatf("%0d passes, %0d orbit marker events matched on lane 0", source.pass_number + 1,
+                     orbit_frames));
+      if (orbit_frames < orbits + 1)
+        fail($sformatf("%0d orbit marker events for %0d whole orbits", orbit_frames, orbits));
+    end
     monitor.summary();
     page_margin_summary();
     finish_run();

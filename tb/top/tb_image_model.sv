@@ -65,12 +65,18 @@ module extender_top (
   bit  left_was_reset = 1'b0;
   bit  right_was_reset = 1'b0;
   real left_reset_time = -1.0e9;
+  real left_release_time = -1.0e9;
+  real right_release_time = -1.0e9;
+  localparam real REALIGN_NS = 5000.0;             // a side realigns this long after its reset
 
   always @(posedge lane_reset_left) begin
     left_was_reset = 1'b1;
     left_reset_time = $realtime;
   end
   always @(posedge lane_reset_right) right_was_reset = 1'b1;
+  always @(negedge lane_reset_left) left_release_time = $realtime;
+  always @(negedge lane_reset_right) right_release_time = $realtime;
+  always @(posedge lane_reset_left or posedge lane_reset_right) aligned = 1'b0;
 
   // REFERENCE LANE
   tb_lane_receiver #(.LANE(0)) reference (.line(stub_in[0]));
@@ -81,6 +87,7 @@ module extender_top (
     int     bx;
     bit     orbit;
     bit     valid;
+    string  dropped;                               // side in lane reset during the frame
   } input_frame_t;
 
   input_frame_t arrivals [$];
@@ -94,7 +101,12 @@ module extender_top (
     item.bx = field_bx(reference.data);
     item.orbit = field_orbit(reference.data);
     item.valid = 1'b1;
-    aligned = !lane_reset_left && !lane_reset_right;
+    item.dropped =
+      (lane_reset_left || left_release_time + REALIGN_NS > reference.start_time) ? "left" :
+      (lane_reset_right || right_release_time + REALIGN_NS > reference.start_time) ? "right" : "";
+    aligned = !lane_reset_left && !lane_reset_right &&
+              $realtime > left_release_time + REALIGN_NS &&
+              $realtime > right_release_time + REALIGN_NS;
     if (!phase_loaded && item.orbit && !proc_reset && bx_edges_since_return > 40) begin
       phase_loaded = 1'b1;
       out_phase = int'(item.start_edge % 20);
@@ -136,6 +148,7 @@ module extender_top (
   function automatic frame_t output_frame(int lane, longint start_edge);
     frame_t frame = '0;
     int event_index = -1;
+    int sent_index;
     while (arrivals.size() > 0 && arrivals[0].start_edge < start_edge - latency_edges - 10)
       void'(arrivals.pop_front());
     frame[155 -: 3] = lane[2:0];
@@ -146,9 +159,15 @@ module extender_top (
     if (!phase_loaded || !bx_present || arrivals.size() == 0 ||
         arrivals[0].start_edge > start_edge - latency_edges + 10) return with_crc(frame);
 
-    for (int number = 0; number < events; number++)
-      if (event_bx(number) == arrivals[0].bx) event_index = number;
-    if (event_index >= 0) frame = out_frame[event_index * LANES_OUT + lane];
+    // The event is looked up in the testbench's log, because a replay moves its BX.
+    sent_index = find_sent(arrivals[0].bx, arrivals[0].stub_time + 1.0);
+    if (sent_index >= 0) event_index = sent[sent_index].event_index;
+    if (event_index >= 0 && arrivals[0].dropped != "" && variant_frame.exists(arrivals[0].dropped) &&
+        fault != "no_drop")
+      frame = output_at(variant_frame[arrivals[0].dropped][event_index * LANES_OUT + lane],
+                        arrivals[0].bx);
+    else if (event_index >= 0)
+      frame = output_at(out_frame[event_index * LANES_OUT + lane], arrivals[0].bx);
     else begin
       frame[FRAME_BYTES*8-1 -: 12] = arrivals[0].bx[11:0];
       frame[FRAME_BYTES*8-13] = arrivals[0].orbit;
@@ -156,6 +175,7 @@ module extender_top (
     end
     frame[FRAME_BYTES*8-19 -: 10] = $rtoi(($realtime + 6 * 10 * UI_NS - arrivals[0].stub_time) /
                                           LANE_TICK_NS + 0.5) + ((fault == "stamp") ? 3 : 0);
+    if (fault == "unstamped" && event_index == 7) frame[FRAME_BYTES*8-19 -: 10] = '0;
     if (fault == "payload" && event_index == 5 && lane == 2) frame[7] = !frame[7];
     if (fault == "invalid" && event_index == 9) frame[FRAME_BYTES*8-14 -: 5] = '0;
     if (fault == "invalid" && event_index == 9) frame[143:0] = '0;
@@ -163,6 +183,7 @@ module extender_top (
   endfunction
 
   task automatic drive(int lane, logic [11:0] bits, real unit);
+    if (fault == "shift" && right_was_reset && lane >= 4) #(10.0);
     for (int k = 0; k < 12; k++) begin
       cand_out[lane] = bits[11 - k];
       #(unit);

@@ -13,14 +13,18 @@ module tb_stub_source (
   bit  hold = 1'b1;                                // send hold fillers until released
   int  countdown = 2;                              // fillers between a hold and event 0
   int  pass_length = 0;                            // case events per pass, 0 for the whole case
+  int  passes = 1;                                 // passes sent back to back after each start
+  bit  stopped [LANES_IN];                         // line held low, no transitions
 
   // FRAME SEQUENCE
   int  position = -1;                              // negative while counting down to event 0
   int  pass_number = -1;
   int  serial = 0;
   int  hold_bx = 1000;
-  int  trailing_bx;
+  int  sequence_bx = 0;                            // BX of the latest frame outside a hold
+  int  passes_left = 0;
   bit  restart_pending = 1'b1;
+  bit  in_sequence = 1'b0;                         // the pending start keeps the BX running
 
   line_frame_t line_bits [LANES_IN];
   logic        disparity [LANES_IN];
@@ -34,13 +38,26 @@ module tb_stub_source (
     for (int lane = 0; lane < LANES_IN; lane++) begin
       phase_ns[lane] = 0.0;
       disparity[lane] = 1'b0;
+      stopped[lane] = 1'b0;
     end
   end
 
   // Replay from event 0 after the countdown, from the next frame start on.
   function automatic void replay();
     restart_pending = 1'b1;
+    in_sequence = 1'b0;
     position = -1000;
+  endfunction
+
+  // Case again from event 0 at the next frame, with the BX running on, so no phase load is needed.
+  function automatic void replay_in_sequence();
+    restart_pending = 1'b1;
+    in_sequence = 1'b1;
+    position = -1000;
+  endfunction
+
+  function automatic int length();
+    return (pass_length > 0 && pass_length < events) ? pass_length : events;
   endfunction
 
   function automatic void next_frame();
@@ -50,7 +67,15 @@ module tb_stub_source (
 
     if (restart_pending && !hold) begin
       restart_pending = 1'b0;
-      position = -countdown;
+      position = in_sequence ? 0 : -countdown;
+      pass_number++;
+      passes_left = passes;
+    end
+
+    // A pass that ends starts the next one at once while passes are left.
+    if (!hold && !restart_pending && position == length() && passes_left > 1) begin
+      passes_left--;
+      position = 0;
       pass_number++;
     end
 
@@ -61,21 +86,17 @@ module tb_stub_source (
     end else if (position < 0) begin
       event_index = -1;
       bx = ORBIT_BX + BX_PER_EVENT * position;
-      position++;
-    end else if (position < ((pass_length > 0 && pass_length < events) ? pass_length : events)) begin
-      event_index = position;
-      bx = event_bx(event_index);
-      trailing_bx = bx;
+      sequence_bx = bx;
       position++;
     end else begin
-      event_index = -1;
-      trailing_bx = (trailing_bx + BX_PER_EVENT) % ORBIT_BX;
-      bx = trailing_bx;
+      event_index = (position < length()) ? position : -1;
+      bx = (sequence_bx + BX_PER_EVENT) % ORBIT_BX;
+      sequence_bx = bx;
       position++;
     end
 
     for (int lane = 0; lane < LANES_IN; lane++) begin
-      frame = (event_index < 0) ? filler_frame(lane, bx) : in_frame[event_index * LANES_IN + lane];
+      frame = (event_index < 0) ? filler_frame(lane, bx) : input_at(event_index, lane, bx);
       encoded = encode_frame(frame, event_index >= 0 && inject_violations &&
                                     in_flag[event_index * LANES_IN + lane], disparity[lane]);
       line_bits[lane] = encoded.line;
@@ -93,7 +114,7 @@ module tb_stub_source (
   task automatic drive_lane(int lane, logic [11:0] bits, real unit, int record);
     #(phase_ns[lane]);
     for (int k = 0; k < 12; k++) begin
-      lines[lane] = bits[11 - k];
+      lines[lane] = stopped[lane] ? 1'b0 : bits[11 - k];
       if (record >= 0 && k == 0) sent[record].stub_time = $realtime;
       #(unit);
     end
