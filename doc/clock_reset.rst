@@ -174,7 +174,8 @@ Clock domain crossings
      - lane, processing
      - two frame pages per lane, 2-bit Gray frame count through two flip-flops
      - a page is rewritten two frames (1 us) after completion, so the router
-       reads stable data. The count arrives within 3 processing ticks.
+       and the spy buffer, which reads the status words during the router
+       window, see stable data. The count arrives within 3 processing ticks.
    * - Output frame pages
      - processing, lane
      - two pages, fields and payload CRC in flip-flops, payload in three

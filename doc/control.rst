@@ -388,6 +388,98 @@ one being checked, and the decoder could take the result for a single error of
 another codeword and write it back. An upset of a read word itself changes at
 most one bit of the held word, which the decoder corrects.
 
+Spy buffer
+----------
+
+The spy buffer (``spy_buffer``) keeps the copy of one event that
+``interface.rst`` describes. It holds the copy in six block RAM columns of 36
+bits (``ram_spy``), 64 rows deep, of which 40 rows are used. A row carries 18
+words of 12 bits, and word ``u`` sits in column ``u / 3``. The columns share
+one read address, while columns 0 to 3 and columns 4 and 5 have a write row
+each, because in the input phase they take stubs and headers of different
+lanes in the same tick.
+
+.. list-table:: Rows of the spy buffer
+   :header-rows: 1
+
+   * - Rows
+     - Words 0 to 11 (columns 0 to 3)
+     - Words 12 to 17 (columns 4 and 5)
+   * - ``4 g + s``, 0 to 23
+     - slot ``s`` of lanes ``6 L + g``, words ``3 L`` to ``3 L + 2``
+     - in row ``4 g + j`` the status word of lane ``6 j + g``, words 12 to 15
+   * - ``32 + k``, 32 to 37
+     - chunk ``k`` of output lane ``l``, words ``2 l`` and ``2 l + 1``
+     - chunks of lanes 6 and 7 in words 12 to 15
+   * - 38 and 39
+     - headers of output lanes 0 to 3 and 4 to 7, words ``4 (l mod 4)`` to
+       ``4 (l mod 4) + 3``
+     - 0
+
+The table gives the capture schedule in ticks after the router start of the
+captured event, and after the frame builder start of the same event number.
+
+.. list-table:: Capture schedule
+   :header-rows: 1
+
+   * - Tick
+     - Step
+   * - 0
+     - router start, the trigger is compared and the verdict registered
+   * - 1
+     - the capture state takes the verdict and loads the event number and BX,
+       which still name the event
+   * - ``3 + 4 g + s``
+     - the router's layer codewords carry slot ``s`` of the lanes of group
+       ``g``, and the stubs are taken from their data bits without decoding
+   * - ``2 + 4 ((g + 1) mod 6) + j``
+     - the mailbox read of lane ``6 j + g`` shows its status word, while the
+       next group reads its slots or, for ``j`` = 3, the group after it. The
+       24 status words meet in one AND-OR per side and a register.
+   * - 4 to 27
+     - every column is written from one stage register, a tick after its data
+   * - frame start + 1 to + 6
+     - the page chunks on ``fb_wdata`` are staged, with the page taken from
+       ``fb_waddr``
+   * - frame start + 7 and + 8
+     - the output headers are staged from the page's fields word and payload
+       CRC, which is written at the end of tick + 6
+   * - frame start + 10
+     - SPY_STATUS shows complete
+
+The stubs come from the router's layer streams instead of the mailbox reads,
+because the router has already gathered them there, four per tick. Taking them
+from the mailboxes would need a 6 to 1 multiplexer of 36 bits per layer next
+to the one in the router. The status words have no such stream, so the spy
+gathers them itself, one lane per tick.
+
+A row of the input phase is written twice, its stubs at tick ``r + 4`` and its
+headers at ``r + 8`` or ``r - 16``, and an output row once. A read that meets
+a write of its row waits one tick, so no read waits more than once. Every
+write is gated with the voted capture state. The stage registers and the
+header registers are plain, so an upset in them changes only words of the
+capture that is running.
+
+The control testbench ``tb_spy`` runs the control block with models of the
+router's mailbox reads and layer streams and of the frame builder's page
+writes, whose words are hashes of the event number.
+
+* Over SPI it reads the spy registers, arms a capture of the next event,
+  checks SPY_EVENT against the first window after the arming write, compares
+  input lane 23 and output lane 7 word for word, and checks that a write to
+  the spy range changes nothing and that 0x5200 reads 0. It then resets the
+  processing domain during the output phase of a capture and expects idle.
+* A second spy on the same buses takes a BX capture while the testbench reads,
+  on every read of the input phase, the row being written in that tick. It
+  expects the new word, at least one delayed read and no block RAM collision,
+  and then compares all 512 words.
+* ``+break=late`` (layer streams one tick late), ``+break=header`` (status
+  words forced to 0) and ``+break=collision`` (no read wait) must make it
+  fail.
+
+The output missed path, frames with line or CRC errors, arming during a
+capture and the board reset are not exercised.
+
 Protected state
 ---------------
 
@@ -422,6 +514,12 @@ Protected state
    * - table read strobes (40 bits)
      - processing
      - ``tmr_reg``
+   * - spy trigger register (16 bits)
+     - processing
+     - ``tmr_reg``, board reset only
+   * - spy capture state (29 bits) and read sequence (2 bits)
+     - processing
+     - ``tmr_reg``
    * - SPI transaction and held command (75 bits)
      - SCLK
      - ``tmr_reg``
@@ -432,6 +530,9 @@ Protected state
        registered phase targets
      - each
      - none, reloaded every tick, event or transaction
+   * - spy block RAMs, header and stage registers, spy read word
+     - processing
+     - none, rewritten at every capture
 
 The SPI copies are repaired only on SCLK edges, so a flipped copy stays
 flipped, and masked, until the next transaction.
@@ -456,7 +557,7 @@ Results
 
 We synthesized the block alone with ``synth_ecp5 -nowidelut`` and placed and
 routed it out of context with nextpnr-ecp5 (seed 1) at about a third above
-each clock. Spy buffers are not built yet and are not in these figures.
+each clock. The table holds the figures from before the spy buffer was built.
 
 .. list-table:: Out-of-context figures
    :header-rows: 1
@@ -481,3 +582,26 @@ copy, and the 343 bits held in ``tmr_reg`` take about 2,060 LUT4. The table port
 gathers its read words through cleared registers and an OR instead of a 40-way
 multiplexer. The 1,650 flip-flops of the distribution trees need
 no LUTs.
+
+With the spy buffer we timed the block again with ``flow/ooc_timing.sh``
+(seed 1, static placer, 107 MHz on every clock), and the spy buffer alone.
+
+.. list-table:: Out-of-context figures with the spy buffer
+   :header-rows: 1
+
+   * - Item
+     - Control block
+     - Spy buffer alone
+   * - LUT4 sites / flip-flops / DP16KD
+     - 7,051 / 4,654 / 6
+     - 1,757 / 439 / 6
+   * - processing clock, target 107 MHz
+     - 120.28 MHz
+     - 128.02 MHz
+
+The control block's worst path is again in the table port. The spy buffer's
+worst path runs from a block RAM output through the word select to the read
+word. We did not break its LUTs down by function. By count, the two AND-OR
+trees that gather the 24 status words of 42 bits need about 16 LUT4 per bit
+(670 in all), and the choice of the 216-bit stage word among input, page and
+header rows about two per bit.

@@ -10,10 +10,11 @@ whole-image synthesis, and they changed the design.
 Findings C1 to C6 are cases from a second review of the plan. Findings V1 to
 V4 come from a review of the output hand-over through block RAM, which
 replaced the flip-flop pages of S2. Findings L1 to L9 come from working the
-loss of one input lane through the design, and from the runs of the fix. Each
-row names the test or run that covers it; where that test is not yet built
-the row says so. The top-level scenarios ``lane_loss`` are written against
-``interface.rst`` (output when an input lane is lost).
+loss of one input lane through the design, and from the runs of the fix.
+Findings P1 to P5 were found while the spy buffers were specified and built.
+Each row names the test or run that covers it; where that test is not yet
+built the row says so. The top-level scenarios ``lane_loss`` are written
+against ``interface.rst`` (output when an input lane is lost).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -371,3 +372,42 @@ the row says so. The top-level scenarios ``lane_loss`` are written against
      - None. The lanes come from one upstream clock, and the rule is given in
        the specification.
      - Not tested.
+   * - P1
+     - medium
+     - A phase reload between the router window of the captured event and its
+       output page can move the phase over the frame builder's start tick, so
+       the page with the captured event number is never started. The spy
+       would wait 256 events and then copy another event's page under the
+       same number.
+     - The capture completes with the output missed bit after eight frame
+       builder starts without the event.
+     - Not tested. No testbench reloads the phase during a capture.
+   * - P2
+     - medium
+     - An SPI read of a spy row in the tick in which the capture writes it
+       reads undefined data from the block RAM.
+     - The read waits one tick and returns the new word.
+     - Control testbench ``tb_spy`` reads the row being written on every
+       read of a capture and checks for the new word and for no collision.
+       With ``+break=collision`` it must fail.
+   * - P3
+     - low
+     - The spy reads a lane's status word up to 24 ticks after the router
+       checked it, so a frame completing inside the router window shows a
+       newer header than the one checked.
+     - None. It happens only around a phase reload, and the router's stub
+       reads then come from the newer frame as well. The interface notes say
+       so.
+     - Not tested.
+   * - P4
+     - low
+     - An upset of a spy stage register while no capture runs would write a
+       word into a completed capture.
+     - Every spy write is gated with the voted capture state.
+     - By reasoning. ``tb_tmr_flip`` flips the protected spy state only.
+   * - P5
+     - low
+     - The spy's address decode used products by 3, 6 and 12, which
+       synthesis placed in two MULT18X18D blocks.
+     - Written as shifts, sums and comparisons.
+     - Out-of-context synthesis of ``spy_buffer`` with no MULT18X18D.

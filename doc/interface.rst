@@ -365,6 +365,22 @@ their defaults by the board reset only.
      - R
      -
      - last latency stamp
+   * - 0x20
+     - SPY_TRIGGER
+     - RW
+     - 0x0000
+     - bit 15 trigger on BX, bits 11:0 BX for that trigger (see Spy buffers)
+   * - 0x21
+     - SPY_STATUS
+     - RW
+     -
+     - read: bits 1:0 capture state, bit 2 output missed. A write of any
+       value arms a new capture.
+   * - 0x22
+     - SPY_EVENT
+     - R
+     -
+     - BX of the captured event, 12 bits
 
 Counters saturate at 0xFFFF and are cleared by a write of any value. Writes to
 read-only registers and to undefined addresses are executed without effect.
@@ -403,11 +419,207 @@ Table address map
      - window, the 8 layer 4 match engines
      - 16, address ``{set, bend}``
      - as above
+   * - 0x5
+     - spy buffer, read only
+     - 512, address bits 8:0 (see Spy buffers)
+     - 12 bits
 
 Bits 7:0 hold the table address. A write goes to every copy of the table. A
 read returns the copy selected by bits 11:8 (seed engine 0 to 11, or match
 engine region 0 to 7), corrected by its SECDED code. The tables come up with
 the default contents of the model, written into the EBR initial values.
+
+Spy buffers
+-----------
+
+The spy buffer keeps a copy of one event for the host: the input frames of all
+24 lanes and the output frames of all 8 lanes. It only listens to buses that
+the data path has anyway, the router's mailbox reads and layer streams on the
+input side and the frame builder's page writes on the output side. It adds no
+read port to a data path memory, never holds a unit back and changes no bit of
+the data path. The copy is held in six block RAMs without a SECDED code.
+
+Capture
+~~~~~~~
+
+A write of any value to SPY_STATUS arms the spy. The armed spy is triggered by
+the first router window that SPY_TRIGGER selects. The router opens a window
+only for a valid event, so only valid events are captured.
+
+.. list-table:: SPY_TRIGGER
+   :header-rows: 1
+
+   * - Bit 15
+     - Event captured
+   * - 0
+     - the event of the next router window
+   * - 1
+     - the next event whose 20 crossings include the crossing in bits 11:0,
+       that is the event with BX ``b`` for which ``(SPY_TRIGGER[11:0] - b)
+       mod 3564`` is below 20. One event per orbit qualifies. A value above
+       3563 never triggers.
+
+SPY_TRIGGER is compared at the start of every router window while the spy is
+armed, so a new value applies from the next window. A window that starts in
+the tick in which the arming write is executed is not taken.
+
+At the trigger the spy stores the event number and the BX (SPY_EVENT) and
+copies the input words during the router window. It then waits for the frame
+builder to start the output page with the same event number, five event
+periods later, and copies the page's payload, fields word and payload CRC in
+the eight ticks after that start. The capture is then complete, about 3 us
+after the trigger. If the frame builder starts eight pages without the
+captured event, which happens only when a phase reload moves the event phase
+in between, the capture completes with the output missed bit set, and the
+output words keep their previous contents.
+
+.. list-table:: SPY_STATUS
+   :header-rows: 1
+
+   * - Bits
+     - Value
+     - Meaning
+   * - 1:0
+     - 0
+     - idle, after a processing or board reset
+   * - 1:0
+     - 1
+     - armed, waiting for the trigger
+   * - 1:0
+     - 2
+     - triggered, input words written or being written, output pending
+   * - 1:0
+     - 3
+     - complete, every word of the capture has been written
+   * - 2
+     - 1
+     - output missed, set only together with state 3
+   * - 15:3
+     - 0
+     -
+
+An arming write is taken in every state. A capture in progress is then
+abandoned, and the words it has written stay until the next capture rewrites
+them. SPY_EVENT keeps the BX of the last trigger and reads 0 after a reset.
+
+Word layout
+~~~~~~~~~~~
+
+The spy buffer is read at 0x5000 to 0x51FF. Each address holds a 12-bit word,
+returned in bits 11:0 of the read data with bits 15:12 at 0. Address
+``0x5000 + 16 m + w`` holds word ``w`` (0 to 15) of block ``m``. Blocks 0 to
+23 are input lanes 0 to 23 and blocks 24 to 31 are output lanes 0 to 7. A block
+is a 192-bit value ``V`` cut into 16 words from the top, so word ``w`` is
+``V[191 - 12 w : 180 - 12 w]``.
+
+.. list-table:: Block contents
+   :header-rows: 1
+
+   * - Block
+     - ``V``
+   * - input lane ``n``
+     - ``{crc_ok, code_ok, 6'b0, header[39:0], stub0, stub1, stub2, stub3}``
+   * - output lane ``l``
+     - ``{payload_crc[7:0], bx[11:0], orbit, valid, count[3:0], 10'b0, l[2:0],
+       1'b0, 8'b0, payload[143:0]}``
+
+Written as three hex digits per word, the 16 words of a block are 48 hex
+digits. The last 46 are the record of the lane in ``frames_in.txt`` or
+``frames_out.txt`` (header bytes 1 to 5 and payload bytes 6 to 23), so a
+testbench compares them as text. The first two are ``c0`` for an input frame
+received with good CRC and line code, and the payload CRC for an output lane.
+
+The input words of lane ``n`` are taken from the mailbox page that the router
+addresses during the window.
+
+* ``header`` with ``crc_ok`` and ``code_ok`` is the lane's mailbox status word.
+  It is the frame that the router checks, unless the lane completes a frame
+  during the router window, which happens only around a phase reload. The
+  header and the stubs then both belong to the newer frame, as the stubs that
+  the router reads do.
+* ``stub0`` to ``stub3`` are the four slot words exactly as the router reads
+  them, whatever the slot valid mask, the lane enable and the router's
+  verdict on the lane.
+* A lane that delivered no new frame, for example during its realignment,
+  shows what its mailbox page holds. A frame received with a line code or
+  disparity error has ``code_ok`` at 0, and the byte of the faulty character
+  is the decoder's output, which can differ from the record.
+
+The output words of lane ``l`` are the output page of the event as the frame
+builder writes it.
+
+* ``payload`` is the lane's 144 payload bits, and ``payload_crc`` the CRC-8
+  of the 18 payload bytes from a zero start, both as stored in the page.
+* ``bx``, ``orbit``, ``valid`` and ``count`` come from the page's fields word.
+  An event invalidated after its router window (a phase reload or a lost
+  bunch clock) has ``valid`` and ``count`` at 0 and an all-zero payload.
+* The transmit side adds the latency stamp and the header CRC when it sends
+  the frame, so ``V`` holds 0 in their places, as ``frames_out.txt`` does.
+  The lane number comes from the block number.
+* The spy shows the page, not the line. A frame cut or dropped by a transmit
+  side in reset is still in the spy.
+
+Addresses 0x5200 to 0x5FFF read 0. Writes to 0x5000 to 0x5FFF are executed
+without effect. After configuration every word is 0, and no reset clears the
+contents.
+
+Read timing
+~~~~~~~~~~~
+
+The processing side finishes a read of a spy word 4 ticks after it takes the
+command, or 5 when the read meets a write as described below, well inside the
+eight turnaround clocks. The capture writes through the write port of the
+block RAMs and SPI reads through the read port, so neither waits for the
+other. The one exception is a read of a block RAM row that the capture writes
+in the same tick: the read is then taken one tick later and returns the new
+word. A read during a capture returns the previous capture's word up to the
+tick the word is rewritten. SPY_STATUS reads 3 only after the last word is
+written, so every word read after that belongs to the capture.
+
+Protection
+~~~~~~~~~~
+
+SPY_TRIGGER is a configuration register, triplicated and reset by the board
+reset only. The capture state (state, output missed, tick and page count,
+event number and BX, 29 bits) and the read sequencer (2 bits) are triplicated
+too. They outlive the event in flight, and a single upset in them could arm,
+trigger or complete a capture on its own or end an SPI read early, which the
+host would see in SPY_STATUS, SPY_EVENT or the read data. Every write into the
+spy buffer is enabled by the voted capture state, so an upset outside a
+capture never writes a word.
+
+The six block RAMs, the registers that bring the header and page words to
+them and the read word register are not protected. They hold a copy of data
+that has already passed, feed nothing back into the data path or the control
+state, and are rewritten by the next capture. An upset there can change the
+words of one capture and nothing else. The whole-image fault campaign compares
+MISO, and it compares SPY_TRIGGER, SPY_STATUS and SPY_EVENT like every other
+register. Reads of 0x5000 to 0x51FF may differ under an upset in the spy
+buffer, or in its capture registers while a capture runs, so the campaign
+leaves them out of its comparison.
+
+Resets
+~~~~~~
+
+.. list-table:: Spy buffer at a reset of one domain
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - Processing
+     - The spy returns to idle and SPY_EVENT to 0. A capture in progress is
+       abandoned, and its words written so far stay. SPY_TRIGGER and the
+       contents are kept. While the domain is in reset every SPI command is
+       refused and the spy writes no word. The host arms again after the
+       reset.
+   * - Board
+     - As a processing reset, and SPY_TRIGGER returns to 0.
+   * - Lane clock, one side
+     - None in the spy. A capture taken meanwhile holds what the router
+       reads from that side's mailboxes and the pages the frame builder
+       writes, although that side's transmit lanes do not send them.
+   * - SPI
+     - None. A spy read already handed over completes.
 
 Where requests meet
 -------------------
@@ -434,6 +646,19 @@ Where requests meet
    * - Clock switch in the middle of a frame
      - Frames sent during the switch are marked invalid. The transmit side
        never stretches or cuts a frame; its frame counter runs on.
+   * - SPI read of a spy word and a capture write of its block RAM row in
+       the same tick
+     - The read is taken one tick later and returns the new word.
+   * - Arming write of SPY_STATUS and the start of a router window in the
+       same tick
+     - The window is not taken. The next window that SPY_TRIGGER selects
+       triggers the capture.
+   * - Arming write during a capture
+     - The capture is abandoned and a new one is armed. Words already written
+       stay until they are rewritten.
+   * - Write of SPY_TRIGGER while the spy is armed
+     - The new value applies from the next router window that starts after
+       the write is executed.
    * - Router reading a lane mailbox while the lane realigns
      - The lane reset clears the mailbox header and stops the frame count,
        while the mailbox words keep their contents. The router therefore sees

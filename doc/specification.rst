@@ -571,6 +571,22 @@ holds for the frames sent while the processing domain is in reset: the
 transmit side marks a frame invalid unless the output frame buffer page was
 rewritten since the previous frame.
 
+Spy buffers
+-----------
+
+The control block keeps a spy copy of one event for the host: the input frames
+of all 24 lanes as the router reads them from the mailboxes, and the output
+pages of all 8 lanes as the frame builder writes them. The host chooses the
+next valid event or a BX in SPY_TRIGGER, arms a capture by writing SPY_STATUS,
+waits for SPY_STATUS to show complete and reads 12-bit words at 0x5000 to
+0x51FF. The spy only listens to the router's mailbox reads and layer streams
+and to the frame builder's page writes, so it never delays or changes the data
+path. Its trigger register and capture state are triplicated. Its six block
+RAMs carry no code, because they hold a copy of data that has already passed
+and feed nothing back, so an upset there changes only words that the host
+reads back from the spy. The word layout, timing and resets are in
+``interface.rst``.
+
 Clocks
 ------
 
@@ -706,7 +722,8 @@ synchronously. The board reset pin resets every domain.
    * - Domain
      - Effect
    * - Processing
-     - Sequencer, pages and counters restart. Tables and configuration
+     - Sequencer, pages and counters restart, and the spy buffer returns to
+       idle with its contents kept. Tables and configuration
        registers are kept (they are reset only by the board reset). The
        phase is reloaded at the next orbit marker. The SPI side reports
        processing-in-reset and refuses commands. Transmit frames are invalid
@@ -734,8 +751,8 @@ plus the tables and stub memories.
 
 * The sequencer, page counters, event, BX and orbit counters, clock monitor,
   error and latency counters, configuration registers, scrubber state and held
-  word, SPI command state with its held command and data, and the lane
-  alignment state are triplicated. Each copy is a separate instance of a
+  word, SPI command state with its held command and data, the spy buffer's
+  capture state, and the lane alignment state are triplicated. Each copy is a separate instance of a
   module marked ``keep_hierarchy``, named by copy (``copy_a``, ``copy_b``,
   ``copy_c``), holding its flip-flops and its own majority voter. Every copy
   loads the voted value, so a flipped copy is repaired on the next tick.
@@ -783,7 +800,8 @@ fault. It flips every protected flip-flop once, at a time drawn per flip from a
 seeded generator inside the traffic, and one bit in every word of every table
 and of every stub memory page in use. A run passes when every output frame
 equals the fault-free run. A sample of datapath flip-flops is flipped too; a
-run passes when only the frames of the event in flight differ.
+run passes when only the frames of the event in flight differ. SPI replies are
+compared as well, except reads of spy buffer words.
 
 Internal interfaces
 -------------------

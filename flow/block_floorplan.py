@@ -10,8 +10,10 @@ unit's together and the units in the order of the data flow, and the placer
 places the logic around them:
 
   row 22   seed engine 2p and the first tracklet memory of projection unit p,
-           for p = 0 to 5 from left to right
-  row 46   seed engine 2p + 1 and the second tracklet memory of unit p
+           for p = 0 to 5 from left to right, with spy buffer columns 0 to 3
+           between units 2 and 3
+  row 46   seed engine 2p + 1 and the second tracklet memory of unit p, with
+           spy buffer columns 4 and 5 between units 2 and 3
   row 70   layer 3 match engines, regions 7 to 4, the ranker's result
            buffers, regions 3 to 0
   row 82   left transmit side, layer 4 match engines, regions 7 to 4, the
@@ -46,6 +48,8 @@ def unit_of(name):
         (r"^core\.ranker\.g_param\[(\d+)\]\.", "ranker_param"),
         (r"^tx_left\.", "tx_left"),
         (r"^tx_right\.", "tx_right"),
+        (r"^control\.spy\.g_column\[[0-3]\]\.", "spy_stub"),
+        (r"^control\.spy\.g_column\[[45]\]\.", "spy_header"),
     )
     for pattern, group in patterns:
         found = re.match(pattern, name)
@@ -59,6 +63,9 @@ def plan():
     ebr = {row: [] for row in EBR_ROWS}
     mult = {row: [] for row in MULT_ROWS}
     for p in range(UNITS):
+        if p == UNITS // 2:
+            ebr[22] += [("spy_stub", None)]
+            ebr[46] += [("spy_header", None)]
         ebr[22] += [("seed", (2 * p,))] + [("projection_a", (p,))]
         ebr[46] += [("seed", (2 * p + 1,))] + [("projection_b", (p,))]
         mult[10] += [("seed", (2 * p,))]
@@ -95,7 +102,7 @@ def assign(slots, cells_by_slot, sites):
 
 
 def slot_key(group, key):
-    if group in ("ranker_buffer", "ranker_param", "tx_left", "tx_right"):
+    if group in ("ranker_buffer", "ranker_param", "tx_left", "tx_right", "spy_stub", "spy_header"):
         return (group, None)
     return (group, key)
 

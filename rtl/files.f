@@ -17,11 +17,13 @@ rtl/control/config_register.sv
 rtl/control/control.sv
 rtl/control/control_regs.sv
 rtl/control/counter_tmr.sv
+rtl/control/ram_spy.sv
 rtl/control/reference_select.sv
 rtl/control/sequencer.sv
 rtl/control/sequencer_copy.sv
 rtl/control/sequencer_trees.sv
 rtl/control/spi_slave.sv
+rtl/control/spy_buffer.sv
 rtl/control/strobe_tree.sv
 rtl/control/sync_chain.sv
 rtl/control/sync_tmr.sv

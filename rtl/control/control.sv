@@ -58,6 +58,14 @@ module control
   output logic [TABLE_W-1:0]                tb_wdata,
   input  logic [N_TABLES-1:0][TABLE_W-1:0]  tb_rdata,
 
+  input  logic [41:0]                       mailbox_status [N_LANES_IN],
+  input  logic [49:0]                       layer_code [4],
+  input  logic                              fb_we,
+  input  logic [3:0]                        fb_waddr,
+  input  logic [23:0]                       fb_wdata [8],
+  input  logic [63:0]                       fb_crc [2],
+  input  logic [31:0]                       fb_fields [2],
+
   // CRYSTAL DOMAIN
   input  logic                              xo_clk,
   input  logic                              xo_rst,
@@ -128,6 +136,10 @@ module control
   logic [11:0] table_data, table_read_data;
   logic [15:0] scrub_interval;
   logic        scrub_corrected, scrub_uncorrectable, error_seen;
+  logic [15:0] spy_trigger, spy_status;
+  logic [11:0] spy_event, spy_word;
+  logic [8:0]  spy_address;
+  logic        spy_arm, spy_request, spy_done;
 
   control_regs #(
     .LANE_ERROR_W(LANE_ERROR_W), .FRAME_MISMATCH_W(FRAME_MISMATCH_W),
@@ -142,7 +154,8 @@ module control
     .truncation, .latency_valid, .latency,
     .cfg, .phase_offset, .holdoff, .scrub_interval,
     .table_request, .table_write, .table_kind, .table_copy, .table_address, .table_data,
-    .table_done, .table_read_data);
+    .table_done, .table_read_data,
+    .spy_trigger, .spy_arm, .spy_status, .spy_event, .spy_request, .spy_address, .spy_done, .spy_word);
 
   // TABLE PORT
   table_port tables (
@@ -152,6 +165,16 @@ module control
     .request_done(table_done), .request_read_data(table_read_data),
     .tb_en, .tb_we, .tb_addr, .tb_wdata, .tb_rdata,
     .scrub_corrected, .scrub_uncorrectable);
+
+  // SPY BUFFER
+  spy_buffer spy (
+    .clk(proc_clk), .rst(proc_rst),
+    .trigger(spy_trigger), .arm(spy_arm), .status(spy_status), .event_bx(spy_event),
+    .read_request(spy_request), .read_address(spy_address), .read_done(spy_done), .read_word(spy_word),
+    .router_sched_a, .router_sched_b, .router_sched_c,
+    .frame_sched_a, .frame_sched_b, .frame_sched_c, .router_bx,
+    .mailbox_status, .layer_code,
+    .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields);
 
   // STATUS PINS
   always_ff @(posedge proc_clk or posedge proc_rst)

@@ -52,7 +52,17 @@ module control_regs
   output logic [7:0]                  table_address,
   output logic [11:0]                 table_data,
   input  logic                        table_done,
-  input  logic [11:0]                 table_read_data
+  input  logic [11:0]                 table_read_data,
+
+  // spy buffer
+  output logic [15:0]                 spy_trigger,
+  output logic                        spy_arm,
+  input  logic [15:0]                 spy_status,
+  input  logic [11:0]                 spy_event,
+  output logic                        spy_request,
+  output logic [8:0]                  spy_address,
+  input  logic                        spy_done,
+  input  logic [11:0]                 spy_word
 );
 
   localparam logic [15:0] IMAGE_ID = 16'h7E58;
@@ -83,12 +93,14 @@ module control_regs
   end
 
   // DECODE
-  logic is_register, is_table;
+  logic is_register, is_table, is_spy;
   logic [7:0] register_address;
 
   assign is_register      = held_address[15:8] == 8'h00;
   assign is_table         = held_address[15:12] >= 4'h1 && held_address[15:12] <= 4'h4;
+  assign is_spy           = held_address[15:9] == 7'b0101_000 && !held_write;
   assign register_address = held_address[7:0];
+  assign spy_address      = held_address[8:0];
 
   assign table_kind    = held_address[14:12];
   assign table_copy    = held_address[11:8];
@@ -106,6 +118,7 @@ module control_regs
 
   assign {state, done} = exec_q;
   assign table_request = state == EXECUTE && is_table;
+  assign spy_request   = state == EXECUTE && is_spy;
   assign write_strobe  = state == EXECUTE && is_register && held_write;
 
   always_comb begin
@@ -114,7 +127,7 @@ module control_regs
       IDLE:
         if (request_sync != ack) exec_d = {EXECUTE, 1'b0};
       EXECUTE:
-        if (!is_table || table_done) exec_d = {FINISH, 1'b0};
+        if (is_table ? table_done : !is_spy || spy_done) exec_d = {FINISH, 1'b0};
       default:
         exec_d = {IDLE, 1'b1};
     endcase
@@ -127,9 +140,10 @@ module control_regs
     if (rst)
       read_data <= '0;
     else if (state == EXECUTE)
-      if (held_write || !(is_register || is_table)) read_data <= '0;
-      else if (!is_table)                            read_data <= register_value;
-      else if (table_done)                           read_data <= {4'd0, table_read_data};
+      if (held_write || !(is_register || is_table || is_spy)) read_data <= '0;
+      else if (is_spy)                                         read_data <= {4'd0, spy_word};
+      else if (!is_table)                                      read_data <= register_value;
+      else if (table_done)                                     read_data <= {4'd0, table_read_data};
 
   // CONFIGURATION
   // Kept through a processing reset, only the board reset restores defaults.
@@ -162,6 +176,11 @@ module control_regs
     .clk, .rst(board_rst), .strobe(write_strobe), .address(register_address), .data(held_data), .q(holdoff_q));
   config_register #(.ADDRESS(8'h0A), .MASK(16'hFFFF), .DEFAULT(16'd64)) scrub_reg (
     .clk, .rst(board_rst), .strobe(write_strobe), .address(register_address), .data(held_data), .q(scrub_q));
+  config_register #(.ADDRESS(8'h20), .MASK(16'hFFFF), .DEFAULT(16'h0000)) spy_trigger_reg (
+    .clk, .rst(board_rst), .strobe(write_strobe), .address(register_address), .data(held_data & 16'h8FFF),
+    .q(spy_trigger));
+
+  assign spy_arm = write_strobe && register_address == 8'h21;
 
   assign cfg.rinv_max    = rinv_max_q[12:0];
   assign cfg.tanl_max    = tanl_max_q[12:0];
@@ -226,6 +245,9 @@ module control_regs
       8'h15:   register_value = uncorrectable_count;
       8'h16:   register_value = truncation_count;
       8'h17:   register_value = {6'd0, latency_q};
+      8'h20:   register_value = spy_trigger;
+      8'h21:   register_value = spy_status;
+      8'h22:   register_value = {4'd0, spy_event};
       default: register_value = '0;
     endcase
 

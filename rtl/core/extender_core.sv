@@ -46,6 +46,7 @@ module extender_core
   output logic [N_SEED+N_MATCH-1:0]         ecc_corrected,
   output logic [N_SEED+N_MATCH-1:0]         ecc_uncorrectable,
   output logic [N_SEED+N_PROJ+N_MATCH:0]    truncation,
+  output logic [49:0]                       layer_code [4],   // router streams, for the spy buffer
 
   // OUTPUT FRAME PAGES
   output logic                              fb_we,
@@ -194,5 +195,10 @@ module extender_core
     .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq);
 
   assign truncation = {rank_truncated, match_truncated, projection_truncated, seed_truncated};
+
+  assign layer_code[0] = inner_code;
+  assign layer_code[1] = outer_code;
+  assign layer_code[2] = match_code[0];
+  assign layer_code[3] = match_code[1];
 
 endmodule

@@ -235,6 +235,8 @@ module extender_top
   logic                             lane_error;
   logic [N_SEED+N_MATCH-1:0]        ecc_corrected, ecc_uncorrectable;
   logic [N_SEED+N_PROJ+N_MATCH:0]   truncation;
+  logic [49:0]                      layer_code [4];
+  logic [41:0]                      mailbox_status [N_LANES_IN];
 
   extender_core core (
     .clk(proc_clk), .rst(proc_rst), .board_rst(proc_board_rst),
@@ -247,8 +249,14 @@ module extender_top
     .frame_sched_a, .frame_sched_b, .frame_sched_c,
     .router_bx, .frame_bx, .frame_orbit, .cfg, .reference_lane,
     .tb_en, .tb_we, .tb_addr, .tb_wdata, .tb_rdata,
-    .lane_error, .ecc_corrected, .ecc_uncorrectable, .truncation,
+    .lane_error, .ecc_corrected, .ecc_uncorrectable, .truncation, .layer_code,
     .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq);
+
+  // The spy buffer takes each lane's status word, {crc_ok, code_ok, header},
+  // from the mailbox reads of the router.
+  for (genvar lane = 0; lane < N_LANES_IN; lane++) begin : spy_tap
+    assign mailbox_status[lane] = mb_rdata[lane][51:10];
+  end
 
   // CONTROL
   logic spi_miso_out, spi_miso_oe;
@@ -282,6 +290,7 @@ module extender_top
     .ecc_corrected, .ecc_uncorrectable, .truncation,
     .latency_valid(1'b0), .latency(10'd0),
     .tb_en, .tb_we, .tb_addr, .tb_wdata, .tb_rdata,
+    .mailbox_status, .layer_code, .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields,
     .xo_clk(xo_clk_buffered), .xo_rst, .bx_clk(bx_clk_buffered), .pll_bx_lock,
     .use_crystal, .lane_realign,
     .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso(spi_miso_out), .spi_miso_oe,

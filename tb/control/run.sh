@@ -54,5 +54,6 @@ run tb_sequencer load jitter reload reset clock tree hold switch
 run tb_reference glitch
 run tb_spi read dropped held range
 run tb_tmr_flip double
+run tb_spy late header collision
 
 exit $status

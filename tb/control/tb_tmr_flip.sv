@@ -13,6 +13,21 @@ module tb_tmr_flip;
 
   logic spi_miso_twin, spi_miso_oe_twin;
 
+  // The spy buffer sees a fixed pattern on its buses.
+  logic [41:0] mailbox_status [N_LANES_IN];
+  logic [49:0] layer_code [4];
+  logic [23:0] fb_wdata [8];
+  logic [63:0] fb_crc [2];
+  logic [31:0] fb_fields [2];
+
+  initial begin
+    for (int n = 0; n < N_LANES_IN; n++) mailbox_status[n] = 42'(n * 12345);
+    for (int l = 0; l < 4; l++) layer_code[l] = 50'(l * 777);
+    for (int l = 0; l < 8; l++) fb_wdata[l] = 24'(l * 4321);
+    fb_crc    = '{64'h0123_4567_89AB_CDEF, 64'hFEDC_BA98_7654_3210};
+    fb_fields = '{32'h1234_5678, 32'h9ABC_DEF0};
+  end
+
   `define OUTPUTS(P) \
     sched_t P``router_a, P``router_b, P``router_c, P``rank_a, P``rank_b, P``rank_c, P``frame_a, P``frame_b, P``frame_c; \
     sched_t [N_SEED-1:0]  P``seed_a, P``seed_b, P``seed_c; \
@@ -45,6 +60,7 @@ module tb_tmr_flip;
       .lane_error, .frame_counter_mismatch(2'b00), .ecc_corrected(1'b0), .ecc_uncorrectable(1'b0), \
       .truncation, .latency_valid(1'b0), .latency(10'd0), \
       .tb_en(P``tb_en), .tb_we(P``tb_we), .tb_addr(P``tb_addr), .tb_wdata(P``tb_wdata), .tb_rdata(P``tb_rdata), \
+      .mailbox_status, .layer_code, .fb_we(1'b1), .fb_waddr(4'd0), .fb_wdata, .fb_crc, .fb_fields, \
       .xo_clk, .xo_rst, .bx_clk, .pll_bx_lock, .use_crystal(P``use_crystal), .lane_realign(P``lane_realign), \
       .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso(MISO), .spi_miso_oe(MISO_OE), .spi_rst, .spi_board_rst); \
     for (genvar t = 0; t < N_TABLES; t++) begin : P``table \
@@ -126,6 +142,9 @@ module tb_tmr_flip;
       spi_read(16'h2300 | 16'($urandom % 256), reply, data, opening);
       spi_status(status_byte);
       spi_write(16'h0016, 16'd0, status_byte);
+      spi_write(16'h0021, 16'd0, status_byte);
+      spi_read(16'h0021, reply, data, opening);
+      spi_read(16'h5000 | 16'($urandom % 512), reply, data, opening);
     end
   end
 
@@ -185,6 +204,9 @@ module tb_tmr_flip;
     `FLIP_ALL(registers.uncorrectable_counter.count, 1)
     `FLIP_ALL(registers.truncation_counter.count, 1)
     `FLIP_ALL(tables.port_state, 1)
+    `FLIP_ALL(registers.spy_trigger_reg.value, 1)
+    `FLIP_ALL(spy.capture, 1)
+    `FLIP_ALL(spy.read_sequence, 1)
     `FLIP_ALL(spi.transaction, 0)
     `FLIP_ALL(spi.held, 0)
 

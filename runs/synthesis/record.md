@@ -276,3 +276,35 @@ sides together went from 11,907 to 9,859 sites. The seed engines lost about
 merging their pipeline arrays differently once the RAM wrappers are mapped
 first. The image is still 5,300 sites above the estimate, mostly in the
 receive lanes, the match engines and the ranker.
+
+## Spy buffers (RTL of 72b9949 with the spy buffer)
+
+The spy buffer adds six block RAM columns, its capture and read logic in
+`control.spy`, three registers in the register file, and taps of the router's
+layer streams, the mailbox reads and the frame builder's page writes. We ran
+`make synth`, `scripts/check_tmr.py` with the elaborated netlist and
+`make pack`:
+
+```
+check_tmr: PASS 107 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 105), 3174 flip-flops in copies, 5 synchronizer groups, 165 tree nodes, 0 errors
+Info:     Total LUT4s:     57757/83640    69%
+Info:      Total DFFs:     46793/83640    55%
+Info: 	              DP16KD:     200/    208    96%
+Info: 	          MULT18X18D:      88/    156    56%
+```
+
+| Figure | 72b9949 | With spy buffers | Change |
+|---|---|---|---|
+| LUT4 sites | 55,809 | 57,757 | +1,948 |
+| DP16KD | 194 | 200 | +6 |
+| MULT18X18D | 88 | 88 | 0 |
+| Triplicated groups | 103 | 107 | +4 |
+
+`flow/unit_area.py` gives `control.spy` 1,409 LUT4 sites and 440 flip-flops.
+The rest of the change is spread over the register file and cells that the
+flat netlist names after other instances. The first netlist with the spy
+buffer had 57,921 sites and 89 MULT18X18D, one of them made from the product
+in the spy's read select (finding P5), and the second, with the trigger
+compare still in one tick, had 57,771 sites. Synthesis took 10 min 43 s while the
+control testbenches ran beside it. Place and route was not run with the spy
+buffer.

@@ -263,3 +263,32 @@ detailed net timings, which `flow/report.py` needs for its crossing check.
 |---|---|---|---|
 | receive lane core, f1e66f4 | 160 | 190.44 | 496 |
 | receive lane core, 72b9949 | 160 | 196.50 | 501 |
+
+## Control block with the spy buffer
+
+`flow/ooc_timing.sh control 107` and `flow/ooc_timing.sh spy_buffer 107`,
+seed 1, on the RTL with the spy buffer. The first control run failed at
+99.77 MHz:
+
+```
+report: clock proc_clk fails setup at 107.00 MHz (Fmax 99.77 MHz)
+  proc_clk: 10.02 ns (3.03 logic, 6.99 routing)
+    from registers.spy_trigger_reg.value.copy_a.q_TRELLIS_FF_Q.Q
+    to   spy.capture.copy_b.q_TRELLIS_FF_Q_20.M
+```
+
+The BX compare of the trigger fed the capture state's next-state logic in the
+router start tick. The verdict is now registered in a triplicated stage and
+taken one tick later, while the router's BX and event number still name the
+event. The spy run before this change also showed one, then two MULT18X18D,
+which synthesis had made of the products in the address decode; those are now
+shifts and comparisons.
+
+| Unit | Aim, MHz | Fmax, MHz | LUT4 | Flip-flops | DP16KD |
+|---|---|---|---|---|---|
+| control, trigger compare in one tick | 107 | 99.77 | 7,041 | 4,646 | 6 |
+| control, registered verdict | 107 | 120.28 | 7,051 | 4,654 | 6 |
+| spy buffer alone | 107 | 128.02 | 1,757 | 439 | 6 |
+
+The control block's worst path is again the table port's state (8.31 ns).
+`make unit-timing` was not run as a whole.
