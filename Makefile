@@ -14,12 +14,12 @@ export TMPDIR := /tmp
 
 .PHONY: test lint model-test cases check-lpf unit unit-front unit-back unit-lane \
         unit-control unit-clocking sim sim-long synth check-tmr pack faults \
-        unit-timing pnr pnr-seeds coverage smoke lane-eye release clean
+        unit-timing pnr pnr-seeds coverage smoke lane-eye campaign campaign-ci release clean
 
 # CI
 test:
 	scripts/run_checks.sh synth,check-tmr,pack lint,model-test,check-lpf,sim \
-	  unit-front,unit-back unit-control,unit-lane,unit-clocking faults
+	  unit-front,unit-back unit-control,unit-lane,unit-clocking faults campaign-ci
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
@@ -80,6 +80,18 @@ coverage:
 smoke: synth
 	tb/top/run.sh netlist $(BUILD)/synth/extender_top.json
 
+# FAULT CAMPAIGN
+campaign-ci:
+	python3 scripts/fault_campaign.py ci
+
+campaign: synth
+	status=0; \
+	python3 scripts/fault_campaign.py full \
+	  --elaborated $(BUILD)/synth/extender_top_elaborated.json || status=1; \
+	python3 scripts/fault_campaign.py netlist --netlist $(BUILD)/synth/extender_top.json \
+	  || status=1; \
+	exit $$status
+
 # SYNTHESIS AND PACKING
 $(BUILD)/synth/inputs.txt: FORCE
 	mkdir -p $(BUILD)/synth
@@ -128,7 +140,7 @@ pnr-seeds: synth
 lane-eye:
 	tb/lane/run.sh eye
 
-release: test sim-long coverage smoke pnr-seeds lane-eye
+release: test sim-long coverage smoke campaign pnr-seeds lane-eye
 
 clean:
 	rm -rf $(BUILD)/*

@@ -78,6 +78,9 @@ module tb_extender;
   tb_stub_source source (.bx_clk(bx_clk), .lines(stub_in));
   tb_spi_master spi (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
   tb_latency_monitor monitor ();
+`ifdef TB_FAULT_CAMPAIGN
+  tb_fault_injector injector ();
+`endif
 
   extender_top dut (
     .stub_in     (stub_in),
