@@ -13,13 +13,13 @@ export PNR_OPTIONS
 export TMPDIR := /tmp
 
 .PHONY: test lint model-test cases check-lpf unit unit-front unit-back unit-lane \
-        unit-control unit-clocking sim sim-long synth check-tmr pack faults \
+        unit-control unit-clocking check-dividers sim sim-long synth check-tmr pack faults \
         unit-timing pnr pnr-seeds coverage smoke lane-eye campaign campaign-ci release clean
 
 # CI
 test:
 	scripts/run_checks.sh synth,check-tmr,pack lint,model-test,check-lpf,sim \
-	  unit-front,unit-back unit-control,unit-lane,unit-clocking faults campaign-ci
+	  unit-front,unit-back unit-control,unit-lane,unit-clocking,check-dividers faults campaign-ci
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
@@ -61,6 +61,13 @@ unit-clocking:
 	  sim/ecp5/eclksyncb.sv sim/ecp5/clkdivf.sv \
 	  rtl/top/clocking.sv rtl/top/reset_sync.sv sim/ecp5/tests/clocking_tb.sv
 	vvp -n $(BUILD)/clocking/clocking_tb.vvp
+	if vvp -n $(BUILD)/clocking/clocking_tb.vvp +late_right_divider > $(BUILD)/clocking/late_right_divider.log; \
+	  then echo "late right divider not caught"; exit 1; fi
+	grep "FAIL.*lane clocks in phase" $(BUILD)/clocking/late_right_divider.log
+
+# Both lane dividers placed, routed and timed in the pins-only harness.
+check-dividers:
+	flow/check_dividers.sh $(BUILD)/dividers
 
 # Each unit alone, out of context, at a third above its clock.
 unit-timing:
@@ -106,7 +113,8 @@ check-tmr: synth
 
 pack: synth
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(BUILD)/synth/extender_top.json \
-	  --lpf constraints/extender.lpf --pack-only --log $(BUILD)/synth/pack.log
+	  --lpf constraints/extender.lpf --pre-pack flow/divider_sites.py --pack-only \
+	  --log $(BUILD)/synth/pack.log
 	grep -q "Info: Packing" $(BUILD)/synth/pack.log
 
 faults:

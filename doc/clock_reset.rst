@@ -35,7 +35,7 @@ Clocks
      - edge clock 1 of banks 6 and 3
    * - ``sclk_left``, ``sclk_right``
      - 120 MHz
-     - CLKDIVF divide by two of the edge clock
+     - CLKDIVF divide by two of the edge clock, one divider per side
      - primary
    * - ``spi_sclk``
      - up to 20 MHz
@@ -60,15 +60,65 @@ sync stage (BRGECLKSYNC1) drives edge clock 1 of all four side banks. Both sides
 therefore run on one edge clock. ``eclk_left`` and ``eclk_right`` are the same
 net, kept as two ports so the lane RTL stays per side.
 
-The nextpnr-ecp5 packer gives every CLKDIVF on one edge clock net the same site,
-so a second divider cannot be placed. One CLKDIVF (placed at X126/Y46, fed from
-bank 3) serves both sides, and ``sclk_left`` and ``sclk_right`` are one clock.
-The lane logic still treats the two sides as separate domains with their own
-resets, and every left-to-right crossing stays asynchronous-safe, so the design
-keeps working if a later tool version places two dividers. Note that the left
-IOLOGIC gets its lane clock from a divider on the right; the skew between the
-bridged edge clock and the lane clock at the left bank is not analysed by
-nextpnr and is an open risk for the x2 gearing.
+Lane clocks
+-----------
+
+Each side divides the edge clock of its own banks. The device has two CLKDIVF
+sites per side, and divider n takes edge clock n of either bank of its side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Site
+     - Input
+     - Output
+   * - ``left_divider``
+     - X0/Y46/CLKDIV1
+     - edge clock 1 of bank 6 (``G_BANK6ECLK1``)
+     - ``sclk_left``, left DCC
+   * - ``right_divider``
+     - X126/Y46/CLKDIV1
+     - edge clock 1 of bank 3 (``G_BANK3ECLK1``)
+     - ``sclk_right``, right DCC
+
+Each divider therefore sees the same edge clock as the gearing of its banks,
+and its output reaches them on a primary clock network, which is the usual
+arrangement for x2 gearing. Both dividers share ``divider_reset``. They leave
+reset while the edge clock is stopped and start on its first edge, so the two
+lane clocks are in phase after every start. The clocking testbench checks at
+every falling edge of the edge clock outside a switch that the two lane clocks
+are equal. Its planted fault holds the right lane clock back by one edge clock
+period, and the check then fails until the next switch restarts both dividers.
+
+The lane logic treats the two sides as separate domains with their own resets,
+and every left-to-right crossing is asynchronous-safe, so nothing relies on the
+phase relation beyond the one-tick tolerance given below.
+
+nextpnr-ecp5 0.11 gives every CLKDIVF whose input is an edge clock net the
+divider site of the lowest-numbered bank that uses the net, and it overwrites
+the BEL attribute (an LPF ``LOCATE COMP`` fares the same). Both dividers would land on X126/Y46/CLKDIV1, and packing stops with
+``failed to route bank 3 ECLK1 to X126/Y46/CLKDIV1.CLKI``.
+``flow/divider_sites.py`` works around this and runs twice in ``flow/pnr.sh``.
+
+#. Before packing, it takes the left divider off the edge clock net and leaves
+   the right one to the packer.
+#. Before placement, it connects the left divider to the promoted edge clock of
+   bank 6, binds it at the site of its BEL attribute and locks the two pips from
+   ``G_BANK6ECLK1`` to its CLKI, which is what the packer does for the right
+   divider. It also fails if the packer put the right divider anywhere but at
+   its BEL attribute.
+
+``make check-dividers`` runs the pins-only harness through this flow, requires
+the divider settings and input arcs of both sides in the configuration and a
+passing Fmax for both lane clocks, and is seen to fail without the hook and on
+a configuration without the left divider.
+
+nextpnr times ``sclk_left`` and ``sclk_right`` as two clocks. It has no timing
+arc through CLKDIVF, whose output it treats as a new clock, and it gives every
+load of an edge clock or primary clock network zero routed delay. The skew
+between the edge clock and the lane clock at the IOLOGIC is therefore not
+analysed on either side, and neither is the 240 MHz edge clock itself.
 
 Edge clock switch
 -----------------
@@ -138,7 +188,7 @@ Ports of clock_generation
    * - ``sclk_left``, ``sclk_right``
      - out
      - clock
-     - 120 MHz lane clock
+     - 120 MHz lane clock of each side
    * - ``xo_clk_buffered``
      - out
      - clock
@@ -207,8 +257,8 @@ Clock domain crossings
      - pulse stretched to a level toggle and passed through two flip-flops
        (``strobe_sync``). The toggle is not reset, and the output is held off
        for three ticks after a destination reset.
-     - three destination ticks on the shared lane clock, two to three in
-       general. One tick of uncertainty is accepted by the frame counter
+     - three destination ticks while the two lane clocks are in phase, two
+       to three in general. One tick of uncertainty is accepted by the frame counter
        compare.
    * - Transmit side loaded
      - lane (one side), lane (other side)
@@ -219,6 +269,11 @@ Clock domain crossings
      - registered on its own lane clock, two-flop synchronizer
      - levels. The reference choice needs two equal ticks before it acts on
        a lost lane.
+   * - Lane timer mark
+     - lane (left), lane (right)
+     - ``strobe_sync`` as above
+     - one tick of uncertainty, the right timer follows the left one or trails
+       it by one tick
    * - Reset release
      - any, each domain
      - ``reset_sync``, three flip-flops
@@ -245,7 +300,7 @@ clock constraints and the detailed net timings of nextpnr.
 * Synchronizer inputs are the nets from another clock that end in a
   synchronizer flip-flop (the Gray counts, toggles and levels above). Each must
   stay below half a period of the faster clock of its crossing (4.17 ns between
-  lane and processing clocks). This keeps the bits of a Gray count well within
+  lane and processing clocks and between the two lane clocks). This keeps the bits of a Gray count well within
   one destination period of each other and leaves room for the skew between
   the domains, which nextpnr does not analyse for the lane clock at the left
   banks.
@@ -287,8 +342,8 @@ through a DCCA each and run on global networks: the processing reset (about
 6,800 loads), the board reset of the processing domain and the two lane
 resets. In the fabric their trees take a large share of the routing of a full
 device. Synthesis merges synchronizers that share a clock and a request (the
-processing reset request is the board reset, and both sides' lane resets share
-the lane clock), so every synchronizer has its own buffer; with a buffer on
+processing reset request is the board reset), so every synchronizer has its
+own buffer; with a buffer on
 only one of a merged pair, the netlist of commit 41c0911 left the processing
 reset with 5,881 reset pins and 480 logic and clock-enable pins in the fabric,
 and the router2 congestion map of that netlist puts more overuse on it than on

@@ -220,11 +220,12 @@ left timer (8.5 us). The right transmit side runs while its timer is not
 locked, and its stamps are then not measurements.
 
 ``strobe_sync`` is a toggle synchronizer whose output comes two to three
-destination ticks after its input, and exactly three on the shared lane clock
-of this build. After a destination reset its output is held low for three
+destination ticks after its input, and exactly three while the two lane clocks
+are in phase, as they are in simulation. After a destination reset its output is held low for three
 ticks, because the cleared chain would otherwise show a toggle that is
 already high as a pulse. The toggle has an initial value and no reset, since
-clearing it in a source reset would send a pulse whenever it was high. ``side_reference`` takes the reference lane number
+clearing it in a source reset would send a pulse whenever it was high.
+``side_reference`` takes the reference lane number
 from the processing domain, selects that lane's frame strobe when the lane is
 on its own side and delays it by three ticks, and otherwise takes the other
 side's selected strobe through ``strobe_sync``. Both sides therefore use

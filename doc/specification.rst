@@ -610,10 +610,10 @@ Clocks
      - PLL_BX or PLL_XO through the edge clock bridge select, then
        ECLKSYNCB
      - IDDRX2F, ODDRX2F on both sides
-   * - Lane clock
+   * - Lane clock, left and right
      - 120 MHz
-     - CLKDIVF divide by two of the edge clock
-     - gearing, alignment, decode, encode on both sides
+     - CLKDIVF divide by two of the edge clock, one divider per side
+     - gearing, alignment, decode, encode of that side
    * - Processing clock
      - 80 MHz
      - DCSC select between PLL_BX and PLL_XO
@@ -624,11 +624,12 @@ Clocks
      - SPI shift register
 
 The edge clocks of the left and right banks can only be selected between
-the two PLLs through the edge clock bridge, which drives both sides, and the
-place-and-route tool puts every divider of one edge clock on one site. Both
-sides therefore share one edge clock and one lane clock. Each side keeps its
-own lane reset, its own frame counter and its own asynchronous crossings, so
-nothing in the logic relies on the two sides being in phase.
+the two PLLs through the edge clock bridge, which drives both sides, so both
+sides share one edge clock. Each side divides it with its own CLKDIVF. The two
+dividers are reset together while the edge clock is stopped, so the two lane
+clocks start on the same edge and are in phase. Each side keeps its own lane
+reset, its own frame counter and its own asynchronous crossings, so nothing in
+the logic relies on the two sides being in phase.
 
 Both PLLs run all the time. The clock monitor runs on the crystal. It declares
 the bunch clock lost when PLL_BX loses lock or no bunch-clock edge is seen for

@@ -16,6 +16,9 @@ mkdir -p "$out"
 regions=""
 [ "$pre_place" = none ] || regions="--pre-place $pre_place"
 
+# The divider hook runs before packing and again before placement.
+dividers=$(dirname "$0")/divider_sites.py
+
 # PNR_OPTIONS adds nextpnr options, for example --no-tmdriv. A timing miss
 # makes nextpnr exit 1 after it has written its outputs, so the image is still
 # packed for the record and the status is returned last.
@@ -26,6 +29,7 @@ status=0
 # register-to-register net between clocks, since the summary has one per pair.
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$lpf" \
+  --pre-pack "$dividers" --pre-place "$dividers" \
   --placer "$placer" --seed "$seed" $regions \
   --router "$router" $extra \
   --report "$out/report.json" --detailed-timing-report \

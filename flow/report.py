@@ -22,6 +22,10 @@ RESOURCES = {"LUT4": "TRELLIS_COMB", "FF": "TRELLIS_FF", "EBR": "DP16KD", "MULT1
 SYNCHRONIZER_STAGE = re.compile(r"(\.stage|\.gray_meta|\.gray_sync|lock_sync|\.holdoff_sample|_crossing\.sync)"
                                 r"(\[\d+\])*_TRELLIS_FF_Q")
 
+# Clocks of the image, each of which must be timed as a clock of its own. The two lane
+# clocks come from separate dividers, and a single lane clock here means they were merged.
+IMAGE_CLOCKS = ("proc_clk", "sclk_left", "sclk_right", "xo_clk_buffered", "spi_sclk")
+
 # Set and reset inputs, which the reset plan covers rather than the synchronizer rule
 ASYNCHRONOUS_PORTS = ("LSR",)
 
@@ -193,6 +197,11 @@ def shortest_arrivals(timings):
     return shortest
 
 
+def net_of(clock):
+    """Net name of a timed clock, without the global buffer and input buffer decoration."""
+    return re.sub(r"\$TRELLIS_IO_IN$", "", re.sub(r"^\$glbnet\$", "", clock))
+
+
 def group_name(cell):
     return re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", re.sub(r"\[\d+\]", "[*]", cell))
 
@@ -204,6 +213,10 @@ def summarise(json_path, log_path):
 
     if set(fmax_json) != set(fmax_log):
         failures.append(f"clocks differ between report ({sorted(fmax_json)}) and log ({sorted(fmax_log)})")
+    for clock in IMAGE_CLOCKS:
+        found = [name for name in fmax_json if net_of(name) == clock]
+        if len(found) != 1:
+            failures.append(f"clock {clock} timed {len(found)} times, expected once")
 
     lines = ["Utilisation", ""]
     lines.append(f"  {'resource':<12}{'used':>8}{'available':>11}")

@@ -151,16 +151,17 @@ module clock_generation (
   assign eclk_left  = eclk;
   assign eclk_right = eclk;
 
-  // LANE CLOCK
-  // One divider serves both sides. The packer of nextpnr-ecp5 gives every CLKDIVF on one edge
-  // clock net the same site, so a second divider cannot be placed. Both sides therefore run on
-  // one lane clock, and the side ports stay separate so the lane logic keeps its own resets.
-  logic sclk;
+  // LANE CLOCKS
+  // One divider per side, fed from the edge clock of its own banks. Both leave reset while the
+  // edge clock is stopped and start on its first edge, so the two lane clocks stay in phase.
+  // The packer of nextpnr-ecp5 would put both on the right site whatever their BEL attribute
+  // says, so flow/divider_sites.py places the left one.
+  (* BEL = "X0/Y46/CLKDIV1" *)
+  CLKDIVF #(.DIV("2.0")) left_divider (
+    .CLKI(eclk), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(sclk_left));
 
-  CLKDIVF #(.DIV("2.0")) lane_divider (
-    .CLKI(eclk), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(sclk));
-
-  assign sclk_left  = sclk;
-  assign sclk_right = sclk;
+  (* BEL = "X126/Y46/CLKDIV1" *)
+  CLKDIVF #(.DIV("2.0")) right_divider (
+    .CLKI(eclk), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(sclk_right));
 
 endmodule

@@ -53,6 +53,28 @@ module clocking_tb;
     sclk_fall = $realtime;
   end
 
+  // Both lane clocks must be equal at every falling edge of the edge clock outside a switch.
+  int lane_samples = 0, lane_phase_errors = 0;
+
+  always @(negedge eclk_left)
+    if (!edge_switching) begin
+      lane_samples++;
+      if (sclk_left !== sclk_right) lane_phase_errors++;
+    end
+
+  // PLANTED FAULT
+  // The right lane clock is held low for one edge clock period, so it runs one edge clock period
+  // behind the left one until the next switch. Forcing the divider's RST would reset both, because Icarus merges the
+  // port with the shared reset net.
+  initial
+    if ($test$plusargs("late_right_divider")) begin
+      wait (pll_bx_lock && !edge_switching);
+      #(2us);
+      do @(negedge eclk_left); while (sclk_left);
+      force dut.right_divider.CDIVX = 1'b0;
+      @(negedge eclk_left) release dut.right_divider.CDIVX;
+    end
+
   // Icarus has no ref ports, so the measured clock is chosen through a probe.
   typedef enum int {PROC, EDGE, LANE_LEFT, LANE_RIGHT} probe_t;
   probe_t probe_select = PROC;
@@ -126,6 +148,8 @@ module clocking_tb;
 
     check(proc_runts == 0, $sformatf("no runt pulse on proc_clk (%0d seen)", proc_runts));
     check(sclk_runts == 0, $sformatf("no runt pulse on the lane clock (%0d seen)", sclk_runts));
+    check(lane_samples > 1000 && lane_phase_errors == 0,
+          $sformatf("lane clocks in phase (%0d of %0d samples differ)", lane_phase_errors, lane_samples));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "clocking testbench failed");
