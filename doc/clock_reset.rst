@@ -242,6 +242,12 @@ Clock domain crossings
        data held stable while the toggles differ
      - the processing side answers within the 8 turnaround clocks (400 ns at
        20 MHz, 32 processing ticks)
+   * - Latency stamp
+     - lane (left), processing
+     - 10-bit stamp held with a toggle, the toggle through two flip-flops,
+       neither reset
+     - the stamp is stable for a frame (60 lane ticks) after its toggle, far
+       longer than the three processing ticks the toggle takes
    * - Lock, monitor state, status
      - any, crystal or processing
      - two-flop synchronizer per level signal

@@ -498,7 +498,7 @@ Protected state
    * - clock monitor state (26 bits)
      - crystal
      - three kept copies with own logic
-   * - configuration registers (100 bits)
+   * - configuration registers (99 bits)
      - processing
      - ``tmr_reg``, board reset only
    * - counters (7 x 16 bits)

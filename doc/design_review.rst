@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Findings R1 to R9 come from that review. Findings
 S1 to S5 were found while the specification was written, by working the
 event schedule, the memory budget and the geometry through concrete cases.
-Findings T1 to T6 were found by the top-level testbench and the first
+Findings T1 to T8 were found by the top-level testbench and the first
 whole-image synthesis, and they changed the design.
 Findings C1 to C6 are cases from a second review of the plan. Findings V1 to
 V4 come from a review of the output hand-over through block RAM, which
@@ -78,7 +78,9 @@ against ``interface.rst`` (output when an input lane is lost).
      - Acknowledge loaded from the synchronized request at reset release;
        status byte with done and in-reset bits.
      - Control testbench and top-level reset scenarios with an access in the
-       first cycle after each reset.
+       first cycle after each reset. The top-level ``tables`` scenario also
+       makes a table write and read during a processing reset and in the
+       first cycle after it.
    * - R8
      - high
      - Triplication written as kept signals in one module is merged by
@@ -94,6 +96,8 @@ against ``interface.rst`` (output when an input lane is lost).
      - Write back the read codeword with the flagged bit inverted; the held
        word is protected.
      - Control testbench flips the held word between read and write-back.
+       The top-level ``tables`` scenario requires every write-back of an
+       upset table word to be its clean codeword.
    * - S1
      - high
      - A 2 GeV track turns by 0.13 rad between layers 1 and 4, twice the
@@ -224,6 +228,23 @@ against ``interface.rst`` (output when an input lane is lost).
        buffers and parameter stores in block RAM, tables in one DP16KD each.
        The image now needs 83%, still 19,000 sites above the estimate.
      - ``runs/synthesis/record.md``.
+   * - T7
+     - medium
+     - Z0_MAX kept 11 bits where the interface gives 10, so a host write above
+       1023 let through tracklets whose z0 overflows the candidate's 10-bit
+       field.
+     - The register mask is 0x03FF.
+     - Top-level register check: every configuration register written with
+       0xFFFF must read back its mask, and ``+register_fault=mask`` must
+       fail.
+   * - T8
+     - low
+     - LATENCY reads 0 in steady traffic, because the top level never
+       updates the register from the transmit side's stamp.
+     - The left transmit side holds the stamp of every valid frame with a
+       toggle, and the processing side loads LATENCY when the toggle has
+       crossed its two flip-flops.
+     - Top-level ``tables`` scenario reads LATENCY in traffic.
    * - V1
      - medium
      - The transmit pick is tied to the reference strobe while the page count

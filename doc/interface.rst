@@ -364,7 +364,8 @@ their defaults by the board reset only.
      - LATENCY
      - R
      -
-     - last latency stamp
+     - latency stamp of the latest valid frame on output lanes 0 to 3,
+       taken about four processing ticks after its header is loaded
    * - 0x20
      - SPY_TRIGGER
      - RW

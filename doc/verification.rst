@@ -247,8 +247,9 @@ as refused and must not take effect (R7).
 The vectors do not depend on ``PHASE_OFFSET``. Every case is generated with
 the register defaults, which ``case.json`` records and the image has after
 reset, and the offset enters none of the model's arithmetic. The latency stamp
-is masked in the frame comparison. The testbench reads no ``case.json``, so a
-run at another offset is a plusarg of the testbench on the same case.
+is masked in the frame comparison. The testbench reads only the truncation
+total of ``case.json``, for the register check, so a run at another offset is
+a plusarg of the testbench on the same case.
 
 .. list-table:: Plusargs for the page hand-over
    :header-rows: 1
@@ -296,6 +297,107 @@ from a change of the completed-page count to a pick, over the picks of lanes
 that carry valid frames (``doc/control.rst``, Phase load and compare). A value
 above one event period means that the count changed within 12.5 ns before the
 pick or after it.
+
+Tables, registers and spy buffer
+--------------------------------
+
+A case that carries ``tables.txt`` is run with its own tables. The file lists
+every word of the four tables with its value and its initial value in the
+EBR. Before the first event the testbench writes the tables over SPI, one
+write per word for every copy, and reads every written word back from every
+copy by address bits 11:8. The short load writes the words that differ from
+the initial values, the full load (``+table_load=full``) every word. The
+``table_load`` case differs from the defaults in exactly the first, the last
+and one drawn word of every table, so both loads give the same expected
+frames. A missed write of any of these words changes the frames of the case,
+except for the last window words, which belong to window set 1 and are
+checked only by the read-back. ``case.json`` lists the words and says for
+each whether a missed write shows in the frames.
+
+The ``tables`` scenario runs the requests of the interface note that meet on
+one table word, on the ``table_load`` case.
+
+.. list-table:: Request collisions
+   :header-rows: 1
+
+   * - Requests
+     - Stimulus
+     - Checked
+   * - SPI access during a processing reset
+     - Before the traffic, a table write and a table read while the reset is
+       forced, then a write and a read in the first SCLK cycle after it
+     - Status bytes in reset and refused, no copy changed by the refused
+       write, and the first write after the reset done or refused as its
+       status byte says (R7)
+   * - Scrub read-modify-write and SPI write of one word
+     - One word upset three places ahead of the scrubber, and an SPI write of
+       the word timed so that its command reaches the port sequencer between
+       the scrub read and the write-back. The hand-over delay is measured and
+       the timing corrected, up to six attempts
+     - The collision took place, the write-back came before the SPI write,
+       every copy reads the SPI data and the copy holds the same codeword as
+       the others
+   * - Engine read and scrub write-back of one word in one tick
+     - While the case runs, every word of the table under scrub that the
+       scrubber has still to reach is upset, with the scrubber running back
+       to back (SCRUB_INTERVAL 6)
+     - Every upset word is written back as its clean codeword, at least one
+       write-back falls in a tick in which port A reads the same word, and
+       every frame matches
+   * - SPI table write in mid-traffic
+     - The drawn inverse radius word is left out of the load and written at
+       event 32
+     - Events sent before the write match the frames of the old value
+       (``frames_out_before_late_write.txt``), events sent after it those of
+       the new value, and in between every frame matches one of the two, with
+       at most one event spoiled
+
+The register check runs after the traffic when the case has tables or with
+``+registers``. It compares the counters with the testbench's own counts:
+EVENT_COUNT with the frames sent since the orbit marker, PHASE_MISMATCH and
+FRAME_COUNTER_MISMATCH with 0, ECC_CORRECTED with at least the number of
+upsets the testbench made (0 without), ECC_UNCORRECTABLE with 0, TRUNCATIONS
+with the range from one to the model's item count, and LANE_ERRORS, cleared
+first, with the refused frames of the fillers that follow. The interface does
+not give the tick in which a counter moves, so a frame whose router window
+starts within 400 ns of a read or a clear may count or not. LATENCY must
+equal the stamp of the last frame on output lane 0, and the ``tables``
+scenario also reads it in the middle of the traffic. Every configuration
+register must read its default (HOLDOFF the value written), then 0xFFFF and
+must read back its mask, and PHASE_OFFSET must keep its value after writes of
+3, 8, 0xFFFF, 0x0105 and 0 and take a legal value. Writes of ID and of an
+undefined address must change nothing.
+
+The ``spy`` scenario runs on the ``spy_events`` case (64 events). The spy is
+armed before the traffic for the event with BX 60, and the trigger of a second
+capture, event 48, is written while the first is under way. One output word
+is read between the router window of event 48 and its output copy and must
+return the first capture's word. After the second capture SPY_STATUS must read
+3 and SPY_EVENT the BX, and the blocks read back must equal the input and
+output records of the event, with the CRC-8 of the payload in front of an
+output record. The short readback takes input lanes 0, 13 and 23 and output
+lanes 0 and 7, the full one all 32 blocks. Every frame of the run is compared
+as in the nominal scenario, so a capture that changed an output frame fails.
+
+.. list-table:: Plusargs of the table, register and spy checks
+   :header-rows: 1
+
+   * - Plusarg
+     - Effect
+   * - ``+table_load=short|full|none``
+     - Which words are written, short by default for a case with tables
+   * - ``+registers``
+     - Register check after the traffic on a case without tables
+   * - ``+spy_blocks=short|full``
+     - Blocks read back from the spy
+   * - ``+table_fault=skip|address|late``
+     - Planted faults: the drawn inverse radius word not written, bend word 0
+       written to word 1, the mid-traffic write left out
+   * - ``+register_fault=mask|range|count``
+     - Planted faults in the expectations: masks not applied, a PHASE_OFFSET
+       of 8 expected to be taken, lane errors expected once per event
+   * - ``+spy_fault=unarmed``
+     - Planted fault: the second capture not armed
 
 Review findings
 ---------------
@@ -352,7 +454,10 @@ Running
        at 4, and the offset forced to 8, which must fail. Then
        ``lane_loss`` with lane 0 disabled at the nominal run's latency and
        with lanes 0 and 12 stopped in turn, and a right lane reset checked
-       against the full input, which must fail
+       against the full input, which must fail. Beside these, on two more
+       cores, the ``tables`` scenario with the short load, the ``spy``
+       scenario with the register check and the short readback, and the
+       planted faults ``skip`` and ``mask``, which must fail
    * - ``run.sh release``
      - Self-test, every case, four drift seeds, five outage lengths, each
        reset alone, nominal at lane delays of 0.2, 2.0, 2.6, 3.8 and 5.6 ns,
@@ -364,7 +469,10 @@ Running
        required while lane 12 is stopped and a latency held 10 ns off, both of
        which must fail, and two whole orbits of the nominal and
        ``max_occupancy`` events back to back, also with one spoiled expected
-       frame, which must fail
+       frame, which must fail. Then the ``tables`` scenario, the full table
+       load, the ``spy`` scenario with the full readback, and the planted
+       faults ``skip``, ``address``, ``late``,
+       ``mask``, ``range``, ``count`` and ``unarmed``, which must fail
    * - ``run.sh sim SCENARIO CASE``
      - One run, with further plusargs passed on
    * - ``run.sh xcheck``
@@ -571,9 +679,17 @@ been run on the netlist.
 Limits
 ------
 
-* The lane error counter is not compared with the model's count yet.
-* Table loads over SPI are not exercised; the tables come from the EBR initial
-  values.
+* The lane error counter is compared with the testbench's count of refused
+  frames only on the fillers after the case, not with the model's count.
+* The table loads change three words of every table. Only the full load of
+  the release writes the other words, and it writes their initial values, so
+  a missed write of those words is seen by the read-back only if the EBR
+  does not already hold the value.
+* A read and a write of one word in the same tick return the old word in the
+  RAM model, so the mix of old and new that the interface allows is never
+  simulated. The check of an engine read in the tick of a write-back shows
+  the coincidence and exact frames, not a mixed word.
+* Counter saturation at 0xFFFF is not exercised.
 * The four-state run drives filler frames only.
 * The page count margin is reported, not checked. A late pick fails the
   latency limit and the frame comparison. The simulation cannot show a

@@ -7,12 +7,13 @@ from pathlib import Path
 from . import constants as C
 from .crc import crc8
 from .formats import Stub
-from .generator import (EventGenerator, Track, TruthStub, assemble, curvature, event_bx,
-                        fiducial_phi0_range, pileup_stub, random_track, track_stub)
+from .generator import (EventGenerator, Track, TruthStub, assemble, curvature, digitize_z,
+                        event_bx, fiducial_phi0_range, pileup_stub, random_track, track_stub)
 from .formats import OutputHeader, Tracklet
 from .model import (Config, LaneFrame, build_input_frame, project, residual, run_event, seed_pair,
                     truncations)
-from .tables import default_bend, default_invdr, read_hex, window_address, write_hex
+from .tables import (default_bend, default_invdr, read_hex, window_address, window_entry,
+                     write_hex)
 from .vectors import COMMAND, write_case, write_frames_out
 from .windows import default_windows
 
@@ -513,6 +514,180 @@ def lane_loss(config):
                                        "layer4_stubs": 22}, checks)
 
 
+# TABLE LOADS OVER SPI
+
+TABLE_KINDS = {1: "bend", 2: "invdr", 3: "window_l3", 4: "window_l4"}
+
+
+def config_with(config, tables):
+    return Config(registers=dict(config.registers), invdr=tables["invdr"], bend=tables["bend"],
+                  window={3: tables["window_l3"], 4: tables["window_l4"]})
+
+
+def table_contents(config):
+    return {"bend": list(config.bend), "invdr": list(config.invdr),
+            "window_l3": list(config.window[3]), "window_l4": list(config.window[4])}
+
+
+def changed_word(name, address, value):
+    """A different value for a table word that the model reads in a way that shows."""
+    if name == "bend":
+        return value ^ 1
+    if name == "invdr":
+        return (value + 37) & 0xFFF
+    phi_width, z_width = value & 0xFF, value >> 8
+    if address & 8:
+        return value ^ 0x5A5
+    return window_entry(phi_width // 3, max(1, z_width // 2))
+
+
+def used_words(results, events, config):
+    """Table words read by the engines for pairs and stubs of the case, per table."""
+    used = {name: Counter() for name in TABLE_FILES}
+    for result in results:
+        for k in range(C.N_SEED):
+            inner, outer = result.seed_inner[k], result.seed_outer[k]
+            for pair in range(min(len(inner) * len(outer), C.MAX_PAIRS)):
+                stub1 = inner[pair // len(outer)][1]
+                stub2 = outer[pair % len(outer)][1]
+                used["invdr"][(stub2.roff - stub1.roff) & 0xFF] += 1
+                used["bend"][((stub1.bend & 7) << 3) | (stub2.bend & 7)] += 1
+        for engine in range(C.N_MATCH):
+            layer = 3 + engine // 8
+            for _, stub in result.match_stubs[engine]:
+                used[f"window_l{layer}"][window_address(config.window_set, stub.bend)] += 1
+    return used
+
+
+def frames_of(results):
+    return [frame for result in results for frame in result.out_frames]
+
+
+def shifted_event(generator, number, droff):
+    """Generated tracks whose layer 2 stubs sit droff r units from their layer 1 stubs."""
+    tracks = generator.tracks()
+    truth = []
+    for ident, track in enumerate(tracks):
+        stubs = {layer: track_stub(track, layer, generator.rng) for layer in C.LAYERS}
+        if stubs[1] is not None and stubs[2] is not None:
+            roff = stubs[1].roff + droff
+            radius = (C.R_KR[2] + roff) * C.KR_CM
+            stubs[2] = stubs[2]._replace(roff=roff, phi=round(track.phi_at(radius) / C.KPHI),
+                                         z=digitize_z(2, track.z_at(radius), generator.rng))
+        truth.extend(TruthStub(layer, stub, ident) for layer, stub in stubs.items()
+                     if stub is not None)
+    return assemble(number, event_bx(0, number), truth, tracks)
+
+
+def table_load(config):
+    """Tables that differ from the defaults in the first, the last and one drawn word each.
+
+    These are the words that the short load writes, so the expected frames hold for both the
+    short and the full load. A missed write of every word but the last window words (window
+    set 1, which the case does not select) changes the frames.
+    """
+    seed = 1008
+    generator = EventGenerator(seed, tracks_per_event=4, pileup_mean=12.0, first_bx=0)
+    # The generated radii never give a radius difference of 0 or -1, which the first and the
+    # last inverse radius words serve, so two events place their layer 2 stubs to do so.
+    events = [generator.event(0), generator.event(1), shifted_event(generator, 2, 0),
+              shifted_event(generator, 3, -1)]
+    events += [generator.event(number) for number in range(4, 48)]
+    default_results = run_case(events, config)
+    used = used_words(default_results, events, config)
+
+    # First and last words, then a drawn word that the case reads in a way that shows
+    tables = table_contents(config)
+    written = {}
+    for name in TABLE_FILES:
+        last = len(tables[name]) - 1
+        written[name] = [0, last]
+        for address in written[name]:
+            tables[name][address] = changed_word(name, address, tables[name][address])
+    for name in TABLE_FILES:
+        last = len(tables[name]) - 1
+        before = frames_of(run_case(events, config_with(config, tables)))
+        candidates = sorted(address for address in used[name] if 0 < address < last)
+        for position in generator.rng.permutation(len(candidates)):
+            address = candidates[position]
+            trial = {key: list(value) for key, value in tables.items()}
+            trial[name][address] = changed_word(name, address, trial[name][address])
+            if frames_of(run_case(events, config_with(config, trial))) != before:
+                tables = trial
+                written[name].insert(1, address)
+                break
+        else:
+            raise AssertionError(f"no word of {name} changes the frames")
+    loaded = config_with(config, tables)
+    results = run_case(events, loaded)
+    expected = frames_of(results)
+    assert expected != frames_of(default_results)
+
+    # A missed write of one word must show in the frames, except for window set 1.
+    words = []
+    for kind, name in TABLE_KINDS.items():
+        for address in written[name]:
+            reverted = table_contents(loaded)
+            reverted[name][address] = table_contents(config)[name][address]
+            shows = frames_of(run_case(events, config_with(config, reverted))) != expected
+            if not (name.startswith("window") and address & 8):
+                assert shows, (name, address)
+            words.append({"table": kind, "name": name, "address": address,
+                          "default": table_contents(config)[name][address],
+                          "value": tables[name][address], "used_by_case": used[name][address],
+                          "missed_write_changes_frames": shows})
+
+    # The drawn inverse radius word is also written in mid-traffic, at about event 32, so the
+    # frames must differ from those of its default before event 16 and after event 40.
+    late = {"table": 2, "address": written["invdr"][1]}
+    without = table_contents(loaded)
+    without["invdr"][late["address"]] = config.invdr[late["address"]]
+    without_results = run_case(events, config_with(config, without))
+    differs = [number for number in range(len(events))
+               if without_results[number].out_frames != results[number].out_frames]
+    assert min(differs) < 16 and max(differs) >= 40, differs
+    late["events_changed"] = differs
+
+    checks = {"written_words": words, "late_write": late,
+              "note": "tables.txt lists every word, with its default; the short load writes the "
+                      "words that differ, the full load every word"}
+    info = case_info("table_load", seed, events, results, loaded,
+                     {"tracks_per_event": 4, "pileup_mean": 12.0}, checks)
+    return events, results, info, tables, without_results
+
+
+def write_table_case(directory, config, events, results, info, tables, without_results):
+    write_case(directory, events, results, info)
+    defaults = table_contents(config)
+    with open(os.path.join(directory, "tables.txt"), "w") as handle:
+        handle.write(f"# generated by {COMMAND}\n")
+        handle.write("# table address value default, in hex\n")
+        for kind, name in TABLE_KINDS.items():
+            for address, value in enumerate(tables[name]):
+                handle.write(f"{kind} {address:02x} {value:03x} {defaults[name][address]:03x}\n")
+    late = info["checks"]["late_write"]
+    with open(os.path.join(directory, "frames_out_before_late_write.txt"), "w") as handle:
+        handle.write(f"# generated by {COMMAND}\n")
+        handle.write(f"# expected frames while table {late['table']} word {late['address']:02x} "
+                     "still holds its default\n")
+        handle.write(f"late {late['table']} {late['address']:02x}\n")
+        for result in without_results:
+            for lane, data in enumerate(result.out_frames):
+                masked = bytearray(data)
+                masked[4] = 0
+                handle.write(f"{result.number} {lane} {bytes(masked).hex()}\n")
+
+
+def spy_events(config):
+    """Long nominal traffic, so that the spy can be armed twice while the case runs."""
+    seed = 1009
+    generator = EventGenerator(seed, tracks_per_event=3, pileup_mean=12.0, first_bx=0)
+    events = generator.events(64)
+    results = run_case(events, config)
+    settings = {"tracks_per_event": 3, "pileup_mean": 12.0}
+    return events, results, case_info("spy_events", seed, events, results, config, settings)
+
+
 CASES = {
     "nominal": nominal,
     "max_occupancy": max_occupancy,
@@ -522,6 +697,12 @@ CASES = {
     "lane_errors": lane_errors,
     "rank_limits": rank_limits,
     "lane_loss": lane_loss,
+    "spy_events": spy_events,
+}
+
+# Cases that load their own tables over SPI
+TABLE_CASES = {
+    "table_load": table_load,
 }
 
 
@@ -542,6 +723,14 @@ def main(argv=None):
         write_variants(os.path.join(args.out, name), name, events, config)
         print(f"{name}: {len(events)} events, {info['truncations']} truncated, "
               f"{sum(len(r.candidates) for r in results)} candidates")
+    for name, builder in TABLE_CASES.items():
+        if args.case and name not in args.case:
+            continue
+        events, results, info, tables, without_results = builder(config)
+        write_table_case(os.path.join(args.out, name), config, events, results, info, tables,
+                         without_results)
+        print(f"{name}: {len(events)} events, {info['truncations']} truncated, "
+              f"{sum(len(r.candidates) for r in results)} candidates, own tables")
 
 
 if __name__ == "__main__":

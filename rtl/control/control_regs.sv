@@ -163,7 +163,7 @@ module control_regs
     .clk, .rst(board_rst), .strobe(write_strobe), .address(register_address), .data(held_data), .q(rinv_max_q));
   config_register #(.ADDRESS(8'h04), .MASK(16'h1FFF), .DEFAULT(16'd4095)) tanl_max_reg (
     .clk, .rst(board_rst), .strobe(write_strobe), .address(register_address), .data(held_data), .q(tanl_max_q));
-  config_register #(.ADDRESS(8'h05), .MASK(16'h07FF), .DEFAULT(16'd240)) z0_max_reg (
+  config_register #(.ADDRESS(8'h05), .MASK(16'h03FF), .DEFAULT(16'd240)) z0_max_reg (
     .clk, .rst(board_rst), .strobe(write_strobe), .address(register_address), .data(held_data), .q(z0_max_q));
   config_register #(.ADDRESS(8'h06), .MASK(16'hFFFF), .DEFAULT(16'hFFFF)) lane_low_reg (
     .clk, .rst(board_rst), .strobe(write_strobe), .address(register_address), .data(held_data), .q(lane_low_q));

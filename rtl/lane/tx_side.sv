@@ -20,14 +20,16 @@ module tx_side #(
   input  logic [31:0]     fb_fields [2],
   input  logic [1:0]      fb_seq,
   output logic            aligned,
-  output logic            mismatch_pulse
+  output logic            mismatch_pulse,
+  output logic [9:0]      stamp_held,
+  output logic            stamp_toggle
 );
 
   logic [3:0] out_bits [4];
 
   tx_side_core #(.FIRST_LANE(FIRST_LANE), .TX_FRAME_OFFSET(TX_FRAME_OFFSET)) core (
     .sclk, .lane_rst, .out_bits, .lane_time, .ref_strobe, .peer_mark, .peer_loaded, .mark, .fb_clk, .fb_we, .fb_waddr, .fb_wdata,
-    .fb_crc, .fb_fields, .fb_seq, .aligned, .mismatch_pulse);
+    .fb_crc, .fb_fields, .fb_seq, .aligned, .mismatch_pulse, .stamp_held, .stamp_toggle);
 
   // OUTPUT GEARING
   for (genvar l = 0; l < 4; l++) begin : lane

@@ -28,7 +28,9 @@ module tx_side_core
   input  logic [31:0]     fb_fields [2],
   input  logic [1:0]      fb_seq,
   output logic            aligned,
-  output logic            mismatch_pulse
+  output logic            mismatch_pulse,
+  output logic [9:0]      stamp_held,     // stamp of the latest valid frame
+  output logic            stamp_toggle
 );
 
   // The first payload bit leaves the pin 21 ticks after the tick in which the header
@@ -160,6 +162,20 @@ module tx_side_core
         header <= usable ? {fields[27:10], stamp, 4'd0} : 32'd0;
       header_crc          <= crc8_word(header);
       header_crc_advanced <= crc8_zeros(header_crc, 144);
+    end
+
+  // LATENCY REPORT
+  // The processing domain takes the held stamp once the toggle has crossed. Neither has a
+  // reset, because a cleared toggle would pass a false report.
+  initial begin
+    stamp_held   = '0;
+    stamp_toggle = 1'b0;
+  end
+
+  always_ff @(posedge sclk)
+    if (count == 6'(HEADER_COUNT) && usable) begin
+      stamp_held   <= stamp;
+      stamp_toggle <= !stamp_toggle;
     end
 
   // CHARACTER SCHEDULE

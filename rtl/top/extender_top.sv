@@ -164,20 +164,25 @@ module extender_top
   sync_chain loaded_right_crossing (.clk(sclk_right), .rst(right_rst), .d(tx_loaded_left), .q(peer_loaded[1]));
   sync_chain loaded_left_crossing  (.clk(sclk_left),  .rst(left_rst),  .d(tx_loaded_right), .q(peer_loaded[0]));
 
+  logic [9:0] stamp_left;
+  logic       stamp_toggle_left;
+
   // Both reference strobes arrive three lane ticks after the reference lane's own.
   tx_side #(.FIRST_LANE(0), .TX_FRAME_OFFSET(52)) tx_left (
     .eclk(eclk_left), .sclk(sclk_left), .lane_rst(left_rst),
     .serial_out(cand_out[3:0]), .lane_time(time_left), .ref_strobe(ref_strobe[0]),
     .peer_mark(peer_mark[0]), .peer_loaded(peer_loaded[0]), .mark(tx_mark[0]),
     .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq,
-    .aligned(tx_aligned[0]), .mismatch_pulse(tx_mismatch[0]));
+    .aligned(tx_aligned[0]), .mismatch_pulse(tx_mismatch[0]),
+    .stamp_held(stamp_left), .stamp_toggle(stamp_toggle_left));
 
   tx_side #(.FIRST_LANE(4), .TX_FRAME_OFFSET(52)) tx_right (
     .eclk(eclk_right), .sclk(sclk_right), .lane_rst(right_rst),
     .serial_out(cand_out[7:4]), .lane_time(time_right), .ref_strobe(ref_strobe[1]),
     .peer_mark(peer_mark[1]), .peer_loaded(peer_loaded[1]), .mark(tx_mark[1]),
     .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq,
-    .aligned(tx_aligned[1]), .mismatch_pulse(tx_mismatch[1]));
+    .aligned(tx_aligned[1]), .mismatch_pulse(tx_mismatch[1]),
+    .stamp_held(), .stamp_toggle());
 
   // LANE STATUS INTO THE PROCESSING DOMAIN
   logic [N_LANES_IN/2-1:0] aligned_left, aligned_right;
@@ -258,6 +263,19 @@ module extender_top
     assign mailbox_status[lane] = mb_rdata[lane][51:10];
   end
 
+  // LATENCY REPORT
+  // The stamp of lanes 0 to 3 is a held word, stable for a frame after its toggle.
+  logic latency_toggle, latency_toggle_last, latency_valid;
+
+  sync_chain latency_crossing (
+    .clk(proc_clk), .rst(proc_rst), .d(stamp_toggle_left), .q(latency_toggle));
+
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) latency_toggle_last <= 1'b0;
+    else          latency_toggle_last <= latency_toggle;
+
+  assign latency_valid = latency_toggle ^ latency_toggle_last;
+
   // CONTROL
   logic spi_miso_out, spi_miso_oe;
   logic bx_present, phase_loaded;
@@ -288,7 +306,7 @@ module extender_top
     .cfg, .bx_present, .phase_loaded, .lanes_aligned, .status,
     .lane_error, .frame_counter_mismatch(mismatch_seen),
     .ecc_corrected, .ecc_uncorrectable, .truncation,
-    .latency_valid(1'b0), .latency(10'd0),
+    .latency_valid, .latency(stamp_left),
     .tb_en, .tb_we, .tb_addr, .tb_wdata, .tb_rdata,
     .mailbox_status, .layer_code, .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields,
     .xo_clk(xo_clk_buffered), .xo_rst, .bx_clk(bx_clk_buffered), .pll_bx_lock,

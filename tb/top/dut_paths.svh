@@ -32,6 +32,11 @@
 `define DUT_TX_RIGHT_CLOCK           tb_extender.placeholder_clock
 `define DUT_TX_RIGHT_COUNT           tb_extender.placeholder_count
 `define DUT_PAGE_PICK_MAPPED         0
+`define DUT_BEND_TABLE(k)            tb_extender.placeholder_table
+`define DUT_INVDR_TABLE(k)           tb_extender.placeholder_table
+`define DUT_WINDOW_TABLE(l, m)       tb_extender.placeholder_table
+`define DUT_TABLE_REQUEST            tb_extender.placeholder_request
+`define DUT_TABLES_MAPPED            0
 
 `elsif TB_IMAGE_MODEL
 
@@ -61,6 +66,11 @@
 `define DUT_TX_RIGHT_CLOCK           tb_extender.placeholder_clock
 `define DUT_TX_RIGHT_COUNT           tb_extender.placeholder_count
 `define DUT_PAGE_PICK_MAPPED         0
+`define DUT_BEND_TABLE(k)            tb_extender.placeholder_table
+`define DUT_INVDR_TABLE(k)           tb_extender.placeholder_table
+`define DUT_WINDOW_TABLE(l, m)       tb_extender.placeholder_table
+`define DUT_TABLE_REQUEST            tb_extender.placeholder_request
+`define DUT_TABLES_MAPPED            0
 
 `elsif TB_NETLIST
 
@@ -92,6 +102,11 @@
 `define DUT_TX_RIGHT_CLOCK           tb_extender.placeholder_clock
 `define DUT_TX_RIGHT_COUNT           tb_extender.placeholder_count
 `define DUT_PAGE_PICK_MAPPED         0
+`define DUT_BEND_TABLE(k)            tb_extender.placeholder_table
+`define DUT_INVDR_TABLE(k)           tb_extender.placeholder_table
+`define DUT_WINDOW_TABLE(l, m)       tb_extender.placeholder_table
+`define DUT_TABLE_REQUEST            tb_extender.placeholder_request
+`define DUT_TABLES_MAPPED            0
 
 `else
 
@@ -133,5 +148,14 @@
 `define DUT_TX_RIGHT_CLOCK           tb_extender.dut.sclk_right
 `define DUT_TX_RIGHT_COUNT           tb_extender.dut.tx_right.core.count
 `define DUT_PAGE_PICK_MAPPED         1
+
+// TABLES
+// Block RAM models of the bend, inverse radius and window tables, and the SPI command waiting at
+// the port B sequencer.
+`define DUT_BEND_TABLE(k)            tb_extender.dut.core.seed[k].engine.bend_table
+`define DUT_INVDR_TABLE(k)           tb_extender.dut.core.seed[k].engine.invdr_table
+`define DUT_WINDOW_TABLE(l, m)       tb_extender.dut.core.layers[l].match[m].engine.window_table
+`define DUT_TABLE_REQUEST            tb_extender.dut.control.tables.request
+`define DUT_TABLES_MAPPED            1
 
 `endif

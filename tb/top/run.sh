@@ -46,6 +46,46 @@ nominal_latency() {
   echo "$value"
 }
 
+# Table loads over SPI, requests that meet, register reads against the testbench's own counts
+# and the spy buffer. The release form loads and reads back every table word and every spy word.
+table_checks() {
+  local sim=$build/image/Vtb_extender
+  if [ "$1" = ci ]; then
+    expect_pass $build/tables.log $sim +scenario=tables +case=tests/cases/table_load +timeout_us=2000
+    expect_fail $build/tables_skip.log $sim +scenario=nominal +case=tests/cases/table_load \
+      +table_fault=skip +events=8
+  else
+    expect_pass $build/rel_tables.log $sim +scenario=tables +case=tests/cases/table_load \
+      +timeout_us=2000
+    expect_pass $build/rel_tables_full.log $sim +scenario=nominal +case=tests/cases/table_load \
+      +table_load=full +timeout_us=20000
+    expect_fail $build/rel_tables_skip.log $sim +scenario=nominal +case=tests/cases/table_load \
+      +table_fault=skip
+    expect_fail $build/rel_tables_address.log $sim +scenario=nominal +case=tests/cases/table_load \
+      +table_fault=address
+    expect_fail $build/rel_tables_late.log $sim +scenario=tables +case=tests/cases/table_load \
+      +table_fault=late +timeout_us=2000
+  fi
+}
+
+register_checks() {
+  local sim=$build/image/Vtb_extender
+  local blocks=short
+  [ "$1" = release ] && blocks=full
+  expect_pass $build/spy_$1.log $sim +scenario=spy +case=tests/cases/spy_events +registers \
+    +spy_blocks=$blocks +timeout_us=3000
+  expect_fail $build/registers_mask_$1.log $sim +scenario=nominal +case=tests/cases/nominal \
+    +registers +register_fault=mask
+  if [ "$1" = release ]; then
+    expect_fail $build/registers_range.log $sim +scenario=nominal +case=tests/cases/nominal \
+      +registers +register_fault=range
+    expect_fail $build/registers_count.log $sim +scenario=nominal +case=tests/cases/nominal \
+      +registers +register_fault=count
+    expect_fail $build/spy_unarmed.log $sim +scenario=spy +case=tests/cases/spy_events \
+      +spy_fault=unarmed
+  fi
+}
+
 build_image() {
   [ -f rtl/top/extender_top.sv ] || { echo "rtl/top/extender_top.sv does not exist"; exit 1; }
   $verilate --top-module tb_extender -Mdir $build/image $(rtl_files) $components $top \
@@ -179,6 +219,12 @@ case "${1:-ci}" in
     fi
     build_image
     sim=$build/image/Vtb_extender
+    # Beside the runs below, on two more cores
+    table_checks ci &
+    table_pid=$!
+    register_checks ci &
+    register_pid=$!
+    trap 'kill $table_pid $register_pid 2>/dev/null || true' EXIT
     expect_pass $build/ci_nominal.log $sim +scenario=nominal +case=tests/cases/nominal
     expect_pass $build/ci_errors.log $sim +scenario=nominal +case=tests/cases/lane_errors
     expect_pass $build/ci_drift.log $sim +scenario=drift +case=tests/cases/nominal +seed=3
@@ -207,6 +253,8 @@ case "${1:-ci}" in
       +loss=stopped +lost_lanes=0,12
     expect_fail $build/ci_loss_full.log $sim +scenario=resets +resets=lane_right \
       +case=tests/cases/nominal +events=8 +expect_fault=full_while_off
+    wait $table_pid
+    wait $register_pid
     ;;
   release)
     selftest
@@ -270,6 +318,8 @@ case "${1:-ci}" in
     expect_fail $build/rel_offset_range.log $sim +scenario=nominal +case=tests/cases/nominal \
       +phase_offset=8
     XCHECK_US=40 xcheck
+    table_checks release
+    register_checks release
     ;;
   *)
     echo "usage: $0 selftest | ci | release | coverage | netlist NETLIST_JSON [CASE] | sim SCENARIO CASE [PLUSARGS] | xcheck"

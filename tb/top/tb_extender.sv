@@ -913,6 +913,7 @@ module tb_extender;
       end
       if (latency_ns > 0.0) monitor.hold_latency_at(latency_ns);
     end
+    tables_before_traffic();
     source.hold = 1'b0;
 
     // Wait for output previous checking the status pins against the register
@@ -955,6 +956,8 @@ module tb_extender;
       end
       check_mismatches("lane loss");
       source.passes_left = 1;
+    end else if (scenario == "tables" || scenario == "spy") begin
+      tables_in_traffic();
     end else if (scenario != "nominal" && scenario != "drift") begin
       fail($sformatf("unknown scenario %s", scenario));
       finish_run();
@@ -967,6 +970,7 @@ module tb_extender;
       check_pass(p, length, (p == source.pass_number) ? "the last pass" : $sformatf("pass %0d", p));
     if (excused_frames > 0)
       note($sformatf("%0d frames lost to lane resets as the interface allows", excused_frames));
+    registers_after_traffic();
     note($sformatf("%0d output frames compared, %0d disturbances", frames_checked, disturbances));
     note($sformatf("case events checked: %0d full, %0d without lost lanes, %0d either, %0d matched only without them",
                    checked_as[FULL], checked_as[DROPPED], checked_as[EITHER], dropped_seen));
@@ -982,6 +986,8 @@ module tb_extender;
     page_margin_summary();
     finish_run();
   end
+
+  `include "tb_tables.svh"
 
   initial begin
     #(timeout_us * 1000.0);

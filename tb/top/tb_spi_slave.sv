@@ -77,6 +77,27 @@ module tb_spi_slave (
     else value = 1'b0;
   end
 
+  // REGISTER MAP
+  function automatic logic [15:0] register_mask(logic [7:0] address);
+    case (address)
+      8'h02:                      return 16'h0001;
+      8'h03, 8'h04:               return 16'h1FFF;
+      8'h05:                      return 16'h03FF;
+      8'h06, 8'h09, 8'h0A:        return 16'hFFFF;
+      8'h07:                      return 16'h00FF;
+      8'h08:                      return 16'h0007;
+      default:                    return 16'h0000;
+    endcase
+  endfunction
+
+  // Counters are cleared by any write. PHASE_OFFSET takes only a whole word of 4 to 7.
+  function automatic void register_write(logic [7:0] address, logic [15:0] data);
+    if (address >= 8'h10 && address <= 8'h17) registers[address] = 16'h0000;
+    else if (address == 8'h08) begin
+      if (data >= 16'd4 && data <= 16'd7) registers[address] = data;
+    end else registers[address] = data & register_mask(address);
+  endfunction
+
   // PROCESSING SIDE
   task automatic hand_over(logic is_write, logic [15:0] address, logic [15:0] data);
     int number;
@@ -92,8 +113,7 @@ module tb_spi_slave (
       begin
         #(execute_ns);
         if ((!processing_reset || fault == 1) && number == command_number) begin
-          if (is_write && address[15:8] == 0 && address[7:0] >= 8'h10) registers[address[7:0]] = 16'h0;
-          else if (is_write && address[15:8] == 0 && address[7:0] >= 8'h02) registers[address[7:0]] = data;
+          if (is_write && address[15:8] == 0) register_write(address[7:0], data);
           else if (!is_write && address == 16'h0001)
             read_data = {12'b0, lanes_aligned, phase_loaded, on_crystal, bx_present};
           else if (!is_write) read_data = registers[address[7:0] + ((fault == 3) ? 1 : 0)];

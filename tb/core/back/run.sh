@@ -91,6 +91,10 @@ run_unit() {
   for directory in "$root"/tests/cases/*/; do
     directory=${directory%/}
     [ -f "$directory/$need" ] || continue
+    if [ "$unit" = match ] && [ -f "$directory/tables.txt" ]; then
+      echo "SKIP $(basename "$directory"): own tables, checked by the top-level testbench"
+      continue
+    fi
     found=$((found + 1))
     extra=""
     if [ "$unit" = match ]; then

@@ -92,6 +92,11 @@ for name in $names; do
     failed=$((failed + 1))
     continue
   fi
+  # A case with its own tables loads them over SPI, which only the top-level testbench does.
+  if [ "$unit" = seed ] && [ -f "$dir/tables.txt" ]; then
+    echo "SKIP $name: own tables, checked by the top-level testbench"
+    continue
+  fi
   run_case "$name" "$dir"
 done
 

@@ -1,0 +1,178 @@
+  // SPY BUFFER
+  localparam logic [15:0] REG_SPY_TRIGGER = 16'h0020;
+  localparam logic [15:0] REG_SPY_STATUS  = 16'h0021;
+  localparam logic [15:0] REG_SPY_EVENT   = 16'h0022;
+  localparam logic [15:0] SPY_BASE        = 16'h5000;
+  localparam int SPY_BLOCKS = 32;                  // input lanes 0 to 23, output lanes 0 to 7
+  localparam int SPY_FIRST_EVENT = 3;
+  localparam int SPY_SECOND_EVENT = 48;
+
+  bit    spy_done = 1'b0;
+  string spy_blocks = "short";                     // short or full readback
+  string spy_fault = "";
+
+  // Blocks of the short readback: both ends of the input lanes, one lane of layer 3 and both ends
+  // of the output lanes.
+  int spy_short_blocks [5] = '{0, 13, 23, 24, 31};
+
+  typedef logic [191:0] spy_block_t;
+
+  function automatic logic [7:0] payload_crc(frame_t frame);
+    logic [7:0] crc = '0;
+    for (int number = 6; number <= 23; number++) crc = crc8_byte(crc, frame_byte(frame, number));
+    return crc;
+  endfunction
+
+  function automatic spy_block_t spy_expected(int number, int block);
+    frame_t frame;
+    if (block < LANES_IN) return {8'hC0, in_frame[number * LANES_IN + block]};
+    frame = out_frame[number * LANES_OUT + block - LANES_IN];
+    return {payload_crc(frame), frame};
+  endfunction
+
+  function automatic logic [11:0] spy_word(spy_block_t value, int word);
+    return value[191 - 12 * word -: 12];
+  endfunction
+
+  function automatic logic [15:0] spy_address(int block, int word);
+    return SPY_BASE + 16'(16 * block + word);
+  endfunction
+
+  task automatic spy_read(int block, int word, output logic [11:0] value, output real handover);
+    logic [7:0]  first, reply;
+    logic [15:0] data;
+    fork
+      spi.read(spy_address(block, word), first, reply, data);
+      begin
+        @(spi.last_bit);
+        handover = $realtime - 32 * 2.0 * spi.half_ns;
+      end
+    join
+    if (!reply[7] || data[15:12] != 4'b0)
+      fail($sformatf("spy word %04h: reply status %02h, data %04h", spy_address(block, word), reply,
+                     data));
+    value = data[11:0];
+  endtask
+
+  task automatic expect_spy_register(logic [15:0] address, string name, logic [15:0] expected);
+    logic [15:0] value;
+    spi.read_checked(address, value);
+    if (value !== expected) fail($sformatf("%s reads %04h, expected %04h", name, value, expected));
+    else pass();
+  endtask
+
+  function automatic real router_start(int number);
+    foreach (sent[i])
+      if (sent[i].pass == source.pass_number && sent[i].event_index == number &&
+          sent[i].stub_time >= 0.0)
+        return sent[i].stub_time + 42 * TICK_NS;
+    return -1.0;
+  endfunction
+
+  // A BX inside the event's 20 crossings selects it
+  function automatic logic [15:0] spy_trigger_for(int number);
+    return 16'h8000 | 16'((event_bx(number) + 7) % ORBIT_BX);
+  endfunction
+
+  // BEFORE TRAFFIC
+  task automatic spy_before_traffic();
+    void'($value$plusargs("spy_blocks=%s", spy_blocks));
+    void'($value$plusargs("spy_fault=%s", spy_fault));
+    if (events <= SPY_SECOND_EVENT) begin
+      fail($sformatf("spy: the case has %0d events, %0d needed", events, SPY_SECOND_EVENT + 1));
+      finish_run();
+    end
+    note($sformatf("spy armed for the event with BX %0d", event_bx(SPY_FIRST_EVENT)));
+    expect_spy_register(REG_SPY_STATUS, "SPY_STATUS after reset", 16'h0000);
+    expect_spy_register(REG_SPY_EVENT, "SPY_EVENT after reset", 16'h0000);
+    spi.write_checked(REG_SPY_TRIGGER, spy_trigger_for(SPY_FIRST_EVENT));
+    expect_spy_register(REG_SPY_TRIGGER, "SPY_TRIGGER", spy_trigger_for(SPY_FIRST_EVENT));
+    spi.write_checked(REG_SPY_STATUS, 16'h0000);
+    expect_spy_register(REG_SPY_STATUS, "SPY_STATUS armed", 16'h0001);
+    fork
+      spy_captures();
+    join_none
+  endtask
+
+  // IN TRAFFIC
+  // The first capture completes about 3 us after its router window. The trigger of the second
+  // is written while the first is under way, since a triggered spy no longer compares it, and
+  // the second is armed once the first is complete. A read of an output word of the second
+  // capture between its router window and its output copy must return the first capture's word.
+  task automatic spy_captures();
+    real first_start, second_start, handover;
+    logic [11:0] value;
+    spy_block_t  old_output, new_output;
+
+    wait (router_start(SPY_FIRST_EVENT) > 0.0);
+    first_start = router_start(SPY_FIRST_EVENT);
+    if ($realtime < first_start + 100.0) #(first_start + 100.0 - $realtime);
+    spi.write_checked(REG_SPY_TRIGGER, spy_trigger_for(SPY_SECOND_EVENT));
+    if ($realtime < first_start + 3500.0) #(first_start + 3500.0 - $realtime);
+    expect_spy_register(REG_SPY_STATUS, "SPY_STATUS after the first capture", 16'h0003);
+    expect_spy_register(REG_SPY_EVENT, "SPY_EVENT of the first capture",
+                        16'(event_bx(SPY_FIRST_EVENT)));
+    if (spy_fault != "unarmed") spi.write_checked(REG_SPY_STATUS, 16'h0000);
+    else note("planted fault: second capture not armed");
+
+    // One output word read while the second capture has its input and not yet its output
+    wait (router_start(SPY_SECOND_EVENT) > 0.0);
+    second_start = router_start(SPY_SECOND_EVENT);
+    if ($realtime < second_start + 1000.0 - 1225.0) #(second_start + 1000.0 - 1225.0 - $realtime);
+    spy_read(LANES_IN, 5, value, handover);
+    old_output = spy_expected(SPY_FIRST_EVENT, LANES_IN);
+    new_output = spy_expected(SPY_SECOND_EVENT, LANES_IN);
+    if (handover < second_start + 400.0 || handover > second_start + 2400.0)
+      fail($sformatf("spy read during the capture handed over at %.1f ns, window %.1f to %.1f ns",
+                     handover, second_start + 400.0, second_start + 2400.0));
+    else if (spy_word(old_output, 5) == spy_word(new_output, 5))
+      fail("spy read during the capture: both captures hold the same word");
+    else if (value !== spy_word(old_output, 5))
+      fail($sformatf("spy read during the capture returned %03h, previous word %03h", value,
+                     spy_word(old_output, 5)));
+    else pass();
+
+    if ($realtime < second_start + 3500.0) #(second_start + 3500.0 - $realtime);
+    expect_spy_register(REG_SPY_STATUS, "SPY_STATUS after the second capture", 16'h0003);
+    expect_spy_register(REG_SPY_EVENT, "SPY_EVENT of the second capture",
+                        16'(event_bx(SPY_SECOND_EVENT)));
+    spy_readback(SPY_SECOND_EVENT);
+
+    // Spy words are read only, and the addresses above them read 0
+    spi.write_checked(spy_address(0, 3), 16'h0ABC);
+    spy_read(0, 3, value, handover);
+    if (value !== spy_word(spy_expected(SPY_SECOND_EVENT, 0), 3))
+      fail($sformatf("spy word 0 3 reads %03h after a write", value));
+    else pass();
+    expect_spy_register(16'h5200, "spy address 5200", 16'h0000);
+    expect_spy_register(16'h5FFF, "spy address 5FFF", 16'h0000);
+    spy_done = 1'b1;
+  endtask
+
+  task automatic spy_readback(int number);
+    int compared = 0;
+    real handover;
+    note($sformatf("spy %s readback of event %0d", spy_blocks, number));
+    for (int block = 0; block < SPY_BLOCKS; block++) begin
+      spy_block_t expected = spy_expected(number, block);
+      spy_block_t value = '0;
+      bit listed = 1'b0;
+      foreach (spy_short_blocks[i]) if (spy_short_blocks[i] == block) listed = 1'b1;
+      if (spy_blocks != "full" && !listed) continue;
+      for (int word = 0; word < 16; word++) begin
+        logic [11:0] data;
+        spy_read(block, word, data, handover);
+        value[191 - 12 * word -: 12] = data;
+      end
+      compared++;
+      if (value !== expected)
+        fail($sformatf("spy block %0d of event %0d: %h, expected %h", block, number, value,
+                       expected));
+      else pass();
+    end
+    note($sformatf("spy: %0d blocks compared", compared));
+  endtask
+
+  task automatic spy_in_traffic();
+    wait (spy_done);
+  endtask
