@@ -4,7 +4,7 @@ RTL     := $(shell cat rtl/files.f)
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
 PLACER  ?= static
-REGIONS ?= flow/block_floorplan.py
+REGIONS ?= constrained
 RUN     ?= seed$(SEED)
 ROUTER  ?= router1
 PNR_OPTIONS ?=
@@ -14,12 +14,14 @@ export TMPDIR := /tmp
 
 .PHONY: test lint model-test cases check-lpf unit unit-front unit-back unit-lane \
         unit-control unit-clocking check-dividers sim sim-long synth check-tmr pack faults \
-        unit-timing pnr pnr-seeds coverage smoke lane-eye campaign campaign-ci release clean
+        unit-timing pnr pnr-seeds coverage smoke lane-eye campaign campaign-ci regions-test \
+        release clean
 
 # CI
 test:
 	scripts/run_checks.sh synth,check-tmr,pack lint,model-test,check-lpf,sim \
-	  unit-front,unit-back unit-control,unit-lane,unit-clocking,check-dividers faults campaign-ci
+	  unit-front,unit-back unit-control,unit-lane,unit-clocking,check-dividers faults campaign-ci \
+	  regions-test
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
@@ -31,6 +33,9 @@ model-test:
 
 cases:
 	PYTHONPATH=model python3 -m extender_model.cases --out tests/cases
+
+regions-test:
+	flow/regions_test/run.sh $(BUILD)/regions_test
 
 check-lpf:
 	python3 flow/pin_plan.py --check-lpf constraints/extender.lpf --check-doc doc/pin_plan.rst

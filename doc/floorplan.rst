@@ -1,23 +1,25 @@
 Floorplan
 =========
 
-The LFE5U-85F is a grid of 127 by 96 tiles. The lanes sit against their banks on
-the left and right edges, the control copies along the top edge next to the SPI
-pins in bank 1, and the engines fill the middle. The triplicated copies have
-regions of their own, which nextpnr 0.11 does not yet honour (below), so the
-full-size runs bind only the block RAMs and multipliers and place everything
-else freely with the static placer, which pulls the logic between its lanes,
-its blocks and the control trees.
+The LFE5U-85F is a grid of 127 by 96 tiles, with logic in X 2 to 124 and Y 2 to
+93 except the block rows. The lanes sit against their banks on the left and
+right edges, the control block along the top edge next to the SPI pins in bank
+1, and the engines fill the middle. Every block RAM and multiplier is bound
+before placement (below), and the three copies of every protected register are
+kept in regions of their own.
 
 Copy regions
 ------------
 
-``flow/regions.py`` runs before placement (``--pre-place``). It constrains every
-cell whose hierarchical name holds a path component ``copy_a``, ``copy_b`` or
-``copy_c`` (the kept ``tmr_cell`` instances of ``tmr_reg``) to one of nine
-rectangles. A copy inside a receive lane, recognised by an indexed instance such
-as ``rx[7]`` or ``rx_lane[7]`` on its path, goes to the lane regions of its side.
-Every other copy goes to the control regions.
+A copy cell is a cell whose hierarchical name holds a path component
+``copy_a``, ``copy_b`` or ``copy_c``, which covers the kept ``tmr_cell``
+instances of ``tmr_reg`` and the sequencer and clock monitor copies.
+``flow/regions.py`` assigns each one to one of nine rectangles. A copy inside a
+receive lane, recognised by an indexed instance such as ``rx[7]`` on its path,
+goes to the lane regions of its side, and so do the copies of the lane timer
+and transmit side of that side (``timer_left``, ``tx_left`` and their right
+counterparts), which run on the same lane clock. Every other copy goes to the
+control regions.
 
 .. list-table:: Regions, inclusive tile coordinates
    :header-rows: 1
@@ -25,63 +27,140 @@ Every other copy goes to the control regions.
    * - Region
      - X
      - Y
-     - Tiles
+     - Logic tiles
+     - Copy cells (72b9949)
    * - ``control_copy_a``
-     - 34 to 49
-     - 2 to 15
-     - 224
+     - 20 to 106
+     - 2 to 6
+     - 435
+     - 1,648
    * - ``control_copy_b``
-     - 55 to 70
-     - 2 to 15
-     - 224
+     - 20 to 106
+     - 8 to 13
+     - 435
+     - 1,648
    * - ``control_copy_c``
-     - 76 to 91
-     - 2 to 15
-     - 224
+     - 20 to 106
+     - 15 to 19
+     - 435
+     - 1,648
    * - ``left_lanes_copy_a``
-     - 2 to 5
-     - 45 to 93
-     - 196
+     - 2 to 6
+     - 2 to 93
+     - 425
+     - 461
    * - ``left_lanes_copy_b``
-     - 7 to 10
-     - 45 to 93
-     - 196
+     - 8 to 12
+     - 2 to 93
+     - 425
+     - 461
    * - ``left_lanes_copy_c``
-     - 12 to 15
-     - 45 to 93
-     - 196
+     - 14 to 18
+     - 2 to 93
+     - 425
+     - 461
    * - ``right_lanes_copy_a``
-     - 121 to 124
-     - 45 to 93
-     - 196
+     - 120 to 124
+     - 2 to 93
+     - 425
+     - 461
    * - ``right_lanes_copy_b``
-     - 116 to 119
-     - 45 to 93
-     - 196
+     - 114 to 118
+     - 2 to 93
+     - 425
+     - 461
    * - ``right_lanes_copy_c``
-     - 111 to 114
-     - 45 to 93
-     - 196
+     - 108 to 112
+     - 2 to 93
+     - 425
+     - 461
 
-The sizes follow from the state to be triplicated. A tile holds 8 LUT4 and 8
-flip-flops, and a protected bit costs one flip-flop and one voter LUT per copy.
-The control block is budgeted at 4,200 LUT4 in total, of which we expect at most
-1,200 protected bits. A control region holds 1,792 flip-flops, so it is filled
-to about two thirds. The lane alignment state is about 20 bits per lane, or 240
-per side and copy, against 1,568 flip-flops per lane region. The lane regions
-are narrow columns so that every lane reaches its three copies over the same
-distance.
+The regions follow the placement that the block floorplan gives without them.
+There the control copies spread along the top edge (X 18 to 124, nine tenths
+of them above row 15) and the lane copies along the edges (the left ones in X 2
+to 21, the right ones in X 116 to 124), with the three copies of a register
+side by side. Bands across the top and columns along the edges therefore keep
+every copy close to where it would be placed anyway, and a cell moves only
+across the bands or columns to reach its copy's region. Row 10 holds
+multipliers only, so each control band has five rows of logic.
 
-The control regions are 5 tiles apart, and the lane regions 1 tile apart. The
-gaps keep two copies out of one tile, so a single upset of a routing or tile
+A control copy is 1,648 cells after packing (about 1,100 LUTs and 550
+flip-flops), so it fills a third of the LUT sites of its band, and the other
+logic of the top edge shares the band. A lane copy of one side is 461 cells,
+under a tenth of its column. One tile row or column separates neighbouring
+regions, so no tile holds two copies and a single upset of a routing or tile
 configuration bit can reach at most one copy. A configuration upset is outside
 the scope of the image and is repaired by reloading from slow control.
 
-nextpnr 0.11 does not yet place the image with these regions. Its static
-placer does not finish legalising, and its analytical placer cannot bring a
-copy cell back into a region once the spreader has moved it away. The
-full-size runs and the attempts to bind the copies before placement are in
-``runs/pnr/record.md``.
+Meeting the regions
+-------------------
+
+nextpnr 0.11 cannot place the copies into their regions by the region
+constraints alone, for two reasons that hold for both of its placers:
+
+* The packer ties a flip-flop to the LUT that drives its DI pin, in one slice.
+  In 2,014 copy flip-flops that LUT lies outside the copy, because the next
+  state of an ``ALWAYS_LOAD`` register is computed outside ``tmr_cell``, and in
+  34 of them it is the voter of another copy (``control.spi.transaction``), so
+  for those no legal placement exists at all.
+* The packer adds feed-in and feed-out cells to the carry chains of the
+  sequencer and clock monitor copies, named ``$nextpnr_CCU2C_...``, which carry
+  no copy name and no region, while the rest of their chain does.
+
+``make pnr`` selects one of two ways around this with ``REGIONS``.
+
+.. list-table:: Region methods of ``flow/pnr.sh``
+   :header-rows: 1
+
+   * - ``REGIONS``
+     - Before packing
+     - Before placement
+     - Before routing
+   * - ``constrained``
+     - ``flow/copy_buffers.py``
+     - ``flow/region_floorplan.py``
+     - ``flow/region_mover.py``
+   * - ``moved``
+     -
+     - ``flow/block_floorplan.py``
+     - ``flow/region_mover.py``
+   * - ``blocks``
+     -
+     - ``flow/block_floorplan.py``
+     -
+
+With ``constrained``, ``flow/copy_buffers.py`` puts a LUT (Z = A) in front of
+every copy flip-flop whose D input comes from anything other than a LUT of its
+own region, so the packer pairs the flip-flop with that buffer instead.
+``flow/region_floorplan.py`` then binds the block RAMs and multipliers and
+constrains every copy cell to its region, together with every cell packed with
+a copy cell (the buffers, the carry feed cells and LUTs or flip-flops that share
+a slice with a copy cell). It fails if a packed group holds cells of two
+regions. The static placer then legalises the image on every seed tried, and
+the analytical placer did as well on a variant of the netlist
+(``runs/pnr/record.md``). The annealing refinement that follows legalisation
+can still swap a copy cell a tile or two out of its region, because it tests
+the region of the cell it moves but not of the cell it displaces. On seed 1
+that left 898 LUTs outside, so ``flow/region_mover.py`` runs before routing in
+this mode as well and returns them.
+
+With ``moved``, the image is placed with the block floorplan alone, and
+``flow/region_mover.py`` moves every copy cell that lies outside its region
+into it before routing. A single cell takes the nearest free site of its type
+in its region, and a carry chain is moved whole, keeping its offsets. Where the
+region has no free site, plain logic on a site (and for a flip-flop on the
+other flip-flop site of the slice) is moved out to the nearest free site. A
+flip-flop that is separated from the LUT driving its DI pin is switched to its
+M input, and no cell is moved into a tile with a distributed RAM, whose write
+port uses the inputs of slice C. The script fails if a copy cell is left
+outside its region.
+
+On the netlist of 72b9949 the ``constrained`` placement (without the mover
+step, which was added afterwards and has run only on the test design below)
+meets the processing clock on seeds 1 to 4 and the lane clock on seed 3 only.
+The right transmit side's sequencer synchronizer input is above its 4.17 ns
+limit on every seed (4.25 to 4.59 ns), where it was within it without the
+regions. The figures and the paths are in ``runs/pnr/record.md``.
 
 Lanes and engines
 -----------------
@@ -135,9 +214,7 @@ of the units near 5 - r (``UNIT_MASK`` in ``rtl/core/extender_core.sv``), so eac
 match engine sits below the projection units that feed it. The stub router is
 left to the placer between the two lane groups. The script fails when a block
 RAM or multiplier has no group or a row has too many, so a renamed instance
-cannot fall out of the floorplan unnoticed. The copy regions of
-``flow/regions.py`` and this floorplan are separate pre-place scripts, and
-nextpnr takes one.
+cannot fall out of the floorplan unnoticed.
 
 Checks
 ------
@@ -154,6 +231,28 @@ Checks
   ranker red, router cyan, receive lanes green, transmit sides and frame
   builder yellow, control violet.
 
-A small design with three ``tmr_reg`` instances (``flow/regions_test``) places
-48 cells in each of the nine regions, and the check passes. Placed without the
-region script, the same design fails the check with 432 cells outside.
+``make regions-test`` (part of ``make test``, about 40 s) places a small design
+(``flow/regions_test``) four times with its ports left free. It holds a
+triplicated register in each region group and one with ``ALWAYS_LOAD`` whose
+copies all load copy a's voted value, the case that the packer pairs across
+copies.
+
+.. list-table:: Region test runs
+   :header-rows: 1
+
+   * - Run
+     - Expected
+     - Result
+   * - ``region_mover.py`` before routing
+     - check passes
+     - 528 copy cells moved in, 80 cells in each control region and 48 in each
+       lane region
+   * - ``copy_buffers.py``, ``region_floorplan.py`` and ``region_mover.py``
+     - check passes
+     - 33 buffers, every copy cell inside, none moved
+   * - ``region_floorplan.py`` without the buffers
+     - nextpnr stops
+     - ``regions: 1 packed groups hold cells of two regions``
+   * - no region script
+     - check fails
+     - 528 cells outside their regions

@@ -3,27 +3,35 @@ import re
 COPIES = ("copy_a", "copy_b", "copy_c")
 
 # REGIONS
-# Inclusive tile rectangles (x0, y0, x1, y1) on the 127 x 96 grid of the LFE5U-85F.
+# Inclusive tile rectangles (x0, y0, x1, y1) on the 127 x 96 grid of the LFE5U-85F,
+# whose logic tiles span X 2 to 124 and Y 2 to 93. The placer spreads the control
+# logic along the top edge, so the control copies take three bands there with one
+# row between them. Row 10 holds multipliers only, so every band has five rows of
+# logic. The lane copies take three columns at each edge over the full height.
 CONTROL_REGIONS = {
-    "copy_a": (34, 2, 49, 15),
-    "copy_b": (55, 2, 70, 15),
-    "copy_c": (76, 2, 91, 15),
+    "copy_a": (20, 2, 106, 6),
+    "copy_b": (20, 8, 106, 13),
+    "copy_c": (20, 15, 106, 19),
 }
 LEFT_LANE_REGIONS = {
-    "copy_a": (2, 45, 5, 93),
-    "copy_b": (7, 45, 10, 93),
-    "copy_c": (12, 45, 15, 93),
+    "copy_a": (2, 2, 6, 93),
+    "copy_b": (8, 2, 12, 93),
+    "copy_c": (14, 2, 18, 93),
 }
 RIGHT_LANE_REGIONS = {
-    "copy_a": (121, 45, 124, 93),
-    "copy_b": (116, 45, 119, 93),
-    "copy_c": (111, 45, 114, 93),
+    "copy_a": (120, 2, 124, 93),
+    "copy_b": (114, 2, 118, 93),
+    "copy_c": (108, 2, 112, 93),
 }
 
 # A receive lane is recognised by an indexed instance on its path (rx[7], rx_lane[7], ...).
-# Lanes 0 to 11 sit on the left bank and 12 to 23 on the right.
+# Lanes 0 to 11 sit on the left bank and 12 to 23 on the right. The lane timer
+# and the transmit side of each bank run on the same lane clock and share the
+# lane regions of their side.
 LANE_INDEX = re.compile(r"(?:^|\.)(?:rx|rx_lane|rx_lanes|receive_lane|receive_lanes|lane|lanes)\[(\d+)\]\.")
 LEFT_LANES = range(0, 12)
+LEFT_SIDE = ("tx_left.", "timer_left.")
+RIGHT_SIDE = ("tx_right.", "timer_right.")
 
 
 def copy_of(name):
@@ -37,6 +45,10 @@ def region_of(name):
     copy = copy_of(name)
     if copy is None:
         return None
+    if name.startswith(LEFT_SIDE):
+        return f"left_lanes_{copy}", LEFT_LANE_REGIONS[copy]
+    if name.startswith(RIGHT_SIDE):
+        return f"right_lanes_{copy}", RIGHT_LANE_REGIONS[copy]
     lane = LANE_INDEX.search(name)
     if lane:
         if int(lane.group(1)) in LEFT_LANES:
@@ -70,20 +82,127 @@ def inside(box, x, y):
 
 
 # NEXTPNR
-if "ctx" in globals():
+def port_net(cell, port):
+    for name, info in cell.ports:
+        if name == port:
+            return info.net.name if info.net is not None else None
+    return None
+
+
+def carry_chains(context):
+    """Every carry chain of the packed design as a list of cell names, along the FCO to FCI nets."""
+    carry = {}
+    for name, cell in context.cells:
+        for key, value in cell.params:
+            if key == "MODE" and str(value) == "CCU2":
+                carry[name] = cell
+    driver = {}
+    for name, cell in carry.items():
+        net = port_net(cell, "FCO")
+        if net is not None:
+            driver[net] = name
+    parent = {name: name for name in carry}
+
+    def find(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    for name, cell in carry.items():
+        net = port_net(cell, "FCI")
+        if net in driver:
+            parent[find(name)] = find(driver[net])
+    chains = {}
+    for name in carry:
+        chains.setdefault(find(name), []).append(name)
+    return list(chains.values())
+
+
+def packed_groups(context):
+    """Cells that the packer tied together, as lists of names: carry chains and
+    flip-flops with the LUT that drives their DI pin."""
+    parent = {}
+
+    def find(name):
+        parent.setdefault(name, name)
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    def join(first, second):
+        parent[find(first)] = find(second)
+
+    for chain in carry_chains(context):
+        for name in chain:
+            join(name, chain[0])
+    for flip_flop, lut in register_pairs(context):
+        join(flip_flop, lut)
+    groups = {}
+    for name in parent:
+        groups.setdefault(find(name), []).append(name)
+    return list(groups.values())
+
+
+def register_pairs(context):
+    """(flip-flop, LUT) pairs that the packer tied together. A flip-flop that takes
+    its input on DI must sit beside the LUT driving it, in the same slice."""
+    pairs = []
+    for name, cell in context.cells:
+        if str(cell.type) != "TRELLIS_FF":
+            continue
+        for port, info in cell.ports:
+            if port == "DI" and info.net is not None and info.net.driver.cell is not None:
+                pairs.append((name, info.net.driver.cell.name))
+    return pairs
+
+
+def chain_region(chain):
+    """Region of a chain that holds copy cells. The packer adds feed-in and feed-out
+    cells with names of its own, which follow the copy cells of their chain."""
+    found = {region_of(name) for name in chain} - {None}
+    if len(found) > 1:
+        raise RuntimeError(f"regions: carry chain of {chain[0]} spans {sorted(found)}")
+    return found.pop() if found else None
+
+
+def constrain(context):
     if overlapping_regions():
         raise RuntimeError(f"regions overlap: {overlapping_regions()}")
     for region, (x0, y0, x1, y1) in all_regions().items():
-        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+        context.createRectangularRegion(region, x0, y0, x1, y1)
 
     counts = {}
-    for cell_name, cell in ctx.cells:
+    for cell_name, cell in context.cells:
         placement = region_of(cell_name)
         if placement is None:
             continue
         region, _ = placement
-        ctx.constrainCellToRegion(cell_name, region)
+        context.constrainCellToRegion(cell_name, region)
         counts[region] = counts.get(region, 0) + 1
+
+    followers, clashes = 0, []
+    for group in packed_groups(context):
+        found = {region_of(cell_name) for cell_name in group} - {None}
+        if len(found) > 1:
+            clashes.append(group[0])
+            continue
+        if not found:
+            continue
+        region = found.pop()[0]
+        for cell_name in group:
+            if region_of(cell_name) is None:
+                context.constrainCellToRegion(cell_name, region)
+                followers += 1
 
     for region in sorted(all_regions()):
         print(f"Info: region {region}: {counts.get(region, 0)} cells")
+    print(f"Info: region: {followers} cells packed with copy cells follow them")
+    if clashes:
+        raise RuntimeError(f"regions: {len(clashes)} packed groups hold cells of two regions, "
+                           f"first {clashes[0]}")
+
+
+if "ctx" in globals():
+    constrain(ctx)  # noqa: F821 (given by nextpnr)

@@ -1,4 +1,4 @@
-// Three triplicated registers, one per region group, for the region script and its check.
+// Triplicated registers in every region group, for the region scripts and their check.
 module regions_top (
   input  logic        clk,
   input  logic        rst,
@@ -13,6 +13,14 @@ module regions_top (
   tmr_reg #(.WIDTH(16)) sequencer (
     .clk, .rst, .load, .d, .q(control_q), .q_copy(control_copies));
 
+  // Each copy loads the voted value of copy a, so the packer pairs copy a's
+  // voter with a flip-flop of another copy unless the buffers separate them.
+  logic [15:0] shift_q;
+  logic [15:0] shift_copies [3];
+
+  tmr_reg #(.WIDTH(16), .ALWAYS_LOAD(1'b1)) shifter (
+    .clk, .rst, .load(1'b1), .d({shift_q[14:0], d[0]}), .q(shift_q), .q_copy(shift_copies));
+
   for (genvar lane = 3; lane < 20; lane += 13) begin : rx
     logic [15:0] lane_q;
     logic [15:0] lane_copies [3];
@@ -25,6 +33,6 @@ module regions_top (
   assign right_q = rx[16].lane_q;
 
   always_ff @(posedge clk)
-    q <= control_q ^ left_q ^ right_q;
+    q <= control_q ^ left_q ^ right_q ^ shift_q;
 
 endmodule

@@ -109,6 +109,7 @@ module tb_extender;
 
   // DISTURBANCE STATE
   bit window = 1'b0;                               // invalid or garbled frames are tolerated
+  bit allow_mismatch = 1'b0;                       // valid frames may differ (table write)
   bit side_reset [2] = '{1'b0, 1'b0};              // transmit side in lane reset
   bit reload_expected = 1'b0;
   bit phase_dropped = 1'b0;
@@ -370,12 +371,12 @@ module tb_extender;
       note($sformatf("lane %0d pass %0d event %0d BX %0d count %0d/%0d %s %s", lane, item.pass,
                      item.event_index, item.bx, field_count(data), field_count(expected),
                      kind.name(), agrees ? "match" : "differs"));
-    if (!agrees) begin
+    if (!agrees && !(window && allow_mismatch)) begin
       fail($sformatf("lane %0d BX %0d event %0d: frame %h, expected %s%h", lane, item.bx,
                      item.event_index, data & mask,
                      (kind == FULL) ? "" : {"without ", variant, " "},
                      ((kind == FULL) ? expected : dropped) & mask));
-    end else begin
+    end else if (agrees) begin
       pass();
       if (item.orbit && item.event_index >= 0 && lane == 0) orbit_frames++;
       if (item.event_index >= 0)

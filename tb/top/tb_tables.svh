@@ -3,11 +3,7 @@
   localparam logic [15:0] REG_RINV_MAX          = 16'h0003;
   localparam logic [15:0] REG_TANL_MAX          = 16'h0004;
   localparam logic [15:0] REG_Z0_MAX            = 16'h0005;
-  localparam logic [15:0] REG_LANE_EN_LO        = 16'h0006;
-  localparam logic [15:0] REG_LANE_EN_HI        = 16'h0007;
   localparam logic [15:0] REG_EVENT_COUNT       = 16'h0010;
-  localparam logic [15:0] REG_PHASE_MISMATCH    = 16'h0011;
-  localparam logic [15:0] REG_FRAME_MISMATCH    = 16'h0013;
   localparam logic [15:0] REG_ECC_CORRECTED     = 16'h0014;
   localparam logic [15:0] REG_ECC_UNCORRECTABLE = 16'h0015;
   localparam logic [15:0] REG_TRUNCATIONS       = 16'h0016;
@@ -649,7 +645,9 @@
     table_word_t word = table_words[word_index(late_kind, late_address)];
     if (table_fault == "late") note("planted fault: mid-traffic write left out");
     wait (source.position >= 32);
-    open_window(1'b1, 1'b0);
+    begin_disturbance();
+    open_window(1'b0);
+    allow_mismatch = 1'b1;
     late_first_either = source.position - 9;
     note($sformatf("table %0d word %02h written in mid-traffic", late_kind, late_address));
     if (table_fault != "late") table_write(late_kind, late_address, word.value, "mid-traffic");

@@ -26,17 +26,20 @@ make test
 ```
 
 `.ci/run` installs the Python packages of `model/requirements.txt` and calls
-`make test`, which runs these checks in five groups side by side
+`make test`, which runs these checks in six groups side by side
 (`scripts/run_checks.sh`) and ends with a line `checks: N passed, N failed`:
 Verilator lint of the whole image, the model's pytest suite, the pin plan check
 of the LPF, the unit testbenches of every block, the top-level testbench
 against the model's vectors with the four-state run in Icarus, synthesis of the
-whole image with the triplication netlist check, packing for the device, and
-the planted-fault check (`tests/faults/table.tsv`, drawn by
-`scripts/plant_faults.py` before it was first run). Full-size runs are `make pnr`
+whole image with the triplication netlist check, packing for the device, the
+planted-fault check (`tests/faults/table.tsv`, drawn by
+`scripts/plant_faults.py` before it was first run), and the copy region mover
+with the placement check on a small design (`make regions-test`, about 40 s). Full-size runs are `make pnr`
 (one place and route with the block RAM and multiplier floorplan of
-`flow/block_floorplan.py`, timing-driven, seed 1, no allow-fail option;
-`SEED`, `PLACER` (static or heap), `REGIONS` (the pre-place script, or none),
+`flow/block_floorplan.py` and the copy regions of `flow/regions.py`,
+timing-driven, seed 1, no allow-fail option; `SEED`, `PLACER` (static or
+heap), `REGIONS` (how the copy regions are met, `constrained` or `moved`, or
+`blocks` for the block floorplan alone, `none`, or a pre-place script),
 `ROUTER` (router1 or router2), `PNR_OPTIONS` (extra nextpnr options) and `RUN`
 (the folder under `build/pnr`) choose the run), `make pnr-seeds` (seeds 1 to 4
 side by side, failing unless seed 1 and one other meet every clock),

@@ -589,3 +589,178 @@ pair within two destination periods (at most 14.87 ns from SPI to processing
 clock against 25 ns). The placement check fails with 6,778 copy cells outside
 their regions on seed 1. The picture of seed 1 is
 `runs/pnr/placement_timing_seed1_72b9949.png`.
+
+## Copy regions on 72b9949
+
+Every run above places the copies freely. The runs in this section place the
+three copies of every protected register in separate regions, on the netlist
+of 72b9949 (59,768 logic cells) unless noted, with the block floorplan, the
+static placer, router1 and no allow-fail option. They ran side by side with
+up to six other runs of the team, so router1 took longer than in the sections
+above.
+
+The regions were redrawn first. On seed 1 without regions the control copies
+lie along the top edge from X 18 to 124, nine tenths of them above row 15, and
+the lane copies along both edges, the three copies of a register side by
+side. The control regions are now three bands across the top (X 20 to 106,
+five logic rows each, one row apart) and the lane regions three columns of
+five tiles at each edge over the full height. The lane timer and transmit side
+copies, which run on the lane clock, moved from the control regions to the
+lane regions of their side. A control copy fills a third of the LUT sites of
+its band and a lane copy under a tenth of its column (`doc/floorplan.rst`).
+
+### Attempt 1: region constraints with the block floorplan
+
+`flow/region_floorplan.py` binds the block RAMs and multipliers and then
+constrains every copy cell by name, so both floorplans reach nextpnr in one
+pre-place script. The first regions were a T of large rectangles at the top
+centre (two of 43 by 14 tiles above one of 87 by 8), which a copy filled to a
+quarter.
+
+| Run | Result |
+|---|---|
+| static placer, T regions | strict legalisation of 68,724 cells not finished after 7 min, stopped |
+| analytical placer, T regions | `Unable to find legal placement for cell '$nextpnr_CCU2C_1914$CCU2_COMB0'` in its first iteration |
+| static placer, T regions, carry feed cells constrained | strict legalisation not finished after 16 min, stopped |
+| analytical placer, same | the same error on `$nextpnr_CCU2C_254$CCU2_COMB0` |
+| analytical placer, same, `--placer-heap-cell-placement-timeout 0` | first iteration not finished after 22 min, stopped |
+
+The failing cell is a feed-out cell that the packer adds to a carry chain of a
+sequencer or clock monitor copy. Its name is the packer's own, so it had no
+region while the rest of its chain had one. Constraining those cells (264 of
+them) did not help, and a probe of the packed netlist showed why: the packer
+puts a flip-flop into the slice of the LUT that drives its DI pin. 1,891
+packed groups hold a copy cell, 882 of them together with a cell that has no
+region, and in 34 the LUT is a voter of another copy (`control.spi.transaction`,
+copy a's voter with copy c's flip-flop). For those 34 no legal placement
+exists, whatever the placer, so the earlier failures of both legalisers
+(above) follow from the netlist and not only from the placers.
+
+### Attempt 2: copies moved into their regions before routing
+
+`flow/region_mover.py` runs as the pre-route script of a placement made with
+the block floorplan alone (`REGIONS=moved`). It moves every copy cell outside
+its region to the nearest free site of its type inside it, moves carry chains
+whole, and where a region has no free site it moves plain logic out of the
+way. A flip-flop that leaves the LUT driving its DI pin (or whose LUT leaves)
+is switched to its M input, because DI is wired to the LUT of the same slice
+position only. Seed 1 places exactly as the run of 72b9949 above (same
+placement estimate), and the script then moved 5,988 cells, 16.4 tiles on
+average and 103 at most, and switched 1,638 flip-flops to M.
+
+The first version left the flip-flops on DI, and router1 stopped at once
+(`Failed to find a route for arc 2 of net control.spi.address_next[1]`). The
+early trials reloaded the placement from its JSON with `--no-pack --no-place`,
+and such a reload fails in router1 on `core.par_page[4]` even without the
+mover, so every figure here comes from one nextpnr process that places and
+routes.
+
+router1 on this placement fell from 260,316 arcs to 2,784 in 90 minutes of
+routing and had not finished when this record was written, so attempt 2 has
+no routed timing yet. Its placement estimate is that of the run without
+regions (55.69 MHz processing, 94.94 MHz lane clock), because the mover acts
+after the timing-driven placement, and the 5,988 moved cells are not in that
+estimate.
+
+### Attempt 3: copy flip-flops kept out of foreign slices
+
+The probe of attempt 1 shows that the copies cannot be constrained while the
+packer ties them to other logic. `flow/copy_buffers.py` runs before packing
+(`REGIONS=constrained`) and puts a LUT (Z = A) in front of every copy
+flip-flop whose D input comes from anything other than a LUT of its own
+region, 2,014 flip-flops on this netlist, so each pairs with its own buffer.
+`flow/regions.py` then constrains, besides the copy cells, every cell packed
+with one (2,610 cells: the buffers, the carry feed cells and the plain cells
+that share a slice with a copy cell), and fails if a packed group spans two
+regions. A variant also maps the adders of the copies to LUTs in synthesis
+(`techmap` of `$alu` and the comparisons in the copy modules before
+`map_gates`), which left 16 of 87 carry cells in each control copy.
+
+| Run | Strict legalisation | Placement estimate proc_clk / lane clock |
+|---|---|---|
+| static, seed 1, carry mapped to LUTs | 69,678 cells, done (HPWL 567,331) | 62.61 / 85.84 MHz |
+| analytical, seed 1, carry mapped to LUTs | legal in every iteration, 12 iterations in 437 s | 62.11 / 89.21 MHz |
+| static, seed 1, netlist of 72b9949 | 69,370 cells, done (HPWL 569,143) | 59.81 / 84.05 MHz |
+| no regions, seed 1 (attempt 2 before the mover) | 68,724 cells (HPWL 527,206) | 55.69 / 94.94 MHz |
+
+Both placers legalise the image with the regions once the packed groups are
+whole, and the carry mapping is not needed for it. The analytical run was
+stopped while routing to free its core for the seeds below.
+
+Routed, seed 1 (router1 68 min on the netlist of 72b9949, 80 min on the
+variant, both while the machine ran about 24 jobs on 15 cores):
+
+| Clock | Target | 72b9949 | carry mapped to LUTs | no regions, 72b9949 (above) |
+|---|---|---|---|---|
+| processing | 80 MHz | 84.03 MHz (+0.599 ns) | 82.49 MHz (+0.378 ns) | 81.91 MHz (+0.291 ns) |
+| lane | 120 MHz | 119.56 MHz (-0.031 ns) | 114.93 MHz (-0.368 ns) | 123.56 MHz (+0.240 ns) |
+| SPI | 20 MHz | 182.35 MHz | 183.76 MHz | 178.48 MHz |
+
+```
+Info: Max frequency for clock                       'proc_clk': 84.03 MHz (PASS at 80.00 MHz)
+ERROR: Max frequency for clock              '$glbnet$sclk_left': 119.56 MHz (FAIL at 120.00 MHz)
+placement: FAILED with 898 errors
+```
+
+No hold violation is reported. The worst processing path is now a voted
+strobe, the rank tree leaf of copy b into the ranker (11.90 ns, 9.71 ns of it
+routing), and the worst lane path lies inside a lane copy, the lock state of
+receive lane 4 in copy c (8.36 ns, 6.17 ns routing), which reads its peers two
+columns away. On the variant the lane path is a receive framer's position into
+its nibble enables (8.70 ns) and the processing path the table port into a far
+window table (12.12 ns). The right transmit side's sequencer synchronizer input
+takes 4.49 to 4.54 ns against the 4.17 ns rule (4.30 to 4.40 ns on the
+variant), where it took at most 3.32 ns without the regions. Its cause was
+not traced.
+
+The placement check still fails, with 898 copy cells outside their regions
+(856 on the variant), every one of them a LUT one or two tiles beyond its
+region edge, most of them inside a neighbouring copy's region. The strict
+legaliser tests the region of every cell it binds. The simulated-annealing
+refinement that follows it (`try_swap_position` in `common/place/placer1.cc`)
+picks the new site of the moving cell inside that cell's region, but the cell
+it displaces goes to the old site without a region test. This cause is read
+from the code; the placement after legalisation was not written out to
+confirm it. Running
+`flow/region_mover.py` before routing in this mode as well would return those
+cells a tile or two, and was not run for lack of time. The picture of this run
+is `runs/pnr/placement_regions_seed1_72b9949.png` (copies a, b and c in red,
+green and blue, regions outlined).
+
+Seeds 2 to 4 of the same flow (netlist of 72b9949) finished as well:
+
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| processing | 80 MHz | 84.03 MHz (+0.599 ns) | 83.02 MHz (+0.454 ns) | 80.52 MHz (+0.080 ns) | 81.05 MHz (+0.162 ns) |
+| lane | 120 MHz | 119.56 MHz (-0.031 ns) | 113.52 MHz (-0.476 ns) | 121.23 MHz (+0.084 ns) | 116.80 MHz (-0.229 ns) |
+| right transmit synchronizer input (limit 4.17 ns) | | 4.54 ns | 4.25 ns | 4.59 ns | 4.43 ns |
+| copy cells outside their regions | | 898 | 904 | 882 | 887 |
+| router1 | | 68.2 min | 59.8 min | 56.9 min | 61.6 min |
+
+Only seed 3 meets both fabric clocks, and no seed passes the crossing rule or
+the placement check, so `flow/report.py` and `flow/placement_check.py` fail on
+all four. No hold violation is reported on any seed. The worst lane paths on
+seeds 2 to 4 are receive framers on the right (lanes 12 and 13, position into
+nibble enables, 8.25 to 8.81 ns), and the worst processing paths the rank tree
+leaf of copy b into the ranker (seeds 2 and 3) or the table port into a far
+window table (seed 4).
+
+### Where the three attempts leave the regions
+
+- Attempt 1 cannot work as written, because the packer ties 34 copy
+  flip-flops to another copy's voter, and it ties 882 packed groups of copy
+  cells to cells without a region.
+- Attempt 3 removes both causes, and the static placer legalises the image
+  with the regions. The refinement then swaps about 900
+  LUTs a tile or two out, which `make pnr` now returns with the mover before
+  routing (`REGIONS=constrained`, the default). That combination has only run
+  on the small test design.
+- Attempt 3 meets the processing clock on all four seeds (0.080 to 0.599 ns
+  to spare) and the lane clock on seed 3 only (-0.476 to +0.084 ns). The lane
+  misses are the right receive framers and, on seed 1, a lane copy's own
+  voter path, so the lane columns should be narrower and closer together.
+  The right transmit side's synchronizer input is above the 4.17 ns rule on
+  every seed, for a reason not yet traced. The rank tree leaf into the ranker is the
+  worst processing path on three seeds, so the rank tree needs a stage near
+  the ranker. None of these changes was made.
+- Nothing was changed in the RTL, so the simulated latency (3.553 us) stands.
