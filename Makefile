@@ -153,7 +153,11 @@ pnr-seeds: synth
 lane-eye:
 	tb/lane/run.sh eye
 
-release: test sim-long coverage smoke campaign pnr-seeds lane-eye
+# Every full-size run from a clean checkout. The CI checks come first, so that synthesis
+# runs once, then the long runs side by side.
+release:
+	$(MAKE) test
+	scripts/run_checks.sh pnr-seeds sim-long,lane-eye coverage smoke,campaign
 
 clean:
 	rm -rf $(BUILD)/*

@@ -260,66 +260,86 @@ case "${1:-ci}" in
     selftest
     build_image
     sim=$build/image/Vtb_extender
+
+    # The runs go RELEASE_JOBS at a time. Every job is waited for by its PID at the end, so
+    # no failure is lost.
+    pids=()
+    status=0
+    spawn() {
+      while [ "$(jobs -rp | wc -l)" -ge "${RELEASE_JOBS:-4}" ]; do sleep 5; done
+      "$@" &
+      pids+=($!)
+    }
+
+    # Longest first
+    spawn table_checks release
+    spawn register_checks release
+    xcheck_long() { XCHECK_US=40 xcheck; }
+    spawn xcheck_long
+    spawn expect_pass $build/rel_orbits.log $sim +scenario=nominal +case=tests/cases/nominal \
+      +mix=tests/cases/max_occupancy +orbits=2 +timeout_us=2000
+    spawn expect_fail $build/rel_orbits_wrong.log $sim +scenario=nominal +case=tests/cases/nominal \
+      +mix=tests/cases/max_occupancy +orbits=2 +timeout_us=2000 +wrong_pass=11 +wrong_event=25
+
     for case_dir in tests/cases/*/; do
-      expect_pass $build/rel_$(basename $case_dir).log $sim +scenario=nominal +case=$case_dir \
+      spawn expect_pass $build/rel_$(basename $case_dir).log $sim +scenario=nominal +case=$case_dir \
         +timeout_us=5000
+      [ "$(basename $case_dir)" != nominal ] || nominal_pid=${pids[-1]}
     done
     for seed in 1 2 3 4; do
-      expect_pass $build/rel_drift_$seed.log $sim +scenario=drift +case=tests/cases/nominal +seed=$seed
+      spawn expect_pass $build/rel_drift_$seed.log $sim +scenario=drift +case=tests/cases/nominal \
+        +seed=$seed
     done
     for outage in 1000 2337 3000 4711 10000; do
-      expect_pass $build/rel_stall_$outage.log $sim +scenario=stall +case=tests/cases/nominal \
+      spawn expect_pass $build/rel_stall_$outage.log $sim +scenario=stall +case=tests/cases/nominal \
         +outage_ns=$outage +bx_ppm=50 +xo_ppm=-50
     done
     for kind in board processing lane_left lane_right spi; do
-      expect_pass $build/rel_reset_$kind.log $sim +scenario=resets +resets=$kind \
+      spawn expect_pass $build/rel_reset_$kind.log $sim +scenario=resets +resets=$kind \
         +case=tests/cases/nominal
     done
-    expect_fail $build/rel_reset_replay.log $sim +scenario=resets +resets=lane_left \
+    spawn expect_fail $build/rel_reset_replay.log $sim +scenario=resets +resets=lane_left \
       +case=tests/cases/nominal +wrong_pass=2 +wrong_event=13
-
-    # Loss of one input lane, each lane alone, disabled before traffic and stopped in traffic
-    latency=$(nominal_latency $build/rel_nominal.log)
-    for lane in 0 12 23; do
-      expect_pass $build/rel_loss_disabled_$lane.log $sim +scenario=lane_loss \
-        +case=tests/cases/lane_loss +loss=disabled +lost_lanes=$lane +latency_ns=$latency
-      expect_pass $build/rel_loss_stopped_$lane.log $sim +scenario=lane_loss \
-        +case=tests/cases/lane_loss +loss=stopped +lost_lanes=$lane
-    done
-    # The full input required while lane 12 is stopped, and a latency 10 ns off, must fail.
-    expect_fail $build/rel_loss_full.log $sim +scenario=lane_loss +case=tests/cases/lane_loss \
-      +loss=stopped +lost_lanes=12 +expect_fault=full_while_off
-    expect_fail $build/rel_loss_latency.log $sim +scenario=lane_loss +case=tests/cases/lane_loss \
-      +loss=disabled +lost_lanes=0 +latency_ns=$(awk "BEGIN { print $latency + 10 }")
-
-    # Two whole orbits of back-to-back passes with the maximum-occupancy events in every pass,
-    # and the same run with one expected frame of the last pass spoiled
-    expect_pass $build/rel_orbits.log $sim +scenario=nominal +case=tests/cases/nominal \
-      +mix=tests/cases/max_occupancy +orbits=2 +timeout_us=2000
-    expect_fail $build/rel_orbits_wrong.log $sim +scenario=nominal +case=tests/cases/nominal \
-      +mix=tests/cases/max_occupancy +orbits=2 +timeout_us=2000 +wrong_pass=11 +wrong_event=25
 
     # Lane delays with a bit edge inside a run of good taps
     for delay in 0.2 2.0 2.6 3.8 5.6; do
-      expect_pass $build/rel_delay_$delay.log $sim +scenario=nominal +case=tests/cases/nominal \
+      spawn expect_pass $build/rel_delay_$delay.log $sim +scenario=nominal +case=tests/cases/nominal \
         +lane_delay_ns=$delay
     done
     # The delays put the reference lane in each of its six alignments to the clocks.
     for delay in 0 6 9 14 18 22; do
-      expect_pass $build/rel_offset_7_$delay.log $sim +scenario=nominal +case=tests/cases/nominal \
-        +phase_offset=7 +lane_delay_ns=$delay
+      spawn expect_pass $build/rel_offset_7_$delay.log $sim +scenario=nominal \
+        +case=tests/cases/nominal +phase_offset=7 +lane_delay_ns=$delay
     done
     for delay in 0 22; do
-      expect_pass $build/rel_offset_4_$delay.log $sim +scenario=nominal +case=tests/cases/nominal \
-        +phase_offset=4 +lane_delay_ns=$delay
+      spawn expect_pass $build/rel_offset_4_$delay.log $sim +scenario=nominal \
+        +case=tests/cases/nominal +phase_offset=4 +lane_delay_ns=$delay
     done
-    expect_fail $build/rel_offset_8.log $sim +scenario=nominal +case=tests/cases/nominal \
+    spawn expect_fail $build/rel_offset_8.log $sim +scenario=nominal +case=tests/cases/nominal \
       +phase_offset=7 +lane_delay_ns=22 +offset_force=8
-    expect_fail $build/rel_offset_range.log $sim +scenario=nominal +case=tests/cases/nominal \
+    spawn expect_fail $build/rel_offset_range.log $sim +scenario=nominal +case=tests/cases/nominal \
       +phase_offset=8
-    XCHECK_US=40 xcheck
-    table_checks release
-    register_checks release
+
+    # Loss of one input lane, each lane alone, disabled before traffic and stopped in traffic,
+    # at the latency of the nominal run
+    wait "$nominal_pid" || status=1
+    latency=$(nominal_latency $build/rel_nominal.log)
+    for lane in 0 12 23; do
+      spawn expect_pass $build/rel_loss_disabled_$lane.log $sim +scenario=lane_loss \
+        +case=tests/cases/lane_loss +loss=disabled +lost_lanes=$lane +latency_ns=$latency
+      spawn expect_pass $build/rel_loss_stopped_$lane.log $sim +scenario=lane_loss \
+        +case=tests/cases/lane_loss +loss=stopped +lost_lanes=$lane
+    done
+    # The full input required while lane 12 is stopped, and a latency 10 ns off, must fail.
+    spawn expect_fail $build/rel_loss_full.log $sim +scenario=lane_loss +case=tests/cases/lane_loss \
+      +loss=stopped +lost_lanes=12 +expect_fault=full_while_off
+    spawn expect_fail $build/rel_loss_latency.log $sim +scenario=lane_loss \
+      +case=tests/cases/lane_loss +loss=disabled +lost_lanes=0 \
+      +latency_ns=$(awk "BEGIN { print $latency + 10 }")
+
+    for pid in "${pids[@]}"; do [ "$pid" = "$nominal_pid" ] || wait "$pid" || status=1; done
+    [ $status -eq 0 ] || { echo "release: a run failed, see the FAILED lines above"; exit 1; }
+    echo "release: every run passed"
     ;;
   *)
     echo "usage: $0 selftest | ci | release | coverage | netlist NETLIST_JSON [CASE] | sim SCENARIO CASE [PLUSARGS] | xcheck"
