@@ -229,7 +229,10 @@ def write_targets(path, registers, tables, stubs, plants):
     # thirty times slower. A nonblocking write from the testbench gives the variable a second
     # nonblocking driver, and Verilator 5.046 then lost writes and changed the fault-free
     # results of the image.
-    lines += ["int  register_target, register_position;",
+    # Verilator 5.046 also runs an always block without an edge once at time zero, after the
+    # initial blocks, as if its strobe had changed. The targets start at -1 so that this run
+    # takes the default branch. With target 0 it cleared word 0 of the first window table.
+    lines += ["int  register_target = -1, register_position;",
               "bit  register_strobe = 1'b0;",
               "",
               "always @(register_strobe)",
@@ -252,7 +255,7 @@ def write_targets(path, registers, tables, stubs, plants):
         lines.append(f"    {index}: return {DUT}.{item['path']}[address];")
     lines += ["    default: return 'x;", "  endcase", "endfunction", ""]
 
-    lines += ["int          table_target, table_address;",
+    lines += ["int          table_target = -1, table_address;",
               "logic [17:0] table_value;",
               "bit          table_strobe = 1'b0;",
               "",

@@ -94,11 +94,13 @@ candidates. The plain testbench build passed the 1,344-event case (24,235 passed
 which the 1,444-event case is a longer form. On the 164-event case, a build with the recorder
 and the SPI traffic alone passes (3,039 passed, 0 failed), and so does a build with only the two
 planted forces, while a build with the writers fails the same 4 checks. Verilator reports no
-multiple-driver warning. Either the RTL has an ordering race that the changed schedule exposes,
-or Verilator 5.046 mis-simulates the image when design variables have a second writer. The cause
-is not found. The flipped runs are compared with the fault-free run of the same binary, so the
-masking results hold for that binary, but the golden run is listed as a failure and fails the
-campaign.
+multiple-driver warning. The cause lies in Verilator 5.046, which runs the edge-free strobe
+writers once at time zero, and with their selectors at 0 the table writer cleared word 0 of the
+first window table (`runs/campaign/time_zero.md`). The generator now starts the selectors at -1,
+and the fault-free build then passes the 164-event case (3,039 passed, 0 failed) and the
+1,444-event case (26,503 passed, 0 failed). The runs in the tables above were made before the
+fix. Every run of the full and short forms carried the same cleared word from time zero, so the
+flipped runs still compare like with like, and the golden row above shows that failure.
 
 **Datapath state on the transmit side and at the top level outlives the event.** These single
 flip-flops spoil more than the event in flight:
