@@ -64,6 +64,7 @@ unit-clocking:
 	iverilog -g2012 -o $(BUILD)/clocking/clocking_tb.vvp -s clocking_tb \
 	  sim/ecp5/ehxplll.sv sim/ecp5/dcca.sv sim/ecp5/dcsc.sv sim/ecp5/eclkbridgecs.sv \
 	  sim/ecp5/eclksyncb.sv sim/ecp5/clkdivf.sv \
+	  rtl/common/tmr_vote.sv rtl/control/sync_chain.sv rtl/control/sync_tmr.sv \
 	  rtl/top/clocking.sv rtl/top/reset_sync.sv sim/ecp5/tests/clocking_tb.sv
 	vvp -n $(BUILD)/clocking/clocking_tb.vvp
 	if vvp -n $(BUILD)/clocking/clocking_tb.vvp +late_right_divider > $(BUILD)/clocking/late_right_divider.log; \
@@ -156,8 +157,10 @@ lane-eye:
 # Every full-size run from a clean checkout. The CI checks come first, so that synthesis
 # runs once, then the long runs side by side.
 release:
-	$(MAKE) test
-	scripts/run_checks.sh pnr-seeds sim-long,lane-eye coverage smoke,campaign
+	status=0; \
+	$(MAKE) test || status=1; \
+	scripts/run_checks.sh pnr-seeds sim-long,lane-eye coverage smoke,campaign || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

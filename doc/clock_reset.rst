@@ -260,9 +260,10 @@ Clock domain crossings
        a tick in which its bits cross at different edges is not used.
    * - Reference strobe and frame counter mark
      - lane (one side), lane (other side)
-     - pulse stretched to a level toggle and passed through two flip-flops
-       (``strobe_sync``). The toggle is not reset, and the output is held off
-       for three ticks after a destination reset.
+     - pulse stretched to a two-tick level and passed through three voted
+       two-flop chains (``strobe_sync``), the rising edge taken against the
+       last voted level. The output is held off for three ticks after a
+       destination reset.
      - three destination ticks while the two lane clocks are in phase, two
        to three in general. One tick of uncertainty is accepted by the frame counter
        compare.
@@ -282,7 +283,7 @@ Clock domain crossings
        it by one tick
    * - Reset release
      - any, each domain
-     - ``reset_sync``, three flip-flops
+     - ``reset_sync``, three voted chains of three flip-flops
      - asynchronous assertion, release after three domain clocks
 
 The output page is the one crossing whose data arrives after its Gray count.
@@ -341,7 +342,11 @@ Resets
 
 The board reset pin resets every domain. Each domain has one ``reset_sync``
 instance (``rtl/top/reset_sync.sv``, three stages), asserted asynchronously and
-released on its own clock.
+released on its own clock. It holds three chains, and the reset is the vote of
+their last stages, so one upset flip-flop does not reset the domain. The vote
+is a LUT on the path to the DCCA. The chains are cleared and released together,
+so its inputs move in one direction and its output moves once. An upset moves
+one input alone, and a majority of three then holds its output.
 
 The resets of the processing and lane domains leave their synchronizers
 through a DCCA each and run on global networks: the processing reset (about
@@ -379,8 +384,8 @@ any other net. The release is still launched by the domain clock.
        clock runs only during a transfer
 
 The lane resets must also drive the RST inputs of IDDRX2F and ODDRX2F, so the
-gearing restarts with the lane logic after a switch. The source toggle of
-each ``strobe_sync`` is the one lane register without a reset. It starts from
-its initial value at configuration, and a lane reset leaves it as it is, so
-the reset of one side never sends a pulse to the other. What a reset of one
+gearing restarts with the lane logic after a switch. The source level of
+each ``strobe_sync`` is the one lane register without a reset. It is rebuilt
+from the pulse on every tick, so it needs none, and the reset of one side
+never sends a pulse to the other. What a reset of one
 domain does at the ports is given in the specification (section Resets).

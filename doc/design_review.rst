@@ -12,6 +12,8 @@ V4 come from a review of the output hand-over through block RAM, which
 replaced the flip-flop pages of S2. Findings L1 to L9 come from working the
 loss of one input lane through the design, and from the runs of the fix.
 Findings P1 to P5 were found while the spy buffers were specified and built.
+Findings F1 and F2 come from the datapath runs of the whole-image fault
+campaign.
 Each row names the test or run that covers it; where that test is not yet
 built the row says so. The top-level scenarios ``lane_loss`` are written
 against ``interface.rst`` (output when an input lane is lost).
@@ -432,3 +434,35 @@ against ``interface.rst`` (output when an input lane is lost).
        synthesis placed in two MULT18X18D blocks.
      - Written as shifts, sums and comparisons.
      - Out-of-context synthesis of ``spy_buffer`` with no MULT18X18D.
+   * - F1
+     - medium
+     - Single flips of the left transmit side's gearbox strobe
+       (``gear`` bit 1) and of its registered characters (``even_code`` of
+       lane 3, ``odd_code`` of lane 0) spoiled 9, 10 and 2 events in the
+       campaign.
+     - None in the image. Both are reloaded from protected state within one
+       character, and the running disparity is a register of its own, so
+       one character on the line is wrong. The spreading comes from the
+       testbench receiver, which realigns on a false comma and drops the
+       frame, or carries a wrong disparity into the next K28.5 and flags
+       that frame, and from the campaign comparison, which pairs frames by
+       their order so that one dropped frame makes all later ones differ.
+     - ``tb_tx_flip`` flips the three registers 18 times against a twin. The
+       line differs for at most three lane ticks, 11 flips are seen, and the
+       disparity of every lane stays equal. With ``+plant_disparity`` it must
+       fail. The campaign was not run again.
+   * - F2
+     - high
+     - One flip in ``mark_crossing`` (``sync`` bit 2, ``toggle``) sent a false
+       mark, and the right lane timer took a wrong count until the next mark,
+       up to 17 events. One flip in ``proc_reset`` or ``proc_board_reset``
+       reset the processing domain, and the board reset also the
+       configuration registers.
+     - ``reset_sync`` is three voted chains. ``strobe_sync`` stretches the
+       pulse into a triplicated two-tick level rebuilt every tick, passes it
+       through three voted chains and keeps the last level triplicated. The
+       latency of both is unchanged.
+     - ``check_tmr`` (17 synchronizer groups), lane and clocking unit
+       checks, and ``tb/top/run.sh ci`` with the nominal latency of
+       3553.06 ns. No flip was injected into the new copies, and the campaign
+       was not run again.

@@ -219,12 +219,16 @@ once, so a reset of the left side alone is followed at the next wrap of the
 left timer (8.5 us). The right transmit side runs while its timer is not
 locked, and its stamps are then not measurements.
 
-``strobe_sync`` is a toggle synchronizer whose output comes two to three
+``strobe_sync`` is a pulse synchronizer whose output comes two to three
 destination ticks after its input, and exactly three while the two lane clocks
-are in phase, as they are in simulation. After a destination reset its output is held low for three
-ticks, because the cleared chain would otherwise show a toggle that is
-already high as a pulse. The toggle has an initial value and no reset, since
-clearing it in a source reset would send a pulse whenever it was high.
+are in phase, as they are in simulation. The pulse is stretched to a two-tick
+level, so pulses must be at least three ticks apart. The level is rebuilt from
+the pulse on every tick and has no reset, so a source reset sends no pulse.
+After a destination reset the output is held low for three ticks, because the
+cleared chains would otherwise show a level that is already high as a pulse.
+The source level, the three synchronizer chains and the last voted level are
+triplicated, since one false mark moves the right lane timer until the next
+mark.
 ``side_reference`` takes the reference lane number
 from the processing domain, selects that lane's frame strobe when the lane is
 on its own side and delays it by three ticks, and otherwise takes the other

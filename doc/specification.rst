@@ -763,8 +763,22 @@ plus the tables and stub memories.
   SECDED code and every read corrects a single error. Tables are true
   dual-port memories. Port A serves the engine, port B the scrubber and SPI
   table writes.
+* Each reset synchronizer is three chains (``sync_a``, ``sync_b``,
+  ``sync_c``) whose last stages are voted into the reset, so an upset in one
+  chain neither resets its domain nor, for the board reset of the processing
+  domain, the configuration registers.
+* Each pulse crossing between the two lane sides (``strobe_sync``: the frame
+  mark of the lane timers, the reference strobes and the transmit side marks)
+  stretches the pulse into a triplicated two-tick level, synchronizes it in
+  three voted chains and keeps the last voted level triplicated, so an upset
+  cannot send a false mark.
 * Every other register is datapath. It is reloaded every tick or cleared at
-  every event boundary, so an upset spoils at most the event in flight.
+  every event boundary, so an upset spoils at most the event in flight. On the
+  transmit side this holds for the gearbox strobe, which is decoded from the
+  protected frame count on every tick, and for the registered 8b/10b
+  characters, which are reloaded on every character while the running
+  disparity is kept in its own register. A flip there changes at most one
+  character on the line.
 
 SECDED code
 ~~~~~~~~~~~

@@ -7,12 +7,16 @@ module reset_sync #(
   output logic rst
 );
 
-  (* keep *) logic [STAGES-1:0] chain;
+  logic released;
 
-  always_ff @(posedge clk or posedge async_rst)
-    if (async_rst) chain <= '1;
-    else           chain <= {chain[STAGES-2:0], 1'b0};
+  // Three chains clear on the request and shift in ones, and the vote of their
+  // last stages drives the reset. An upset in one chain is outvoted, where a
+  // single chain would reset the whole domain for up to three ticks. The vote
+  // is a LUT on the reset network. Its inputs only move together in one
+  // direction, so its output moves once.
+  sync_tmr #(.STAGES(STAGES)) chains (
+    .clk, .rst(async_rst), .in_a(1'b1), .in_b(1'b1), .in_c(1'b1), .q(released));
 
-  assign rst = chain[STAGES-1];
+  assign rst = !released;
 
 endmodule

@@ -6,6 +6,7 @@ out=build/floorplan/pins_only
 python3 flow/pin_plan.py --check-lpf constraints/extender.lpf --check-doc doc/pin_plan.rst
 
 flow/synth.sh pins_only_top $out/pins_only.json \
+  rtl/common/tmr_vote.sv rtl/control/sync_chain.sv rtl/control/sync_tmr.sv \
   rtl/top/clocking.sv rtl/top/reset_sync.sv flow/pins_only/pins_only_top.sv
 
 for seed in 1 2; do
@@ -19,6 +20,7 @@ mkdir -p $sim
 iverilog -g2012 -o $sim/clocking_tb.vvp -s clocking_tb \
   sim/ecp5/ehxplll.sv sim/ecp5/dcca.sv sim/ecp5/dcsc.sv sim/ecp5/eclkbridgecs.sv \
   sim/ecp5/eclksyncb.sv sim/ecp5/clkdivf.sv \
+  rtl/common/tmr_vote.sv rtl/control/sync_chain.sv rtl/control/sync_tmr.sv \
   rtl/top/clocking.sv rtl/top/reset_sync.sv sim/ecp5/tests/clocking_tb.sv
 vvp -n $sim/clocking_tb.vvp
 

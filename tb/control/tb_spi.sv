@@ -31,7 +31,7 @@ module tb_spi;
   logic [N_TABLES-1:0][TABLE_W-1:0] tb_rdata;
 
   control dut (
-    .proc_clk, .proc_rst, .proc_board_rst, .ref_seq, .ref_head,
+    .proc_clk, .proc_rst, .proc_board_rst, .ref_seq, .ref_head, .ref_switch(1'b0),
     .router_sched_a(router_a), .router_sched_b(router_b), .router_sched_c(router_c),
     .seed_sched_a(seed_a), .seed_sched_b(seed_b), .seed_sched_c(seed_c),
     .projection_sched_a(projection_a), .projection_sched_b(projection_b), .projection_sched_c(projection_c),

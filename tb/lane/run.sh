@@ -95,6 +95,7 @@ bad() {
   expect_fail bad_rx_expectation vvp -N "$out/tb_rx_lane.vvp" +vectors="$out/vectors_bad_frames"
   expect_fail bad_tx_page_crc vvp -N "$out/tb_tx_side.vvp" +bad_crc
   expect_fail bad_tx_flip_all_copies vvp -N "$out/tb_tx_flip.vvp" +all_copies
+  expect_fail bad_tx_flip_disparity vvp -N "$out/tb_tx_flip.vvp" +plant_disparity
   expect_fail bad_tx_peer_unlinked vvp -N "$out/tb_tx_peer.vvp" +break=peer
   expect_fail bad_tx_peer_late vvp -N "$out/tb_tx_peer.vvp" +break=hold
   expect_fail bad_tx_peer_cleared vvp -N "$out/tb_tx_peer.vvp" +break=clear

@@ -63,11 +63,18 @@ module tb_tx_flip;
   // processing tick.
   int lane_differences = 0, port_differences = 0;
 
+  // While an unprotected register of the left side is flipped, its differences
+  // are counted apart.
+  bit datapath_flip = 1'b0;
+  int datapath_ticks = 0;
+
   always @(negedge left_sclk)
-    if ({dut.left_bits, dut.left_aligned, dut.left_mismatch} !== {twin.left_bits, twin.left_aligned, twin.left_mismatch}) begin
-      lane_differences++;
-      if (lane_differences <= 5) $display("FAIL: left lanes %h, twin %h at %0t", dut.left_bits, twin.left_bits, $realtime);
-    end
+    if ({dut.left_bits, dut.left_aligned, dut.left_mismatch} !== {twin.left_bits, twin.left_aligned, twin.left_mismatch})
+      if (datapath_flip) datapath_ticks++;
+      else begin
+        lane_differences++;
+        if (lane_differences <= 5) $display("FAIL: left lanes %h, twin %h at %0t", dut.left_bits, twin.left_bits, $realtime);
+      end
 
   always @(negedge right_sclk)
     if ({dut.right_bits, dut.right_aligned, dut.right_mismatch} !== {twin.right_bits, twin.right_aligned, twin.right_mismatch}) begin
@@ -235,10 +242,38 @@ module tb_tx_flip;
       end \
     end
 
+  // DATAPATH FLIPS
+  // The gearbox strobe and the registered characters are not triplicated. A flip
+  // may change the line for at most one character, three lane ticks, and must
+  // leave the running disparity of every lane as the twin has it.
+  // +plant_disparity flips the disparity with the character, which must fail.
+  bit plant_disparity;
+  int datapath_flips = 0, datapath_seen = 0, datapath_long = 0, datapath_disparity = 0;
+
+  `define DATAPATH_FLIP(PATH, BIT) \
+    begin \
+      `AT_LANE_RANDOM(left_sclk) \
+      datapath_ticks = 0; \
+      datapath_flip  = 1'b1; \
+      dut.left.PATH = dut.left.PATH ^ (1 << (BIT)); \
+      if (plant_disparity) dut.left.lane[0].encoder.disparity = !dut.left.lane[0].encoder.disparity; \
+      repeat (60) @(negedge left_sclk); \
+      datapath_flip = 1'b0; \
+      datapath_flips++; \
+      if (datapath_ticks != 0) datapath_seen++; \
+      if (datapath_ticks > 3) datapath_long++; \
+      if ({dut.left.lane[0].encoder.disparity, dut.left.lane[1].encoder.disparity, \
+           dut.left.lane[2].encoder.disparity, dut.left.lane[3].encoder.disparity} \
+          !== {twin.left.lane[0].encoder.disparity, twin.left.lane[1].encoder.disparity, \
+               twin.left.lane[2].encoder.disparity, twin.left.lane[3].encoder.disparity}) \
+        datapath_disparity++; \
+    end
+
   int first_chunks = 0;
 
   initial begin
     all_copies = $test$plusargs("all_copies");
+    plant_disparity = $test$plusargs("plant_disparity");
     wait (events == 4);
 
     fork
@@ -260,6 +295,12 @@ module tb_tx_flip;
           `FLIP_REG(builder.page_counter, b, proc_clk)
         end
 
+        for (int k = 0; k < 6; k++) begin
+          `DATAPATH_FLIP(gear, 1)
+          `DATAPATH_FLIP(lane[3].encoder.even_code, 1)
+          `DATAPATH_FLIP(lane[0].encoder.odd_code, 0)
+        end
+
         repeat (4 * 40) @(posedge proc_clk);
       end
 
@@ -277,10 +318,13 @@ module tb_tx_flip;
     string mode;
     mode = all_copies ? "all copies" : "one copy";
     good = lane_differences == 0 && port_differences == 0 && missed == 0 && unrepaired == 0
-        && first_chunks == 2 && usable[0] >= 20 && usable[1] >= 20 && unusable[0] >= 2 && unusable[1] >= 2;
+        && first_chunks == 2 && usable[0] >= 20 && usable[1] >= 20 && unusable[0] >= 2 && unusable[1] >= 2
+        && datapath_seen >= 6 && datapath_long == 0 && datapath_disparity == 0;
     $display("%s: tb_tx_flip %s, %0d flips over %0d events, %0d lane and %0d page port differences, %0d missed, %0d unrepaired, usable picks %0d/%0d, unusable %0d/%0d",
              good ? "PASS" : "FAIL", mode, flips, events, lane_differences, port_differences, missed,
              unrepaired, usable[0], usable[1], unusable[0], unusable[1]);
+    $display("%s: %0d datapath flips, %0d seen on the line, %0d longer than 3 ticks, %0d with another disparity",
+             good ? "PASS" : "FAIL", datapath_flips, datapath_seen, datapath_long, datapath_disparity);
     if (!good) $fatal(1);
     $finish;
   endtask

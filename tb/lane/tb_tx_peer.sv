@@ -136,20 +136,17 @@ module tb_tx_peer;
     check(on_strobe_timing(left.count) && left.count == right.count, "frame timing moved without strobes");
 
     // Left reset while the reference is silent: the left side must load from the
-    // right side's mark, on the right side's count. The reset comes with the
-    // reference crossing's toggle high, which must not reach the right side as
-    // a strobe.
+    // right side's mark, on the right side's count. Nothing of the reset may
+    // reach the right side as a strobe.
     strobes_on = 1'b0;
-    if (reference_right_crossing.toggle !== 1'b1) begin
-      strobes_on = 1'b1;
-      ticks(60);
-      strobes_on = 1'b0;
-    end
-    check(reference_right_crossing.toggle === 1'b1, "stimulus: reference toggle low at the reset");
     ticks(30);
     left_rst = 1'b1;
-    // +break=clear clears the toggle with the source reset, as a reset toggle would
-    if (break_mode == "clear") reference_right_crossing.toggle = 1'b0;
+    // +break=clear sends one strobe with the source reset, as a reset toggle did
+    if (break_mode == "clear") begin
+      force strobe = 1'b1;
+      ticks(1);
+      release strobe;
+    end
     ticks(100);
     left_rst = 1'b0;
     ticks(150);
