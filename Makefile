@@ -154,12 +154,16 @@ pnr-seeds: synth
 lane-eye:
 	tb/lane/run.sh eye
 
-# Every full-size run from a clean checkout. The CI checks come first, so that synthesis
-# runs once, then the long runs side by side.
+# Every full-size run from a clean checkout. Synthesis runs once, the four place-and-route
+# seeds start at once beside the CI checks, and the long runs follow the CI checks.
 release:
 	status=0; \
+	$(MAKE) synth || exit 1; \
+	$(MAKE) pnr-seeds > $(BUILD)/release-pnr-seeds.log 2>&1 & pnr=$$!; \
 	$(MAKE) test || status=1; \
-	scripts/run_checks.sh pnr-seeds sim-long,lane-eye coverage smoke,campaign || status=1; \
+	scripts/run_checks.sh sim-long,lane-eye coverage smoke,campaign || status=1; \
+	wait $$pnr || status=1; \
+	tail -n 60 $(BUILD)/release-pnr-seeds.log; \
 	exit $$status
 
 clean:
