@@ -11,9 +11,9 @@ Findings C1 to C6 are cases from a second review of the plan. Findings V1 to
 V4 come from a review of the output hand-over through block RAM, which
 replaced the flip-flop pages of S2. Findings L1 to L9 come from working the
 loss of one input lane through the design, and from the runs of the fix.
-Findings P1 to P5 were found while the spy buffers were specified and built.
-Findings F1 and F2 come from the datapath runs of the whole-image fault
-campaign.
+Findings P1 to P5 were found while the spy buffers were specified and built,
+findings F1 and F2 by the whole-image fault campaign, and findings G1 to G4
+by the place-and-route runs with the copy regions and the lane clocks.
 Each row names the test or run that covers it; where that test is not yet
 built the row says so. The top-level scenarios ``lane_loss`` are written
 against ``interface.rst`` (output when an input lane is lost).
@@ -466,3 +466,39 @@ against ``interface.rst`` (output when an input lane is lost).
        checks, and ``tb/top/run.sh ci`` with the nominal latency of
        3553.06 ns. No flip was injected into the new copies, and the campaign
        was not run again.
+   * - G1
+     - high
+     - The packer put 2,014 copy flip-flops in the slice of the LUT that
+       drives them, 34 of them another copy's voter, so two copies shared a
+       slice and no placement with the regions existed. Every region run
+       before failed in legalisation for this reason.
+     - ``flow/copy_buffers.py`` puts a LUT of the copy's own region in front
+       of each such flip-flop before packing, and ``flow/regions.py``
+       constrains the cells packed with a copy to its region.
+     - ``make regions-test`` (the unbuffered run must stop) and the placement
+       check of ``make pnr``.
+   * - G2
+     - medium
+     - The annealing after legalisation swaps about 900 constrained copy LUTs
+       a tile or two outside their regions.
+     - ``flow/region_mover.py`` moves them back before routing. At full size
+       it moved cells up to 81 tiles and router1 slowed down.
+     - Placement check of ``make pnr``; ``runs/pnr/record.md``.
+   * - G3
+     - medium
+     - The copies of the lane timers and transmit sides, on the lane clocks,
+       were assigned to the control regions at the top edge, about 80 rows
+       from their logic.
+     - They go to the lane regions of their side.
+     - Routed lane-clock timing of the region runs.
+   * - G4
+     - medium
+     - The left banks' gearing took its lane clock from the only CLKDIVF, on
+       the right side, so its skew to the left banks' edge clock was not
+       analysed.
+     - One CLKDIVF per side on its own banks' edge clock, both released while
+       the edge clock is stopped. ``flow/divider_sites.py`` places the left
+       one, which the packer would put on the right site.
+     - ``make check-dividers``, the clocking testbench phase check with its
+       planted fault, ``runs/pnr/clock_per_side.md``. The skew stays
+       unanalysed (README known issue 9).

@@ -764,3 +764,22 @@ window table (seed 4).
   worst processing path on three seeds, so the rank tree needs a stage near
   the ranker. None of these changes was made.
 - Nothing was changed in the RTL, so the simulated latency (3.553 us) stands.
+
+### Buffers, constraints and the mover at full size (netlist of 6aa64b2)
+
+The first full-size run of `REGIONS=constrained` with the mover added before
+routing used the netlist of 6aa64b2 (lane loss, spy buffers, one lane clock
+per side), seed 1, while the release simulations shared the machine.
+
+```
+Info: copy_buffers: 2134 copy flip-flops take their input through a LUT of their own region
+Info: region_mover: moved 964 cells into their regions, mean 8.2 tiles, longest 81 tiles, 73 flip-flops moved from DI to M
+Info:     574000 |   163398     408400 |  479   521 |     89451|      12.58    4141.93|
+```
+
+The mover ran without error and the placement was legal for the router, but
+router1 still had 89,451 arcs to route after 70 minutes, against none left
+after 57 to 68 minutes on the netlist of 72b9949 without the mover. The run
+was stopped to free its core for the release runs. A cell moved 81 tiles
+leaves long nets behind it, so the mover needs a bound on the distance or a
+swap partner near the cell's own position.
