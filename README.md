@@ -5,18 +5,21 @@ extender board, with a bit-exact Python model of its integer arithmetic. The
 image takes 96 stubs per event on 24 LVDS lanes, forms tracklets from the two
 inner layers, projects them into the two outer layers, matches stubs there,
 ranks the candidates and sends at most twelve per event on 8 LVDS lanes, one
-event every 500 ns at fixed latency. Control state is triplicated and the
-tables and stub memories carry SECDED codes.
+event every 500 ns at fixed latency. Control state is triplicated, the tables
+and stub memories carry SECDED codes, tables load over SPI, and spy buffers
+keep one event's input and output frames for the host. The loss of one input
+lane costs no output frame.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| `doc/specification.rst` | function, fixed-point arithmetic, schedule, latency, clocks, resets, protection |
-| `doc/interface.rst` | ports, frame formats, SPI protocol, register and table maps, request outcomes |
+| `doc/specification.rst` | function, fixed-point arithmetic, schedule, latency, clocks, resets, protection, fault campaign |
+| `doc/interface.rst` | ports, frame formats, SPI protocol, register and table maps, spy buffers, request outcomes |
+| `doc/interface_timing.rst` | timing budgets of the lanes, clocks, SPI and status pins, with the assumed figures marked |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
-| `doc/pin_plan.rst`, `doc/clock_reset.rst`, `doc/floorplan.rst` | pins and banks, clock and reset plan, crossings, regions |
-| `doc/model.rst`, `doc/lanes.rst`, `doc/control.rst`, `doc/verification.rst` | model, lanes, control and top-level testbench notes |
+| `doc/pin_plan.rst`, `doc/clock_reset.rst`, `doc/floorplan.rst` | pins and banks, clock and reset plan, crossings, copy regions |
+| `doc/model.rst`, `doc/lanes.rst`, `doc/control.rst`, `doc/verification.rst` | model, lanes, control and testbench notes |
 | `runs/` | records of the runs that decided something |
 
 ## Test command
@@ -26,28 +29,57 @@ make test
 ```
 
 `.ci/run` installs the Python packages of `model/requirements.txt` and calls
-`make test`, which runs these checks in six groups side by side
+`make test`, which runs 16 checks in seven groups side by side
 (`scripts/run_checks.sh`) and ends with a line `checks: N passed, N failed`:
 Verilator lint of the whole image, the model's pytest suite, the pin plan check
 of the LPF, the unit testbenches of every block, the top-level testbench
-against the model's vectors with the four-state run in Icarus, synthesis of the
-whole image with the triplication netlist check, packing for the device, the
-planted-fault check (`tests/faults/table.tsv`, drawn by
-`scripts/plant_faults.py` before it was first run), and the copy region mover
-with the placement check on a small design (`make regions-test`, about 40 s). Full-size runs are `make pnr`
-(one place and route with the block RAM and multiplier floorplan of
-`flow/block_floorplan.py` and the copy regions of `flow/regions.py`,
-timing-driven, seed 1, no allow-fail option; `SEED`, `PLACER` (static or
-heap), `REGIONS` (how the copy regions are met, `constrained` or `moved`, or
-`blocks` for the block floorplan alone, `none`, or a pre-place script),
-`ROUTER` (router1 or router2), `PNR_OPTIONS` (extra nextpnr options) and `RUN`
-(the folder under `build/pnr`) choose the run), `make pnr-seeds` (seeds 1 to 4
-side by side, failing unless seed 1 and one other meet every clock),
-`make coverage`
-(line coverage of the RTL, at least 90%), `make smoke` (the top-level
-testbench on the synthesized netlist) and `make release` (everything, plus the
-long simulations). `make unit-timing` times every unit alone.
-`make cases` regenerates the test vectors and default tables from the model.
+against the model's vectors (nominal, lane errors, drifting clocks, a clock
+outage, every reset, lane loss, table loads over SPI, spy buffers, register
+reads) with the four-state run in Icarus, synthesis of the whole image with the
+triplication netlist check, packing for the device, the lane divider check on
+a pins-only design, the planted-fault check (`tests/faults/table.tsv`, drawn by
+`scripts/plant_faults.py` before it was first run), the short form of the
+fault campaign, and the copy region flow on a small design.
+
+Full-size runs are `make pnr` (one place and route, timing-driven, seed 1, no
+allow-fail option; `SEED`, `PLACER` (static or heap), `REGIONS` (how the copy
+regions are met: `constrained` by default, `moved`, `blocks` for the block
+floorplan alone, `none`, or a pre-place script), `ROUTER` (router1 or
+router2), `PNR_OPTIONS` (extra nextpnr options) and `RUN` (the folder under
+`build/pnr`) choose the run), `make pnr-seeds` (seeds 1 to 4 side by side,
+failing unless seed 1 and one other meet every clock and pass the placement
+check), `make coverage` (line coverage of every RTL file, at least 90%),
+`make smoke` (the top-level testbench on the synthesized netlist),
+`make campaign` (the whole fault campaign, RTL and netlist forms),
+`make lane-eye` (sampling margin of every receive lane) and `make release`
+(all of them from one command, after `make test`). `make unit-timing` times
+every unit alone. `make cases` regenerates the test vectors and default tables
+from the model.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this README. Its figures come from
+one `make release` of commit 5af4b1f in a fresh clone with an empty
+environment (PATH only, empty HOME), started at 19:48 on 2026-12-21
+(`runs/release/record.md`). The commits after 5af4b1f fix the pins-only
+harness of `make check-dividers` (7b3ee3a) and change documents and run
+records only.
+
+The release run did not finish. Synthesis, `make test`, the long
+simulations, the lane eye check (every lane at least 661 ps setup and 718 ps hold
+slack at five delays), coverage, the smoke test and both forms of the fault campaign
+finished, and the four place-and-route seeds with the copy regions were still
+routing, with 62,580 to 74,925 arcs left after about 72 minutes of router1, when the
+run had to stop for this landing. So release 1.0 has no routed
+timing figure of its own, and the closure figures below are those of 72b9949
+and of the same netlist with one lane clock per side.
+
+- Met on 5af4b1f: bit-exact agreement on every top-level and unit run, the
+  latency and its stamp, the triplication check, coverage, the smoke test,
+  the protected part of the fault campaign, RTL and netlist.
+- Not met or not shown: closure with the copy regions, the datapath rule of
+  the fault campaign, the customer's LUT estimate, `check-dividers` in the
+  release run itself (fixed after it).
 
 ## What is met and what is open
 
@@ -57,151 +89,199 @@ older than the files around it; the run records in `runs/` say what was run.
 | Target | Status | Figure | Commit |
 |---|---|---|---|
 | At least 95% of isolated tracks above 2 GeV found as triplets | met in the model | 0.9996 +- 0.0001 on 10,000 events with pileup 12 per layer (`runs/model/study.md`) | a042ab4 |
-| Bit-exact agreement of RTL and model | met on the top-level testbench for `nominal`, `lane_errors`, drifting clocks, a 3 us bunch-clock outage, resets in traffic, input lanes 2 ns late and PHASE_OFFSET 4 and 7, and on the unit benches for all seven vector cases | 475 passed, 0 failed (nominal); resets 3,069 passed, 0 failed | 72b9949 |
-| Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3.553 us on every event, spread 0.25 ns | 72b9949 |
-| Latency stamp on every event | met in simulation, within one lane tick of the pin measurement; stamps in the 8.5 us after a lane reset are not measurements (`doc/interface.rst`) | | 72b9949 |
-| Every single upset in protected state masked | partly shown: netlist check, control campaign, table and stub-memory flips in the unit benches, output-page state in the lane bench | see known issue 6 | b43d3f1 |
-| Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | 72b9949 |
-| Triplication survives synthesis | met | `check_tmr: PASS 103 triplicated groups, 3024 flip-flops in copies, 5 synchronizer groups` | 72b9949 |
+| Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane, tables loaded over SPI, PHASE_OFFSET 4 and 7 and input lanes up to 22 ns late, and on the unit benches | ci runs of `make test`: nominal 475 passed, resets 8,871, lane loss 2,279 and 7,964, tables 6,189, spy 10,402, each with 0 failed | 5af4b1f |
+| Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,553.06 to 3,553.31 ns on every event, also over two whole orbits and with lane 0 disabled | 5af4b1f |
+| Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | 5af4b1f |
+| Every single upset in protected state masked | met in simulation: whole-image campaign, netlist sample and netlist check; datapath rule open (known issue 6) | `make campaign`: 7,857 protected flips (3,441 flip-flops of every copy and synchronizer chain, 4,096 table words, every stub word of 320 pages) with unchanged outputs and every table word repaired; 240 of 240 flips in the synthesized netlist unchanged; planted voter bypass and SECDED-off both caught (`runs/release/record.md`) | 5af4b1f |
+| Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | 5af4b1f |
+| Triplication survives synthesis | met | `check_tmr: PASS 118 triplicated groups, 3237 flip-flops in copies, 17 synchronizer groups` | 5af4b1f |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
-| Fits the device | met: placed and routed at 71% of the logic cells | 59,768 logic cells, 46,258 flip-flops, 194 DP16KD, 88 MULT18X18D; timing-driven router1 done in 35 to 43 min on seeds 1 to 4 (`runs/pnr/record.md`) | 72b9949 |
-| About 50,000 LUTs (customer estimate) | not met | 55,809 LUT4 sites | 72b9949 |
-| Each unit out of context a third faster than its clock | met, the ranker by 0.004 ns | ranker 107.04 MHz and control 114.64 MHz against 107; the others 125.9 to 229.9 MHz (`runs/units/record.md`); the receive lane core again at 72b9949, 196.50 MHz against 160 | f1e66f4 |
-| Copies placed in three separate regions | open, see known issue 1 | | 05dcf8c |
-| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | met on seeds 1 and 4, seeds 2 and 3 miss the lane clock by 0.102 and 0.178 ns (known issue 1); hold as "no violation reported" (known issue 10) | processing 81.91, 86.50, 79.54 and 81.69 MHz, lane 123.56, 118.55, 117.50 and 123.17 MHz on seeds 1 to 4; on dd4cff1 seeds 1, 2 and 4 met | 72b9949 |
-| Every clock crossing synchronized and bounded in the routed delays | met on seeds 1 to 4 | synchronizer inputs at most 3.32 ns against 4.17 ns (lane and processing clocks), clock pairs at most 14.87 ns against 25 ns (SPI to processing) (`flow/report.py`, `doc/clock_reset.rst`) | 72b9949 |
-| Fault campaign of the whole image with unchanged outputs | open (only the control block's own campaign exists) | 410 flips, no output change | b43d3f1 |
-| No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset | 72b9949 |
-| 90% line coverage of the RTL | met on the lines that Verilator counts (known issue 8) | 94.6% of 1,879 lines in `rtl/` (`make coverage`: top-level ci runs and the Verilator unit benches) | e0a75a5 |
-| Smoke test on the synthesized netlist | met on one case | `rank_limits` on the netlist of `make synth`: 155 passed, 0 failed, stub page guard off (`make smoke`, about 10 minutes) | 72b9949 |
-| Long simulations (`tb/top/run.sh release`) | met | every case, four drift seeds, five outage lengths and each reset alone, all with 0 failed | e0a75a5 |
+| Fits the device | placed with the copy regions; routing not finished in the release run | 58,784 LUT4 sites after synthesis, 47,518 flip-flops, 200 of 208 DP16KD, 88 MULT18X18D; after packing with the copy buffers 64,960 of 83,640 logic cells (77%) | 5af4b1f |
+| About 50,000 LUTs (customer estimate) | not met | 58,784 LUT4 sites (table below) | 5af4b1f |
+| Each unit out of context a third faster than its clock | met, the ranker by 0.004 ns | ranker 107.04 MHz, control block with the spy buffer 120.28 MHz, against 107; the others 125.9 to 229.9 MHz; receive lane core 196.50 MHz against 160 (`runs/units/record.md`) | f1e66f4, 72b9949, c032388 |
+| Copies placed in three separate regions | open (known issue 1) | placed with the regions and moved back before routing (1,061 to 1,107 cells moved on seeds 1 to 4); the placement check has not run on a routed image of this flow; on 72b9949 without the mover 882 to 904 copy LUTs stayed outside | 5af4b1f, 72b9949 |
+| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | open with the regions (known issue 1); met without them | with the regions (72b9949): processing 84.03, 83.02, 80.52 and 81.05 MHz, lane 119.56, 113.52, 121.23 and 116.80 MHz on seeds 1 to 4; without them and one lane clock per side (72b9949 with the split): every clock met on seeds 1 to 4, processing 81.23 to 83.20 MHz, lanes 124.49 to 133.24 MHz; no hold violation reported on any | 72b9949, 6cd5385 |
+| Every clock crossing synchronized and bounded in the routed delays | met without the regions; with them the right transmit side's synchronizer input is over its limit | without the regions: synchronizer inputs at most 2.44 ns against 4.17 ns, left-to-right strobes 0.77 to 0.97 ns, clock pairs at most 14.86 ns against 25 ns; with the regions: 4.25 to 4.59 ns against 4.17 ns (`runs/pnr/record.md`) | 6cd5385, 72b9949 |
+| Each external interface has a timing budget | met in `doc/interface_timing.rst`, with assumed figures marked (known issue 21) | input lanes keep ±250 ps, MISO 3.2 ns at 20 MHz | 43acbeb |
+| No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset; 40 us in the release | 5af4b1f |
+| 90% line coverage of the RTL | met on every file but the four packages | 95.9% of 2,497 lines in 56 files (`make coverage`: lines in processes, continuous assignments and signals of wiring files, from the top-level ci runs and every unit bench built in Verilator) | 5af4b1f |
+| Smoke test on the synthesized netlist | met on one case | `rank_limits` on the netlist of `make synth`: 155 passed, 0 failed, stub page guard off (`make smoke`, 14 min) | 5af4b1f |
+| Long simulations at the stated rates (`tb/top/run.sh release`) | met | 95 runs, each as expected, in 55 min four at a time: two whole orbits of back-to-back events with `max_occupancy` mixed in (360 events, 2,904 frames compared, latency 3,553.03 to 3,553.31 ns), every case, drift, five outage lengths, every reset alone with the case sent again, lanes 0, 12 and 23 disabled and stopped, the full table load and readback (17,885 passed), the spy readback of every word (37,433 passed), PHASE_OFFSET 4 and 7 at eight lane delays, and every planted fault caught | 5af4b1f |
+| Bitstream packs | met on the routed runs of 72b9949 and 6cd5385; none on 5af4b1f | `ecppack` of every routed seed | 72b9949, 6cd5385 |
+
+## Resources at release 1.0
+
+From the synthesized netlist of 5af4b1f (`flow/unit_area.py`), against the
+customer's estimate. The estimate is not a target. The window tables and match
+engines are the base against which the next release's growth is measured.
+
+| Unit | Count | LUT4 sites | Flip-flops | DP16KD | MULT18X18D | Estimate (LUTs, RAMs, Mult) |
+|---|---|---|---|---|---|---|
+| Receive lanes | 24 | 11,979 | 7,975 | 0 | 0 | 6,000, 0, 0 |
+| Router | 1 | 2,224 | 1,785 | 0 | 0 | 4,000, 64, 0 |
+| Seed engines with their stub and tracklet memories | 12 | 10,538 | 11,285 | 72 | 48 | 14,400, 24, 48 |
+| Projection units | 6 | 2,456 | 3,025 | 24 | 24 | 5,400, 12, 24 |
+| Match engines with their stub memories, projection stores and window tables | 16 | 14,492 | 12,904 | 64 (16 window tables) | 16 | 11,200, 32, 16 |
+| Ranker | 1 | 7,704 | 2,600 | 28 | 0 | 3,500, 4, 4 |
+| Frame builder and transmit sides | 1 and 2 | 2,250 | 2,538 | 6 | 0 | 1,600, 2, 0 |
+| Control, SPI, scrubber, spy buffer | 1 | 6,509 | 4,967 | 6 | 0 | 4,200, 8, 0 |
+| Top level (reference lane choice, lane timers, resets, crossings, clocking) | | 632 | 439 | 0 | 0 | |
+| Total | | 58,784 | 47,518 | 200 | 88 | 50,300, 146, 92 |
+
+The customer's estimate puts the stub memories with the router; here every
+memory between two stages belongs to its reader, so the seed and match engines
+hold them. Copy buffers of the region flow (`flow/copy_buffers.py`) add about
+2,100 LUT4 at placement, and packing counts 64,960 logic cells (77%) with them.
 
 ## Known issues
 
 Each item is a missed target, a failing test, a part not built or a weakness
 found by a check or by reasoning, with its reason.
 
-1. **Two seeds of four miss a clock, and the copy regions are not
-   honoured.** With the block RAM and multiplier floorplan of
-   `flow/block_floorplan.py` and timing-driven static placement, the netlist
-   of 72b9949 routes on seeds 1 to 4 in 45 to 55 minutes each. Seeds 1 and 4
-   meet every clock. Seeds 2 and 3 miss the lane clock by 0.102 and 0.178 ns
-   on a left transmit encoder's byte into its running disparity, and seed 3
-   also misses the processing clock by 0.072 ns on the table port address
-   into a far window table, which crosses the device from the control
-   region. On the netlist of dd4cff1 seeds 1, 2 and 4 met and seed 3 missed
-   the lane clock by 0.144 ns, and on that of e0a75a5 seeds 1 to 3 met. The
-   processing clock keeps 0.07 to 0.94 ns on the seeds that meet. With the
-   copy regions of `flow/regions.py` the static placer does not finish
-   legalising and the analytical placer fails on a copy's carry cell, so the
-   placement check fails with 6,778 copy cells outside their regions on
-   seed 1. Every run is in `runs/pnr/record.md`.
-2. **LUT use above the estimate.** 55,809 LUT4 sites against 50,300 (commit
-   72b9949). Per unit (`runs/synthesis/record.md`, netlist of 41c0911) the
-   receive lanes take 10,986 against 6,000, the match engines 14,493 against
-   11,200 and the ranker with the frame builder and transmit sides 9,859
-   against 5,100. The seed engines, projection units and router are below
-   their estimates. The twelve candidate-store copies of the ranker (1,656
-   sites) remain because the frame builder takes all twelve candidates in one
-   tick, and block RAM for them would need about 36 DP16KD when 14 are free.
-3. **A left lane reset costs five events on every lane.** The right transmit
-   side and the sequencer's phase compare follow lane 0, so while the left side
-   realigns the right side's frames go invalid, and the missing reference
-   frames force a phase reload at the next orbit marker that marks five events
-   invalid on all eight lanes (`doc/interface.rst`, output after a lane reset).
-   The testbench checks exactly these losses. No case event reaches the image
-   after a lane reset has realigned, because the testbench does not replay the
-   case then, so routing from realigned lanes is seen only in filler frames.
+1. **Copy regions and closure.** In the release run of 5af4b1f the four
+   seeds with the copy regions were still routing when the run had to stop
+   (62,580 to 74,925 arcs left after about 72 minutes of router1), and the
+   first full-size run of the same flow on 6aa64b2 still had 89,451 arcs
+   after 70 minutes, so no routed figure with the regions exists for the
+   release netlist. The placer honours the regions
+   only with `flow/copy_buffers.py`, because the packer put 2,014 copy
+   flip-flops in the slice of the LUT that drives them, 34 of them another
+   copy's voter, so no legal placement existed; the annealer then swaps about
+   900 copy LUTs just outside their regions, which `flow/region_mover.py`
+   moves back before routing. On the netlist of 72b9949 with the regions but
+   without the mover, the processing clock met on seeds 1 to 4 and the lane
+   clock on seed 3 only (`runs/pnr/record.md`). Three attempts are recorded
+   there (plain constraints, a pre-route mover alone, buffers with
+   constraints). The strobe crossings at the top level triplicated in
+   c83c2f4 count as control copies and are placed in the control regions,
+   far from their lane clock logic. No distribution tree to the engines was
+   pipelined further.
+2. **LUT use above the estimate.** 58,784 LUT4 sites against 50,300 (commit
+   5af4b1f, table above). The receive lanes, the match engines, the ranker
+   with the frame builder and transmit sides, and the control block with the
+   spy buffer are above their estimates; the seed engines, projection units
+   and router below. The buffers of `flow/copy_buffers.py` add about 2,100
+   LUT4 at placement.
+3. **Reference lane rule limits.** A reference change onto a lane more than
+   one lane tick away at the pins, or stray commas on a failing reference lane,
+   can still force a phase reload (finding L9, not tested). The top-level
+   testbench takes the return of a lost lane from the aligned status pin, and
+   only single-lane and single-side losses have model expectations. On the
+   netlist of 8fbfbd9 without the regions, the reference choice (LANE_EN into
+   the lowest usable lane) was the worst processing path of seed 1 (78.70 MHz);
+   it is not pipelined.
 4. **Ranker barely above the one-third margin.** Out of context the ranker
    reaches 107.04 MHz against an aim of 107 MHz on seed 1 (commits 4a3d205
-   and f1e66f4), and the control block 114.64 MHz. The ranker's output selection
-   limits it, and its round robin and insertion are within a few percent.
-   Other seeds and nearby netlists gave 96 to 107 MHz for the ranker, or
-   stalled in the static placer's EBR spreading (`runs/units/record.md`). The
-   unit timing (`make unit-timing`) is not part of `make test`.
+   and f1e66f4). Other seeds and nearby netlists gave 96 to 107 MHz
+   (`runs/units/record.md`). `make unit-timing` is not part of `make test`,
+   and the units were not timed again on the release netlist except the
+   control block with the spy buffer.
 5. **Latency three ticks above the design budget.** The testbench measures
    3.553 us against the budget of 3.51 us; the limit of 3.6 us is met with 47 ns
    to spare.
-6. **Fault campaign not built.** The specification defines it; only the
-   control block's own campaign exists (410 flips of one copy of every
-   triplicated bit, no output change). Table and stub-memory flips are covered
-   by the unit benches of the seed and match engines.
-7. **Spy buffers not built** (8 EBR in the estimate).
-8. **Coverage and netlist smoke test are narrow.** Verilator counts lines in
-   processes only, so 16 files of assignments and instances are outside the
-   figure, and the Icarus benches (control, clocking, most lane benches) add
-   nothing to it. SPI table writes and most register reads are not exercised
-   by any counted bench. The smoke test runs one case in the nominal scenario,
+6. **Fault campaign: datapath rule not shown in full.** In the release run
+   of `make campaign` (commit 5af4b1f) the protected runs, the netlist sample
+   and both planted faults pass, and two of four datapath runs pass (281
+   flips, 10 spoiling one event). Three runs fail: a flip of a registered
+   8b/10b character on the left transmit side (`six_minus_q`, `even_code`)
+   counts as 9 spoiled events, which the lane bench traces to the testbench
+   receiver and the campaign's frame pairing (known issue 16), after which
+   164 later flips of those runs are not judged; and a flip of a lane-aligned
+   register at the top level (`aligned_right`) drops status pin 2 for one
+   processing tick, which the rule for datapath flips forbids (not fixed). So
+   the aim of 500 judged datapath flips is not met. 1,258 datapath bits in
+   arrays with two unpacked dimensions are never drawn, and no flip has been
+   injected into the voted reset synchronizers and strobe crossings by a
+   unit bench.
+7. **Spy buffer output-missed path untested.** The capture that completes
+   after eight frame-builder starts without its event (finding P1), arming
+   during a capture and a spy read in the same tick as a capture write are
+   exercised by no testbench.
+8. **Coverage and smoke test narrow.** The four packages are outside the
+   coverage figure (`runs/simulation/coverage.md`). Register reads of
+   LANE_EN_LO, PHASE_MISMATCH, LANE_ERRORS and ECC_CORRECTED, the double-error
+   path of the back-end SECDED decoder and the match engines' store overflow
+   are not hit. The smoke test runs one case in the nominal scenario,
    zero-delay and two-state, with the stub page guard off, on the project's
-   own DP16KD and MULT18X18D models (the installed cell library has none),
-   which are checked only through that run. `rtl/lane/enc_8b10b.sv` is listed
-   in `rtl/files.f` but not used by the image.
+   own DP16KD and MULT18X18D models. `rtl/lane/enc_8b10b.sv` is listed in
+   `rtl/files.f` but not used by the image.
 9. **Clocking assumptions not confirmed on a device.** The processing-clock
    select (DCSC) is wired one-hot from a measurement published for the
-   primitive, not from a vendor truth table. Both sides share one edge clock
-   and one lane clock divided on the right side, and the skew of that lane
-   clock to the left banks' gearing is not analysed by nextpnr. The 240 MHz
-   edge clock and the LVDS pin timing are not timed.
-10. **Hold slack is only seen when violated.** nextpnr prints hold results only
-    for failing paths, so `flow/report.py` fails on a violation but cannot give
-    a worst hold slack. It gives the shortest arrival at a register input from
-    its own clock instead (0.41 ns on the processing clock and 0.60 ns on the
-    lane clock on every seed of 72b9949), which is before the hold time and
-    the clock skew.
+   primitive, not from a vendor truth table. Each side divides the bridged
+   edge clock with its own CLKDIVF (X0/Y46/CLKDIV1 and X126/Y46/CLKDIV1); the
+   packer of nextpnr-ecp5 0.11.1 would put both on the right site, so
+   `flow/divider_sites.py` places the left one, and `make check-dividers`
+   fails if a later nextpnr behaves differently. nextpnr has no timing arc
+   through CLKDIVF and gives the edge and primary clock networks zero delay,
+   so the skew between each side's edge clock and lane clock at its IOLOGIC
+   is not analysed. The 240 MHz edge clock and the LVDS pin timing are not
+   timed. The resets now leave their voted synchronizers through a LUT before
+   their DCCA; that the vote cannot glitch is argued, not shown on a device.
+10. **Hold slack is only seen when violated.** nextpnr prints hold results
+    only for failing paths, so `flow/report.py` fails on a violation but
+    cannot give a worst hold slack. It gives the shortest arrival at a
+    register input from its own clock instead.
 11. **Efficiency at higher pileup.** At a pileup mean of 20 stubs per layer the
     model finds 0.944 of the tracks, below the 95% target, because the upstream
     limit of 24 stubs per layer drops stubs. The target is met at the nominal
     pileup of 12.
-12. **CI time measured on this machine only.** `.ci/run` on a fresh clone
-    with an empty environment (PATH only, empty HOME) passed all 13 checks in
-    7 minutes 55 seconds on commit 72b9949, while four place-and-route runs
-    shared the machine. Whole-image synthesis with its checks (446 s) and the
-    top-level simulations (458 s) are the longest groups. The CI figure of a
-    landing on the CI machine itself is not known here.
-13. **Window set 1 is not exercised** by any vector case, and no case sends a
+12. **CI time measured on this machine only.** In the release run `make
+    test` took about 14 minutes with synthesis already done and four place-and-route
+    runs sharing the machine; the top-level simulations (857 s) are the
+    longest group, and synthesis alone took about 11 minutes before it. The
+    CI figure on the CI machine itself is not known here.
+13. **Window set 1 is not exercised** by any vector case; the table load
+    writes and reads back its words, and no case selects it. No case sends a
     projection to an engine without a store for its unit.
 14. **Repeated code.** The projection unit and seed engine share their vote
-    and tracklet-memory boilerplate, and the front-end benches repeat their
-    vector readers, and the two lane equivalence benches share the shape of
-    their comparison loop, and the aligner and framer define three LFSR step
-    and preset function pairs of one shape; the testbench's 8b/10b tables
-    repeat the RTL's on purpose, so that the two are written independently.
-    The netlist DP16KD model repeats its port process for the two ports, and
-    the transmit flip bench repeats the frame builder bench's declarations.
+    and tracklet-memory boilerplate, the front-end benches repeat their vector
+    readers, the two lane equivalence benches share the shape of their
+    comparison loop, and the aligner and framer define three LFSR step and
+    preset function pairs of one shape; the testbench's 8b/10b tables repeat
+    the RTL's on purpose, so that the two are written independently. The
+    netlist DP16KD model repeats its port process for the two ports, and the
+    transmit flip bench repeats the frame builder bench's declarations.
+    `tb/lane/run.sh eye` repeats the top-level file list.
 15. **PHASE_OFFSET 7 has no margin beyond the crossing rule on the device.**
     The top-level testbench runs offset 7 with the reference lane in each of
     its six alignments to the clocks, and every frame matches. The least
-    margin from the page count change to the pick is 25.0 ns, 8.3 ns more
-    than the two lane ticks of the count synchronizer, and the same run with
-    the sequencer forced to 8 fails with latency 4.05 us
-    (`runs/simulation/record.md`). In two alignments the reference lane's
-    Gray count changes on a lane edge that coincides with a processing edge,
-    and the simulation takes it on that edge. If the device takes it one
-    processing tick later, offset 7 leaves 20.8 ns, which works only while
-    the page count's routed crossing delay stays under 4.17 ns, and a routed
-    delay of the reference lane's count above 4.17 ns would make 7 fail in a
-    third alignment. On the four routed seeds of 72b9949 the page count and
-    the receive Gray counts reach their synchronizers in at most 2.80 ns.
-    Offset 6 keeps 12.5 ns more in every alignment. Narrowing the register
-    to 4 to 6 is not done, because no run shows 7 failing; this is derived in
-    `doc/control.rst`.
-16. **Upsets of the output-page state simulated in a unit bench only.** The
-    lane testbench `tb_tx_flip` flips one copy of the page count in Gray
-    code, the last pick, the primed flag and the count synchronizers, with
-    unchanged lane output (findings V2 and V4). The whole-image campaign is
-    still open (known issue 6).
-17. **State not exercised.** The top-level testbench's
-    register model (`tb/top/tb_spi_slave.sv`) applies neither the register
-    masks nor the PHASE_OFFSET range; the runs that write PHASE_OFFSET use the
-    image. The triplicated frame counter of the transmit side is flipped by no
-    testbench.
-18. **Eye search fix guarded by one lane run, and one frame exempt at ready.**
-    The receive lane now ends a run of good taps where the comma changes its
-    bit position (commit 72b9949). With the repaired DELAYF and IDDRX2F
-    models the old RTL also passes every top-level lane delay, because the
-    0.12 ns setup window is wider than the 100 ps sweep step, so only
-    `rx_step8_phase533_jitter0` in `tb/lane/run.sh sim` fails without the
-    change, at one phase under the present models. The top-level testbench
-    no longer judges line and CRC errors in a frame that started before the
-    image reported itself ready, so an error in the one frame that straddles
-    the ready report would go unreported.
+    margin from the page count change to the pick is 25.0 ns, and the same
+    run with the sequencer forced to 8 fails. If the device takes the
+    reference lane's Gray count one processing tick later than the
+    simulation in two of the alignments, offset 7 leaves 20.8 ns, which works
+    only while the routed crossing delays stay under 4.17 ns
+    (`doc/control.rst`). Narrowing the register to 4 to 6 is not done,
+    because no run shows 7 failing.
+16. **Testbench receiver and campaign comparison spread one wrong character.**
+    A single wrong output character (a flip of the transmit gearbox count or
+    a registered 8b/10b character) reaches the line for at most three lane
+    ticks with the disparity unchanged (`tb_tx_flip`), but the top-level
+    receiver realigns on a false comma and carries a wrong disparity into the
+    next K28.5, and the campaign pairs frames by order, so the campaign
+    counts it as 2 to 10 spoiled events.
+17. **Transmit frame counter upsets only in the campaign.** The triplicated
+    frame counter of the transmit side is flipped by the whole-image campaign
+    only, not by a unit bench.
+18. **Eye search run split guarded only with a narrowed window, and one frame
+    exempt at ready.** The IDDRX2F model uses the database window of 382 ps,
+    which always leaves a bad tap at a bit edge at steps of 100 and 200 ps, so
+    the run split of `rx_align` is reached only by `rx_step8_phase533_jitter0`,
+    which narrows the window to 120 ps. The top-level testbench does not
+    judge line and CRC errors in the one frame that straddles the ready
+    report.
+19. **Verilator scheduling.** Verilator 5.046 applies a non-blocking
+    assignment made right after `@(posedge clk)` in an initial process on
+    that same edge, so the lane benches drive 1 ns after the edge; the
+    control benches were not checked for this pattern. It also runs an
+    edge-free `always @(x)` block once at time zero, which Icarus does not;
+    the campaign's flip writers start their selectors at -1 for this reason,
+    and nothing in `make test` would catch a repeat (`runs/campaign/time_zero.md`).
+20. **IDDRX2F falling edge assumed.** The timing database gives the IDDRX2F
+    window for the rising edge of ECLK only, and the model uses it for both
+    edges.
+21. **Interface timing rests on assumed figures.** Board and cable skew,
+    jitter and the slow-control chip's timing are assumptions in
+    `doc/interface_timing.rst`. MISO keeps 3.2 ns at 20 MHz under an assumed
+    host setup of 8 ns, so a host that needs more than 11.2 ns fails; the
+    input lanes keep ±250 ps; the lane skew allowance of 37.5 ns is read from
+    the RTL and simulated only up to 10 ns.

@@ -783,3 +783,27 @@ after 57 to 68 minutes on the netlist of 72b9949 without the mover. The run
 was stopped to free its core for the release runs. A cell moved 81 tiles
 leaves long nets behind it, so the mover needs a bound on the distance or a
 swap partner near the cell's own position.
+
+### Release run of 5af4b1f
+
+`make release` started `make pnr-seeds` with the default flow
+(`REGIONS=constrained`: copy buffers, block floorplan with the region
+constraints, the mover before routing) on the netlist of 5af4b1f, seeds 1 to
+4 side by side, beside the release simulations. Packing counts 64,960 of
+83,640 logic cells (77%) with 2,179 copy buffers. Annealing took 7 to 10
+minutes, and the mover moved 1,061 to 1,107 cells per seed (mean 6.9 to 7.5
+tiles, longest 65 to 74 tiles).
+
+| Seed | Arcs left when stopped |
+|---|---|
+| 1 | 62,580 after 74 min |
+| 2 | 74,925 after 72 min |
+| 3 | 67,097 after 73 min |
+| 4 | 70,043 after 72 min |
+
+The runs were still routing when they had to stop for the landing, so the
+release netlist has no routed figure with the regions, and no placement
+picture was drawn (the picture needs the routed netlist). Two runs of the
+same netlist with the block floorplan alone (`REGIONS=blocks`, seeds 1 and 4)
+were started 30 minutes later to get a routed figure without the regions:
+they too were still routing at the stop, with 64,375 arcs left on seed 1 after 54 minutes and 75,493 arcs left on seed 4 after 54 minutes.

@@ -1,0 +1,65 @@
+# Release run of 5af4b1f
+
+`make release` ran once from a fresh clone of commit 5af4b1f in an empty
+environment (`env -i PATH=$PATH HOME=<empty folder>`), after the Python
+packages of `model/requirements.txt` were installed, on the shared 15-core
+machine. It synthesizes once, starts the four place-and-route seeds, runs
+`make test`, and then runs the long simulations with the lane eye check, the
+coverage build, and the smoke test with the fault campaign side by side.
+
+## Results
+
+| Step | Result | Time |
+|---|---|---|
+| synthesis | 58,784 LUT4 sites, 47,518 flip-flops, 200 DP16KD, 88 MULT18X18D | about 11 min |
+| `make test` | 15 passed, 1 failed: `check-dividers` failed to synthesize its pins-only harness, because `reset_sync` had become three voted chains after the check was written (fixed in 7b3ee3a, where `make check-dividers` passes in 12 s) | about 14 min |
+| `make coverage` | 95.9% of 2,497 lines in 56 files, the four packages outside; both planted inputs caught | 907 s |
+| `make smoke` | `rank_limits` on the netlist, 155 passed, 0 failed | 855 s |
+| `make campaign`, full form | protected 7,857 flips pass; datapath runs 2 and 3 pass; datapath 0, 1 and top fail (below); both planted faults and the three self-checks caught | 827 s |
+| `make campaign`, netlist form | 240 of 240 flips applied, outputs unchanged | 794 s |
+| `tb/top/run.sh release` | 95 runs, each as expected: two whole orbits (360 events, 2,904 frames, 6,523 passed), every case, drift, outages, every reset alone, lane loss, full table load (17,885 passed), full spy readback (37,433 passed), offsets, four-state run of 40 us, every planted fault caught | 3,289 s |
+| `make lane-eye` | 24 lanes at five delays, least setup slack 661 ps and hold slack 718 ps; the off-centre planted run caught | 322 s |
+| `make pnr-seeds`, copy regions | still routing at the stop: seed 1 62,580 arcs after 74 min, seed 2 74,925 arcs after 72 min, seed 3 67,097 arcs after 73 min, seed 4 70,043 arcs after 72 min of router1 | stopped |
+| `make pnr REGIONS=blocks`, seeds 1 and 4, started 30 min later by hand | still routing at the stop: seed 1 64,375 arcs after 54 min, seed 4 75,493 arcs after 54 min | stopped |
+
+```
+check_tmr: PASS 118 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 116), 3237 flip-flops in copies, 17 synchronizer groups, 165 tree nodes, 0 errors
+coverage: 95.9% of 2497 lines in 56 files of rtl/ (2081 in processes, 326 assignments, 90 signals of wiring files)
+protected        7857 pass          219s  corrected 13317, tables_repaired 4096, tables_flipped 4096
+datapath_0        142 FAIL          204s  flip 1 (tx_left.core.lane[0].encoder.six_minus_q bit 0) spoils 9 events up to 4.0 us after it; 140 later flips not judged
+datapath_1        142 FAIL          193s  flip 117 (tx_left.core.lane[3].encoder.even_code bit 8) spoils 9 events up to 4.0 us after it; 24 later flips not judged
+datapath_2        142 pass          201s  no change 138, one event 4
+datapath_3        139 pass          195s  no change 133, one event 6
+datapath_top       24 FAIL          190s  status pins 2:0 differ
+netlist runs: golden 303 s, faulted 288 s, 240 of 240 flips applied
+```
+
+## Campaign failures
+
+The two encoder flips are the pattern of finding F1: one wrong character on
+the line, which the top-level receiver turns into a realignment and the
+campaign's frame pairing into nine spoiled events. The lane bench
+`tb_tx_flip` shows the image itself sends one wrong character with the
+disparity unchanged. The `datapath_top` failure is new: a flip of one bit of
+`aligned_right`, the registered aligned flags of the right lanes, drops the
+all-aligned level for one processing tick, and status pin 2 follows it:
+
+```
+> S 186047.750 0011
+> S 186060.250 0111
+```
+
+A datapath flip must leave status pins 2 to 0 unchanged, so this is a miss.
+Two equal samples before the pin changes, or a triplicated flag, would mask
+it; neither is built.
+
+## Left for the next run
+
+- The place and route of the release netlist with the copy regions has not
+  finished on any seed. The first thing to try is a bound on the mover's
+  distance, so that a copy cell is swapped with a partner near its own
+  position, and the lane regions for the copies of the top-level strobe
+  crossings.
+- `make release` then needs one full run from a clean checkout, with its run
+  time; this one stopped at about 97 minutes with everything but place
+  and route done.
