@@ -241,7 +241,12 @@ found by a check or by reasoning, with its reason.
     the RTL's on purpose, so that the two are written independently. The
     netlist DP16KD model repeats its port process for the two ports, and the
     transmit flip bench repeats the frame builder bench's declarations.
-    `tb/lane/run.sh eye` repeats the top-level file list.
+    `tb/lane/run.sh eye` repeats the top-level file list. Added in this
+    release and not merged: the spy bench repeats the control benches'
+    clock and instance declarations, `rtl/control/ram_spy.sv` repeats the
+    read and write processes of `rtl/common/ram_sdp.sv`, and the three region
+    scripts of `flow/` repeat their netlist-reading preamble (`duplicates
+    --change --base 18c6ca3`, 26 pairs).
 15. **PHASE_OFFSET 7 has no margin beyond the crossing rule on the device.**
     The top-level testbench runs offset 7 with the reference lane in each of
     its six alignments to the clocks, and every frame matches. The least
