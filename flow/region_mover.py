@@ -58,6 +58,35 @@ class Sites:
         location = self.context.getBelLocation(bel)
         return location.x, location.y, location.z
 
+    def anchor(self, cells, fanout_limit=32):
+        """Median tile of the cells that share a net with these cells, leaving out
+        wide nets (clocks, resets, enables), which pull towards no place."""
+        names = {cell.name for cell in cells}
+        xs, ys = [], []
+        for cell in cells:
+            for port, info in cell.ports:
+                net = info.net
+                if net is None or len(net.users) > fanout_limit:
+                    continue
+                # pybind iterators of nextpnr work in for statements, not in comprehensions
+                ends = []
+                for user in net.users:
+                    ends.append(user.cell)
+                if net.driver.cell is not None:
+                    ends.append(net.driver.cell)
+                for other in ends:
+                    if other.name in names or other.bel is None:
+                        continue
+                    location = self.context.getBelLocation(other.bel)
+                    xs.append(location.x)
+                    ys.append(location.y)
+        if not xs:
+            x, y, _ = self.location(cells[0].bel)
+            return x, y
+        xs.sort()
+        ys.sort()
+        return xs[len(xs) // 2], ys[len(ys) // 2]
+
     def tiles_by_distance(self, box, x, y):
         x0, y0, x1, y1 = box
         tiles = [(tx, ty) for (tx, ty) in self.all_tiles if x0 <= tx <= x1 and y0 <= ty <= y1]
@@ -152,7 +181,8 @@ class Mover:
         for home in homes:
             context.unbindBel(home)
         context.bindBel(bel, cell, strength)
-        x, y, _ = self.sites.location(old)
+        # An evicted cell stays near the site it gave up, which is near its own nets.
+        x, y, _ = self.sites.location(bel)
         placed = [self.rehome(evictee, x, y) for evictee in evictees]
         if None not in placed and self.valid([bel, old] + homes):
             for moved in [cell] + evictees:
@@ -175,7 +205,8 @@ class Mover:
         cell = context.cells[name]
         kind = str(cell.type)
         x, y, _ = self.sites.location(cell.bel)
-        for tile in self.sites.tiles_by_distance(box, x, y):
+        anchor_x, anchor_y = self.sites.anchor([cell])
+        for tile in self.sites.tiles_by_distance(box, anchor_x, anchor_y):
             for site_kind, bel in self.sites.tiles[tile]:
                 if site_kind != kind:
                     continue
@@ -205,7 +236,9 @@ class Mover:
         strengths = [cell.belStrength for cell in cells]
         spots = [self.sites.location(bel) for bel in old]
         anchor_x, anchor_y, _ = spots[0]
-        for tile_x, tile_y in self.sites.tiles_by_distance(box, anchor_x, anchor_y):
+        # The first cell goes near the chain's connections, the rest keep their offsets.
+        near_x, near_y = self.sites.anchor(cells)
+        for tile_x, tile_y in self.sites.tiles_by_distance(box, near_x, near_y):
             dx, dy = tile_x - anchor_x, tile_y - anchor_y
             targets, occupants = [], []
             for x, y, z in spots:
@@ -230,7 +263,8 @@ class Mover:
                 context.unbindBel(bel)
             for cell, bel, strength in zip(cells, targets, strengths):
                 context.bindBel(bel, cell, strength)
-            homes = [self.rehome(occupant, anchor_x, anchor_y) for occupant in occupants]
+            homes = [self.rehome(occupant, *self.sites.location(bel)[:2])
+                     for occupant, bel in zip(occupants, occupant_bels)]
             if None not in homes and self.valid(targets + old):
                 for moved in cells + occupants:
                     self.release(moved)

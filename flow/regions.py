@@ -7,22 +7,31 @@ COPIES = ("copy_a", "copy_b", "copy_c")
 # whose logic tiles span X 2 to 124 and Y 2 to 93. The placer spreads the control
 # logic along the top edge, so the control copies take three bands there with one
 # row between them. Row 10 holds multipliers only, so every band has five rows of
-# logic. The lane copies take three columns at each edge over the full height.
+# logic. The lane copies take three columns of two tiles at each edge over the full
+# height, one column apart, so that a lane voter reads its peers at most seven
+# tiles away.
 CONTROL_REGIONS = {
     "copy_a": (20, 2, 106, 6),
     "copy_b": (20, 8, 106, 13),
     "copy_c": (20, 15, 106, 19),
 }
 LEFT_LANE_REGIONS = {
-    "copy_a": (2, 2, 6, 93),
-    "copy_b": (8, 2, 12, 93),
-    "copy_c": (14, 2, 18, 93),
+    "copy_a": (2, 2, 3, 93),
+    "copy_b": (5, 2, 6, 93),
+    "copy_c": (8, 2, 9, 93),
 }
 RIGHT_LANE_REGIONS = {
-    "copy_a": (120, 2, 124, 93),
-    "copy_b": (114, 2, 118, 93),
-    "copy_c": (108, 2, 112, 93),
+    "copy_a": (123, 2, 124, 93),
+    "copy_b": (120, 2, 121, 93),
+    "copy_c": (117, 2, 118, 93),
 }
+
+# The page count leaves the frame builder from the voter of its copy a, in the
+# control regions, and crosses to each transmit side through three synchronizer
+# chains. The chains stay beside the voter, in the control region of their letter,
+# so the crossing path is short and the long way to the edge is timed on the lane
+# clock behind the synchronizer.
+SEQUENCE_CROSSING = re.compile(r"^tx_(?:left|right)\.core\.seq_crossing\.sync_([abc])\.")
 
 # A receive lane is recognised by an indexed instance on its path (rx[7], rx_lane[7], ...).
 # Lanes 0 to 11 sit on the left bank and 12 to 23 on the right. The lane timer
@@ -35,6 +44,9 @@ RIGHT_SIDE = ("tx_right.", "timer_right.")
 
 
 def copy_of(name):
+    crossing = SEQUENCE_CROSSING.match(name)
+    if crossing:
+        return f"copy_{crossing.group(1)}"
     parts = name.split(".")
     found = [copy for copy in COPIES if copy in parts]
     return found[-1] if found else None
@@ -45,6 +57,8 @@ def region_of(name):
     copy = copy_of(name)
     if copy is None:
         return None
+    if SEQUENCE_CROSSING.match(name):
+        return f"control_{copy}", CONTROL_REGIONS[copy]
     if name.startswith(LEFT_SIDE):
         return f"left_lanes_{copy}", LEFT_LANE_REGIONS[copy]
     if name.startswith(RIGHT_SIDE):

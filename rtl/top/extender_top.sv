@@ -210,11 +210,31 @@ module extender_top
     if (right_rst) mismatch_toggle_right <= 1'b0;
     else           mismatch_toggle_right <= mismatch_toggle_right ^ tx_mismatch[1];
 
+  logic [N_LANES_IN+1:0] flags_sample, flags_last, flags_agreed, flags_held;
+
   sync_chain #(.WIDTH(N_LANES_IN + 4)) lane_status_crossing (
     .clk(proc_clk), .rst(proc_rst),
     .d({aligned_right, aligned_left, tx_loaded_right, tx_loaded_left, mismatch_toggle_right,
         mismatch_toggle_left}),
-    .q({lane_aligned_proc, tx_loaded_proc, mismatch_proc}));
+    .q({flags_sample, mismatch_proc}));
+
+  // A flag counts once it reads the same on two processing ticks, and the counted
+  // flags are triplicated. One upset of a flag register or of a synchronizer stage
+  // changes one sample only, so it neither moves status bit 2 nor the reference
+  // lane. A real change counts one processing tick later.
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) flags_last <= '0;
+    else          flags_last <= flags_sample;
+
+  assign flags_agreed = (flags_sample & ~(flags_sample ^ flags_last))
+                      | (flags_held & (flags_sample ^ flags_last));
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_reg #(.WIDTH(N_LANES_IN + 2), .ALWAYS_LOAD(1'b1)) flags_state (
+    .clk(proc_clk), .rst(proc_rst), .load(1'b1), .d(flags_agreed), .q(flags_held), .q_copy());
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign {lane_aligned_proc, tx_loaded_proc} = flags_held;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) mismatch_last <= '0;
