@@ -112,6 +112,7 @@ class Mover:
             if placement is not None:
                 self.copies[name] = placement
         self.released = 0
+        self.moves = []
         self.chains = []
         self.chained = set()
         for chain in regions.carry_chains(context):
@@ -207,7 +208,9 @@ class Mover:
         x, y, _ = self.sites.location(cell.bel)
         anchor_x, anchor_y = self.sites.anchor([cell])
         for tile in self.sites.tiles_by_distance(box, anchor_x, anchor_y):
-            for site_kind, bel in self.sites.tiles[tile]:
+            # free sites of a tile first, then those whose plain logic can make room
+            sites = sorted(self.sites.tiles[tile], key=lambda site: context.getBoundBelCell(site[1]) is not None)
+            for site_kind, bel in sites:
                 if site_kind != kind:
                     continue
                 occupant = context.getBoundBelCell(bel)
@@ -224,7 +227,9 @@ class Mover:
                         choices.append(choices[0] + mates)
                 for evictees in choices:
                     if self.try_site(cell, bel, evictees):
-                        return abs(tile[0] - x) + abs(tile[1] - y)
+                        step = abs(tile[0] - x) + abs(tile[1] - y)
+                        self.moves.append((step, name, (x, y), (anchor_x, anchor_y), tile))
+                        return step
         return None
 
     def move_chain(self, chain, box, evict):
@@ -286,38 +291,44 @@ class Mover:
         return not regions.inside(box, x, y)
 
     def run(self):
+        # Plain logic makes room near a copy's nets rather than the copy going to the
+        # nearest free site, which lies up to 80 tiles away where a lane fills its columns.
         moved, distance, longest = 0, 0, 0
-        for evict in (False, True):
-            # CARRY CHAINS
-            for chain, (region, box) in self.chains:
-                if not any(self.outside(name, box) for name in chain):
-                    continue
-                step = self.move_chain(chain, box, evict)
-                if step is not None:
-                    moved += len(chain)
-                    distance += step * len(chain)
-                    longest = max(longest, step)
 
-            # SINGLE CELLS
-            for name in sorted(self.copies):
-                if name in self.chained:
-                    continue
-                region, box = self.copies[name]
-                if not self.outside(name, box):
-                    continue
-                cell = self.context.cells[name]
-                if str(cell.type) not in LOGIC_TYPES or mode_of(cell) != "LOGIC":
-                    raise RuntimeError(f"region_mover: {name} of type {cell.type} cannot be moved alone")
-                step = self.move_cell(name, box, evict)
-                if step is not None:
-                    moved += 1
-                    distance += step
-                    longest = max(longest, step)
+        # CARRY CHAINS
+        for chain, (region, box) in self.chains:
+            if not any(self.outside(name, box) for name in chain):
+                continue
+            step = self.move_chain(chain, box, True)
+            if step is not None:
+                moved += len(chain)
+                distance += step * len(chain)
+                longest = max(longest, step)
+
+        # SINGLE CELLS
+        for name in sorted(self.copies):
+            if name in self.chained:
+                continue
+            region, box = self.copies[name]
+            if not self.outside(name, box):
+                continue
+            cell = self.context.cells[name]
+            if str(cell.type) not in LOGIC_TYPES or mode_of(cell) != "LOGIC":
+                raise RuntimeError(f"region_mover: {name} of type {cell.type} cannot be moved alone")
+            step = self.move_cell(name, box, True)
+            if step is not None:
+                moved += 1
+                distance += step
+                longest = max(longest, step)
 
         left = [name for name, (region, box) in self.copies.items() if self.outside(name, box)]
         print(f"Info: region_mover: moved {moved} cells into their regions, "
               f"mean {distance / max(moved, 1):.1f} tiles, longest {longest} tiles, "
               f"{self.released} flip-flops moved from DI to M")
+        far = sorted(self.moves, reverse=True)
+        print(f"Info: region_mover: {sum(1 for move in far if move[0] > 10)} single cells moved more than 10 tiles")
+        for step, name, start, anchor, end in far[:8]:
+            print(f"Info: region_mover:   {step} tiles {name} from {start} to {end}, its nets around {anchor}")
         if left:
             raise RuntimeError(f"region_mover: {len(left)} copy cells still outside their regions, "
                                f"first {sorted(left)[0]}")
