@@ -466,6 +466,19 @@ against ``interface.rst`` (output when an input lane is lost).
        checks, and ``tb/top/run.sh ci`` with the nominal latency of
        3553.06 ns. No flip was injected into the new copies, and the campaign
        was not run again.
+   * - F3
+     - high
+     - One flip of ``aligned_right`` (the right lanes' aligned flags, registered
+       on the lane clock before their synchronizer) dropped status bit 2 for
+       one processing tick. A flip of a synchronizer stage would do the same,
+       and the reference choice reads the same flags.
+     - A flag counts once two successive processing samples agree, and the
+       counted flags are held in a triplicated register (``flags_state`` in
+       ``rtl/top/extender_top.sv``). A real change of alignment now counts
+       one processing tick later.
+     - ``make test`` (every top-level scenario, the lane loss scenarios
+       included, and ``check_tmr`` with 119 groups) on 3e96d2c. The whole
+       campaign was not run again on that commit.
    * - G1
      - high
      - The packer put 2,014 copy flip-flops in the slice of the LUT that

@@ -662,7 +662,10 @@ after a change, and three of them reload the phase as below.
 
 The choice is held in a triplicated register. It is made in the processing
 domain from the lane enables and the aligned flags of the lanes, which cross
-from the lane clocks through two flip-flops. Each transmit side receives the
+from the lane clocks through two flip-flops. A flag counts once two successive
+processing samples agree, and the counted flags are held in a triplicated
+register, so that one upset of a flag or of its synchronizer moves neither the
+choice nor status bit 2. Each transmit side receives the
 chosen lane number through three voted two-flop chains and takes the frame
 strobe of that lane from its own side, or through a toggle synchronizer from
 the other side. Both paths are three lane ticks long.
