@@ -447,10 +447,18 @@ against ``interface.rst`` (output when an input lane is lost).
        frame, or carries a wrong disparity into the next K28.5 and flags
        that frame, and from the campaign comparison, which pairs frames by
        their order so that one dropped frame makes all later ones differ.
+       The receiver now moves its alignment only for a comma position that
+       persists for two frames and takes the disparity again from every
+       K28.5, and the campaign pairs frames by BX and start time.
      - ``tb_tx_flip`` flips the three registers 18 times against a twin. The
        line differs for at most three lane ticks, 11 flips are seen, and the
        disparity of every lane stays equal. With ``+plant_disparity`` it must
-       fail. The campaign was not run again.
+       fail. The loopback spoils one frame with a false comma and one with a
+       disparity error carried to the next K28.5, each must cost only its
+       own frame, and ``+plant_realign`` must fail. ``make campaign`` judges
+       all 589 datapath flips, none spoiling more than one event, and its
+       ``moved_frames`` self-check must catch a dropped, a changed and an
+       added frame as three events.
    * - F2
      - high
      - One flip in ``mark_crossing`` (``sync`` bit 2, ``toggle``) sent a false
@@ -468,10 +476,11 @@ against ``interface.rst`` (output when an input lane is lost).
        was not run again.
    * - F3
      - high
-     - One flip of ``aligned_right`` (the right lanes' aligned flags, registered
-       on the lane clock before their synchronizer) dropped status bit 2 for
-       one processing tick. A flip of a synchronizer stage would do the same,
-       and the reference choice reads the same flags.
+     - Seven of the 24 top-level datapath flips of the campaign on 5af4b1f
+       dropped status bit 2 for one processing tick: one of the right lanes'
+       registered aligned flags (``aligned_right`` bit 7) and six bits of the
+       two stages of ``lane_status_crossing``, which takes the flags into the
+       processing domain. The reference choice reads the same flags.
      - A flag counts once two successive processing samples agree, and the
        counted flags are held in a triplicated register (``flags_state`` in
        ``rtl/top/extender_top.sv``). A real change of alignment now counts

@@ -13,7 +13,12 @@ Copy regions
 
 A copy cell is a cell whose hierarchical name holds a path component
 ``copy_a``, ``copy_b`` or ``copy_c``, which covers the kept ``tmr_cell``
-instances of ``tmr_reg`` and the sequencer and clock monitor copies.
+instances of ``tmr_reg`` and the sequencer and clock monitor copies. The
+three synchronizer chains of each transmit side's page-sequence crossing
+(``tx_left.core.seq_crossing.sync_a`` and so on) count as copies of their
+letter and go to the control regions, beside the voter of the frame builder's
+page counter that feeds them, so that the crossing path stays short and the
+way to the edge is timed on the lane clock behind the synchronizer.
 ``flow/regions.py`` assigns each one to one of nine rectangles. A copy inside a
 receive lane, recognised by an indexed instance such as ``rx[7]`` on its path,
 goes to the lane regions of its side, and so do the copies of the lane timer
@@ -28,51 +33,51 @@ control regions.
      - X
      - Y
      - Logic tiles
-     - Copy cells (72b9949)
+     - Copy cells (3e96d2c)
    * - ``control_copy_a``
      - 20 to 106
      - 2 to 6
      - 435
-     - 1,648
+     - 1,873
    * - ``control_copy_b``
      - 20 to 106
      - 8 to 13
      - 435
-     - 1,648
+     - 1,873
    * - ``control_copy_c``
      - 20 to 106
      - 15 to 19
      - 435
-     - 1,648
+     - 1,873
    * - ``left_lanes_copy_a``
-     - 2 to 6
+     - 2 to 3
      - 2 to 93
-     - 425
+     - 170
      - 461
    * - ``left_lanes_copy_b``
-     - 8 to 12
+     - 5 to 6
      - 2 to 93
-     - 425
+     - 170
      - 461
    * - ``left_lanes_copy_c``
-     - 14 to 18
+     - 8 to 9
      - 2 to 93
-     - 425
+     - 170
      - 461
    * - ``right_lanes_copy_a``
-     - 120 to 124
+     - 123 to 124
      - 2 to 93
-     - 425
+     - 170
      - 461
    * - ``right_lanes_copy_b``
-     - 114 to 118
+     - 120 to 121
      - 2 to 93
-     - 425
+     - 170
      - 461
    * - ``right_lanes_copy_c``
-     - 108 to 112
+     - 117 to 118
      - 2 to 93
-     - 425
+     - 170
      - 461
 
 The regions follow the placement that the block floorplan gives without them.
@@ -84,10 +89,12 @@ every copy close to where it would be placed anyway, and a cell moves only
 across the bands or columns to reach its copy's region. Row 10 holds
 multipliers only, so each control band has five rows of logic.
 
-A control copy is 1,648 cells after packing (about 1,100 LUTs and 550
-flip-flops), so it fills a third of the LUT sites of its band, and the other
-logic of the top edge shares the band. A lane copy of one side is 461 cells,
-under a tenth of its column. One tile row or column separates neighbouring
+A control copy is 1,873 cells after packing, so it fills about a third of the
+sites of its band, and the other logic of the top edge shares the band. A lane
+copy of one side is 461 cells, about a sixth of the sites of its column. The
+lane columns are two tiles wide, so that a lane copy's voter reads its peers at
+most seven tiles away. With columns of five tiles a lane voter path of copy c
+was the worst lane-clock path of one seed on 72b9949. One tile row or column separates neighbouring
 regions, so no tile holds two copies and a single upset of a routing or tile
 configuration bit can reach at most one copy. A configuration upset is outside
 the scope of the image and is repaired by reloading from slow control.
@@ -146,10 +153,12 @@ this mode as well and returns them.
 
 With ``moved``, the image is placed with the block floorplan alone, and
 ``flow/region_mover.py`` moves every copy cell that lies outside its region
-into it before routing. A single cell takes the nearest free site of its type
-in its region, and a carry chain is moved whole, keeping its offsets. Where the
-region has no free site, plain logic on a site (and for a flip-flop on the
-other flip-flop site of the slice) is moved out to the nearest free site. A
+into it before routing. The search starts from the median tile of the cells
+that share a net of at most 32 loads with the copy cell and goes outward
+through the tiles of its region. In each tile a free site of the cell's type is
+taken first, and otherwise a site whose plain logic (and for a flip-flop the
+plain logic on the other flip-flop site of the slice) can move to the nearest
+free site around it. A carry chain is moved whole, keeping its offsets. A
 flip-flop that is separated from the LUT driving its DI pin is switched to its
 M input, and no cell is moved into a tile with a distributed RAM, whose write
 port uses the inputs of slice C. The script fails if a copy cell is left
@@ -167,10 +176,11 @@ routed image of them exists yet. The figures and the paths are in
 ``runs/pnr/record.md``.
 
 The strobe crossings at the top level (``mark_crossing`` and the reference
-and mark crossings of each side) hold kept copies since c83c2f4, and by the
-rule above they go to the control regions, far from the lane clock logic that
-drives them. They belong in the lane regions of their side, as the transmit
-sides do.
+and mark crossings of each side) hold kept copies, and by the rule above they
+go to the control regions. Each of them passes a strobe from one side's lane
+clock to the other's, so its source and destination lie at opposite edges,
+and the top centre halves the longest hop that either lane regions would
+leave.
 
 Lanes and engines
 -----------------

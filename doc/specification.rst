@@ -838,6 +838,15 @@ simulation as applied, and the script fails when a scheduled flip is missing
 from that report, when an armed stub page was never written, when a class of
 the list is empty, and when a name does not resolve, which stops the build.
 
+Output frames of a flipped run and the fault-free run are paired on each lane
+by event. A frame is known by the BX in its header and its start to within
+half a frame (250 ns), and a frame whose header is spoiled by its start alone.
+A frame that differs, is missing from the flipped run or appears only in it
+counts against its own event, and an extra frame against the event of the
+nearest fault-free frame. The script checks this pairing on a copy of the
+fault-free trace with one frame dropped, one BX changed and one frame added,
+which must differ in exactly those three events.
+
 .. list-table:: Campaign runs
    :header-rows: 1
 
@@ -860,8 +869,9 @@ the list is empty, and when a name does not resolve, which stops the build.
        runs, and the flip-flops of the top level (reset synchronizers, clock
        switch, reference strobe crossing) in a fifth
      - 5 us
-     - every output frame that differs belongs to the one event in flight at
-       a flip, and status pins 2 to 0 and MISO are unchanged
+     - every output frame that differs, is missing or is extra belongs to the
+       one event in flight at a flip, and status pins 2 to 0 and MISO are
+       unchanged
    * - plant_voter
      - every bit of ``copy_a`` of RINV_MAX, with the voter of that copy
        forced to pass its own value
@@ -903,9 +913,13 @@ design takes to remove it.
 The event in flight at a datapath flip is the one whose output frames start
 between 0.52 us before the flip (a frame on the wire) and 4.2 us after it (an
 input frame entering the receive lanes). Status pin 3 (error seen) may rise
-after a datapath flip, because a spoiled frame is counted as an error. A flip
-that spoils more than that usually leaves the output changed for good, so the
-later flips of its run are reported as not judged. The fault-free run must
+after a datapath flip, because a spoiled frame is counted as an error. Each
+flip is judged on the frames from its own window to the next flip's. A flip
+that spoils more than the event in flight is a failure, and the next flips are
+judged as usual unless its differences reach the last event before the next
+flip's window. The output may then have changed for good, so the later flips
+of the run are reported as not judged. A status pin difference is reported
+with the last flip before it. The fault-free run must
 also pass the testbench's own checks against the model.
 
 The control copies must also survive synthesis, so a sample of 240 flip-flops

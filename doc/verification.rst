@@ -48,6 +48,31 @@ the following components.
      - ``tb_page_checker``
      - One per match engine, on paths from ``dut_paths.svh``
 
+Output lane receiver
+~~~~~~~~~~~~~~~~~~~~
+
+Each receiver recovers the bits with its own sampling clock, takes the first
+K28.5 it sees as the character alignment and decodes 23 characters per frame.
+Once aligned it behaves as the far end's 8b/10b receiver would, so that one
+wrong character on the line costs the frame it falls in and no other.
+
+* A K28.5 off the current character boundary never moves the alignment. It
+  can only lie across wrong characters, which the decoder or the CRC flags.
+* A frame boundary without a K28.5 drops the frame that should start there.
+  Two such boundaries in a row drop the alignment, and the next K28.5 is taken
+  as the new one. A new comma position must therefore persist for two frames
+  before the receiver follows it.
+* Every K28.5 sets the running disparity again. A K28.5 in the form that the
+  running disparity forbids is a disparity error of its own frame only when
+  the frame before it was received without an error, because after a spoiled
+  frame the mismatch is that frame's.
+
+A real loss of alignment, such as a transmit side in lane reset or a stopped
+line, is seen at the first boundary without a K28.5, which fails the 240-bit
+rule where it is enforced. The receiver follows a new comma position up to two
+frames later than one that realigns on any comma, which the windows of the
+resets and outages allow.
+
 Paths into the image are kept in ``tb/top/dut_paths.svh``. Each path has a
 placeholder and a flag that says whether it is mapped, so the testbench builds
 before the paths are known and a check that needs an unmapped path fails.
@@ -509,7 +534,12 @@ expected frames without the reset side's stubs for events whose reference
 frame overlaps a lane reset or the 5 us after it, in which it reports the
 lanes as not aligned. The loopback plants a
 bit error, a one-bit slip, a late and a wandering delay, a wrong stamp, three
-SPI slave faults, a missing case and an unparsed line.
+SPI slave faults, a missing case and an unparsed line. It also spoils one frame
+on each of two lanes, one with a K28.5 five bits off the character boundary
+and one whose last unbalanced sub-block is inverted, so that the running
+disparity is wrong up to the next K28.5. Each must cost exactly its own frame,
+and the same run with the receivers planted to realign on any K28.5
+(``+plant_realign``) must fail.
 
 Line coverage
 -------------
@@ -701,6 +731,8 @@ Limits
 * The receiver tolerates a frame phase jump before the first valid frame and
   inside a disturbance window, so the 240-bit rule is not checked across the
   initial alignment.
+* A K28.5 off the character boundary is not flagged by itself. The frame that
+  holds it fails on the code errors or the CRC of the characters around it.
 * The return of a lost lane is taken from the aligned status pin. A lane that
   reported aligned before it delivered frames would be caught only if the
   delay were longer than two frames.

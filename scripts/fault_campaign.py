@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import json
 import math
 import random
@@ -62,6 +63,7 @@ ORIGIN_POSITION = 20                   # input frames sent before the first flip
 # one frame before the flip and the latency plus one frame after it.
 IN_FLIGHT_BEFORE_NS = 520.0
 IN_FLIGHT_AFTER_NS = 4200.0
+FRAME_NS = 500.0
 
 MODES = {
     # registers per copy round, table words, stub rounds, datapath flips per run and runs
@@ -592,14 +594,62 @@ def check_applied(trace, actions, problems):
         problems.append(f"flip {number} reported as not applied")
 
 
+def frame_bx(frame):
+    return int(frame[2][:3], 16)
+
+
+def pair_frames(expected, seen):
+    """Pairs the frames of one lane by event. A frame is known by the BX of its header and its
+    start to within half a frame, and a frame whose header is spoiled by its start alone. Returns
+    (expected, seen) pairs with None for a frame missing on one side."""
+    pairs = []
+    free = set(range(len(seen)))
+    by_bx = defaultdict(list)
+    for index, frame in enumerate(seen):
+        by_bx[frame_bx(frame)].append(index)
+    starts = [frame[0] for frame in seen]
+    unpaired = []
+    for frame in expected:
+        near = [index for index in by_bx[frame_bx(frame)]
+                if index in free and abs(seen[index][0] - frame[0]) < FRAME_NS / 2]
+        if near:
+            index = min(near, key=lambda k: abs(seen[k][0] - frame[0]))
+            free.discard(index)
+            pairs.append((frame, seen[index]))
+        else:
+            unpaired.append(frame)
+    for frame in unpaired:
+        low = bisect.bisect_left(starts, frame[0] - FRAME_NS / 2)
+        high = bisect.bisect_right(starts, frame[0] + FRAME_NS / 2)
+        near = [index for index in range(low, high) if index in free]
+        if near:
+            index = min(near, key=lambda k: abs(seen[k][0] - frame[0]))
+            free.discard(index)
+            pairs.append((frame, seen[index]))
+        else:
+            pairs.append((frame, None))
+    pairs += [(None, seen[index]) for index in sorted(free)]
+    return pairs
+
+
 def frame_differences(golden, faulted):
+    """Frames that are changed, missing or extra, each as (lane, kind, start, BX of its event).
+    An extra frame belongs to the event of the fault-free frame nearest in time."""
     differences = []
     for lane in range(8):
         expected, seen = golden["frames"][lane], faulted["frames"][lane]
-        for k in range(max(len(expected), len(seen))):
-            if k >= len(expected) or k >= len(seen) or expected[k] != seen[k]:
-                reference = expected[k] if k < len(expected) else seen[k]
-                differences.append((lane, k, reference[0], int(reference[2][:3], 16)))
+        expected_starts = [frame[0] for frame in expected]
+        for reference, frame in pair_frames(expected, seen):
+            if reference is None:
+                place = bisect.bisect_left(expected_starts, frame[0])
+                near = [expected[k] for k in (place - 1, place) if 0 <= k < len(expected)]
+                owner = min(near, key=lambda item: abs(item[0] - frame[0])) if near else frame
+                differences.append((lane, "extra", frame[0], frame_bx(owner)))
+            elif frame is None:
+                differences.append((lane, "missing", reference[0], frame_bx(reference)))
+            elif reference != frame:
+                differences.append((lane, "changed", reference[0], frame_bx(reference)))
+    differences.sort(key=lambda item: item[2])
     return differences
 
 
@@ -608,9 +658,11 @@ def compare_protected(golden, faulted, actions, verdict, golden_verdict):
     check_applied(faulted, actions, problems)
     differences = frame_differences(golden, faulted)
     if differences:
-        lane, k, start, bx = differences[0]
-        problems.append(f"{len(differences)} output frames differ, the first on lane {lane} at "
-                        f"{start:.1f} ns (BX {bx})")
+        lane, kind, start, bx = differences[0]
+        kinds = Counter(item[1] for item in differences)
+        problems.append(f"{len(differences)} output frames differ "
+                        f"({', '.join(f'{n} {k}' for k, n in sorted(kinds.items()))}), "
+                        f"the first on lane {lane} at {start:.1f} ns (BX {bx})")
     if golden["status"] != faulted["status"]:
         problems.append("status pins differ")
     if golden["miso"] != faulted["miso"]:
@@ -626,8 +678,9 @@ def compare_protected(golden, faulted, actions, verdict, golden_verdict):
 
 
 def compare_datapath(golden, faulted, actions, registers):
-    """Every flip may spoil the frames of one event in flight. A flip whose differences reach
-    further leaves the output changed for good in most cases, so the flips after it are counted
+    """Every flip may spoil the frames of one event in flight. A flip is judged on the frames
+    from its own window up to the next flip's. A flip whose differences reach the last event
+    before the next flip may have changed the output for good, so the flips after it are counted
     as not judged."""
     problems = []
     check_applied(faulted, actions, problems)
@@ -635,6 +688,11 @@ def compare_datapath(golden, faulted, actions, registers):
     flips = sorted((origin + action[1], number) for number, action in actions.items())
     differences = frame_differences(golden, faulted)
     counts = Counter()
+
+    def name(number):
+        action = actions[number]
+        return f"flip {number} ({registers[action[2]]['path']} bit {action[4]})"
+
     for position, (flip_time, number) in enumerate(flips):
         following = flips[position + 1][0] if position + 1 < len(flips) else float("inf")
         frames = [(start, bx) for _, _, start, bx in differences
@@ -647,15 +705,19 @@ def compare_datapath(golden, faulted, actions, registers):
                 break
         events = sorted({bx for _, bx in frames})
         late = [start for start, _ in frames if start > flip_time + IN_FLIGHT_AFTER_NS]
-        if len(events) > 1 or late:
-            action = actions[number]
-            span = (max(start for start, _ in frames) - flip_time) / 1000.0
-            problems.append(f"flip {number} ({registers[action[2]]['path']} bit {action[4]}) "
-                            f"spoils {len(events)} events up to {span:.1f} us after it; "
-                            f"{len(flips) - position - 1} later flips not judged")
+        if len(events) <= 1 and not late:
+            counts["one event" if events else "no change"] += 1
+            continue
+        counts["beyond the event in flight"] += 1
+        span = (max(start for start, _ in frames) - flip_time) / 1000.0
+        problems.append(f"{name(number)} spoils {len(events)} events up to {span:.1f} us after "
+                        f"it (BX {', '.join(str(bx) for bx in events[:6])})")
+        lasting = [start for start, _ in frames
+                   if start >= following - IN_FLIGHT_BEFORE_NS - FRAME_NS]
+        if lasting:
+            problems[-1] += f"; {len(flips) - position - 1} later flips not judged"
             counts["not judged"] = len(flips) - position - 1
             break
-        counts["one event" if events else "no change"] += 1
 
     def lower(status):
         result = []
@@ -664,8 +726,26 @@ def compare_datapath(golden, faulted, actions, registers):
                 result.append((time_ns, bits[1:]))
         return result
 
-    if lower(golden["status"]) != lower(faulted["status"]):
-        problems.append("status pins 2:0 differ")
+    # Status pins 2:0 are compared at every change of either run, and each difference is
+    # charged to the last flip before it.
+    expected, seen = lower(golden["status"]), lower(faulted["status"])
+    if expected != seen:
+        moments = sorted({time_ns for time_ns, _ in expected + seen})
+        charged = []
+        for moment in moments:
+            levels = []
+            for steps in (expected, seen):
+                place = bisect.bisect_right([time_ns for time_ns, _ in steps], moment) - 1
+                levels.append(steps[place][1] if place >= 0 else None)
+            if levels[0] != levels[1]:
+                after = [number for flip_time, number in flips if flip_time <= moment]
+                owner = after[-1] if after else None
+                if not charged or charged[-1][0] != owner:
+                    charged.append((owner, moment))
+        counts["status pins changed"] = len(charged)
+        problems.append(f"status pins 2:0 differ after {len(charged)} flips: " + "; ".join(
+            f"{moment:.1f} ns after {name(owner) if owner is not None else 'no flip'}"
+            for owner, moment in charged[:8]))
     if golden["miso"] != faulted["miso"]:
         problems.append("MISO differs")
     return problems, dict(counts)
@@ -863,6 +943,25 @@ def self_checks(folder, results, lint):
         check_applied(faulted, actions, problems)
     caught = any("never applied" in problem for problem in problems)
     rows.append(("never_applied", 1, "caught" if caught else "NOT CAUGHT", 0.0, [], {}))
+
+    # A copy of the fault-free trace with one frame dropped, one header spoiled and one frame
+    # added between two others must differ in exactly those three events.
+    problems = ["no fault-free trace"]
+    if golden:
+        frames = defaultdict(list, {lane: list(items) for lane, items in golden["frames"].items()})
+        middle = {lane: len(frames[lane]) // 2 for lane in (3, 5, 6)}
+        dropped = frames[3].pop(middle[3])
+        start, flags, data = frames[5][middle[5] + 7]
+        spoiled = f"{(int(data[:3], 16) + 1) % 4096:03x}" + data[3:]
+        frames[5][middle[5] + 7] = (start, flags, spoiled)
+        before, after = frames[6][middle[6] + 20], frames[6][middle[6] + 21]
+        frames[6].insert(middle[6] + 21, ((2 * before[0] + after[0]) / 3, before[1], before[2]))
+        expected = [(3, "missing", dropped[0], frame_bx(dropped)),
+                    (5, "changed", start, int(data[:3], 16)),
+                    (6, "extra", (2 * before[0] + after[0]) / 3, frame_bx(before))]
+        found = frame_differences(golden, dict(golden, frames=frames))
+        problems = [] if sorted(found) == sorted(expected) else [f"found {found[:4]}"]
+    rows.append(("moved_frames", 3, "caught" if not problems else "NOT CAUGHT", 0.0, problems, {}))
     return rows
 
 

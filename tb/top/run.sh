@@ -105,6 +105,13 @@ selftest() {
     +case=tests/cases/lane_errors +fault=noviolation
   expect_fail $build/loopback_missing.log $build/loopback/Vtb_loopback +case=tests/cases/absent
 
+  # One spoiled frame on each of two lanes, a false K28.5 off the character boundary and a wrong
+  # running disparity, must cost those frames only, and a receiver that realigns on any K28.5
+  # must fail.
+  expect_pass $build/loopback_character.log $build/loopback/Vtb_loopback +fault=character
+  expect_fail $build/loopback_realign.log $build/loopback/Vtb_loopback +fault=character \
+    +plant_realign
+
   mkdir -p $build/cases/unparsed
   sed '5s/ 0 / x /' tests/cases/nominal/frames_in.txt > $build/cases/unparsed/frames_in.txt
   expect_fail $build/loopback_unparsed.log $build/loopback/Vtb_loopback +case=$build/cases/unparsed

@@ -57,14 +57,28 @@ module tb_lane_receiver #(
   end
 
   // ALIGNMENT AND DECODING
+  // The receiver behaves as the far end's 8b/10b receiver would once it is in sync. A K28.5 off
+  // the current character boundary never moves the alignment. A frame boundary without a K28.5
+  // drops the frame that should start there, and only two such boundaries in a row drop the
+  // alignment, after which the next K28.5 is taken. One wrong character therefore costs the
+  // frame it falls in and no other.
+  localparam int LOSS_LIMIT = 2;
+
+  bit         plant_realign = 1'b0;                // realign on any K28.5, as a naive receiver does
+
   logic [9:0] window = '0;
   real        bit_times [10];
   bit         locked = 1'b0;
-  int         bit_count = 0;                       // line bits since the last comma
+  int         bit_count = 0;                       // line bits since the frame boundary
   int         character = 0;
   logic       disparity;
+  int         missed = 0;                          // boundaries in a row without a K28.5
+  bit         dropping = 1'b0;                     // frame without its K28.5, not reported
+  bit         last_clean = 1'b0;                   // frame before the boundary had no error
   real        last_comma_time = -1.0;
   int         bits_since_comma = 0;
+
+  initial plant_realign = $test$plusargs("plant_realign");
 
   task automatic take_bit(logic value, real time_ns);
     decoded_t decoded;
@@ -77,65 +91,81 @@ module tb_lane_receiver #(
     if (!locked) begin
       if (is_comma(window)) begin
         locked = 1'b1;
-        start_comma();
+        missed = 0;
+        last_clean = 1'b0;
+        start_frame();
       end
       return;
     end
 
     bit_count++;
     if (bit_count % 10 != 0) begin
-      if (is_comma(window)) begin
+      if (plant_realign && is_comma(window)) begin
         realignments++;
-        start_comma();
+        last_clean = 1'b0;
+        start_frame();
       end
       return;
     end
 
+    // Frame boundary
     if (bit_count == FRAME_BITS) begin
-      if (is_comma(window)) start_comma();
-      else begin
+      if (is_comma(window)) begin
+        missed = 0;
+        start_frame();
+      end else begin
         if (check_spacing) begin
           fail($sformatf("lane %0d: no K28.5 240 bits after the previous one", LANE));
           spacing_errors++;
         end
-        realignments++;
-        locked = 1'b0;
+        missed++;
+        last_clean = 1'b0;
+        if (missed >= LOSS_LIMIT) begin
+          realignments++;
+          locked = 1'b0;
+        end else begin
+          start_frame();
+          dropping = 1'b1;
+        end
       end
       return;
     end
 
     decoded = decode(window, disparity);
     disparity = decoded.disparity;
-    if (is_comma(window)) begin
-      realignments++;
-      start_comma();
-      return;
-    end
     character = bit_count / 10;
     data[(FRAME_BYTES - character) * 8 +: 8] = decoded.value;
     code_error |= decoded.code_error;
     disparity_error |= decoded.disparity_error;
     control_error |= decoded.control;
     if (character == PAYLOAD_CHAR) payload_time = bit_times[9];
-    if (character == FRAME_BYTES) finish_frame();
+    if (character == FRAME_BYTES && !dropping) finish_frame();
   endtask
 
-  // The comma has just been completed in the window.
-  task automatic start_comma();
+  // The frame boundary has just been completed in the window, with or without a K28.5. A K28.5
+  // sets the running disparity again. Its form counts as a disparity error of the new frame only
+  // after a clean frame, because after a frame with an error the mismatch is that error's.
+  task automatic start_frame();
     logic wrong_form;
     decoded_t decoded;
-    spacing = (last_comma_time < 0.0) ? 0 : bits_since_comma;
-    if (check_spacing && spacing != 0 && spacing != FRAME_BITS) begin
-      fail($sformatf("lane %0d: K28.5 %0d bits after the previous one", LANE, spacing));
-      spacing_errors++;
+    if (is_comma(window)) begin
+      spacing = (last_comma_time < 0.0) ? 0 : bits_since_comma;
+      if (check_spacing && spacing != 0 && spacing != FRAME_BITS) begin
+        fail($sformatf("lane %0d: K28.5 %0d bits after the previous one", LANE, spacing));
+        spacing_errors++;
+      end
+      wrong_form = last_clean && (spacing == FRAME_BITS) && ((window == K28_5_PLUS) != disparity);
+      decoded = decode(window, window == K28_5_PLUS);
+      last_comma_time = bit_times[9];
+      bits_since_comma = 0;
+    end else begin
+      wrong_form = 1'b0;
+      decoded = decode(window, disparity);
     end
-    wrong_form = (spacing == FRAME_BITS) && ((window == K28_5_PLUS) != disparity);
-    decoded = decode(window, window == K28_5_PLUS);
     disparity = decoded.disparity;
-    last_comma_time = bit_times[9];
     start_time = bit_times[9];
-    bits_since_comma = 0;
     bit_count = 0;
+    dropping = 1'b0;
     code_error = 1'b0;
     disparity_error = wrong_form;
     control_error = 1'b0;
@@ -144,6 +174,7 @@ module tb_lane_receiver #(
 
   task automatic finish_frame();
     crc_ok = (frame_crc(data) == frame_byte(data, 5));
+    last_clean = crc_ok && !code_error && !disparity_error && !control_error;
     frames++;
     frame_toggle = !frame_toggle;
   endtask

@@ -40,6 +40,8 @@ module tb_loopback;
   // RECEIVERS
   int matched [8];
   int first_seen [8];
+  int spoiled_seen [8];
+  int spoiled_sent [8];
 
   for (genvar lane = 0; lane < 8; lane++) begin : rx
     tb_lane_receiver #(.LANE(lane), .PPM(37.0 - 11.0 * lane)) receiver (.line(looped[lane]));
@@ -70,6 +72,15 @@ module tb_loopback;
                                   sent[index].event_index));
     end
 
+    // A spoiled line frame must arrive, flagged, and cost no other frame.
+    if (spoiled(LOOPED[lane], sent[index].event_index, sent[index].pass)) begin
+      spoiled_seen[lane]++;
+      if (code_error || disparity_error || !crc_ok) pass();
+      else fail($sformatf("loop lane %0d BX %0d: spoiled frame received without an error", lane,
+                          sent[index].bx));
+      return;
+    end
+
     if (code_error != flagged)
       fail($sformatf("loop lane %0d BX %0d: code error %0d, flag %0d", lane, sent[index].bx,
                      code_error, flagged));
@@ -87,6 +98,14 @@ module tb_loopback;
 
     monitor.check(lane, sent[index].bx, sent[index].stub_time, payload_time,
                   $rtoi((payload_time - sent[index].stub_time) / LANE_TICK_NS + 0.5) + stamp_offset);
+  endfunction
+
+  function automatic bit spoiled(int input_lane, int event_index, int pass_index);
+    foreach (source.spoils[i])
+      if (source.spoils[i].lane == input_lane && source.spoils[i].event_index == event_index &&
+          event_index >= 0 && pass_index == 0)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // SPI
@@ -168,10 +187,17 @@ module tb_loopback;
     if (fault == "spi_status") slave.fault = 2;
     if (fault == "spi_data") slave.fault = 3;
     if (fault == "noviolation") source.inject_violations = 1'b0;
+    if (fault == "character") begin
+      source.spoils.push_back('{lane: 5, event_index: 3, kind: "disparity"});
+      source.spoils.push_back('{lane: 11, event_index: 5, kind: "comma"});
+    end
     for (int lane = 0; lane < 8; lane++) begin
       lane_delay[lane] = delay_ns + 0.7 * lane;
       drop_transition[lane] = 0;
       matched[lane] = 0;
+      spoiled_seen[lane] = 0;
+      spoiled_sent[lane] = 0;
+      foreach (source.spoils[i]) if (source.spoils[i].lane == LOOPED[lane]) spoiled_sent[lane]++;
     end
     for (int lane = 0; lane < LANES_IN; lane++) source.phase_ns[lane] = 0.35 * lane;
     bx_source.ppm = 40.0;
@@ -196,10 +222,14 @@ module tb_loopback;
     wait ($realtime > stop_ns);
 
     expected_frames = events;
-    for (int lane = 0; lane < 8; lane++)
-      if (matched[lane] != expected_frames)
+    for (int lane = 0; lane < 8; lane++) begin
+      if (matched[lane] != expected_frames - spoiled_sent[lane])
         fail($sformatf("loop lane %0d: %0d of %0d events matched", lane, matched[lane],
-                       expected_frames));
+                       expected_frames - spoiled_sent[lane]));
+      if (spoiled_seen[lane] != spoiled_sent[lane])
+        fail($sformatf("loop lane %0d: %0d of %0d spoiled frames received", lane,
+                       spoiled_seen[lane], spoiled_sent[lane]));
+    end
     monitor.summary();
     finish_run();
   end

@@ -16,6 +16,15 @@ module tb_stub_source (
   int  passes = 1;                                 // passes sent back to back after each start
   bit  stopped [LANES_IN];                         // line held low, no transitions
 
+  // Line faults placed in one frame of the first pass, for the receiver checks of the loopback
+  typedef struct {
+    int    lane;
+    int    event_index;
+    string kind;                                   // comma or disparity
+  } spoil_t;
+
+  spoil_t spoils [$];
+
   // FRAME SEQUENCE
   int  position = -1;                              // negative while counting down to event 0
   int  pass_number = -1;
@@ -60,6 +69,29 @@ module tb_stub_source (
     return (pass_length > 0 && pass_length < events) ? pass_length : events;
   endfunction
 
+  // A comma puts K28.5 five bits off the boundary of characters 10 and 11. A disparity fault
+  // inverts the last payload sub-block that is not balanced, so the receiver's running disparity
+  // stays the opposite of the line's up to the next K28.5.
+  function automatic line_frame_t spoil_line(line_frame_t line, string kind);
+    int low;
+    if (kind == "comma") begin
+      line[FRAME_BITS-1-100 -: 20] = {5'b10101, K28_5_MINUS, 5'b10101};
+      return line;
+    end
+    for (int number = FRAME_BYTES; number >= PAYLOAD_CHAR; number--) begin
+      low = FRAME_BITS - 10 - 10 * number;
+      if (ones({6'b0, line[low +: 4]}, 4) != 2) begin
+        line[low +: 4] = ~line[low +: 4];
+        break;
+      end
+      if (ones({4'b0, line[low + 4 +: 6]}, 6) != 3) begin
+        line[low + 4 +: 6] = ~line[low + 4 +: 6];
+        break;
+      end
+    end
+    return line;
+  endfunction
+
   function automatic void next_frame();
     int bx, event_index;
     frame_t frame;
@@ -101,6 +133,10 @@ module tb_stub_source (
                                     in_flag[event_index * LANES_IN + lane], disparity[lane]);
       line_bits[lane] = encoded.line;
       disparity[lane] = encoded.disparity;
+      foreach (spoils[i])
+        if (spoils[i].lane == lane && spoils[i].event_index == event_index && event_index >= 0 &&
+            pass_number == 0)
+          line_bits[lane] = spoil_line(line_bits[lane], spoils[i].kind);
       if (!encoded.placed) fail($sformatf("lane %0d event %0d: no place for the code violation", lane,
                                   event_index));
     end

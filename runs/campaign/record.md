@@ -134,3 +134,96 @@ boundary does not hold for these flip-flops.
   transaction.
 - Spy buffers are not built. If they are placed in kept copies they join the protected class,
   otherwise the datapath class.
+
+## Datapath rule with frames paired by event (finding F1)
+
+The release run of 5af4b1f failed `datapath_0` and `datapath_1` on one flip each of a left
+transmit encoder (`lane[0].encoder.six_minus_q` bit 0, `lane[3].encoder.even_code` bit 8). Both
+flips landed about 23 ns before a frame start and spoiled the K28.5 of output lane 0 or 3. The
+testbench receiver lost that one frame and locked again on the next K28.5, but the comparison
+paired the frames of a lane by their order, so every later frame of the lane differed up to the
+end of the flip's window. That was counted as nine spoiled events, and the 164 later flips of the
+two runs were not judged.
+
+We changed the comparison and the testbench receiver, and no RTL.
+
+- The campaign pairs the frames of a lane by event, by the BX in the header and the start to
+  within half a frame, or by the start alone where the header is spoiled. A missing or extra
+  frame counts against its own event. A flip that breaks the rule is listed and the next flips
+  are still judged, unless its differences reach the last event before the next flip. A new
+  self-check (`moved_frames`) drops one frame, changes one BX and adds one frame in a copy of the
+  fault-free trace and requires exactly those three events. With the order pairing put back it
+  finds every later frame of lane 3 changed and fails.
+- The output-lane receiver keeps its alignment through a K28.5 off the character boundary and
+  through one frame boundary without a K28.5, and only a comma position that persists for two
+  frames moves it (`doc/verification.rst`, output lane receiver). Every K28.5 sets the running
+  disparity again, and a wrong form is charged to its frame only after a clean frame. For the two
+  flips above this changes nothing, because the K28.5 itself was wrong and either receiver drops
+  that frame. The loopback now spoils one frame with a false comma and one with a disparity error
+  carried into the next K28.5. Each costs exactly its own frame with the new receiver. The old
+  receiver realigned on the false comma and lost that frame, and flagged the frame after the
+  disparity error (5 failed checks). The run with `+plant_realign` fails as it must.
+- Status pin differences are charged to the last flip before them, and all of them are listed.
+
+The full form ran once on the elaborated netlist of 5af4b1f (RTL unchanged since), on a case of
+1,464 events, in 630 s (build 178 s, nine simulations of 135 to 164 s three at a time). The middle
+column is the new comparison run on the traces of the release run (`--compare-only`), which were
+made with the old receiver.
+
+| Run | Release run, frames paired by order | Release traces, paired by event | This run |
+|---|---|---|---|
+| protected, 7,857 flips | pass, 4,096 table words restored | pass | pass, 4,096 restored, 13,317 corrected |
+| datapath_0, 142 | flip 1 spoils 9 events, 140 not judged | pass, 138 no change, 4 one event | pass, 138 no change, 4 one event |
+| datapath_1, 142 | flip 117 spoils 9 events, 24 not judged | pass, 131 and 11 | pass, 131 and 11 |
+| datapath_2, 142 | pass, 138 and 4 | pass, 138 and 4 | pass, 138 and 4 |
+| datapath_3, 139 | pass, 133 and 6 | pass, 133 and 6 | pass, 133 and 6 |
+| datapath_top, 24 | status pins 2:0 differ | 24 no frame change, status pin 2 dips after 7 flips | the same |
+| plant_voter | caught | caught, 10,424 frames differ | caught, 10,424 frames differ |
+| plant_secded | caught | caught, 415 frames differ | caught, 415 frames differ |
+| bad_name, empty_list, never_applied | caught | caught | caught |
+| moved_frames | | caught | caught |
+
+All 589 datapath flips are now judged: 564 change no output frame, 25 spoil one event and none
+spoils more. The aim of 500 judged datapath flips is met for the output frames.
+
+```
+datapath_0        142 pass          150s  no change 138, one event 4
+datapath_1        142 pass          145s  no change 131, one event 11
+datapath_top       24 FAIL          141s  status pins 2:0 differ after 7 flips: 186047.8 ns after
+    flip 1 (lane_status_crossing.stage[0] bit 15); 201085.2 ns after flip 4 (aligned_right bit 7);
+    221072.8 ns after flip 8 (lane_status_crossing.stage[1] bit 12); ...
+```
+
+The `datapath_top` line comes from a second comparison of the same traces (`--compare-only`),
+made after the status check was changed to list every flip. The run itself printed the first
+difference only.
+
+`datapath_top` still fails, on status pin 2 alone. Seven of its 24 flips drop the all-aligned
+level for one processing tick: one of the 12 registered aligned flags of the right lanes
+(`aligned_right` bit 7), one bit of the first stage and five bits of the second stage of the
+synchronizer that takes all 24 flags into the processing domain (`lane_status_crossing`). The
+dip quoted in the release record (186,047.75 ns) follows flip 1, the synchronizer bit. Two
+more flips of `aligned_right` (bits 10 and 11) changed nothing. We take this to be because no
+processing edge sampled them before the next lane tick rewrote them, which was not checked. A
+flip of the mismatch toggle bit in the same synchronizer sets status pin 3, which the rule
+allows. In one more run of the same binary, 26 flips of the bit of flip 8, stepped 0.5 ns in
+phase across the processing period, each dropped the pin. A fix of `aligned_right` alone leaves
+the synchronizer flips. Filtering the aligned level over two processing ticks before the pin, or
+triplicating the flags with their synchronizer, would cover all seven.
+
+With the new receiver, `tb/top/run.sh ci` passed in 11 min with the counts of the release
+(nominal 475, resets 8,871, lane loss 2,279 and 7,964, tables 6,189, spy 10,402, every planted
+fault caught), and so did `run.sh selftest` (behavioural image 517, 517, 733 and 10,042, every
+planted fault caught) and the release-form runs of each reset alone and of the five outage
+lengths. The short form (`make campaign-ci`) passed in 267 s, build 186 s, with
+`moved_frames` caught. The new comparison itself takes under a second. The netlist form, on the
+synthesized netlist of 5af4b1f, passed in 698 s with 240 of 240 flips applied and the outputs
+unchanged.
+
+Not run or not checked in this round:
+
+- The `+plant_realign` receiver was run in the loopback only, not in a campaign.
+- The 1,258 datapath bits in arrays with two unpacked dimensions are still never drawn.
+- `make test` was not run as a whole. Of its groups only `sim` and `campaign-ci` use the changed
+  files, and both were run. `make coverage`, `make smoke` and the rest of `tb/top/run.sh release`
+  were not run with the new receiver.
