@@ -99,22 +99,30 @@ module tb_fault_injector;
   task automatic apply(action_t item);
     bit done = 1'b0;
     case (item.kind)
+      // A flip written in the time step of its register's clock edge is overwritten by the
+      // edge's update. Such a flip is written again 1 ps later, after the first one has been
+      // overwritten, so one bit is wrong at a time.
       "R": begin
-        logic [255:0] flipped = read_register(item.target) ^ (256'd1 << item.position);
-        register_target = item.target;
-        register_position = item.position;
-        register_strobe = !register_strobe;
-        #(0.001);
-        done = (read_register(item.target) === flipped);
+        for (int attempt = 0; attempt < 3 && !done; attempt++) begin
+          logic [255:0] flipped = read_register(item.target) ^ (256'd1 << item.position);
+          register_target = item.target;
+          register_position = item.position;
+          register_strobe = !register_strobe;
+          #(0.001);
+          done = (read_register(item.target) === flipped);
+        end
       end
       "T": begin
-        logic [17:0] original = read_table(item.target, item.address);
-        table_target = item.target;
-        table_address = item.address;
-        table_value = original ^ (18'd1 << item.position);
-        table_strobe = !table_strobe;
-        #(0.001);
-        done = (read_table(item.target, item.address) === table_value);
+        logic [17:0] original;
+        for (int attempt = 0; attempt < 3 && !done; attempt++) begin
+          original = read_table(item.target, item.address);
+          table_target = item.target;
+          table_address = item.address;
+          table_value = original ^ (18'd1 << item.position);
+          table_strobe = !table_strobe;
+          #(0.001);
+          done = (read_table(item.target, item.address) === table_value);
+        end
         table_flips.push_back('{item.id, item.target, item.address, original});
       end
       "S": begin

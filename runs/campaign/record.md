@@ -227,3 +227,32 @@ Not run or not checked in this round:
 - `make test` was not run as a whole. Of its groups only `sim` and `campaign-ci` use the changed
   files, and both were run. `make coverage`, `make smoke` and the rest of `tb/top/run.sh release`
   were not run with the new receiver.
+
+## Aligned flags filtered, and a flip in its register's clock edge (3e96d2c)
+
+Commit 3e96d2c counts an aligned flag only once two successive processing samples agree and
+holds the counted flags in a triplicated register (finding F3). The full form then ran on the
+elaborated netlist of 3e96d2c with the comparison above. `datapath_top` passed with no change
+on all 24 flips, and every datapath run passed, but the protected run failed:
+
+```
+protected        7935 FAIL          125s  flip 2277 never applied; flip 2277 reported as not applied
+```
+
+Flip 2277 targets `rx[3].lane_receiver.core.align.lock_state.copy_b` bit 1. The new copies
+added 78 protected flips, so the drawn flip times moved, and this one fell in the time step of
+a left lane clock edge. The injector's blocking write came before the edge's non-blocking
+update, which overwrote it, and the read-back 1 ps later found the flip missing. The injector
+now writes a register or table flip again 1 ps later when the read-back misses it, up to three
+times. The first write has been overwritten by then, so one bit is wrong at a time. A flip that
+no attempt applies is still reported, and the `never_applied` self-check is still caught.
+
+| Run on 3e96d2c | Flips | Result | Time |
+|---|---|---|---|
+| protected | 7,935 | pass, flip 2277 applied at the second write, 4,096 table words restored, 13,482 corrected | 131 s |
+| datapath_0 to datapath_3 | 565 | pass, 549 no change, 16 spoiling one event | 128 to 150 s |
+| datapath_top | 24 | pass, no change on any flip | 163 s |
+| plant_voter, plant_secded | | caught, 10,424 and 411 frames differ | |
+| bad_name, empty_list, never_applied, moved_frames | | caught | |
+
+The whole form took 663 s, build 203 s. The netlist form was not run on 3e96d2c.
