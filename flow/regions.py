@@ -33,6 +33,17 @@ RIGHT_LANE_REGIONS = {
 # clock behind the synchronizer.
 SEQUENCE_CROSSING = re.compile(r"^tx_(?:left|right)\.core\.seq_crossing\.sync_([abc])\.")
 
+# A strobe crossing between the two lane clocks spans the device. Its copies take three
+# narrow columns in the middle, so that the source and destination paths each cross half
+# the device on their own lane clock and the synchronizer input stays short. In the control
+# regions at the top edge these paths took 9 to 11 ns of lane-clock routing.
+CROSSING_REGIONS = {
+    "copy_a": (58, 20, 59, 93),
+    "copy_b": (61, 20, 62, 93),
+    "copy_c": (64, 20, 65, 93),
+}
+STROBE_CROSSING = re.compile(r"^(?:mark|mark_left|mark_right|reference_left|reference_right)_crossing\.")
+
 # A receive lane is recognised by an indexed instance on its path (rx[7], rx_lane[7], ...).
 # Lanes 0 to 11 sit on the left bank and 12 to 23 on the right. The lane timer
 # and the transmit side of each bank run on the same lane clock and share the
@@ -59,6 +70,8 @@ def region_of(name):
         return None
     if SEQUENCE_CROSSING.match(name):
         return f"control_{copy}", CONTROL_REGIONS[copy]
+    if STROBE_CROSSING.match(name):
+        return f"crossing_{copy}", CROSSING_REGIONS[copy]
     if name.startswith(LEFT_SIDE):
         return f"left_lanes_{copy}", LEFT_LANE_REGIONS[copy]
     if name.startswith(RIGHT_SIDE):
@@ -74,7 +87,7 @@ def region_of(name):
 def all_regions():
     regions = {}
     for prefix, table in (("control", CONTROL_REGIONS), ("left_lanes", LEFT_LANE_REGIONS),
-                          ("right_lanes", RIGHT_LANE_REGIONS)):
+                          ("right_lanes", RIGHT_LANE_REGIONS), ("crossing", CROSSING_REGIONS)):
         for copy, box in table.items():
             regions[f"{prefix}_{copy}"] = box
     return regions
