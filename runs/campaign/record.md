@@ -255,4 +255,7 @@ no attempt applies is still reported, and the `never_applied` self-check is stil
 | plant_voter, plant_secded | | caught, 10,424 and 411 frames differ | |
 | bad_name, empty_list, never_applied, moved_frames | | caught | |
 
-The whole form took 663 s, build 203 s. The netlist form was not run on 3e96d2c.
+The whole form took 663 s, build 203 s. The release run of f2bbfff, made before the
+injector change, failed the same flip 2277 and, in the netlist form, flip 12 (239 of 240
+applied). The netlist form on the synthesized netlist of 3e96d2c with the changed injector
+applied 240 of 240 flips with unchanged outputs (731 s).

@@ -807,3 +807,74 @@ picture was drawn (the picture needs the routed netlist). Two runs of the
 same netlist with the block floorplan alone (`REGIONS=blocks`, seeds 1 and 4)
 were started 30 minutes later to get a routed figure without the regions:
 they too were still routing at the stop, with 64,375 arcs left on seed 1 after 54 minutes and 75,493 arcs left on seed 4 after 54 minutes.
+
+## Copy regions on the release netlist (3e96d2c to 5fc7230)
+
+The runs in this section use the netlist of 3e96d2c, which adds the filtered
+aligned flags to the netlist of 5af4b1f (58,784 LUT4 sites after synthesis,
+65,192 of 83,640 logic cells after packing with 2,277 copy buffers), the
+static placer, router1, `REGIONS=constrained` and no allow-fail option. The
+netlists of `make synth` in the work tree and in the fresh clone of the
+release run are the same file (same MD5), and router1 repeats its iteration
+counts exactly, so a seed of the release run and the same seed run by hand
+are one result.
+
+### Reference runs on the netlist of 5af4b1f
+
+Three runs of the 5af4b1f netlist ran to the end on a lightly loaded
+machine, to see whether the release seeds that were stopped would have
+finished at all.
+
+| Run | router1 | processing | left lane | right lane | worst lane path |
+|---|---|---|---|---|---|
+| block floorplan only (`REGIONS=blocks`), seed 1 | 103 min | 81.26 MHz | 112.88 MHz | 105.42 MHz | right transmit frame state, copy a into copy b (9.49 ns, 7.65 routing) |
+| regions of 946478d with its mover, seed 1 | 155 min | 81.56 MHz | 97.06 MHz | 90.99 MHz | lane 15 lock state copy b into copy a (10.99 ns); left lane timer into `mark_crossing` (10.30 ns) |
+
+So the release netlist misses the lane clocks even without the regions, on the
+receive framer (position into the nibble enables) and on a transmit voter
+path. The 946478d mover moved cells up to 65 tiles, and lane voters then
+read their peers across 16 columns.
+
+### Attempt 4: narrow lane columns, sequence crossing beside its voter, mover near the nets
+
+Three changes went into 3e96d2c and 0b8cf67, each from a routed path:
+
+- The lane regions are columns of two tiles, one apart (X 2-3, 5-6, 8-9 and
+  117-118, 120-121, 123-124), so a lane voter reads its peers at most seven
+  tiles away instead of 16.
+- The three synchronizer chains of each transmit side's page-sequence
+  crossing go to the control regions beside the voter of the page counter
+  that feeds them. On 72b9949 they sat near the right edge and their input
+  took 4.25 to 4.59 ns against the 4.17 ns rule.
+- The mover searches outward from the median tile of a copy cell's nets and
+  takes, tile by tile, a free site or one whose plain logic can move aside.
+  With the narrow columns the first version sent 167 cells more than 10 tiles
+  (83 at most), because the lane rows of the columns were full. The new one
+  moves the same 1,308 cells 3.0 tiles on average and 26 at most.
+
+```
+Info: region_mover: moved 1308 cells into their regions, mean 3.0 tiles, longest 26 tiles, 833 flip-flops moved from DI to M
+Info: region_mover: 22 single cells moved more than 10 tiles
+```
+
+Seed 3, routed in 113 min of router1 beside the release simulations:
+
+```
+Info: Max frequency for clock                       'proc_clk': 80.51 MHz (PASS at 80.00 MHz)
+ERROR: Max frequency for clock              '$glbnet$sclk_left': 83.90 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock             '$glbnet$sclk_right': 81.08 MHz (FAIL at 120.00 MHz)
+placement: every copy cell is inside its region
+```
+
+This is the first routed image with every copy cell inside its region. No
+hold violation is reported, and every synchronizer input is within its limit
+(at most 3.58 ns, the left reference lane crossing; the page-sequence
+crossings 1.84 to 3.28 ns). The lane clocks fail on the strobe crossings at
+the top level: the left worst path runs from `reference_left_crossing`'s
+level copy c to the left transmit frame state (11.92 ns, 10.26 routing), the
+right one from the right transmit frame state to `mark_left_crossing`'s
+source copy c (12.33 ns, 11.04 routing). Both copies sit in the control
+bands at the top edge, about 80 rows and 60 columns from their lane logic.
+The worst processing path is the reference choice into the sequencer
+(12.42 ns). The picture is `runs/pnr/placement_regions_seed3_0b8cf67.png`
+(copies a, b and c in red, green and blue).

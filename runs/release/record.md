@@ -1,4 +1,47 @@
-# Release run of 5af4b1f
+# Release runs
+
+## Release run of f2bbfff
+
+`make release` ran once from a fresh clone of commit f2bbfff in an empty
+environment (`env -i PATH=$PATH HOME=<empty folder>`), after the Python
+packages of `model/requirements.txt` were installed, started at 23:12 on
+2026-12-21. It synthesized in 5.4 min, started the four place-and-route
+seeds, ran `make test`, and then the long simulations with the lane eye
+check, coverage, and the smoke test with the fault campaign side by side.
+Everything but place and route had finished after 64 min.
+
+| Step | Result | Time |
+|---|---|---|
+| synthesis | 58,784 LUT4 sites, 47,622 flip-flops, 200 DP16KD, 88 MULT18X18D | 5.4 min |
+| `make test` | 16 passed, 0 failed | about 21 min with the seeds running |
+| `tb/top/run.sh release` | 97 runs, each as expected: two whole orbits (363 events, 2,904 frames, 6,523 passed, latency 3,553.03 to 3,553.31 ns), every case, drift, outages, every reset alone, lane loss, full table load (17,885 passed), full spy readback, offsets, the four-state run, every planted fault caught | 2,773 s |
+| `make lane-eye` | 24 lanes at five delays, least setup slack 661 ps and hold slack 718 ps; the off-centre planted run caught | 365 s |
+| `make coverage` | 95.9% of 2,502 lines in 56 files, the four packages outside; both planted inputs caught | 695 s |
+| `make smoke` | `rank_limits` on the netlist, 155 passed, 0 failed | 702 s |
+| `make campaign`, full form | fails on one flip: protected 7,935 flips with flip 2277 never applied; datapath_0 to datapath_3 pass (565 flips, 549 without change, 16 spoiling one event), datapath_top passes (24 flips, no change); both planted faults and the four self-checks caught | 648 s |
+| `make campaign`, netlist form | fails on one flip: 239 of 240 flips applied (flip 12 never applied), outputs unchanged | 723 s |
+PNR_ROWS
+
+```
+check_tmr: PASS 119 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 117), 3315 flip-flops in copies, 17 synchronizer groups, 165 tree nodes, 0 errors
+coverage: 95.9% of 2502 lines in 56 files of rtl/ (2084 in processes, 328 assignments, 90 signals of wiring files)
+protected        7935 FAIL          138s  flip 2277 never applied; flip 2277 reported as not applied corrected 13482, tables_repaired 4096, tables_flipped 4096
+datapath_top       24 pass          142s  no change 24
+netlist runs: golden 271 s, faulted 272 s, 239 of 240 flips applied
+fault_campaign: FAIL netlist flip 12 never applied
+```
+
+### Campaign failures
+
+Both failures are flips written in the time step of their register's clock
+edge, which the edge's update overwrote before the injector read the flip
+back (`runs/campaign/record.md`). The injector writes such a flip again 1 ps
+later since 22aba42. With it, the full form passed on the same RTL (7,935
+protected flips, flip 2277 applied at the second write) and the netlist form
+passed on the same netlist (240 of 240 flips applied, outputs unchanged,
+731 s). Those two runs were made by hand on 22aba42, not by `make release`.
+
+## Release run of 5af4b1f (stopped)
 
 `make release` ran once from a fresh clone of commit 5af4b1f in an empty
 environment (`env -i PATH=$PATH HOME=<empty folder>`), after the Python
@@ -7,7 +50,7 @@ machine. It synthesizes once, starts the four place-and-route seeds, runs
 `make test`, and then runs the long simulations with the lane eye check, the
 coverage build, and the smoke test with the fault campaign side by side.
 
-## Results
+### Results
 
 | Step | Result | Time |
 |---|---|---|
@@ -34,7 +77,7 @@ datapath_top       24 FAIL          190s  status pins 2:0 differ
 netlist runs: golden 303 s, faulted 288 s, 240 of 240 flips applied
 ```
 
-## Campaign failures
+### Campaign failures
 
 The two encoder flips are the pattern of finding F1: one wrong character on
 the line, which the top-level receiver turns into a realignment and the
@@ -53,7 +96,7 @@ A datapath flip must leave status pins 2 to 0 unchanged, so this is a miss.
 Two equal samples before the pin changes, or a triplicated flag, would mask
 it; neither is built.
 
-## Left for the next run
+### Left for the next run
 
 - The place and route of the release netlist with the copy regions has not
   finished on any seed. The first thing to try is a bound on the mover's
