@@ -19,12 +19,13 @@ three synchronizer chains of each transmit side's page-sequence crossing
 letter and go to the control regions, beside the voter of the frame builder's
 page counter that feeds them, so that the crossing path stays short and the
 way to the edge is timed on the lane clock behind the synchronizer.
-``flow/regions.py`` assigns each one to one of nine rectangles. A copy inside a
+``flow/regions.py`` assigns each one to one of twelve rectangles. A copy inside a
 receive lane, recognised by an indexed instance such as ``rx[7]`` on its path,
 goes to the lane regions of its side, and so do the copies of the lane timer
 and transmit side of that side (``timer_left``, ``tx_left`` and their right
-counterparts), which run on the same lane clock. Every other copy goes to the
-control regions.
+counterparts), which run on the same lane clock. The copies of the strobe
+crossings between the two lane clocks go to the crossing regions (below), and
+every other copy goes to the control regions.
 
 .. list-table:: Regions, inclusive tile coordinates
    :header-rows: 1
@@ -79,6 +80,21 @@ control regions.
      - 2 to 93
      - 170
      - 461
+   * - ``crossing_copy_a``
+     - 58 to 59
+     - 20 to 93
+     - 136
+     - 30
+   * - ``crossing_copy_b``
+     - 61 to 62
+     - 20 to 93
+     - 136
+     - 30
+   * - ``crossing_copy_c``
+     - 64 to 65
+     - 20 to 93
+     - 136
+     - 30
 
 The regions follow the placement that the block floorplan gives without them.
 There the control copies spread along the top edge (X 18 to 124, nine tenths
@@ -176,11 +192,14 @@ routed image of them exists yet. The figures and the paths are in
 ``runs/pnr/record.md``.
 
 The strobe crossings at the top level (``mark_crossing`` and the reference
-and mark crossings of each side) hold kept copies, and by the rule above they
-go to the control regions. Each of them passes a strobe from one side's lane
-clock to the other's, so its source and destination lie at opposite edges,
-and the top centre halves the longest hop that either lane regions would
-leave.
+and mark crossings of each side) pass a strobe from one side's lane clock to
+the other's, so their source and destination logic lie at opposite edges.
+Their copies take three columns of two tiles in the middle of the device
+(``crossing_copy_a`` to ``crossing_copy_c``), so that the path on each lane
+clock crosses half the device and the synchronizer chains, which the placer
+puts beside the copies, see a short input. In the control bands at the top
+edge the same copies left 10.3 to 11.0 ns of lane-clock routing on the worst
+paths of a routed run (``runs/pnr/record.md``).
 
 Lanes and engines
 -----------------
