@@ -504,8 +504,12 @@ against ``interface.rst`` (output when an input lane is lost).
      - The annealing after legalisation swaps about 900 constrained copy LUTs
        a tile or two outside their regions.
      - ``flow/region_mover.py`` moves them back before routing. At full size
-       it moved cells up to 81 tiles and router1 slowed down.
-     - Placement check of ``make pnr``; ``runs/pnr/record.md``.
+       it moved cells up to 81 tiles and router1 slowed down. It now searches
+       outward from the median tile of a cell's nets and lets plain logic
+       make room, which moved 1,308 cells 3.0 tiles on average and 26 at most
+       on seed 1 of 3e96d2c.
+     - Placement check of ``make pnr``, which passed on routed seed 3 of
+       0b8cf67; ``runs/pnr/record.md``.
    * - G3
      - medium
      - The copies of the lane timers and transmit sides, on the lane clocks,
@@ -524,3 +528,19 @@ against ``interface.rst`` (output when an input lane is lost).
      - ``make check-dividers``, the clocking testbench phase check with its
        planted fault, ``runs/pnr/clock_per_side.md``. The skew stays
        unanalysed (README known issue 9).
+   * - G5
+     - high
+     - The copies of the top-level strobe crossings between the two lane
+       clocks were assigned to the control bands at the top edge. On routed
+       seed 3 of 0b8cf67 both lane clocks failed on them (83.90 and 81.08 MHz,
+       10.3 to 11.0 ns of routing into and out of the copies).
+     - They go to three columns in the middle of the device (5fc7230).
+     - Routed lane-clock timing of ``make pnr-seeds`` on 5fc7230
+       (``runs/pnr/record.md``).
+   * - G6
+     - medium
+     - With the regions, the right transmit side's page-sequence synchronizer
+       input took 4.25 to 4.59 ns against its 4.17 ns limit on 72b9949.
+     - The three synchronizer chains go to the control regions beside the
+       page counter's voter that feeds them (3e96d2c).
+     - ``flow/report.py`` on routed seed 3 of 0b8cf67: 1.84 to 3.28 ns.
