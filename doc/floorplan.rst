@@ -180,15 +180,11 @@ M input, and no cell is moved into a tile with a distributed RAM, whose write
 port uses the inputs of slice C. The script fails if a copy cell is left
 outside its region.
 
-On the netlist of 72b9949 the ``constrained`` placement without the mover
-meets the processing clock on seeds 1 to 4 and the lane clock on seed 3 only.
-The right transmit side's sequencer synchronizer input is above its 4.17 ns
-limit on every seed (4.25 to 4.59 ns), where it was within it without the
-regions. On the netlists of 6aa64b2 and 5af4b1f the mover moved 964 to 1,107
-cells per seed, a few of them 65 to 81 tiles, and router1 had not finished
-after 70 minutes on any of those runs, so the regions as placed in the release
-are the rectangles above with every copy cell inside before routing, and no
-routed image of them exists yet. The figures and the paths are in
+On the release netlist (f2bbfff) the ``constrained`` flow routes every seed
+with every copy cell inside its region, and the placement check passes. The
+regions as placed are the rectangles above. The lane clocks were not met,
+because the strobe crossings' copies then sat in the control bands, and the
+crossing regions were added for that reason. The figures and the paths are in
 ``runs/pnr/record.md``.
 
 The strobe crossings at the top level (``mark_crossing`` and the reference

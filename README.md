@@ -59,27 +59,31 @@ from the model.
 ## Release 1.0
 
 Release 1.0 is the commit that carries this README. Its figures come from
-one `make release` of commit 5af4b1f in a fresh clone with an empty
-environment (PATH only, empty HOME), started at 19:48 on 2026-12-21
-(`runs/release/record.md`). The commits after 5af4b1f fix the pins-only
-harness of `make check-dividers` (7b3ee3a) and change documents and run
-records only.
+one `make release` of commit f2bbfff in a fresh clone with an empty
+environment (PATH only, empty HOME), started at 23:12 on 2026-12-21
+(`runs/release/record.md`), unless a row below names another commit. The
+commits after f2bbfff change the fault injector's write of a flip that meets
+its register's clock edge (22aba42), the region of the strobe crossings'
+copies (5fc7230), documents and run records. The RTL and the synthesized
+netlist are those of the release run.
 
-The release run did not finish. Synthesis, `make test`, the long
-simulations, the lane eye check (every lane at least 661 ps setup and 718 ps hold
-slack at five delays), coverage, the smoke test and both forms of the fault campaign
-finished, and the four place-and-route seeds with the copy regions were still
-routing, with 62,580 to 74,925 arcs left after about 72 minutes of router1, when the
-run had to stop for this landing. So release 1.0 has no routed
-timing figure of its own, and the closure figures below are those of 72b9949
-and of the same netlist with one lane clock per side.
+The release run took 2 h 48 min and ended with a failure. Synthesis took 5.4 min, `make test` 16 of
+16 checks, and the long simulations, the lane eye check, coverage and the
+smoke test passed. Both forms of the fault campaign failed on one flip each
+that the injector wrote in the time step of its register's clock edge; with
+the injector of 22aba42 both forms passed on the same RTL and netlist, run by
+hand. The four place-and-route seeds placed every copy in its region and
+routed, with the placement check passing, but no seed meets the lane clocks,
+and only seed 3 meets the processing clock.
 
-- Met on 5af4b1f: bit-exact agreement on every top-level and unit run, the
-  latency and its stamp, the triplication check, coverage, the smoke test,
-  the protected part of the fault campaign, RTL and netlist.
-- Not met or not shown: closure with the copy regions, the datapath rule of
-  the fault campaign, the customer's LUT estimate, `check-dividers` in the
-  release run itself (fixed after it).
+- Met: bit-exact agreement on every top-level and unit run, the latency and
+  its stamp, the triplication check, coverage, the smoke test, the fault
+  campaign with every datapath flip judged (22aba42), the copies inside
+  their regions on every routed seed, every synchronizer input within its
+  limit, no hold violation.
+- Not met: the lane clocks with the regions (known issue 1), the processing
+  clock on seeds 1, 2 and 4 (77.83 to 79.74 MHz, known issue 3), the
+  customer's LUT estimate.
 
 ## What is met and what is open
 
@@ -89,87 +93,85 @@ older than the files around it; the run records in `runs/` say what was run.
 | Target | Status | Figure | Commit |
 |---|---|---|---|
 | At least 95% of isolated tracks above 2 GeV found as triplets | met in the model | 0.9996 +- 0.0001 on 10,000 events with pileup 12 per layer (`runs/model/study.md`) | a042ab4 |
-| Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane, tables loaded over SPI, PHASE_OFFSET 4 and 7 and input lanes up to 22 ns late, and on the unit benches | ci runs of `make test`: nominal 475 passed, resets 8,871, lane loss 2,279 and 7,964, tables 6,189, spy 10,402, each with 0 failed | 5af4b1f |
-| Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,553.06 to 3,553.31 ns on every event, also over two whole orbits and with lane 0 disabled | 5af4b1f |
-| Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | 5af4b1f |
-| Every single upset in protected state masked | met in simulation: whole-image campaign, netlist sample and netlist check; datapath rule open (known issue 6) | `make campaign`: 7,857 protected flips (3,441 flip-flops of every copy and synchronizer chain, 4,096 table words, every stub word of 320 pages) with unchanged outputs and every table word repaired; 240 of 240 flips in the synthesized netlist unchanged; planted voter bypass and SECDED-off both caught (`runs/release/record.md`) | 5af4b1f |
-| Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | 5af4b1f |
-| Triplication survives synthesis | met | `check_tmr: PASS 118 triplicated groups, 3237 flip-flops in copies, 17 synchronizer groups` | 5af4b1f |
+| Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane, tables loaded over SPI, PHASE_OFFSET 4 and 7 and input lanes up to 22 ns late, and on the unit benches | ci runs of `make test`: nominal 475 passed, resets 8,871, lane loss 2,279 and 7,956, tables 6,189, spy 10,402, each with 0 failed | f2bbfff |
+| Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,553.06 to 3,553.31 ns on every event of the nominal case, 3,553.03 to 3,553.31 ns over two whole orbits | f2bbfff |
+| Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | f2bbfff |
+| Every single upset in protected state masked | met in simulation: whole-image campaign, netlist sample and netlist check, and the datapath rule on every judged flip | `make campaign`: 7,935 protected flips (3,519 flip-flops of every copy and synchronizer chain, 4,096 table words, every stub word of 320 pages) with unchanged outputs and every table word repaired; 589 datapath flips all judged, 564 without change, 25 spoiling one event, none more; 240 of 240 flips in the synthesized netlist unchanged; planted voter bypass and SECDED-off caught (`runs/campaign/record.md`). The release run's campaign failed on one flip per form before the injector fix (known issue 6) | 22aba42 (RTL of f2bbfff) |
+| Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | f2bbfff |
+| Triplication survives synthesis | met | `check_tmr: PASS 119 triplicated groups, 3315 flip-flops in copies, 17 synchronizer groups` | f2bbfff |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
-| Fits the device | placed with the copy regions; routing not finished in the release run | 58,784 LUT4 sites after synthesis, 47,518 flip-flops, 200 of 208 DP16KD, 88 MULT18X18D; after packing with the copy buffers 64,960 of 83,640 logic cells (77%) | 5af4b1f |
-| About 50,000 LUTs (customer estimate) | not met | 58,784 LUT4 sites (table below) | 5af4b1f |
+| Fits the device | met, placed and routed with the copy regions | 58,904 LUT4 sites after synthesis, 47,622 flip-flops, 200 of 208 DP16KD, 88 MULT18X18D; after packing with the copy buffers 65,192 of 83,640 logic cells (78%) | f2bbfff |
+| About 50,000 LUTs (customer estimate) | not met | 58,904 LUT4 sites (table below) | f2bbfff |
 | Each unit out of context a third faster than its clock | met, the ranker by 0.004 ns | ranker 107.04 MHz, control block with the spy buffer 120.28 MHz, against 107; the others 125.9 to 229.9 MHz; receive lane core 196.50 MHz against 160 (`runs/units/record.md`) | f1e66f4, 72b9949, c032388 |
-| Copies placed in three separate regions | open (known issue 1) | placed with the regions and moved back before routing (1,061 to 1,107 cells moved on seeds 1 to 4); the placement check has not run on a routed image of this flow; on 72b9949 without the mover 882 to 904 copy LUTs stayed outside | 5af4b1f, 72b9949 |
-| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | open with the regions (known issue 1); met without them | with the regions (72b9949): processing 84.03, 83.02, 80.52 and 81.05 MHz, lane 119.56, 113.52, 121.23 and 116.80 MHz on seeds 1 to 4; without them and one lane clock per side (72b9949 with the split): every clock met on seeds 1 to 4, processing 81.23 to 83.20 MHz, lanes 124.49 to 133.24 MHz; no hold violation reported on any | 72b9949, 6cd5385 |
-| Every clock crossing synchronized and bounded in the routed delays | met without the regions; with them the right transmit side's synchronizer input is over its limit | without the regions: synchronizer inputs at most 2.44 ns against 4.17 ns, left-to-right strobes 0.77 to 0.97 ns, clock pairs at most 14.86 ns against 25 ns; with the regions: 4.25 to 4.59 ns against 4.17 ns (`runs/pnr/record.md`) | 6cd5385, 72b9949 |
+| Copies placed in three separate regions | met on every routed seed | `flow/placement_check.py`: every copy cell inside its region on seeds 1 to 4 of the release run (1,308 to 1,344 cells moved back before routing, 3.0 to 3.2 tiles on average); PLACEMENT_X | f2bbfff, 5fc7230 |
+| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | not met with the regions (known issue 1) | CLOSURE_ROW | f2bbfff, 5fc7230 |
+| Every clock crossing synchronized and bounded in the routed delays | met with the regions | synchronizer inputs on the lane clocks at most 3.68 ns against 4.17 ns and the others at most 3.71 ns against 6.25 ns, clock pairs at most 14.02 ns against 25 ns, on seeds 1 to 4 of the release run | f2bbfff |
 | Each external interface has a timing budget | met in `doc/interface_timing.rst`, with assumed figures marked (known issue 21) | input lanes keep ±250 ps, MISO 3.2 ns at 20 MHz | 43acbeb |
-| No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset; 40 us in the release | 5af4b1f |
-| 90% line coverage of the RTL | met on every file but the four packages | 95.9% of 2,497 lines in 56 files (`make coverage`: lines in processes, continuous assignments and signals of wiring files, from the top-level ci runs and every unit bench built in Verilator) | 5af4b1f |
-| Smoke test on the synthesized netlist | met on one case | `rank_limits` on the netlist of `make synth`: 155 passed, 0 failed, stub page guard off (`make smoke`, 14 min) | 5af4b1f |
-| Long simulations at the stated rates (`tb/top/run.sh release`) | met | 95 runs, each as expected, in 55 min four at a time: two whole orbits of back-to-back events with `max_occupancy` mixed in (360 events, 2,904 frames compared, latency 3,553.03 to 3,553.31 ns), every case, drift, five outage lengths, every reset alone with the case sent again, lanes 0, 12 and 23 disabled and stopped, the full table load and readback (17,885 passed), the spy readback of every word (37,433 passed), PHASE_OFFSET 4 and 7 at eight lane delays, and every planted fault caught | 5af4b1f |
-| Bitstream packs | met on the routed runs of 72b9949 and 6cd5385; none on 5af4b1f | `ecppack` of every routed seed | 72b9949, 6cd5385 |
+| No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset; 40 us in the release | f2bbfff |
+| 90% line coverage of the RTL | met on every file but the four packages | 95.9% of 2,502 lines in 56 files (`make coverage`: lines in processes, continuous assignments and signals of wiring files, from the top-level ci runs and every unit bench built in Verilator) | f2bbfff |
+| Smoke test on the synthesized netlist | met on one case | `rank_limits` on the netlist of `make synth`: 155 passed, 0 failed, stub page guard off (`make smoke`, 12 min) | f2bbfff |
+| Long simulations at the stated rates (`tb/top/run.sh release`) | met | 97 runs, each as expected, in 46 min four at a time: two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, 2,904 frames compared, latency 3,553.03 to 3,553.31 ns), every case, drift, five outage lengths, every reset alone with the case sent again, lanes 0, 12 and 23 disabled and stopped, the full table load and readback (17,885 passed), the spy readback of every word, PHASE_OFFSET 4 and 7 at eight lane delays, and every planted fault caught | f2bbfff |
+| Bitstream packs | met | `ecppack` of every routed seed of the release run | f2bbfff |
 
 ## Resources at release 1.0
 
-From the synthesized netlist of 5af4b1f (`flow/unit_area.py`), against the
+From the synthesized netlist of f2bbfff (`flow/unit_area.py`), against the
 customer's estimate. The estimate is not a target. The window tables and match
 engines are the base against which the next release's growth is measured.
 
 | Unit | Count | LUT4 sites | Flip-flops | DP16KD | MULT18X18D | Estimate (LUTs, RAMs, Mult) |
 |---|---|---|---|---|---|---|
-| Receive lanes | 24 | 11,979 | 7,975 | 0 | 0 | 6,000, 0, 0 |
-| Router | 1 | 2,224 | 1,785 | 0 | 0 | 4,000, 64, 0 |
-| Seed engines with their stub and tracklet memories | 12 | 10,538 | 11,285 | 72 | 48 | 14,400, 24, 48 |
-| Projection units | 6 | 2,456 | 3,025 | 24 | 24 | 5,400, 12, 24 |
-| Match engines with their stub memories, projection stores and window tables | 16 | 14,492 | 12,904 | 64 (16 window tables) | 16 | 11,200, 32, 16 |
-| Ranker | 1 | 7,704 | 2,600 | 28 | 0 | 3,500, 4, 4 |
-| Frame builder and transmit sides | 1 and 2 | 2,250 | 2,538 | 6 | 0 | 1,600, 2, 0 |
-| Control, SPI, scrubber, spy buffer | 1 | 6,509 | 4,967 | 6 | 0 | 4,200, 8, 0 |
-| Top level (reference lane choice, lane timers, resets, crossings, clocking) | | 632 | 439 | 0 | 0 | |
-| Total | | 58,784 | 47,518 | 200 | 88 | 50,300, 146, 92 |
+| Receive lanes | 24 | 11,586 | 7,953 | 0 | 0 | 6,000, 0, 0 |
+| Router | 1 | 2,229 | 1,785 | 0 | 0 | 4,000, 64, 0 |
+| Seed engines with their stub and tracklet memories | 12 | 10,513 | 11,297 | 72 | 48 | 14,400, 24, 48 |
+| Projection units | 6 | 2,460 | 3,025 | 24 | 24 | 5,400, 12, 24 |
+| Match engines with their stub memories, projection stores and window tables | 16 | 14,461 | 12,892 | 64 (16 window tables) | 16 | 11,200, 32, 16 |
+| Ranker | 1 | 7,733 | 2,600 | 28 | 0 | 3,500, 4, 4 |
+| Frame builder and transmit sides | 1 and 2 | 2,253 | 2,542 | 6 | 0 | 1,600, 2, 0 |
+| Control, SPI, scrubber, spy buffer | 1 | 6,929 | 4,989 | 6 | 0 | 4,200, 8, 0 |
+| Top level (reference lane choice, filtered lane flags, lane timers, resets, crossings, clocking) | | 740 | 539 | 0 | 0 | |
+| Total | | 58,904 | 47,622 | 200 | 88 | 50,300, 146, 92 |
 
 The customer's estimate puts the stub memories with the router; here every
 memory between two stages belongs to its reader, so the seed and match engines
-hold them. Copy buffers of the region flow (`flow/copy_buffers.py`) add about
-2,100 LUT4 at placement, and packing counts 64,960 logic cells (77%) with them.
+hold them. Copy buffers of the region flow (`flow/copy_buffers.py`) add 2,277
+LUT4 at placement, and packing counts 65,192 logic cells (78%) with them.
 
 ## Known issues
 
 Each item is a missed target, a failing test, a part not built or a weakness
 found by a check or by reasoning, with its reason.
 
-1. **Copy regions and closure.** In the release run of 5af4b1f the four
-   seeds with the copy regions were still routing when the run had to stop
-   (62,580 to 74,925 arcs left after about 72 minutes of router1), and the
-   first full-size run of the same flow on 6aa64b2 still had 89,451 arcs
-   after 70 minutes, so no routed figure with the regions exists for the
-   release netlist. The placer honours the regions
-   only with `flow/copy_buffers.py`, because the packer put 2,014 copy
-   flip-flops in the slice of the LUT that drives them, 34 of them another
-   copy's voter, so no legal placement existed; the annealer then swaps about
-   900 copy LUTs just outside their regions, which `flow/region_mover.py`
-   moves back before routing. On the netlist of 72b9949 with the regions but
-   without the mover, the processing clock met on seeds 1 to 4 and the lane
-   clock on seed 3 only (`runs/pnr/record.md`). Three attempts are recorded
-   there (plain constraints, a pre-route mover alone, buffers with
-   constraints). The strobe crossings at the top level triplicated in
-   c83c2f4 count as control copies and are placed in the control regions,
-   far from their lane clock logic. No distribution tree to the engines was
-   pipelined further.
-2. **LUT use above the estimate.** 58,784 LUT4 sites against 50,300 (commit
-   5af4b1f, table above). The receive lanes, the match engines, the ranker
+1. **Lane clocks not closed with the copy regions.** On the release netlist
+   with the regions as in f2bbfff, every copy cell lies inside its region on
+   all four routed seeds, but the lane clocks reach only 77.51 to 104.05 MHz
+   against 120 MHz on seeds 1 to 4 of the release run, because the copies of
+   the strobe crossings between the two lane clocks sat in the control bands
+   at the top edge and left 9 to 11 ns of routing on the worst paths. Commit 5fc7230 moves them to three
+   columns in the middle of the device: XRUNS. Even without the regions
+   the release netlist misses the lane clocks (112.88 and 105.42 MHz on seed
+   1 with the block floorplan alone, on a receive framer's position into its
+   nibble enables and a transmit frame state voter path), so the lane logic
+   itself needs a register or a tighter floorplan, which is not done. Four
+   region attempts are recorded in `runs/pnr/record.md` (plain constraints,
+   a pre-route mover alone, buffers with constraints, and the narrow lane
+   columns with the new mover); the regions meet their placement check since
+   the fourth. No distribution tree to the engines was pipelined further, and
+   router1 needs 103 to 155 minutes per seed at 78% of the logic cells.
+2. **LUT use above the estimate.** 58,904 LUT4 sites against 50,300 (commit
+   f2bbfff, table above). The receive lanes, the match engines, the ranker
    with the frame builder and transmit sides, and the control block with the
    spy buffer are above their estimates; the seed engines, projection units
-   and router below. The buffers of `flow/copy_buffers.py` add about 2,100
-   LUT4 at placement.
+   and router below. The buffers of `flow/copy_buffers.py` add 2,277 LUT4 at
+   placement.
 3. **Reference lane rule limits.** A reference change onto a lane more than
    one lane tick away at the pins, or stray commas on a failing reference lane,
    can still force a phase reload (finding L9, not tested). The top-level
    testbench takes the return of a lost lane from the aligned status pin, and
-   only single-lane and single-side losses have model expectations. On the
-   netlist of 8fbfbd9 without the regions, the reference choice (LANE_EN into
-   the lowest usable lane) was the worst processing path of seed 1 (78.70 MHz);
-   it is not pipelined.
+   only single-lane and single-side losses have model expectations. The
+   reference choice into the sequencer (the chosen lane's mailbox head through
+   a 24-way multiplexer) is the worst processing path of the routed release
+   seeds 1 and 3 (12.85 and 12.42 ns against 12.5 ns); it is not pipelined.
 4. **Ranker barely above the one-third margin.** Out of context the ranker
    reaches 107.04 MHz against an aim of 107 MHz on seed 1 (commits 4a3d205
    and f1e66f4). Other seeds and nearby netlists gave 96 to 107 MHz
@@ -179,19 +181,15 @@ found by a check or by reasoning, with its reason.
 5. **Latency three ticks above the design budget.** The testbench measures
    3.553 us against the budget of 3.51 us; the limit of 3.6 us is met with 47 ns
    to spare.
-6. **Fault campaign: datapath rule not shown in full.** In the release run
-   of `make campaign` (commit 5af4b1f) the protected runs, the netlist sample
-   and both planted faults pass, and two of four datapath runs pass (281
-   flips, 10 spoiling one event). Three runs fail: a flip of a registered
-   8b/10b character on the left transmit side (`six_minus_q`, `even_code`)
-   counts as 9 spoiled events, which the lane bench traces to the testbench
-   receiver and the campaign's frame pairing (known issue 16), after which
-   164 later flips of those runs are not judged; and a flip of a lane-aligned
-   register at the top level (`aligned_right`) drops status pin 2 for one
-   processing tick, which the rule for datapath flips forbids (not fixed). So
-   the aim of 500 judged datapath flips is not met. 1,258 datapath bits in
-   arrays with two unpacked dimensions are never drawn, and no flip has been
-   injected into the voted reset synchronizers and strobe crossings by a
+6. **Fault campaign: release run before the injector fix, and bits not
+   drawn.** In the release run of f2bbfff both forms of `make campaign`
+   failed on one flip each (flip 2277 of the protected run, flip 12 of the
+   netlist form), which the injector wrote in the time step of its register's
+   clock edge, so the edge's update overwrote it. The injector writes such a
+   flip again 1 ps later since 22aba42, and both forms then passed on the same
+   RTL and netlist, run by hand and not by `make release`. 1,258 datapath bits
+   in arrays with two unpacked dimensions are never drawn, and no flip has
+   been injected into the voted reset synchronizers and strobe crossings by a
    unit bench.
 7. **Spy buffer output-missed path untested.** The capture that completes
    after eight frame-builder starts without its event (finding P1), arming
@@ -257,13 +255,11 @@ found by a check or by reasoning, with its reason.
     only while the routed crossing delays stay under 4.17 ns
     (`doc/control.rst`). Narrowing the register to 4 to 6 is not done,
     because no run shows 7 failing.
-16. **Testbench receiver and campaign comparison spread one wrong character.**
-    A single wrong output character (a flip of the transmit gearbox count or
-    a registered 8b/10b character) reaches the line for at most three lane
-    ticks with the disparity unchanged (`tb_tx_flip`), but the top-level
-    receiver realigns on a false comma and carries a wrong disparity into the
-    next K28.5, and the campaign pairs frames by order, so the campaign
-    counts it as 2 to 10 spoiled events.
+16. **A mismatch toggle upset counts a false mismatch.** One upset of a
+    transmit side's mismatch toggle or of its synchronizer stage counts one
+    false transmit frame mismatch and sets status bit 3, which the rule for
+    datapath upsets allows but a host may read as an error. The aligned flags
+    beside them count only after two equal samples since 3e96d2c.
 17. **Transmit frame counter upsets only in the campaign.** The triplicated
     frame counter of the transmit side is flipped by the whole-image campaign
     only, not by a unit bench.

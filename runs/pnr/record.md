@@ -878,3 +878,23 @@ bands at the top edge, about 80 rows and 60 columns from their lane logic.
 The worst processing path is the reference choice into the sequencer
 (12.42 ns). The picture is `runs/pnr/placement_regions_seed3_0b8cf67.png`
 (copies a, b and c in red, green and blue).
+
+Seeds 1 to 4 of the release run of f2bbfff (the same netlist and flow, so
+seed 3 is the run above):
+
+| Seed | processing | left lane | right lane | copies outside | router1 |
+|---|---|---|---|---|---|
+| 1 | 77.83 MHz | 90.60 MHz | 81.12 MHz | 0 | 114 min |
+| 2 | 79.74 MHz | 94.29 MHz | 77.51 MHz | 0 | 150 min |
+| 3 | 80.51 MHz | 83.90 MHz | 81.08 MHz | 0 | 108 min |
+| 4 | 79.19 MHz | 104.05 MHz | 81.26 MHz | 0 | 114 min |
+
+No hold violation is reported, the lane-clock synchronizer inputs stay at
+or below 3.68 ns and the clock pairs at or below 14.02 ns. On every seed the
+worst lane paths touch the strobe crossings: the left one leaves
+`reference_left_crossing` (its level copy or its synchronizer) for the left
+transmit frame state, and the right one runs from the right transmit frame
+state through the crossings' logic back into the frame state or into
+`mark_left_crossing`, with 8.0 to 11.4 ns of routing. The processing clock
+misses on seeds 1, 2 and 4 by 0.04 to 0.35 ns, on the reference choice into
+the sequencer (seeds 1 and 4) and on the filtered lane flags into it (seed 2).

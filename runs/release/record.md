@@ -12,7 +12,7 @@ Everything but place and route had finished after 64 min.
 
 | Step | Result | Time |
 |---|---|---|
-| synthesis | 58,784 LUT4 sites, 47,622 flip-flops, 200 DP16KD, 88 MULT18X18D | 5.4 min |
+| synthesis | 58,904 LUT4 sites, 47,622 flip-flops, 200 DP16KD, 88 MULT18X18D | 5.4 min |
 | `make test` | 16 passed, 0 failed | about 21 min with the seeds running |
 | `tb/top/run.sh release` | 97 runs, each as expected: two whole orbits (363 events, 2,904 frames, 6,523 passed, latency 3,553.03 to 3,553.31 ns), every case, drift, outages, every reset alone, lane loss, full table load (17,885 passed), full spy readback, offsets, the four-state run, every planted fault caught | 2,773 s |
 | `make lane-eye` | 24 lanes at five delays, least setup slack 661 ps and hold slack 718 ps; the off-centre planted run caught | 365 s |
@@ -20,7 +20,21 @@ Everything but place and route had finished after 64 min.
 | `make smoke` | `rank_limits` on the netlist, 155 passed, 0 failed | 702 s |
 | `make campaign`, full form | fails on one flip: protected 7,935 flips with flip 2277 never applied; datapath_0 to datapath_3 pass (565 flips, 549 without change, 16 spoiling one event), datapath_top passes (24 flips, no change); both planted faults and the four self-checks caught | 648 s |
 | `make campaign`, netlist form | fails on one flip: 239 of 240 flips applied (flip 12 never applied), outputs unchanged | 723 s |
-PNR_ROWS
+| `make pnr-seeds`, copy regions (static placer, router1, seeds 1 to 4 side by side) | every seed routed, every copy cell inside its region, no hold violation, every synchronizer input within its limit (lane clocks at most 3.68 ns against 4.17 ns); the lane clocks fail on every seed and the processing clock on seeds 1, 2 and 4 (below), so `make pnr-seeds` failed | 108 to 150 min of router1 |
+
+| Seed | processing (80 MHz) | left lane (120 MHz) | right lane (120 MHz) | router1 |
+|---|---|---|---|---|
+| 1 | 77.83 MHz | 90.60 MHz | 81.12 MHz | 114 min |
+| 2 | 79.74 MHz | 94.29 MHz | 77.51 MHz | 150 min |
+| 3 | 80.51 MHz | 83.90 MHz | 81.08 MHz | 108 min |
+| 4 | 79.19 MHz | 104.05 MHz | 81.26 MHz | 114 min |
+
+`make release` ended with status 2 after 10,076 s (2 h 48 min), 64 min of it
+for everything but place and route. The worst lane paths run into or out of
+the strobe crossings' copies, which sat in the control bands at the top edge,
+and the worst processing paths are the reference choice into the sequencer
+(seeds 1, 3 and 4, 12.42 to 12.85 ns) and the filtered lane flags into it
+(seed 2, 12.54 ns). The paths and the next attempt are in `runs/pnr/record.md`.
 
 ```
 check_tmr: PASS 119 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 117), 3315 flip-flops in copies, 17 synchronizer groups, 165 tree nodes, 0 errors
