@@ -67,14 +67,14 @@ its register's clock edge (22aba42), the region of the strobe crossings'
 copies (5fc7230), documents and run records. The RTL and the synthesized
 netlist are those of the release run.
 
-The release run took 2 h 48 min and ended with a failure. Synthesis took 5.4 min, `make test` 16 of
-16 checks, and the long simulations, the lane eye check, coverage and the
-smoke test passed. Both forms of the fault campaign failed on one flip each
-that the injector wrote in the time step of its register's clock edge; with
-the injector of 22aba42 both forms passed on the same RTL and netlist, run by
-hand. The four place-and-route seeds placed every copy in its region and
-routed, with the placement check passing, but no seed meets the lane clocks,
-and only seed 3 meets the processing clock.
+The release run took 2 h 48 min and ended with a failure. Synthesis took 5.4
+min, `make test` passed 16 of 16 checks, and the long simulations, the lane
+eye check, coverage and the smoke test passed. Both forms of the fault
+campaign failed on one flip each that the injector wrote in the time step of
+its register's clock edge. With the injector of 22aba42 both forms passed on
+the same RTL and netlist, run by hand. The four place-and-route seeds placed
+every copy in its region and routed, with the placement check passing, but no
+seed meets the lane clocks, and only seed 3 meets the processing clock.
 
 - Met: bit-exact agreement on every top-level and unit run, the latency and
   its stamp, the triplication check, coverage, the smoke test, the fault
@@ -224,11 +224,11 @@ found by a check or by reasoning, with its reason.
     model finds 0.944 of the tracks, below the 95% target, because the upstream
     limit of 24 stubs per layer drops stubs. The target is met at the nominal
     pileup of 12.
-12. **CI time measured on this machine only.** In the release run `make
-    test` took about 14 minutes with synthesis already done and four place-and-route
-    runs sharing the machine; the top-level simulations (857 s) are the
-    longest group, and synthesis alone took about 11 minutes before it. The
-    CI figure on the CI machine itself is not known here.
+12. **CI time measured on this machine only.** In the release run of
+    f2bbfff `make test` took about 21 minutes with synthesis already done and
+    four place-and-route runs sharing the machine; the top-level simulations
+    (691 s) are the longest group, and synthesis alone took 5.4 minutes
+    before it. The CI figure on the CI machine itself is not known here.
 13. **Window set 1 is not exercised** by any vector case; the table load
     writes and reads back its words, and no case selects it. No case sends a
     projection to an engine without a store for its unit.
