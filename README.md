@@ -148,8 +148,9 @@ found by a check or by reasoning, with its reason.
    against 120 MHz on seeds 1 to 4 of the release run, because the copies of
    the strobe crossings between the two lane clocks sat in the control bands
    at the top edge and left 9 to 11 ns of routing on the worst paths. Commit 5fc7230 moves them to three
-   columns in the middle of the device; its four seeds were still routing
-   when this release was landed, so it has no figure. Even without the regions
+   columns in the middle of the device; its four seeds had 19,306 to 36,317
+   arcs left after 110 minutes of router1 when this release was landed and
+   were stopped, so it has no routed figure. Even without the regions
    the release netlist misses the lane clocks (112.88 and 105.42 MHz on seed
    1 with the block floorplan alone, on a receive framer's position into its
    nibble enables and a transmit frame state voter path), so the lane logic

@@ -898,3 +898,27 @@ state through the crossings' logic back into the frame state or into
 `mark_left_crossing`, with 8.0 to 11.4 ns of routing. The processing clock
 misses on seeds 1, 2 and 4 by 0.04 to 0.35 ns, on the reference choice into
 the sequencer (seeds 1 and 4) and on the filtered lane flags into it (seed 2).
+
+### Attempt 5: strobe crossings' copies in the middle of the device (5fc7230)
+
+The copies of the five strobe crossings between the two lane clocks (30
+cells per copy) take three columns of two tiles in the middle of the device
+(X 58-59, 61-62 and 64-65, Y 20 to 93), so that the path on each lane clock
+crosses half the device and the synchronizer chains sit beside the copies.
+Seeds 1 to 4 ran on the same netlist from 00:40, beside the end of the
+release run. The mover moved 1,312 to 1,375 cells, 3.0 to 3.1 tiles on
+average and 30 at most. The placement estimates of the lane clocks are lower
+than those of the release seeds (left 57.85 to 61.40 MHz and right 50.91 to
+57.04 MHz, against 75.44 and 60.01 MHz on release seed 1), but these
+estimates were below the routed figures by 20 to 40 MHz on every earlier
+run, so they decide nothing.
+
+| Seed | Arcs left when this record was written | Minutes of router1 |
+|---|---|---|
+| 1 | 26,066 | 110 |
+| 2 | 19,306 | 110 |
+| 3 | 36,317 | 111 |
+| 4 | 26,623 | 111 |
+
+The runs had to stop unrouted for the landing, so attempt 5 has no routed
+figure and the lane clocks stay open with the figures of the release run.
