@@ -910,8 +910,8 @@ release run. The mover moved 1,312 to 1,375 cells, 3.0 to 3.1 tiles on
 average and 30 at most. The placement estimates of the lane clocks are lower
 than those of the release seeds (left 57.85 to 61.40 MHz and right 50.91 to
 57.04 MHz, against 75.44 and 60.01 MHz on release seed 1), but these
-estimates were below the routed figures by 20 to 40 MHz on every earlier
-run, so they decide nothing.
+estimates were below the routed figures by 15 to 28 MHz on the earlier
+runs of this netlist, so they decide nothing.
 
 | Seed | Arcs left when this record was written | Minutes of router1 |
 |---|---|---|
