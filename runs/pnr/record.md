@@ -911,7 +911,7 @@ average and 30 at most. The placement estimates of the lane clocks are lower
 than those of the release seeds (left 57.85 to 61.40 MHz and right 50.91 to
 57.04 MHz, against 75.44 and 60.01 MHz on release seed 1), but these
 estimates were below the routed figures by 15 to 28 MHz on the earlier
-runs of this netlist, so they decide nothing.
+runs of this netlist and of 5af4b1f, so they decide nothing.
 
 | Seed | Arcs left when this record was written | Minutes of router1 |
 |---|---|---|
