@@ -26,23 +26,31 @@ RIGHT_LANE_REGIONS = {
     "copy_c": (117, 2, 118, 93),
 }
 
-# The page count leaves the frame builder from the voter of its copy a, in the
-# control regions, and crosses to each transmit side through three synchronizer
-# chains. The chains stay beside the voter, in the control region of their letter,
-# so the crossing path is short and the long way to the edge is timed on the lane
-# clock behind the synchronizer.
-SEQUENCE_CROSSING = re.compile(r"^tx_(?:left|right)\.core\.seq_crossing\.sync_([abc])\.")
+# Every chain of a crossing into a lane clock sits in the lane columns of its
+# destination side, beside the logic it feeds, so that no path on a lane clock
+# leaves its side and only the synchronizer input is long. The page count comes
+# from the voters of the frame builder's copies in the control regions, the
+# reference lane number from the control copies, and the loaded flag from the
+# other side. Their input bounds are in the clock and reset plan.
+LANE_SYNCHRONIZER = re.compile(r"^(?:tx_(?P<tx>left|right)\.core\.seq_crossing|reference_(?P<ref>left|right)\.lane_crossing)"
+                               r"\.sync_(?P<copy>[abc])\.")
+LOADED_CROSSING = re.compile(r"^loaded_(?P<side>left|right)_crossing\.")
 
-# A strobe crossing between the two lane clocks spans the device. Its copies take three
-# narrow columns in the middle, so that the source and destination paths each cross half
-# the device on their own lane clock and the synchronizer input stays short. In the control
-# regions at the top edge these paths took 9 to 11 ns of lane-clock routing.
+# A strobe crossing between the two lane clocks spans the device. Its source copies
+# sit beside the source logic and its chains and level beside the destination
+# logic. Between them each copy of the level is registered once more on the
+# source clock in three narrow columns in the middle, so that the source path and
+# the synchronizer input each cross half of the device.
 CROSSING_REGIONS = {
     "copy_a": (58, 20, 59, 93),
     "copy_b": (61, 20, 62, 93),
     "copy_c": (64, 20, 65, 93),
 }
-STROBE_CROSSING = re.compile(r"^(?:mark|mark_left|mark_right|reference_left|reference_right)_crossing\.")
+STROBE_CROSSING = re.compile(r"^(?P<crossing>mark|mark_left|mark_right|reference_left|reference_right)_crossing\."
+                             r"(?P<part>source_state\.copy_|relay_|crossing\.sync_|level_state\.copy_)(?P<copy>[abc])\b")
+STROBE_SOURCE = {"mark": "left", "mark_right": "left", "reference_right": "left",
+                 "mark_left": "right", "reference_left": "right"}
+OTHER_SIDE = {"left": "right", "right": "left"}
 
 # A receive lane is recognised by an indexed instance on its path (rx[7], rx_lane[7], ...).
 # Lanes 0 to 11 sit on the left bank and 12 to 23 on the right. The lane timer
@@ -55,12 +63,20 @@ RIGHT_SIDE = ("tx_right.", "timer_right.")
 
 
 def copy_of(name):
-    crossing = SEQUENCE_CROSSING.match(name)
-    if crossing:
-        return f"copy_{crossing.group(1)}"
+    for pattern in (LANE_SYNCHRONIZER, STROBE_CROSSING):
+        found = pattern.match(name)
+        if found:
+            return f"copy_{found.group('copy')}"
+    if LOADED_CROSSING.match(name):
+        return "copy_a"
     parts = name.split(".")
     found = [copy for copy in COPIES if copy in parts]
     return found[-1] if found else None
+
+
+def lane_region(side, copy):
+    table = LEFT_LANE_REGIONS if side == "left" else RIGHT_LANE_REGIONS
+    return f"{side}_lanes_{copy}", table[copy]
 
 
 def region_of(name):
@@ -68,19 +84,27 @@ def region_of(name):
     copy = copy_of(name)
     if copy is None:
         return None
-    if SEQUENCE_CROSSING.match(name):
-        return f"control_{copy}", CONTROL_REGIONS[copy]
-    if STROBE_CROSSING.match(name):
-        return f"crossing_{copy}", CROSSING_REGIONS[copy]
+    synchronizer = LANE_SYNCHRONIZER.match(name)
+    if synchronizer:
+        return lane_region(synchronizer.group("tx") or synchronizer.group("ref"), copy)
+    loaded = LOADED_CROSSING.match(name)
+    if loaded:
+        return lane_region(loaded.group("side"), copy)
+    strobe = STROBE_CROSSING.match(name)
+    if strobe:
+        source = STROBE_SOURCE[strobe.group("crossing")]
+        if strobe.group("part") == "relay_":
+            return f"crossing_{copy}", CROSSING_REGIONS[copy]
+        if strobe.group("part") == "source_state.copy_":
+            return lane_region(source, copy)
+        return lane_region(OTHER_SIDE[source], copy)
     if name.startswith(LEFT_SIDE):
-        return f"left_lanes_{copy}", LEFT_LANE_REGIONS[copy]
+        return lane_region("left", copy)
     if name.startswith(RIGHT_SIDE):
-        return f"right_lanes_{copy}", RIGHT_LANE_REGIONS[copy]
+        return lane_region("right", copy)
     lane = LANE_INDEX.search(name)
     if lane:
-        if int(lane.group(1)) in LEFT_LANES:
-            return f"left_lanes_{copy}", LEFT_LANE_REGIONS[copy]
-        return f"right_lanes_{copy}", RIGHT_LANE_REGIONS[copy]
+        return lane_region("left" if int(lane.group(1)) in LEFT_LANES else "right", copy)
     return f"control_{copy}", CONTROL_REGIONS[copy]
 
 

@@ -51,6 +51,7 @@ rtl/lane/rx_gearbox.sv
 rtl/lane/rx_lane.sv
 rtl/lane/rx_lane_core.sv
 rtl/lane/side_reference.sv
+rtl/lane/strobe_relay.sv
 rtl/lane/strobe_sync.sv
 rtl/lane/tx_lane.sv
 rtl/lane/tx_side.sv

@@ -62,6 +62,10 @@ package lane_pkg;
     endcase
   endfunction
 
+  // LANE CROSSINGS
+  // Lane ticks from a pulse into strobe_sync to its output while the two lane clocks are in phase
+  localparam int STROBE_TICKS = 4;
+
   localparam logic [5:0] K28_SIX_MINUS = 6'b001111;
   localparam logic [3:0] A7_MINUS      = 4'b0111;
 

@@ -16,8 +16,9 @@ module lane_timer #(
   logic [1:0] misses, misses_next;
   logic       on_time;
 
-  // The synchronized mark arrives while the leader shows 2 or 3, and the follower
-  // loads 3 for the next tick, so it equals the leader or trails it by one.
+  // The synchronized mark arrives while the leader shows SYNC_TICKS - 1 or one
+  // less, and the follower loads SYNC_TICKS for the next tick, so it equals the
+  // leader or trails it by one.
   assign on_time = lane_time >= 10'(SYNC_TICKS - 2) && lane_time <= 10'(SYNC_TICKS);
 
   always_comb begin

@@ -1,5 +1,7 @@
 // Reference strobe of one transmit side, taken from the reference lane chosen in the processing domain.
-module side_reference #(
+module side_reference
+  import lane_pkg::*;
+#(
   parameter int FIRST_LANE = 0
 ) (
   input  logic        clk,
@@ -11,7 +13,7 @@ module side_reference #(
   input  logic [11:0] lane_strobe,     // frame strobes of this side's receive lanes
   input  logic        remote_strobe,   // other side's local strobe through strobe_sync
   output logic        local_strobe,    // reference strobe when the lane is on this side
-  output logic        ref_strobe       // three ticks after the reference lane's strobe
+  output logic        ref_strobe       // STROBE_TICKS after the reference lane's strobe
 );
 
   // LANE NUMBER
@@ -36,7 +38,7 @@ module side_reference #(
 
   // STROBE
   logic [4:0] offset;
-  logic [2:0] delay;
+  logic [STROBE_TICKS-1:0] delay;
 
   assign offset       = lane - 5'(FIRST_LANE);
   // lanes of the other side wrap to offsets of 12 and above
@@ -45,9 +47,9 @@ module side_reference #(
   // The local path is delayed to the depth of strobe_sync on the shared lane clock
   always_ff @(posedge clk or posedge rst)
     if (rst) delay <= '0;
-    else     delay <= {delay[1:0], local_strobe};
+    else     delay <= {delay[STROBE_TICKS-2:0], local_strobe};
 
   // Before the processing side allows it, the side sees no strobe, which holds it
-  assign ref_strobe = lane_ready && (delay[2] || remote_strobe);
+  assign ref_strobe = lane_ready && (delay[STROBE_TICKS-1] || remote_strobe);
 
 endmodule

@@ -4,7 +4,7 @@ module strobe_sync (
   input  logic pulse_in,    // one tick, at least three ticks apart
   input  logic dst_clk,
   input  logic dst_rst,
-  output logic pulse_out    // two to three destination ticks after pulse_in
+  output logic pulse_out    // lane_pkg::STROBE_TICKS destination ticks after pulse_in, clocks in phase
 );
 
   // SOURCE LEVEL
@@ -30,13 +30,23 @@ module strobe_sync (
     assign level_copy[i] = source_copy[i][0];
   end
 
+  // RELAY
+  // Each copy of the level is registered once more on the source clock in the
+  // middle of the device, so that the path from the source logic and the
+  // synchronizer input each cross half of it. This adds one tick.
+  logic relay_level [3];
+
+  strobe_relay relay_a (.clk(src_clk), .d(level_copy[0]), .q(relay_level[0]));
+  strobe_relay relay_b (.clk(src_clk), .d(level_copy[1]), .q(relay_level[1]));
+  strobe_relay relay_c (.clk(src_clk), .d(level_copy[2]), .q(relay_level[2]));
+
   // DESTINATION
   logic       level, level_last;
   logic [2:0] settled;
 
   sync_tmr #(.STAGES(2)) crossing (
     .clk(dst_clk), .rst(dst_rst),
-    .in_a(level_copy[0]), .in_b(level_copy[1]), .in_c(level_copy[2]), .q(level));
+    .in_a(relay_level[0]), .in_b(relay_level[1]), .in_c(relay_level[2]), .q(level));
 
   /* verilator lint_off PINCONNECTEMPTY */
   tmr_reg #(.WIDTH(1), .ALWAYS_LOAD(1'b1)) level_state (

@@ -8,8 +8,8 @@ module tx_side_core
   // stub bit (processing tick 0) 15 ticks after it, so 6 ticks after the strobe.
   // The page is published by processing tick 269, 403.5 lane ticks later, and is
   // picked 5 ticks before count 0, so count 0 must fall at least 6 + 403.5 + 5 =
-  // 414.5 ticks after the strobe, which is 54.5 modulo 60. The top level takes 3
-  // less, because its strobe paths are three ticks long.
+  // 414.5 ticks after the strobe, which is 54.5 modulo 60. The top level takes
+  // STROBE_TICKS less, because its strobe paths are that many ticks long.
   parameter int TX_FRAME_OFFSET = 55
 ) (
   input  logic            sclk,
@@ -44,8 +44,8 @@ module tx_side_core
   localparam int WINDOW_HIGH = (EXPECTED + 1) % 60;
   localparam int PICK_COUNT   = 55;
   localparam int HEADER_COUNT = 56;
-  // The mark reaches the other side three ticks later, at its expected count
-  localparam int MARK_COUNT   = (EXPECTED + 57) % 60;
+  // The mark reaches the other side STROBE_TICKS later, at its expected count
+  localparam int MARK_COUNT   = (EXPECTED + 60 - STROBE_TICKS) % 60;
 
   // PROTECTED FRAME COUNTER
   logic [5:0] count, count_next;

@@ -12,7 +12,7 @@ common="rtl/common/tmr_vote.sv rtl/common/tmr_cell.sv rtl/common/tmr_reg.sv rtl/
 lane="rtl/lane/lane_pkg.sv rtl/lane/crc8.sv rtl/lane/enc_8b10b.sv rtl/lane/dec_8b10b_table.sv rtl/lane/dec_8b10b_resolve.sv rtl/lane/dec_8b10b.sv
   rtl/lane/rx_gearbox.sv rtl/lane/rx_align.sv rtl/lane/rx_framer.sv rtl/lane/rx_lane_core.sv
   rtl/lane/rx_lane.sv rtl/lane/tx_lane.sv rtl/lane/tx_side_core.sv rtl/lane/tx_side.sv
-  rtl/lane/lane_timer.sv rtl/lane/strobe_sync.sv rtl/lane/side_reference.sv"
+  rtl/lane/lane_timer.sv rtl/lane/strobe_relay.sv rtl/lane/strobe_sync.sv rtl/lane/side_reference.sv"
 models="sim/ecp5/delayf.sv sim/ecp5/iddrx2f.sv sim/ecp5/oddrx2f.sv"
 lane=$(echo $lane)
 common=$(echo $common)

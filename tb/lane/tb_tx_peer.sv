@@ -19,18 +19,18 @@ module tb_tx_peer;
   always #6.25 proc_clk = ~proc_clk;
 
   // REFERENCE STROBE
-  // One strobe every 60 ticks at phase 20 + shift from a lane on the left side, three
-  // ticks deep on both sides as at the top level
+  // One strobe every 60 ticks at phase 20 + shift from a lane on the left side,
+  // STROBE_TICKS deep on both sides as at the top level
   int   phase = 0, shift = 0;
   bit   strobes_on = 1'b1;
   logic strobe = 1'b0;
-  logic [2:0] delay = '0;
+  logic [lane_pkg::STROBE_TICKS-1:0] delay = '0;
   logic remote_strobe;
 
   always @(posedge sclk) begin
     phase  <= (phase == 59) ? 0 : phase + 1;
     strobe <= strobes_on && phase == 20 + shift;
-    delay  <= {delay[1:0], strobe};
+    delay  <= {delay[lane_pkg::STROBE_TICKS-2:0], strobe};
   end
 
   strobe_sync reference_right_crossing (
@@ -52,13 +52,13 @@ module tb_tx_peer;
     end
   end
 
-  tx_side_core #(.FIRST_LANE(0), .TX_FRAME_OFFSET(52)) left (
-    .sclk, .lane_rst(left_rst), .out_bits(out_left), .lane_time(10'd0), .ref_strobe(delay[2]),
+  tx_side_core #(.FIRST_LANE(0), .TX_FRAME_OFFSET(55 - lane_pkg::STROBE_TICKS)) left (
+    .sclk, .lane_rst(left_rst), .out_bits(out_left), .lane_time(10'd0), .ref_strobe(delay[lane_pkg::STROBE_TICKS-1]),
     .peer_mark(peer_mark[0]), .peer_loaded(peer_loaded[0]), .mark(mark[0]),
     .fb_clk(proc_clk), .fb_we(1'b0), .fb_waddr(4'd0), .fb_wdata, .fb_crc, .fb_fields, .fb_seq(2'd0),
     .aligned(aligned[0]), .mismatch_pulse(mismatch[0]));
 
-  tx_side_core #(.FIRST_LANE(4), .TX_FRAME_OFFSET(52)) right (
+  tx_side_core #(.FIRST_LANE(4), .TX_FRAME_OFFSET(55 - lane_pkg::STROBE_TICKS)) right (
     .sclk, .lane_rst(right_rst), .out_bits(out_right), .lane_time(10'd0), .ref_strobe(remote_strobe),
     .peer_mark(peer_mark[1]), .peer_loaded(peer_loaded[1]), .mark(mark[1]),
     .fb_clk(proc_clk), .fb_we(1'b0), .fb_waddr(4'd0), .fb_wdata, .fb_crc, .fb_fields, .fb_seq(2'd0),

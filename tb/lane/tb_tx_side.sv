@@ -37,7 +37,7 @@ module tb_tx_side;
   strobe_sync mark_sync (
     .src_clk(left_sclk), .pulse_in(left_mark), .dst_clk(right_sclk),
     .dst_rst(right_rst), .pulse_out(right_mark));
-  lane_timer #(.FOLLOWER(1'b1)) follower (
+  lane_timer #(.FOLLOWER(1'b1), .SYNC_TICKS(lane_pkg::STROBE_TICKS + 1)) follower (
     .clk(right_sclk), .rst(right_rst), .mark_in(right_mark), .lane_time(right_time),
     .mark_out(unused_mark), .locked(right_locked));
 
@@ -155,7 +155,7 @@ module tb_tx_side;
     .fb_waddr(page_waddr), .fb_wdata(page_wdata), .fb_crc(page_crc),
     .fb_fields(fields), .fb_seq(seq), .aligned(left_aligned), .mismatch_pulse(left_mismatch));
 
-  tx_side #(.FIRST_LANE(4), .TX_FRAME_OFFSET(LEFT_OFFSET - 2)) right (
+  tx_side #(.FIRST_LANE(4), .TX_FRAME_OFFSET(LEFT_OFFSET + 1 - lane_pkg::STROBE_TICKS)) right (
     .eclk(right_eclk), .sclk(right_sclk), .lane_rst(right_rst), .serial_out(right_serial),
     .lane_time(right_time), .ref_strobe(right_strobe), .peer_mark(1'b0), .peer_loaded(1'b0), .mark(),
     .fb_clk(proc_clk), .fb_we(page_we),
