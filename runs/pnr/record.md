@@ -922,3 +922,22 @@ runs of this netlist and of 5af4b1f, so they decide nothing.
 
 The runs had to stop unrouted for the landing, so attempt 5 has no routed
 figure and the lane clocks stay open with the figures of the release run.
+
+A later run of a clean checkout of 14370e4 (the same netlist and regions)
+routed seed 2 after 154 minutes of router1, with every copy inside its region
+and every synchronizer input within 4.17 ns. Seeds 1, 3 and 4 of that run still
+had 15,963 to 24,974 arcs after about 155 minutes and were stopped. Its logs are
+not kept here.
+
+| Seed 2 of 14370e4 | processing | left lane | right lane |
+|---|---|---|---|
+| Fmax | 79.99 MHz (slack -0.002 ns) | 76.98 MHz | 72.76 MHz |
+
+The worst left lane path leaves the left transmit frame state at X 3, reaches
+the logic of `mark_left_crossing` at X 56, returns to the left edge and ends
+in the frame state again (12.99 ns, 11.52 ns of routing). The right one has
+the same shape (13.74 ns). With the whole crossing in the middle, every
+one-tick path between a side's logic and a crossing crosses half the device
+twice, so the middle columns are worse for the lane clocks than the top
+bands were. The processing path is the filtered flags into the reference
+choice.
