@@ -112,6 +112,12 @@ function per stage. Each stage reads only what the stage before it wrote,
 just as in the image, and the result object keeps every memory, every write in
 order and the counters below.
 
+Each event also carries its window set. ``run_event`` takes it from CONTROL
+bit 0 of the configuration unless the caller passes the set of the event, as
+a case does when CONTROL changes in mid-traffic. The router, the seed engines
+and the match engines read the set of the event and never the register, which
+is what the specification requires of the image (Low-momentum window set).
+
 .. list-table:: Stages and counters
    :header-rows: 1
 
@@ -200,6 +206,11 @@ takes the window of the nearest bend that does. Set 1, for low momentum, uses
 a sample down to 1.54 GeV (``|q/pT| <= 0.65``) and 25 % wider windows. The
 quantile is taken per layer, and a triplet needs only one outer stub, so the
 window loss on triplets is far below the 0.5 % each layer gives up.
+
+The set 1 half of the bend table (``Config.bend_set1``, words 64 to 127) holds
+the set 0 rule. ``bend.hex`` still holds only the 64 words of set 0, because
+the RTL addresses the table without the set so far. The file must grow to 128
+words when it does, and that changes no set 0 result.
 
 .. list-table:: Default windows, phi half-width in kphi (z half-width in kz)
    :header-rows: 1
@@ -361,14 +372,92 @@ Event n is the n-th event of the case, and a unit testbench uses page
        <p> <t> <word>`` for every tracklet they reference, ``cand <i> <word>``
        in output order and ``count <c>``
 
+Window set 1 cases
+~~~~~~~~~~~~~~~~~~
+
+Five more cases select window set 1 and are written by their own generator,
+``extender_model.set1_cases``. They hold the vector files above and a
+``window_set.txt``, and ``set1_change`` also a ``tables.txt``. No testbench
+reads them yet, because the RTL takes the set from the register and knows
+neither the set 1 margin nor RINV_MAX_SET1, so the unit and top-level scripts
+skip the directories named ``set1_*``. The model tests check them as they
+check the other cases.
+
+.. list-table:: Window set 1 cases
+   :header-rows: 1
+
+   * - Case
+     - Events
+     - Content
+   * - ``set1_threshold``
+     - 6
+     - event 1 has two tracks of 1.6 GeV with pileup, the first at the largest
+       radius difference (roff -16 and 19), both found in set 1 and neither in
+       set 0. In event 2 a 1.5 GeV track is found and a 1.35 GeV track is lost
+       to the cut. Event 3 holds four pairs at rinv 8191, 8192, -8191 and
+       -8192 with stubs on their projections, and only the two inside the cut
+       give candidates.
+   * - ``set1_four_writes``
+     - 4
+     - in event 1 a layer 2 stub at phi 5464 goes into outer memories 2 to 5
+       (3 to 5 in set 0) and makes a candidate with an inner stub of each bin.
+       Layer 2 stubs at 7791 and 12698 lie just inside the set 1 range of
+       outer memory 7 and stubs at 7790 and 12699 just outside. Each is paired
+       with an inner stub at a bin edge (roff -64 against 63), so a margin one
+       kphi too narrow or too wide loses or adds a candidate.
+   * - ``set1_window_edge``
+     - 4
+     - two tracklets with ``rs = -32`` project into layer 4 region 4 at phi
+       8195 and 10239. A bend 3 stub (window 104 kphi) lies across each
+       region edge with roff -26 or 26, so the radius correction is 104 kphi.
+       The residual is 104 in event 1, where both match, and 105 in event 2,
+       where neither does.
+   * - ``set1_max_occupancy``
+     - 6
+     - events 1 and 3 hold 96 stubs, and every layer 2 stub goes into outer
+       memories 2 to 5 (96 writes). In event 1 24 straight tracks fill seed
+       bin 3 and region 2, and the seed engine takes 40 of 576 pairs. In
+       event 3 six layer 1 stubs sit in each of bins 2 to 5, so four seed
+       engines each take 40 of 144 pairs.
+   * - ``set1_change``
+     - 24
+     - three tracks above 1.6 GeV with pileup per event. CONTROL goes to 1
+       for event 8 and back to 0 for event 16. Events 7, 8, 15 and 16 give
+       other frames with the other set, so a change one event early or late
+       shows. The set 1 bend word of bends (0, 0) is loaded with 0, which
+       changes a set 1 event and would change a set 0 event if an engine read
+       it there.
+
+.. list-table:: Files of the set 1 cases
+   :header-rows: 1
+
+   * - File
+     - Records
+   * - ``case.json``
+     - as above, with ``window_set`` in every ``per_event`` item, the set of
+       event 0 in ``registers.CONTROL`` and ``registers.RINV_MAX_SET1``
+   * - ``window_set.txt``
+     - ``<event> <set>`` for every event, then a comment per CONTROL write
+       naming the two events between whose set samples it must be executed
+   * - ``tables.txt``
+     - as in ``table_load``, ``1 40 000 001`` loads word 0x40 of the bend
+       table (set 1, bends 0 and 0) with 0 before event 0
+
+A testbench that takes them over must load RINV_MAX_SET1 and the set 1 bend
+half as listed, write CONTROL before event 0 as ``registers.CONTROL`` says and
+time each later CONTROL write by the rule of the specification. Every other
+file is read as in the set 0 cases.
+
 Regeneration
 ------------
 
-One command rewrites the tables and every case from the repository root:
+One command rewrites the tables and every case from the repository root, and
+a second one the set 1 cases:
 
 .. code-block:: sh
 
    PYTHONPATH=model python3 -m extender_model.cases --out tests/cases
+   PYTHONPATH=model python3 -m extender_model.set1_cases --out tests/cases
 
 The tests check that the committed tables and cases equal a fresh run, replay
 every ``frames_in.txt`` through the model against ``frames_out.txt``, and
@@ -376,8 +465,11 @@ cover formats, arithmetic against the true helix, SECDED, CRC-8, 8b/10b and
 each truncation rule. ``test_lane_loss`` checks that a lane disabled in
 LANE_EN and a lane whose frame carries a line code violation give the same
 output, which is the model's output for an input lane lost in any way
-(``interface.rst``, output when an input lane is lost). They need numpy and
-pytest and take about 15 s:
+(``interface.rst``, output when an input lane is lost). ``test_set1`` checks
+the set 1 margin against the cut at every radius difference of the generator,
+the bound of four writes, the match engine coverage from the committed window
+tables, the set of each event and the set 1 cases. They need numpy and pytest
+and take about 15 s:
 
 .. code-block:: sh
 
@@ -390,91 +482,177 @@ error, and re-encoding gave the same codeword.
 Study results
 -------------
 
-The study runs 10,000 events (seed 7, two processes, about 45 s):
+The study runs 10,000 events (seed 7, two processes, about 12 s on this
+machine). The figures below come from the model of the commit that adds
+window set 1 (parent 14370e4). For set 0 they equal those of ``study.json``
+in ``runs/model``, which the model of a042ab4 made, so set 1 changed nothing
+in set 0.
 
 .. code-block:: sh
 
    PYTHONPATH=model python3 -m extender_model.study --events 10000 --seed 7 \
        --json runs/model/study.json
+   PYTHONPATH=model python3 -m extender_model.study --events 10000 --seed 7 \
+       --window-set 1 --qoverpt-max 0.625 --json runs/model/study_set1.json
+
+Set 0 is run on tracks above 2 GeV (``|q/pT| <= 0.5``), and set 1 on tracks
+above its threshold of 1.6 GeV (``|q/pT| <= 0.625``), both with two tracks and
+pileup of mean 12 per layer.
 
 .. list-table:: Triplet efficiency, isolated tracks, pileup mean 12
    :header-rows: 1
 
    * - pT (GeV)
-     - Tracks
-     - Efficiency
+     - Set 0 tracks
+     - Set 0 efficiency
+     - Set 1 tracks
+     - Set 1 efficiency
+   * - 1.6 to 2
+     -
+     -
+     - 4,002
+     - 0.9993 +- 0.0004
    * - 2 to 3
      - 6,774
-     - 0.9990 +- 0.0004
+     - 0.9994 +- 0.0003
+     - 5,325
+     - 0.9983 +- 0.0006
    * - 3 to 5
      - 5,330
      - 0.9996 +- 0.0003
+     - 4,235
+     - 0.9991 +- 0.0005
    * - 5 to 10
      - 3,918
      - 0.9995 +- 0.0004
+     - 3,235
+     - 0.9981 +- 0.0008
    * - above 10
      - 3,978
      - 1.0000
+     - 3,203
+     - 0.9994 +- 0.0004
    * - all
      - 20,000
-     - 0.99945 +- 0.00017
+     - 0.99960 +- 0.00014
+     - 20,000
+     - 0.99880 +- 0.00024
 
-The target of 95 % is met with a wide margin. Of the 11 lost tracks, 4 lost a
-stub to the 24-stub limit of a layer, 3 had their layer 2 stub outside the
-seed engine's outer margin, 2 were removed as duplicates, one failed a seed
-cut and one was beyond the 40th pair.
+The target of 95 % is met in both sets with a wide margin. Set 0 lost 8
+tracks: 4 to the 24-stub limit of a layer, 2 to duplicate removal, one to a
+seed cut and one beyond the 40th pair. Set 1 lost 24: 15 beyond the 40th
+pair, 4 to the z0 cut (tracks generated at ``|z0|`` close to 15 cm), 3 to the
+24-stub limit and 2 to duplicate removal. None lost its layer 2 stub to the
+outer margin.
 
-.. list-table:: Sizing, maximum seen in 10,000 events
+.. list-table:: Truncation and sizing, 10,000 events, pileup mean 12
    :header-rows: 1
 
    * - Quantity
      - Limit
-     - Maximum
-     - Truncated
-   * - stubs per seed inner, seed outer, match page
+     - Set 0
+     - Set 1
+   * - pairs beyond the 40th (pairs in events)
+     - 40
+     - 148 in 23
+     - 552 in 58
+   * - largest pair count of a seed engine
+     - 40
+     - 60
+     - 81
+   * - tracklets beyond the 40th read
+     - 40
+     - 0
+     - 0
+   * - projections to a full store (projections in events)
+     - 4
+     - 10 in 5
+     - 6 in 4
+   * - projections beyond ``floor(40 / s)``, results beyond 16, results
+       left after the ranking window, list overflow, candidates beyond 12
+     -
+     - 0
+     - 0
+   * - stubs per seed inner, seed outer, match page (largest)
      - 64
-     - 8, 13, 12
-     - never
+     - 8, 15, 12
+     - 9, 16, 11
+   * - stubs per seed outer page (mean)
+     -
+     - 3.32
+     - 3.92
+   * - layer 2 stubs written into 2, 3 and 4 outer memories
+     - 4
+     - 21,619, 118,563, 0
+     - 14,751, 61,637, 63,859
+   * - tracklets per seed engine, per projection unit (largest)
+     - 40
+     - 8, 12
+     - 7, 8
+   * - projections per unit and engine (largest)
+     - 4
+     - 7
+     - 6
    * - projection units reaching one match engine, per event
      - 6
      - 4
-     -
-   * - projections per unit and engine, per event
      - 4
-     - 7
-     - 10 projections in 5 events
-   * - tracklets per seed engine, per projection unit
-     - 40
-     - 8, 12
-     - never
-   * - pairs per seed engine
-     - 40
-     - 56
-     - 85 pairs in 15 events
-   * - results per match engine, per event
+   * - results per match engine, ranking list (largest)
      - 16
-     - 3
-     - never
-   * - ranking list
-     - 16
-     - 3
-     - never
+     - 3, 3
+     - 3, 4
 
-Over the sample, each layer 3 engine was reached by 2 to 4 units and each
-layer 4 engine by 3 to 5. Every observed connection lies inside the reach
-allowed by the geometry for ``|rinv| <= RINV_MAX`` (``geometric_reach`` in the
-study output), which is the set of stores an engine needs.
+The wider set 1 margin puts 18 % more stubs in each outer memory on average,
+so the seed engines drop about four times as many pairs. This costs 15 tracks
+in 20,000 (0.08 %), and it is the largest loss of set 1 at the nominal
+pileup. Over the set 0 sample, each layer 3 engine was reached by 2 to 4 units
+and each layer 4 engine by 3 to 5, and over the set 1 sample by 3 to 5 and 3
+to 6 units. Every observed connection lies inside the
+reach allowed by the geometry for ``|rinv| <= RINV_MAX`` (``geometric_reach``
+in the study output, taken at RINV_MAX_SET1 in set 1), which is the set of
+stores an engine needs.
+
+Four more runs compare the sets on other samples (10,000 events, seed 7,
+except the last with 2,000 events, seed 12):
+
+.. list-table:: Other samples
+   :header-rows: 1
+
+   * - Sample and set
+     - Options
+     - Efficiency
+   * - tracks above 1.6 GeV, set 0
+     - ``--qoverpt-max 0.625``
+     - 0.8830 +- 0.0023, and 0.420 of the 4,002 tracks from 1.6 to 2 GeV.
+       Of the 2,340 lost tracks, 2,257 failed a seed cut (nearly all the rinv
+       cut) and 62 lost their layer 2 stub to the outer margin.
+   * - tracks above 2 GeV, set 1
+     - ``--window-set 1``
+     - 0.99935 +- 0.00018
+   * - tracks above 1.33 GeV, set 1
+     - ``--window-set 1 --qoverpt-max 0.75 --events 2000 --seed 12``
+     - 0.703 of the 670 tracks from 1.33 to 1.6 GeV (199 lost to a seed
+       cut), 1.000 of the 629 from 1.6 to 2 GeV
+
+Set 1 therefore keeps the set 0 efficiency above 2 GeV, and below 1.6 GeV
+its efficiency falls as the cut at 1.39 GeV is approached. The summaries are
+``study_set0_low_momentum.json``, ``study_set1_above_2gev.json`` and
+``study_set1_turn_on.json`` in ``runs/model``.
 
 Known limits
 ~~~~~~~~~~~~
 
-* The outer margin of 1200 kphi does not cover ``(r2 - r1) rinv / 2`` at
-  ``RINV_MAX = 6340``, which is 1263 kphi at the nominal radii and 1371 kphi
-  with the largest stagger. Above 2 GeV this loses 0.015 % of tracks. With
-  window set 1, ``RINV_MAX = 8191`` and tracks down to 1.54 GeV, it loses 10 %
-  of the tracks below 2 GeV, so the low-momentum set is limited by the margin
-  and not by the windows (2,000 events, seed 12:
-  0.899 with set 1 against 0.889 with set 0 below 2 GeV).
-* At a pileup mean of 20 per layer the efficiency falls to 0.944 +- 0.004
-  (2,000 events, seed 11). 208 of the 224 losses are stubs dropped upstream
-  by the 24-stub limit of a layer, which the image cannot recover.
+* The set 0 outer margin of 1366 kphi reaches rinv 6315 at the largest radius
+  difference (443 kr), 25 below RINV_MAX. No track of the 10,000-event study
+  was lost to it.
+* At a pileup mean of 20 per layer the efficiency falls to 0.9458 +- 0.0016
+  in set 0 and 0.9408 +- 0.0017 in set 1 (10,000 events, seed 7,
+  ``--pileup 20``, ``study_set0_pileup20.json`` and
+  ``study_set1_pileup20.json``). Most losses are stubs dropped upstream by the
+  24-stub limit of a layer (978 and 955 tracks), which the image cannot
+  recover. Pair truncation follows (97 and 211 tracks), with pairs dropped in
+  857 and 1,548 events.
+* The set 1 windows come from a sample down to 1.54 GeV, below the threshold,
+  so they are a little wider than the threshold needs.
+* Multiple scattering, material and inefficient modules are not generated,
+  and tracks are isolated, so the fake rate in dense jets is not measured.

@@ -360,9 +360,12 @@ is in ``[B(k), B(k+1))`` and an outer memory with the layer 2 stubs whose phi is
 in ``[B(k) - 1366, B(k+1) + 1366)``, where ``B(k) = 1366 k`` for k = 0 to 11 and
 ``B(12) = 16384``. A layer 2 stub can be written into up to three outer
 memories in the same tick. The margin of 1366 kphi covers
-``(r2 - r1) rinv / 2`` up to rinv = 6850 at the nominal radii, which is above
-the default RINV_MAX of 6340 with room for the module stagger. It is the
-largest margin that keeps a layer 2 stub in at most three outer memories.
+``(r2 - r1) rinv / 2`` up to rinv = 6856 at the nominal radii, which is above
+the default RINV_MAX of 6340. At the largest radius difference of the
+generator's modules (443 kr) it covers rinv up to 6315 only, so a pair just
+below the cut can miss its memory there. It is the largest margin that keeps
+a layer 2 stub in at most three outer memories. Window set 1 uses a margin of
+1771 kphi (Low-momentum window set).
 
 Match engine stub memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -396,7 +399,9 @@ For a pair of stubs 1 (layer 1) and 2 (layer 2) the engine computes:
    bendok  = BEND[{bend1, bend2}] bit 0             from table
 
 The pair gives a tracklet when ``bendok`` is 1, ``|rinv| <= RINV_MAX``,
-``|tanl| <= TANL_MAX`` and ``|z0| <= Z0_MAX``. The three limits are
+``|tanl| <= TANL_MAX`` and ``|z0| <= Z0_MAX``. In window set 1 the bend word
+and the rinv cut come from the set 1 half of the table and from
+RINV_MAX_SET1 (Low-momentum window set). The three limits are
 configuration registers with ``RINV_MAX <= 8191``, ``TANL_MAX <= 8191`` and
 ``Z0_MAX <= 1023``, so an accepted tracklet fits its fields and no
 saturation is needed. phi0 always fits 18 bits. The intermediate products must
@@ -518,7 +523,7 @@ The best stub of a projection is the passing stub with the smallest
 ``|dphi|``; on a tie the earlier stub in memory order is kept. When a
 projection has a best stub, the engine emits the result
 ``{p, t, stub index, score}`` with ``score = min(255, |dphi|)``. ``set`` is the
-window-set bit of the control register. The engine's result buffer holds four
+window set of the event (Low-momentum window set). The engine's result buffer holds four
 event pages of 16 results; a seventeenth result in one event is dropped and
 counted. Four pages are needed because the engine writes event k+2 while the
 ranker still reads event k.
@@ -559,6 +564,145 @@ kept. Two entries share a stub when they have the same stub index in the same
 layer and both have that layer. The first twelve kept entries are the event's
 candidates, in that order, and their number is the candidate count of the
 output header.
+
+Low-momentum window set
+-----------------------
+
+Window set 1 finds tracks down to 1.6 GeV instead of 2 GeV. The host selects
+it with CONTROL bit 0. Set 0 is the default and behaves exactly as the
+sections above describe. The set of an event chooses the items below, and
+everything else (TANL_MAX, Z0_MAX, INVDR, the match stub memories, the
+projection stores and every limit) is shared by both sets.
+
+.. list-table:: Items chosen by the window set
+   :header-rows: 1
+
+   * - Item
+     - Set 0
+     - Set 1
+   * - Outer memory margin of the seed engines
+     - 1366 kphi, at most three writes per layer 2 stub
+     - 1771 kphi, at most four writes per layer 2 stub
+   * - rinv cut of the seed engines
+     - RINV_MAX (0x03, default 6340)
+     - RINV_MAX_SET1 (0x0B, default 8191)
+   * - Bend table word
+     - ``BEND[{0, bend1, bend2}]``
+     - ``BEND[{1, bend1, bend2}]``
+   * - Window table word
+     - ``WINDOW[{0, bend}]``
+     - ``WINDOW[{1, bend}]``
+
+RINV_MAX_SET1 is a triplicated configuration register at 0x0B with 13 bits,
+reset to 8191 by the board reset only. The bend table grows to 128 words
+(SPI table 0x1, addresses 0x00 to 0x7F), still inside the one DP16KD of each
+seed engine. Its set 1 half holds the set 0 rule ``|b1 - b2| <= 1`` by
+default, because the generator's bend noise does not depend on the momentum.
+It is loaded separately so that a detector with another bend resolution at
+low momentum can be served.
+
+Threshold
+~~~~~~~~~
+
+rinv is the track curvature in krho. With the field of 3.8 T, a track of
+transverse momentum pT (GeV) has a curvature of 0.29979 x 3.8 / 100 / pT
+cm^-1, which is ``rinv(pT) = 0.011392 / (pT x 9.9869e-7) = 11407 / pT``.
+
+* A 2 GeV track has rinv 5704. The set 0 cut of 6340 lies 11.2 % above it.
+  That room takes the helix bend between layers 1 and 2 (the chord measures
+  0.36 % more than the curvature at 2 GeV) and the stub resolution. Half a
+  strip pitch in each inner layer plus the rounding of phi moves dphi by at
+  most 12.4 kphi, which is 68 krho at the smallest radius difference (373 kr).
+* The 13-bit cut reaches 8191 at most, the curvature of a 1.393 GeV track.
+  With the same relative room as set 0 it serves 11407 x 1.1116 / 8191 =
+  1.548 GeV, which is the lowest threshold the register allows.
+* We fix the set 1 threshold at 1.6 GeV. A 1.6 GeV track has rinv 7129. Its
+  chord is 0.56 % steeper, so its measured rinv stays below
+  7129 x 1.0056 + 68 = 7237, and RINV_MAX_SET1 = 8191 keeps 954 krho
+  (13 %) of room.
+
+Tracks between 1.39 and 1.6 GeV are found whenever their measured rinv passes
+the cut, but the efficiency target applies above 1.6 GeV only.
+
+Outer margin
+~~~~~~~~~~~~
+
+The router margin must hold the outer stub of every pair that can pass the
+set 1 cut. A pair passes when ``|(dphi x INVDR[droff]) >>> 9| <= 8191``, so
+the largest passing dphi grows with the radius difference. The difference is
+largest with the layer 1 stub on an inner module (roff -16) and the layer 2
+stub on an outer one (roff 19). Then ``d = 408 + 35 = 443`` and
+``INVDR = 2367``, and the cut allows ``|dphi| <= 1771`` exactly
+(1771 x 2367 / 512 = 8187.5, while 1772 gives 8192). The inner stub lies in
+``[B(k), B(k+1))``, so the outer stub of a passing pair lies in
+``[B(k) - 1771, B(k+1) + 1771)``, which is the set 1 range of outer memory k.
+
+In set 1 the router writes a layer 2 stub into every outer memory whose range
+holds its phi, up to four in one tick. A range is 1366 + 2 M kphi wide for a
+margin M, so a stub reaches at most four memories while
+``1366 + 2 M <= 4 x 1366``, that is up to M = 2049. A margin of 2050 or more
+would need a fifth write. The stagger values are the generator's, and a
+detector with a larger radius difference needs the margin derived again.
+
+Each outer memory still receives at most one stub per tick and 24 per event,
+so no page overflows. A wider range holds more stubs, which gives the seed
+engine more pairs for the same 40 ticks. The model's study reports the pairs
+dropped in each set.
+
+No neighbour reads
+~~~~~~~~~~~~~~~~~~
+
+The seed engine cannot read a neighbour's outer memory instead of the wider
+margin. The outer memory is a 50-bit simple dual-port memory whose read port
+the engine uses on every tick of its window, while the router writes the next
+event's page through the write port. A second copy of the 12 outer memories
+would take 24 more DP16KD, and the device has 8 left.
+
+The match engine needs no neighbour read in either set, because it compares
+every projection with every stub of its own memory, which holds its region
+and 256 kphi on each side. A projection of region m has ``phif`` in
+``[2048 m, 2048 m + 2047]``, and a stub passes only when
+``|phi - (phif - c)| <= w`` with the radius correction
+``c = (roff x rs) >>> 3``. The widest set 1 window is 104 kphi (layer 4, bend
+3, default table). rs is ``rinv >>> 8`` in -32 to 31, and ``|roff|`` is at
+most 26 in layer 4 and 22 in layer 3, so ``|c| <= 26 x 32 / 8 = 104``. Every
+stub that can pass therefore lies within 208 kphi of the region, 48 kphi
+inside the memory. A loaded window above 152 kphi in layer 4 (168 kphi in
+layer 3) can miss a stub outside the memory, so the window tables must stay
+below these limits.
+
+Set of an event
+~~~~~~~~~~~~~~~
+
+The set is sampled once per event, and every stage of the event uses it.
+
+* Each sequencer copy loads the voted CONTROL bit 0 in the tick in which it
+  sends the event's router strobe (phase 0, which is ``TREE_DEPTH`` = 3 ticks
+  before tick 0 of the router window). It keeps the bit of each event in
+  flight beside its valid flag.
+* The strobes of the router, the seed engines and the match engines carry
+  the bit of the event they start, through the three trees, and each engine
+  votes it with the event number. A stage uses the bit of its own event, never
+  the register.
+* In the sequencer copies and the trees the bit is triplicated like the event
+  number. After an engine's vote it is datapath, so an upset there spoils only
+  the event in flight. CONTROL itself is protected configuration.
+
+A CONTROL write is executed in one processing tick, and the register holds the
+new value from the next tick. The write applies from event n when it is
+executed before the phase 0 tick of event n, and in or after the phase 0 tick
+of event n - 1. Event n - 1 then keeps the old set, and event n and every
+later event use the new one.
+
+Seen from the SPI slave, the write is handed over on SCLK edge 40. The request
+crosses two flip-flops and the register file executes it, so the register
+changes between 3 and 5 processing ticks (37.5 to 62.5 ns) after that edge.
+Hence a write whose edge 40 comes at least 8 processing ticks before tick 0 of
+the router window of event n applies from event n. One whose edge 40 comes 6
+ticks or less before that tick applies from event n + 1, and in between the
+crossing decides. A host (or testbench) that needs the change at event n puts
+edge 40 between 6 ticks before the router start of event n - 1 and 8 ticks
+before that of event n, a window of 38 ticks.
 
 Invalid events
 --------------

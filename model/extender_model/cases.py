@@ -424,7 +424,8 @@ def without_lanes(config, lanes):
     for lane in lanes:
         enable &= ~(1 << lane)
     registers = dict(config.registers, LANE_EN_LO=enable & 0xFFFF, LANE_EN_HI=enable >> 16)
-    return Config(registers=registers, invdr=config.invdr, bend=config.bend, window=config.window)
+    return Config(registers=registers, invdr=config.invdr, bend=config.bend,
+                  bend_set1=config.bend_set1, window=config.window)
 
 
 def write_variants(directory, name, events, config):

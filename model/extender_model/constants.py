@@ -26,6 +26,7 @@ N_CAND = 12
 
 SEED_BIN_WIDTH = 1366
 SEED_OUTER_MARGIN = 1366
+SEED_OUTER_MARGIN_SET1 = 1771
 REGION_WIDTH = 2048
 REGION_MARGIN = 256
 
@@ -59,9 +60,23 @@ DEFAULT_REGISTERS = {
     "SCRUB_INTERVAL": 64,
 }
 
+# RINV_MAX_SET1 (0x0B) stays out of DEFAULT_REGISTERS, which every case.json lists,
+# so that the set 0 cases do not change.
+RINV_MAX_SET1 = 8191
+
 
 def seed_bin_edge(k):
     return PHI_RANGE if k >= N_SEED else SEED_BIN_WIDTH * k
+
+
+def seed_outer_margin(window_set):
+    return SEED_OUTER_MARGIN_SET1 if window_set else SEED_OUTER_MARGIN
+
+
+def rinv_max(registers, window_set):
+    if window_set:
+        return registers.get("RINV_MAX_SET1", RINV_MAX_SET1)
+    return registers["RINV_MAX"]
 
 
 def match_engine_id(layer, region):

@@ -12,6 +12,7 @@ class Config:
     registers: dict = field(default_factory=lambda: dict(C.DEFAULT_REGISTERS))
     invdr: list = field(default_factory=default_invdr)
     bend: list = field(default_factory=default_bend)
+    bend_set1: list = field(default_factory=default_bend)      # BEND words 64 to 127
     window: dict = field(default_factory=dict)    # layer -> 16 entries
 
     @property
@@ -63,6 +64,7 @@ class EventResult:
     number: int
     bx: int
     valid: bool
+    window_set: int = 0
     usable: list = field(default_factory=list)
     slot_masks: list = field(default_factory=list)
     lane_stubs: list = field(default_factory=list)
@@ -104,6 +106,7 @@ def route(frames, bx, config, result):
     outer = [[] for _ in range(C.N_SEED)]
     match = [[] for _ in range(C.N_MATCH)]
     writes = []
+    margin = C.seed_outer_margin(result.window_set)
 
     def write(kind, ident, memory, index, stub):
         writes.append((kind, ident, len(memory), index, stub))
@@ -123,7 +126,7 @@ def route(frames, bx, config, result):
                     write("si", k, inner[k], index, stub)
                 elif layer == 2:
                     for k in range(C.N_SEED):
-                        if C.seed_bin_edge(k) - C.SEED_OUTER_MARGIN <= phi < C.seed_bin_edge(k + 1) + C.SEED_OUTER_MARGIN:
+                        if C.seed_bin_edge(k) - margin <= phi < C.seed_bin_edge(k + 1) + margin:
                             write("so", k, outer[k], index, stub)
                 else:
                     for m in range(C.N_REGIONS):
@@ -138,8 +141,8 @@ def route(frames, bx, config, result):
 
 # SEED ENGINE
 
-def seed_pair(stub1, stub2, config):
-    """Tracklet parameters of one pair and whether it passes the cuts."""
+def seed_pair(stub1, stub2, config, window_set=0):
+    """Tracklet parameters of one pair and whether it passes the cuts of the window set."""
     droff = stub2.roff - stub1.roff
     invdr = config.invdr[droff & 0xFF]
     dphi = stub1.phi - stub2.phi
@@ -149,9 +152,10 @@ def seed_pair(stub1, stub2, config):
     r1 = 736 + stub1.roff
     phi0 = (stub1.phi << 2) + ((r1 * rinv) >> 9)
     z0 = stub1.z - ((r1 * tanl) >> 12)
-    bend_ok = config.bend[((stub1.bend & 7) << 3) | (stub2.bend & 7)] & 1
+    bend = config.bend_set1 if window_set else config.bend
+    bend_ok = bend[((stub1.bend & 7) << 3) | (stub2.bend & 7)] & 1
     registers = config.registers
-    accepted = (bend_ok == 1 and abs(rinv) <= registers["RINV_MAX"]
+    accepted = (bend_ok == 1 and abs(rinv) <= C.rinv_max(registers, window_set)
                 and abs(tanl) <= registers["TANL_MAX"] and abs(z0) <= registers["Z0_MAX"])
     return rinv, phi0, tanl, z0, accepted
 
@@ -166,7 +170,7 @@ def seed(config, result):
         for pair in range(taken):
             index1, stub1 = inner[pair // len(outer)]
             index2, stub2 = outer[pair % len(outer)]
-            rinv, phi0, tanl, z0, accepted = seed_pair(stub1, stub2, config)
+            rinv, phi0, tanl, z0, accepted = seed_pair(stub1, stub2, config, result.window_set)
             if accepted:
                 tracklets.append(Tracklet(rinv, phi0, tanl, z0, index1, index2))
         result.tracklets.append(tracklets)
@@ -262,7 +266,7 @@ def match_one(projection, region, stubs, window):
 
 def match_engines(config, result):
     result.results, result.match_ticks = [], []
-    window_set = config.window_set
+    window_set = result.window_set
     for engine in range(C.N_MATCH):
         layer, region = 3 + engine // 8, engine % 8
         window = [config.window[layer][window_address(window_set, bend)] for bend in range(8)]
@@ -420,8 +424,12 @@ def truncations(counters):
 
 # EVENT
 
-def run_event(number, bx, frames, config, valid=True):
-    result = EventResult(number, bx, valid)
+def run_event(number, bx, frames, config, valid=True, window_set=None):
+    """One event. Its window set is the CONTROL bit sampled at its router start, which is
+    config.window_set unless the caller models a change in mid-traffic."""
+    if window_set is None:
+        window_set = config.window_set
+    result = EventResult(number, bx, valid, window_set)
     route(frames, bx, config, result)
     seed(config, result)
     projection_units(result)

@@ -13,7 +13,7 @@ from .cases import REPOSITORY, load_config
 from .generator import EventGenerator
 from .model import project, run_event
 
-PT_BINS = (0.0, 2.0, 3.0, 5.0, 10.0, math.inf)
+PT_BINS = (0.0, 1.6, 2.0, 3.0, 5.0, 10.0, math.inf)
 LOSS_ORDER = ("upstream_drop", "seed_margin", "pair_truncation", "seed_cuts", "tracklet_truncation",
               "projection_outside", "store_overflow", "match_truncation", "no_match",
               "result_overflow", "rank_truncation", "list_overflow", "duplicate_removal",
@@ -125,7 +125,7 @@ def run_chunk(task):
         "reach": set(), "reach_per_event": Counter(), "store_demand": Counter(),
         "tracklets_seed": Counter(), "tracklets_unit": Counter(), "result_demand": Counter(),
         "layer_stubs": Counter(), "candidates": Counter(), "list_entries": Counter(),
-        "pairs": Counter(),
+        "pairs": Counter(), "outer_writes": Counter(),
     }
     for number in range(first, first + count):
         event = generator.event(number)
@@ -171,6 +171,8 @@ def run_chunk(task):
         tally["list_entries"][len(result.rank_list) + result.counters["list_dropped"]] += 1
         for taken, dropped in result.pairs:
             tally["pairs"][taken + dropped] += 1
+        outer_copies = Counter(index for kind, _, _, index, _ in result.router_writes if kind == "so")
+        tally["outer_writes"].update(outer_copies.values())
     return tally
 
 
@@ -219,13 +221,14 @@ def summarize(tally, events, seed, settings, registers, seconds):
         "stubs_per_layer": histogram(tally["layer_stubs"].elements()),
         "page_fill": {kind: histogram(counter.elements()) for kind, counter in tally["page_fill"].items()},
         "reach": {str(engine): units for engine, units in reach.items()},
-        "geometric_reach": geometric_reach(registers.get("RINV_MAX", C.DEFAULT_REGISTERS["RINV_MAX"])),
+        "geometric_reach": geometric_reach(C.rinv_max(registers, registers["CONTROL"] & 1)),
         "units_per_engine_per_event": histogram(tally["reach_per_event"].elements()),
         "projections_per_unit_engine": histogram(tally["store_demand"].elements()),
         "tracklets_per_seed_engine": histogram(tally["tracklets_seed"].elements()),
         "tracklets_per_unit": histogram(tally["tracklets_unit"].elements()),
         "results_per_engine": histogram(tally["result_demand"].elements()),
         "pairs_per_seed_engine": histogram(tally["pairs"].elements()),
+        "outer_memories_per_layer2_stub": histogram(tally["outer_writes"].elements()),
         "list_entries_per_event": histogram(tally["list_entries"].elements()),
         "candidates_per_event": histogram(tally["candidates"].elements()),
     }
@@ -241,13 +244,15 @@ def main(argv=None):
     parser.add_argument("--qoverpt-max", type=float, default=0.5)
     parser.add_argument("--window-set", type=int, default=0)
     parser.add_argument("--rinv-max", type=int, default=C.DEFAULT_REGISTERS["RINV_MAX"])
+    parser.add_argument("--rinv-max-set1", type=int, default=C.RINV_MAX_SET1)
     parser.add_argument("--tables", default=str(REPOSITORY / "rtl" / "tables"))
     parser.add_argument("--json", help="write the summary here")
     args = parser.parse_args(argv)
 
     settings = {"tracks_per_event": args.tracks, "pileup_mean": args.pileup,
                 "qoverpt_max": args.qoverpt_max}
-    registers = {"CONTROL": args.window_set, "RINV_MAX": args.rinv_max}
+    registers = {"CONTROL": args.window_set, "RINV_MAX": args.rinv_max,
+                 "RINV_MAX_SET1": args.rinv_max_set1}
     chunks = 2 * args.jobs
     size = math.ceil(args.events / chunks)
     seeds = np.random.SeedSequence(args.seed).spawn(chunks)

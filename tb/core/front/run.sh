@@ -82,6 +82,8 @@ PY
 names=$required
 for dir in "$cases_dir"/*/; do
   name=$(basename "$dir")
+  # Window set 1 is not in the RTL yet
+  case $name in set1_*) continue ;; esac
   case " $names " in *" $name "*) ;; *) names="$names $name" ;; esac
 done
 

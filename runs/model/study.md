@@ -52,3 +52,53 @@ PYTHONPATH=model python3 -m extender_model.study --events 2000 --seed 12 --qover
 - With window set 1, RINV_MAX 8191 and tracks down to 1.54 GeV, the efficiency over all tracks is 0.9938 +- 0.0012. 21 of the 25 lost tracks have their layer 2 stub outside the 1366 kphi outer margin, which covers rinv up to about 6850 at the nominal radii.
 
 Not checked here: multiple scattering, material and inefficient modules are not generated, and tracks are isolated by construction, so the fake rate in dense jets is not measured.
+
+## Window set 1
+
+The run with `study_low_momentum.json` above was made before set 1 had a margin of its own, and it lost 21 tracks to the set 0 outer margin of 1366 kphi. The seed engines cannot read a neighbour's outer memory, so set 1 now widens the margin to 1771 kphi, where the router writes a layer 2 stub into up to four outer memories. It also selects RINV_MAX_SET1 (default 8191) and the set 1 half of the bend table, and the set travels with each event. The threshold is fixed at 1.6 GeV, and the set 1 sample is drawn above it (`--qoverpt-max 0.625`).
+
+```
+PYTHONPATH=model python3 -m extender_model.study --events 10000 --seed 7 --window-set 1 --qoverpt-max 0.625 --json runs/model/study_set1.json
+efficiency 0.9988 +- 0.0002 (19976/20000), 11.4 s
+losses {'pair_truncation': 15, 'seed_cuts': 4, 'upstream_drop': 3, 'duplicate_removal': 2}
+```
+
+The margin was checked on the same events with the set 1 margin set back to 1366 in a scratch copy of the model (not committed):
+
+```
+efficiency 0.9960 +- 0.0004 (19919/20000), 13.9 s
+losses {'seed_margin': 62, 'pair_truncation': 10, 'seed_cuts': 4, 'upstream_drop': 3, 'duplicate_removal': 2}
+```
+
+| Set 1, 10,000 events, seed 7, pileup 12 | Margin 1366 | Margin 1771 |
+|---|---|---|
+| Efficiency, tracks above 1.6 GeV | 0.9960 +- 0.0004 | 0.9988 +- 0.0002 |
+| Efficiency, 1.6 to 2 GeV | 0.9838 (3,937 of 4,002) | 0.9993 (3,999 of 4,002) |
+| Tracks lost to the outer margin | 62 | 0 |
+| Tracks lost beyond the 40th pair | 10 | 15 |
+| Pairs beyond 40 | 238 in 33 events | 552 in 58 events |
+| Layer 2 stubs in four outer memories | 0 | 63,859 of 140,247 |
+
+The wider margin costs pairs at the seed engines, but far fewer tracks than it saves. Set 0 is unchanged: the set 0 study run again with the set 1 model gives every figure of `study.json` (19,992 of 20,000), and all set 0 cases and tables regenerate byte for byte (`diff -r` against `tests/cases` and `rtl/tables`).
+
+| Run | Set 0 | Set 1 |
+|---|---|---|
+| Pileup 12, 10,000 events | 0.99960 +- 0.00014 | 0.99880 +- 0.00024 |
+| Pileup 20, 10,000 events (`--pileup 20`) | 0.9458 +- 0.0016 | 0.9408 +- 0.0017 |
+| Pileup 20, tracks lost upstream, beyond the 40th pair | 978, 97 | 955, 211 |
+
+Pileup 20 misses 95 % in both sets, mostly from stubs dropped upstream, and set 1 loses twice as many tracks to pair truncation there. Set 0 on tracks above 1.6 GeV finds 0.420 of those from 1.6 to 2 GeV (`study_set0_low_momentum.json`), set 1 on tracks above 2 GeV 0.99935 (`study_set1_above_2gev.json`), and set 1 finds 0.703 of the tracks from 1.33 to 1.6 GeV (2,000 events, seed 12, `study_set1_turn_on.json`).
+
+Each new model check was seen to fail on a planted fault, each in a scratch copy of `model/`, `tests/cases` and `rtl/tables` with `python3 -m pytest -q`:
+
+| Planted fault | Failed |
+|---|---|
+| set 1 margin 1770 | margin against the cut, router at phi 7791 and 12698, four-writes replay, every set 1 regeneration |
+| router always with the set 0 margin | router at 5464, 7791, 12698, four-writes replay, regeneration |
+| seed engine reads the set 0 bend half | bend table test, `set1_change` replay, regeneration |
+| match engine takes the register, not the event's set | event set test, replay of three cases, regeneration |
+| seed engine uses RINV_MAX in set 1 | rinv cut test, event set test, all five replays, switch test, regeneration |
+| CONTROL write applied one event late | schedule test, `set1_change` regeneration |
+| match stub margin 200 instead of 256 | coverage test, and the set 0 case tests |
+
+Not checked: no RTL selects set 1, so the set 1 cases run in the model only. The margin derivation rests on the generator's stagger (16 and 19 kr in layers 1 and 2).
