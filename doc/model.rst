@@ -484,7 +484,7 @@ Study results
 
 The study runs 10,000 events (seed 7, two processes, about 12 s on this
 machine). The figures below come from the model of the commit that adds
-window set 1 (parent 14370e4). For set 0 they equal those of ``study.json``
+window set 1 (7018e6e). For set 0 they equal those of ``study.json``
 in ``runs/model``, which the model of a042ab4 made, so set 1 changed nothing
 in set 0.
 
