@@ -12,14 +12,14 @@ export PNR_OPTIONS
 
 export TMPDIR := /tmp
 
-.PHONY: test lint model-test cases check-lpf unit unit-front unit-back unit-lane \
+.PHONY: test lint model-test cases check-lpf check-report unit unit-front unit-back unit-lane \
         unit-control unit-clocking check-dividers sim sim-long synth check-tmr pack faults \
         unit-timing pnr pnr-seeds coverage smoke lane-eye campaign campaign-ci regions-test \
         release clean
 
 # CI
 test:
-	scripts/run_checks.sh synth,check-tmr,pack lint,model-test,check-lpf,sim \
+	scripts/run_checks.sh synth,check-tmr,pack lint,model-test,check-lpf,check-report,sim \
 	  unit-front,unit-back unit-control,unit-lane,unit-clocking,check-dividers faults campaign-ci \
 	  regions-test
 
@@ -39,6 +39,11 @@ regions-test:
 
 check-lpf:
 	python3 flow/pin_plan.py --check-lpf constraints/extender.lpf --check-doc doc/pin_plan.rst
+
+# Synchronizer input windows of flow/report.py on small generated reports, one input moved out
+# of its window in each
+check-report:
+	python3 tests/cases/crossing_report.py $(BUILD)/crossing_report
 
 # UNIT TESTBENCHES
 unit: unit-front unit-back unit-lane unit-control unit-clocking

@@ -91,9 +91,11 @@ every falling edge of the edge clock outside a switch that the two lane clocks
 are equal. Its planted fault holds the right lane clock back by one edge clock
 period, and the check then fails until the next switch restarts both dividers.
 
-The lane logic treats the two sides as separate domains with their own resets,
-and every left-to-right crossing is asynchronous-safe, so nothing relies on the
-phase relation beyond the one-tick tolerance given below.
+The lane logic treats the two sides as separate domains with their own resets.
+The strobe crossings between them rely on the two clocks being in phase, because
+their constants assume a crossing of exactly ``STROBE_TICKS`` lane ticks, which
+holds only while each synchronizer input stays inside the window given under
+the routed-delay check below.
 
 nextpnr-ecp5 0.11 gives every CLKDIVF whose input is an edge clock net the
 divider site of the lowest-numbered bank that uses the net, and it overwrites
@@ -235,7 +237,8 @@ Clock domain crossings
      - a page is rewritten two events after it was loaded. The count arrives
        within 4 processing ticks, as budgeted in the latency table. The
        payload and its CRC follow the count by up to 6 processing ticks
-       (75 ns), see below.
+       (75 ns), see below. The synchronizer input must stay below 4.17 ns at
+       ``PHASE_OFFSET`` 7.
    * - SPI command and reply
      - SPI, processing
      - toggle request and acknowledge through two flip-flops each, command and
@@ -257,20 +260,26 @@ Clock domain crossings
      - six bits from the triplicated choice, one copy per chain through
        three voted two-flop chains, taken after two equal samples
      - quasi-static. The number changes only when the reference is lost, and
-       a tick in which its bits cross at different edges is not used.
+       a tick in which its bits cross at different edges is not used. The
+       arrivals of all bits and copies of one side must lie within 8.10 ns of
+       each other.
    * - Reference strobe and frame counter mark
      - lane (one side), lane (other side)
-     - pulse stretched to a two-tick level and passed through three voted
-       two-flop chains (``strobe_sync``), the rising edge taken against the
-       last voted level. The output is held off for three ticks after a
+     - pulse stretched to a two-tick level, each copy of the level
+       registered once more on the source clock in the middle columns
+       (``strobe_relay``) and passed through three voted two-flop chains on
+       the destination side (``strobe_sync``), the rising edge taken against
+       the last voted level. The output is held off for three ticks after a
        destination reset.
-     - three destination ticks while the two lane clocks are in phase, two
-       to three in general. One tick of uncertainty is accepted by the frame counter
-       compare.
+     - exactly ``STROBE_TICKS`` (4) destination ticks while the two lane
+       clocks are in phase, provided the relay-to-chain input lies between
+       1.23 and 7.33 ns. Outside that window the output comes a tick early or
+       late.
    * - Transmit side loaded
      - lane (one side), lane (other side)
-     - registered on its own clock, two-flop synchronizer
-     - level
+     - registered on its own clock, two-flop synchronizer on the destination
+       side
+     - level, input below two lane periods (16.7 ns)
    * - Aligned flag of every receive lane, transmit sides loaded
      - lane (each side), processing
      - registered on its own lane clock, two-flop synchronizer
@@ -279,8 +288,9 @@ Clock domain crossings
    * - Lane timer mark
      - lane (left), lane (right)
      - ``strobe_sync`` as above
-     - one tick of uncertainty, the right timer follows the left one or trails
-       it by one tick
+     - as the reference strobe. The follower loads ``STROBE_TICKS`` + 1 on
+       the mark, so it equals the left timer only while the crossing takes
+       exactly ``STROBE_TICKS``.
    * - Reset release
      - any, each domain
      - ``reset_sync``, three voted chains of three flip-flops
@@ -305,18 +315,125 @@ shows the error on a read one read clock after the write.
 clock constraints and the detailed net timings of nextpnr.
 
 * Synchronizer inputs are the nets from another clock that end in a
-  synchronizer flip-flop (the Gray counts, toggles and levels above). Each must
-  stay below half a period of the faster clock of its crossing (4.17 ns between
-  lane and processing clocks and between the two lane clocks). This keeps the bits of a Gray count well within
-  one destination period of each other and leaves room for the skew between
-  the domains, which nextpnr does not analyse for the lane clock at the left
-  banks.
+  synchronizer flip-flop. Each is bounded by the protocol of its crossing, as
+  a window where the protocol also has a lower limit (table below).
 * Every other path between two clocks carries a held word (the mailbox head
   word, the SPI command and data, the output fields word). A held word is read
   no earlier than the destination edge after its qualifier has left a two-flop
   synchronizer, so it has two destination periods to settle. The routed maximum
   of each clock pair must stay below two periods of the destination clock
   (25 ns into the processing clock, 16.7 ns into the lane clock).
+
+Synchronizer input bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figure judged is the arrival at the first chain flip-flop after the
+launching edge, as nextpnr gives it (clock to output, routing and any voter on
+the way). The longest arrival is held against the upper edge of the window and
+the shortest against the lower edge. nextpnr gives every clock network zero
+delay. The setup (0 ns) and hold (0.23 ns) of the DI and M inputs are the
+figures of the speed 8 timing database.
+
+The skew between the two lane clock networks is assumed to be 1.0 ns. The
+interface timing notes assume 0.5 ns for the edge clock between banks 6 and 3
+through the bridge, and we allow another 0.5 ns for the two CLKDIVF and the two
+primary networks, which are fed from opposite edges of the device. No tool or
+device figure confirms it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Synchronizers
+     - Window
+     - Arithmetic
+   * - Reference strobe, frame counter mark, lane timer mark
+     - ``crossing.sync_a`` to ``sync_c`` of the five ``strobe_sync`` instances
+     - 1.23 to 7.33 ns
+     - 8.33 - 0 (setup) - 1.0 (skew) above, 1.0 (skew) + 0.23 (hold) below
+   * - Reference lane number
+     - ``reference_left.lane_crossing``, ``reference_right.lane_crossing``
+     - spread of one side's 18 inputs below 8.10 ns
+     - 8.33 - 0 (setup) - 0.23 (hold)
+   * - Output page count
+     - ``tx_left.core.seq_crossing``, ``tx_right.core.seq_crossing``
+     - below 4.17 ns
+     - 20.83 (pick margin) - 2 x 8.33 - 0 (setup)
+   * - Transmit side loaded
+     - ``loaded_left_crossing``, ``loaded_right_crossing``
+     - below 16.67 ns
+     - 2 x 8.33
+   * - Gray counts, toggles and levels into the processing, crystal and SPI
+       clocks
+     - receive mailbox count, clock monitor count and hold-off sample, latency
+       and SPI toggles, lane status, monitor state
+     - below half a period of the faster clock (4.17 ns from a lane clock,
+       6.25 ns from or to the processing clock, 12.5 ns from the bunch clock
+       to the crystal)
+     - unchanged
+
+A synchronizer flip-flop whose name matches no row fails the check, because no
+bound has been derived for it.
+
+The relay of a strobe crossing launches its level on a source edge. With the
+two lane clocks in phase, the first chain flip-flop must take it on the next
+destination edge, one lane period later, so that the output comes exactly
+``STROBE_TICKS`` after the pulse. An arrival above the period less setup and
+skew is taken one edge later, and the constants then no longer match (design
+review D3). An arrival below skew plus hold can be taken on the launching edge
+itself when the destination clock lags, and the output then comes a tick
+early. The other way out, moving the constants by one tick and holding every
+such input between one and two lane periods, is not used.
+
+Zero-delay simulation cannot show a late input, so the top-level testbench
+has ``+strobe_late``, which gives every chain of the five strobe crossings its
+input one lane tick late (``tb/top/tb_strobe_delay.sv``). With it, a left lane
+reset in traffic (``rel_strobe_late`` of ``tb/top/run.sh release``) fails on
+the RTL of 5b961a0, and the same case without it passes. The lane timer mark
+crosses in 5 ticks instead of 4, so the right lane timer runs a tick late and
+the stamps of lanes 4 to 7 read 426 ticks against 427.4 measured at the pins.
+After the reset the left side loads its frame counter from the right side's
+mark two ticks late, and lanes 0 to 3 leave 16.7 ns later (3,569.8 ns against
+3,553.1 ns). ``FRAME_COUNTER_MISMATCH`` does not count in this case, because the
+reference lane moves to the right side during the reset and its strobe also
+reaches the left side a tick late.
+
+The six bits of the reference lane number (five lane bits and the load
+permission) leave the triplicated choice on one processing edge, and the lane
+side uses the number only after two equal samples. A mixed number can
+therefore never act while every bit and copy of one side reaches its first
+stage at one lane edge or the next, which holds while the spread of their
+arrivals stays below one lane period less setup and hold. A long input by
+itself only delays this quasi-static number, so the check judges the spread
+from the shortest to the longest arrival of the side.
+
+The output page count changes on a processing edge and must reach the second
+chain stage before the edge that ends the pick tick. The processing-tick
+budget in ``doc/control.rst`` (section Phase load and compare) leaves 20.83 ns
+from the change to that edge at ``PHASE_OFFSET`` 7 on the device. The first
+stage must therefore take the count two lane periods before the pick edge,
+which bounds the input at 20.83 - 16.67 = 4.17 ns. A longer input moves the
+capture to the next lane edge, which costs 8.33 ns of the margin and leaves
+12.5 ns, and every frame then carries the event before. The budget places the
+edges of the two clocks on their common 4.17 ns grid, so the phase between the
+processing and lane clock networks is taken as zero here too, and any skew
+between them comes straight off this bound. Each step taken off the top of the
+``PHASE_OFFSET`` range adds 12.5 ns to the margin and to the bound, so the
+bound is 16.67 ns if 7 is taken off. With its chains beside the transmit logic
+the input is expected near 10 ns (design review D2), which fails at
+``PHASE_OFFSET`` 7 until the budget leaves the page count that much more
+margin. ``PICK_MARGIN_NS`` in ``flow/report.py`` must follow the budget.
+
+The loaded flag is a level that changes only when a side loads or drops its
+frame counter. A side loads at frame count 10 and sends its first mark at
+count 5 (``TX_FRAME_OFFSET`` 51), which reaches the other side 59 ticks after
+the load. An input below two lane periods brings the flag across in at most
+four ticks, so the bound is the two periods that hold the clock pair anyway.
+
+The Gray counts, toggles and levels into the processing, crystal and SPI
+clocks keep half a period of the faster clock. This keeps the bits of a Gray
+count well within one destination period of each other and leaves room for the
+skew between the domains.
 
 nextpnr prints one maximum per clock pair, which mixes the two kinds. The
 script therefore reads the synchronizer inputs from the net timings of
@@ -336,6 +453,17 @@ of the routed images up to commit af44f29 missed by up to 10 ns
 e0a75a5: the AND of each side's aligned flags went straight into the status
 synchronizer, 6.0 to 6.5 ns from the lane clock, so a glitch of it could be
 captured. Each AND is now a flip-flop on its own lane clock.
+
+Run with the bounds by crossing kind, each of the four routed seeds of the
+release run of f2bbfff fails the strobe window at its lower edge. One or two
+chain inputs per seed arrive after 1.132 to 1.228 ns (seed 2,
+``reference_right_crossing`` copy a, 1.132 ns, and seed 3,
+``mark_right_crossing`` copy b, 1.215 ns), because that netlist had no relay
+and its chains sat beside the voters of the source level. Its constants
+accepted a crossing of two or three ticks, and the half-period rule passed it.
+The seeds of 72b9949 with the copy regions fail the page count bound on the
+right transmit side at 4.20 to 4.59 ns. No routed image of 5b961a0 was at hand
+when these bounds were set, so they have not been seen on the relay placement.
 
 Resets
 ------
@@ -385,7 +513,7 @@ any other net. The release is still launched by the domain clock.
 
 The lane resets must also drive the RST inputs of IDDRX2F and ODDRX2F, so the
 gearing restarts with the lane logic after a switch. The source level of
-each ``strobe_sync`` is the one lane register without a reset. It is rebuilt
-from the pulse on every tick, so it needs none, and the reset of one side
-never sends a pulse to the other. What a reset of one
-domain does at the ports is given in the specification (section Resets).
+each ``strobe_sync`` and its relay have no reset. They are rebuilt from the
+pulse on every tick, so they need none, and the reset of one side never sends
+a pulse to the other. What a reset of one domain does at the ports is given in
+the specification (section Resets).

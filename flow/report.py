@@ -22,6 +22,79 @@ RESOURCES = {"LUT4": "TRELLIS_COMB", "FF": "TRELLIS_FF", "EBR": "DP16KD", "MULT1
 SYNCHRONIZER_STAGE = re.compile(r"(\.stage|\.gray_meta|\.gray_sync|lock_sync|\.holdoff_sample|_crossing\.sync)"
                                 r"(\[\d+\])*_TRELLIS_FF_Q")
 
+# SYNCHRONIZER INPUT BOUNDS
+# The bounds are derived in the clock and reset plan. Setup and hold are the DI and M
+# figures of the speed 8 timing database. nextpnr gives every clock network zero delay,
+# so the skew between the two lane clock networks is an assumed figure.
+SETUP_NS = 0.0
+HOLD_NS = 0.23
+LANE_SKEW_NS = 1.0
+
+# Page count change to the transmit pick edge at PHASE_OFFSET 7 on the device, from the
+# processing tick budget of the control notes. The count must reach its first stage two
+# lane periods before the pick edge.
+PICK_MARGIN_NS = 20.833
+
+
+def strobe_window(launch_period, capture_period):
+    """The chains must take the relay's level on the next destination edge, never on the
+    launching edge itself, so that the output comes exactly STROBE_TICKS after the pulse."""
+    return LANE_SKEW_NS + HOLD_NS, capture_period - SETUP_NS - LANE_SKEW_NS
+
+
+def lane_number_window(launch_period, capture_period):
+    """Spread of the arrivals over every bit and copy: the bits must cross at one
+    destination edge or the next, so that two equal samples never show a mixed number."""
+    return None, capture_period - SETUP_NS - HOLD_NS
+
+
+def page_count_window(launch_period, capture_period):
+    return None, PICK_MARGIN_NS - 2 * capture_period - SETUP_NS
+
+
+def loaded_window(launch_period, capture_period):
+    return None, 2 * capture_period
+
+
+def half_period_window(launch_period, capture_period):
+    return None, min(launch_period, capture_period) / 2
+
+
+# Crossing kinds by synchronizer name, with or without the hierarchy above the unit. A
+# synchronizer of no kind fails the check, because no bound has been derived for it.
+CROSSING_KINDS = (
+    ("strobe", "arrival", strobe_window,
+     re.compile(r"(?:^|\.)(?:mark|mark_left|mark_right|reference_left|reference_right)_crossing\.crossing"
+                r"\.sync_[abc]\.stage$")),
+    ("reference lane", "spread", lane_number_window,
+     re.compile(r"(?:^|\.)reference_(?:left|right)\.lane_crossing\.sync_[abc]\.stage$")),
+    ("page count", "arrival", page_count_window, re.compile(r"(?:^|\.)seq_crossing\.sync_[abc]\.stage$")),
+    ("loaded flag", "arrival", loaded_window, re.compile(r"(?:^|\.)loaded_(?:left|right)_crossing\.stage$")),
+    ("Gray count", "arrival", half_period_window,
+     re.compile(r"(?:^|\.)(?:framer\.gray_meta|monitor\.copy_[abc]\.gray_sync)$")),
+    ("toggle", "arrival", half_period_window,
+     re.compile(r"(?:^|\.)(?:latency_crossing\.stage|registers\.request_crossing\.sync_[abc]\.stage"
+                r"|spi\.proc_sync\.sync_[abc]\.stage)$")),
+    ("level", "arrival", half_period_window,
+     re.compile(r"(?:^|\.)(?:lane_status_crossing\.stage|monitor_crossing\.sync_[abc]\.stage"
+                r"|monitor\.copy_[abc]\.holdoff_sample)$")),
+)
+
+
+def crossing_kind(name):
+    for kind, measure, window, pattern in CROSSING_KINDS:
+        if pattern.search(name):
+            return kind, measure, window
+    return None
+
+
+def window_text(low, high):
+    return f"below {high:.3f} ns" if low is None else f"{low:.3f} to {high:.3f} ns"
+
+
+def inside(low, high, shortest, longest):
+    return longest < high and (low is None or shortest > low)
+
 # Clocks of the image, each of which must be timed as a clock of its own. The two lane
 # clocks come from separate dividers, and a single lane clock here means they were merged.
 IMAGE_CLOCKS = ("proc_clk", "sclk_left", "sclk_right", "xo_clk_buffered", "spi_sclk")
@@ -155,7 +228,7 @@ def crossing_endpoints(timings):
 
 
 def direct_crossings(timings):
-    return [(launch, capture, endpoint["cell"], net["net"], float(endpoint["delay"][1]))
+    return [(launch, capture, endpoint["cell"], net["net"], float(endpoint["delay"][0]), float(endpoint["delay"][1]))
             for launch, capture, endpoint, net in crossing_endpoints(timings)
             if endpoint["port"] not in ASYNCHRONOUS_PORTS]
 
@@ -247,32 +320,57 @@ def summarise(json_path, log_path):
 
     # CROSSINGS
     period = {clock: 1000.0 / target for clock, (achieved, target) in fmax_json.items()}
-    lines += ["", "Synchronizer inputs (register to register, limit half a period of the faster clock)", ""]
+    lines += ["", "Synchronizer inputs (register to register, arrival from the launching edge, bound by crossing kind)", ""]
     groups, held = {}, {}
-    for launch, capture, cell, net, delay in direct:
+    for launch, capture, cell, net, shortest, longest in direct:
         table = groups if SYNCHRONIZER_STAGE.search(cell) else held
         key = (launch, capture, group_name(cell))
-        count, worst = table.get(key, (0, 0.0))
-        table[key] = (count + 1, max(worst, delay))
+        count, low, high = table.get(key, (0, shortest, longest))
+        table[key] = (count + 1, min(low, shortest), max(high, longest))
     between_clocks = [1 for source, sink, delay in delays
                       if clock_of(source) and clock_of(sink) and clock_of(source) != clock_of(sink)]
     if between_clocks and not groups:
         failures.append("paths between clocks but no synchronizer input found in the detailed net timings")
-    for (launch, capture, name), (count, worst) in sorted(groups.items()):
+    spreads = {}
+    for (launch, capture, name), (count, shortest, longest) in sorted(groups.items()):
+        figure = f"{launch} -> {capture}: {name} ({count} bits) {shortest:.3f} to {longest:.3f} ns"
+        found = crossing_kind(name)
+        if found is None:
+            lines.append(f"  {figure}, kind unknown, NO BOUND")
+            failures.append(f"synchronizer {name}: crossing kind unknown, no bound derived")
+            continue
+        kind, measure, window = found
         if launch not in period or capture not in period:
+            lines.append(f"  {figure}, {kind}, clock not constrained")
             failures.append(f"synchronizer {name}: clock {launch} or {capture} is not constrained")
             continue
-        limit = min(period[launch], period[capture]) / 2
-        verdict = "ok" if worst < limit else "ABOVE"
-        lines.append(f"  {launch} -> {capture}: {name} ({count} bits) {worst:.2f} ns, limit {limit:.2f} ns {verdict}")
-        if worst >= limit:
-            failures.append(f"synchronizer {name} input {worst:.2f} ns, limit {limit:.2f} ns")
+        low, high = window(period[launch], period[capture])
+        if measure == "spread":
+            instance = re.sub(r"\.sync_[abc]\.stage$", "", name)
+            entry = spreads.setdefault((launch, capture, instance), [kind, low, high, 0, shortest, longest])
+            entry[3:] = [entry[3] + count, min(entry[4], shortest), max(entry[5], longest)]
+            lines.append(f"  {figure}, {kind}, judged by the spread below")
+            continue
+        verdict = "ok" if inside(low, high, shortest, longest) else "OUTSIDE"
+        lines.append(f"  {figure}, {kind} window {window_text(low, high)} {verdict}")
+        if verdict != "ok":
+            failures.append(f"synchronizer {name} ({kind}) input {shortest:.3f} to {longest:.3f} ns, "
+                            f"window {window_text(low, high)}")
+    for (launch, capture, instance), (kind, low, high, count, shortest, longest) in sorted(spreads.items()):
+        spread = longest - shortest
+        verdict = "ok" if inside(low, high, 0.0, spread) else "OUTSIDE"
+        lines.append(f"  {launch} -> {capture}: {instance} ({count} bits) spread {spread:.3f} ns, "
+                     f"{kind} window {window_text(low, high)} {verdict}")
+        if verdict != "ok":
+            failures.append(f"synchronizer {instance} ({kind}) spread {spread:.3f} ns, window {window_text(low, high)}")
 
+    # The arrival from each launch clock is not known apart on such a net, so no window can be judged.
     for cell, net, delay in logic_fed:
-        lines.append(f"  {cell} from {net}: several launch clocks, at most {delay:.2f} ns, not judged")
+        lines.append(f"  {cell} from {net}: several launch clocks, at most {delay:.3f} ns, NOT JUDGED")
+        failures.append(f"synchronizer {cell} from {net}: several launch clocks, window not judged")
 
     lines += ["", "Other nets between clocks with one launch clock (held words, block RAM port resets)", ""]
-    for (launch, capture, name), (count, worst) in sorted(held.items()):
+    for (launch, capture, name), (count, shortest, worst) in sorted(held.items()):
         lines.append(f"  {launch} -> {capture}: {name} ({count} bits) {worst:.2f} ns")
     if not held:
         lines.append("  none")

@@ -16,9 +16,9 @@ module lane_timer #(
   logic [1:0] misses, misses_next;
   logic       on_time;
 
-  // The synchronized mark arrives while the leader shows SYNC_TICKS - 1 or one
-  // less, and the follower loads SYNC_TICKS for the next tick, so it equals the
-  // leader or trails it by one.
+  // The synchronized mark arrives while the leader shows SYNC_TICKS - 1, and the
+  // follower loads SYNC_TICKS for the next tick, so it equals the leader. A mark
+  // one tick early or late is still taken as on time.
   assign on_time = lane_time >= 10'(SYNC_TICKS - 2) && lane_time <= 10'(SYNC_TICKS);
 
   always_comb begin

@@ -89,7 +89,7 @@ register_checks() {
 build_image() {
   [ -f rtl/top/extender_top.sv ] || { echo "rtl/top/extender_top.sv does not exist"; exit 1; }
   $verilate --top-module tb_extender -Mdir $build/image $(rtl_files) $components $top \
-    > $build/image.log 2>&1 || { tail -40 $build/image.log; exit 1; }
+    tb/top/tb_strobe_delay.sv > $build/image.log 2>&1 || { tail -40 $build/image.log; exit 1; }
 }
 
 selftest() {
@@ -309,6 +309,19 @@ case "${1:-ci}" in
     done
     spawn expect_fail $build/rel_reset_replay.log $sim +scenario=resets +resets=lane_left \
       +case=tests/cases/nominal +wrong_pass=2 +wrong_event=13
+
+    # A left lane reset in traffic, and the same with every strobe crossing input one lane tick
+    # late, which must show as stamps of lanes 4 to 7 below the pin latency and as lanes 0 to 3
+    # leaving late after the reset
+    strobe_late() {
+      expect_fail "$@" || return 1
+      grep -q "ERROR latency stamp lane [4-7]" "$1" && grep -q "ERROR latency lane [0-3] .* before the lanes" "$1" \
+        || { echo "FAILED: $1 does not show the late strobe crossing"; return 1; }
+    }
+    spawn expect_pass $build/rel_strobe_nominal.log $sim +scenario=resets +resets=lane_left \
+      +case=tests/cases/nominal +events=8
+    spawn strobe_late $build/rel_strobe_late.log $sim +scenario=resets +resets=lane_left \
+      +case=tests/cases/nominal +events=8 +strobe_late +quiet_after=200
 
     # Lane delays with a bit edge inside a run of good taps
     for delay in 0.2 2.0 2.6 3.8 5.6; do
