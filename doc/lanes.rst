@@ -50,6 +50,15 @@ dropped. Header bytes 1 to 5 are kept as received, the CRC-8 runs over bytes 1
 to 4 and 6 to 23, and the payload is shifted in nibbles so that every stub ends
 on bit 0 of the shift register.
 
+The framer's step (``advance``) and its data enables (header shift, nibble
+shift, CRC step, time capture) are registers. They are loaded one tick ahead
+from the next-tick values of the lock, the decoder's valid and comma flags,
+the frame flag and the position, so every port behaves exactly as with the
+enables decoded in the same tick. This is needed in the image, where the
+framer spreads from its lane columns towards the router that reads its
+mailbox. The enables decoded from the position in the same tick crossed that
+span up to three times on their way to the nibble and header registers.
+
 Alignment
 ~~~~~~~~~
 
@@ -160,6 +169,13 @@ after a reset page 0. The frame is sent invalid, with valid 0, count 0, zero
 BX, orbit and stamp and an all-zero payload, when the count did not change
 since the previous pick, when the side is not loaded, and on the first pick
 after a lane reset. The header is loaded at count 56.
+
+Each copy of ``frame_state`` computes its next value from its own voter, so the
+loop from a voter through the next-state logic into the copy stays in that
+copy's lane column. The rest of the side reads the value voted by copy a. The
+header and stamp loads and the page and usable flags of the pick take their
+enables from registers loaded with the next count of copy a, which keeps the
+voted count off those loads.
 
 Characters are encoded two every five ticks, the even one at count mod 5 = 3
 and the odd one at count mod 5 = 0, four ticks after their byte is selected.

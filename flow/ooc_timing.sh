@@ -1,6 +1,14 @@
 #!/bin/sh
-# Usage: ooc_timing.sh TOP MHZ OUTPUT_DIR FILE...
+# Usage: [SEED=N] ooc_timing.sh [--lane-columns] TOP MHZ OUTPUT_DIR FILE...
 set -eu
+
+# --lane-columns keeps every copy in the left lane columns of the image (flow/lane_columns.py)
+scripts=""
+if [ "$1" = "--lane-columns" ]; then
+  columns=$(dirname "$0")/lane_columns.py
+  scripts="--pre-pack $columns --pre-place $columns --pre-route $columns"
+  shift
+fi
 
 top=$1
 mhz=$2
@@ -14,9 +22,9 @@ flow=$(dirname "$0")
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
   --json "$out/$top.json" --freq "$mhz" \
-  --placer static --seed 1 \
+  --placer static --seed "${SEED:-1}" $scripts \
   --report "$out/report.json" --detailed-timing-report \
   --log "$out/pnr.log" || status=$?
 
-python3 "$flow/report.py" "$out/report.json" "$out/pnr.log" --output "$out/summary.txt" || status=1
+python3 "$flow/report.py" --unit "$out/report.json" "$out/pnr.log" --output "$out/summary.txt" || status=1
 exit $status

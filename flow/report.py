@@ -279,14 +279,14 @@ def group_name(cell):
     return re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", re.sub(r"\[\d+\]", "[*]", cell))
 
 
-def summarise(json_path, log_path):
+def summarise(json_path, log_path, clocks=IMAGE_CLOCKS):
     usage, fmax_json, direct, logic_fed, resets, shortest = read_json(json_path)
     fmax_log, delays, holds, paths = read_log(log_path)
     failures = []
 
     if set(fmax_json) != set(fmax_log):
         failures.append(f"clocks differ between report ({sorted(fmax_json)}) and log ({sorted(fmax_log)})")
-    for clock in IMAGE_CLOCKS:
+    for clock in clocks:
         found = [name for name in fmax_json if net_of(name) == clock]
         if len(found) != 1:
             failures.append(f"clock {clock} timed {len(found)} times, expected once")
@@ -414,9 +414,11 @@ def main():
     parser.add_argument("report", help="JSON written by nextpnr --report")
     parser.add_argument("log", help="log written by nextpnr --log")
     parser.add_argument("--output", help="write the summary to this file as well")
+    parser.add_argument("--unit", action="store_true",
+                        help="a unit out of context, which need not have every clock of the image")
     args = parser.parse_args()
     try:
-        text, failures = summarise(args.report, args.log)
+        text, failures = summarise(args.report, args.log, () if args.unit else IMAGE_CLOCKS)
     except (OSError, ValueError, KeyError, ReportError) as error:
         print(f"report: FAILED: {error}", file=sys.stderr)
         return 1

@@ -94,6 +94,7 @@ module rx_align #(
   logic [6:STEP_BITS]   run_start;
   logic [6:0]           best_centre;
   logic [5:0]           run_length, best_length;  // the best run is never shorter than the current one
+  logic                 best_empty;   // best_length is 0
   logic [1:0]           run_offset;   // comma bit position in the open run
   logic                 slipped;
   logic [7:0]           run_span;
@@ -109,7 +110,6 @@ module rx_align #(
   assign timer_hunt   = timer == timer_at(HUNT_TICKS);
   assign timer_full   = timer == timer_at(255);
   assign timer_comma  = timer == timer_at(COMMA_TIMEOUT);
-  assign sweep_on     = tap[6:STEP_BITS] != '1;
   assign missed       = frame_bad || timer_comma;
   assign slipped      = locked_now && lock_offset != run_offset;
 
@@ -161,8 +161,8 @@ module rx_align #(
       end
       DECIDE: begin
         leave = 1'b1;
-        if (sweep_on)                 state_next = MOVE;
-        else if (best_length == '0)   state_next = LOAD;
+        if (sweep_on)        state_next = MOVE;
+        else if (best_empty) state_next = LOAD;
         else begin
           state_next   = MOVE;
           centred_next = 1'b1;
@@ -227,8 +227,12 @@ module rx_align #(
   assign step_done = delay_move && tap[STEP_BITS-1:0] == '0;
   assign run_span = 8'(run_start) + 8'(tap[6:STEP_BITS]);
 
+  // DECIDE only follows EVAL, which moves no tap, so the top tap test is taken from
+  // the tap of the tick before. It and the empty flag of the best run are registered
+  // to keep the tap compare and the run length compare out of the lock state loop.
   always_ff @(posedge clk) begin
     at_target <= centred ? tap == best_centre : step_done;
+    sweep_on  <= tap[6:STEP_BITS] != '1;
 
     if (state == HUNT) begin
       chars      <= '0;
@@ -253,6 +257,7 @@ module rx_align #(
     if (state == LOAD) begin
       run_length  <= '0;
       best_length <= '0;
+      best_empty  <= 1'b1;
     end else if (state == HUNT && slipped) begin
       run_length <= '0;
     end else if (state == EVAL) begin
@@ -262,6 +267,7 @@ module rx_align #(
         run_length <= count_step(run_length);
         if (run_length == best_length) begin
           best_length <= count_step(run_length);
+          best_empty  <= 1'b0;
           best_centre <= 7'(run_span << (STEP_BITS - 1));
         end
       end

@@ -7,12 +7,15 @@ module rx_framer
   input  logic        clk,
   input  logic        rst,
   input  logic        locked,
+  input  logic        locked_next,     // locked in the next tick
   input  logic        dec_valid,
   input  logic [7:0]  dec_data,
   input  logic        dec_k,
-  input  logic        dec_comma,    // K28.5
+  input  logic        dec_comma,       // K28.5
   input  logic        dec_error,
   input  logic        dec_early,
+  input  logic        dec_valid_next,  // dec_valid in the next tick
+  input  logic        dec_comma_next,  // dec_comma in the next tick, read with dec_valid_next
   input  logic [9:0]  lane_time,
   input  logic        proc_clk,
   input  logic        proc_rst,
@@ -41,15 +44,19 @@ module rx_framer
   endfunction
 
   logic        comma, restart, advance;
-  logic        in_frame;
-  logic [4:0]  position;            // characters after the comma
-  logic        payload;             // position 5 or later
+  logic        in_frame, in_frame_next;
+  logic [4:0]  position, position_next;  // characters after the comma
+  logic        payload, payload_next;    // position 5 or later
+  logic        take_payload;             // advance && payload
+  logic        take_header;              // advance && !payload
+  logic        take_time;                // advance at position 5
+  logic        crc_step;                 // advance except at position 4
+  logic        nibble_shift;             // take_payload now or in the tick before
   logic [7:0]  crc;
   logic        code_ok;
   logic [39:0] header;
   logic [35:0] nibbles;
   logic [3:0]  low_nibble;
-  logic        low_pending;
   logic [9:0]  rx_time;
   logic [1:0]  stub;
   // The frame count is not reset, so a lane reset leaves mb_seq still and the
@@ -67,14 +74,57 @@ module rx_framer
 
   assign comma   = dec_valid && dec_comma;
   assign restart = locked && comma;
-  assign advance = locked && !comma && dec_valid && in_frame && position != position_at(23);
   assign crc_ok  = crc == header[7:0];
+
+  // FRAME STEP ONE TICK AHEAD
+  // The advance and the data enables are registered from the next-tick values of
+  // their inputs. In the image the framer spreads from its lane columns towards the
+  // router, and the enables taken from the position in the same tick crossed that
+  // span three times on their way to the nibble and header registers.
+  logic advance_next, take_payload_next;
+
+  always_comb begin
+    if (!locked)                                       in_frame_next = 1'b0;
+    else if (comma)                                    in_frame_next = 1'b1;
+    else if (dec_valid && position == position_at(23)) in_frame_next = 1'b0;
+    else                                               in_frame_next = in_frame;
+
+    position_next = position;
+    payload_next  = payload;
+    if (restart) begin
+      position_next = position_at(0);
+      payload_next  = 1'b0;
+    end else if (advance) begin
+      position_next = position_step(position);
+      if (position == position_at(4)) payload_next = 1'b1;
+    end
+  end
+
+  assign advance_next = locked_next && dec_valid_next && !dec_comma_next && in_frame_next
+                        && position_next != position_at(23);
+  assign take_payload_next = advance_next && payload_next;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      advance      <= 1'b0;
+      take_payload <= 1'b0;
+      take_header  <= 1'b0;
+      take_time    <= 1'b0;
+      crc_step     <= 1'b0;
+      nibble_shift <= 1'b0;
+    end else begin
+      advance      <= advance_next;
+      take_payload <= take_payload_next;
+      take_header  <= advance_next && !payload_next;
+      take_time    <= advance_next && position_next == position_at(5);
+      crc_step     <= advance_next && position_next != position_at(4);
+      nibble_shift <= take_payload_next || take_payload;
+    end
 
   // FRAME CONTROL
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       in_frame         <= 1'b0;
-      low_pending      <= 1'b0;
       write_stub_now   <= 1'b0;
       write_stub_later <= 1'b0;
       write_stub_after <= 1'b0;
@@ -83,11 +133,7 @@ module rx_framer
       code_error       <= 1'b0;
       framing_error    <= 1'b0;
     end else begin
-      if (!locked)                                       in_frame <= 1'b0;
-      else if (comma)                                    in_frame <= 1'b1;
-      else if (dec_valid && position == position_at(23)) in_frame <= 1'b0;
-
-      low_pending      <= advance && payload;
+      in_frame         <= in_frame_next;
       write_stub_now   <= advance && (position == position_at(9) || position == position_at(18));
       write_stub_later <= advance && (position == position_at(13) || position == position_at(22));
       write_stub_after <= write_stub_later;
@@ -99,32 +145,25 @@ module rx_framer
 
   // FRAME DATA
   // These registers are reloaded after every comma before they are used, so they
-  // carry no reset, and the comma clear and the enables map to the flip-flop controls.
+  // carry no reset.
   always_ff @(posedge clk) begin
+    position <= position_next;
+    payload  <= payload_next;
+
     if (restart) begin
-      position <= position_at(0);
-      payload  <= 1'b0;
-      crc      <= '0;
-      code_ok  <= 1'b1;
-      stub     <= '0;
+      crc     <= '0;
+      code_ok <= 1'b1;
+      stub    <= '0;
     end else begin
-      if (advance) begin
-        position <= position_step(position);
-        if (position == position_at(4)) payload <= 1'b1;
-        if (dec_error || dec_k)         code_ok <= 1'b0;
-        if (position != position_at(4)) crc     <= crc8_byte(crc, dec_data);
-      end
+      if (advance && (dec_error || dec_k)) code_ok <= 1'b0;
+      if (crc_step)                        crc     <= crc8_byte(crc, dec_data);
       if (write_stub_now || write_stub_after) stub <= stub + 2'd1;
     end
 
-    if (advance && !payload) header <= {header[31:0], dec_data};
-    if (advance && position == position_at(5)) rx_time <= lane_time - 10'(RX_DEPTH) - {9'd0, dec_early};
-    if (advance && payload) begin
-      nibbles    <= {nibbles[31:0], dec_data[7:4]};
-      low_nibble <= dec_data[3:0];
-    end else if (low_pending) begin
-      nibbles    <= {nibbles[31:0], low_nibble};
-    end
+    if (take_header) header <= {header[31:0], dec_data};
+    if (take_time)   rx_time <= lane_time - 10'(RX_DEPTH) - {9'd0, dec_early};
+    if (take_payload) low_nibble <= dec_data[3:0];
+    if (nibble_shift) nibbles <= {nibbles[31:0], take_payload ? dec_data[7:4] : low_nibble};
   end
 
   // MAILBOX

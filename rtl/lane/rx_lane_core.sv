@@ -98,7 +98,8 @@ module rx_lane_core #(
     .comma_slip, .comma_decoded, .frame_good, .frame_bad, .hunt, .locked(aligned),
     .delay_loadn, .delay_move, .delay_direction);
 
-  // The framer sees the lock one tick late, which keeps the voter off its paths
+  // The framer sees the lock one tick late, which keeps the voter off its paths. Only
+  // the registered advance takes the voted lock in the tick before.
   logic framer_locked;
 
   always_ff @(posedge sclk or posedge lane_rst)
@@ -106,8 +107,9 @@ module rx_lane_core #(
     else          framer_locked <= aligned;
 
   rx_framer #(.RX_DEPTH(RX_DEPTH)) framer (
-    .clk(sclk), .rst(lane_rst), .locked(framer_locked), .dec_valid, .dec_data, .dec_k, .dec_comma, .dec_error,
-    .dec_early, .lane_time, .proc_clk, .proc_rst, .mb_seq, .mb_head, .mb_raddr, .mb_rdata,
-    .frame_strobe, .error_pulse, .comma_decoded, .frame_good, .frame_bad);
+    .clk(sclk), .rst(lane_rst), .locked(framer_locked), .locked_next(aligned), .dec_valid, .dec_data, .dec_k,
+    .dec_comma, .dec_error, .dec_early, .dec_valid_next(info_valid), .dec_comma_next(code_comma), .lane_time,
+    .proc_clk, .proc_rst, .mb_seq, .mb_head, .mb_raddr, .mb_rdata, .frame_strobe, .error_pulse, .comma_decoded,
+    .frame_good, .frame_bad);
 
 endmodule

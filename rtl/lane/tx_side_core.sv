@@ -49,8 +49,7 @@ module tx_side_core
 
   // PROTECTED FRAME COUNTER
   logic [5:0] count, count_next;
-  logic       loaded, loaded_next;
-  logic [1:0] misses, misses_next;
+  logic       loaded;
   logic       seen, heard, window, window_end, hit, mismatch;
   logic       strobe;
 
@@ -58,11 +57,58 @@ module tx_side_core
   // so a side coming out of its own reset keeps the frame timing it had.
   assign strobe = !loaded && peer_loaded ? peer_mark : ref_strobe;
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  tmr_reg #(.WIDTH(9), .ALWAYS_LOAD(1'b1)) frame_state (
-    .clk(sclk), .rst(lane_rst), .load(1'b1), .d({count_next, loaded_next, misses_next}),
-    .q({count, loaded, misses}), .q_copy());
-  /* verilator lint_on PINCONNECTEMPTY */
+  // Next {count, loaded, misses} from one copy's voted value
+  function automatic logic [8:0] frame_step(input logic [8:0] state, input logic ref_in, input logic peer_in,
+                                            input logic peer_loaded_in, input logic seen_in,
+                                            input logic heard_in, input logic window_end_in);
+    logic [5:0] count_now;
+    logic       loaded_now, strobe_now, hit_now;
+    logic [1:0] misses_now;
+    logic [8:0] next;
+
+    {count_now, loaded_now, misses_now} = state;
+    strobe_now = !loaded_now && peer_loaded_in ? peer_in : ref_in;
+    hit_now    = seen_in || strobe_now;
+
+    next = {count_now == 6'd59 ? 6'd0 : count_now + 6'd1, loaded_now, misses_now};
+    if (!loaded_now) begin
+      if (strobe_now) next = {6'(LOAD_COUNT), 1'b1, 2'd0};
+    end else if (window_end_in && !hit_now && (heard_in || strobe_now)) begin
+      if (misses_now == 2'd2) next[2:0] = 3'd0;
+      else                    next[1:0] = misses_now + 2'd1;
+    end else if (window_end_in && hit_now) begin
+      next[1:0] = 2'd0;
+    end
+    return next;
+  endfunction
+
+  // Each copy steps from its own voter, so the loop from a voter through the next
+  // state into the copy stays in that copy's lane column. With one next state for
+  // all three, the placer put it among the readers of the count, and the path from
+  // copy a into copy b ran 7.65 ns of routing in the image.
+  logic [8:0] frame_voted [3];
+  logic [8:0] frame_next [3];
+
+  for (genvar k = 0; k < 3; k++) begin : frame_logic
+    assign frame_next[k] = frame_step(frame_voted[k], ref_strobe, peer_mark, peer_loaded, seen, heard, window_end);
+  end
+
+  if (1) begin : frame_state
+    logic [8:0] reg_a, reg_b, reg_c;
+
+    tmr_cell #(.WIDTH(9), .ALWAYS_LOAD(1'b1)) copy_a (
+      .clk(sclk), .rst(lane_rst), .load(1'b1), .d(frame_next[0]), .peer_1(reg_b), .peer_2(reg_c),
+      .q(reg_a), .voted(frame_voted[0]));
+    tmr_cell #(.WIDTH(9), .ALWAYS_LOAD(1'b1)) copy_b (
+      .clk(sclk), .rst(lane_rst), .load(1'b1), .d(frame_next[1]), .peer_1(reg_c), .peer_2(reg_a),
+      .q(reg_b), .voted(frame_voted[1]));
+    tmr_cell #(.WIDTH(9), .ALWAYS_LOAD(1'b1)) copy_c (
+      .clk(sclk), .rst(lane_rst), .load(1'b1), .d(frame_next[2]), .peer_1(reg_a), .peer_2(reg_b),
+      .q(reg_c), .voted(frame_voted[2]));
+  end
+
+  assign {count, loaded} = frame_voted[0][8:2];
+  assign count_next = frame_next[0][8:3];
 
   // Window flags are registered from the count of the tick before. Right after a
   // load they stay clear for one tick, which is the loading frame's own window.
@@ -79,28 +125,6 @@ module tx_side_core
   // A frame period without any strobe holds the count of misses
   assign hit      = seen || strobe;
   assign mismatch = loaded && window_end && !hit && (heard || strobe);
-
-  always_comb begin
-    count_next  = (count == 6'd59) ? 6'd0 : count + 6'd1;
-    loaded_next = loaded;
-    misses_next = misses;
-    if (!loaded) begin
-      if (strobe) begin
-        count_next  = 6'(LOAD_COUNT);
-        loaded_next = 1'b1;
-        misses_next = 2'd0;
-      end
-    end else if (mismatch) begin
-      if (misses == 2'd2) begin
-        loaded_next = 1'b0;
-        misses_next = 2'd0;
-      end else begin
-        misses_next = misses + 2'd1;
-      end
-    end else if (window_end && hit) begin
-      misses_next = 2'd0;
-    end
-  end
 
   always_ff @(posedge sclk or posedge lane_rst)
     if (lane_rst) begin
@@ -122,6 +146,7 @@ module tx_side_core
   // next, so they are triplicated. page and usable serve the frame in flight.
   logic [1:0] seq_sync, seq_last;
   logic       primed, page, usable;
+  logic       picking;              // count at PICK_COUNT, registered from the next count
 
   sync_tmr #(.WIDTH(2)) seq_crossing (
     .clk(sclk), .rst(lane_rst), .in_a(fb_seq), .in_b(fb_seq), .in_c(fb_seq), .q(seq_sync));
@@ -136,7 +161,7 @@ module tx_side_core
     if (lane_rst) begin
       page   <= 1'b0;
       usable <= 1'b0;
-    end else if (count == 6'(PICK_COUNT)) begin
+    end else if (picking) begin
       usable <= primed && loaded && seq_sync != seq_last;
       page   <= !(seq_sync[1] ^ seq_sync[0]);   // newest completed page
     end
@@ -146,11 +171,18 @@ module tx_side_core
   logic [31:0] header;
   logic [7:0]  header_crc, header_crc_advanced;
   logic [9:0]  stamp;
+  logic        header_tick;         // count at HEADER_COUNT, registered from the next count
 
   assign fields = fb_fields[page][31:4];
   // An event whose reference lane frame was refused has no start time, so it
   // carries stamp 0.
   assign stamp  = fb_fields[page][0] ? 10'd0 : lane_time + 10'(STAMP_LEAD) - fields[9:0];
+
+  // The header and stamp loads take their enable from a register, because it
+  // reaches every lane and the voted count should not.
+  always_ff @(posedge sclk or posedge lane_rst)
+    if (lane_rst) header_tick <= 1'b0;
+    else          header_tick <= count_next == 6'(HEADER_COUNT);
 
   always_ff @(posedge sclk or posedge lane_rst)
     if (lane_rst) begin
@@ -158,7 +190,7 @@ module tx_side_core
       header_crc          <= '0;
       header_crc_advanced <= '0;
     end else begin
-      if (count == 6'(HEADER_COUNT))
+      if (header_tick)
         header <= usable ? {fields[27:10], stamp, 4'd0} : 32'd0;
       header_crc          <= crc8_word(header);
       header_crc_advanced <= crc8_zeros(header_crc, 144);
@@ -173,7 +205,7 @@ module tx_side_core
   end
 
   always_ff @(posedge sclk)
-    if (count == 6'(HEADER_COUNT) && usable) begin
+    if (header_tick && usable) begin
       stamp_held   <= stamp;
       stamp_toggle <= !stamp_toggle;
     end
@@ -255,7 +287,7 @@ module tx_side_core
 
   localparam logic [5:0] LOAD_PLAN = read_plan(LOAD_COUNT + 4);
 
-  logic       loading, picking;
+  logic       loading;
   logic [5:0] plan, plan_q, read;
 
   assign loading = !loaded && strobe;

@@ -292,3 +292,157 @@ shifts and comparisons.
 
 The control block's worst path is again the table port's state (8.31 ns).
 `make unit-timing` was not run as a whole.
+
+## Lane units with their copies in the lane columns
+
+`flow/ooc_timing.sh --lane-columns` times a lane unit alone as before and runs
+`flow/lane_columns.py` before packing, placement and routing. The script uses
+the helpers of `flow/regions.py`, `flow/copy_buffers.py` and
+`flow/region_mover.py` as `make pnr` does with its default regions, but gives
+every `copy_a`, `copy_b` and `copy_c` cell and every `sync_a`, `sync_b` and
+`sync_c` chain the left lane column of its letter (X 2-3, 5-6 and 8-9, Y 2 to
+93). The transmit side's three block RAMs are bound to the leftmost sites of
+row 82, where the block floorplan puts those of the left side. Plain logic is
+placed freely. `make unit-timing` now times both lane units this way as well
+(rows `rx_lane_core.columns` and `tx_side_core.columns`), and `SEED` picks the
+placer seed. On a unit without copies (`dec_8b10b`) the run stops with
+`lane_columns: no kept copy cell found`.
+
+Every `flow/ooc_timing.sh` run had failed since 6cd5385, because
+`flow/report.py` asks for every clock of the image. The script now passes
+`--unit`, which leaves that check out. The transmit side still fails the
+report's crossing rule, because the read clears of its block RAMs are timed
+into the write clock, which has no path of its own and so no constraint:
+
+```
+report: paths between clocks but no synchronizer input found in the detailed net timings
+report: crossing posedge sclk -> posedge fb_clk: clock fb_clk is not constrained
+```
+
+### Causes
+
+The constrained runs do not show the framer path of the image. Out of context
+the framer stays within a few tiles. In the image its mailbox is read by the
+router in the middle of the device, so the placer stretches the framer from
+its lane towards the router. The position then fed the advance, the advance
+the payload gate, and the gate the nibble enables, each on the other side of
+that span. Seed 2 of the clock-per-side runs (`runs/pnr/clock_per_side.md`)
+shows it on lane 13 (routing lines only):
+
+```
+Info:   clk-to-q  0.40  0.40 Source rx[13].lane_receiver.core.framer.position_TRELLIS_FF_Q_2.Q
+Info:    routing  1.30  2.55 Net rx[13].lane_receiver.core.framer.advance_LUT4_Z_A_LUT4_A_D_LUT4_Z_D[2] (98,25) -> (112,24)
+Info:    routing  1.25  4.48 Net rx[13].lane_receiver.core.framer.advance (112,24) -> (96,27)
+Info:    routing  1.51  6.17 Net rx[13].lane_receiver.core.framer.payload_LUT4_C_Z[1] (96,27) -> (71,30)
+Info:    routing  1.45  7.80 Net rx[13].lane_receiver.core.framer.payload_LUT4_C_Z_LUT4_D_Z (71,30) -> (93,29)
+Info: 1.29 ns logic, 6.51 ns routing
+```
+
+The transmit frame state computed its next value once, from the value voted
+by copy a, for all three copies. That voted count also drives the character
+schedule, the read plan, the window flags and the header and pick loads of
+four lanes, so the next-state logic was placed among those readers and every
+tick went from copy a's voter to that logic and back to the other copies
+(9.49 ns, 7.65 ns of it routing, on the netlist of 5af4b1f with the block
+floorplan alone, `runs/pnr/record.md`).
+
+The constrained runs show a third path of the same shape. Before the change
+three of four seeds are limited by the alignment's lock state, from a copy
+through copy a's voter and the shared next state into another column:
+
+```
+  sclk: 6.01 ns (1.65 logic, 4.35 routing)
+    from align.lock_state.copy_b.q_TRELLIS_FF_Q_5.Q
+    to   align.lock_state.copy_c.q_TRELLIS_FF_Q_2.M
+```
+
+### Fix
+
+- Framer: `advance` and the data enables (header shift, nibble shift, CRC
+  step, time capture) are registers, loaded from the next-tick values of the
+  lock, the decoder's valid and comma flags, the frame flag and the position.
+  The nibble enable replaces the pending low nibble flag. The only new input
+  from a voter is the lock into these few registers.
+- Frame state: each copy computes its next value from its own voter, so the
+  loop stays in the copy's column, for 75 LUT4 sites more per side. The
+  header and stamp loads and the pick's page and usable flags take their
+  enables from registers loaded with the next count of copy a. The pick state
+  itself still loads on the voted count, so that no unprotected register
+  loads protected state.
+- Alignment: the top tap test and the empty flag of the best run are
+  registers. The test is exact because DECIDE only follows EVAL, which moves
+  no tap. With the framer change alone seed 3 fell to 153.49 MHz on the top
+  tap test inside the lock state loop.
+
+Every port of both units behaves as before, tick for tick. `tb/lane/run.sh
+equiv` against 14370e4 found no difference in the three receive runs of a
+million ticks each, and the planted differences were caught. Its two transmit
+runs compare with d9e6dff and fail, with logs identical to those of 14370e4
+itself (1,582,941 mismatches on the left, and the right run stops on the page
+RAM's read-after-write assertion at 1,821,575 ns), because the side has held
+its counter through strobe gaps since then (`doc/lanes.rst`). The transmit
+side was therefore compared with 14370e4 in a copy of `tb_tx_equiv` that takes
+14370e4's side with the same ports as its reference, drives the peer mark and
+loaded inputs and compares every output. Four runs of a million ticks (lanes 0
+to 3 and 4 to 7, peer toggles every 500 to 30,000 ticks) found no mismatch,
+and a planted one was caught. That bench is not in the repository.
+`make unit-lane` and `make lint` pass.
+
+### Results
+
+`SEED=N flow/ooc_timing.sh --lane-columns UNIT 160`, before on the RTL of
+14370e4 and after on the change of this section. The last row is the unconstrained run of
+`flow/ooc_timing.sh`, seed 1.
+
+| Run | rx_lane_core before | rx_lane_core after | tx_side_core before | tx_side_core after |
+|---|---|---|---|---|
+| columns, seed 1 | 185.15 MHz | 179.53 MHz | 168.01 MHz | 172.50 MHz |
+| columns, seed 2 | 166.47 MHz | 184.06 MHz | 173.19 MHz | 173.79 MHz |
+| columns, seed 3 | 174.00 MHz | 183.39 MHz | 164.26 MHz | 179.47 MHz |
+| columns, seed 4 | 167.22 MHz | 181.98 MHz | 173.31 MHz | 190.73 MHz |
+| free, seed 1 | 196.50 MHz | 177.09 MHz | 173.85 MHz | 188.86 MHz |
+| LUT4, CCU2C, flip-flops (synthesis) | 409, 12, 346 | 419, 12, 353 | 825, 12, 530 | 888, 18, 532 |
+| LUT4 (nextpnr, columns) | 552 | 562 | 914 | 997 |
+
+In the whole image (`make synth` of this change against the release netlist
+of f2bbfff, which has the RTL of 14370e4, counted by `flow/unit_area.py`) the
+receive lanes went from 11,586 to 11,820 LUT4 sites and from 7,953 to 8,143
+flip-flops, the transmit sides from 857 and 860 to 915 and 899 sites, and the
+image from 58,904 to 59,158 sites. `make check-tmr` passes with the same 119
+triplicated groups and 3,315 flip-flops in copies.
+
+Every run reaches 160 MHz. The slowest constrained receive run rose from
+166.47 to 179.53 MHz and the slowest transmit run from 164.26 to 172.50 MHz.
+The free receive run fell on seed 1, on a lock state path of 5.65 ns, which
+is within the spread of the four constrained seeds. The worst paths after the
+change:
+
+```
+  sclk: 5.57 ns (1.65 logic, 3.91 routing)
+    from align.lock_state.copy_b.q_TRELLIS_FF_Q_4.Q
+    to   align.lock_state.copy_c.q_TRELLIS_FF_Q_2.DI
+  sclk: 5.80 ns (1.48 logic, 4.32 routing)
+    from frame_state.copy_c.q_TRELLIS_FF_Q_8.Q
+    to   enc_now_TRELLIS_FF_Q.DI
+```
+
+The receive lane is still limited by its lock state loop, and on seed 4 by
+the hunt flag from the voted state into the gearbox's word phase copies. The
+transmit side is limited by the count voted by copy a into the character
+schedule on every seed. A registered copy of the count would shorten it, at
+the cost of a plain register that steers every lane's encoder. Neither was
+changed.
+
+Tried and dropped: a next state per copy in the alignment as well (lock
+state and tap), on top of the framer change. It took 661 LUT4 in nextpnr
+against 577 with the framer change alone, and seed 1 gave 164.15 MHz on a
+seven-LUT path inside copy b's column.
+
+`make sim` (the top-level testbench with the four-state run) and `make
+campaign-ci` (540 protected flips, both planted faults caught) pass on this
+change. Not run: place and route of the whole image, so the effect
+on the routed lane clocks is not measured, the whole fault campaign,
+coverage and `make unit-timing` as a whole. The new registers are not
+triplicated. An upset in one of them spoils the frame in flight, one latency
+report or, in the alignment, one search decision, as an upset of the
+neighbouring registers already does.
