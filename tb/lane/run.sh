@@ -135,14 +135,11 @@ reference() {
 }
 
 equiv() {
-  local rev=${1:-HEAD} tx_rev=d9e6dff ref=$out/equiv/ref tx_ref=$out/equiv/tx_ref
-  for r in "$rev" "$tx_rev"; do
-    if ! git rev-parse -q --verify "$r^{commit}" > /dev/null; then
-      echo "FAIL  equiv: no revision $r"; failures=$((failures + 1)); return
-    fi
-  done
+  local rev=${1:-HEAD} ref=$out/equiv/ref
+  if ! git rev-parse -q --verify "$rev^{commit}" > /dev/null; then
+    echo "FAIL  equiv: no revision $rev"; failures=$((failures + 1)); return
+  fi
   reference "$rev" "$ref"
-  reference "$tx_rev" "$tx_ref"
   python3 tb/lane/lane_vectors.py "$out/vectors" --equiv-frames 4000 || { echo "FAIL  equiv stream"; failures=$((failures + 1)); return; }
   local bits=$(cat "$out/vectors/equiv_bits.count")
   local verilate="verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps"
@@ -152,7 +149,7 @@ equiv() {
   done
   for first in 0 4; do
     $verilate -GFIRST_LANE=$first --top-module tb_tx_equiv -Mdir "$out/equiv/tx$first" $models $common $lane \
-      "$tx_ref"/*.sv tb/lane/tb_tx_equiv.sv > "$out/equiv/tx$first.log" 2>&1 || { echo "FAIL  equiv build tx$first"; failures=$((failures + 1)); return; }
+      "$ref"/*.sv tb/lane/tb_tx_equiv.sv > "$out/equiv/tx$first.log" 2>&1 || { echo "FAIL  equiv build tx$first"; failures=$((failures + 1)); return; }
   done
   expect_pass equiv_rx_step4 "$out/equiv/rx4/Vtb_rx_equiv" +vectors="$out/vectors" +bits=$bits +seed=1
   expect_pass equiv_rx_step8 "$out/equiv/rx8/Vtb_rx_equiv" +vectors="$out/vectors" +bits=$bits +seed=2

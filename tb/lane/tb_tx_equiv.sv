@@ -15,7 +15,6 @@ module tb_tx_equiv #(
   // The reference reads flip-flop pages loaded in one tick, and the design gets
   // the same pages through its RAM write port in six chunks.
   logic          ref_strobe = 1'b0;
-  logic [1151:0] fb_payload [2];
   logic          fb_we = 1'b0;
   logic [3:0]    fb_waddr = '0;
   logic [23:0]   fb_wdata [8];
@@ -24,15 +23,28 @@ module tb_tx_equiv #(
   logic [1:0]    fb_seq = '0;
   logic [3:0]    out_bits [4], out_bits_ref [4];
   logic          aligned, aligned_ref, mismatch, mismatch_ref;
+  logic          peer_mark = 1'b0, peer_loaded = 1'b0, mark, mark_ref;
+  logic [9:0]    stamp, stamp_ref;
+  logic          toggle, toggle_ref;
 
   tx_side_core #(.FIRST_LANE(FIRST_LANE)) dut (
-    .sclk, .lane_rst, .out_bits, .lane_time, .ref_strobe, .peer_mark(1'b0), .peer_loaded(1'b0), .mark(),
-    .fb_clk(proc_clk), .fb_we, .fb_waddr,
-    .fb_wdata, .fb_crc, .fb_fields, .fb_seq, .aligned, .mismatch_pulse(mismatch));
+    .sclk, .lane_rst, .out_bits, .lane_time, .ref_strobe, .peer_mark, .peer_loaded, .mark,
+    .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq, .aligned,
+    .mismatch_pulse(mismatch), .stamp_held(stamp), .stamp_toggle(toggle));
 
   tx_side_core_ref #(.FIRST_LANE(FIRST_LANE)) reference (
-    .sclk, .lane_rst, .out_bits(out_bits_ref), .lane_time, .ref_strobe, .fb_payload, .fb_crc, .fb_fields,
-    .fb_seq, .aligned(aligned_ref), .mismatch_pulse(mismatch_ref));
+    .sclk, .lane_rst, .out_bits(out_bits_ref), .lane_time, .ref_strobe, .peer_mark, .peer_loaded,
+    .mark(mark_ref), .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq,
+    .aligned(aligned_ref), .mismatch_pulse(mismatch_ref), .stamp_held(stamp_ref), .stamp_toggle(toggle_ref));
+
+  int peer_count = 0, peer_rate = 30000;
+  initial if (!$value$plusargs("peer_rate=%d", peer_rate)) peer_rate = 30000;
+  always @(posedge sclk) begin
+    peer_mark <= 1'b0;
+    peer_count <= (peer_count == 59) ? 0 : peer_count + 1;
+    if (peer_count == 17 && $urandom % 50 != 0) peer_mark <= 1'b1;
+    if ($urandom % peer_rate == 0) peer_loaded <= !peer_loaded;
+  end
 
   // SETTINGS
   int ticks, seed, plant;
@@ -49,7 +61,6 @@ module tb_tx_equiv #(
     if (!$value$plusargs("plant=%d", plant)) plant = -1;
     void'($urandom(seed));
     for (int p = 0; p < 2; p++) begin
-      fb_payload[p] = '0;
       fb_crc[p]     = {$urandom, $urandom};
       fb_fields[p]  = $urandom;
     end
@@ -114,7 +125,6 @@ module tb_tx_equiv #(
       value = random_page();
       crc = {$urandom, $urandom};
       completed++;
-      fb_payload[p] <= value;
       fb_fields[p]  <= $urandom;
       fb_seq        <= completed ^ (completed >> 1);
       for (int k = 0; k < 6; k++) begin
@@ -162,6 +172,10 @@ module tb_tx_equiv #(
     for (int l = 0; l < 4; l++) compare($sformatf("out_bits[%0d]", l), 8'(out_bits[l]), 8'(out_bits_ref[l]));
     compare("aligned", 8'(aligned), 8'(aligned_ref));
     compare("mismatch_pulse", 8'(mismatch), 8'(mismatch_ref));
+    compare("mark", 8'(mark), 8'(mark_ref));
+    compare("stamp_held", 8'(stamp[9:2]), 8'(stamp_ref[9:2]));
+    compare("stamp_low", 8'(stamp[1:0]), 8'(stamp_ref[1:0]));
+    compare("stamp_toggle", 8'(toggle), 8'(toggle_ref));
   end
 
   initial begin
