@@ -393,7 +393,8 @@ Spy buffer
 
 The spy buffer (``spy_buffer``) keeps the copy of one event that
 ``interface.rst`` describes. It holds the copy in six block RAM columns of 36
-bits (``ram_spy``), 64 rows deep, of which 40 rows are used. A row carries 18
+bits (``ram_sdp`` with block RAM forced and the contents cleared at start), 64
+rows deep, of which 40 rows are used. A row carries 18
 words of 12 bits, and word ``u`` sits in column ``u / 3``. The columns share
 one read address, while columns 0 to 3 and columns 4 and 5 have a write row
 each, because in the input phase they take stubs and headers of different

@@ -17,7 +17,6 @@ rtl/control/config_register.sv
 rtl/control/control.sv
 rtl/control/control_regs.sv
 rtl/control/counter_tmr.sv
-rtl/control/ram_spy.sv
 rtl/control/reference_select.sv
 rtl/control/sequencer.sv
 rtl/control/sequencer_copy.sv
@@ -43,7 +42,6 @@ rtl/lane/crc8.sv
 rtl/lane/dec_8b10b.sv
 rtl/lane/dec_8b10b_resolve.sv
 rtl/lane/dec_8b10b_table.sv
-rtl/lane/enc_8b10b.sv
 rtl/lane/lane_timer.sv
 rtl/lane/rx_align.sv
 rtl/lane/rx_framer.sv

@@ -2,7 +2,9 @@
 module ram_sdp #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,
-  parameter     INIT_FILE = ""
+  parameter     INIT_FILE = "",
+  parameter     STYLE = "auto",          // ram_style of the memory
+  parameter bit CLEAR = 1'b0             // contents start at zero
 ) (
   input  logic                     clk,
   input  logic                     we,
@@ -13,11 +15,13 @@ module ram_sdp #(
   output logic [WIDTH-1:0]         rdata
 );
 
-  // No read-during-write logic is built, because a stage never reads a page that is being written.
-  (* no_rw_check *)
+  // No read-during-write logic is built, because no user reads a row in the tick it is written.
+  (* ram_style = STYLE, no_rw_check *)
   logic [WIDTH-1:0] mem [DEPTH];
 
-  initial if (INIT_FILE != "") $readmemh(INIT_FILE, mem);
+  initial
+    if (INIT_FILE != "") $readmemh(INIT_FILE, mem);
+    else if (CLEAR) for (int a = 0; a < DEPTH; a++) mem[a] = '0;
 
   always_ff @(posedge clk) begin
     if (we) mem[waddr] <= wdata;
@@ -28,7 +32,7 @@ module ram_sdp #(
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (we && re && waddr == raddr)
-      $error("ram_sdp: read and write of address %0d in one tick", waddr);
+      $error("%m: read and write of address %0d in one tick", waddr);
 `endif
 
 endmodule

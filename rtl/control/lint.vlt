@@ -14,3 +14,6 @@ lint_off -rule UNUSEDPARAM -file "*extender_pkg.sv"
 
 // The sequencer wrapper votes the whole state but uses only the fields behind its single-net outputs.
 lint_off -rule UNUSEDSIGNAL -file "*sequencer.sv" -match "*'state'*"
+
+// The RAM style is read by synthesis alone, as an attribute of the memory.
+lint_off -rule UNUSEDPARAM -file "*ram_sdp.sv" -match "*'STYLE'*"

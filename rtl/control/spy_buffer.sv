@@ -371,8 +371,10 @@ module spy_buffer
   assign read_done = phase == READ_REPLY;
 
   // BLOCK RAMS
+  // The columns are forced into block RAM. Each is small enough for distributed
+  // RAM, which would cost logic sites.
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
-    ram_spy #(.WIDTH(36), .DEPTH(ROWS)) memory (
+    ram_sdp #(.WIDTH(36), .DEPTH(ROWS), .STYLE("block"), .CLEAR(1'b1)) memory (
       .clk, .we(write_enable[column]), .waddr(write_row[column]),
       .wdata(stage_word[36 * column +: 36]), .re(read_enable), .raddr(read_row), .rdata(read_column[column]));
   end

@@ -6,6 +6,7 @@ rtl/common/tmr_reg.sv
 rtl/common/tmr_vote.sv
 rtl/common/secded_enc.sv
 rtl/common/secded_dec.sv
+rtl/common/ram_sdp.sv
 rtl/control/sync_chain.sv
 rtl/control/sync_tmr.sv
 rtl/control/tree_node.sv
@@ -21,6 +22,5 @@ rtl/control/counter_tmr.sv
 rtl/control/config_register.sv
 rtl/control/control_regs.sv
 rtl/control/table_port.sv
-rtl/control/ram_spy.sv
 rtl/control/spy_buffer.sv
 rtl/control/control.sv

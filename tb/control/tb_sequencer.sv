@@ -192,7 +192,7 @@ module tb_sequencer;
 
     // power-up load on the first orbit marker frame
     wait_ticks(10);
-    rst = 1'b0;
+    #1 rst = 1'b0;
     wait_ticks(17);
     running = 1'b1;
     wait_frames(4);

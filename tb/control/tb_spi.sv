@@ -6,50 +6,11 @@ module tb_spi;
   `include "control_bench.svh"
 
   // DUT
-  logic [1:0]  ref_seq = '0;
-  logic [13:0] ref_head = '0;
-  logic [N_LANES_IN-1:0] lane_error = '0;
-  logic [1:0]  frame_counter_mismatch = '0;
-  logic        ecc_corrected = 1'b0, ecc_uncorrectable = 1'b0, truncation = 1'b0;
-  logic        latency_valid = 1'b0;
-  logic [9:0]  latency = '0;
-  logic        lanes_aligned = 1'b1;
-
-  sched_t router_a, router_b, router_c, rank_a, rank_b, rank_c, frame_a, frame_b, frame_c;
-  sched_t [N_SEED-1:0]  seed_a, seed_b, seed_c;
-  sched_t [N_PROJ-1:0]  projection_a, projection_b, projection_c;
-  sched_t [N_MATCH-1:0] match_a, match_b, match_c;
-  logic [11:0] router_bx, frame_bx;
-  logic        frame_orbit, bx_present, phase_loaded, use_crystal, lane_realign;
-  logic [3:0]  status_pins;
-  cfg_t        cfg;
-
-  logic [N_TABLES-1:0]              tb_en;
-  logic                             tb_we;
-  logic [9:0]                       tb_addr;
-  logic [TABLE_W-1:0]               tb_wdata;
-  logic [N_TABLES-1:0][TABLE_W-1:0] tb_rdata;
-
-  control dut (
-    .proc_clk, .proc_rst, .proc_board_rst, .ref_seq, .ref_head, .ref_switch(1'b0),
-    .router_sched_a(router_a), .router_sched_b(router_b), .router_sched_c(router_c),
-    .seed_sched_a(seed_a), .seed_sched_b(seed_b), .seed_sched_c(seed_c),
-    .projection_sched_a(projection_a), .projection_sched_b(projection_b), .projection_sched_c(projection_c),
-    .match_sched_a(match_a), .match_sched_b(match_b), .match_sched_c(match_c),
-    .rank_sched_a(rank_a), .rank_sched_b(rank_b), .rank_sched_c(rank_c),
-    .frame_sched_a(frame_a), .frame_sched_b(frame_b), .frame_sched_c(frame_c),
-    .router_bx, .frame_bx, .frame_orbit, .cfg, .bx_present, .phase_loaded, .lanes_aligned,
-    .status(status_pins), .lane_error, .frame_counter_mismatch, .ecc_corrected, .ecc_uncorrectable,
-    .truncation, .latency_valid, .latency, .tb_en, .tb_we, .tb_addr, .tb_wdata, .tb_rdata,
-    .xo_clk, .xo_rst, .bx_clk, .pll_bx_lock, .use_crystal, .lane_realign,
-    .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe, .spi_rst, .spi_board_rst);
+  `CONTROL_OUTPUTS()
+  `CONTROL(dut, , spi_miso, spi_miso_oe)
 
   // TABLES
-  for (genvar t = 0; t < N_TABLES; t++) begin : table_copy
-    ram_tdp #(.WIDTH(TABLE_W), .DEPTH(1024)) memory (
-      .clk(proc_clk), .a_en(1'b0), .a_we(1'b0), .a_addr('0), .a_wdata('0), .a_rdata(),
-      .b_en(tb_en[t]), .b_we(tb_we), .b_addr(tb_addr), .b_wdata(tb_wdata), .b_rdata(tb_rdata[t]));
-  end
+  `CONTROL_TABLES(table_copy, )
 
   function automatic logic [11:0] pattern(int t, int word);
     return 12'((t * 97 + word * 13) & 12'hFFF);
@@ -139,8 +100,11 @@ module tb_spi;
   logic [7:0]  status, reply, opening;
   logic [15:0] data;
 
+  // Drives land 1 ns after the edge. A drive in the time step of the edge races the
+  // flip-flops that sample it, and the simulators need not resolve the race alike.
   task automatic ticks(int count);
     repeat (count) @(posedge proc_clk);
+    #1;
   endtask
 
   task automatic read_register(input logic [15:0] address, output logic [15:0] value, output logic [7:0] reply_status);
@@ -153,16 +117,6 @@ module tb_spi;
     logic [7:0] reply_status;
     read_register(address, got, reply_status);
     `CHECK(reply_status[7] && got == value, $sformatf("%s: read 0x%04h status 0x%02h, expected 0x%04h", what, got, reply_status, value))
-  endtask
-
-  task automatic release_resets();
-    #100;
-    @(posedge proc_clk) #1;
-    proc_board_rst = 1'b0;
-    proc_rst = 1'b0;
-    @(posedge xo_clk) #1 xo_rst = 1'b0;
-    spi_board_rst = 1'b0;
-    spi_rst = 1'b0;
   endtask
 
   // Write, then read back, with a processing reset released at a given
@@ -198,9 +152,9 @@ module tb_spi;
     release_resets();
     ticks(40);
 
-    // idle status new_value the board reset
+    // idle status after the board reset
     spi_status(status);
-    `CHECK(status == 8'h10, $sformatf("status new_value board reset 0x%02h", status))
+    `CHECK(status == 8'h10, $sformatf("status after the board reset 0x%02h", status))
 
     // identifier, write, read back, turnaround
     expect_register(16'h0000, 16'h7E58, "ID");
@@ -226,7 +180,7 @@ module tb_spi;
     expect_register(16'h0012, 16'd2, "LANE_ERRORS");
     `CHECK(status_pins[3], "error status pin")
     spi_write(16'h0012, 16'h0000, status);
-    expect_register(16'h0012, 16'd0, "LANE_ERRORS new_value clear");
+    expect_register(16'h0012, 16'd0, "LANE_ERRORS after clear");
     force dut.registers.truncation_counter.count.copy_a.q = 16'hFFFE;
     force dut.registers.truncation_counter.count.copy_b.q = 16'hFFFE;
     force dut.registers.truncation_counter.count.copy_c.q = 16'hFFFE;
@@ -288,11 +242,11 @@ module tb_spi;
     // accesses around the end of a processing reset, one every processing tick
     for (int offset = -100; offset <= 150; offset += 10) reset_race(offset, 16'(300 + offset));
 
-    // SPI reset alone in mid-transaction, then an access right new_value it
+    // SPI reset alone in mid-transaction between two SCLK edges, then an access right after it
     fork
       spi_write(16'h0005, 16'd77, status);
       begin
-        #(20 * 2 * SPI_HALF);
+        #(20 * 2 * SPI_HALF + 0.5 * SPI_HALF);
         spi_rst = 1'b1;
         #(3 * SPI_HALF);
         spi_rst = 1'b0;
@@ -304,7 +258,7 @@ module tb_spi;
     #(SPI_HALF);
     spi_rst = 1'b0;
     spi_write(16'h0005, 16'd78, status);
-    expect_register(16'h0005, 16'd78, "opening write new_value the SPI reset");
+    expect_register(16'h0005, 16'd78, "opening write after the SPI reset");
 
     // a command already handed over completes despite an SPI reset
     fork
@@ -353,7 +307,8 @@ module tb_spi;
     read_register(16'h0014, data, reply);
     `CHECK(data == corrected_before + 1, $sformatf("ECC_CORRECTED %0d", data))
 
-    // a double error is counted and left alone
+    // a double error is counted and left alone, the word damaged away from the scrub reads
+    @(negedge proc_clk);
     damaged = table_word(20, 3) ^ 18'h00C00;
     table_copy[20].memory.mem[3] = damaged;
     wait (dut.tables.now.scrub_table == 6'd21);
@@ -362,6 +317,7 @@ module tb_spi;
 
     // an upset of the held word between read and write-back (one copy, or two
     // copies as the bad input) leaves at most one correctable error
+    @(negedge proc_clk);
     original = table_word(26, 9);
     table_copy[26].memory.mem[9] = original ^ 18'h00100;
     flipped = 1'b0;
@@ -388,6 +344,7 @@ module tb_spi;
 
     // an SPI table write never falls inside a scrub read-modify-write
     for (int k = 0; k < 12; k++) begin
+      @(negedge proc_clk);
       for (int t = 0; t < 12; t++) begin
         `define DAMAGE(T) table_copy[T].memory.mem[40 + k] = table_copy[T].memory.mem[40 + k] ^ 18'h01000;
         case (t)

@@ -6,47 +6,10 @@ module tb_spy;
   `include "control_bench.svh"
 
   // DUT
-  logic [1:0]  ref_seq = '0;
-  logic [13:0] ref_head = '0;
+  `CONTROL_OUTPUTS()
+  `CONTROL(dut, , spi_miso, spi_miso_oe)
 
-  sched_t router_a, router_b, router_c, rank_a, rank_b, rank_c, frame_a, frame_b, frame_c;
-  sched_t [N_SEED-1:0]  seed_a, seed_b, seed_c;
-  sched_t [N_PROJ-1:0]  projection_a, projection_b, projection_c;
-  sched_t [N_MATCH-1:0] match_a, match_b, match_c;
-  logic [11:0] router_bx, frame_bx;
-  logic        frame_orbit, bx_present, phase_loaded, use_crystal, lane_realign;
-  logic [3:0]  status_pins;
-  cfg_t        cfg;
-
-  logic [N_TABLES-1:0]              tb_en;
-  logic                             tb_we;
-  logic [9:0]                       tb_addr;
-  logic [TABLE_W-1:0]               tb_wdata;
-  logic [N_TABLES-1:0][TABLE_W-1:0] tb_rdata = '0;
-
-  logic [41:0] mailbox_status [N_LANES_IN];
-  logic [49:0] layer_code [4];
-  logic        fb_we = 1'b0;
-  logic [3:0]  fb_waddr = '0;
-  logic [23:0] fb_wdata [8];
-  logic [63:0] fb_crc [2];
-  logic [31:0] fb_fields [2];
-
-  control dut (
-    .proc_clk, .proc_rst, .proc_board_rst, .ref_seq, .ref_head, .ref_switch(1'b0),
-    .router_sched_a(router_a), .router_sched_b(router_b), .router_sched_c(router_c),
-    .seed_sched_a(seed_a), .seed_sched_b(seed_b), .seed_sched_c(seed_c),
-    .projection_sched_a(projection_a), .projection_sched_b(projection_b), .projection_sched_c(projection_c),
-    .match_sched_a(match_a), .match_sched_b(match_b), .match_sched_c(match_c),
-    .rank_sched_a(rank_a), .rank_sched_b(rank_b), .rank_sched_c(rank_c),
-    .frame_sched_a(frame_a), .frame_sched_b(frame_b), .frame_sched_c(frame_c),
-    .router_bx, .frame_bx, .frame_orbit, .cfg, .bx_present, .phase_loaded, .lanes_aligned(1'b1),
-    .status(status_pins), .lane_error('0), .frame_counter_mismatch(2'b00), .ecc_corrected(1'b0),
-    .ecc_uncorrectable(1'b0), .truncation(1'b0), .latency_valid(1'b0), .latency(10'd0),
-    .tb_en, .tb_we, .tb_addr, .tb_wdata, .tb_rdata,
-    .mailbox_status, .layer_code, .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields,
-    .xo_clk, .xo_rst, .bx_clk, .pll_bx_lock, .use_crystal, .lane_realign,
-    .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe, .spi_rst, .spi_board_rst);
+  assign tb_rdata = '0;
 
   // A second spy on the same buses, driven directly, reads on every tick
   // during its capture to meet the write port.
@@ -66,19 +29,7 @@ module tb_spy;
     .mailbox_status, .layer_code, .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields);
 
   // REFERENCE FRAMES
-  bit running = 1'b1;
-  int bx = 3300;
-
-  initial begin
-    wait (!proc_rst);
-    while (running) begin
-      repeat (40) @(posedge proc_clk);
-      #1;
-      ref_head = {bx < 20, 1'b1, 12'(bx)};
-      ref_seq  = {ref_seq[0], ~ref_seq[1]};
-      bx = (bx + 20) % 3564;
-    end
-  end
+  initial send_reference_frames();
 
   // EVENT CONTENTS
   // Every word is a hash of the event number, so the expected block of any
@@ -237,16 +188,6 @@ module tb_spy;
   end
 
   // HOST TASKS
-  task automatic release_board();
-    #100;
-    @(posedge proc_clk) #1;
-    proc_board_rst = 1'b0;
-    proc_rst = 1'b0;
-    @(posedge xo_clk) #1 xo_rst = 1'b0;
-    spi_board_rst = 1'b0;
-    spi_rst = 1'b0;
-  endtask
-
   task automatic read_register(input logic [15:0] address, output logic [15:0] data);
     logic [7:0] reply, opening;
     spi_read(address, reply, data, opening);
@@ -347,7 +288,7 @@ module tb_spy;
   // requested at count c of the input phase meets the write of stub row
   // c - 1, which is slot (c - 1) mod 4 of lane (c - 1) / 4.
   task automatic direct_capture();
-    direct_trigger = 16'h8000 | 16'((router_bx + 20 * 9 + 7) % 3564);
+    @(posedge proc_clk) #1 direct_trigger = 16'h8000 | 16'((router_bx + 20 * 9 + 7) % 3564);
     @(posedge proc_clk) #1 direct_arm = 1'b1;
     @(posedge proc_clk) #1 direct_arm = 1'b0;
     `CHECK(direct_status == 16'd1, "direct spy not armed")
@@ -397,7 +338,7 @@ module tb_spy;
   // The break modes run only the capture on the direct spy, which checks
   // every word.
   initial begin
-    release_board();
+    release_resets();
     #2000;
     write_register(16'h0009, 16'd16);
     wait (phase_loaded);

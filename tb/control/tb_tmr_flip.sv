@@ -6,71 +6,24 @@ module tb_tmr_flip;
   `include "control_bench.svh"
 
   // TWO INSTANCES ON THE SAME INPUTS
-  logic [1:0]  ref_seq = '0;
-  logic [13:0] ref_head = '0;
-  logic [N_LANES_IN-1:0] lane_error = '0;
-  logic        truncation = 1'b0;
-
   logic spi_miso_twin, spi_miso_oe_twin;
 
-  // The spy buffer sees a fixed pattern on its buses.
-  logic [41:0] mailbox_status [N_LANES_IN];
-  logic [49:0] layer_code [4];
-  logic [23:0] fb_wdata [8];
-  logic [63:0] fb_crc [2];
-  logic [31:0] fb_fields [2];
+  `CONTROL_OUTPUTS(dut_)
+  `CONTROL_OUTPUTS(twin_)
+  `CONTROL(dut, dut_, spi_miso, spi_miso_oe)
+  `CONTROL(twin, twin_, spi_miso_twin, spi_miso_oe_twin)
+  `CONTROL_TABLES(dut_table, dut_)
+  `CONTROL_TABLES(twin_table, twin_)
 
+  // The spy buffer sees a fixed pattern on its buses.
   initial begin
+    fb_we = 1'b1;
     for (int n = 0; n < N_LANES_IN; n++) mailbox_status[n] = 42'(n * 12345);
     for (int l = 0; l < 4; l++) layer_code[l] = 50'(l * 777);
     for (int l = 0; l < 8; l++) fb_wdata[l] = 24'(l * 4321);
     fb_crc    = '{64'h0123_4567_89AB_CDEF, 64'hFEDC_BA98_7654_3210};
     fb_fields = '{32'h1234_5678, 32'h9ABC_DEF0};
   end
-
-  `define OUTPUTS(P) \
-    sched_t P``router_a, P``router_b, P``router_c, P``rank_a, P``rank_b, P``rank_c, P``frame_a, P``frame_b, P``frame_c; \
-    sched_t [N_SEED-1:0]  P``seed_a, P``seed_b, P``seed_c; \
-    sched_t [N_PROJ-1:0]  P``projection_a, P``projection_b, P``projection_c; \
-    sched_t [N_MATCH-1:0] P``match_a, P``match_b, P``match_c; \
-    logic [11:0] P``router_bx, P``frame_bx; \
-    logic P``frame_orbit, P``bx_present, P``phase_loaded, P``use_crystal, P``lane_realign; \
-    logic [3:0] P``status; \
-    cfg_t P``cfg; \
-    logic [N_TABLES-1:0] P``tb_en; \
-    logic P``tb_we; \
-    logic [9:0] P``tb_addr; \
-    logic [TABLE_W-1:0] P``tb_wdata; \
-    logic [N_TABLES-1:0][TABLE_W-1:0] P``tb_rdata;
-
-  `OUTPUTS(dut_)
-  `OUTPUTS(twin_)
-
-  `define INSTANCE(NAME, P, MISO, MISO_OE) \
-    control NAME ( \
-      .proc_clk, .proc_rst, .proc_board_rst, .ref_seq, .ref_head, \
-      .router_sched_a(P``router_a), .router_sched_b(P``router_b), .router_sched_c(P``router_c), \
-      .seed_sched_a(P``seed_a), .seed_sched_b(P``seed_b), .seed_sched_c(P``seed_c), \
-      .projection_sched_a(P``projection_a), .projection_sched_b(P``projection_b), .projection_sched_c(P``projection_c), \
-      .match_sched_a(P``match_a), .match_sched_b(P``match_b), .match_sched_c(P``match_c), \
-      .rank_sched_a(P``rank_a), .rank_sched_b(P``rank_b), .rank_sched_c(P``rank_c), \
-      .frame_sched_a(P``frame_a), .frame_sched_b(P``frame_b), .frame_sched_c(P``frame_c), \
-      .router_bx(P``router_bx), .frame_bx(P``frame_bx), .frame_orbit(P``frame_orbit), .cfg(P``cfg), \
-      .bx_present(P``bx_present), .phase_loaded(P``phase_loaded), .lanes_aligned(1'b1), .status(P``status), \
-      .lane_error, .frame_counter_mismatch(2'b00), .ecc_corrected(1'b0), .ecc_uncorrectable(1'b0), \
-      .truncation, .latency_valid(1'b0), .latency(10'd0), \
-      .tb_en(P``tb_en), .tb_we(P``tb_we), .tb_addr(P``tb_addr), .tb_wdata(P``tb_wdata), .tb_rdata(P``tb_rdata), \
-      .mailbox_status, .layer_code, .fb_we(1'b1), .fb_waddr(4'd0), .fb_wdata, .fb_crc, .fb_fields, \
-      .xo_clk, .xo_rst, .bx_clk, .pll_bx_lock, .use_crystal(P``use_crystal), .lane_realign(P``lane_realign), \
-      .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso(MISO), .spi_miso_oe(MISO_OE), .spi_rst, .spi_board_rst); \
-    for (genvar t = 0; t < N_TABLES; t++) begin : P``table \
-      ram_tdp #(.WIDTH(TABLE_W), .DEPTH(1024)) memory ( \
-        .clk(proc_clk), .a_en(1'b0), .a_we(1'b0), .a_addr('0), .a_wdata('0), .a_rdata(), \
-        .b_en(P``tb_en[t]), .b_we(P``tb_we), .b_addr(P``tb_addr), .b_wdata(P``tb_wdata), .b_rdata(P``tb_rdata[t])); \
-    end
-
-  `INSTANCE(dut, dut_, spi_miso, spi_miso_oe)
-  `INSTANCE(twin, twin_, spi_miso_twin, spi_miso_oe_twin)
 
   // Every table word starts as a valid codeword, the same in both instances.
   initial
@@ -94,8 +47,8 @@ module tb_tmr_flip;
         && {dut_seed_a, dut_seed_b, dut_seed_c, dut_projection_a, dut_projection_b, dut_projection_c}
        === {twin_seed_a, twin_seed_b, twin_seed_c, twin_projection_a, twin_projection_b, twin_projection_c}
         && {dut_match_a, dut_match_b, dut_match_c} === {twin_match_a, twin_match_b, twin_match_c}
-        && {dut_router_bx, dut_frame_bx, dut_frame_orbit, dut_bx_present, dut_phase_loaded, dut_use_crystal, dut_lane_realign, dut_status, dut_cfg}
-       === {twin_router_bx, twin_frame_bx, twin_frame_orbit, twin_bx_present, twin_phase_loaded, twin_use_crystal, twin_lane_realign, twin_status, twin_cfg}
+        && {dut_router_bx, dut_frame_bx, dut_frame_orbit, dut_bx_present, dut_phase_loaded, dut_use_crystal, dut_lane_realign, dut_status_pins, dut_cfg}
+       === {twin_router_bx, twin_frame_bx, twin_frame_orbit, twin_bx_present, twin_phase_loaded, twin_use_crystal, twin_lane_realign, twin_status_pins, twin_cfg}
         && {dut_tb_en, dut_tb_we, dut_tb_addr, dut_tb_wdata} === {twin_tb_en, twin_tb_we, twin_tb_addr, twin_tb_wdata};
     if (!same) differences++;
   end
@@ -103,19 +56,7 @@ module tb_tmr_flip;
   always @(posedge spi_sclk) if (!spi_cs_n && {spi_miso, spi_miso_oe} !== {spi_miso_twin, spi_miso_oe_twin}) differences++;
 
   // TRAFFIC
-  bit running = 1'b1;
-  int bx = 3300;
-
-  initial begin
-    wait (!proc_rst);
-    while (running) begin
-      repeat (40) @(posedge proc_clk);
-      #1;
-      ref_head = {bx < 20, 1'b1, 12'(bx)};
-      ref_seq  = {ref_seq[0], ~ref_seq[1]};
-      bx = (bx + 20) % 3564;
-    end
-  end
+  initial send_reference_frames();
 
   initial begin
     int seed;
@@ -134,6 +75,7 @@ module tb_tmr_flip;
     logic [15:0] data;
     wait (!proc_rst);
     #2000;
+    spi_write(16'h0009, 16'd16, status_byte);
     spi_write(16'h000A, 16'd6, status_byte);
     while (running) begin
       spi_write(16'h0003, 16'($urandom % 8192), status_byte);
@@ -180,8 +122,12 @@ module tb_tmr_flip;
     end
 
   initial begin
-    release_board();
+    release_resets();
     repeat (300) @(posedge proc_clk);
+
+    // The sequencer copies must be flipped while they run, so the phase loads first.
+    while (!dut_phase_loaded && $realtime < 20000.0) @(posedge proc_clk);
+    `CHECK(dut_phase_loaded, "phase not loaded before the flips")
 
     `FLIP_ALL(sequencer, 1)
     `FLIP_ALL(monitor, 1)
@@ -223,16 +169,6 @@ module tb_tmr_flip;
     $display("flips %0d", flips);
     finish_test("tmr_flip");
   end
-
-  task automatic release_board();
-    #100;
-    @(posedge proc_clk) #1;
-    proc_board_rst = 1'b0;
-    proc_rst = 1'b0;
-    @(posedge xo_clk) #1 xo_rst = 1'b0;
-    spi_board_rst = 1'b0;
-    spi_rst = 1'b0;
-  endtask
 
   initial begin
     #40ms;
