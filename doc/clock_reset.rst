@@ -237,7 +237,7 @@ Clock domain crossings
      - a page is rewritten two events after it was loaded. The count arrives
        within 4 processing ticks, as budgeted in the latency table. The
        payload and its CRC follow the count by up to 6 processing ticks
-       (75 ns), see below. The synchronizer input must stay below 4.17 ns at
+       (75 ns), see below. The synchronizer input must stay below 12.5 ns at
        ``PHASE_OFFSET`` 7.
    * - SPI command and reply
      - SPI, processing
@@ -357,8 +357,8 @@ device figure confirms it.
      - 8.33 - 0 (setup) - 0.23 (hold)
    * - Output page count
      - ``tx_left.core.seq_crossing``, ``tx_right.core.seq_crossing``
-     - below 4.17 ns
-     - 20.83 (pick margin) - 2 x 8.33 - 0 (setup)
+     - below 12.5 ns
+     - 29.17 (pick margin) - 2 x 8.33 - 0 (setup)
    * - Transmit side loaded
      - ``loaded_left_crossing``, ``loaded_right_crossing``
      - below 16.67 ns
@@ -409,20 +409,23 @@ from the shortest to the longest arrival of the side.
 
 The output page count changes on a processing edge and must reach the second
 chain stage before the edge that ends the pick tick. The processing-tick
-budget in ``doc/control.rst`` (section Phase load and compare) leaves 20.83 ns
-from the change to that edge at ``PHASE_OFFSET`` 7 on the device. The first
-stage must therefore take the count two lane periods before the pick edge,
-which bounds the input at 20.83 - 16.67 = 4.17 ns. A longer input moves the
-capture to the next lane edge, which costs 8.33 ns of the margin and leaves
-12.5 ns, and every frame then carries the event before. The budget places the
-edges of the two clocks on their common 4.17 ns grid, so the phase between the
-processing and lane clock networks is taken as zero here too, and any skew
-between them comes straight off this bound. Each step taken off the top of the
-``PHASE_OFFSET`` range adds 12.5 ns to the margin and to the bound, so the
-bound is 16.67 ns if 7 is taken off. With its chains beside the transmit logic
-the input is expected near 10 ns (design review D2), which fails at
-``PHASE_OFFSET`` 7 until the budget leaves the page count that much more
-margin. ``PICK_MARGIN_NS`` in ``flow/report.py`` must follow the budget.
+budget in ``doc/control.rst`` (section Reference to page budget) leaves
+29.17 ns from the change to that edge at ``PHASE_OFFSET`` 7 on the device. The
+first stage must therefore take the count two lane periods before the pick
+edge, which bounds the input at 29.17 - 16.67 = 12.5 ns. A longer input moves
+the capture past that edge, and every frame then carries the event before. The
+budget places the edges of the two clocks on their common 4.17 ns grid, so the
+phase between the processing and lane clock networks is taken as zero here too,
+and any skew between them comes straight off this bound.
+
+With its chains beside the transmit logic the input runs from the control
+regions to the lane columns, about 10 ns (design review D2). The margin was
+20.83 ns with the chains in the control regions, which bounded the input at
+4.17 ns. The transmit frame therefore starts one lane tick later
+(``TX_FRAME_OFFSET`` 56 in ``tx_side_core``), which adds 8.33 ns to the margin
+at every offset and to the latency. Each step taken off the top of the
+``PHASE_OFFSET`` range would add another 12.5 ns. ``PICK_MARGIN_NS`` in
+``flow/report.py`` must follow the budget.
 
 The loaded flag is a level that changes only when a side loads or drops its
 frame counter. A side loads at frame count 10 and sends its first mark at

@@ -33,7 +33,7 @@ LANE_SKEW_NS = 1.0
 # Page count change to the transmit pick edge at PHASE_OFFSET 7 on the device, from the
 # processing tick budget of the control notes. The count must reach its first stage two
 # lane periods before the pick edge.
-PICK_MARGIN_NS = 20.833
+PICK_MARGIN_NS = 29.167
 
 
 def strobe_window(launch_period, capture_period):

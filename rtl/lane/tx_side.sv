@@ -1,7 +1,7 @@
 // Transmit side of four lanes with their output gearing.
 module tx_side #(
   parameter int FIRST_LANE      = 0,
-  parameter int TX_FRAME_OFFSET = 55
+  parameter int TX_FRAME_OFFSET = 56
 ) (
   input  logic            eclk,
   input  logic            sclk,

@@ -8,9 +8,11 @@ module tx_side_core
   // stub bit (processing tick 0) 15 ticks after it, so 6 ticks after the strobe.
   // The page is published by processing tick 269, 403.5 lane ticks later, and is
   // picked 5 ticks before count 0, so count 0 must fall at least 6 + 403.5 + 5 =
-  // 414.5 ticks after the strobe, which is 54.5 modulo 60. The top level takes
-  // STROBE_TICKS less, because its strobe paths are that many ticks long.
-  parameter int TX_FRAME_OFFSET = 55
+  // 414.5 ticks after the strobe, which is 54.5 modulo 60. One tick more is kept
+  // for the page count's synchronizer input, which runs from the control regions
+  // to the lane columns. The top level takes STROBE_TICKS less, because its strobe
+  // paths are that many ticks long.
+  parameter int TX_FRAME_OFFSET = 56
 ) (
   input  logic            sclk,
   input  logic            lane_rst,

@@ -168,7 +168,7 @@ module extender_top
   logic       stamp_toggle_left;
 
   // Both reference strobes arrive STROBE_TICKS lane ticks after the reference lane's own.
-  tx_side #(.FIRST_LANE(0), .TX_FRAME_OFFSET(55 - lane_pkg::STROBE_TICKS)) tx_left (
+  tx_side #(.FIRST_LANE(0), .TX_FRAME_OFFSET(56 - lane_pkg::STROBE_TICKS)) tx_left (
     .eclk(eclk_left), .sclk(sclk_left), .lane_rst(left_rst),
     .serial_out(cand_out[3:0]), .lane_time(time_left), .ref_strobe(ref_strobe[0]),
     .peer_mark(peer_mark[0]), .peer_loaded(peer_loaded[0]), .mark(tx_mark[0]),
@@ -176,7 +176,7 @@ module extender_top
     .aligned(tx_aligned[0]), .mismatch_pulse(tx_mismatch[0]),
     .stamp_held(stamp_left), .stamp_toggle(stamp_toggle_left));
 
-  tx_side #(.FIRST_LANE(4), .TX_FRAME_OFFSET(55 - lane_pkg::STROBE_TICKS)) tx_right (
+  tx_side #(.FIRST_LANE(4), .TX_FRAME_OFFSET(56 - lane_pkg::STROBE_TICKS)) tx_right (
     .eclk(eclk_right), .sclk(sclk_right), .lane_rst(right_rst),
     .serial_out(cand_out[7:4]), .lane_time(time_right), .ref_strobe(ref_strobe[1]),
     .peer_mark(peer_mark[1]), .peer_loaded(peer_loaded[1]), .mark(tx_mark[1]),

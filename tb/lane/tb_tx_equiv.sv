@@ -27,12 +27,12 @@ module tb_tx_equiv #(
   logic [9:0]    stamp, stamp_ref;
   logic          toggle, toggle_ref;
 
-  tx_side_core #(.FIRST_LANE(FIRST_LANE)) dut (
+  tx_side_core #(.FIRST_LANE(FIRST_LANE), .TX_FRAME_OFFSET(55)) dut (
     .sclk, .lane_rst, .out_bits, .lane_time, .ref_strobe, .peer_mark, .peer_loaded, .mark,
     .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq, .aligned,
     .mismatch_pulse(mismatch), .stamp_held(stamp), .stamp_toggle(toggle));
 
-  tx_side_core_ref #(.FIRST_LANE(FIRST_LANE)) reference (
+  tx_side_core_ref #(.FIRST_LANE(FIRST_LANE), .TX_FRAME_OFFSET(55)) reference (
     .sclk, .lane_rst, .out_bits(out_bits_ref), .lane_time, .ref_strobe, .peer_mark, .peer_loaded,
     .mark(mark_ref), .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq,
     .aligned(aligned_ref), .mismatch_pulse(mismatch_ref), .stamp_held(stamp_ref), .stamp_toggle(toggle_ref));

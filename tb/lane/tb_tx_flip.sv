@@ -374,7 +374,7 @@ module tx_flip_path (
   logic [15:0] left_bits, right_bits;
   logic        left_aligned, right_aligned, left_mismatch, right_mismatch;
 
-  tx_side_core #(.FIRST_LANE(0)) left (
+  tx_side_core #(.FIRST_LANE(0), .TX_FRAME_OFFSET(55)) left (
     .sclk(left_sclk), .lane_rst, .out_bits(left_out), .lane_time(left_time), .ref_strobe(left_strobe),
     .peer_mark(1'b0), .peer_loaded(1'b0), .mark(),
     .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq,

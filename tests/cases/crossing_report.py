@@ -43,7 +43,7 @@ VARIANTS = {
     "strobe_early": ("mark_left_crossing.crossing.sync_b.stage_TRELLIS_FF_Q", (1.10, 5.20), "(strobe) input"),
     "lane_spread": ("reference_left.lane_crossing.sync_b.stage_TRELLIS_FF_Q_1", (6.30, 14.30),
                     "(reference lane) spread"),
-    "page_late": ("tx_left.core.seq_crossing.sync_a.stage_TRELLIS_FF_Q", (2.60, 4.30), "(page count) input"),
+    "page_late": ("tx_left.core.seq_crossing.sync_a.stage_TRELLIS_FF_Q", (2.60, 12.60), "(page count) input"),
     "loaded_late": ("loaded_right_crossing.stage_TRELLIS_FF_Q", (9.40, 16.90), "(loaded flag) input"),
     "gray_late": ("rx[3].lane_receiver.core.framer.gray_meta_TRELLIS_FF_Q", (1.20, 4.30), "(Gray count) input"),
     "unknown": ("mystery_crossing.stage_TRELLIS_FF_Q", (1.00, 1.20), "crossing kind unknown"),
