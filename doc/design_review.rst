@@ -14,6 +14,9 @@ loss of one input lane through the design, and from the runs of the fix.
 Findings P1 to P5 were found while the spy buffers were specified and built,
 findings F1 and F2 by the whole-image fault campaign, and findings G1 to G4
 by the place-and-route runs with the copy regions and the lane clocks.
+Findings D1 to D5 come from a review of the plan for closing with the copy
+regions and for the low-momentum window set, made after the first full-size
+runs by a reviewer who had not written it.
 Each row names the test or run that covers it; where that test is not yet
 built the row says so. The top-level scenarios ``lane_loss`` are written
 against ``interface.rst`` (output when an input lane is lost).
@@ -534,13 +537,81 @@ against ``interface.rst`` (output when an input lane is lost).
        clocks were assigned to the control bands at the top edge. On routed
        seed 3 of 0b8cf67 both lane clocks failed on them (83.90 and 81.08 MHz,
        10.3 to 11.0 ns of routing into and out of the copies).
-     - They go to three columns in the middle of the device (5fc7230).
-     - Routed lane-clock timing of ``make pnr-seeds`` on 5fc7230
-       (``runs/pnr/record.md``).
+     - They went to three columns in the middle of the device (5fc7230), but
+       every one-tick path between a side's logic and a crossing then ran
+       across half the device and back (seed 2 of 14370e4: 76.98 and
+       72.76 MHz). Only the relays of D3 stay in the middle now.
+     - Routed lane-clock timing of ``make pnr-seeds`` (``runs/pnr/record.md``).
    * - G6
      - medium
      - With the regions, the right transmit side's page-sequence synchronizer
        input took 4.25 to 4.59 ns against its 4.17 ns limit on 72b9949.
-     - The three synchronizer chains go to the control regions beside the
-       page counter's voter that feeds them (3e96d2c).
+     - The three synchronizer chains went to the control regions beside the
+       page counter's voter that feeds them (3e96d2c). D2 moved them back to
+       the lane columns with a bound of their own.
      - ``flow/report.py`` on routed seed 3 of 0b8cf67: 1.84 to 3.28 ns.
+   * - D1
+     - high
+     - A register on the reference multiplexer output or an extra
+       distribution-tree stage makes the sequencer see the reference frame a
+       processing tick later, while the transmit pick stays at frame count
+       55. At PHASE_OFFSET 7 the page margin falls from 20.8 ns to 8.3 ns on
+       the device, every frame carries the event before and the latency
+       grows by 500 ns. A stage in one copy's tree alone lets a second upset
+       at a strobe tick drop the strobe.
+     - One budget of processing ticks from the reference Gray count to the
+       page count (``doc/control.rst``, Reference to page budget). The
+       reference register is taken back in the phase load (``REF_DEPTH``),
+       tree stages go into all three copies with ``TREE_DEPTH`` raised.
+     - The offset runs of ``tb/top/run.sh`` at the lowest and highest
+       accepted offsets with a forced offset beyond the range failing; the
+       campaign's sequencer flips at strobe ticks.
+   * - D2
+     - high
+     - The page-count crossing's chains sat in the control bands, so their
+       lane-clock path to the transmit logic was as long as the strobe
+       paths that missed 120 MHz. In the lane columns their input grows to
+       about 10 ns, which takes the count a lane edge later and leaves
+       12.5 ns of page margin at PHASE_OFFSET 7, below the two lane ticks the
+       chains need.
+     - The chains sit in the lane columns of their side (5b961a0). The
+       transmit frame starts one lane tick later (``TX_FRAME_OFFSET`` 56,
+       6c76067), which gives the count 8.33 ns more at every offset and the
+       latency 8.33 ns more, and the input is bounded at 12.5 ns.
+     - ``flow/report.py`` page-count bound on every routed seed, with its
+       generated failing report in ``make check-report``.
+   * - D3
+     - medium
+     - With the source level on one edge and the chains on the other, a
+       strobe crossing input is about 10 ns, the crossing takes four
+       destination ticks instead of three, the right lane timer runs a tick
+       late and the stamps of lanes 4 to 7 read low. Zero-delay simulation
+       shows none of it.
+     - Each copy of the source level is registered once more on its source
+       clock in the middle columns (``strobe_relay``), so the crossing takes
+       exactly four ticks while each input stays between 1.23 and 7.33 ns,
+       and the constants follow ``STROBE_TICKS`` (5b961a0).
+     - ``flow/report.py`` strobe window on every routed seed and its failing
+       generated reports; ``rel_strobe_late`` of ``tb/top/run.sh release``
+       (a left lane reset with the strobe crossings a tick late must fail)
+       beside the same case without the delay.
+   * - D4
+     - medium
+     - Set 1 neighbour reads have no port. The seed engine's outer stub
+       memory reads on every tick while the router writes the next event,
+       and copying the 12 outer memories needs 24 DP16KD with 8 free.
+     - In set 1 the router writes a layer 2 stub into up to four outer
+       memories with a margin of 1,771 kphi. The match engine needs no
+       neighbour read (104 + 104 kphi within its 256 kphi each side). Both
+       are in ``doc/specification.rst`` (Low-momentum window set).
+     - The model study with set 1 (``runs/model/study.md``) and the model
+       cases ``set1_four_writes`` and ``set1_window_edge``. The RTL of set 1
+       is not built yet.
+   * - D5
+     - low
+     - "The same latency to one bunch clock" for release 2.0 would pass two
+       extra transmit registers although the requirement says unchanged
+       latency.
+     - Release 2.0's latency equals the closed release's measured figure to
+       within one lane tick, on the pins and in the stamp.
+     - Not yet run, because release 2.0 is not built.
