@@ -63,6 +63,8 @@ def main():
         print(f"placement: {region}: {inside} of {counts[region]} cells inside")
     groups = {}
     for region, count in counts.items():
+        if "_copy_" not in region:
+            continue
         groups.setdefault(region.rsplit("_copy_", 1)[0], []).append(count)
     for group, numbers in sorted(groups.items()):
         if len(numbers) != 3 or len(set(numbers)) != 1:

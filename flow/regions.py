@@ -62,6 +62,17 @@ LEFT_SIDE = ("tx_left.", "timer_left.")
 RIGHT_SIDE = ("tx_right.", "timer_right.")
 
 
+# Each receive lane keeps its copies in a band of its side's lane columns around
+# the rows of its input pin, because a lane voter that reads copies spread over
+# the whole column height made the longest lane paths (rx[0] at Y 4 to 64). The
+# pin rows follow the LOCATE lines of constraints/extender.lpf, lanes n and
+# n + 12 sharing a row. The transmit sides, the timers and the crossings' chains
+# keep the rows from the receive lanes down to the transmit pins (Y 83 to 92).
+LANE_PIN_ROWS = (47, 47, 50, 50, 53, 53, 56, 56, 71, 71, 74, 74)
+LANE_BAND = 6
+SIDE_ROWS = (40, 93)
+
+
 def copy_of(name):
     for pattern in (LANE_SYNCHRONIZER, STROBE_CROSSING):
         found = pattern.match(name)
@@ -76,7 +87,16 @@ def copy_of(name):
 
 def lane_region(side, copy):
     table = LEFT_LANE_REGIONS if side == "left" else RIGHT_LANE_REGIONS
-    return f"{side}_lanes_{copy}", table[copy]
+    x0, _, x1, _ = table[copy]
+    return f"{side}_lanes_{copy}", (x0, SIDE_ROWS[0], x1, SIDE_ROWS[1])
+
+
+def receive_lane_region(lane, copy):
+    side = "left" if lane in LEFT_LANES else "right"
+    table = LEFT_LANE_REGIONS if side == "left" else RIGHT_LANE_REGIONS
+    x0, _, x1, _ = table[copy]
+    row = LANE_PIN_ROWS[lane % 12]
+    return f"{side}_lane{lane}_{copy}", (x0, row - LANE_BAND, x1, row + LANE_BAND)
 
 
 def region_of(name):
@@ -89,7 +109,7 @@ def region_of(name):
         return lane_region(synchronizer.group("tx") or synchronizer.group("ref"), copy)
     loaded = LOADED_CROSSING.match(name)
     if loaded:
-        return lane_region(loaded.group("side"), copy)
+        return f"{loaded.group('side')}_loaded", lane_region(loaded.group("side"), copy)[1]
     strobe = STROBE_CROSSING.match(name)
     if strobe:
         source = STROBE_SOURCE[strobe.group("crossing")]
@@ -104,17 +124,33 @@ def region_of(name):
         return lane_region("right", copy)
     lane = LANE_INDEX.search(name)
     if lane:
-        return lane_region("left" if int(lane.group(1)) in LEFT_LANES else "right", copy)
+        return receive_lane_region(int(lane.group(1)), copy)
     return f"control_{copy}", CONTROL_REGIONS[copy]
 
 
 def all_regions():
     regions = {}
-    for prefix, table in (("control", CONTROL_REGIONS), ("left_lanes", LEFT_LANE_REGIONS),
-                          ("right_lanes", RIGHT_LANE_REGIONS), ("crossing", CROSSING_REGIONS)):
+    for prefix, table in (("control", CONTROL_REGIONS), ("crossing", CROSSING_REGIONS)):
         for copy, box in table.items():
             regions[f"{prefix}_{copy}"] = box
+    for copy in COPIES:
+        for side in ("left", "right"):
+            name, box = lane_region(side, copy)
+            regions[name] = box
+        for lane in range(24):
+            name, box = receive_lane_region(lane, copy)
+            regions[name] = box
+    for side in ("left", "right"):
+        regions[f"{side}_loaded"] = lane_region(side, "copy_a")[1]
     return regions
+
+
+def column_of(name):
+    """Lane regions share their copy's column and may overlap inside it."""
+    found = re.match(r"^(left|right)_(?:lanes|lane\d+|loaded)(?:_(copy_[abc]))?$", name)
+    if not found:
+        return None
+    return found.group(1), found.group(2) or "copy_a"
 
 
 def overlapping_regions():
@@ -122,6 +158,8 @@ def overlapping_regions():
     clashes = []
     for index, (name_a, (ax0, ay0, ax1, ay1)) in enumerate(regions):
         for name_b, (bx0, by0, bx1, by1) in regions[index + 1:]:
+            if column_of(name_a) is not None and column_of(name_a) == column_of(name_b):
+                continue
             if ax0 <= bx1 and bx0 <= ax1 and ay0 <= by1 and by0 <= ay1:
                 clashes.append((name_a, name_b))
     return clashes
