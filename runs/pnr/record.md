@@ -941,3 +941,44 @@ one-tick path between a side's logic and a crossing crosses half the device
 twice, so the middle columns are worse for the lane clocks than the top
 bands were. The processing path is the filtered flags into the reference
 choice.
+
+## Lane logic registered ahead, strobe chains on the destination side (17219d5)
+
+A clean checkout of 17219d5 (strobe relays in the middle columns with source
+copies and chains on the lane columns of their sides, the receive framer's
+enables and the transmit frame state registered per copy, transmit frame one
+lane tick later) was synthesized and placed and routed on seeds 1 to 4 with
+`make pnr-seeds`. Every seed routed in about 100 minutes in all, router1
+included, against 103 to 155 minutes of router1 alone on the release netlist.
+
+| Seed | processing | left lane | right lane |
+|---|---|---|---|
+| 1 | 82.04 MHz | 108.20 MHz | 112.31 MHz |
+| 2 | 81.78 MHz | 101.28 MHz | 117.34 MHz |
+| 3 | 78.47 MHz | 101.40 MHz | 121.57 MHz |
+| 4 | 79.04 MHz | 91.33 MHz | 123.89 MHz |
+
+No hold violation was reported and every synchronizer input lay inside its
+window (strobe inputs 2.9 to 4.0 ns against 1.23 to 7.33 ns, loaded flag 5.5
+to 6.0 ns against 16.67 ns). The right lane clock met 120 MHz on seeds 3 and
+4 and the processing clock met 80 MHz on seeds 1 and 2, but no seed met all
+three. `flow/placement_check.py` failed on all four seeds with every cell
+inside its region, because the loaded-flag crossing is a single chain counted
+with copy a (`left_lanes: copies are unequal or missing ([497, 497, 499])`).
+The check now compares only triplicated regions (b75b15f).
+
+```
+Info: Max frequency for clock '$glbnet$sclk_left': 108.20 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source rx[0].lane_receiver.core.align.tap_select.copy_c.q_TRELLIS_FF_Q.Q
+Info:    routing  2.96  3.35 Net rx[0].lane_receiver.core.align.tap_select.reg_c[2] (8,7) -> (2,56)
+```
+
+The worst left lane path starts in a copy of rx[0]'s tap select on every
+seed (Y 4 to 7, while the lane's input pins are on row 47) and runs to the voter of another copy
+at Y 48 to 64, because the lane columns span the full device height and the
+placer spreads one lane's copies along them. The processing paths start in
+the reference select (`reference.select` into the sequencer copies) and the
+table registers. The next region change (b75b15f) keeps each receive lane's
+copies in a band of 13 rows around its pin rows and the transmit sides, timers
+and crossing chains from Y 40 down. It was not placed before this record was
+written. The picture is seed 1 (`placement_regions_seed1_17219d5.png`).
