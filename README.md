@@ -104,7 +104,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | About 50,000 LUTs (customer estimate) | not met | 58,904 LUT4 sites (table below) | f2bbfff |
 | Each unit out of context a third faster than its clock | met, the ranker by 0.004 ns | ranker 107.04 MHz, control block with the spy buffer 120.28 MHz, against 107; the others 125.9 to 229.9 MHz; receive lane core 196.50 MHz against 160 (`runs/units/record.md`) | f1e66f4, 72b9949, c032388 |
 | Copies placed in three separate regions | met on every routed seed | `flow/placement_check.py`: every copy cell inside its region on seeds 1 to 4 of the release run (1,308 to 1,344 cells moved back before routing, 3.0 to 3.2 tiles on average) | f2bbfff |
-| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | not met with the regions (known issue 1) | run of 17219d5 (`runs/pnr/record.md`): processing 82.04, 81.78, 78.47 and 79.04 MHz, left lane 108.20, 101.28, 101.40 and 91.33 MHz, right lane 112.31, 117.34, 121.57 and 123.89 MHz on seeds 1 to 4, no hold violation, every crossing inside its window; release run: processing 77.83, 79.74, 80.51 and 79.19 MHz, left lane 90.60, 94.29, 83.90 and 104.05 MHz, right lane 81.12, 77.51, 81.08 and 81.26 MHz on seeds 1 to 4, no hold violation reported; without the regions (block floorplan, seed 1, netlist of 5af4b1f) processing 81.26 MHz, lanes 112.88 and 105.42 MHz | f2bbfff, 5af4b1f |
+| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | not met with the regions (known issue 1) | run of 17219d5 (`runs/pnr/record.md`): processing 82.04, 81.78, 78.47 and 79.04 MHz, left lane 108.20, 101.28, 101.40 and 91.33 MHz, right lane 112.31, 117.34, 121.57 and 123.89 MHz on seeds 1 to 4, no hold violation, every crossing inside its window; release run: processing 77.83, 79.74, 80.51 and 79.19 MHz, left lane 90.60, 94.29, 83.90 and 104.05 MHz, right lane 81.12, 77.51, 81.08 and 81.26 MHz on seeds 1 to 4, no hold violation reported; without the regions (block floorplan, seed 1, netlist of 5af4b1f) processing 81.26 MHz, lanes 112.88 and 105.42 MHz | 17219d5, f2bbfff, 5af4b1f |
 | Every clock crossing synchronized and bounded in the routed delays | met with the regions | synchronizer inputs on the lane clocks at most 3.68 ns against 4.17 ns and the others at most 3.71 ns against 6.25 ns, clock pairs at most 14.02 ns against 25 ns, on seeds 1 to 4 of the release run | f2bbfff |
 | Each external interface has a timing budget | met in `doc/interface_timing.rst`, with assumed figures marked (known issue 21) | input lanes keep ±250 ps, MISO 3.2 ns at 20 MHz | 43acbeb |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset; 40 us in the release | f2bbfff |
