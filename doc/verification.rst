@@ -236,6 +236,16 @@ Scenarios
      - Every frame valid and equal to the expected frame of the previous
        section, the phase never reloaded, latency held, and at least one event
        that matches only the output without the lost lane
+   * - ``reference``
+     - ``reference_lanes`` case in passes back to back, input lane 1 300 ns
+       (``+reference_lag_ns``) behind the others, lane 0 disabled about 20 us
+       before an orbit marker event, and the spy armed for the event five
+       periods before that orbit marker event
+     - Every frame valid and exact up to the orbit marker event, PHASE_MISMATCH
+       and FRAME_COUNTER_MISMATCH up by at least 3, an invalid frame on every
+       output lane after the reload, SPY_STATUS 7 (complete, output missed),
+       SPY_EVENT the captured BX, the input words of the capture and the
+       output words of the capture before it
 
 HOLDOFF is written to 200 crystal periods at the start to keep clock-loss runs
 short. ``+events=N`` limits each pass to the first N events of the case.
@@ -385,13 +395,37 @@ upsets the testbench made (0 without), ECC_UNCORRECTABLE with 0, TRUNCATIONS
 with the range from one to the model's item count, and LANE_ERRORS, cleared
 first, with the refused frames of the fillers that follow. The interface does
 not give the tick in which a counter moves, so a frame whose router window
-starts within 400 ns of a read or a clear may count or not. LATENCY must
+starts within 400 ns of a read or a clear may count or not. Where
+``case.json`` gives ``truncation_reports`` (the ``store_overflow`` case, one
+unit reporting in each of two events), TRUNCATIONS must equal it exactly,
+because a unit reports once per event. After the traffic, while only fillers
+arrive and no engine reads a table, ECC_CORRECTED is cleared and four words
+just ahead of the scrubber are upset. Each must be written back and
+ECC_CORRECTED must read exactly 4. LATENCY must
 equal the stamp of the last frame on output lane 0, and the ``tables``
 scenario also reads it in the middle of the traffic. Every configuration
 register must read its default (HOLDOFF the value written), then 0xFFFF and
 must read back its mask, and PHASE_OFFSET must keep its value after writes of
 3, 8, 0xFFFF, 0x0105 and 0 and take a legal value. Writes of ID and of an
 undefined address must change nothing.
+
+The ``reference`` scenario runs finding L9 on the ``reference_lanes`` case,
+whose lanes 0 and 1 carry valid frames without stubs, so that neither the
+disabled lane 0 nor the late lane 1 changes an output frame. Lane 1 is refused
+by the router before the change, because it lags beyond the allowance. Once
+lane 0 is disabled the reference moves to lane 1, whose frames then fall 24
+processing ticks outside the compare window. The interface note gives the
+outcome up to the reload: events stay valid, mismatches are counted, and the
+reload at the next orbit marker frame of the new reference marks the events in
+flight invalid on every lane. The frames after the orbit marker event are not
+judged and the stamps after the change are not checked, because the
+specification gives no output for lanes that break the one lane tick rule.
+The reload moves the event phase from about tick 19 to tick 36 of the event
+period (schedule of the specification), past the frame ready tick 23, so the
+frame builder never starts the page of the event five periods earlier. The spy
+capture of that event must complete with the output missed bit (finding P1).
+The same run with lane 1 0.3 ns behind (``+reference_lag_ns=0.3``) keeps the
+rule and must fail.
 
 The ``spy`` scenario runs on the ``spy_events`` case (64 events). The spy is
 armed before the traffic for the event with BX 60, and the trigger of a second
@@ -401,7 +435,12 @@ return the first capture's word. After the second capture SPY_STATUS must read
 3 and SPY_EVENT the BX, and the blocks read back must equal the input and
 output records of the event, with the CRC-8 of the payload in front of an
 output record. The short readback takes input lanes 0, 13 and 23 and output
-lanes 0 and 7, the full one all 32 blocks. Every frame of the run is compared
+lanes 0 and 7, the full one all 32 blocks. A third capture, of a trailing
+filler, is abandoned by an arming write handed over between its input copy
+and its output copy, with the same BX trigger, which qualifies only once per
+orbit. SPY_STATUS must then read 1 and stay 1 past the filler's output page,
+SPY_EVENT must show the filler's BX, an input word must hold the filler's
+frame and an output word the second capture's. Every frame of the run is compared
 as in the nominal scenario, so a capture that changed an output frame fails.
 
 .. list-table:: Plusargs of the table, register and spy checks
@@ -418,9 +457,12 @@ as in the nominal scenario, so a capture that changed an output frame fails.
    * - ``+table_fault=skip|address|late``
      - Planted faults: the drawn inverse radius word not written, bend word 0
        written to word 1, the mid-traffic write left out
-   * - ``+register_fault=mask|range|count``
+   * - ``+register_fault=mask|range|count|reports|corrected``
      - Planted faults in the expectations: masks not applied, a PHASE_OFFSET
-       of 8 expected to be taken, lane errors expected once per event
+       of 8 expected to be taken, lane errors expected once per event, one
+       truncation report more, one correction more
+   * - ``+reference_lag_ns=X``
+     - Lag of input lane 1 in the ``reference`` scenario, 300 by default
    * - ``+spy_fault=unarmed``
      - Planted fault: the second capture not armed
 
@@ -451,6 +493,13 @@ Review findings
    * - R7 SPI across a processing reset
      - ``resets`` with the processing reset on a write hand-over and the first
        cycle accesses
+   * - L9 reference change onto a distant lane
+     - ``reference`` scenario, lane 1 300 ns behind, and 0.3 ns behind, which
+       must fail. Stray commas on a failing reference lane are not run
+   * - P1 spy capture without its output page
+     - ``reference`` scenario, SPY_STATUS 7 and the output words kept. Arming
+       during a capture in the ``spy`` scenario. A spy read in the tick of a
+       capture write is run by the control testbench ``tb_spy`` only
    * - V1 page count before the pick
      - Nominal case at ``PHASE_OFFSET`` 7 with the six lane delays and at 4,
        the latency limit and the frame comparison on every frame. The same
@@ -482,7 +531,9 @@ Running
        against the full input, which must fail. Beside these, on two more
        cores, the ``tables`` scenario with the short load, the ``spy``
        scenario with the register check and the short readback, and the
-       planted faults ``skip`` and ``mask``, which must fail
+       planted faults ``skip`` and ``mask``, which must fail, the
+       ``store_overflow`` case with the register check and the ``reference``
+       scenario
    * - ``run.sh release``
      - Self-test, every case, four drift seeds, five outage lengths, each
        reset alone, nominal at lane delays of 0.2, 2.0, 2.6, 3.8 and 5.6 ns,
@@ -497,7 +548,9 @@ Running
        frame, which must fail. Then the ``tables`` scenario, the full table
        load, the ``spy`` scenario with the full readback, and the planted
        faults ``skip``, ``address``, ``late``,
-       ``mask``, ``range``, ``count`` and ``unarmed``, which must fail
+       ``mask``, ``range``, ``count``, ``reports``, ``corrected`` and
+       ``unarmed`` and the ``reference`` scenario with lane 1 0.3 ns behind,
+       which must fail
    * - ``run.sh sim SCENARIO CASE``
      - One run, with further plusargs passed on
    * - ``run.sh xcheck``
@@ -506,7 +559,8 @@ Running
        impedance while deselected
    * - ``run.sh coverage``
      - The ci runs without the four-state run, built with line and toggle coverage,
-       each writing its coverage file into ``$COVERAGE_DIR``
+       each writing its coverage file into ``$COVERAGE_DIR``, with the register
+       check on the nominal case and the ``store_overflow`` case added
    * - ``run.sh netlist JSON [CASE]``
      - The synthesized netlist in place of the RTL, nominal scenario on one
        case (``rank_limits`` by default)
@@ -738,8 +792,12 @@ Limits
   delay were longer than two frames.
 * Only one lost lane or one whole side has a model variant, and an event that
   two episodes claim fails. Every lane-loss run keeps the input lanes 0.3 ns
-  apart, so a change of reference between lanes more than one lane tick
-  apart at the pins is not run.
+  apart. A change of reference between lanes more than one lane tick apart
+  is run only by the ``reference`` scenario, on a case whose two lanes
+  concerned carry no stubs, and nothing after its reload is judged.
+* A reference lane that sends noise with stray commas is not simulated.
+* The top-level testbench does not place a spy read in the tick of a capture
+  write. Only ``tb_spy`` does.
 
 Status
 ------

@@ -689,6 +689,71 @@ def spy_events(config):
     return events, results, case_info("spy_events", seed, events, results, config, settings)
 
 
+def overflow_demand(result):
+    """Projections beyond the four slots of a built store, per unit and engine."""
+    demand = result.stats.get("store_demand", {})
+    return {key: count - C.PROJ_SLOTS for key, count in demand.items()
+            if count > C.PROJ_SLOTS and key[0] in C.ENGINE_UNITS[key[1]]}
+
+
+def overflow_event(generator, number, config, extra, attempts=2000):
+    """Event whose only truncation is `extra` projections beyond one store of one engine."""
+    for _ in range(attempts):
+        k = int(generator.rng.integers(0, C.N_SEED))
+        m = (sum(seed_bin(k)) // 2) // C.REGION_WIDTH
+        ranges = {1: seed_bin(k), 2: seed_bin(k), 3: region_range(m)}
+        tracks = [track_within(generator.rng, ranges, 0.3) for _ in range(4 + extra)]
+        event = generator.event(number, tracks, pileup_mean=0)
+        result = run_event(number, event.bx, event.frames, config)
+        over = overflow_demand(result)
+        if (list(over.values()) == [extra] and result.counters["projections_dropped"] == extra
+                and truncations(result.counters) == extra):
+            return event
+    raise RuntimeError(f"no event with {extra} projections beyond one store")
+
+
+def store_overflow(config):
+    """A fifth and a fifth and sixth projection from one unit to one match engine."""
+    seed = 1010
+    generator = EventGenerator(seed, tracks_per_event=2, pileup_mean=4.0, first_bx=0)
+    overflow = {1: 1, 3: 2}                 # event: projections beyond the store
+    events = [overflow_event(generator, number, config, overflow[number]) if number in overflow
+              else generator.event(number) for number in range(5)]
+    results = run_case(events, config)
+
+    checks = {}
+    for number, result in enumerate(results):
+        over = overflow_demand(result)
+        if number not in overflow:
+            assert truncations(result.counters) == 0, number
+            continue
+        ((unit, engine), extra), = over.items()
+        assert extra == overflow[number] == truncations(result.counters)
+        checks[f"event {number}"] = {"unit": unit, "engine": engine, "projections": 4 + extra,
+                                     "dropped": extra}
+    # One engine reports once in each event with a drop, and no other unit reports.
+    checks["truncation_reports"] = len(overflow)
+    return events, results, case_info("store_overflow", seed, events, results, config,
+                                      {"tracks_per_event": 2, "pileup_mean": 4.0}, checks)
+
+
+def reference_lanes(config):
+    """Lanes 0 and 1 send valid frames without stubs, so their loss or refusal changes no output."""
+    seed = 1011
+    generator = EventGenerator(seed, tracks_per_event=2, pileup_mean=8.0, first_bx=0)
+    events = generator.events(16)
+    for event in events:
+        for lane in (0, 1):
+            event.frames[lane] = rebuild(event.frames[lane], slot_mask=0)
+    results = run_case(events, config)
+    for event, result in zip(events, results):
+        without = run_event(result.number, event.bx, event.frames, without_lanes(config, (0, 1)))
+        assert without.out_frames == result.out_frames
+    checks = {"empty_lanes": [0, 1]}
+    return events, results, case_info("reference_lanes", seed, events, results, config,
+                                      {"tracks_per_event": 2, "pileup_mean": 8.0}, checks)
+
+
 CASES = {
     "nominal": nominal,
     "max_occupancy": max_occupancy,
@@ -699,6 +764,8 @@ CASES = {
     "rank_limits": rank_limits,
     "lane_loss": lane_loss,
     "spy_events": spy_events,
+    "store_overflow": store_overflow,
+    "reference_lanes": reference_lanes,
 }
 
 # Cases that load their own tables over SPI

@@ -54,6 +54,7 @@ table_checks() {
     expect_pass $build/tables.log $sim +scenario=tables +case=tests/cases/table_load +timeout_us=2000
     expect_fail $build/tables_skip.log $sim +scenario=nominal +case=tests/cases/table_load \
       +table_fault=skip +events=8
+    reference_checks ci
   else
     expect_pass $build/rel_tables.log $sim +scenario=tables +case=tests/cases/table_load \
       +timeout_us=2000
@@ -65,6 +66,19 @@ table_checks() {
       +table_fault=address
     expect_fail $build/rel_tables_late.log $sim +scenario=tables +case=tests/cases/table_load \
       +table_fault=late +timeout_us=2000
+    reference_checks release
+  fi
+}
+
+# Reference change onto a lane 300 ns behind the others (finding L9), with a spy capture that
+# the reload leaves without its output page (finding P1). With the lane 0.3 ns behind, the rule
+# holds, nothing reloads, and the run must fail.
+reference_checks() {
+  local sim=$build/image/Vtb_extender
+  expect_pass $build/reference_$1.log $sim +scenario=reference +case=tests/cases/reference_lanes
+  if [ "$1" = release ]; then
+    expect_fail $build/reference_near.log $sim +scenario=reference +case=tests/cases/reference_lanes \
+      +reference_lag_ns=0.3
   fi
 }
 
@@ -76,7 +90,16 @@ register_checks() {
     +spy_blocks=$blocks +timeout_us=3000
   expect_fail $build/registers_mask_$1.log $sim +scenario=nominal +case=tests/cases/nominal \
     +registers +register_fault=mask
+
+  # Fifth and sixth projections to one store, with TRUNCATIONS read against one report per unit
+  # and event
+  expect_pass $build/store_overflow_$1.log $sim +scenario=nominal +case=tests/cases/store_overflow \
+    +registers
   if [ "$1" = release ]; then
+    expect_fail $build/registers_reports.log $sim +scenario=nominal \
+      +case=tests/cases/store_overflow +registers +register_fault=reports
+    expect_fail $build/registers_corrected.log $sim +scenario=nominal +case=tests/cases/nominal \
+      +registers +register_fault=corrected
     expect_fail $build/registers_range.log $sim +scenario=nominal +case=tests/cases/nominal \
       +registers +register_fault=range
     expect_fail $build/registers_count.log $sim +scenario=nominal +case=tests/cases/nominal \
@@ -185,7 +208,10 @@ case "${1:-ci}" in
       $(rtl_files) $components $top > $build/coverage.log 2>&1 || { tail -40 $build/coverage.log; exit 1; }
     sim=$build/coverage/Vtb_extender
     file=+verilator+coverage+file+$out
-    expect_pass $build/cov_nominal.log $sim +scenario=nominal +case=tests/cases/nominal $file/top_nominal.dat
+    expect_pass $build/cov_nominal.log $sim +scenario=nominal +case=tests/cases/nominal +registers \
+      $file/top_nominal.dat
+    expect_pass $build/cov_overflow.log $sim +scenario=nominal +case=tests/cases/store_overflow \
+      $file/top_store_overflow.dat
     expect_pass $build/cov_errors.log $sim +scenario=nominal +case=tests/cases/lane_errors \
       $file/top_lane_errors.dat
     expect_pass $build/cov_drift.log $sim +scenario=drift +case=tests/cases/nominal +seed=3 \

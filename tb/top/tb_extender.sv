@@ -39,6 +39,7 @@ module tb_extender;
   int    phase_offset = -1;                        // written before the first event, -1 keeps 5
   int    offset_force = -1;                        // forced on the sequencer past the register
   real   lane_delay_ns = 0.0;                      // added to the phase of every input lane
+  real   reference_lag_ns = 300.0;                 // input lane 1 behind the others (reference)
   bit    trace = 1'b0;                             // print every output frame and status change
   string loss = "stopped";                         // lane_loss: stopped or disabled
   string lost_lanes = "0,12";
@@ -115,6 +116,8 @@ module tb_extender;
   bit phase_dropped = 1'b0;
   bit clock_dropped = 1'b0;
   int disturbances = 0;
+  bit frames_unchecked = 1'b0;                     // output undefined after a broken lane rule
+  int invalid_unchecked [8] = '{default: 0};
 
   always @(negedge status[STATUS_PHASE]) phase_dropped = 1'b1;
   always @(negedge status[STATUS_BX]) clock_dropped = 1'b1;
@@ -287,6 +290,11 @@ module tb_extender;
     bit agrees;
     real shift_low, shift_high;
     bit zero_allowed;
+
+    if (frames_unchecked) begin
+      if (!line_error && crc_ok && !field_valid(data)) invalid_unchecked[lane]++;
+      return;
+    end
 
     if (line_error || !crc_ok) begin
       if (trace) note($sformatf("lane %0d frame with a line or CRC error", lane));
@@ -845,6 +853,8 @@ module tb_extender;
       foreach (lost[i])
         if (load_variant(case_dir, $sformatf("lane%0d", lost[i])) != 0) finish_run();
       source.passes = 1000000;
+    end else if (scenario == "reference") begin
+      source.passes = 1000000;
     end else begin
       if (scenario == "resets")
         foreach (kinds[i])
@@ -866,6 +876,11 @@ module tb_extender;
     for (int lane = 0; lane < LANES_IN; lane++)
       source.phase_ns[lane] = lane_delay_ns + ((scenario == "drift")
                                                ? ($urandom_range(0, 10000) / 1000.0) : 0.3 * lane);
+    if (scenario == "reference") begin
+      void'($value$plusargs("reference_lag_ns=%f", reference_lag_ns));
+      source.phase_ns[1] += reference_lag_ns;
+      note($sformatf("input lane 1 %.1f ns after the others", reference_lag_ns));
+    end
     if (scenario == "drift") begin
       bx_source.ppm = 60.0;
       bx_source.drift_ppm_per_us = 4.0;
@@ -957,6 +972,8 @@ module tb_extender;
       end
       check_mismatches("lane loss");
       source.passes_left = 1;
+    end else if (scenario == "reference") begin
+      reference_far(length);
     end else if (scenario == "tables" || scenario == "spy") begin
       tables_in_traffic();
     end else if (scenario != "nominal" && scenario != "drift") begin
@@ -989,6 +1006,7 @@ module tb_extender;
   end
 
   `include "tb_tables.svh"
+  `include "tb_reference.svh"
 
   initial begin
     #(timeout_us * 1000.0);

@@ -146,7 +146,80 @@
     else pass();
     expect_spy_register(16'h5200, "spy address 5200", 16'h0000);
     expect_spy_register(16'h5FFF, "spy address 5FFF", 16'h0000);
+    spy_abandoned();
     spy_done = 1'b1;
+  endtask
+
+  // ARMING DURING A CAPTURE
+  // A capture of a trailing filler is abandoned by an arming write between its input copy and
+  // its output copy. The spy is then armed again with the same trigger, which selects one event
+  // per orbit, so it stays armed. Its input words stay as the abandoned capture wrote them, and
+  // its output words as the second capture left them.
+  function automatic int latest_sent();
+    for (int i = sent.size() - 1; i >= 0; i--) if (sent[i].stub_time >= 0.0) return i;
+    return -1;
+  endfunction
+
+  task automatic spy_abandoned();
+    int latest = latest_sent();
+    int ahead = 16;
+    int bx, index;
+    real start, handover;
+    logic [7:0]  first;
+    logic [11:0] value;
+    spy_block_t  input_block, output_block;
+
+    if (latest < 0) begin
+      fail("spy arming during a capture: nothing sent");
+      return;
+    end
+    bx = (sent[latest].bx + BX_PER_EVENT * ahead) % ORBIT_BX;
+    note($sformatf("spy armed for the filler with BX %0d, then armed again during its capture", bx));
+    spi.write_checked(REG_SPY_TRIGGER, 16'h8000 | 16'((bx + 7) % ORBIT_BX));
+    spi.write_checked(REG_SPY_STATUS, 16'h0000);
+
+    // The arming write is handed over about 400 ns into the filler's router window.
+    while (sent.size() <= latest + ahead - 2 || sent[latest + ahead - 2].stub_time < 0.0) #(10.0);
+    start = sent[latest + ahead - 2].stub_time + 2 * FRAME_NS + 42 * TICK_NS;
+    if ($realtime < start + 400.0 - 1975.0) #(start + 400.0 - 1975.0 - $realtime);
+    fork
+      spi.write(REG_SPY_STATUS, 16'h0000, first);
+      begin
+        @(spi.last_bit);
+        handover = $realtime;
+      end
+    join
+    index = latest + ahead;
+    if (sent.size() <= index || sent[index].bx != bx) begin
+      fail($sformatf("spy arming during a capture: the filler with BX %0d was not sent", bx));
+      return;
+    end
+    start = sent[index].stub_time + 42 * TICK_NS;
+    if (handover < start + 350.0 || handover > start + 2000.0) begin
+      fail($sformatf("spy arming during a capture: handed over at %.1f ns, window %.1f to %.1f ns",
+                     handover, start + 350.0, start + 2000.0));
+      return;
+    end
+
+    expect_spy_register(REG_SPY_STATUS, "SPY_STATUS after arming during a capture", 16'h0001);
+    expect_spy_register(REG_SPY_EVENT, "SPY_EVENT after arming during a capture", 16'(bx));
+    input_block = {8'hC0, filler_frame(5, bx)};
+    output_block = spy_expected(SPY_SECOND_EVENT, LANES_IN);
+    // Word 1 holds the low BX bits of both blocks, so it differs between the captures.
+    spy_read(5, 1, value, handover);
+    if (value !== spy_word(input_block, 1))
+      fail($sformatf("spy input word of the abandoned capture reads %03h, expected %03h", value,
+                     spy_word(input_block, 1)));
+    else pass();
+    spy_read(LANES_IN, 1, value, handover);
+    if (value !== spy_word(output_block, 1))
+      fail($sformatf("spy output word after the abandoned capture reads %03h, previous word %03h",
+                     value, spy_word(output_block, 1)));
+    else pass();
+
+    // The output page of the abandoned capture starts meanwhile and must not complete it.
+    #(4 * FRAME_NS);
+    expect_spy_register(REG_SPY_STATUS, "SPY_STATUS after the abandoned capture's output", 16'h0001);
   endtask
 
   task automatic spy_readback(int number);

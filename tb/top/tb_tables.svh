@@ -28,6 +28,7 @@
   int          table_reads = 0;
   int          ecc_flips = 0;                      // words upset by the testbench
   int          case_truncations = -1;
+  int          case_reports = -1;                  // truncation reports that the case states
   bit          engine_done = 1'b0;
 
   function automatic int table_copies(int kind);
@@ -172,6 +173,21 @@
     if (handle == 0) return -1;
     while ($fgets(line, handle) > 0)
       if ($sscanf(line, " \"truncations\": %d,", value) == 1 && line.substr(0, 2) == " \"t") begin
+        $fclose(handle);
+        return value;
+      end
+    $fclose(handle);
+    return -1;
+  endfunction
+
+  // Reports of the units, where the case states them (one unit reporting in each event)
+  function automatic int load_case_reports(string path);
+    int handle, value;
+    string line;
+    handle = $fopen(path, "r");
+    if (handle == 0) return -1;
+    while ($fgets(line, handle) > 0)
+      if ($sscanf(line, " \"truncation_reports\": %d", value) == 1) begin
         $fclose(handle);
         return value;
       end
@@ -327,6 +343,7 @@
     void'($value$plusargs("table_fault=%s", table_fault));
     void'($value$plusargs("register_fault=%s", register_fault));
     case_truncations = load_case_truncations({case_dir, "/case.json"});
+    case_reports = load_case_reports({case_dir, "/case.json"});
     if (scenario == "spy") spy_before_traffic();
     errors = load_table_file({case_dir, "/tables.txt"});
     check_registers = $test$plusargs("registers") || (errors >= 0 && table_fault == "");
@@ -778,6 +795,64 @@
     else pass();
   endtask
 
+  // ECC_CORRECTED from a clear, while only fillers arrive and no engine reads a table. Words
+  // just ahead of the scrubber are upset, so each is corrected once, by its scrub read.
+  localparam int QUIET_UPSETS = 4;
+
+  task automatic corrections_without_traffic();
+    logic [15:0] interval, value;
+    logic [17:0] clean [QUIET_UPSETS];
+    logic [17:0] now_held;
+    int index = -1, number, first, repaired = 0;
+    real limit, step_ns;
+    if (!`DUT_TABLES_MAPPED) begin
+      fail("ECC_CORRECTED count: no table paths in dut_paths.svh");
+      return;
+    end
+    spi.read_checked(REG_SCRUB_INTERVAL, interval);
+    step_ns = interval * TICK_NS;
+    spi.write_checked(REG_ECC_CORRECTED, 16'h0000);
+
+    port_log.delete();
+    port_logging = 1'b1;
+    limit = $realtime + 8 * 256 * step_ns;
+    do begin
+      @(posedge `DUT_PROC_CLK);
+      index = last_scrub_read($realtime - TICK_NS - 1.0);
+      if (index >= 0 && port_log[index].address + 3 + QUIET_UPSETS >
+                        table_size(table_kind(port_log[index].number)))
+        index = -1;
+    end while (index < 0 && $realtime < limit);
+    if (index < 0) begin
+      port_logging = 1'b0;
+      fail("ECC_CORRECTED count: no scrub read with room ahead of it");
+      return;
+    end
+    number = port_log[index].number;
+    first = port_log[index].address + 3;
+    for (int i = 0; i < QUIET_UPSETS; i++) begin
+      table_peek(number, first + i, clean[i]);
+      table_upset(number, first + i, (5 * i + 2) % 18);
+    end
+    #((QUIET_UPSETS + 5) * step_ns);
+    port_logging = 1'b0;
+
+    for (int i = 0; i < QUIET_UPSETS; i++) begin
+      table_peek(number, first + i, now_held);
+      if (now_held === clean[i]) repaired++;
+    end
+    spi.read_checked(REG_ECC_CORRECTED, value);
+    note($sformatf("table %0d words %02h to %02h upset without traffic, %0d repaired, ECC_CORRECTED %0d",
+                   number, first, first + QUIET_UPSETS - 1, repaired, value));
+    if (repaired != QUIET_UPSETS)
+      fail($sformatf("ECC_CORRECTED count: %0d of %0d upset words written back", repaired,
+                     QUIET_UPSETS));
+    else if (value != 16'(QUIET_UPSETS + (register_fault == "corrected")))
+      fail($sformatf("ECC_CORRECTED reads %0d after a clear and %0d upset words%s", value,
+                     QUIET_UPSETS, (register_fault == "corrected") ? ", one more expected" : ""));
+    else pass();
+  endtask
+
   task automatic registers_after_traffic();
     logic [15:0] value, offset_in_use;
     int low, high, refused_low, refused_high, events_low, events_high, unused;
@@ -800,9 +875,20 @@
     expect_register(REG_ECC_CORRECTED, "ECC_CORRECTED", ecc_flips, (ecc_flips == 0) ? 0 : 65535);
     expect_register(REG_ECC_UNCORRECTABLE, "ECC_UNCORRECTABLE", 0, 0);
     if (case_truncations < 0) fail("no truncation count in case.json");
-    else expect_register(REG_TRUNCATIONS, "TRUNCATIONS", (case_truncations > 0) ? 1 : 0,
-                         case_truncations * (source.pass_number + 1));
+    else if (case_reports >= 0) begin
+      if (register_fault == "reports") begin
+        note("planted fault: one truncation report more expected");
+        case_reports++;
+      end
+      note($sformatf("TRUNCATIONS expected %0d, one per reporting unit and event, the model drops %0d items",
+                     case_reports * (source.pass_number + 1),
+                     case_truncations * (source.pass_number + 1)));
+      expect_register(REG_TRUNCATIONS, "TRUNCATIONS", case_reports * (source.pass_number + 1),
+                      case_reports * (source.pass_number + 1));
+    end else expect_register(REG_TRUNCATIONS, "TRUNCATIONS", (case_truncations > 0) ? 1 : 0,
+                             case_truncations * (source.pass_number + 1));
     check_latency_register();
+    corrections_without_traffic();
     check_status_register();
     spi.read_checked(REG_STATUS, value);
     if (value[15:4] != 0 || value[1] != 1'b0)

@@ -21,6 +21,7 @@ build() {
     match) sources="$common rtl/core/match_engine.sv tb/core/back/tb_match.sv" ;;
     rank)  sources="$common rtl/core/ranker.sv tb/core/back/tb_rank.sv" ;;
     frame) sources="$common rtl/core/frame_builder.sv tb/core/back/tb_frame.sv" ;;
+    secded) sources="$common tb/core/back/tb_secded.sv" ;;
   esac
   if [ "$sim" = verilator ]; then
     verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style ${VERILATOR_FLAGS:-} --top-module "tb_$unit" \
@@ -115,6 +116,27 @@ run_unit() {
   fi
 }
 
+# Every single and double error of the back-end decoder, no case needed
+run_secded() {
+  log=$out/secded$(echo "$*" | tr -c 'a-z0-9\n' '_' | sed 's/^_*/_/; s/_*$//; s/^_$//').log
+  if ! build secded; then
+    echo "secded: build failed (see $out/build_secded.log)"
+    failed=$((failed + 1))
+    return 1
+  fi
+  simulate secded "$@" \
+    ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/back_secded$(echo "$*" | tr -c 'a-z0-9\n' '_').dat"} \
+    > "$log" 2>&1
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
+  echo "secded: ${summary:-no result (see $log)}"
+  if [ -z "$summary" ] || [ "${summary%% *}" -eq 0 ] || ! echo "$summary" | grep -q ' 0 failed$'; then
+    grep '^FAIL' "$log" | head -5
+    failed=$((failed + 1))
+    return 1
+  fi
+  passed=$((passed + 1))
+}
+
 # Each check must fail on a damaged copy of the nominal case
 expect_failure() {
   unit=$1
@@ -178,10 +200,23 @@ PYTHON
 
   # Event numbers dropped between strobes defeat the ranker's read ahead
   expect_failure rank "page read ahead" "$root/tests/cases/nominal" +hold_event=0
+
+  # Double errors expected with corrected data
+  before=$failed
+  if run_secded +plant=corrected; then
+    echo "selftest secded: passed although it must fail"
+    passed=$((passed - 1))
+    failed=$((failed + 1))
+  else
+    echo "selftest secded: failed as expected"
+    failed=$before
+    passed=$((passed + 1))
+  fi
 }
 
 case $target in
   match|rank|frame) run_unit "$target" ;;
+  secded)   run_secded ;;
   all)      for unit in match rank frame; do run_unit "$unit"; done
             # Single upsets in every stub word and every window entry
             if build match; then
@@ -191,7 +226,8 @@ case $target in
             # Late windows keep the order, so a case below 40 results per event still matches
             if build rank; then
               run_case rank "$root/tests/cases/nominal" +hold_event=0 +expect_late=1
-            fi ;;
+            fi
+            run_secded ;;
   selftest) selftest ;;
   *) echo "unknown target $target"; failed=1 ;;
 esac
