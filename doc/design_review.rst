@@ -16,7 +16,10 @@ findings F1 and F2 by the whole-image fault campaign, and findings G1 to G4
 by the place-and-route runs with the copy regions and the lane clocks.
 Findings D1 to D5 come from a review of the plan for closing with the copy
 regions and for the low-momentum window set, made after the first full-size
-runs by a reviewer who had not written it.
+runs by a reviewer who had not written it. Findings D6 to D8 come from a
+second review of the low-momentum window set plan before its RTL, by a
+reviewer who had not written it, working its cases by hand, on the present
+RTL and with the model study.
 Each row names the test or run that covers it; where that test is not yet
 built the row says so. The top-level scenarios ``lane_loss`` are written
 against ``interface.rst`` (output when an input lane is lost).
@@ -615,3 +618,75 @@ against ``interface.rst`` (output when an input lane is lost).
      - Release 2.0's latency equals the closed release's measured figure to
        within one lane tick, on the pins and in the stamp.
      - Not yet run, because release 2.0 is not built.
+   * - D6
+     - high
+     - The set 1 half of the bend table (words 0x40 to 0x7F) is not reached
+       by port B. ``table_port`` takes an SPI bend address only below 64 and
+       ends its scrub of a bend table at word 63, and the plan changes
+       neither limit. A control bench that writes bend word
+       0x40 with 0, as the ``set1_change`` case loads it, got status 0x90
+       (done) while the word kept its old value, and a read of it returned 0
+       whatever it held. The set 1 events of that case (8 to 15) would then
+       not match the model, because the case chose that word to change
+       them. In two scrub passes the bench saw 128 reads of bend table 0
+       below 0x40 and none above, and a flip put into word 100 was not
+       repaired. It is corrected on each read, but a second flip in that
+       word leaves it uncorrectable for every later set 1 pair that reads
+       it. The campaign also waits one pass of 4,096 words after its last
+       table flip (``TABLE_WORDS_SCRUBBED``), while a pass grows to 4,864
+       words (365 us instead of 307 us at ``SCRUB_INTERVAL`` 6), so a word
+       flipped late in the table round can still be wrong at the readback.
+     - ``table_port`` takes bend addresses below 128 from SPI and scrubs 128
+       words of every bend table. The campaign takes the pass length from the
+       table words it finds in the netlist. The table map of
+       ``doc/interface.rst`` gives 128 bend entries at ``{set, bend1, bend2}``,
+       and the campaign figures of ``doc/specification.rst`` are derived
+       again.
+     - ``tb_spi`` writes and reads back bend words 0x40 and 0x7F and flips
+       word 0x64, which the scrubber must repair. The review's bench of
+       these steps failed 3 of its 5 checks on the present ``table_port`` and
+       passed with both limits raised to 128 in a scratch copy.
+       ``set1_change`` at
+       top level, the full table load of ``tb/top/run.sh release`` over 128
+       bend words, and the readback of every flipped word in ``make
+       campaign``. Not yet built.
+   * - D7
+     - low
+     - The 38-tick window of Set of an event holds only for ``TREE_DEPTH`` 3
+       and for a bit that is CONTROL as it stands in the phase 0 tick. A bit
+       kept beside the valid flag is shifted in at the step into phase 0, so
+       it is CONTROL of the phase 39 tick. Then edge 40 placed 8 ticks before
+       the router start of event n, with a crossing of 5 ticks, executes the
+       write in that phase 39 tick, and event n keeps the old set. The same
+       edge misses event n with ``TREE_DEPTH`` 4, which D1 allows, because
+       the register then holds the new value only from the tick after the
+       phase 0 tick.
+     - The router strobe carries the voted CONTROL bit of the phase 0 tick,
+       and the bit enters the history at the end of that tick. The window is
+       stated from the phase 0 tick, with edge 40 no earlier than 3 ticks
+       before the phase 0 tick of event n - 1 and at least 5 ticks before
+       that of event n, so it follows ``TREE_DEPTH``.
+     - ``tb_sequencer`` with CONTROL changed in the phase 39 and in the
+       phase 0 tick, checking the set of both router strobes, and a break
+       mode that samples the bit one tick early. ``set1_change`` at top level
+       with edge 40 at both ends of the window, taken from ``TREE_DEPTH``.
+       Not yet built.
+   * - D8
+     - low
+     - The coverage of the match stub memories holds for the default set 1
+       windows (104 + 104 kphi, 48 kphi inside the 256 kphi margin), but the
+       limit of 152 kphi in layer 4 and 168 kphi in layer 3 is written in the
+       specification only. The table map of ``doc/interface.rst`` offers 0 to
+       255, and neither the image nor the model refuses more. With
+       ``WINDOW[{1, 3}]`` of layer 4 loaded with 153, a projection at phi
+       8191 (top of region 3) with rs -32 and a stub at phi 8448 with roff 26
+       and bend 3 give a correction of -104 and dphi 153, which passes. The
+       stub lies only in the memory of region 4 and is never compared. Model
+       and RTL drop it alike, so no bit-exact test shows it.
+     - The largest phi half-width of each layer goes into the table map of
+       ``doc/interface.rst``, and the model refuses a window table above it.
+       The image still accepts any value, because the limit depends on the
+       stagger of the detector.
+     - A model test with the case above, which must lose the stub at dphi
+       153 with the window at 153 and find one at dphi 152 (phi 8447) with
+       the window at 152. Not yet built.
