@@ -63,85 +63,156 @@ Phase load and compare
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The reference lane gives ``ref_seq``, already synchronized, and ``ref_head``.
-A frame is seen on the tick where ``ref_seq`` differs from its value one tick
-earlier, except on a ``ref_switch`` tick, and ``ref_head`` is sampled on that
-tick. With ``t0`` that tick, the
-load sets the phase so that router tick 0 arrives at the leaves at
-``t0 + PHASE_OFFSET``, and the router event gets the frame's BX. Later events
-step the BX by 20 modulo 3564. The sequencer logic works for ``PHASE_OFFSET``
-from 4 to 43 (``TREE_DEPTH`` + 1 to ``TREE_DEPTH`` + 40), and it would take
-other values modulo 40 into that range, so that the loaded event would not be
-the frame's own event. The transmit sides pick each page at a fixed frame
-count, though, while the frame builder's page count moves 12.5 ns later with
-every step of the offset. The count crosses to the lane clock through two
+Each sequencer copy registers both, with ``ref_switch``, in its own reference
+stage (``REF_DEPTH``, one register) before they reach its next-state logic.
+A frame is seen on the tick where the staged ``ref_seq`` differs from its
+value one tick earlier, except on a ``ref_switch`` tick, and the staged
+``ref_head`` is sampled on that tick. With ``t0`` the tick in which the change
+leaves the mux, the load sets the phase so that router tick 0 arrives at the
+leaves at ``t0 + PHASE_OFFSET``, and the router event gets the frame's BX.
+The phase target grows by ``REF_DEPTH`` to take the stage back, so neither the
+latency nor the page margin depends on it. Later events step the BX by 20
+modulo 3564.
+
+The sequencer logic works for ``PHASE_OFFSET`` from 5 to 44 (``TREE_DEPTH`` +
+``REF_DEPTH`` + 1 to ``TREE_DEPTH`` + ``REF_DEPTH`` + 40). Below 5 the router
+strobe would have to leave in the tick of the load or before it, so the loaded
+event would not be the frame's own, and other values are taken modulo 40 into
+that range. The register holds only 5 to 7 (``PHASE_OFFSET_LOW`` and
+``PHASE_OFFSET_HIGH`` in ``control_pkg``), and the budget below sets the upper
+end. Before the reference stage the range was 4 to 7, and offset 4 now
+behaves like 44.
+
+Reference to page budget
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The transmit sides pick each page at a fixed frame count tied to the
+reference strobe, while the frame builder's page count moves 12.5 ns later
+with every step of the offset. The count crosses to the lane clock through two
 flip-flops, so it must change more than two lane ticks (16.7 ns) before the
-edge that ends the pick tick. The lane and processing edges fall on a common
-4.17 ns grid, so the least working margin is 20.8 ns. With less, every frame
-carries the event before and the latency grows by 500 ns. The register
-therefore holds only 4 to 7 (see Register file).
+edge that ends the pick tick, and what is left bounds its routed synchronizer
+input (clock notes). With less, every frame carries the event before and the
+latency grows by 500 ns.
 
-The margin also depends on where the reference lane's frame falls against the
-two clocks, which the board sets with the lane's delay. The Gray count of
-the reference lane changes on a lane edge, and the processing edge that first samples it
-comes 0, 4.17 or 8.33 ns later. The transmit frame counter is loaded from the
-frame strobe, which the receiver keeps at a fixed distance from the pin, while
-the Gray count changes one or two lane ticks before the strobe depending on
-the word phase. These give six alignments. The table gives the margin at
-offset 7, from the page count change to the pick edge, as the top-level
-testbench reports it with the input lanes delayed to reach each alignment.
-Each step of the offset takes 12.5 ns from every row.
+The table counts processing ticks from ``E0``, the first processing edge that
+takes the reference lane's new Gray count into its synchronizer, to the edge
+on which the page count changes.
 
-.. list-table:: Page count margin at PHASE_OFFSET 7
+.. list-table:: Reference to page budget
    :header-rows: 1
 
-   * - Testbench lane delay
-     - Gray count to first processing edge
+   * - Stage
+     - Ticks
+   * - first synchronizer stage takes the Gray count (``E0``)
+     - 0
+   * - second synchronizer stage, the mux shows the change (``t0``)
+     - 1
+   * - reference stage in each sequencer copy (``REF_DEPTH``)
+     - 1
+   * - phase load into the sequencer state
+     - 1
+   * - wait for the router issue
+     - ``PHASE_OFFSET`` - 5
+   * - router tree (``TREE_DEPTH``)
+     - 3
+   * - router start to frame builder start (``FRAME_READY``)
+     - 223
+   * - page counter of the frame builder
+     - 1
+   * - Gray count edge ``E0`` to page count change
+     - ``PHASE_OFFSET`` + 225
+
+The rank tree's extra node (``RANK_EXTRA``) is not on this path, because the
+rank strobe leaves the sequencer that much earlier. Any further stage on it,
+a tree level or a register in front of the page counter, must be taken back in
+the phase load in the same way or taken off the top of the offset range, and
+the margin run repeated.
+
+The margin also depends on where the reference lane's frame falls against the
+two clocks, which the board sets with the lane's delay. The Gray count of the
+reference lane changes on a lane edge, and ``E0`` comes 0, 4.17 or 8.33 ns
+later. The transmit frame counter is loaded from the frame strobe, which the
+receiver keeps at a fixed distance from the pin, while the Gray count changes
+one or two lane ticks before the strobe depending on the word phase. These
+give six alignments. ``tb/top/run.sh margin`` runs the nominal case at the
+lowest and highest accepted offsets with the input lanes delayed to reach each
+alignment, and the table gives the time from the page count change to the
+pick as the testbench reports it (``TX_FRAME_OFFSET`` 56, the same on both
+transmit sides). Every step of the offset takes 12.5 ns from every row, so the
+column at 6 is derived.
+
+.. list-table:: Page count margin in simulation
+   :header-rows: 1
+
+   * - Lane delay
+     - Gray count to ``E0``
      - Gray count before the strobe
-     - Margin
+     - Offset 5
+     - Offset 6
+     - Offset 7
    * - 0 ns
      - 8.33 ns
      - 2 lane ticks
-     - 33.3 ns
+     - 66.64 ns
+     - 54.14 ns
+     - 41.64 ns
    * - 6 ns
      - 0
      - 1 lane tick
-     - 33.3 ns
+     - 66.64 ns
+     - 54.14 ns
+     - 41.64 ns
    * - 9 ns
      - 0
      - 2 lane ticks
-     - 41.6 ns
+     - 74.97 ns
+     - 62.47 ns
+     - 49.97 ns
    * - 14 ns
      - 4.17 ns
      - 1 lane tick
-     - 29.1 ns
+     - 62.47 ns
+     - 49.97 ns
+     - 37.47 ns
    * - 18 ns
      - 4.17 ns
      - 2 lane ticks
-     - 37.5 ns
+     - 70.80 ns
+     - 58.30 ns
+     - 45.80 ns
    * - 22 ns
      - 8.33 ns
      - 1 lane tick
-     - 25.0 ns
+     - 58.30 ns
+     - 45.80 ns
+     - 33.30 ns
 
-The least margin is 62.5 ns at 4, 50.0 ns at 5 (the default), 37.5 ns at 6
-and 25.0 ns at 7, which is 8.3 ns more than the two lane ticks. At 8 it would
-be 12.5 ns in the last row and 16.6 ns in the fourth, and both fail.
+Every run of the table ended with 482 passed and 0 failed. The margin run
+fails when a margin at an accepted offset is 29.17 ns or less (two lane ticks
+and the processing tick of the device case below), so a stage that is not
+taken back in the phase load is caught even where the frames still match.
+Forced past the register, offset 8 would keep 20.8 ns in the last row, which
+still works in simulation, and offset 9 keeps 8.3 ns there and fails with
+every frame one event late (446 passed, 26 failed, 4,056 ns). Offset 4 forced
+loads the wrong event and fails (62 passed, 602 failed).
 
 In the rows with 0 ns the lane edge and the processing edge coincide. The
 simulation models place the lane edge a few tens of picoseconds early, so the
-processing side takes the new count on that edge. On the device the
-synchronizer may take it one processing tick later, which cuts those rows by
-12.5 ns and leaves 20.8 ns at offset 7. The page count then reaches the first
-synchronizer stage 4.17 ns after it changed, which holds only while its
-routed crossing delay stays under the 4.17 ns rule of the clock notes, with
-nothing to spare. The same rule holds the reference lane's Gray count, and a
-routed delay above 4.17 ns there moves its capture a processing tick later in
-the rows with 4.17 ns, leaving 16.6 ns at offset 7, which fails, and 29.1 ns
-at 6. Offset 6 keeps a further processing tick in every row.
+synchronizer takes the new count on that edge. On the device it may take it
+one processing tick later, which cuts those rows by 12.5 ns and leaves 29.1 ns
+at offset 7. The page count's routed synchronizer input may then take up to
+12.5 ns, the bound of ``PICK_MARGIN_NS`` in ``flow/report.py``. At offset 8
+the device would leave 16.6 ns, exactly the two lane ticks with nothing for
+the input, so the register stops at 7. The reference lane's Gray count is held
+by the 4.17 ns rule of the clock notes, and a routed delay above that moves
+its capture a processing tick later in the rows with 4.17 ns. That leaves
+25.0 ns at offset 7 and cuts the page count's input bound to 8.3 ns, below the
+routed input that the lane columns give (about 10 ns). Offset 6 keeps a
+further processing tick in every row.
 
-Once loaded, a frame is expected on the tick where ``phase`` equals
-``(TREE_DEPTH - PHASE_OFFSET) mod 40``. A frame seen up to one tick before or
-after that tick is accepted. Two ticks after the expected tick the verdict is
+Once loaded, a staged frame is expected on the tick where ``phase`` equals
+``(TREE_DEPTH + REF_DEPTH - PHASE_OFFSET) mod 40``. A frame seen up to one
+tick before or after that tick is accepted. Two ticks after the expected tick the verdict is
 taken once per frame period. A hit clears ``mismatch_run``. A period with a
 frame (``frame_heard``) but none inside the window is a mismatch, which is
 counted. A period without any frame leaves ``mismatch_run`` as it is, so a
@@ -158,9 +229,11 @@ takes effect through this path (three mismatches, then the next orbit marker)
 or at the next processing reset, and a change by one tick is absorbed by the
 tolerance.
 
-The first tick after a processing reset only samples ``ref_seq``. A frame
-arriving on that tick cannot be told from a stale sequence value and is
-ignored.
+The first tick after a processing reset only samples the staged ``ref_seq``.
+The reference stage has no reset, so that sample is the lane's own count. A
+cleared stage would differ from the lane's count on the next tick and read as
+a frame. A frame arriving on the first tick cannot be told from a stale
+sequence value and is ignored.
 
 Reference lane
 ~~~~~~~~~~~~~~
@@ -172,6 +245,16 @@ registers on its lane clock and sends through the lane status synchronizer. Its
 state is a ``tmr_reg`` of six bits (``choice``), the lane number and a flag that
 the lane was unusable on the previous tick, so a flag that drops for one tick
 after an upset in its register or synchronizer never moves the reference.
+
+The lowest usable lane is found in groups of four lanes, each with its own
+flag and index, followed by a priority over the six group flags and an AND-OR
+of the group indices. A priority chain over the 24 lanes took nine LUT levels
+from the lane flags to the next choice in a synthesis of the module alone, and
+the groups take five. The filtered aligned flags reach the encoder through
+the voter of ``flags_state`` in the top level, and this path was the worst
+processing path of routed seed 2 of the release netlist (12.54 ns).
+``tb_reference`` compares the encoder with a plain search over 4,000 random
+lane patterns.
 
 .. list-table:: reference_select ports
    :header-rows: 1
@@ -192,7 +275,10 @@ after an upset in its register or synchronizer never moves the reference.
        transmit sides
 
 The mux is an AND-OR over a registered one-hot select, two LUT levels in front
-of the sequencer copies, and it follows the choice one tick later.
+of the reference stages of the sequencer copies, and it follows the choice one
+tick later. Without the stages the mux fed the sequencer's next-state logic
+directly, which made the worst processing path of three routed seeds (12.42
+to 12.85 ns).
 ``ref_switch`` is high whenever the select differs from its value one tick
 earlier. This covers a change of lane, and also both ticks of an upset in the
 select, which would otherwise show the OR of two lanes' counts and head words
@@ -203,7 +289,15 @@ Distribution trees
 ~~~~~~~~~~~~~~~~~~
 
 Each copy drives its own tree per stage. A tree has a root, a branch level and
-a leaf per engine, and every node is a ``tree_node`` instance.
+a leaf per engine, and every node is a ``tree_node`` instance. The rank tree
+has ``RANK_EXTRA`` (1) node more behind its leaf, in every copy alike, and the
+rank strobe leaves the sequencer that many ticks earlier, so the ranker sees
+the same strobes on the same ticks as before. The voted rank strobe fans out
+across the ranker, and its path from the leaf was the worst processing path of
+routed seed 1 of 72b9949 (11.90 ns, 9.71 ns of it routing). The extra node
+gives it one more register on the way. Note that the rank leaf's valid flag
+falls one tick after the other leaves when the bunch clock is lost. The
+ranker does not read it.
 
 .. list-table:: Trees per copy
    :header-rows: 1
@@ -346,10 +440,10 @@ uncorrectable words are counted with the external ECC pulses. Writes to
 read-only registers and to undefined addresses are executed without effect.
 
 A write of PHASE_OFFSET is executed without effect unless the written 16-bit
-word is 4 to 7. The range check (``offset_legal``) gates the load of the
+word is 5 to 7. The range check (``offset_legal``) gates the load of the
 register's ``tmr_reg``, which is built as for every other configuration
 register. The command completes as usual and sets done. The control
-testbench (``tb_spi``) writes 7 and then 3, 8, 9, 63 and 0x0044, and
+testbench (``tb_spi``) writes 7 and then 3, 4, 8, 9, 63 and 0x0044, and
 reads 7 back after each, with done set and the sequencer's input at 7. With
 ``+break=range`` it forces the check open, which must fail.
 
@@ -528,7 +622,7 @@ Protected state
      - each
      - three kept chains (``sync_a`` to ``sync_c``), voted
    * - tree nodes, BX pipelines, read data, latency stamp, MISO path,
-       registered phase targets
+       registered phase targets, reference stages
      - each
      - none, reloaded every tick, event or transaction
    * - spy block RAMs, header and stage registers, spy read word
@@ -593,12 +687,15 @@ With the spy buffer we timed the block again with ``flow/ooc_timing.sh``
    * - Item
      - Control block
      - Spy buffer alone
+     - Control block with the reference stages
    * - LUT4 sites / flip-flops / DP16KD
      - 7,051 / 4,654 / 6
      - 1,757 / 439 / 6
+     - 7,063 / 4,735 / 6
    * - processing clock, target 107 MHz
      - 120.28 MHz
      - 128.02 MHz
+     - 120.26 MHz
 
 The control block's worst path is again in the table port. The spy buffer's
 worst path runs from a block RAM output through the word select to the read
@@ -606,3 +703,11 @@ word. We did not break its LUTs down by function. By count, the two AND-OR
 trees that gather the 24 status words of 42 bits need about 16 LUT4 per bit
 (670 in all), and the choice of the 216-bit stage word among input, page and
 header rows about two per bit.
+
+The last column is ``flow/ooc_timing.sh control 107`` with the reference
+stages in the sequencer copies and the extra rank tree node (81 flip-flops).
+Its worst path is the spy capture state. The ranker did not change, and
+``flow/ooc_timing.sh ranker 107`` gives 107.04 MHz as before. The reference
+choice and the lane flags sit in the top level, outside both runs, so the
+paths that these changes shorten are timed only in the full image, which has
+not been placed and routed with them.

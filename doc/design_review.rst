@@ -261,11 +261,11 @@ against ``interface.rst`` (output when an input lane is lost).
        synchronizers too late for the pick on both sides (each step takes
        12.5 ns), so every frame carries the previous event and the latency
        becomes 4.05 us.
-     - The register holds only 4 to 7. A write of any other value is executed
-       without effect, so the register keeps the offset in use
-       (``doc/interface.rst``). At 7 the least margin is 25.0 ns in
-       simulation. On the device it can be 20.8 ns, which holds only under
-       the crossing rule of the clock notes (``doc/control.rst``).
+     - The register holds only 5 to 7 (4 to 7 before the reference choice
+       got its register). A write of any other value is executed without
+       effect, so the register keeps the offset in use
+       (``doc/interface.rst``). The margins at each accepted offset are
+       derived in ``doc/control.rst``.
      - Control testbench ``tb_spi``: writes of 3, 8, 9, 63 and 0x0044 after a
        legal 7 read back 7, and ``+break=range`` must fail. Top-level runs
        with ``PHASE_OFFSET`` 7 at the six lane delays and 4 at two, a run

@@ -307,7 +307,7 @@ their defaults by the board reset only.
      - PHASE_OFFSET
      - RW
      - 5
-     - router start after the crossed reference strobe, 4 to 7
+     - router start after the crossed reference strobe, 5 to 7
    * - 0x09
      - HOLDOFF
      - RW
@@ -386,7 +386,7 @@ their defaults by the board reset only.
 Counters saturate at 0xFFFF and are cleared by a write of any value. Writes to
 read-only registers and to undefined addresses are executed without effect.
 
-A write of PHASE_OFFSET outside 4 to 7 (the whole 16-bit word is compared) is
+A write of PHASE_OFFSET outside 5 to 7 (the whole 16-bit word is compared) is
 executed without effect as well. Done is set, refused stays 0, and the
 register keeps the offset in use, which a read shows. We drop such a write
 rather than clamp it or refuse it, because a clamped value would move the

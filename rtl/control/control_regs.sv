@@ -1,6 +1,7 @@
 // Register file, counters and command execution on the processing clock.
 module control_regs
   import extender_pkg::*;
+  import control_pkg::*;
 #(
   parameter int LANE_ERROR_W     = N_LANES_IN,
   parameter int FRAME_MISMATCH_W = 2,
@@ -151,11 +152,11 @@ module control_regs
   logic [15:0] lane_low_q, lane_high_q, offset_q, holdoff_q, scrub_q;
   logic        offset_legal;
 
-  // A PHASE_OFFSET write outside 4 to 7 is dropped, so the register keeps the
-  // offset in use. Below 4 the sequencer would load an event other than the
+  // A PHASE_OFFSET write outside 5 to 7 is dropped, so the register keeps the
+  // offset in use. Below 5 the sequencer would load an event other than the
   // frame's own, and from 8 the page count reaches the transmit sides after
   // their pick.
-  assign offset_legal = held_data >= 16'd4 && held_data <= 16'd7;
+  assign offset_legal = held_data >= 16'(PHASE_OFFSET_LOW) && held_data <= 16'(PHASE_OFFSET_HIGH);
 
   config_register #(.ADDRESS(8'h02), .MASK(16'h0001), .DEFAULT(16'h0000)) control_reg (
     .clk, .rst(board_rst), .strobe(write_strobe), .address(register_address), .data(held_data), .q(control_q));

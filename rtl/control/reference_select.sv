@@ -17,17 +17,41 @@ module reference_select
   output logic                  ref_ready         // the transmit sides may load from the lane
 );
 
+  localparam int GROUP  = 4;
+  localparam int GROUPS = N_LANES_IN / GROUP;
+
   logic [N_LANES_IN-1:0] usable;
+  logic [GROUPS-1:0]     group_usable, group_first;
+  logic [1:0]            group_lowest [GROUPS];
   logic [4:0]            lowest, lane_next;
   logic                  any_usable, lost, lost_next;
 
   assign usable     = lane_enable & lane_aligned;
-  assign any_usable = |usable;
+  assign any_usable = |group_usable;
 
+  // LOWEST USABLE LANE
+  // Groups of four lanes, then a priority over the six groups and an AND-OR of
+  // their indices. A priority chain over 24 lanes took nine LUT levels behind the
+  // voted flags.
   always_comb begin
+    logic earlier;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_usable[g] = |usable[GROUP * g +: GROUP];
+      group_lowest[g] = usable[GROUP * g]     ? 2'd0
+                      : usable[GROUP * g + 1] ? 2'd1
+                      : usable[GROUP * g + 2] ? 2'd2
+                      :                         2'd3;
+    end
+
+    earlier = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_first[g] = group_usable[g] && !earlier;
+      earlier |= group_usable[g];
+    end
+
     lowest = '0;
-    for (int l = N_LANES_IN - 1; l >= 0; l--)
-      if (usable[l]) lowest = 5'(l);
+    for (int g = 0; g < GROUPS; g++)
+      lowest |= {5{group_first[g]}} & {3'(g), group_lowest[g]};
   end
 
   // CHOICE

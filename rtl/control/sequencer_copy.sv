@@ -39,9 +39,26 @@ module sequencer_copy
   assign voted = (q & peer_1) | (q & peer_2) | (peer_1 & peer_2);
   assign state = sequencer_state_t'(voted);
 
+  // REFERENCE STAGE
+  // The mux output is registered in every copy before it meets the next-state
+  // logic. The stage has no reset, so the first tick after a reset already
+  // samples the lane's own count.
+  logic [16:0] reference_pipe [REF_DEPTH];
+  logic [1:0]  seq_staged;
+  logic [13:0] head_staged;
+  logic        switch_staged;
+
+  always_ff @(posedge clk) begin
+    reference_pipe[0] <= {ref_switch, ref_head, ref_seq};
+    for (int i = 1; i < REF_DEPTH; i++) reference_pipe[i] <= reference_pipe[i-1];
+  end
+
+  assign {switch_staged, head_staged, seq_staged} = reference_pipe[REF_DEPTH-1];
+
   // PHASE TARGETS
-  // The change of ref_seq is expected on the tick where phase equals target,
-  // so that the router leaf sees tick 0 exactly phase_offset ticks later.
+  // The staged change of ref_seq is expected on the tick where phase equals
+  // target, so that the router leaf sees tick 0 exactly phase_offset ticks
+  // after the change left the mux.
   // The targets follow the quasi-static register through one stage of
   // flip-flops of this copy, outside the voted state.
   logic [6:0] offset_sum;
@@ -49,7 +66,7 @@ module sequencer_copy
   logic [5:0] target, window_low, window_high, window_close;
 
   always_comb begin
-    offset_sum = 7'(TREE_DEPTH + 2 * EVENT_TICKS) - {1'b0, phase_offset};
+    offset_sum = 7'(TREE_DEPTH + REF_DEPTH + 2 * EVENT_TICKS) - {1'b0, phase_offset};
     if (offset_sum >= 7'(2 * EVENT_TICKS))  target_now = 6'(offset_sum - 7'(2 * EVENT_TICKS));
     else if (offset_sum >= 7'(EVENT_TICKS)) target_now = 6'(offset_sum - 7'(EVENT_TICKS));
     else                                    target_now = 6'(offset_sum);
@@ -77,18 +94,18 @@ module sequencer_copy
   always_comb begin
     next       = state;
     mismatch_now = 1'b0;
-    frame_seen = state.armed && !ref_switch && ref_seq != state.seq_last;
-    do_load    = bunch_ok && frame_seen && ref_head[13] && ref_head[12]
+    frame_seen = state.armed && !switch_staged && seq_staged != state.seq_last;
+    do_load    = bunch_ok && frame_seen && head_staged[13] && head_staged[12]
                  && (!state.loaded || state.reload_pending);
     in_window  = state.phase == window_low || state.phase == target || state.phase == window_high;
 
     // The first tick after a reset, and the tick in which the reference changes
     // lane, only sample the reference sequence.
     next.armed    = 1'b1;
-    next.seq_last = ref_seq;
+    next.seq_last = seq_staged;
 
     phase_next   = do_load ? window_high : phase_step(state.phase, 6'd1);
-    bx_base      = do_load ? ref_head[11:0] : state.bx_next;
+    bx_base      = do_load ? head_staged[11:0] : state.bx_next;
     history_base = do_load ? '0 : state.valid_history;
     loaded_next  = bunch_ok && (state.loaded || do_load);
     advance      = phase_next == 6'd0;
@@ -140,7 +157,8 @@ module sequencer_copy
     end
 
   // STAGE STROBES
-  // Each strobe leaves TREE_DEPTH ticks before its stage tick, and the event
+  // Each strobe leaves TREE_DEPTH ticks before its stage tick, the rank strobe
+  // RANK_EXTRA ticks earlier for its longer tree, and the event
   // number and valid bit name the event that most recently started the stage.
   // Only the frame stage is started for an invalid event, so that a phase load
   // never restarts a window that an earlier event still has open.
@@ -162,7 +180,7 @@ module sequencer_copy
   assign seed       = stage(state.phase, state.valid_history, state.event_number, SEED_START);
   assign projection = stage(state.phase, state.valid_history, state.event_number, PROJ_START);
   assign match      = stage(state.phase, state.valid_history, state.event_number, MATCH_START);
-  assign rank       = stage(state.phase, state.valid_history, state.event_number, RANK_START);
+  assign rank       = stage(state.phase, state.valid_history, state.event_number, RANK_START - RANK_EXTRA);
   assign frame      = stage(state.phase, state.valid_history, state.event_number, FRAME_READY);
 
 endmodule

@@ -60,6 +60,11 @@ module tb_reference;
     #1;
   endtask
 
+  function automatic int lowest_of(logic [N_LANES_IN-1:0] lanes);
+    for (int l = 0; l < N_LANES_IN; l++) if (lanes[l]) return l;
+    return 0;
+  endfunction
+
   task automatic expect_lane(int lane, string message);
     `CHECK(ref_lane == 5'(lane), $sformatf("%s: lane %0d, expected %0d", message, ref_lane, lane))
   endtask
@@ -154,6 +159,15 @@ module tb_reference;
     @(negedge clk);
     `CHECK(!ref_switch, "flag stays after an upset in the select")
     upset = 1'b0;
+
+    // random lane patterns, sparse and dense: the grouped encoder against a plain search
+    for (int i = 0; i < 4000; i++) begin
+      @(negedge clk);
+      lane_enable  = (i % 2) ? 24'($urandom) : 24'($urandom | $urandom);
+      lane_aligned = (i % 3) ? 24'($urandom & $urandom & $urandom) : 24'($urandom);
+      #1 `CHECK(dut.lowest == 5'(lowest_of(lane_enable & lane_aligned)),
+                $sformatf("lowest usable lane %0d for %06h", dut.lowest, lane_enable & lane_aligned))
+    end
 
     // a processing reset starts again from the lowest usable lane
     lane_aligned = '1;

@@ -279,10 +279,11 @@ module tb_sequencer;
     wait_frames(8);
     check_schedule(first_event);
 
-    // loss of the bunch clock invalidates every event in flight
+    // loss of the bunch clock invalidates every event in flight, the rank leaf
+    // last because its tree is longest
     @(posedge clk);
     #1 bunch_ok = (break_mode == "clock");
-    wait_ticks(5);
+    wait_ticks(control_pkg::TREE_DEPTH + control_pkg::RANK_EXTRA + 2);
     `CHECK(!(router_a.valid || seed_a[0].valid || projection_a[0].valid || match_a[0].valid
              || rank_a.valid || frame_a.valid), "valid strobe while the bunch clock is absent")
     wait_ticks(200);

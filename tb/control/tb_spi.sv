@@ -142,7 +142,7 @@ module tb_spi;
   endtask
 
   // SCENARIO
-  logic [15:0] illegal_offsets [5] = '{16'd3, 16'd8, 16'd9, 16'd63, 16'h0044};
+  logic [15:0] illegal_offsets [6] = '{16'd3, 16'd4, 16'd8, 16'd9, 16'd63, 16'h0044};
   int          corrected_before;
   logic [17:0] original, damaged, word;
   bit          flipped;
@@ -282,7 +282,7 @@ module tb_spi;
     expect_register(16'h0008, 16'd6, "first write after the board reset");
     expect_register(16'h0003, 16'd6340, "RINV_MAX default after the board reset");
 
-    // PHASE_OFFSET keeps its value on a write outside 4 to 7
+    // PHASE_OFFSET keeps its value on a write outside 5 to 7
     if (break_mode == "range") force dut.registers.offset_legal = 1'b1;
     spi_write(16'h0008, 16'd7, status);
     expect_register(16'h0008, 16'd7, "PHASE_OFFSET write of 7");

@@ -189,6 +189,57 @@ xcheck() {
   expect_pass $build/xcheck.log timeout 1200 vvp -n $build/xcheck.vvp +run_us=${XCHECK_US:-6}
 }
 
+# Runs go RELEASE_JOBS at a time. Every job is waited for by its PID at the end, so no
+# failure is lost.
+pids=()
+spawn() {
+  while [ "$(jobs -rp | wc -l)" -ge "${RELEASE_JOBS:-4}" ]; do sleep 5; done
+  "$@" &
+  pids+=($!)
+}
+
+# Page margin: the lowest and highest accepted PHASE_OFFSET with the reference lane in each
+# of its six alignments to the clocks, set by the lane delay. Offset 4 forced past the
+# register must load the wrong event, and 9 forced must make every frame carry the event
+# before. Offset 8 keeps 20.8 ns in simulation and is refused because of the device case of
+# the control notes. Writes of 4 and 8 must be refused by the register.
+margin_checks() {
+  local sim=$build/image/Vtb_extender
+  for offset in 5 7; do
+    for delay in 0 6 9 14 18 22; do
+      spawn expect_pass $build/margin_${offset}_$delay.log $sim +scenario=nominal \
+        +case=tests/cases/nominal +phase_offset=$offset +lane_delay_ns=$delay
+    done
+  done
+  spawn expect_fail $build/margin_force_4.log $sim +scenario=nominal +case=tests/cases/nominal \
+    +phase_offset=5 +offset_force=4
+  spawn expect_fail $build/margin_force_9.log $sim +scenario=nominal +case=tests/cases/nominal \
+    +phase_offset=7 +lane_delay_ns=22 +offset_force=9
+  for offset in 4 8; do
+    spawn expect_fail $build/margin_range_$offset.log $sim +scenario=nominal \
+      +case=tests/cases/nominal +phase_offset=$offset
+  done
+}
+
+# One line per run of the margin set, with the page count margin of each side. At an
+# accepted offset every margin must exceed two lane ticks for the count synchronizer plus the
+# processing tick that the device may lose on coinciding edges (29.17 ns), so a stage that is
+# not taken back in the phase load fails here even where the frames still match.
+margin_summary() {
+  local log margin status=0
+  for log in $(ls -v $build/margin_*.log); do
+    margin=$(sed -n 's/.*page count before the pick: //p' $log | tail -1)
+    printf '%-22s %-20s %s\n' "$(basename $log .log)" "$(grep -E '^[0-9]+ passed' $log | tail -1)" "$margin"
+    case $(basename $log) in
+      margin_[0-9]_*)
+        echo "$margin" | awk '{ exit !($2 > 29.17 && $7 > 29.17) }' \
+          || { echo "FAILED: $log page margin below 29.17 ns"; status=1; }
+        ;;
+    esac
+  done
+  return $status
+}
+
 case "${1:-ci}" in
   selftest)
     selftest
@@ -268,13 +319,15 @@ case "${1:-ci}" in
     # Bit edge inside a run of good taps (lane 14 at 2 ns)
     expect_pass $build/ci_delay_2.log $sim +scenario=nominal +case=tests/cases/nominal +lane_delay_ns=2
 
-    # PHASE_OFFSET 7 at the lane delay with the least page margin, 4 at the nominal phases, and
-    # offset 9, which must make every frame carry the event before. Offset 8 keeps 20.8 ns here
-    # and is refused because of the device case of the control notes, which simulation does not
-    # reproduce.
+    # PHASE_OFFSET 7 at the lane delay with the least page margin, 5 at the nominal phases,
+    # offset 4 forced, which loads the wrong event, and offset 9 forced, which must make every
+    # frame carry the event before. Offset 8 keeps 20.8 ns here and is refused because of the
+    # device case of the control notes, which simulation does not reproduce.
     expect_pass $build/ci_offset_7.log $sim +scenario=nominal +case=tests/cases/nominal \
       +phase_offset=7 +lane_delay_ns=22
-    expect_pass $build/ci_offset_4.log $sim +scenario=nominal +case=tests/cases/nominal +phase_offset=4
+    expect_pass $build/ci_offset_5.log $sim +scenario=nominal +case=tests/cases/nominal +phase_offset=5
+    expect_fail $build/ci_offset_4.log $sim +scenario=nominal +case=tests/cases/nominal \
+      +phase_offset=5 +offset_force=4
     expect_fail $build/ci_offset_9.log $sim +scenario=nominal +case=tests/cases/nominal \
       +phase_offset=7 +lane_delay_ns=22 +offset_force=9
 
@@ -296,15 +349,7 @@ case "${1:-ci}" in
     build_image
     sim=$build/image/Vtb_extender
 
-    # The runs go RELEASE_JOBS at a time. Every job is waited for by its PID at the end, so
-    # no failure is lost.
-    pids=()
     status=0
-    spawn() {
-      while [ "$(jobs -rp | wc -l)" -ge "${RELEASE_JOBS:-4}" ]; do sleep 5; done
-      "$@" &
-      pids+=($!)
-    }
 
     # Longest first
     spawn table_checks release
@@ -356,19 +401,7 @@ case "${1:-ci}" in
       spawn expect_pass $build/rel_delay_$delay.log $sim +scenario=nominal +case=tests/cases/nominal \
         +lane_delay_ns=$delay
     done
-    # The delays put the reference lane in each of its six alignments to the clocks.
-    for delay in 0 6 9 14 18 22; do
-      spawn expect_pass $build/rel_offset_7_$delay.log $sim +scenario=nominal \
-        +case=tests/cases/nominal +phase_offset=7 +lane_delay_ns=$delay
-    done
-    for delay in 0 22; do
-      spawn expect_pass $build/rel_offset_4_$delay.log $sim +scenario=nominal \
-        +case=tests/cases/nominal +phase_offset=4 +lane_delay_ns=$delay
-    done
-    spawn expect_fail $build/rel_offset_9.log $sim +scenario=nominal +case=tests/cases/nominal \
-      +phase_offset=7 +lane_delay_ns=22 +offset_force=9
-    spawn expect_fail $build/rel_offset_range.log $sim +scenario=nominal +case=tests/cases/nominal \
-      +phase_offset=8
+    margin_checks
 
     # Loss of one input lane, each lane alone, disabled before traffic and stopped in traffic,
     # at the latency of the nominal run
@@ -388,11 +421,21 @@ case "${1:-ci}" in
       +latency_ns=$(awk "BEGIN { print $latency + 10 }")
 
     for pid in "${pids[@]}"; do [ "$pid" = "$nominal_pid" ] || wait "$pid" || status=1; done
+    margin_summary || status=1
     [ $status -eq 0 ] || { echo "release: a run failed, see the FAILED lines above"; exit 1; }
     echo "release: every run passed"
     ;;
+  margin)
+    build_image
+    status=0
+    margin_checks
+    for pid in "${pids[@]}"; do wait "$pid" || status=1; done
+    margin_summary || status=1
+    [ $status -eq 0 ] || { echo "margin: a run failed, see the FAILED lines above"; exit 1; }
+    echo "margin: every run as expected"
+    ;;
   *)
-    echo "usage: $0 selftest | ci | release | coverage | netlist NETLIST_JSON [CASE] | sim SCENARIO CASE [PLUSARGS] | xcheck"
+    echo "usage: $0 selftest | ci | release | margin | coverage | netlist NETLIST_JSON [CASE] | sim SCENARIO CASE [PLUSARGS] | xcheck"
     exit 1
     ;;
 esac

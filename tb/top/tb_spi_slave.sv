@@ -90,11 +90,11 @@ module tb_spi_slave (
     endcase
   endfunction
 
-  // Counters are cleared by any write. PHASE_OFFSET takes only a whole word of 4 to 7.
+  // Counters are cleared by any write. PHASE_OFFSET takes only a whole word of 5 to 7.
   function automatic void register_write(logic [7:0] address, logic [15:0] data);
     if (address >= 8'h10 && address <= 8'h17) registers[address] = 16'h0000;
     else if (address == 8'h08) begin
-      if (data >= 16'd4 && data <= 16'd7) registers[address] = data;
+      if (data >= 16'd5 && data <= 16'd7) registers[address] = data;
     end else registers[address] = data & register_mask(address);
   endfunction
 
