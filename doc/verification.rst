@@ -760,6 +760,239 @@ four-state run in Icarus covers the RTL only), and the flip-flop models start
 at their set or reset value. The resets, stall and drift scenarios have not
 been run on the netlist.
 
+Fault campaign
+--------------
+
+The campaign of the specification (section "Fault campaign") runs in the
+top-level testbench. ``scripts/fault_campaign.py`` reads the fault list from
+the elaborated netlist, writes the flip writers and the schedules, builds
+``tb_extender`` with ``tb_fault_injector`` and compares the trace of every
+flipped run with a fault-free run of the same binary. ``make campaign`` runs
+the full form on the RTL and then the netlist form, and ``make campaign-ci``
+runs the short form inside ``make test``.
+
+Fault list
+~~~~~~~~~~
+
+Figures are those of the elaborated netlist of the RTL of 26092d9.
+
+.. list-table:: Fault list
+   :header-rows: 1
+
+   * - Class
+     - Count
+   * - Protected flip-flops (kept copies and synchronizer chains)
+     - 3,519 bits in 510 variables
+   * - Table words
+     - 4,096 words in 40 tables
+   * - Stub memories
+     - 40 memories of 8 pages
+   * - Datapath flip-flops
+     - 52,451 bits in 10 units
+   * - Of these, elements of arrays with two unpacked dimensions
+     - 1,152 bits in 48 elements (``core.frame_builder.chunk``)
+   * - Datapath sample, seed 2, at least 24 per unit
+     - 572 bits, 22 of them in ``chunk``
+   * - Left out
+     - 106 bits in 17 block variables (table below)
+
+An element of ``chunk`` is flipped by its RTL name, for example
+``core.frame_builder.chunk[3][5]``. The front end folds the second dimension
+into the word of the array, so the script reads its size from the declaration
+and fails on a declaration that it cannot resolve to the array's word count.
+The injector reads every flip back, so a wrong index shows as a flip that was
+not applied. In the synthesized netlist the array is flattened into single
+flip-flops, which the netlist form finds by the net that each one drives.
+
+The flip-flops below are left out of the list. Each is a variable declared
+inside a process block and written before every read. The front end still
+gives it a flip-flop, but nothing reads that flip-flop's output, so it holds
+no state. The script fails if such an unnamed flip-flop has a reader.
+
+.. list-table:: Flip-flops left out
+   :header-rows: 1
+
+   * - Variable
+     - Instances
+     - Bits
+   * - ``gathered`` in ``spy_buffer``
+     - ``control.spy``
+     - 42
+   * - ``four_m`` and ``four_p`` in ``tx_lane``
+     - the encoders of the 8 transmit lanes
+     - 64
+
+Timed flips
+~~~~~~~~~~~
+
+The protected run flips every protected bit once at a random time, which
+mostly falls while a crossing is idle and away from the strobe ticks. Three
+more runs therefore time their flips. A timed flip waits for the first edge of
+its register's clock at which its trigger becomes true, and is written 1 ns
+after that edge. It is never written less than 40 ns after the flip before
+it, and it is reported as not applied when its trigger does not come within
+10 us (the lane timer sends one mark every 1,024 lane ticks, 8.5 us).
+
+.. list-table:: Timed runs
+   :header-rows: 1
+
+   * - Run
+     - Flips
+     - Trigger
+     - Passes when
+   * - ``strobe_ticks``
+     - 1,038: the phase, event number and valid history bits (21) of each of the
+       three sequencer copies at each of the six stage strobes (router, seed,
+       projection, match, rank, frame builder), 378 in all, and the start,
+       valid and two event number bits of each of the 165 nodes of the three
+       distribution trees, 660 in all
+     - the tick in which the copy's phase equals the stage's issue tick, or in
+       which the node holds its strobe
+     - outputs unchanged, as in the protected run
+   * - ``crossings``
+     - 135: every stage of the three chains of the five reset synchronizers (45)
+       and every flip-flop of the five ``strobe_sync`` crossings (source copies,
+       ``strobe_relay`` copies, synchronizer chains and level copies, 90)
+     - a reset chain bit after any clock edge, a crossing bit in the first tick
+       in which it holds the pulse
+     - outputs unchanged
+   * - ``crossings_datapath``
+     - 21: the ``settled`` flags of the five crossings (15), and the loaded flags
+       of the transmit sides with their synchronizers (6)
+     - ``settled`` in the tick of the crossing's output pulse, a loaded flag
+       after any clock edge
+     - the datapath rule, flips 10 us apart
+   * - ``plant_double``
+     - the schedule of ``strobe_ticks``, each flip written into the next copy
+       as well in the same tick
+     - as ``strobe_ticks``
+     - must fail, with no difference before its first flip
+
+The relays, ``settled`` and the loaded flags are datapath by the naming rule.
+The relays are judged by the stricter rule because the chains vote them. The
+crossing ``reference_left_crossing`` carries the right side's reference
+strobe, which pulses only while the reference lane is among lanes 12 to 23.
+The campaign's events keep lane 0 as the reference, so its 21 flip-flops are
+flipped after a clock edge while idle, where a flip tries to send a false
+pulse. The short form takes 36 strobe-tick flips and 24 crossing flips drawn
+from the full lists, without ``crossings_datapath`` and ``plant_double``.
+
+Results
+~~~~~~~
+
+``make campaign`` ran once on the final files, on the RTL and netlist of
+26092d9 in this build folder (``make synth``, 5 min). The full form used a case
+of 1,414 events with a window of 691 us after the 20th input frame. It built
+in 279 s and ran its 13 simulations three at a time, 910 s in all.
+
+.. list-table:: Full form
+   :header-rows: 1
+
+   * - Run
+     - Flips
+     - Result
+   * - ``protected``
+     - 7,935
+     - pass, 4,096 of 4,096 table words restored, 13,482 corrected
+   * - ``datapath_0`` to ``datapath_3``
+     - 548
+     - pass, 533 without change, 15 spoiling one event
+   * - ``datapath_top``
+     - 24
+     - fail, flip 4 (``clocks.bridge_sel``) spoils 9 events, 4 flips before
+       it without change, 19 later flips not judged
+   * - ``strobe_ticks``
+     - 1,038
+     - pass, every flip applied at its tick, outputs unchanged
+   * - ``crossings``
+     - 135
+     - pass, outputs unchanged
+   * - ``crossings_datapath``
+     - 21
+     - pass, no flip changes an output
+   * - ``plant_voter``, ``plant_secded``
+     -
+     - caught, 10,048 and 377 frames differ
+   * - ``plant_double``
+     - 24 of 1,038 applied
+     - caught, 11,208 frames differ from 181,564 ns, 453 ns after the first
+       flip, and the run stops at 186.16 us on the RAM model's read and write
+       of one address in one tick in projection unit 1
+   * - ``bad_name``, ``empty_list``, ``never_applied``, ``moved_frames``
+     -
+     - caught
+
+We checked the trigger times of the short form by hand. Every strobe-tick
+flip of the sequencer copies lies 1 ns after a processing edge, and the flips
+of one stage lie at one offset modulo 500 ns from the router's, 5, 17, 23 and
+27 ticks later for the match, rank, frame and seed stages.
+
+Finding: ``clocks.bridge_sel`` bit 0, the edge clock bridge select of the
+clock switch on the crystal clock, was flipped at 201,088.4 ns. The switch
+compares it with ``use_crystal`` in its running state, restarts the edge
+clock sequence and holds both lane sides in reset. Status pin 2 drops from
+201,147.75 ns to 256,660.25 ns, pin 3 rises at 201,710.25 ns, and the frames
+of 9 events change within the flip's own 5 us window. The differences reach
+the next flip's window, so the 19 later flips of the run are not judged and
+the number of spoiled events is a lower bound. The register outlives the event
+and is not triplicated. The
+flip stays in the draw, and ``make campaign`` fails on it until the RTL
+changes. It was drawn for the first time here, because the elements of
+``chunk`` changed the sample.
+
+The first runs of the new groups also showed that the checks of the injector
+fail where they must.
+
+* Before ``reference_left_crossing`` was flipped idle, its 18 pulse-timed
+  flips and 3 ``settled`` flips waited 10 us without a pulse, were reported as
+  not applied, and ``crossings`` and ``crossings_datapath`` failed.
+* A plant that forced the frame builder's strobe vote to copy a changed the
+  frames from 58,565 ns, before its first flip, and the campaign reported it
+  as not caught. A force of copy a's sequencer voter to its own state did the
+  same in the short form. Neither difference before the first flip was
+  explained, and both forces were replaced by the double flip.
+
+The netlist form found 3,516 flip-flops of the kept copies and 1,144
+flip-flops of ``chunk`` in the synthesized netlist. It built in 476 s at -O0
+and ran three simulations of about 290 s side by side, 773 s in all.
+
+.. list-table:: Netlist form
+   :header-rows: 1
+
+   * - Run
+     - Flips
+     - Result
+   * - faulted
+     - 240 of 3,516 copy flip-flops
+     - pass, 240 applied, outputs unchanged
+   * - datapath
+     - 6 of 1,144 flip-flops of ``chunk``
+     - pass, 6 applied, 5 without change, 1 spoiling one event
+
+``make campaign-ci`` passed on the final files in 350 s, with its own
+elaboration and a build of 231 s. Its ``protected`` run (540 flips),
+``datapath_0`` (6 flips, the first one ``chunk[1][6]`` bit 19), 36 strobe-tick
+flips and 24 crossing flips passed, and both planted faults and the four
+checks of the campaign itself were caught.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The timed flips run on the RTL only. The netlist form flips no sequencer
+  copy at a strobe tick and no crossing at a pulse.
+* Synthesis names the flattened ``chunk`` as one net of 1,536 bits, so a
+  netlist flip of it is listed by that net and not mapped back to its RTL
+  element.
+* The pulse-timed flips of ``reference_left_crossing`` and the timed flips of
+  the loaded flags at a side's reload are not run, because no event of the
+  campaign moves the reference lane or resets a side.
+* A dropped strobe of ``settled`` or a wrong loaded flag may change nothing
+  visible at the pins. All four status pins of ``crossings_datapath`` equal
+  the fault-free run, but the campaign reads ID only, so a frame mismatch
+  counted without reaching a pin is not seen.
+* The strobe-tick flips are 1,038 of the 2,028 bits that the rule would
+  allow. Each tree node gets 2 of its 8 event number bits.
+
 Limits
 ------
 

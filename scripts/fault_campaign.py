@@ -67,11 +67,14 @@ FRAME_NS = 500.0
 
 MODES = {
     # registers per copy round, table words, stub rounds, datapath flips per run and runs
-    # (every drawn flip when None), and a separate run for the top-level flops
+    # (every drawn flip when None), a separate run for the top-level flops, and the timed flips
+    # of each group (all when None, none when 0)
     "ci": dict(registers=100, tables=200, stub_rounds=1, datapath=6, datapath_runs=1,
-               top_level=False, scrub_check=False),
+               top_level=False, scrub_check=False,
+               timed=dict(strobe_ticks=36, crossings=24, crossings_datapath=0)),
     "full": dict(registers=None, tables=None, stub_rounds=8, datapath=None, datapath_runs=4,
-                 top_level=True, scrub_check=True),
+                 top_level=True, scrub_check=True,
+                 timed=dict(strobe_ticks=None, crossings=None, crossings_datapath=None)),
 }
 DATAPATH_SAMPLE = 520
 DATAPATH_UNIT_MINIMUM = 24
@@ -107,27 +110,76 @@ def unit_of(path):
     return "top"
 
 
-def unpacked_dimensions(memory, name):
+def declaration(memory, name):
+    """Source file text and the unpacked dimensions of an array, as written."""
     source = memory.get("attributes", {}).get("src", "")
     found = re.match(r"(.+):(\d+)\.", source)
     if not found or not (REPOSITORY / found.group(1)).exists():
-        return 0
-    line = (REPOSITORY / found.group(1)).read_text().splitlines()[int(found.group(2)) - 1]
+        return None, []
+    text = (REPOSITORY / found.group(1)).read_text()
+    line = text.splitlines()[int(found.group(2)) - 1]
     declared = re.search(rf"\b{re.escape(name.split('.')[-1])}\s*((\[[^\]]*\]\s*)+)", line)
-    return declared.group(1).count("[") if declared else 0
+    return text, re.findall(r"\[([^\]]*)\]", declared.group(1)) if declared else []
+
+
+def dimension_size(text, dimension):
+    """Size of one unpacked dimension ([N] or [A:B]), each bound a number or a localparam of the
+    same file. None for anything else."""
+    values = {name: int(value) for name, value in
+              re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", text)}
+
+    def value(expression):
+        expression = expression.strip()
+        return int(expression) if expression.isdigit() else values.get(expression)
+
+    if ":" in dimension:
+        high, low = (value(part) for part in dimension.split(":"))
+        return None if high is None or low is None else abs(high - low) + 1
+    return value(dimension)
+
+
+def clock_tracer(modules):
+    """Name of the top-level net that drives a clock bit of any instance."""
+    parent = {}
+    for name, module in modules.items():
+        for cell_name, cell in module["cells"].items():
+            if cell["type"] in modules:
+                parent[cell["type"]] = (name, cell_name)
+    cache = {}
+
+    def trace(module_name, bit):
+        key = (module_name, bit)
+        while module_name in parent:
+            ports = modules[module_name]["ports"]
+            port = next(((name, item["bits"].index(bit)) for name, item in ports.items()
+                         if bit in item["bits"]), None)
+            if port is None:
+                break
+            module_name, cell_name = parent[module_name]
+            bit = modules[module_name]["cells"][cell_name]["connections"][port[0]][port[1]]
+        if key not in cache:
+            names = sorted(name for name, net in modules[module_name]["netnames"].items()
+                           if bit in net["bits"] and not net.get("hide_name"))
+            path = instance_of(module_name)[1]
+            cache[key] = (f"{path}." if path and names else "") + (names[0] if names else "?")
+        return cache[key]
+
+    return trace
 
 
 def read_design(elaborated):
     """Flip-flop variables, tables and stub memories of the elaborated netlist."""
     with open(elaborated) as handle:
         modules = json.load(handle)["modules"]
+    clock_of = clock_tracer(modules)
 
-    registers, tables, stubs = [], [], []
-    unnamed = 0
+    registers, tables, stubs, temporaries = [], [], [], []
+    instances = {}
     for module_name, module in modules.items():
         base, path = instance_of(module_name)
         if not path and "top" not in module.get("attributes", {}):
             continue
+        instances[path] = base
         prefix = f"{path}." if path else ""
         letter = copy_letter(path)
         leaf = path.rsplit(".", 1)[-1]
@@ -137,11 +189,28 @@ def read_design(elaborated):
                 continue
             width = len(cell["connections"]["Q"])
             expression = cell_name[len("$driver$"):] if cell_name.startswith("$driver$") else ""
+            # A variable declared inside a process block is written before every read, but
+            # the front end still gives it a flip-flop, whose output nothing reads.
             if not expression or expression.startswith("$"):
-                unnamed += width
+                output = set(cell["connections"]["Q"])
+                readers = [name for name, other in module["cells"].items()
+                           for port, bits in other["connections"].items()
+                           if other.get("port_directions", {}).get(port) == "input"
+                           and output & set(bits)]
+                readers += [name for name, port in module["ports"].items()
+                            if output & set(port["bits"])]
+                if readers:
+                    fail(f"unnamed flip-flop {cell_name} in {path or 'the top level'} is read by "
+                         f"{readers[0]}, so it is state that the campaign cannot name")
+                temporaries.append(dict(path=prefix + expression.split(".")[-1], width=width,
+                                        unit=unit_of(path), base=base))
                 continue
+            clock = cell["connections"].get("CLK", [None])[0]
+            edge = cell["parameters"].get("CLK_POLARITY", "1")
             registers.append(dict(path=prefix + expression, width=width, copy=letter,
-                                  unit=unit_of(path)))
+                                  unit=unit_of(path), base=base,
+                                  clock=clock_of(module_name, clock) if clock is not None else None,
+                                  rising=int(edge, 2) == 1 if edge else True))
 
         for memory_name, memory in (module.get("memories") or {}).items():
             if memory.get("hide_name"):
@@ -158,15 +227,32 @@ def read_design(elaborated):
                                       partner=path.rsplit(".", 1)[0] + "." + partner if partner
                                       else None))
                 continue
-            # Arrays of flip-flops outside the RAM modules. An array with a second unpacked
-            # dimension has no vector element to force, so it is left out of the draw.
-            if unpacked_dimensions(memory, memory_name) != 1:
-                unnamed += memory["width"] * memory["size"]
-                continue
+
+            # Arrays of flip-flops outside the RAM modules. The front end folds the second
+            # unpacked dimension into the word, so its size is read from the declaration.
+            text, dimensions = declaration(memory, memory_name)
+            sizes = [dimension_size(text, item) for item in dimensions] if text else []
             start = memory.get("start_offset", 0)
-            for index in range(start, start + memory["size"]):
-                registers.append(dict(path=f"{prefix}{memory_name}[{index}]", width=memory["width"],
-                                      copy=letter, unit=unit_of(path)))
+            writers = [c for c in module["cells"].values() if c["type"] == "$memwr_v2"
+                       and c["parameters"]["MEMID"] == f"\\{memory_name}"]
+            clock = writers[0]["connections"]["CLK"][0] if writers else None
+            common = dict(copy=letter, unit=unit_of(path), base=base,
+                          clock=clock_of(module_name, clock) if clock is not None else None,
+                          rising=True)
+            if len(sizes) == 1:
+                for index in range(start, start + memory["size"]):
+                    registers.append(dict(common, path=f"{prefix}{memory_name}[{index}]",
+                                          width=memory["width"]))
+            elif (len(sizes) == 2 and sizes[1] and sizes[0] in (None, memory["size"])
+                  and start == 0 and memory["width"] % sizes[1] == 0):
+                sizes[0] = memory["size"]
+                for outer in range(sizes[0]):
+                    for inner in range(sizes[1]):
+                        registers.append(dict(common, path=f"{prefix}{memory_name}[{outer}][{inner}]",
+                                              width=memory["width"] // sizes[1], array=2))
+            else:
+                fail(f"array {prefix}{memory_name}: dimensions {dimensions} of its declaration do "
+                     f"not match {memory['size']} words of {memory['width']} bits")
 
     partner_widths = {}
     for module_name, module in modules.items():
@@ -185,31 +271,40 @@ def read_design(elaborated):
     registers.sort(key=lambda item: item["path"])
     tables.sort(key=lambda item: item["path"])
     stubs.sort(key=lambda item: item["path"])
-    return registers, tables, stubs, unnamed
+    return registers, tables, stubs, temporaries, instances
 
 
 def netlist_registers(netlist):
-    """Flip-flops of the kept copies in the synthesized netlist, by their netlist instance names."""
+    """Flip-flops of the synthesized netlist by their netlist instance names, with the copy that
+    holds them and the net that their output drives."""
     with open(netlist) as handle:
         modules = json.load(handle)["modules"]
     top = next(name for name, module in modules.items()
                if str(module.get("attributes", {}).get("top", "0")).strip("0"))
     found = []
+    nets = {}
 
     def escaped(name):
         return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
 
+    def net_of(module_name, bit):
+        if module_name not in nets:
+            nets[module_name] = defaultdict(list)
+            for name, net in modules[module_name]["netnames"].items():
+                if not net.get("hide_name"):
+                    for position, item in enumerate(net["bits"]):
+                        nets[module_name][item].append(f"{name}[{position + net.get('offset', 0)}]")
+        return sorted(nets[module_name][bit]) or ["?"]
+
     def walk(module_name, prefix, letter):
         for cell_name, cell in modules[module_name]["cells"].items():
-            if cell["type"] == "TRELLIS_FF" and letter:
-                bit = cell["connections"]["Q"][0]
-                names = sorted(f"{name}[{net['bits'].index(bit) + net.get('offset', 0)}]"
-                               for name, net in modules[module_name]["netnames"].items()
-                               if bit in net["bits"] and not net.get("hide_name"))
+            if cell["type"] == "TRELLIS_FF":
                 instance = prefix.replace("\\", "").replace(" ", "").lstrip(".")
+                names = [f"{instance}.{name}" if instance else name
+                         for name in net_of(module_name, cell["connections"]["Q"][0])]
                 found.append(dict(path=f"{prefix}.{escaped(cell_name)}.Q", width=1, copy=letter,
-                                  unit=unit_of(instance),
-                                  source=f"{instance}.{names[0] if names else '?'}"))
+                                  unit=unit_of(instance or names[0]), source=names[0],
+                                  names=names))
             elif cell["type"] in modules and "blackbox" not in modules[cell["type"]].get(
                     "attributes", {}):
                 walk(cell["type"], f"{prefix}.{escaped(cell_name)}",
@@ -222,7 +317,7 @@ def netlist_registers(netlist):
 
 
 # GENERATED TESTBENCH PART
-def write_targets(path, registers, tables, stubs, plants):
+def write_targets(path, registers, tables, stubs, plants, triggers=()):
     lines = ["// Generated by scripts/fault_campaign.py from the design netlist. Do not edit.", ""]
 
     # Every write into the image is a blocking write from a process woken only by its own
@@ -326,6 +421,38 @@ def write_targets(path, registers, tables, stubs, plants):
         lines += [f"    stub_words[{index}][page]++;", f"    stub_pending[{index}] = -1;", "  end",
                   ""]
 
+    # The same register in the next copy, for the double plant
+    paths = {item["path"]: number for number, item in enumerate(registers)}
+    lines += ["function automatic int partner(input int target);", "  case (target)"]
+    for number, item in enumerate(registers):
+        rotated = re.sub(r"\b(copy|trees|sync|relay)_([abc])\b",
+                         lambda m: f"{m.group(1)}_{'bca'['abc'.index(m.group(2))]}", item["path"],
+                         count=1)
+        if rotated != item["path"] and rotated in paths:
+            lines.append(f"    {number}: return {paths[rotated]};")
+    lines += ["    default: return -1;", "  endcase", "endfunction", ""]
+
+    # Triggers of the timed flips
+    clocks = sorted({trigger[0] for trigger in triggers})
+    lines += ["task automatic wait_clock(input int trigger);", "  case (trigger)"]
+    for clock in clocks:
+        numbers = [str(k) for k, trigger in enumerate(triggers) if trigger[0] == clock]
+        for first in range(0, len(numbers), 16):
+            lines.append(f"    {', '.join(numbers[first:first + 16])}: @(posedge {DUT}.{clock});")
+    lines += ["    default: #(1.0);", "  endcase", "endtask", ""]
+    # Each trigger reads its register directly. With a call of read_register in every branch
+    # the Verilator build of the full form grew past 28 GB of memory.
+    lines += ["function automatic bit trigger_level(input int trigger);", "  case (trigger)"]
+    for number, (_, watch, mask, value, _) in enumerate(triggers):
+        register = f"256'({{{DUT}.{registers[watch]['path']}}})"
+        lines.append(f"    {number}: return ({register} & 256'h{mask:x}) == 256'h{value:x};")
+    lines += ["    default: return 1'b0;", "  endcase", "endfunction", ""]
+    rising = [str(k) for k, trigger in enumerate(triggers) if trigger[2]]
+    lines += ["function automatic bit trigger_rising(input int trigger);", "  case (trigger)"]
+    for first in range(0, len(rising), 16):
+        lines.append(f"    {', '.join(rising[first:first + 16])}: return 1'b1;")
+    lines += ["    default: return 1'b0;", "  endcase", "endfunction", ""]
+
     lines.append("task automatic plant_fault(input string kind, output bit known);")
     lines.append("  known = 1'b0;")
     for kind, statement in plants.items():
@@ -353,7 +480,8 @@ def secded_data_positions(data_bits):
 
 
 def plant_statements(registers, tables):
-    """The two planted faults: one voter bypassed and one table decoder without correction."""
+    """The planted faults: one voter bypassed, one table decoder without correction, and timed
+    flips written into two copies at once."""
     voter = next((item for item in registers if item["copy"] == "a" and
                   item["path"].endswith("rinv_max_reg.value.copy_a.q")), None)
     decoder_table = next((index for index, item in enumerate(tables)
@@ -363,9 +491,12 @@ def plant_statements(registers, tables):
     cell = f"{DUT}.{voter['path'][:-2]}"
     decoder = f"{DUT}.core.seed[5].engine.invdr_decode"
     raw = ", ".join(f"{decoder}.code[{p}]" for p in reversed(secded_data_positions(12)))
+    # The double plant needs no force. The injector writes every timed flip into the next copy
+    # as well, in the same tick, which no vote can mask.
     plants = {
         "voter": f"force {cell}.voted = {cell}.q;",
         "secded": f"force {decoder}.data = {{{raw}}};",
+        "double": ";",
     }
     return plants, voter, decoder_table
 
@@ -448,7 +579,7 @@ def read_schedule(path):
     actions = {}
     for line in Path(path).read_text().splitlines():
         fields = line.split()
-        if fields and fields[0] in ("R", "T", "S"):
+        if fields and fields[0] in ("R", "W", "T", "S"):
             actions[int(fields[1])] = (fields[0], float(fields[2]), int(fields[3]), int(fields[4]),
                                        int(fields[5]))
     return actions
@@ -461,6 +592,152 @@ def list_problem(registers, tables, stubs):
         return (f"empty fault list: {protected} protected and {datapath} datapath variables, "
                 f"{len(tables)} tables, {len(stubs)} stub memories")
     return None
+
+
+# TIMED FLIPS
+# A timed flip waits for the first edge of its register's clock at which its trigger, a masked
+# value of one register, turns true (or for any edge when the mask is empty), and is written
+# 1 ns after that edge.
+STAGE_STARTS = [("router", "ROUTER_START"), ("match", "MATCH_START"), ("rank", "RANK_START"),
+                ("frame", "FRAME_READY"), ("seed", "SEED_START"), ("projection", "PROJ_START")]
+SEQUENCER_COPY = re.compile(r"^control\.sequencer\.copy_([abc])\.q$")
+SEQUENCER_FIELDS = ("phase", "event_number", "valid_history")
+TREE_NODE = re.compile(r"^control\.sequencer\.trees_([abc])\.(\w+)_tree\..+\.q\.(start|valid|event_number)$")
+LOADED_FLAG = re.compile(r"^(tx_loaded_\w+|loaded_\w+_crossing\.stage\[\d+\])$")
+# The campaign's events keep the reference lane on lane 0, so the right side's reference strobe
+# never pulses, and its crossing is flipped after a clock edge, idle.
+IDLE_CROSSINGS = {"reference_left_crossing"}
+TREE_EVENT_BITS = 2                    # event number bits flipped in each tree node
+TIMED_SPACING_NS = 50.0
+CROSSING_WAIT_NS = 2000.0              # mean wait for a pulse, the lane timer mark every 8.5 us
+
+
+def package_constants(path):
+    text = (REPOSITORY / path).read_text()
+    return {name: int(value) for name, value in
+            re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", text)}
+
+
+def struct_fields(path, name):
+    """Bit ranges of the fields of a packed struct, the first field at the top."""
+    text = (REPOSITORY / path).read_text()
+    body = re.search(r"typedef\s+struct\s+packed\s*\{(.*?)\}\s*" + name + r"\s*;", text, re.S)
+    if not body:
+        fail(f"no packed struct {name} in {path}")
+    fields = []
+    for declared in re.finditer(r"logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;", body.group(1)):
+        high, low, field = declared.groups()
+        fields.append((field, int(high) - int(low) + 1 if high else 1))
+    ranges, low = {}, 0
+    for field, width in reversed(fields):
+        ranges[field] = (low, width)
+        low += width
+    return ranges, low
+
+
+def timed_flips(registers, instances):
+    """Strobe-tick flips of the sequencer copies and their trees, and pulse-timed flips of the
+    crossings. Each flip is (register index, bit, trigger), a trigger being (clock, watched
+    register index, mask, value, label)."""
+    index = {item["path"]: number for number, item in enumerate(registers)}
+    constants = package_constants("rtl/common/extender_pkg.sv")
+    ticks = constants["EVENT_TICKS"]
+    issue = {stage: constants[name] % ticks for stage, name in STAGE_STARTS}
+    fields, state_width = struct_fields("rtl/control/control_pkg.sv", "sequencer_state_t")
+    phase_low, phase_width = fields["phase"]
+    phase_mask = ((1 << phase_width) - 1) << phase_low
+
+    def edge(number):
+        item = registers[number]
+        if not item["clock"] or not item["rising"]:
+            fail(f"timed flip of {item['path']}: no rising clock edge ({item['clock']})")
+        return item["clock"]
+
+    strobe, crossing, crossing_datapath = [], [], []
+    for number, item in enumerate(registers):
+        path = item["path"]
+        found = SEQUENCER_COPY.match(path)
+        if found:
+            if item["width"] != state_width:
+                fail(f"{path} has {item['width']} bits, sequencer_state_t {state_width}")
+            bits = [low + bit for field in SEQUENCER_FIELDS
+                    for low, width in [fields[field]] for bit in range(width)]
+            for stage, _ in STAGE_STARTS:
+                trigger = (edge(number), number, phase_mask, issue[stage] << phase_low,
+                           f"{stage} strobe tick of copy {found.group(1)}")
+                strobe += [(number, bit, trigger) for bit in bits]
+            continue
+        found = TREE_NODE.match(path)
+        if found:
+            watch = index.get(path.rsplit(".", 1)[0] + ".start")
+            if watch is None:
+                fail(f"{path}: no start bit beside it")
+            trigger = (edge(number), watch, 1, 1, f"{found.group(2)} strobe in this node")
+            bits = range(item["width"])
+            if found.group(3) == "event_number":
+                bits = sorted(random.Random(path).sample(bits, TREE_EVENT_BITS))
+            strobe += [(number, bit, trigger) for bit in bits]
+            continue
+
+        owner = next((name for name in instances if path.startswith(name + ".")
+                      and instances[name] in ("reset_sync", "strobe_sync")), None)
+        if owner and instances[owner] == "reset_sync":
+            trigger = (edge(number), number, 0, 0, "after a clock edge")
+            crossing += [(number, bit, trigger) for bit in range(item["width"])]
+        elif owner in IDLE_CROSSINGS:
+            trigger = (edge(number), number, 0, 0, "after a clock edge, idle")
+            group = crossing_datapath if path == f"{owner}.settled" else crossing
+            group += [(number, bit, trigger) for bit in range(item["width"])]
+        elif owner and path == f"{owner}.settled":
+            last = max((name for name in index if name.startswith(f"{owner}.crossing.sync_a.stage[")),
+                       key=lambda name: int(re.search(r"\[(\d+)\]$", name).group(1)), default=None)
+            if last is None:
+                fail(f"{owner}: no synchronizer chain to time its settled flags by")
+            trigger = (edge(number), index[last], 1, 1, "in the tick of the output pulse")
+            crossing_datapath += [(number, bit, trigger) for bit in range(item["width"])]
+        elif owner:
+            for bit in range(item["width"]):
+                trigger = (edge(number), number, 1 << bit, 1 << bit, "while it holds the pulse")
+                crossing.append((number, bit, trigger))
+        elif LOADED_FLAG.match(path):
+            trigger = (edge(number), number, 0, 0, "after a clock edge")
+            crossing_datapath += [(number, bit, trigger) for bit in range(item["width"])]
+
+    missing = IDLE_CROSSINGS - set(instances)
+    if missing:
+        fail(f"idle crossings {sorted(missing)} not in the design")
+    groups = dict(strobe_ticks=strobe, crossings=crossing, crossings_datapath=crossing_datapath)
+    for name, flips in groups.items():
+        if not flips:
+            fail(f"no timed flips of the group {name} in the design")
+    return groups
+
+
+def interleave_stages(flips, rng):
+    """Orders strobe-tick flips so that the next one waits for the next stage of the event."""
+    queues = defaultdict(list)
+    for flip in flips:
+        queues[flip[2][4].split(" strobe")[0]].append(flip)
+    for queue in queues.values():
+        rng.shuffle(queue)
+    order = [stage for stage, _ in STAGE_STARTS if stage in queues]
+    ordered = []
+    while any(queues.values()):
+        for stage in order:
+            if queues[stage]:
+                ordered.append(queues[stage].pop())
+    return ordered
+
+
+def timed_schedule(flips, triggers, spacing, duration):
+    """Timed flips in order, each scheduled no earlier than the spacing after the one before.
+    The run takes about the given duration, because each flip waits for its trigger."""
+    actions = []
+    now = 1000.0
+    for number, bit, trigger in flips:
+        actions.append(("W", now, number, triggers.index(trigger), bit))
+        now += spacing
+    return actions, max(now, 1000.0 + duration) + DATAPATH_SPACING_NS
 
 
 # CASE, BUILD AND RUN
@@ -518,7 +795,7 @@ TESTBENCH = ["tb/top/tb_codec_pkg.sv", "tb/top/tb_report_pkg.sv", "tb/top/tb_cas
              "tb/top/tb_clock_source.sv", "tb/top/tb_stub_source.sv", "tb/top/tb_lane_receiver.sv",
              "tb/top/tb_latency_monitor.sv", "tb/top/tb_spi_master.sv",
              "tb/top/tb_fault_injector.sv", "tb/top/tb_page_checker.sv", "tb/top/tb_extender.sv"]
-VERILATE = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+VERILATE = ["verilator", "--binary", "--timing", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
             "-Wno-ENUMVALUE", "--timescale", "1ns/1ps", "-Itb/top", "+define+TB_FAULT_CAMPAIGN",
             "--top-module", "tb_extender"]
 
@@ -653,7 +930,36 @@ def frame_differences(golden, faulted):
     return differences
 
 
-def compare_protected(golden, faulted, actions, verdict, golden_verdict):
+def describer(targets, triggers=()):
+    """Names a flip of a schedule by its register, bit and trigger."""
+    def describe(action):
+        kind, _, target, address, position = action
+        if kind in ("R", "W"):
+            text = f"{targets[target]['path']} bit {position}"
+            return text + (f", {triggers[address][4]}" if kind == "W" else "")
+        if kind == "T":
+            return f"table {target} word {address} bit {position}"
+        return f"stub memory {target} page {address}"
+    return describe
+
+
+def flip_times(trace, actions):
+    """Time of every flip, as applied when the trace reports it and as scheduled otherwise."""
+    origin = trace["origin"] or 0.0
+    return sorted((trace["applied"].get(number, (origin + action[1],))[0], number)
+                  for number, action in actions.items())
+
+
+def suspects(trace, actions, describe, moment):
+    """The flips that can have caused a difference at a moment: those applied up to the latency
+    and one frame before it."""
+    near = [number for flip_time, number in flip_times(trace, actions)
+            if moment - IN_FLIGHT_AFTER_NS <= flip_time <= moment]
+    return "; ".join(f"flip {number} ({describe(actions[number])}, at "
+                     f"{trace['applied'].get(number, (0.0,))[0]:.1f} ns)" for number in near[-3:])
+
+
+def compare_protected(golden, faulted, actions, verdict, golden_verdict, describe=None):
     problems = []
     check_applied(faulted, actions, problems)
     differences = frame_differences(golden, faulted)
@@ -663,8 +969,15 @@ def compare_protected(golden, faulted, actions, verdict, golden_verdict):
         problems.append(f"{len(differences)} output frames differ "
                         f"({', '.join(f'{n} {k}' for k, n in sorted(kinds.items()))}), "
                         f"the first on lane {lane} at {start:.1f} ns (BX {bx})")
+        if describe:
+            problems[-1] += f" after {suspects(faulted, actions, describe, start) or 'no flip'}"
     if golden["status"] != faulted["status"]:
+        changed = next((a[0] for a, b in zip(golden["status"], faulted["status"]) if a != b),
+                       min(len(golden["status"]), len(faulted["status"])))
         problems.append("status pins differ")
+        if describe and isinstance(changed, float):
+            problems[-1] += (f" at {changed:.1f} ns, after "
+                             f"{suspects(faulted, actions, describe, changed) or 'no flip'}")
     if golden["miso"] != faulted["miso"]:
         changed = sum(1 for a, b in zip(golden["miso"], faulted["miso"]) if a != b)
         problems.append(f"MISO differs ({changed} samples, {len(golden['miso'])} against "
@@ -677,21 +990,19 @@ def compare_protected(golden, faulted, actions, verdict, golden_verdict):
     return problems, differences
 
 
-def compare_datapath(golden, faulted, actions, registers):
+def compare_datapath(golden, faulted, actions, describe):
     """Every flip may spoil the frames of one event in flight. A flip is judged on the frames
     from its own window up to the next flip's. A flip whose differences reach the last event
     before the next flip may have changed the output for good, so the flips after it are counted
     as not judged."""
     problems = []
     check_applied(faulted, actions, problems)
-    origin = faulted["origin"] or 0.0
-    flips = sorted((origin + action[1], number) for number, action in actions.items())
+    flips = flip_times(faulted, actions)
     differences = frame_differences(golden, faulted)
     counts = Counter()
 
     def name(number):
-        action = actions[number]
-        return f"flip {number} ({registers[action[2]]['path']} bit {action[4]})"
+        return f"flip {number} ({describe(actions[number])})"
 
     for position, (flip_time, number) in enumerate(flips):
         following = flips[position + 1][0] if position + 1 < len(flips) else float("inf")
@@ -760,7 +1071,7 @@ def campaign(args):
     started = time.time()
 
     elaborated = Path(args.elaborated) if args.elaborated else elaborate(folder)
-    registers, tables, stubs, unnamed = read_design(elaborated)
+    registers, tables, stubs, temporaries, instances = read_design(elaborated)
     problem = list_problem(registers, tables, stubs)
     if problem:
         fail(problem)
@@ -769,21 +1080,39 @@ def campaign(args):
 
     # The datapath sample is drawn once, so that the short form is a subset of the full one.
     sample, unit_bits = draw_datapath(registers, random.Random(args.seed + 1), DATAPATH_SAMPLE)
+    timed_rng = random.Random(args.seed + 3)
+    timed = {}
+    for name, flips in timed_flips(registers, instances).items():
+        count = settings["timed"][name]
+        if count != 0:
+            timed[name] = timed_rng.sample(flips, count) if count else flips
     used = {index for index, item in enumerate(registers) if item["copy"]}
     used |= {index for index, _ in sample}
+    used |= {number for flips in timed.values() for flip in flips for number in (flip[0], flip[2][1])}
     index_map = {old: new for new, old in enumerate(sorted(used))}
     targets = [registers[old] for old in sorted(used)]
     sample = [(index_map[index], bit) for index, bit in sample]
+    timed = {name: [(index_map[number], bit, (trigger[0], index_map[trigger[1]]) + trigger[2:])
+                    for number, bit, trigger in flips] for name, flips in timed.items()}
+    triggers = sorted({flip[2] for flips in timed.values() for flip in flips},
+                      key=lambda trigger: (trigger[1], trigger[2], trigger[3], trigger[4]))
     plants, voter, decoder_table = plant_statements(targets, tables)
-    write_targets(folder / "campaign_targets.svh", targets, tables, stubs, plants)
+    write_targets(folder / "campaign_targets.svh", targets, tables, stubs, plants, triggers)
 
     counts = Counter(item["copy"] for item in protected for _ in range(item["width"]))
+    arrays = [item for item in registers if item.get("array") == 2]
+    drawn_arrays = sum(1 for index, _ in sample if targets[index].get("array") == 2)
     print(f"fault list: {sum(counts.values())} protected flip-flops ({len(protected)} variables), "
           f"{sum(t['words'] for t in tables)} table words in {len(tables)} tables, "
           f"{len(stubs)} stub memories, {datapath_bits} datapath flip-flops in {len(unit_bits)} "
-          f"units "
-          f"({unnamed} bits without a forceable name left out), datapath sample {len(sample)}")
-    write_fault_list(folder / "faults.tsv", targets, tables, stubs, sample)
+          f"units, of them {sum(item['width'] for item in arrays)} in {len(arrays)} elements of "
+          f"arrays with two unpacked dimensions; datapath sample {len(sample)} "
+          f"({drawn_arrays} in those arrays); "
+          f"{sum(item['width'] for item in temporaries)} bits of {len(temporaries)} unread "
+          f"block variables left out")
+    print("timed flips: " + ", ".join(f"{name} {len(flips)}" for name, flips in timed.items())
+          + f", {len(triggers)} triggers")
+    write_fault_list(folder / "faults.tsv", targets, tables, stubs, sample, timed, temporaries)
 
     # Schedules
     schedules = {}
@@ -794,6 +1123,11 @@ def campaign(args):
     # the later flips of a shared run unjudged.
     top_level = [flip for flip in sample if targets[flip[0]]["unit"] == "top"]
     units = [flip for flip in sample if targets[flip[0]]["unit"] != "top"]
+    # One flip of an array with two unpacked dimensions leads, so that the short form has one.
+    first_array = next((flip for flip in units if targets[flip[0]].get("array") == 2), None)
+    if first_array:
+        units.remove(first_array)
+        units.insert(0, first_array)
     per_run = settings["datapath"] or math.ceil(len(units) / settings["datapath_runs"])
     parts = {f"datapath_{k}": units[k * per_run:(k + 1) * per_run]
              for k in range(settings["datapath_runs"])}
@@ -809,19 +1143,39 @@ def campaign(args):
     schedules["plant_secded"] = [("T", 1000.0 + TABLE_SPACING_NS * address, decoder_table, address,
                                   rng.randrange(18))
                                  for address in range(tables[decoder_table]["words"])]
+    # A strobe-tick flip waits for the next tick of its stage, and the stage with the most flips
+    # sets the length, at about one flip of it per event and a half. A crossing flip waits for
+    # the next pulse. Crossing flips under the datapath rule are 10 us apart, so that a wait for
+    # the lane timer mark never brings two of them within one latency of each other.
+    for name, flips in timed.items():
+        spacing = TIMED_SPACING_NS
+        if name == "strobe_ticks":
+            flips = interleave_stages(flips, timed_rng)
+            busiest = max(Counter(flip[2][4].split(" strobe")[0] for flip in flips).values())
+            duration = 1.5 * busiest * EVENT_NS
+        else:
+            timed_rng.shuffle(flips)
+            duration = len(flips) * CROSSING_WAIT_NS
+            if "datapath" in name:
+                spacing = 2 * DATAPATH_SPACING_NS
+        actions, length = timed_schedule(flips, triggers, spacing, duration)
+        schedules[name] = actions
+        window = max(window, length)
+    if settings["timed"]["strobe_ticks"] is None:
+        schedules["plant_double"] = schedules["strobe_ticks"]
     for name, actions in schedules.items():
         write_schedule(folder / f"{name}.schedule", actions, window)
     write_schedule(folder / "golden.schedule", [], window)
 
     case = folder / "case"
     binary = folder / "obj" / "Vtb_extender"
-    lint = unresolved_name_lint(folder, targets, tables, stubs, plants)
     jobs = [("golden", folder / "golden.schedule", ["+campaign_dry"])]
     jobs += [(name, folder / f"{name}.schedule", []) for name in schedules
              if not name.startswith("plant")]
-    jobs += [("plant_voter", folder / "plant_voter.schedule", ["+campaign_plant=voter"]),
-             ("plant_secded", folder / "plant_secded.schedule", ["+campaign_plant=secded"])]
+    jobs += [(name, folder / f"{name}.schedule", [f"+campaign_plant={name[len('plant_'):]}"])
+             for name in schedules if name.startswith("plant")]
     if args.compare_only:
+        lint = unresolved_name_lint(folder, targets, tables, stubs, plants)
         results = {name: dict(name=name, status=0, trace=folder / f"{name}.trace",
                               log=folder / f"{name}.log", seconds=0.0) for name, _, _ in jobs}
     else:
@@ -830,6 +1184,9 @@ def campaign(args):
               f"{ORIGIN_POSITION}")
         build_seconds = build(folder, rtl_files())
         print(f"build: {build_seconds:.0f} s")
+        # The lint runs alone, so that it never adds a fourth core to the simulations.
+        lint = unresolved_name_lint(folder, targets, tables, stubs, plants)
+        lint[0].wait()
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             results = list(pool.map(lambda job: simulate(binary, folder, job[0], case, job[1],
                                                          job[2]), jobs))
@@ -837,6 +1194,7 @@ def campaign(args):
 
     golden = read_trace(results["golden"]["trace"])
     verdict = testbench_verdict(results["golden"]["log"])
+    describe = describer(targets, triggers)
     failures = []
     rows = []
     # A fault-free run that disagrees with the model is a finding of its own. The flipped runs
@@ -860,13 +1218,15 @@ def campaign(args):
             else:
                 unparsed = f"no trace, run status {item['status']}"
             actions = read_schedule(folder / f"{name}.schedule")
+            differences = []
             if faulted is None:
                 problems, extra = [unparsed], {}
-            elif name.startswith("datapath"):
-                problems, extra = compare_datapath(golden, faulted, actions, targets)
+            elif "datapath" in name:
+                problems, extra = compare_datapath(golden, faulted, actions, describe)
             else:
-                problems, _ = compare_protected(golden, faulted, actions,
-                                                testbench_verdict(item["log"]), verdict)
+                problems, differences = compare_protected(golden, faulted, actions,
+                                                          testbench_verdict(item["log"]), verdict,
+                                                          describe)
                 extra = {}
                 if faulted is not None and name == "protected":
                     extra = dict(corrected=faulted["corrected"],
@@ -877,7 +1237,15 @@ def campaign(args):
                         problems.append(f"{left} flipped table words not restored by the scrubber")
             expect_fail = name.startswith("plant")
             if expect_fail:
+                # A plant counts only when its run differs after its first flip, not before.
                 caught = any("differ" in p for p in problems)
+                first_flip = min((value[0] for value in faulted["applied"].values()),
+                                 default=None) if faulted else None
+                if caught and differences and first_flip is not None \
+                        and differences[0][2] < first_flip - IN_FLIGHT_BEFORE_NS:
+                    caught = False
+                    problems.insert(0, f"frames differ from {differences[0][2]:.1f} ns, before "
+                                       f"the first flip at {first_flip:.1f} ns")
                 verdict_text = "caught" if caught else "NOT CAUGHT"
                 if not caught:
                     failures.append(f"{name}: planted fault not caught")
@@ -916,7 +1284,7 @@ def unresolved_name_lint(folder, targets, tables, stubs, plants):
     renamed = [dict(item) for item in targets[:1]]
     renamed[0]["path"] += "_renamed"
     write_targets(bad / "campaign_targets.svh", renamed, tables[:1], [], plants)
-    command = [item for item in VERILATE if item not in ("--binary", "-j", "4")]
+    command = [item for item in VERILATE if item not in ("--binary", "-j", "3")]
     command = ["verilator", "--lint-only"] + command[1:] + [f"-I{bad}", *rtl_files(), *TESTBENCH]
     log = open(bad / "lint.log", "w")
     return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=REPOSITORY), bad
@@ -965,7 +1333,7 @@ def self_checks(folder, results, lint):
     return rows
 
 
-def write_fault_list(path, targets, tables, stubs, sample):
+def write_fault_list(path, targets, tables, stubs, sample, timed, temporaries):
     drawn = Counter(index for index, _ in sample)
     with open(path, "w") as handle:
         handle.write("# generated by scripts/fault_campaign.py\n# class\tunit\ttarget\twidth\n")
@@ -976,6 +1344,13 @@ def write_fault_list(path, targets, tables, stubs, sample):
             handle.write(f"table\t-\t{item['path']}\t{item['words']} words\n")
         for item in stubs:
             handle.write(f"stub memory\t-\t{item['path']}\t8 pages\n")
+        for name, flips in timed.items():
+            for number, bit, trigger in flips:
+                handle.write(f"timed ({name})\t{targets[number]['unit']}\t"
+                             f"{targets[number]['path']} bit {bit}\t{trigger[4]}\n")
+        for item in temporaries:
+            handle.write(f"left out (unread block variable)\t{item['unit']}\t{item['path']}\t"
+                         f"{item['width']}\n")
 
 
 def netlist(args):
@@ -984,13 +1359,32 @@ def netlist(args):
     rng = random.Random(args.seed + 2)
     started = time.time()
 
-    found = netlist_registers(args.netlist)
+    everything = netlist_registers(args.netlist)
+    found = [item for item in everything if item["copy"]]
     if not found:
         fail("no flip-flops of kept copies in the netlist")
     sample = rng.sample(found, min(args.netlist_flips, len(found)))
     sample.sort(key=lambda item: "abc".index(item["copy"]))
-    write_targets(folder / "campaign_targets.svh", sample, [], [], {})
-    print(f"netlist: {len(found)} flip-flops in kept copies, {len(sample)} drawn")
+
+    # Arrays with two unpacked dimensions are flattened into single flip-flops by synthesis, and
+    # their names come from the elaborated netlist beside the synthesized one.
+    elaborated = Path(args.elaborated or str(args.netlist).replace(".json", "_elaborated.json"))
+    if not elaborated.exists():
+        fail(f"missing elaborated netlist {elaborated}")
+    arrays = sorted({item["path"].rsplit("[", 2)[0] for item in read_design(elaborated)[0]
+                     if item.get("array") == 2 and not item["copy"]})
+    flattened = []
+    for item in everything:
+        named = [name for name in item["names"] for array in arrays if name.startswith(array + "[")]
+        if named and not item["copy"]:
+            flattened.append(dict(item, source=named[0], unit=unit_of(named[0])))
+    if not arrays or not flattened:
+        fail(f"no flip-flops of the arrays {arrays} in the netlist")
+    array_sample = rng.sample(flattened, min(args.netlist_array_flips, len(flattened)))
+    write_targets(folder / "campaign_targets.svh", sample + array_sample, [], [], {})
+    print(f"netlist: {len(found)} flip-flops in kept copies, {len(sample)} drawn; "
+          f"{len(flattened)} flip-flops of {len(arrays)} arrays with two unpacked dimensions, "
+          f"{len(array_sample)} drawn")
 
     actions = []
     now = 1000.0
@@ -1001,12 +1395,18 @@ def netlist(args):
                 now += REGISTER_SPACING_NS
         now += ROUND_GAP_NS
     window = now + 6000.0
+    array_actions, length = datapath_schedule([(len(sample) + k, 0)
+                                               for k in range(len(array_sample))], rng)
+    window = max(window, length)
     write_schedule(folder / "faulted.schedule", actions, window)
+    write_schedule(folder / "datapath.schedule", array_actions, window)
     write_schedule(folder / "golden.schedule", [], window)
     with open(folder / "faults.tsv", "w") as handle:
-        handle.write("# generated by scripts/fault_campaign.py\n# copy\tnetlist flip-flop\tnet\n")
+        handle.write("# generated by scripts/fault_campaign.py\n# class\tnetlist flip-flop\tnet\n")
         for item in sample:
             handle.write(f"copy_{item['copy']}\t{item['path']}\t{item['source']}\n")
+        for item in array_sample:
+            handle.write(f"datapath\t{item['path']}\t{item['source']}\n")
 
     case = folder / "case"
     events = write_case(case, window)
@@ -1030,27 +1430,35 @@ def netlist(args):
 
     binary = folder / "obj" / "Vtb_extender"
     jobs = [("golden", folder / "golden.schedule", ["+campaign_dry"]),
-            ("faulted", folder / "faulted.schedule", [])]
-    with ThreadPoolExecutor(max_workers=2) as pool:
+            ("faulted", folder / "faulted.schedule", []),
+            ("datapath", folder / "datapath.schedule", [])]
+    with ThreadPoolExecutor(max_workers=3) as pool:
         results = list(pool.map(lambda job: simulate(binary, folder, job[0], case, job[1], job[2],
                                                      timeout=14400), jobs))
-    golden, faulted = (read_trace(item["trace"]) for item in results)
+    golden, faulted, datapath = (read_trace(item["trace"]) for item in results)
     verdict = testbench_verdict(results[0]["log"])
     if golden is None or verdict is None:
         fail(f"golden netlist run failed: {verdict}, see {results[0]['log']}")
     if verdict[1] != 0:
         print(f"fault_campaign: FAIL golden netlist run fails {verdict[1]} testbench checks")
-    if faulted is None:
-        fail(f"faulted netlist run left no trace, see {results[1]['log']}")
+    if faulted is None or datapath is None:
+        fail(f"a flipped netlist run left no trace, see {results[1]['log']} and {results[2]['log']}")
+    describe = describer(sample + array_sample)
     problems, _ = compare_protected(golden, faulted, read_schedule(folder / "faulted.schedule"),
-                                    testbench_verdict(results[1]["log"]), verdict)
+                                    testbench_verdict(results[1]["log"]), verdict, describe)
+    array_problems, counts = compare_datapath(golden, datapath,
+                                              read_schedule(folder / "datapath.schedule"), describe)
     print(f"netlist runs: golden {results[0]['seconds']:.0f} s, faulted "
           f"{results[1]['seconds']:.0f} s, {len(faulted['applied'])} of {len(actions)} "
-          f"flips applied")
+          f"flips applied; datapath {results[2]['seconds']:.0f} s, "
+          f"{len(datapath['applied'])} of {len(array_actions)} applied, "
+          + ", ".join(f"{key} {value}" for key, value in sorted(counts.items())))
     for problem in problems[:20]:
         print(f"fault_campaign: FAIL netlist {problem}")
+    for problem in array_problems[:20]:
+        print(f"fault_campaign: FAIL netlist datapath {problem}")
     print(f"campaign netlist: {time.time() - started:.0f} s in all")
-    if problems or verdict[1] != 0:
+    if problems or array_problems or verdict[1] != 0:
         return 1
     print("fault_campaign: PASS netlist")
     return 0
@@ -1060,12 +1468,14 @@ def main():
     parser = argparse.ArgumentParser(description="Fault campaign of the whole image.")
     parser.add_argument("mode", choices=["ci", "full", "netlist"])
     parser.add_argument("--elaborated",
-                        help="elaborated netlist, written by the script when not given")
+                        help="elaborated netlist, written by the script when not given, and "
+                             "beside the synthesized one in the netlist form")
     parser.add_argument("--netlist", default=str(REPOSITORY / "build/synth/extender_top.json"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=3,
-                        help="simulations side by side, besides one lint")
+                        help="simulations side by side")
     parser.add_argument("--netlist-flips", type=int, default=240)
+    parser.add_argument("--netlist-array-flips", type=int, default=6)
     parser.add_argument("--compare-only", action="store_true",
                         help="compare the traces of the last runs again without running")
     args = parser.parse_args()

@@ -14,11 +14,11 @@ module tb_fault_injector;
 
   // SCHEDULE
   typedef struct {
-    string kind;                                   // R register, T table word, S stub page
+    string kind;                                   // R register, W timed register, T table word, S stub page
     int    id;
     real   offset_ns;                              // after the origin
     int    target;
-    int    address;                                // table address or stub page
+    int    address;                                // table address, stub page or trigger
     int    position;                               // bit, or the first bit of a stub page
   } action_t;
 
@@ -29,8 +29,9 @@ module tb_fault_injector;
   real     origin = -1.0;
   bit      spi_running = 1'b0;
 
-  int applied = 0;
-  int missed = 0;
+  int  applied = 0;
+  int  missed = 0;
+  real last_flip = -1.0e9;
 
   typedef struct {
     int          id;
@@ -95,22 +96,53 @@ module tb_fault_injector;
     return 0;
   endfunction
 
+  // TRIGGERS
+  // A timed flip is written 1 ns after the first edge at which its trigger turns true, and at
+  // least 40 ns after the flip before it, so that one copy is wrong at a time. It is reported
+  // as not applied when no such edge comes within 10 us, longer than the lane timer's 1,024
+  // ticks between marks.
+  task automatic wait_trigger(int trigger, output bit found);
+    bit  previous = 1'b1;
+    bit  level;
+    real limit = $realtime + 10000.0;
+    found = 1'b0;
+    while (!found && $realtime < limit) begin
+      wait_clock(trigger);
+      #(1.0);
+      level = trigger_level(trigger);
+      found = level && (!trigger_rising(trigger) || !previous) && $realtime - last_flip >= 40.0;
+      previous = level;
+    end
+  endtask
+
   // FLIPS
+  // A flip written in the time step of its register's clock edge is overwritten by the edge's
+  // update. Such a flip is written again 1 ps later, after the first one has been overwritten,
+  // so one bit is wrong at a time.
+  task automatic flip_register(int target, int position, output bit done);
+    done = 1'b0;
+    for (int attempt = 0; attempt < 3 && !done; attempt++) begin
+      logic [255:0] flipped = read_register(target) ^ (256'd1 << position);
+      register_target = target;
+      register_position = position;
+      register_strobe = !register_strobe;
+      #(0.001);
+      done = (read_register(target) === flipped);
+    end
+  endtask
+
   task automatic apply(action_t item);
     bit done = 1'b0;
+    bit found = 1'b1;
+    bit second;
     case (item.kind)
-      // A flip written in the time step of its register's clock edge is overwritten by the
-      // edge's update. Such a flip is written again 1 ps later, after the first one has been
-      // overwritten, so one bit is wrong at a time.
-      "R": begin
-        for (int attempt = 0; attempt < 3 && !done; attempt++) begin
-          logic [255:0] flipped = read_register(item.target) ^ (256'd1 << item.position);
-          register_target = item.target;
-          register_position = item.position;
-          register_strobe = !register_strobe;
-          #(0.001);
-          done = (read_register(item.target) === flipped);
-        end
+      "R", "W": begin
+        if (item.kind == "W") wait_trigger(item.address, found);
+        if (found) flip_register(item.target, item.position, done);
+
+        // Planted double upset: the same bit of the next copy in the same tick
+        if (done && item.kind == "W" && plant == "double" && partner(item.target) >= 0)
+          flip_register(partner(item.target), item.position, second);
       end
       "T": begin
         logic [17:0] original;
@@ -131,8 +163,10 @@ module tb_fault_injector;
       end
       default: ;
     endcase
-    if (done) applied++;
-    else missed++;
+    if (done) begin
+      applied++;
+      last_flip = $realtime;
+    end else missed++;
     record($sformatf("%s %0d %.3f", done ? "X" : "U", item.id, $realtime));
   endtask
 

@@ -96,7 +96,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane, tables loaded over SPI, PHASE_OFFSET 4 and 7 and input lanes up to 22 ns late, and on the unit benches | ci runs of `make test`: nominal 475 passed, resets 8,871, lane loss 2,279 and 7,956, tables 6,189, spy 10,402, each with 0 failed | f2bbfff |
 | Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,553.06 to 3,553.31 ns on every event of the nominal case, 3,553.03 to 3,553.31 ns over two whole orbits | f2bbfff |
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | f2bbfff |
-| Every single upset in protected state masked | met in simulation: whole-image campaign, netlist sample and netlist check, and the datapath rule on every judged flip | `make campaign`: 7,935 protected flips (3,519 flip-flops of every copy and synchronizer chain, 4,096 table words, every stub word of 320 pages) with unchanged outputs and every table word repaired; 589 datapath flips all judged, 564 without change, 25 spoiling one event, none more; 240 of 240 flips in the synthesized netlist unchanged; planted voter bypass and SECDED-off caught (`runs/campaign/record.md`). The release run's campaign failed on one flip per form before the injector fix (known issue 6) | 22aba42 (RTL of f2bbfff) |
+| Every single upset in protected state masked | met in simulation for protected state: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample; the datapath rule not met on one flip (known issue 6) | `make campaign` (`doc/verification.rst`, fault campaign): 7,935 protected flips (3,519 flip-flops of every copy and synchronizer chain, 4,096 table words, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,038 sequencer copy and tree flips at their strobe ticks and 135 reset synchronizer and strobe crossing flips unchanged; 21 settled and loaded flag flips without change; 548 unit datapath flips, 533 without change, 15 spoiling one event; `datapath_top` fails on `clocks.bridge_sel`; 240 of 240 flips of the kept copies and 6 of 6 flips of the flattened `chunk` array in the synthesized netlist within their rules; planted voter bypass, SECDED-off and double flips caught | 26092d9 (RTL and netlist), campaign files of the commit that carries this row |
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | f2bbfff |
 | Triplication survives synthesis | met | `check_tmr: PASS 119 triplicated groups, 3315 flip-flops in copies, 17 synchronizer groups` | f2bbfff |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
@@ -190,16 +190,18 @@ found by a check or by reasoning, with its reason.
 5. **Latency three ticks above the design budget.** The testbench measures
    3.553 us against the budget of 3.51 us; the limit of 3.6 us is met with 47 ns
    to spare.
-6. **Fault campaign: release run before the injector fix, and bits not
-   drawn.** In the release run of f2bbfff both forms of `make campaign`
-   failed on one flip each (flip 2277 of the protected run, flip 12 of the
-   netlist form), which the injector wrote in the time step of its register's
-   clock edge, so the edge's update overwrote it. The injector writes such a
-   flip again 1 ps later since 22aba42, and both forms then passed on the same
-   RTL and netlist, run by hand and not by `make release`. 1,258 datapath bits
-   in arrays with two unpacked dimensions are never drawn, and no flip has
-   been injected into the voted reset synchronizers and strobe crossings by a
-   unit bench.
+6. **Fault campaign: a clock switch flip spoils more than its event.**
+   `make campaign` on the RTL of 26092d9 fails in `datapath_top`. A flip of
+   `clocks.bridge_sel` at 201,088 ns, the edge clock bridge select on the
+   crystal clock, restarts the edge clock sequence and resets both lane
+   sides. Status pin 2 drops for 55.5 us, at least 9 events change, and the
+   19 later flips of that run are not judged. The register is not
+   triplicated, and the flip stays in the draw. The timed flips of the
+   sequencer copies and crossings run on the RTL only, and the netlist form
+   flips 240 copy flip-flops and 6 flip-flops of one flattened array. In the
+   release run of f2bbfff both forms failed on one flip each that the
+   injector wrote in the time step of its register's clock edge, which the
+   injector of 22aba42 writes again 1 ps later.
 7. **Spy buffer output-missed path untested.** The capture that completes
    after eight frame-builder starts without its event (finding P1), arming
    during a capture and a spy read in the same tick as a capture write are
