@@ -69,7 +69,7 @@ unit-clocking:
 	iverilog -g2012 -o $(BUILD)/clocking/clocking_tb.vvp -s clocking_tb \
 	  sim/ecp5/ehxplll.sv sim/ecp5/dcca.sv sim/ecp5/dcsc.sv sim/ecp5/eclkbridgecs.sv \
 	  sim/ecp5/eclksyncb.sv sim/ecp5/clkdivf.sv \
-	  rtl/common/tmr_vote.sv rtl/control/sync_chain.sv rtl/control/sync_tmr.sv \
+	  rtl/common/tmr_cell.sv rtl/common/tmr_vote.sv rtl/control/sync_chain.sv rtl/control/sync_tmr.sv \
 	  rtl/top/clocking.sv rtl/top/reset_sync.sv sim/ecp5/tests/clocking_tb.sv
 	vvp -n $(BUILD)/clocking/clocking_tb.vvp
 	if vvp -n $(BUILD)/clocking/clocking_tb.vvp +late_right_divider > $(BUILD)/clocking/late_right_divider.log; \

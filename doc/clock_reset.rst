@@ -142,6 +142,11 @@ Each step lasts 8 crystal periods (200 ns), so a switch takes 800 ns plus two
 crystal periods for the lock synchronizer. A new ``use_crystal`` value during a
 switch is taken up by a second sequence.
 
+The sequencer's state, step count, bridge select, stop and divider reset are
+triplicated, each copy stepping from its own voter, and the primitives take
+copy a's voted value. A single flip of the select used to restart the edge
+clocks and reset both lane sides, which spoiled about ten events.
+
 Processing clock switch
 -----------------------
 

@@ -938,7 +938,9 @@ the number of spoiled events is a lower bound. The register outlives the event
 and is not triplicated. The
 flip stays in the draw, and ``make campaign`` fails on it until the RTL
 changes. It was drawn for the first time here, because the elements of
-``chunk`` changed the sample.
+``chunk`` changed the sample. The switch sequencer has been triplicated since
+(``doc/clock_reset.rst``), so its flip-flops are now copies and the draw
+changes with them. The campaign has not been run on that RTL yet.
 
 The first runs of the new groups also showed that the checks of the injector
 fail where they must.

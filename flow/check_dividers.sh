@@ -21,7 +21,7 @@ enum: CLKDIV_R1.DIV 2.0"
 
 # PINS-ONLY HARNESS
 flow/synth.sh pins_only_top "$out/pins_only.json" \
-  rtl/common/tmr_vote.sv rtl/control/sync_chain.sv rtl/control/sync_tmr.sv \
+  rtl/common/tmr_cell.sv rtl/common/tmr_vote.sv rtl/control/sync_chain.sv rtl/control/sync_tmr.sv \
   rtl/top/clocking.sv rtl/top/reset_sync.sv flow/pins_only/pins_only_top.sv > "$out/synth.out" 2>&1 \
   || { tail -5 "$out/synth.out"; echo "dividers: synthesis failed"; exit 1; }
 

@@ -35,7 +35,7 @@ if [ "$mode" = run ]; then
   if verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style $VERILATOR_FLAGS \
        --top-module clocking_tb -Mdir "$clocking/obj" sim/ecp5/ehxplll.sv sim/ecp5/dcca.sv \
        sim/ecp5/dcsc.sv sim/ecp5/eclkbridgecs.sv sim/ecp5/eclksyncb.sv sim/ecp5/clkdivf.sv \
-       rtl/top/clocking.sv rtl/top/reset_sync.sv sim/ecp5/tests/clocking_tb.sv > "$clocking/build.log" 2>&1 &&
+       rtl/common/tmr_cell.sv rtl/top/clocking.sv rtl/top/reset_sync.sv sim/ecp5/tests/clocking_tb.sv > "$clocking/build.log" 2>&1 &&
      "$clocking/obj/Vclocking_tb" +verilator+coverage+file+$data/clocking.dat > "$clocking/run.log" 2>&1 &&
      grep -Eq '^[0-9]+ passed, 0 failed$' "$clocking/run.log"; then
     echo "clocking: $(grep -E '^[0-9]+ passed' "$clocking/run.log")"

@@ -79,8 +79,17 @@ module clock_generation (
 
   localparam logic [3:0] LAST_STEP = 4'd7;  // 8 crystal periods per step, far above the few edge clocks needed
 
-  sequence_t state;
-  logic [3:0] step_count;
+  typedef struct packed {
+    sequence_t  state;
+    logic [3:0] step_count;
+    logic       bridge_sel;
+    logic       eclk_stop;
+    logic       divider_reset;
+  } switch_t;
+
+  localparam switch_t SWITCH_RESET = {STOPPED, 4'd0, 1'b1, 1'b1, 1'b1};  // stopped, bridge on the crystal
+
+  sequence_t  state;
   logic       bridge_sel;
   logic       eclk_stop;
   logic       divider_reset;
@@ -98,45 +107,73 @@ module clock_generation (
 
   assign target_locked = use_crystal ? xo_lock_sync[1] : bx_lock_sync[1];
 
-  always_ff @(posedge xo_clk_buffered or posedge xo_rst)
-    if (xo_rst) begin
-      state         <= STOPPED;
-      step_count    <= '0;
-      bridge_sel    <= 1'b1;
-      eclk_stop     <= 1'b1;
-      divider_reset <= 1'b1;
-    end else begin
-      step_count <= (step_count == LAST_STEP) ? '0 : step_count + 1'b1;
-      unique case (state)
-        STOPPED:
-          if (step_count == LAST_STEP && target_locked) begin
-            state      <= SELECT;
-            bridge_sel <= use_crystal;
-          end
-        SELECT:
-          if (step_count == LAST_STEP) begin
-            state         <= RELEASE;
-            divider_reset <= 1'b0;
-          end
-        RELEASE:
-          if (step_count == LAST_STEP) begin
-            state     <= START;
-            eclk_stop <= 1'b0;
-          end
-        START:
-          if (step_count == LAST_STEP)
-            state <= RUNNING;
-        RUNNING:
-          if (use_crystal != bridge_sel) begin
-            state         <= STOPPED;
-            step_count    <= '0;
-            eclk_stop     <= 1'b1;
-            divider_reset <= 1'b1;
-          end
-        default:
-          state <= STOPPED;
-      endcase
-    end
+  function automatic switch_t switch_step(input switch_t now, input logic crystal, input logic locked);
+    switch_t next;
+
+    next = now;
+    next.step_count = (now.step_count == LAST_STEP) ? '0 : now.step_count + 1'b1;
+    unique case (now.state)
+      STOPPED:
+        if (now.step_count == LAST_STEP && locked) begin
+          next.state      = SELECT;
+          next.bridge_sel = crystal;
+        end
+      SELECT:
+        if (now.step_count == LAST_STEP) begin
+          next.state         = RELEASE;
+          next.divider_reset = 1'b0;
+        end
+      RELEASE:
+        if (now.step_count == LAST_STEP) begin
+          next.state     = START;
+          next.eclk_stop = 1'b0;
+        end
+      START:
+        if (now.step_count == LAST_STEP)
+          next.state = RUNNING;
+      RUNNING:
+        if (crystal != now.bridge_sel) begin
+          next.state         = STOPPED;
+          next.step_count    = '0;
+          next.eclk_stop     = 1'b1;
+          next.divider_reset = 1'b1;
+        end
+      default:
+        next.state = STOPPED;
+    endcase
+    return next;
+  endfunction
+
+  // The switch sequence is triplicated, because a flipped select or stop restarts the edge
+  // clocks and resets both lane sides. Each copy steps from its own voter.
+  switch_t switch_voted [3];
+  switch_t switch_next [3];
+
+  for (genvar k = 0; k < 3; k++) begin : switch_logic
+    assign switch_next[k] = switch_step(switch_voted[k], use_crystal, target_locked);
+  end
+
+  if (1) begin : switch_state
+    switch_t reg_a, reg_b, reg_c;
+
+    tmr_cell #(.WIDTH($bits(switch_t)), .RESET_VALUE(SWITCH_RESET), .ALWAYS_LOAD(1'b1)) copy_a (
+      .clk(xo_clk_buffered), .rst(xo_rst), .load(1'b1), .d(switch_next[0]), .peer_1(reg_b),
+      .peer_2(reg_c), .q(reg_a), .voted(switch_voted[0]));
+    tmr_cell #(.WIDTH($bits(switch_t)), .RESET_VALUE(SWITCH_RESET), .ALWAYS_LOAD(1'b1)) copy_b (
+      .clk(xo_clk_buffered), .rst(xo_rst), .load(1'b1), .d(switch_next[1]), .peer_1(reg_c),
+      .peer_2(reg_a), .q(reg_b), .voted(switch_voted[1]));
+    tmr_cell #(.WIDTH($bits(switch_t)), .RESET_VALUE(SWITCH_RESET), .ALWAYS_LOAD(1'b1)) copy_c (
+      .clk(xo_clk_buffered), .rst(xo_rst), .load(1'b1), .d(switch_next[2]), .peer_1(reg_a),
+      .peer_2(reg_b), .q(reg_c), .voted(switch_voted[2]));
+  end
+
+  switch_t switch_out;
+
+  assign switch_out    = switch_voted[0];
+  assign state         = switch_out.state;
+  assign bridge_sel    = switch_out.bridge_sel;
+  assign eclk_stop     = switch_out.eclk_stop;
+  assign divider_reset = switch_out.divider_reset;
 
   assign edge_on_crystal = bridge_sel;
   assign edge_switching  = (state != RUNNING);
