@@ -433,10 +433,18 @@ at every offset and to the latency. Each step taken off the top of the
 ``flow/report.py`` must follow the budget.
 
 The loaded flag is a level that changes only when a side loads or drops its
-frame counter. A side loads at frame count 10 and sends its first mark at
-count 5 (``TX_FRAME_OFFSET`` 51), which reaches the other side 59 ticks after
-the load. An input below two lane periods brings the flag across in at most
-four ticks, so the bound is the two periods that hold the clock pair anyway.
+frame counter, and a reload after three mismatches leaves it set. A side
+loads at frame count 9 and sends its first mark at count 4
+(``TX_FRAME_OFFSET`` 52 at the top level), which reaches the other side 59
+ticks after the load. An input below two lane periods brings the flag across
+in at most four ticks, so the bound is the two periods that hold the clock
+pair anyway.
+
+The reload of a transmit frame counter adds no crossing. The orbit marker and
+frame check of each receive lane come from its ``mb_head`` word, which is
+written on the lane clock of its own side, and ``side_reference`` reads only
+the lanes of its side. The side without the reference lane reloads from the
+frame counter mark, whose crossing and window are unchanged.
 
 The Gray counts, toggles and levels into the processing, crystal and SPI
 clocks keep half a period of the faster clock. This keeps the bits of a Gray

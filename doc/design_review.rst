@@ -400,7 +400,13 @@ against ``interface.rst`` (output when an input lane is lost).
        loses its alignment, gives mismatches, and three reload the phase.
      - None. The lanes come from one upstream clock, and the rule is given in
        the specification.
-     - Not tested.
+     - Top-level scenario ``reference``: lane 1 300 ns behind, every frame
+       compared up to the orbit marker event, invalid frames on all eight
+       lanes after it, and the same run with lane 1 0.3 ns behind, which must
+       fail. Lane testbenches ``tb_tx_side`` and ``tb_tx_peer``: transmit
+       counters kept until the orbit marker strobe, the side without the
+       reference lane reloading from the other side's mark. Stray commas on a
+       failing reference lane are not run.
    * - P1
      - medium
      - A phase reload between the router window of the captured event and its

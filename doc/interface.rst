@@ -187,7 +187,13 @@ reference lane). A frame that does arrive on the reference lane but outside
 the compare window is a mismatch, so a reference lane that delivers noise with
 stray commas can still force a phase reload before it loses its alignment. The
 reload then takes place at the next orbit marker of the new reference and
-marks the events in flight invalid on every lane.
+marks the events in flight invalid on every lane. Until the reload every
+output frame leaves valid, exact and on its usual lane tick on all eight
+lanes, while PHASE_MISMATCH and FRAME_COUNTER_MISMATCH go on counting in every
+frame period. The output lanes of the side that holds the reference lane move
+to the new frame timing at the reload, and those of the other side one frame
+(500 ns) later, so the frame on the wire at that moment is cut or stretched on
+each lane.
 
 SPI protocol
 ------------

@@ -148,20 +148,48 @@ bits of K28.5 are handed to ODDRX2F.
    * - Loaded, no strobe in the frame period
      - nothing, the mismatch count is kept
    * - Third mismatch in a row
-     - loaded flag cleared, so the next strobe or mark loads the counter again
+     - reload due (mismatch count 3), the counter runs on and later hits do
+       not cancel it
+   * - Reload due, ``ref_orbit`` seen
+     - count loaded as from the reference strobe
+   * - Reload due, other side loaded, its mark seen outside the window
+     - count loaded so that it equals the other side's count
 
 A frame period ends one tick after the expected count, so a single strobe two
 ticks late falls into the next period and counts as a missing strobe, while a
 lasting shift is counted from its second frame. The other side's mark is
-``mark`` at count ``EXPECTED - 3`` (5 at the top level), and it reaches this
-side through ``strobe_sync`` at its own expected count. The other side's
-loaded flag is registered on its lane clock and crosses through two
+``mark`` at count ``EXPECTED - STROBE_TICKS`` (4 at the top level), and it
+reaches this side through ``strobe_sync`` at its own expected count. The other
+side's loaded flag is registered on its lane clock and crosses through two
 flip-flops.
 
+A due reload waits for the frame that the sequencer reloads from, the next
+frame of the reference lane with the orbit marker and a good frame check, so
+the frames of the events before it keep their timing. ``side_reference``
+registers ``ref_orbit`` with the delayed strobe of a reference lane of its own
+side when that lane's ``mb_head`` shows both flags. The head word is written
+at the end of a frame and kept until the end of the next, so one tick before
+the delayed strobe it still describes the frame that the strobe closes. The
+side without the reference lane reloads from the other side's first mark that
+has moved, one frame later.
+
+We took the orbit marker from the receive lanes because no existing signal
+tells the lane sides that the sequencer has reloaded. The phase loaded flag
+and the load permission (``ref_ready``) stay high across a reload, and a
+signal that crossed from the processing clock after the reload would reach
+the sides after the strobe that the reload belongs to. Sending the marker of
+a right lane to the left side, or the reverse, would need a further pair of
+strobe crossings, each with its own region, window check and late-input
+test, so the side without the reference lane follows the existing mark
+instead and accepts the one-frame lag. For that frame period its four lanes
+keep the old timing while the other four have moved. No testbench judges the
+output frames after the orbit marker event, so what they carry in that period
+is not checked.
+
 The counter runs on while it is not loaded, so frames keep their 240-bit
-spacing and are sent invalid. A load moves the frame boundary once and the
-frame in flight is cut or stretched, so the receiver downstream loses that
-frame. Nothing else moves the boundary.
+spacing and are sent invalid. A load or reload moves the frame boundary once
+and the frame in flight is cut or stretched, so the receiver downstream loses
+that frame. Nothing else moves the boundary.
 
 At count 55 the side takes the newest completed page from the synchronized
 Gray count, ``page = not (g1 xor g0)``, which makes the first completed page
@@ -247,9 +275,9 @@ triplicated, since one false mark moves the right lane timer until the next
 mark.
 ``side_reference`` takes the reference lane number
 from the processing domain, selects that lane's frame strobe when the lane is
-on its own side and delays it by three ticks, and otherwise takes the other
-side's selected strobe through ``strobe_sync``. Both sides therefore use
-``TX_FRAME_OFFSET`` minus 3 (52).
+on its own side and delays it by ``STROBE_TICKS`` (4), and otherwise takes
+the other side's selected strobe through ``strobe_sync``. Both sides therefore
+use ``TX_FRAME_OFFSET`` minus ``STROBE_TICKS`` (52).
 
 Latencies
 ---------
@@ -411,15 +439,21 @@ unit timing (``all``). The reference vectors come from the line-code and CRC mod
    * - ``tb_tx_side``
      - both sides at different clock phases, commas exactly 240 bits apart on
        all eight lanes, CRC, lane field, payload and stamp of every frame,
-       one-tick strobe jitter, a single early strobe, three mismatches and the
-       reload, stale pages, follower lane time, and a loopback into ``rx_lane``
+       one-tick strobe jitter, a single early strobe, a strobe moved by five
+       ticks with the counters kept and every frame exact until the strobe
+       of an orbit marker frame reloads them, stale pages, follower lane time,
+       and a loopback into ``rx_lane``
    * - ``tb_tx_peer``
      - two sides on one lane clock linked as in the top level: ten frame
        periods without strobes change nothing, a side leaving its reset with
        the reference silent takes the other side's count, and a side leaving
        its reset with the reference one tick late still takes the other
-       side's count. ``+break=peer`` cuts the link and ``+break=hold`` sends
-       the strobes three ticks late, and both must fail (``bad``).
+       side's count. After the reference moves by five ticks both sides keep
+       their counts until the orbit marker frame, the left side reloads on
+       ``ref_orbit`` of its own ``side_reference`` and the right side from
+       the left side's mark one frame later. ``+break=peer`` cuts the link
+       and ``+break=hold`` sends the strobes three ticks late, and both must
+       fail (``bad``).
    * - ``tb_tx_flip``
      - the frame builder feeding both sides, next to an undisturbed twin, with
        one copy of ``seq_last``, ``primed``, each count synchronizer stage and

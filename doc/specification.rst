@@ -846,13 +846,24 @@ reference lane that carries the orbit marker, so a single upset or a single
 bad frame on the reference lane spoils no event. Events stay valid until the
 reload.
 
-The transmit frame counters follow the same rule in lane ticks. A counter
-that is not loaded takes its load from the other side's frame counter when
-that side is loaded, and from the reference strobe otherwise. A side that
-comes out of its own lane reset therefore continues the frame timing of the
-other side and never moves it. The other side marks count 5 of every frame,
-and the mark reaches the side through a toggle synchronizer three lane ticks
-later, at the count where its reference strobe is expected.
+The transmit frame counters follow the same rule in lane ticks. After three
+consecutive mismatches a counter keeps its timing, so every event up to the
+reload leaves on its usual lane tick, and it counts a mismatch in every
+further frame period until it reloads. A hit in between does not cancel the
+reload. The side that holds the reference lane reloads on the reference strobe
+that follows the lane's next frame with the orbit marker and a good frame
+check. The sequencer reloads from the same frame, so the two move within a few
+lane ticks of each other. The other side never sees that frame's header. Once
+its own reload is due, it reloads on the first mark of the other side that
+arrives more than one lane tick away from its expected count, which comes one
+frame period after the other side's reload.
+
+A counter that is not loaded takes its load from the other side's frame
+counter when that side is loaded, and from the reference strobe otherwise. A
+side that comes out of its own lane reset therefore continues the frame timing
+of the other side and never moves it. The other side marks count 4 of every
+frame, and the mark reaches the side through a toggle synchronizer four lane
+ticks later, at the count where its reference strobe is expected.
 
 The orbit (3564 crossings) is not a multiple of 20, so frames are periodic and
 independent of the orbit. The BX field of a frame is the number of its first

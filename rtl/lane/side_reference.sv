@@ -11,9 +11,11 @@ module side_reference
   input  logic [4:0]  lane_c,
   input  logic        ready,           // processing side allows loads from the lane
   input  logic [11:0] lane_strobe,     // frame strobes of this side's receive lanes
+  input  logic [11:0] lane_orbit,      // last frame of each lane carried the orbit marker and passed its checks
   input  logic        remote_strobe,   // other side's local strobe through strobe_sync
   output logic        local_strobe,    // reference strobe when the lane is on this side
-  output logic        ref_strobe       // STROBE_TICKS after the reference lane's strobe
+  output logic        ref_strobe,      // STROBE_TICKS after the reference lane's strobe
+  output logic        ref_orbit        // ref_strobe that ends an orbit marker frame, local lane only
 );
 
   // LANE NUMBER
@@ -51,5 +53,14 @@ module side_reference
 
   // Before the processing side allows it, the side sees no strobe, which holds it
   assign ref_strobe = lane_ready && (delay[STROBE_TICKS-1] || remote_strobe);
+
+  // ORBIT MARKER
+  // A lane's flags describe its last complete frame until the next one ends, so one
+  // tick before the delayed strobe they belong to the frame that the strobe closes,
+  // which is the frame the sequencer reloads from. The flags of the other side's
+  // lanes do not cross, and that side follows by its mark.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ref_orbit <= 1'b0;
+    else     ref_orbit <= lane_ready && delay[STROBE_TICKS-2] && offset < 5'd12 && lane_orbit[offset[3:0]];
 
 endmodule

@@ -9,6 +9,7 @@ module tx_side #(
   output logic [3:0]      serial_out,
   input  logic [9:0]      lane_time,
   input  logic            ref_strobe,
+  input  logic            ref_orbit,
   input  logic            peer_mark,
   input  logic            peer_loaded,
   output logic            mark,
@@ -28,7 +29,7 @@ module tx_side #(
   logic [3:0] out_bits [4];
 
   tx_side_core #(.FIRST_LANE(FIRST_LANE), .TX_FRAME_OFFSET(TX_FRAME_OFFSET)) core (
-    .sclk, .lane_rst, .out_bits, .lane_time, .ref_strobe, .peer_mark, .peer_loaded, .mark, .fb_clk, .fb_we, .fb_waddr, .fb_wdata,
+    .sclk, .lane_rst, .out_bits, .lane_time, .ref_strobe, .ref_orbit, .peer_mark, .peer_loaded, .mark, .fb_clk, .fb_we, .fb_waddr, .fb_wdata,
     .fb_crc, .fb_fields, .fb_seq, .aligned, .mismatch_pulse, .stamp_held, .stamp_toggle);
 
   // OUTPUT GEARING

@@ -19,6 +19,7 @@ module tx_side_core
   output logic [3:0]      out_bits [4],   // bit 3 is sent first
   input  logic [9:0]      lane_time,
   input  logic            ref_strobe,
+  input  logic            ref_orbit,      // ref_strobe after an orbit marker frame, own side's lanes only
   input  logic            peer_mark,      // other side's mark through strobe_sync
   input  logic            peer_loaded,    // other side loaded, synchronized
   output logic            mark,
@@ -53,32 +54,39 @@ module tx_side_core
   logic [5:0] count, count_next;
   logic       loaded;
   logic       seen, heard, window, window_end, hit, mismatch;
-  logic       strobe;
+  logic       strobe, reload;
 
   // An unloaded side follows the other side's counter whenever that one is loaded,
   // so a side coming out of its own reset keeps the frame timing it had.
   assign strobe = !loaded && peer_loaded ? peer_mark : ref_strobe;
 
-  // Next {count, loaded, misses} from one copy's voted value
-  function automatic logic [8:0] frame_step(input logic [8:0] state, input logic ref_in, input logic peer_in,
-                                            input logic peer_loaded_in, input logic seen_in,
-                                            input logic heard_in, input logic window_end_in);
+  // Next {count, loaded, misses} from one copy's voted value. Misses at 3 hold a due
+  // reload while the counter runs on, so the events before it keep their frames. It
+  // takes place on ref_orbit, or, on the side without the reference lane, on the
+  // other side's mark once that mark has left the window.
+  function automatic logic [8:0] frame_step(input logic [8:0] state, input logic ref_in, input logic orbit_in,
+                                            input logic peer_in, input logic peer_loaded_in,
+                                            input logic seen_in, input logic heard_in,
+                                            input logic window_in, input logic window_end_in);
     logic [5:0] count_now;
-    logic       loaded_now, strobe_now, hit_now;
+    logic       loaded_now, strobe_now, hit_now, reload_now;
     logic [1:0] misses_now;
     logic [8:0] next;
 
     {count_now, loaded_now, misses_now} = state;
     strobe_now = !loaded_now && peer_loaded_in ? peer_in : ref_in;
     hit_now    = seen_in || strobe_now;
+    reload_now = loaded_now && misses_now == 2'd3
+                 && (orbit_in || (peer_loaded_in && peer_in && !window_in));
 
     next = {count_now == 6'd59 ? 6'd0 : count_now + 6'd1, loaded_now, misses_now};
     if (!loaded_now) begin
       if (strobe_now) next = {6'(LOAD_COUNT), 1'b1, 2'd0};
+    end else if (reload_now) begin
+      next = {6'(LOAD_COUNT), 1'b1, 2'd0};
     end else if (window_end_in && !hit_now && (heard_in || strobe_now)) begin
-      if (misses_now == 2'd2) next[2:0] = 3'd0;
-      else                    next[1:0] = misses_now + 2'd1;
-    end else if (window_end_in && hit_now) begin
+      if (misses_now != 2'd3) next[1:0] = misses_now + 2'd1;
+    end else if (window_end_in && hit_now && misses_now != 2'd3) begin
       next[1:0] = 2'd0;
     end
     return next;
@@ -92,7 +100,8 @@ module tx_side_core
   logic [8:0] frame_next [3];
 
   for (genvar k = 0; k < 3; k++) begin : frame_logic
-    assign frame_next[k] = frame_step(frame_voted[k], ref_strobe, peer_mark, peer_loaded, seen, heard, window_end);
+    assign frame_next[k] = frame_step(frame_voted[k], ref_strobe, ref_orbit, peer_mark, peer_loaded, seen, heard,
+                                   window, window_end);
   end
 
   if (1) begin : frame_state
@@ -111,6 +120,8 @@ module tx_side_core
 
   assign {count, loaded} = frame_voted[0][8:2];
   assign count_next = frame_next[0][8:3];
+  assign reload = loaded && frame_voted[0][1:0] == 2'd3
+                  && (ref_orbit || (peer_loaded && peer_mark && !window));
 
   // Window flags are registered from the count of the tick before. Right after a
   // load they stay clear for one tick, which is the loading frame's own window.
@@ -135,7 +146,7 @@ module tx_side_core
       mismatch_pulse <= 1'b0;
     end else begin
       // the loading strobe counts for the window that follows it
-      seen           <= window_end ? 1'b0 : seen || (strobe && (window || !loaded));
+      seen           <= window_end ? 1'b0 : seen || (strobe && (window || !loaded)) || reload;
       heard          <= window_end ? 1'b0 : heard || strobe;
       mismatch_pulse <= mismatch;
     end
@@ -292,7 +303,7 @@ module tx_side_core
   logic       loading;
   logic [5:0] plan, plan_q, read;
 
-  assign loading = !loaded && strobe;
+  assign loading = (!loaded && strobe) || reload;
 
   always_comb begin
     plan = read_plan(LOAD_COUNT + 5);

@@ -92,7 +92,7 @@ module extender_top
   logic [13:0] mb_head  [N_LANES_IN];
   logic [3:0]  mb_raddr [N_LANES_IN];
   logic [51:0] mb_rdata [N_LANES_IN];
-  logic [N_LANES_IN-1:0] lane_aligned, lane_strobe, lane_error_line;
+  logic [N_LANES_IN-1:0] lane_aligned, lane_strobe, lane_orbit, lane_error_line;
 
   for (genvar lane = 0; lane < N_LANES_IN; lane++) begin : rx
     localparam bit LEFT = lane < N_LANES_IN / 2;
@@ -108,6 +108,9 @@ module extender_top
       .mb_raddr(mb_raddr[lane]), .mb_rdata(mb_rdata[lane]),
       .aligned(lane_aligned[lane]), .frame_strobe(lane_strobe[lane]),
       .error_pulse(lane_error_line[lane]));
+
+    // orbit marker and frame_ok of the lane's last frame, as the sequencer loads on them
+    assign lane_orbit[lane] = mb_head[lane][13] && mb_head[lane][12];
   end
 
   // TRANSMIT SIDES
@@ -120,20 +123,22 @@ module extender_top
   logic [4:0]    reference_lane, reference_lane_copy [3];
   logic          reference_ready;
   logic [1:0]    tx_aligned, tx_mismatch, tx_mark, peer_mark, peer_loaded;
-  logic [1:0]    local_reference, remote_reference, ref_strobe;
+  logic [1:0]    local_reference, remote_reference, ref_strobe, ref_orbit;
   logic          tx_loaded_left, tx_loaded_right;
 
   side_reference #(.FIRST_LANE(0)) reference_left (
     .clk(sclk_left), .rst(left_rst),
     .lane_a(reference_lane_copy[0]), .lane_b(reference_lane_copy[1]), .lane_c(reference_lane_copy[2]),
-    .ready(reference_ready), .lane_strobe(lane_strobe[N_LANES_IN/2-1:0]), .remote_strobe(remote_reference[0]),
-    .local_strobe(local_reference[0]), .ref_strobe(ref_strobe[0]));
+    .ready(reference_ready), .lane_strobe(lane_strobe[N_LANES_IN/2-1:0]),
+    .lane_orbit(lane_orbit[N_LANES_IN/2-1:0]), .remote_strobe(remote_reference[0]),
+    .local_strobe(local_reference[0]), .ref_strobe(ref_strobe[0]), .ref_orbit(ref_orbit[0]));
 
   side_reference #(.FIRST_LANE(N_LANES_IN/2)) reference_right (
     .clk(sclk_right), .rst(right_rst),
     .lane_a(reference_lane_copy[0]), .lane_b(reference_lane_copy[1]), .lane_c(reference_lane_copy[2]),
-    .ready(reference_ready), .lane_strobe(lane_strobe[N_LANES_IN-1:N_LANES_IN/2]), .remote_strobe(remote_reference[1]),
-    .local_strobe(local_reference[1]), .ref_strobe(ref_strobe[1]));
+    .ready(reference_ready), .lane_strobe(lane_strobe[N_LANES_IN-1:N_LANES_IN/2]),
+    .lane_orbit(lane_orbit[N_LANES_IN-1:N_LANES_IN/2]), .remote_strobe(remote_reference[1]),
+    .local_strobe(local_reference[1]), .ref_strobe(ref_strobe[1]), .ref_orbit(ref_orbit[1]));
 
   strobe_sync reference_right_crossing (
     .src_clk(sclk_left), .pulse_in(local_reference[0]),
@@ -171,7 +176,7 @@ module extender_top
   tx_side #(.FIRST_LANE(0), .TX_FRAME_OFFSET(56 - lane_pkg::STROBE_TICKS)) tx_left (
     .eclk(eclk_left), .sclk(sclk_left), .lane_rst(left_rst),
     .serial_out(cand_out[3:0]), .lane_time(time_left), .ref_strobe(ref_strobe[0]),
-    .peer_mark(peer_mark[0]), .peer_loaded(peer_loaded[0]), .mark(tx_mark[0]),
+    .ref_orbit(ref_orbit[0]), .peer_mark(peer_mark[0]), .peer_loaded(peer_loaded[0]), .mark(tx_mark[0]),
     .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq,
     .aligned(tx_aligned[0]), .mismatch_pulse(tx_mismatch[0]),
     .stamp_held(stamp_left), .stamp_toggle(stamp_toggle_left));
@@ -179,7 +184,7 @@ module extender_top
   tx_side #(.FIRST_LANE(4), .TX_FRAME_OFFSET(56 - lane_pkg::STROBE_TICKS)) tx_right (
     .eclk(eclk_right), .sclk(sclk_right), .lane_rst(right_rst),
     .serial_out(cand_out[7:4]), .lane_time(time_right), .ref_strobe(ref_strobe[1]),
-    .peer_mark(peer_mark[1]), .peer_loaded(peer_loaded[1]), .mark(tx_mark[1]),
+    .ref_orbit(ref_orbit[1]), .peer_mark(peer_mark[1]), .peer_loaded(peer_loaded[1]), .mark(tx_mark[1]),
     .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq,
     .aligned(tx_aligned[1]), .mismatch_pulse(tx_mismatch[1]),
     .stamp_held(), .stamp_toggle());

@@ -28,7 +28,7 @@ module tb_tx_equiv #(
   logic          toggle, toggle_ref;
 
   tx_side_core #(.FIRST_LANE(FIRST_LANE), .TX_FRAME_OFFSET(55)) dut (
-    .sclk, .lane_rst, .out_bits, .lane_time, .ref_strobe, .peer_mark, .peer_loaded, .mark,
+    .sclk, .lane_rst, .out_bits, .lane_time, .ref_strobe, .ref_orbit(1'b0), .peer_mark, .peer_loaded, .mark,
     .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq, .aligned,
     .mismatch_pulse(mismatch), .stamp_held(stamp), .stamp_toggle(toggle));
 

@@ -376,13 +376,13 @@ module tx_flip_path (
 
   tx_side_core #(.FIRST_LANE(0), .TX_FRAME_OFFSET(55)) left (
     .sclk(left_sclk), .lane_rst, .out_bits(left_out), .lane_time(left_time), .ref_strobe(left_strobe),
-    .peer_mark(1'b0), .peer_loaded(1'b0), .mark(),
+    .ref_orbit(1'b0), .peer_mark(1'b0), .peer_loaded(1'b0), .mark(),
     .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq,
     .aligned(left_aligned), .mismatch_pulse(left_mismatch));
 
   tx_side_core #(.FIRST_LANE(4), .TX_FRAME_OFFSET(55 - lane_pkg::STROBE_TICKS)) right (
     .sclk(right_sclk), .lane_rst, .out_bits(right_out), .lane_time(right_time), .ref_strobe(right_strobe),
-    .peer_mark(1'b0), .peer_loaded(1'b0), .mark(),
+    .ref_orbit(1'b0), .peer_mark(1'b0), .peer_loaded(1'b0), .mark(),
     .fb_clk(proc_clk), .fb_we, .fb_waddr, .fb_wdata, .fb_crc, .fb_fields, .fb_seq,
     .aligned(right_aligned), .mismatch_pulse(right_mismatch));
 

@@ -36,6 +36,26 @@ module tb_tx_peer;
   strobe_sync reference_right_crossing (
     .src_clk(sclk), .pulse_in(strobe), .dst_clk(sclk), .dst_rst(right_rst), .pulse_out(remote_strobe));
 
+  // ORBIT MARKER
+  // Lane 3 is the reference. Its flag rises with the end of an orbit marker frame,
+  // two ticks before the strobe that closes it, and falls with the end of the next
+  // frame, as mb_head does. Only the left side's own reference logic sees it.
+  bit         orbit_next = 1'b0;
+  logic       orbit_flag = 1'b0;
+  logic       left_orbit, unused_local, unused_strobe;
+  logic [4:0] reference_lane = 5'd3;
+
+  always @(posedge sclk)
+    if (phase == 18 + shift) begin
+      orbit_flag <= orbit_next;
+      orbit_next <= 1'b0;
+    end
+
+  side_reference #(.FIRST_LANE(0)) reference_left (
+    .clk(sclk), .rst(left_rst), .lane_a(reference_lane), .lane_b(reference_lane), .lane_c(reference_lane),
+    .ready(1'b1), .lane_strobe({8'd0, strobe, 3'd0}), .lane_orbit({8'd0, orbit_flag, 3'd0}),
+    .remote_strobe(1'b0), .local_strobe(unused_local), .ref_strobe(unused_strobe), .ref_orbit(left_orbit));
+
   // SIDES
   logic [3:0]  out_left [4], out_right [4];
   logic [23:0] fb_wdata [8];
@@ -54,13 +74,13 @@ module tb_tx_peer;
 
   tx_side_core #(.FIRST_LANE(0), .TX_FRAME_OFFSET(55 - lane_pkg::STROBE_TICKS)) left (
     .sclk, .lane_rst(left_rst), .out_bits(out_left), .lane_time(10'd0), .ref_strobe(delay[lane_pkg::STROBE_TICKS-1]),
-    .peer_mark(peer_mark[0]), .peer_loaded(peer_loaded[0]), .mark(mark[0]),
+    .ref_orbit(left_orbit), .peer_mark(peer_mark[0]), .peer_loaded(peer_loaded[0]), .mark(mark[0]),
     .fb_clk(proc_clk), .fb_we(1'b0), .fb_waddr(4'd0), .fb_wdata, .fb_crc, .fb_fields, .fb_seq(2'd0),
     .aligned(aligned[0]), .mismatch_pulse(mismatch[0]));
 
   tx_side_core #(.FIRST_LANE(4), .TX_FRAME_OFFSET(55 - lane_pkg::STROBE_TICKS)) right (
     .sclk, .lane_rst(right_rst), .out_bits(out_right), .lane_time(10'd0), .ref_strobe(remote_strobe),
-    .peer_mark(peer_mark[1]), .peer_loaded(peer_loaded[1]), .mark(mark[1]),
+    .ref_orbit(1'b0), .peer_mark(peer_mark[1]), .peer_loaded(peer_loaded[1]), .mark(mark[1]),
     .fb_clk(proc_clk), .fb_we(1'b0), .fb_waddr(4'd0), .fb_wdata, .fb_crc, .fb_fields, .fb_seq(2'd0),
     .aligned(aligned[1]), .mismatch_pulse(mismatch[1]));
 
@@ -95,6 +115,14 @@ module tb_tx_peer;
   always @(posedge sclk) if (mismatch != '0) mismatches <= mismatches + 1;
   always @(posedge aligned[0]) loads[0]++;
   always @(posedge aligned[1]) loads[1]++;
+
+  // A reload leaves the loaded flag set, so reloads are counted from the load tick
+  int reloads [2] = '{0, 0};
+
+  always @(posedge sclk) begin
+    if (left.loading && aligned[0]) reloads[0]++;
+    if (right.loading && aligned[1]) reloads[1]++;
+  end
 
   task automatic ticks(int count);
     repeat (count) @(posedge sclk);
@@ -169,8 +197,39 @@ module tb_tx_peer;
     ticks(300);
     check(mismatches == 0, $sformatf("%0d mismatches in the reset steps", mismatches));
 
-    $display("%s: tb_tx_peer, loads %0d/%0d, mismatches %0d", errors == 0 ? "PASS" : "FAIL", loads[0],
-             loads[1], mismatches);
+    // The reference moves 5 ticks later. Both sides count a mismatch in every frame
+    // period and keep their counts. The left side reloads on the strobe that ends
+    // the orbit marker frame, and the right side takes the new count from the left
+    // side's mark one frame later.
+    shift = 5;
+    ticks(400);
+    check(mismatches >= 5, $sformatf("%0d mismatches after the reference moved", mismatches));
+    check(reloads[0] == 0 && reloads[1] == 0 && loads[0] == 2 && loads[1] == 2,
+          "a side reloaded before the orbit marker frame");
+    check(left.count == right.count && on_strobe_timing(6'((left.count + 55) % 60)),
+          "frame timing moved before the orbit marker frame");
+    while (phase != 40) ticks(1);
+    orbit_next = 1'b1;
+    ticks(60);
+    check(reloads[0] == 1 && reloads[1] == 0, $sformatf("reloads %0d/%0d after the orbit marker strobe",
+                                                        reloads[0], reloads[1]));
+    check(on_strobe_timing(left.count), $sformatf("left count %0d off the moved strobe", left.count));
+    ticks(60);
+    check(reloads[0] == 1 && reloads[1] == 1, $sformatf("reloads %0d/%0d one frame after the orbit marker strobe",
+                                                        reloads[0], reloads[1]));
+    check(left.count == right.count, $sformatf("right count %0d after the reload, left %0d", right.count,
+                                               left.count));
+    begin
+      int settled;
+      settled = mismatches;
+      ticks(600);
+      check(mismatches == settled && reloads[0] == 1 && reloads[1] == 1,
+            $sformatf("%0d mismatches and reloads %0d/%0d after the reload", mismatches - settled, reloads[0],
+                      reloads[1]));
+    end
+
+    $display("%s: tb_tx_peer, loads %0d/%0d, reloads %0d/%0d, mismatches %0d", errors == 0 ? "PASS" : "FAIL",
+             loads[0], loads[1], reloads[0], reloads[1], mismatches);
     if (errors != 0) $fatal(1);
     $finish;
   end

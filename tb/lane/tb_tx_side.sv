@@ -42,18 +42,27 @@ module tb_tx_side;
     .mark_out(unused_mark), .locked(right_locked));
 
   // REFERENCE STROBE
-  // One strobe every 60 left ticks, with a tick of offset where the scenario asks
+  // One strobe every 60 left ticks, with a tick of offset where the scenario asks.
+  // The strobe after an orbit marker frame reaches both sides here, through a
+  // second crossing for the right one, so that each side reloads on its own.
   int strobe_shift = 0, strobe_phase = 0;
-  logic left_strobe = 1'b0, right_strobe;
+  bit orbit_next = 1'b0;
+  logic left_strobe = 1'b0, right_strobe, left_orbit = 1'b0, right_orbit;
 
   always @(posedge left_sclk) begin
     strobe_phase <= (strobe_phase == 59) ? 0 : strobe_phase + 1;
     left_strobe  <= strobe_phase == 20 + strobe_shift;
+    left_orbit   <= strobe_phase == 20 + strobe_shift && orbit_next;
+    if (strobe_phase == 20 + strobe_shift) orbit_next <= 1'b0;
   end
 
   strobe_sync ref_sync (
     .src_clk(left_sclk), .pulse_in(left_strobe), .dst_clk(right_sclk),
     .dst_rst(right_rst), .pulse_out(right_strobe));
+
+  strobe_sync orbit_sync (
+    .src_clk(left_sclk), .pulse_in(left_orbit), .dst_clk(right_sclk),
+    .dst_rst(right_rst), .pulse_out(right_orbit));
 
   // OUTPUT PAGES
   logic [1151:0] payload [2];
@@ -150,14 +159,14 @@ module tb_tx_side;
 
   tx_side #(.FIRST_LANE(0), .TX_FRAME_OFFSET(LEFT_OFFSET)) left (
     .eclk(left_eclk), .sclk(left_sclk), .lane_rst(left_rst), .serial_out(left_serial),
-    .lane_time(left_time), .ref_strobe(left_strobe), .peer_mark(1'b0), .peer_loaded(1'b0), .mark(),
+    .lane_time(left_time), .ref_strobe(left_strobe), .ref_orbit(left_orbit), .peer_mark(1'b0), .peer_loaded(1'b0), .mark(),
     .fb_clk(proc_clk), .fb_we(page_we),
     .fb_waddr(page_waddr), .fb_wdata(page_wdata), .fb_crc(page_crc),
     .fb_fields(fields), .fb_seq(seq), .aligned(left_aligned), .mismatch_pulse(left_mismatch));
 
   tx_side #(.FIRST_LANE(4), .TX_FRAME_OFFSET(LEFT_OFFSET + 1 - lane_pkg::STROBE_TICKS)) right (
     .eclk(right_eclk), .sclk(right_sclk), .lane_rst(right_rst), .serial_out(right_serial),
-    .lane_time(right_time), .ref_strobe(right_strobe), .peer_mark(1'b0), .peer_loaded(1'b0), .mark(),
+    .lane_time(right_time), .ref_strobe(right_strobe), .ref_orbit(right_orbit), .peer_mark(1'b0), .peer_loaded(1'b0), .mark(),
     .fb_clk(proc_clk), .fb_we(page_we),
     .fb_waddr(page_waddr), .fb_wdata(page_wdata), .fb_crc(page_crc),
     .fb_fields(fields), .fb_seq(seq), .aligned(right_aligned), .mismatch_pulse(right_mismatch));
@@ -178,13 +187,15 @@ module tb_tx_side;
   // SCENARIO
   int errors = 0;
   int mismatches [2] = '{0, 0};
+  int mismatches_after [2];
   int loads [2] = '{0, 0};
   realtime last_load [2];
 
   always @(posedge left_sclk) if (left_mismatch) mismatches[0]++;
   always @(posedge right_sclk) if (right_mismatch) mismatches[1]++;
-  always @(posedge left_aligned) begin loads[0]++; last_load[0] = $realtime; end
-  always @(posedge right_aligned) begin loads[1]++; last_load[1] = $realtime; end
+  // A reload leaves the loaded flag set, so loads are taken from the load tick itself
+  always @(posedge left_sclk) if (left.core.loading) begin loads[0]++; last_load[0] = $realtime; end
+  always @(posedge right_sclk) if (right.core.loading) begin loads[1]++; last_load[1] = $realtime; end
 
   task automatic wait_phase();
     do @(posedge left_sclk); while (strobe_phase != 40);
@@ -194,15 +205,25 @@ module tb_tx_side;
     if (!$value$plusargs("end_us=%f", end_time)) end_time = 80.0;
     end_time = end_time * 1000.0;
 
-    // the phase moves by 5 ticks: three mismatches, then one reload per side
+    // The phase moves by 5 ticks. Every frame period counts a mismatch, and the
+    // counters keep their timing and every frame stays exact until the strobe
+    // that ends an orbit marker frame, which reloads both sides.
     #15000;
     strobe_shift = 5;
-    #2000;
-    if (mismatches[0] != 3 || mismatches[1] != 3 || loads[0] != 2 || loads[1] != 2) begin
-      $display("FAIL: phase step gave mismatches %0d/%0d and loads %0d/%0d, expected 3/3 and 2/2",
+    #3000;
+    if (mismatches[0] < 5 || mismatches[1] < 5 || loads[0] != 1 || loads[1] != 1) begin
+      $display("FAIL: phase step gave mismatches %0d/%0d and loads %0d/%0d before the orbit marker, expected at least 5/5 and 1/1",
                mismatches[0], mismatches[1], loads[0], loads[1]);
       errors++;
     end
+    wait_phase();
+    orbit_next = 1'b1;
+    #1000;
+    if (loads[0] != 2 || loads[1] != 2) begin
+      $display("FAIL: orbit marker strobe gave loads %0d/%0d, expected 2/2", loads[0], loads[1]);
+      errors++;
+    end
+    mismatches_after = '{mismatches[0], mismatches[1]};
 
     // one tick either way is accepted
     repeat (20) begin
@@ -212,8 +233,9 @@ module tb_tx_side;
     wait_phase();
     strobe_shift = 5;
     #1000;
-    if (mismatches[0] != 3 || mismatches[1] != 3) begin
-      $display("FAIL: one-tick strobe jitter gave mismatches %0d/%0d", mismatches[0] - 3, mismatches[1] - 3);
+    if (mismatches[0] != mismatches_after[0] || mismatches[1] != mismatches_after[1]) begin
+      $display("FAIL: one-tick strobe jitter gave mismatches %0d/%0d", mismatches[0] - mismatches_after[0],
+               mismatches[1] - mismatches_after[1]);
       errors++;
     end
 
@@ -224,9 +246,10 @@ module tb_tx_side;
     wait_phase();
     strobe_shift = 5;
     #1000;
-    if (mismatches[0] != 4 || mismatches[1] != 4 || loads[0] != 2 || loads[1] != 2) begin
-      $display("FAIL: one early strobe gave mismatches %0d/%0d and loads %0d/%0d", mismatches[0],
-               mismatches[1], loads[0], loads[1]);
+    if (mismatches[0] != mismatches_after[0] + 1 || mismatches[1] != mismatches_after[1] + 1
+        || loads[0] != 2 || loads[1] != 2) begin
+      $display("FAIL: one early strobe gave mismatches %0d/%0d and loads %0d/%0d",
+               mismatches[0] - mismatches_after[0], mismatches[1] - mismatches_after[1], loads[0], loads[1]);
       errors++;
     end
 
