@@ -58,7 +58,7 @@ from the model.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its figures come from
+Release 1.0 is commit 0b1f0c2. Its figures come from
 one `make release` of commit f2bbfff in a fresh clone with an empty
 environment (PATH only, empty HOME), started at 23:12 on 2026-12-21
 (`runs/release/record.md`), unless a row below names another commit. The
@@ -93,8 +93,9 @@ older than the files around it; the run records in `runs/` say what was run.
 | Target | Status | Figure | Commit |
 |---|---|---|---|
 | At least 95% of isolated tracks above 2 GeV found as triplets | met in the model | 0.9996 +- 0.0001 on 10,000 events with pileup 12 per layer (`runs/model/study.md`) | a042ab4 |
+| Window set 1: at least 95% of isolated tracks above its 1.6 GeV threshold | met in the model, not in the RTL (known issue 13) | 0.9988 +- 0.0002 on 10,000 events with pileup 12; at pileup 20 set 0 finds 0.9458 and set 1 0.9408 (known issue 11) | 7018e6e |
 | Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane, tables loaded over SPI, PHASE_OFFSET 4 and 7 and input lanes up to 22 ns late, and on the unit benches | ci runs of `make test`: nominal 475 passed, resets 8,871, lane loss 2,279 and 7,956, tables 6,189, spy 10,402, each with 0 failed | f2bbfff |
-| Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,553.06 to 3,553.31 ns on every event of the nominal case, 3,553.03 to 3,553.31 ns over two whole orbits | f2bbfff |
+| Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,561.40 to 3,561.64 ns on every event of the nominal case, since the transmit frame starts one lane tick later (6c76067), unchanged by the reference register (5b91184); before that 3,553.03 to 3,553.31 ns over two whole orbits (f2bbfff) | 6c76067, 5b91184 |
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | f2bbfff |
 | Every single upset in protected state masked | met in simulation for protected state: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample; the datapath rule not met on one flip (known issue 6) | `make campaign` (`doc/verification.rst`, fault campaign): 7,935 protected flips (3,519 flip-flops of every copy and synchronizer chain, 4,096 table words, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,038 sequencer copy and tree flips at their strobe ticks and 135 reset synchronizer and strobe crossing flips unchanged; 21 settled and loaded flag flips without change; 548 unit datapath flips, 533 without change, 15 spoiling one event; `datapath_top` fails on `clocks.bridge_sel`; 240 of 240 flips of the kept copies and 6 of 6 flips of the flattened `chunk` array in the synthesized netlist within their rules; planted voter bypass, SECDED-off and double flips caught | 26092d9 (RTL and netlist), campaign files of the commit that carries this row |
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | f2bbfff |
@@ -174,22 +175,26 @@ found by a check or by reasoning, with its reason.
    and router below. The buffers of `flow/copy_buffers.py` add 2,277 LUT4 at
    placement.
 3. **Reference lane rule limits.** A reference change onto a lane more than
-   one lane tick away at the pins, or stray commas on a failing reference lane,
-   can still force a phase reload (finding L9, not tested). The top-level
-   testbench takes the return of a lost lane from the aligned status pin, and
-   only single-lane and single-side losses have model expectations. The
-   reference choice into the sequencer (the chosen lane's mailbox head through
-   a 24-way multiplexer) is the worst processing path of the routed release
-   seeds 1 and 3 (12.85 and 12.42 ns against 12.5 ns); it is not pipelined.
+   one lane tick away at the pins forces a phase reload at the next orbit
+   marker frame (finding L9). The `reference` scenario runs it with lane 1
+   300 ns late, and every frame stays exact up to the reload since c627701.
+   The transmit side without the reference lane reloads one frame (500 ns)
+   after the other, and no check judges its frames in that frame. Its orbit
+   flag (`side_reference.ref_orbit`) is a single register that matters only
+   while a reload is due. Stray commas on a failing reference lane are not
+   tested. The top-level testbench takes the return of a lost lane from the
+   aligned status pin, and only single-lane and single-side losses have model
+   expectations.
 4. **Ranker barely above the one-third margin.** Out of context the ranker
    reaches 107.04 MHz against an aim of 107 MHz on seed 1 (commits 4a3d205
    and f1e66f4). Other seeds and nearby netlists gave 96 to 107 MHz
    (`runs/units/record.md`). `make unit-timing` is not part of `make test`,
    and the units were not timed again on the release netlist except the
    control block with the spy buffer.
-5. **Latency three ticks above the design budget.** The testbench measures
-   3.553 us against the budget of 3.51 us; the limit of 3.6 us is met with 47 ns
-   to spare.
+5. **Latency above the design budget.** The testbench measures
+   3,561.64 ns at most (6c76067) against the budget of 3.51 us; the limit of
+   3.6 us is met with 38 ns to spare. The two whole orbits of the long run have
+   not been run since the transmit frame moved one lane tick later.
 6. **Fault campaign: a clock switch flip spoils more than its event.**
    `make campaign` on the RTL of 26092d9 fails in `datapath_top`. A flip of
    `clocks.bridge_sel` at 201,088 ns, the edge clock bridge select on the
@@ -202,18 +207,20 @@ found by a check or by reasoning, with its reason.
    release run of f2bbfff both forms failed on one flip each that the
    injector wrote in the time step of its register's clock edge, which the
    injector of 22aba42 writes again 1 ps later.
-7. **Spy buffer output-missed path untested.** The capture that completes
-   after eight frame-builder starts without its event (finding P1), arming
-   during a capture and a spy read in the same tick as a capture write are
-   exercised by no testbench.
+7. **Spy buffer cases of finding P1 partly tested.** The capture that
+   completes after eight frame-builder starts without its event runs inside
+   the `reference` scenario, and arming during a capture in the `spy`
+   scenario (65aad4e), but the arming check has not been seen to fail on a
+   planted fault. A spy read in the tick of a capture write is exercised by
+   the control bench `tb_spy` only.
 8. **Coverage and smoke test narrow.** The four packages are outside the
-   coverage figure (`runs/simulation/coverage.md`). Register reads of
-   LANE_EN_LO, PHASE_MISMATCH, LANE_ERRORS and ECC_CORRECTED, the double-error
-   path of the back-end SECDED decoder and the match engines' store overflow
-   are not hit. The smoke test runs one case in the nominal scenario,
-   zero-delay and two-state, with the stub page guard off, on the project's
-   own DP16KD and MULT18X18D models. `rtl/lane/enc_8b10b.sv` is listed in
-   `rtl/files.f` but not used by the image.
+   coverage figure (`runs/simulation/coverage.md`). The smoke test runs one
+   case in the nominal scenario, zero-delay and two-state, with the stub page
+   guard off, on the project's own DP16KD and MULT18X18D models. The register
+   reads of LANE_EN_LO, PHASE_MISMATCH, LANE_ERRORS and ECC_CORRECTED, the
+   back-end SECDED decoder's double-error path (`tb_secded`) and a match
+   engine's store overflow (`store_overflow`) are run since 65aad4e, but the
+   coverage figure predates them.
 9. **Clocking assumptions not confirmed on a device.** The processing-clock
    select (DCSC) is wired one-hot from a measurement published for the
    primitive, not from a vendor truth table. Each side divides the bridged
@@ -250,22 +257,17 @@ found by a check or by reasoning, with its reason.
     the RTL's on purpose, so that the two are written independently. The
     netlist DP16KD model repeats its port process for the two ports, and the
     transmit flip bench repeats the frame builder bench's declarations.
-    `tb/lane/run.sh eye` repeats the top-level file list. Added in this
-    release and not merged: the spy bench repeats the control benches'
-    clock and instance declarations, `rtl/control/ram_spy.sv` repeats the
-    read and write processes of `rtl/common/ram_sdp.sv`, and the three region
-    scripts of `flow/` repeat their netlist-reading preamble (`duplicates
-    --change --base 18c6ca3`, 26 pairs).
-15. **PHASE_OFFSET 7 has no margin beyond the crossing rule on the device.**
-    The top-level testbench runs offset 7 with the reference lane in each of
-    its six alignments to the clocks, and every frame matches. The least
-    margin from the page count change to the pick is 25.0 ns, and the same
-    run with the sequencer forced to 8 fails. If the device takes the
+    `tb/lane/run.sh eye` repeats the top-level file list. The three region
+    scripts of `flow/` repeat their netlist-reading preamble. The spy RAM and
+    the control benches' declarations were merged in ad49f28.
+15. **PHASE_OFFSET 8 is refused on a derived case only.** Since the
+    reference choice got its register (5b91184) the register accepts 5 to 7.
+    The margin run (`tb/top/run.sh margin`) gives a least page count margin
+    of 58.30 ns at offset 5 and 33.30 ns at offset 7 over the six alignments,
+    and offsets 4 and 9 forced into the sequencer fail. Offset 8 still passes
+    in simulation (20.8 ns); it is refused because the device can take the
     reference lane's Gray count one processing tick later than the
-    simulation in two of the alignments, offset 7 leaves 20.8 ns, which works
-    only while the routed crossing delays stay under 4.17 ns
-    (`doc/control.rst`). Narrowing the register to 4 to 6 is not done,
-    because no run shows 7 failing.
+    simulation, which the clock notes derive (`doc/control.rst`).
 16. **A mismatch toggle upset counts a false mismatch.** One upset of a
     transmit side's mismatch toggle or of its synchronizer stage counts one
     false transmit frame mismatch and sets status bit 3, which the rule for
@@ -283,8 +285,10 @@ found by a check or by reasoning, with its reason.
     report.
 19. **Verilator scheduling.** Verilator 5.046 applies a non-blocking
     assignment made right after `@(posedge clk)` in an initial process on
-    that same edge, so the lane benches drive 1 ns after the edge; the
-    control benches were not checked for this pattern. It also runs an
+    that same edge, so the lane and control benches drive off the edge
+    (ad49f28). A `wait` on a variable of the testbench's stub source was seen
+    not to wake in Verilator, so the `reference` scenario polls; the other
+    waits on that source were not checked. It also runs an
     edge-free `always @(x)` block once at time zero, which Icarus does not;
     the campaign's flip writers start their selectors at -1 for this reason,
     and nothing in `make test` would catch a repeat (`runs/campaign/time_zero.md`).
