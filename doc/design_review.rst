@@ -400,7 +400,7 @@ against ``interface.rst`` (output when an input lane is lost).
        loses its alignment, gives mismatches, and three reload the phase.
      - None. The lanes come from one upstream clock, and the rule is given in
        the specification.
-     - Top-level scenario ``reference``: lane 1 300 ns behind, every frame
+     - Top-level scenario ``reference``: lane 1 250 ns behind, every frame
        compared up to the orbit marker event, invalid frames on all eight
        lanes after it, and the same run with lane 1 0.3 ns behind, which must
        fail. Lane testbenches ``tb_tx_side`` and ``tb_tx_peer``: transmit

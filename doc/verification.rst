@@ -237,7 +237,7 @@ Scenarios
        section, the phase never reloaded, latency held, and at least one event
        that matches only the output without the lost lane
    * - ``reference``
-     - ``reference_lanes`` case in passes back to back, input lane 1 300 ns
+     - ``reference_lanes`` case in passes back to back, input lane 1 250 ns
        (``+reference_lag_ns``) behind the others, lane 0 disabled about 20 us
        before an orbit marker event, and the spy armed for the event five
        periods before that orbit marker event
@@ -413,16 +413,18 @@ The ``reference`` scenario runs finding L9 on the ``reference_lanes`` case,
 whose lanes 0 and 1 carry valid frames without stubs, so that neither the
 disabled lane 0 nor the late lane 1 changes an output frame. Lane 1 is refused
 by the router before the change, because it lags beyond the allowance. Once
-lane 0 is disabled the reference moves to lane 1, whose frames then fall 24
+lane 0 is disabled the reference moves to lane 1, whose frames then fall 20
 processing ticks outside the compare window. The interface note gives the
 outcome up to the reload: events stay valid, mismatches are counted, and the
 reload at the next orbit marker frame of the new reference marks the events in
 flight invalid on every lane. The frames after the orbit marker event are not
 judged and the stamps after the change are not checked, because the
 specification gives no output for lanes that break the one lane tick rule.
-The reload moves the event phase from about tick 19 to tick 36 of the event
-period (schedule of the specification), past the frame ready tick 23, so the
-frame builder never starts the page of the event five periods earlier. The spy
+The reload moves the event phase 20 ticks on, past the frame ready tick of
+the schedule, so the frame builder never starts the page of the event five
+periods earlier. With the 300 ns first used the jump of 24 ticks no longer
+passed that tick once the reference choice got its register (5b91184), and
+the capture completed with its output, so the lag is 250 ns. The spy
 capture of that event must complete with the output missed bit (finding P1).
 The same run with lane 1 0.3 ns behind (``+reference_lag_ns=0.3``) keeps the
 rule and must fail.
@@ -462,7 +464,7 @@ as in the nominal scenario, so a capture that changed an output frame fails.
        of 8 expected to be taken, lane errors expected once per event, one
        truncation report more, one correction more
    * - ``+reference_lag_ns=X``
-     - Lag of input lane 1 in the ``reference`` scenario, 300 by default
+     - Lag of input lane 1 in the ``reference`` scenario, 250 by default
    * - ``+spy_fault=unarmed``
      - Planted fault: the second capture not armed
 
@@ -494,7 +496,7 @@ Review findings
      - ``resets`` with the processing reset on a write hand-over and the first
        cycle accesses
    * - L9 reference change onto a distant lane
-     - ``reference`` scenario, lane 1 300 ns behind, and 0.3 ns behind, which
+     - ``reference`` scenario, lane 1 250 ns behind, and 0.3 ns behind, which
        must fail. Stray commas on a failing reference lane are not run
    * - P1 spy capture without its output page
      - ``reference`` scenario, SPY_STATUS 7 and the output words kept. Arming

@@ -70,7 +70,7 @@ table_checks() {
   fi
 }
 
-# Reference change onto a lane 300 ns behind the others (finding L9), with a spy capture that
+# Reference change onto a lane 250 ns behind the others (finding L9), with a spy capture that
 # the reload leaves without its output page (finding P1). With the lane 0.3 ns behind, the rule
 # holds, nothing reloads, and the run must fail.
 reference_checks() {

@@ -39,7 +39,7 @@ module tb_extender;
   int    phase_offset = -1;                        // written before the first event, -1 keeps 5
   int    offset_force = -1;                        // forced on the sequencer past the register
   real   lane_delay_ns = 0.0;                      // added to the phase of every input lane
-  real   reference_lag_ns = 300.0;                 // input lane 1 behind the others (reference)
+  real   reference_lag_ns = 250.0;                 // input lane 1 behind the others (reference)
   bit    trace = 1'b0;                             // print every output frame and status change
   string loss = "stopped";                         // lane_loss: stopped or disabled
   string lost_lanes = "0,12";

@@ -177,7 +177,7 @@ found by a check or by reasoning, with its reason.
 3. **Reference lane rule limits.** A reference change onto a lane more than
    one lane tick away at the pins forces a phase reload at the next orbit
    marker frame (finding L9). The `reference` scenario runs it with lane 1
-   300 ns late, and every frame stays exact up to the reload since c627701.
+   250 ns late, and every frame stays exact up to the reload since c627701.
    The transmit side without the reference lane reloads one frame (500 ns)
    after the other, and no check judges its frames in that frame. Its orbit
    flag (`side_reference.ref_orbit`) is a single register that matters only
