@@ -259,3 +259,35 @@ The whole form took 663 s, build 203 s. The release run of f2bbfff, made before 
 injector change, failed the same flip 2277 and, in the netlist form, flip 12 (239 of 240
 applied). The netlist form on the synthesized netlist of 3e96d2c with the changed injector
 applied 240 of 240 flips with unchanged outputs (731 s).
+
+## Arrays, strobe ticks and crossings (986560a), and the clock switch triplicated (772939c)
+
+The campaign of 986560a draws the frame builder's `chunk` array, flips every
+sequencer copy and tree node at its strobe ticks and every reset synchronizer
+and strobe crossing stage at its pulse (`doc/verification.rst`, fault campaign).
+On the RTL of 26092d9 every new flip was masked, but `datapath_top` failed: a
+flip of `clocks.bridge_sel` restarted the edge clocks and reset both lane
+sides, and at least 9 events changed. 772939c triplicates the switch
+sequencer, and `make synth && make check-tmr && make campaign` on a clean
+worktree of 772939c passed both forms:
+
+```
+check_tmr: PASS 120 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 118), 3396 flip-flops in copies, 17 synchronizer groups, 168 tree nodes, 0 errors
+campaign full: 1074 s in all
+fault_campaign: PASS full
+netlist runs: golden 314 s, faulted 313 s, 240 of 240 flips applied; datapath 323 s, 6 of 6 applied, no change 6
+fault_campaign: PASS netlist
+```
+
+| Run on 772939c | Flips | Result |
+|---|---|---|
+| protected | 8,016 | pass, 4,096 table words restored, 13,709 corrected |
+| datapath_0 to datapath_3 | 547 | pass, 526 no change, 21 spoiling one event |
+| datapath_top | 24 | pass, no change |
+| strobe_ticks, crossings | 1,038, 135 | pass |
+| crossings_datapath | 21 | pass, no change |
+| plant_voter, plant_secded | | caught, 10,048 and 384 frames differ |
+| plant_double | | caught, but by its timed flips never being applied after the first double flip, not by a frame difference |
+
+Not run on this RTL: the transmit counter change of c627701, which came after
+it. The timed flips run on the RTL form only.
