@@ -110,7 +110,17 @@ sites of its band, and the other logic of the top edge shares the band. A lane
 copy of one side is 461 cells, about a sixth of the sites of its column. The
 lane columns are two tiles wide, so that a lane copy's voter reads its peers at
 most seven tiles away. With columns of five tiles a lane voter path of copy c
-was the worst lane-clock path of one seed on 72b9949. One tile row or column separates neighbouring
+was the worst lane-clock path of one seed on 72b9949.
+
+Within its column a receive lane keeps its copies in one of three row ranges,
+four lanes to a range (Y 36 to 51, 52 to 66 and 67 to 81, around the pin rows
+47 to 56 and 71 to 74), and the transmit sides, timers and crossing chains
+take Y 83 to 93. Spread over the whole column height, the copies of one lane
+were placed up to 60 rows apart. The ranges do not overlap, and every other
+logic cell is kept out of the lane columns from Y 36 down, because the static
+placer's legaliser never moves a packed pair out of the way: with bands that
+overlapped, or with other logic beside the copies, it did not finish
+(``runs/pnr/record.md``). One tile row or column separates neighbouring
 regions, so no tile holds two copies and a single upset of a routing or tile
 configuration bit can reach at most one copy. A configuration upset is outside
 the scope of the image and is repaired by reloading from slow control.

@@ -62,15 +62,36 @@ LEFT_SIDE = ("tx_left.", "timer_left.")
 RIGHT_SIDE = ("tx_right.", "timer_right.")
 
 
-# Each receive lane keeps its copies in a band of its side's lane columns around
-# the rows of its input pin, because a lane voter that reads copies spread over
-# the whole column height made the longest lane paths (rx[0] at Y 4 to 64). The
-# pin rows follow the LOCATE lines of constraints/extender.lpf, lanes n and
-# n + 12 sharing a row. The transmit sides, the timers and the crossings' chains
-# keep the rows from the receive lanes down to the transmit pins (Y 83 to 92).
-LANE_PIN_ROWS = (47, 47, 50, 50, 53, 53, 56, 56, 71, 71, 74, 74)
-LANE_BAND = 6
-SIDE_ROWS = (40, 93)
+# The receive lanes keep their copies in three groups of four lanes, in disjoint
+# row ranges of their side's lane columns around the rows of their input pins,
+# because a lane voter that reads copies spread over the whole column height made
+# the longest lane paths (rx[0] at Y 4 to 64). The pins of lanes 0 to 7 sit on
+# rows 47 to 56 and those of lanes 8 to 11 on rows 71 to 74 (constraints/extender.lpf),
+# lanes n and n + 12 sharing a row. The transmit sides, the timers and the
+# crossings' chains take the rows below them, down to the transmit pins (Y 83 to 92).
+# The ranges must not overlap, because the static placer's legaliser never rips up
+# a packed pair, and bands that overlapped each other filled up and left it looping.
+LANE_GROUP_ROWS = ((36, 51), (52, 66), (67, 81))
+SIDE_ROWS = (83, 93)
+
+
+# The lane columns are kept for the copies from the lowest band down. The static
+# placer's legaliser cannot rip up a packed pair of another cell, so once other
+# logic filled a band, a copy pair of that band found no site and the legaliser
+# never ended.
+KEPT_ROWS = (LANE_GROUP_ROWS[0][0], SIDE_ROWS[1])
+FABRIC = "fabric"
+LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+
+
+def kept_for_copies(x, y):
+    if not KEPT_ROWS[0] <= y <= KEPT_ROWS[1]:
+        return False
+    for table in (LEFT_LANE_REGIONS, RIGHT_LANE_REGIONS):
+        for x0, _, x1, _ in table.values():
+            if x0 <= x <= x1:
+                return True
+    return False
 
 
 def copy_of(name):
@@ -95,8 +116,9 @@ def receive_lane_region(lane, copy):
     side = "left" if lane in LEFT_LANES else "right"
     table = LEFT_LANE_REGIONS if side == "left" else RIGHT_LANE_REGIONS
     x0, _, x1, _ = table[copy]
-    row = LANE_PIN_ROWS[lane % 12]
-    return f"{side}_lane{lane}_{copy}", (x0, row - LANE_BAND, x1, row + LANE_BAND)
+    group = (lane % 12) // 4
+    y0, y1 = LANE_GROUP_ROWS[group]
+    return f"{side}_group{group}_{copy}", (x0, y0, x1, y1)
 
 
 def region_of(name):
@@ -137,7 +159,7 @@ def all_regions():
         for side in ("left", "right"):
             name, box = lane_region(side, copy)
             regions[name] = box
-        for lane in range(24):
+        for lane in range(0, 24, 4):
             name, box = receive_lane_region(lane, copy)
             regions[name] = box
     for side in ("left", "right"):
@@ -147,7 +169,7 @@ def all_regions():
 
 def column_of(name):
     """Lane regions share their copy's column and may overlap inside it."""
-    found = re.match(r"^(left|right)_(?:lanes|lane\d+|loaded)(?:_(copy_[abc]))?$", name)
+    found = re.match(r"^(left|right)_(?:lanes|group\d+|loaded)(?:_(copy_[abc]))?$", name)
     if not found:
         return None
     return found.group(1), found.group(2) or "copy_a"
@@ -285,8 +307,23 @@ def constrain(context):
                 context.constrainCellToRegion(cell_name, region)
                 followers += 1
 
+    followers_of = {cell_name for group in packed_groups(context) for cell_name in group
+                    if {region_of(member) for member in group} - {None}}
+    context.createRectangularRegion(FABRIC, 10, 0, 116, 95)
+    for bel in context.getBels():
+        location = context.getBelLocation(bel)
+        if 10 <= location.x <= 116 or kept_for_copies(location.x, location.y):
+            continue
+        context.addBelToRegion(FABRIC, bel)
+    fabric = 0
+    for cell_name, cell in context.cells:
+        if str(cell.type) in LOGIC_TYPES and region_of(cell_name) is None and cell_name not in followers_of:
+            context.constrainCellToRegion(cell_name, FABRIC)
+            fabric += 1
+
     for region in sorted(all_regions()):
         print(f"Info: region {region}: {counts.get(region, 0)} cells")
+    print(f"Info: region: {fabric} other logic cells kept out of the lane columns from Y {KEPT_ROWS[0]}")
     print(f"Info: region: {followers} cells packed with copy cells follow them")
     if clashes:
         raise RuntimeError(f"regions: {len(clashes)} packed groups hold cells of two regions, "

@@ -982,3 +982,34 @@ table registers. The next region change (b75b15f) keeps each receive lane's
 copies in a band of 13 rows around its pin rows and the transmit sides, timers
 and crossing chains from Y 40 down. It was not placed before this record was
 written. The picture is seed 1 (`placement_regions_seed1_17219d5.png`).
+
+## Lane bands stop the static placer's legaliser (b75b15f)
+
+The per-lane bands of b75b15f (each receive lane's copies in 13 rows around
+its pin rows, lanes 0 to 7 in rows 41 to 62) never left strict legalisation.
+`make pnr-seeds` of 26092d9 (RTL of 17219d5) sat in `Strict legalising 73398
+cells...` on all four seeds, seeds 3 and 4 for 58 minutes and seeds 1 and 2 for 110 minutes, and was stopped. Two variants,
+each on one seed, stalled the same way:
+
+| Run | Lane copy regions | Strict legalisation |
+|---|---|---|
+| seeds 1 to 4, 26092d9 | one band of 13 rows per lane (LANE_BAND 6), overlapping | not finished after 58 and 110 min |
+| seed 4, band of 25 rows | LANE_BAND 12, overlapping | not finished after 40 min |
+| seed 1, band of 19 rows, other logic kept out | LANE_BAND 9, overlapping, every cell without a region kept out of the lane columns from Y 38 | not finished after 19 min |
+| seed 3, analytical placer | LANE_BAND 6 | stopped at once: the placer binds the left divider that `flow/divider_sites.py` has already bound |
+| seed 1, full-height lane columns of 17219d5 | one region per copy column | done within 20 min of the start, synthesis included |
+
+The probe of the packed netlist gives 34 LUTs and 17 to 23 flip-flops per lane
+copy, so a band of 13 rows held lanes 0 to 7 at about 85% of its LUTs, but the
+band of 25 rows (about 55%) stalled as well. The legaliser
+(`legalise_placement_strict` of the static placer) places packed pairs and
+carry chains only on sites whose cells are not packed themselves, and it loops
+without a limit when no such site is left in a cell's region. Bands that
+overlap each other let the copies of neighbouring lanes fill a band's only
+rows, which one full-height region per column never does. This cause is read
+from the code and not confirmed by a trace.
+
+The next run keeps four lanes in each of three row ranges that do not overlap
+(Y 36 to 51, 52 to 66 and 67 to 81), puts the transmit sides, timers and
+crossing chains in Y 83 to 93, and keeps all other logic out of the lane
+columns from Y 36 down.
