@@ -613,9 +613,9 @@ against ``interface.rst`` (output when an input lane is lost).
        memories with a margin of 1,771 kphi. The match engine needs no
        neighbour read (104 + 104 kphi within its 256 kphi each side). Both
        are in ``doc/specification.rst`` (Low-momentum window set).
-     - The model study with set 1 (``runs/model/study.md``) and the model
-       cases ``set1_four_writes`` and ``set1_window_edge``. The RTL of set 1
-       is not built yet.
+     - The model study with set 1 (``runs/model/study.md``) and the cases
+       ``set1_four_writes`` and ``set1_window_edge`` in the model tests, the
+       router, seed and match benches and ``make sim``.
    * - D5
      - low
      - "The same latency to one bunch clock" for release 2.0 would pass two
@@ -649,13 +649,13 @@ against ``interface.rst`` (output when an input lane is lost).
        and the campaign figures of ``doc/specification.rst`` are derived
        again.
      - ``tb_spi`` writes and reads back bend words 0x40 and 0x7F and flips
-       word 0x64, which the scrubber must repair. The review's bench of
-       these steps failed 3 of its 5 checks on the present ``table_port`` and
-       passed with both limits raised to 128 in a scratch copy.
-       ``set1_change`` at
-       top level, the full table load of ``tb/top/run.sh release`` over 128
-       bend words, and the readback of every flipped word in ``make
-       campaign``. Not yet built.
+       word 0x64, which the scrubber must repair. With the limits of 64 words
+       put back in a scratch copy of ``table_port`` it fails 14 of its
+       checks. ``set1_change`` in ``make sim`` loads bend word 0x40 over SPI
+       and reads it back from every copy. Not yet built: the full table load
+       of ``tb/top/run.sh release`` over 128 bend words (the ``table_load``
+       case lists the 64 words of set 0), and the pass length in ``make
+       campaign``.
    * - D7
      - low
      - The 38-tick window of Set of an event holds only for ``TREE_DEPTH`` 3
@@ -672,11 +672,13 @@ against ``interface.rst`` (output when an input lane is lost).
        stated from the phase 0 tick, with edge 40 no earlier than 3 ticks
        before the phase 0 tick of event n - 1 and at least 5 ticks before
        that of event n, so it follows ``TREE_DEPTH``.
-     - ``tb_sequencer`` with CONTROL changed in the phase 39 and in the
-       phase 0 tick, checking the set of both router strobes, and a break
-       mode that samples the bit one tick early. ``set1_change`` at top level
-       with edge 40 at both ends of the window, taken from ``TREE_DEPTH``.
-       Not yet built.
+     - ``tb_sequencer`` with CONTROL written in the phase 39 and in the
+       phase 0 tick, checking the set of the router strobes on both sides of
+       each write, and its break mode ``early``, which samples the bit one
+       tick early and fails. ``set1_change`` in ``make sim`` with edge 40
+       1 ns inside both ends of the window, taken from ``TREE_DEPTH``, and
+       1 ns beyond the late end, which must fail, and beyond the early end
+       in ``tb/top/run.sh release``.
    * - D8
      - low
      - The coverage of the match stub memories holds for the default set 1
@@ -693,6 +695,7 @@ against ``interface.rst`` (output when an input lane is lost).
        ``doc/interface.rst``, and the model refuses a window table above it.
        The image still accepts any value, because the limit depends on the
        stagger of the detector.
-     - A model test with the case above, which must lose the stub at dphi
-       153 with the window at 153 and find one at dphi 152 (phi 8447) with
-       the window at 152. Not yet built.
+     - A model test with the case above, which loses the stub at dphi 153
+       with the window at 153 and finds one at dphi 152 (phi 8447) with the
+       window at 152, and a test that the model refuses a window table above
+       the limit (``model/tests/test_set1.py``).

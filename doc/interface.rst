@@ -283,7 +283,8 @@ their defaults by the board reset only.
      - CONTROL
      - RW
      - 0x0000
-     - bit 0 window set
+     - bit 0 window set, taken by each event at its router start
+       (specification, Low-momentum window set)
    * - 0x03
      - RINV_MAX
      - RW
@@ -324,6 +325,11 @@ their defaults by the board reset only.
      - RW
      - 64
      - processing ticks between scrub reads
+   * - 0x0B
+     - RINV_MAX_SET1
+     - RW
+     - 8191
+     - seed cut on ``|rinv|`` in window set 1, 13 bits
    * - 0x10
      - EVENT_COUNT
      - R
@@ -412,7 +418,7 @@ Table address map
      - Data
    * - 0x1
      - bend cut, all 12 seed engines
-     - 64, address ``{bend1, bend2}``
+     - 128, address ``{set, bend1, bend2}``
      - bit 0 pass
    * - 0x2
      - inverse radius difference, all 12 seed engines
@@ -421,17 +427,26 @@ Table address map
    * - 0x3
      - window, the 8 layer 3 match engines
      - 16, address ``{set, bend}``
-     - bits 7:0 phi half-width, bits 11:8 z half-width in 8 kz
+     - bits 7:0 phi half-width, at most 168, bits 11:8 z half-width in 8 kz
    * - 0x4
      - window, the 8 layer 4 match engines
      - 16, address ``{set, bend}``
-     - as above
+     - as above, phi half-width at most 152
    * - 0x5
      - spy buffer, read only
      - 512, address bits 8:0 (see Spy buffers)
      - 12 bits
 
-Bits 7:0 hold the table address. A write goes to every copy of the table. A
+Bits 7:0 hold the table address. A write goes to every copy of the table.
+A word beyond the table (a bend address from 0x80, a window address from 0x10)
+is neither written nor read, and a read of it returns 0.
+
+The phi half-width limits keep every stub that can pass inside the match
+engine's own stub memory, which reaches 256 kphi beyond its region, because
+the radius correction reaches 88 kphi in layer 3 and 104 kphi in layer 4
+(specification, Low-momentum window set). The image takes a larger value
+without a check, and the engine then misses passing stubs beyond its memory,
+as the model does. The model refuses a default table above the limits. A
 read returns the copy selected by bits 11:8 (seed engine 0 to 11, or match
 engine region 0 to 7), corrected by its SECDED code. The tables come up with
 the default contents of the model, written into the EBR initial values.

@@ -208,9 +208,11 @@ quantile is taken per layer, and a triplet needs only one outer stub, so the
 window loss on triplets is far below the 0.5 % each layer gives up.
 
 The set 1 half of the bend table (``Config.bend_set1``, words 64 to 127) holds
-the set 0 rule. ``bend.hex`` still holds only the 64 words of set 0, because
-the RTL addresses the table without the set so far. The file must grow to 128
-words when it does, and that changes no set 0 result.
+the set 0 rule. ``bend.hex`` holds both halves, set 0 in words 0 to 63, as the
+image addresses the table with ``{set, bend1, bend2}``. ``load_config``
+refuses a bend file of another length and a window table whose phi half-width
+exceeds 168 kphi in layer 3 or 152 kphi in layer 4, the limits of the match
+stub memories (specification, Low-momentum window set).
 
 .. list-table:: Default windows, phi half-width in kphi (z half-width in kz)
    :header-rows: 1
@@ -377,11 +379,11 @@ Window set 1 cases
 
 Five more cases select window set 1 and are written by their own generator,
 ``extender_model.set1_cases``. They hold the vector files above and a
-``window_set.txt``, and ``set1_change`` also a ``tables.txt``. No testbench
-reads them yet, because the RTL takes the set from the register and knows
-neither the set 1 margin nor RINV_MAX_SET1, so the unit and top-level scripts
-skip the directories named ``set1_*``. The model tests check them as they
-check the other cases.
+``window_set.txt``, and ``set1_change`` also a ``tables.txt`` with the one
+bend word that it loads. The router, seed and match benches drive the set of
+every event from ``window_set.txt``, and the top-level testbench writes
+CONTROL before the traffic and times each change in traffic from the router
+start. The model tests check them as they check the other cases.
 
 .. list-table:: Window set 1 cases
    :header-rows: 1

@@ -678,8 +678,10 @@ The set is sampled once per event, and every stage of the event uses it.
 
 * Each sequencer copy loads the voted CONTROL bit 0 in the tick in which it
   sends the event's router strobe (phase 0, which is ``TREE_DEPTH`` = 3 ticks
-  before tick 0 of the router window). It keeps the bit of each event in
-  flight beside its valid flag.
+  before tick 0 of the router window). The router strobe carries the bit as
+  it stands in that tick. The bit enters a history of the events in flight at
+  the end of the phase 0 tick, one tick after the valid flag, because a bit
+  shifted in with the valid flag would be CONTROL of the phase 39 tick.
 * The strobes of the router, the seed engines and the match engines carry
   the bit of the event they start, through the three trees, and each engine
   votes it with the event number. A stage uses the bit of its own event, never
@@ -696,13 +698,16 @@ later event use the new one.
 
 Seen from the SPI slave, the write is handed over on SCLK edge 40. The request
 crosses two flip-flops and the register file executes it, so the register
-changes between 3 and 5 processing ticks (37.5 to 62.5 ns) after that edge.
-Hence a write whose edge 40 comes at least 8 processing ticks before tick 0 of
-the router window of event n applies from event n. One whose edge 40 comes 6
-ticks or less before that tick applies from event n + 1, and in between the
-crossing decides. A host (or testbench) that needs the change at event n puts
-edge 40 between 6 ticks before the router start of event n - 1 and 8 ticks
-before that of event n, a window of 38 ticks.
+holds the new value from 3 to 5 processing ticks (37.5 to 62.5 ns) after that
+edge. Hence a write whose edge 40 comes at least 5 ticks before the phase 0
+tick of event n applies from event n. One whose edge 40 comes 3 ticks or less
+before that tick applies from event n + 1, and in between the crossing
+decides. A host (or testbench) that needs the change at event n puts edge 40
+no earlier than 3 ticks before the phase 0 tick of event n - 1 and at least 5
+ticks before that of event n, a window of 38 ticks. The phase 0 tick lies
+``TREE_DEPTH`` ticks before tick 0 of the router window, so the window moves
+with ``TREE_DEPTH``, and with ``TREE_DEPTH`` = 3 it runs from 6 ticks before
+the router start of event n - 1 to 8 ticks before that of event n.
 
 Invalid events
 --------------
@@ -1053,8 +1058,10 @@ design takes to remove it.
   the other two copies agree on every bit.
 * Every used table word is flipped once, so no codeword ever holds two
   errors. The campaign writes ``SCRUB_INTERVAL`` 6, which makes one scrub
-  pass of the 4,096 words take 307 us, and the full form runs one pass past
-  the last table flip so that the scrubber has rewritten every flipped word.
+  pass of the 4,864 words (12 bend tables of 128 words, 12 inverse radius
+  tables of 256 and 16 window tables of 16) take 4,864 x 6 x 12.5 ns = 365 us,
+  and the full form runs one pass past the last table flip so that the
+  scrubber has rewritten every flipped word.
 * A stub page stays armed until the router next writes into it. Every word
   written into it in that window is flipped once, on the falling clock edge
   after its write, so every read of that word in its event sees exactly one

@@ -337,8 +337,10 @@ Tables, registers and spy buffer
 --------------------------------
 
 A case that carries ``tables.txt`` is run with its own tables. The file lists
-every word of the four tables with its value and its initial value in the
-EBR. Before the first event the testbench writes the tables over SPI, one
+words of the four tables in address order with their values and their
+initial values in the EBR, and a word it leaves out is neither written nor
+read back. The ``table_load`` case lists every word but the set 1 half of the
+bend table, and ``set1_change`` lists one bend word of set 1. Before the first event the testbench writes the tables over SPI, one
 write per word for every copy, and reads every written word back from every
 copy by address bits 11:8. The short load writes the words that differ from
 the initial values, the full load (``+table_load=full``) every word. The
@@ -468,6 +470,37 @@ as in the nominal scenario, so a capture that changed an output frame fails.
    * - ``+spy_fault=unarmed``
      - Planted fault: the second capture not armed
 
+Window sets
+-----------
+
+A case with ``window_set.txt`` names the window set of every event. The
+testbench writes CONTROL to the set of event 0 before the traffic. Each change
+in traffic is timed from the router start of the event six earlier, seen on
+the router leaf of copy a (``dut_paths.svh``), and is written with SCLK edge
+40 at one end of the write window that the specification states from the
+phase 0 tick. The SPI master is held for the 4 us before the write, so that no
+other access delays it, and a write whose edge 40 lands more than 0.1 ns from
+its plan fails. Changes are only taken in a single pass of the nominal
+scenario.
+
+.. list-table:: ``+set_edge`` values
+   :header-rows: 1
+
+   * - Value
+     - Edge 40 of the write for event n
+   * - ``late`` (default)
+     - 1 ns before the point ``TREE_DEPTH`` + 5 ticks before the router start
+       of event n
+   * - ``early``
+     - 1 ns after the point ``TREE_DEPTH`` + 3 ticks before the router start
+       of event n - 1
+   * - ``too_late``
+     - 1 ns after the point ``TREE_DEPTH`` + 3 ticks before the router start
+       of event n, so event n keeps the old set and the run must fail
+   * - ``too_early``
+     - 1 ns before the point ``TREE_DEPTH`` + 5 ticks before the router start
+       of event n - 1, so event n - 1 takes the new set and the run must fail
+
 Review findings
 ---------------
 
@@ -535,7 +568,8 @@ Running
        scenario with the register check and the short readback, and the
        planted faults ``skip`` and ``mask``, which must fail, the
        ``store_overflow`` case with the register check and the ``reference``
-       scenario
+       scenario. Last the four set 1 cases, and ``set1_change`` with
+       ``+set_edge`` early and late and too_late, which must fail
    * - ``run.sh release``
      - Self-test, every case, four drift seeds, five outage lengths, each
        reset alone, nominal at lane delays of 0.2, 2.0, 2.6, 3.8 and 5.6 ns,
@@ -552,7 +586,8 @@ Running
        faults ``skip``, ``address``, ``late``,
        ``mask``, ``range``, ``count``, ``reports``, ``corrected`` and
        ``unarmed`` and the ``reference`` scenario with lane 1 0.3 ns behind,
-       which must fail
+       which must fail. ``set1_change`` runs with ``+set_edge`` early and
+       late, and too_early and too_late, which must fail
    * - ``run.sh sim SCENARIO CASE``
      - One run, with further plusargs passed on
    * - ``run.sh xcheck``

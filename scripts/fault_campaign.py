@@ -55,7 +55,7 @@ STUB_ARM_STEP_NS = 100.0
 DATAPATH_SPACING_NS = 5000.0
 EVENT_NS = 500.0
 SCRUB_INTERVAL = 6                     # ticks between scrub reads, written at the origin
-TABLE_WORDS_SCRUBBED = 4096
+TABLE_WORDS_SCRUBBED = 4864
 PROC_TICK_NS = 12.5
 ORIGIN_POSITION = 20                   # input frames sent before the first flip
 

@@ -12,8 +12,8 @@ from .generator import (EventGenerator, Track, TruthStub, assemble, curvature, d
 from .formats import OutputHeader, Tracklet
 from .model import (Config, LaneFrame, build_input_frame, project, residual, run_event, seed_pair,
                     truncations)
-from .tables import (default_bend, default_invdr, read_hex, window_address, window_entry,
-                     write_hex)
+from .tables import (check_window_table, default_bend, default_invdr, read_hex, window_address,
+                     window_entry, write_hex)
 from .vectors import COMMAND, write_case, write_frames_out
 from .windows import default_windows
 
@@ -26,15 +26,20 @@ DESCRIPTION = "Regenerate the default tables and every test case."
 def write_tables(directory):
     os.makedirs(directory, exist_ok=True)
     windows = default_windows()
-    contents = {"bend": default_bend(), "invdr": default_invdr(),
+    contents = {"bend": default_bend() + default_bend(), "invdr": default_invdr(),
                 "window_l3": windows[3], "window_l4": windows[4]}
     for name in TABLE_FILES:
         write_hex(os.path.join(directory, f"{name}.hex"), contents[name], COMMAND)
 
 
+# The bend file holds the set 0 half in words 0 to 63 and the set 1 half in words 64 to 127.
 def load_config(directory):
     tables = {name: read_hex(os.path.join(directory, f"{name}.hex")) for name in TABLE_FILES}
-    return Config(invdr=tables["invdr"], bend=tables["bend"],
+    if len(tables["bend"]) != 128:
+        raise ValueError(f"bend table has {len(tables['bend'])} words, expected 128")
+    for layer in (3, 4):
+        check_window_table(layer, tables[f"window_l{layer}"])
+    return Config(invdr=tables["invdr"], bend=tables["bend"][:64], bend_set1=tables["bend"][64:],
                   window={3: tables["window_l3"], 4: tables["window_l4"]})
 
 

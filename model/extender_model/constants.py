@@ -30,6 +30,11 @@ SEED_OUTER_MARGIN_SET1 = 1771
 REGION_WIDTH = 2048
 REGION_MARGIN = 256
 
+# Largest window phi half-width that keeps every passing stub in the match stub memory: the
+# region margin less the largest radius correction, |roff| x 32 / 8 with the stagger of 22 kr in
+# layer 3 and 26 kr in layer 4.
+WINDOW_PHI_MAX = {3: 168, 4: 152}
+
 # SCHEDULE LIMITS
 WINDOW_TICKS = 40
 ROUTER_TICKS = 25

@@ -1,3 +1,4 @@
+from . import constants as C
 from . import secded
 from .bits import to_signed
 
@@ -25,6 +26,14 @@ def window_entry(phi_width, z_width):
     if not (0 <= phi_width <= 255 and 0 <= z_width <= 15):
         raise ValueError("window out of range")
     return (z_width << 8) | phi_width
+
+
+def check_window_table(layer, table):
+    """Refuse a window table whose phi half-width lets a stub outside the match memory pass."""
+    for address, entry in enumerate(table):
+        if (entry & 0xFF) > C.WINDOW_PHI_MAX[layer]:
+            raise ValueError(f"layer {layer} window word {address:02x}: phi half-width "
+                             f"{entry & 0xFF} above {C.WINDOW_PHI_MAX[layer]}")
 
 
 def window_address(window_set, bend):

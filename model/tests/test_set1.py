@@ -9,10 +9,10 @@ from extender_model import constants as C
 from extender_model import set1_cases
 from extender_model.cases import load_config
 from extender_model.formats import Stub
-from extender_model.generator import STAGGER_KR
+from extender_model.generator import STAGGER_KR, TruthStub
 from extender_model.model import (Config, EventResult, LaneFrame, build_input_frame, route, run_event,
                                   seed_pair)
-from extender_model.tables import default_invdr, window_address
+from extender_model.tables import check_window_table, default_invdr, window_address, write_hex
 from extender_model.vectors import read_frames_in, read_frames_out
 
 REPOSITORY = Path(__file__).resolve().parents[2]
@@ -96,6 +96,47 @@ def test_set1_window_and_radius_correction_stay_in_the_memory():
                      for slope in range(-32, 32))
     assert (widest, correction) == (104, 104)
     assert widest + correction < C.REGION_MARGIN
+
+
+def window_limit_event(config, stub_phi):
+    """A projection at phi 8191 in layer 4 with rinv slope -32 and one stub of bend 3 with roff 26,
+    which gives a radius correction of -104."""
+    inner, outer = set1_cases.edge_pair(8191, config)
+    stub = Stub(26, 0, stub_phi, 3)
+    truth = [TruthStub(1, inner, -1), TruthStub(2, outer, -1), TruthStub(4, stub, -1)]
+    return set1_cases.directed(1, truth), stub
+
+
+@pytest.mark.parametrize("width, stub_phi, matched", [(153, 8448, False), (152, 8447, True)])
+def test_window_above_the_limit_loses_a_stub(width, stub_phi, matched):
+    config = load_config(TABLE_DIRECTORY)
+    window = list(config.window[4])
+    address = window_address(1, 3)
+    window[address] = (window[address] & 0xF00) | width
+    config = Config(registers=dict(config.registers), invdr=config.invdr, bend=config.bend,
+                    window={3: config.window[3], 4: window})
+    event, stub = window_limit_event(config, stub_phi)
+    result = run_event(1, event.bx, event.frames, config, window_set=1)
+    index = set1_cases.index_of(event, 4, stub)
+    found = any(c.index4 == index and c.hits & 2 for c in result.candidates)
+    in_memory = any(i == index for i, _ in result.match_stubs[C.match_engine_id(4, 3)])
+    assert (found, in_memory) == (matched, matched)
+    if width > C.WINDOW_PHI_MAX[4]:
+        with pytest.raises(ValueError):
+            check_window_table(4, window)
+    else:
+        check_window_table(4, window)
+
+
+def test_load_refuses_a_window_above_the_limit(tmp_path):
+    for name in ("bend", "invdr", "window_l3", "window_l4"):
+        (tmp_path / f"{name}.hex").write_text((TABLE_DIRECTORY / f"{name}.hex").read_text())
+    config = load_config(tmp_path)
+    window = list(config.window[3])
+    window[window_address(1, 0)] = (window[window_address(1, 0)] & 0xF00) | 169
+    write_hex(tmp_path / "window_l3.hex", window, "test")
+    with pytest.raises(ValueError):
+        load_config(tmp_path)
 
 
 # EVENT SET

@@ -17,6 +17,7 @@ package extender_pkg;
 
   localparam int SEED_BIN_WIDTH   = 1366;   // layer 1 phi bin of one seed engine
   localparam int SEED_OUTER_MARGIN = 1366;  // layer 2 margin around the bin
+  localparam int SEED_OUTER_MARGIN_SET1 = 1771;   // the same in window set 1
   localparam int REGION_MARGIN    = 256;    // match engine stub memory overlap
 
   // FORMATS
@@ -74,7 +75,9 @@ package extender_pkg;
   } candidate_t;
 
   // CONTROL TO ENGINES
+  // The window set leads, so that a concatenation of the other fields alone gives set 0.
   typedef struct packed {
+    logic       window_set;         // CONTROL bit 0 of the event
     logic       start;              // tick 0 of the stage window
     logic       valid;              // event is valid
     logic [7:0] event_number;       // page is the low bits
@@ -82,9 +85,10 @@ package extender_pkg;
 
   typedef struct packed {
     logic [12:0] rinv_max;
+    logic [12:0] rinv_max_set1;
     logic [12:0] tanl_max;
     logic [10:0] z0_max;
-    logic        window_set;
+    logic        window_set;         // read by the sequencer alone
     logic [23:0] lane_enable;
   } cfg_t;
 

@@ -108,6 +108,7 @@ module control
 
   sequencer sequencer (
     .clk(proc_clk), .rst(proc_rst), .ref_seq, .ref_head, .ref_switch, .phase_offset, .bunch_ok,
+    .window_set(cfg.window_set),
     .router_sched_a, .router_sched_b, .router_sched_c,
     .seed_sched_a, .seed_sched_b, .seed_sched_c,
     .projection_sched_a, .projection_sched_b, .projection_sched_c,

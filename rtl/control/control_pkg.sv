@@ -21,6 +21,7 @@ package control_pkg;
     logic        reload_pending;
     logic [1:0]  mismatch_run;
     logic [6:0]  valid_history;             // bit j is event_number - j
+    logic [6:0]  set_history;               // the same, shifted after the phase 0 tick
     logic        loaded;
     logic [11:0] bx_next;                   // BX of the next event to enter the router
     logic [7:0]  event_number;

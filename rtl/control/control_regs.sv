@@ -148,7 +148,7 @@ module control_regs
 
   // CONFIGURATION
   // Kept through a processing reset, only the board reset restores defaults.
-  logic [15:0] control_q, rinv_max_q, tanl_max_q, z0_max_q;
+  logic [15:0] control_q, rinv_max_q, rinv_max_set1_q, tanl_max_q, z0_max_q;
   logic [15:0] lane_low_q, lane_high_q, offset_q, holdoff_q, scrub_q;
   logic        offset_legal;
 
@@ -177,6 +177,9 @@ module control_regs
     .clk, .rst(board_rst), .strobe(write_strobe), .address(register_address), .data(held_data), .q(holdoff_q));
   config_register #(.ADDRESS(8'h0A), .MASK(16'hFFFF), .DEFAULT(16'd64)) scrub_reg (
     .clk, .rst(board_rst), .strobe(write_strobe), .address(register_address), .data(held_data), .q(scrub_q));
+  config_register #(.ADDRESS(8'h0B), .MASK(16'h1FFF), .DEFAULT(16'd8191)) rinv_max_set1_reg (
+    .clk, .rst(board_rst), .strobe(write_strobe), .address(register_address), .data(held_data),
+    .q(rinv_max_set1_q));
   config_register #(.ADDRESS(8'h20), .MASK(16'hFFFF), .DEFAULT(16'h0000)) spy_trigger_reg (
     .clk, .rst(board_rst), .strobe(write_strobe), .address(register_address), .data(held_data & 16'h8FFF),
     .q(spy_trigger));
@@ -184,6 +187,7 @@ module control_regs
   assign spy_arm = write_strobe && register_address == 8'h21;
 
   assign cfg.rinv_max    = rinv_max_q[12:0];
+  assign cfg.rinv_max_set1 = rinv_max_set1_q[12:0];
   assign cfg.tanl_max    = tanl_max_q[12:0];
   assign cfg.z0_max      = z0_max_q[10:0];
   assign cfg.window_set  = control_q[0];
@@ -238,6 +242,7 @@ module control_regs
       8'h08:   register_value = offset_q;
       8'h09:   register_value = holdoff_q;
       8'h0A:   register_value = scrub_q;
+      8'h0B:   register_value = rinv_max_set1_q;
       8'h10:   register_value = event_count;
       8'h11:   register_value = mismatch_count;
       8'h12:   register_value = lane_error_count;

@@ -10,6 +10,7 @@ module sequencer
   input  logic                 ref_switch,
   input  logic [5:0]           phase_offset,
   input  logic                 bunch_ok,
+  input  logic                 window_set,
 
   output sched_t               router_sched_a,
   output sched_t               router_sched_b,
@@ -46,19 +47,19 @@ module sequencer
   logic [2:0] mismatch;
 
   sequencer_copy copy_a (
-    .clk, .rst, .ref_seq, .ref_head, .ref_switch, .phase_offset, .bunch_ok,
+    .clk, .rst, .ref_seq, .ref_head, .ref_switch, .phase_offset, .bunch_ok, .window_set,
     .peer_1(state_b), .peer_2(state_c), .q(state_a),
     .router(router_a), .seed(seed_a), .projection(projection_a), .match(match_a),
     .rank(rank_a), .frame(frame_a), .mismatch(mismatch[0]));
 
   sequencer_copy copy_b (
-    .clk, .rst, .ref_seq, .ref_head, .ref_switch, .phase_offset, .bunch_ok,
+    .clk, .rst, .ref_seq, .ref_head, .ref_switch, .phase_offset, .bunch_ok, .window_set,
     .peer_1(state_c), .peer_2(state_a), .q(state_b),
     .router(router_b), .seed(seed_b), .projection(projection_b), .match(match_b),
     .rank(rank_b), .frame(frame_b), .mismatch(mismatch[1]));
 
   sequencer_copy copy_c (
-    .clk, .rst, .ref_seq, .ref_head, .ref_switch, .phase_offset, .bunch_ok,
+    .clk, .rst, .ref_seq, .ref_head, .ref_switch, .phase_offset, .bunch_ok, .window_set,
     .peer_1(state_a), .peer_2(state_b), .q(state_c),
     .router(router_c), .seed(seed_c), .projection(projection_c), .match(match_c),
     .rank(rank_c), .frame(frame_c), .mismatch(mismatch[2]));

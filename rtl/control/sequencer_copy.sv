@@ -11,6 +11,7 @@ module sequencer_copy
   input  logic                         ref_switch,
   input  logic [5:0]                   phase_offset,
   input  logic                         bunch_ok,
+  input  logic                         window_set,    // CONTROL bit 0, voted
   input  logic [SEQUENCER_STATE_W-1:0] peer_1,
   input  logic [SEQUENCER_STATE_W-1:0] peer_2,
   output logic [SEQUENCER_STATE_W-1:0] q,
@@ -90,6 +91,12 @@ module sequencer_copy
   logic [5:0]  phase_next;
   logic [11:0] bx_base;
   logic [6:0]  history_base;
+  logic [6:0]  set_now;
+
+  // The router strobe leaves in the phase 0 tick with CONTROL as it stands in that tick, and the
+  // bit enters the history at the end of the tick. A bit shifted in with the valid flag would be
+  // CONTROL of the phase 39 tick, one tick ahead of the write window.
+  assign set_now = (state.phase == 6'd0) ? {state.set_history[5:0], window_set} : state.set_history;
 
   always_comb begin
     next       = state;
@@ -117,6 +124,7 @@ module sequencer_copy
     next.valid_history = !bunch_ok ? '0
                        : advance   ? {history_base[5:0], loaded_next}
                        :             history_base;
+    next.set_history   = set_now;
 
     // phase compare, one verdict per frame at the close of its window
     // A period without any reference frame keeps the run as it is, so a
@@ -162,7 +170,8 @@ module sequencer_copy
   // number and valid bit name the event that most recently started the stage.
   // Only the frame stage is started for an invalid event, so that a phase load
   // never restarts a window that an earlier event still has open.
-  function automatic sched_t stage(logic [5:0] phase, logic [6:0] history, logic [7:0] number, int start);
+  function automatic sched_t stage(logic [5:0] phase, logic [6:0] history, logic [6:0] sets,
+                                   logic [7:0] number, int start);
     logic [5:0] issue;
     logic [2:0] lag;
     logic       late;
@@ -171,16 +180,17 @@ module sequencer_copy
     lag   = 3'(start / EVENT_TICKS);
     late  = phase < issue;
     result.valid        = history[lag + {2'd0, late}];
+    result.window_set   = sets[lag + {2'd0, late}];
     result.start        = phase == issue && (start == FRAME_READY || result.valid);
     result.event_number = number - {5'd0, lag} - {7'd0, late};
     return result;
   endfunction
 
-  assign router     = stage(state.phase, state.valid_history, state.event_number, ROUTER_START);
-  assign seed       = stage(state.phase, state.valid_history, state.event_number, SEED_START);
-  assign projection = stage(state.phase, state.valid_history, state.event_number, PROJ_START);
-  assign match      = stage(state.phase, state.valid_history, state.event_number, MATCH_START);
-  assign rank       = stage(state.phase, state.valid_history, state.event_number, RANK_START - RANK_EXTRA);
-  assign frame      = stage(state.phase, state.valid_history, state.event_number, FRAME_READY);
+  assign router     = stage(state.phase, state.valid_history, set_now, state.event_number, ROUTER_START);
+  assign seed       = stage(state.phase, state.valid_history, set_now, state.event_number, SEED_START);
+  assign projection = stage(state.phase, state.valid_history, set_now, state.event_number, PROJ_START);
+  assign match      = stage(state.phase, state.valid_history, set_now, state.event_number, MATCH_START);
+  assign rank       = stage(state.phase, state.valid_history, set_now, state.event_number, RANK_START - RANK_EXTRA);
+  assign frame      = stage(state.phase, state.valid_history, set_now, state.event_number, FRAME_READY);
 
 endmodule

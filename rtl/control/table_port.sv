@@ -31,7 +31,7 @@ module table_port
 
   // TABLE GEOMETRY
   function automatic logic [7:0] last_word(logic [5:0] table_index);
-    if (table_index < 6'd12)      return 8'd63;
+    if (table_index < 6'd12)      return 8'd127;
     else if (table_index < 6'd24) return 8'd255;
     else                          return 8'd15;
   endfunction
@@ -73,7 +73,7 @@ module table_port
     case (request_kind)
       3'd1: begin
         spi_table = 6'(request_copy);
-        spi_valid = request_address < 8'd64 && (request_write || request_copy < 4'd12);
+        spi_valid = request_address < 8'd128 && (request_write || request_copy < 4'd12);
         spi_mask  = 40'h00_0000_0FFF;
       end
       3'd2: begin

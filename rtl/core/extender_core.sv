@@ -157,7 +157,6 @@ module extender_core
                                     6'h38, 6'h38, 6'h3c, 6'h3e, 6'h1f, 6'h0f, 6'h07, 6'h07} >> (6 * ID)))) engine (
         .clk, .rst,
         .sched_a(match_sched_a[ID]), .sched_b(match_sched_b[ID]), .sched_c(match_sched_c[ID]),
-        .cfg,
         .stub_clear, .stub_page, .stub_we(match_we[ID]), .stub_code(match_code[layer-3]),
         .pj_clear, .pj_page,
         .pj_we(layer_we), .pj_region(layer_region), .pj_word(layer_word),

@@ -11,9 +11,6 @@ module match_engine #(
   input  extender_pkg::sched_t sched_a,
   input  extender_pkg::sched_t sched_b,
   input  extender_pkg::sched_t sched_c,
-  /* verilator lint_off UNUSEDSIGNAL */  // only the window set is used here
-  input  extender_pkg::cfg_t   cfg,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                 stub_clear,
   input  logic [2:0]           stub_page,
@@ -164,6 +161,25 @@ module match_engine #(
     end
   end
 
+  // Store overflows of each projection page. Every unit clears its store page in the same tick,
+  // and a store overflows only after its own clear.
+  logic [3:0] overflow_page;
+  logic [3:0] overflow_clear, overflow_set;
+
+  always_comb begin
+    overflow_clear = '0;
+    overflow_set   = '0;
+    for (int u = 0; u < UNITS; u++)
+      if (UNIT_MASK[u]) begin
+        overflow_clear[pj_page[u]] |= pj_clear[u];
+        overflow_set[pj_page[u]]   |= store_overflow[u];
+      end
+  end
+
+  always_ff @(posedge clk)
+    if (rst) overflow_page <= '0;
+    else     overflow_page <= (overflow_page & ~overflow_clear) | overflow_set;
+
   // Projection word of the issued unit, as an OR over the stores
   logic [35:0] proj_word;
 
@@ -186,6 +202,8 @@ module match_engine #(
   // issues its last three comparisons, so its own comparisons start at tick 3.
   logic              setup_1, setup_2;
   logic [2:0]        next_page;
+  logic              next_set;
+  logic              next_overflow;       // a projection of the event found its store full
   logic [6:0]        next_stubs;
   logic              next_long;           // more stubs than window ticks
   logic [2:0]        next_fill [UNITS];
@@ -217,6 +235,8 @@ module match_engine #(
     setup_2 <= !rst && setup_1;
     if (sched.start) begin
       next_page  <= sched.event_number[2:0];
+      next_set   <= sched.window_set;
+      next_overflow <= overflow_page[sched.event_number[1:0]];
       next_stubs <= stub_filled[sched.event_number[2:0]] ? stub_fill : 7'd0;
       for (int u = 0; u < UNITS; u++) next_fill[u] <= proj_fill[u];
     end
@@ -237,6 +257,10 @@ module match_engine #(
   logic              issue_valid;         // one comparison in this tick
   logic              issue_clear;         // first tick of the event's issue
   logic [2:0]        issue_page;
+  logic              issue_set;
+  logic              issue_dropped;       // projections of the event lost so far
+  logic              issue_final;         // last item of the event, or its clear when it has none
+  logic              window_drop;
   logic [6:0]        stubs;
   logic [5:0]        stub_number;
   logic [6:0]        stub_next;
@@ -253,7 +277,6 @@ module match_engine #(
   logic [UNITS-1:0]  unit_first;
   logic [1:0]        walk_stop [UNITS];   // slot_stop of every unit in this walk
   logic [1:0]        first_stop;
-  logic [4:0]        dropped;
 
   assign stub_next   = 7'(stub_number) + 7'd1;
   assign last_stub   = stub_next == stubs;
@@ -261,6 +284,8 @@ module match_engine #(
   assign next_fits   = !spare_after[7];
   assign advance     = issue_valid && last_stub && pending != 0 && next_fits;
   assign slot_next   = issue_slot + 2'd1;
+  assign window_drop = issue_valid && last_stub && pending != 0 && !next_fits;
+  assign issue_final = issue_valid ? last_stub && !advance : issue_clear;
 
   // Next unit with projections
   assign unit_first = first_of(units_left);
@@ -279,6 +304,8 @@ module match_engine #(
       issue_clear <= setup_2;
       if (setup_2) begin
         issue_page   <= next_page;
+        issue_set    <= next_set;
+        issue_dropped <= next_overflow || next_long && next_total != 0;
         stubs        <= next_stubs;
         spare        <= next_spare;
         stub_number  <= '0;
@@ -308,13 +335,6 @@ module match_engine #(
       end
     end
 
-  // An event that fills its window to the last tick makes its final decision
-  // in the tick that loads the next event, so drops are counted apart.
-  always_ff @(posedge clk)
-    if (rst) dropped <= '0;
-    else     dropped <= (setup_2 && next_long ? next_total : 5'd0)
-                      + (issue_valid && last_stub && !next_fits ? pending : 5'd0);
-
   assign stub_raddr = {issue_page, stub_number};
 
   // Unit number of the issued projection
@@ -329,18 +349,23 @@ module match_engine #(
   // COMPARISON PIPELINE
   // The projection word arrives two ticks after the issue, together with the
   // stub codeword, so it is not carried through two stages.
+  // An event that fills its window to the last tick issues its final item in the tick that loads
+  // the next event, so the final item carries the event's drops down the pipeline.
   typedef struct packed {
     logic        valid;
     logic        clear;
     logic        first;
     logic        last;
+    logic        final_item;
+    logic        dropped;
+    logic        window_set;
     logic [1:0]  page;
     logic [2:0]  unit;
   } tag_t;
 
   tag_t        tag_1, tag_2, tag_3, tag_4, tag_5, tag_6, tag_7;
   /* verilator lint_off UNUSEDSIGNAL */
-  tag_t        tag_8;
+  tag_t        tag_8;                      // the window set is not used at the end
   /* verilator lint_on UNUSEDSIGNAL */
   extender_pkg::projection_t proj_word_2;   // the selected word, by field
   logic        [10:0] proj_phi_3;
@@ -353,7 +378,8 @@ module match_engine #(
   logic [1:0]  slot_1;
 
   always_ff @(posedge clk) begin
-    tag_1       <= {issue_valid, issue_clear, stub_number == 0, last_stub, issue_page[1:0], issue_unit};
+    tag_1       <= {issue_valid, issue_clear, stub_number == 0, last_stub, issue_final,
+                    issue_dropped || window_drop, issue_set, issue_page[1:0], issue_unit};
     select_1    <= issue_select;
     slot_1      <= issue_slot;
     tag_2       <= tag_1;
@@ -400,7 +426,7 @@ module match_engine #(
 
   ram_tdp #(.WIDTH(18), .DEPTH(1024), .INIT_FILE(WINDOW_INIT)) window_table (
     .clk,
-    .a_en(1'b1), .a_we(1'b0), .a_addr({6'd0, cfg.window_set, stub_3.bend}), .a_wdata('0),
+    .a_en(1'b1), .a_we(1'b0), .a_addr({6'd0, tag_3.window_set, stub_3.bend}), .a_wdata('0),
     .a_rdata(window_code),
     .b_en(tb_en), .b_we(tb_we), .b_addr(tb_addr), .b_wdata(tb_wdata), .b_rdata(tb_rdata));
 
@@ -527,7 +553,7 @@ module match_engine #(
   logic [6:0]  keep_index;
   logic [5:0]  number_8;
   logic [4:0]  result_count;
-  logic        result_overflow;
+  logic        results_lost;              // a result of the event found the buffer full
 
   always_comb begin
     keep_valid = tag_7.first ? 1'b0 : best_valid;
@@ -569,31 +595,34 @@ module match_engine #(
     res_we          <= emit && !count_base[4];
     res_data        <= {tag_8.unit, number_8, best_index, best_score};
     result_count    <= count_base + 5'(emit && !count_base[4]);
-    result_overflow <= emit && count_base[4];
     if (rst) begin
       res_clear       <= 1'b0;
       res_we          <= 1'b0;
       res_page        <= '0;
       res_data        <= '0;
       result_count    <= '0;
-      result_overflow <= 1'b0;
     end
   end
 
   // ERROR AND TRUNCATION PULSES
-  logic [5:0] truncations;
+  // One truncation pulse per event with a drop, on its final item.
+  logic lost_now;
+
+  assign lost_now = emit && count_base[4];
 
   always_ff @(posedge clk)
-    if (rst) truncations <= '0;
-    else     truncations <= 6'(dropped) + 6'($countones(store_overflow)) + 6'(result_overflow);
+    if (rst) begin
+      results_lost <= 1'b0;
+      truncated    <= 1'b0;
+    end else begin
+      truncated    <= tag_8.final_item && (tag_8.dropped || lost_now || results_lost && !tag_8.clear);
+      results_lost <= !tag_8.final_item && (lost_now || results_lost && !tag_8.clear);
+    end
 
   back_pulse #(.ADD_W(2), .WIDTH(6)) corrected_pulse (
     .clk, .rst, .add({stub_single_3 & window_single_6, stub_single_3 ^ window_single_6}), .pulse(ecc_corrected));
 
   back_pulse #(.ADD_W(2), .WIDTH(6)) uncorrectable_pulse (
     .clk, .rst, .add({stub_double_3 & window_double_6, stub_double_3 ^ window_double_6}), .pulse(ecc_uncorrectable));
-
-  back_pulse #(.ADD_W(6), .WIDTH(8)) truncation_pulse (
-    .clk, .rst, .add(truncations), .pulse(truncated));
 
 endmodule

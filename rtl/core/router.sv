@@ -43,11 +43,11 @@ module router
                    && (k == N_SEED - 1 || int'(phi) < SEED_BIN_WIDTH * (k + 1));
   endfunction
 
-  function automatic logic [11:0] outer_bins(input logic [13:0] phi);
+  // A set 1 range is 1366 + 2 x 1771 kphi wide, so a stub reaches at most four memories.
+  function automatic logic [11:0] outer_bins(input logic [13:0] phi, input int margin);
     for (int k = 0; k < N_SEED; k++)
-      outer_bins[k] = int'(phi) >= SEED_BIN_WIDTH * k - SEED_OUTER_MARGIN
-                   && int'(phi) < ((k == N_SEED - 1) ? 16384 : SEED_BIN_WIDTH * (k + 1))
-                                  + SEED_OUTER_MARGIN;
+      outer_bins[k] = int'(phi) >= SEED_BIN_WIDTH * k - margin
+                   && int'(phi) < ((k == N_SEED - 1) ? 16384 : SEED_BIN_WIDTH * (k + 1)) + margin;
   endfunction
 
   function automatic logic [7:0] region_bins(input logic [13:0] phi);
@@ -200,8 +200,13 @@ module router
     if (rst) stub_clear <= 1'b0;
     else     stub_clear <= sched.start;
 
+  logic window_set;
+
   always_ff @(posedge clk)
-    if (sched.start) stub_page <= sched.event_number[2:0];
+    if (sched.start) begin
+      stub_page  <= sched.event_number[2:0];
+      window_set <= sched.window_set;
+    end
 
   // LAYER STREAMS
   logic [35:0] stub  [4];
@@ -229,7 +234,9 @@ module router
       match_we <= '0;
     end else begin
       inner_we <= take[0] ? inner_bins(stub[0][16:3]) : '0;
-      outer_we <= take[1] ? outer_bins(stub[1][16:3]) : '0;
+      outer_we <= !take[1]   ? '0
+                : window_set ? outer_bins(stub[1][16:3], SEED_OUTER_MARGIN_SET1)
+                :              outer_bins(stub[1][16:3], SEED_OUTER_MARGIN);
       match_we <= {take[3] ? region_bins(stub[3][16:3]) : 8'd0,
                    take[2] ? region_bins(stub[2][16:3]) : 8'd0};
     end

@@ -57,6 +57,7 @@ module seed_engine
   logic [49:0] inner_rdata, outer_rdata;
   logic [5:0]  inner_pos, outer_pos;
   logic [2:0]  page;
+  logic        window_set;
 
   // A clear and a write in the same tick start the page at address 0.
   always_ff @(posedge clk or posedge rst)
@@ -111,6 +112,7 @@ module seed_engine
   always_ff @(posedge clk)
     if (sched.start) begin
       page        <= sched.event_number[2:0];
+      window_set  <= sched.window_set;
       inner_total <= inner_count[sched.event_number[2:0]];
       outer_total <= outer_count[sched.event_number[2:0]];
       inner_pos   <= '0;
@@ -130,6 +132,7 @@ module seed_engine
   logic [DEPTH:1] valid;                    // stage n holds the pair read n ticks ago
   logic [DEPTH:1] mark;
   logic [2:0]     stage_page [DEPTH:1];
+  logic           stage_set  [DEPTH:1];     // window set of the pair's event
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -142,7 +145,11 @@ module seed_engine
 
   always_ff @(posedge clk) begin
     stage_page[1] <= page;
-    for (int n = 2; n <= DEPTH; n++) stage_page[n] <= stage_page[n-1];
+    stage_set[1]  <= window_set;
+    for (int n = 2; n <= DEPTH; n++) begin
+      stage_page[n] <= stage_page[n-1];
+      stage_set[n]  <= stage_set[n-1];
+    end
   end
 
   // STUB DECODE
@@ -197,7 +204,7 @@ module seed_engine
 
   ram_tdp #(.WIDTH(TABLE_W), .DEPTH(1024), .INIT_FILE(BEND_FILE)) bend_table (
     .clk,
-    .a_en(1'b1), .a_we(1'b0), .a_addr({4'd0, stub1.bend, stub2.bend}), .a_wdata('0),
+    .a_en(1'b1), .a_we(1'b0), .a_addr({3'd0, stage_set[3], stub1.bend, stub2.bend}), .a_wdata('0),
     .a_rdata(bend_rdata),
     .b_en(bend_tb_en), .b_we(bend_tb_we), .b_addr(bend_tb_addr), .b_wdata(bend_tb_wdata),
     .b_rdata(bend_tb_rdata));
@@ -318,7 +325,7 @@ module seed_engine
   always_ff @(posedge clk) begin
     phi_product_q <= phi_product;
     z_product_q   <= z_product;
-    rinv_ok       <= magnitude(rinv[7]) <= 18'(cfg.rinv_max);
+    rinv_ok       <= magnitude(rinv[7]) <= 18'(stage_set[7] ? cfg.rinv_max_set1 : cfg.rinv_max);
     tanl_ok       <= magnitude(18'(tanl[7])) <= 18'(cfg.tanl_max);
     z0_low        <= 13'(z1[7]) - 13'(cfg.z0_max);
     z0_high       <= 13'(z1[7]) + 13'(cfg.z0_max);

@@ -50,7 +50,7 @@ run() {
   done
 }
 
-run tb_sequencer load jitter reload reset clock tree hold switch
+run tb_sequencer load jitter reload reset clock tree hold switch early
 run tb_reference glitch
 run tb_spi read dropped held range
 run tb_tmr_flip double

@@ -18,6 +18,17 @@ module tb_sequencer;
   logic        ref_switch = 1'b0;
   logic [5:0]  phase_offset = 6'd5;
   logic        bunch_ok = 1'b1;
+  logic        control_set = 1'b0;               // CONTROL bit 0 as the register holds it
+  logic        window_set;
+
+  // +break=early hands the sequencer the bit one tick late, so that it samples the register of
+  // the tick before the phase 0 tick.
+  logic control_late = 1'b0;
+  bit   sample_early;
+
+  initial sample_early = $test$plusargs("break=early");
+  always @(posedge clk) control_late <= control_set;
+  assign window_set = sample_early ? control_late : control_set;
 
   sched_t router_a, router_b, router_c, rank_a, rank_b, rank_c, frame_a, frame_b, frame_c;
   sched_t [N_SEED-1:0]  seed_a, seed_b, seed_c;
@@ -27,7 +38,7 @@ module tb_sequencer;
   logic        frame_orbit, phase_loaded, phase_mismatch, valid_event;
 
   sequencer dut (
-    .clk, .rst, .ref_seq, .ref_head, .ref_switch, .phase_offset, .bunch_ok,
+    .clk, .rst, .ref_seq, .ref_head, .ref_switch, .phase_offset, .bunch_ok, .window_set,
     .router_sched_a(router_a), .router_sched_b(router_b), .router_sched_c(router_c),
     .seed_sched_a(seed_a), .seed_sched_b(seed_b), .seed_sched_c(seed_c),
     .projection_sched_a(projection_a), .projection_sched_b(projection_b), .projection_sched_c(projection_c),
@@ -110,6 +121,7 @@ module tb_sequencer;
   int     router_starts = 0;
   int     last_router_tick = 0;
   logic [11:0] router_bx_of [256];
+  bit     router_set_of [256];
   logic [11:0] frame_bx_of [256];
   bit     frame_orbit_of [256];
 
@@ -135,6 +147,7 @@ module tb_sequencer;
       start_tick[0][router_a.event_number] = tick;
       start_valid[0][router_a.event_number] = router_a.valid;
       router_bx_of[router_a.event_number] = router_bx;
+      router_set_of[router_a.event_number] = router_a.window_set;
       router_starts++;
       last_router_tick = tick;
     end
@@ -142,6 +155,17 @@ module tb_sequencer;
     if (projection_a[0].start) begin start_tick[2][projection_a[0].event_number] = tick; start_valid[2][projection_a[0].event_number] = projection_a[0].valid; end
     if (match_a[0].start)      begin start_tick[3][match_a[0].event_number] = tick;      start_valid[3][match_a[0].event_number] = match_a[0].valid;      end
     if (rank_a.start)          begin start_tick[4][rank_a.event_number] = tick;          start_valid[4][rank_a.event_number] = rank_a.valid;          end
+    // Every stage of an event carries the window set of its router strobe.
+    if (seed_a[0].start)
+      `CHECK(seed_a[0].window_set == router_set_of[seed_a[0].event_number], "seed strobe set differs from its router strobe")
+    if (projection_a[0].start)
+      `CHECK(projection_a[0].window_set == router_set_of[projection_a[0].event_number], "projection strobe set differs from its router strobe")
+    if (match_a[0].start)
+      `CHECK(match_a[0].window_set == router_set_of[match_a[0].event_number], "match strobe set differs from its router strobe")
+    if (rank_a.start)
+      `CHECK(rank_a.window_set == router_set_of[rank_a.event_number], "rank strobe set differs from its router strobe")
+    if (frame_a.start && frame_a.valid)
+      `CHECK(frame_a.window_set == router_set_of[frame_a.event_number], "frame strobe set differs from its router strobe")
     if (frame_a.start) begin
       start_tick[5][frame_a.event_number] = tick;
       start_valid[5][frame_a.event_number] = frame_a.valid;
@@ -172,6 +196,13 @@ module tb_sequencer;
       default: return ROUTER_START;
     endcase
   endfunction
+
+  task automatic wait_for_tick(int target);
+    while (tick < target) begin
+      @(posedge clk);
+      #1;
+    end
+  endtask
 
   task automatic check_schedule(int number);
     for (int s = 1; s < 6; s++) begin
@@ -293,6 +324,24 @@ module tb_sequencer;
     wait_orbit_frame();
     next_router(number, at, valid);
     `CHECK(valid && at == last_frame_tick + 5, "load after the bunch clock returned")
+
+    // WINDOW SET OF AN EVENT
+    // The phase 0 tick of an event is TREE_DEPTH ticks before its router leaf start. A CONTROL
+    // write executed in the phase 39 tick holds the new value from the phase 0 tick and applies
+    // to that event, one executed in the phase 0 tick applies to the next event.
+    next_router(number, at, valid);
+    `CHECK(!router_a.window_set, "set 1 before any CONTROL write")
+    wait_for_tick(at + 40 - control_pkg::TREE_DEPTH);
+    control_set = 1'b1;
+    next_router(number, at, valid);
+    `CHECK(valid && router_a.window_set, $sformatf("event %0d: write of the phase 39 tick not taken", number))
+    wait_for_tick(at + 40 - control_pkg::TREE_DEPTH + 1);
+    control_set = 1'b0;
+    next_router(number, at, valid);
+    `CHECK(router_a.window_set, $sformatf("event %0d: write of its phase 0 tick taken", number))
+    next_router(number, at, valid);
+    `CHECK(!router_a.window_set, $sformatf("event %0d: write of the phase 0 tick before not taken", number))
+    wait_frames(8);
 
     `CHECK(router_starts > 0, "no router starts seen")
     if (break_mode == "tree") begin

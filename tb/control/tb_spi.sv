@@ -17,7 +17,7 @@ module tb_spi;
   endfunction
 
   function automatic int words_of(int t);
-    return (t < 12) ? 64 : (t < 24) ? 256 : 16;
+    return (t < 12) ? 128 : (t < 24) ? 256 : 16;
   endfunction
 
   // Tables start from known codewords.
@@ -168,6 +168,12 @@ module tb_spi;
     spi_write(16'h0002, 16'hFFFF, status);
     expect_register(16'h0002, 16'h0001, "CONTROL keeps bit 0 only");
     `CHECK(cfg.window_set, "window set not on cfg")
+    expect_register(16'h000B, 16'd8191, "RINV_MAX_SET1 default");
+    spi_write(16'h000B, 16'hFFFF, status);
+    expect_register(16'h000B, 16'h1FFF, "RINV_MAX_SET1 keeps 13 bits");
+    spi_write(16'h000B, 16'd7000, status);
+    expect_register(16'h000B, 16'd7000, "RINV_MAX_SET1");
+    `CHECK(cfg.rinv_max_set1 == 13'd7000 && cfg.rinv_max == 13'd1234, "RINV_MAX_SET1 not on cfg")
     spi_write(16'h0007, 16'h0012, status);
     `CHECK(cfg.lane_enable == 24'h12FFFF, "lane enable not on cfg")
     spi_write(16'h0000, 16'h1111, status);
@@ -211,6 +217,21 @@ module tb_spi;
     expect_register(16'h3707, {4'd0, pattern(31, 7)}, "window layer 3 region 7");
     expect_register(16'h1C07, 16'h0000, "bend copy 12 does not exist");
 
+    // the set 1 half of the bend tables, words 0x40 to 0x7F, and no word beyond it
+    spi_write(16'h1040, 16'h0000, status);
+    spi_status(status);
+    `CHECK(status[7] && !status[5], $sformatf("bend word 0x40 write: status 0x%02h", status))
+    spi_write(16'h107F, 16'h0A5A, status);
+    for (int t = 0; t < 12; t++)
+      `CHECK(table_word(t, 8'h40) == encode12(12'h000) && table_word(t, 8'h7F) == encode12(12'hA5A),
+             $sformatf("bend words 0x40 and 0x7F of table %0d not written", t))
+    expect_register(16'h1340, 16'h0000, "bend word 0x40 copy 3");
+    expect_register(16'h1B7F, 16'h0A5A, "bend word 0x7F copy 11");
+    spi_write(16'h1080, 16'h0777, status);
+    for (int t = 0; t < 12; t++)
+      `CHECK(table_word(t, 8'h80) == encode12(pattern(t, 8'h80)), $sformatf("bend word 0x80 of table %0d written", t))
+    expect_register(16'h1080, 16'h0000, "bend word 0x80 does not exist");
+
     // a command during a processing reset is refused and done stays 0
     #1 proc_rst = 1'b1;
     ticks(4);
@@ -224,6 +245,7 @@ module tb_spi;
     ticks(2);
     expect_register(16'h0005, 16'd240, "write during reset must not land");
     expect_register(16'h0003, 16'd1234, "configuration kept through a processing reset");
+    expect_register(16'h000B, 16'd7000, "RINV_MAX_SET1 kept through a processing reset");
 
     // a write dropped by a processing reset reads as not done
     fork
@@ -281,6 +303,7 @@ module tb_spi;
     spi_write(16'h0008, 16'd6, status);
     expect_register(16'h0008, 16'd6, "first write after the board reset");
     expect_register(16'h0003, 16'd6340, "RINV_MAX default after the board reset");
+    expect_register(16'h000B, 16'd8191, "RINV_MAX_SET1 default after the board reset");
 
     // PHASE_OFFSET keeps its value on a write outside 5 to 7
     if (break_mode == "range") force dut.registers.offset_legal = 1'b1;
@@ -360,6 +383,29 @@ module tb_spi;
         `CHECK(table_word(t, 40 + k) == encode12(12'h001) || table_word(t, 40 + k) == (encode12(12'h001)),
                $sformatf("SPI write to bend word %0d of table %0d overwritten", 40 + k, t))
     end
+    // a flip in the set 1 half of a bend table is scrubbed like any other word
+    begin
+      int t;
+      wait (dut.tables.now.scrub_table < 6'd11 && dut.tables.now.scrub_word == 8'h10);
+      t = dut.tables.now.scrub_table;
+      original = table_word(t, 8'h64);
+      case (t)
+        0: table_copy[0].memory.mem[8'h64] = original ^ 18'h00400;
+        1: table_copy[1].memory.mem[8'h64] = original ^ 18'h00400;
+        2: table_copy[2].memory.mem[8'h64] = original ^ 18'h00400;
+        3: table_copy[3].memory.mem[8'h64] = original ^ 18'h00400;
+        4: table_copy[4].memory.mem[8'h64] = original ^ 18'h00400;
+        5: table_copy[5].memory.mem[8'h64] = original ^ 18'h00400;
+        6: table_copy[6].memory.mem[8'h64] = original ^ 18'h00400;
+        7: table_copy[7].memory.mem[8'h64] = original ^ 18'h00400;
+        8: table_copy[8].memory.mem[8'h64] = original ^ 18'h00400;
+        9: table_copy[9].memory.mem[8'h64] = original ^ 18'h00400;
+        default: table_copy[10].memory.mem[8'h64] = original ^ 18'h00400;
+      endcase
+      wait (dut.tables.now.scrub_table == 6'(t + 1));
+      `CHECK(table_word(t, 8'h64) == original, $sformatf("bend word 0x64 of table %0d not repaired", t))
+    end
+
     `CHECK(port_violations == 0, $sformatf("%0d port B ordering violations", port_violations))
     `CHECK(scrub_writes > 0, "no scrub write-back seen")
     `CHECK(miso_unknown == 0, $sformatf("%0d MISO samples not 0 or 1", miso_unknown))

@@ -142,6 +142,7 @@ module tb_tmr_flip;
     `FLIP_ALL(registers.offset_reg.value, 1)
     `FLIP_ALL(registers.holdoff_reg.value, 1)
     `FLIP_ALL(registers.scrub_reg.value, 1)
+    `FLIP_ALL(registers.rinv_max_set1_reg.value, 1)
     `FLIP_ALL(registers.event_counter.count, 1)
     `FLIP_ALL(registers.mismatch_counter.count, 1)
     `FLIP_ALL(registers.lane_error_counter.count, 1)

@@ -37,6 +37,9 @@
 `define DUT_WINDOW_TABLE(l, m)       tb_extender.placeholder_table
 `define DUT_TABLE_REQUEST            tb_extender.placeholder_request
 `define DUT_TABLES_MAPPED            0
+`define DUT_ROUTER_START             tb_extender.placeholder_clock
+`define DUT_ROUTER_BX                tb_extender.placeholder_bx
+`define DUT_ROUTER_MAPPED            0
 
 `elsif TB_IMAGE_MODEL
 
@@ -71,6 +74,9 @@
 `define DUT_WINDOW_TABLE(l, m)       tb_extender.placeholder_table
 `define DUT_TABLE_REQUEST            tb_extender.placeholder_request
 `define DUT_TABLES_MAPPED            0
+`define DUT_ROUTER_START             tb_extender.placeholder_clock
+`define DUT_ROUTER_BX                tb_extender.placeholder_bx
+`define DUT_ROUTER_MAPPED            0
 
 `elsif TB_NETLIST
 
@@ -107,6 +113,9 @@
 `define DUT_WINDOW_TABLE(l, m)       tb_extender.placeholder_table
 `define DUT_TABLE_REQUEST            tb_extender.placeholder_request
 `define DUT_TABLES_MAPPED            0
+`define DUT_ROUTER_START             tb_extender.placeholder_clock
+`define DUT_ROUTER_BX                tb_extender.placeholder_bx
+`define DUT_ROUTER_MAPPED            0
 
 `else
 
@@ -157,5 +166,11 @@
 `define DUT_WINDOW_TABLE(l, m)       tb_extender.dut.core.layers[l].match[m].engine.window_table
 `define DUT_TABLE_REQUEST            tb_extender.dut.control.tables.request
 `define DUT_TABLES_MAPPED            1
+
+// ROUTER STROBE
+// Router start of one copy's leaf and the BX of its event, which change together.
+`define DUT_ROUTER_START             tb_extender.dut.router_sched_a.start
+`define DUT_ROUTER_BX                tb_extender.dut.router_bx
+`define DUT_ROUTER_MAPPED            1
 
 `endif

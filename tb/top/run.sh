@@ -109,6 +109,27 @@ register_checks() {
   fi
 }
 
+# Window set 1: the cases with set 1 throughout, and set1_change with SCLK edge 40 of each CONTROL
+# write at both ends of its window, which must pass, and just outside it, which must fail.
+window_set_checks() {
+  local sim=$build/image/Vtb_extender
+  if [ "$1" = ci ]; then
+    for name in set1_threshold set1_four_writes set1_window_edge set1_max_occupancy; do
+      expect_pass $build/ci_$name.log $sim +scenario=nominal +case=tests/cases/$name
+    done
+  fi
+  for edge in early late; do
+    expect_pass $build/set_edge_${edge}_$1.log $sim +scenario=nominal +case=tests/cases/set1_change \
+      +set_edge=$edge
+  done
+  expect_fail $build/set_edge_too_late_$1.log $sim +scenario=nominal +case=tests/cases/set1_change \
+    +set_edge=too_late
+  if [ "$1" = release ]; then
+    expect_fail $build/set_edge_too_early.log $sim +scenario=nominal \
+      +case=tests/cases/set1_change +set_edge=too_early
+  fi
+}
+
 build_image() {
   [ -f rtl/top/extender_top.sv ] || { echo "rtl/top/extender_top.sv does not exist"; exit 1; }
   $verilate --top-module tb_extender -Mdir $build/image $(rtl_files) $components $top \
@@ -341,6 +362,7 @@ case "${1:-ci}" in
       +loss=stopped +lost_lanes=0,12
     expect_fail $build/ci_loss_full.log $sim +scenario=resets +resets=lane_right \
       +case=tests/cases/nominal +events=8 +expect_fault=full_while_off
+    window_set_checks ci
     wait $table_pid
     wait $register_pid
     ;;
@@ -356,14 +378,13 @@ case "${1:-ci}" in
     spawn register_checks release
     xcheck_long() { XCHECK_US=40 xcheck; }
     spawn xcheck_long
+    spawn window_set_checks release
     spawn expect_pass $build/rel_orbits.log $sim +scenario=nominal +case=tests/cases/nominal \
       +mix=tests/cases/max_occupancy +orbits=2 +timeout_us=2000
     spawn expect_fail $build/rel_orbits_wrong.log $sim +scenario=nominal +case=tests/cases/nominal \
       +mix=tests/cases/max_occupancy +orbits=2 +timeout_us=2000 +wrong_pass=11 +wrong_event=25
 
     for case_dir in tests/cases/*/; do
-      # Window set 1 is not in the RTL yet
-      case $(basename $case_dir) in set1_*) continue ;; esac
       spawn expect_pass $build/rel_$(basename $case_dir).log $sim +scenario=nominal +case=$case_dir \
         +timeout_us=5000
       [ "$(basename $case_dir)" != nominal ] || nominal_pid=${pids[-1]}

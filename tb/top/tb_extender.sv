@@ -61,6 +61,7 @@ module tb_extender;
   logic [5:0]  placeholder_offset = '0;
   logic [1:0]  placeholder_seq = '0;
   logic [5:0]  placeholder_count = '0;
+  logic [11:0] placeholder_bx = '0;
 
   // CLOCKS AND PINS
   logic        bx_clk;
@@ -930,6 +931,7 @@ module tb_extender;
       if (latency_ns > 0.0) monitor.hold_latency_at(latency_ns);
     end
     tables_before_traffic();
+    window_sets_before_traffic();
     source.hold = 1'b0;
 
     // Wait for output previous checking the status pins against the register
@@ -1005,6 +1007,7 @@ module tb_extender;
     finish_run();
   end
 
+  `include "tb_window_sets.svh"
   `include "tb_tables.svh"
   `include "tb_reference.svh"
 

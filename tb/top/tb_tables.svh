@@ -8,6 +8,7 @@
   localparam logic [15:0] REG_ECC_UNCORRECTABLE = 16'h0015;
   localparam logic [15:0] REG_TRUNCATIONS       = 16'h0016;
   localparam logic [15:0] REG_LATENCY           = 16'h0017;
+  localparam logic [15:0] REG_RINV_MAX_SET1     = 16'h000B;
 
   localparam int TABLES = 40;                      // 12 bend, 12 inverse radius, 8 + 8 window
   localparam real TICK_NS = 12.5;
@@ -17,6 +18,7 @@
     int          address;
     logic [11:0] value;
     logic [11:0] initial_value;
+    bit          listed;                           // in tables.txt, so written and read back
   } table_word_t;
 
   table_word_t table_words [$];
@@ -37,7 +39,7 @@
 
   function automatic int table_size(int kind);
     case (kind)
-      1: return 64;
+      1: return 128;
       2: return 256;
       default: return 16;
     endcase
@@ -96,27 +98,37 @@
   endtask
 
   // TABLE FILE
+  // Words are listed in address order. A word left out keeps its initial value and is neither
+  // written nor read back, so a file can list the set 0 half of the bend table alone, or one word.
   function automatic int load_table_file(string path);
-    int handle, kind, address, value, initial_value, count, line_number = 0, errors = 0;
+    int handle, kind, address, value, initial_value, count, index, line_number = 0, errors = 0;
+    int last = -1;
     string line;
     handle = $fopen(path, "r");
     if (handle == 0) return -1;
+    table_words.delete();
+    for (int table_kind = 1; table_kind <= 4; table_kind++)
+      for (int word = 0; word < table_size(table_kind); word++)
+        table_words.push_back('{kind: table_kind, address: word, value: '0, initial_value: '0,
+                                listed: 1'b0});
     while ($fgets(line, handle) > 0) begin
       line_number++;
       if (line.len() == 0 || line[0] == "#" || line == "\n") continue;
       count = $sscanf(line, "%d %h %h %h", kind, address, value, initial_value);
-      if (count != 4 || kind < 1 || kind > 4 || address != table_words.size() - word_index(kind, 0)
-          || address >= table_size(kind) || value > 'hFFF || initial_value > 'hFFF) begin
+      if (count != 4 || kind < 1 || kind > 4 || address < 0 || address >= table_size(kind)
+          || word_index(kind, address) <= last || value > 'hFFF || initial_value > 'hFFF) begin
         fail($sformatf("%s:%0d: unparsed line: %s", path, line_number, line));
         errors++;
         continue;
       end
-      table_words.push_back('{kind: kind, address: address, value: 12'(value),
-                              initial_value: 12'(initial_value)});
+      index = word_index(kind, address);
+      last = index;
+      table_words[index] = '{kind: kind, address: address, value: 12'(value),
+                             initial_value: 12'(initial_value), listed: 1'b1};
     end
     $fclose(handle);
-    if (table_words.size() != word_index(5, 0)) begin
-      fail($sformatf("%s: %0d words, expected %0d", path, table_words.size(), word_index(5, 0)));
+    if (last < 0) begin
+      fail($sformatf("%s: no table words", path));
       errors++;
     end
     return errors;
@@ -374,7 +386,7 @@
     if (table_load != "none") load_tables(late);
     mismatch_baseline();
     if (late) begin
-      spi.write_checked(REG_SCRUB_INTERVAL, 16'd6);
+      spi.write_checked(REG_SCRUB_INTERVAL, 16'd3);
       fork
         begin
           wait (source.position >= 1);
@@ -394,7 +406,7 @@
     note($sformatf("%s table load", table_load));
     foreach (table_words[i]) begin
       table_word_t word = table_words[i];
-      bit write = (table_load == "full") || word.value != word.initial_value;
+      bit write = word.listed && (table_load == "full" || word.value != word.initial_value);
       int address = word.address;
       if (!write || (skip_late && word.kind == late_kind && word.address == late_address)) continue;
       if (table_fault == "skip" && word.kind == 2 && word.value != word.initial_value &&
@@ -412,7 +424,7 @@
 
     foreach (table_words[i]) begin
       table_word_t word = table_words[i];
-      if (table_load != "full" && word.value == word.initial_value) continue;
+      if (!word.listed || table_load != "full" && word.value == word.initial_value) continue;
       if (skip_late && word.kind == late_kind && word.address == late_address)
         table_read_copies(word.kind, word.address, word.initial_value, "table load");
       else
@@ -425,7 +437,7 @@
         table_word_t word = table_words[word_index(kind, 2)];
         logic [15:0] data;
         logic [7:0]  reply;
-        if (word.value != word.initial_value) continue;
+        if (!word.listed || word.value != word.initial_value) continue;
         table_read(kind, table_copies(kind) - 1, word.address, data, reply);
         if (!reply[7] || data !== {4'b0, word.initial_value})
           fail($sformatf("table %0d word %02h reads %04h, initial value %03h", kind, word.address,
@@ -509,7 +521,9 @@
         @(posedge `DUT_PROC_CLK);
         read_index = last_scrub_read($realtime - TICK_NS - 1.0);
       end while (read_index < 0 || port_log[read_index].address + 4 >=
-                 table_size(table_kind(port_log[read_index].number)));
+                 table_size(table_kind(port_log[read_index].number)) ||
+                 !table_words[word_index(table_kind(port_log[read_index].number),
+                                         port_log[read_index].address + 3)].listed);
       number   = port_log[read_index].number;
       kind     = table_kind(number);
       copy     = table_copy(number);
@@ -608,6 +622,15 @@
   int engine_met = 0;
   int engine_attempts = 0;
 
+  // The upsets stop at the last listed word of the table, because the set 1 half of the bend table,
+  // which a set 0 case leaves out, is never read by its engines.
+  function automatic int last_listed(int kind);
+    int last = -1;
+    for (int address = 0; address < table_size(kind); address++)
+      if (table_words[word_index(kind, address)].listed) last = address;
+    return last;
+  endfunction
+
   task automatic engine_meets_write_back();
     while (engine_met < 2 && engine_attempts < 8 && source.position < 30) begin
       int index, number, first, last, written = 0;
@@ -620,9 +643,11 @@
       end while (index < 0);
       number = port_log[index].number;
       first = port_log[index].address + 2;
-      last = table_size(table_kind(number)) - 1;
+      last = last_listed(table_kind(number));
       if (first + 8 > last) continue;
       engine_attempts++;
+      note($sformatf("engine read and write-back: table %0d words %02h to %02h upset", number,
+                     first, last));
       for (int address = first; address <= last; address++) begin
         table_peek(number, address, clean[address]);
         table_upset(number, address, (address + engine_attempts) % 18);
@@ -732,7 +757,8 @@
     '{REG_LANE_EN_LO,     "LANE_EN_LO",     16'hFFFF, 16'hFFFF},
     '{REG_LANE_EN_HI,     "LANE_EN_HI",     16'h00FF, 16'h00FF},
     '{REG_HOLDOFF,        "HOLDOFF",        16'hFFFF, 16'd4000},
-    '{REG_SCRUB_INTERVAL, "SCRUB_INTERVAL", 16'hFFFF, 16'd64}
+    '{REG_SCRUB_INTERVAL, "SCRUB_INTERVAL", 16'hFFFF, 16'd64},
+    '{REG_RINV_MAX_SET1,  "RINV_MAX_SET1",  16'h1FFF, 16'd8191}
   };
 
   // Sent frames whose router window starts in (from, to], as a range for the frames near either
@@ -930,7 +956,9 @@
     if (register_fault == "mask") note("planted fault: register masks not applied");
     foreach (config_registers[i]) begin
       config_register_t entry = config_registers[i];
-      logic [15:0] expected = (entry.address == REG_HOLDOFF) ? 16'(holdoff) : entry.reset_value;
+      logic [15:0] expected = (entry.address == REG_HOLDOFF) ? 16'(holdoff)
+                            : (entry.address == REG_CONTROL) ? 16'(control_final)
+                            : entry.reset_value;
       logic [15:0] mask = (register_fault == "mask") ? 16'hFFFF : entry.mask;
       spi.read_checked(entry.address, value);
       if (value != expected) fail($sformatf("%s reads %04h, expected %04h", entry.name, value,
@@ -963,7 +991,7 @@
     spi.write_checked(16'h00F0, 16'hFFFF);
     expect_register(REG_ID, "ID after a write", 16'h7E58, 16'h7E58);
     spi.read_checked(REG_CONTROL, value);
-    if (value != 16'h0000) fail($sformatf("CONTROL reads %04h after a write of 00F0", value));
+    if (value != 16'(control_final)) fail($sformatf("CONTROL reads %04h after a write of 00F0", value));
     else pass();
   endtask
 

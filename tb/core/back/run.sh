@@ -72,8 +72,36 @@ dropped() {
   python3 -c "import json,sys; t=json.load(open(sys.argv[1]))['totals']; print(sum(t.get(k, 0) for k in sys.argv[2:]))" "$@"
 }
 
-window_set() {
-  python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['registers']['CONTROL'] & 1)" "$1/case.json"
+# Events of each match engine in which the model drops a projection beyond the window or a
+# result beyond 16, which is what the engine reports once per event
+match_reports() {
+  PYTHONPATH=$root/model python3 - "$1" "$root/rtl/tables" <<'PYTHON'
+import json, sys
+from pathlib import Path
+from extender_model import constants as C
+from extender_model.cases import load_config
+from extender_model.model import run_event
+from extender_model.vectors import read_frames_in
+
+directory, tables = Path(sys.argv[1]), sys.argv[2]
+info = json.loads((directory / "case.json").read_text())
+sets = [0] * info["events"]
+if (directory / "window_set.txt").exists():
+    for line in (directory / "window_set.txt").read_text().splitlines():
+        if line and not line.startswith("#"):
+            number, value = map(int, line.split())
+            sets[number] = value
+config = load_config(tables)
+reports = 0
+for number, frames in enumerate(read_frames_in(directory)):
+    result = run_event(number, info["per_event"][number]["bx"], frames, config,
+                       window_set=sets[number])
+    for engine in range(C.N_MATCH):
+        stubs, projections = len(result.match_stubs[engine]), len(result.proj_stores[engine])
+        beyond_window = stubs > 0 and projections > C.WINDOW_TICKS // stubs
+        reports += beyond_window or result.stats["result_demand"][engine] > C.RESULT_SLOTS
+print(reports)
+PYTHON
 }
 
 run_unit() {
@@ -91,8 +119,6 @@ run_unit() {
   found=0
   for directory in "$root"/tests/cases/*/; do
     directory=${directory%/}
-    # Window set 1 is not in the RTL yet
-    case $(basename "$directory") in set1_*) continue ;; esac
     [ -f "$directory/$need" ] || continue
     if [ "$unit" = match ] && [ -f "$directory/tables.txt" ]; then
       echo "SKIP $(basename "$directory"): own tables, checked by the top-level testbench"
@@ -101,8 +127,8 @@ run_unit() {
     found=$((found + 1))
     extra=""
     if [ "$unit" = match ]; then
-      extra="+window_set=$(window_set "$directory")"
-      extra="$extra +truncations=$(dropped "$directory/case.json" matches_dropped results_dropped)"
+      reports=$(match_reports "$directory") || { echo "match: model run failed for $directory"; failed=$((failed + 1)); continue; }
+      extra="+truncations=$reports"
       [ "$(basename "$directory")" = two_writers ] && extra="$extra +two_writers=1"
     fi
     if [ "$unit" = rank ]; then

@@ -30,7 +30,7 @@ module tb_match;
   logic [23:0] result_word  [EVENTS][ENGINES][16];
 
   string case_dir;
-  int    window_set;
+  bit    window_set_of [EVENTS];
   int    stub_page_mod;
   int    require_two_writers;
   int    expect_truncations;
@@ -105,9 +105,34 @@ module tb_match;
     $fclose(file);
   endtask
 
+  // Window set of every event from window_set.txt, all 0 without the file
+  task automatic load_window_sets(input string path);
+    int    file, number, value, count;
+    string line;
+    count = 0;
+    for (int n = 0; n < EVENTS; n++) window_set_of[n] = 1'b0;
+    file = $fopen(path, "r");
+    if (file == 0) return;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() == 0 || line.substr(0, 0) == "#" || line == "\n") continue;
+      if ($sscanf(line, "%d %d", number, value) != 2 || number != count || number >= EVENTS || value > 1) begin
+        $display("ERROR bad line in %s: %s", path, line);
+        $display("0 passed, 1 failed");
+        $finish;
+      end
+      window_set_of[number] = value[0];
+      count++;
+    end
+    $fclose(file);
+    if (count != events) begin
+      $display("ERROR %s lists %0d events of %0d", path, count, events);
+      $display("0 passed, 1 failed");
+      $finish;
+    end
+  endtask
+
   // STIMULUS SIGNALS
   extender_pkg::sched_t sched_a, sched_b, sched_c;
-  extender_pkg::cfg_t   cfg;
 
   logic        stub_clear;
   logic [2:0]  stub_page;
@@ -142,7 +167,7 @@ module tb_match;
 
     if (e < 8) begin : g_l3
       match_engine #(.LAYER(3), .REGION(e), .UNIT_MASK(ENGINE_UNITS[6 * e +: 6])) dut (
-        .clk, .rst, .sched_a, .sched_b, .sched_c, .cfg,
+        .clk, .rst, .sched_a, .sched_b, .sched_c,
         .stub_clear, .stub_page, .stub_we(stub_we[e]), .stub_code(stub_code[e]),
         .pj_clear, .pj_page, .pj_we(pj_we[0]), .pj_region(pj_region_l3), .pj_word(pj_word_l3),
         .tb_en(table_en), .tb_we(table_en), .tb_addr(table_addr), .tb_wdata(table_word[e]), .tb_rdata(tb_rdata[e]),
@@ -152,7 +177,7 @@ module tb_match;
         .truncated(truncated[e]));
     end else begin : g_l4
       match_engine #(.LAYER(4), .REGION(e - 8), .UNIT_MASK(ENGINE_UNITS[6 * e +: 6])) dut (
-        .clk, .rst, .sched_a, .sched_b, .sched_c, .cfg,
+        .clk, .rst, .sched_a, .sched_b, .sched_c,
         .stub_clear, .stub_page, .stub_we(stub_we[e]), .stub_code(stub_code[e]),
         .pj_clear, .pj_page, .pj_we(pj_we[1]), .pj_region(pj_region_l4), .pj_word(pj_word_l4),
         .tb_en(table_en), .tb_we(table_en), .tb_addr(table_addr), .tb_wdata(table_word[e]), .tb_rdata(tb_rdata[e]),
@@ -256,6 +281,7 @@ module tb_match;
       sched_a.start        <= 1'b1;
       sched_a.valid        <= 1'b1;
       sched_a.event_number <= 8'(rel / 40);
+      sched_a.window_set   <= window_set_of[rel / 40];
     end
   end
 
@@ -265,11 +291,7 @@ module tb_match;
     sched_c = sched_a;
     sched_c.event_number = sched_a.event_number ^ 8'h5a;
     sched_c.start = sched_a.start ^ (tick % 7 == 0);
-  end
-
-  always_comb begin
-    cfg = '0;
-    cfg.window_set = 1'(window_set);
+    sched_c.window_set = !sched_a.window_set;
   end
 
   // CHECKS
@@ -377,7 +399,6 @@ module tb_match;
       $display("0 passed, 1 failed");
       $finish;
     end
-    if (!$value$plusargs("window_set=%d", window_set)) window_set = 0;
     if (!$value$plusargs("stub_pages=%d", stub_page_mod)) stub_page_mod = 8;
     if (!$value$plusargs("two_writers=%d", require_two_writers)) require_two_writers = 0;
     if (!$value$plusargs("truncations=%d", expect_truncations)) expect_truncations = -1;
@@ -397,6 +418,7 @@ module tb_match;
       $display("0 passed, 1 failed");
       $finish;
     end
+    load_window_sets({case_dir, "/window_set.txt"});
     total_ticks = BASE + MATCH_OFFSET + 40 * events + 60;
     repeat (4) @(posedge clk);
     rst <= 1'b0;
@@ -418,7 +440,8 @@ module tb_match;
     end
     if (expect_truncations >= 0) begin
       if (truncation_pulses != expect_truncations)
-        fail($sformatf("%0d truncation pulses, the model drops %0d", truncation_pulses, expect_truncations));
+        fail($sformatf("%0d truncation pulses, the model drops items in %0d engine events",
+                       truncation_pulses, expect_truncations));
       else
         passed++;
     end

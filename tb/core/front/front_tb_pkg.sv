@@ -58,4 +58,29 @@ package front_tb_pkg;
     return line.substr(0, space - 1);
   endfunction
 
+  // Window set of every event from window_set.txt, all 0 when the case has no such file.
+  // Returns the number of events listed, or -1 for a line out of order.
+  bit window_set_of [MAX_EVENTS];
+
+  function automatic int read_window_sets(input string directory);
+    int    file, number, value, count;
+    string line;
+    count = 0;
+    for (int n = 0; n < MAX_EVENTS; n++) window_set_of[n] = 1'b0;
+    file = $fopen({directory, "/window_set.txt"}, "r");
+    if (file == 0) return 0;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() == 0 || line[0] == "#" || line == "\n") continue;
+      if ($sscanf(line, "%d %d", number, value) != 2 || number != count || number >= MAX_EVENTS
+          || value > 1) begin
+        $fclose(file);
+        return -1;
+      end
+      window_set_of[number] = value[0];
+      count++;
+    end
+    $fclose(file);
+    return count;
+  endfunction
+
 endpackage

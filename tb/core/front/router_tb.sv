@@ -333,7 +333,7 @@ module router_tb;
     // inputs of the next cycle
     begin
       int next, next_number, next_tick;
-      logic start;
+      logic start, set;
       next        = cycle + 1;
       next_number = next >= FIRST_START ? (next - FIRST_START) / EVENT_TICKS : -1;
       next_tick   = next >= FIRST_START ? (next - FIRST_START) % EVENT_TICKS : -1;
@@ -348,17 +348,18 @@ module router_tb;
           & ~((refuse_lane[next_number] >= 0 && refuse_reason[next_number] == DISABLED)
               ? 24'(1) << refuse_lane[next_number] : 24'd0);
       end
-      sched_a <= {start, 1'b1, 8'(next_number)};
+      set = next_number >= 0 && next_number < events && window_set_of[next_number];
+      sched_a <= {set, start, 1'b1, 8'(next_number)};
       // One copy of the schedule is always wrong, so the local vote is exercised.
-      sched_b <= {start, 1'b1, 8'(next_number)};
-      sched_c <= {start ^ (next_tick == 13), 1'b1, 8'(next_number) ^ 8'd1};
+      sched_b <= {set, start, 1'b1, 8'(next_number)};
+      sched_c <= {!set, start ^ (next_tick == 13), 1'b1, 8'(next_number) ^ 8'd1};
     end
     cycle <= cycle + 1;
   end
 
   // RUN
   initial begin
-    int directed;
+    int directed, sets;
     errors = 0;
     events = 0;
     cycle  = 0;
@@ -393,6 +394,8 @@ module router_tb;
     load_frames({case_dir, "/frames_in.txt"});
     number_writes(1'b1);
     if (events == 0) error("no events");
+    sets = read_window_sets(case_dir);
+    if (sets != 0 && sets != events) error($sformatf("window_set.txt lists %0d events of %0d", sets, events));
     for (int number = 0; number < events; number++)
       for (int lane = 0; lane < 24; lane++) begin
         if (!frame_seen[number][lane])

@@ -59,6 +59,7 @@ import json, sys
 registers = json.load(open(sys.argv[1]))["registers"]
 enable = registers["LANE_EN_LO"] | (registers["LANE_EN_HI"] << 16)
 print(f"+lane_enable={enable:06x} +rinv_max={registers['RINV_MAX']} "
+      f"+rinv_max_set1={registers.get('RINV_MAX_SET1', 8191)} "
       f"+tanl_max={registers['TANL_MAX']} +z0_max={registers['Z0_MAX']}")
 PY
   ); then
@@ -82,8 +83,6 @@ PY
 names=$required
 for dir in "$cases_dir"/*/; do
   name=$(basename "$dir")
-  # Window set 1 is not in the RTL yet
-  case $name in set1_*) continue ;; esac
   case " $names " in *" $name "*) ;; *) names="$names $name" ;; esac
 done
 

@@ -150,7 +150,7 @@ module seed_tb;
   // whose tracklets are then not compared.
   int   inject;
   logic [17:0] invdr_default [256];
-  logic [17:0] bend_default  [64];
+  logic [17:0] bend_default  [128];
   int   single_engine [6] = '{0, 1, 2, 5, 6, 7};
   int   double_engine [4] = '{8, 9, 10, 11};
   int   single_target [MAX_EVENTS];
@@ -212,7 +212,7 @@ module seed_tb;
       invdr_we[3]    <= 1'b1;
       invdr_addr[3]  <= 10'(step);
       invdr_wdata[3] <= invdr_default[step] ^ (18'd1 << (step % 18));
-      if (step < 64) begin
+      if (step < 128) begin
         bend_en[4]    <= 1'b1;
         bend_we[4]    <= 1'b1;
         bend_addr[4]  <= 10'(step);
@@ -330,14 +330,15 @@ module seed_tb;
         end
       number = next >= FIRST_START + SEED_START ? (next - FIRST_START - SEED_START) / EVENT_TICKS : -1;
       tick   = next >= FIRST_START + SEED_START ? (next - FIRST_START - SEED_START) % EVENT_TICKS : -1;
-      sched <= {number >= 0 && number < events && tick == 0, 1'b1, 8'(number)};
+      sched <= {number >= 0 && number < events && window_set_of[number],
+                number >= 0 && number < events && tick == 0, 1'b1, 8'(number)};
     end
     cycle <= cycle + 1;
   end
 
   // RUN
   initial begin
-    int rinv_max, tanl_max, z0_max;
+    int rinv_max, rinv_max_set1, tanl_max, z0_max, sets;
     errors = 0;
     events = 0;
     cycle  = 0;
@@ -348,11 +349,13 @@ module seed_tb;
       $finish;
     end
     if (!$value$plusargs("rinv_max=%d", rinv_max)) rinv_max = 6340;
+    if (!$value$plusargs("rinv_max_set1=%d", rinv_max_set1)) rinv_max_set1 = 8191;
     if (!$value$plusargs("tanl_max=%d", tanl_max)) tanl_max = 4095;
     if (!$value$plusargs("z0_max=%d", z0_max)) z0_max = 240;
     if (!$value$plusargs("inject=%d", inject)) inject = 0;
     cfg = '0;
     cfg.rinv_max = 13'(rinv_max);
+    cfg.rinv_max_set1 = 13'(rinv_max_set1);
     cfg.tanl_max = 13'(tanl_max);
     cfg.z0_max   = 11'(z0_max);
     sched = '0;
@@ -389,6 +392,8 @@ module seed_tb;
     $readmemh("rtl/tables/bend.hex", bend_default);
     load_seed({case_dir, "/seed.vec"});
     if (events == 0) error("no events");
+    sets = read_window_sets(case_dir);
+    if (sets != 0 && sets != events) error($sformatf("window_set.txt lists %0d events of %0d", sets, events));
 
     wait (cycle == FIRST_START + EVENT_TICKS * events + SEED_START + LAST_WRITE + 10);
     begin
