@@ -377,7 +377,7 @@ one table word, on the ``table_load`` case.
    * - Engine read and scrub write-back of one word in one tick
      - While the case runs, every word of the table under scrub that the
        scrubber has still to reach is upset, with the scrubber running back
-       to back (SCRUB_INTERVAL 6)
+       to back (SCRUB_INTERVAL 3)
      - Every upset word is written back as its clean codeword, at least one
        write-back falls in a tick in which port A reads the same word, and
        every frame matches
