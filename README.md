@@ -29,13 +29,14 @@ make test
 ```
 
 `.ci/run` installs the Python packages of `model/requirements.txt` and calls
-`make test`, which runs 16 checks in seven groups side by side
+`make test`, which runs 17 checks in seven groups side by side
 (`scripts/run_checks.sh`) and ends with a line `checks: N passed, N failed`:
 Verilator lint of the whole image, the model's pytest suite, the pin plan check
-of the LPF, the unit testbenches of every block, the top-level testbench
+of the LPF, the report check of the place-and-route summary, the unit
+testbenches of every block, the top-level testbench
 against the model's vectors (nominal, lane errors, drifting clocks, a clock
-outage, every reset, lane loss, table loads over SPI, spy buffers, register
-reads) with the four-state run in Icarus, synthesis of the whole image with the
+outage, every reset, lane loss, a reference change onto a late lane, table
+loads over SPI, spy buffers, register reads, window set 1) with the four-state run in Icarus, synthesis of the whole image with the
 triplication netlist check, packing for the device, the lane divider check on
 a pins-only design, the planted-fault check (`tests/faults/table.tsv`, drawn by
 `scripts/plant_faults.py` before it was first run), the short form of the
@@ -93,19 +94,19 @@ older than the files around it; the run records in `runs/` say what was run.
 | Target | Status | Figure | Commit |
 |---|---|---|---|
 | At least 95% of isolated tracks above 2 GeV found as triplets | met in the model | 0.9996 +- 0.0001 on 10,000 events with pileup 12 per layer (`runs/model/study.md`) | a042ab4 |
-| Window set 1: at least 95% of isolated tracks above its 1.6 GeV threshold | met in the model, not in the RTL (known issue 13) | 0.9988 +- 0.0002 on 10,000 events with pileup 12; at pileup 20 set 0 finds 0.9458 and set 1 0.9408 (known issue 11) | 7018e6e |
-| Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane, tables loaded over SPI, PHASE_OFFSET 4 and 7 and input lanes up to 22 ns late, and on the unit benches | ci runs of `make test`: nominal 475 passed, resets 8,871, lane loss 2,279 and 7,956, tables 6,189, spy 10,402, each with 0 failed | f2bbfff |
+| Window set 1: at least 95% of isolated tracks above its 1.6 GeV threshold | met in the model; the RTL matches the model on the four set 1 cases (0152174), the image is not closed with it (known issue 13) | 0.9988 +- 0.0002 on 10,000 events with pileup 12; at pileup 20 set 0 finds 0.9458 and set 1 0.9408 (known issue 11) | 7018e6e |
+| Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane, a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches | `make test` in a fresh clone with an empty HOME (17 of 17 checks, 19 min 31 s): nominal 475 passed, resets 8,853, lane loss 2,279 and 7,956, tables 6,859, spy 11,529, reference 2,842, store overflow 4,726, set 1 cases 162 to 5,089, each with 0 failed | 650af08 |
 | Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,561.40 to 3,561.64 ns on every event of the nominal case, since the transmit frame starts one lane tick later (6c76067), unchanged by the reference register (5b91184); before that 3,553.03 to 3,553.31 ns over two whole orbits (f2bbfff) | 6c76067, 5b91184 |
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | f2bbfff |
-| Every single upset in protected state masked | met in simulation for protected state: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample; the datapath rule not met on one flip (known issue 6) | `make campaign` (`doc/verification.rst`, fault campaign): 7,935 protected flips (3,519 flip-flops of every copy and synchronizer chain, 4,096 table words, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,038 sequencer copy and tree flips at their strobe ticks and 135 reset synchronizer and strobe crossing flips unchanged; 21 settled and loaded flag flips without change; 548 unit datapath flips, 533 without change, 15 spoiling one event; `datapath_top` fails on `clocks.bridge_sel`; 240 of 240 flips of the kept copies and 6 of 6 flips of the flattened `chunk` array in the synthesized netlist within their rules; planted voter bypass, SECDED-off and double flips caught | 26092d9 (RTL and netlist), campaign files of the commit that carries this row |
+| Every single upset in protected state masked | met in simulation: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample, and the datapath rule on every judged flip | `make campaign` (`runs/campaign/record.md`): 8,016 protected flips (every copy and synchronizer flip-flop, 4,096 table words, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,038 sequencer copy and tree flips at their strobe ticks and 135 reset synchronizer and strobe crossing flips unchanged; 571 datapath flips all judged, 550 without change, 21 spoiling one event, none more; 240 of 240 kept-copy flips and 6 flips of the flattened `chunk` array in the synthesized netlist within their rules; planted voter bypass, SECDED-off and double flips caught. On 26092d9 a flip of the edge clock bridge select spoiled about ten events, which 772939c fixed | 772939c |
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | f2bbfff |
-| Triplication survives synthesis | met | `check_tmr: PASS 119 triplicated groups, 3315 flip-flops in copies, 17 synchronizer groups` | f2bbfff |
+| Triplication survives synthesis | met | `check_tmr: PASS 120 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 118), 3396 flip-flops in copies, 17 synchronizer groups, 168 tree nodes` | 772939c |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
 | Fits the device | met, placed and routed with the copy regions | 58,904 LUT4 sites after synthesis, 47,622 flip-flops, 200 of 208 DP16KD, 88 MULT18X18D; after packing with the copy buffers 65,192 of 83,640 logic cells (78%) | f2bbfff |
 | About 50,000 LUTs (customer estimate) | not met | 58,904 LUT4 sites (table below) | f2bbfff |
 | Each unit out of context a third faster than its clock | met, the ranker by 0.004 ns | ranker 107.04 MHz, control block with the spy buffer 120.28 MHz, against 107; the others 125.9 to 229.9 MHz; receive lane core 196.50 MHz against 160 (`runs/units/record.md`) | f1e66f4, 72b9949, c032388 |
 | Copies placed in three separate regions | met on every routed seed | `flow/placement_check.py`: every copy cell inside its region on seeds 1 to 4 of the release run (1,308 to 1,344 cells moved back before routing, 3.0 to 3.2 tiles on average) | f2bbfff |
-| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | not met with the regions (known issue 1) | run of 17219d5 (`runs/pnr/record.md`): processing 82.04, 81.78, 78.47 and 79.04 MHz, left lane 108.20, 101.28, 101.40 and 91.33 MHz, right lane 112.31, 117.34, 121.57 and 123.89 MHz on seeds 1 to 4, no hold violation, every crossing inside its window; release run: processing 77.83, 79.74, 80.51 and 79.19 MHz, left lane 90.60, 94.29, 83.90 and 104.05 MHz, right lane 81.12, 77.51, 81.08 and 81.26 MHz on seeds 1 to 4, no hold violation reported; without the regions (block floorplan, seed 1, netlist of 5af4b1f) processing 81.26 MHz, lanes 112.88 and 105.42 MHz | 17219d5, f2bbfff, 5af4b1f |
+| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | not met with the regions (known issue 1) | run of 5b91184 with the lane ranges of 3dee9d4: processing 80.55 and 80.78 MHz, left lane 98.93 and 104.35 MHz, right lane 114.19 and 114.88 MHz on seeds 2 and 3, no hold violation, every crossing inside its window, placement check failing on a copy count (seeds 1 and 4 not finished); run of 17219d5 (`runs/pnr/record.md`): processing 82.04, 81.78, 78.47 and 79.04 MHz, left lane 108.20, 101.28, 101.40 and 91.33 MHz, right lane 112.31, 117.34, 121.57 and 123.89 MHz on seeds 1 to 4, no hold violation, every crossing inside its window; release run: processing 77.83, 79.74, 80.51 and 79.19 MHz, left lane 90.60, 94.29, 83.90 and 104.05 MHz, right lane 81.12, 77.51, 81.08 and 81.26 MHz on seeds 1 to 4, no hold violation reported; without the regions (block floorplan, seed 1, netlist of 5af4b1f) processing 81.26 MHz, lanes 112.88 and 105.42 MHz | 3dee9d4 (flow) with 5b91184 (RTL), 17219d5, f2bbfff, 5af4b1f |
 | Every clock crossing synchronized and bounded in the routed delays | met with the regions | synchronizer inputs on the lane clocks at most 3.68 ns against 4.17 ns and the others at most 3.71 ns against 6.25 ns, clock pairs at most 14.02 ns against 25 ns, on seeds 1 to 4 of the release run | f2bbfff |
 | Each external interface has a timing budget | met in `doc/interface_timing.rst`, with assumed figures marked (known issue 21) | input lanes keep ±250 ps, MISO 3.2 ns at 20 MHz | 43acbeb |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset; 40 us in the release | f2bbfff |
@@ -138,36 +139,54 @@ memory between two stages belongs to its reader, so the seed and match engines
 hold them. Copy buffers of the region flow (`flow/copy_buffers.py`) add 2,277
 LUT4 at placement, and packing counts 65,192 logic cells (78%) with them.
 
+## Window set 1 against release 1.0
+
+Window set 1 is in the RTL since 0152174 and matches the model bit for bit on
+the cases `set1_threshold`, `set1_four_writes`, `set1_window_edge`,
+`set1_max_occupancy` and `set1_change` (the last with SPI edge 40 1 ns inside
+both ends of the write window), while every set 0 case passes unchanged. The
+growth below is from `flow/unit_area.py` on two syntheses made before the
+merge: 7ccc6dd, and 7ccc6dd with the window set change. The merged commit
+adds the reference register and the transmit counter change of release 1.1
+work, which are not in these figures.
+
+| Unit | LUT4 sites before, after | Flip-flops before, after | DP16KD |
+|---|---|---|---|
+| Match engines with their stub memories, projection stores and window tables | 14,462, 14,158 (-2.1%) | 12,892, 13,020 (+1.0%) | 64, 64 |
+| Router | 2,180, 2,520 (+15.6%, the set 1 margin comparators) | 1,785, 1,786 | 0 |
+| Seed engines | 10,470, 10,507 (+0.4%) | 11,296, 11,393 (+0.9%) | 72, 72 |
+| Control registers | 1,693, 1,759 | 701, 739 | 0 |
+| Sequencer | 1,305, 1,374 | 2,250, 2,437 | 0 |
+| Total | 59,149, 59,295 | 47,809, 48,259 | 200, 200 |
+
+The window tables and match engines stay under a tenth, and the 8 free DP16KD
+are untouched. No place and route, campaign or release run has been made with
+window set 1, and its latency against release 1.1 is not measured, because
+release 1.1 is not closed.
+
 ## Known issues
 
 Each item is a missed target, a failing test, a part not built or a weakness
 found by a check or by reasoning, with its reason.
 
-1. **Lane clocks not closed with the copy regions.** The run of 17219d5
-   (lane logic registered ahead, strobe chains on the destination side)
-   reached 91.33 to 108.20 MHz on the left lane clock and 112.31 to 123.89 MHz
-   on the right one, meeting 120 MHz on the right side on seeds 3 and 4 only,
-   and the processing clock met 80 MHz on seeds 1 and 2 only. Its worst left
-   paths run between copies of one receive lane spread over the full height of
-   the lane column. b75b15f keeps each lane's copies in a band around its pin
-   rows and has not been placed yet. The earlier history follows. On the release netlist
-   with the regions as in f2bbfff, every copy cell lies inside its region on
-   all four routed seeds, but the lane clocks reach only 77.51 to 104.05 MHz
-   against 120 MHz on seeds 1 to 4 of the release run, because the copies of
-   the strobe crossings between the two lane clocks sat in the control bands
-   at the top edge and left 9 to 11 ns of routing on the worst paths. Commit 5fc7230 moves them to three
-   columns in the middle of the device; its four seeds had 19,306 to 36,317
-   arcs left after 110 minutes of router1 when this release was landed and
-   were stopped, so it has no routed figure. Even without the regions
-   the release netlist misses the lane clocks (112.88 and 105.42 MHz on seed
-   1 with the block floorplan alone, on a receive framer's position into its
-   nibble enables and a transmit frame state voter path), so the lane logic
-   itself needs a register or a tighter floorplan, which is not done. Four
-   region attempts are recorded in `runs/pnr/record.md` (plain constraints,
-   a pre-route mover alone, buffers with constraints, and the narrow lane
-   columns with the new mover); the regions meet their placement check since
-   the fourth. No distribution tree to the engines was pipelined further, and
-   router1 needs 103 to 155 minutes per seed at 78% of the logic cells.
+1. **Lane clocks not closed with the copy regions.** Three attempts at the
+   lane logic and the crossings are routed or placed: the strobe relays
+   (5b961a0: left 85.95 to 97.32 MHz, right 105.21 to 109.17 MHz), the lane
+   logic registered ahead with the strobe chains on the destination side
+   (17219d5: left 91.33 to 108.20 MHz, right 112.31 to 123.89 MHz, the right
+   side met on seeds 3 and 4, processing on seeds 1 and 2, no seed all
+   three), and lane copies kept near their pins. The last one's per-lane bands
+   (b75b15f) never left the static placer's legalisation; three disjoint row
+   ranges with other logic kept out of the lane columns (3dee9d4) legalise in
+   two minutes, and on 5b91184 they gave left 98.93 and 104.35 MHz, right 114.19 and 114.88 MHz and processing 80.55 and 80.78 MHz on seeds 2 and 3 (seeds 1 and 4 unfinished), with the transmit encoders, pushed out of the lane columns, on the worst left paths. The worst left paths of 17219d5 ran between copies
+   of one receive lane placed up to 60 rows apart. Seed 1 of 17219d5's flow
+   routed again on 26092d9 gave the same figures to the hundredth (108.20,
+   112.31 and 82.04 MHz) after 155 minutes instead of 100, so the flow is
+   repeatable and router1's time grows with the machine's load. What drives
+   router1's congestion was not measured. On the release netlist of f2bbfff
+   the lane clocks reached only 77.51 to 104.05 MHz, because the strobe
+   crossings' copies sat in the control bands at the top edge
+   (`runs/pnr/record.md` has every attempt).
 2. **LUT use above the estimate.** 58,904 LUT4 sites against 50,300 (commit
    f2bbfff, table above). The receive lanes, the match engines, the ranker
    with the frame builder and transmit sides, and the control block with the
@@ -195,18 +214,16 @@ found by a check or by reasoning, with its reason.
    3,561.64 ns at most (6c76067) against the budget of 3.51 us; the limit of
    3.6 us is met with 38 ns to spare. The two whole orbits of the long run have
    not been run since the transmit frame moved one lane tick later.
-6. **Fault campaign: a clock switch flip spoils more than its event.**
-   `make campaign` on the RTL of 26092d9 fails in `datapath_top`. A flip of
-   `clocks.bridge_sel` at 201,088 ns, the edge clock bridge select on the
-   crystal clock, restarts the edge clock sequence and resets both lane
-   sides. Status pin 2 drops for 55.5 us, at least 9 events change, and the
-   19 later flips of that run are not judged. The register is not
-   triplicated, and the flip stays in the draw. The timed flips of the
-   sequencer copies and crossings run on the RTL only, and the netlist form
-   flips 240 copy flip-flops and 6 flip-flops of one flattened array. In the
-   release run of f2bbfff both forms failed on one flip each that the
-   injector wrote in the time step of its register's clock edge, which the
-   injector of 22aba42 writes again 1 ps later.
+6. **Fault campaign not run on the final RTL, and timed flips on the RTL
+   only.** Both forms of `make campaign` pass on 772939c, after the edge clock
+   switch sequencer was triplicated for a flip of its bridge select that had
+   reset both lane sides. The transmit counter change of c627701 and the later
+   commits have not been through the whole campaign, only through
+   `make campaign-ci`. The sequencer copies are flipped at their strobe ticks
+   and the crossings at their pulses in the RTL form only; the netlist form
+   flips 240 kept-copy flip-flops and 6 of one flattened array. The planted
+   double flip is caught because its later timed flips are never applied, not
+   by a frame difference.
 7. **Spy buffer cases of finding P1 partly tested.** The capture that
    completes after eight frame-builder starts without its event runs inside
    the `reference` scenario, and arming during a capture in the `spy`
@@ -246,9 +263,17 @@ found by a check or by reasoning, with its reason.
     four place-and-route runs sharing the machine; the top-level simulations
     (691 s) are the longest group, and synthesis alone took 5.4 minutes
     before it. The CI figure on the CI machine itself is not known here.
-13. **Window set 1 is not exercised** by any vector case; the table load
-    writes and reads back its words, and no case selects it. No case sends a
-    projection to an engine without a store for its unit.
+13. **Window set 1 not closed or campaigned.** The RTL of 0152174 runs the
+    set 1 cases bit-exact, but the image has not been placed and routed with
+    it, the fault campaign has not drawn the set bit's history, and the full
+    table load of the release run writes only the 64 set 0 bend words. Every
+    sequencer copy takes CONTROL through copy a's voter, as it takes
+    PHASE_OFFSET. The image accepts window widths above the 152 and 168 kphi
+    that the match stub margin allows; only the model refuses them (D8).
+    TRUNCATIONS counts ticks, so two engines reporting in one tick count once,
+    and a store overflow in an event whose match window never starts is not
+    reported. No case sends a projection to an engine without a store for its
+    unit.
 14. **Repeated code.** The projection unit and seed engine share their vote
     and tracklet-memory boilerplate, the front-end benches repeat their vector
     readers, the two lane equivalence benches share the shape of their

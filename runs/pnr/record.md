@@ -1013,3 +1013,55 @@ The next run keeps four lanes in each of three row ranges that do not overlap
 (Y 36 to 51, 52 to 66 and 67 to 81), puts the transmit sides, timers and
 crossing chains in Y 83 to 93, and keeps all other logic out of the lane
 columns from Y 36 down.
+
+## Lane groups in disjoint ranges, reference choice registered (flow of 3dee9d4, RTL of 5b91184)
+
+`make pnr-seeds` on a worktree of 5b91184 with the regions of 3dee9d4 (four
+lanes per disjoint row range, side logic in Y 83 to 93, other logic kept out
+of the lane columns from Y 36 down). Synthesis took 378 s. Strict legalisation
+of 73,606 cells finished within two minutes on every seed (HPWL 725,343 to
+729,720 after legalisation, against 670,247 for the full-height columns on
+26092d9), so the legaliser stall of the bands is gone.
+
+| Seed | Placement estimate left / right / processing | Router1 |
+|---|---|---|
+| 1 | 74.87 / 92.28 / 62.35 MHz | 14,349 arcs left after 179 min, stopped at the landing |
+| 2 | 69.99 / 86.98 / 59.36 MHz | routed in about 178 min: left 98.93, right 114.19, processing 80.55 MHz |
+| 3 | 72.84 / 90.56 / 60.05 MHz | routed in about 172 min: left 104.35, right 114.88, processing 80.78 MHz |
+| 4 | 73.84 / 79.42 / 60.03 MHz | 17,290 arcs left after 179 min, stopped at the landing |
+
+The same flow on the full-height columns (seed 1 of 26092d9, regions of
+17219d5) estimated 87.18 / 89.39 / 61.82 MHz and routed to the figures of
+17219d5's seed 1 to the hundredth (108.20, 112.31 and 82.04 MHz), in 155
+minutes instead of about 100, while this run shared the machine. Keeping other
+logic out of the lane columns pushes the receive lanes' own logic a few
+columns inward, which the left estimate shows.
+
+Seeds 2 and 3 routed with no hold violation and all 61 synchronizer inputs
+inside their windows. The processing clock now meets 80 MHz on both (80.55
+and 80.78 MHz, against 81.78 and 78.47 MHz on the same seeds of 17219d5), and
+its worst path is no longer the reference choice but the filtered flags into
+it (`flags_state.copy_c` into `reference.choice.copy_c`). The lane clocks
+still miss: left 98.93 and 104.35 MHz, right 114.19 and 114.88 MHz. The worst
+left path on both seeds is the transmit encoder of output lane 1
+(`tx_left.core.lane[1].encoder`, 9.58 ns on seed 3, 7.21 ns of it routing),
+which is not a copy: with the side logic's copies in Y 83 to 93 and every
+other cell kept out of the lane columns there, the encoder was placed around
+X 7 to 13 beside them. The receive lane copies no longer appear on the worst
+paths. The next change is to keep other logic out of the receive ranges only,
+or to give the transmit encoders room in the side range.
+
+```
+  $glbnet$sclk_left                        120.00    104.35    -1.250
+  $glbnet$sclk_right                       120.00    114.88    -0.372
+  proc_clk                                  80.00     80.78     0.121
+placement: control: copies are unequal or missing ([1849, 1847, 1847])
+```
+
+`flow/placement_check.py` fails on both routed seeds. Every cell is inside its
+region, but the control copy a holds two cells more than copies b and c on the
+netlist of 5b91184, which was not traced before the landing. Seeds 1 and 4
+were still routing when the work was landed, and that stop ends them. Router1
+took about 175 minutes per seed against about 100 for 17219d5, on a machine
+that also ran simulations and the fault campaign. The picture is seed 3
+(`placement_regions_seed3_5b91184.png`).
