@@ -31,7 +31,7 @@ def placed_cells(path):
         match = BEL.match(bel)
         if not match:
             raise ValueError(f"{path}: cannot parse site '{bel}' of cell {name}")
-        yield name, int(match.group(1)), int(match.group(2))
+        yield name, cell.get("type"), int(match.group(1)), int(match.group(2))
 
 
 def main():
@@ -42,14 +42,17 @@ def main():
     regions = load_regions()
     errors = [f"regions {a} and {b} overlap" for a, b in regions.overlapping_regions()]
     counts = {}
+    flip_flops = {}
     outside = {}
     try:
-        for name, x, y in placed_cells(args.routed):
+        for name, kind, x, y in placed_cells(args.routed):
             placement = regions.region_of(name)
             if placement is None:
                 continue
             region, box = placement
             counts[region] = counts.get(region, 0) + 1
+            if kind == "TRELLIS_FF":
+                flip_flops[region] = flip_flops.get(region, 0) + 1
             if not regions.inside(box, x, y):
                 outside[region] = outside.get(region, 0) + 1
                 errors.append(f"{name} at X{x}/Y{y} is outside {region} {box}")
@@ -61,14 +64,24 @@ def main():
     for region in sorted(counts):
         inside = counts[region] - outside.get(region, 0)
         print(f"placement: {region}: {inside} of {counts[region]} cells inside")
+    # The three copies of a group hold the same flip-flops. Their LUT counts may
+    # differ by a few cells, because synthesis maps each copy on its own: the
+    # three sequencer copies of 5b91184 are one elaborated module each, alike to
+    # the cell, and came out of mapping with 169, 167 and 167 LUT4s. So every copy
+    # must be present and the flip-flop counts must be equal; the cell counts are
+    # printed beside them.
     groups = {}
-    for region, count in counts.items():
+    for region in counts:
         if "_copy_" not in region:
             continue
-        groups.setdefault(region.rsplit("_copy_", 1)[0], []).append(count)
-    for group, numbers in sorted(groups.items()):
-        if len(numbers) != 3 or len(set(numbers)) != 1:
-            errors.append(f"{group}: copies are unequal or missing ({numbers})")
+        groups.setdefault(region.rsplit("_copy_", 1)[0], {})[region.rsplit("_copy_", 1)[1]] = region
+    for group, members in sorted(groups.items()):
+        cells = [counts.get(members.get(copy), 0) for copy in "abc"]
+        registers = [flip_flops.get(members.get(copy), 0) for copy in "abc"]
+        print(f"placement: {group}: cells {cells}, flip-flops {registers}")
+        if len(members) != 3 or len(set(registers)) != 1 or 0 in cells:
+            errors.append(f"{group}: copies are missing or hold unequal flip-flops "
+                          f"(cells {cells}, flip-flops {registers})")
 
     for error in errors[:50]:
         print(f"placement: {error}", file=sys.stderr)
