@@ -140,7 +140,7 @@ is what the specification requires of the image (Low-momentum window set).
    * -
      -
      - ``projections_dropped``
-     - projection to a full store (per outer layer)
+     - projection to a full store, or to an engine without a store for its unit (per outer layer)
    * -
      -
      - ``projections_outside``

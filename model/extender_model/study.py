@@ -11,13 +11,21 @@ import numpy as np
 from . import constants as C
 from .cases import REPOSITORY, load_config
 from .generator import EventGenerator
-from .model import project, run_event
+from .model import project, run_event, truncations
 
 PT_BINS = (0.0, 1.6, 2.0, 3.0, 5.0, 10.0, math.inf)
 LOSS_ORDER = ("upstream_drop", "seed_margin", "pair_truncation", "seed_cuts", "tracklet_truncation",
-              "projection_outside", "store_overflow", "match_truncation", "no_match",
+              "projection_outside", "store_overflow", "no_store", "match_truncation", "no_match",
               "result_overflow", "rank_truncation", "list_overflow", "duplicate_removal",
               "candidate_limit")
+
+STAGE_TRUNCATIONS = (
+    ("router", ("lane_errors", "page_overflow")),
+    ("seed", ("pairs_dropped",)),
+    ("projection", ("tracklets_dropped", "store_full", "no_store")),
+    ("match", ("matches_dropped", "results_dropped")),
+    ("ranker", ("rank_dropped", "list_dropped", "candidates_dropped")),
+)
 
 DESCRIPTION = "Efficiency, truncation and sizing study on generated events."
 
@@ -62,8 +70,13 @@ def diagnose(result, truth):
                       for unit, slot, word in result.proj_stores[engine]
                       if unit == p and word.number == t and 3 + engine // 8 == layer]
             if not stored:
-                outside = project(result.params[(p, t)], layer) is None
-                stages.append("projection_outside" if outside else "store_overflow")
+                projected = project(result.params[(p, t)], layer)
+                if projected is None:
+                    stages.append("projection_outside")
+                elif p in C.ENGINE_UNITS[C.match_engine_id(layer, projected[0])]:
+                    stages.append("store_overflow")
+                else:
+                    stages.append("no_store")
                 continue
             engine, slot, word = stored[0]
             position = result.proj_stores[engine].index((p, slot, word))
@@ -89,6 +102,34 @@ def diagnose(result, truth):
     if result.counters["candidates_dropped"]:
         return "candidate_limit"
     return "duplicate_removal"
+
+
+def stage_counts(result):
+    """Items lost by each stage of one event, with the projection drops split by cause."""
+    counts = Counter({item: result.counters[item] for _, items in STAGE_TRUNCATIONS
+                      for item in items if item in result.counters})
+
+    # Stub memories are unbounded lists in the model, so words beyond a page are counted here
+    for memory in (result.seed_inner, result.seed_outer, result.match_stubs):
+        for content in memory:
+            counts["page_overflow"] += max(0, len(content) - C.PAGE_WORDS)
+
+    for (p, engine), demand in result.stats.get("store_demand", {}).items():
+        if p in C.ENGINE_UNITS[engine]:
+            counts["store_full"] += max(0, demand - C.PROJ_SLOTS)
+        else:
+            counts["no_store"] += demand
+    if counts["store_full"] + counts["no_store"] != result.counters["projections_dropped"]:
+        raise ValueError(f"event {result.number}: {counts['store_full']} full and "
+                         f"{counts['no_store']} unbuilt store drops against "
+                         f"{result.counters['projections_dropped']} projections dropped")
+
+    # Every truncation counter of the model must fall under one stage
+    staged = sum(counts[item] for item in counts if item not in ("lane_errors", "page_overflow"))
+    if staged != truncations(result.counters):
+        raise ValueError(f"event {result.number}: {staged} staged truncations against "
+                         f"{truncations(result.counters)}")
+    return counts
 
 
 def geometric_reach(rinv_max):
@@ -126,6 +167,7 @@ def run_chunk(task):
         "tracklets_seed": Counter(), "tracklets_unit": Counter(), "result_demand": Counter(),
         "layer_stubs": Counter(), "candidates": Counter(), "list_entries": Counter(),
         "pairs": Counter(), "outer_writes": Counter(),
+        "stage_totals": Counter(), "stage_events": Counter(),
     }
     for number in range(first, first + count):
         event = generator.event(number)
@@ -137,6 +179,9 @@ def run_chunk(task):
         for key, value in result.counters.items():
             if value:
                 tally["events_truncated"][key] += 1
+        stages = stage_counts(result)
+        tally["stage_totals"].update(stages)
+        tally["stage_events"].update(item for item, value in stages.items() if value)
         for track, truth in zip(event.tracks, event.track_index):
             pt = 1.0 / max(abs(track.qoverpt), 1e-9)
             bin_number = next(b for b in range(len(PT_BINS) - 1) if pt < PT_BINS[b + 1])
@@ -217,6 +262,10 @@ def summarize(tally, events, seed, settings, registers, seconds):
         "losses": dict(tally["losses"].most_common()),
         "truncation_totals": {key: value for key, value in sorted(tally["counters"].items())},
         "events_with": {key: value for key, value in sorted(tally["events_truncated"].items())},
+        "truncation_by_stage": {stage: {item: {"total": tally["stage_totals"][item],
+                                               "events": tally["stage_events"][item]}
+                                        for item in items}
+                                for stage, items in STAGE_TRUNCATIONS},
         "upstream_dropped_stubs": tally["upstream_dropped"],
         "stubs_per_layer": histogram(tally["layer_stubs"].elements()),
         "page_fill": {kind: histogram(counter.elements()) for kind, counter in tally["page_fill"].items()},
@@ -275,6 +324,9 @@ def main(argv=None):
           f"({summary['found']}/{summary['tracks']}), {summary['seconds']} s")
     print("losses", summary["losses"])
     print("truncations", summary["truncation_totals"])
+    for stage, items in summary["truncation_by_stage"].items():
+        print(f"{stage:<11}", ", ".join(f"{item} {value['total']} in {value['events']}"
+                                       for item, value in items.items()))
 
 
 if __name__ == "__main__":

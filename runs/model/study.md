@@ -102,3 +102,66 @@ Each new model check was seen to fail on a planted fault, each in a scratch copy
 | match stub margin 200 instead of 256 | coverage test, and the set 0 case tests |
 
 Not checked: no RTL selects set 1, so the set 1 cases run in the model only. The margin derivation rests on the generator's stagger (16 and 19 kr in layers 1 and 2).
+
+## Both window sets at 1de2ee0 with truncation per stage
+
+We ran the study again on the model of 1de2ee0, the model that the RTL of 0152174 and later matches bit for bit, for both window sets at pileup 12 and 20. The study script now groups the truncation counters by stage, splits the dropped projections into full stores and engines without a store for the unit, and counts stub memory words beyond a 64-word page (the model's memories are unbounded lists). Each run used 10,000 events, seed 7 and two processes (the sample depends on `--jobs`, so it was left at its default of 2). The runs took 13 to 18 s each.
+
+```
+PYTHONPATH=model python3 -m extender_model.study --events 10000 --seed 7 --window-set 0 --pileup 12 --qoverpt-max 0.5 --json runs/model/study.json
+PYTHONPATH=model python3 -m extender_model.study --events 10000 --seed 7 --window-set 1 --pileup 12 --qoverpt-max 0.625 --json runs/model/study_set1.json
+PYTHONPATH=model python3 -m extender_model.study --events 10000 --seed 7 --window-set 0 --pileup 20 --qoverpt-max 0.5 --json runs/model/study_set0_pileup20.json
+PYTHONPATH=model python3 -m extender_model.study --events 10000 --seed 7 --window-set 1 --pileup 20 --qoverpt-max 0.625 --json runs/model/study_set1_pileup20.json
+```
+
+The set 0 sample has tracks above 2 GeV and the set 1 sample tracks above 1.6 GeV, each with the threshold of its set. The error is binomial. A truncation is given as items in events.
+
+| Figure | Set 0, pileup 12 | Set 1, pileup 12 | Set 0, pileup 20 | Set 1, pileup 20 |
+|---|---|---|---|---|
+| Efficiency | 0.99960 +- 0.00014 | 0.99880 +- 0.00024 | 0.94585 +- 0.00160 | 0.94085 +- 0.00167 |
+| Tracks found of 20,000 | 19,992 | 19,976 | 18,917 | 18,817 |
+| Stubs dropped upstream (layers above 24 stubs, of 40,000) | 226 (115) | 224 (122) | 39,473 (11,193) | 39,789 (11,242) |
+| Router: lane errors | 0 | 0 | 0 | 0 |
+| Router: words beyond a 64-word page | 0 | 0 | 0 | 0 |
+| Seed engines: pairs beyond the 40th | 148 in 23 | 552 in 58 | 8,335 in 857 | 18,050 in 1,548 |
+| Projection units: tracklets beyond the 40th | 0 | 0 | 0 | 0 |
+| Projection units: projections to a full store | 10 in 5 | 6 in 4 | 53 in 41 | 54 in 39 |
+| Projection units: projections to an engine without a store for the unit | 0 | 0 | 0 | 0 |
+| Match engines: projections beyond `floor(40 / s)` | 0 | 0 | 15 in 9 | 18 in 15 |
+| Match engines: results beyond the 16th | 0 | 0 | 0 | 0 |
+| Ranker: results left after the window, list overflow, candidates beyond 12 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Largest seed outer page, largest pair count of an engine | 15, 60 | 16, 81 | 16, 90 | 19, 108 |
+
+The lost tracks by the first stage at which their triplet disappeared:
+
+| Cause | Set 0, pileup 12 | Set 1, pileup 12 | Set 0, pileup 20 | Set 1, pileup 20 |
+|---|---|---|---|---|
+| Stub dropped upstream | 4 | 3 | 978 | 955 |
+| Pair beyond the 40th | 1 | 15 | 97 | 211 |
+| Seed cut | 1 | 4 | 1 | 3 |
+| No passing stub in the outer layers | 0 | 0 | 4 | 4 |
+| Duplicate removal | 2 | 2 | 3 | 10 |
+| Outer margin, store, match window, ranker | 0 | 0 | 0 | 0 |
+
+Window set 1 meets the 95 % target at the nominal pileup with 0.99880 +- 0.00024, and set 0 keeps the release figure of 0.99960. At pileup 20 both sets miss it. Most of the loss is upstream of the image, and without the tracks that lost a stub there the image finds 0.99448 (set 0) and 0.98803 (set 1) of the rest. Set 1 loses about twice as many tracks as set 0 beyond the 40th pair, because its wider outer margin fills the outer pages.
+
+Nothing changed against the 7018e6e figures. Every efficiency, loss and truncation count is equal to the one in the earlier summaries, and the four JSON files differ from the committed ones only in the run time, the new `truncation_by_stage` entry and, for `study.json` (last written by a042ab4), the outer write histogram and the RINV_MAX_SET1 register. This is expected, because the routing, seeding, projection, matching and ranking code and the generator are the same as at 7018e6e. The later model changes add the window table check, the 128-word bend file (whose set 1 half equals the default that 7018e6e used) and the store overflow case, none of which changes a generated event. No projection went to an engine without a store for its unit, so every dropped projection was a full store, and no page came close to 64 words (largest 19).
+
+The new stage counts were each seen to fail on a planted fault, in a scratch copy of `model/` and `rtl/tables` with `python3 -m pytest -q tests/test_study.py`:
+
+| Planted fault | Failed |
+|---|---|
+| projection to an engine without a store counted as a full store | unbuilt store test (drop split check) |
+| match engine pages left out of the page count | page overflow test |
+| page overflow counted from 65 words | page overflow test |
+| `results_dropped` left out of the stage list | small study, every counter has a stage |
+| drop split check taken out | check refusing a count it cannot place |
+| zero items left out of the summary | small study |
+| lost track blamed on a full store when its unit has no store | unbuilt store diagnosis |
+
+Not run or not covered:
+
+- The generated events carry no lane errors, so the router's lane error count is zero by construction here. The page count only confirms that no stub memory overflows on these samples.
+- No RTL simulation was made on these events. Agreement with the RTL rests on the set 0 and set 1 cases of the top-level testbench.
+- The pileup 20 runs are at 10,000 events with seed 7 only. Other seeds and pileup values between 12 and 20 were not run.
+- Multiple scattering, material, inefficient modules and dense jets are still not generated.
