@@ -94,7 +94,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | Target | Status | Figure | Commit |
 |---|---|---|---|
 | At least 95% of isolated tracks above 2 GeV found as triplets | met in the model | 0.9996 +- 0.0001 on 10,000 events with pileup 12 per layer (`runs/model/study.md`) | a042ab4 |
-| Window set 1: at least 95% of isolated tracks above its 1.6 GeV threshold | met in the model; the RTL matches the model on the four set 1 cases (0152174), the image is not closed with it (known issue 13) | 0.9988 +- 0.0002 on 10,000 events with pileup 12; at pileup 20 set 0 finds 0.9458 and set 1 0.9408 (known issue 11) | 7018e6e |
+| Window set 1: at least 95% of isolated tracks above its 1.6 GeV threshold | met in the model; the RTL matches the model on the five set 1 cases (0152174), the image is not closed with it (known issue 13) | 0.99880 +- 0.00024 on 10,000 events with pileup 12, set 0 0.99960 +- 0.00014 on the same study; at pileup 20 set 0 finds 0.94585 and set 1 0.94085 (known issue 11); the truncation of every stage is in `runs/model/study.md` | dff7eb0 (model of 1de2ee0), the same figures as 7018e6e |
 | Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane, a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches | `make test` in a fresh clone with an empty HOME (17 of 17 checks, 19 min 31 s): nominal 475 passed, resets 8,853, lane loss 2,279 and 7,956, tables 6,859, spy 11,529, reference 2,842, store overflow 4,726, set 1 cases 162 to 5,089, each with 0 failed | 650af08 |
 | Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,561.40 to 3,561.64 ns on every event of the nominal case, since the transmit frame starts one lane tick later (6c76067), unchanged by the reference register (5b91184); before that 3,553.03 to 3,553.31 ns over two whole orbits (f2bbfff) | 6c76067, 5b91184 |
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | f2bbfff |
@@ -255,9 +255,12 @@ found by a check or by reasoning, with its reason.
     cannot give a worst hold slack. It gives the shortest arrival at a
     register input from its own clock instead.
 11. **Efficiency at higher pileup.** At a pileup mean of 20 stubs per layer the
-    model finds 0.944 of the tracks, below the 95% target, because the upstream
-    limit of 24 stubs per layer drops stubs. The target is met at the nominal
-    pileup of 12.
+    model finds 0.94585 of the tracks with set 0 and 0.94085 with set 1 (10,000
+    events, dff7eb0), below the 95% target, because the upstream limit of 24
+    stubs per layer drops stubs (978 and 955 of the lost tracks). Of the tracks
+    that kept their stubs the image finds 0.99448 and 0.98803. The target is
+    met at the nominal pileup of 12. The study's sample depends on its job
+    count, so figures are comparable only at the same `--jobs`.
 12. **CI time measured on this machine only.** In the release run of
     f2bbfff `make test` took about 21 minutes with synthesis already done and
     four place-and-route runs sharing the machine; the top-level simulations
