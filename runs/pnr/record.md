@@ -1065,3 +1065,65 @@ were still routing when the work was landed, and that stop ends them. Router1
 took about 175 minutes per seed against about 100 for 17219d5, on a machine
 that also ran simulations and the fault campaign. The picture is seed 3
 (`placement_regions_seed3_5b91184.png`).
+
+### Control copy count and the transmit encoders (1de2ee0)
+
+The two extra cells of control copy a are LUT4s of the sequencer. The three
+sequencer copies are one elaborated module each, equal to the cell in the
+elaborated netlist of 5b91184 (181 cells each), and technology mapping gave
+169, 167 and 167 LUT4 with 70 CCU2C and 83 flip-flops each. The copies are
+therefore present and complete, and the mapping of two equal modules differs.
+`flow/placement_check.py` now requires every copy of a group to be present
+with the same number of flip-flops, and prints the cell counts beside them. On
+seed 3 of 5b91184 it passes (control cells 1849, 1847 and 1847, flip-flops 649
+each). With one flip-flop of sequencer copy b deleted from that routed netlist
+it fails:
+
+```
+placement: control: copies are missing or hold unequal flip-flops (cells [1849, 1846, 1847], flip-flops [649, 648, 649])
+placement: FAILED with 1 errors
+```
+
+The transmit logic of each side (2,738 cells in all, of which the four
+encoders) now keeps the fabric columns beside its lane columns from Y 82 down
+(X 10 to 18 on the left, X 108 to 116 on the right), and no other logic may
+use them. The side logic may still use any other fabric site. On seed 3 of
+5b91184 these columns held 646 transmit cells and 231 cells of the
+processing core, and the encoders of the right side were spread from X 66 to
+122. The flow of 1de2ee0 is in the release run below.
+
+## Router time
+
+We read the router logs of the four seeds of 5b91184 (flow of 3dee9d4) and of
+the control run on the full-height columns, and counted the used wires of the
+routed netlists of seeds 2 and 3 per tile against the number of driver muxes
+of each tile type in the device database. Nothing was placed or routed for
+this.
+
+- router1 needs about 4.2 arc routes per arc (about 1.18 million iterations
+  for 278,830 arcs) and rips up from the start. The last 20,000 arcs take 15 to
+  18% of the time, so the whole run is bound by congestion, not by a tail.
+- The iteration counts repeat exactly between runs of one flow, while the
+  control run took 157 minutes against about 100 when it was first made. The
+  machine's load accounts for a factor of about 1.5.
+- The regions of 3dee9d4 cost 3 to 4% more iterations than the full-height
+  columns. Keeping other logic out of the lane columns costs 3.5% more x2 and x6
+  wires, placed in X 8 to 23 and X 104 to 119 at 56 to 77% use.
+- The copy buffers (2,451 in this netlist) drive 0.16% of the used wires. The
+  lane columns are the least used logic of the device (47%).
+- The area X 48 to 95, Y 16 to 47 (13% of the tiles) uses 87 to 93% of its x2
+  and x6 drivers against a device median of 67%, and holds two thirds of the
+  tiles at 90% or more. Its wires belong to the receive framers (28%), the
+  router and its buses (about 25%), the seed engines (16%), the spy buffer's
+  tap of 24 x 42 mailbox status bits (about 10%) and control (about 8%).
+- The largest nets (`control.spy.frame[9]` with 1,175 loads, a router code
+  carry net with 608) hold 11% of the wires there. No single net dominates.
+
+Router1's work is therefore set by the demand in the middle of the device,
+which has grown with the netlist since 72b9949 (35 to 43 minutes without
+regions) and 5af4b1f (103 minutes, after the lane loss logic, the spy buffer
+and one lane clock per side). The one candidate outside the datapath is the
+spy buffer's tap, whose effect has not been measured. The seeds are best run
+without competing jobs. `doc/floorplan.rst` places the alignment, decode and
+mailbox logic in the first 20 columns, but the framers sit around X 49 and X 93
+on these runs.
