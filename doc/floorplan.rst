@@ -212,8 +212,10 @@ Lanes and engines
 
 * Receive lanes 0 to 11 and transmit lanes 0 to 3 are placed beside bank 6 (Y 47
   to 93) on the left, lanes 12 to 23 and 4 to 7 beside bank 3 on the right. The
-  gearing registers are in the IOLOGIC, and the alignment, decode and mailbox
-  logic sits in the first 20 columns next to it.
+  gearing registers are in the IOLOGIC and the lane copies in the lane
+  columns. The rest of each framer (header, nibbles and the mailbox write
+  side) is not constrained, and on the routed seeds of 5b91184 most of it sits
+  around X 49 on the left and X 93 on the right, beside the mailbox it writes.
 * The control block sits at the top centre beside the SPI pins.
 * Each of the 28 engines votes the three sequencer copies locally.
 
