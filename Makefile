@@ -149,7 +149,8 @@ pnr-seeds: synth
 	for seed in $(SEEDS); do \
 	  tail -n 20 $(BUILD)/pnr/seed$$seed/summary.txt; \
 	  python3 flow/report.py $(BUILD)/pnr/seed$$seed/report.json $(BUILD)/pnr/seed$$seed/pnr.log \
-	    --output /dev/null && met="$$met $$seed"; \
+	    --output /dev/null && python3 flow/placement_check.py $(BUILD)/pnr/seed$$seed/routed.json > /dev/null \
+	    && met="$$met $$seed"; \
 	done; \
 	echo "timing met on seeds:$$met"; \
 	case " $$met " in *" $(SEED) "*) ;; *) exit 1;; esac; \

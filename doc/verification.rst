@@ -677,10 +677,11 @@ The control, lane and clocking benches are written for Icarus and are built
 here in Verilator as they are. Verilator 5.046 lets a non-blocking assignment
 made by a process that has just resumed from ``@(posedge clk)`` reach the
 clocked processes of that same edge, so a bench that drives its inputs that
-way runs one clock early under Verilator. The lane benches therefore change
-their inputs 1 ns after the edge (``runs/simulation/lane_benches.md``). The
-control benches were not checked for this pattern. The four-state runs and
-the lane equivalence benches are not included.
+way runs one clock early under Verilator. The unit benches therefore drive
+their inputs from clocked ``always`` processes, or from initial processes 1 ns
+after the edge or on the falling edge (``runs/simulation/lane_benches.md``,
+``runs/simulation/bench_scheduling.md``). The four-state runs and the lane
+equivalence benches are not included.
 
 Counting rules
 ~~~~~~~~~~~~~~

@@ -1,5 +1,8 @@
-import importlib.util
 import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_modules import load  # noqa: E402
 
 # A lane unit timed out of context keeps its copies where the image puts them: every
 # copy_a, copy_b and copy_c cell, and every sync_a, sync_b and sync_c chain, in the
@@ -10,14 +13,6 @@ SYNC_COPIES = {"sync_a": "copy_a", "sync_b": "copy_b", "sync_c": "copy_c"}
 
 # Left transmit side's block RAMs, leftmost sites of row 82 as in the block floorplan
 EBR_ROW = 82
-
-
-def load(name):
-    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), f"{name}.py")
-    spec = importlib.util.spec_from_file_location(name, path)
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
 
 
 regions = load("regions")

@@ -1,20 +1,16 @@
 #!/usr/bin/env python3
 import argparse
-import importlib.util
 import json
-import os
 import re
 import sys
+
+from flow_modules import load
 
 BEL = re.compile(r"^X(\d+)/Y(\d+)/")
 
 
 def load_regions():
-    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "regions.py")
-    spec = importlib.util.spec_from_file_location("regions", path)
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
+    return load("regions")
 
 
 def placed_cells(path):

@@ -58,14 +58,14 @@ def main():
     if args.units:
         # Majority unit of each tile
         votes = {}
-        for name, x, y in placed_cells(args.routed):
+        for name, _, x, y in placed_cells(args.routed):
             colour = next((colour for prefix, colour in UNIT_COLOURS if name.startswith(prefix)), LOGIC)
             tile = votes.setdefault((x, y), {})
             tile[colour] = tile.get(colour, 0) + 1
         for tile, counts in votes.items():
             tiles[tile] = max(counts, key=counts.get)
     else:
-        for name, x, y in placed_cells(args.routed):
+        for name, _, x, y in placed_cells(args.routed):
             copy = regions.copy_of(name)
             colour = COPY_COLOURS.get(copy, LOGIC)
             if tiles.get((x, y)) in COPY_COLOURS.values():

@@ -1,14 +1,8 @@
-import importlib.util
 import os
+import sys
 
-
-def load(name):
-    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), f"{name}.py")
-    spec = importlib.util.spec_from_file_location(name, path)
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
-
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_modules import load  # noqa: E402
 
 if "ctx" in globals():
     load("block_floorplan").run(ctx, STRENGTH_USER)  # noqa: F821 (given by nextpnr)

@@ -1,15 +1,10 @@
-import importlib.util
 import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_modules import load  # noqa: E402
 
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF")
-
-
-def load(name):
-    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), f"{name}.py")
-    spec = importlib.util.spec_from_file_location(name, path)
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
 
 
 def mode_of(cell):

@@ -125,12 +125,12 @@ module tb_rx_equiv #(
         lane_rst = 1'b1;
         lane_resets++;
         repeat (1 + $urandom % 4) @(posedge sclk);
-        lane_rst <= 1'b0;
+        #1 lane_rst = 1'b0;
       end else begin
         proc_rst = 1'b1;
         proc_resets++;
         repeat (1 + $urandom % 3) @(posedge proc_clk);
-        proc_rst <= 1'b0;
+        #1 proc_rst = 1'b0;
       end
     end
   end

@@ -105,9 +105,9 @@ module tb_rx_lane #(
     #100;
     #(reset_frame * 240 * UI);
     @(posedge sclk);
-    lane_rst <= 1'b1;
+    #1 lane_rst = 1'b1;
     repeat (3) @(posedge sclk);
-    lane_rst <= 1'b0;
+    #1 lane_rst = 1'b0;
     @(posedge proc_clk);
     if (aligned || mb_head != 14'd0) begin
       $display("FAIL: lane reset left aligned=%0d head=%04x", aligned, mb_head);

@@ -121,20 +121,22 @@ module tb_tx_equiv #(
       // the six chunk writes below make up the rest of the 40 ticks
       repeat (34 + (($urandom % 8 == 0) ? $urandom % 400 : $urandom % 20)) @(posedge proc_clk);
       while (since_load < 64) @(posedge proc_clk);
+      #1;
       p = int'(completed[0]);
       value = random_page();
       crc = {$urandom, $urandom};
       completed++;
-      fb_fields[p]  <= $urandom;
-      fb_seq        <= completed ^ (completed >> 1);
+      fb_fields[p] = $urandom;
+      fb_seq       = completed ^ (completed >> 1);
       for (int k = 0; k < 6; k++) begin
-        fb_we    <= 1'b1;
-        fb_waddr <= {1'(p), 3'(k)};
-        for (int l = 0; l < 8; l++) fb_wdata[l] <= value[1151 - 144 * l - 24 * k -: 24];
+        fb_we    = 1'b1;
+        fb_waddr = {1'(p), 3'(k)};
+        for (int l = 0; l < 8; l++) fb_wdata[l] = value[1151 - 144 * l - 24 * k -: 24];
         @(posedge proc_clk);
+        #1;
       end
-      fb_we     <= 1'b0;
-      fb_crc[p] <= crc;
+      fb_we     = 1'b0;
+      fb_crc[p] = crc;
       page_writes++;
     end
   end
@@ -150,7 +152,7 @@ module tb_tx_equiv #(
       lane_rst = 1'b1;
       resets++;
       repeat (1 + $urandom % 4) @(posedge sclk);
-      lane_rst <= 1'b0;
+      #1 lane_rst = 1'b0;
     end
   end
 

@@ -421,7 +421,7 @@ module tb_match;
     load_window_sets({case_dir, "/window_set.txt"});
     total_ticks = BASE + MATCH_OFFSET + 40 * events + 60;
     repeat (4) @(posedge clk);
-    rst <= 1'b0;
+    #1 rst = 1'b0;
     // One flipped bit in every window entry, written through port B
     if (flip_table != 0)
       for (int a = 0; a < 16; a++) begin

@@ -245,7 +245,7 @@ module tb_rank;
     if (events == 0) bad_vectors({"no events in ", case_dir});
     total_ticks = BASE + extender_pkg::RANK_START + 40 * events + 60;
     repeat (4) @(posedge clk);
-    rst <= 1'b0;
+    #1 rst = 1'b0;
     wait (tick >= total_ticks);
     if (checked != events) fail($sformatf("%0d of %0d events checked", checked, events));
     if (expect_truncations >= 0) begin

@@ -285,9 +285,9 @@ found by a check or by reasoning, with its reason.
     the RTL's on purpose, so that the two are written independently. The
     netlist DP16KD model repeats its port process for the two ports, and the
     transmit flip bench repeats the frame builder bench's declarations.
-    `tb/lane/run.sh eye` repeats the top-level file list. The three region
-    scripts of `flow/` repeat their netlist-reading preamble. The spy RAM and
-    the control benches' declarations were merged in ad49f28.
+    `tb/lane/run.sh eye` repeats the top-level file list. The spy RAM and the
+    control benches' declarations were merged in ad49f28, and the region
+    scripts of `flow/` take their module loader from `flow/flow_modules.py`.
 15. **PHASE_OFFSET 8 is refused on a derived case only.** Since the
     reference choice got its register (5b91184) the register accepts 5 to 7.
     The margin run (`tb/top/run.sh margin`) gives a least page count margin
@@ -313,13 +313,20 @@ found by a check or by reasoning, with its reason.
     report.
 19. **Verilator scheduling.** Verilator 5.046 applies a non-blocking
     assignment made right after `@(posedge clk)` in an initial process on
-    that same edge, so the lane and control benches drive off the edge
-    (ad49f28). A `wait` on a variable of the testbench's stub source was seen
-    not to wake in Verilator, so the `reference` scenario polls; the other
-    waits on that source were not checked. It also runs an
-    edge-free `always @(x)` block once at time zero, which Icarus does not;
-    the campaign's flip writers start their selectors at -1 for this reason,
-    and nothing in `make test` would catch a repeat (`runs/campaign/time_zero.md`).
+    that same edge, so every unit bench drives such inputs 1 ns after the
+    edge or on the falling edge. The reset releases of `tb_match` and
+    `tb_rank`, the lane resets of `tb_rx_lane` and the resets and page writes
+    of the two lane equivalence benches were the last to move
+    (`runs/simulation/bench_scheduling.md`). Nothing in `make test` would
+    catch a new drive of that kind. A `wait` on a variable of the stub source
+    was once seen not to wake in Verilator, so the `reference` scenario
+    polls. With a 1 ns poll beside each of the 21 waits of the top-level
+    testbench and the fault injector, every wait woke on time in ten
+    scenarios and the short campaign, so the failure was not reproduced. It
+    also runs an edge-free `always @(x)` block once at time zero, which
+    Icarus does not. The campaign's flip writers start their selectors at -1
+    for this reason, and nothing in `make test` would catch a repeat
+    (`runs/campaign/time_zero.md`).
 20. **IDDRX2F falling edge assumed.** The timing database gives the IDDRX2F
     window for the rising edge of ECLK only, and the model uses it for both
     edges.
@@ -329,3 +336,8 @@ found by a check or by reasoning, with its reason.
     host setup of 8 ns, so a host that needs more than 11.2 ns fails; the
     input lanes keep ±250 ps; the lane skew allowance of 37.5 ns is read from
     the RTL and simulated only up to 10 ns.
+22. **Ranker bench fragile in Icarus.** An unrelated `initial #1
+    $write("abcd");` added to `tb_rank` makes Icarus 13 fail 24 checks of the
+    nominal case, with two candidates of the first event swapped, while
+    Verilator passes. The cause is not known, so an Icarus pass of `tb_rank`
+    says less than a Verilator one (`runs/simulation/bench_scheduling.md`).
