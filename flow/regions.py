@@ -79,19 +79,12 @@ SIDE_ROWS = (83, 93)
 # placer's legaliser cannot rip up a packed pair of another cell, so once other
 # logic filled a band, a copy pair of that band found no site and the legaliser
 # never ended.
+# Opening the side rows of the lane columns to other logic left the legaliser
+# without sites for the side copies, and keeping the fabric columns beside them
+# for the transmit logic stopped the annealer's refinement at its first
+# iteration (runs/pnr/record.md), so the transmit encoders take fabric sites.
 KEPT_ROWS = (LANE_GROUP_ROWS[0][0], SIDE_ROWS[1])
 FABRIC = "fabric"
-
-# The transmit side and the lane timer of each bank keep the fabric columns beside
-# their lane columns from the row below the lowest receive group down, so that the
-# frame state, the payload reads and the four encoders of a side sit next to the
-# copies and the transmit pins. With the whole fabric open to it, the processing
-# logic filled those columns and pushed the left encoder of lane 1 to X 66 (9.58 ns,
-# 7.21 ns of routing, seed 2 of 5b91184). The side logic may still use any other
-# fabric site, but no other logic uses its columns.
-SIDE_FABRIC_ROWS = (LANE_GROUP_ROWS[2][1] + 1, SIDE_ROWS[1])
-SIDE_FABRIC_COLUMNS = {"left": (10, 18), "right": (108, 116)}
-SIDE_FABRIC = {"left": "left_side_fabric", "right": "right_side_fabric"}
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 
@@ -103,25 +96,6 @@ def kept_for_copies(x, y):
             if x0 <= x <= x1:
                 return True
     return False
-
-
-def side_fabric_of(x, y):
-    """The side whose transmit logic keeps this fabric site, or None."""
-    if not SIDE_FABRIC_ROWS[0] <= y <= SIDE_FABRIC_ROWS[1]:
-        return None
-    for side, (x0, x1) in SIDE_FABRIC_COLUMNS.items():
-        if x0 <= x <= x1:
-            return side
-    return None
-
-
-def side_of_logic(name):
-    """The side of a transmit or lane timer cell, or None."""
-    if name.startswith(LEFT_SIDE):
-        return "left"
-    if name.startswith(RIGHT_SIDE):
-        return "right"
-    return None
 
 
 def copy_of(name):
@@ -339,37 +313,21 @@ def constrain(context):
 
     followers_of = {cell_name for group in packed_groups(context) for cell_name in group
                     if {region_of(member) for member in group} - {None}}
-    # Each fabric region starts as the empty corner tile (0, 0), which has no
-    # logic site, and takes its sites one by one.
-    fabric_regions = (FABRIC, *SIDE_FABRIC.values())
-    for region in fabric_regions:
-        context.createRectangularRegion(region, 0, 0, 0, 0)
+    context.createRectangularRegion(FABRIC, 10, 0, 116, 95)
     for bel in context.getBels():
         location = context.getBelLocation(bel)
-        if kept_for_copies(location.x, location.y):
+        if 10 <= location.x <= 116 or kept_for_copies(location.x, location.y):
             continue
-        kept_by = side_fabric_of(location.x, location.y)
-        if kept_by is None:
-            for region in fabric_regions:
-                context.addBelToRegion(region, bel)
-        else:
-            context.addBelToRegion(SIDE_FABRIC[kept_by], bel)
-    fabric, side_logic = 0, 0
+        context.addBelToRegion(FABRIC, bel)
+    fabric = 0
     for cell_name, cell in context.cells:
         if str(cell.type) in LOGIC_TYPES and region_of(cell_name) is None and cell_name not in followers_of:
-            side = side_of_logic(cell_name)
-            if side is None:
-                context.constrainCellToRegion(cell_name, FABRIC)
-                fabric += 1
-            else:
-                context.constrainCellToRegion(cell_name, SIDE_FABRIC[side])
-                side_logic += 1
+            context.constrainCellToRegion(cell_name, FABRIC)
+            fabric += 1
 
     for region in sorted(all_regions()):
         print(f"Info: region {region}: {counts.get(region, 0)} cells")
     print(f"Info: region: {fabric} other logic cells kept out of the lane columns from Y {KEPT_ROWS[0]}")
-    print(f"Info: region: {side_logic} transmit and timer cells keep the side fabric columns "
-          f"{SIDE_FABRIC_COLUMNS} from Y {SIDE_FABRIC_ROWS[0]}")
     print(f"Info: region: {followers} cells packed with copy cells follow them")
     if clashes:
         raise RuntimeError(f"regions: {len(clashes)} packed groups hold cells of two regions, "
