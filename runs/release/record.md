@@ -1,5 +1,49 @@
 # Release runs
 
+## Release run of 1de2ee0 (failed, stopped)
+
+`make release` ran once from a fresh clone of commit 1de2ee0 in an empty
+environment (`env -i PATH=$PATH HOME=<empty folder>`), after the Python
+packages of `model/requirements.txt` were installed, started at 23:26 on
+2026-12-22. This is the RTL of window set 1 (0152174) with the reference
+register (5b91184), the transmit counter reload (c627701) and the side fabric
+columns of 1de2ee0 in the region flow.
+
+| Step | Result | Time |
+|---|---|---|
+| synthesis | 59,465 LUT4 sites, 48,363 flip-flops, 200 DP16KD, 88 MULT18X18D (`flow/unit_area.py`); `check_tmr: PASS 121 triplicated groups`, 3,456 flip-flops in copies | about 6 min |
+| `make test` | 17 passed, 0 failed (top-level simulations 1,243 s with the seeds placing) | about 28 min |
+| `tb/top/run.sh release` | failed to build: the port shell build has no RTL and the window set scenario reads `control_pkg::TREE_DEPTH` | 129 s |
+| `make lane-eye` | not run, its group stopped at the long simulations | |
+| `make coverage` | 97.8% of 2,552 lines in 55 files, the four packages outside; both planted inputs caught | 864 s |
+| `make smoke` | failed to build, for the same reason as the long simulations (netlist build) | 32 s |
+| `make campaign` | not run, its group stopped at the smoke test | |
+| `make pnr-seeds` | every seed stopped in the annealer's refinement (below), killed after 52 minutes without progress | |
+
+```
+Info: Strict legalising 74436 cells...
+Info: HPWL after legalise: 746516.000000 (delta: 174837.562500)
+Info: Running simulated annealing placer for refinement.
+Info:   at iteration #1: temp = 0.000000, timing cost = 3045, wirelen = 745073
+```
+
+All four seeds wrote this line about 5 minutes after they started and
+nothing more for 52 minutes, while each process kept one core busy. On the
+same netlist the flow of 3dee9d4 (without the side fabric columns) reached
+iteration 15 of the refinement within 2 minutes. A variant in which whole
+packed groups follow their transmit cells into the side fabric (76 more cells)
+stopped at the same line, and opening the side rows of the lane columns to all
+logic failed the strict legaliser ("Unable to find legal placement for all
+cells"). The cause inside the annealer was not found, because the nextpnr
+binary has no symbols. The side fabric columns were taken out again (52d7764).
+
+The build failure of the shell and netlist testbenches is fixed in 78cf371.
+`make test` did not catch it, because neither build is part of it. The
+placement picture step of `make pnr` also failed on this commit, because the
+picture script did not unpack the cell type that the placement check returns
+since 1de2ee0 (fixed in 59b4082), and `make pnr-seeds` judged the seeds by
+timing alone, without the placement check (also 59b4082).
+
 ## Release run of f2bbfff
 
 `make release` ran once from a fresh clone of commit f2bbfff in an empty
