@@ -1090,7 +1090,9 @@ encoders) now keeps the fabric columns beside its lane columns from Y 82 down
 use them. The side logic may still use any other fabric site. On seed 3 of
 5b91184 these columns held 646 transmit cells and 231 cells of the
 processing core, and the encoders of the right side were spread from X 66 to
-122. The flow of 1de2ee0 is in the release run below.
+122. With these columns the annealer's refinement made no progress past its first
+iteration on any seed of the release run of 1de2ee0 (`runs/release/record.md`),
+and they were taken out again (52d7764).
 
 ## Router time
 
