@@ -446,3 +446,40 @@ coverage and `make unit-timing` as a whole. The new registers are not
 triplicated. An upset in one of them spoils the frame in flight, one latency
 report or, in the alignment, one search decision, as an upset of the
 neighbouring registers already does.
+
+## Unit timing on the window set 1 netlist (52d7764)
+
+`make unit-timing` ran once on 52d7764 (the RTL of 0152174 with the later
+testbench and flow changes), seed 1, while four place-and-route seeds and two
+simulations shared the machine.
+
+| Unit | Aim | Fmax | LUT4 | Result |
+|---|---|---|---|---|
+| control | 107 MHz | 117.05 MHz | 7,143 | pass |
+| frame_builder | 107 MHz | 222.12 MHz | 1,580 | pass |
+| match_engine | 107 MHz | 116.05 MHz | 1,228 | pass |
+| projection_unit | 107 MHz | 159.59 MHz | 489 | pass |
+| ranker | 107 MHz | 102.32 MHz | 6,981 | miss |
+| router | 107 MHz | 121.18 MHz | 3,080 | pass |
+| seed_engine | 107 MHz | 154.77 MHz | 966 | pass |
+| rx_lane_core | 160 MHz | 177.09 MHz | 511 | pass |
+| rx_lane_core.columns | 160 MHz | 181.46 MHz | 562 | pass |
+| tx_side_core | 160 MHz | 178.03 MHz | 963 | miss (report) |
+| tx_side_core.columns | 160 MHz | 165.07 MHz | 1,002 | miss (report) |
+
+The ranker's RTL has not changed since 275d2ee, and it reached 107.04 MHz on
+f1e66f4 with 96 to 107 MHz on other seeds and netlists. Its worst path now
+runs from the merge flag into the share rows:
+
+```
+  clk: 9.77 ns (2.02 logic, 7.76 routing)
+    from merge_q_TRELLIS_FF_Q.Q
+    to   share_row_TRELLIS_FF_Q_105.DI
+```
+
+`merge_q` selects every bit of the `LIST * LIST` share matrix, so one register
+drives several hundred loads. A copy of it per row of the matrix would cut
+that fanout. It was not made, because the place-and-route run of this
+netlist was already routing. Both transmit side runs meet 160 MHz on the lane
+clock and fail only the report's crossing rule, as recorded above (the read
+clears of the payload RAMs are timed into the unconstrained write clock).
