@@ -100,7 +100,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | f2bbfff |
 | Every single upset in protected state masked | met in simulation: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample, and the datapath rule on every judged flip | `make campaign` (`runs/campaign/record.md`): 8,016 protected flips (every copy and synchronizer flip-flop, 4,096 table words, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,038 sequencer copy and tree flips at their strobe ticks and 135 reset synchronizer and strobe crossing flips unchanged; 571 datapath flips all judged, 550 without change, 21 spoiling one event, none more; 240 of 240 kept-copy flips and 6 flips of the flattened `chunk` array in the synthesized netlist within their rules; planted voter bypass, SECDED-off and double flips caught. On 26092d9 a flip of the edge clock bridge select spoiled about ten events, which 772939c fixed | 772939c |
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | f2bbfff |
-| Triplication survives synthesis | met | `check_tmr: PASS 120 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 118), 3396 flip-flops in copies, 17 synchronizer groups, 168 tree nodes` | 772939c |
+| Triplication survives synthesis | met | `check_tmr: PASS 121 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 119), 3456 flip-flops in copies, 17 synchronizer groups, 168 tree nodes` | 1de2ee0 |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
 | Fits the device | met, placed and routed with the copy regions | 58,904 LUT4 sites after synthesis, 47,622 flip-flops, 200 of 208 DP16KD, 88 MULT18X18D; after packing with the copy buffers 65,192 of 83,640 logic cells (78%) | f2bbfff |
 | About 50,000 LUTs (customer estimate) | not met | 58,904 LUT4 sites (table below) | f2bbfff |
@@ -110,7 +110,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | Every clock crossing synchronized and bounded in the routed delays | met with the regions | synchronizer inputs on the lane clocks at most 3.68 ns against 4.17 ns and the others at most 3.71 ns against 6.25 ns, clock pairs at most 14.02 ns against 25 ns, on seeds 1 to 4 of the release run | f2bbfff |
 | Each external interface has a timing budget | met in `doc/interface_timing.rst`, with assumed figures marked (known issue 21) | input lanes keep ±250 ps, MISO 3.2 ns at 20 MHz | 43acbeb |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset; 40 us in the release | f2bbfff |
-| 90% line coverage of the RTL | met on every file but the four packages | 95.9% of 2,502 lines in 56 files (`make coverage`: lines in processes, continuous assignments and signals of wiring files, from the top-level ci runs and every unit bench built in Verilator) | f2bbfff |
+| 90% line coverage of the RTL | met on every file but the four packages | 97.8% of 2,552 lines in 55 files (`make coverage` in the release run of 1de2ee0: lines in processes, continuous assignments and signals of wiring files, from the top-level ci runs with the set 1 cases and every unit bench built in Verilator); 95.9% of 2,502 lines on f2bbfff | 1de2ee0 |
 | Smoke test on the synthesized netlist | met on one case | `rank_limits` on the netlist of `make synth`: 155 passed, 0 failed, stub page guard off (`make smoke`, 12 min) | f2bbfff |
 | Long simulations at the stated rates (`tb/top/run.sh release`) | met | 97 runs, each as expected, in 46 min four at a time: two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, 2,904 frames compared, latency 3,553.03 to 3,553.31 ns), every case, drift, five outage lengths, every reset alone with the case sent again, lanes 0, 12 and 23 disabled and stopped, the full table load and readback (17,885 passed), the spy readback of every word, PHASE_OFFSET 4 and 7 at eight lane delays, and every planted fault caught | f2bbfff |
 | Bitstream packs | met | `ecppack` of every routed seed of the release run | f2bbfff |
@@ -236,8 +236,8 @@ found by a check or by reasoning, with its reason.
    guard off, on the project's own DP16KD and MULT18X18D models. The register
    reads of LANE_EN_LO, PHASE_MISMATCH, LANE_ERRORS and ECC_CORRECTED, the
    back-end SECDED decoder's double-error path (`tb_secded`) and a match
-   engine's store overflow (`store_overflow`) are run since 65aad4e, but the
-   coverage figure predates them.
+   engine's store overflow (`store_overflow`) are run since 65aad4e and are
+   in the coverage figure of 1de2ee0.
 9. **Clocking assumptions not confirmed on a device.** The processing-clock
    select (DCSC) is wired one-hot from a measurement published for the
    primitive, not from a vendor truth table. Each side divides the bridged

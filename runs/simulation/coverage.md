@@ -72,3 +72,22 @@ entry. Without it the count stops with
 `extender_top`, `lane_timer`, `reset_sync` and `tx_side`, which we checked on
 the merged data with the top-level toggle points removed. With the flag the
 top-level nominal run took 40 s instead of 30 s.
+
+## Release run of 1de2ee0
+
+`make coverage` ran in the release run of 1de2ee0 (window set 1 RTL, the set 1
+cases in the top-level ci runs, the register reads, `tb_secded` and
+`store_overflow` of 65aad4e), in 864 s with the place-and-route seeds on the
+machine. The files below 95%:
+
+```
+rtl/core/back_secded.sv                   4/12       6/6         -    55.6
+rtl/core/frame_builder.sv                28/52     13/14         -    62.1
+rtl/common/ram_sdp.sv                      7/8         -         -    87.5
+coverage: 97.8% of 2552 lines in 55 files of rtl/ (2131 in processes, 344 assignments, 77 signals of wiring files)
+bad input missing_file caught: coverage: no line data for rtl/lane/rx_align.sv
+bad input zero_counts caught: coverage: below the threshold of 90.0%
+```
+
+`back_secded.sv` and `frame_builder.sv` stay low for the reasons above. The
+line missed in `ram_sdp.sv` was not traced.
