@@ -462,9 +462,9 @@ of and behind port B made the longest paths of the routed image. An address beyo
 a copy number that does not exist, is executed without a port access and reads
 as 0.
 
-The scrubber walks bend tables 0 to 11 (64 words), inverse radius tables 12
-to 23 (256 words) and window tables 24 to 39 (16 words), 4,096 words in all,
-one read every ``SCRUB_INTERVAL`` ticks (3.3 ms per pass at the default of 64).
+The scrubber walks bend tables 0 to 11 (128 words), inverse radius tables 12
+to 23 (256 words) and window tables 24 to 39 (16 words), 4,864 words in all,
+one read every ``SCRUB_INTERVAL`` ticks (3.9 ms per pass at the default of 64).
 When the decoder reports a single error it writes back the held codeword with
 the flagged bit inverted. A parity error whose syndrome points beyond the
 18-bit word, and every double error, is counted as uncorrectable and left

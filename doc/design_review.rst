@@ -652,10 +652,12 @@ against ``interface.rst`` (output when an input lane is lost).
        word 0x64, which the scrubber must repair. With the limits of 64 words
        put back in a scratch copy of ``table_port`` it fails 14 of its
        checks. ``set1_change`` in ``make sim`` loads bend word 0x40 over SPI
-       and reads it back from every copy. Not yet built: the full table load
-       of ``tb/top/run.sh release`` over 128 bend words (the ``table_load``
-       case lists the 64 words of set 0), and the pass length in ``make
-       campaign``.
+       and reads it back from every copy. ``make campaign`` takes the pass
+       length from the table words of the netlist (4,864, 365 us), flips
+       every word of both halves while the traffic alternates the sets, and
+       requires every flipped word restored. Not yet built: the full table
+       load of ``tb/top/run.sh release`` over 128 bend words (the
+       ``table_load`` case lists the 64 words of set 0).
    * - D7
      - low
      - The 38-tick window of Set of an event holds only for ``TREE_DEPTH`` 3
@@ -678,7 +680,9 @@ against ``interface.rst`` (output when an input lane is lost).
        tick early and fails. ``set1_change`` in ``make sim`` with edge 40
        1 ns inside both ends of the window, taken from ``TREE_DEPTH``, and
        1 ns beyond the late end, which must fail, and beyond the early end
-       in ``tb/top/run.sh release``.
+       in ``tb/top/run.sh release``. The fault campaign changes the set every
+       24 events with edge 40 1 ns inside the late end, while it flips the
+       set bits of the sequencer copies and trees.
    * - D8
      - low
      - The coverage of the match stub memories holds for the default set 1

@@ -475,13 +475,17 @@ Window sets
 
 A case with ``window_set.txt`` names the window set of every event. The
 testbench writes CONTROL to the set of event 0 before the traffic. Each change
-in traffic is timed from the router start of the event six earlier, seen on
-the router leaf of copy a (``dut_paths.svh``), and is written with SCLK edge
-40 at one end of the write window that the specification states from the
-phase 0 tick. The SPI master is held for the 4 us before the write, so that no
-other access delays it, and a write whose edge 40 lands more than 0.1 ns from
-its plan fails. Changes are only taken in a single pass of the nominal
-scenario.
+in traffic is timed from the router start of the event ``+set_lead`` earlier
+(6 by default, at least 6), seen on the router leaf of copy a
+(``dut_paths.svh``), and is written with SCLK edge 40 at one end of the write
+window that the specification states from the phase 0 tick. The SPI master is
+held from 4 us before the write, or from that router start if it comes later,
+so that no other access delays it. With the default lead the hold is only
+0.9 us, shorter than one register read (3 us), which is enough while nothing
+else uses the bus. The fault campaign reads back to back and runs with a lead
+of 16. A write whose edge 40 lands more than 0.1 ns from its plan fails, and
+so does a change still unwritten at the end of the traffic. Changes are only
+taken in a single pass of the nominal scenario.
 
 .. list-table:: ``+set_edge`` values
    :header-rows: 1
@@ -879,11 +883,12 @@ it, and it is reported as not applied when its trigger does not come within
      - Trigger
      - Passes when
    * - ``strobe_ticks``
-     - 1,038: the phase, event number and valid history bits (21) of each of the
-       three sequencer copies at each of the six stage strobes (router, seed,
-       projection, match, rank, frame builder), 378 in all, and the start,
-       valid and two event number bits of each of the 165 nodes of the three
-       distribution trees, 660 in all
+     - 1,344: the phase, event number, valid history and set history bits (28)
+       of each of the three sequencer copies at each of the six stage strobes
+       (router, seed, projection, match, rank, frame builder), 504 in all, and
+       the start, valid, window set and two event number bits of each of the
+       168 nodes of the three distribution trees (the extra rank node
+       included), 840 in all
      - the tick in which the copy's phase equals the stage's issue tick, or in
        which the node holds its strobe
      - outputs unchanged, as in the protected run
@@ -914,6 +919,37 @@ The campaign's events keep lane 0 as the reference, so its 21 flip-flops are
 flipped after a clock edge while idle, where a flip tries to send a false
 pulse. The short form takes 36 strobe-tick flips and 24 crossing flips drawn
 from the full lists, without ``crossings_datapath`` and ``plant_double``.
+
+Window sets
+~~~~~~~~~~~
+
+The campaign's case changes the window set every 24 events (specification,
+Fault campaign). After the runs the script counts, for the protected and
+``strobe_ticks`` runs, the applied flips of four groups of set 1 state and
+how many of them came while CONTROL selected set 1. The times of the CONTROL
+writes are taken from the notes of the fault-free run.
+
+.. list-table:: Set 1 state counted
+   :header-rows: 1
+
+   * - Group
+     - Flip-flops or words
+   * - RINV_MAX_SET1
+     - the 13 bits of each of its three copies
+   * - set history
+     - the 7 ``set_history`` bits of each sequencer copy, in rounds and at
+       the strobe ticks
+   * - tree set bits
+     - the ``window_set`` bit of each of the 168 tree nodes, at the strobe
+       ticks
+   * - set 1 table words
+     - words 64 to 127 of the 12 bend tables and 8 to 15 of the 16 window
+       tables
+
+The count is of CONTROL at the time of the flip. The events in flight keep the
+set that they sampled, so for up to one latency after a change they still use
+the old one. A table word stays wrong until the scrubber reaches it, up to one
+pass later, and meets both sets in that time.
 
 Results
 ~~~~~~~

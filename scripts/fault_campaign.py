@@ -46,18 +46,28 @@ DUT = "tb_extender.dut"
 # SCHEDULE
 # Protected flops are flipped in three rounds, one per copy, 40 ns apart, which is longer than one
 # period of the slowest clock that repairs a copy (the crystal). SPI copies are repaired by the
-# next transaction, and a read runs every 3 us, so the rounds are 4 us apart.
+# next transaction. A read runs every 3 us, but the testbench holds the bus for 4 us before each
+# CONTROL write of a window set change, so up to 7 us can pass without a transaction, and the
+# rounds are 8 us apart.
 REGISTER_SPACING_NS = 40.0
-ROUND_GAP_NS = 4000.0
+ROUND_GAP_NS = 8000.0
 TABLE_SPACING_NS = 30.0
 STUB_ROUND_NS = 5000.0                 # a page comes back every 4 us, 8 pages of 500 ns
 STUB_ARM_STEP_NS = 100.0
 DATAPATH_SPACING_NS = 5000.0
 EVENT_NS = 500.0
 SCRUB_INTERVAL = 6                     # ticks between scrub reads, written at the origin
-TABLE_WORDS_SCRUBBED = 4864
 PROC_TICK_NS = 12.5
 ORIGIN_POSITION = 20                   # input frames sent before the first flip
+
+# WINDOW SETS
+# The case selects window set 1 from its first event and changes set every SET_SPAN_EVENTS events
+# from the origin on, so that every round of flips meets both sets and events of both sets are in
+# flight around each change. The testbench times each CONTROL write from the router start
+# SET_LEAD_EVENTS earlier, which leaves room to hold the bus for 4 us against the campaign's reads.
+SET_SPAN_EVENTS = 24
+SET_LEAD_EVENTS = 16
+LOW_QOVERPT = 0.625                    # tracks down to 1.6 GeV, so that the sets differ
 
 # A datapath flip may spoil the frames of one event, the one whose output frames start between
 # one frame before the flip and the latency plus one frame after it.
@@ -67,13 +77,13 @@ FRAME_NS = 500.0
 
 MODES = {
     # registers per copy round, table words, stub rounds, datapath flips per run and runs
-    # (every drawn flip when None), a separate run for the top-level flops, and the timed flips
-    # of each group (all when None, none when 0)
+    # (every drawn flip when None), a separate run for the top-level flops, the scrub and window
+    # set checks, and the timed flips of each group (all when None, none when 0)
     "ci": dict(registers=100, tables=200, stub_rounds=1, datapath=6, datapath_runs=1,
-               top_level=False, scrub_check=False,
+               top_level=False, scrub_check=False, set_check=False,
                timed=dict(strobe_ticks=36, crossings=24, crossings_datapath=0)),
     "full": dict(registers=None, tables=None, stub_rounds=8, datapath=None, datapath_runs=4,
-                 top_level=True, scrub_check=True,
+                 top_level=True, scrub_check=True, set_check=True,
                  timed=dict(strobe_ticks=None, crossings=None, crossings_datapath=None)),
 }
 DATAPATH_SAMPLE = 520
@@ -540,8 +550,13 @@ def protected_schedule(registers, tables, stubs, rng, settings):
     now += STUB_ROUND_NS
 
     if settings["scrub_check"]:
-        now = max(now, last_table + TABLE_WORDS_SCRUBBED * SCRUB_INTERVAL * PROC_TICK_NS + 2000.0)
+        now = max(now, last_table + scrub_pass_ns(tables) + 2000.0)
     return actions, now
+
+
+def scrub_pass_ns(tables):
+    """One scrub pass over every table word that the netlist initializes."""
+    return sum(item["words"] for item in tables) * SCRUB_INTERVAL * PROC_TICK_NS
 
 
 def draw_datapath(registers, rng, total):
@@ -601,8 +616,9 @@ def list_problem(registers, tables, stubs):
 STAGE_STARTS = [("router", "ROUTER_START"), ("match", "MATCH_START"), ("rank", "RANK_START"),
                 ("frame", "FRAME_READY"), ("seed", "SEED_START"), ("projection", "PROJ_START")]
 SEQUENCER_COPY = re.compile(r"^control\.sequencer\.copy_([abc])\.q$")
-SEQUENCER_FIELDS = ("phase", "event_number", "valid_history")
-TREE_NODE = re.compile(r"^control\.sequencer\.trees_([abc])\.(\w+)_tree\..+\.q\.(start|valid|event_number)$")
+SEQUENCER_FIELDS = ("phase", "event_number", "valid_history", "set_history")
+TREE_NODE = re.compile(r"^control\.sequencer\.trees_([abc])\.(\w+?)_(?:tree\..+|extra\[\d+\]\.node)"
+                       r"\.q\.(start|valid|event_number|window_set)$")
 LOADED_FLAG = re.compile(r"^(tx_loaded_\w+|loaded_\w+_crossing\.stage\[\d+\])$")
 # The campaign's events keep the reference lane on lane 0, so the right side's reference strobe
 # never pulses, and its crossing is flipped after a clock edge, idle.
@@ -741,19 +757,39 @@ def timed_schedule(flips, triggers, spacing, duration):
 
 
 # CASE, BUILD AND RUN
-def write_case(directory, window):
+def window_sets(count, changes=True):
+    """Set 1 from the first event, and without changes set 1 throughout."""
+    if not changes:
+        return [1] * count
+    return [1 - (max(number - ORIGIN_POSITION, 0) // SET_SPAN_EVENTS) % 2 for number in range(count)]
+
+
+def write_case(directory, window, changes=True):
     sys.path.insert(0, str(REPOSITORY / "model"))
-    from extender_model.cases import EventGenerator, case_info, load_config, run_case
+    from extender_model.cases import EventGenerator, case_info, load_config
+    from extender_model.model import run_event
     from extender_model.vectors import write_case as write_vectors
 
     events = ORIGIN_POSITION + int(math.ceil((window + 6000.0) / EVENT_NS))
     config = load_config(REPOSITORY / "rtl" / "tables")
-    generator = EventGenerator(2027, tracks_per_event=2, pileup_mean=12.0, first_bx=0)
+    generator = EventGenerator(2027, tracks_per_event=3, pileup_mean=12.0, first_bx=0,
+                               qoverpt_max=LOW_QOVERPT)
     chosen = generator.events(events)
-    results = run_case(chosen, config)
-    info = case_info("campaign", 2027, chosen, results, config, {})
+    sets = window_sets(events, changes)
+    results = [run_event(number, event.bx, event.frames, config, window_set=sets[number])
+               for number, event in enumerate(chosen)]
+    info = case_info("campaign", 2027, chosen, results, config,
+                     {"qoverpt_max": LOW_QOVERPT, "tracks_per_event": 3, "pileup_mean": 12.0})
+    for item, window_set in zip(info["per_event"], sets):
+        item["window_set"] = window_set
     write_vectors(directory, chosen, results, info)
-    return events
+    with open(Path(directory) / "window_set.txt", "w") as handle:
+        handle.write("# generated by scripts/fault_campaign.py\n# event, window set\n")
+        handle.writelines(f"{number} {window_set}\n" for number, window_set in enumerate(sets))
+    differ = sum(1 for number, event in enumerate(chosen)
+                 if run_event(number, event.bx, event.frames, config,
+                              window_set=1 - sets[number]).out_frames != results[number].out_frames)
+    return events, sum(sets), differ
 
 
 def elaborate(folder):
@@ -813,7 +849,8 @@ def simulate(binary, folder, name, case, schedule, extra=(), timeout=3600):
     trace = folder / f"{name}.trace"
     log = folder / f"{name}.log"
     command = [str(binary), "+scenario=nominal", f"+case={case}", "+timeout_us=20000",
-               f"+campaign_schedule={schedule}", f"+campaign_trace={trace}", *extra]
+               f"+set_lead={SET_LEAD_EVENTS}", f"+campaign_schedule={schedule}",
+               f"+campaign_trace={trace}", *extra]
     start = time.time()
     status = run(command, log, timeout)
     return dict(name=name, status=status, trace=trace, log=log, seconds=time.time() - start)
@@ -990,6 +1027,70 @@ def compare_protected(golden, faulted, actions, verdict, golden_verdict, describ
     return problems, differences
 
 
+def control_changes(log):
+    """(time, set) at which CONTROL takes each window set, from the testbench notes of a run."""
+    text = Path(log).read_text()
+    first = re.search(r"window set (\d) from event 0", text)
+    if not first:
+        return []
+    changes = [(0.0, int(first.group(1)))]
+    changes += [(float(moment), int(value)) for value, moment in
+                re.findall(r"CONTROL <= (\d) for event \d+, edge 40 at ([\d.]+) ns", text)]
+    return changes
+
+
+def set_one_flips(folder, results, targets, tables, settings):
+    """Flips of the window set 1 state, counted by group as applied and as applied while CONTROL
+    selects set 1. The full form fails on a group with none in set 1, and every form fails on
+    traffic that never selected both sets."""
+    changes = control_changes(results["golden"]["log"])
+    problems = []
+    if len({value for _, value in changes}) < 2:
+        problems.append(f"window sets: the traffic selected {sorted({v for _, v in changes})} "
+                        f"alone, both sets needed")
+    fields, _ = struct_fields("rtl/control/control_pkg.sv", "sequencer_state_t")
+    history_low, history_width = fields["set_history"]
+    halves = {"bend_table", "window_table"}           # the set is the top address bit
+
+    def group(kind, target, address, position):
+        if kind in ("R", "W"):
+            path = targets[target]["path"]
+            if "rinv_max_set1_reg" in path:
+                return "RINV_MAX_SET1"
+            if SEQUENCER_COPY.match(path) and history_low <= position < history_low + history_width:
+                return "set history"
+            if TREE_NODE.match(path) and path.endswith(".window_set"):
+                return "tree set bits"
+        elif kind == "T":
+            table = tables[target]
+            if table["path"].split(".")[-2] in halves and address >= table["words"] // 2:
+                return "set 1 table words"
+        return None
+
+    def selected(moment):
+        place = bisect.bisect_right([when for when, _ in changes], moment) - 1
+        return place >= 0 and changes[place][1] == 1
+
+    counts = defaultdict(lambda: [0, 0])
+    for name in ("protected", "strobe_ticks"):
+        if name not in results:
+            continue
+        trace = read_trace(results[name]["trace"])
+        if trace is None:
+            continue
+        for number, action in read_schedule(folder / f"{name}.schedule").items():
+            kind = group(*action[:1], *action[2:])
+            if kind and number in trace["applied"]:
+                counts[kind][0] += 1
+                counts[kind][1] += selected(trace["applied"][number][0])
+    kinds = ("RINV_MAX_SET1", "set history", "tree set bits", "set 1 table words")
+    for kind in kinds:
+        if settings["set_check"] and counts[kind][1] == 0:
+            problems.append(f"window sets: no flip of {kind} while CONTROL selects set 1")
+    summary = ", ".join(f"{kind} {counts[kind][1]} of {counts[kind][0]}" for kind in kinds)
+    return summary, problems
+
+
 def compare_datapath(golden, faulted, actions, describe):
     """Every flip may spoil the frames of one event in flight. A flip is judged on the frames
     from its own window up to the next flip's. A flip whose differences reach the last event
@@ -1103,7 +1204,8 @@ def campaign(args):
     arrays = [item for item in registers if item.get("array") == 2]
     drawn_arrays = sum(1 for index, _ in sample if targets[index].get("array") == 2)
     print(f"fault list: {sum(counts.values())} protected flip-flops ({len(protected)} variables), "
-          f"{sum(t['words'] for t in tables)} table words in {len(tables)} tables, "
+          f"{sum(t['words'] for t in tables)} table words in {len(tables)} tables "
+          f"(scrub pass {scrub_pass_ns(tables) / 1000.0:.0f} us), "
           f"{len(stubs)} stub memories, {datapath_bits} datapath flip-flops in {len(unit_bits)} "
           f"units, of them {sum(item['width'] for item in arrays)} in {len(arrays)} elements of "
           f"arrays with two unpacked dimensions; datapath sample {len(sample)} "
@@ -1179,9 +1281,10 @@ def campaign(args):
         results = {name: dict(name=name, status=0, trace=folder / f"{name}.trace",
                               log=folder / f"{name}.log", seconds=0.0) for name, _, _ in jobs}
     else:
-        events = write_case(case, window)
+        events, set_one, differ = write_case(case, window)
         print(f"case: {events} events, window {window / 1000.0:.1f} us after input frame "
-              f"{ORIGIN_POSITION}")
+              f"{ORIGIN_POSITION}; {set_one} events in window set 1, set changes every "
+              f"{SET_SPAN_EVENTS} events from the origin; {differ} events differ between the sets")
         build_seconds = build(folder, rtl_files())
         print(f"build: {build_seconds:.0f} s")
         # The lint runs alone, so that it never adds a fourth core to the simulations.
@@ -1254,6 +1357,12 @@ def campaign(args):
                 if problems:
                     failures.append(f"{name}: {problems[0]}")
             rows.append((name, len(actions), verdict_text, item["seconds"], problems, extra))
+
+    # Window set 1 state must be flipped while CONTROL selects set 1.
+    if golden is not None:
+        summary, problems = set_one_flips(folder, results, targets, tables, settings)
+        print(f"window set 1 state flipped while CONTROL selects set 1: {summary}")
+        failures += problems
 
     # The checks of the campaign itself must fail on bad input.
     checks = self_checks(folder, results, lint)
@@ -1408,9 +1517,11 @@ def netlist(args):
         for item in array_sample:
             handle.write(f"datapath\t{item['path']}\t{item['source']}\n")
 
+    # The netlist has no router strobe path for timing a CONTROL write, so its case stays in set 1.
     case = folder / "case"
-    events = write_case(case, window)
-    print(f"case: {events} events, window {window / 1000.0:.1f} us")
+    events, set_one, differ = write_case(case, window, changes=False)
+    print(f"case: {events} events, window {window / 1000.0:.1f} us, all in window set 1, "
+          f"{differ} of them differ from set 0")
 
     verilog = folder / "extender_top.v"
     if not verilog.exists() or verilog.stat().st_mtime < Path(args.netlist).stat().st_mtime:

@@ -40,6 +40,7 @@
 `define DUT_ROUTER_START             tb_extender.placeholder_clock
 `define DUT_ROUTER_BX                tb_extender.placeholder_bx
 `define DUT_ROUTER_MAPPED            0
+`define DUT_TREE_DEPTH               0
 
 `elsif TB_IMAGE_MODEL
 
@@ -77,6 +78,7 @@
 `define DUT_ROUTER_START             tb_extender.placeholder_clock
 `define DUT_ROUTER_BX                tb_extender.placeholder_bx
 `define DUT_ROUTER_MAPPED            0
+`define DUT_TREE_DEPTH               0
 
 `elsif TB_NETLIST
 
@@ -116,6 +118,7 @@
 `define DUT_ROUTER_START             tb_extender.placeholder_clock
 `define DUT_ROUTER_BX                tb_extender.placeholder_bx
 `define DUT_ROUTER_MAPPED            0
+`define DUT_TREE_DEPTH               0
 
 `else
 
@@ -168,9 +171,12 @@
 `define DUT_TABLES_MAPPED            1
 
 // ROUTER STROBE
-// Router start of one copy's leaf and the BX of its event, which change together.
+// Router start of one copy's leaf and the BX of its event, which change together, and the depth of
+// the trees, by which the phase 0 tick comes before that start. Without the router strobe the
+// depth is 0, because the netlist build has no package to take it from and no change is timed.
 `define DUT_ROUTER_START             tb_extender.dut.router_sched_a.start
 `define DUT_ROUTER_BX                tb_extender.dut.router_bx
 `define DUT_ROUTER_MAPPED            1
+`define DUT_TREE_DEPTH               control_pkg::TREE_DEPTH
 
 `endif

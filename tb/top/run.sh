@@ -14,9 +14,6 @@ components="tb/top/tb_codec_pkg.sv tb/top/tb_report_pkg.sv tb/top/tb_case_pkg.sv
   tb/top/tb_latency_monitor.sv tb/top/tb_spi_master.sv"
 top="tb/top/tb_page_checker.sv tb/top/tb_extender.sv"
 
-# The shell and netlist builds have no RTL, but the testbench reads TREE_DEPTH from the control package.
-tb_packages="rtl/control/control_pkg.sv"
-
 # Runs one simulation, keeps its log and requires the summary line with no failure.
 expect_pass() {
   local log=$1; shift
@@ -192,7 +189,7 @@ selftest() {
     +wrong_pass=2 +wrong_event=1
 
   # FIXED PORT LIST, NO IMAGE BEHIND IT
-  $verilate --top-module tb_extender +define+TB_PORT_SHELL -Mdir $build/shell $tb_packages $components \
+  $verilate --top-module tb_extender +define+TB_PORT_SHELL -Mdir $build/shell $components \
     tb/top/tb_port_shell.sv $top \
     > $build/shell.log 2>&1 || { tail -40 $build/shell.log; exit 1; }
   expect_fail $build/shell_nominal.log $build/shell/Vtb_extender +timeout_us=30
@@ -314,7 +311,7 @@ case "${1:-ci}" in
     models="$(find sim/ecp5/netlist sim/ecp5 -maxdepth 1 -name '*.sv')"
     verilator --binary --timing -j 4 -MAKEFLAGS OPT_FAST=-O0 -Wno-fatal -Wno-lint -Wno-style \
       -Wno-MODDUP --timescale 1ns/1ps -Itb/top -I$cells +define+TB_NETLIST --top-module tb_extender \
-      -Mdir $build/netlist/obj $tb_packages $models $cells/cells_sim.v $build/netlist/extender_top.v \
+      -Mdir $build/netlist/obj $models $cells/cells_sim.v $build/netlist/extender_top.v \
       $components $top > $build/netlist/build.log 2>&1 || { tail -40 $build/netlist/build.log; exit 1; }
     expect_pass $build/netlist/$(basename $case_dir).log timeout ${NETLIST_TIMEOUT:-7200} \
       $build/netlist/obj/Vtb_extender +scenario=nominal +case=$case_dir

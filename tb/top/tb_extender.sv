@@ -991,6 +991,7 @@ module tb_extender;
     if (excused_frames > 0)
       note($sformatf("%0d frames lost to lane resets as the interface allows", excused_frames));
     registers_after_traffic();
+    window_sets_after_traffic();
     note($sformatf("%0d output frames compared, %0d disturbances", frames_checked, disturbances));
     note($sformatf("case events checked: %0d full, %0d without lost lanes, %0d either, %0d matched only without them",
                    checked_as[FULL], checked_as[DROPPED], checked_as[EITHER], dropped_seen));

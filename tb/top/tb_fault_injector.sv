@@ -171,13 +171,16 @@ module tb_fault_injector;
   endtask
 
   // The image's own SPI traffic, the same in every run. Copies on SCLK are repaired only by
-  // transactions, so reads run back to back through the window.
+  // transactions, so reads run back to back through the window. Each read is followed by 1 ns
+  // with the master free. Without it a window set change, which waits for the master, never
+  // sees it free and is not written.
   task automatic spi_traffic();
     logic [15:0] value;
     if (scrub_interval > 0) tb_extender.spi.write_checked(REG_SCRUB_INTERVAL, 16'(scrub_interval));
     while ($realtime < origin + window_ns) begin
       tb_extender.spi.read_checked(REG_ID, value);
       if (value != 16'h7E58) $display("%0t ERROR campaign: ID reads %04h", $realtime, value);
+      #(1.0);
     end
     spi_running = 1'b0;
   endtask

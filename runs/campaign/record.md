@@ -291,3 +291,125 @@ fault_campaign: PASS netlist
 
 Not run on this RTL: the transmit counter change of c627701, which came after
 it. The timed flips run on the RTL form only.
+
+## Window set 1 in the campaign (on 1de2ee0)
+
+Window set 1 (0152174) added protected state, and we checked what the campaign already drew.
+
+- The 7 `set_history` bits of every sequencer copy are part of `control.sequencer.copy_X.q`, so
+  the protected rounds flipped each of them once, but only at random times. The strobe-tick run
+  timed the phase, event number and valid history alone.
+- The copies of RINV_MAX_SET1 (0x0B) are kept `tmr_cell` instances and were drawn with the other
+  registers (`check_tmr`: 121 groups, `tmr_cell` 119, 3,456 flip-flops in copies, 168 tree
+  nodes).
+- The 128-word bend tables were drawn from the netlist, 4,864 table words in all. The scrub wait
+  used the typed constant `TABLE_WORDS_SCRUBBED` (4,864, no longer 4,096), not the netlist.
+- The `window_set` bit of the 168 tree nodes counts as datapath by the naming rule, so it was only
+  in the random datapath sample and never timed. The three `rank_extra` nodes were never timed.
+- The case never wrote CONTROL, so none of this state was in use while it was flipped.
+
+The campaign now generates three tracks per event down to 1.6 GeV, selects set 1 from the first
+event and changes the set every 24 events from the origin. The strobe-tick run adds the set
+history and the `window_set` bit of every tree node, the scrub wait is taken from the table words
+of the netlist, and the rounds are 8 us apart (specification, Fault campaign). The netlist form
+runs in set 1 throughout.
+
+| Full form | 772939c | 1de2ee0, this change |
+|---|---|---|
+| case | 1,414 events, two tracks above 2 GeV | 1,465 events, three tracks above 1.6 GeV |
+| events in set 1 | 0 | 745, of which 490 give other frames in set 0 |
+| protected flips | 8,016 (4,096 table words) | 8,844 (4,864 table words) |
+| strobe-tick flips | 1,038 | 1,344 |
+| gap between rounds | 4 us | 8 us |
+
+Three testbench faults showed up on the way.
+
+- The first short run never wrote a change. The injector's reads left the SPI master free for
+  zero time, so the change waiting for it never got it, and the golden run failed 261 checks from
+  event 44 on. The injector now waits 1 ns after each read, and a change still unwritten at the end
+  of the traffic fails the run.
+- With the default lead of 6 events the bus is held for only 0.9 us before a change, not 4 us.
+  The campaign runs with `+set_lead=16`. Changes closer than the lead plus two events now fail
+  with a message instead of waiting for a router start that has passed.
+- The netlist build has not compiled since 0152174, because `tb_window_sets.svh` names
+  `control_pkg`. The tree depth now comes from `dut_paths.svh` (`DUT_TREE_DEPTH`). This also
+  broke `make smoke`, which was not run here.
+
+`make synth` (6 min), `make check-tmr` and `make campaign` ran on a clean worktree of 1de2ee0 with
+these changes. The full form ran first from `make campaign`, whose netlist form then failed to
+build. The netlist form ran again by hand after the `DUT_TREE_DEPTH` fix.
+
+```
+window set 1 state flipped while CONTROL selects set 1: RINV_MAX_SET1 28 of 39, set history 75 of 147, tree set bits 84 of 168, set 1 table words 448 of 896
+golden              0 FAIL          147s  lane 0 BX 1252 event 1310: frame 4e45000000da80507f206fb70865c54eecfd6478b51e7c, expected 4e450000002ef0a4f41b04071471d53ef8da80507f206f; ...
+campaign full: 916 s in all
+netlist runs: golden 315 s, faulted 311 s, 240 of 240 flips applied; datapath 315 s, 6 of 6 applied, no change 6
+fault_campaign: PASS netlist
+```
+
+| Run on 1de2ee0 | Flips | Result |
+|---|---|---|
+| golden | | fails 4 checks on event 1310 (below) |
+| protected | 8,844 | pass, 4,864 of 4,864 table words restored, 17,688 corrected |
+| datapath_0 to datapath_3 | 548 | pass, 530 no change, 18 spoiling one event |
+| datapath_top | 24 | pass, no change |
+| strobe_ticks, crossings | 1,344, 135 | pass |
+| crossings_datapath | 21 | pass, no change |
+| plant_voter, plant_secded | | caught, 5,472 and 579 frames differ |
+| plant_double | | caught, again only by its flips not being applied |
+| netlist, set 1 | 240 and 6 | pass (759 s, build 438 s) |
+
+The full form therefore fails, on its fault-free run alone. Every flipped run shows the same 4
+failed checks and nothing else. In event 1310 (set 0) the match engine of layer 4, region 3
+gets 4 projections and 10 stubs, which fill its 40-tick window exactly. The model matches stub 83
+(the sixth stub) to the last projection, and the image does not, so that candidate loses its
+layer 4 hit and drops from first to third. The image fails the same event in the plain testbench
+without the injector (`tb_extender +scenario=nominal +case=build/campaign/full/case`), and also
+on a copy of the case with set 0 throughout. No other event of the case fills a window past 37
+ticks.
+This is a mismatch of image and model at a full match window, and it is not fixed here.
+
+The full form ran before the `DUT_TREE_DEPTH` change, which expands to the same constant. A
+second full form with that change and with the plant below gave the same figures on every run
+but `strobe_ticks`.
+
+`make campaign-ci` on the final files passed in 309 s (build 194 s), on 140 events with four
+set changes. Its line reads `RINV_MAX_SET1 1 of 2, set history 3 of 4, tree set bits 2 of 2,
+set 1 table words 0 of 24`, because its table words are all flipped in a set 0 span.
+
+To show that a set bit fault is caught, a scratch copy (not committed) had the router, the seed
+engines and the match engines take the set bit of copy a alone instead of the vote. Its full
+form failed `strobe_ticks`:
+
+```
+strobe_ticks     1344 FAIL          138s  32 output frames differ (32 changed), the first on lane 7 at 202064.5 ns (BX 760) ...; testbench reports 68 failed checks, the fault-free run 4
+```
+
+The 32 frames belong to 4 events, and each follows a flip of the `window_set` bit of a copy a
+node of the seed tree (`branch[1]`, `root`, `branch[0]`, `leaf[6]`). The protected run passed
+with the same plant, because its flips land at random times and a copy is repaired before its
+strobe is read. Only the timed flips catch this fault.
+
+The new checks were each seen to fail once.
+
+- The count of set 1 flips was run again on the traces above with an altered copy of the golden
+  log. With the CONTROL writes to set 1 removed it fails on the set 1 table words (0 of 896), and
+  with set 0 throughout it fails because the traffic never selected set 1.
+- `set1_change` with `+set_lead=8` fails on the changes at events 8 and 16 being closer than 10
+  events, and with the messages unmuted in a scratch build also on one change not written by
+  the end of the traffic. `+set_lead=5` and `+set_lead=9` fail as well, and `early` and `late`
+  still pass (5,089 passed, 0 failed).
+- The short form before the SPI fix failed on a traffic that selected set 1 alone.
+
+Not run or not checked:
+
+- The mismatch at a full match window is not fixed and has no case of its own in `tests/cases`.
+- `make smoke` and `make test` were not run, and `tb/top/run.sh ci` only for its window set
+  cases.
+- The count of set 1 flips takes CONTROL at the time of a flip. It does not check that an engine
+  read the flipped state while it held a set 1 event.
+- The netlist form draws 240 of 3,657 copy flip-flops. Two of them were set history bits
+  (`copy_b.q[27]` and `q[32]`) and none a RINV_MAX_SET1 copy. Its case has no set change.
+- The short form draws too few flips to require every set 1 group, so only the full form does.
+- The testbench takes its reference for a change from the router leaf of copy a, which a flip
+  of that leaf at its sampling instant could move. No run showed it.
