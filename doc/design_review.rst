@@ -405,8 +405,12 @@ against ``interface.rst`` (output when an input lane is lost).
        lanes after it, and the same run with lane 1 0.3 ns behind, which must
        fail. Lane testbenches ``tb_tx_side`` and ``tb_tx_peer``: transmit
        counters kept until the orbit marker strobe, the side without the
-       reference lane reloading from the other side's mark. Stray commas on a
-       failing reference lane are not run.
+       reference lane reloading from the other side's mark. Top-level
+       ``lane_loss`` with stray commas on lane 0 that complete no frame: every
+       frame exact, no mismatch counted, no reload, the reference on lane 1.
+       Stray commas that complete frames outside the window are not run,
+       because the documents leave open whether the third mismatch comes
+       before the reference moves.
    * - P1
      - medium
      - A phase reload between the router window of the captured event and its
@@ -655,9 +659,15 @@ against ``interface.rst`` (output when an input lane is lost).
        and reads it back from every copy. ``make campaign`` takes the pass
        length from the table words of the netlist (4,864, 365 us), flips
        every word of both halves while the traffic alternates the sets, and
-       requires every flipped word restored. Not yet built: the full table
-       load of ``tb/top/run.sh release`` over 128 bend words (the
-       ``table_load`` case lists the 64 words of set 0).
+       requires every flipped word restored. The ``table_load`` case lists all
+       128 bend words, so the full table load of ``tb/top/run.sh release``
+       writes and reads back every one, and the short load writes bend words
+       0x42 and 0x7D with 1. With the limits of 64 words in a scratch copy of
+       ``table_port`` the short load failed the read-back of those two words
+       on all 12 copies (24 checks) and the full load that of the 24 set 1
+       words holding 1 (288 checks). The full load over 128 words fails 545
+       checks of its own after about 14 ms of simulated time (README, known
+       issues).
    * - D7
      - low
      - The 38-tick window of Set of an event holds only for ``TREE_DEPTH`` 3

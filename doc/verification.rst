@@ -231,11 +231,16 @@ Scenarios
      - The case in passes back to back. With ``+loss=stopped`` each lane of
        ``+lost_lanes`` is stopped in turn for ``+stop_ns`` (10 us by
        default) in the middle of a pass and then restored. With
-       ``+loss=disabled`` the one lane of ``+lost_lanes`` is disabled in
-       LANE_EN before the first event and enabled again in the second pass
+       ``+loss=commas`` each lane sends stray commas for that time instead
+       (see below). With ``+loss=disabled`` the one lane of ``+lost_lanes``
+       is disabled in LANE_EN before the first event and enabled again in
+       the second pass
      - Every frame valid and equal to the expected frame of the previous
        section, the phase never reloaded, latency held, and at least one event
-       that matches only the output without the lost lane
+       that matches only the output without the lost lane. A stopped lane
+       and one with stray commas also require the image's reference lane to
+       be the one that the rule gives, and LANE_ERRORS to rise by one per
+       event of the loss
    * - ``reference``
      - ``reference_lanes`` case in passes back to back, input lane 1 250 ns
        (``+reference_lag_ns``) behind the others, lane 0 disabled about 20 us
@@ -339,15 +344,20 @@ Tables, registers and spy buffer
 A case that carries ``tables.txt`` is run with its own tables. The file lists
 words of the four tables in address order with their values and their
 initial values in the EBR, and a word it leaves out is neither written nor
-read back. The ``table_load`` case lists every word but the set 1 half of the
-bend table, and ``set1_change`` lists one bend word of set 1. Before the first event the testbench writes the tables over SPI, one
+read back. The ``table_load`` case lists every word of the four tables, the
+set 1 half of the bend table included, and ``set1_change`` lists one bend
+word of set 1. Before the first event the testbench writes the tables over SPI, one
 write per word for every copy, and reads every written word back from every
 copy by address bits 11:8. The short load writes the words that differ from
 the initial values, the full load (``+table_load=full``) every word. The
 ``table_load`` case differs from the defaults in exactly the first, the last
-and one drawn word of every table, so both loads give the same expected
-frames. A missed write of any of these words changes the frames of the case,
-except for the last window words, which belong to window set 1 and are
+and one drawn word of every table (of the set 0 half in the bend table), so
+both loads give the same expected frames. Two words of the set 1 half of the
+bend table differ as well, 0x42 and 0x7D, the first and the last of that half
+that are 0 by default. They are written with 1, because the image reads a
+bend word that it does not take from SPI as 0. A missed write of any of these
+words changes the frames of the case, except for the last window words and
+the two set 1 bend words, which only window set 1 reads and which are
 checked only by the read-back. ``case.json`` lists the words and says for
 each whether a missed write shows in the frames.
 
@@ -376,8 +386,9 @@ one table word, on the ``table_load`` case.
        the others
    * - Engine read and scrub write-back of one word in one tick
      - While the case runs, every word of the table under scrub that the
-       scrubber has still to reach is upset, with the scrubber running back
-       to back (SCRUB_INTERVAL 3)
+       scrubber has still to reach is upset, up to the end of the set 0 half
+       in a bend table, with the scrubber running back to back
+       (SCRUB_INTERVAL 3)
      - Every upset word is written back as its clean codeword, at least one
        write-back falls in a tick in which port A reads the same word, and
        every frame matches
@@ -410,6 +421,25 @@ register must read its default (HOLDOFF the value written), then 0xFFFF and
 must read back its mask, and PHASE_OFFSET must keep its value after writes of
 3, 8, 0xFFFF, 0x0105 and 0 and take a legal value. Writes of ID and of an
 undefined address must change nothing.
+
+A lane with stray commas sends, from the start of its next frame, K28.5 on
+the character boundary at character 12 as well as at the frame start, and a
+code that is invalid in either disparity at character 18. Each comma cuts
+the frame in progress short, so the lane completes no frame, and after four
+bad frames it restarts its alignment, which it cannot pass while the
+violations go on. The interface note gives the outcome from the rules that
+apply. A frame period without a reference frame is neither a hit nor a
+mismatch, and the transmit sides find the strobe of the frame-start comma
+within one tick in every period, so the stray strobe 250 ns later counts no
+mismatch. On lane 0 the reference then moves to lane 1. The run checks every
+frame, the latency, PHASE_MISMATCH and FRAME_COUNTER_MISMATCH unchanged, the
+image's reference lane (``dut_paths.svh``) on lane 1 while lane 0 fails and
+after it returns, and LANE_ERRORS. The LANE_ERRORS count must lie between one
+per event whose frame starts from two frames after the loss to two frames
+before the return, and one per event from two frames before the loss to two
+frames after the return, with the 400 ns allowance of the register check at
+each read. Stray commas that complete frames outside the compare window are
+not run, because the outcome is open (Limits).
 
 The ``reference`` scenario runs finding L9 on the ``reference_lanes`` case,
 whose lanes 0 and 1 carry valid frames without stubs, so that neither the
@@ -534,7 +564,8 @@ Review findings
        cycle accesses
    * - L9 reference change onto a distant lane
      - ``reference`` scenario, lane 1 250 ns behind, and 0.3 ns behind, which
-       must fail. Stray commas on a failing reference lane are not run
+       must fail. ``lane_loss`` with stray commas on lane 0, which complete
+       no frame. Stray commas that complete frames are not run
    * - P1 spy capture without its output page
      - ``reference`` scenario, SPY_STATUS 7 and the output words kept. Arming
        during a capture in the ``spy`` scenario. A spy read in the tick of a
@@ -571,8 +602,8 @@ Running
        cores, the ``tables`` scenario with the short load, the ``spy``
        scenario with the register check and the short readback, and the
        planted faults ``skip`` and ``mask``, which must fail, the
-       ``store_overflow`` case with the register check and the ``reference``
-       scenario. Last the four set 1 cases, and ``set1_change`` with
+       ``store_overflow`` case with the register check, the ``reference``
+       scenario and ``lane_loss`` with stray commas on lane 0. Last the four set 1 cases, and ``set1_change`` with
        ``+set_edge`` early and late and too_late, which must fail
    * - ``run.sh release``
      - Self-test, every case, four drift seeds, five outage lengths, each
@@ -590,7 +621,7 @@ Running
        faults ``skip``, ``address``, ``late``,
        ``mask``, ``range``, ``count``, ``reports``, ``corrected`` and
        ``unarmed`` and the ``reference`` scenario with lane 1 0.3 ns behind,
-       which must fail. ``set1_change`` runs with ``+set_edge`` early and
+       which must fail, and ``lane_loss`` with stray commas on lane 0. ``set1_change`` runs with ``+set_edge`` early and
        late, and too_early and too_late, which must fail
    * - ``run.sh sim SCENARIO CASE``
      - One run, with further plusargs passed on
@@ -601,10 +632,11 @@ Running
    * - ``run.sh coverage``
      - The ci runs without the four-state run, built with line and toggle coverage,
        each writing its coverage file into ``$COVERAGE_DIR``, with the register
-       check on the nominal case and the ``store_overflow`` case added
-   * - ``run.sh netlist JSON [CASE]``
-     - The synthesized netlist in place of the RTL, nominal scenario on one
-       case (``rank_limits`` by default)
+       check on the nominal case and the ``store_overflow`` case added, and
+       the four set 1 cases and ``set1_change`` at the late edge
+   * - ``run.sh netlist JSON [CASE...]``
+     - The synthesized netlist in place of the RTL, nominal scenario on each
+       case (``rank_limits`` and ``set1_four_writes`` by default)
 
 The loopback top ``tb_loopback`` sends eight of the input lanes through a
 3.4 us delay line into the receivers and runs the SPI master against a
@@ -662,7 +694,9 @@ about 13 minutes on three cores, and the report alone about 12 seconds.
      - Runs
    * - Top-level testbench (``tb/top/run.sh coverage``)
      - The ci runs: nominal, ``lane_errors``, drift (seed 3), stall on
-       12-event passes and the five resets on 8-event passes
+       12-event passes and the five resets on 8-event passes, the
+       ``store_overflow`` case, the four set 1 cases and ``set1_change`` at
+       the late edge
    * - Router, seed engine and projection unit (``tb/core/front``)
      - All cases and the directed run of each unit
    * - Match engine, ranker and frame builder (``tb/core/back``,
@@ -724,9 +758,14 @@ Netlist smoke test
 ``make smoke`` runs ``tb/top/run.sh netlist build/synth/extender_top.json`` on
 the netlist of ``make synth``. Yosys turns the JSON netlist into Verilog
 (``read_json``, ``write_verilog -noattr``) and the top-level testbench drives it
-in Verilator, nominal scenario, on the ``rank_limits`` case. That case is the
-shortest with candidates in every event (four events). The run must end with
-``N passed, 0 failed``, as on the RTL.
+in Verilator, nominal scenario, on the ``rank_limits`` and ``set1_four_writes``
+cases. ``rank_limits`` is the shortest with candidates in every event (four
+events). ``set1_four_writes`` has four events in window set 1, so it runs the
+set bit, the four outer writes and the set 1 halves of the tables on the
+netlist. Its CONTROL write comes before the traffic and needs no path into the
+image. ``set1_change`` is not run, because the netlist has no router strobe to
+time its writes from. Each run must end with ``N passed, 0 failed``, as on
+the RTL.
 
 The cell models of the installed Yosys (``ecp5/cells_sim.v`` under
 ``yosys-config --datdir``) are read from their installed place. That file
@@ -792,11 +831,35 @@ the RTL.
      - 154 passed, 2 failed (``lane 0 BX 0 event 0: frame ...`` and
        ``event 0 of the last pass never matched``)
 
-``make smoke`` took 18 minutes in all. The generated C++ is compiled at -O0,
-because at the default -Os its compile took 2,992 s on four cores. The -Os
-binary ran the case in 100 s with the same result.
+.. list-table:: Netlist run of 1de2ee0 with both cases
+   :header-rows: 1
 
-The smoke test is a functional check of one case. The simulation has no cell
+   * - Step
+     - Result
+   * - Verilator build
+     - 669 s on four threads, sharing three cores with two other runs
+   * - ``rank_limits``, nominal scenario
+     - 155 passed, 0 failed, 88 output frames compared, latency 3561.40 to
+       3561.64 ns, 181 us simulated in 229 s
+   * - ``set1_four_writes``, nominal scenario
+     - 162 passed, 0 failed, 88 output frames compared, latency 3561.39 to
+       3561.64 ns, 190 us simulated in 226 s
+   * - ``make smoke`` in all
+     - 18 min 51 s, after a ``make synth`` of 378 s
+
+The set 1 case adds about 4 minutes to the smoke test. Before it could run,
+the window set code of the testbench named ``control_pkg::TREE_DEPTH``, which
+the netlist, behavioural image and port list builds do not read, so
+``make smoke`` and ``run.sh selftest`` stopped in Verilator since 0152174. The
+depth now comes from ``dut_paths.svh`` (``DUT_TREE_DEPTH``), which gives 0
+where the router path is not mapped, and no set change can run there.
+
+``make smoke`` took 18 minutes in all at a9d45e2, with ``rank_limits`` alone.
+The generated C++ is compiled at -O0, because at the default -Os its compile
+took 2,992 s on four cores. The -Os binary ran the case in 100 s with the same
+result.
+
+The smoke test is a functional check of two cases. The simulation has no cell
 delays, Verilator is two-state, so unknowns after reset are not seen (the
 four-state run in Icarus covers the RTL only), and the flip-flop models start
 at their set or reset value. The resets, stall and drift scenarios have not
@@ -1074,10 +1137,19 @@ Limits
 
 * The lane error counter is compared with the testbench's count of refused
   frames only on the fillers after the case, not with the model's count.
-* The table loads change three words of every table. Only the full load of
-  the release writes the other words, and it writes their initial values, so
-  a missed write of those words is seen by the read-back only if the EBR
-  does not already hold the value.
+* The table loads change three words of every table, and two more in the
+  set 1 half of the bend table. Only the full load of the release writes the
+  other words, and it writes their initial values, so a missed write of those
+  words is seen by the read-back only if the EBR does not already hold the
+  value. A refused bend word reads 0, so the full load sees the refusal of
+  every set 1 bend word that is 1 by default.
+* The full load of 128 bend words fails. It ends at 16.07 ms, input lanes
+  lose their alignment and search again about every 50 us from about 5 ms
+  on, and the frames of the first 37 events after the load differ. The pin
+  latency falls from 3561.4 ns to 3558.8 ns over that time, which points at
+  a drift between the behavioural PLL outputs and the bunch clock. The load of
+  64 bend words ended at 13.56 ms and passed, and a short load followed by
+  15.3 ms without traffic fails as well (``runs/simulation/record.md``).
 * A read and a write of one word in the same tick return the old word in the
   RAM model, so the mix of old and new that the interface allows is never
   simulated. The check of an engine read in the tick of a write-back shows
@@ -1104,7 +1176,13 @@ Limits
   apart. A change of reference between lanes more than one lane tick apart
   is run only by the ``reference`` scenario, on a case whose two lanes
   concerned carry no stubs, and nothing after its reload is judged.
-* A reference lane that sends noise with stray commas is not simulated.
+* A failing reference lane is simulated with stray commas that complete no
+  frame. A lane that sends whole frames at a wrong position with code errors
+  gives a mismatch with each of them, and its fourth bad frame, the third of
+  these, ends its alignment. Whether the third mismatch is counted before the
+  reference moves, and with it whether the phase reloads, depends on how many
+  processing ticks the aligned flag and the frame count take to cross, which
+  the documents do not give. That case is not run.
 * The top-level testbench does not place a spy read in the tick of a capture
   write. Only ``tb_spy`` does.
 

@@ -526,13 +526,25 @@ TABLE_KINDS = {1: "bend", 2: "invdr", 3: "window_l3", 4: "window_l4"}
 
 
 def config_with(config, tables):
-    return Config(registers=dict(config.registers), invdr=tables["invdr"], bend=tables["bend"],
+    return Config(registers=dict(config.registers), invdr=tables["invdr"],
+                  bend=tables["bend"][:64], bend_set1=tables["bend"][64:],
                   window={3: tables["window_l3"], 4: tables["window_l4"]})
 
 
 def table_contents(config):
-    return {"bend": list(config.bend), "invdr": list(config.invdr),
+    return {"bend": list(config.bend) + list(config.bend_set1), "invdr": list(config.invdr),
             "window_l3": list(config.window[3]), "window_l4": list(config.window[4])}
+
+
+def set1_word(name, address):
+    """Words that only window set 1 reads: bend words 64 to 127 and window words 8 to 15."""
+    if name == "bend":
+        return address >= 64
+    return name.startswith("window") and bool(address & 8)
+
+
+def last_set0_word(name, tables):
+    return 63 if name == "bend" else len(tables[name]) - 1
 
 
 def changed_word(name, address, value):
@@ -588,9 +600,11 @@ def shifted_event(generator, number, droff):
 def table_load(config):
     """Tables that differ from the defaults in the first, the last and one drawn word each.
 
-    These are the words that the short load writes, so the expected frames hold for both the
-    short and the full load. A missed write of every word but the last window words (window
-    set 1, which the case does not select) changes the frames.
+    In the bend table these three words lie in the set 0 half, and two more words of the set 1
+    half differ as well. These are the words that the short load writes, so the expected frames
+    hold for both the short and the full load. A missed write of every word but the set 1 words
+    (the last window words and the two bend words, which the case does not select) changes the
+    frames.
     """
     seed = 1008
     generator = EventGenerator(seed, tracks_per_event=4, pileup_mean=12.0, first_bx=0)
@@ -606,12 +620,12 @@ def table_load(config):
     tables = table_contents(config)
     written = {}
     for name in TABLE_FILES:
-        last = len(tables[name]) - 1
+        last = last_set0_word(name, tables)
         written[name] = [0, last]
         for address in written[name]:
             tables[name][address] = changed_word(name, address, tables[name][address])
     for name in TABLE_FILES:
-        last = len(tables[name]) - 1
+        last = last_set0_word(name, tables)
         before = frames_of(run_case(events, config_with(config, tables)))
         candidates = sorted(address for address in used[name] if 0 < address < last)
         for position in generator.rng.permutation(len(candidates)):
@@ -624,6 +638,13 @@ def table_load(config):
                 break
         else:
             raise AssertionError(f"no word of {name} changes the frames")
+
+    # The image reads a bend word that it does not take from SPI as 0, so the two set 1 words are
+    # the first and the last of that half that hold 0 by default, and both are written with 1.
+    zeros = [address for address in range(64, 128) if tables["bend"][address] == 0]
+    for address in (zeros[0], zeros[-1]):
+        tables["bend"][address] = 1
+        written["bend"].append(address)
     loaded = config_with(config, tables)
     results = run_case(events, loaded)
     expected = frames_of(results)
@@ -636,7 +657,9 @@ def table_load(config):
             reverted = table_contents(loaded)
             reverted[name][address] = table_contents(config)[name][address]
             shows = frames_of(run_case(events, config_with(config, reverted))) != expected
-            if not (name.startswith("window") and address & 8):
+            if set1_word(name, address):
+                assert not shows, (name, address)
+            else:
                 assert shows, (name, address)
             words.append({"table": kind, "name": name, "address": address,
                           "default": table_contents(config)[name][address],

@@ -54,17 +54,24 @@ def test_table_case_tables(name):
     config = cases.load_config(TABLE_DIRECTORY)
     assert defaults == cases.table_contents(config)
 
-    # Exactly the first, the last and one drawn word of every table differ from the defaults.
+    # Exactly the first, the last and one drawn word of every table differ from the defaults,
+    # in the set 0 half of the bend table, and every bend word is listed.
+    assert len(tables["bend"]) == 128
     for table in cases.TABLE_FILES:
-        changed = [a for a in range(len(tables[table])) if tables[table][a] != defaults[table][a]]
-        assert len(changed) == 3 and changed[0] == 0 and changed[-1] == len(tables[table]) - 1
+        last = cases.last_set0_word(table, tables)
+        changed = [a for a in range(last + 1) if tables[table][a] != defaults[table][a]]
+        assert len(changed) == 3 and changed[0] == 0 and changed[-1] == last
+
+    # Two words of the set 1 half, which the image reads as 0 when it refuses them, are set to 1.
+    changed = [a for a in range(64, 128) if tables["bend"][a] != defaults["bend"][a]]
+    assert len(changed) == 2 and all(tables["bend"][a] == 1 for a in changed)
 
 
 @pytest.mark.parametrize("name", list(cases.TABLE_CASES))
 def test_table_case_frames_reproduce(name):
     directory = CASE_DIRECTORY / name
     tables, _ = read_tables(directory)
-    config = Config(invdr=tables["invdr"], bend=tables["bend"],
+    config = Config(invdr=tables["invdr"], bend=tables["bend"][:64], bend_set1=tables["bend"][64:],
                     window={3: tables["window_l3"], 4: tables["window_l4"]})
     default_config = cases.load_config(TABLE_DIRECTORY)
     info = json.loads((directory / "case.json").read_text())

@@ -41,6 +41,8 @@
 `define DUT_ROUTER_BX                tb_extender.placeholder_bx
 `define DUT_ROUTER_MAPPED            0
 `define DUT_TREE_DEPTH               0
+`define DUT_REFERENCE_LANE           tb_extender.placeholder_lane
+`define DUT_REFERENCE_MAPPED         0
 
 `elsif TB_IMAGE_MODEL
 
@@ -79,6 +81,8 @@
 `define DUT_ROUTER_BX                tb_extender.placeholder_bx
 `define DUT_ROUTER_MAPPED            0
 `define DUT_TREE_DEPTH               0
+`define DUT_REFERENCE_LANE           tb_extender.placeholder_lane
+`define DUT_REFERENCE_MAPPED         0
 
 `elsif TB_NETLIST
 
@@ -119,6 +123,8 @@
 `define DUT_ROUTER_BX                tb_extender.placeholder_bx
 `define DUT_ROUTER_MAPPED            0
 `define DUT_TREE_DEPTH               0
+`define DUT_REFERENCE_LANE           tb_extender.placeholder_lane
+`define DUT_REFERENCE_MAPPED         0
 
 `else
 
@@ -178,5 +184,10 @@
 `define DUT_ROUTER_BX                tb_extender.dut.router_bx
 `define DUT_ROUTER_MAPPED            1
 `define DUT_TREE_DEPTH               control_pkg::TREE_DEPTH
+
+// REFERENCE LANE
+// Voted output of the reference choice.
+`define DUT_REFERENCE_LANE           tb_extender.dut.reference_lane
+`define DUT_REFERENCE_MAPPED         1
 
 `endif

@@ -72,10 +72,13 @@ table_checks() {
 
 # Reference change onto a lane 250 ns behind the others (finding L9), with a spy capture that
 # the reload leaves without its output page (finding P1). With the lane 0.3 ns behind, the rule
-# holds, nothing reloads, and the run must fail.
+# holds, nothing reloads, and the run must fail. The reference lane sending stray commas while
+# it fails must cost no mismatch and no reload, and the reference must move to lane 1.
 reference_checks() {
   local sim=$build/image/Vtb_extender
   expect_pass $build/reference_$1.log $sim +scenario=reference +case=tests/cases/reference_lanes
+  expect_pass $build/reference_commas_$1.log $sim +scenario=lane_loss +case=tests/cases/lane_loss \
+    +loss=commas +lost_lanes=0
   if [ "$1" = release ]; then
     expect_fail $build/reference_near.log $sim +scenario=reference +case=tests/cases/reference_lanes \
       +reference_lag_ns=0.3
@@ -292,10 +295,17 @@ case "${1:-ci}" in
       $file/top_stall.dat
     expect_pass $build/cov_resets.log $sim +scenario=resets +case=tests/cases/nominal +events=8 \
       $file/top_resets.dat
+    for name in set1_threshold set1_four_writes set1_window_edge set1_max_occupancy; do
+      expect_pass $build/cov_$name.log $sim +scenario=nominal +case=tests/cases/$name \
+        $file/top_$name.dat
+    done
+    expect_pass $build/cov_set1_change.log $sim +scenario=nominal +case=tests/cases/set1_change \
+      +set_edge=late $file/top_set1_change.dat
     ;;
   netlist)
-    json=${2:?usage: $0 netlist NETLIST_JSON [CASE]}
-    case_dir=${3:-tests/cases/rank_limits}
+    json=${2:?usage: $0 netlist NETLIST_JSON [CASE...]}
+    shift 2
+    cases=${*:-tests/cases/rank_limits tests/cases/set1_four_writes}
     command -v yosys >/dev/null || { echo "missing tool: yosys"; exit 1; }
     [ -f "$json" ] || { echo "missing netlist: $json"; exit 1; }
     cells=$(yosys-config --datdir)/ecp5
@@ -313,8 +323,12 @@ case "${1:-ci}" in
       -Wno-MODDUP --timescale 1ns/1ps -Itb/top -I$cells +define+TB_NETLIST --top-module tb_extender \
       -Mdir $build/netlist/obj $models $cells/cells_sim.v $build/netlist/extender_top.v \
       $components $top > $build/netlist/build.log 2>&1 || { tail -40 $build/netlist/build.log; exit 1; }
-    expect_pass $build/netlist/$(basename $case_dir).log timeout ${NETLIST_TIMEOUT:-7200} \
-      $build/netlist/obj/Vtb_extender +scenario=nominal +case=$case_dir
+    status=0
+    for case_dir in $cases; do
+      expect_pass $build/netlist/$(basename $case_dir).log timeout ${NETLIST_TIMEOUT:-7200} \
+        $build/netlist/obj/Vtb_extender +scenario=nominal +case=$case_dir || status=1
+    done
+    exit $status
     ;;
   ci)
     if [ ! -f rtl/top/extender_top.sv ]; then
@@ -456,7 +470,7 @@ case "${1:-ci}" in
     echo "margin: every run as expected"
     ;;
   *)
-    echo "usage: $0 selftest | ci | release | margin | coverage | netlist NETLIST_JSON [CASE] | sim SCENARIO CASE [PLUSARGS] | xcheck"
+    echo "usage: $0 selftest | ci | release | margin | coverage | netlist NETLIST_JSON [CASE...] | sim SCENARIO CASE [PLUSARGS] | xcheck"
     exit 1
     ;;
 esac

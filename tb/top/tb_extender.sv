@@ -41,7 +41,7 @@ module tb_extender;
   real   lane_delay_ns = 0.0;                      // added to the phase of every input lane
   real   reference_lag_ns = 250.0;                 // input lane 1 behind the others (reference)
   bit    trace = 1'b0;                             // print every output frame and status change
-  string loss = "stopped";                         // lane_loss: stopped or disabled
+  string loss = "stopped";                         // lane_loss: stopped, commas or disabled
   string lost_lanes = "0,12";
   real   stop_ns = 10000.0;                        // line held without transitions
   string mix_dir = "";                             // second case appended to every pass
@@ -62,6 +62,7 @@ module tb_extender;
   logic [1:0]  placeholder_seq = '0;
   logic [5:0]  placeholder_count = '0;
   logic [11:0] placeholder_bx = '0;
+  logic [4:0]  placeholder_lane = '0;
 
   // CLOCKS AND PINS
   logic        bx_clk;
@@ -751,21 +752,39 @@ module tb_extender;
     return mask;
   endfunction
 
-  // The line is held low, so the lane loses its alignment after four bad frames.
+  // The line is held low, or sends stray commas and code violations from its next frame on, so
+  // the lane loses its alignment after four bad frames.
   task automatic stop_lane(int lane);
     int episode;
-    note($sformatf("input lane %0d stopped for %.0f ns", lane, stop_ns));
+    real from, errors_time;
+    logic [15:0] errors_before;
+    errors_time = $realtime;
+    spi.read_checked(REG_LANE_ERRORS, errors_before);
+    note($sformatf("input lane %0d %s for %.0f ns", lane,
+                   (loss == "commas") ? "sends stray commas" : "stopped", stop_ns));
     begin_disturbance();
     monitor.hold_latency();
-    source.stopped[lane] = 1'b1;
-    episode = start_episode($sformatf("lane%0d", lane), -1, lane, lane, $realtime);
+    if (loss == "commas") begin
+      source.stray_commas[lane] = 1'b1;
+      while (source.stray_from[lane] < 0.0) #(10.0);
+      from = source.stray_from[lane];
+    end else begin
+      source.stopped[lane] = 1'b1;
+      from = $realtime;
+    end
+    episode = start_episode($sformatf("lane%0d", lane), -1, lane, lane, from);
     #(stop_ns);
+    if ($realtime >= from + REFERENCE_MOVE_NS) check_reference_lane("while the lane is lost");
     source.stopped[lane] = 1'b0;
+    source.stray_commas[lane] = 1'b0;
+    source.stray_from[lane] = -1.0;
     episodes[episode].restore = $realtime;
     note($sformatf("input lane %0d restored", lane));
     watch_return(episode, lane, lane);
-    if (phase_dropped) fail($sformatf("lane %0d stopped: phase loaded dropped", lane));
+    if (phase_dropped) fail($sformatf("lane %0d lost: phase loaded dropped", lane));
     #(2 * LOSS_MARGIN_NS);
+    check_reference_lane("after the lane returned");
+    check_lane_errors(lane, episode, errors_time, errors_before);
   endtask
 
   task automatic write_lane_enable(logic [23:0] enable);
@@ -843,7 +862,7 @@ module tb_extender;
         end else lost.push_back(lane);
     end
     if (scenario == "lane_loss") begin
-      if (loss != "stopped" && loss != "disabled") begin
+      if (loss != "stopped" && loss != "commas" && loss != "disabled") begin
         fail($sformatf("unknown lane loss %s", loss));
         finish_run();
       end

@@ -123,3 +123,60 @@
     monitor.summary();
     finish_run();
   endtask
+
+  // REFERENCE LANE OF A LOST LANE
+  // The lane that the image holds as its reference must be the one that the rule gives, while a
+  // lane is lost and after it has returned, since a returning lane never takes over.
+  task automatic check_reference_lane(string name);
+    int held;
+    if (!`DUT_REFERENCE_MAPPED) begin
+      fail("reference lane: no path in dut_paths.svh");
+      return;
+    end
+    held = int'(`DUT_REFERENCE_LANE);
+    if (held != reference_input)
+      fail($sformatf("reference lane %0d %s, expected %0d", held, name, reference_input));
+    else pass();
+  endtask
+
+  // LANE_ERRORS over one lost lane: one refused frame per event for the lost lane from two frames
+  // after the loss to two frames before the return, and at most one from two frames before the
+  // loss to two frames after the return, beside the frames that the router refuses anyway. The
+  // router window of an event starts 42 ticks after its first stub bit, and a read is handed over
+  // 1225 ns after its start. A window within 400 ns of a hand-over may count or not.
+  task automatic check_lane_errors(int lost_lane, int episode, real before_time,
+                                   logic [15:0] count_before);
+    logic [15:0] after;
+    real after_time, from, to;
+    int low = 0, high = 0;
+    from = before_time + 1225.0;
+    after_time = $realtime;
+    spi.read_checked(REG_LANE_ERRORS, after);
+    to = after_time + 1225.0;
+    foreach (sent[i]) begin
+      real window_start = sent[i].stub_time + 42 * TICK_NS;
+      real frame_start = sent[i].stub_time - HEADER_NS;
+      int surely = 0, maybe = 0;
+      if (sent[i].stub_time < 0.0) continue;
+      for (int lane = 0; lane < LANES_IN; lane++) begin
+        frame_t frame = (sent[i].event_index < 0) ? filler_frame(lane, sent[i].bx)
+                        : input_at(sent[i].event_index, lane, sent[i].bx);
+        bit refused = (sent[i].event_index >= 0 && in_flag[sent[i].event_index * LANES_IN + lane])
+                      || frame_crc(frame) != frame_byte(frame, 5) || !field_valid(frame);
+        surely += refused || (lane == lost_lane &&
+                              frame_start >= episodes[episode].from + LOSS_MARGIN_NS &&
+                              frame_start < episodes[episode].back - LOSS_MARGIN_NS);
+        maybe += refused || (lane == lost_lane &&
+                             frame_start >= episodes[episode].from - LOSS_MARGIN_NS &&
+                             frame_start < episodes[episode].back + LOSS_MARGIN_NS);
+      end
+      if (window_start - 400.0 > from && window_start + 400.0 <= to) low += surely;
+      if (window_start + 400.0 > from && window_start - 400.0 <= to) high += maybe;
+    end
+    note($sformatf("LANE_ERRORS %0d to %0d over the loss, %0d to %0d expected", count_before,
+                   after, low, high));
+    if (int'(after) - int'(count_before) < low || int'(after) - int'(count_before) > high)
+      fail($sformatf("LANE_ERRORS rose by %0d over the loss, expected %0d to %0d",
+                     int'(after) - int'(count_before), low, high));
+    else pass();
+  endtask

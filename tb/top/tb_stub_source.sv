@@ -15,6 +15,8 @@ module tb_stub_source (
   int  pass_length = 0;                            // case events per pass, 0 for the whole case
   int  passes = 1;                                 // passes sent back to back after each start
   bit  stopped [LANES_IN];                         // line held low, no transitions
+  bit  stray_commas [LANES_IN];                    // failing line, see stray_comma_line
+  real stray_from [LANES_IN];                      // start of the first such frame, -1 before
 
   // Line faults placed in one frame of the first pass, for the receiver checks of the loopback
   typedef struct {
@@ -48,6 +50,8 @@ module tb_stub_source (
       phase_ns[lane] = 0.0;
       disparity[lane] = 1'b0;
       stopped[lane] = 1'b0;
+      stray_commas[lane] = 1'b0;
+      stray_from[lane] = -1.0;
     end
   end
 
@@ -89,6 +93,18 @@ module tb_stub_source (
         break;
       end
     end
+    return line;
+  endfunction
+
+  // A failing lane sends K28.5 on the character boundary at character 12 as well as at the frame
+  // start, so the receive lane cuts every frame short and completes none, and a code violation at
+  // character 18, so the lane fails the alignment check until the line is good again.
+  localparam int STRAY_CHAR = 12;
+  localparam int VIOLATION_CHAR = 18;
+
+  function automatic line_frame_t stray_comma_line(line_frame_t line);
+    line[FRAME_BITS-1-10*STRAY_CHAR -: 10] = K28_5_MINUS;
+    line[FRAME_BITS-1-10*VIOLATION_CHAR -: 10] = 10'b1111001010;
     return line;
   endfunction
 
@@ -137,6 +153,10 @@ module tb_stub_source (
         if (spoils[i].lane == lane && spoils[i].event_index == event_index && event_index >= 0 &&
             pass_number == 0)
           line_bits[lane] = spoil_line(line_bits[lane], spoils[i].kind);
+      if (stray_commas[lane]) begin
+        line_bits[lane] = stray_comma_line(line_bits[lane]);
+        if (stray_from[lane] < 0.0) stray_from[lane] = $realtime;
+      end
       if (!encoded.placed) fail($sformatf("lane %0d event %0d: no place for the code violation", lane,
                                   event_index));
     end

@@ -622,11 +622,12 @@
   int engine_met = 0;
   int engine_attempts = 0;
 
-  // The upsets stop at the last listed word of the table, because the set 1 half of the bend table,
-  // which a set 0 case leaves out, is never read by its engines.
+  // The upsets stop at the last listed word that a set 0 case reads, the end of the set 0 half in a
+  // bend table. Upsets in the set 1 half would make each attempt twice as long without meeting an
+  // engine read, and the attempts would run past the case.
   function automatic int last_listed(int kind);
     int last = -1;
-    for (int address = 0; address < table_size(kind); address++)
+    for (int address = 0; address < ((kind == 1) ? 64 : table_size(kind)); address++)
       if (table_words[word_index(kind, address)].listed) last = address;
     return last;
   endfunction

@@ -35,7 +35,7 @@ Verilator lint of the whole image, the model's pytest suite, the pin plan check
 of the LPF, the report check of the place-and-route summary, the unit
 testbenches of every block, the top-level testbench
 against the model's vectors (nominal, lane errors, drifting clocks, a clock
-outage, every reset, lane loss, a reference change onto a late lane, table
+outage, every reset, lane loss, a reference change onto a late lane, stray commas on the reference lane, table
 loads over SPI, spy buffers, register reads, window set 1) with the four-state run in Icarus, synthesis of the whole image with the
 triplication netlist check, packing for the device, the lane divider check on
 a pins-only design, the planted-fault check (`tests/faults/table.tsv`, drawn by
@@ -110,8 +110,8 @@ older than the files around it; the run records in `runs/` say what was run.
 | Every clock crossing synchronized and bounded in the routed delays | met with the regions | synchronizer inputs on the lane clocks at most 3.68 ns against 4.17 ns and the others at most 3.71 ns against 6.25 ns, clock pairs at most 14.02 ns against 25 ns, on seeds 1 to 4 of the release run | f2bbfff |
 | Each external interface has a timing budget | met in `doc/interface_timing.rst`, with assumed figures marked (known issue 21) | input lanes keep ±250 ps, MISO 3.2 ns at 20 MHz | 43acbeb |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset; 40 us in the release | f2bbfff |
-| 90% line coverage of the RTL | met on every file but the four packages | 97.8% of 2,552 lines in 55 files (`make coverage` in the release run of 1de2ee0: lines in processes, continuous assignments and signals of wiring files, from the top-level ci runs with the set 1 cases and every unit bench built in Verilator); 95.9% of 2,502 lines on f2bbfff | 1de2ee0 |
-| Smoke test on the synthesized netlist | met on one case | `rank_limits` on the netlist of `make synth`: 155 passed, 0 failed, stub page guard off (`make smoke`, 12 min) | f2bbfff |
+| 90% line coverage of the RTL | met on every file but the four packages | 97.8% of 2,552 lines in 55 files (`make coverage`: lines in processes, continuous assignments and signals of wiring files, from the top-level ci runs and every unit bench built in Verilator), both in the release run of 1de2ee0 and with the set 1 cases added to its list on the RTL of 1de2ee0; 95.9% of 2,502 lines on f2bbfff | 1de2ee0 |
+| Smoke test on the synthesized netlist | met on two cases | `rank_limits` on the netlist of `make synth`: 155 passed, 0 failed, stub page guard off (`make smoke`, 12 min); with the window set 1 case `set1_four_writes` added, 155 and 162 passed, 0 failed (`make smoke`, 18 min 51 s on a shared machine) | f2bbfff, 1de2ee0 |
 | Long simulations at the stated rates (`tb/top/run.sh release`) | met | 97 runs, each as expected, in 46 min four at a time: two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, 2,904 frames compared, latency 3,553.03 to 3,553.31 ns), every case, drift, five outage lengths, every reset alone with the case sent again, lanes 0, 12 and 23 disabled and stopped, the full table load and readback (17,885 passed), the spy readback of every word, PHASE_OFFSET 4 and 7 at eight lane delays, and every planted fault caught | f2bbfff |
 | Bitstream packs | met | `ecppack` of every routed seed of the release run | f2bbfff |
 
@@ -199,8 +199,10 @@ found by a check or by reasoning, with its reason.
    The transmit side without the reference lane reloads one frame (500 ns)
    after the other, and no check judges its frames in that frame. Its orbit
    flag (`side_reference.ref_orbit`) is a single register that matters only
-   while a reload is due. Stray commas on a failing reference lane are not
-   tested. The top-level testbench takes the return of a lost lane from the
+   while a reload is due. A failing reference lane is run with stray commas
+   that complete no frame (`lane_loss` with `+loss=commas`), but not with
+   stray commas that complete frames outside the compare window, whose
+   outcome the documents leave open. The top-level testbench takes the return of a lost lane from the
    aligned status pin, and only single-lane and single-side losses have model
    expectations.
 4. **Ranker barely above the one-third margin.** Out of context the ranker
@@ -234,9 +236,11 @@ found by a check or by reasoning, with its reason.
    planted fault. A spy read in the tick of a capture write is exercised by
    the control bench `tb_spy` only.
 8. **Coverage and smoke test narrow.** The four packages are outside the
-   coverage figure (`runs/simulation/coverage.md`). The smoke test runs one
-   case in the nominal scenario, zero-delay and two-state, with the stub page
-   guard off, on the project's own DP16KD and MULT18X18D models. The register
+   coverage figure (`runs/simulation/coverage.md`). The smoke test runs two
+   cases in the nominal scenario (`rank_limits` and the window set 1 case
+   `set1_four_writes`), zero-delay and two-state, with the stub page guard
+   off, on the project's own DP16KD and MULT18X18D models. No window set
+   change is run on the netlist. The register
    reads of LANE_EN_LO, PHASE_MISMATCH, LANE_ERRORS and ECC_CORRECTED, the
    back-end SECDED decoder's double-error path (`tb_secded`) and a match
    engine's store overflow (`store_overflow`) are run since 65aad4e and are
@@ -269,10 +273,17 @@ found by a check or by reasoning, with its reason.
     four place-and-route runs sharing the machine; the top-level simulations
     (691 s) are the longest group, and synthesis alone took 5.4 minutes
     before it. The CI figure on the CI machine itself is not known here.
-13. **Window set 1 not closed or campaigned.** The RTL of 0152174 runs the
-    set 1 cases bit-exact, but the image has not been placed and routed with
-    it, the fault campaign has not drawn the set bit's history, and the full
-    table load of the release run writes only the 64 set 0 bend words. Every
+13. **Window set 1 not closed, and long simulations break.** The RTL of
+    0152174 runs the set 1 cases bit-exact and the campaign runs with set 1
+    traffic (3f912a7), but the image is not closed with it (known issue 1).
+    The full table load of `tb/top/run.sh release` writes and reads back all 128 bend
+    words and fails (20,631 passed, 545 failed): it ends at 16.07 ms, by
+    when input lanes lose and regain their alignment about every 50 us, and
+    the first 37 events after it lose stubs. The pin latency drifts by 2.6 ns
+    over the run, which points at the behavioural PLL model. The 64-word
+    load, which ends at 13.56 ms, passes. A short load followed by 15.3 ms
+    without traffic fails the same way, so the fault follows simulated time.
+    Its cause has not been found, and no clock model was measured. Every
     sequencer copy takes CONTROL through copy a's voter, as it takes
     PHASE_OFFSET. The image accepts window widths above the 152 and 168 kphi
     that the match stub margin allows; only the model refuses them (D8).

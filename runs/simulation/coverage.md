@@ -75,9 +75,9 @@ top-level nominal run took 40 s instead of 30 s.
 
 ## Release run of 1de2ee0
 
-`make coverage` ran in the release run of 1de2ee0 (window set 1 RTL, the set 1
-cases in the top-level ci runs, the register reads, `tb_secded` and
-`store_overflow` of 65aad4e), in 864 s with the place-and-route seeds on the
+`make coverage` ran in the release run of 1de2ee0 (window set 1 RTL, the
+register reads, `tb_secded` and `store_overflow` of 65aad4e, but not yet the
+set 1 cases, which its list took up later and which gave the same 97.8%), in 864 s with the place-and-route seeds on the
 machine. The files below 95%:
 
 ```

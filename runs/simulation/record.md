@@ -394,3 +394,76 @@ the four compile units took over 40 minutes each, so the script now passes
 The stub page guard is off in the netlist run, because the engine signals it
 watches are optimized away. The resets, stall and drift scenarios were not run
 on the netlist.
+
+## Set 1 bend words, stray commas and a set 1 case on the netlist (RTL of 1de2ee0)
+
+We ran the top-level testbench on the RTL of 1de2ee0 with the testbench and
+case changes of this record, on three cores shared with other work, so wall
+times are long. The scratch copies named below were made for one run each and
+are not in the repository.
+
+The `table_load` case now lists all 128 bend words, with 0x42 and 0x7D set
+to 1 in the set 1 half. Its expected frames are unchanged, because the case
+runs in window set 0. The short load and the full load were both run with the
+64-word limits of `table_port` put back in a scratch copy.
+
+```
+320950.00 ns ERROR table load: table 1 copy 0 word 42 reads 0000 status 90, expected 001
+3680950.00 ns ERROR table load: table 1 copy 0 word 40 reads 0000 status 90, expected 001
+```
+
+The full load of the release form fails on the RTL as it stands. Its 416
+writes and 4864 reads end at 16.07 ms, and the frames of events 0 to 36 after
+it carry too few candidates, then every frame matches again. The 64-word case
+of 1de2ee0 ends its load at 13.56 ms and passes on the same binary. A trace
+of the 128-word run shows status pin 2 dropping and coming back about every
+50 us from 4.95 ms on, so input lanes lose their alignment and search again
+while the load runs. A scratch copy that waits 15.3 ms after the short load
+before the traffic fails in the same way (5,816 passed, 272 failed), with the
+same flapping of pin 2 from about 5 ms, so the failure follows the time since
+power-up and not the SPI traffic. The pin latency falls with the run length,
+which points at a drift between the behavioural PLL outputs and the bunch
+clock. The drift itself was not measured, and the models were not changed.
+
+| Load ends | Latency | Page count before the pick |
+|---|---|---|
+| 0.8 ms (short load) | 3561.24 to 3561.54 ns | 66.49 to 66.54 ns |
+| 13.56 ms (64 bend words) | 3559.21 to 3559.50 ns | 64.46 to 64.49 ns |
+| 16.07 ms (128 bend words) | 3558.81 to 3559.10 ns | 64.05 to 64.09 ns |
+
+The stray comma run (`lane_loss`, `+loss=commas`, lane 0) passed. Three
+scratch copies showed that its new checks fail. With the reference choice held
+after the phase load the reference check failed (`reference lane 0 while the
+lane is lost, expected 1`). With lane 0's errors left out of the router's count
+LANE_ERRORS rose by 0 against 105 to 113. With the frame-start comma also
+replaced by data, so that the lane completes frames 250 ns late, the run
+counted PHASE_MISMATCH 0 to 2 and FRAME_COUNTER_MISMATCH 0 to 3 and failed
+there, while every frame stayed exact. That is the case whose outcome the
+documents leave open, and it is not part of any run set.
+
+| Run | Result | Wall |
+|---|---|---|
+| `tables`, short load | 6,961 passed, 0 failed (13 writes, 190 reads) | |
+| `nominal`, full load, 128 bend words | 20,631 passed, 545 failed | about 60 min |
+| `nominal`, full load, 64 bend words (case of 1de2ee0) | 18,472 passed, 0 failed | 37 min |
+| full load, 64-word limits in `table_port` | 20,343 passed, 833 failed (288 read-backs and the 545 above) | |
+| short load of 8 events, 64-word limits | 5,207 passed, 25 failed (24 read-backs, TRUNCATIONS) | |
+| `lane_loss`, stray commas on lane 0 | 5,139 passed, 0 failed, LANE_ERRORS 109 against 105 to 113 | 50 s |
+| `make smoke` | `rank_limits` 155 passed, `set1_four_writes` 162 passed, 0 failed | 18 min 51 s |
+| `make coverage` | 97.8% of 2,552 lines in 55 files, every run passed | 27 min 17 s |
+| `make sim` | every run as expected | 21 min 49 s |
+| `make model-test` | 136 passed | 28 s |
+| `tb/top/run.sh selftest` | 36 runs, each as expected (28 must fail) | 10 min 14 s |
+
+The TRUNCATIONS failure of the 8-event run comes from the register check,
+which expects the truncations of the whole case. The `tables` run first upset
+the set 1 half of the bend tables as well, and its attempts then ran past the
+end of the case, with one write-back meeting an engine read and the LATENCY
+read landing on the first filler frame. The upsets stop at the set 0 half
+again.
+
+Before the `DUT_TREE_DEPTH` change, the netlist, behavioural image and port
+list builds stopped on `control_pkg::TREE_DEPTH`, so `make smoke` and
+`run.sh selftest` could not run on 1de2ee0.
+
+Not run: `tb/top/run.sh release` as a whole, `make test`, the campaign.
