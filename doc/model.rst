@@ -320,6 +320,20 @@ and records it under ``checks`` in ``case.json``.
        whose layer 4 stub sits on lane 23 behind 21 other layer 4 stubs. The
        case carries the output without lane 0, 12 or 23 and without either
        side, and every event changes in each.
+   * - ``window_40``
+     - 7
+     - events 1 to 5 fill one match engine to exactly 40 ticks (10 stubs and
+       4 projections twice in a row in engine (4, 3), then 8 x 5, 20 x 2 and
+       8 x 5), and the last projection's hit is in a sent candidate
+   * - ``window_39``
+     - 5
+     - events 1 to 3 fill one engine to 39 ticks (13 stubs, 3 projections)
+   * - ``window_41``
+     - 5
+     - events 1 to 3 hold one projection more than fits (10 x 5, 7 x 6 and
+       21 x 2), which would need tick 41 or later and is dropped. The dropped
+       projection would have found a stub. No engine can need exactly 41
+       ticks, because it holds at most 24 stubs and 24 projections.
 
 The ``nominal`` case also carries the output without the stubs of each side
 (``frames_out_without_left.txt`` and ``frames_out_without_right.txt``). These

@@ -270,7 +270,11 @@ it. The event page is the event number modulo 8.
      -
      -
 
-A unit must have written its last output by the end of its pipeline budget.
+A unit must have written its last output by the end of its pipeline budget,
+and at the latest two ticks before the next stage's strobe, because that stage
+registers its page fills and reads its first slot in the tick before its
+strobe. For the match engines this is tick 50 after the match strobe
+(``tb_match`` fails a later result).
 A stage only reads memory pages that the stage before it has finished, so the
 results do not depend on pipeline depths. The simple dual-port block RAMs are
 therefore built without read-during-write logic. A read and a write of one

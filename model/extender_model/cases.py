@@ -10,8 +10,8 @@ from .formats import Stub
 from .generator import (EventGenerator, Track, TruthStub, assemble, curvature, digitize_z,
                         event_bx, fiducial_phi0_range, pileup_stub, random_track, track_stub)
 from .formats import OutputHeader, Tracklet
-from .model import (Config, LaneFrame, build_input_frame, project, residual, run_event, seed_pair,
-                    truncations)
+from .model import (Config, LaneFrame, build_input_frame, match_one, project, residual, run_event,
+                    seed_pair, truncations)
 from .tables import (check_window_table, default_bend, default_invdr, read_hex, window_address,
                      window_entry, write_hex)
 from .vectors import COMMAND, write_case, write_frames_out
@@ -199,6 +199,103 @@ def page_overlap(config):
         "late_event_stubs": len(late.match_stubs[engine]),
     }
     return events, results, case_info("page_overlap", seed, events, results, config, {}, checks)
+
+
+# MATCH WINDOW FILL
+
+def memory_range(m):
+    return C.REGION_WIDTH * m - C.REGION_MARGIN, C.REGION_WIDTH * (m + 1) + C.REGION_MARGIN
+
+
+def projection_matched(result, engine, position, config):
+    """Whether the projection at this position of the engine's walk finds a stub, and, for a
+    completed projection, whether its hit is in a sent candidate."""
+    layer, region = 3 + engine // 8, engine % 8
+    p, _, word = result.proj_stores[engine][position]
+    window = [config.window[layer][window_address(result.window_set, bend)] for bend in range(8)]
+    best = match_one(word, region, result.match_stubs[engine], window)
+    if best is None:
+        return False
+    match = next((r for r in result.results[engine] if (r.unit, r.number) == (p, word.number)), None)
+    if match is None:
+        return True
+    tracklet = result.params[(p, word.number)]
+    return any(c.index1 == tracklet.index1 and c.index2 == tracklet.index2
+               and (c.index3 if layer == 3 else c.index4) == match.index
+               for c in result.candidates)
+
+
+def window_event(generator, number, config, layer, region, stubs, projections, attempts=1000):
+    """Event whose match engine (layer, region) holds exactly `stubs` stubs and `projections`
+    projections. The last completed projection has a hit in a sent candidate, and the first
+    dropped one, if any, would have found a stub."""
+    rng = generator.rng
+    engine = C.match_engine_id(layer, region)
+    low, high = memory_range(region)
+    for _ in range(attempts):
+        truth = []
+        for _ in range(projections):
+            track = track_within(rng, {layer: region_range(region)}, 0.3, margin=300)
+            for other in C.LAYERS:
+                stub = track_stub(track, other, rng)
+                if stub is not None:
+                    truth.append(TruthStub(other, stub, -1))
+        held = sum(1 for t in truth if t.layer == layer and low <= t.stub.phi < high)
+        while held < stubs:
+            stub = pileup_stub(layer, rng)
+            if low + 2 * C.REGION_MARGIN <= stub.phi < high - 2 * C.REGION_MARGIN:
+                truth.append(TruthStub(layer, stub, -1))
+                held += 1
+        event = assemble(number, event_bx(0, number), truth, [])
+        result = run_event(number, event.bx, event.frames, config)
+        if len(result.match_stubs[engine]) != stubs or len(result.proj_stores[engine]) != projections:
+            continue
+        completed = min(projections, C.WINDOW_TICKS // stubs)
+        if not projection_matched(result, engine, completed - 1, config):
+            continue
+        if completed < projections and not projection_matched(result, engine, completed, config):
+            continue
+        return event
+    raise RuntimeError(f"no event with {stubs} stubs and {projections} projections in engine {engine}")
+
+
+def window_case(config, name, seed, plan):
+    generator = EventGenerator(seed, tracks_per_event=2, pileup_mean=12.0, first_bx=0)
+    events = [window_event(generator, number, config, *plan[number]) if number in plan
+              else generator.event(number) for number in range(len(plan) + 2)]
+    results = run_case(events, config)
+
+    checks = {}
+    for number, (layer, region, stubs, projections) in plan.items():
+        engine = C.match_engine_id(layer, region)
+        completed = min(projections, C.WINDOW_TICKS // stubs)
+        assert results[number].match_ticks[engine] == completed * stubs
+        checks[f"event {number}"] = {
+            "layer": layer, "region": region, "stubs": stubs, "projections": projections,
+            "ticks_needed": stubs * projections, "ticks_used": completed * stubs,
+            "dropped": projections - completed,
+        }
+    return events, results, case_info(name, seed, events, results, config, {}, checks)
+
+
+# Events 1 and 2 fill one engine to its last tick back to back, so the last item of the
+# first meets the setup of the second.
+def window_40(config):
+    plan = {1: (4, 3, 10, 4), 2: (4, 3, 10, 4), 3: (3, 2, 8, 5), 4: (4, 5, 20, 2),
+            5: (4, 6, 8, 5)}
+    return window_case(config, "window_40", 1012, plan)
+
+
+def window_39(config):
+    plan = {1: (4, 3, 13, 3), 2: (3, 4, 13, 3), 3: (4, 2, 13, 3)}
+    return window_case(config, "window_39", 1013, plan)
+
+
+# No engine can need exactly 41 ticks, because 41 is prime and an engine holds at most 24
+# stubs and 24 projections. Each event here has a projection that would need tick 41 or later.
+def window_41(config):
+    plan = {1: (4, 3, 10, 5), 2: (3, 5, 7, 6), 3: (4, 2, 21, 2)}
+    return window_case(config, "window_41", 1014, plan)
 
 
 def shared_ticks(result):
@@ -794,6 +891,9 @@ CASES = {
     "spy_events": spy_events,
     "store_overflow": store_overflow,
     "reference_lanes": reference_lanes,
+    "window_39": window_39,
+    "window_40": window_40,
+    "window_41": window_41,
 }
 
 # Cases that load their own tables over SPI

@@ -199,21 +199,21 @@ module match_engine #(
 
   // WINDOW SETUP
   // The next event is latched into shadow registers while the previous one still
-  // issues its last three comparisons, so its own comparisons start at tick 3.
-  logic              setup_1, setup_2;
+  // issues its last two comparisons, so its own comparisons start at tick 2. The
+  // last result of a full window is then written at tick 50, in time for the
+  // ranker, which registers the page fills in the tick before its strobe.
+  logic              setup;
   logic [2:0]        next_page;
   logic              next_set;
   logic              next_overflow;       // a projection of the event found its store full
   logic [6:0]        next_stubs;
   logic              next_long;           // more stubs than window ticks
   logic [2:0]        next_fill [UNITS];
-  logic [UNITS-1:0]  next_units;          // units with projections
-  logic [UNITS-1:0]  next_first;          // first of them, one-hot
-  logic [1:0]        next_first_stop;     // its fill modulo 4
   logic [4:0]        next_total;
   logic [6:0]        next_spare;          // window ticks left after the first projection
-  logic [UNITS-1:0]  fill_units, fill_first;
-  logic [1:0]        fill_first_stop;
+  logic [UNITS-1:0]  fill_units;          // units with projections
+  logic [UNITS-1:0]  fill_first;          // first of them, one-hot
+  logic [1:0]        fill_first_stop;     // its fill modulo 4
 
   function automatic logic [UNITS-1:0] first_of(input logic [UNITS-1:0] units);
     logic [UNITS-1:0] below;
@@ -230,23 +230,18 @@ module match_engine #(
       if (UNIT_MASK[u]) fill_first_stop |= fill_first[u] ? next_fill[u][1:0] : 2'd0;
   end
 
+  assign next_total = 5'(next_fill[0]) + 5'(next_fill[1]) + 5'(next_fill[2])
+                    + 5'(next_fill[3]) + 5'(next_fill[4]) + 5'(next_fill[5]);
+  assign {next_long, next_spare} = 8'(WINDOW) - {1'b0, next_stubs};
+
   always_ff @(posedge clk) begin
-    setup_1 <= !rst && sched.start;
-    setup_2 <= !rst && setup_1;
+    setup <= !rst && sched.start;
     if (sched.start) begin
       next_page  <= sched.event_number[2:0];
       next_set   <= sched.window_set;
       next_overflow <= overflow_page[sched.event_number[1:0]];
       next_stubs <= stub_filled[sched.event_number[2:0]] ? stub_fill : 7'd0;
       for (int u = 0; u < UNITS; u++) next_fill[u] <= proj_fill[u];
-    end
-    if (setup_1) begin
-      next_total      <= 5'(next_fill[0]) + 5'(next_fill[1]) + 5'(next_fill[2])
-                       + 5'(next_fill[3]) + 5'(next_fill[4]) + 5'(next_fill[5]);
-      next_units      <= fill_units;
-      next_first      <= fill_first;
-      next_first_stop <= fill_first_stop;
-      {next_long, next_spare} <= 8'(WINDOW) - {1'b0, next_stubs};
     end
   end
 
@@ -301,21 +296,21 @@ module match_engine #(
       issue_valid <= 1'b0;
       issue_clear <= 1'b0;
     end else begin
-      issue_clear <= setup_2;
-      if (setup_2) begin
+      issue_clear <= setup;
+      if (setup) begin
         issue_page   <= next_page;
         issue_set    <= next_set;
-        issue_dropped <= next_overflow || next_long && next_total != 0;
+        issue_dropped <= next_overflow || next_long && fill_units != 0;
         stubs        <= next_stubs;
         spare        <= next_spare;
         stub_number  <= '0;
         issue_slot   <= '0;
-        slot_stop    <= next_first_stop;
-        issue_select <= next_first;
-        units_left   <= next_units & ~next_first;
+        slot_stop    <= fill_first_stop;
+        issue_select <= fill_first;
+        units_left   <= fill_units & ~fill_first;
         for (int u = 0; u < UNITS; u++) walk_stop[u] <= next_fill[u][1:0];
         pending      <= next_total - 5'd1;
-        issue_valid  <= next_stubs != 0 && next_total != 0 && !next_long;
+        issue_valid  <= next_stubs != 0 && fill_units != 0 && !next_long;
       end else if (issue_valid) begin
         stub_number <= last_stub ? 6'd0 : stub_next[5:0];
         if (advance) begin

@@ -376,6 +376,11 @@ case "${1:-ci}" in
       +loss=stopped +lost_lanes=0,12
     expect_fail $build/ci_loss_full.log $sim +scenario=resets +resets=lane_right \
       +case=tests/cases/nominal +events=8 +expect_fault=full_while_off
+
+    # Match windows filled to 39 and 40 ticks, and beyond 40 with the rest dropped
+    for name in window_39 window_40 window_41; do
+      expect_pass $build/ci_$name.log $sim +scenario=nominal +case=tests/cases/$name
+    done
     window_set_checks ci
     wait $table_pid
     wait $register_pid

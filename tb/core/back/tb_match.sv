@@ -9,6 +9,10 @@ module tb_match;
   localparam int MATCH_OFFSET = extender_pkg::MATCH_START;
   localparam int PROJ_OFFSET  = extender_pkg::PROJ_START;
 
+  // The ranker registers the page fills in the tick before its strobe, so a result seen here
+  // later than two ticks before that strobe is lost.
+  localparam int LAST_WRITE   = extender_pkg::RANK_START - extender_pkg::MATCH_START - 2;
+
   // Projection stores of every engine, engine 0 in the low bits
   localparam logic [95:0] ENGINE_UNITS = {
     6'h38, 6'h3c, 6'h3e, 6'h3f, 6'h3f, 6'h1f, 6'h0f, 6'h07,
@@ -340,8 +344,9 @@ module tb_match;
           fail($sformatf("engine %0d wrote a result outside any event", e));
         end else begin
           if (tick - window_start[n] > latest) latest = tick - window_start[n];
-          if (tick - window_start[n] > 40 + extender_pkg::MATCH_PIPE)
-            fail($sformatf("event %0d engine %0d result after the pipeline budget", n, e));
+          if (tick - window_start[n] > LAST_WRITE)
+            fail($sformatf("event %0d engine %0d result %0d ticks after the strobe, after the ranker reads",
+                           n, e, tick - window_start[n]));
           if (res_page[e] != 2'(n % 4))
             fail($sformatf("event %0d engine %0d wrote page %0d", n, e, res_page[e]));
           if (taken[e] >= result_count[n][e])

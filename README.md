@@ -215,20 +215,22 @@ found by a check or by reasoning, with its reason.
    3,561.64 ns at most (6c76067) against the budget of 3.51 us; the limit of
    3.6 us is met with 38 ns to spare. The two whole orbits of the long run have
    not been run since the transmit frame moved one lane tick later.
-6. **Fault campaign fails on its fault-free run, and timed flips on the RTL
-   only.** On 1de2ee0 with the set 1 traffic of 3f912a7 the full form's
-   fault-free run fails 4 checks on event 1310 (set 0), in which the layer 4
-   match engine of region 3 gets 4 projections and 10 stubs and fills its
-   40-tick match window exactly. The model matches the sixth stub to the last
-   projection and the image does not. Every flipped run shows the same 4
-   failed checks and nothing more, and the netlist form passes. The sequencer
-   copies are flipped at their strobe ticks and the crossings at their pulses
-   in the RTL form only; the netlist form flips 240 kept-copy flip-flops (two
-   set history bits among them, no RINV_MAX_SET1 copy) and 6 of one flattened
-   array. The short form flips its table words in a set 0 span, so only the
-   full form requires every set 1 group. The planted double flip is caught
-   because its later timed flips are never applied, not by a frame
-   difference.
+6. **Fault campaign not rerun after the match window fix, and timed flips
+   on the RTL only.** On 1de2ee0 with the set 1 traffic of 3f912a7 the full
+   form's fault-free run failed 4 checks on event 1310, where a layer 4 match
+   engine's 40-tick window was full and the image lost the result of its last
+   comparison (tick 51 against the ranker's read in tick 50). The match engine
+   issues one tick earlier since the commit that added the `window_40` cases,
+   and the campaign's whole case then passes in the plain testbench (26,600
+   passed, 0 failed), but the campaign itself was not run again. Every
+   flipped run had shown the same 4 failed checks and nothing more, and the
+   netlist form passed. The sequencer copies are flipped at their strobe
+   ticks and the crossings at their pulses in the RTL form only; the netlist
+   form flips 240 kept-copy flip-flops (two set history bits among them, no
+   RINV_MAX_SET1 copy) and 6 of one flattened array. The short form flips its
+   table words in a set 0 span, so only the full form requires every set 1
+   group. The planted double flip is caught because its later timed flips are
+   never applied, not by a frame difference.
 7. **Spy buffer cases of finding P1 partly tested.** The capture that
    completes after eight frame-builder starts without its event runs inside
    the `reference` scenario, and arming during a capture in the `spy`
