@@ -1129,3 +1129,55 @@ spy buffer's tap, whose effect has not been measured. The seeds are best run
 without competing jobs. `doc/floorplan.rst` places the alignment, decode and
 mailbox logic in the first 20 columns, but the framers sit around X 49 and X 93
 on these runs.
+
+## Window set 1 netlist with the lane ranges of 3dee9d4 (52d7764)
+
+`make pnr-seeds` ran once on a worktree of 52d7764, whose RTL is that of
+1de2ee0 (window set 1 of 0152174 with the reference register of 5b91184 and
+the transmit counter reload of c627701), with the region flow of 3dee9d4 and
+the netlist synthesized in the release run of 1de2ee0 (59,465 LUT4 sites,
+48,363 flip-flops, 65,831 of 83,640 logic cells after packing). The four
+seeds ran side by side from 00:38 on 2026-12-23, with simulations and the
+fault campaign on the machine for most of the time.
+
+| Seed | left lane (120 MHz) | right lane (120 MHz) | processing (80 MHz) | router1 |
+|---|---|---|---|---|
+| 1 | 106.58 MHz | 108.62 MHz | 73.92 MHz | 179 min |
+| 2 | 106.84 MHz | 113.46 MHz | 72.87 MHz | 157 min |
+| 3 | 101.06 MHz | 103.30 MHz | 73.13 MHz | 158 min |
+| 4 | 102.94 MHz | 111.99 MHz | 72.36 MHz | 182 min |
+
+Every seed routed with every copy cell inside its region (the placement check
+of 59b4082 passing), no hold violation reported and all 61 synchronizer
+inputs inside their windows, so `make pnr-seeds` fails on timing alone.
+
+```
+  proc_clk: 13.53 ns (2.91 logic, 10.61 routing)
+    from control.registers.rinv_max_set1_reg.value.copy_c.q_TRELLIS_FF_Q_12.Q
+    to   core.seed[1].engine.rinv_ok_TRELLIS_FF_Q.DI
+  $glbnet$sclk_left: 9.38 ns (1.48 logic, 7.91 routing)
+    from rx[8].lane_receiver.core.dec_early_LUT4_C_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.Q
+    to   reference_right_crossing.source_state.copy_a.q_TRELLIS_FF_Q_1.DI
+```
+
+The processing clock lost about 7 MHz against 5b91184 (80.55 and 80.78 MHz on
+seeds 2 and 3). Its worst path on seeds 1, 2 and 4 runs from a copy of the new
+RINV_MAX_SET1 register in the control bands to the momentum cut of a seed
+engine, with 10.6 to 10.9 ns of routing; on seed 3 it runs from the rank tree's
+extra node to the ranker. The register is static, so each seed engine can
+register the three copies before its vote. That change was not made in this
+session.
+
+The lane clocks no longer end at the transmit encoders. On every seed the worst
+lane path runs from the decoder of the lane that carries the reference marks
+(rx[8] on the left, rx[20] on the right) into the source copy a of the strobe
+crossing to the other side, with 7.5 to 8.4 ns of routing: that lane's
+decoder sits in group 2 (Y 67 to 81) while the source copies sit in the side
+rows (Y 83 to 93), and the decoder's own logic outside the copies is kept out
+of the lane columns. Left 101.06 to 106.84 MHz and right 103.30 to 113.46 MHz
+are within the range of the earlier attempts. The picture is seed 1
+(`placement_regions_seed1_1de2ee0.png`).
+
+Since this run the match engine issues one tick earlier (ee4de41), which the
+unit timing shows at 111.56 MHz against 116.05 MHz, so the routed figures
+above are not those of the current RTL.
