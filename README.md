@@ -96,7 +96,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | At least 95% of isolated tracks above 2 GeV found as triplets | met in the model | 0.9996 +- 0.0001 on 10,000 events with pileup 12 per layer (`runs/model/study.md`) | a042ab4 |
 | Window set 1: at least 95% of isolated tracks above its 1.6 GeV threshold | met in the model; the RTL matches the model on the five set 1 cases (0152174), the image is not closed with it (known issue 13) | 0.99880 +- 0.00024 on 10,000 events with pileup 12, set 0 0.99960 +- 0.00014 on the same study; at pileup 20 set 0 finds 0.94585 and set 1 0.94085 (known issue 11); the truncation of every stage is in `runs/model/study.md` | dff7eb0 (model of 1de2ee0), the same figures as 7018e6e |
 | Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane, a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches | `make test` in a fresh clone with an empty HOME (17 of 17 checks, 19 min 31 s): nominal 475 passed, resets 8,853, lane loss 2,279 and 7,956, tables 6,859, spy 11,529, reference 2,842, store overflow 4,726, set 1 cases 162 to 5,089, each with 0 failed | 650af08 |
-| Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,561.40 to 3,561.64 ns on every event of the nominal case, since the transmit frame starts one lane tick later (6c76067), unchanged by the reference register (5b91184); before that 3,553.03 to 3,553.31 ns over two whole orbits (f2bbfff) | 6c76067, 5b91184 |
+| Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,561.36 to 3,561.64 ns over two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, `tb/top/run.sh release`) on the window set 1 RTL; 3,561.40 to 3,561.64 ns on the nominal case since the transmit frame starts one lane tick later (6c76067), unchanged by the reference register (5b91184); before that 3,553.03 to 3,553.31 ns over two orbits (f2bbfff) | 8a63506, 6c76067, 5b91184 |
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | f2bbfff |
 | Every single upset in protected state masked | met in simulation for every flipped run; the full form fails on its fault-free run (known issue 6) | `make campaign` on 1de2ee0 with the changes of 3f912a7 (`runs/campaign/record.md`): 8,844 protected flips (every copy and synchronizer flip-flop, 4,864 table words of both window sets, every stub word of 320 pages) with unchanged outputs against the fault-free run and every table word repaired; 1,344 sequencer copy, set history and tree flips at their strobe ticks and 135 crossing flips unchanged; 593 datapath flips all judged, 18 spoiling one event, none more; 745 of 1,465 events in set 1 with a set change every 24 events; netlist form 240 of 240 kept-copy flips and 6 array flips unchanged, in set 1; planted voter bypass, SECDED-off, double flip and a set bit taken from one copy caught. Both forms passed on 772939c | 3f912a7 |
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | f2bbfff |
@@ -104,9 +104,9 @@ older than the files around it; the run records in `runs/` say what was run.
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
 | Fits the device | met, placed and routed with the copy regions | 58,904 LUT4 sites after synthesis, 47,622 flip-flops, 200 of 208 DP16KD, 88 MULT18X18D; after packing with the copy buffers 65,192 of 83,640 logic cells (78%) | f2bbfff |
 | About 50,000 LUTs (customer estimate) | not met | 58,904 LUT4 sites (table below) | f2bbfff |
-| Each unit out of context a third faster than its clock | met, the ranker by 0.004 ns | ranker 107.04 MHz, control block with the spy buffer 120.28 MHz, against 107; the others 125.9 to 229.9 MHz; receive lane core 196.50 MHz against 160 (`runs/units/record.md`) | f1e66f4, 72b9949, c032388 |
-| Copies placed in three separate regions | met on every routed seed | `flow/placement_check.py`: every copy cell inside its region on seeds 1 to 4 of the release run (1,308 to 1,344 cells moved back before routing, 3.0 to 3.2 tiles on average) | f2bbfff |
-| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | not met with the regions (known issue 1) | run of 5b91184 with the lane ranges of 3dee9d4: processing 80.55 and 80.78 MHz, left lane 98.93 and 104.35 MHz, right lane 114.19 and 114.88 MHz on seeds 2 and 3, no hold violation, every crossing inside its window, placement check failing on a copy count (seeds 1 and 4 not finished); run of 17219d5 (`runs/pnr/record.md`): processing 82.04, 81.78, 78.47 and 79.04 MHz, left lane 108.20, 101.28, 101.40 and 91.33 MHz, right lane 112.31, 117.34, 121.57 and 123.89 MHz on seeds 1 to 4, no hold violation, every crossing inside its window; release run: processing 77.83, 79.74, 80.51 and 79.19 MHz, left lane 90.60, 94.29, 83.90 and 104.05 MHz, right lane 81.12, 77.51, 81.08 and 81.26 MHz on seeds 1 to 4, no hold violation reported; without the regions (block floorplan, seed 1, netlist of 5af4b1f) processing 81.26 MHz, lanes 112.88 and 105.42 MHz | 3dee9d4 (flow) with 5b91184 (RTL), 17219d5, f2bbfff, 5af4b1f |
+| Each unit out of context a third faster than its clock | not met by the ranker (known issue 4) | `make unit-timing`, seed 1: ranker 102.32 MHz against 107; control 117.05, match engine 116.05 (111.56 after ee4de41), router 121.18, seed engine 154.77, projection unit 159.59, frame builder 222.12 MHz; receive lane core 177.09 and 181.46 MHz in the lane columns, transmit side 178.03 and 165.07 MHz against 160, the transmit side failing only the report's crossing rule (`runs/units/record.md`) | 52d7764, ee4de41 |
+| Copies placed in three separate regions | met on every routed seed | `flow/placement_check.py` (copies present with equal flip-flop counts, every copy cell inside its region) on seeds 1 to 4 of the window set 1 netlist (543 to 608 cells moved back before routing, 3.5 to 3.8 tiles on average); on seeds 1 to 4 of the release run of f2bbfff | 52d7764, f2bbfff |
+| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | not met (known issue 1) | window set 1 netlist of 1de2ee0 with the lane ranges of 3dee9d4 (`runs/pnr/record.md`): processing 73.92, 72.87, 73.13 and 72.36 MHz, left lane 106.58, 106.84, 101.06 and 102.94 MHz, right lane 108.62, 113.46, 103.30 and 111.99 MHz on seeds 1 to 4, no hold violation, all 61 crossing inputs inside their windows, placement check passing; 5b91184 with the same flow: processing 80.55 and 80.78 MHz, left lane 98.93 and 104.35 MHz, right lane 114.19 and 114.88 MHz on seeds 2 and 3; 17219d5: processing 82.04, 81.78, 78.47 and 79.04 MHz, left lane 108.20, 101.28, 101.40 and 91.33 MHz, right lane 112.31, 117.34, 121.57 and 123.89 MHz; release run of f2bbfff: processing 77.83 to 80.51 MHz, lanes 77.51 to 104.05 MHz | 52d7764 (RTL of 1de2ee0), 3dee9d4 with 5b91184, 17219d5, f2bbfff |
 | Every clock crossing synchronized and bounded in the routed delays | met with the regions | synchronizer inputs on the lane clocks at most 3.68 ns against 4.17 ns and the others at most 3.71 ns against 6.25 ns, clock pairs at most 14.02 ns against 25 ns, on seeds 1 to 4 of the release run | f2bbfff |
 | Each external interface has a timing budget | met in `doc/interface_timing.rst`, with assumed figures marked (known issue 21) | input lanes keep ±250 ps, MISO 3.2 ns at 20 MHz | 43acbeb |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset; 40 us in the release | f2bbfff |
@@ -168,24 +168,29 @@ against release 1.1 is not measured, because release 1.1 is not closed.
 Each item is a missed target, a failing test, a part not built or a weakness
 found by a check or by reasoning, with its reason.
 
-1. **Lane clocks not closed with the copy regions.** Three attempts at the
-   lane logic and the crossings are routed or placed: the strobe relays
+1. **Image not closed with the copy regions.** Four attempts at the lane
+   logic, the crossings and the placement are routed: the strobe relays
    (5b961a0: left 85.95 to 97.32 MHz, right 105.21 to 109.17 MHz), the lane
    logic registered ahead with the strobe chains on the destination side
    (17219d5: left 91.33 to 108.20 MHz, right 112.31 to 123.89 MHz, the right
    side met on seeds 3 and 4, processing on seeds 1 and 2, no seed all
-   three), and lane copies kept near their pins. The last one's per-lane bands
-   (b75b15f) never left the static placer's legalisation; three disjoint row
-   ranges with other logic kept out of the lane columns (3dee9d4) legalise in
-   two minutes, and on 5b91184 they gave left 98.93 and 104.35 MHz, right 114.19 and 114.88 MHz and processing 80.55 and 80.78 MHz on seeds 2 and 3 (seeds 1 and 4 unfinished), with the transmit encoders, pushed out of the lane columns, on the worst left paths. The worst left paths of 17219d5 ran between copies
-   of one receive lane placed up to 60 rows apart. Seed 1 of 17219d5's flow
-   routed again on 26092d9 gave the same figures to the hundredth (108.20,
-   112.31 and 82.04 MHz) after 155 minutes instead of 100, so the flow is
-   repeatable and router1's time grows with the machine's load. What drives
-   router1's congestion was not measured. On the release netlist of f2bbfff
-   the lane clocks reached only 77.51 to 104.05 MHz, because the strobe
-   crossings' copies sat in the control bands at the top edge
-   (`runs/pnr/record.md` has every attempt).
+   three), lane copies in three disjoint row ranges near their pins (3dee9d4
+   on 5b91184: left 98.93 and 104.35 MHz, right 114.19 and 114.88 MHz,
+   processing 80.55 and 80.78 MHz), and the same ranges on the window set 1
+   netlist of 1de2ee0 (left 101.06 to 106.84 MHz, right 103.30 to 113.46 MHz,
+   processing 72.36 to 73.92 MHz on all four seeds). On the last run the
+   worst lane paths run from the decoder of the lane that carries the
+   reference marks into the source copy of the strobe crossing to the other
+   side (7.5 to 8.4 ns of routing), and the worst processing paths from the
+   copies of RINV_MAX_SET1 in the control bands to the seed engines' momentum
+   cut (10.6 to 10.9 ns of routing), which a register before each seed
+   engine's vote would shorten; that change was not made. A fifth attempt,
+   keeping fabric columns beside the lane columns for the transmit logic
+   (1de2ee0), stopped every seed in the annealer's refinement and was taken
+   out (52d7764). Router1 takes 157 to 182 minutes per seed on a shared
+   machine, bound by the wire demand in the middle of the device
+   (`runs/pnr/record.md`, Router time). The match engine change of ee4de41
+   came after the last routed run.
 2. **LUT use above the estimate.** 58,904 LUT4 sites against 50,300 (commit
    f2bbfff, table above). The receive lanes, the match engines, the ranker
    with the frame builder and transmit sides, and the control block with the
@@ -205,16 +210,16 @@ found by a check or by reasoning, with its reason.
    outcome the documents leave open. The top-level testbench takes the return of a lost lane from the
    aligned status pin, and only single-lane and single-side losses have model
    expectations.
-4. **Ranker barely above the one-third margin.** Out of context the ranker
-   reaches 107.04 MHz against an aim of 107 MHz on seed 1 (commits 4a3d205
-   and f1e66f4). Other seeds and nearby netlists gave 96 to 107 MHz
-   (`runs/units/record.md`). `make unit-timing` is not part of `make test`,
-   and the units were not timed again on the release netlist except the
-   control block with the spy buffer.
+4. **Ranker below the one-third margin.** `make unit-timing` on 52d7764
+   gave the ranker 102.32 MHz against an aim of 107 MHz (seed 1), on RTL
+   unchanged since 275d2ee, which reached 107.04 MHz on f1e66f4 and 96 to 107
+   MHz on other seeds. Its worst path runs from the merge flag into the share
+   matrix (9.77 ns, 7.76 ns of routing). `make unit-timing` is not part of
+   `make test`.
 5. **Latency above the design budget.** The testbench measures
    3,561.64 ns at most (6c76067) against the budget of 3.51 us; the limit of
-   3.6 us is met with 38 ns to spare. The two whole orbits of the long run have
-   not been run since the transmit frame moved one lane tick later.
+   3.6 us is met with 38 ns to spare. Over two whole orbits on 8a63506 it was
+   3,561.36 to 3,561.64 ns.
 6. **Fault campaign not rerun after the match window fix, and timed flips
    on the RTL only.** On 1de2ee0 with the set 1 traffic of 3f912a7 the full
    form's fault-free run failed 4 checks on event 1310, where a layer 4 match
