@@ -160,8 +160,13 @@ work, which are not in these figures.
 | Total | 59,149, 59,295 | 47,809, 48,259 | 200, 200 |
 
 The window tables and match engines stay under a tenth, and the 8 free DP16KD
-are untouched. The campaign runs with window set 1 since 3f912a7 (known issue 6). Its latency
-against release 1.1 is not measured, because release 1.1 is not closed.
+are untouched. The fault campaign runs with set 1 traffic and set changes
+since 3f912a7 (known issue 6). The pin latency over two orbits of the set 1
+RTL (8a63506) is 3,561.36 to 3,561.64 ns, within one lane tick of the
+3,561.40 to 3,561.64 ns of 5b91184, but release 1.1 is not closed, so there is
+no closed figure to hold it against. Placed and routed on all four seeds, the
+set 1 netlist misses the processing clock by about 7 MHz more than 5b91184 did
+(known issue 1). Release 2.0 is therefore not made.
 
 ## Known issues
 
