@@ -98,7 +98,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane, a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches | `make test` in a fresh clone with an empty HOME (17 of 17 checks, 19 min 31 s): nominal 475 passed, resets 8,853, lane loss 2,279 and 7,956, tables 6,859, spy 11,529, reference 2,842, store overflow 4,726, set 1 cases 162 to 5,089, each with 0 failed | 650af08 |
 | Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,561.36 to 3,561.64 ns over two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, `tb/top/run.sh release`) on the window set 1 RTL; 3,561.40 to 3,561.64 ns on the nominal case since the transmit frame starts one lane tick later (6c76067), unchanged by the reference register (5b91184); before that 3,553.03 to 3,553.31 ns over two orbits (f2bbfff) | 8a63506, 6c76067, 5b91184 |
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | f2bbfff |
-| Every single upset in protected state masked | met in simulation for every flipped run; the full form fails on its fault-free run (known issue 6) | `make campaign` on 1de2ee0 with the changes of 3f912a7 (`runs/campaign/record.md`): 8,844 protected flips (every copy and synchronizer flip-flop, 4,864 table words of both window sets, every stub word of 320 pages) with unchanged outputs against the fault-free run and every table word repaired; 1,344 sequencer copy, set history and tree flips at their strobe ticks and 135 crossing flips unchanged; 593 datapath flips all judged, 18 spoiling one event, none more; 745 of 1,465 events in set 1 with a set change every 24 events; netlist form 240 of 240 kept-copy flips and 6 array flips unchanged, in set 1; planted voter bypass, SECDED-off, double flip and a set bit taken from one copy caught. Both forms passed on 772939c | 3f912a7 |
+| Every single upset in protected state masked | met in simulation: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample, and the datapath rule on every judged flip | `make campaign` on ee4de41 (`runs/campaign/record.md`), both forms passing: 8,844 protected flips (every copy and synchronizer flip-flop, 4,864 table words of both window sets, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,344 sequencer copy, set history and tree flips at their strobe ticks and 135 crossing flips unchanged; 593 datapath flips all judged, 16 spoiling one event, none more; 745 of 1,465 events in set 1 with a set change every 24 events; netlist form 240 of 240 kept-copy flips and 6 array flips unchanged, in set 1; planted voter bypass, SECDED-off and double flip caught, and a set bit taken from one copy caught on 3f912a7 | ee4de41 |
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | f2bbfff |
 | Triplication survives synthesis | met | `check_tmr: PASS 121 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 119), 3456 flip-flops in copies, 17 synchronizer groups, 168 tree nodes` | 1de2ee0 |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
@@ -225,22 +225,16 @@ found by a check or by reasoning, with its reason.
    3,561.64 ns at most (6c76067) against the budget of 3.51 us; the limit of
    3.6 us is met with 38 ns to spare. Over two whole orbits on 8a63506 it was
    3,561.36 to 3,561.64 ns.
-6. **Fault campaign not rerun after the match window fix, and timed flips
-   on the RTL only.** On 1de2ee0 with the set 1 traffic of 3f912a7 the full
-   form's fault-free run failed 4 checks on event 1310, where a layer 4 match
-   engine's 40-tick window was full and the image lost the result of its last
-   comparison (tick 51 against the ranker's read in tick 50). The match engine
-   issues one tick earlier since the commit that added the `window_40` cases,
-   and the campaign's whole case then passes in the plain testbench (26,600
-   passed, 0 failed), but the campaign itself was not run again. Every
-   flipped run had shown the same 4 failed checks and nothing more, and the
-   netlist form passed. The sequencer copies are flipped at their strobe
-   ticks and the crossings at their pulses in the RTL form only; the netlist
-   form flips 240 kept-copy flip-flops (two set history bits among them, no
-   RINV_MAX_SET1 copy) and 6 of one flattened array. The short form flips its
-   table words in a set 0 span, so only the full form requires every set 1
-   group. The planted double flip is caught because its later timed flips are
-   never applied, not by a frame difference.
+6. **Timed flips on the RTL only.** Both forms of `make campaign` pass on
+   ee4de41. Before the match engine fix of that commit the full form's
+   fault-free run failed 4 checks on event 1310, where a match engine's
+   40-tick window was full (3f912a7). The sequencer copies are flipped at
+   their strobe ticks and the crossings at their pulses in the RTL form only;
+   the netlist form flips 240 kept-copy flip-flops (two set history bits among
+   them, no RINV_MAX_SET1 copy) and 6 of one flattened array. The short form
+   flips its table words in a set 0 span, so only the full form requires
+   every set 1 group. The planted double flip is caught because its later
+   timed flips are never applied, not by a frame difference.
 7. **Spy buffer cases of finding P1 partly tested.** The capture that
    completes after eight frame-builder starts without its event runs inside
    the `reference` scenario, and arming during a capture in the `spy`

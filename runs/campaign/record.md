@@ -413,3 +413,33 @@ Not run or not checked:
 - The short form draws too few flips to require every set 1 group, so only the full form does.
 - The testbench takes its reference for a change from the router leaf of copy a, which a flip
   of that leaf at its sampling instant could move. No run showed it.
+
+## Both forms on ee4de41
+
+`make synth`, `make check-tmr` and `make campaign` ran once on a clean
+worktree of ee4de41, in which the match engine issues one tick earlier. Both
+forms pass, and the fault-free run of the full form now has no failed check.
+
+```
+check_tmr: PASS 121 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 119), 3456 flip-flops in copies, 17 synchronizer groups, 168 tree nodes, 0 errors
+protected        8844 pass          156s  corrected 17617, tables_repaired 4864, tables_flipped 4864
+strobe_ticks     1344 pass          167s
+crossings         135 pass          185s
+plant_voter        13 caught        179s  5472 output frames differ (5472 changed), ...; testbench reports 10944 failed checks, the fault-free run 0
+fault_campaign: PASS full
+netlist runs: golden 363 s, faulted 376 s, 240 of 240 flips applied; datapath 372 s, 6 of 6 applied, no change 6
+fault_campaign: PASS netlist
+```
+
+| Run | Flips | Result |
+|---|---|---|
+| protected | 8,844 | pass, 4,864 of 4,864 table words restored |
+| datapath_0 to datapath_3 | 548 | pass, 532 no change, 16 spoiling one event |
+| datapath_top, crossings_datapath | 24, 21 | pass, no change |
+| strobe_ticks, crossings | 1,344, 135 | pass |
+| plant_voter, plant_secded, plant_double | | caught (the double flip again only by its flips not being applied) |
+| netlist form, set 1 | 240 and 6 | pass |
+
+The full form took 1,098 s and the netlist form 926 s, with place and route
+and simulations on the machine. The ranker change that followed (datapath
+only) has not been through the campaign.
