@@ -361,3 +361,12 @@ found by a check or by reasoning, with its reason.
     nominal case, with two candidates of the first event swapped, while
     Verilator passes. The cause is not known, so an Icarus pass of `tb_rank`
     says less than a Verilator one (`runs/simulation/bench_scheduling.md`).
+23. **Lane side resets alone fail in the long simulations.** In
+    `tb/top/run.sh release` on 8a63506 the resets of one lane side, each run
+    alone with the case sent again (`+resets=lane_left`, `+resets=lane_right`),
+    fail 4 checks each: output lanes 4 to 7 never send event 7 of the first
+    pass, beyond the 16 frames that the interface allows a lane reset to lose.
+    The ci form, which runs every reset in one simulation, passes (8,853
+    passed), and both runs passed in the release run of f2bbfff. The change
+    that broke them (the transmit counter reload of c627701 is the likeliest)
+    was not found.
