@@ -483,3 +483,125 @@ that fanout. It was not made, because the place-and-route run of this
 netlist was already routing. Both transmit side runs meet 160 MHz on the lane
 clock and fail only the report's crossing rule, as recorded above (the read
 clears of the payload RAMs are timed into the unconstrained write clock).
+
+## Ranker merge flag copies per share row (tried, not merged)
+
+The miss of 52d7764 came from the merge flag. `merge_q` entered the share
+compare through the new entry's outer stub indices (`merge ? other_index : 0`),
+and the compare result went on into every row of the share matrix, so the
+path ran from one register through the compare and the row update into all
+120 share bits. On seed 1 it took 9.77 ns, 7.76 ns of it routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source merge_q_TRELLIS_FF_Q.Q
+Info:    routing  1.70  3.44 Net cand_word[11] (77,60) -> (74,41)
+Info:    routing  1.25  8.01 Net share_row_TRELLIS_FF_Q_24_DI_LUT4_Z_D[1] (75,47) -> (56,48)
+ERROR: Max frequency for clock 'clk': 102.32 MHz (FAIL at 107.00 MHz)
+```
+
+A change on a separate branch kept the cycle behaviour and took the flag off
+that path:
+
+- The new entry is compared twice against every list entry, once as a single
+  and once as a merged entry. Both compares use the merged outer indices, and
+  the single one masks the other layer through its hit bits, so the 7-bit
+  compares are shared. The merged indices are registered one tick earlier,
+  from `item_b` and `other_index_b`.
+- Each share row keeps its own copy of `merge_q` and uses it only to pick
+  between the two compare results.
+- The compare reads its own copy of the inner stub indices. The copy that is
+  written into the list and the candidate store stays separate.
+
+Every added register sits in an `always_ff` with a `keep` attribute, together
+with the register it copies. Without the keep, synthesis merged `merge_q`
+into one of the row copies and the list copy of the inner indices into the
+compare copy. In the synthesized netlists of the runs below, all 15 row copies, `merge_q`, the
+14 compare index bits and the 70 bits of `tracklet_c` are present.
+
+### Results
+
+`SEED=N flow/ooc_timing.sh ranker 107 DIR $(cat rtl/files.f)`. The machine
+was shared with a release run. Seeds 2 and 3 of the old RTL were stopped after
+15 minutes in placement. The later runs were stopped after 2,500 iterations of
+the static placer, because the runs that place legalise the EBRs after 490 to
+560 iterations. Every stalled run had its EBR overlap stuck at 21.4% or 28.6%,
+as in the earlier ranker sections. Seeds 4 to 6 go beyond the three that were
+asked for. We added them because two of the three old runs stalled.
+
+| Seed | Before (7e93f53) | Worst path before | After | Worst path after |
+|---|---|---|---|---|
+| 1 | 102.32 MHz | `merge_q` to `share_row` | stalled | |
+| 2 | stalled | | 105.14 MHz | `list_index1` to `share_row`, 9.51 ns |
+| 3 | stalled | | 103.12 MHz | `merged_index3` to `share_row`, 9.70 ns |
+| 4 | 106.39 MHz | `ahead_ready` to the reset of result buffer 15, 9.40 ns | 105.70 MHz | `merged_index4` to `share_row`, 9.46 ns |
+| 5 | stalled | | not run | |
+| 6 | stalled | | not run | |
+
+| Ranker, synthesis of the same runs | Before | After |
+|---|---|---|
+| LUT4 sites (`flow/unit_area.py`) | 6,739 | 6,976 (+237, +3.5%) |
+| LUT4, CCU2C, DPR16X4 | 4,459, 216, 308 | 4,696, 216, 308 |
+| Flip-flops | 2,600 | 2,636 (+36) |
+| LUT4 (nextpnr) | 6,981 | 7,218 |
+| EBR | 28 | 28 |
+
+The 107 MHz aim is still missed on every seed that placed. The merge flag is
+gone from the worst paths. They now run from a list entry or the new entry's
+indices through the compare (six LUT levels) and the row update (three) into
+a share bit, with 7.3 to 7.5 ns of routing:
+
+```
+  clk: 9.70 ns (2.19 logic, 7.50 routing)
+    from merged_index3_TRELLIS_FF_Q_1.Q
+    to   share_row_TRELLIS_FF_Q_23.DI
+```
+
+The gain cannot be told from the spread between seeds. Before the change
+seed 4 reached 106.39 MHz on the round robin path, and after it the best seed
+reached 105.70 MHz. In every netlist we synthesized, before and after, the
+deepest endpoints sit at 11 LUT4 levels, among them share bits, the output
+slots, the walk and the round robin. We think ABC's area recovery lets the
+compare and the row update grow to that depth whatever the RTL leaves them,
+so they would only get shorter with the other three. This was not shown.
+
+Tried and dropped, seed 1 unless named:
+
+- the whole insertion decode (place, shift, insert) per row from its copy:
+  +925 to +973 LUT4, 96.97 MHz, limited by the suffix OR of `position_q`
+  into the list slot enables
+- row copies with the per-row select but without the index copies: 99.41 MHz,
+  and 105.42 MHz on seed 2
+- the match position kept as a registered thermometer as well, to remove
+  that suffix OR: 98.87, 100.76 and 104.52 MHz on seeds 1 to 3, seed 1
+  limited by the new register's own input (10.11 ns)
+- the merge-late compare without any copies: seed 1 stalled in three netlists
+
+### Checks
+
+- `tb/core/back/run.sh all` in Icarus and in Verilator: 53 passed, 0 failed
+  each, with all 18 ranker runs. `tb/core/back/run.sh selftest` (Icarus):
+  6 passed. The ranker bench also passes on the `window_39` to `window_41`
+  cases of a later commit (7, 9 and 7 checks).
+- `make sim` (`tb/top/run.sh ci`): every run passed with 0 failed checks,
+  and the six runs that must fail did (23 min 26 s). `make lint` passes.
+- A Yosys equivalence check compared the ranker of 7e93f53 with the change,
+  with the RAM wrappers as black boxes and their read data left free, and
+  the row copies tied to `merge_q` (`equiv_make`, `equiv_add`,
+  `equiv_simple -seq 2`, `equiv_induct`). It proved 7,689 of 7,689 `$equiv`
+  cells. Three planted faults in the row select were each caught with 120
+  share bits unproven: single compare only, merged compare only, and no
+  sharing. This check is not in the repository.
+- The unit bench caught only the last of these planted faults (`rank_limits`,
+  5 failed). With the single-only or merged-only select every case passes,
+  so no vector case has a merged entry whose sharing differs from its single
+  form. That part of the change rests on the equivalence check alone.
+
+Not run: `make unit-timing` as a whole, the whole-image synthesis, and place
+and route. The fault campaign was not run either. The new registers are
+datapath registers outside the protected state.
+
+The change was not merged, because its gain cannot be told from the spread
+between seeds while it adds 237 LUT4 sites, so the ranker of the repository
+is still that of 275d2ee. A Yosys equivalence check of the two rankers proved
+7,689 of 7,689 points equal, and the ranker bench and `make sim` passed on
+the branch.
