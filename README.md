@@ -219,8 +219,12 @@ found by a check or by reasoning, with its reason.
    gave the ranker 102.32 MHz against an aim of 107 MHz (seed 1), on RTL
    unchanged since 275d2ee, which reached 107.04 MHz on f1e66f4 and 96 to 107
    MHz on other seeds. Its worst path runs from the merge flag into the share
-   matrix (9.77 ns, 7.76 ns of routing). `make unit-timing` is not part of
-   `make test`.
+   matrix (9.77 ns, 7.76 ns of routing). A copy of the merge flag per share
+   row took the flag off that path but reached only 103.12 to 105.70 MHz on
+   the seeds that placed, within the seed spread, for 237 more LUT4 sites,
+   and was not merged (`runs/units/record.md`). About half of the ranker's
+   runs stall in the static placer's block RAM legalisation. `make
+   unit-timing` is not part of `make test`.
 5. **Latency above the design budget.** The testbench measures
    3,561.64 ns at most (6c76067) against the budget of 3.51 us; the limit of
    3.6 us is met with 38 ns to spare. Over two whole orbits on 8a63506 it was
