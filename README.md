@@ -112,7 +112,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset; 40 us in the release | f2bbfff |
 | 90% line coverage of the RTL | met on every file but the four packages | 97.8% of 2,552 lines in 55 files (`make coverage`: lines in processes, continuous assignments and signals of wiring files, from the top-level ci runs and every unit bench built in Verilator), both in the release run of 1de2ee0 and with the set 1 cases added to its list on the RTL of 1de2ee0; 95.9% of 2,502 lines on f2bbfff | 1de2ee0 |
 | Smoke test on the synthesized netlist | met on two cases | `rank_limits` on the netlist of `make synth`: 155 passed, 0 failed, stub page guard off (`make smoke`, 12 min); with the window set 1 case `set1_four_writes` added, 155 and 162 passed, 0 failed (`make smoke`, 18 min 51 s on a shared machine) | f2bbfff, 1de2ee0 |
-| Long simulations at the stated rates (`tb/top/run.sh release`) | met | 97 runs, each as expected, in 46 min four at a time: two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, 2,904 frames compared, latency 3,553.03 to 3,553.31 ns), every case, drift, five outage lengths, every reset alone with the case sent again, lanes 0, 12 and 23 disabled and stopped, the full table load and readback (17,885 passed), the spy readback of every word, PHASE_OFFSET 4 and 7 at eight lane delays, and every planted fault caught | f2bbfff |
+| Long simulations at the stated rates (`tb/top/run.sh release`) | not met, 3 of 116 runs fail (known issues 13 and 23) | on 8a63506, three at a time in 4,227 s: two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, latency 3,561.36 to 3,561.64 ns), every case, drift, outages, every reset alone, lane loss with stray commas, offsets, the set 1 cases and every planted fault as expected; the lane side resets alone (4 failed each) and the full load of 128 bend words (545 failed) fail. All 97 runs passed on f2bbfff | 8a63506, f2bbfff |
 | Bitstream packs | met | `ecppack` of every routed seed of the release run | f2bbfff |
 
 ## Resources at release 1.0

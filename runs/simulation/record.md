@@ -467,3 +467,32 @@ list builds stopped on `control_pkg::TREE_DEPTH`, so `make smoke` and
 `run.sh selftest` could not run on 1de2ee0.
 
 Not run: `tb/top/run.sh release` as a whole, `make test`, the campaign.
+
+## Long simulations on 8a63506
+
+`tb/top/run.sh release` ran once on a clean worktree of 8a63506 (window set 1
+RTL, before the match engine change of ee4de41), three runs at a time, in
+4,227 s beside four place-and-route seeds. Of its 116 runs 113 ended as
+expected and three failed:
+
+| Run | Result |
+|---|---|
+| two whole orbits with `max_occupancy` mixed in | 6,523 passed, 0 failed, latency 3,561.36 to 3,561.64 ns over 363 events |
+| every case, drift, outages, lane loss with stray commas, offsets, set 1 cases, planted faults | as expected |
+| tables, short load | 6,961 passed, 0 failed |
+| tables, full load of 128 bend words | 20,631 passed, 545 failed, past about 14 ms of simulated time |
+| `+resets=lane_left` alone | 3,874 passed, 4 failed |
+| `+resets=lane_right` alone | 3,874 passed, 4 failed |
+
+```
+251503.00 ns case replayed as pass 2 after the lane_right reset
+280053.00 ns ERROR lane 4: event 7 of pass 1 never matched
+280053.00 ns 16 frames lost to lane resets as the interface allows
+```
+
+In both lane side resets the output lanes 4 to 7 never send event 7 of the
+first pass, one frame beyond what the interface allows a lane reset to lose.
+The ci form, which runs every reset in one simulation, passes, and the two
+runs passed in the release run of f2bbfff, so a change between f2bbfff and
+8a63506 broke them. It was not traced. The full table load is the failure of
+the section above. The match engine change of ee4de41 came after this run.
