@@ -95,7 +95,7 @@ older than the files around it; the run records in `runs/` say what was run.
 |---|---|---|---|
 | At least 95% of isolated tracks above 2 GeV found as triplets | met in the model | 0.9996 +- 0.0001 on 10,000 events with pileup 12 per layer (`runs/model/study.md`) | a042ab4 |
 | Window set 1: at least 95% of isolated tracks above its 1.6 GeV threshold | met in the model; the RTL matches the model on the five set 1 cases (0152174), the image is not closed with it (known issue 13) | 0.99880 +- 0.00024 on 10,000 events with pileup 12, set 0 0.99960 +- 0.00014 on the same study; at pileup 20 set 0 finds 0.94585 and set 1 0.94085 (known issue 11); the truncation of every stage is in `runs/model/study.md` | dff7eb0 (model of 1de2ee0), the same figures as 7018e6e |
-| Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane, a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches | `make test` in a fresh clone with an empty HOME (17 of 17 checks, 19 min 31 s): nominal 475 passed, resets 8,853, lane loss 2,279 and 7,956, tables 6,859, spy 11,529, reference 2,842, store overflow 4,726, set 1 cases 162 to 5,089, each with 0 failed | 650af08 |
+| Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, full match windows of 39, 40 and more ticks, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane (stopped, disabled, stray commas), a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches; not met in the long simulations (known issues 13 and 23) | `make test` in a fresh clone of 93fddaa with an empty HOME: 17 of 17 checks in 24 min (top-level simulations 1,409 s beside other runs); the image failed 32 checks of `window_40` before ee4de41 | 93fddaa |
 | Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,561.36 to 3,561.64 ns over two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, `tb/top/run.sh release`) on the window set 1 RTL; 3,561.40 to 3,561.64 ns on the nominal case since the transmit frame starts one lane tick later (6c76067), unchanged by the reference register (5b91184); before that 3,553.03 to 3,553.31 ns over two orbits (f2bbfff) | 8a63506, 6c76067, 5b91184 |
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | f2bbfff |
 | Every single upset in protected state masked | met in simulation: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample, and the datapath rule on every judged flip | `make campaign` on ee4de41 (`runs/campaign/record.md`), both forms passing: 8,844 protected flips (every copy and synchronizer flip-flop, 4,864 table words of both window sets, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,344 sequencer copy, set history and tree flips at their strobe ticks and 135 crossing flips unchanged; 593 datapath flips all judged, 16 spoiling one event, none more; 745 of 1,465 events in set 1 with a set change every 24 events; netlist form 240 of 240 kept-copy flips and 6 array flips unchanged, in set 1; planted voter bypass, SECDED-off and double flip caught, and a set bit taken from one copy caught on 3f912a7 | ee4de41 |
@@ -111,7 +111,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | Each external interface has a timing budget | met in `doc/interface_timing.rst`, with assumed figures marked (known issue 21) | input lanes keep ±250 ps, MISO 3.2 ns at 20 MHz | 43acbeb |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset; 40 us in the release | f2bbfff |
 | 90% line coverage of the RTL | met on every file but the four packages | 97.8% of 2,552 lines in 55 files (`make coverage`: lines in processes, continuous assignments and signals of wiring files, from the top-level ci runs and every unit bench built in Verilator), both in the release run of 1de2ee0 and with the set 1 cases added to its list on the RTL of 1de2ee0; 95.9% of 2,502 lines on f2bbfff | 1de2ee0 |
-| Smoke test on the synthesized netlist | met on two cases | `rank_limits` on the netlist of `make synth`: 155 passed, 0 failed, stub page guard off (`make smoke`, 12 min); with the window set 1 case `set1_four_writes` added, 155 and 162 passed, 0 failed (`make smoke`, 18 min 51 s on a shared machine) | f2bbfff, 1de2ee0 |
+| Smoke test on the synthesized netlist | met on two cases | `make smoke` on the netlist of ee4de41: `rank_limits` 155 passed and the window set 1 case `set1_four_writes` 162 passed, 0 failed, stub page guard off; `rank_limits` alone on f2bbfff | ee4de41, f2bbfff |
 | Long simulations at the stated rates (`tb/top/run.sh release`) | not met, 3 of 116 runs fail (known issues 13 and 23) | on 8a63506, three at a time in 4,227 s: two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, latency 3,561.36 to 3,561.64 ns), every case, drift, outages, every reset alone, lane loss with stray commas, offsets, the set 1 cases and every planted fault as expected; the lane side resets alone (4 failed each) and the full load of 128 bend words (545 failed) fail. All 97 runs passed on f2bbfff | 8a63506, f2bbfff |
 | Bitstream packs | met | `ecppack` of every routed seed of the release run | f2bbfff |
 
@@ -293,7 +293,14 @@ found by a check or by reasoning, with its reason.
     over the run, which points at the behavioural PLL model. The 64-word
     load, which ends at 13.56 ms, passes. A short load followed by 15.3 ms
     without traffic fails the same way, so the fault follows simulated time.
-    Its cause has not been found, and no clock model was measured. Every
+    A scratch bench of the clock generation measured the cause in the
+    behavioural EHXPLLL (`sim/ecp5/ehxplll.sv`): it rounds the half period of
+    each output to 1 fs, so the 240 MHz edge clock and the lane clocks run
+    160 ppb fast against the bunch clock (4.166666000 ns against
+    4.166666667 ns) while the processing clock keeps its phase. The input
+    sampling edge then walks through the eye and the transmit frames leave
+    2.56 ns early by 16 ms. The model fix was not in the repository when this
+    was written, and no RTL counter wraps near that time. Every
     sequencer copy takes CONTROL through copy a's voter, as it takes
     PHASE_OFFSET. The image accepts window widths above the 152 and 168 kphi
     that the match stub margin allows; only the model refuses them (D8).
