@@ -86,6 +86,12 @@ seed meets the lane clocks, and only seed 3 meets the processing clock.
   clock on seeds 1, 2 and 4 (77.83 to 79.74 MHz, known issue 3), the
   customer's LUT estimate.
 
+The next two releases are not made. Release 1.1 needs the image closed with
+its copy regions, which four routed attempts have missed (known issue 1), and
+release 2.0 adds window set 1, which is in the RTL, the model, the tests and
+the fault campaign but is measured against release 1.1. The last routed run is
+of the window set 1 netlist of 1de2ee0 (`runs/pnr/record.md`).
+
 ## What is met and what is open
 
 Figures name the commit whose files produced them. A commit named here may be
