@@ -104,21 +104,53 @@ module EHXPLLL #(
   endfunction
 
   // OUTPUTS
+  // Every edge is placed at its exact time from the start of the present VCO period and
+  // rounded once. A delay of a rounded half period gains 0.67 fs on every 240 MHz cycle
+  // (2083.333 ps at 1 fs precision), which adds up to 2.6 ns against the reference in 16 ms.
+  // The secondary outputs start 1 ps after CLKOP. The primitive aligns them, and the model has
+  // no clock network delay, so a lane clock edge and a processing clock edge would otherwise
+  // fall in one time step and be ordered by the simulator's delta cycles. With the lag the
+  // lane clock edge comes first in every simulator, the order for which the page count margin
+  // of the top-level runs is derived.
+  localparam realtime SECONDARY_LAG = 1.0;
+
+  realtime origin [4];                   // exact time of the last edge before a period change
+  realtime half_period [4];
+  longint  edges [4];
+
+  initial for (int k = 0; k < 4; k++) begin
+    origin[k] = 0;
+    half_period[k] = 0;
+    edges[k] = 0;
+  end
+
+  function automatic realtime next_edge(input int k, input int divider);
+    realtime half = vco_period * divider / 2.0;
+    if (half != half_period[k]) begin
+      origin[k] = (half_period[k] == 0) ? $realtime + ((k == 0) ? 0.0 : SECONDARY_LAG)
+                                        : origin[k] + edges[k] * half_period[k];
+      half_period[k] = half;
+      edges[k] = 0;
+    end
+    edges[k]++;
+    return origin[k] + edges[k] * half - $realtime;
+  endfunction
+
   always begin
     if (vco_period == 0) #(1ns);
-    else #(vco_period * CLKOP_DIV / 2.0) CLKOP = ENCLKOP && CLKOP_ENABLE == "ENABLED" ? !CLKOP : 1'b0;
+    else #(next_edge(0, CLKOP_DIV)) CLKOP = ENCLKOP && CLKOP_ENABLE == "ENABLED" ? !CLKOP : 1'b0;
   end
   always begin
     if (vco_period == 0) #(1ns);
-    else #(vco_period * CLKOS_DIV / 2.0) CLKOS = ENCLKOS && CLKOS_ENABLE == "ENABLED" ? !CLKOS : 1'b0;
+    else #(next_edge(1, CLKOS_DIV)) CLKOS = ENCLKOS && CLKOS_ENABLE == "ENABLED" ? !CLKOS : 1'b0;
   end
   always begin
     if (vco_period == 0) #(1ns);
-    else #(vco_period * CLKOS2_DIV / 2.0) CLKOS2 = ENCLKOS2 && CLKOS2_ENABLE == "ENABLED" ? !CLKOS2 : 1'b0;
+    else #(next_edge(2, CLKOS2_DIV)) CLKOS2 = ENCLKOS2 && CLKOS2_ENABLE == "ENABLED" ? !CLKOS2 : 1'b0;
   end
   always begin
     if (vco_period == 0) #(1ns);
-    else #(vco_period * CLKOS3_DIV / 2.0) CLKOS3 = ENCLKOS3 && CLKOS3_ENABLE == "ENABLED" ? !CLKOS3 : 1'b0;
+    else #(next_edge(3, CLKOS3_DIV)) CLKOS3 = ENCLKOS3 && CLKOS3_ENABLE == "ENABLED" ? !CLKOS3 : 1'b0;
   end
 
   assign INTLOCK  = LOCK;

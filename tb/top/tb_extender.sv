@@ -49,6 +49,7 @@ module tb_extender;
   int    orbits = 0;                               // whole orbits of continuous traffic
   real   latency_ns = -1.0;                        // pin latency to hold from the start
   string expect_fault = "none";
+  real   idle_us = 0.0;                            // quiet time after readiness, alignment watched
   int    wrong_pass = -1;                          // expected frame spoiled on lane 0
   int    wrong_event = -1;
 
@@ -123,6 +124,15 @@ module tb_extender;
 
   always @(negedge status[STATUS_PHASE]) phase_dropped = 1'b1;
   always @(negedge status[STATUS_BX]) clock_dropped = 1'b1;
+
+  int  aligned_drops = 0;
+  real first_aligned_drop = -1.0;
+
+  always @(negedge status[STATUS_ALIGNED]) if (image_ready) begin
+    if (aligned_drops == 0) first_aligned_drop = $realtime;
+    aligned_drops++;
+  end
+
   always @(status) if (trace) note($sformatf("status %b", status));
 
   // RECEIVERS
@@ -839,6 +849,7 @@ module tb_extender;
     void'($value$plusargs("wrong_pass=%d", wrong_pass));
     void'($value$plusargs("wrong_event=%d", wrong_event));
     void'($value$plusargs("quiet_after=%d", quiet_after));
+    void'($value$plusargs("idle_us=%f", idle_us));
     trace = $test$plusargs("trace");
     note($sformatf("scenario %s, case %s, seed %0d", scenario, case_dir, seed));
 
@@ -949,6 +960,19 @@ module tb_extender;
       end
       if (latency_ns > 0.0) monitor.hold_latency_at(latency_ns);
     end
+
+    // Long quiet time
+    // The clock models must keep every lane aligned for the whole of a long run, so a drop of
+    // the aligned pin here fails even though the frames after it may still match.
+    if (idle_us > 0.0) begin
+      note($sformatf("%.0f us without traffic", idle_us));
+      #(idle_us * 1000.0);
+      if (aligned_drops > 0)
+        fail($sformatf("aligned pin dropped %0d times without traffic, first at %.3f us",
+                       aligned_drops, first_aligned_drop / 1000.0));
+      else pass();
+    end
+
     tables_before_traffic();
     window_sets_before_traffic();
     source.hold = 1'b0;

@@ -101,6 +101,30 @@ module clocking_tb;
     return value > expected * (1.0 - ppm * 1e-6) && value < expected * (1.0 + ppm * 1e-6);
   endfunction
 
+  // Phase of the probed clock at a bunch clock edge, within one period of the probed clock
+  task automatic phase_at_bunch_edge(input probe_t clock, input real clock_period, output real phase);
+    realtime rise;
+    probe_select = clock;
+    repeat (2) @(posedge probe);
+    rise = $realtime;
+    @(posedge bx_clk);
+    phase = $realtime - rise;
+    while (phase >= clock_period) phase -= clock_period;
+  endtask
+
+  // Phase held against the bunch clock over 4,000 of its periods, wrapped to half a period
+  task automatic check_phase_held(input probe_t clock, input real clock_period, input string name);
+    real first, last, moved;
+    phase_at_bunch_edge(clock, clock_period, first);
+    repeat (4000) @(posedge bx_clk);
+    phase_at_bunch_edge(clock, clock_period, last);
+    moved = last - first;
+    if (moved > clock_period / 2.0) moved -= clock_period;
+    if (moved < -clock_period / 2.0) moved += clock_period;
+    check(moved < 1.0 && moved > -1.0,
+          $sformatf("%s phase held to the bunch clock over 100 us, moved %.3f ps", name, moved));
+  endtask
+
   real period;
 
   initial begin
@@ -116,6 +140,8 @@ module clocking_tb;
     check(near(period, NOMINAL_PERIOD / 6.0 / (1.0 + BX_PPM * 1e-6), 5.0), $sformatf("eclk follows bunch clock, %f ps", period));
     measure(LANE_RIGHT, 400, period);
     check(near(period, NOMINAL_PERIOD / 3.0 / (1.0 + BX_PPM * 1e-6), 5.0), $sformatf("lane clock is half the edge clock, %f ps", period));
+    check_phase_held(EDGE, NOMINAL_PERIOD / 6.0 / (1.0 + BX_PPM * 1e-6), "eclk");
+    check_phase_held(PROC, NOMINAL_PERIOD / 2.0 / (1.0 + BX_PPM * 1e-6), "proc_clk");
 
     // Bunch clock lost
     bx_running = 1'b0;
@@ -157,7 +183,7 @@ module clocking_tb;
   end
 
   initial begin
-    #(100us);
+    #(400us);
     $display("0 passed, 1 failed");
     $fatal(1, "clocking testbench timed out");
   end
