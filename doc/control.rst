@@ -290,13 +290,15 @@ Distribution trees
 
 Each copy drives its own tree per stage. A tree has a root, a branch level and
 a leaf per engine, and every node is a ``tree_node`` instance. The rank tree
-has ``RANK_EXTRA`` (1) node more behind its leaf, in every copy alike, and the
+has ``RANK_EXTRA`` (2) nodes more behind its leaf, in every copy alike, and the
 rank strobe leaves the sequencer that many ticks earlier, so the ranker sees
 the same strobes on the same ticks as before. The voted rank strobe fans out
 across the ranker, and its path from the leaf was the worst processing path of
-routed seed 1 of 72b9949 (11.90 ns, 9.71 ns of it routing). The extra node
-gives it one more register on the way. Note that the rank leaf's valid flag
-falls one tick after the other leaves when the bunch clock is lost. The
+routed seed 1 of 72b9949 (11.90 ns, 9.71 ns of it routing). With one extra node
+it was still the worst path of routed seed 3 of 52d7764 (13.68 ns), because the
+node was placed beside the control bands and 3.41 ns of routing away from the
+ranker, so a second node was added. Note that the rank leaf's valid flag falls
+``RANK_EXTRA`` ticks after the other leaves when the bunch clock is lost. The
 ranker does not read it.
 
 .. list-table:: Trees per copy

@@ -27,6 +27,11 @@ counterparts), which run on the same lane clock. The copies of the strobe
 crossings between the two lane clocks go to the crossing regions (below), and
 every other copy goes to the control regions.
 
+The one exception is the copy of the cut limits that each seed engine keeps
+(``core.seed[3].engine.cut_state``). It is reloaded from the voted registers on
+every tick and only shortens the route from the control bands to the engine's
+comparators, so its copies are placed freely beside the engine.
+
 .. list-table:: Regions, inclusive tile coordinates
    :header-rows: 1
 

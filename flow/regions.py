@@ -98,7 +98,14 @@ def kept_for_copies(x, y):
     return False
 
 
+# The seed engines keep their own copies of the cut limits beside their
+# comparators, so these copies are placed with their engine and belong to no region.
+ENGINE_COPIES = re.compile(r"^core\.seed\[\d+\]\.engine\.cut_state\.")
+
+
 def copy_of(name):
+    if ENGINE_COPIES.match(name):
+        return None
     for pattern in (LANE_SYNCHRONIZER, STROBE_CROSSING):
         found = pattern.match(name)
         if found:

@@ -3,7 +3,7 @@ package control_pkg;
 
   localparam int TREE_DEPTH = 3;            // registers from sequencer to leaf
   localparam int REF_DEPTH  = 1;            // registers from the reference mux to the sequencer logic
-  localparam int RANK_EXTRA = 1;            // rank tree registers beyond TREE_DEPTH
+  localparam int RANK_EXTRA = 2;            // rank tree registers beyond TREE_DEPTH
 
   // PHASE_OFFSET accepted by the register. The sequencer needs at least
   // TREE_DEPTH + REF_DEPTH + 1, and above 7 the page count misses the transmit pick.

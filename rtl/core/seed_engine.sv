@@ -307,6 +307,20 @@ module seed_engine
     tanl[8] <= tanl[7];
   end
 
+  // CUT LIMITS
+  // The limits come from the control bands across the device, and that route made
+  // the worst processing path. Each engine keeps its own triplicated copy beside
+  // its comparators, loaded on every tick, so a register write takes effect one
+  // tick later than before.
+  logic [12:0] rinv_limit, rinv_limit_set1, tanl_limit;
+  logic [10:0] z0_limit;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_reg #(.WIDTH(3 * 13 + 11), .ALWAYS_LOAD(1'b1)) cut_state (
+    .clk, .rst, .load(1'b1), .d({cfg.rinv_max, cfg.rinv_max_set1, cfg.tanl_max, cfg.z0_max}),
+    .q({rinv_limit, rinv_limit_set1, tanl_limit, z0_limit}), .q_copy());
+  /* verilator lint_on PINCONNECTEMPTY */
+
   // PHI0, Z0 AND CUTS
   logic signed [29:0] phi_product;
   logic signed [28:0] z_product;
@@ -325,10 +339,10 @@ module seed_engine
   always_ff @(posedge clk) begin
     phi_product_q <= phi_product;
     z_product_q   <= z_product;
-    rinv_ok       <= magnitude(rinv[7]) <= 18'(stage_set[7] ? cfg.rinv_max_set1 : cfg.rinv_max);
-    tanl_ok       <= magnitude(18'(tanl[7])) <= 18'(cfg.tanl_max);
-    z0_low        <= 13'(z1[7]) - 13'(cfg.z0_max);
-    z0_high       <= 13'(z1[7]) + 13'(cfg.z0_max);
+    rinv_ok       <= magnitude(rinv[7]) <= 18'(stage_set[7] ? rinv_limit_set1 : rinv_limit);
+    tanl_ok       <= magnitude(18'(tanl[7])) <= 18'(tanl_limit);
+    z0_low        <= 13'(z1[7]) - 13'(z0_limit);
+    z0_high       <= 13'(z1[7]) + 13'(z0_limit);
   end
 
   // |z0| <= Z0_MAX is tested as z1 - Z0_MAX <= (r1 tanl) >>> 12 <= z1 + Z0_MAX.

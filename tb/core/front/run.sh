@@ -11,8 +11,8 @@ if [ "$unit" = xcheck ]; then
   mkdir -p "$build"
   cd "$root"
   if iverilog -g2012 -o "$build/xcheck.vvp" -s xcheck_tb rtl/common/extender_pkg.sv \
-       rtl/common/secded_pkg.sv rtl/common/tmr_vote.sv rtl/common/secded_enc.sv \
-       rtl/common/secded_dec.sv rtl/common/ram_sdp.sv rtl/common/ram_tdp.sv rtl/core/router.sv \
+       rtl/common/secded_pkg.sv rtl/common/tmr_vote.sv rtl/common/tmr_cell.sv rtl/common/tmr_reg.sv \
+       rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/ram_sdp.sv rtl/common/ram_tdp.sv rtl/core/router.sv \
        rtl/core/seed_engine.sv rtl/core/projection_unit.sv tb/core/front/xcheck_tb.sv \
        > "$build/build.log" 2>&1 \
      && timeout 600 vvp -n "$build/xcheck.vvp" > "$build/xcheck.log" 2>&1 \
@@ -35,7 +35,7 @@ case $unit in
 esac
 
 sources="rtl/common/extender_pkg.sv rtl/common/secded_pkg.sv rtl/common/tmr_vote.sv
-  rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/ram_sdp.sv rtl/common/ram_tdp.sv
+  rtl/common/tmr_cell.sv rtl/common/tmr_reg.sv rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/ram_sdp.sv rtl/common/ram_tdp.sv
   $design tb/core/front/front_tb_pkg.sv tb/core/front/$top.sv"
 
 mkdir -p "$build"
