@@ -52,6 +52,7 @@ unit-front:
 	for unit in router seed proj xcheck; do tb/core/front/run.sh $$unit || exit 1; done
 
 unit-back:
+	tb/core/back/lint.sh
 	tb/core/back/run.sh all
 	tb/core/back/run.sh selftest
 

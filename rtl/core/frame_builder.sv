@@ -27,7 +27,9 @@ module frame_builder (
   localparam int OUTPUTS = 12;
 
   // SCHEDULE VOTE
+  /* verilator lint_off UNUSEDSIGNAL */  // the frame carries no window set
   extender_pkg::sched_t sched;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   tmr_vote #(.WIDTH($bits(extender_pkg::sched_t))) sched_vote (
     .in_a(sched_a), .in_b(sched_b), .in_c(sched_c), .out(sched));
