@@ -605,3 +605,22 @@ between seeds while it adds 237 LUT4 sites, so the ranker of the repository
 is still that of 275d2ee. A Yosys equivalence check of the two rankers proved
 7,689 of 7,689 points equal, and the ranker bench and `make sim` passed on
 the branch.
+
+## Processing units on a73c305
+
+The seed engines now keep their own triplicated copy of the cut limits, and the
+rank tree has a second extra node in the control block (96cbe84). We timed the
+four processing units that these changes or the match engine change of
+ee4de41 touch, each alone with `flow/ooc_timing.sh UNIT 107 DIR $(cat
+rtl/files.f)` on seed 1, side by side with four place-and-route seeds of the
+whole image. The other units were not run again.
+
+| Unit | 52d7764 | a73c305 | Worst path starts at | Result |
+|---|---|---|---|---|
+| seed engine | 154.77 MHz | 153.75 MHz | `inner_raw` | pass |
+| control | 117.05 MHz | 113.19 MHz | `monitor_crossing.sync_b` | pass |
+| match engine | 116.05 MHz (111.56 on ee4de41) | 111.56 MHz | `g_store[0].g_built.written` | pass |
+| ranker | 102.32 MHz | 102.32 MHz | `merge_q` | fail against 107 |
+
+The ranker's RTL has not changed since 275d2ee, and its figure repeats to the
+hundredth. The cut copy does not appear on the seed engine's worst path.
