@@ -130,10 +130,22 @@ With the new model we also ran, one at a time on the image built as in
 - `make unit-clocking` (17 passed, 0 failed, the late divider still caught)
   and `make lint`
 
-## Not run
+## After the landing (910abdd)
 
-`tb/top/run.sh release` and `make test` were not run. The full table load
-of 128 bend words (about 60 minutes) was not run again, so its 545 failures
-are expected to be gone but not shown. The margin runs that write offsets 4
-and 8 to the register, the netlist runs and the campaign were not run with the
-new model.
+`make test` in a clean clone of 910abdd passed 17 of 17 checks (top-level
+simulations 1,303 s). The full table load then ran alone on the image of
+910abdd, as `tb/top/run.sh release` runs it:
+
+```
+Vtb_extender +scenario=nominal +case=tests/cases/table_load +table_load=full +timeout_us=20000
+16069825.00 ns table load: 416 writes, 4864 reads in 15899.2 us
+16325710.26 ns latency over 490 events: 3561.42 to 3561.68 ns (427.4 to 427.4 lane ticks)
+20904 passed, 0 failed
+```
+
+| Run | 8a63506 | 910abdd |
+|---|---|---|
+| full table load, 128 bend words | 20,631 passed, 545 failed | 20,904 passed, 0 failed, 2,951 s |
+
+The margin runs that write offsets 4 and 8 to the register were not run with
+the new model outside `make test`.
