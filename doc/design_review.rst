@@ -665,9 +665,9 @@ against ``interface.rst`` (output when an input lane is lost).
        0x42 and 0x7D with 1. With the limits of 64 words in a scratch copy of
        ``table_port`` the short load failed the read-back of those two words
        on all 12 copies (24 checks) and the full load that of the 24 set 1
-       words holding 1 (288 checks). The full load over 128 words fails 545
-       checks of its own after about 14 ms of simulated time (README, known
-       issues).
+       words holding 1 (288 checks). The full load over 128 words failed 545
+       checks of its own after about 14 ms of simulated time while the
+       behavioural PLL drifted, and passes with the corrected model.
    * - D7
      - low
      - The 38-tick window of Set of an event holds only for ``TREE_DEPTH`` 3

@@ -1143,13 +1143,11 @@ Limits
   words is seen by the read-back only if the EBR does not already hold the
   value. A refused bend word reads 0, so the full load sees the refusal of
   every set 1 bend word that is 1 by default.
-* The full load of 128 bend words fails. It ends at 16.07 ms, input lanes
-  lose their alignment and search again about every 50 us from about 5 ms
-  on, and the frames of the first 37 events after the load differ. The pin
-  latency falls from 3561.4 ns to 3558.8 ns over that time, which points at
-  a drift between the behavioural PLL outputs and the bunch clock. The load of
-  64 bend words ended at 13.56 ms and passed, and a short load followed by
-  15.3 ms without traffic fails as well (``runs/simulation/record.md``).
+* The full load of 128 bend words ends at 16.07 ms, the longest simulated
+  time of any run. It failed while the behavioural PLL rounded its half
+  periods to 1 fs, which made the lane clocks drift against the bunch clock
+  by 160 ppb. Since the model places every edge from the start of its
+  period, the load passes. Nothing in the image is simulated for longer.
 * A read and a write of one word in the same tick return the old word in the
   RAM model, so the mix of old and new that the interface allows is never
   simulated. The check of an engine read in the tick of a write-back shows

@@ -289,24 +289,18 @@ found by a check or by reasoning, with its reason.
     four place-and-route runs sharing the machine; the top-level simulations
     (691 s) are the longest group, and synthesis alone took 5.4 minutes
     before it. The CI figure on the CI machine itself is not known here.
-13. **Window set 1 not closed, and long simulations break.** The RTL of
+13. **Window set 1 not closed.** The RTL of
     0152174 runs the set 1 cases bit-exact and the campaign runs with set 1
     traffic (3f912a7), but the image is not closed with it (known issue 1).
-    The full table load of `tb/top/run.sh release` writes and reads back all 128 bend
-    words and fails (20,631 passed, 545 failed): it ends at 16.07 ms, by
-    when input lanes lose and regain their alignment about every 50 us, and
-    the first 37 events after it lose stubs. The pin latency drifts by 2.6 ns
-    over the run, which points at the behavioural PLL model. The 64-word
-    load, which ends at 13.56 ms, passes. A short load followed by 15.3 ms
-    without traffic fails the same way, so the fault follows simulated time.
-    A scratch bench of the clock generation measured the cause in the
-    behavioural EHXPLLL (`sim/ecp5/ehxplll.sv`): it rounds the half period of
-    each output to 1 fs, so the 240 MHz edge clock and the lane clocks run
-    160 ppb fast against the bunch clock (4.166666000 ns against
-    4.166666667 ns) while the processing clock keeps its phase. The input
-    sampling edge then walks through the eye and the transmit frames leave
-    2.56 ns early by 16 ms. The model fix was not in the repository when this
-    was written, and no RTL counter wraps near that time. Every
+    The full table load of `tb/top/run.sh release`, which writes and reads
+    back all 128 bend words and ends at 16.07 ms, failed 545 checks on
+    8a63506, because the behavioural EHXPLLL (`sim/ecp5/ehxplll.sv`) rounded
+    the half period of each output to 1 fs, so the edge and lane clocks ran
+    160 ppb fast against the bunch clock and the sampling edge walked
+    through the eye. The model now places every edge from the start of its
+    period (910abdd), and the full load passes alone on 910abdd (20,904
+    passed, 0 failed, latency 3,561.42 to 3,561.68 ns over 490 events,
+    `runs/simulation/long_runs.md`). Every
     sequencer copy takes CONTROL through copy a's voter, as it takes
     PHASE_OFFSET. The image accepts window widths above the 152 and 168 kphi
     that the match stub margin allows; only the model refuses them (D8).
