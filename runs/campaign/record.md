@@ -443,3 +443,35 @@ fault_campaign: PASS netlist
 The full form took 1,098 s and the netlist form 926 s, with place and route
 and simulations on the machine. The ranker change that followed (datapath
 only) has not been through the campaign.
+
+## Both forms on 96cbe84
+
+`make campaign` ran once in a clean clone of 96cbe84, on the netlist of its
+`make pnr-seeds` run, beside the four routing seeds. Each seed engine now holds
+a triplicated copy of the cut limits (12 groups of 150 flip-flops), which the
+fault list takes up as protected state, and the rank tree has one more node
+per copy.
+
+```
+check_tmr: PASS 133 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 131), 5256 flip-flops in copies, 17 synchronizer groups, 171 tree nodes, 0 errors
+fault list: 5460 protected flip-flops (555 variables), 4864 table words in 40 tables (scrub pass 365 us), 40 stub memories, 52543 datapath flip-flops in 10 units, ...
+protected       10644 pass          167s  corrected 19855, tables_repaired 4864, tables_flipped 4864
+fault_campaign: PASS full
+netlist runs: golden 324 s, faulted 334 s, 240 of 240 flips applied; datapath 342 s, 6 of 6 applied, no change 6
+fault_campaign: PASS netlist
+```
+
+| Run | Flips | ee4de41 | 96cbe84 |
+|---|---|---|---|
+| protected | 8,844 and 10,644 | pass | pass, 4,864 of 4,864 table words restored |
+| datapath_0 to datapath_3 | 548 and 547 | pass, 16 spoiling one event | pass, 21 spoiling one event, none more |
+| datapath_top, crossings_datapath | 24, 21 | pass | pass, no change |
+| strobe_ticks, crossings | 1,344 and 1,359, 135 | pass | pass |
+| plant_voter, plant_secded, plant_double | | caught | caught |
+| netlist form, set 1 | 240 and 6 | pass | pass |
+
+The full form took 1,067 s and the netlist form 908 s. The datapath sample
+is drawn afresh from the new fault list, so its counts of flips that spoil an
+event are not comparable between the two runs. The netlist form draws 240 of
+5,457 copy flip-flops, and which of them belong to the new cut copies was
+not counted.
