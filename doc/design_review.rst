@@ -5,14 +5,14 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Findings R1 to R9 come from that review. Findings
 S1 to S5 were found while the specification was written, by working the
 event schedule, the memory budget and the geometry through concrete cases.
-Findings T1 to T8 were found by the top-level testbench and the first
+Findings T1 to T9 were found by the top-level testbench and the first
 whole-image synthesis, and they changed the design.
 Findings C1 to C6 are cases from a second review of the plan. Findings V1 to
 V4 come from a review of the output hand-over through block RAM, which
 replaced the flip-flop pages of S2. Findings L1 to L9 come from working the
 loss of one input lane through the design, and from the runs of the fix.
 Findings P1 to P5 were found while the spy buffers were specified and built,
-findings F1 and F2 by the whole-image fault campaign, and findings G1 to G4
+findings F1 to F4 by the whole-image fault campaign, findings G1 to G7
 by the place-and-route runs with the copy regions and the lane clocks.
 Findings D1 to D5 come from a review of the plan for closing with the copy
 regions and for the low-momentum window set, made after the first full-size
@@ -713,3 +713,37 @@ against ``interface.rst`` (output when an input lane is lost).
        with the window at 153 and finds one at dphi 152 (phi 8447) with the
        window at 152, and a test that the model refuses a window table above
        the limit (``model/tests/test_set1.py``).
+   * - F4
+     - high
+     - The match engine lost the last result of a window that used all 40
+       ticks, which the campaign case showed at its event 1310 as a candidate
+       missing from a frame. No vector case had a full window.
+     - The engine issues its compare one tick earlier, so the last result of
+       a full window is written inside the window (ee4de41).
+     - ``window_39``, ``window_40`` and ``window_41`` in ``make sim`` and the
+       unit bench, with a bound of 50 ticks in ``tb_match``; the image failed
+       32 checks of ``window_40`` before the change.
+   * - G7
+     - high
+     - The voted cut registers (RINV_MAX, RINV_MAX_SET1, TANL_MAX, Z0_MAX)
+       reach the twelve seed engines from the control bands. With window set
+       1 the selected limit added a multiplexer, and on three of four routed
+       seeds of the set 1 netlist the path from a RINV_MAX_SET1 copy to the
+       momentum cut was the worst processing path (13.53 ns, 10.61 ns of it
+       routing). On the fourth the rank tree's extra node, placed beside the
+       control bands, was 3.41 ns of routing away from the ranker.
+     - Each seed engine keeps a triplicated copy of the limits, loaded on every
+       tick and placed freely beside the engine, and the rank tree has two
+       extra nodes (96cbe84). A register write reaches the cuts one tick later.
+     - ``make pnr-seeds`` of 96cbe84 (``runs/pnr/record.md``), ``check_tmr``
+       with 133 groups and both campaign forms on 96cbe84.
+   * - T9
+     - medium
+     - The behavioural EHXPLLL rounded each output's half period to 1 fs, so
+       the edge and lane clocks ran 160 ppb fast against the bunch clock. After
+       about 14 ms of simulated time the sampling edge had walked through the
+       eye, and the full table load failed 545 checks.
+     - The model places every edge from the start of its period and rounds it
+       once, and the secondary outputs start 1 ps after CLKOP (910abdd).
+     - The phase check of ``make unit-clocking`` over 100 us, and the full
+       table load of ``tb/top/run.sh release`` (20,904 passed on 910abdd).
