@@ -104,20 +104,20 @@ older than the files around it; the run records in `runs/` say what was run.
 | Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, full match windows of 39, 40 and more ticks, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane (stopped, disabled, stray commas), a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches; not met in the long simulations (known issues 13 and 23) | `make test` in a fresh clone of 93fddaa with an empty HOME: 17 of 17 checks in 24 min (top-level simulations 1,409 s beside other runs); the image failed 32 checks of `window_40` before ee4de41 | 93fddaa |
 | Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,561.36 to 3,561.64 ns over two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, `tb/top/run.sh release`) on the window set 1 RTL; 3,561.40 to 3,561.64 ns on the nominal case since the transmit frame starts one lane tick later (6c76067), unchanged by the reference register (5b91184); before that 3,553.03 to 3,553.31 ns over two orbits (f2bbfff) | 8a63506, 6c76067, 5b91184 |
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | f2bbfff |
-| Every single upset in protected state masked | met in simulation: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample, and the datapath rule on every judged flip | `make campaign` on ee4de41 (`runs/campaign/record.md`), both forms passing: 8,844 protected flips (every copy and synchronizer flip-flop, 4,864 table words of both window sets, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,344 sequencer copy, set history and tree flips at their strobe ticks and 135 crossing flips unchanged; 593 datapath flips all judged, 16 spoiling one event, none more; 745 of 1,465 events in set 1 with a set change every 24 events; netlist form 240 of 240 kept-copy flips and 6 array flips unchanged, in set 1; planted voter bypass, SECDED-off and double flip caught, and a set bit taken from one copy caught on 3f912a7 | ee4de41 |
+| Every single upset in protected state masked | met in simulation: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample, and the datapath rule on every judged flip | `make campaign` on 96cbe84 (`runs/campaign/record.md`), both forms passing: 10,644 protected flips (every copy and synchronizer flip-flop with the seed engines' cut copies, 4,864 table words of both window sets, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,359 sequencer copy, set history and tree flips at their strobe ticks and 135 crossing flips unchanged; 592 datapath flips all judged, 21 spoiling one event, none more; 817 of 1,609 events in set 1 with a set change every 24 events; netlist form 240 of 240 kept-copy flips and 6 array flips unchanged, in set 1; planted voter bypass, SECDED-off and double flip caught; the same on ee4de41, and a set bit taken from one copy caught on 3f912a7 | 96cbe84, ee4de41 |
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | f2bbfff |
-| Triplication survives synthesis | met | `check_tmr: PASS 121 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 119), 3456 flip-flops in copies, 17 synchronizer groups, 168 tree nodes` | 1de2ee0 |
+| Triplication survives synthesis | met | `check_tmr: PASS 133 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 131), 5256 flip-flops in copies, 17 synchronizer groups, 171 tree nodes`, with the seed engines' cut copies | 96cbe84 |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
 | Fits the device | met, placed and routed with the copy regions | 58,904 LUT4 sites after synthesis, 47,622 flip-flops, 200 of 208 DP16KD, 88 MULT18X18D; after packing with the copy buffers 65,192 of 83,640 logic cells (78%) | f2bbfff |
 | About 50,000 LUTs (customer estimate) | not met | 58,904 LUT4 sites (table below) | f2bbfff |
-| Each unit out of context a third faster than its clock | not met by the ranker (known issue 4) | `make unit-timing`, seed 1: ranker 102.32 MHz against 107; control 117.05, match engine 116.05 (111.56 after ee4de41), router 121.18, seed engine 154.77, projection unit 159.59, frame builder 222.12 MHz; receive lane core 177.09 and 181.46 MHz in the lane columns, transmit side 178.03 and 165.07 MHz against 160, the transmit side failing only the report's crossing rule (`runs/units/record.md`) | 52d7764, ee4de41 |
+| Each unit out of context a third faster than its clock | not met by the ranker (known issue 4) | `make unit-timing`, seed 1: ranker 102.32 MHz against 107; control 117.05, match engine 116.05, router 121.18, seed engine 154.77, projection unit 159.59, frame builder 222.12 MHz on 52d7764, and on a73c305 ranker 102.32, control 113.19, match engine 111.56 and seed engine 153.75 MHz; receive lane core 177.09 and 181.46 MHz in the lane columns, transmit side 178.03 and 165.07 MHz against 160, the transmit side failing only the report's crossing rule (`runs/units/record.md`) | 52d7764, a73c305 |
 | Copies placed in three separate regions | met on every routed seed | `flow/placement_check.py` (copies present with equal flip-flop counts, every copy cell inside its region) on seeds 1 to 4 of the window set 1 netlist (543 to 608 cells moved back before routing, 3.5 to 3.8 tiles on average); on seeds 1 to 4 of the release run of f2bbfff | 52d7764, f2bbfff |
 | Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | not met (known issue 1) | window set 1 netlist of 1de2ee0 with the lane ranges of 3dee9d4 (`runs/pnr/record.md`): processing 73.92, 72.87, 73.13 and 72.36 MHz, left lane 106.58, 106.84, 101.06 and 102.94 MHz, right lane 108.62, 113.46, 103.30 and 111.99 MHz on seeds 1 to 4, no hold violation, all 61 crossing inputs inside their windows, placement check passing; 5b91184 with the same flow: processing 80.55 and 80.78 MHz, left lane 98.93 and 104.35 MHz, right lane 114.19 and 114.88 MHz on seeds 2 and 3; 17219d5: processing 82.04, 81.78, 78.47 and 79.04 MHz, left lane 108.20, 101.28, 101.40 and 91.33 MHz, right lane 112.31, 117.34, 121.57 and 123.89 MHz; release run of f2bbfff: processing 77.83 to 80.51 MHz, lanes 77.51 to 104.05 MHz | 52d7764 (RTL of 1de2ee0), 3dee9d4 with 5b91184, 17219d5, f2bbfff |
 | Every clock crossing synchronized and bounded in the routed delays | met with the regions | synchronizer inputs on the lane clocks at most 3.68 ns against 4.17 ns and the others at most 3.71 ns against 6.25 ns, clock pairs at most 14.02 ns against 25 ns, on seeds 1 to 4 of the release run | f2bbfff |
 | Each external interface has a timing budget | met in `doc/interface_timing.rst`, with assumed figures marked (known issue 21) | input lanes keep ±250 ps, MISO 3.2 ns at 20 MHz | 43acbeb |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset; 40 us in the release | f2bbfff |
 | 90% line coverage of the RTL | met on every file but the four packages | 97.8% of 2,552 lines in 55 files (`make coverage`: lines in processes, continuous assignments and signals of wiring files, from the top-level ci runs and every unit bench built in Verilator), both in the release run of 1de2ee0 and with the set 1 cases added to its list on the RTL of 1de2ee0; 95.9% of 2,502 lines on f2bbfff | 1de2ee0 |
-| Smoke test on the synthesized netlist | met on two cases | `make smoke` on the netlist of ee4de41: `rank_limits` 155 passed and the window set 1 case `set1_four_writes` 162 passed, 0 failed, stub page guard off; `rank_limits` alone on f2bbfff | ee4de41, f2bbfff |
+| Smoke test on the synthesized netlist | met on two cases | `make smoke` on the netlist of 96cbe84: `rank_limits` 155 passed and the window set 1 case `set1_four_writes` 162 passed, 0 failed, stub page guard off, as on ee4de41; `rank_limits` alone on f2bbfff | 96cbe84, ee4de41, f2bbfff |
 | Long simulations at the stated rates (`tb/top/run.sh release`) | not met, 3 of 116 runs fail (known issues 13 and 23) | on 8a63506, three at a time in 4,227 s: two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, latency 3,561.36 to 3,561.64 ns), every case, drift, outages, every reset alone, lane loss with stray commas, offsets, the set 1 cases and every planted fault as expected; the lane side resets alone (4 failed each) and the full load of 128 bend words (545 failed) fail. All 97 runs passed on f2bbfff | 8a63506, f2bbfff |
 | Bitstream packs | met | `ecppack` of every routed seed of the release run | f2bbfff |
 
