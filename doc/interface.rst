@@ -176,10 +176,12 @@ reset.
        right side
 
 After a lane reset the side's frame counter is loaded from the other side's
-counter, so its frames start on the same lane tick as before the reset. A
-frame that starts more than 1 us after the reset ends is valid. No case in the
-table counts a phase mismatch or a frame counter mismatch, and no case reloads
-the phase.
+counter, so its frames start on the same lane tick as before the reset. The
+side's lanes stay low from the reset until the first frame on that timing, so
+a receiver that lost its alignment in the reset finds no K28.5 off the frame
+boundaries and aligns on that frame. A frame that starts more than 1 us after
+the reset ends is valid. No case in the table counts a phase mismatch or a
+frame counter mismatch, and no case reloads the phase.
 
 The reference lane keeps its timing role only as long as the lanes reach the
 pins within one lane tick (8.33 ns) of each other (``specification.rst``,

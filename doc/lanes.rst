@@ -187,9 +187,19 @@ output frames after the orbit marker event, so what they carry in that period
 is not checked.
 
 The counter runs on while it is not loaded, so frames keep their 240-bit
-spacing and are sent invalid. A load or reload moves the frame boundary once
-and the frame in flight is cut or stretched, so the receiver downstream loses
-that frame. Nothing else moves the boundary.
+spacing and are sent invalid. Until the tick before its first count 0 after a
+load (``started``, the top bit of ``frame_state``), a side holds its lanes low,
+as during a reset, whenever the other side is loaded. A side that leaves its
+own lane reset therefore sends nothing until its first frame on the other
+side's timing, and that frame opens with K28.5. We hold the lanes because the
+count runs from its reset value until the load, and the load splices the
+character stream in flight. That splice can carry a K28.5 off the frame
+boundary, and a far-end receiver that lost its alignment in the reset takes it
+and needs two more frame boundaries to drop it again. With neither side loaded
+(power-up, board reset, clock switch) the lanes carry the invalid frames of
+the free-running count, and the frame in flight when the sides load is cut. A
+reload moves the frame boundary once and the frame in flight is cut or
+stretched. Nothing else moves the boundary.
 
 At count 55 the side takes the newest completed page from the synchronized
 Gray count, ``page = not (g1 xor g0)``, which makes the first completed page
@@ -451,9 +461,11 @@ unit timing (``all``). The reference vectors come from the line-code and CRC mod
        side's count. After the reference moves by five ticks both sides keep
        their counts until the orbit marker frame, the left side reloads on
        ``ref_orbit`` of its own ``side_reference`` and the right side from
-       the left side's mark one frame later. ``+break=peer`` cuts the link
-       and ``+break=hold`` sends the strobes three ticks late, and both must
-       fail (``bad``).
+       the left side's mark one frame later. A side leaving its reset while
+       the other is loaded must keep its lanes low until its first frame,
+       and that frame must open with K28.5. ``+break=peer`` cuts the link,
+       ``+break=hold`` sends the strobes three ticks late and
+       ``+break=line`` holds the lanes on, and each must fail (``bad``).
    * - ``tb_tx_flip``
      - the frame builder feeding both sides, next to an undisturbed twin, with
        one copy of ``seq_last``, ``primed``, each count synchronizer stage and

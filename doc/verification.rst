@@ -269,7 +269,8 @@ short. ``+events=N`` limits each pass to the first N events of the case.
      - The pending write is lost and does not read as done, a write during
        reset shows in-reset and refused, configuration kept, case replayed
    * - Lane, left or right
-     - Forced for 400 ns
+     - Forced for 400 ns, ``+reset_delay_ns=N`` places it N ns later in the
+       frame (the release list runs 0 to 400 ns in steps of 100)
      - Events in flight are sent without the side's stubs, the other side's
        output stays valid, the reset side's output is valid again 1 us after
        the release, the phase is not reloaded, and the case replayed once the

@@ -18,6 +18,7 @@ module tx_lane
   input  logic         enc_now,
   input  logic         enc_even,
   input  logic [4:0]   gear,              // one-hot position in the five-tick pattern
+  input  logic         line_enable,       // low holds the line low
   output logic [3:0]   out_bits           // bit 3 is sent first
 );
 
@@ -127,10 +128,11 @@ module tx_lane
   always_ff @(posedge clk or posedge rst)
     if (rst) out_bits <= '0;
     else
-      out_bits <= ({4{gear[0]}} & even_code[9:6])
-                | ({4{gear[1]}} & even_code[5:2])
-                | ({4{gear[2]}} & {even_code[1:0], odd_code[9:8]})
-                | ({4{gear[3]}} & odd_code[7:4])
-                | ({4{gear[4]}} & odd_code[3:0]);
+      out_bits <= {4{line_enable}}
+                & (({4{gear[0]}} & even_code[9:6])
+                 | ({4{gear[1]}} & even_code[5:2])
+                 | ({4{gear[2]}} & {even_code[1:0], odd_code[9:8]})
+                 | ({4{gear[3]}} & odd_code[7:4])
+                 | ({4{gear[4]}} & odd_code[3:0]));
 
 endmodule

@@ -53,6 +53,7 @@ module tx_side_core
   // PROTECTED FRAME COUNTER
   logic [5:0] count, count_next;
   logic       loaded;
+  logic       started;              // lanes on, from the tick before the first count 0 after a load
   logic       seen, heard, window, window_end, hit, mismatch;
   logic       strobe, reload;
 
@@ -60,35 +61,39 @@ module tx_side_core
   // so a side coming out of its own reset keeps the frame timing it had.
   assign strobe = !loaded && peer_loaded ? peer_mark : ref_strobe;
 
-  // Next {count, loaded, misses} from one copy's voted value. Misses at 3 hold a due
-  // reload while the counter runs on, so the events before it keep their frames. It
-  // takes place on ref_orbit, or, on the side without the reference lane, on the
+  // Next {started, count, loaded, misses} from one copy's voted value. Misses at 3 hold
+  // a due reload while the counter runs on, so the events before it keep their frames.
+  // It takes place on ref_orbit, or, on the side without the reference lane, on the
   // other side's mark once that mark has left the window.
-  function automatic logic [8:0] frame_step(input logic [8:0] state, input logic ref_in, input logic orbit_in,
+  function automatic logic [9:0] frame_step(input logic [9:0] state, input logic ref_in, input logic orbit_in,
                                             input logic peer_in, input logic peer_loaded_in,
                                             input logic seen_in, input logic heard_in,
                                             input logic window_in, input logic window_end_in);
     logic [5:0] count_now;
     logic       loaded_now, strobe_now, hit_now, reload_now;
     logic [1:0] misses_now;
-    logic [8:0] next;
+    logic       started_now;
+    logic [9:0] next;
 
-    {count_now, loaded_now, misses_now} = state;
+    {started_now, count_now, loaded_now, misses_now} = state;
     strobe_now = !loaded_now && peer_loaded_in ? peer_in : ref_in;
     hit_now    = seen_in || strobe_now;
     reload_now = loaded_now && misses_now == 2'd3
                  && (orbit_in || (peer_loaded_in && peer_in && !window_in));
 
-    next = {count_now == 6'd59 ? 6'd0 : count_now + 6'd1, loaded_now, misses_now};
+    next = {started_now, count_now == 6'd59 ? 6'd0 : count_now + 6'd1, loaded_now, misses_now};
     if (!loaded_now) begin
-      if (strobe_now) next = {6'(LOAD_COUNT), 1'b1, 2'd0};
+      if (strobe_now) next[8:0] = {6'(LOAD_COUNT), 1'b1, 2'd0};
     end else if (reload_now) begin
-      next = {6'(LOAD_COUNT), 1'b1, 2'd0};
+      next[8:0] = {6'(LOAD_COUNT), 1'b1, 2'd0};
     end else if (window_end_in && !hit_now && (heard_in || strobe_now)) begin
       if (misses_now != 2'd3) next[1:0] = misses_now + 2'd1;
     end else if (window_end_in && hit_now && misses_now != 2'd3) begin
       next[1:0] = 2'd0;
     end
+
+    // started from the tick before the first count 0 after a load
+    if (next[2] && next[8:3] == 6'd59) next[9] = 1'b1;
     return next;
   endfunction
 
@@ -96,8 +101,8 @@ module tx_side_core
   // state into the copy stays in that copy's lane column. With one next state for
   // all three, the placer put it among the readers of the count, and the path from
   // copy a into copy b ran 7.65 ns of routing in the image.
-  logic [8:0] frame_voted [3];
-  logic [8:0] frame_next [3];
+  logic [9:0] frame_voted [3];
+  logic [9:0] frame_next [3];
 
   for (genvar k = 0; k < 3; k++) begin : frame_logic
     assign frame_next[k] = frame_step(frame_voted[k], ref_strobe, ref_orbit, peer_mark, peer_loaded, seen, heard,
@@ -105,20 +110,20 @@ module tx_side_core
   end
 
   if (1) begin : frame_state
-    logic [8:0] reg_a, reg_b, reg_c;
+    logic [9:0] reg_a, reg_b, reg_c;
 
-    tmr_cell #(.WIDTH(9), .ALWAYS_LOAD(1'b1)) copy_a (
+    tmr_cell #(.WIDTH(10), .ALWAYS_LOAD(1'b1)) copy_a (
       .clk(sclk), .rst(lane_rst), .load(1'b1), .d(frame_next[0]), .peer_1(reg_b), .peer_2(reg_c),
       .q(reg_a), .voted(frame_voted[0]));
-    tmr_cell #(.WIDTH(9), .ALWAYS_LOAD(1'b1)) copy_b (
+    tmr_cell #(.WIDTH(10), .ALWAYS_LOAD(1'b1)) copy_b (
       .clk(sclk), .rst(lane_rst), .load(1'b1), .d(frame_next[1]), .peer_1(reg_c), .peer_2(reg_a),
       .q(reg_b), .voted(frame_voted[1]));
-    tmr_cell #(.WIDTH(9), .ALWAYS_LOAD(1'b1)) copy_c (
+    tmr_cell #(.WIDTH(10), .ALWAYS_LOAD(1'b1)) copy_c (
       .clk(sclk), .rst(lane_rst), .load(1'b1), .d(frame_next[2]), .peer_1(reg_a), .peer_2(reg_b),
       .q(reg_c), .voted(frame_voted[2]));
   end
 
-  assign {count, loaded} = frame_voted[0][8:2];
+  assign {started, count, loaded} = frame_voted[0][9:2];
   assign count_next = frame_next[0][8:3];
   assign reload = loaded && frame_voted[0][1:0] == 2'd3
                   && (ref_orbit || (peer_loaded && peer_mark && !window));
@@ -150,6 +155,18 @@ module tx_side_core
       heard          <= window_end ? 1'b0 : heard || strobe;
       mismatch_pulse <= mismatch;
     end
+
+  // LINE ENABLE
+  // A side leaving its own reset while the other side is loaded holds its lanes low, as
+  // in the reset, until the first frame on the other side's timing. Its counter runs
+  // from the reset value until the load, and the load splices the character stream,
+  // which can put a K28.5 off the frame boundary on the line. A far-end receiver that
+  // lost its alignment in the reset takes that comma and then misses the next two
+  // frames. With neither side loaded (power-up, clock switch) the lanes carry the
+  // invalid frames of the free-running count.
+  logic line_enable;
+
+  assign line_enable = started || !peer_loaded;
 
   assign aligned = loaded;
   assign mark    = loaded && count == 6'(MARK_COUNT);
@@ -362,7 +379,7 @@ module tx_side_core
     tx_lane #(.LANE(NUMBER)) encoder (
       .clk(sclk), .rst(lane_rst), .payload, .payload_crc, .header, .sel_header,
       .sel_crc, .sel_k, .header_crc(header_crc_advanced), .crc_page(page), .crc_usable(usable),
-      .enc_now, .enc_even, .gear, .out_bits(out_bits[l]));
+      .enc_now, .enc_even, .gear, .line_enable, .out_bits(out_bits[l]));
   end
 
 endmodule

@@ -99,6 +99,7 @@ bad() {
   expect_fail bad_tx_peer_unlinked vvp -N "$out/tb_tx_peer.vvp" +break=peer
   expect_fail bad_tx_peer_late vvp -N "$out/tb_tx_peer.vvp" +break=hold
   expect_fail bad_tx_peer_cleared vvp -N "$out/tb_tx_peer.vvp" +break=clear
+  expect_fail bad_tx_peer_line vvp -N "$out/tb_tx_peer.vvp" +break=line
   expect_fail bad_ram_crossing vvp -N "$out/tb_ram_crossing.vvp" +gap=2
 }
 

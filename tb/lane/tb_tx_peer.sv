@@ -124,6 +124,51 @@ module tb_tx_peer;
     if (right.loading && aligned[1]) reloads[1]++;
   end
 
+  // LINE AFTER A RESET
+  // A side leaving its own reset while the other side is loaded keeps its lanes low until
+  // the first frame of its loaded count, and that frame opens with the first four bits of
+  // K28.5. +break=line holds the lanes on.
+  bit quiet [2] = '{1'b0, 1'b0};
+  int quiet_ticks [2] = '{0, 0};
+  int openings [2] = '{0, 0};
+  int line_errors = 0;
+
+  initial if ($test$plusargs("break=line")) begin
+    force left.line_enable = 1'b1;
+    force right.line_enable = 1'b1;
+  end
+
+  function automatic void watch_line(int side, logic rst, logic other_loaded, logic loaded, logic [5:0] count,
+                                     logic [15:0] bits);
+    if (rst) quiet[side] = other_loaded;
+    if (!quiet[side]) return;
+    quiet_ticks[side]++;
+    if (!rst && loaded && count == 6'd0) begin
+      quiet[side] = 1'b0;
+      openings[side]++;
+      for (int l = 0; l < 4; l++)
+        if (bits[4 * l +: 4] != 4'b0011 && bits[4 * l +: 4] != 4'b1100) begin
+          if (line_errors < 5)
+            $display("FAIL %0t: side %0d lane %0d opens with %b, not K28.5", $time, side, l, bits[4 * l +: 4]);
+          line_errors++;
+        end
+    end else
+      for (int l = 0; l < 4; l++)
+        if (bits[4 * l +: 4] != 4'b0000) begin
+          if (line_errors < 5)
+            $display("FAIL %0t: side %0d lane %0d sends %b before its first frame (count %0d, loaded %0d)",
+                     $time, side, l, bits[4 * l +: 4], count, loaded);
+          line_errors++;
+        end
+  endfunction
+
+  always @(negedge sclk) begin
+    watch_line(0, left_rst, aligned[1], aligned[0], left.count,
+               {out_left[3], out_left[2], out_left[1], out_left[0]});
+    watch_line(1, right_rst, aligned[0], aligned[1], right.count,
+               {out_right[3], out_right[2], out_right[1], out_right[0]});
+  end
+
   task automatic ticks(int count);
     repeat (count) @(posedge sclk);
     #1;
@@ -228,8 +273,12 @@ module tb_tx_peer;
                       reloads[1]));
     end
 
-    $display("%s: tb_tx_peer, loads %0d/%0d, reloads %0d/%0d, mismatches %0d", errors == 0 ? "PASS" : "FAIL",
-             loads[0], loads[1], reloads[0], reloads[1], mismatches);
+    check(line_errors == 0, $sformatf("%0d lane ticks wrong before the first frame after a reset", line_errors));
+    check(openings[0] == 1 && openings[1] == 1 && !quiet[0] && !quiet[1],
+          $sformatf("first frames after a reset %0d/%0d, expected 1/1", openings[0], openings[1]));
+    $display("%s: tb_tx_peer, loads %0d/%0d, reloads %0d/%0d, mismatches %0d, lanes low for %0d/%0d ticks after a reset",
+             errors == 0 ? "PASS" : "FAIL", loads[0], loads[1], reloads[0], reloads[1], mismatches,
+             quiet_ticks[0], quiet_ticks[1]);
     if (errors != 0) $fatal(1);
     $finish;
   end

@@ -423,6 +423,16 @@ case "${1:-ci}" in
     spawn expect_fail $build/rel_reset_replay.log $sim +scenario=resets +resets=lane_left \
       +case=tests/cases/nominal +wrong_pass=2 +wrong_event=13
 
+    # Lane resets moved through the frame, so the release meets the other side's mark at
+    # other phases. A side that sends the splice of its load after the reset loses the first
+    # valid frame at 0 and 200 ns.
+    for delay in 100 200 300 400; do
+      for kind in lane_left lane_right; do
+        spawn expect_pass $build/rel_reset_${kind}_$delay.log $sim +scenario=resets +resets=$kind \
+          +case=tests/cases/nominal +reset_delay_ns=$delay
+      done
+    done
+
     # A left lane reset in traffic, and the same with every strobe crossing input one lane tick
     # late, which must show as stamps of lanes 4 to 7 below the pin latency and as lanes 0 to 3
     # leaving late after the reset

@@ -52,6 +52,7 @@ module tb_extender;
   real   idle_us = 0.0;                            // quiet time after readiness, alignment watched
   int    wrong_pass = -1;                          // expected frame spoiled on lane 0
   int    wrong_event = -1;
+  real   reset_delay_ns = 0.0;                     // lane resets placed this much later in the frame
 
   // PLACEHOLDERS FOR UNMAPPED PATHS
   logic [3:0]  placeholder_reset = '0;
@@ -670,6 +671,7 @@ module tb_extender;
       fail($sformatf("%s reset: no path in dut_paths.svh", kind));
       return;
     end
+    if (side >= 0 && reset_delay_ns > 0.0) #(reset_delay_ns);
     begin_disturbance();
     if (reload) begin
       open_window(1'b1);
@@ -838,6 +840,7 @@ module tb_extender;
     void'($value$plusargs("phase_offset=%d", phase_offset));
     void'($value$plusargs("offset_force=%d", offset_force));
     void'($value$plusargs("lane_delay_ns=%f", lane_delay_ns));
+    void'($value$plusargs("reset_delay_ns=%f", reset_delay_ns));
     void'($value$plusargs("loss=%s", loss));
     void'($value$plusargs("lost_lanes=%s", lost_lanes));
     void'($value$plusargs("stop_ns=%f", stop_ns));

@@ -496,3 +496,79 @@ The ci form, which runs every reset in one simulation, passes, and the two
 runs passed in the release run of f2bbfff, so a change between f2bbfff and
 8a63506 broke them. It was not traced. The full table load is the failure of
 the section above. The match engine change of ee4de41 came after this run.
+
+## Lane side resets alone (RTL of 96cbe84 with this change)
+
+Both runs fail on 96cbe84 as they did on 8a63506. The left run misses event 7
+of pass 1 on its own output lanes 0 to 3 and the right run on lanes 4 to 7, so
+the section above is wrong to give lanes 4 to 7 for both. We built both runs
+from archives of seven commits. f2bbfff, 68252ef, eaa520d and ad49f28 pass,
+while 6c76067, 772939c and c627701 fail. The transmit counter reload of
+c627701 is therefore not the cause, because its parent fails already. The
+first failing commit is 6c76067, which sends the transmit frame one lane tick
+later (`TX_FRAME_OFFSET` 56) and changes nothing in the resets.
+
+A scratch copy of the testbench printed the right transmit counter and the
+receiver of output lane 4 in the right run. The reset is released at
+196,903 ns. The counter runs unloaded from 0 and loads from the left side's
+mark at 197,122.75 ns (count 26 to 9), which splices the character stream.
+The receiver had dropped its alignment at 197,084 ns, at the second frame
+boundary without a K28.5 since the reset, and it took a K28.5 that the splice
+put on the line at 197,145.80 ns, 39 bits off the frame boundary.
+
+```
+197084.34 ns PROBE rx lane 4 locked 0
+197122.75 ns PROBE R count 26 loaded 0 misses 0 peer_loaded 1 peer_mark 1
+197165.59 ns PROBE rx lane 4 comma at 197145.80
+198165.60 ns PROBE rx lane 4 locked 0
+198584.35 ns PROBE rx lane 4 comma at 198564.56
+```
+
+The receiver needs two frame boundaries without a K28.5 to leave a false
+alignment, so it was still on it when event 7 started at 198,064 ns, 1.16 us
+after the release. The image had picked that frame as usable and sent it
+valid. The testbench excuses frames that start up to 1 us (plus 10 ns of lane
+skew) after the release, which is what the interface allows, so the allowance
+was right. The fault is in the image, whose line after the reset carried a
+comma that cost a frame the interface calls valid. Whether a run hits it
+depends on where the load falls against the receiver's loss of alignment,
+which is why the one-tick move of 6c76067 exposed it and the ci form passes.
+
+The fix is in `tx_side_core`. A fourth field `started` joins the triplicated
+`frame_state`, set in the tick before the first count 0 after a load. While
+it is clear and the other side is loaded, the gearbox registers of the four
+lanes load zero, so a side leaving its own reset keeps its lanes low until its
+first frame on the other side's timing. With neither side loaded (power-up,
+board reset, clock switch) the lanes still carry the invalid frames of the
+free-running count. The stall run (`+scenario=stall +events=12`) with a trace
+shows the same frames as on 96cbe84 during the outage, and at power-up one
+frame before the image is ready is now cut instead of invalid.
+
+`tb_tx_peer` now checks that a side leaving its reset keeps its lanes low until
+its first frame and that this frame opens with K28.5. It failed on the 96cbe84
+RTL (`side 0 lane 0 sends 1001 before its first frame (count 5, loaded 0)`,
+528 lane ticks) and fails with `+break=line`, which is now in
+`tb/lane/run.sh bad`. The top-level testbench takes `+reset_delay_ns=N` to
+place a lane reset later in the frame. With the 96cbe84 RTL it fails at 0 and
+200 ns and passes at 100, 300 and 400 ns, so the release list now runs 100 to
+400 ns beside the run at 0.
+
+| Run | 96cbe84 | With the change |
+|---|---|---|
+| `+scenario=resets +resets=lane_left +case=tests/cases/nominal` | 3,882 passed, 4 failed | 3,892 passed, 0 failed, 16 frames excused |
+| `+scenario=resets +resets=lane_right +case=tests/cases/nominal` | 3,910 passed, 4 failed | 3,918 passed, 0 failed, 16 frames excused |
+| left and right, `+reset_delay_ns=200` | 3,882 and 3,928 passed, 4 failed each (event 8) | 3,902 and 3,944 passed, 0 failed |
+| left and right, `+reset_delay_ns` 25 to 475 in steps of 25 | run at 100 to 400 in steps of 100 only, 200 fails | 38 runs, 0 failed, 12 or 16 frames excused |
+| `+resets=lane_right +wrong_pass=1 +wrong_event=7` (must fail) | | 3,917 passed, 2 failed (the frame and `event 7 of pass 1 never matched`) |
+| `+resets=lane_left +wrong_pass=2 +wrong_event=13` (must fail) | | 3,891 passed, 2 failed |
+| `+resets=` board, processing, spi | | 1,222, 1,328 and 2,549 passed, 0 failed |
+| `+resets=lane_left +events=8`, and with `+strobe_late +quiet_after=200` (must fail) | | 3,222 passed, 0 failed, and 664 failed with the late crossing shown |
+| `tb/top/run.sh ci` | `ci_resets` 8,835 passed | 31 runs as expected, `ci_resets` 8,835 passed, 18 min 44 s |
+| `tb/top/run.sh selftest` | | 36 runs as expected, 10 min 18 s |
+| `tb/lane/run.sh lint`, `sim`, `bad` | | 7, 12 and 11 passed |
+| `tx_side_core` out of context, seed 1 | 166.33 MHz, 900 LUT4, 532 flip-flops | 167.67 MHz, 924 LUT4, 535 flip-flops |
+
+Not run: `tb/top/run.sh release` as a whole, `make test`, synthesis of the
+image with `check_tmr` (run only on the unit netlist of `tx_side_core`, 2
+groups with 39 flip-flops in copies against 36), the fault campaign, coverage,
+the netlist smoke test, `tb/lane/run.sh equiv` and place and route.
