@@ -101,7 +101,7 @@ older than the files around it; the run records in `runs/` say what was run.
 |---|---|---|---|
 | At least 95% of isolated tracks above 2 GeV found as triplets | met in the model | 0.9996 +- 0.0001 on 10,000 events with pileup 12 per layer (`runs/model/study.md`) | a042ab4 |
 | Window set 1: at least 95% of isolated tracks above its 1.6 GeV threshold | met in the model; the RTL matches the model on the five set 1 cases (0152174), the image is not closed with it (known issue 13) | 0.99880 +- 0.00024 on 10,000 events with pileup 12, set 0 0.99960 +- 0.00014 on the same study; at pileup 20 set 0 finds 0.94585 and set 1 0.94085 (known issue 11); the truncation of every stage is in `runs/model/study.md` | dff7eb0 (model of 1de2ee0), the same figures as 7018e6e |
-| Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, full match windows of 39, 40 and more ticks, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane (stopped, disabled, stray commas), a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches; not met in the long simulations (known issues 13 and 23) | `make test` in a fresh clone of 93fddaa with an empty HOME: 17 of 17 checks in 24 min (top-level simulations 1,409 s beside other runs); the image failed 32 checks of `window_40` before ee4de41 | 93fddaa |
+| Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, full match windows of 39, 40 and more ticks, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane (stopped, disabled, stray commas), a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches; not met in the long simulations (known issues 13 and 23) | `.ci/run` in a fresh clone of eff4c54 with an empty environment (PATH only): 17 of 17 checks in 1,272 s (top-level simulations 1,245 s beside place and route); the image failed 32 checks of `window_40` before ee4de41 | eff4c54 |
 | Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,561.36 to 3,561.64 ns over two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, `tb/top/run.sh release`) on the window set 1 RTL; 3,561.40 to 3,561.64 ns on the nominal case since the transmit frame starts one lane tick later (6c76067), unchanged by the reference register (5b91184); before that 3,553.03 to 3,553.31 ns over two orbits (f2bbfff) | 8a63506, 6c76067, 5b91184 |
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | f2bbfff |
 | Every single upset in protected state masked | met in simulation: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample, and the datapath rule on every judged flip | `make campaign` on 96cbe84 (`runs/campaign/record.md`), both forms passing: 10,644 protected flips (every copy and synchronizer flip-flop with the seed engines' cut copies, 4,864 table words of both window sets, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,359 sequencer copy, set history and tree flips at their strobe ticks and 135 crossing flips unchanged; 592 datapath flips all judged, 21 spoiling one event, none more; 817 of 1,609 events in set 1 with a set change every 24 events; netlist form 240 of 240 kept-copy flips and 6 array flips unchanged, in set 1; planted voter bypass, SECDED-off and double flip caught; the same on ee4de41, and a set bit taken from one copy caught on 3f912a7 | 96cbe84, ee4de41 |
@@ -372,12 +372,16 @@ found by a check or by reasoning, with its reason.
     nominal case, with two candidates of the first event swapped, while
     Verilator passes. The cause is not known, so an Icarus pass of `tb_rank`
     says less than a Verilator one (`runs/simulation/bench_scheduling.md`).
-23. **Lane side resets alone fail in the long simulations.** In
-    `tb/top/run.sh release` on 8a63506 the resets of one lane side, each run
-    alone with the case sent again (`+resets=lane_left`, `+resets=lane_right`),
-    fail 4 checks each: output lanes 4 to 7 never send event 7 of the first
-    pass, beyond the 16 frames that the interface allows a lane reset to lose.
-    The ci form, which runs every reset in one simulation, passes (8,853
-    passed), and both runs passed in the release run of f2bbfff. The change
-    that broke them (the transmit counter reload of c627701 is the likeliest)
-    was not found.
+23. **Transmit line after a load.** A side that leaves its own lane reset
+    while the other side is loaded now keeps its lanes low until its first
+    frame on the other side's timing (eff4c54), because the splice of its
+    load put a K28.5 off the frame boundary and a far-end receiver missed
+    the first valid frame (the lane side resets alone failed 4 checks each
+    from 6c76067 on). For about two lane ticks after the release the
+    synchronized loaded flag of the other side still reads 0, and the lanes
+    stay low then only because the lane registers restart from zero, which
+    `tb_tx_peer` checks. With neither side loaded (power-up, board reset,
+    clock switch) the load still splices the stream, and the testbench's
+    windows around those events would hide a false lock. No check shows that
+    invalid frames are sent during a clock outage. A stall run was traced
+    by hand against 96cbe84.
