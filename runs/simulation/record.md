@@ -572,3 +572,25 @@ Not run: `tb/top/run.sh release` as a whole, `make test`, synthesis of the
 image with `check_tmr` (run only on the unit netlist of `tx_side_core`, 2
 groups with 39 flip-flops in copies against 36), the fault campaign, coverage,
 the netlist smoke test, `tb/lane/run.sh equiv` and place and route.
+
+## Long simulations on 5f4ff8f and eff4c54
+
+`tb/top/run.sh release` ran in clean clones with `RELEASE_JOBS=3` and an
+empty HOME, beside four place-and-route seeds: once on 5f4ff8f (PLL model fix,
+seed engine cut copies, second rank tree node) and once on eff4c54, which adds
+the held transmit line of the section above and the lane resets at 100 to
+400 ns.
+
+| Run | 8a63506 | 5f4ff8f | eff4c54 |
+|---|---|---|---|
+| runs as expected | 113 of 116 | 123 of 125 | 133 of 133, 67 min |
+| two whole orbits, `max_occupancy` mixed in | 6,523 passed, 3,561.36 to 3,561.64 ns | 6,523 passed, 0 failed, 3,561.42 to 3,561.68 ns over 363 events | 6,523 passed, 0 failed, 3,561.42 to 3,561.68 ns over 363 events |
+| full table load, 128 bend words | 545 failed | 20,904 passed, 0 failed | 20,904 passed, 0 failed, 3,561.42 to 3,561.68 ns over 490 events |
+| `+resets=lane_left`, `+resets=lane_right` alone | 4 failed each | 4 failed each | 3,892 and 3,918 passed, 0 failed |
+| lane resets at 100, 200, 300 and 400 ns, both sides | not run | not run | 8 runs, 0 failed |
+| least page count margin over six alignments, offset 5 and 7 | 58.30 and 33.30 ns | 58.33 and 33.33 ns | 58.33 and 33.33 ns |
+
+The offsets forced to 4 and 9 fail as before (602 and 26 failed checks), and
+the register refuses 4 and 8. The latency moved by 0.04 ns against 8a63506,
+which is the PLL model's edge placement, not the RTL. Not run on these
+commits: coverage and the lane eye check.
