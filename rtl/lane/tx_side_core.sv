@@ -92,8 +92,11 @@ module tx_side_core
       next[1:0] = 2'd0;
     end
 
-    // started from the tick before the first count 0 after a load
-    if (next[2] && next[8:3] == 6'd59) next[9] = 1'b1;
+    // Started from the tick before the first count 0 after a load. It is taken from
+    // the state before the step, because through the count above it was the longest
+    // lane path of the transmit side.
+    next[9] = started_now || (loaded_now && !reload_now && count_now == 6'd58)
+              || (LOAD_COUNT == 59 && ((!loaded_now && strobe_now) || reload_now));
     return next;
   endfunction
 

@@ -624,3 +624,37 @@ whole image. The other units were not run again.
 
 The ranker's RTL has not changed since 275d2ee, and its figure repeats to the
 hundredth. The cut copy does not appear on the seed engine's worst path.
+
+## Transmit side after the held line (eff4c54)
+
+The held transmit line of eff4c54 added a `started` bit to the frame state, set
+from the next count. We timed `tx_side_core` alone on seed 1 with
+`flow/ooc_timing.sh tx_side_core 160 DIR $(cat rtl/files.f)`, with and without
+`--lane-columns`, on the RTL of 03dadad and again with `started` taken from the
+state before the step. Both ran beside four place-and-route seeds of the whole
+image.
+
+| Run | 03dadad | `started` from the state before the step | Before eff4c54 |
+|---|---|---|---|
+| alone | 182.98 MHz | 178.83 MHz | 178.03 MHz |
+| in the lane columns | 153.94 MHz | 156.45 MHz | 165.07 MHz |
+
+```
+Info:   clk-to-q  0.40  0.40 Source frame_state.copy_a.q_TRELLIS_FF_Q_1.Q
+Info:                          Sink frame_state.copy_b.q_TRELLIS_FF_Q_9.DI
+Info: 1.65 ns logic, 4.84 ns routing
+```
+
+On 03dadad the worst path in the columns ran from copy a through copy b's voter
+and six LUTs of the next state into the `started` bit of copy b (6.50 ns). The
+bit now follows from the current count (58 with the counter loaded and no
+reload), or from a load when the load count is 59. The two forms of the step
+function gave the same next state for every state with a count up to 59 and
+every input, for load counts 5, 9 and 59 (122,880 inputs each, a throwaway
+Icarus bench that is not in the repository), and the same bench with the
+count 57 in place of 58 reported 880 differences. `tb/lane/run.sh sim` and
+`bad` passed. The worst path in the columns is now the count itself, from copy
+a through copy b's voter, the strobe choice and the count's carry into copy b
+(6.39 ns, 4.74 ns of routing), and the unit still misses 160 MHz in the
+columns by 0.14 ns. Both runs also fail the report's crossing rule on the
+unconstrained `fb_clk`, as before.
