@@ -166,7 +166,29 @@ work, which are not in these figures.
 | Total | 59,149, 59,295 | 47,809, 48,259 | 200, 200 |
 
 The window tables and match engines stay under a tenth, and the 8 free DP16KD
-are untouched. The fault campaign runs with set 1 traffic and set changes
+are untouched.
+
+The table below sets every unit of the current RTL against the release 1.0
+netlist, from `flow/unit_area.py` on the synthesis of 03dadad (the netlist of
+the last place-and-route run) and the release 1.0 table above. Both netlists
+hold 200 DP16KD and 88 MULT18X18D.
+
+| Unit | LUT4 sites, f2bbfff and 03dadad | Flip-flops, f2bbfff and 03dadad |
+|---|---|---|
+| Match engines with their stub memories, projection stores and window tables | 14,461, 14,028 (-3.0%) | 12,892, 12,648 (-1.9%) |
+| Seed engines with their memories | 10,513, 12,306 (+17.1%, the cut copies of 96cbe84 and the set 1 cuts) | 11,297, 13,191 (+16.8%) |
+| Receive lanes | 11,586, 12,293 (+6.1%) | 7,953, 8,148 (+2.5%) |
+| Router | 2,229, 2,507 (+12.5%, the set 1 margin comparators) | 1,785, 1,786 |
+| Projection units | 2,460, 2,467 | 3,025, 3,027 |
+| Ranker | 7,733, 7,721 | 2,600, 2,600 |
+| Frame builder and transmit sides | 2,253, 2,420 (+7.4%) | 2,542, 2,549 |
+| Control, SPI, scrubber, spy buffer | 6,929, 6,628 (-4.3%) | 4,989, 5,285 (+5.9%) |
+| Top level | 740, 813 | 539, 596 |
+| Total | 58,904, 61,183 (+3.9%) | 47,622, 49,830 (+4.6%) |
+
+The seed engines grew most. The cut copies of 96cbe84 add 50 bits in three
+copies to each of the 12 engines, and every copy keeps its own voter (12,266
+LUT4 sites on 96cbe84 against 10,592 on 1de2ee0). The fault campaign runs with set 1 traffic and set changes
 since 3f912a7 (known issue 6). The pin latency over two orbits of the set 1
 RTL (8a63506) is 3,561.36 to 3,561.64 ns, within one lane tick of the
 3,561.40 to 3,561.64 ns of 5b91184, but release 1.1 is not closed, so there is
