@@ -27,6 +27,8 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
 	  -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD -Wno-SYNCASYNCNET --timing \
 	  rtl/control/lint.vlt $(RTL) sim/ecp5/*.sv --top-module extender_top
+	python3 scripts/check_bench_drives.py
+	python3 scripts/check_bench_drives.py --selftest
 
 model-test:
 	cd model && python3 -m pytest -q
