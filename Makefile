@@ -15,13 +15,13 @@ export TMPDIR := /tmp
 .PHONY: test lint model-test cases check-lpf check-report unit unit-front unit-back unit-lane \
         unit-control unit-clocking check-dividers sim sim-long synth check-tmr pack faults \
         unit-timing pnr pnr-seeds coverage smoke lane-eye campaign campaign-ci regions-test \
-        release clean
+        check-bench-order release clean
 
 # CI
 test:
 	scripts/run_checks.sh synth,check-tmr,pack lint,model-test,check-lpf,check-report,sim \
 	  unit-front,unit-back unit-control,unit-lane,unit-clocking,check-dividers faults campaign-ci \
-	  regions-test
+	  regions-test,check-bench-order
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
@@ -29,6 +29,10 @@ lint:
 	  rtl/control/lint.vlt $(RTL) sim/ecp5/*.sv --top-module extender_top
 	python3 scripts/check_bench_drives.py
 	python3 scripts/check_bench_drives.py --selftest
+
+# The planted benches of the drive check in Icarus and Verilator, about a minute on one core
+check-bench-order:
+	python3 scripts/check_bench_drives.py --simulate $(BUILD)/bench_order
 
 model-test:
 	cd model && python3 -m pytest -q

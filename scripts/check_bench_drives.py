@@ -2,6 +2,8 @@
 import argparse
 import importlib.util
 import re
+import shutil
+import subprocess
 import sys
 import tempfile
 from dataclasses import dataclass, field
@@ -656,7 +658,7 @@ class Parser:
             if self.text() == "final":
                 self.next()
             self.balanced()
-            children = [self.statement_or_null()]
+            children = [] if self.text() == "else" else [self.statement_or_null()]
             if self.text() == "else":
                 self.next()
                 children.append(self.statement_or_null())
@@ -892,7 +894,7 @@ BUILTIN_METHODS = {
 class Context:
     scope: str
     chain: tuple = ()
-    clocked: bool = False
+    initial: bool = True
     loops: list = field(default_factory=list)
     returns: set = field(default_factory=set)
 
@@ -915,16 +917,20 @@ class Analyzer:
         for _ in range(10):
             self.findings = {}
             self.drives = set()
-            self.clocked_drives = set()
+            self.always_drives = set()
             self.summaries = {}
             self.active = set()
-            self.timing = {}
+            self.entered = set()
             self.new_triggers = {}
             for unit in self.units:
                 for process in unit.processes:
                     self.process(process)
+
+            # A task that no process calls may be called from a bench outside this set.
+            for unit in self.units:
                 for task in unit.tasks:
-                    self.task_exit(task, frozenset([CLEAR]), Context(task.scope), None)
+                    if id(task) not in self.entered:
+                        self.task_exit(task, frozenset([CLEAR]), Context(task.scope), None)
             if self.new_triggers == self.triggers:
                 return
             self.triggers = self.new_triggers
@@ -933,35 +939,16 @@ class Analyzer:
     def process(self, process):
         if process.kind == "final":
             return
-        context = Context(process.scope)
+        context = Context(process.scope, initial=process.kind == "initial")
         body = process.body
-        if process.kind == "initial":
+        if context.initial:
             self.walk(body, frozenset([CLEAR]), context)
-        elif body.kind == "event" and not self.has_timing(body.children[0], process.scope):
-            # An edge-triggered always process with no timing control inside is ordered with
-            # the design's own clocked processes in both simulators.
-            context.clocked = True
-            self.walk(body.children[0], frozenset([CLEAR]), context)
         else:
+            # Verilator 5.046 orders the drives of every always process, and of the tasks and
+            # forks that it starts, as Icarus does, with or without timing controls inside.
+            # The process is still walked for the events that it triggers.
             loop = Node("loop", body.file, body.line, [body], "forever", True)
             self.walk(loop, frozenset([CLEAR]), context)
-
-    def has_timing(self, node, scope, seen=None):
-        if node is None:
-            return False
-        if node.kind in ("event", "delay", "wait", "wait_fork"):
-            return True
-        if node.kind == "assign" and node.extra[1] is not None:
-            return True
-        if node.kind == "call":
-            seen = seen or set()
-            for task in self.resolve(node, scope) or []:
-                if id(task) not in seen:
-                    seen.add(id(task))
-                    if self.has_timing(task.body, task.scope, seen):
-                        return True
-            return False
-        return any(self.has_timing(child, scope, seen) for child in node.children)
 
     def resolve(self, node, scope):
         parts = node.text.split(".")
@@ -980,14 +967,15 @@ class Analyzer:
                          "task nor a function of the benches")
 
     def task_exit(self, task, state, context, call):
-        key = (id(task), state)
+        key = (id(task), state, context.initial)
         if key in self.summaries:
             return self.summaries[key]
         if key in self.active:
             return state | {("edge", "a recursive call", call.file, call.line)}
         self.active.add(key)
+        self.entered.add(id(task))
         chain = context.chain + ((task.name, call.file, call.line),) if call else ()
-        inner = Context(task.scope, chain, context.clocked)
+        inner = Context(task.scope, chain, context.initial)
         exit_state = self.walk(task.body, state, inner) | frozenset(inner.returns)
         self.active.discard(key)
         self.summaries[key] = exit_state
@@ -1111,16 +1099,19 @@ class Analyzer:
         else:
             arrival = state
         if operator == "<=":
-            (self.clocked_drives if context.clocked else self.drives).add((node.file, node.line))
+            if not context.initial:
+                self.always_drives.add((node.file, node.line))
+                return state
+            self.drives.add((node.file, node.line))
             edges = sorted(entry for entry in arrival if entry != CLEAR)
-            if edges and (node.file, node.line) not in self.findings:
+            if edges and (node.file, node.line, node.text) not in self.findings:
                 _, event, event_file, event_line = edges[0]
                 where = ""
                 if context.chain:
                     calls = ", ".join(f"{name} called at {file}:{line}"
                                       for name, file, line in reversed(context.chain))
                     where = f", in task {calls}"
-                self.findings[(node.file, node.line)] = (
+                self.findings[(node.file, node.line, node.text)] = (
                     node.text, f"{node.file}:{node.line}: {node.text} <= follows @({event}) at "
                     f"{event_file}:{event_line} with no delay{where}")
         if timing is not None and operator != "<=":
@@ -1156,7 +1147,7 @@ def check(files):
     generated = {}
     findings = {}
     drives = set()
-    clocked = set()
+    always = set()
     for defines in [set()] + [{name} for name in sorted(names)]:
         units = []
         for path in roots:
@@ -1169,22 +1160,22 @@ def check(files):
         for key, value in analyzer.findings.items():
             findings.setdefault(key, value)
         drives |= analyzer.drives
-        clocked |= analyzer.clocked_drives
+        always |= analyzer.always_drives
     unread = sorted(f"{file}:{line}" for (file, line), seen in branches.items() if not seen)
     if unread:
         raise Unreadable(f"conditional branches never read: {', '.join(unread)}")
-    return findings, drives, clocked - drives, len(roots)
+    return findings, drives, always - drives, len(roots)
 
 
 def report(files, waivers):
     try:
-        findings, drives, clocked, read = check(files)
+        findings, drives, always, read = check(files)
     except Unreadable as error:
         print(f"FAIL unreadable bench: {error}")
         return 1
     used = set()
     failures = 0
-    for (file, line), (target, message) in sorted(findings.items()):
+    for (file, line, target), (_, message) in sorted(findings.items()):
         waiver = next((entry for entry in waivers if entry[0] == file and entry[1] == target), None)
         if waiver:
             used.add(waiver)
@@ -1197,10 +1188,10 @@ def report(files, waivers):
             failures += 1
             print(f"FAIL waiver for {waiver[1]} in {waiver[0]} matches no drive")
     print(f"bench drives: {read} files read, {len(drives)} non-blocking assignments in initial "
-          f"processes, tasks and always processes with timing controls, {len(clocked)} in "
-          f"clocked always processes, {len(findings) - len(used)} on a sampling edge, "
+          f"processes and the tasks and forks that they start, {len(always)} in always "
+          f"processes, {len(findings) - len(used)} on a sampling edge, "
           f"{len(used)} waived")
-    if not drives:
+    if not drives and not always:
         print("FAIL no non-blocking assignment was read")
         return 1
     return 1 if failures else 0
@@ -1223,20 +1214,20 @@ def selftest():
         marked = [number for number, text in enumerate(case.read_text().splitlines(), 1)
                   if MARK in text]
         try:
-            findings, drives, _, _ = check([case])
+            findings, drives, always, _ = check([case])
         except Unreadable as error:
             good = case.name.startswith("unreadable_")
             verdict = "stopped" if good else "FAIL stopped"
             print(f"{verdict} {case.name}: {error}")
             wrong += not good
             continue
-        lines = sorted(line for _, line in findings)
+        lines = sorted(line for _, line, _ in findings)
         if case.name.startswith("drive_"):
             good = len(marked) == 1 and lines == marked
             result = f"flagged line {', '.join(map(str, lines)) or 'none'}, planted {marked}"
         elif case.name.startswith("legal_"):
-            good = not findings and not marked and len(drives) > 0
-            result = f"{len(drives)} drives read, {len(findings)} flagged"
+            good = not findings and not marked and len(drives | always) > 0
+            result = f"{len(drives | always)} drives read, {len(findings)} flagged"
         else:
             good = False
             result = "read, but its name gives no expectation"
@@ -1247,13 +1238,71 @@ def selftest():
     return 1 if wrong else 0
 
 
+# SIMULATOR ORDER
+# The rule above is what Verilator 5.046 was seen to do. Every drive_ case must end with another
+# result line in Verilator than in Icarus, and every legal_ case with the same one, so that a
+# simulator that orders these drives otherwise fails here.
+def simulate(folder):
+    missing = [tool for tool in ("iverilog", "vvp", "verilator") if shutil.which(tool) is None]
+    if missing:
+        print(f"FAIL missing tool: {', '.join(missing)}")
+        return 1
+    folder.mkdir(parents=True, exist_ok=True)
+    cases = sorted(case for case in (ROOT / SELFTEST_FOLDER).glob("*.sv")
+                   if case.name.startswith(("drive_", "legal_")))
+    if not cases:
+        print(f"FAIL no cases in {SELFTEST_FOLDER}")
+        return 1
+    wrong = 0
+    for case in cases:
+        name = case.stem
+        icarus = folder / f"{name}.vvp"
+        verilator = folder / name
+        shutil.rmtree(verilator, ignore_errors=True)
+        runs = {
+            "Icarus": [["iverilog", "-g2012", "-o", str(icarus), str(case)],
+                       ["vvp", "-n", str(icarus)]],
+            "Verilator": [["verilator", "--binary", "--timing", "-j", "1", "-Wno-fatal",
+                           "-Wno-lint", "-Wno-style", "--Mdir", str(verilator),
+                           "--top-module", name, str(case)],
+                          [str(verilator / f"V{name}")]],
+        }
+        results = {}
+        for simulator, commands in runs.items():
+            for command in commands:
+                try:
+                    done = subprocess.run(command, capture_output=True, text=True, timeout=600)
+                except subprocess.TimeoutExpired:
+                    done = None
+                if done is None or done.returncode != 0:
+                    results[simulator] = None
+                    break
+                lines = [line for line in done.stdout.splitlines() if line.startswith("result: ")]
+                results[simulator] = lines[-1][8:] if lines else None
+        if None in results.values():
+            good = False
+            result = "no result line from " + " and ".join(
+                simulator for simulator, line in results.items() if line is None)
+        else:
+            differ = results["Icarus"] != results["Verilator"]
+            good = differ == name.startswith("drive_")
+            result = f"Icarus {results['Icarus']}, Verilator {results['Verilator']}"
+        print(f"{'' if good else 'FAIL '}{name}: {result}")
+        wrong += not good
+    print(f"bench drive order: {len(cases) - wrong} of {len(cases)} cases as expected")
+    return 1 if wrong else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("files", nargs="*", type=Path)
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--simulate", type=Path, metavar="FOLDER")
     arguments = parser.parse_args()
     if arguments.selftest:
         return selftest()
+    if arguments.simulate:
+        return simulate(arguments.simulate)
     try:
         files = [path.resolve() for path in arguments.files] or bench_files()
     except Unreadable as error:

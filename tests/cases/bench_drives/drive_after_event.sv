@@ -12,7 +12,7 @@ module drive_after_event;
 
   always_ff @(posedge clk) started <= start;
   always @(posedge clk) edges++;
-  always @(posedge started) $display("started on edge %0d", edges);
+  always @(posedge started) $display("result: started on edge %0d", edges);
 
   initial begin
     repeat (2) @(posedge clk);

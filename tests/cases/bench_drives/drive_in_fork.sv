@@ -19,7 +19,7 @@ module drive_in_fork;
         page <= page + 1'b1;                       // on the edge
       join
     end
-    $display("seen %0d", seen);
+    $display("result: seen %0d", seen);
     $finish;
   end
 

@@ -18,7 +18,7 @@ module drive_in_loop;
       $display("pass %0d", i);
       @(posedge clk);
     end
-    $display("taken %0d", taken);
+    $display("result: taken %0d", taken);
     $finish;
   end
 

@@ -28,7 +28,7 @@ module drive_in_task;
     #12;
     wait_ticks(3);
     write(8'h5a);
-    $display("writes %0d", writes);
+    $display("result: writes %0d", writes);
     $finish;
   end
 

@@ -16,7 +16,7 @@ module drive_on_edge;
     repeat (4) @(posedge clk);
     rst <= 1'b0;                                   // on the edge
     repeat (4) @(posedge clk);
-    $display("count %0d after 4 edges", count);
+    $display("result: count %0d after 4 edges", count);
     $finish;
   end
 

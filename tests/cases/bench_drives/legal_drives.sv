@@ -60,7 +60,7 @@ module legal_drives;
     join
     enable <= 1'b1;
     #100;
-    $display("count %0d shadow %0d value %0d edges %0d", count, shadow, value, edges);
+    $display("result: count %0d shadow %0d value %0d edges %0d", count, shadow, value, edges);
     $finish;
   end
 
