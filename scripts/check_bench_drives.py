@@ -214,7 +214,8 @@ class Preprocessor:
             raise Unreadable(f"{file}:{line}: unreadable `define")
         parameters = None
         if match.group(2):
-            parameters = [name.strip() for name in match.group(2)[1:-1].split(",")]
+            inside = match.group(2)[1:-1].strip()
+            parameters = [name.strip() for name in inside.split(",")] if inside else []
             if not all(re.fullmatch(r"[A-Za-z_]\w*", name) for name in parameters):
                 raise Unreadable(f"{file}:{line}: macro parameters with defaults are not read")
         self.macros[match.group(1)] = Macro(parameters, body[match.end():].replace("\n", " "))
@@ -363,7 +364,7 @@ STATEMENT_WORDS = {
     "endcase", "for", "foreach", "while", "repeat", "forever", "do", "task", "endtask", "function",
     "endfunction", "initial", "always", "always_ff", "always_comb", "always_latch", "final",
     "module", "endmodule", "package", "endpackage", "generate", "endgenerate", "wait", "disable",
-    "fork", "specify", "endspecify", "class", "endclass", "program", "endprogram", "interface",
+    "specify", "endspecify", "class", "endclass", "program", "endprogram", "interface",
     "endinterface", "clocking", "endclocking", "property", "sequence", "covergroup",
 }
 DECLARATION_WORDS = {
