@@ -719,8 +719,9 @@ clocked processes of that same edge, so a bench that drives its inputs that
 way runs one clock early under Verilator. The unit benches therefore drive
 their inputs from clocked ``always`` processes, or from initial processes 1 ns
 after the edge or on the falling edge (``runs/simulation/lane_benches.md``,
-``runs/simulation/bench_scheduling.md``). The four-state runs and the lane
-equivalence benches are not included.
+``runs/simulation/bench_scheduling.md``), which the bench drive check below
+enforces. The four-state runs and the lane equivalence benches are not
+included.
 
 Counting rules
 ~~~~~~~~~~~~~~
@@ -752,6 +753,85 @@ The top-level build of ``tb/top/run.sh coverage`` must have
 ``--coverage-toggle`` as well, or the count stops with
 ``no toggle data for rtl/core/extender_core.sv``. The result is in
 ``runs/simulation/coverage.md``.
+
+Bench drive check
+-----------------
+
+``scripts/check_bench_drives.py`` reads every source under ``tb/`` and
+``sim/ecp5/tests/`` and fails on a non-blocking assignment that can run in the
+time step of the rising edge that woke its process. ``make lint`` runs it on
+the tree and then with ``--selftest`` on the cases in
+``tests/cases/bench_drives``. Only initial processes are judged, with the
+tasks that they call and the forks that they start, because these are the
+drives that Verilator 5.046 was seen to take one edge early. Every target
+counts, testbench variables included, since a clocked testbench process that
+reads one takes it early as well. Always processes are never judged, also
+with timing controls inside, because Verilator orders them as Icarus does.
+
+The check follows each process from statement to statement and keeps the set
+of states in which it can arrive, either on an edge or off it.
+
+.. list-table:: State after a statement
+   :header-rows: 1
+
+   * - Statement
+     - State
+   * - ``@(posedge x)``, ``@(edge x)``, or ``@(x)`` on a signal
+     - On the edge of ``x``
+   * - ``@(negedge x)``, ``@*``
+     - Off the edge
+   * - ``@(e)`` on a named event
+     - Any state in which a process of the benches triggers ``e``
+   * - A delay other than ``#0``, also inside an assignment
+     - Off the edge
+   * - ``wait``
+     - As before, or off the edge
+   * - Task call
+     - The states at the end of the task, which is followed from the
+       caller's states
+   * - ``fork``
+     - The states at the ends of the branches for ``join`` and ``join_any``,
+       the parent's states for ``join_none``. Each branch starts from the
+       parent's states.
+   * - Loop
+     - The body is followed until the states settle. A ``for``, ``while`` or
+       ``foreach`` loop, and a ``repeat`` whose count is not a positive
+       literal, may run zero times.
+
+A finding names the assignment, the event control that left the process on
+the edge and the chain of task calls. The check also fails on a line that it
+cannot read, a missing include or macro, a call that is neither a task nor a
+function of the benches, a conditional branch that none of its passes reads,
+and a run that reads no non-blocking assignment. Each name tested by
+```ifdef`` is defined alone in one pass, beside one pass with none. The
+campaign writes its include for every run, so the check reads what
+``scripts/fault_campaign.py`` writes for a made-up list of targets. A waiver
+is a line of ``WAIVERS`` in the script with the file, the target and the
+reason, and a waiver that matches no drive fails. The tree needs none.
+
+.. list-table:: Cases in tests/cases/bench_drives
+   :header-rows: 1
+
+   * - Cases
+     - Expected
+   * - ``drive_*.sv`` (six)
+     - Exactly one finding, on the line marked ``// on the edge``
+   * - ``legal_*.sv`` (two)
+     - No finding, with drives read
+   * - ``unreadable_*.sv`` (one)
+     - The check stops
+
+``make check-bench-order``, in the ``regions-test`` group of ``make test``,
+builds every drive and legal case in Icarus and Verilator and compares the
+last ``result:`` line of the two runs. A drive case must differ and a legal
+case must not. A missing tool, a failed build or run, or a missing result
+line fails. This keeps the check's rule tied to the installed simulators.
+
+The check does not judge blocking assignments, although one into a design
+input right after the edge races with the clocked processes in both
+simulators. A drive on the falling edge is never flagged, also where the
+design samples on that edge. Code that needs two of the tested names defined
+at once is reported as unread.
 
 Netlist smoke test
 ------------------

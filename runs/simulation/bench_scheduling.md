@@ -35,6 +35,74 @@ procedure. Its four loops on the processing edge only read the port log, and
 the single-bit table upsets that follow are corrected by SECDED whichever port
 reads the word first.
 
+## Drive check
+
+`scripts/check_bench_drives.py`, run by `make lint`, now looks for such drives
+in every source under `tb/` and `sim/ecp5/tests/`. It follows each initial
+process through its blocks, loops, forks, task calls and named events, and
+fails on a non-blocking assignment that can run in the time step of the rising
+edge that woke it, and on any line that it cannot read. The benches of 03dadad
+pass with no waiver. Only the two time-zero clears of `router_tb` are left as
+non-blocking assignments in initial processes, beside 163 in always processes.
+On the benches of the parent of 59b4082 the check flags exactly the 14
+assignments that 59b4082 changed. On the parent of ca59d61 it flags 28, among
+them the seven drives of `tb_ram_crossing` and the six of `tb_tx_side`, five of
+which are in the forked `hand_over` task.
+
+Small benches were run first to find which processes Verilator takes early.
+Each makes one non-blocking assignment right after `@(posedge clk)` and reads
+it from a clocked process.
+
+| Assignment made | Icarus 13 | Verilator 5.046 |
+|---|---|---|
+| in an initial process, in a task it calls or in a fork it starts | next edge | same edge |
+| into a testbench variable read by `always @(posedge clk)` | next edge | same edge |
+| after a named event triggered right after the edge | next edge | same edge |
+| in `always @(posedge clk)` after an inner `@(posedge clk)`, or after `#1` and one | next edge | next edge |
+| in `always begin @(posedge clk); ... end` | next edge | next edge |
+| in a task or fork started by an always process | next edge | next edge |
+
+The check therefore judges initial processes and what they start, whatever
+the target, and never an always process. These cases are kept in
+`tests/cases/bench_drives`. `make check-bench-order` builds them in both
+simulators, so that a simulator that orders them otherwise fails there.
+
+| Case | Icarus 13 | Verilator 5.046 | Check |
+|---|---|---|---|
+| `drive_on_edge` | count 3 after 4 edges | count 4 after 4 edges | flagged |
+| `drive_in_loop` | taken 3 | taken 4 | flagged |
+| `drive_in_task` | writes 1 | writes 2 | flagged |
+| `drive_in_fork` | seen 2 | seen 3 | flagged |
+| `drive_after_event` | started on edge 3 | started on edge 2 | flagged |
+| `drive_testbench_variable` | seen at count 3 | seen at count 2 | flagged |
+| `legal_drives` | count 16 shadow 2 value 8 edges 3 | the same | passes |
+| `legal_always_processes` | sampled 00000 then 11111 | the same | passes |
+| `unreadable_randcase` | not built | not built | stops at line 13 |
+
+Some of the check's rules can only add findings. Every rising edge counts as a
+clock edge, any change of a signal that is not a named event counts as one
+too, and a `wait` may pass at once. A `for` or `while` loop may run zero
+times, and a call through a hierarchical name takes every task of that name.
+Blocking assignments are not judged. In the tree 140 of them in initial
+processes and their tasks may run right after an edge. Most write testbench
+variables, and a few write design inputs (`fields` in `tb_tx_side`, the SPI
+pins after a `wait` in `tb_spi_master` and `control_bench.svh`). Such a write
+races with the clocked processes in both simulators, and these were not
+examined. A drive on the falling edge is never flagged, also where the design
+samples on that edge. Each name tested by `` `ifdef `` is read alone, so code
+that needs two of them defined at once is reported as unread. The
+include that the campaign writes is read in the form that
+`scripts/fault_campaign.py` writes for a made-up target list.
+
+| Command | Result |
+|---|---|
+| `make lint` | no warning, `bench drives: 42 files read, 2 non-blocking assignments in initial processes and the tasks and forks that they start, 163 in always processes, 0 on a sampling edge, 0 waived`, `bench drive self-test: 9 of 9 cases as expected` |
+| `make check-bench-order` | `bench drive order: 8 of 8 cases as expected`, about 70 s on one core |
+| `drive_on_edge` changed to `#1 rst = 1'b0` | self-test 8 of 9 and order 7 of 8 cases as expected, both failed |
+| a waiver that matches nothing, a missing include, a missing bench folder, a branch that needs two names | each failed with its message |
+
+`make test` as a whole was not run with the check.
+
 ## Waits on testbench variables
 
 A `wait` on a variable of the stub source was once seen not to wake, and the
