@@ -571,7 +571,7 @@ class Parser:
             self.next()
             return Node("null", token.file, token.line)
         word = token.text if token.kind == "name" else None
-        if word and self.text(1) == ":" and word not in DECLARATION_WORDS | {"default"}:
+        if word and self.text(1) == ":" and word not in STATEMENT_WORDS | DECLARATION_WORDS | {"default"}:
             self.index += 2
             return self.statement()
         if word in ("unique", "unique0", "priority"):
@@ -640,6 +640,10 @@ class Parser:
             return Node("wait", token.file, token.line, [self.statement_or_null()])
         if word == "disable":
             self.next()
+            if self.text() == "fork":
+                self.next()
+                self.expect(";")
+                return Node("disable", token.file, token.line, text="fork")
             target = self.until_semicolon()
             return Node("disable", token.file, token.line, text=" ".join(t.text for t in target))
         if word in ("return", "break", "continue"):
@@ -871,6 +875,10 @@ class Parser:
         return Node(kind, start.file, start.line, [], ".".join(parts))
 
 
+def nonzero(amount):
+    return not (len(amount) == 1 and re.fullmatch(r"0+(\.0*)?(fs|ps|ns|us|ms|s)?", amount[0].text))
+
+
 def token_text(tokens):
     text = ""
     for token in tokens:
@@ -1045,8 +1053,8 @@ class Analyzer:
         if kind == "event":
             return self.walk(node.children[0], self.event_state(node), context)
         if kind == "delay":
-            zero = len(node.extra) == 1 and re.fullmatch(r"0+(\.0*)?", node.extra[0].text)
-            return self.walk(node.children[0], state if zero else frozenset([CLEAR]), context)
+            delayed = frozenset([CLEAR]) if nonzero(node.extra) else state
+            return self.walk(node.children[0], delayed, context)
         if kind in ("wait", "wait_fork"):
             state = state | {CLEAR}
             return self.walk(node.children[0], state, context) if node.children else state
@@ -1063,6 +1071,9 @@ class Analyzer:
         if kind == "return":
             context.returns |= state
             return frozenset()
+        if kind == "disable" and node.text != "fork":
+            # Where the process goes on after a disabled block is not followed.
+            raise Unreadable(f"{node.file}:{node.line}: disable of a named block is not read")
         if kind in ("break", "continue"):
             if not context.loops:
                 raise Unreadable(f"{node.file}:{node.line}: {kind} outside a loop")
@@ -1093,8 +1104,7 @@ class Analyzer:
         if timing is not None:
             kind, tokens = timing
             if kind == "delay":
-                zero = len(tokens) == 1 and re.fullmatch(r"0+(\.0*)?", tokens[0].text)
-                arrival = state if zero else frozenset([CLEAR])
+                arrival = frozenset([CLEAR]) if nonzero(tokens) else state
             else:
                 arrival = self.event_state(Node("event", node.file, node.line, extra=tokens))
         else:
