@@ -801,7 +801,7 @@ of states in which it can arrive, either on an edge or off it.
 A finding names the assignment, the event control that left the process on
 the edge and the chain of task calls. The check also fails on a line that it
 cannot read, a missing include or macro, a call that is neither a task nor a
-function of the benches, a conditional branch that none of its passes reads,
+function of the benches, a ``disable`` of a named block, a conditional branch that none of its passes reads,
 and a run that reads no non-blocking assignment. Each name tested by
 ```ifdef`` is defined alone in one pass, beside one pass with none. The
 campaign writes its include for every run, so the check reads what
