@@ -434,7 +434,7 @@ class Parser:
                 stack.pop()
                 if not stack:
                     return inside
-            elif token.kind == "name" and token.text in STATEMENT_WORDS - {"default"}:
+            elif token.kind == "name" and token.text in STATEMENT_WORDS:
                 self.fail(token, f"{token.text!r} inside an expression")
             inside.append(token)
 
