@@ -1153,7 +1153,8 @@ def check(files):
     roots = [path for path in files if path.suffix == ".sv" or path.name not in included]
     folders = sorted({path.parent for path in files})
 
-    # Every conditional branch is read in one of the define sets, each with one name set.
+    # One pass with no name defined and one with each tested name alone, so that every
+    # conditional branch is read.
     branches = {}
     generated = {}
     findings = {}
