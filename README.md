@@ -365,20 +365,23 @@ found by a check or by reasoning, with its reason.
     judge line and CRC errors in the one frame that straddles the ready
     report.
 19. **Verilator scheduling.** Verilator 5.046 applies a non-blocking
-    assignment made right after `@(posedge clk)` in an initial process on
-    that same edge, so every unit bench drives such inputs 1 ns after the
-    edge or on the falling edge. The reset releases of `tb_match` and
-    `tb_rank`, the lane resets of `tb_rx_lane` and the resets and page writes
-    of the two lane equivalence benches were the last to move
-    (`runs/simulation/bench_scheduling.md`). Nothing in `make test` would
-    catch a new drive of that kind. A `wait` on a variable of the stub source
-    was once seen not to wake in Verilator, so the `reference` scenario
-    polls. With a 1 ns poll beside each of the 21 waits of the top-level
-    testbench and the fault injector, every wait woke on time in ten
-    scenarios and the short campaign, so the failure was not reproduced. It
-    also runs an edge-free `always @(x)` block once at time zero, which
-    Icarus does not. The campaign's flip writers start their selectors at -1
-    for this reason, and nothing in `make test` would catch a repeat
+    assignment made right after `@(posedge clk)` in an initial process, or in a
+    task or fork that one starts, on that same edge, while it orders always
+    processes as Icarus does. Every unit bench therefore drives such inputs 1 ns
+    after the edge or on the falling edge (`runs/simulation/bench_scheduling.md`).
+    `make lint` runs `scripts/check_bench_drives.py`, which fails on such a
+    drive in any bench, and `make check-bench-order` shows in both simulators
+    that each planted drive moves by one edge in Verilator and each legal
+    pattern does not. The check does not judge blocking assignments into design
+    inputs right after an edge, which race in both simulators, nor falling-edge
+    drives into logic that samples on that edge. A `wait` on a variable of the
+    stub source was once seen not to wake in Verilator, so the `reference`
+    scenario polls. With a 1 ns poll beside each of the 21 waits of the
+    top-level testbench and the fault injector, every wait woke on time in ten
+    scenarios and the short campaign, so the failure was not reproduced.
+    Verilator also runs an edge-free `always @(x)` block once at time zero,
+    which Icarus does not. The campaign's flip writers start their selectors at
+    -1 for this reason, and nothing in `make test` would catch a repeat
     (`runs/campaign/time_zero.md`).
 20. **IDDRX2F falling edge assumed.** The timing database gives the IDDRX2F
     window for the rising edge of ECLK only, and the model uses it for both
