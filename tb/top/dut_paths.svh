@@ -43,6 +43,8 @@
 `define DUT_TREE_DEPTH               0
 `define DUT_REFERENCE_LANE           tb_extender.placeholder_lane
 `define DUT_REFERENCE_MAPPED         0
+`define DUT_SPY                      tb_extender.placeholder_spy
+`define DUT_SPY_MAPPED               0
 
 `elsif TB_IMAGE_MODEL
 
@@ -83,6 +85,8 @@
 `define DUT_TREE_DEPTH               0
 `define DUT_REFERENCE_LANE           tb_extender.placeholder_lane
 `define DUT_REFERENCE_MAPPED         0
+`define DUT_SPY                      tb_extender.placeholder_spy
+`define DUT_SPY_MAPPED               0
 
 `elsif TB_NETLIST
 
@@ -125,6 +129,8 @@
 `define DUT_TREE_DEPTH               0
 `define DUT_REFERENCE_LANE           tb_extender.placeholder_lane
 `define DUT_REFERENCE_MAPPED         0
+`define DUT_SPY                      tb_extender.placeholder_spy
+`define DUT_SPY_MAPPED               0
 
 `else
 
@@ -189,5 +195,11 @@
 // Voted output of the reference choice.
 `define DUT_REFERENCE_LANE           tb_extender.dut.reference_lane
 `define DUT_REFERENCE_MAPPED         1
+
+// SPY BUFFER
+// Read sequence and block RAM write ports of the spy, to see a read land in the tick of a
+// capture write.
+`define DUT_SPY                      tb_extender.dut.control.spy
+`define DUT_SPY_MAPPED               1
 
 `endif

@@ -109,7 +109,26 @@ register_checks() {
       +registers +register_fault=count
     expect_fail $build/spy_unarmed.log $sim +scenario=spy +case=tests/cases/spy_events \
       +spy_fault=unarmed
+
+    # Arming during a capture left out, the reads that meet a capture write issued a tick late,
+    # and the spy's read wait forced off. The last makes the block RAM model report each read
+    # and write of one row in one tick, so its error limit is raised to let the run finish.
+    spy_caught "SPY_STATUS after arming during a capture reads" $build/spy_rearm_missing.log \
+      $sim +scenario=spy +case=tests/cases/spy_events +spy_fault=rearm_missing +timeout_us=3000
+    spy_caught "write of its word: no write of the word in the issue tick" \
+      $build/spy_read_late.log $sim +scenario=spy +case=tests/cases/spy_events \
+      +spy_fault=read_late +timeout_us=3000
+    spy_caught "write of its word: read [0-9a-f]*, expected the new word" $build/spy_no_wait.log \
+      $sim +scenario=spy +case=tests/cases/spy_events +spy_fault=no_wait +timeout_us=3000 \
+      +verilator+error+limit+100
   fi
+}
+
+# A planted spy fault must fail the check that it aims at.
+spy_caught() {
+  local pattern=$1; shift
+  expect_fail "$@" || return 1
+  grep -q "ERROR .*$pattern" "$1" || { echo "FAILED: $1 has no error matching '$pattern'"; return 1; }
 }
 
 # Window set 1: the cases with set 1 throughout, and set1_change with SCLK edge 40 of each CONTROL

@@ -65,6 +65,15 @@ module tb_extender;
   logic [5:0]  placeholder_count = '0;
   logic [11:0] placeholder_bx = '0;
   logic [4:0]  placeholder_lane = '0;
+  struct packed {
+    logic [1:0]      phase_q;
+    logic [5:0]      read_row;
+    logic [4:0]      read_unit;
+    logic            read_enable;
+    logic            collision;
+    logic [5:0]      write_enable;
+    logic [5:0][5:0] write_row;
+  } placeholder_spy = '0;
 
   // CLOCKS AND PINS
   logic        bx_clk;
