@@ -478,6 +478,34 @@ SPY_EVENT must show the filler's BX, an input word must hold the filler's
 frame and an output word the second capture's. Every frame of the run is compared
 as in the nominal scenario, so a capture that changed an output frame fails.
 
+Two more captures of trailing fillers each take one SPI read of word 1 of
+input block 13, timed so that the spy issues its block RAM read in the tick in
+which the capture writes row 6. That row holds the word in column 4, and the
+capture writes its header columns (4 and 5) in tick 14 of the router window
+and its stub columns (0 to 3) in tick 10.
+
+* The read in tick 14 meets the write of its own word and must return the new
+  filler's word.
+* The read in tick 10 meets a write of its row but not of its word, and must
+  return the previous filler's word, because the header is written 4 ticks
+  later.
+
+Before each capture a read of the same word gives the number of ticks from the
+start of an SPI read to its issue, and that word must still be the previous
+filler's. Every read starts 3 ns after a processing clock edge, so the count
+holds for the timed read, and the capture's router window is taken 160 ticks
+after that of the filler four events earlier. The testbench watches the spy's
+read sequence, read row and column writes (``dut_paths.svh``). It fails unless
+the first issue tick is the planned one, a column writes the read row in that
+tick (the word's own column for tick 14, only other columns for tick 10), and
+the read is taken in the next tick. Once the capture is complete the word must
+hold the new filler's value, and the two fillers' values must differ.
+
+The release runs the planted faults ``rearm_missing``, ``read_late`` and
+``no_wait``, and each must fail with the error of the check that it aims at:
+SPY_STATUS after the arming write, the issue tick of the tick 14 read, and
+that read's new word.
+
 .. list-table:: Plusargs of the table, register and spy checks
    :header-rows: 1
 
@@ -498,8 +526,11 @@ as in the nominal scenario, so a capture that changed an output frame fails.
        truncation report more, one correction more
    * - ``+reference_lag_ns=X``
      - Lag of input lane 1 in the ``reference`` scenario, 250 by default
-   * - ``+spy_fault=unarmed``
-     - Planted fault: the second capture not armed
+   * - ``+spy_fault=unarmed|rearm_missing|read_late|no_wait``
+     - Planted faults: the second capture not armed, a write of SPY_TRIGGER
+       with its own value in place of the arming write during the filler's
+       capture, the two reads that meet a capture write started one tick
+       late, and the spy's read wait (``collision``) forced off during them
 
 Window sets
 -----------
@@ -569,8 +600,10 @@ Review findings
        no frame. Stray commas that complete frames are not run
    * - P1 spy capture without its output page
      - ``reference`` scenario, SPY_STATUS 7 and the output words kept. Arming
-       during a capture in the ``spy`` scenario. A spy read in the tick of a
-       capture write is run by the control testbench ``tb_spy`` only
+       during a capture in the ``spy`` scenario, with the arming write left
+       out as a planted fault. SPI reads in the tick of a capture write of
+       their word and of their row in the ``spy`` scenario, and reads of the
+       row written in every input tick in the control testbench ``tb_spy``
    * - V1 page count before the pick
      - Nominal case at ``PHASE_OFFSET`` 7 with the six lane delays and at 4,
        the latency limit and the frame comparison on every frame. The same
@@ -620,10 +653,12 @@ Running
        frame, which must fail. Then the ``tables`` scenario, the full table
        load, the ``spy`` scenario with the full readback, and the planted
        faults ``skip``, ``address``, ``late``,
-       ``mask``, ``range``, ``count``, ``reports``, ``corrected`` and
-       ``unarmed`` and the ``reference`` scenario with lane 1 0.3 ns behind,
-       which must fail, and ``lane_loss`` with stray commas on lane 0. ``set1_change`` runs with ``+set_edge`` early and
-       late, and too_early and too_late, which must fail
+       ``mask``, ``range``, ``count``, ``reports``, ``corrected``,
+       ``unarmed``, ``rearm_missing``, ``read_late`` and ``no_wait`` and the
+       ``reference`` scenario with lane 1 0.3 ns behind, which must fail,
+       and ``lane_loss`` with stray commas on lane 0. ``set1_change`` runs
+       with ``+set_edge`` early and late, and too_early and too_late, which
+       must fail
    * - ``run.sh sim SCENARIO CASE``
      - One run, with further plusargs passed on
    * - ``run.sh xcheck``
@@ -1262,8 +1297,20 @@ Limits
   reference moves, and with it whether the phase reloads, depends on how many
   processing ticks the aligned flag and the frame count take to cross, which
   the documents do not give. That case is not run.
-* The top-level testbench does not place a spy read in the tick of a capture
-  write. Only ``tb_spy`` does.
+* The top-level testbench places two spy reads in the tick of a capture
+  write, both on word 1 of input block 13 in the input phase. No read is
+  placed in the tick of an output-phase write, which writes all six columns
+  of its row, at the top level or in ``tb_spy``.
+* The wait of a read that meets a write does not show at the SPI pins, because
+  the reply follows the turnaround either way, so only ``dut_paths.svh`` shows
+  it. The interface note does not say which words share a block RAM row.
+* The planted fault ``no_wait`` is caught because the block RAM model returns
+  the old word to a read in the tick of a write of its row. It also makes the
+  model report each such tick, so ``run.sh`` raises Verilator's error limit
+  for that run. What the DP16KD returns in that tick is not simulated.
+* The planted fault of the arming check leaves the arming write out, so the
+  filler's capture completes. An arming write that the spy takes without
+  abandoning the capture is not planted.
 
 Status
 ------
