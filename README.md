@@ -268,11 +268,18 @@ found by a check or by reasoning, with its reason.
    every set 1 group. The planted double flip is caught because its later
    timed flips are never applied, not by a frame difference.
 7. **Spy buffer cases of finding P1 partly tested.** The capture that
-   completes after eight frame-builder starts without its event runs inside
-   the `reference` scenario, and arming during a capture in the `spy`
-   scenario (65aad4e), but the arming check has not been seen to fail on a
-   planted fault. A spy read in the tick of a capture write is exercised by
-   the control bench `tb_spy` only.
+   completes after eight frame-builder starts without its event runs in the
+   `reference` scenario. Arming during a capture runs in the `spy` scenario,
+   and leaving the arming write out (`+spy_fault=rearm_missing`) fails its
+   check. Two SPI reads of the `spy` scenario are timed into the tick of a
+   capture write of their word and of their row, and the testbench checks
+   through the spy's ports that they met, with the planted faults `read_late`
+   and `no_wait` failing (95e005c). No read meets an output-phase write, at the
+   top level or in `tb_spy`. The one-tick wait is seen only inside the image,
+   `no_wait` is caught only because the block RAM model returns the old word,
+   and the read ticks are fixed in the testbench, so a change of the layout
+   or the clock phase fails the check instead of moving it. These checks do
+   not run on the netlist.
 8. **Coverage and smoke test narrow.** The four packages are outside the
    coverage figure (`runs/simulation/coverage.md`). The smoke test runs two
    cases in the nominal scenario (`rank_limits` and the window set 1 case
