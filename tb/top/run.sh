@@ -73,15 +73,27 @@ table_checks() {
 # Reference change onto a lane 250 ns behind the others (finding L9), with a spy capture that
 # the reload leaves without its output page (finding P1). With the lane 0.3 ns behind, the rule
 # holds, nothing reloads, and the run must fail. The reference lane sending stray commas while
-# it fails must cost no mismatch and no reload, and the reference must move to lane 1.
+# it fails must cost no mismatch and no reload, and the reference must move to lane 1. Whole
+# frames 41.7 ns early with code errors reload the phase at lane 1's orbit marker frame, 83.3 ns
+# late they do not, and the first run expecting no reload must fail, as must a shift of 62.5 ns
+# early, whose outcome the interface leaves open.
 reference_checks() {
   local sim=$build/image/Vtb_extender
   expect_pass $build/reference_$1.log $sim +scenario=reference +case=tests/cases/reference_lanes
   expect_pass $build/reference_commas_$1.log $sim +scenario=lane_loss +case=tests/cases/lane_loss \
     +loss=commas +lost_lanes=0
+  expect_pass $build/reference_frames_early_$1.log $sim +scenario=lane_loss \
+    +case=tests/cases/lane_loss +loss=frames +lost_lanes=0 +frame_shift=22
   if [ "$1" = release ]; then
     expect_fail $build/reference_near.log $sim +scenario=reference +case=tests/cases/reference_lanes \
       +reference_lag_ns=0.3
+    expect_pass $build/reference_frames_late.log $sim +scenario=lane_loss \
+      +case=tests/cases/lane_loss +loss=frames +lost_lanes=0 +frame_shift=4
+    expect_fail $build/reference_frames_wrong.log $sim +scenario=lane_loss \
+      +case=tests/cases/lane_loss +loss=frames +lost_lanes=0 +frame_shift=22 \
+      +expect_fault=shift_outcome
+    expect_fail $build/reference_frames_open.log $sim +scenario=lane_loss \
+      +case=tests/cases/lane_loss +loss=frames +lost_lanes=0 +frame_shift=21
   fi
 }
 

@@ -41,7 +41,8 @@ module tb_extender;
   real   lane_delay_ns = 0.0;                      // added to the phase of every input lane
   real   reference_lag_ns = 250.0;                 // input lane 1 behind the others (reference)
   bit    trace = 1'b0;                             // print every output frame and status change
-  string loss = "stopped";                         // lane_loss: stopped, commas or disabled
+  string loss = "stopped";                         // lane_loss: stopped, commas, frames or disabled
+  int    frame_shift = 22;                         // characters of delay of a lane sending frames
   string lost_lanes = "0,12";
   real   stop_ns = 10000.0;                        // line held without transitions
   string mix_dir = "";                             // second case appended to every pass
@@ -197,6 +198,10 @@ module tb_extender;
   localparam real REFERENCE_MOVE_NS = 7000.0;      // four bad frames, then two ticks
 
   episode_t episodes [$];
+  int       shift_reload = -1;                     // shifted reference lane: 1 reload, 0 none
+  int       reload_orbit_index = -1;               // orbit marker event of that reload
+  bit       invalidated [string];                  // events sent invalid by it, per lane
+  int       shift_invalid_frames [8] = '{default: 0};
   bit       lane_usable [LANES_IN];
   int       reference_input = 0;                   // reference lane that the rule gives
   int       checked_as [3] = '{0, 0, 0};
@@ -335,7 +340,9 @@ module tb_extender;
         fail($sformatf("lane %0d: invalid frame with count %0d and a payload", lane,
                        field_count(data)));
       if (state[lane] == RUNNING && excused) excused_gap[lane] = 1'b1;
-      else if (state[lane] == RUNNING) begin
+      else if (reload_orbit_index >= 0) begin
+        if (shift_invalid(lane, int'(field_bx(data)), start_time)) state[lane] = RESUMING;
+      end else if (state[lane] == RUNNING) begin
         if (!window) fail($sformatf("lane %0d: invalid frame in normal traffic", lane));
         state[lane] = RESUMING;
       end
@@ -353,7 +360,11 @@ module tb_extender;
 
     // After a gap that a lane reset excuses, output resumes at any event.
     if (state[lane] != RUNNING) begin
-      if (item.event_index != 0)
+      if (reload_orbit_index >= 0) begin
+        if (index != reload_orbit_index)
+          fail($sformatf("lane %0d: valid output resumes at BX %0d after the reload, not at the orbit marker event",
+                         lane, item.bx));
+      end else if (item.event_index != 0)
         fail($sformatf("lane %0d: valid output starts at BX %0d, not at the orbit marker event",
                        lane, item.bx));
       if (state[lane] == RESUMING) resumed[lane] = 1'b1;
@@ -592,6 +603,7 @@ module tb_extender;
       if (index < 0) continue;
       for (int lane = 0; lane < 8; lane++)
         if (!matched.exists($sformatf("%0d:%0d:%0d", pass_index, lane, number))) begin
+          if (invalidated.exists($sformatf("%0d:%0d:%0d", pass_index, lane, number))) continue;
           if (lost_to_side_reset(lane, index)) excused_frames++;
           else fail($sformatf("lane %0d: event %0d of %s never matched", lane, number, label));
         end
@@ -782,11 +794,14 @@ module tb_extender;
     errors_time = $realtime;
     spi.read_checked(REG_LANE_ERRORS, errors_before);
     note($sformatf("input lane %0d %s for %.0f ns", lane,
-                   (loss == "commas") ? "sends stray commas" : "stopped", stop_ns));
+                   (loss == "commas") ? "sends stray commas"
+                   : (loss == "frames") ? $sformatf("sends frames %0d characters late", frame_shift)
+                   : "stopped", stop_ns));
     begin_disturbance();
     monitor.hold_latency();
-    if (loss == "commas") begin
-      source.stray_commas[lane] = 1'b1;
+    if (loss == "commas" || loss == "frames") begin
+      if (loss == "commas") source.stray_commas[lane] = 1'b1;
+      else source.frame_shift[lane] = frame_shift;
       while (source.stray_from[lane] < 0.0) #(10.0);
       from = source.stray_from[lane];
     end else begin
@@ -794,10 +809,16 @@ module tb_extender;
       from = $realtime;
     end
     episode = start_episode($sformatf("lane%0d", lane), -1, lane, lane, from);
+    if (loss == "frames") begin
+      fork
+        watch_shift_orbit();
+      join_none
+    end
     #(stop_ns);
     if ($realtime >= from + REFERENCE_MOVE_NS) check_reference_lane("while the lane is lost");
     source.stopped[lane] = 1'b0;
     source.stray_commas[lane] = 1'b0;
+    source.frame_shift[lane] = 0;
     source.stray_from[lane] = -1.0;
     episodes[episode].restore = $realtime;
     note($sformatf("input lane %0d restored", lane));
@@ -851,6 +872,7 @@ module tb_extender;
     void'($value$plusargs("lane_delay_ns=%f", lane_delay_ns));
     void'($value$plusargs("reset_delay_ns=%f", reset_delay_ns));
     void'($value$plusargs("loss=%s", loss));
+    void'($value$plusargs("frame_shift=%d", frame_shift));
     void'($value$plusargs("lost_lanes=%s", lost_lanes));
     void'($value$plusargs("stop_ns=%f", stop_ns));
     void'($value$plusargs("mix=%s", mix_dir));
@@ -885,10 +907,11 @@ module tb_extender;
         end else lost.push_back(lane);
     end
     if (scenario == "lane_loss") begin
-      if (loss != "stopped" && loss != "commas" && loss != "disabled") begin
+      if (loss != "stopped" && loss != "commas" && loss != "frames" && loss != "disabled") begin
         fail($sformatf("unknown lane loss %s", loss));
         finish_run();
       end
+      if (loss == "frames" && !shift_expectation(lost)) finish_run();
       if (loss == "disabled" && lost.size() != 1) begin
         fail("a disabled lane run takes exactly one lane");
         finish_run();
@@ -1020,6 +1043,7 @@ module tb_extender;
       end else
         foreach (lost[i]) begin
           wait (source.position >= length / 2 && source.position < length);
+          if (loss == "frames") wait_for_orbit(SHIFT_ORBIT_AHEAD);
           stop_lane(lost[i]);
         end
       begin
@@ -1027,7 +1051,8 @@ module tb_extender;
         last_pass = source.pass_number;
         wait (source.pass_number >= last_pass + 2);
       end
-      check_mismatches("lane loss");
+      if (loss == "frames") check_shift_mismatches();
+      else check_mismatches("lane loss");
       source.passes_left = 1;
     end else if (scenario == "reference") begin
       reference_far(length);
@@ -1045,6 +1070,7 @@ module tb_extender;
       check_pass(p, length, (p == source.pass_number) ? "the last pass" : $sformatf("pass %0d", p));
     if (excused_frames > 0)
       note($sformatf("%0d frames lost to lane resets as the interface allows", excused_frames));
+    if (scenario == "lane_loss" && loss == "frames") shift_summary();
     registers_after_traffic();
     window_sets_after_traffic();
     note($sformatf("%0d output frames compared, %0d disturbances", frames_checked, disturbances));

@@ -180,3 +180,103 @@
                      int'(after) - int'(count_before), low, high));
     else pass();
   endtask
+
+  // SHIFTED REFERENCE LANE
+  // Lane 0, the reference, sends whole frames frame_shift characters late, each with a code
+  // violation, starting SHIFT_ORBIT_AHEAD frames before an orbit marker event. Its fourth bad
+  // frame ends its alignment, and the interface notes give the outcome from the tick in which the
+  // compare sees that frame. With the third mismatch counted before the reference moves, the
+  // new lane's orbit marker frame reloads the phase and the events in flight go out invalid on
+  // every lane. Otherwise two mismatches are counted and nothing reloads.
+  localparam int SHIFT_ORBIT_AHEAD = 12;
+  localparam int SHIFT_EVENTS_INVALID = 5;         // events in flight at a reload
+
+  // Polled, because a wait on the source's variables is not woken reliably
+  task automatic wait_for_orbit(int ahead);
+    while (frames_to_orbit() != ahead) #(50.0);
+  endtask
+
+  // Ticks from the expected tick at which the compare can see the shifted frames. They are seen
+  // within a processing tick of their offset at the pins, and within a lane tick more when the
+  // shift is not a whole number of lane ticks. A shift whose ticks give more than one outcome is
+  // refused.
+  function automatic bit shift_expectation(int lanes [$]);
+    real offset = frame_shift * 10 * UI_NS;
+    real spread = TICK_NS + ((frame_shift % 2 != 0) ? LANE_TICK_NS : 0.0);
+    int low, high, reload = 0, none = 0;
+    string outcome;
+    if (lanes.size() != 1 || lanes[0] != 0 || frame_shift < 1 || frame_shift > 23) begin
+      fail("a shifted lane run takes lane 0 alone and a shift of 1 to 23 characters");
+      return 1'b0;
+    end
+    if (offset > FRAME_NS / 2) offset -= FRAME_NS;
+    low = int'($floor((offset - spread) / TICK_NS + 1.0e-6)) + 1;
+    high = int'($ceil((offset + spread) / TICK_NS - 1.0e-6)) - 1;
+    for (int e = low; e <= high; e++)
+      if ((e >= -4 && e <= -2) || e == 2) reload++;
+      else if (e >= 3 || e <= -8) none++;
+    if (reload == high - low + 1) shift_reload = 1;
+    else if (none == high - low + 1) shift_reload = 0;
+    else begin
+      fail($sformatf("a shift of %0d characters (%.2f ns) is seen %0d to %0d ticks off, where the outcome is open",
+                     frame_shift, offset, low, high));
+      return 1'b0;
+    end
+    if (expect_fault == "shift_outcome") shift_reload = 1 - shift_reload;
+    outcome = "no reload";
+    if (shift_reload == 1) outcome = "reload at the orbit marker";
+    note($sformatf("frames %.2f ns off, seen %0d to %0d ticks off: %s expected", offset, low, high,
+                   outcome));
+    return 1'b1;
+  endfunction
+
+  task automatic watch_shift_orbit();
+    int orbit_bx = (source.sequence_bx + BX_PER_EVENT * frames_to_orbit()) % ORBIT_BX;
+    int index = -1;
+    while (source.sequence_bx != orbit_bx) #(50.0);
+    foreach (sent[i]) if (sent[i].bx == orbit_bx) index = i;
+    if (source.frame_shift[0] == 0) fail("orbit marker event sent after the shift ended");
+    note($sformatf("orbit marker event (BX %0d) sent during the shift", orbit_bx));
+    if (shift_reload == 1) reload_orbit_index = index;
+  endtask
+
+  // An invalid frame after the reload must carry one of the events in flight.
+  function automatic bit shift_invalid(int lane, int bx, real start_time);
+    int index = find_sent(bx, start_time);
+    if (index < reload_orbit_index - SHIFT_EVENTS_INVALID || index >= reload_orbit_index) begin
+      fail($sformatf("lane %0d: invalid frame of BX %0d, not one of the %0d events before the orbit marker event",
+                     lane, bx, SHIFT_EVENTS_INVALID));
+      return 1'b0;
+    end
+    invalidated[$sformatf("%0d:%0d:%0d", sent[index].pass, lane, sent[index].event_index)] = 1'b1;
+    shift_invalid_frames[lane]++;
+    return 1'b1;
+  endfunction
+
+  function automatic void shift_summary();
+    note($sformatf("invalid frames at the reload: %p", shift_invalid_frames));
+    if (shift_reload != 1) return;
+    for (int lane = 0; lane < 8; lane++)
+      if (shift_invalid_frames[lane] != SHIFT_EVENTS_INVALID || state[lane] != RUNNING)
+        fail($sformatf("lane %0d: %0d invalid frames at the reload, expected %0d and valid output after them",
+                       lane, shift_invalid_frames[lane], SHIFT_EVENTS_INVALID));
+      else pass();
+  endfunction
+
+  // Each transmit side counts three or four mismatches, and both sides in one tick count once.
+  task automatic check_shift_mismatches();
+    logic [15:0] phase, frame;
+    int expected = (shift_reload == 1) ? 3 : 2;
+    spi.read_checked(REG_PHASE_MISMATCH, phase);
+    spi.read_checked(REG_FRAME_MISMATCH, frame);
+    note($sformatf("PHASE_MISMATCH %0d to %0d, FRAME_COUNTER_MISMATCH %0d to %0d", phase_mismatches,
+                   phase, frame_mismatches, frame));
+    if (int'(phase) - int'(phase_mismatches) != expected)
+      fail($sformatf("PHASE_MISMATCH rose by %0d over the shift, expected %0d",
+                     int'(phase) - int'(phase_mismatches), expected));
+    else pass();
+    if (int'(frame) - int'(frame_mismatches) < 3 || int'(frame) - int'(frame_mismatches) > 8)
+      fail($sformatf("FRAME_COUNTER_MISMATCH rose by %0d over the shift, expected 3 to 8",
+                     int'(frame) - int'(frame_mismatches)));
+    else pass();
+  endtask

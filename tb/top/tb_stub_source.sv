@@ -16,6 +16,7 @@ module tb_stub_source (
   int  passes = 1;                                 // passes sent back to back after each start
   bit  stopped [LANES_IN];                         // line held low, no transitions
   bit  stray_commas [LANES_IN];                    // failing line, see stray_comma_line
+  int  frame_shift [LANES_IN];                     // characters of delay on a failing line, 0 for none
   real stray_from [LANES_IN];                      // start of the first such frame, -1 before
 
   // Line faults placed in one frame of the first pass, for the receiver checks of the loopback
@@ -51,6 +52,7 @@ module tb_stub_source (
       disparity[lane] = 1'b0;
       stopped[lane] = 1'b0;
       stray_commas[lane] = 1'b0;
+      frame_shift[lane] = 0;
       stray_from[lane] = -1.0;
     end
   end
@@ -108,6 +110,21 @@ module tb_stub_source (
     return line;
   endfunction
 
+  // A shifted lane sends every frame whole, with the same code violation, a number of characters
+  // late. The first shifted slot repeats the tail of the frame before, so the expected comma at
+  // the frame boundary is missing and the receiver counts that as a bad frame too.
+  line_frame_t unshifted [LANES_IN];
+
+  function automatic line_frame_t shifted_line(int lane, line_frame_t line);
+    int tail = 10 * frame_shift[lane];
+    line_frame_t shifted;
+    line[FRAME_BITS-1-10*VIOLATION_CHAR -: 10] = 10'b1111001010;
+    for (int b = 0; b < FRAME_BITS; b++)
+      shifted[b] = (b >= FRAME_BITS - tail) ? unshifted[lane][b - (FRAME_BITS - tail)] : line[b + tail];
+    unshifted[lane] = line;
+    return shifted;
+  endfunction
+
   function automatic void next_frame();
     int bx, event_index;
     frame_t frame;
@@ -156,7 +173,11 @@ module tb_stub_source (
       if (stray_commas[lane]) begin
         line_bits[lane] = stray_comma_line(line_bits[lane]);
         if (stray_from[lane] < 0.0) stray_from[lane] = $realtime;
-      end
+      end else if (frame_shift[lane] > 0) begin
+        line_bits[lane] = shifted_line(lane, line_bits[lane]);
+        if (stray_from[lane] < 0.0) stray_from[lane] = $realtime;
+      end else
+        unshifted[lane] = line_bits[lane];
       if (!encoded.placed) fail($sformatf("lane %0d event %0d: no place for the code violation", lane,
                                   event_index));
     end
