@@ -235,6 +235,75 @@ cleared stage would differ from the lane's count on the next tick and read as
 a frame. A frame arriving on the first tick cannot be told from a stale
 sequence value and is ignored.
 
+Reference loss against the third mismatch
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A reference lane frame that is also the lane's fourth bad frame sends two
+things to the compare, its frame count and the loss of the lane's alignment.
+The table follows both from the tick in which the framer writes the mailbox
+status word, which is where the aligner gets its verdict. ``E0`` is the first
+processing edge that takes the new Gray count and ``A0`` the first that takes
+the dropped aligned flag.
+
+.. list-table:: Frame count and aligned flag of one frame
+   :header-rows: 1
+
+   * - Step
+     - Frame count
+     - Aligned flag
+   * - status word written (``write_status``)
+     - lane tick 0
+     - lane tick 0
+   * - ``publish``, and ``frame_bad`` into the aligner
+     - lane tick 1
+     - lane tick 1
+   * - Gray count changes, the aligner leaves ``LOCKED``
+     - lane tick 2
+     - lane tick 2
+   * - flag registered on its lane clock
+     -
+     - lane tick 3
+   * - first synchronizer stage
+     - ``E0``
+     - ``A0``
+   * - second synchronizer stage
+     - ``E0`` + 1, the mux shows the count
+     - ``A0`` + 1
+   * - reference stage, the compare sees the frame
+     - ``E0`` + 2
+     -
+   * - two equal samples, then ``flags_state``
+     -
+     - ``A0`` + 3
+   * - ``choice`` marks the lane unusable
+     -
+     - ``A0`` + 4
+   * - ``choice`` takes the new lane (``reference_lane``)
+     -
+     - ``A0`` + 5
+   * - select and ``ref_switch``
+     -
+     - ``A0`` + 6
+   * - reference stage, the compare sees the switch
+     -
+     - ``A0`` + 7
+
+The flag leaves the lane one lane tick after the count, so ``A0`` is
+``E0`` + 1, or ``E0`` when ``E0`` comes 8.33 ns after the count's lane edge
+and the flag's lane edge coincides with it. The compare therefore sees the
+switch 5 or 6 ticks after the frame. It was 6 in the ``lane_loss`` runs with
+shifted frames, where ``E0`` came 4.17 ns after the lane edge. The Gray count
+changes 8 lane ticks after the frame's last bit at the pins (specification,
+Latency), and PHASE_MISMATCH shows a verdict two ticks after it is taken.
+
+In the switch tick the compare only samples the new lane's count, so a frame
+of the new lane that changed its count in that tick or before is not seen. A
+hit of the new lane needs its frame in a later tick and inside the window, and
+only a hit clears the run of two mismatches before the verdict. The interface
+notes give the outcomes that follow (Output when an input lane is lost). The
+transmit sides take the new lane three lane ticks after the first stage of
+their chains, which take ``reference_lane`` from ``A0`` + 5.
+
 Reference lane
 ~~~~~~~~~~~~~~
 

@@ -408,9 +408,10 @@ against ``interface.rst`` (output when an input lane is lost).
        reference lane reloading from the other side's mark. Top-level
        ``lane_loss`` with stray commas on lane 0 that complete no frame: every
        frame exact, no mismatch counted, no reload, the reference on lane 1.
-       Stray commas that complete frames outside the window are not run,
-       because the documents leave open whether the third mismatch comes
-       before the reference moves.
+       Top-level ``lane_loss`` with whole frames on lane 0 41.7 ns early,
+       which reload at lane 1's orbit marker frame with the five events in
+       flight invalid, and 83.3 ns late, which count two mismatches and keep
+       the phase.
    * - P1
      - medium
      - A phase reload between the router window of the captured event and its

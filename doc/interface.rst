@@ -197,6 +197,64 @@ to the new frame timing at the reload, and those of the other side one frame
 (500 ns) later, so the frame on the wire at that moment is cut or stretched on
 each lane.
 
+A failing reference lane can also deliver whole frames at a wrong position,
+each with a code error. The frame on the wire at the jump is cut short or
+misses its closing comma, which is the lane's first bad frame, and every whole
+frame after it is both a bad frame and a mismatch. The fourth bad frame, the
+third whole one, therefore carries the third mismatch and also ends the lane's
+alignment. The compare sees its frame count 5 or 6 processing ticks before it
+sees the change of reference that the lost alignment causes, and it takes the
+verdict of a frame period two ticks after the expected tick (``control.rst``,
+Reference loss against the third mismatch). The outcome is set by ``e``, the
+tick in which the compare sees the shifted frames, counted from the expected
+tick (-20 to 19).
+
+.. list-table:: Reference lane sending whole frames at a wrong position
+   :header-rows: 1
+
+   * - ``e``
+     - PHASE_MISMATCH
+     - Phase
+   * - -1 to 1
+     - unchanged, the frames are hits
+     - kept
+   * - 2, and -4 to -2
+     - up by 3, the third counted before the reference moves
+     - reloaded at the next orbit marker frame of the new reference
+   * - 3 to 19, and -20 to -8
+     - up by 2, because the new reference gives a hit first
+     - kept
+   * - -7 to -5
+     - up by 2 or 3, depending on the lane and clock phases
+     - reloaded with 3
+
+The compare sees the shifted frames less than one processing tick (12.5 ns)
+away from their offset at the pins, taken against the lane's earlier frames on
+the expected tick, and less than 20.8 ns away when the offset is not a whole
+number of lane ticks. With an offset of whole lane ticks, frames 25 to 50 ns
+early therefore reload the phase, and frames 37.5 ns or more late or 100 ns or
+more early keep it.
+
+In every row the lane loses its alignment and the reference moves as for a
+stopped lane, and LANE_ERRORS counts the lane's frames as for any lost lane.
+Every output frame stays valid and exact up to a reload. At the reload the
+five events before the orbit marker event are in flight and go out invalid on
+all eight output lanes, and valid output resumes with the orbit marker event. A new reference within one lane
+tick of the old one keeps the phase, the latency and the frame timing of both
+transmit sides, and status bit 1 stays high.
+
+The transmit counters take the strobe at the frame's comma, about 58 lane
+ticks before its frame count, so each counts all three mismatches before the
+lane loses its alignment whenever the frames are more than one lane tick off.
+Their reload is then due in every row, also where the sequencer keeps its
+phase. The side that holds the new reference reloads on its next orbit marker
+strobe, onto the count it already has. The other side keeps its reload due,
+because the marks of the first side stay inside its window, until a mark
+outside the window or its own lane reset. A side can count a fourth mismatch
+from the comma after the third whole frame, which still reaches it before it
+takes the new lane, and two sides counting in one processing tick count once,
+so FRAME_COUNTER_MISMATCH rises by 3 to 8.
+
 SPI protocol
 ------------
 
@@ -683,6 +741,10 @@ Where requests meet
    * - Write of SPY_TRIGGER while the spy is armed
      - The new value applies from the next router window that starts after
        the write is executed.
+   * - Third mismatch of a failing reference lane and the change of
+       reference that its loss of alignment causes, both from one frame
+     - Decided by the tick in which the compare sees the frame, as given under
+       Output when an input lane is lost.
    * - Router reading a lane mailbox while the lane realigns
      - The lane reset clears the mailbox header and stops the frame count,
        while the mailbox words keep their contents. The router therefore sees

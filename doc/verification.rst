@@ -231,16 +231,18 @@ Scenarios
      - The case in passes back to back. With ``+loss=stopped`` each lane of
        ``+lost_lanes`` is stopped in turn for ``+stop_ns`` (10 us by
        default) in the middle of a pass and then restored. With
-       ``+loss=commas`` each lane sends stray commas for that time instead
-       (see below). With ``+loss=disabled`` the one lane of ``+lost_lanes``
-       is disabled in LANE_EN before the first event and enabled again in
-       the second pass
+       ``+loss=commas`` each lane sends stray commas for that time instead,
+       and with ``+loss=frames`` lane 0 sends whole frames ``+frame_shift``
+       characters late (see below). With ``+loss=disabled`` the one lane of
+       ``+lost_lanes`` is disabled in LANE_EN before the first event and
+       enabled again in the second pass
      - Every frame valid and equal to the expected frame of the previous
        section, the phase never reloaded, latency held, and at least one event
        that matches only the output without the lost lane. A stopped lane
-       and one with stray commas also require the image's reference lane to
-       be the one that the rule gives, and LANE_ERRORS to rise by one per
-       event of the loss
+       and one with stray commas or shifted frames also require the image's
+       reference lane to be the one that the rule gives, and LANE_ERRORS to
+       rise by one per event of the loss. Shifted frames may reload the phase
+       as the interface note gives
    * - ``reference``
      - ``reference_lanes`` case in passes back to back, input lane 1 250 ns
        (``+reference_lag_ns``) behind the others, lane 0 disabled about 20 us
@@ -439,8 +441,23 @@ after it returns, and LANE_ERRORS. The LANE_ERRORS count must lie between one
 per event whose frame starts from two frames after the loss to two frames
 before the return, and one per event from two frames before the loss to two
 frames after the return, with the 400 ns allowance of the register check at
-each read. Stray commas that complete frames outside the compare window are
-not run, because the outcome is open (Limits).
+each read.
+
+With ``+loss=frames`` lane 0 sends every frame whole and ``+frame_shift``
+characters (22 by default) late, with the code violation at character 18 of
+each. The first shifted frame period repeats the tail of the frame before, so
+the comma due at the frame boundary is missing. The shift starts 12 frames
+before an orbit marker event and lasts 10 us, so that event passes while a
+reload can be due. The testbench derives the ticks in which the compare can
+see the frames from the shift, as the interface note gives, and refuses a
+shift whose ticks allow more than one outcome. Where the note gives a
+reload, the five events before the orbit marker event must go out invalid on
+every output lane, every other frame must be valid and exact, and valid output
+must resume with the orbit marker event at the held latency. Where it gives
+none, every frame must be valid and exact. PHASE_MISMATCH must rise by exactly
+3 or 2, and FRAME_COUNTER_MISMATCH by 3 to 8. ``+expect_fault=shift_outcome``
+expects the other outcome and must fail. A shift of 22 characters (41.7 ns
+early) reloads, and one of 4 characters (83.3 ns late) does not.
 
 The ``reference`` scenario runs finding L9 on the ``reference_lanes`` case,
 whose lanes 0 and 1 carry valid frames without stubs, so that neither the
@@ -597,7 +614,8 @@ Review findings
    * - L9 reference change onto a distant lane
      - ``reference`` scenario, lane 1 250 ns behind, and 0.3 ns behind, which
        must fail. ``lane_loss`` with stray commas on lane 0, which complete
-       no frame. Stray commas that complete frames are not run
+       no frame, and with whole frames 41.7 ns early, which reload, and
+       83.3 ns late, which do not
    * - P1 spy capture without its output page
      - ``reference`` scenario, SPY_STATUS 7 and the output words kept. Arming
        during a capture in the ``spy`` scenario, with the arming write left
@@ -637,7 +655,8 @@ Running
        scenario with the register check and the short readback, and the
        planted faults ``skip`` and ``mask``, which must fail, the
        ``store_overflow`` case with the register check, the ``reference``
-       scenario and ``lane_loss`` with stray commas on lane 0. Last the four set 1 cases, and ``set1_change`` with
+       scenario and ``lane_loss`` with stray commas on lane 0 and with whole
+       frames on lane 0 shifted by 22 characters. Last the four set 1 cases, and ``set1_change`` with
        ``+set_edge`` early and late and too_late, which must fail
    * - ``run.sh release``
      - Self-test, every case, four drift seeds, five outage lengths, each
@@ -656,9 +675,12 @@ Running
        ``mask``, ``range``, ``count``, ``reports``, ``corrected``,
        ``unarmed``, ``rearm_missing``, ``read_late`` and ``no_wait`` and the
        ``reference`` scenario with lane 1 0.3 ns behind, which must fail,
-       and ``lane_loss`` with stray commas on lane 0. ``set1_change`` runs
-       with ``+set_edge`` early and late, and too_early and too_late, which
-       must fail
+       and ``lane_loss`` with stray commas on lane 0, with whole frames on
+       lane 0 shifted by 22 and by 4 characters, and with the 22-character
+       shift expecting no reload and a 21-character shift, whose outcome is
+       open, both of which must fail. ``set1_change`` runs with
+       ``+set_edge`` early and late, and too_early and too_late, which must
+       fail
    * - ``run.sh sim SCENARIO CASE``
      - One run, with further plusargs passed on
    * - ``run.sh xcheck``
@@ -1290,13 +1312,16 @@ Limits
   apart. A change of reference between lanes more than one lane tick apart
   is run only by the ``reference`` scenario, on a case whose two lanes
   concerned carry no stubs, and nothing after its reload is judged.
-* A failing reference lane is simulated with stray commas that complete no
-  frame. A lane that sends whole frames at a wrong position with code errors
-  gives a mismatch with each of them, and its fourth bad frame, the third of
-  these, ends its alignment. Whether the third mismatch is counted before the
-  reference moves, and with it whether the phase reloads, depends on how many
-  processing ticks the aligned flag and the frame count take to cross, which
-  the documents do not give. That case is not run.
+* A reference lane that sends whole frames at a wrong position is run on
+  lane 0 with shifts of 22 and 4 characters only, one of each outcome, both
+  with the switch seen 6 ticks after the frame and the new lane's frames on
+  the expected tick. The ticks -7 to -5, where the outcome is open, the
+  switch after 5 ticks, odd shifts and a reference lane on the right side are
+  not run. Each run takes 56 to 69 s of wall time, so ``tb/top/run.sh ci``
+  runs only the shift of 22 characters.
+* The side without the new reference keeps its transmit reload due after a
+  shifted reference lane. Nothing checks that state, and no run sends a mark
+  outside its window afterwards.
 * The top-level testbench places two spy reads in the tick of a capture
   write, both on word 1 of input block 13 in the input phase. No read is
   placed in the tick of an output-phase write, which writes all six columns
