@@ -594,3 +594,60 @@ The offsets forced to 4 and 9 fail as before (602 and 26 failed checks), and
 the register refuses 4 and 8. The latency moved by 0.04 ns against 8a63506,
 which is the PLL model's edge placement, not the RTL. Not run on these
 commits: coverage and the lane eye check.
+
+## Reference lane sending whole frames at a wrong position (testbench of 0d41a78)
+
+The documents left open whether a reference lane that sends whole frames at a
+wrong position, each with a code error, reloads the phase. Its fourth bad frame
+carries the third mismatch and also ends its alignment, so the question is
+whether the frame count or the change of reference reaches the compare first.
+We counted both paths from the RTL (`doc/control.rst`, Reference loss against
+the third mismatch) and then traced them in two runs with a probe module bound
+into a separate build, which is not committed. The lines are copy a of the
+sequencer (phase, target 39, frame seen, mismatch run, reload pending), the
+synchronized aligned flag of lane 0 (`al0`, then `held0` after the filter) and
+the reference lane, select and staged switch, trimmed to those fields.
+
+Frames 22 characters late (41.7 ns early), third whole frame:
+
+```
+261060.25 ns ph=35 al0=0 held0=1 ref=0 sel=1 swst=0 seen=1 run=2 pend=0
+261110.25 ns ph=39 al0=0 held0=0 ref=1 sel=1 swst=0 seen=0 run=2 pend=0
+261135.25 ns ph=1  al0=0 held0=0 ref=1 sel=2 swst=1 seen=0 run=2 pend=0
+261147.75 ns ph=2  al0=0 held0=0 ref=1 sel=2 swst=0 seen=0 run=3 pend=1
+```
+
+Frames 4 characters late (83.3 ns):
+
+```
+260685.25 ns ph=5  al0=0 held0=1 ref=0 sel=1 swst=0 seen=1 run=2 pend=0
+260760.25 ns ph=11 al0=0 held0=0 ref=1 sel=2 swst=1 seen=0 run=2 pend=0
+261110.25 ns ph=39 al0=0 held0=0 ref=1 sel=2 swst=0 seen=1 run=2 pend=0
+```
+
+In both the compare saw the switch 6 ticks after the frame. Early by 4 ticks,
+the verdict at phase 1 came in the switch tick, lane 1's frame at phase 39 had
+been taken into the new sample without being seen, and the third mismatch set
+the reload. Late by 6 ticks, lane 1's next frame was a hit 34 ticks after the
+switch and cleared the run. The transmit counters of both sides reached three
+mismatches in both runs, because they take the strobe at the comma. The left
+side reloaded on lane 1's orbit marker strobe onto the same count, and the right
+side still had its reload due at the end of the trace.
+
+| Run (`lane_loss`, lane 0) | Result | PHASE_MISMATCH | FRAME_COUNTER_MISMATCH | Invalid frames per lane | Wall time |
+|---|---|---|---|---|---|
+| `+frame_shift=22` | 7378 passed, 0 failed | 0 to 3 | 0 to 4 | 5, resuming at the orbit marker event (BX 16) | 56 to 69 s |
+| `+frame_shift=4` | 7476 passed, 0 failed | 0 to 2 | 0 to 3 | 0 | 58 to 62 s |
+| `+frame_shift=22 +expect_fault=shift_outcome` | 7369 passed, 57 failed | | | | 59 s |
+| `+frame_shift=21` (open) | 0 passed, 1 failed, refused at time 0 | | | | |
+
+The latency stayed at 3,561.42 to 3,561.68 ns in both passing runs, with the
+five invalidated events excused and every other frame compared. The wrong
+expectation with a 4-character shift also fails (7475 passed, 9 failed, on
+PHASE_MISMATCH and the missing invalid frames). Not run: the open ticks -7 to
+-5, a switch seen after 5 ticks (where `E0` comes 8.33 ns after the lane edge),
+odd shifts other than the refused one, a reference lane on the right side, and
+the whole `tb/top/run.sh ci` and `release` sets with these runs in them.
+With the same build, `+loss=commas +lost_lanes=0` still gives 4827 passed, 0
+failed, as before the change, and `+loss=stopped +lost_lanes=0,12` 7922
+passed, 0 failed.
