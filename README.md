@@ -35,7 +35,7 @@ Verilator lint of the whole image, the model's pytest suite, the pin plan check
 of the LPF, the report check of the place-and-route summary, the unit
 testbenches of every block, the top-level testbench
 against the model's vectors (nominal, lane errors, drifting clocks, a clock
-outage, every reset, lane loss, a reference change onto a late lane, stray commas on the reference lane, table
+outage, every reset, lane loss, a reference change onto a late lane, stray commas and shifted frames on the reference lane, table
 loads over SPI, spy buffers, register reads, window set 1) with the four-state run in Icarus, synthesis of the whole image with the
 triplication netlist check, packing for the device, the lane divider check on
 a pins-only design, the planted-fault check (`tests/faults/table.tsv`, drawn by
@@ -238,11 +238,21 @@ found by a check or by reasoning, with its reason.
    after the other, and no check judges its frames in that frame. Its orbit
    flag (`side_reference.ref_orbit`) is a single register that matters only
    while a reload is due. A failing reference lane is run with stray commas
-   that complete no frame (`lane_loss` with `+loss=commas`), but not with
-   stray commas that complete frames outside the compare window, whose
-   outcome the documents leave open. The top-level testbench takes the return of a lost lane from the
-   aligned status pin, and only single-lane and single-side losses have model
-   expectations.
+   that complete no frame (`lane_loss` with `+loss=commas`) and with whole
+   frames at a wrong position (`+loss=frames`, 44a555d). There the outcome
+   depends on the tick in which the compare sees the frames, because the
+   change of reference reaches it 5 or 6 processing ticks after the frame
+   count (`doc/interface.rst`). Frames 41.7 ns early reload at the new
+   reference's orbit marker frame with the five events in flight invalid, and
+   frames 83.3 ns late count two mismatches and keep the phase. The ticks -7
+   to -5, where the outcome is open, are not run. After such a lane both
+   transmit sides have a reload due. The side that holds the new reference
+   reloads onto its own count, and the other side keeps its reload due until
+   its own lane reset, so a later mark outside its window would reload it
+   without three mismatches. FRAME_COUNTER_MISMATCH is checked only within 3
+   to 8 there. The top-level testbench takes the return of a lost lane from
+   the aligned status pin, and only single-lane and single-side losses have
+   model expectations.
 4. **Ranker below the one-third margin.** `make unit-timing` on 52d7764
    gave the ranker 102.32 MHz against an aim of 107 MHz (seed 1), on RTL
    unchanged since 275d2ee, which reached 107.04 MHz on f1e66f4 and 96 to 107
