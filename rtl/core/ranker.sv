@@ -661,10 +661,16 @@ module ranker (
   logic [4:0]                kept_total;
   logic [OUTPUTS-1:0][3:0]   selected;
 
+  // Icarus 13 miscounts $countones of an expression narrower than 32 bits in a
+  // procedure, so the earlier kept entries are counted through a variable.
+  logic [LIST-1:0] earlier_kept;
+
   always_comb
     for (int c = 0; c < OUTPUTS; c++)
-      for (int i = 0; i < HALF; i++)
-        low_hit[HALF * c + i] = kept_q[i] && $countones(kept_q & ((16'd1 << i) - 16'd1)) == c;
+      for (int i = 0; i < HALF; i++) begin
+        earlier_kept = kept_q & ((16'd1 << i) - 16'd1);
+        low_hit[HALF * c + i] = kept_q[i] && $countones(earlier_kept) == c;
+      end
 
   always_ff @(posedge clk)
     if (chain_high) begin
