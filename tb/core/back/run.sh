@@ -15,11 +15,40 @@ common="rtl/common/extender_pkg.sv rtl/common/secded_pkg.sv rtl/common/tmr_vote.
 passed=0
 failed=0
 
+# Icarus 13 passes an expression to these functions in a scratch buffer whose
+# bits above the expression keep older data, and the functions count whole
+# 32-bit words (steveicarus/iverilog issue 1411). A call with a narrower
+# expression therefore fails the build.
+narrow_calls() {
+  python3 - "$1" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+names = re.search(r"^:file_names (\d+);\n((?:\s+\".*\";\n)*)", text, re.M)
+if not names:
+    print("no file names in " + sys.argv[1])
+    sys.exit(2)
+files = re.findall(r'"(.*)";', names.group(2))
+if len(files) != int(names.group(1)):
+    print("file names of " + sys.argv[1] + " not parsed")
+    sys.exit(2)
+found = 0
+for match in re.finditer(r'%vpi_func(?:/\w+)? (\d+) (\d+) "(\$countones|\$onehot0?|\$isunknown)"(.*)', text):
+    file, line, name, arguments = match.groups()
+    for width in re.findall(r"S<\d+,vec4,[su](\d+)>", arguments):
+        if int(width) % 32:
+            print(f"{files[int(file)]}:{line}: {name} of a {width}-bit expression")
+            found += 1
+sys.exit(found != 0)
+PYTHON
+}
+
+ranker_source=rtl/core/ranker.sv
+
 build() {
   unit=$1
   case $unit in
     match) sources="$common rtl/core/match_engine.sv tb/core/back/tb_match.sv" ;;
-    rank)  sources="$common rtl/core/ranker.sv tb/core/back/tb_rank.sv" ;;
+    rank)  sources="$common $ranker_source tb/core/back/tb_rank.sv" ;;
     frame) sources="$common rtl/core/frame_builder.sv tb/core/back/tb_frame.sv" ;;
     secded) sources="$common tb/core/back/tb_secded.sv" ;;
   esac
@@ -27,7 +56,11 @@ build() {
     verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style ${VERILATOR_FLAGS:-} --top-module "tb_$unit" \
       -Mdir "$out/obj_$unit" -o "tb_$unit" $sources > "$out/build_$unit.log" 2>&1
   else
-    iverilog -g2012 -o "$out/tb_$unit.vvp" $sources > "$out/build_$unit.log" 2>&1
+    iverilog -g2012 -o "$out/tb_$unit.vvp" $sources > "$out/build_$unit.log" 2>&1 || return 1
+    if ! narrow_calls "$out/tb_$unit.vvp" > "$out/narrow_$unit.txt"; then
+      cat "$out/narrow_$unit.txt"
+      return 1
+    fi
   fi
 }
 
@@ -226,6 +259,40 @@ PYTHON
 
   # Event numbers dropped between strobes defeat the ranker's read ahead
   expect_failure rank "page read ahead" "$root/tests/cases/nominal" +hold_event=0
+
+  # The ranker's count of earlier kept entries taken from the expression again
+  python3 - "$root/rtl/core/ranker.sv" "$bad/ranker.sv" <<'PYTHON'
+import sys
+text = open(sys.argv[1]).read()
+text = text.replace("$countones(earlier_kept)", "$countones(kept_q & ((16'd1 << i) - 16'd1))")
+open(sys.argv[2], "w").write(text)
+PYTHON
+  if cmp -s "$root/rtl/core/ranker.sv" "$bad/ranker.sv"; then
+    echo "selftest narrow count: ranker was not changed"
+    failed=$((failed + 1))
+  else
+    before=$failed
+    ranker_source=$bad/ranker.sv
+    saved_sim=$sim
+    saved_out=$out
+    sim=icarus
+    out=$bad
+    rm -f "$bad/narrow_rank.txt"
+    if build rank; then
+      echo "selftest narrow count: built although it must fail"
+      failed=$((failed + 1))
+    elif grep -q 'ranker.sv:[0-9]*: \$countones of a 16-bit expression$' "$bad/narrow_rank.txt" 2> /dev/null; then
+      echo "selftest narrow count: failed as expected"
+      failed=$before
+      passed=$((passed + 1))
+    else
+      echo "selftest narrow count: build failed without naming the count (see $bad/build_rank.log)"
+      failed=$((failed + 1))
+    fi
+    sim=$saved_sim
+    out=$saved_out
+    ranker_source=rtl/core/ranker.sv
+  fi
 
   # Double errors expected with corrected data
   before=$failed
