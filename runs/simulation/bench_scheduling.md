@@ -156,3 +156,147 @@ one make job instead of four.
 
 The netlist smoke build and the campaign's full and netlist forms were not run
 with the wait check. The lane equivalence benches were run against `HEAD` only.
+
+# Cause of the ranker bench failure in Icarus (f044cea)
+
+## Cause
+
+The failure is a fault of Icarus 13, not a race in the bench or the ranker.
+The output selection of the ranker ranks each of the first eight list
+entries by the kept entries before it, with
+`$countones(kept_q & ((16'd1 << i) - 16'd1))` in an `always_comb`. Icarus
+evaluates that expression on its thread stack and hands it to `$countones`
+in a scratch buffer that every VPI value read shares. The getter writes only
+the 16 bits of the expression, while `$countones` counts the whole 32-bit
+word, so bits 16 to 31 left by an earlier read are counted too. The format
+string of `$write("abcd")` is such a read, and it left ones in the upper
+half that stayed there for the whole run, because every later count
+rewrote only the lower half. Every rank came out too high, no low entry
+reached an output position, and both outputs of every event read slot 0.
+One of the two candidates of each event is then right by chance, which is
+the single failing candidate per event seen in all 24 events (not a swap).
+
+A string of two characters ends in its terminator at bits 16 to 23, which
+is why `$write("xx")` passed. The result depends on the buffer contents
+and not on the order of processes, so Verilator, which does not use VPI for
+this, always passed.
+
+The fault is reported upstream as steveicarus/iverilog issue 1411 and fixed
+by pull request 1412 after the 13.0 release. The installed Icarus is
+13.0 (v13_0), whose `__vpiVThrVec4Stack::vpi_get_value_vector_` has no
+clear of the word.
+
+## How it was found
+
+A VCD dump could not be compared, because `$dumpvars` alone made the
+planted run pass. We printed the output selection state from the existing
+negative-edge check instead, which kept the failure. At the first check of
+event 0 (tick 233) `kept_q`, `valid_q`, `slot_q`, `kept_high` and
+`low_count` were equal in both runs, and `low_hit_q` differed.
+
+| Run | `low_hit_q` at tick 233 | `out_slot[0]`, `out_slot[1]` |
+|---|---|---|
+| without `$write` | bits 0 and 9 (ranks 0 and 1) | 1, 0 |
+| with `$write("abcd")` | bits 72 and 81 (ranks 9 and 10) | 0, 0 |
+
+We did not compare every signal at every tick before that check.
+
+The reduced case below gives 10 and 11 for ranks 0 and 1 without the
+`$write`, from whatever the buffer held at time zero, and 7 and 8 with it.
+
+```systemverilog
+module countones_stale;
+  logic [15:0] value;
+  int counted [8];
+
+  always_comb
+    for (int i = 0; i < 8; i++)
+      counted[i] = $countones(value & ((16'd1 << i) - 16'd1));
+
+  initial #1 $write("abcd");
+
+  initial begin
+    value = 16'h0000;
+    #10 value = 16'h0003;
+    #10 for (int i = 0; i < 8; i++) $display("%0d %0d", i, counted[i]);
+    $finish;
+  end
+endmodule
+```
+
+With a value of 1 and the buffer filled by `$write("abcd")` before each
+call, the argument forms give these results in Icarus 13.
+
+| Argument | Compiled as | Result |
+|---|---|---|
+| `value`, `value[7:0]`, `words[index]` | signal or part-select handle | right |
+| `value & 16'h00ff` | 16-bit stack value | 8 instead of 1 |
+| `{value[3:0], value[3:0]}` | 8-bit stack value | 12 instead of 2 |
+| 6-bit function result | 6-bit stack value | 12 instead of 1 |
+| `32'(value & 16'h00ff)` | 32-bit stack value | right |
+| `$countbits(value & 16'h00ff, 1'b1)` | 16-bit stack value | right, counted bit by bit |
+| `$onehot(value & 16'h00ff)` | 16-bit stack value | 0 instead of 1 |
+| continuous `assign` with `$countones` of an expression | net | right |
+
+`$isunknown` reads the `bval` half of the same word, so stale bits there
+can only add a false unknown.
+
+## Fix
+
+The ranker now assigns the masked vector to a variable (`earlier_kept`)
+and counts that, which Icarus passes as a signal handle. A `sat -prove` in
+Yosys on a module holding the old and the new expression shows the 96
+`low_hit` bits equal for every `kept_q`, and fails on a planted wrong mask.
+The synthesized netlist changes.
+
+| Yosys step of `synth_unit.sh` | LUT4 | CCU2C | TRELLIS_FF | DP16KD | DPR16X4 |
+|---|---|---|---|---|---|
+| ranker out of context, before | 4,497 | 217 | 2,648 | 28 | 308 |
+| ranker out of context, after | 4,512 | 217 | 2,648 | 28 | 308 |
+
+In `flow/synth.sh` of the image the ranker goes from 7,721 to 7,717 LUT4
+sites and the image from 61,183 to 61,199, with 49,830 flip-flops both
+times. Other units moved by up to 420 sites and 27 flip-flops with it. A second run of the old
+RTL gave the same table exactly, so the shift follows from the change and is
+not noise between runs. `check_tmr` passes on both netlists (133 groups,
+5,262 flip-flops in copies).
+
+`tb/core/back/run.sh` now reads every Icarus build it makes and fails it
+when `$countones`, `$onehot`, `$onehot0` or `$isunknown` gets a stack value
+whose width is not a multiple of 32, naming the file and line. The
+self-test restores the old count in a copy of the ranker and requires the
+build to fail on it.
+
+## Runs
+
+| Command | Result |
+|---|---|
+| copy of `tb_rank` with `initial #1 $write("abcd")`, nominal, old ranker | 2 passed, 24 failed |
+| the same, new ranker | 26 passed, 0 failed |
+| `$write` of "abc", "abcdefgh" and `$display("abcd")`, old and new ranker | 24, 36 and 24 failed; 26 passed each |
+| `always @(negedge clk)` with `$sformatf("abcdefgh")`, every rank case | old ranker 20 of 20 cases fail, new 20 of 20 pass |
+| `tb/core/back/run.sh rank` with the `$write("abcd")` in the bench itself | 20 passed, 0 failed |
+| `tb/core/back/run.sh all`, Icarus and `SIM=verilator` | 62 passed, 0 failed in each |
+| `tb/core/back/run.sh selftest`, Icarus and `SIM=verilator` | 7 of 7 planted faults caught in each |
+| `tb/core/back/lint.sh` | 4 passed, 0 failed |
+
+The planted copies of the bench are not in the repository.
+
+## Other uses in the repository
+
+We compiled every Icarus bench and the four-state image run and read the
+same calls. Only `tb/core/front/xcheck_tb.sv` lines 100 to 104 pass narrow
+expressions (`$isunknown` of concatenations of 67, 12, 5, 5 and 5 bits), so
+that bench can report a false unknown but never miss one. The image run
+gives `$isunknown` a 32-bit concatenation. The counts through a variable in
+`rtl/lane/lane_pkg.sv` and `tb/control/control_bench.svh` work around the
+same fault, which their comments ascribe to function results and functions.
+`tb/core/back/run.sh` is the only script that runs the check.
+
+## Not checked
+
+The ranker out of context timing (`make unit-timing`) and place and route
+were not run on the new netlist, so the effect on known issue 4 is unknown.
+The top-level testbench, the fault campaign and coverage were not run on the
+new RTL. The `%u` and `%z` formats of `$display` may show the same stale
+bits with a narrow expression, which we did not test.
