@@ -409,11 +409,19 @@ found by a check or by reasoning, with its reason.
     host setup of 8 ns, so a host that needs more than 11.2 ns fails; the
     input lanes keep ±250 ps; the lane skew allowance of 37.5 ns is read from
     the RTL and simulated only up to 10 ns.
-22. **Ranker bench fragile in Icarus.** An unrelated `initial #1
-    $write("abcd");` added to `tb_rank` makes Icarus 13 fail 24 checks of the
-    nominal case, with two candidates of the first event swapped, while
-    Verilator passes. The cause is not known, so an Icarus pass of `tb_rank`
-    says less than a Verilator one (`runs/simulation/bench_scheduling.md`).
+22. **Count functions in Icarus.** Icarus 13 counts stale scratch bits above
+    an expression narrower than 32 bits that a procedure passes to
+    `$countones`, `$onehot`, `$onehot0` or `$isunknown` (steveicarus/iverilog
+    issue 1411, fixed after 13.0). An unrelated `$write` in `tb_rank` made 24
+    checks of the nominal case fail this way, because the ranker's output ranks
+    came out too high and both outputs of every event read slot 0. The ranker
+    now counts through a variable (f044cea, 4,497 to 4,512 LUT4 out of context),
+    and a Yosys proof shows the two forms equal. `tb/core/back/run.sh` fails any
+    Icarus build of its benches with such a call, and its self-test plants the
+    old count. The other benches are not checked, and
+    `tb/core/front/xcheck_tb.sv` passes such concatenations to `$isunknown`, so
+    it can report a false unknown but never miss one
+    (`runs/simulation/bench_scheduling.md`).
 23. **Transmit line after a load.** A side that leaves its own lane reset
     while the other side is loaded now keeps its lanes low until its first
     frame on the other side's timing (eff4c54), because the splice of its
