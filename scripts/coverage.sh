@@ -65,8 +65,8 @@ fi
 
 # MERGE AND REPORT
 for bench in top front_router front_seed front_proj back_match back_rank back_frame control_tb_sequencer \
-             control_tb_spi control_tb_tmr_flip lane_codec lane_rx lane_tx_side lane_tx_flip lane_ram_crossing \
-             clocking; do
+             control_tb_spi control_tb_tmr_flip lane_codec lane_rx lane_tx_side lane_tx_flip lane_tx_frame_flip \
+             lane_ram_crossing clocking; do
   ls "$data/$bench"*.dat > /dev/null 2>&1 || { echo "coverage: no data from $bench"; exit 1; }
 done
 rm -f "$out/merged.dat" "$out/lines.dat" "$out/coverage.info"

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Lane unit checks: lint, testbenches, checks on bad inputs, unit synthesis and timing.
-# Usage: tb/lane/run.sh [lint|sim|bad|timing|all|equiv [REVISION]|coverage|eye]
+# Usage: tb/lane/run.sh [lint|sim|bad|flags|timing|all|equiv [REVISION]|coverage|eye]
 set -u
 cd "$(dirname "$0")/../.."
 out=${LANE_BUILD:-build/lane}
@@ -64,6 +64,8 @@ build() {
   iverilog -g2012 -o "$out/tb_tx_side.vvp" $common $lane $models tb/lane/tb_tx_side.sv 2>> "$out/iverilog.log" &&
   iverilog -g2012 -s tb_tx_flip -o "$out/tb_tx_flip.vvp" rtl/common/extender_pkg.sv $common $lane \
     rtl/core/frame_builder.sv tb/lane/tb_tx_flip.sv 2>> "$out/iverilog.log" &&
+  iverilog -g2012 -s tb_tx_frame_flip -o "$out/tb_tx_frame_flip.vvp" rtl/common/extender_pkg.sv $common $lane \
+    rtl/core/frame_builder.sv tb/lane/tb_tx_frame_flip.sv 2>> "$out/iverilog.log" &&
   iverilog -g2012 -s tb_tx_peer -o "$out/tb_tx_peer.vvp" $common $lane tb/lane/tb_tx_peer.sv 2>> "$out/iverilog.log" &&
   iverilog -g2012 -o "$out/tb_ram_crossing.vvp" rtl/common/ram_dual_clock.sv tb/lane/tb_ram_crossing.sv 2>> "$out/iverilog.log"
 }
@@ -84,6 +86,7 @@ sim() {
   expect_pass tx_phase2083 vvp -N "$out/tb_tx_side.vvp" +right_phase_ps=2083
   expect_pass tx_phase3900 vvp -N "$out/tb_tx_side.vvp" +right_phase_ps=3900
   expect_pass tx_flip vvp -N "$out/tb_tx_flip.vvp"
+  expect_pass tx_frame_flip vvp -N "$out/tb_tx_frame_flip.vvp"
   expect_pass tx_peer vvp -N "$out/tb_tx_peer.vvp"
   expect_pass ram_crossing vvp -N "$out/tb_ram_crossing.vvp" +gap=3
 }
@@ -96,11 +99,50 @@ bad() {
   expect_fail bad_tx_page_crc vvp -N "$out/tb_tx_side.vvp" +bad_crc
   expect_fail bad_tx_flip_all_copies vvp -N "$out/tb_tx_flip.vvp" +all_copies
   expect_fail bad_tx_flip_disparity vvp -N "$out/tb_tx_flip.vvp" +plant_disparity
+  # The same frame state bit flipped in two copies: count, loaded, started, misses
+  local bit
+  for bit in 3 2 9 1; do
+    expect_fail bad_tx_frame_flip_double$bit vvp -N "$out/tb_tx_frame_flip.vvp" +double=$bit
+  done
+  expect_fail bad_tx_frame_flip_voter vvp -N "$out/tb_tx_frame_flip.vvp" +plant_voter
   expect_fail bad_tx_peer_unlinked vvp -N "$out/tb_tx_peer.vvp" +break=peer
   expect_fail bad_tx_peer_late vvp -N "$out/tb_tx_peer.vvp" +break=hold
   expect_fail bad_tx_peer_cleared vvp -N "$out/tb_tx_peer.vvp" +break=clear
   expect_fail bad_tx_peer_line vvp -N "$out/tb_tx_peer.vvp" +break=line
   expect_fail bad_ram_crossing vvp -N "$out/tb_ram_crossing.vvp" +gap=2
+}
+
+# One upset of each unprotected frame period flag (seen, heard, window, window_end)
+# of each transmit side per run, at each of the 14 points of a reload cycle, judged
+# by the datapath rule. Verilator runs the 112 runs in seconds, Icarus in minutes.
+flags() {
+  local dir=$out/flags
+  mkdir -p "$dir"
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tb_tx_frame_flip \
+    -Mdir "$dir/bench" rtl/common/extender_pkg.sv $common $lane rtl/core/frame_builder.sv tb/lane/tb_tx_frame_flip.sv \
+    > "$dir/build.log" 2>&1 || { echo "FAIL  flags build (see $dir/build.log)"; failures=$((failures + 1)); return; }
+
+  local flag side slot log runs=0 good=0
+  for flag in 0 1 2 3; do
+    for side in 0 1; do
+      for slot in $(seq 0 13); do
+        log=$dir/flag${flag}_side${side}_slot$slot.log
+        runs=$((runs + 1))
+        if "$dir/bench/Vtb_tx_frame_flip" +flags +flag=$flag +side=$side +slot=$slot > "$log" 2>&1 \
+            && grep -q "^PASS" "$log" && ! grep -q "^FAIL" "$log"; then
+          good=$((good + 1))
+        else
+          echo "      $(grep -m1 -E '^(FAIL|PASS)' "$log" || echo "no verdict in $log")"
+        fi
+      done
+    done
+  done
+  if [ "$good" -eq 112 ] && [ "$runs" -eq 112 ]; then
+    echo "pass  flags: $good of $runs flag upsets within the datapath rule"
+  else
+    echo "FAIL  flags: $good of $runs flag upsets within the datapath rule (logs in $dir)"
+    failures=$((failures + 1))
+  fi
 }
 
 # Out-of-context synthesis and placement of the fabric part of each unit at 160 MHz.
@@ -172,7 +214,7 @@ coverage() {
     echo "FAIL  coverage vectors (see $cov/vectors.log)"; failures=$((failures + 1)); return; }
 
   local bench
-  for bench in codec rx_lane rx_lane_step8 tx_side tx_flip ram_crossing; do
+  for bench in codec rx_lane rx_lane_step8 tx_side tx_flip tx_frame_flip ram_crossing; do
     case $bench in
       codec)         set -- --top-module tb_codec rtl/lane/lane_pkg.sv rtl/lane/crc8.sv rtl/lane/enc_8b10b.sv \
                        rtl/lane/dec_8b10b_table.sv rtl/lane/dec_8b10b_resolve.sv rtl/lane/dec_8b10b.sv tb/lane/tb_codec.sv ;;
@@ -181,6 +223,8 @@ coverage() {
       tx_side)       set -- --top-module tb_tx_side $common $lane $models tb/lane/tb_tx_side.sv ;;
       tx_flip)       set -- --top-module tb_tx_flip rtl/common/extender_pkg.sv $common $lane \
                        rtl/core/frame_builder.sv tb/lane/tb_tx_flip.sv ;;
+      tx_frame_flip) set -- --top-module tb_tx_frame_flip rtl/common/extender_pkg.sv $common $lane \
+                       rtl/core/frame_builder.sv tb/lane/tb_tx_frame_flip.sv ;;
       ram_crossing)  set -- --top-module tb_ram_crossing rtl/common/ram_dual_clock.sv tb/lane/tb_ram_crossing.sv ;;
     esac
     $verilate -Mdir "$cov/$bench" -o bench "$@" > "$cov/$bench.build.log" 2>&1 || {
@@ -198,11 +242,14 @@ coverage() {
   expect_pass cov_tx_phase2083 "$cov/tx_side/bench" +right_phase_ps=2083 $file/lane_tx_side_phase2083.dat
   expect_pass cov_tx_phase3900 "$cov/tx_side/bench" +right_phase_ps=3900 $file/lane_tx_side_phase3900.dat
   expect_pass cov_tx_flip "$cov/tx_flip/bench" $file/lane_tx_flip.dat
+  expect_pass cov_tx_frame_flip "$cov/tx_frame_flip/bench" $file/lane_tx_frame_flip.dat
   expect_pass cov_ram_crossing "$cov/ram_crossing/bench" +gap=3 $file/lane_ram_crossing.dat
 
   # Planted faults in the Verilator builds, with their coverage kept out of the figure
   expect_fail cov_bad_tx_page_crc "$cov/tx_side/bench" +bad_crc +verilator+coverage+file+$cov/bad_tx_page_crc.dat
   expect_fail cov_bad_ram_crossing "$cov/ram_crossing/bench" +gap=2 +verilator+coverage+file+$cov/bad_ram_crossing.dat
+  expect_fail cov_bad_tx_frame_flip_double "$cov/tx_frame_flip/bench" +double=3 \
+    +verilator+coverage+file+$cov/bad_tx_frame_flip_double.dat
 }
 
 # Sampling margins of every receive lane in the top-level testbench, with eye_margin
@@ -264,11 +311,12 @@ case "${1:-all}" in
   sim) sim ;;
   bad) bad ;;
   timing) timing ;;
-  all) lint; sim; bad; timing ;;
+  all) lint; sim; bad; flags; timing ;;
+  flags) flags ;;
   equiv) equiv "${2:-}" ;;
   coverage) coverage ;;
   eye) eye ;;
-  *) echo "usage: $0 [lint|sim|bad|timing|all|equiv [REVISION]|coverage|eye]"; exit 2 ;;
+  *) echo "usage: $0 [lint|sim|bad|flags|timing|all|equiv [REVISION]|coverage|eye]"; exit 2 ;;
 esac
 
 if [ "$failures" -ne 0 ]; then
