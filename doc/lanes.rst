@@ -428,8 +428,9 @@ change.
 Testbenches
 -----------
 
-``tb/lane/run.sh`` runs lint, the testbenches, the checks on bad inputs and the
-unit timing (``all``). The reference vectors come from the line-code and CRC model.
+``tb/lane/run.sh`` runs lint, the testbenches, the checks on bad inputs, the
+upsets of the frame period flags and the unit timing (``all``). The reference
+vectors come from the line-code and CRC model.
 
 .. list-table:: Testbenches
    :header-rows: 1
@@ -474,6 +475,17 @@ unit timing (``all``). The reference vectors come from the line-code and CRC mod
        random ticks), and every lane bit and page port write compared with the
        twin. Flips of all three copies at once (``+all_copies``, in ``bad``)
        must fail.
+   * - ``tb_tx_frame_flip``
+     - the frame builder feeding both sides linked as in the image, next to
+       an undisturbed twin, with a reload cycle per flipped bit: every bit of
+       every ``frame_state`` copy flipped at count 0, the mark, the strobe,
+       the window end, the pick, count 59, the moved strobes, the mismatches,
+       the reload and the tick after it, whole copies flipped at the loads
+       after lane resets, and every output and copy compared with the twin.
+       The same bit flipped in two copies (``+double``) and a voter of copy a
+       passing its own value (``+plant_voter``) must fail (``bad``). With
+       ``+flags`` it flips one frame period flag once, which ``flags`` runs
+       for every flag, side and point in Verilator
    * - ``tb_rx_equiv``, ``tb_tx_equiv``
      - every output of ``rx_lane_core`` and ``tx_side_core`` and every mailbox
        word against the units of another revision, run by

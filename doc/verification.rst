@@ -765,7 +765,7 @@ about 13 minutes on three cores, and the report alone about 12 seconds.
    * - Lanes (``tb/lane/run.sh coverage``)
      - ``tb_codec``, ``tb_rx_lane`` at 0 ps and at 1400 ps with -3 ppm, the
        lane reset at ``TAP_STEP`` 8, ``tb_tx_side`` at its three phases,
-       ``tb_tx_flip`` and ``tb_ram_crossing``
+       ``tb_tx_flip``, ``tb_tx_frame_flip`` and ``tb_ram_crossing``
    * - Clock generation (``sim/ecp5/tests/clocking_tb.sv``)
      - The whole bench
 
@@ -1252,6 +1252,158 @@ elaboration and a build of 231 s. Its ``protected`` run (540 flips),
 flips and 24 crossing flips passed, and both planted faults and the four
 checks of the campaign itself were caught.
 
+Transmit frame state
+~~~~~~~~~~~~~~~~~~~~
+
+The campaign flips the frame state of the transmit sides at random times,
+and its events never move the reference strobe, so no flip of it lands in a
+mismatch frame or a reload. The lane bench ``tb_tx_frame_flip`` times these
+flips. The state is ``frame_state`` in ``tx_side_core``, three copies of
+``started``, the 6-bit count, ``loaded`` and the 2-bit mismatch count, each
+copy stepping from its own voter.
+
+The bench holds the frame builder and both transmit sides, linked by their
+marks and loaded flags as in the image, next to an undisturbed twin. The
+right lane clock lags by 1.3 ns. The reference lane is on the left, so the
+left side takes the strobe through its own delay and the right side through
+``strobe_sync``. Events are started from the twin's left count as in
+``tb_tx_flip``. A run has 30 reload cycles. In each cycle the strobe moves
+five lane ticks earlier, the fourth moved strobe closes an orbit marker frame
+and the left side reloads on ``ref_orbit``, and the right side reloads from
+the left side's mark one frame later. Cycle e flips one bit of one copy on
+each side at each of the 14 points below, so every bit of every copy is
+flipped once at every point, 840 flips in all. Each side is then reset three
+times and loads from the other side's mark, and all ten bits of one copy are
+flipped in the load tick and in the tick that sets ``started``.
+
+.. list-table:: Flip points of a reload cycle
+   :header-rows: 1
+
+   * - Slot
+     - Point
+     - Tick
+   * - 0
+     - count 0
+     - first tick of the frame
+   * - 1
+     - mark
+     - count 4, the side's own mark
+   * - 2
+     - strobe
+     - reference strobe in its window (count 8)
+   * - 3
+     - window end
+     - end of the frame period (count 9)
+   * - 4
+     - pick
+     - count 55
+   * - 5
+     - count 59
+     - frame boundary
+   * - 6, 8, 10
+     - moved strobe
+     - the strobe five ticks early, in each of the three frames that make
+       the reload due
+   * - 7, 9, 11
+     - mismatch
+     - the window end that counts the mismatch
+   * - 12
+     - reload
+     - the tick in which ``reload`` is asserted
+   * - 13
+     - after reload
+     - the next tick
+
+A flip is written on the falling edge of its side's lane clock, after the
+tick's values have settled, so the copy is wrong when the next state is
+taken. The lanes, the aligned, mismatch and mark outputs and the stamp report
+of both sides are compared with the twin on every lane tick, and the three
+copies 1 ns after every rising edge. The run fails on any difference, on a
+flip that did not change its copy, and unless the twin reloaded 30 times and
+loaded four times on each side and sent usable and unusable frames.
+
+.. list-table:: tb_tx_frame_flip results (Icarus, commit 88f8201)
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - one copy
+     - pass, 852 flips in 30 cycles over 230 events, no difference, 30
+       reloads and 4 loads per side, usable picks 202 and 200
+   * - ``+double=3``, ``2`` and ``9`` (count, loaded, started)
+     - caught, on the lanes within a frame of the first flip
+   * - ``+double=1`` (mismatch count)
+     - caught, by the copies at the first flip and on the lanes at the next
+       reload
+   * - ``+plant_voter``
+     - caught, on the lanes within a frame of the first flip
+
+A double flip run starts at the doubled bit and stops two frames after the
+first lane difference. A double flip of a mismatch count bit in a frame
+without mismatches changes no output, because the next hit clears the count.
+The normal run takes 53 s in Icarus on the shared machine and 93 s while
+synthesis runs beside it, and 0.7 s in Verilator.
+
+Frame period flags
+~~~~~~~~~~~~~~~~~~
+
+``seen``, ``heard``, ``window`` and ``window_end`` of each side are single
+registers, datapath by the naming rule. ``window`` and ``window_end`` are
+decoded from the count of the tick before, and ``seen`` and ``heard`` are set
+by the strobe and cleared at the window end, so each lives for one frame
+period at most. ``tb/lane/run.sh flags`` flips one of them once per run, on
+one side at one slot of a reload cycle, which is 112 runs in Verilator. A run
+passes when the frame state equals the twin's at its end and each side's
+outputs differ within 60 lane ticks of each other, the event in flight. 85
+runs pass and 27 fail.
+
+.. list-table:: Flag flips that fail
+   :header-rows: 1
+
+   * - Flag
+     - Left side (reference lane)
+     - Right side
+   * - ``seen``
+     - slots 6 to 11
+     - slots 8 to 11
+   * - ``heard``
+     - slots 7, 9 and 11
+     - none
+   * - ``window``
+     - slots 6, 8 and 10
+     - slots 8, 10 and 12
+   * - ``window_end``
+     - slots 6 to 11
+     - slots 8 and 10
+
+Every flag flip at slots 0 to 5 passes. The worst of them, ``seen`` at the
+window end and ``window`` at the strobe, sends one false mismatch pulse.
+
+Every failure comes from the three mismatch frames after a strobe move. A
+flipped flag there either hides the frame's mismatch (``heard`` cleared at the
+window end, or ``window_end`` cleared, so that two frame periods count once)
+or turns the frame into a hit (``seen`` set, or ``window`` or ``window_end``
+set in the strobe tick), which clears the count of mismatches. The side then
+reaches three mismatches one to three frames after the twin. The left side
+misses the reload on the orbit marker frame, keeps the old frame timing and
+reloads only on a later orbit marker frame, which in the image comes one
+orbit (178 frames) later, while the sequencer reloads on the first one. The
+right side reloads on the left side's first moved mark after its own reload
+is due, so it reloads one to three frames late, and ``window`` set in its
+reload tick hides that mark and costs one frame. The case needs a strobe move of more
+than one tick, such as a reference change onto a late lane, and the upset in
+one of the three frames after it. It breaks the rule that a datapath upset
+spoils the event in flight only, and the check fails until the RTL changes.
+Keeping ``seen`` and ``heard`` in the triplicated state and decoding the
+window flags from each copy's voted count would remove it, which has not been
+tried.
+
+The bench moves the orbit marker frame to the first frame after the third
+mismatch, the frame on which one lost count costs the reload. In the image the
+marker can come on any frame, and it must come within the one to three frames
+of the delay for the loss to matter. The image consequences are derived from
+the counts and not simulated at the top level.
+
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1269,6 +1421,18 @@ Not run or not checked
   counted without reaching a pin is not seen.
 * The strobe-tick flips are 1,038 of the 2,028 bits that the rule would
   allow. Each tree node gets 2 of its 8 event number bits.
+* ``tb_tx_frame_flip`` runs the transmit sides at one clock phase (1.3 ns),
+  with the reference lane on the left and strobe moves of five ticks earlier
+  only. The first load at power-up, with neither side loaded, is not a flip
+  point, and the loads after a lane reset get whole copies, not single bits.
+  The mark and loaded crossings between the sides are not flipped there. The
+  page pick state has its own bench (``tb_tx_flip``).
+* The voter bypass is planted in Icarus only. In Verilator copy a runs one
+  tick behind the other copies from the reset release with the force in
+  place, so it differs before the first flip and the bench reports the run as
+  not judged (``EARLY``), as the campaign found with its voter forces.
+* The frame period flag check (``tb/lane/run.sh flags``) fails on 27 of its
+  112 runs on the present RTL.
 
 Limits
 ------
