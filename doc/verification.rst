@@ -1341,8 +1341,10 @@ loaded four times on each side and sent usable and unusable frames.
 A double flip run starts at the doubled bit and stops two frames after the
 first lane difference. A double flip of a mismatch count bit in a frame
 without mismatches changes no output, because the next hit clears the count.
-The normal run takes 53 s in Icarus on the shared machine and 93 s while
-synthesis runs beside it, and 0.7 s in Verilator.
+The normal run takes 50 to 53 s in Icarus beside four place-and-route runs,
+93 s with two synthesis runs beside them as well, and 0.7 s in Verilator.
+The whole lane group (``tb/lane/run.sh``) took 4 min, with every check passing
+but the flag check.
 
 Frame period flags
 ~~~~~~~~~~~~~~~~~~
