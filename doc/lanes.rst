@@ -128,8 +128,8 @@ the first bit of that character sits one group earlier in the history.
 Transmit side
 -------------
 
-A side holds a 60-tick frame counter, triplicated with its loaded flag and
-mismatch count (``frame_state``). Count 0 is the tick in which the first four
+A side holds a 60-tick frame counter, triplicated with its loaded flag,
+mismatch count and frame period flags (``frame_state``, 14 bits). Count 0 is the tick in which the first four
 bits of K28.5 are handed to ODDRX2F.
 
 .. list-table:: Frame counter rules
@@ -188,7 +188,7 @@ is not checked.
 
 The counter runs on while it is not loaded, so frames keep their 240-bit
 spacing and are sent invalid. Until the tick before its first count 0 after a
-load (``started``, the top bit of ``frame_state``), a side holds its lanes low,
+load (``started``, bit 9 of ``frame_state``), a side holds its lanes low,
 as during a reset, whenever the other side is loaded. A side that leaves its
 own lane reset therefore sends nothing until its first frame on the other
 side's timing, and that frame opens with K28.5. We hold the lanes because the
@@ -208,7 +208,10 @@ BX, orbit and stamp and an all-zero payload, when the count did not change
 since the previous pick, when the side is not loaded, and on the first pick
 after a lane reset. The header is loaded at count 56.
 
-Each copy of ``frame_state`` computes its next value from its own voter, so the
+The frame period flags (``window``, ``window_end``, ``seen`` and ``heard``)
+live in the copies too, because one upset of a single flag in a mismatch frame
+delayed a due reload past its orbit marker frame. Each copy of
+``frame_state`` computes its next value from its own voter, so the
 loop from a voter through the next-state logic into the copy stays in that
 copy's lane column. The rest of the side reads the value voted by copy a. The
 header and stamp loads and the page and usable flags of the pick take their

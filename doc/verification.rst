@@ -1258,23 +1258,24 @@ Transmit frame state
 The campaign flips the frame state of the transmit sides at random times,
 and its events never move the reference strobe, so no flip of it lands in a
 mismatch frame or a reload. The lane bench ``tb_tx_frame_flip`` times these
-flips. The state is ``frame_state`` in ``tx_side_core``, three copies of
-``started``, the 6-bit count, ``loaded`` and the 2-bit mismatch count, each
-copy stepping from its own voter.
+flips. The state is ``frame_state`` in ``tx_side_core``, three copies of the
+frame period flags (``window``, ``window_end``, ``seen`` and ``heard``),
+``started``, the 6-bit count, ``loaded`` and the 2-bit mismatch count, 14 bits
+each, every copy stepping from its own voter.
 
 The bench holds the frame builder and both transmit sides, linked by their
 marks and loaded flags as in the image, next to an undisturbed twin. The
 right lane clock lags by 1.3 ns. The reference lane is on the left, so the
 left side takes the strobe through its own delay and the right side through
 ``strobe_sync``. Events are started from the twin's left count as in
-``tb_tx_flip``. A run has 30 reload cycles. In each cycle the strobe moves
+``tb_tx_flip``. A run has 42 reload cycles. In each cycle the strobe moves
 five lane ticks earlier, the fourth moved strobe closes an orbit marker frame
 and the left side reloads on ``ref_orbit``, and the right side reloads from
 the left side's mark one frame later. Cycle e flips one bit of one copy on
 each side at each of the 14 points below, so every bit of every copy is
-flipped once at every point, 840 flips in all. Each side is then reset three
-times and loads from the other side's mark, and all ten bits of one copy are
-flipped in the load tick and in the tick that sets ``started``.
+flipped once at every point, 1,176 flips in all. Each side is then reset
+three times and loads from the other side's mark, and all 14 bits of one copy
+are flipped in the load tick and in the tick that sets ``started``.
 
 .. list-table:: Flip points of a reload cycle
    :header-rows: 1
@@ -1319,17 +1320,19 @@ tick's values have settled, so the copy is wrong when the next state is
 taken. The lanes, the aligned, mismatch and mark outputs and the stamp report
 of both sides are compared with the twin on every lane tick, and the three
 copies 1 ns after every rising edge. The run fails on any difference, on a
-flip that did not change its copy, and unless the twin reloaded 30 times and
+flip that did not change its copy, and unless the twin reloaded 42 times and
 loaded four times on each side and sent usable and unusable frames.
 
-.. list-table:: tb_tx_frame_flip results (Icarus, commit 88f8201)
+.. list-table:: tb_tx_frame_flip results (Icarus, 10-bit state of 88f8201 and 14-bit state with the flags)
    :header-rows: 1
 
    * - Run
      - Result
-   * - one copy
+   * - one copy, 10-bit state
      - pass, 852 flips in 30 cycles over 230 events, no difference, 30
        reloads and 4 loads per side, usable picks 202 and 200
+   * - one copy, 14-bit state
+     - pass, 1,188 flips in 42 cycles over 314 events, no difference
    * - ``+double=3``, ``2`` and ``9`` (count, loaded, started)
      - caught, on the lanes within a frame of the first flip
    * - ``+double=1`` (mismatch count)
@@ -1343,21 +1346,22 @@ first lane difference. A double flip of a mismatch count bit in a frame
 without mismatches changes no output, because the next hit clears the count.
 The normal run takes 50 to 53 s in Icarus beside four place-and-route runs,
 93 s with two synthesis runs beside them as well, and 0.7 s in Verilator.
-The whole lane group (``tb/lane/run.sh``) took 4 min, with every check passing
-but the flag check.
+On the 10-bit state the whole lane group (``tb/lane/run.sh``) took 4 min, with
+every check passing but the flag check. With the flags in the copies
+``tb/lane/run.sh sim``, ``bad`` and ``flags`` pass.
 
 Frame period flags
 ~~~~~~~~~~~~~~~~~~
 
-``seen``, ``heard``, ``window`` and ``window_end`` of each side are single
-registers, datapath by the naming rule. ``window`` and ``window_end`` are
-decoded from the count of the tick before, and ``seen`` and ``heard`` are set
-by the strobe and cleared at the window end, so each lives for one frame
-period at most. ``tb/lane/run.sh flags`` flips one of them once per run, on
-one side at one slot of a reload cycle, which is 112 runs in Verilator. A run
-passes when the frame state equals the twin's at its end and each side's
-outputs differ within 60 lane ticks of each other, the event in flight. 85
-runs pass and 27 fail.
+``seen``, ``heard``, ``window`` and ``window_end`` of each side were single
+registers on 88f8201, datapath by the naming rule. ``window`` and
+``window_end`` are decoded from the count of the tick before, and ``seen`` and
+``heard`` are set by the strobe and cleared at the window end, so each lives
+for one frame period at most. ``tb/lane/run.sh flags`` flips one of them once
+per run, on one side at one slot of a reload cycle, which is 112 runs in
+Verilator. A run passes when the frame state equals the twin's at its end and
+each side's outputs differ within 60 lane ticks of each other, the event in
+flight. On the single registers 85 runs passed and 27 failed.
 
 .. list-table:: Flag flips that fail
    :header-rows: 1
@@ -1395,10 +1399,13 @@ is due, so it reloads one to three frames late, and ``window`` set in its
 reload tick hides that mark and costs one frame. The case needs a strobe move of more
 than one tick, such as a reference change onto a late lane, and the upset in
 one of the three frames after it. It breaks the rule that a datapath upset
-spoils the event in flight only, and the check fails until the RTL changes.
-Keeping ``seen`` and ``heard`` in the triplicated state and decoding the
-window flags from each copy's voted count would remove it, which has not been
-tried.
+spoils the event in flight only.
+
+The four flags are now bits of the triplicated frame state, each copy
+deciding them from its own voted count and flags, so one upset is repaired in
+the next tick. The flag check now flips the flag in copy a, and all 112 runs
+pass with no lane difference. Each side holds 12 flip-flops in the copies in
+place of the 4 single registers.
 
 The bench moves the orbit marker frame to the first frame after the third
 mismatch, the frame on which one lost count costs the reload. In the image the
@@ -1433,8 +1440,6 @@ Not run or not checked
   tick behind the other copies from the reset release with the force in
   place, so it differs before the first flip and the bench reports the run as
   not judged (``EARLY``), as the campaign found with its voter forces.
-* The frame period flag check (``tb/lane/run.sh flags``) fails on 27 of its
-  112 runs on the present RTL.
 
 Limits
 ------

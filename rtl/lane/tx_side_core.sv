@@ -61,36 +61,45 @@ module tx_side_core
   // so a side coming out of its own reset keeps the frame timing it had.
   assign strobe = !loaded && peer_loaded ? peer_mark : ref_strobe;
 
-  // Next {started, count, loaded, misses} from one copy's voted value. Misses at 3 hold
-  // a due reload while the counter runs on, so the events before it keep their frames.
-  // It takes place on ref_orbit, or, on the side without the reference lane, on the
-  // other side's mark once that mark has left the window.
-  function automatic logic [9:0] frame_step(input logic [9:0] state, input logic ref_in, input logic orbit_in,
-                                            input logic peer_in, input logic peer_loaded_in,
-                                            input logic seen_in, input logic heard_in,
-                                            input logic window_in, input logic window_end_in);
-    logic [5:0] count_now;
-    logic       loaded_now, strobe_now, hit_now, reload_now;
-    logic [1:0] misses_now;
-    logic       started_now;
-    logic [9:0] next;
+  // Next {window, window_end, seen, heard, started, count, loaded, misses} from one
+  // copy's voted value. The frame period flags are kept in the copies, because one
+  // upset of a single flag in a mismatch frame delayed a due reload past its orbit
+  // marker. Misses at 3 hold a due reload while the counter runs on, so the events
+  // before it keep their frames. It takes place on ref_orbit, or, on the side without
+  // the reference lane, on the other side's mark once that mark has left the window.
+  function automatic logic [13:0] frame_step(input logic [13:0] state, input logic ref_in, input logic orbit_in,
+                                             input logic peer_in, input logic peer_loaded_in);
+    logic [5:0]  count_now;
+    logic        loaded_now, strobe_now, hit_now, reload_now;
+    logic [1:0]  misses_now;
+    logic        started_now, window_now, window_end_now, seen_now, heard_now;
+    logic [13:0] next;
 
-    {started_now, count_now, loaded_now, misses_now} = state;
+    {window_now, window_end_now, seen_now, heard_now, started_now, count_now, loaded_now, misses_now} = state;
     strobe_now = !loaded_now && peer_loaded_in ? peer_in : ref_in;
-    hit_now    = seen_in || strobe_now;
+    hit_now    = seen_now || strobe_now;
     reload_now = loaded_now && misses_now == 2'd3
-                 && (orbit_in || (peer_loaded_in && peer_in && !window_in));
+                 && (orbit_in || (peer_loaded_in && peer_in && !window_now));
 
-    next = {started_now, count_now == 6'd59 ? 6'd0 : count_now + 6'd1, loaded_now, misses_now};
+    next[9:0] = {started_now, count_now == 6'd59 ? 6'd0 : count_now + 6'd1, loaded_now, misses_now};
     if (!loaded_now) begin
       if (strobe_now) next[8:0] = {6'(LOAD_COUNT), 1'b1, 2'd0};
     end else if (reload_now) begin
       next[8:0] = {6'(LOAD_COUNT), 1'b1, 2'd0};
-    end else if (window_end_in && !hit_now && (heard_in || strobe_now)) begin
+    end else if (window_end_now && !hit_now && (heard_now || strobe_now)) begin
       if (misses_now != 2'd3) next[1:0] = misses_now + 2'd1;
-    end else if (window_end_in && hit_now && misses_now != 2'd3) begin
+    end else if (window_end_now && hit_now && misses_now != 2'd3) begin
       next[1:0] = 2'd0;
     end
+
+    // Window flags from the count of the tick before. Right after a load they stay
+    // clear for one tick, which is the loading frame's own window. The loading
+    // strobe counts for the window that follows it.
+    next[13] = count_now == 6'((WINDOW_LOW + 59) % 60) || count_now == 6'(WINDOW_LOW)
+               || count_now == 6'(EXPECTED);
+    next[12] = count_now == 6'(EXPECTED);
+    next[11] = !window_end_now && (seen_now || (strobe_now && (window_now || !loaded_now)) || reload_now);
+    next[10] = !window_end_now && (heard_now || strobe_now);
 
     // Started from the tick before the first count 0 after a load. It is taken from
     // the state before the step, because through the count above it was the longest
@@ -104,60 +113,39 @@ module tx_side_core
   // state into the copy stays in that copy's lane column. With one next state for
   // all three, the placer put it among the readers of the count, and the path from
   // copy a into copy b ran 7.65 ns of routing in the image.
-  logic [9:0] frame_voted [3];
-  logic [9:0] frame_next [3];
+  logic [13:0] frame_voted [3];
+  logic [13:0] frame_next [3];
 
   for (genvar k = 0; k < 3; k++) begin : frame_logic
-    assign frame_next[k] = frame_step(frame_voted[k], ref_strobe, ref_orbit, peer_mark, peer_loaded, seen, heard,
-                                   window, window_end);
+    assign frame_next[k] = frame_step(frame_voted[k], ref_strobe, ref_orbit, peer_mark, peer_loaded);
   end
 
   if (1) begin : frame_state
-    logic [9:0] reg_a, reg_b, reg_c;
+    logic [13:0] reg_a, reg_b, reg_c;
 
-    tmr_cell #(.WIDTH(10), .ALWAYS_LOAD(1'b1)) copy_a (
+    tmr_cell #(.WIDTH(14), .ALWAYS_LOAD(1'b1)) copy_a (
       .clk(sclk), .rst(lane_rst), .load(1'b1), .d(frame_next[0]), .peer_1(reg_b), .peer_2(reg_c),
       .q(reg_a), .voted(frame_voted[0]));
-    tmr_cell #(.WIDTH(10), .ALWAYS_LOAD(1'b1)) copy_b (
+    tmr_cell #(.WIDTH(14), .ALWAYS_LOAD(1'b1)) copy_b (
       .clk(sclk), .rst(lane_rst), .load(1'b1), .d(frame_next[1]), .peer_1(reg_c), .peer_2(reg_a),
       .q(reg_b), .voted(frame_voted[1]));
-    tmr_cell #(.WIDTH(10), .ALWAYS_LOAD(1'b1)) copy_c (
+    tmr_cell #(.WIDTH(14), .ALWAYS_LOAD(1'b1)) copy_c (
       .clk(sclk), .rst(lane_rst), .load(1'b1), .d(frame_next[2]), .peer_1(reg_a), .peer_2(reg_b),
       .q(reg_c), .voted(frame_voted[2]));
   end
 
-  assign {started, count, loaded} = frame_voted[0][9:2];
+  assign {window, window_end, seen, heard, started, count, loaded} = frame_voted[0][13:2];
   assign count_next = frame_next[0][8:3];
   assign reload = loaded && frame_voted[0][1:0] == 2'd3
                   && (ref_orbit || (peer_loaded && peer_mark && !window));
-
-  // Window flags are registered from the count of the tick before. Right after a
-  // load they stay clear for one tick, which is the loading frame's own window.
-  always_ff @(posedge sclk or posedge lane_rst)
-    if (lane_rst) begin
-      window     <= 1'b0;
-      window_end <= 1'b0;
-    end else begin
-      window     <= count == 6'((WINDOW_LOW + 59) % 60) || count == 6'(WINDOW_LOW)
-                 || count == 6'(EXPECTED);
-      window_end <= count == 6'(EXPECTED);
-    end
 
   // A frame period without any strobe holds the count of misses
   assign hit      = seen || strobe;
   assign mismatch = loaded && window_end && !hit && (heard || strobe);
 
   always_ff @(posedge sclk or posedge lane_rst)
-    if (lane_rst) begin
-      seen           <= 1'b0;
-      heard          <= 1'b0;
-      mismatch_pulse <= 1'b0;
-    end else begin
-      // the loading strobe counts for the window that follows it
-      seen           <= window_end ? 1'b0 : seen || (strobe && (window || !loaded)) || reload;
-      heard          <= window_end ? 1'b0 : heard || strobe;
-      mismatch_pulse <= mismatch;
-    end
+    if (lane_rst) mismatch_pulse <= 1'b0;
+    else          mismatch_pulse <= mismatch;
 
   // LINE ENABLE
   // A side leaving its own reset while the other side is loaded holds its lanes low, as

@@ -112,8 +112,8 @@ bad() {
   expect_fail bad_ram_crossing vvp -N "$out/tb_ram_crossing.vvp" +gap=2
 }
 
-# One upset of each unprotected frame period flag (seen, heard, window, window_end)
-# of each transmit side per run, at each of the 14 points of a reload cycle, judged
+# One upset of each frame period flag (seen, heard, window, window_end) in copy a of
+# each transmit side per run, at each of the 14 points of a reload cycle, judged
 # by the datapath rule. Verilator runs the 112 runs in seconds, Icarus in minutes.
 flags() {
   local dir=$out/flags

@@ -6,8 +6,8 @@ module tb_tx_frame_flip;
   localparam int      PICK_COUNT  = 55;
   localparam int      START_COUNT = 50;     // left count in the tick before the start
   localparam int      STEP        = 5;      // strobe move of one reload cycle, ticks earlier
-  localparam int      ENTRIES     = 30;     // bits of the three frame state copies
-  localparam int      FLAGS       = 4;      // seen, heard, window, window_end
+  localparam int      ENTRIES     = 42;     // bits of the three frame state copies
+  localparam int      FLAGS       = 4;      // seen, heard, window, window_end in copy a
 
   // CLOCKS
   logic left_sclk = 1'b0, right_sclk = 1'b0, proc_clk = 1'b0;
@@ -74,7 +74,7 @@ module tb_tx_frame_flip;
   // +double=N flips bit N of a second copy with every flip of it, and +plant_voter
   // makes copy a of the left side vote its own value, so both must fail. A planted
   // run with a difference before its first flip prints no FAIL, so that run.sh
-  // counts the plant as not caught. +flags flips one unprotected frame period flag
+  // counts the plant as not caught. +flags flips one frame period flag in copy a
   // (+flag) of one side (+side) once, at one point of the cycle (+slot, in the
   // order of the flips), and judges it by the datapath rule.
   int  double_bit = -1, flag_only = -1, side_only = -1, slot_only = -1;
@@ -126,7 +126,7 @@ module tb_tx_frame_flip;
 
   // The three copies are compared 1 ns after every edge, when a flipped copy
   // must have been repaired.
-  function automatic void state_compare(int side, logic [29:0] observed, logic [29:0] expected);
+  function automatic void state_compare(int side, logic [41:0] observed, logic [41:0] expected);
     if (observed === expected) return;
     state_differences++;
     if (first_difference == 0) first_difference = $time;
@@ -200,7 +200,7 @@ module tb_tx_frame_flip;
   end
 
   // FLIPS
-  // Cycle e flips bit bit_order[e % 10] of copy e / 10, so the count bits come
+  // Cycle e flips bit bit_order[e % 14] of copy e / 14, so the count bits come
   // first. A flip is written on the falling edge of its side's clock in the tick
   // of its point.
   typedef enum int {
@@ -211,12 +211,13 @@ module tb_tx_frame_flip;
   string point_names [POINTS] = '{
     "count 0", "mark", "strobe", "window end", "pick", "count 59",
     "moved strobe", "mismatch", "reload", "after reload", "load", "started"};
-  int    bit_order [10] = '{3, 4, 5, 6, 7, 8, 2, 9, 0, 1};
+  int    bit_order [14] = '{3, 4, 5, 6, 7, 8, 2, 9, 0, 1, 10, 11, 12, 13};
+  int    flag_bits [FLAGS] = '{11, 10, 13, 12};
   string flag_names [FLAGS] = '{"seen", "heard", "window", "window_end"};
 
   int         entry = 0;
-  bit         whole_copy = 1'b0;    // all ten bits of the copy at once
-  logic [9:0] flip_value;
+  bit         whole_copy = 1'b0;    // all bits of the copy at once
+  logic [13:0] flip_value;
   int         flips = 0, missed = 0, flip_side = 0;
   point_t     flip_point;
   int         point_flips [POINTS];
@@ -231,7 +232,7 @@ module tb_tx_frame_flip;
       if (dut.PATH.q === twin.PATH.q) missed++; \
     end
 
-  task automatic flip_copy(int side, int copy, logic [9:0] mask);
+  task automatic flip_copy(int side, int copy, logic [13:0] mask);
     case (3 * side + copy)
       0: `FLIP_COPY(left.frame_state.copy_a, mask)
       1: `FLIP_COPY(left.frame_state.copy_b, mask)
@@ -242,23 +243,8 @@ module tb_tx_frame_flip;
     endcase
   endtask
 
-  `define FLIP_FLAG(NAME) \
-    begin \
-      dut.NAME = !dut.NAME; \
-      if (dut.NAME === twin.NAME) missed++; \
-    end
-
   task automatic flip_flag(int side, int flag);
-    case (FLAGS * side + flag)
-      0: `FLIP_FLAG(left.seen)
-      1: `FLIP_FLAG(left.heard)
-      2: `FLIP_FLAG(left.window)
-      3: `FLIP_FLAG(left.window_end)
-      4: `FLIP_FLAG(right.seen)
-      5: `FLIP_FLAG(right.heard)
-      6: `FLIP_FLAG(right.window)
-      default: `FLIP_FLAG(right.window_end)
-    endcase
+    flip_copy(side, 0, 14'(1 << flag_bits[flag]));
   endtask
 
   int slot [2] = '{0, 0};
@@ -272,15 +258,15 @@ module tb_tx_frame_flip;
     if (flag_mode && (side != side_only || number != slot_only)) return;
     flip_side  = side;
     flip_point = point;
-    bit_number = bit_order[entry % 10];
-    copy       = entry / 10;
+    bit_number = bit_order[entry % 14];
+    copy       = entry / 14;
     if (flag_mode)
       flip_flag(side, entry);
     else if (whole_copy)
       flip_copy(side, copy, '1);
     else begin
-      flip_copy(side, copy, 10'(1 << bit_number));
-      if (bit_number == double_bit) flip_copy(side, (copy + 1) % 3, 10'(1 << bit_number));
+      flip_copy(side, copy, 14'(1 << bit_number));
+      if (bit_number == double_bit) flip_copy(side, (copy + 1) % 3, 14'(1 << bit_number));
     end
     if (first_flip == 0) first_flip = $time;
     flips++;
@@ -359,7 +345,7 @@ module tb_tx_frame_flip;
   endfunction
 
   initial begin
-    for (int e = 0; e < 10; e++) if (bit_order[e] == double_bit) first_entry = e;
+    for (int e = 0; e < 14; e++) if (bit_order[e] == double_bit) first_entry = e;
     if (flag_mode) first_entry = flag_only;
     wait (events == 4);
 
@@ -379,7 +365,7 @@ module tb_tx_frame_flip;
 
     if (!flag_mode) begin
       whole_copy = 1'b1;
-      for (entry = 0; entry < ENTRIES; entry += 10) begin
+      for (entry = 0; entry < ENTRIES; entry += 14) begin
         `RESET_FLIPS(right, 1, right_sclk, right_rst)
         `RESET_FLIPS(left, 0, left_sclk, left_rst)
       end
