@@ -67,6 +67,7 @@ unit-lane:
 	tb/lane/run.sh lint
 	tb/lane/run.sh sim
 	tb/lane/run.sh bad
+	tb/lane/run.sh flags
 
 unit-control:
 	tb/control/run.sh
