@@ -201,29 +201,35 @@ set 1 netlist misses the processing clock by about 7 MHz more than 5b91184 did
 Each item is a missed target, a failing test, a part not built or a weakness
 found by a check or by reasoning, with its reason.
 
-1. **Image not closed with the copy regions.** Four attempts at the lane
-   logic, the crossings and the placement are routed: the strobe relays
-   (5b961a0: left 85.95 to 97.32 MHz, right 105.21 to 109.17 MHz), the lane
-   logic registered ahead with the strobe chains on the destination side
-   (17219d5: left 91.33 to 108.20 MHz, right 112.31 to 123.89 MHz, the right
-   side met on seeds 3 and 4, processing on seeds 1 and 2, no seed all
-   three), lane copies in three disjoint row ranges near their pins (3dee9d4
-   on 5b91184: left 98.93 and 104.35 MHz, right 114.19 and 114.88 MHz,
-   processing 80.55 and 80.78 MHz), and the same ranges on the window set 1
-   netlist of 1de2ee0 (left 101.06 to 106.84 MHz, right 103.30 to 113.46 MHz,
-   processing 72.36 to 73.92 MHz on all four seeds). On the last run the
-   worst lane paths run from the decoder of the lane that carries the
-   reference marks into the source copy of the strobe crossing to the other
-   side (7.5 to 8.4 ns of routing), and the worst processing paths from the
-   copies of RINV_MAX_SET1 in the control bands to the seed engines' momentum
-   cut (10.6 to 10.9 ns of routing), which a register before each seed
-   engine's vote would shorten; that change was not made. A fifth attempt,
-   keeping fabric columns beside the lane columns for the transmit logic
-   (1de2ee0), stopped every seed in the annealer's refinement and was taken
-   out (52d7764). Router1 takes 157 to 182 minutes per seed on a shared
-   machine, bound by the wire demand in the middle of the device
-   (`runs/pnr/record.md`, Router time). The match engine change of ee4de41
-   came after the last routed run.
+1. **Image not closed with the copy regions.** Release 1.1 needs both lane
+   clocks at 120 MHz and the processing clock at 80 MHz. Three different
+   attempts at the lane logic and the crossings have missed the lane clocks,
+   so that target stays open with its best figures, and the work on window set
+   1 went on: the strobe relays (5b961a0: left 85.95 to 97.32 MHz, right 105.21
+   to 109.17 MHz), the lane logic registered ahead with the strobe chains on
+   the destination side (17219d5: left 91.33 to 108.20 MHz, right 112.31 to
+   123.89 MHz, the right side met on seeds 3 and 4, processing on seeds 1 and
+   2, no seed all three), and the lane copies in three disjoint row ranges
+   near their pins (3dee9d4 on 5b91184: left 98.93 and 104.35 MHz, right
+   114.19 and 114.88 MHz, processing 80.55 and 80.78 MHz). A fourth, fabric
+   columns beside the lane columns for the transmit logic (1de2ee0), stopped
+   every seed in the annealer's refinement and was taken out (52d7764). What
+   limits the lane clocks is logic that one lane tick carries across half the
+   device: the framers and the lane timers' increments sit in the middle of
+   the device beside the mailboxes, the router and the lanes that read them,
+   while the lane copies and crossings sit in the lane columns at the edges.
+   The last run, on 03dadad with the seed engines' own cut copies (96cbe84),
+   routed seeds 1 and 2 at left 101.73 and 99.82 MHz, right 101.55 and 99.98
+   MHz and processing 76.70 and 74.33 MHz (SEEDS34). The momentum cut left the
+   worst processing paths, which now run from the table port to a window
+   table's write address and from the rank tree's extra node into the ranker.
+   The worst left lane path is the lane timer's single increment of its
+   voted count, and the right one runs from a lane copy to its framer and
+   back. A per-copy timer increment and a table write register beside each
+   engine are the next changes, not made (`runs/pnr/record.md`). On seed 1 the
+   lane status crossing into the processing clock arrives at 4.961 ns against
+   its window of 4.167 ns. Router1 takes 157 to 182 minutes per seed on a
+   shared machine, bound by the wire demand in the middle of the device.
 2. **LUT use above the estimate.** 58,904 LUT4 sites against 50,300 (commit
    f2bbfff, table above). The receive lanes, the match engines, the ranker
    with the frame builder and transmit sides, and the control block with the
@@ -260,7 +266,9 @@ found by a check or by reasoning, with its reason.
    matrix (9.77 ns, 7.76 ns of routing). A copy of the merge flag per share
    row took the flag off that path but reached only 103.12 to 105.70 MHz on
    the seeds that placed, within the seed spread, for 237 more LUT4 sites,
-   and was not merged (`runs/units/record.md`). About half of the ranker's
+   and was not merged (`runs/units/record.md`). With the count through a
+   variable of f044cea the ranker reached 105.63 MHz on seed 1 and 98.70 MHz
+   on seed 2, with the same worst path. About half of the ranker's
    runs stall in the static placer's block RAM legalisation. `make
    unit-timing` is not part of `make test`.
 5. **Latency above the design budget.** The testbench measures
@@ -371,9 +379,21 @@ found by a check or by reasoning, with its reason.
     false transmit frame mismatch and sets status bit 3, which the rule for
     datapath upsets allows but a host may read as an error. The aligned flags
     beside them count only after two equal samples since 3e96d2c.
-17. **Transmit frame counter upsets only in the campaign.** The triplicated
-    frame counter of the transmit side is flipped by the whole-image campaign
-    only, not by a unit bench.
+17. **Transmit frame period flags were single registers.** `tb_tx_frame_flip`
+    flips every bit of every copy of each transmit side's frame state at 14
+    points of a reload cycle and whole copies at the loads after a lane reset,
+    against an undisturbed twin, and catches the same bit flipped in two
+    copies and a voter bypass. On 88f8201 one upset of the single flags
+    `seen`, `heard`, `window` or `window_end` in one of the three mismatch
+    frames after a reference move of more than one tick made a side count its
+    third mismatch one to three frames late (27 of 112 runs of `tb/lane/run.sh
+    flags` failed), so the side with the reference lane could keep the old
+    frame timing for up to an orbit. The flags are now in the triplicated
+    frame state (6841ec3), all 1,188 flips of the 14-bit state are masked, and
+    the flag check passes 112 of 112 in `make test`. The change is not in the
+    routed netlist of 03dadad, and the unit timing of the new state is in
+    `runs/units/record.md`. The bench runs one clock phase and strobe moves to
+    earlier ticks only, and the first load at power-up is not a flip point.
 18. **Eye search run split guarded only with a narrowed window, and one frame
     exempt at ready.** The IDDRX2F model uses the database window of 382 ps,
     which always leaves a bad tap at a bit edge at steps of 100 and 200 ps, so

@@ -658,3 +658,20 @@ a through copy b's voter, the strobe choice and the count's carry into copy b
 (6.39 ns, 4.74 ns of routing), and the unit still misses 160 MHz in the
 columns by 0.14 ns. Both runs also fail the report's crossing rule on the
 unconstrained `fb_clk`, as before.
+
+## Ranker with the count through a variable (f044cea)
+
+The ranker now counts the kept entries ahead of each position through a
+variable, because Icarus 13 miscounted the narrow expression
+(`runs/simulation/bench_scheduling.md`). We timed it alone with
+`SEED=N flow/ooc_timing.sh ranker 107 DIR $(cat rtl/files.f)` on seeds 1 and 2,
+beside two place-and-route seeds of the whole image and the CI checks.
+
+| Seed | Fmax | Worst path |
+|---|---|---|
+| 1 | 105.63 MHz | `merge_q` into `share_row` (9.47 ns, 7.27 ns of routing) |
+| 2 | 98.70 MHz | `merge_q` into `share_row` |
+
+Both miss 107 MHz. The worst path is the one of 275d2ee, and 102.32 MHz on
+seed 1 before the change lies inside the spread of the two seeds, so the
+change neither caused nor cured the miss.
