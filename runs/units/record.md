@@ -675,3 +675,26 @@ beside two place-and-route seeds of the whole image and the CI checks.
 Both miss 107 MHz. The worst path is the one of 275d2ee, and 102.32 MHz on
 seed 1 before the change lies inside the spread of the two seeds, so the
 change neither caused nor cured the miss.
+
+## Transmit side with the frame period flags in the copies (6841ec3)
+
+The flags `window`, `window_end`, `seen` and `heard` moved into the triplicated
+frame state, which is now 14 bits. The same two runs as above, on seed 1:
+
+| Run | 626cd82 | 6841ec3 |
+|---|---|---|
+| alone | 178.83 MHz | 168.32 MHz |
+| in the lane columns | 156.45 MHz | 146.95 MHz (1,063 LUT4, 543 flip-flops) |
+
+```
+Info:   clk-to-q  0.40  0.40 Source frame_state.copy_a.q_TRELLIS_FF_Q_13.Q
+Info:                          Sink frame_state.copy_c.q_TRELLIS_FF_Q_6.DI
+Info: 1.84 ns logic, 4.97 ns routing
+```
+
+The worst path in the columns now starts at the `window` bit of copy a and runs
+through copy c's voter into the reload condition and the count (6.80 ns). The
+single `window` register used to feed that condition directly, so the voter
+adds one LUT and its route. The unit misses 160 MHz in the columns by 0.55 ns
+and meets it alone. The whole image was not placed with this change, and its
+worst lane paths on 03dadad are not in the transmit side (`runs/pnr/record.md`).
