@@ -362,7 +362,9 @@ found by a check or by reasoning, with its reason.
     preset function pairs of one shape; the testbench's 8b/10b tables repeat
     the RTL's on purpose, so that the two are written independently. The
     netlist DP16KD model repeats its port process for the two ports, and the
-    transmit flip bench repeats the frame builder bench's declarations.
+    transmit flip bench repeats the frame builder bench's declarations, and
+    the frame state flip bench (`tb_tx_frame_flip`) repeats the transmit flip
+    bench's event driver and the image's wiring of the side crossings.
     `tb/lane/run.sh eye` repeats the top-level file list. The spy RAM and the
     control benches' declarations were merged in ad49f28, and the region
     scripts of `flow/` take their module loader from `flow/flow_modules.py`.
