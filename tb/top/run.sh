@@ -435,6 +435,7 @@ case "${1:-ci}" in
       +mix=tests/cases/max_occupancy +orbits=2 +timeout_us=2000 +wrong_pass=11 +wrong_event=25
 
     for case_dir in tests/cases/*/; do
+      [ -f $case_dir/case.json ] || continue
       spawn expect_pass $build/rel_$(basename $case_dir).log $sim +scenario=nominal +case=$case_dir \
         +timeout_us=5000
       [ "$(basename $case_dir)" != nominal ] || nominal_pid=${pids[-1]}

@@ -80,8 +80,10 @@ PY
   fi
 }
 
+# Every folder with a case.json is a vector case
 names=$required
 for dir in "$cases_dir"/*/; do
+  [ -f "$dir/case.json" ] || continue
   name=$(basename "$dir")
   case " $names " in *" $name "*) ;; *) names="$names $name" ;; esac
 done
