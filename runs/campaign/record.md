@@ -475,3 +475,33 @@ is drawn afresh from the new fault list, so its counts of flips that spoil an
 event are not comparable between the two runs. The netlist form draws 240 of
 5,457 copy flip-flops, and which of them belong to the new cut copies was
 not counted.
+
+## Frame period flags in the transmit copies (6f4f4ab)
+
+`make campaign` ran once in a clean clone of 6f4f4ab, whose transmit sides keep
+their frame period flags in the triplicated frame state (6841ec3) and whose
+ranker counts through a variable (f044cea), beside two routing seeds and the
+CI checks. It synthesized its own netlist.
+
+```
+fault list: 5490 protected flip-flops (555 variables), 4864 table words in 40 tables (scrub pass 365 us), 40 stub memories, 52535 datapath flip-flops in 10 units, of them 1152 in 48 elements of arrays with two unpacked dimensions; datapath sample 571 (21 in those arrays); ...
+protected       10674 pass          148s  corrected 20108, tables_repaired 4864, tables_flipped 4864
+fault_campaign: PASS full
+netlist runs: golden 292 s, faulted 290 s, 240 of 240 flips applied; datapath 290 s, 6 of 6 applied, no change 6
+fault_campaign: PASS netlist
+```
+
+| Run | Flips | 96cbe84 | 6f4f4ab |
+|---|---|---|---|
+| protected | 10,644 and 10,674 | pass | pass, 4,864 of 4,864 table words restored |
+| datapath_0 to datapath_3 | 547 and 547 | pass, 21 spoiling one event | pass, 22 spoiling one event, none more |
+| datapath_top, crossings_datapath | 24, 21 | pass, no change | pass, no change |
+| strobe_ticks, crossings | 1,359, 135 | pass | pass |
+| plant_voter, plant_secded, plant_double | | caught | caught |
+| netlist form, set 1 | 240 and 6 | pass | pass |
+
+The full form took 939 s and the whole target 34 min with synthesis. The
+protected flips grow by 30, the 24 flip-flops of the flags' copies on both
+sides among them. The campaign flips the transmit frame state at random times
+only, so the flips of the flags in mismatch frames are those of
+`tb_tx_frame_flip` (`doc/verification.rst`).
