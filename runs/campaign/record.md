@@ -501,7 +501,7 @@ fault_campaign: PASS netlist
 | netlist form, set 1 | 240 and 6 | pass | pass |
 
 The full form took 939 s and the whole target 34 min with synthesis. The
-protected flips grow by 30, the 24 flip-flops of the flags' copies on both
-sides among them. The campaign flips the transmit frame state at random times
+protected flip-flops grow by 30 (5,460 to 5,490), of which 24 are the flags'
+copies on both sides. The other 6 were not traced. The campaign flips the transmit frame state at random times
 only, so the flips of the flags in mismatch frames are those of
 `tb_tx_frame_flip` (`doc/verification.rst`).
