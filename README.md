@@ -106,7 +106,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, full match windows of 39, 40 and more ticks, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane (stopped, disabled, stray commas), a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches, and in the long simulations of eff4c54 | `.ci/run` in a fresh clone of eff4c54 with an empty environment (PATH only): 17 of 17 checks in 1,272 s (top-level simulations 1,245 s beside place and route); the image failed 32 checks of `window_40` before ee4de41 | eff4c54 |
 | Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,561.42 to 3,561.68 ns over two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, `tb/top/run.sh release`) on eff4c54, and 3,561.36 to 3,561.64 ns on the window set 1 RTL of 8a63506 before the PLL model fix; 3,561.40 to 3,561.64 ns on the nominal case since the transmit frame starts one lane tick later (6c76067), unchanged by the reference register (5b91184); before that 3,553.03 to 3,553.31 ns over two orbits (f2bbfff) | eff4c54, 8a63506, 6c76067, 5b91184 |
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | f2bbfff |
-| Every single upset in protected state masked | met in simulation: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample, and the datapath rule on every judged flip | `make campaign` on 96cbe84 (`runs/campaign/record.md`), both forms passing: 10,644 protected flips (every copy and synchronizer flip-flop with the seed engines' cut copies, 4,864 table words of both window sets, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,359 sequencer copy, set history and tree flips at their strobe ticks and 135 crossing flips unchanged; 592 datapath flips all judged, 21 spoiling one event, none more; 817 of 1,609 events in set 1 with a set change every 24 events; netlist form 240 of 240 kept-copy flips and 6 array flips unchanged, in set 1; planted voter bypass, SECDED-off and double flip caught; the same on ee4de41, and a set bit taken from one copy caught on 3f912a7 | 96cbe84, ee4de41 |
+| Every single upset in protected state masked | met in simulation: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample, and the datapath rule on every judged flip | `make campaign` on 6f4f4ab, with the transmit frame period flags in the copies, both forms passing: 10,674 protected flips, 547 datapath flips judged with 22 spoiling one event and none more, netlist form 240 and 6 flips unchanged, every plant caught (`runs/campaign/record.md`); the flags in mismatch frames flipped by `tb_tx_frame_flip`, 112 of 112 within the rule; on 96cbe84: 10,644 protected flips (every copy and synchronizer flip-flop with the seed engines' cut copies, 4,864 table words of both window sets, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,359 sequencer copy, set history and tree flips at their strobe ticks and 135 crossing flips unchanged; 592 datapath flips all judged, 21 spoiling one event, none more; 817 of 1,609 events in set 1 with a set change every 24 events; netlist form 240 of 240 kept-copy flips and 6 array flips unchanged, in set 1; planted voter bypass, SECDED-off and double flip caught; the same on ee4de41, and a set bit taken from one copy caught on 3f912a7 | 6f4f4ab, 96cbe84, ee4de41 |
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | f2bbfff |
 | Triplication survives synthesis | met | `check_tmr: PASS 133 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 131), 5256 flip-flops in copies, 17 synchronizer groups, 171 tree nodes`, with the seed engines' cut copies | 96cbe84 |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
