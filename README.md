@@ -29,9 +29,10 @@ make test
 ```
 
 `.ci/run` installs the Python packages of `model/requirements.txt` and calls
-`make test`, which runs 17 checks in seven groups side by side
+`make test`, which runs 18 checks in seven groups side by side
 (`scripts/run_checks.sh`) and ends with a line `checks: N passed, N failed`:
-Verilator lint of the whole image, the model's pytest suite, the pin plan check
+Verilator lint of the whole image with the check of testbench drives on the
+sampling edge, the model's pytest suite, the pin plan check
 of the LPF, the report check of the place-and-route summary, the unit
 testbenches of every block, the top-level testbench
 against the model's vectors (nominal, lane errors, drifting clocks, a clock
@@ -103,7 +104,7 @@ older than the files around it; the run records in `runs/` say what was run.
 |---|---|---|---|
 | At least 95% of isolated tracks above 2 GeV found as triplets | met in the model | 0.9996 +- 0.0001 on 10,000 events with pileup 12 per layer (`runs/model/study.md`) | a042ab4 |
 | Window set 1: at least 95% of isolated tracks above its 1.6 GeV threshold | met in the model; the RTL matches the model on the five set 1 cases (0152174), the image is not closed with it (known issue 13) | 0.99880 +- 0.00024 on 10,000 events with pileup 12, set 0 0.99960 +- 0.00014 on the same study; at pileup 20 set 0 finds 0.94585 and set 1 0.94085 (known issue 11); the truncation of every stage is in `runs/model/study.md` | dff7eb0 (model of 1de2ee0), the same figures as 7018e6e |
-| Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, full match windows of 39, 40 and more ticks, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane (stopped, disabled, stray commas), a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches, and in the long simulations of eff4c54 | `.ci/run` in a fresh clone of eff4c54 with an empty environment (PATH only): 17 of 17 checks in 1,272 s (top-level simulations 1,245 s beside place and route); the image failed 32 checks of `window_40` before ee4de41 | eff4c54 |
+| Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, full match windows of 39, 40 and more ticks, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane (stopped, disabled, stray commas, whole frames shifted on the reference lane), a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches, and in the long simulations of eff4c54 | `.ci/run` in a fresh clone of e7679f4 with an empty environment (PATH only): 18 of 18 checks in 1,231 s (top-level simulations 1,202 s beside place and route and the fault campaign); 17 of 17 on eff4c54 in 1,272 s; the image failed 32 checks of `window_40` before ee4de41 | e7679f4, eff4c54 |
 | Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,561.42 to 3,561.68 ns over two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, `tb/top/run.sh release`) on eff4c54, and 3,561.36 to 3,561.64 ns on the window set 1 RTL of 8a63506 before the PLL model fix; 3,561.40 to 3,561.64 ns on the nominal case since the transmit frame starts one lane tick later (6c76067), unchanged by the reference register (5b91184); before that 3,553.03 to 3,553.31 ns over two orbits (f2bbfff) | eff4c54, 8a63506, 6c76067, 5b91184 |
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | f2bbfff |
 | Every single upset in protected state masked | met in simulation: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample, and the datapath rule on every judged flip | `make campaign` on 6f4f4ab, with the transmit frame period flags in the copies, both forms passing: 10,674 protected flips, 547 datapath flips judged with 22 spoiling one event and none more, netlist form 240 and 6 flips unchanged, every plant caught (`runs/campaign/record.md`); the flags in mismatch frames flipped by `tb_tx_frame_flip`, 112 of 112 within the rule; on 96cbe84: 10,644 protected flips (every copy and synchronizer flip-flop with the seed engines' cut copies, 4,864 table words of both window sets, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,359 sequencer copy, set history and tree flips at their strobe ticks and 135 crossing flips unchanged; 592 datapath flips all judged, 21 spoiling one event, none more; 817 of 1,609 events in set 1 with a set change every 24 events; netlist form 240 of 240 kept-copy flips and 6 array flips unchanged, in set 1; planted voter bypass, SECDED-off and double flip caught; the same on ee4de41, and a set bit taken from one copy caught on 3f912a7 | 6f4f4ab, 96cbe84, ee4de41 |
@@ -114,8 +115,8 @@ older than the files around it; the run records in `runs/` say what was run.
 | About 50,000 LUTs (customer estimate) | not met | 58,904 LUT4 sites (table below) | f2bbfff |
 | Each unit out of context a third faster than its clock | not met by the ranker (known issue 4) and by the transmit side in the lane columns | `make unit-timing`, seed 1: ranker 102.32 MHz against 107; control 117.05, match engine 116.05, router 121.18, seed engine 154.77, projection unit 159.59, frame builder 222.12 MHz on 52d7764, and on a73c305 ranker 102.32, control 113.19, match engine 111.56 and seed engine 153.75 MHz; receive lane core 177.09 and 181.46 MHz in the lane columns, transmit side 178.03 and 165.07 MHz against 160, the transmit side failing only the report's crossing rule; transmit side 168.32 MHz alone and 146.95 MHz in the lane columns against 160 with the frame period flags in its copies (6841ec3), ranker 105.63 and 98.70 MHz on seeds 1 and 2 of f044cea (`runs/units/record.md`) | 52d7764, a73c305, 6841ec3, f044cea |
 | Copies placed in three separate regions | met on every routed seed | `flow/placement_check.py` (copies present with equal flip-flop counts, every copy cell inside its region) on seeds 1 to 4 of the window set 1 netlist (543 to 608 cells moved back before routing, 3.5 to 3.8 tiles on average); on seeds 1 to 4 of the release run of f2bbfff | 52d7764, f2bbfff |
-| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | not met (known issue 1) | netlist of 03dadad with the seed engines' cut copies (`runs/pnr/record.md`): processing 76.70 and 74.33 MHz, left lane 101.73 and 99.82 MHz, right lane 101.55 and 99.98 MHz on seeds 1 and 2, SEEDS34ROW no hold violation, placement check passing, the lane status crossing 0.79 ns outside its window on seed 1; window set 1 netlist of 1de2ee0 with the lane ranges of 3dee9d4 (`runs/pnr/record.md`): processing 73.92, 72.87, 73.13 and 72.36 MHz, left lane 106.58, 106.84, 101.06 and 102.94 MHz, right lane 108.62, 113.46, 103.30 and 111.99 MHz on seeds 1 to 4, no hold violation, all 61 crossing inputs inside their windows, placement check passing; 5b91184 with the same flow: processing 80.55 and 80.78 MHz, left lane 98.93 and 104.35 MHz, right lane 114.19 and 114.88 MHz on seeds 2 and 3; 17219d5: processing 82.04, 81.78, 78.47 and 79.04 MHz, left lane 108.20, 101.28, 101.40 and 91.33 MHz, right lane 112.31, 117.34, 121.57 and 123.89 MHz; release run of f2bbfff: processing 77.83 to 80.51 MHz, lanes 77.51 to 104.05 MHz | 03dadad, 52d7764 (RTL of 1de2ee0), 3dee9d4 with 5b91184, 17219d5, f2bbfff |
-| Every clock crossing synchronized and bounded in the routed delays | met with the regions | synchronizer inputs on the lane clocks at most 3.68 ns against 4.17 ns and the others at most 3.71 ns against 6.25 ns, clock pairs at most 14.02 ns against 25 ns, on seeds 1 to 4 of the release run | f2bbfff |
+| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | not met (known issue 1) | netlist of 03dadad with the seed engines' cut copies (`runs/pnr/record.md`): processing 76.70 and 74.33 MHz, left lane 101.73 and 99.82 MHz, right lane 101.55 and 99.98 MHz on seeds 1 and 2, and 77.40, 101.63 and 114.36 MHz on seed 3 and 76.48, 102.35 and 112.89 MHz on seed 4, no hold violation, placement check passing, the lane status crossing outside its window on seeds 1 and 3 (4.961 and 4.226 ns against 4.167 ns); window set 1 netlist of 1de2ee0 with the lane ranges of 3dee9d4 (`runs/pnr/record.md`): processing 73.92, 72.87, 73.13 and 72.36 MHz, left lane 106.58, 106.84, 101.06 and 102.94 MHz, right lane 108.62, 113.46, 103.30 and 111.99 MHz on seeds 1 to 4, no hold violation, all 61 crossing inputs inside their windows, placement check passing; 5b91184 with the same flow: processing 80.55 and 80.78 MHz, left lane 98.93 and 104.35 MHz, right lane 114.19 and 114.88 MHz on seeds 2 and 3; 17219d5: processing 82.04, 81.78, 78.47 and 79.04 MHz, left lane 108.20, 101.28, 101.40 and 91.33 MHz, right lane 112.31, 117.34, 121.57 and 123.89 MHz; release run of f2bbfff: processing 77.83 to 80.51 MHz, lanes 77.51 to 104.05 MHz | 03dadad, 52d7764 (RTL of 1de2ee0), 3dee9d4 with 5b91184, 17219d5, f2bbfff |
+| Every clock crossing synchronized and bounded in the routed delays | met on the release run; not met on seeds 1 and 3 of 03dadad, where the lane status crossing into the processing clock arrives at 4.961 and 4.226 ns against 4.167 ns (known issue 1) | synchronizer inputs on the lane clocks at most 3.68 ns against 4.17 ns and the others at most 3.71 ns against 6.25 ns, clock pairs at most 14.02 ns against 25 ns, on seeds 1 to 4 of the release run | f2bbfff |
 | Each external interface has a timing budget | met in `doc/interface_timing.rst`, with assumed figures marked (known issue 21) | input lanes keep ±250 ps, MISO 3.2 ns at 20 MHz | 43acbeb |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset; 40 us in the release | f2bbfff |
 | 90% line coverage of the RTL | met on every file but the four packages | 97.8% of 2,552 lines in 55 files (`make coverage`: lines in processes, continuous assignments and signals of wiring files, from the top-level ci runs and every unit bench built in Verilator), both in the release run of 1de2ee0 and with the set 1 cases added to its list on the RTL of 1de2ee0; 95.9% of 2,502 lines on f2bbfff | 1de2ee0 |
@@ -221,16 +222,16 @@ found by a check or by reasoning, with its reason.
    the device beside the mailboxes, the router and the lanes that read them,
    while the lane copies and crossings sit in the lane columns at the edges.
    The last run, on 03dadad with the seed engines' own cut copies (96cbe84),
-   routed seeds 1 and 2 at left 101.73 and 99.82 MHz, right 101.55 and 99.98
-   MHz and processing 76.70 and 74.33 MHz (SEEDS34). The momentum cut left the
+   routed all four seeds at left 99.82 to 102.35 MHz, right 99.98 to 114.36
+   MHz and processing 74.33 to 77.40 MHz. The momentum cut left the
    worst processing paths, which now run from the table port to a window
    table's write address and from the rank tree's extra node into the ranker.
    The worst left lane path is the lane timer's single increment of its
    voted count, and the right one runs from a lane copy to its framer and
-   back. A per-copy timer increment and a table write register beside each
-   engine are the next changes, not made (`runs/pnr/record.md`). On seed 1 the
-   lane status crossing into the processing clock arrives at 4.961 ns against
-   its window of 4.167 ns. Router1 takes 157 to 182 minutes per seed on a
+   back, or into the transmit side's `started` bit, which 626cd82 shortens. A per-copy timer increment and a table write register beside each
+   engine are the next changes, not made (`runs/pnr/record.md`). On seeds 1
+   and 3 the lane status crossing into the processing clock arrives at 4.961
+   and 4.226 ns against its window of 4.167 ns. Router1 took 162 to 237 minutes per seed on a
    shared machine, bound by the wire demand in the middle of the device.
 2. **LUT use above the estimate.** 58,904 LUT4 sites against 50,300 (commit
    f2bbfff, table above). The receive lanes, the match engines, the ranker
@@ -333,11 +334,11 @@ found by a check or by reasoning, with its reason.
     that kept their stubs the image finds 0.99448 and 0.98803. The target is
     met at the nominal pileup of 12. The study's sample depends on its job
     count, so figures are comparable only at the same `--jobs`.
-12. **CI time measured on this machine only.** In the release run of
-    f2bbfff `make test` took about 21 minutes with synthesis already done and
-    four place-and-route runs sharing the machine; the top-level simulations
-    (691 s) are the longest group, and synthesis alone took 5.4 minutes
-    before it. The CI figure on the CI machine itself is not known here.
+12. **CI time measured on this machine only.** `.ci/run` of e7679f4 in a
+    fresh clone took 1,231 s (20.5 minutes) with two place-and-route runs and
+    the fault campaign on the machine. The top-level simulations (1,202 s)
+    are the longest group. The CI figure on the CI machine itself is not
+    known here.
 13. **Window set 1 not closed.** The RTL of
     0152174 runs the set 1 cases bit-exact and the campaign runs with set 1
     traffic (3f912a7), but the image is not closed with it (known issue 1).

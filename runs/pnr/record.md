@@ -1192,22 +1192,25 @@ clock, 91.70 to 105.50 MHz for the right and 59.15 to 62.59 MHz for processing.
 The second ran on a clean checkout of 03dadad from 09:10, which adds the held
 transmit line of eff4c54 and otherwise only documents. Its synthesis gave
 61,183 LUT4 sites, 49,830 flip-flops, 200 DP16KD and 88 MULT18X18D. Router1
-had 286,746 arcs against 278,830 on 5b91184, and seeds 1 and 2 routed in 173
-and 162 minutes, with the machine running simulations beside them.
+had 286,746 arcs against 278,830 on 5b91184, and the seeds routed in 162 to
+237 minutes, with the machine running simulations, the fault campaign and CI
+checks beside them.
 
 | Seed | left lane (120 MHz) | right lane (120 MHz) | processing (80 MHz) | router1 |
 |---|---|---|---|---|
 | 1 | 101.73 MHz | 101.55 MHz | 76.70 MHz | 173 min |
 | 2 | 99.82 MHz | 99.98 MHz | 74.33 MHz | 162 min |
-| 3 | SEED3 |
-| 4 | SEED4 |
+| 3 | 101.63 MHz | 114.36 MHz | 77.40 MHz | 237 min |
+| 4 | 102.35 MHz | 112.89 MHz | 76.48 MHz | 206 min |
 
-Both routed seeds kept every copy cell inside its region, and the placement
-check passed. No hold violation was reported. On seed 2 all 61 synchronizer
-inputs lay inside their windows. On seed 1 the lane status crossing from the
-left lane clock into the processing clock reached 4.961 ns against its window
-of 4.167 ns, so that seed also fails the crossing rule. These flags are single
-registers of the top level with no region.
+Every seed kept every copy cell inside its region, and the placement check
+passed. No hold violation was reported. On seeds 2 and 4 all 61 synchronizer
+inputs lay inside their windows. On seeds 1 and 3 the lane status crossing
+from the left lane clock into the processing clock reached 4.961 and 4.226 ns
+against its window of 4.167 ns, so those seeds also fail the crossing rule.
+These flags are single registers of the top level with no region. No seed met
+any of the three clocks, and `make pnr-seeds` reported `timing met on seeds:`
+with none.
 
 ```
   proc_clk: 13.04 ns (1.65 logic, 11.39 routing), seed 1
@@ -1220,26 +1223,28 @@ registers of the top level with no region.
 
 The momentum cut is gone from the worst processing paths. On seed 1 the worst
 path runs from the table port in the control bands (X 109, Y 8) to the write
-address of a window table at X 19, Y 81, with one net of 5.21 ns, and on seed 2
-from the rank tree's extra node through the ranker's page logic (10.72 ns of
-routing). Both seeds miss 80 MHz by more than 5b91184 did (80.55 and 80.78 MHz),
-and gain 2 to 4 MHz on 52d7764.
+address of a window table at X 19, Y 81, with one net of 5.21 ns, and on seeds
+2 to 4 from the rank tree's extra node into the ranker (10.10 to 10.72 ns of
+routing). Every seed misses 80 MHz by more than 5b91184 did (80.55 and 80.78
+MHz), and gains 1 to 4 MHz on 52d7764.
 
-The worst left lane path on both seeds is the lane timer itself. The count is
+The worst left lane path on every seed is the lane timer itself. The count is
 triplicated in the lane columns, but its increment is one carry chain from the
 voted count, which the placer put at X 63, Y 71 among the 12 lanes that read
 `time_left`, so every copy's next count crosses half the device and back. Each
 copy computing its own increment from its own voter, as the transmit frame
-state does, would keep that loop in the lane columns. The worst right lane path
-runs from lane 13's decoded word in the lane column (X 116, Y 79) to its
+state does, would keep that loop in the lane columns. On seeds 1 and 2 the
+worst right lane path runs from lane 13's decoded word in the lane column (X 116, Y 79) to its
 framer's CRC logic at X 88, Y 32 and back into the lane column (X 114, Y 66),
-because the framers sit beside the mailboxes and the router. Neither change was
-made before this record was written.
+because the framers sit beside the mailboxes and the router. On seeds 3 and 4
+it runs from the reference strobe crossing into the `started` bit of the right
+transmit side's frame state (8.74 and 8.86 ns), the bit whose logic 626cd82
+shortens. The timer change was not made before this record was written.
 
 The lane clocks are a little below the runs of 5b91184 and 52d7764 (98.93 to
 106.84 MHz on the left, 103.30 to 114.88 MHz on the right). The held transmit
 line adds one bit to the frame state, and with it the unit in the lane columns
-fell from 165.07 to 153.94 MHz (`runs/units/record.md`), but no transmit path is
-among the worst lane paths here. The transmit and ranker changes made after
+fell from 165.07 to 153.94 MHz (`runs/units/record.md`), and on seeds 3 and 4
+the right side's worst path ends in that bit. The transmit and ranker changes made after
 03dadad (626cd82, 6841ec3, f044cea) are not in this netlist. The picture is
 seed 1 (`placement_regions_seed1_03dadad.png`).
