@@ -41,7 +41,8 @@ loads over SPI, spy buffers, register reads, window set 1) with the four-state r
 triplication netlist check, packing for the device, the lane divider check on
 a pins-only design, the planted-fault check (`tests/faults/table.tsv`, drawn by
 `scripts/plant_faults.py` before it was first run), the short form of the
-fault campaign, and the copy region flow on a small design.
+fault campaign, the copy region flow on a small design, and the planted
+benches of the drive check in both simulators.
 
 Full-size runs are `make pnr` (one place and route, timing-driven, seed 1, no
 allow-fail option; `SEED`, `PLACER` (static or heap), `REGIONS` (how the copy
