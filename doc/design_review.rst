@@ -12,8 +12,10 @@ V4 come from a review of the output hand-over through block RAM, which
 replaced the flip-flop pages of S2. Findings L1 to L9 come from working the
 loss of one input lane through the design, and from the runs of the fix.
 Findings P1 to P5 were found while the spy buffers were specified and built,
-findings F1 to F4 by the whole-image fault campaign, findings G1 to G7
-by the place-and-route runs with the copy regions and the lane clocks.
+findings F1 to F4 by the whole-image fault campaign, findings G1 to G8
+by the place-and-route runs with the copy regions and the lane clocks, and
+findings U1 to U4 by the unit testbenches, the unit timing and the checks of
+the testbenches themselves.
 Findings D1 to D5 come from a review of the plan for closing with the copy
 regions and for the low-momentum window set, made after the first full-size
 runs by a reviewer who had not written it. Findings D6 to D8 come from a
@@ -736,7 +738,10 @@ against ``interface.rst`` (output when an input lane is lost).
      - Each seed engine keeps a triplicated copy of the limits, loaded on every
        tick and placed freely beside the engine, and the rank tree has two
        extra nodes (96cbe84). A register write reaches the cuts one tick later.
-     - ``make pnr-seeds`` of 96cbe84 (``runs/pnr/record.md``), ``check_tmr``
+     - ``make pnr-seeds`` of 03dadad, which holds this change
+       (``runs/pnr/record.md``): the momentum cut is on no seed's worst path,
+       but the processing clock reaches only 74.33 to 77.40 MHz, with the table
+       port and the rank tree's extra node on the worst paths. ``check_tmr``
        with 133 groups and both campaign forms on 96cbe84.
    * - T9
      - medium
@@ -748,3 +753,55 @@ against ``interface.rst`` (output when an input lane is lost).
        once, and the secondary outputs start 1 ps after CLKOP (910abdd).
      - The phase check of ``make unit-clocking`` over 100 us, and the full
        table load of ``tb/top/run.sh release`` (20,904 passed on 910abdd).
+   * - G8
+     - medium
+     - The lane status flags into the processing clock (aligned flags, loaded
+       flags and mismatch toggles) are single registers of the top level with
+       no region. On seeds 1 and 3 of 03dadad their synchronizer inputs
+       arrived at 4.961 and 4.226 ns against the level window of 4.167 ns.
+     - Not fixed. A region beside the synchronizer, or the flags registered
+       in the lane columns of their side, would bound the route.
+     - ``flow/report.py`` on every routed seed, which fails those two seeds
+       (``runs/pnr/record.md``).
+   * - U1
+     - high
+     - The frame period flags of each transmit side (``window``,
+       ``window_end``, ``seen``, ``heard``) were single registers. One upset
+       of them in one of the three mismatch frames after a reference move of
+       more than one tick hid a mismatch or made a hit, so the side reached its
+       due reload one to three frames late, and the side with the reference
+       lane could miss the reload on the orbit marker frame and keep the old
+       frame timing for up to an orbit.
+     - The flags are bits of the triplicated frame state, each copy deciding
+       them from its own voted count (6841ec3).
+     - ``tb/lane/run.sh flags`` in ``make test``, 112 of 112 flag upsets
+       within the datapath rule (27 failed before), ``tb_tx_frame_flip`` with
+       1,188 flips of the 14-bit state, and both campaign forms on 6f4f4ab.
+   * - U2
+     - medium
+     - Icarus 13 counts stale scratch bits above an expression narrower than
+       32 bits that a procedure passes to ``$countones``, ``$onehot``,
+       ``$onehot0`` or ``$isunknown``. The ranker's output ranks then depended
+       on an unrelated ``$write`` in its testbench.
+     - The ranker counts through a variable (f044cea), shown equal to the old
+       expression by a Yosys proof.
+     - ``tb/core/back/run.sh`` fails an Icarus build with such a call, and its
+       self-test plants the old count.
+   * - U3
+     - medium
+     - Verilator 5.046 applies a non-blocking assignment made right after a
+       clock edge in an initial process on that same edge, which Icarus does
+       not, and nothing caught a new drive of that kind.
+     - ``scripts/check_bench_drives.py`` in ``make lint``.
+     - The check's planted benches in ``tests/cases/bench_drives`` and
+       ``make check-bench-order``, which runs them in both simulators.
+   * - U4
+     - low
+     - The held transmit line of eff4c54 set ``started`` from the next count,
+       six LUTs deep, and the transmit side in the lane columns fell from
+       165.07 to 153.94 MHz. On seeds 3 and 4 of 03dadad the worst right lane
+       path ends in that bit.
+     - ``started`` follows from the state before the step (626cd82), equal
+       for every state and input.
+     - The unit timing of ``runs/units/record.md`` (156.45 MHz) and
+       ``tb/lane/run.sh sim`` and ``bad``.
