@@ -276,6 +276,11 @@ once, so a reset of the left side alone is followed at the next wrap of the
 left timer (8.5 us). The right transmit side runs while its timer is not
 locked, and its stamps are then not measurements.
 
+Each copy of the count computes its next value from its own voter, as the
+transmit frame state does, so the increment of each copy stays beside it in
+the lane columns. One increment from the voted count was placed among the
+lanes that read the time.
+
 ``strobe_sync`` is a pulse synchronizer whose output comes two to three
 destination ticks after its input, and exactly three while the two lane clocks
 are in phase, as they are in simulation. The pulse is stretched to a two-tick

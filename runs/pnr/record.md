@@ -1239,12 +1239,18 @@ framer's CRC logic at X 88, Y 32 and back into the lane column (X 114, Y 66),
 because the framers sit beside the mailboxes and the router. On seeds 3 and 4
 it runs from the reference strobe crossing into the `started` bit of the right
 transmit side's frame state (8.74 and 8.86 ns), the bit whose logic 626cd82
-shortens. The timer change was not made before this record was written.
+shortens. The timer change was made after this run (below).
 
 The lane clocks are a little below the runs of 5b91184 and 52d7764 (98.93 to
 106.84 MHz on the left, 103.30 to 114.88 MHz on the right). The held transmit
 line adds one bit to the frame state, and with it the unit in the lane columns
 fell from 165.07 to 153.94 MHz (`runs/units/record.md`), and on seeds 3 and 4
-the right side's worst path ends in that bit. The transmit and ranker changes made after
+the right side's worst path ends in that bit.
+
+After this run the lane timer got one increment per copy (cf9f864). Its next
+state equals the old one for every state and mark (16,384 inputs for each of
+four parameter sets, in a throwaway Icarus bench that reported one difference
+with a planted change), and `tb/lane/run.sh sim` passed. It has not been
+placed. The transmit and ranker changes made after
 03dadad (626cd82, 6841ec3, f044cea) are not in this netlist. The picture is
 seed 1 (`placement_regions_seed1_03dadad.png`).
