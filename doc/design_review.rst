@@ -12,7 +12,7 @@ V4 come from a review of the output hand-over through block RAM, which
 replaced the flip-flop pages of S2. Findings L1 to L9 come from working the
 loss of one input lane through the design, and from the runs of the fix.
 Findings P1 to P5 were found while the spy buffers were specified and built,
-findings F1 to F4 by the whole-image fault campaign, findings G1 to G8
+findings F1 to F4 by the whole-image fault campaign, findings G1 to G9
 by the place-and-route runs with the copy regions and the lane clocks, and
 findings U1 to U4 by the unit testbenches, the unit timing and the checks of
 the testbenches themselves.
@@ -763,6 +763,16 @@ against ``interface.rst`` (output when an input lane is lost).
        in the lane columns of their side, would bound the route.
      - ``flow/report.py`` on every routed seed, which fails those two seeds
        (``runs/pnr/record.md``).
+   * - G9
+     - medium
+     - The lane timer's count is triplicated in the lane columns, but its
+       increment was one carry chain from the voted count, which the placer
+       put among the twelve lanes that read the time. On all four seeds of
+       03dadad the worst left lane path ran from one copy through that chain
+       and back into another (9.77 to 10.02 ns, 8.13 to 8.44 ns of routing).
+     - Each copy steps from its own voter (cf9f864), with the next state equal
+       for every state and mark.
+     - ``tb/lane/run.sh sim`` and ``make test``. Not yet placed and routed.
    * - U1
      - high
      - The frame period flags of each transmit side (``window``,
