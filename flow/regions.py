@@ -1,3 +1,4 @@
+import os
 import re
 
 COPIES = ("copy_a", "copy_b", "copy_c")
@@ -98,6 +99,62 @@ def kept_for_copies(x, y):
     return False
 
 
+# LANE STATUS
+# Each lane's aligned flag reaches the processing clock through a chain of its own,
+# and each side's loaded flag and mismatch toggle through one more. A chain sits in
+# three fabric columns beside its side's lane columns, in the rows of its lane group
+# or of the transmit side, so that its input stays inside the level window. Placed
+# freely, the chains of 03dadad went up to 81 tiles from their flags.
+STATUS_CROSSING = re.compile(r"^(?:status_lane\[(?P<lane>\d+)\]\.crossing|status_(?P<side>left|right)_crossing)\.")
+STATUS_COLUMNS = {"left": (10, 12), "right": (114, 116)}
+
+
+def status_region(found):
+    if found.group("lane") is not None:
+        lane = int(found.group("lane"))
+        side = "left" if lane in LEFT_LANES else "right"
+        group = (lane % 12) // 4
+        name, (y0, y1) = f"{side}_status_group{group}", LANE_GROUP_ROWS[group]
+    else:
+        side = found.group("side")
+        name, (y0, y1) = f"{side}_status", SIDE_ROWS
+    x0, x1 = STATUS_COLUMNS[side]
+    return name, (x0, y0, x1, y1)
+
+
+# RANK LEAF
+# The last node of each copy's rank strobe tree sits among the ranker's logic, whose
+# result buffers and parameter stores are bound in the middle of rows 70 and 82. Left
+# free, the nodes of 03dadad stayed beside the control bands, and the voted strobe
+# crossed 33 rows into the ranker on the worst processing path of three seeds. The
+# three columns lie between those of the strobe crossings.
+RANK_LEAF_REGIONS = {
+    "copy_a": (60, 60, 60, 68),
+    "copy_b": (63, 60, 63, 68),
+    "copy_c": (66, 60, 66, 68),
+}
+RANK_LEAF = re.compile(r"^control\.sequencer\.trees_(?P<copy>[abc])\.rank_extra\[(?P<node>\d+)\]\.node\.")
+
+
+def package_constant(name):
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "control", "control_pkg.sv")
+    with open(path) as package:
+        found = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", package.read())
+    if found is None:
+        raise RuntimeError(f"regions: {name} not found in {path}")
+    return int(found.group(1))
+
+
+RANK_LEAF_NODE = package_constant("RANK_EXTRA") - 1
+
+
+def rank_leaf_copy(name):
+    found = RANK_LEAF.match(name)
+    if found and int(found.group("node")) == RANK_LEAF_NODE:
+        return f"copy_{found.group('copy')}"
+    return None
+
+
 # The seed engines keep their own copies of the cut limits beside their
 # comparators, so these copies are placed with their engine and belong to no region.
 ENGINE_COPIES = re.compile(r"^core\.seed\[\d+\]\.engine\.cut_state\.")
@@ -106,6 +163,8 @@ ENGINE_COPIES = re.compile(r"^core\.seed\[\d+\]\.engine\.cut_state\.")
 def copy_of(name):
     if ENGINE_COPIES.match(name):
         return None
+    if rank_leaf_copy(name):
+        return rank_leaf_copy(name)
     for pattern in (LANE_SYNCHRONIZER, STROBE_CROSSING):
         found = pattern.match(name)
         if found:
@@ -134,9 +193,14 @@ def receive_lane_region(lane, copy):
 
 def region_of(name):
     """Return (region name, rectangle) for a cell, or None when it is not a kept copy."""
+    status = STATUS_CROSSING.match(name)
+    if status:
+        return status_region(status)
     copy = copy_of(name)
     if copy is None:
         return None
+    if rank_leaf_copy(name):
+        return f"rank_leaf_{copy}", RANK_LEAF_REGIONS[copy]
     synchronizer = LANE_SYNCHRONIZER.match(name)
     if synchronizer:
         return lane_region(synchronizer.group("tx") or synchronizer.group("ref"), copy)
@@ -175,6 +239,14 @@ def all_regions():
             regions[name] = box
     for side in ("left", "right"):
         regions[f"{side}_loaded"] = lane_region(side, "copy_a")[1]
+    for copy, box in RANK_LEAF_REGIONS.items():
+        regions[f"rank_leaf_{copy}"] = box
+    for lane in range(0, 24, 4):
+        name, box = status_region(STATUS_CROSSING.match(f"status_lane[{lane}].crossing."))
+        regions[name] = box
+    for side in ("left", "right"):
+        name, box = status_region(STATUS_CROSSING.match(f"status_{side}_crossing."))
+        regions[name] = box
     return regions
 
 

@@ -76,7 +76,8 @@ CROSSING_KINDS = (
      re.compile(r"(?:^|\.)(?:latency_crossing\.stage|registers\.request_crossing\.sync_[abc]\.stage"
                 r"|spi\.proc_sync\.sync_[abc]\.stage)$")),
     ("level", "arrival", half_period_window,
-     re.compile(r"(?:^|\.)(?:lane_status_crossing\.stage|monitor_crossing\.sync_[abc]\.stage"
+     re.compile(r"(?:^|\.)(?:status_lane\[(?:\d+|\*)\]\.crossing\.stage|status_(?:left|right)_crossing\.stage"
+                r"|monitor_crossing\.sync_[abc]\.stage"
                 r"|monitor\.copy_[abc]\.holdoff_sample)$")),
 )
 

@@ -216,12 +216,27 @@ module extender_top
     else           mismatch_toggle_right <= mismatch_toggle_right ^ tx_mismatch[1];
 
   logic [N_LANES_IN+1:0] flags_sample, flags_last, flags_agreed, flags_held;
+  logic [N_LANES_IN-1:0] aligned_sample;
+  logic [1:0]            loaded_sample;
 
-  sync_chain #(.WIDTH(N_LANES_IN + 4)) lane_status_crossing (
-    .clk(proc_clk), .rst(proc_rst),
-    .d({aligned_right, aligned_left, tx_loaded_right, tx_loaded_left, mismatch_toggle_right,
-        mismatch_toggle_left}),
-    .q({flags_sample, mismatch_proc}));
+  // Each lane's flag has a chain of its own, so that the floorplan can keep the
+  // chain beside the lane that drives it and bound the synchronizer input.
+  for (genvar lane = 0; lane < N_LANES_IN; lane++) begin : status_lane
+    sync_chain crossing (
+      .clk(proc_clk), .rst(proc_rst),
+      .d(lane < N_LANES_IN / 2 ? aligned_left[lane % (N_LANES_IN / 2)] : aligned_right[lane % (N_LANES_IN / 2)]),
+      .q(aligned_sample[lane]));
+  end
+
+  sync_chain #(.WIDTH(2)) status_left_crossing (
+    .clk(proc_clk), .rst(proc_rst), .d({tx_loaded_left, mismatch_toggle_left}),
+    .q({loaded_sample[0], mismatch_proc[0]}));
+
+  sync_chain #(.WIDTH(2)) status_right_crossing (
+    .clk(proc_clk), .rst(proc_rst), .d({tx_loaded_right, mismatch_toggle_right}),
+    .q({loaded_sample[1], mismatch_proc[1]}));
+
+  assign flags_sample = {aligned_sample, loaded_sample};
 
   // A flag counts once it reads the same on two processing ticks, and the counted
   // flags are triplicated. One upset of a flag register or of a synchronizer stage
