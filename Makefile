@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 
 .PHONY: test lint model-test cases check-lpf check-report unit unit-front unit-back unit-lane \
         unit-control unit-clocking check-dividers sim sim-long synth check-tmr pack faults \
-        unit-timing pnr pnr-seeds coverage smoke lane-eye campaign campaign-ci regions-test \
+        unit-timing pnr pnr-only pnr-seeds coverage smoke lane-eye campaign campaign-ci regions-test \
         check-bench-order release clean
 
 # CI
@@ -121,7 +121,7 @@ campaign: synth
 # SYNTHESIS AND PACKING
 $(BUILD)/synth/inputs.txt: FORCE
 	mkdir -p $(BUILD)/synth
-	ls $(RTL) rtl/tables/*.hex flow/synth.sh > $@
+	ls $(RTL) rtl/tables/*.hex flow/synth.sh > $@.$$$$ && mv $@.$$$$ $@
 
 synth: $(BUILD)/synth/inputs.txt
 	scripts/stage.sh synth $< -- flow/synth.sh extender_top $(BUILD)/synth/extender_top.json $(RTL)
@@ -141,6 +141,11 @@ faults:
 
 # FULL-SIZE RUNS
 pnr: synth
+	$(MAKE) --no-print-directory pnr-only
+
+# The seeds of pnr-seeds share one synthesis, so they start here. Each sub-make that
+# checked the synthesis again rewrote its input list while the others read it.
+pnr-only:
 	status=0; \
 	flow/pnr.sh $(BUILD)/synth/extender_top.json $(BUILD)/pnr/$(RUN) $(SEED) $(PLACER) $(REGIONS) $(ROUTER) \
 	  || status=1; \
@@ -152,7 +157,7 @@ pnr: synth
 	exit $$status
 
 pnr-seeds: synth
-	for seed in $(SEEDS); do $(MAKE) pnr SEED=$$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & done; wait
+	for seed in $(SEEDS); do $(MAKE) pnr-only SEED=$$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & done; wait
 	met=""; \
 	for seed in $(SEEDS); do \
 	  tail -n 20 $(BUILD)/pnr/seed$$seed/summary.txt; \
