@@ -32,6 +32,18 @@ The one exception is the copy of the cut limits that each seed engine keeps
 every tick and only shortens the route from the control bands to the engine's
 comparators, so its copies are placed freely beside the engine.
 
+Two groups that are not lane or control copies have regions as well (7b6602b).
+Each lane's aligned flag enters the processing clock through a chain of its
+own (``status_lane[7].crossing``), and each side's loaded flag and mismatch
+toggle through ``status_left_crossing`` or ``status_right_crossing``. These
+chains sit in X 10 to 12 on the left and X 114 to 116 on the right, in the rows
+of their lane group or of the transmit side, because their input must arrive
+within the level window of 4.17 ns and the single free chain of 03dadad took
+up to 4.961 ns. The last rank tree node of each sequencer copy
+(``trees_a.rank_extra[1]`` and its peers) sits in one column among the ranker's
+logic, X 60, 63 and 66 from Y 60 to 68, because the voted rank strobe starts
+the ranker's longest path and the free nodes stayed beside the control bands.
+
 .. list-table:: Regions, inclusive tile coordinates
    :header-rows: 1
 
