@@ -222,10 +222,13 @@ module extender_top
   // Each lane's flag has a chain of its own, so that the floorplan can keep the
   // chain beside the lane that drives it and bound the synchronizer input.
   for (genvar lane = 0; lane < N_LANES_IN; lane++) begin : status_lane
-    sync_chain crossing (
-      .clk(proc_clk), .rst(proc_rst),
-      .d(lane < N_LANES_IN / 2 ? aligned_left[lane % (N_LANES_IN / 2)] : aligned_right[lane % (N_LANES_IN / 2)]),
-      .q(aligned_sample[lane]));
+    logic flag, sample;
+
+    assign flag = lane < N_LANES_IN / 2 ? aligned_left[lane % (N_LANES_IN / 2)]
+                                        : aligned_right[lane % (N_LANES_IN / 2)];
+    assign aligned_sample[lane] = sample;
+
+    sync_chain crossing (.clk(proc_clk), .rst(proc_rst), .d(flag), .q(sample));
   end
 
   sync_chain #(.WIDTH(2)) status_left_crossing (
