@@ -36,8 +36,16 @@ module table_port
     else                          return 8'd15;
   endfunction
 
+  function automatic logic [N_TABLES-1:0] table_select(logic [5:0] table_index);
+    logic [N_TABLES-1:0] one_hot;
+    for (int i = 0; i < N_TABLES; i++) one_hot[i] = table_index == 6'(i);
+    return one_hot;
+  endfunction
+
   // PROTECTED STATE
   typedef struct packed {
+    logic [N_TABLES-1:0] enable;          // port B enables of this tick
+    logic        write;                   // port B write of this tick
     port_state_t state;
     logic        scrub_op;                // current read belongs to the scrubber
     logic [5:0]  op_table;                // table of the current access
@@ -111,33 +119,13 @@ module table_port
   assign correctable = single_error && int'(syndrome) < TABLE_W;
 
   // PORT B
-  // The address and write word come straight from the port state, because the
-  // decoder in front of the word and the way to the farthest table do not fit
-  // in one tick.
-  logic [N_TABLES-1:0] select;
-
-  always_comb
-    for (int i = 0; i < N_TABLES; i++) select[i] = now.op_table == 6'(i);
-
-  always_comb begin
-    tb_en    = '0;
-    tb_we    = 1'b0;
-    tb_addr  = {2'b00, now.address};
-    tb_wdata = now.code;
-    case (now.state)
-      SPI_WRITE: begin
-        tb_en = spi_valid ? spi_mask : '0;
-        tb_we = 1'b1;
-      end
-      READ:
-        if (now.op_valid) tb_en = select;
-      WRITE_BACK: begin
-        tb_en = select;
-        tb_we = 1'b1;
-      end
-      default: ;
-    endcase
-  end
+  // Every output comes straight from the voters of the port state, because
+  // the tables are spread over the whole device. The enables and the write
+  // flag are therefore decoded one tick ahead, from the next state.
+  assign tb_en    = now.enable;
+  assign tb_we    = now.write;
+  assign tb_addr  = {2'b00, now.address};
+  assign tb_wdata = now.code;
 
   // READ GATHER
   // Every table's read word is registered on its own, cleared unless that
@@ -232,6 +220,26 @@ module table_port
       next.scrub_word = scrub_last ? 8'd0 : now.scrub_word + 8'd1;
       if (scrub_last) next.scrub_table = (now.scrub_table == 6'(N_TABLES - 1)) ? 6'd0 : now.scrub_table + 6'd1;
     end
+
+    // port B of the next tick
+    // An SPI write takes its mask from the request of the IDLE tick. The
+    // request fields are held until the command is done, so the mask is the
+    // one that the write tick itself would give.
+    next.enable = '0;
+    next.write  = 1'b0;
+    case (next.state)
+      SPI_WRITE: begin
+        next.enable = next.op_valid ? spi_mask : '0;
+        next.write  = 1'b1;
+      end
+      READ:
+        if (next.op_valid) next.enable = table_select(next.op_table);
+      WRITE_BACK: begin
+        next.enable = table_select(next.op_table);
+        next.write  = 1'b1;
+      end
+      default: ;
+    endcase
   end
 
 endmodule

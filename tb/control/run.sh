@@ -50,6 +50,32 @@ run() {
   done
 }
 
+# TABLE PORT EQUIVALENCE
+# The table port against its same-tick reference by k-induction, then a copy
+# with the write-back enable of table 0 inverted, which must fail. Anything
+# but PASS, and FAIL for the copy, fails the step, so a time-out does too.
+command -v sby > /dev/null || { echo "FAIL table port proof: sby missing"; status=1; }
+formal=build/control/formal
+mkdir -p $formal
+sed "s/^\(        next\.enable = table_select(next\.op_table)\);$/\1 ^ 40'd1;/" rtl/control/table_port.sv \
+  > $formal/table_port_planted.sv
+if [ "$(diff rtl/control/table_port.sv $formal/table_port_planted.sv | grep -c '^>')" != 1 ]; then
+  echo "FAIL table port proof: write-back enable line not found for the planted copy"; status=1
+fi
+for task in prove planted; do
+  (cd tb/control && timeout 900 sby -f -d ../../$formal/$task table_port_equiv.sby $task) \
+    > $formal/$task.log 2>&1
+  result=$(cut -d' ' -f1 $formal/$task/status 2> /dev/null)
+  case $task:$result in
+    prove:PASS) grep -q 'successful proof by k-induction' $formal/$task.log \
+                  && echo "PASS table port equivalence: k-induction" \
+                  || { echo "FAIL table port proof: no induction result"; status=1; } ;;
+    planted:FAIL) echo "caught planted write-back enable in the table port proof"
+                  grep -m1 'Assert failed' $formal/$task.log ;;
+    *) echo "FAIL table port proof: $task ended ${result:-without a status} (see $formal/$task.log)"; status=1 ;;
+  esac
+done
+
 run tb_sequencer load jitter reload reset clock tree hold switch early
 run tb_reference glitch
 run tb_spi read dropped held range

@@ -1,0 +1,237 @@
+// Table port of commit 7b6602b, port B decoded in the same tick, kept as the reference of the equivalence proof.
+module table_port_reference
+  import extender_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic [15:0]                       scrub_interval,
+
+  // SPI table access
+  input  logic                              request,
+  input  logic                              request_write,
+  input  logic [2:0]                        request_kind,
+  input  logic [3:0]                        request_copy,
+  input  logic [7:0]                        request_address,
+  input  logic [11:0]                       request_data,
+  output logic                              request_done,
+  output logic [11:0]                       request_read_data,
+
+  // port B of every table
+  output logic [N_TABLES-1:0]               tb_en,
+  output logic                              tb_we,
+  output logic [9:0]                        tb_addr,
+  output logic [TABLE_W-1:0]                tb_wdata,
+  input  logic [N_TABLES-1:0][TABLE_W-1:0]  tb_rdata,
+
+  output logic                              scrub_corrected,
+  output logic                              scrub_uncorrectable
+);
+
+  typedef enum logic [2:0] {IDLE, SPI_WRITE, READ, HOLD, CHECK, WRITE_BACK, GATHER} port_state_t;
+
+  // TABLE GEOMETRY
+  function automatic logic [7:0] last_word(logic [5:0] table_index);
+    if (table_index < 6'd12)      return 8'd127;
+    else if (table_index < 6'd24) return 8'd255;
+    else                          return 8'd15;
+  endfunction
+
+  // PROTECTED STATE
+  typedef struct packed {
+    port_state_t state;
+    logic        scrub_op;                // current read belongs to the scrubber
+    logic [5:0]  op_table;                // table of the current access
+    logic        op_valid;                // access names an existing word
+    logic [5:0]  scrub_table;
+    logic [7:0]  scrub_word;
+    logic [15:0] timer;
+    logic [7:0]  address;                 // word of the current access
+    logic [17:0] code;                    // codeword to write
+    logic [17:0] held;                    // codeword as read
+  } port_t;
+
+  localparam int PORT_W = $bits(port_t);
+
+  port_t now, next;
+  logic [PORT_W-1:0] now_q;
+  logic [PORT_W-1:0] now_copy [3];
+
+  assign now = port_t'(now_q);
+
+  tmr_reg #(.WIDTH(PORT_W), .ALWAYS_LOAD(1'b1)) port_state (
+    .clk, .rst, .load(1'b1), .d(next), .q(now_q), .q_copy(now_copy));
+
+  // SPI TARGET
+  logic [5:0]          spi_table;
+  logic                spi_valid;
+  logic [N_TABLES-1:0] spi_mask;
+
+  always_comb begin
+    spi_table = '0;
+    spi_valid = 1'b0;
+    spi_mask  = '0;
+    case (request_kind)
+      3'd1: begin
+        spi_table = 6'(request_copy);
+        spi_valid = request_address < 8'd128 && (request_write || request_copy < 4'd12);
+        spi_mask  = 40'h00_0000_0FFF;
+      end
+      3'd2: begin
+        spi_table = 6'd12 + 6'(request_copy);
+        spi_valid = request_write || request_copy < 4'd12;
+        spi_mask  = 40'h00_00FF_F000;
+      end
+      3'd3: begin
+        spi_table = 6'd24 + 6'(request_copy);
+        spi_valid = request_address < 8'd16 && (request_write || request_copy < 4'd8);
+        spi_mask  = 40'h00_FF00_0000;
+      end
+      3'd4: begin
+        spi_table = 6'd32 + 6'(request_copy);
+        spi_valid = request_address < 8'd16 && (request_write || request_copy < 4'd8);
+        spi_mask  = 40'hFF_0000_0000;
+      end
+      default: ;
+    endcase
+  end
+
+  // CODE
+  logic [TABLE_W-1:0] spi_code, corrected_code;
+  logic [11:0]        held_data;
+  logic               single_error, double_error;
+  logic [4:0]         syndrome;
+  logic               correctable;
+
+  secded_enc #(.K(12)) encoder (.code(spi_code), .data(request_data));
+
+  secded_dec #(.K(12)) decoder (
+    .code(now.held), .data(held_data), .corrected_code, .single_error, .double_error, .syndrome);
+
+  // A parity error whose syndrome points past the word is three or more flips.
+  assign correctable = single_error && int'(syndrome) < TABLE_W;
+
+  // PORT B
+  // The address and write word come straight from the port state, because the
+  // decoder in front of the word and the way to the farthest table do not fit
+  // in one tick.
+  logic [N_TABLES-1:0] select;
+
+  always_comb
+    for (int i = 0; i < N_TABLES; i++) select[i] = now.op_table == 6'(i);
+
+  always_comb begin
+    tb_en    = '0;
+    tb_we    = 1'b0;
+    tb_addr  = {2'b00, now.address};
+    tb_wdata = now.code;
+    case (now.state)
+      SPI_WRITE: begin
+        tb_en = spi_valid ? spi_mask : '0;
+        tb_we = 1'b1;
+      end
+      READ:
+        if (now.op_valid) tb_en = select;
+      WRITE_BACK: begin
+        tb_en = select;
+        tb_we = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  // READ GATHER
+  // Every table's read word is registered on its own, cleared unless that
+  // table was read, and the 40 words meet in a plain OR one tick later. The
+  // read strobes are triplicated, because a strobe raised by an upset during
+  // a scrub read would OR a second word into the one being checked, and the
+  // scrubber could then write back a wrong codeword.
+  logic [N_TABLES-1:0]              read_strobe;
+  logic [N_TABLES-1:0][TABLE_W-1:0] read_word;
+  logic [TABLE_W-1:0]               gathered;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_reg #(.WIDTH(N_TABLES), .ALWAYS_LOAD(1'b1)) read_strobes (
+    .clk, .rst, .load(1'b1), .d(tb_we ? '0 : tb_en), .q(read_strobe), .q_copy());
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < N_TABLES; i++) read_word[i] <= read_strobe[i] ? tb_rdata[i] : '0;
+
+  always_comb begin
+    gathered = '0;
+    for (int i = 0; i < N_TABLES; i++) gathered |= read_word[i];
+  end
+
+  // SEQUENCE
+  // An SPI access is taken only in IDLE, so it never falls between the read
+  // and the write-back of a scrub.
+  logic scrub_due, scrub_last;
+
+  assign scrub_due  = {1'b0, now.timer} + 17'd1 >= {1'b0, scrub_interval};
+  assign scrub_last = now.scrub_word == last_word(now.scrub_table);
+
+  always_comb begin
+    next                = now;
+    request_done        = 1'b0;
+    request_read_data   = '0;
+    scrub_corrected     = 1'b0;
+    scrub_uncorrectable = 1'b0;
+
+    if (now.timer != '1) next.timer = now.timer + 16'd1;
+
+    case (now.state)
+      IDLE:
+        if (request) begin
+          if (request_write) next.state = SPI_WRITE;
+          else               next.state = READ;
+          next.address  = request_address;
+          next.code     = spi_code;
+          next.scrub_op = 1'b0;
+          next.op_table = spi_table;
+          next.op_valid = spi_valid;
+        end else if (scrub_due) begin
+          next.state    = READ;
+          next.address  = now.scrub_word;
+          next.scrub_op = 1'b1;
+          next.op_table = now.scrub_table;
+          next.op_valid = 1'b1;
+          next.timer    = '0;
+        end
+      SPI_WRITE: begin
+        request_done = 1'b1;
+        next.state   = IDLE;
+      end
+      READ:
+        next.state = GATHER;
+      GATHER:
+        next.state = HOLD;
+      HOLD: begin
+        next.held  = gathered;
+        next.state = CHECK;
+      end
+      CHECK:
+        if (!now.scrub_op) begin
+          request_done      = 1'b1;
+          request_read_data = now.op_valid ? held_data : '0;
+          next.state        = IDLE;
+        end else begin
+          scrub_corrected     = correctable;
+          scrub_uncorrectable = double_error || (single_error && !correctable);
+          next.code           = corrected_code;
+          if (correctable) next.state = WRITE_BACK;
+          else             next.state = IDLE;
+        end
+      WRITE_BACK:
+        next.state = IDLE;
+      default:
+        next.state = IDLE;
+    endcase
+
+    // step to the next word after every finished scrub
+    if (now.scrub_op && (now.state == WRITE_BACK || now.state == CHECK && !correctable)) begin
+      next.scrub_word = scrub_last ? 8'd0 : now.scrub_word + 8'd1;
+      if (scrub_last) next.scrub_table = (now.scrub_table == 6'(N_TABLES - 1)) ? 6'd0 : now.scrub_table + 6'd1;
+    end
+  end
+
+endmodule
