@@ -78,7 +78,7 @@ done
 
 run tb_sequencer load jitter reload reset clock tree hold switch early
 run tb_reference glitch
-run tb_spi read dropped held range
+run tb_spi read dropped held range fields
 run tb_tmr_flip double
 run tb_spy late header collision
 

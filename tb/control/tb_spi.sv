@@ -92,6 +92,34 @@ module tb_spi;
     end
   end
 
+  // REQUEST FIELDS HELD
+  // The table port decodes the enables of an SPI write from the fields of the
+  // tick in which it takes the request, one tick before the write. That is
+  // right only while the fields of a raised request stay unchanged.
+  int          request_ticks = 0, field_changes = 0;
+  logic        request_before = 1'b0;
+  logic [15:0] fields_before, fields_now;
+
+  always @(negedge proc_clk) begin
+    fields_now = {dut.table_write, dut.table_kind, dut.table_copy, dut.table_address};
+    if (request_before && !proc_rst && fields_now !== fields_before) field_changes++;
+    request_before = dut.table_request && !proc_rst;
+    fields_before  = fields_now;
+    if (dut.table_request) request_ticks++;
+  end
+
+  // one request's address bent for a tick as the bad input
+  initial
+    if (break_mode == "fields") begin
+      logic [15:0] bent;
+      wait (dut.table_request);
+      @(negedge proc_clk);
+      bent = dut.held_address ^ 16'h0001;
+      force dut.held_address = bent;
+      @(negedge proc_clk);
+      release dut.held_address;
+    end
+
   // Z when deselected
   int miso_driven_idle = 0;
   always @(negedge proc_clk) if (spi_cs_n && spi_miso_pin !== 1'bz) miso_driven_idle++;
@@ -407,6 +435,8 @@ module tb_spi;
     end
 
     `CHECK(port_violations == 0, $sformatf("%0d port B ordering violations", port_violations))
+    `CHECK(request_ticks > 20 && field_changes == 0,
+           $sformatf("table request fields changed %0d times in %0d request ticks", field_changes, request_ticks))
     `CHECK(scrub_writes > 0, "no scrub write-back seen")
     `CHECK(miso_unknown == 0, $sformatf("%0d MISO samples not 0 or 1", miso_unknown))
     `CHECK(miso_driven_idle == 0, "MISO driven while deselected")

@@ -91,18 +91,19 @@ module tb_tmr_flip;
   end
 
   // FLIPS
-  logic [63:0] flip_value;
+  logic [255:0] flip_value;
   int          flips = 0, copy = 0, unrepaired = 0;
 
   `define FLIP_ONE(PATH, COPY, BIT) \
     begin \
-      flip_value = 64'(dut.PATH.COPY.q) ^ (64'd1 << (BIT)); \
+      flip_value = 256'(dut.PATH.COPY.q) ^ (256'd1 << (BIT)); \
       force dut.PATH.COPY.q = flip_value; \
       release dut.PATH.COPY.q; \
     end
 
   // One copy per flip, rotating, and a second copy of the same bit as the bad input.
   `define FLIP_ALL(PATH, REPAIRED) \
+    `CHECK($bits(dut.PATH.copy_a.q) <= $bits(flip_value), `"PATH wider than the flip word`") \
     for (int b = 0; b < $bits(dut.PATH.copy_a.q); b++) begin \
       repeat (5 + $urandom % 30) @(posedge proc_clk); \
       #3; \
