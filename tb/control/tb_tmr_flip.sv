@@ -103,7 +103,7 @@ module tb_tmr_flip;
 
   // One copy per flip, rotating, and a second copy of the same bit as the bad input.
   `define FLIP_ALL(PATH, REPAIRED) \
-    `CHECK($bits(dut.PATH.copy_a.q) <= $bits(flip_value), `"PATH wider than the flip word`") \
+    `CHECK($bits(dut.PATH.copy_a.q) <= $bits(flip_value), "register wider than the flip word") \
     for (int b = 0; b < $bits(dut.PATH.copy_a.q); b++) begin \
       repeat (5 + $urandom % 30) @(posedge proc_clk); \
       #3; \
