@@ -533,6 +533,19 @@ of and behind port B made the longest paths of the routed image. An address beyo
 a copy number that does not exist, is executed without a port access and reads
 as 0.
 
+The 40 enables and the write flag are decoded one tick ahead from the next
+state and kept in the triplicated port state as well, so every port B output
+is a voter of registered copies. Decoded from the voted state in the same
+tick, they had three LUTs and the voter in front of the wire to the farthest
+table, 13.04 ns against the 12.5 ns tick on one seed. An SPI write takes its
+enables from the request fields of the tick in which the port takes it. This
+is the same as decoding them in the write tick, because ``control_regs`` keeps
+the fields of the held command until the command is done. ``tb_spi`` checks in
+every tick of its table requests that the fields stay unchanged, and ``tb/control/run.sh``
+proves by k-induction that every output of the port equals that of the
+same-tick decode (``tb/control/table_port_reference.sv``) on every tick after
+reset, with that rule as the only input assumption.
+
 The scrubber walks bend tables 0 to 11 (128 words), inverse radius tables 12
 to 23 (256 words) and window tables 24 to 39 (16 words), 4,864 words in all,
 one read every ``SCRUB_INTERVAL`` ticks (3.9 ms per pass at the default of 64).
@@ -782,3 +795,26 @@ Its worst path is the spy capture state. The ranker did not change, and
 choice and the lane flags sit in the top level, outside both runs, so the
 paths that these changes shorten are timed only in the full image, which has
 not been placed and routed with them.
+
+We timed the block once more, seed 1 at 107 MHz, before and after the port B
+enables and write flag moved into the port state.
+
+.. list-table:: Out-of-context figures with registered port B enables
+   :header-rows: 1
+
+   * - Item
+     - Same-tick decode
+     - Registered enables
+   * - LUT4 sites / flip-flops / DP16KD
+     - 7,211 / 4,996 / 6
+     - 7,277 / 5,119 / 6
+   * - processing clock, target 107 MHz
+     - 113.19 MHz
+     - 111.53 MHz
+
+The 41 new bits add 123 flip-flops. Before, the worst processing path ran
+from the clock monitor crossing into a sequencer copy (8.84 ns). After, it
+runs from the scrub timer through the scrub-due compare and the table select
+into an enable of the port state (8.97 ns). The wire from the port to the
+tables lies outside the block, so the path that the change shortens is timed
+only in the full image, which has not been placed and routed with it.

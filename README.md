@@ -230,9 +230,10 @@ found by a check or by reasoning, with its reason.
    The worst left lane path is the lane timer's single increment of its
    voted count, and the right one runs from a lane copy to its framer and
    back, or into the transmit side's `started` bit, which 626cd82 shortens.
-   The timer now steps each copy from its own voter (cf9f864), which has not
-   been placed, and a table write register beside each engine is not made
-   (`runs/pnr/record.md`). On seeds 1
+   The timer now steps each copy from its own voter (cf9f864), and the table
+   port's enables and write flag are registered in its port state (c71f441).
+   Neither has been placed, and a table write register beside each engine is
+   not made (`runs/pnr/record.md`). On seeds 1
    and 3 the lane status crossing into the processing clock arrives at 4.961
    and 4.226 ns against its window of 4.167 ns. Router1 took 162 to 237 minutes per seed on a
    shared machine, bound by the wire demand in the middle of the device.
