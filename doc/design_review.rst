@@ -759,9 +759,11 @@ against ``interface.rst`` (output when an input lane is lost).
        flags and mismatch toggles) are single registers of the top level with
        no region. On seeds 1 and 3 of 03dadad their synchronizer inputs
        arrived at 4.961 and 4.226 ns against the level window of 4.167 ns.
-     - Not fixed. A region beside the synchronizer, or the flags registered
-       in the lane columns of their side, would bound the route.
-     - ``flow/report.py`` on every routed seed, which fails those two seeds
+     - Each lane's flag has a chain of its own, and each side's loaded flag
+       and mismatch toggle another. Each chain is kept in fabric columns
+       beside its lane group or transmit side (7b6602b).
+     - ``flow/report.py`` on every routed seed, which failed seeds 1 and 3 of
+       03dadad, and the ``status_late`` case of ``make check-report``
        (``runs/pnr/record.md``).
    * - G9
      - medium
@@ -815,3 +817,46 @@ against ``interface.rst`` (output when an input lane is lost).
        for every state and input.
      - The unit timing of ``runs/units/record.md`` (156.45 MHz) and
        ``tb/lane/run.sh sim`` and ``bad``.
+   * - G10
+     - medium
+     - The table port decoded its port B enables from the voted state in the
+       tick of the access, so a copy, its voter and three LUTs of decode came
+       before the wire to the farthest window table. On seed 1 of 03dadad that
+       path reached 13.04 ns against 12.5 ns, with one net of 5.21 ns from the
+       control bands to the middle of row 81.
+     - The enables and the write flag are bits of the triplicated port state,
+       decoded one tick ahead from the next state (c71f441). The SPI write
+       mask is then taken in the idle tick, which is safe because a raised
+       table request keeps its fields.
+     - The k-induction proof against the same-tick port in
+       ``tb/control/run.sh``, with a planted write-back enable that must fail,
+       the field check of ``tb_spi`` (``+break=fields`` fails), the ``tables``
+       scenario and ``make campaign-ci``. Not yet placed and routed.
+   * - G11
+     - medium
+     - The rank tree's extra nodes were placed beside the control bands, and
+       the voted rank strobe crossed 33 rows into the ranker. It started the
+       worst processing path on seeds 2 to 4 of 03dadad (12.92 to 13.45 ns).
+     - The last node of each copy is kept in one column among the ranker's
+       logic, X 60, 63 and 66 from Y 60 to 68 (7b6602b).
+     - ``flow/placement_check.py`` and the routed processing paths of
+       7b6602b (``runs/pnr/record.md``).
+   * - U5
+     - medium
+     - ``tb_tmr_flip`` flipped the control registers through a 64-bit word,
+       so bits 64 to 84 of the table port state were never flipped, and every
+       flip cleared them in the flipped copy.
+     - The flip word is 256 bits wide, and the bench fails on a register wider
+       than the word (850abea).
+     - ``tb/control/run.sh``, with the word set back to 64 bits seen to fail
+       once.
+   * - U6
+     - low
+     - ``make pnr-seeds`` started four sub-makes that each wrote the synthesis
+       input list while the others hashed it. On 7b6602b three of them saw a
+       changed list and started the synthesis again beside a seed that was
+       already placing from its output.
+     - The seeds share the one synthesis and start at ``pnr-only``, and the
+       list is written by rename (68294fa).
+     - The next ``make pnr-seeds``. The run of 7b6602b was restarted by hand
+       from the first synthesis (``runs/pnr/record.md``).
