@@ -105,16 +105,16 @@ older than the files around it; the run records in `runs/` say what was run.
 |---|---|---|---|
 | At least 95% of isolated tracks above 2 GeV found as triplets | met in the model | 0.9996 +- 0.0001 on 10,000 events with pileup 12 per layer (`runs/model/study.md`) | a042ab4 |
 | Window set 1: at least 95% of isolated tracks above its 1.6 GeV threshold | met in the model; the RTL matches the model on the five set 1 cases (0152174), the image is not closed with it (known issue 13) | 0.99880 +- 0.00024 on 10,000 events with pileup 12, set 0 0.99960 +- 0.00014 on the same study; at pileup 20 set 0 finds 0.94585 and set 1 0.94085 (known issue 11); the truncation of every stage is in `runs/model/study.md` | dff7eb0 (model of 1de2ee0), the same figures as 7018e6e |
-| Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, full match windows of 39, 40 and more ticks, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane (stopped, disabled, stray commas, whole frames shifted on the reference lane), a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches, and in the long simulations of eff4c54 | `.ci/run` in a fresh clone of cf9f864 with an empty environment (PATH only): 18 of 18 checks in 1,223 s; on e7679f4 18 of 18 in 1,231 s (top-level simulations 1,202 s beside place and route and the fault campaign); 17 of 17 on eff4c54 in 1,272 s; the image failed 32 checks of `window_40` before ee4de41 | cf9f864, e7679f4, eff4c54 |
+| Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, full match windows of 39, 40 and more ticks, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane (stopped, disabled, stray commas, whole frames shifted on the reference lane), a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches, and in the long simulations of eff4c54 | `make test` on 0241759 (the lane status chains, the table port registered ahead and its proof): 18 of 18 checks, beside seven place-and-route runs; `.ci/run` in a fresh clone of cf9f864 with an empty environment (PATH only): 18 of 18 checks in 1,223 s; on e7679f4 18 of 18 in 1,231 s (top-level simulations 1,202 s beside place and route and the fault campaign); 17 of 17 on eff4c54 in 1,272 s; the image failed 32 checks of `window_40` before ee4de41 | 0241759, cf9f864, e7679f4, eff4c54 |
 | Latency at most 3.6 us, constant to one bunch clock | met in simulation | 3,561.42 to 3,561.68 ns over two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, `tb/top/run.sh release`) on eff4c54, and 3,561.36 to 3,561.64 ns on the window set 1 RTL of 8a63506 before the PLL model fix; 3,561.40 to 3,561.64 ns on the nominal case since the transmit frame starts one lane tick later (6c76067), unchanged by the reference register (5b91184); before that 3,553.03 to 3,553.31 ns over two orbits (f2bbfff) | eff4c54, 8a63506, 6c76067, 5b91184 |
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | f2bbfff |
 | Every single upset in protected state masked | met in simulation: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample, and the datapath rule on every judged flip | `make campaign` on 6f4f4ab, with the transmit frame period flags in the copies, both forms passing: 10,674 protected flips, 547 datapath flips judged with 22 spoiling one event and none more, netlist form 240 and 6 flips unchanged, every plant caught (`runs/campaign/record.md`); the flags in mismatch frames flipped by `tb_tx_frame_flip`, 112 of 112 within the rule; on 96cbe84: 10,644 protected flips (every copy and synchronizer flip-flop with the seed engines' cut copies, 4,864 table words of both window sets, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,359 sequencer copy, set history and tree flips at their strobe ticks and 135 crossing flips unchanged; 592 datapath flips all judged, 21 spoiling one event, none more; 817 of 1,609 events in set 1 with a set change every 24 events; netlist form 240 of 240 kept-copy flips and 6 array flips unchanged, in set 1; planted voter bypass, SECDED-off and double flip caught; the same on ee4de41, and a set bit taken from one copy caught on 3f912a7 | 6f4f4ab, 96cbe84, ee4de41 |
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | f2bbfff |
-| Triplication survives synthesis | met | `check_tmr: PASS 133 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 131), 5256 flip-flops in copies, 17 synchronizer groups, 171 tree nodes`, with the seed engines' cut copies | 96cbe84 |
+| Triplication survives synthesis | met | `check_tmr: PASS 133 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 131), 5409 flip-flops in copies, 17 synchronizer groups, 171 tree nodes`, with the table port's registered enables; 5256 flip-flops in copies on 96cbe84 | 0241759, 96cbe84 |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
 | Fits the device | met, placed and routed with the copy regions | 58,904 LUT4 sites after synthesis, 47,622 flip-flops, 200 of 208 DP16KD, 88 MULT18X18D; after packing with the copy buffers 65,192 of 83,640 logic cells (78%) | f2bbfff |
 | About 50,000 LUTs (customer estimate) | not met | 58,904 LUT4 sites (table below) | f2bbfff |
-| Each unit out of context a third faster than its clock | not met by the ranker (known issue 4) and by the transmit side in the lane columns | `make unit-timing`, seed 1: ranker 102.32 MHz against 107; control 117.05, match engine 116.05, router 121.18, seed engine 154.77, projection unit 159.59, frame builder 222.12 MHz on 52d7764, and on a73c305 ranker 102.32, control 113.19, match engine 111.56 and seed engine 153.75 MHz; receive lane core 177.09 and 181.46 MHz in the lane columns, transmit side 178.03 and 165.07 MHz against 160, the transmit side failing only the report's crossing rule; transmit side 168.32 MHz alone and 146.95 MHz in the lane columns against 160 with the frame period flags in its copies (6841ec3), ranker 105.63 and 98.70 MHz on seeds 1 and 2 of f044cea (`runs/units/record.md`) | 52d7764, a73c305, 6841ec3, f044cea |
+| Each unit out of context a third faster than its clock | not met by the ranker (known issue 4) and by the transmit side in the lane columns | `make unit-timing`, seed 1: ranker 102.32 MHz against 107; control 117.05, match engine 116.05, router 121.18, seed engine 154.77, projection unit 159.59, frame builder 222.12 MHz on 52d7764, and on a73c305 ranker 102.32, control 113.19, match engine 111.56 and seed engine 153.75 MHz; receive lane core 177.09 and 181.46 MHz in the lane columns, transmit side 178.03 and 165.07 MHz against 160, the transmit side failing only the report's crossing rule; transmit side 168.32 MHz alone and 146.95 MHz in the lane columns against 160 with the frame period flags in its copies (6841ec3), ranker 105.63 and 98.70 MHz on seeds 1 and 2 of f044cea (`runs/units/record.md`); control 111.53 MHz with the table port's enables registered ahead, against 113.19 MHz before on 7b6602b (`doc/control.rst`) | 52d7764, a73c305, 6841ec3, f044cea, c71f441 |
 | Copies placed in three separate regions | met on every routed seed | `flow/placement_check.py` (copies present with equal flip-flop counts, every copy cell inside its region) on seeds 1 to 4 of the window set 1 netlist (543 to 608 cells moved back before routing, 3.5 to 3.8 tiles on average); on seeds 1 to 4 of the release run of f2bbfff | 52d7764, f2bbfff |
 | Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | not met (known issue 1) | netlist of 03dadad with the seed engines' cut copies (`runs/pnr/record.md`): processing 76.70 and 74.33 MHz, left lane 101.73 and 99.82 MHz, right lane 101.55 and 99.98 MHz on seeds 1 and 2, and 77.40, 101.63 and 114.36 MHz on seed 3 and 76.48, 102.35 and 112.89 MHz on seed 4, no hold violation, placement check passing, the lane status crossing outside its window on seeds 1 and 3 (4.961 and 4.226 ns against 4.167 ns); window set 1 netlist of 1de2ee0 with the lane ranges of 3dee9d4 (`runs/pnr/record.md`): processing 73.92, 72.87, 73.13 and 72.36 MHz, left lane 106.58, 106.84, 101.06 and 102.94 MHz, right lane 108.62, 113.46, 103.30 and 111.99 MHz on seeds 1 to 4, no hold violation, all 61 crossing inputs inside their windows, placement check passing; 5b91184 with the same flow: processing 80.55 and 80.78 MHz, left lane 98.93 and 104.35 MHz, right lane 114.19 and 114.88 MHz on seeds 2 and 3; 17219d5: processing 82.04, 81.78, 78.47 and 79.04 MHz, left lane 108.20, 101.28, 101.40 and 91.33 MHz, right lane 112.31, 117.34, 121.57 and 123.89 MHz; release run of f2bbfff: processing 77.83 to 80.51 MHz, lanes 77.51 to 104.05 MHz | 03dadad, 52d7764 (RTL of 1de2ee0), 3dee9d4 with 5b91184, 17219d5, f2bbfff |
 | Every clock crossing synchronized and bounded in the routed delays | met on the release run; not met on seeds 1 and 3 of 03dadad, where the lane status crossing into the processing clock arrives at 4.961 and 4.226 ns against 4.167 ns (known issue 1) | synchronizer inputs on the lane clocks at most 3.68 ns against 4.17 ns and the others at most 3.71 ns against 6.25 ns, clock pairs at most 14.02 ns against 25 ns, on seeds 1 to 4 of the release run | f2bbfff |
@@ -372,7 +372,9 @@ found by a check or by reasoning, with its reason.
     transmit flip bench repeats the frame builder bench's declarations, and
     the frame state flip bench (`tb_tx_frame_flip`) repeats the transmit flip
     bench's event driver and the image's wiring of the side crossings.
-    `tb/lane/run.sh eye` repeats the top-level file list. The spy RAM and the
+    `tb/lane/run.sh eye` repeats the top-level file list, and
+    `tb/control/table_port_reference.sv` keeps the table port of 7b6602b as the
+    reference of its equivalence proof. The spy RAM and the
     control benches' declarations were merged in ad49f28, and the region
     scripts of `flow/` take their module loader from `flow/flow_modules.py`.
 15. **PHASE_OFFSET 8 is refused on a derived case only.** Since the
