@@ -99,6 +99,23 @@ def kept_for_copies(x, y):
     return False
 
 
+# RECEIVE LANE LOGIC
+# The rest of each receive lane stays on its side of the device too, between the
+# edge and these columns, with its mailbox. Left free, the framers of 03dadad
+# followed their mailboxes towards the router (lane 1's framer around X 63), and
+# a lane tick ran from the lane column to the framer's CRC logic and back. The
+# router reads a mailbox on the processing clock, which has the longer period.
+LANE_LOGIC_COLUMNS = {"left": (10, 36), "right": (90, 116)}
+RECEIVE_LANE = re.compile(r"^rx\[(\d+)\]\.")
+
+
+def lane_side(name):
+    found = RECEIVE_LANE.match(name)
+    if found is None:
+        return None
+    return "left" if int(found.group(1)) in LEFT_LANES else "right"
+
+
 # LANE STATUS
 # Each lane's aligned flag reaches the processing clock through a chain of its own,
 # and each side's loaded flag and mismatch toggle through one more. A chain sits in
@@ -393,20 +410,29 @@ def constrain(context):
     followers_of = {cell_name for group in packed_groups(context) for cell_name in group
                     if {region_of(member) for member in group} - {None}}
     context.createRectangularRegion(FABRIC, 10, 0, 116, 95)
+    for side, (x0, x1) in LANE_LOGIC_COLUMNS.items():
+        context.createRectangularRegion(f"{side}_lane_logic", x0, 0, x1, 95)
     for bel in context.getBels():
         location = context.getBelLocation(bel)
         if 10 <= location.x <= 116 or kept_for_copies(location.x, location.y):
             continue
         context.addBelToRegion(FABRIC, bel)
-    fabric = 0
+        context.addBelToRegion("left_lane_logic" if location.x < 10 else "right_lane_logic", bel)
+    fabric, lane_logic = 0, 0
     for cell_name, cell in context.cells:
         if str(cell.type) in LOGIC_TYPES and region_of(cell_name) is None and cell_name not in followers_of:
-            context.constrainCellToRegion(cell_name, FABRIC)
-            fabric += 1
+            side = lane_side(cell_name)
+            if side is None:
+                context.constrainCellToRegion(cell_name, FABRIC)
+                fabric += 1
+            else:
+                context.constrainCellToRegion(cell_name, f"{side}_lane_logic")
+                lane_logic += 1
 
     for region in sorted(all_regions()):
         print(f"Info: region {region}: {counts.get(region, 0)} cells")
     print(f"Info: region: {fabric} other logic cells kept out of the lane columns from Y {KEPT_ROWS[0]}")
+    print(f"Info: region: {lane_logic} receive lane cells kept on their side, within X {LANE_LOGIC_COLUMNS}")
     print(f"Info: region: {followers} cells packed with copy cells follow them")
     if clashes:
         raise RuntimeError(f"regions: {len(clashes)} packed groups hold cells of two regions, "
