@@ -44,6 +44,15 @@ up to 4.961 ns. The last rank tree node of each sequencer copy
 logic, X 60, 63 and 66 from Y 60 to 68, because the voted rank strobe starts
 the ranker's longest path and the free nodes stayed beside the control bands.
 
+Every other cell of a receive lane, the framer and its mailbox among them, is
+kept on its side of the device (d2f32da): X 10 to 36 on the left and X 90 to
+116 on the right, with the edge sites that the copies leave free. Left to the
+placer, the framers followed their mailboxes towards the router, which reads
+them on the processing clock (lane 1's framer around X 63 on seed 1 of
+03dadad), and a lane tick then crossed from the lane columns to the framer and
+back. The router's mailbox reads cross the distance instead, on the clock with
+the longer period.
+
 .. list-table:: Regions, inclusive tile coordinates
    :header-rows: 1
 
