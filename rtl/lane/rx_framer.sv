@@ -1,4 +1,8 @@
 // Receive framing, header and CRC check, and the two-page frame mailbox.
+// The hierarchy is kept because synthesis otherwise merged the twelve framers'
+// arithmetic on the lane time with the lane timer's own increment, and placed
+// the shared carry chain among the framers, half the device from the timer.
+(* keep_hierarchy *)
 module rx_framer
   import lane_pkg::*;
 #(
