@@ -99,14 +99,18 @@ def kept_for_copies(x, y):
     return False
 
 
-# RECEIVE LANE LOGIC
-# The rest of each receive lane stays on its side of the device too, between the
-# edge and these columns, with its mailbox. Left free, the framers of 03dadad
-# followed their mailboxes towards the router (lane 1's framer around X 63), and
-# a lane tick ran from the lane column to the framer's CRC logic and back. The
-# router reads a mailbox on the processing clock, which has the longer period.
+# RECEIVE FRAMERS
+# Each receive framer, with its mailbox, stays on its side of the device too,
+# between the edge and these columns. Left free, the framers of 03dadad followed
+# their mailboxes towards the router (lane 1's framer around X 63), and a lane
+# tick ran from the lane column to the framer and back. The router reads a
+# mailbox on the processing clock, which has the longer period. The framer is a
+# kept hierarchy, so every cell under this name is its own. With every cell named
+# after a lane taken instead, a top-level cell that synthesis had named after a
+# left framer's net was kept on the left, and the right transmit side's path
+# through it crossed the device (4421040).
 LANE_LOGIC_COLUMNS = {"left": (10, 36), "right": (90, 116)}
-RECEIVE_LANE = re.compile(r"^rx\[(\d+)\]\.")
+RECEIVE_LANE = re.compile(r"^rx\[(\d+)\]\.lane_receiver\.core\.framer\.")
 
 
 def lane_side(name):
@@ -432,7 +436,7 @@ def constrain(context):
     for region in sorted(all_regions()):
         print(f"Info: region {region}: {counts.get(region, 0)} cells")
     print(f"Info: region: {fabric} other logic cells kept out of the lane columns from Y {KEPT_ROWS[0]}")
-    print(f"Info: region: {lane_logic} receive lane cells kept on their side, within X {LANE_LOGIC_COLUMNS}")
+    print(f"Info: region: {lane_logic} receive framer cells kept on their side, within X {LANE_LOGIC_COLUMNS}")
     print(f"Info: region: {followers} cells packed with copy cells follow them")
     if clashes:
         raise RuntimeError(f"regions: {len(clashes)} packed groups hold cells of two regions, "
