@@ -1254,3 +1254,99 @@ with a planted change), and `tb/lane/run.sh sim` passed. It has not been
 placed. The transmit and ranker changes made after
 03dadad (626cd82, 6841ec3, f044cea) are not in this netlist. The picture is
 seed 1 (`placement_regions_seed1_03dadad.png`).
+
+## Lane status chains and the rank leaf (7b6602b), receive lane logic kept on its side (4421040)
+
+Three runs shared the machine from 15:30. The first is 68c4d77, the first
+placement of the lane timer's per-copy increment (cf9f864), the `started` bit
+of 626cd82, the frame period flags of 6841ec3 and the ranker count of f044cea.
+The second is 7b6602b, which adds one synchronizer chain per lane status flag
+in fabric columns beside its lane group (finding G8) and a column among the
+ranker for the last rank tree node of each copy (G11). The third, 4421040,
+places the netlist of 7b6602b on seeds 1 and 2 with every other receive lane
+cell kept on its side of the device (X 10 to 36 and 90 to 116). The synthesis
+of 7b6602b has 46,173 LUT4, 49,846 flip-flops, 200 DP16KD and 88 MULT18X18D,
+and 67,714 LUT4 sites after packing.
+
+`make pnr-seeds` of 7b6602b started its four seeds as four sub-makes, each of
+which wrote the synthesis input list while the others hashed it. Three of them
+saw a changed list, deleted the stage stamp and started the synthesis again
+beside seed 4, which was already placing. They were stopped before writing,
+the stamp was restored from the first synthesis, and seeds 1 to 3 were started
+again at 16:00 one after another. The seeds now start at `pnr-only` after one
+synthesis, and the list is written by rename (68294fa, finding U6).
+
+| Netlist | Seed | left lane (120 MHz) | right lane (120 MHz) | processing (80 MHz) | router1 |
+|---|---|---|---|---|---|
+| 7b6602b | 2 | 95.98 MHz | 102.34 MHz | 79.88 MHz | 159 min |
+| 7b6602b | 3 | 110.52 MHz | 103.01 MHz | 74.50 MHz | 157 min |
+| 4421040 | 1 | 111.56 MHz | 77.17 MHz | 79.99 MHz | 183 min |
+| 4421040 | 2 | 108.13 MHz | 76.18 MHz | 81.83 MHz | 165 min |
+
+Seeds 1 and 4 of 7b6602b still had 23,268 and 17,466 arcs to route when the
+session ended, and 68c4d77 had 32,613 on seed 1. Its seeds 2 to 4 were stopped
+at 18:16 with 55,024 to 62,318 arcs, to leave the memory bandwidth to the
+others. No seed met all three clocks. On the four routed seeds every copy cell
+was inside its region, no hold violation was reported, and every synchronizer
+input was inside its window. The lane status chains took 0.97 to 2.52 ns
+against the level window of 4.167 ns, where the free chain of 03dadad took up
+to 4.961 ns.
+
+```
+  proc_clk: 12.52 ns (2.82 logic, 9.69 routing), 7b6602b seed 2
+    from core.ranker.left_TRELLIS_FF_Q.Q
+    to   core.ranker.g_buffer[13].buffer.mem.0.0.RSTB
+  proc_clk: 13.42 ns (2.56 logic, 10.87 routing), 7b6602b seed 3
+    from core.router.stage_group_TRELLIS_FF_Q_1.Q
+    to   core.router.outer_code_TRELLIS_FF_Q.DI
+  $glbnet$sclk_left: 10.42 ns (1.64 logic, 8.78 routing), 7b6602b seed 2
+    from timer_left.count.copy_c.q_TRELLIS_FF_Q_2.Q
+    to   timer_left.count.copy_a.q_TRELLIS_FF_Q_6.DI
+  $glbnet$sclk_right: 9.77 ns (1.29 logic, 8.48 routing), 7b6602b seed 2
+    from rx[12].lane_receiver.core.dec_early_LUT4_C_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.Q
+    to   tx_right.core.frame_next_LUT4_Z_13_D_LUT4_Z_C_LUT4_Z_D_LUT4_Z_A_TRELLIS_FF_Q.DI
+```
+
+The rank tree's leaf has left the worst processing paths, and the worst
+paths now lie inside the ranker and the router. The processing clock missed
+by 0.019 ns on seed 2.
+
+The left lane timer is still the worst left path on seed 2, although each copy
+now steps from its own voter. Synthesis merged the increment of copy a with the
+lane time arithmetic of the twelve left framers (`lane_time - RX_DEPTH -
+dec_early`) into one carry chain, whose inputs are copy a's voters and whose
+outputs feed copy a's next count and all twelve framers. The placer put it
+among the framers at X 62, Y 65, so the path leaves the lane column for 3.84 ns
+and comes back in 2.11 ns. The framer is now a kept hierarchy (9dc1130). In its
+synthesis `time_left` feeds the twelve framer instances, 30 LUTs and the ten
+carry cells of the increment, and nothing else. On seed 3 the worst left path
+is inside a transmit encoder (9.05 ns, 2.38 ns of logic).
+
+On both seeds of 7b6602b the worst right path runs from a register in the right
+lane columns (X 119, Y 80) through two LUTs at X 86 and 87, Y 35 to 37, into the
+right transmit side's next frame state at X 105, Y 83. Synthesis named those
+LUTs after a net of the framer of lane 9, a left lane. Their inputs come from
+the right reference lane number and from strobe crossing logic, and which
+source lines they implement was not established.
+
+With the receive lane cells kept on their side (4421040), the left lane
+reached its best figure so far (111.56 MHz, with lane 11's own decoder into its
+framer as the worst path at 8.96 ns), and the processing clock met 80 MHz on
+seed 2 (81.83 MHz) and missed by 0.002 ns on seed 1. The right lane fell to 77
+MHz, because the two LUTs above carried a left lane's name and were kept on
+the left (X 32 and 33), so the right transmit path crossed the device twice
+(12.96 and 13.13 ns). A rule that takes cells by name after flattening can
+therefore misplace logic that synthesis shared or renamed. The rule now takes
+only the framers, whose kept hierarchy makes every cell under their name
+their own (3b4271c). Neither that rule, nor the kept framer, nor the table
+port's registered enables (c71f441) has been routed.
+
+The synthesis figures move with changes that leave the logic alone. 7b6602b
+gave 46,173 LUT4 and 4,512 CCU2C. 130931f, whose only RTL change connects each
+status chain through two wires of its generate block, gave 47,807 LUT4 and
+4,553 CCU2C, mostly in the seed engines (7,347 against 8,843 LUT4 at the top
+level), and a second synthesis of 130931f gave the same count. Yosys is
+therefore repeatable for one input but its mapping depends on names and
+order, so a LUT figure is only comparable on one commit. The pictures are
+seed 2 of 7b6602b (`placement_regions_seed2_7b6602b.png`) and seed 1 of
+4421040 (`placement_regions_seed1_4421040.png`).
