@@ -774,7 +774,9 @@ against ``interface.rst`` (output when an input lane is lost).
        and back into another (9.77 to 10.02 ns, 8.13 to 8.44 ns of routing).
      - Each copy steps from its own voter (cf9f864), with the next state equal
        for every state and mark.
-     - ``tb/lane/run.sh sim`` and ``make test``. Not yet placed and routed.
+     - ``tb/lane/run.sh sim`` and ``make test``. Routed on 7b6602b, where
+       synthesis had merged copy a's increment with the framers' arithmetic
+       (G12), so the path stayed on seed 2.
    * - U1
      - high
      - The frame period flags of each transmit side (``window``,
@@ -860,3 +862,23 @@ against ``interface.rst`` (output when an input lane is lost).
        list is written by rename (68294fa).
      - The next ``make pnr-seeds``. The run of 7b6602b was restarted by hand
        from the first synthesis (``runs/pnr/record.md``).
+   * - G12
+     - medium
+     - After flattening, synthesis merged lane timer copy a's increment with
+       the twelve left framers' lane time arithmetic into one carry chain,
+       which the placer put among the framers at X 62. The worst left lane
+       path of seed 2 of 7b6602b left the lane column for 3.84 ns and came
+       back in 2.11 ns.
+     - The receive framer is a kept hierarchy (9dc1130).
+     - The synthesis of 9dc1130, in which the left lane time feeds only the
+       twelve framer instances, 30 LUTs and the ten carry cells of the
+       increment, and ``make test``. Not yet placed and routed.
+   * - U7
+     - medium
+     - A region rule that takes cells by the lane in their flattened name kept
+       on the left two LUTs of the right transmit side's path that synthesis
+       had named after a left framer's net. The right lane fell to 77.17 and
+       76.18 MHz on both seeds of 4421040.
+     - The side rule takes only cells under a kept framer (3b4271c).
+     - A placement of 9dc1130 with the rule (``runs/pnr/record.md``). Not yet
+       routed.
