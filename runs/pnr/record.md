@@ -1350,3 +1350,18 @@ therefore repeatable for one input but its mapping depends on names and
 order, so a LUT figure is only comparable on one commit. The pictures are
 seed 2 of 7b6602b (`placement_regions_seed2_7b6602b.png`) and seed 1 of
 4421040 (`placement_regions_seed1_4421040.png`).
+
+A placement without routing of 9dc1130 with the framer rule of 3b4271c (seed
+1, `PNR_OPTIONS=--no-route`) kept 9,384 framer cells on their sides, passed
+the legaliser and ended the annealer normally. Its estimates against those of
+the routed runs above, which the router has so far beaten by 20 to 40 MHz:
+
+| Placement | left lane | right lane | processing |
+|---|---|---|---|
+| 7b6602b, seeds 1 to 3 | 65.98 to 79.89 MHz | 75.06 to 77.18 MHz | 56.85 to 58.93 MHz |
+| 4421040, seeds 1 and 2 | 81.55 and 87.76 MHz | 53.25 and 53.96 MHz | 60.27 and 63.33 MHz |
+| 9dc1130 with 3b4271c, seed 1 | 81.55 MHz | 99.57 MHz | 54.36 MHz |
+
+The right lane estimate has recovered, but the processing estimate is the
+lowest of the three, so the next routed run must show whether the framer
+rule still helps the processing clock as it did on 4421040.
