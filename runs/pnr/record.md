@@ -1280,15 +1280,16 @@ synthesis, and the list is written by rename (68294fa, finding U6).
 |---|---|---|---|---|---|
 | 7b6602b | 2 | 95.98 MHz | 102.34 MHz | 79.88 MHz | 159 min |
 | 7b6602b | 3 | 110.52 MHz | 103.01 MHz | 74.50 MHz | 157 min |
+| 7b6602b | 4 | 111.30 MHz | 110.16 MHz | 78.62 MHz | 217 min |
 | 4421040 | 1 | 111.56 MHz | 77.17 MHz | 79.99 MHz | 183 min |
 | 4421040 | 2 | 108.13 MHz | 76.18 MHz | 81.83 MHz | 165 min |
 
-Seeds 1 and 4 of 7b6602b still had 23,268 and 17,466 arcs to route when the
-session ended, and 68c4d77 had 32,613 on seed 1. Its seeds 2 to 4 were stopped
+Seed 1 of 7b6602b still had SEED1_ARCS arcs to route when it was stopped at
+STOP_TIME, and 68c4d77 had RUN10_ARCS on seed 1. Its seeds 2 to 4 were stopped
 at 18:16 with 55,024 to 62,318 arcs, to leave the memory bandwidth to the
-others. No seed met all three clocks. On the four routed seeds every copy cell
+others. No seed met all three clocks. On the five routed seeds every copy cell
 was inside its region, no hold violation was reported, and every synchronizer
-input was inside its window. The lane status chains took 0.97 to 2.52 ns
+input was inside its window. The lane status chains took 0.96 to 2.52 ns
 against the level window of 4.167 ns, where the free chain of 03dadad took up
 to 4.961 ns.
 
@@ -1308,8 +1309,12 @@ to 4.961 ns.
 ```
 
 The rank tree's leaf has left the worst processing paths, and the worst
-paths now lie inside the ranker and the router. The processing clock missed
-by 0.019 ns on seed 2.
+paths now lie inside the ranker and the router, and on seed 4 between a
+projection unit and a match engine (12.72 ns). The processing clock missed by
+0.019 ns on seed 2. Seed 4 is the closest of all runs to the target on every
+clock at once (111.30, 110.16 and 78.62 MHz). Its worst lane paths lie inside
+one unit each, lane 3's aligner into its lock state copy (8.98 ns, 6.97 ns of
+routing) and a right transmit encoder (9.08 ns, 6.70 ns of routing).
 
 The left lane timer is still the worst left path on seed 2, although each copy
 now steps from its own voter. Synthesis merged the increment of copy a with the
