@@ -1278,16 +1278,17 @@ synthesis, and the list is written by rename (68294fa, finding U6).
 
 | Netlist | Seed | left lane (120 MHz) | right lane (120 MHz) | processing (80 MHz) | router1 |
 |---|---|---|---|---|---|
+| 7b6602b | 1 | 107.68 MHz | 104.30 MHz | 77.24 MHz | 259 min |
 | 7b6602b | 2 | 95.98 MHz | 102.34 MHz | 79.88 MHz | 159 min |
 | 7b6602b | 3 | 110.52 MHz | 103.01 MHz | 74.50 MHz | 157 min |
 | 7b6602b | 4 | 111.30 MHz | 110.16 MHz | 78.62 MHz | 217 min |
 | 4421040 | 1 | 111.56 MHz | 77.17 MHz | 79.99 MHz | 183 min |
 | 4421040 | 2 | 108.13 MHz | 76.18 MHz | 81.83 MHz | 165 min |
 
-Seed 1 of 7b6602b still had SEED1_ARCS arcs to route when it was stopped at
-STOP_TIME, and 68c4d77 had RUN10_ARCS on seed 1. Its seeds 2 to 4 were stopped
+Seed 1 of 68c4d77 still had 22,714 arcs to route when it was stopped at
+20:35 after seed 1 of 7b6602b had finished. Seeds 2 to 4 of 68c4d77 were stopped
 at 18:16 with 55,024 to 62,318 arcs, to leave the memory bandwidth to the
-others. No seed met all three clocks. On the five routed seeds every copy cell
+others. No seed met all three clocks. On the six routed seeds every copy cell
 was inside its region, no hold violation was reported, and every synchronizer
 input was inside its window. The lane status chains took 0.96 to 2.52 ns
 against the level window of 4.167 ns, where the free chain of 03dadad took up
@@ -1353,7 +1354,7 @@ status chain through two wires of its generate block, gave 47,807 LUT4 and
 level), and a second synthesis of 130931f gave the same count. Yosys is
 therefore repeatable for one input but its mapping depends on names and
 order, so a LUT figure is only comparable on one commit. The pictures are
-seed 2 of 7b6602b (`placement_regions_seed2_7b6602b.png`) and seed 1 of
+seed 1 of 7b6602b (`placement_regions_seed1_7b6602b.png`) and seed 1 of
 4421040 (`placement_regions_seed1_4421040.png`).
 
 A placement without routing of 9dc1130 with the framer rule of 3b4271c (seed
