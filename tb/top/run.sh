@@ -164,6 +164,29 @@ window_set_checks() {
   fi
 }
 
+# PHASE_OFFSET limits, full match windows and window set 1, beside the nominal runs in ci
+limit_checks() {
+  local sim=$build/image/Vtb_extender
+
+  # PHASE_OFFSET 7 at the lane delay with the least page margin, 5 at the nominal phases,
+  # offset 4 forced, which loads the wrong event, and offset 9 forced, which must make every
+  # frame carry the event before. Offset 8 keeps 20.8 ns here and is refused because of the
+  # device case of the control notes, which simulation does not reproduce.
+  expect_pass $build/ci_offset_7.log $sim +scenario=nominal +case=tests/cases/nominal \
+    +phase_offset=7 +lane_delay_ns=22
+  expect_pass $build/ci_offset_5.log $sim +scenario=nominal +case=tests/cases/nominal +phase_offset=5
+  expect_fail $build/ci_offset_4.log $sim +scenario=nominal +case=tests/cases/nominal \
+    +phase_offset=5 +offset_force=4
+  expect_fail $build/ci_offset_9.log $sim +scenario=nominal +case=tests/cases/nominal \
+    +phase_offset=7 +lane_delay_ns=22 +offset_force=9
+
+  # Match windows filled to 39 and 40 ticks, and beyond 40 with the rest dropped
+  for name in window_39 window_40 window_41; do
+    expect_pass $build/ci_$name.log $sim +scenario=nominal +case=tests/cases/$name
+  done
+  window_set_checks ci
+}
+
 build_image() {
   [ -f rtl/top/extender_top.sv ] || { echo "rtl/top/extender_top.sv does not exist"; exit 1; }
   $verilate --top-module tb_extender -Mdir $build/image $(rtl_files) $components $top \
@@ -369,12 +392,14 @@ case "${1:-ci}" in
     fi
     build_image
     sim=$build/image/Vtb_extender
-    # Beside the runs below, on two more cores
+    # Beside the runs below, on three more cores
     table_checks ci &
     table_pid=$!
     register_checks ci &
     register_pid=$!
-    trap 'kill $table_pid $register_pid 2>/dev/null || true' EXIT
+    limit_checks &
+    limit_pid=$!
+    trap 'kill $table_pid $register_pid $limit_pid 2>/dev/null || true' EXIT
     expect_pass $build/ci_nominal.log $sim +scenario=nominal +case=tests/cases/nominal
     expect_pass $build/ci_errors.log $sim +scenario=nominal +case=tests/cases/lane_errors
     expect_pass $build/ci_drift.log $sim +scenario=drift +case=tests/cases/nominal +seed=3
@@ -384,18 +409,6 @@ case "${1:-ci}" in
 
     # Bit edge inside a run of good taps (lane 14 at 2 ns)
     expect_pass $build/ci_delay_2.log $sim +scenario=nominal +case=tests/cases/nominal +lane_delay_ns=2
-
-    # PHASE_OFFSET 7 at the lane delay with the least page margin, 5 at the nominal phases,
-    # offset 4 forced, which loads the wrong event, and offset 9 forced, which must make every
-    # frame carry the event before. Offset 8 keeps 20.8 ns here and is refused because of the
-    # device case of the control notes, which simulation does not reproduce.
-    expect_pass $build/ci_offset_7.log $sim +scenario=nominal +case=tests/cases/nominal \
-      +phase_offset=7 +lane_delay_ns=22
-    expect_pass $build/ci_offset_5.log $sim +scenario=nominal +case=tests/cases/nominal +phase_offset=5
-    expect_fail $build/ci_offset_4.log $sim +scenario=nominal +case=tests/cases/nominal \
-      +phase_offset=5 +offset_force=4
-    expect_fail $build/ci_offset_9.log $sim +scenario=nominal +case=tests/cases/nominal \
-      +phase_offset=7 +lane_delay_ns=22 +offset_force=9
 
     # Loss of one input lane: lane 0 disabled before traffic at the latency of the nominal run,
     # lanes 0 and 12 stopped in traffic and restored, and the output of a right lane reset
@@ -408,13 +421,9 @@ case "${1:-ci}" in
     expect_fail $build/ci_loss_full.log $sim +scenario=resets +resets=lane_right \
       +case=tests/cases/nominal +events=8 +expect_fault=full_while_off
 
-    # Match windows filled to 39 and 40 ticks, and beyond 40 with the rest dropped
-    for name in window_39 window_40 window_41; do
-      expect_pass $build/ci_$name.log $sim +scenario=nominal +case=tests/cases/$name
-    done
-    window_set_checks ci
     wait $table_pid
     wait $register_pid
+    wait $limit_pid
     ;;
   release)
     selftest
