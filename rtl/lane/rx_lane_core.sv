@@ -1,4 +1,9 @@
 // Receive lane logic behind the input gearing: word alignment, decode and framing.
+// The hierarchy is kept so that every cell named after a lane is that lane's own:
+// the placement keeps each lane's logic beside its copies (flow/regions.py), and
+// after flattening, synthesis had named two LUTs of the right transmit side after
+// a left framer's net.
+(* keep_hierarchy *)
 module rx_lane_core #(
   parameter int TAP_STEP    = 4,
   parameter int DWELL_CHARS = 48
