@@ -100,36 +100,24 @@ def kept_for_copies(x, y):
 
 
 # RECEIVE LANES
-# The logic of each receive lane stays beside its copies, in the fabric columns
-# between its side's lane columns and these bounds and in the rows of its lane
-# group. Left free, the framers of 03dadad followed their mailboxes towards the
-# router (lane 1's framer around X 63), and a lane tick ran from the lane column
-# to the framer and back. The router reads a mailbox on the processing clock,
-# which has the longer period. With the framers alone kept on their side (X 10 to
-# 36 or 90 to 116), the worst lane paths still ran inside one lane, from an aligner
-# into its lock state copies and from a decoder into its framer, with about seven
-# of nine nanoseconds in routing. The lane core is a kept hierarchy, so every
-# cell under this name is its own. With every cell named after a lane taken
-# instead, a top-level cell that synthesis had named after a left framer's net was
-# kept on the left, and the right transmit side's path through it crossed the
-# device (4421040).
+# Each receive lane's logic, with its framer and mailbox, stays on its side of the
+# device, between the edge and these columns. Left free, the framers of 03dadad
+# followed their mailboxes towards the router (lane 1's framer around X 63), and a
+# lane tick ran from the lane column to the framer and back. The router reads a
+# mailbox on the processing clock, which has the longer period. The lane core is a
+# kept hierarchy, so every cell under this name is its own. With every cell named
+# after a lane taken from the flattened netlist instead, a top-level cell that
+# synthesis had named after a left framer's net was kept on the left, and the
+# right transmit side's path through it crossed the device (4421040).
 LANE_LOGIC_COLUMNS = {"left": (10, 36), "right": (90, 116)}
 RECEIVE_LANE = re.compile(r"^rx\[(\d+)\]\.lane_receiver\.core\.")
 
 
 def lane_side(name):
-    """Return (side, lane group) of a cell of a receive lane core, or None."""
     found = RECEIVE_LANE.match(name)
     if found is None:
         return None
-    lane = int(found.group(1))
-    return ("left" if lane in LEFT_LANES else "right"), (lane % 12) // 4
-
-
-def lane_logic_region(side, group):
-    x0, x1 = LANE_LOGIC_COLUMNS[side]
-    y0, y1 = LANE_GROUP_ROWS[group]
-    return f"{side}_lane_logic{group}", (x0, y0, x1, y1)
+    return "left" if int(found.group(1)) in LEFT_LANES else "right"
 
 
 # LANE STATUS
@@ -426,31 +414,29 @@ def constrain(context):
     followers_of = {cell_name for group in packed_groups(context) for cell_name in group
                     if {region_of(member) for member in group} - {None}}
     context.createRectangularRegion(FABRIC, 10, 0, 116, 95)
-    for side in LANE_LOGIC_COLUMNS:
-        for group in range(len(LANE_GROUP_ROWS)):
-            region, (x0, y0, x1, y1) = lane_logic_region(side, group)
-            context.createRectangularRegion(region, x0, y0, x1, y1)
+    for side, (x0, x1) in LANE_LOGIC_COLUMNS.items():
+        context.createRectangularRegion(f"{side}_lane_logic", x0, 0, x1, 95)
     for bel in context.getBels():
         location = context.getBelLocation(bel)
         if 10 <= location.x <= 116 or kept_for_copies(location.x, location.y):
             continue
         context.addBelToRegion(FABRIC, bel)
+        context.addBelToRegion("left_lane_logic" if location.x < 10 else "right_lane_logic", bel)
     fabric, lane_logic = 0, 0
     for cell_name, cell in context.cells:
         if str(cell.type) in LOGIC_TYPES and region_of(cell_name) is None and cell_name not in followers_of:
-            lane = lane_side(cell_name)
-            if lane is None:
+            side = lane_side(cell_name)
+            if side is None:
                 context.constrainCellToRegion(cell_name, FABRIC)
                 fabric += 1
             else:
-                context.constrainCellToRegion(cell_name, lane_logic_region(*lane)[0])
+                context.constrainCellToRegion(cell_name, f"{side}_lane_logic")
                 lane_logic += 1
 
     for region in sorted(all_regions()):
         print(f"Info: region {region}: {counts.get(region, 0)} cells")
     print(f"Info: region: {fabric} other logic cells kept out of the lane columns from Y {KEPT_ROWS[0]}")
-    print(f"Info: region: {lane_logic} receive lane cells kept beside their copies, "
-          f"within X {LANE_LOGIC_COLUMNS} and the rows of their lane group")
+    print(f"Info: region: {lane_logic} receive lane cells kept on their side, within X {LANE_LOGIC_COLUMNS}")
     print(f"Info: region: {followers} cells packed with copy cells follow them")
     if clashes:
         raise RuntimeError(f"regions: {len(clashes)} packed groups hold cells of two regions, "
