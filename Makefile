@@ -68,6 +68,7 @@ unit-lane:
 	tb/lane/run.sh sim
 	tb/lane/run.sh bad
 	tb/lane/run.sh flags
+	tb/lane/run.sh proof
 
 unit-control:
 	tb/control/run.sh

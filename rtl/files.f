@@ -53,6 +53,7 @@ rtl/lane/strobe_relay.sv
 rtl/lane/strobe_sync.sv
 rtl/lane/tx_lane.sv
 rtl/lane/tx_side.sv
+rtl/lane/tx_frame_copy.sv
 rtl/lane/tx_side_core.sv
 rtl/top/clocking.sv
 rtl/top/extender_top.sv

@@ -61,82 +61,32 @@ module tx_side_core
   // so a side coming out of its own reset keeps the frame timing it had.
   assign strobe = !loaded && peer_loaded ? peer_mark : ref_strobe;
 
-  // Next {window, window_end, seen, heard, started, count, loaded, misses} from one
-  // copy's voted value. The frame period flags are kept in the copies, because one
-  // upset of a single flag in a mismatch frame delayed a due reload past its orbit
-  // marker. Misses at 3 hold a due reload while the counter runs on, so the events
-  // before it keep their frames. It takes place on ref_orbit, or, on the side without
-  // the reference lane, on the other side's mark once that mark has left the window.
-  function automatic logic [13:0] frame_step(input logic [13:0] state, input logic ref_in, input logic orbit_in,
-                                             input logic peer_in, input logic peer_loaded_in);
-    logic [5:0]  count_now;
-    logic        loaded_now, strobe_now, hit_now, reload_now;
-    logic [1:0]  misses_now;
-    logic        started_now, window_now, window_end_now, seen_now, heard_now;
-    logic [13:0] next;
+  // The frame period flags are kept in the copies, because one upset of a single
+  // flag in a mismatch frame delayed a due reload past its orbit marker. Each copy
+  // steps from its own voter inside its kept hierarchy, so the region rule keeps
+  // its next-state logic in the copy's lane column. Stepped outside the hierarchy,
+  // the logic was placed beside the columns and reached each copy through a
+  // buffer LUT (6.80 ns in the columns).
+  logic [13:0] frame_voted;          // copy a's vote
 
-    {window_now, window_end_now, seen_now, heard_now, started_now, count_now, loaded_now, misses_now} = state;
-    strobe_now = !loaded_now && peer_loaded_in ? peer_in : ref_in;
-    hit_now    = seen_now || strobe_now;
-    reload_now = loaded_now && misses_now == 2'd3
-                 && (orbit_in || (peer_loaded_in && peer_in && !window_now));
-
-    next[9:0] = {started_now, count_now == 6'd59 ? 6'd0 : count_now + 6'd1, loaded_now, misses_now};
-    if (!loaded_now) begin
-      if (strobe_now) next[8:0] = {6'(LOAD_COUNT), 1'b1, 2'd0};
-    end else if (reload_now) begin
-      next[8:0] = {6'(LOAD_COUNT), 1'b1, 2'd0};
-    end else if (window_end_now && !hit_now && (heard_now || strobe_now)) begin
-      if (misses_now != 2'd3) next[1:0] = misses_now + 2'd1;
-    end else if (window_end_now && hit_now && misses_now != 2'd3) begin
-      next[1:0] = 2'd0;
-    end
-
-    // Window flags from the count of the tick before. Right after a load they stay
-    // clear for one tick, which is the loading frame's own window. The loading
-    // strobe counts for the window that follows it.
-    next[13] = count_now == 6'((WINDOW_LOW + 59) % 60) || count_now == 6'(WINDOW_LOW)
-               || count_now == 6'(EXPECTED);
-    next[12] = count_now == 6'(EXPECTED);
-    next[11] = !window_end_now && (seen_now || (strobe_now && (window_now || !loaded_now)) || reload_now);
-    next[10] = !window_end_now && (heard_now || strobe_now);
-
-    // Started from the tick before the first count 0 after a load. It is taken from
-    // the state before the step, because through the count above it was the longest
-    // lane path of the transmit side.
-    next[9] = started_now || (loaded_now && !reload_now && count_now == 6'd58)
-              || (LOAD_COUNT == 59 && ((!loaded_now && strobe_now) || reload_now));
-    return next;
-  endfunction
-
-  // Each copy steps from its own voter, so the loop from a voter through the next
-  // state into the copy stays in that copy's lane column. With one next state for
-  // all three, the placer put it among the readers of the count, and the path from
-  // copy a into copy b ran 7.65 ns of routing in the image.
-  logic [13:0] frame_voted [3];
-  logic [13:0] frame_next [3];
-
-  for (genvar k = 0; k < 3; k++) begin : frame_logic
-    assign frame_next[k] = frame_step(frame_voted[k], ref_strobe, ref_orbit, peer_mark, peer_loaded);
-  end
-
+  /* verilator lint_off PINCONNECTEMPTY */
   if (1) begin : frame_state
     logic [13:0] reg_a, reg_b, reg_c;
 
-    tmr_cell #(.WIDTH(14), .ALWAYS_LOAD(1'b1)) copy_a (
-      .clk(sclk), .rst(lane_rst), .load(1'b1), .d(frame_next[0]), .peer_1(reg_b), .peer_2(reg_c),
-      .q(reg_a), .voted(frame_voted[0]));
-    tmr_cell #(.WIDTH(14), .ALWAYS_LOAD(1'b1)) copy_b (
-      .clk(sclk), .rst(lane_rst), .load(1'b1), .d(frame_next[1]), .peer_1(reg_c), .peer_2(reg_a),
-      .q(reg_b), .voted(frame_voted[1]));
-    tmr_cell #(.WIDTH(14), .ALWAYS_LOAD(1'b1)) copy_c (
-      .clk(sclk), .rst(lane_rst), .load(1'b1), .d(frame_next[2]), .peer_1(reg_a), .peer_2(reg_b),
-      .q(reg_c), .voted(frame_voted[2]));
+    tx_frame_copy #(.LOAD_COUNT(LOAD_COUNT), .EXPECTED(EXPECTED), .WINDOW_LOW(WINDOW_LOW)) copy_a (
+      .clk(sclk), .rst(lane_rst), .ref_strobe, .ref_orbit, .peer_mark, .peer_loaded, .peer_1(reg_b),
+      .peer_2(reg_c), .q(reg_a), .voted(frame_voted), .count_next);
+    tx_frame_copy #(.LOAD_COUNT(LOAD_COUNT), .EXPECTED(EXPECTED), .WINDOW_LOW(WINDOW_LOW)) copy_b (
+      .clk(sclk), .rst(lane_rst), .ref_strobe, .ref_orbit, .peer_mark, .peer_loaded, .peer_1(reg_c),
+      .peer_2(reg_a), .q(reg_b), .voted(), .count_next());
+    tx_frame_copy #(.LOAD_COUNT(LOAD_COUNT), .EXPECTED(EXPECTED), .WINDOW_LOW(WINDOW_LOW)) copy_c (
+      .clk(sclk), .rst(lane_rst), .ref_strobe, .ref_orbit, .peer_mark, .peer_loaded, .peer_1(reg_a),
+      .peer_2(reg_b), .q(reg_c), .voted(), .count_next());
   end
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  assign {window, window_end, seen, heard, started, count, loaded} = frame_voted[0][13:2];
-  assign count_next = frame_next[0][8:3];
-  assign reload = loaded && frame_voted[0][1:0] == 2'd3
+  assign {window, window_end, seen, heard, started, count, loaded} = frame_voted[13:2];
+  assign reload = loaded && frame_voted[1:0] == 2'd3
                   && (ref_orbit || (peer_loaded && peer_mark && !window));
 
   // A frame period without any strobe holds the count of misses

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Lane unit checks: lint, testbenches, checks on bad inputs, unit synthesis and timing.
-# Usage: tb/lane/run.sh [lint|sim|bad|flags|timing|all|equiv [REVISION]|coverage|eye]
+# Lane unit checks: lint, testbenches, checks on bad inputs, the transmit side proof, unit synthesis and timing.
+# Usage: tb/lane/run.sh [lint|sim|bad|flags|proof|timing|all|equiv [REVISION]|coverage|eye]
 set -u
 cd "$(dirname "$0")/../.."
 out=${LANE_BUILD:-build/lane}
@@ -11,7 +11,7 @@ common="rtl/common/tmr_vote.sv rtl/common/tmr_cell.sv rtl/common/tmr_reg.sv rtl/
   rtl/common/ram_dual_clock.sv rtl/control/sync_chain.sv rtl/control/sync_tmr.sv"
 lane="rtl/lane/lane_pkg.sv rtl/lane/crc8.sv rtl/lane/enc_8b10b.sv rtl/lane/dec_8b10b_table.sv rtl/lane/dec_8b10b_resolve.sv rtl/lane/dec_8b10b.sv
   rtl/lane/rx_gearbox.sv rtl/lane/rx_align.sv rtl/lane/rx_framer.sv rtl/lane/rx_lane_core.sv
-  rtl/lane/rx_lane.sv rtl/lane/tx_lane.sv rtl/lane/tx_side_core.sv rtl/lane/tx_side.sv
+  rtl/lane/rx_lane.sv rtl/lane/tx_lane.sv rtl/lane/tx_frame_copy.sv rtl/lane/tx_side_core.sv rtl/lane/tx_side.sv
   rtl/lane/lane_timer.sv rtl/lane/strobe_relay.sv rtl/lane/strobe_sync.sv rtl/lane/side_reference.sv"
 models="sim/ecp5/delayf.sv sim/ecp5/iddrx2f.sv sim/ecp5/oddrx2f.sv"
 lane=$(echo $lane)
@@ -143,6 +143,35 @@ flags() {
     echo "FAIL  flags: $good of $runs flag upsets within the datapath rule (logs in $dir)"
     failures=$((failures + 1))
   fi
+}
+
+# The transmit side against its kept reference by k-induction, at the image's frame
+# offset and at one that loads count 59, then a copy whose frame state loads one
+# count late from the strobe, which must fail. Anything but PASS, and FAIL for the
+# copy, fails the step, so a time-out or a missing tool does too.
+proof() {
+  local dir=build/lane/formal task result
+  mkdir -p "$dir"
+  command -v sby > /dev/null || { echo "FAIL  proof: sby missing"; failures=$((failures + 1)); return; }
+  sed "s/^\(      if (strobe) next\[8:0\] = {6'(LOAD_COUNT\)), 1'b1, 2'd0};/\1 + 1), 1'b1, 2'd0};/" \
+    rtl/lane/tx_frame_copy.sv > "$dir/tx_frame_copy.sv"
+  if [ "$(diff rtl/lane/tx_frame_copy.sv "$dir/tx_frame_copy.sv" | grep -c '^>')" != 1 ]; then
+    echo "FAIL  proof: strobe load line not found for the planted copy"; failures=$((failures + 1)); return
+  fi
+  for task in image last_count planted; do
+    (cd tb/lane && timeout 900 sby -f -d "../../$dir/$task" tx_side_equiv.sby $task) > "$dir/$task.log" 2>&1
+    result=$(cut -d' ' -f1 "$dir/$task/status" 2> /dev/null)
+    case $task:$result in
+      image:PASS|last_count:PASS)
+        if grep -q 'successful proof by k-induction' "$dir/$task.log"; then
+          echo "pass  proof_$task: k-induction"
+        else
+          echo "FAIL  proof_$task: no induction result"; failures=$((failures + 1))
+        fi ;;
+      planted:FAIL) echo "pass  proof_planted: caught, $(grep -m1 'Assert failed' "$dir/$task.log" | sed 's/.*: ##  *//')" ;;
+      *) echo "FAIL  proof_$task: ended ${result:-without a status} (see $dir/$task.log)"; failures=$((failures + 1)) ;;
+    esac
+  done
 }
 
 # Out-of-context synthesis and placement of the fabric part of each unit at 160 MHz.
@@ -311,12 +340,13 @@ case "${1:-all}" in
   sim) sim ;;
   bad) bad ;;
   timing) timing ;;
-  all) lint; sim; bad; flags; timing ;;
+  all) lint; sim; bad; flags; proof; timing ;;
   flags) flags ;;
+  proof) proof ;;
   equiv) equiv "${2:-}" ;;
   coverage) coverage ;;
   eye) eye ;;
-  *) echo "usage: $0 [lint|sim|bad|flags|timing|all|equiv [REVISION]|coverage|eye]"; exit 2 ;;
+  *) echo "usage: $0 [lint|sim|bad|flags|proof|timing|all|equiv [REVISION]|coverage|eye]"; exit 2 ;;
 esac
 
 if [ "$failures" -ne 0 ]; then
