@@ -129,8 +129,9 @@ Transmit side
 -------------
 
 A side holds a 60-tick frame counter, triplicated with its loaded flag,
-mismatch count and frame period flags (``frame_state``, 14 bits). Count 0 is the tick in which the first four
-bits of K28.5 are handed to ODDRX2F.
+mismatch count, frame period flags and the count modulo 5 (``frame_state``, 17
+bits). Count 0 is the tick in which the first four bits of K28.5 are handed to
+ODDRX2F.
 
 .. list-table:: Frame counter rules
    :header-rows: 1
@@ -211,12 +212,19 @@ after a lane reset. The header is loaded at count 56.
 The frame period flags (``window``, ``window_end``, ``seen`` and ``heard``)
 live in the copies too, because one upset of a single flag in a mismatch frame
 delayed a due reload past its orbit marker frame. Each copy of
-``frame_state`` computes its next value from its own voter, so the
-loop from a voter through the next-state logic into the copy stays in that
-copy's lane column. The rest of the side reads the value voted by copy a. The
-header and stamp loads and the page and usable flags of the pick take their
-enables from registers loaded with the next count of copy a, which keeps the
-voted count off those loads.
+``frame_state`` is a kept ``tx_frame_copy`` that holds its register, its voter
+and the next-state logic, which steps from that voter. The region rule places
+the whole copy in its lane column, so the loop from a voter through the
+next-state logic into the copy stays there. The rest of the side reads the
+value voted by copy a. The header and stamp loads and the page and usable
+flags of the pick take their enables from registers, which are set a tick
+ahead from the voted count and the load condition. They keep the voted count
+off those loads.
+
+The encoder and gearbox strobes depend only on the count modulo 5, so each
+copy keeps that phase beside the count and the strobes are decoded from the
+voted phase. Decoded from the count, they shared LUTs with the read plan and
+made the longest path of the side.
 
 Characters are encoded two every five ticks, the even one at count mod 5 = 3
 and the odd one at count mod 5 = 0, four ticks after their byte is selected.
@@ -437,8 +445,8 @@ Testbenches
 -----------
 
 ``tb/lane/run.sh`` runs lint, the testbenches, the checks on bad inputs, the
-upsets of the frame period flags and the unit timing (``all``). The reference
-vectors come from the line-code and CRC model.
+upsets of the frame period flags, the transmit side proof and the unit timing
+(``all``). The reference vectors come from the line-code and CRC model.
 
 .. list-table:: Testbenches
    :header-rows: 1
@@ -498,6 +506,14 @@ vectors come from the line-code and CRC model.
      - every output of ``rx_lane_core`` and ``tx_side_core`` and every mailbox
        word against the units of another revision, run by
        ``tb/lane/run.sh equiv`` outside ``all``
+   * - ``tx_side_equiv``
+     - k-induction proof (SymbiYosys) that ``tx_side_core`` gives the same
+       outputs on every tick as the side of fe97bf5, kept in
+       ``tb/lane/tx_side_core_reference.sv``, for every input sequence after a
+       reset, at ``TX_FRAME_OFFSET`` 52 (the image) and 2 (load count 59). The
+       page RAMs are modelled in flip-flops with both ports on the lane clock.
+       A copy whose frame state loads one count late from the strobe must fail
+       (``proof``)
    * - ``tb_ram_crossing``
      - the crossing check of ``ram_dual_clock``, silent on reads three read
        clocks after the write and raising an error on reads two clocks after

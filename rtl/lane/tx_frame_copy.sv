@@ -11,28 +11,28 @@ module tx_frame_copy #(
   input  logic        ref_orbit,
   input  logic        peer_mark,
   input  logic        peer_loaded,
-  input  logic [13:0] peer_1,
-  input  logic [13:0] peer_2,
-  output logic [13:0] q,
-  output logic [13:0] voted,
-  output logic [5:0]  count_next
+  input  logic [16:0] peer_1,
+  input  logic [16:0] peer_2,
+  output logic [16:0] q,
+  output logic [16:0] voted
 );
 
   // VOTE
   assign voted = (q & peer_1) | (q & peer_2) | (peer_1 & peer_2);
 
   // NEXT STATE
-  // {window, window_end, seen, heard, started, count, loaded, misses}. Misses at 3
+  // {phase, window, window_end, seen, heard, started, count, loaded, misses}. Misses at 3
   // hold a due reload while the counter runs on, so the events before it keep
   // their frames. It takes place on ref_orbit, or, on the side without the
   // reference lane, on the other side's mark once that mark has left the window.
+  logic [2:0] phase;                // count modulo 5
   logic [5:0] count;
   logic       loaded, started, window, window_end, seen, heard;
   logic [1:0] misses;
   logic       strobe, hit, reload;
-  logic [13:0] next;
+  logic [16:0] next;
 
-  assign {window, window_end, seen, heard, started, count, loaded, misses} = voted;
+  assign {phase, window, window_end, seen, heard, started, count, loaded, misses} = voted;
   assign strobe = !loaded && peer_loaded ? peer_mark : ref_strobe;
   assign hit    = seen || strobe;
   assign reload = loaded && misses == 2'd3 && (ref_orbit || (peer_loaded && peer_mark && !window));
@@ -62,9 +62,11 @@ module tx_frame_copy #(
     // lane path of the transmit side.
     next[9] = started || (loaded && !reload && count == 6'd58)
               || (LOAD_COUNT == 59 && ((!loaded && strobe) || reload));
-  end
 
-  assign count_next = next[8:3];
+    // The character schedule reads the phase instead of decoding the count
+    next[16:14] = phase == 3'd4 ? 3'd0 : phase + 3'd1;
+    if ((!loaded && strobe) || reload) next[16:14] = 3'(LOAD_COUNT % 5);
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) q <= '0;

@@ -51,11 +51,12 @@ module tx_side_core
   localparam int MARK_COUNT   = (EXPECTED + 60 - STROBE_TICKS) % 60;
 
   // PROTECTED FRAME COUNTER
-  logic [5:0] count, count_next;
+  logic [5:0] count;
+  logic [2:0] phase;                // count modulo 5, for the character schedule
   logic       loaded;
   logic       started;              // lanes on, from the tick before the first count 0 after a load
   logic       seen, heard, window, window_end, hit, mismatch;
-  logic       strobe, reload;
+  logic       strobe, reload, loading;
 
   // An unloaded side follows the other side's counter whenever that one is loaded,
   // so a side coming out of its own reset keeps the frame timing it had.
@@ -67,27 +68,28 @@ module tx_side_core
   // its next-state logic in the copy's lane column. Stepped outside the hierarchy,
   // the logic was placed beside the columns and reached each copy through a
   // buffer LUT (6.80 ns in the columns).
-  logic [13:0] frame_voted;          // copy a's vote
+  logic [16:0] frame_voted;          // copy a's vote
 
   /* verilator lint_off PINCONNECTEMPTY */
   if (1) begin : frame_state
-    logic [13:0] reg_a, reg_b, reg_c;
+    logic [16:0] reg_a, reg_b, reg_c;
 
     tx_frame_copy #(.LOAD_COUNT(LOAD_COUNT), .EXPECTED(EXPECTED), .WINDOW_LOW(WINDOW_LOW)) copy_a (
       .clk(sclk), .rst(lane_rst), .ref_strobe, .ref_orbit, .peer_mark, .peer_loaded, .peer_1(reg_b),
-      .peer_2(reg_c), .q(reg_a), .voted(frame_voted), .count_next);
+      .peer_2(reg_c), .q(reg_a), .voted(frame_voted));
     tx_frame_copy #(.LOAD_COUNT(LOAD_COUNT), .EXPECTED(EXPECTED), .WINDOW_LOW(WINDOW_LOW)) copy_b (
       .clk(sclk), .rst(lane_rst), .ref_strobe, .ref_orbit, .peer_mark, .peer_loaded, .peer_1(reg_c),
-      .peer_2(reg_a), .q(reg_b), .voted(), .count_next());
+      .peer_2(reg_a), .q(reg_b), .voted());
     tx_frame_copy #(.LOAD_COUNT(LOAD_COUNT), .EXPECTED(EXPECTED), .WINDOW_LOW(WINDOW_LOW)) copy_c (
       .clk(sclk), .rst(lane_rst), .ref_strobe, .ref_orbit, .peer_mark, .peer_loaded, .peer_1(reg_a),
-      .peer_2(reg_b), .q(reg_c), .voted(), .count_next());
+      .peer_2(reg_b), .q(reg_c), .voted());
   end
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign {window, window_end, seen, heard, started, count, loaded} = frame_voted[13:2];
+  assign {phase, window, window_end, seen, heard, started, count, loaded} = frame_voted[16:2];
   assign reload = loaded && frame_voted[1:0] == 2'd3
                   && (ref_orbit || (peer_loaded && peer_mark && !window));
+  assign loading = (!loaded && strobe) || reload;
 
   // A frame period without any strobe holds the count of misses
   assign hit      = seen || strobe;
@@ -117,7 +119,7 @@ module tx_side_core
   // next, so they are triplicated. page and usable serve the frame in flight.
   logic [1:0] seq_sync, seq_last;
   logic       primed, page, usable;
-  logic       picking;              // count at PICK_COUNT, registered from the next count
+  logic       picking;              // count at PICK_COUNT, registered a tick ahead
 
   sync_tmr #(.WIDTH(2)) seq_crossing (
     .clk(sclk), .rst(lane_rst), .in_a(fb_seq), .in_b(fb_seq), .in_c(fb_seq), .q(seq_sync));
@@ -142,7 +144,7 @@ module tx_side_core
   logic [31:0] header;
   logic [7:0]  header_crc, header_crc_advanced;
   logic [9:0]  stamp;
-  logic        header_tick;         // count at HEADER_COUNT, registered from the next count
+  logic        header_tick;         // count at HEADER_COUNT, registered a tick ahead
 
   assign fields = fb_fields[page][31:4];
   // An event whose reference lane frame was refused has no start time, so it
@@ -150,10 +152,12 @@ module tx_side_core
   assign stamp  = fb_fields[page][0] ? 10'd0 : lane_time + 10'(STAMP_LEAD) - fields[9:0];
 
   // The header and stamp loads take their enable from a register, because it
-  // reaches every lane and the voted count should not.
+  // reaches every lane and the voted count should not. It is set from the count
+  // before the step, which is the next count unless the counter loads, because
+  // through the step of copy a it was among the longest lane paths of the side.
   always_ff @(posedge sclk or posedge lane_rst)
     if (lane_rst) header_tick <= 1'b0;
-    else          header_tick <= count_next == 6'(HEADER_COUNT);
+    else          header_tick <= loading ? LOAD_COUNT == HEADER_COUNT : count == 6'(HEADER_COUNT - 1);
 
   always_ff @(posedge sclk or posedge lane_rst)
     if (lane_rst) begin
@@ -198,21 +202,28 @@ module tx_side_core
 
   // The schedule is spelled out per count value, so it maps to small truth tables.
   // The encoder and gearbox strobes are registered from the count of the tick before,
-  // which is wrong for one tick only when the counter is loaded.
+  // which is wrong for one tick only when the counter is loaded. They depend on the
+  // count modulo 5 alone, so they are taken from the phase kept beside the count.
+  // Decoded from the voted count, they shared the read plan's LUTs and were the
+  // longest lane path of the side (5.93 ns in the columns).
   logic       enc_now_next, enc_even_next;
   logic [4:0] gear_next;
 
   always_comb begin
-    upcoming      = 6'd0;
+    upcoming = 6'd0;
+    for (int t = 0; t < 60; t++)
+      if (count == 6'(t)) upcoming = char_at((t + 4) % 60);
+  end
+
+  always_comb begin
     enc_now_next  = 1'b0;
     enc_even_next = 1'b0;
     gear_next     = 5'd0;
-    for (int t = 0; t < 60; t++)
-      if (count == 6'(t)) begin
-        upcoming      = char_at((t + 4) % 60);
-        enc_now_next  = (t + 1) % 5 == 0 || (t + 1) % 5 == 3;
-        enc_even_next = (t + 1) % 5 == 3;
-        gear_next     = 5'(1 << ((t + 2) % 5));
+    for (int p = 0; p < 5; p++)
+      if (phase == 3'(p)) begin
+        enc_now_next  = (p + 1) % 5 == 0 || (p + 1) % 5 == 3;
+        enc_even_next = (p + 1) % 5 == 3;
+        gear_next     = 5'(1 << ((p + 2) % 5));
       end
   end
 
@@ -258,10 +269,7 @@ module tx_side_core
 
   localparam logic [5:0] LOAD_PLAN = read_plan(LOAD_COUNT + 4);
 
-  logic       loading;
   logic [5:0] plan, plan_q, read;
-
-  assign loading = (!loaded && strobe) || reload;
 
   always_comb begin
     plan = read_plan(LOAD_COUNT + 5);
@@ -278,7 +286,7 @@ module tx_side_core
       picking <= 1'b0;
     end else begin
       plan_q  <= plan;
-      picking <= count_next == 6'(PICK_COUNT);
+      picking <= loading ? LOAD_COUNT == PICK_COUNT : count == 6'(PICK_COUNT - 1);
     end
 
   // A load in the pick tick finds the side not loaded, so that pick is unusable.

@@ -99,9 +99,9 @@ bad() {
   expect_fail bad_tx_page_crc vvp -N "$out/tb_tx_side.vvp" +bad_crc
   expect_fail bad_tx_flip_all_copies vvp -N "$out/tb_tx_flip.vvp" +all_copies
   expect_fail bad_tx_flip_disparity vvp -N "$out/tb_tx_flip.vvp" +plant_disparity
-  # The same frame state bit flipped in two copies: count, loaded, started, misses
+  # The same frame state bit flipped in two copies: count, loaded, started, misses, phase
   local bit
-  for bit in 3 2 9 1; do
+  for bit in 3 2 9 1 14; do
     expect_fail bad_tx_frame_flip_double$bit vvp -N "$out/tb_tx_frame_flip.vvp" +double=$bit
   done
   expect_fail bad_tx_frame_flip_voter vvp -N "$out/tb_tx_frame_flip.vvp" +plant_voter

@@ -6,7 +6,8 @@ module tb_tx_frame_flip;
   localparam int      PICK_COUNT  = 55;
   localparam int      START_COUNT = 50;     // left count in the tick before the start
   localparam int      STEP        = 5;      // strobe move of one reload cycle, ticks earlier
-  localparam int      ENTRIES     = 42;     // bits of the three frame state copies
+  localparam int      STATE_BITS  = 17;     // bits of one frame state copy
+  localparam int      ENTRIES     = 3 * STATE_BITS;
   localparam int      FLAGS       = 4;      // seen, heard, window, window_end in copy a
 
   // CLOCKS
@@ -126,7 +127,7 @@ module tb_tx_frame_flip;
 
   // The three copies are compared 1 ns after every edge, when a flipped copy
   // must have been repaired.
-  function automatic void state_compare(int side, logic [41:0] observed, logic [41:0] expected);
+  function automatic void state_compare(int side, logic [ENTRIES-1:0] observed, logic [ENTRIES-1:0] expected);
     if (observed === expected) return;
     state_differences++;
     if (first_difference == 0) first_difference = $time;
@@ -200,7 +201,7 @@ module tb_tx_frame_flip;
   end
 
   // FLIPS
-  // Cycle e flips bit bit_order[e % 14] of copy e / 14, so the count bits come
+  // Cycle e flips bit bit_order[e % STATE_BITS] of copy e / STATE_BITS, so the count bits come
   // first. A flip is written on the falling edge of its side's clock in the tick
   // of its point.
   typedef enum int {
@@ -211,13 +212,13 @@ module tb_tx_frame_flip;
   string point_names [POINTS] = '{
     "count 0", "mark", "strobe", "window end", "pick", "count 59",
     "moved strobe", "mismatch", "reload", "after reload", "load", "started"};
-  int    bit_order [14] = '{3, 4, 5, 6, 7, 8, 2, 9, 0, 1, 10, 11, 12, 13};
+  int    bit_order [STATE_BITS] = '{3, 4, 5, 6, 7, 8, 2, 9, 0, 1, 10, 11, 12, 13, 14, 15, 16};
   int    flag_bits [FLAGS] = '{11, 10, 13, 12};
   string flag_names [FLAGS] = '{"seen", "heard", "window", "window_end"};
 
   int         entry = 0;
   bit         whole_copy = 1'b0;    // all bits of the copy at once
-  logic [13:0] flip_value;
+  logic [STATE_BITS-1:0] flip_value;
   int         flips = 0, missed = 0, flip_side = 0;
   point_t     flip_point;
   int         point_flips [POINTS];
@@ -232,7 +233,7 @@ module tb_tx_frame_flip;
       if (dut.PATH.q === twin.PATH.q) missed++; \
     end
 
-  task automatic flip_copy(int side, int copy, logic [13:0] mask);
+  task automatic flip_copy(int side, int copy, logic [STATE_BITS-1:0] mask);
     case (3 * side + copy)
       0: `FLIP_COPY(left.frame_state.copy_a, mask)
       1: `FLIP_COPY(left.frame_state.copy_b, mask)
@@ -244,7 +245,7 @@ module tb_tx_frame_flip;
   endtask
 
   task automatic flip_flag(int side, int flag);
-    flip_copy(side, 0, 14'(1 << flag_bits[flag]));
+    flip_copy(side, 0, STATE_BITS'(1 << flag_bits[flag]));
   endtask
 
   int slot [2] = '{0, 0};
@@ -258,15 +259,15 @@ module tb_tx_frame_flip;
     if (flag_mode && (side != side_only || number != slot_only)) return;
     flip_side  = side;
     flip_point = point;
-    bit_number = bit_order[entry % 14];
-    copy       = entry / 14;
+    bit_number = bit_order[entry % STATE_BITS];
+    copy       = entry / STATE_BITS;
     if (flag_mode)
       flip_flag(side, entry);
     else if (whole_copy)
       flip_copy(side, copy, '1);
     else begin
-      flip_copy(side, copy, 14'(1 << bit_number));
-      if (bit_number == double_bit) flip_copy(side, (copy + 1) % 3, 14'(1 << bit_number));
+      flip_copy(side, copy, STATE_BITS'(1 << bit_number));
+      if (bit_number == double_bit) flip_copy(side, (copy + 1) % 3, STATE_BITS'(1 << bit_number));
     end
     if (first_flip == 0) first_flip = $time;
     flips++;
@@ -345,7 +346,7 @@ module tb_tx_frame_flip;
   endfunction
 
   initial begin
-    for (int e = 0; e < 14; e++) if (bit_order[e] == double_bit) first_entry = e;
+    for (int e = 0; e < STATE_BITS; e++) if (bit_order[e] == double_bit) first_entry = e;
     if (flag_mode) first_entry = flag_only;
     wait (events == 4);
 
@@ -365,7 +366,7 @@ module tb_tx_frame_flip;
 
     if (!flag_mode) begin
       whole_copy = 1'b1;
-      for (entry = 0; entry < ENTRIES; entry += 14) begin
+      for (entry = 0; entry < ENTRIES; entry += STATE_BITS) begin
         `RESET_FLIPS(right, 1, right_sclk, right_rst)
         `RESET_FLIPS(left, 0, left_sclk, left_rst)
       end

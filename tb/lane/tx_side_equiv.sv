@@ -75,16 +75,20 @@ module tx_side_equiv #(
   always_comb assert (side_out == reference_out);
 
   // INDUCTION INVARIANTS
-  // Every register of the two sides agrees from the first tick on, the
-  // three frame state copies included. Together with the outputs this makes
-  // the comparison inductive in one step.
+  // Every register of the two sides agrees from the first tick on, and each
+  // frame state copy holds the count modulo 5 as its phase, with the count
+  // below 60. Together with the outputs this makes the comparison inductive.
   `define SAME(PATH) assert (side.PATH == reference.PATH);
+  `define COPY(REG) \
+    assert (side.frame_state.REG[13:0] == reference.frame_state.REG); \
+    assert (reference.frame_state.REG[8:3] < 6'd60); \
+    assert (side.frame_state.REG[16:14] == 3'(reference.frame_state.REG[8:3] % 6'd5));
 
   always_comb
     if (started) begin
-      `SAME(frame_state.reg_a)
-      `SAME(frame_state.reg_b)
-      `SAME(frame_state.reg_c)
+      `COPY(reg_a)
+      `COPY(reg_b)
+      `COPY(reg_c)
       `SAME(pick_state.reg_a)
       `SAME(pick_state.reg_b)
       `SAME(pick_state.reg_c)
@@ -143,5 +147,6 @@ module tx_side_equiv #(
   end
 
   `undef SAME
+  `undef COPY
 
 endmodule
