@@ -21,10 +21,11 @@ module tx_frame_copy #(
   assign voted = (q & peer_1) | (q & peer_2) | (peer_1 & peer_2);
 
   // NEXT STATE
-  // {phase, window, window_end, seen, heard, started, count, loaded, misses}. Misses at 3
-  // hold a due reload while the counter runs on, so the events before it keep
-  // their frames. It takes place on ref_orbit, or, on the side without the
-  // reference lane, on the other side's mark once that mark has left the window.
+  // {phase, window, window_end, seen, heard, started, count, loaded, misses}.
+  // Misses at 3 hold a due reload while the counter runs on, so the events before
+  // it keep their frames. It takes place on ref_orbit, or, on the side without
+  // the reference lane, on the other side's mark once that mark has left the
+  // window.
   logic [2:0] phase;                // count modulo 5
   logic [5:0] count;
   logic       loaded, started, window, window_end, seen, heard;

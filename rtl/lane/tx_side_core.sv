@@ -152,9 +152,9 @@ module tx_side_core
   assign stamp  = fb_fields[page][0] ? 10'd0 : lane_time + 10'(STAMP_LEAD) - fields[9:0];
 
   // The header and stamp loads take their enable from a register, because it
-  // reaches every lane and the voted count should not. It is set from the count
-  // before the step, which is the next count unless the counter loads, because
-  // through the step of copy a it was among the longest lane paths of the side.
+  // reaches every lane and the voted count should not. It is decoded from the
+  // count before the step and the load condition, because through copy a's next
+  // count it was among the longest lane paths of the side.
   always_ff @(posedge sclk or posedge lane_rst)
     if (lane_rst) header_tick <= 1'b0;
     else          header_tick <= loading ? LOAD_COUNT == HEADER_COUNT : count == 6'(HEADER_COUNT - 1);

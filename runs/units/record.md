@@ -698,3 +698,92 @@ single `window` register used to feed that condition directly, so the voter
 adds one LUT and its route. The unit misses 160 MHz in the columns by 0.55 ns
 and meets it alone. The whole image was not placed with this change, and its
 worst lane paths on 03dadad are not in the transmit side (`runs/pnr/record.md`).
+
+## Transmit side copies with their own next state (07fac3f, 4b1c227)
+
+We repeated the runs of the previous section on fe97bf5, whose transmit side is
+that of 6841ec3, with `SEED=N flow/ooc_timing.sh [--lane-columns] tx_side_core
+160 DIR $(cat rtl/files.f)` on seeds 1 and 2. Seed 1 gave the same 146.95 MHz in
+the columns. Each copy did step from its own voter, but the step was plain
+logic outside the kept `tmr_cell`, so the region rule left it free. The placer
+put it beside the columns (X 7 and 12 on seed 1), and `copy_buffers.py` gave
+each of the 42 frame state flip-flops a buffer LUT in its column, because its
+input came from outside the region. Seed 1's worst path ran from copy a's
+`window` bit to copy c's voter at X 8, out to X 7 and X 12 for six LUTs and
+back through the buffer:
+
+```
+Info:   clk-to-q  0.40  0.40 Source frame_state.copy_a.q_TRELLIS_FF_Q_13.Q
+Info:    routing  0.92  4.20 Net frame_next_LUT4_Z_2_C[2] (7,92) -> (12,92)
+Info:    routing  0.77  6.51 Net frame_next[6] (12,93) -> (9,92)
+Info:      logic  0.18  6.69 Source $region_buffer_15.F
+Info: 1.84 ns logic, 4.97 ns routing
+```
+
+The fix came in two steps, each with every output unchanged on every tick:
+
+- 07fac3f: each copy is a kept `tx_frame_copy` with its register, its voter
+  and the next-state logic, in the way of `sequencer_copy`. The whole step is
+  then placed in the copy's column. The buffers went from 54 to 12, which are
+  those of the pick state and the page count chains. The worst path moved to
+  the count voted by copy a, through the character schedule decode into
+  `enc_now` (5.93 ns). Synthesis shared that decode with the read plan, six
+  LUTs deep.
+- 4b1c227: the encoder and gearbox strobes depend only on the count modulo 5,
+  so each copy keeps that phase (3 bits, `frame_state` now 17 bits) and the
+  strobes are decoded from the voted phase in one LUT. `header_tick` and
+  `picking` are set from the count before the step and the load condition
+  instead of copy a's next count. The two forms are equal for every count,
+  and the change took two LUT levels off the path. The worst paths are now
+  inside an encoder (seed 1) and the read plan decode from the voted count
+  (seed 2):
+
+```
+  sclk: 5.65 ns (1.48 logic, 4.18 routing)
+    from lane[2].encoder.byte_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.Q
+    to   lane[2].encoder.six_minus_q_TRELLIS_FF_Q_2_DI_LUT4_D_Z_CCU2C_A1_S0_LUT4_D_1_Z_TRELLIS_FF_DI.DI
+  sclk: 5.64 ns (1.65 logic, 3.99 routing)
+    from frame_state.copy_b.q_TRELLIS_FF_Q_7.Q
+    to   ref_orbit_LUT4_C_Z_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_Q.DI
+```
+
+| Run | fe97bf5 | 07fac3f | 4b1c227 |
+|---|---|---|---|
+| columns, seed 1 | 146.95 MHz | 168.49 MHz | 176.87 MHz |
+| columns, seed 2 | 158.38 MHz | 166.28 MHz | 177.27 MHz |
+| alone, seed 1 | 168.32 MHz | 168.10 MHz | 180.64 MHz |
+| alone, seed 2 | 178.92 MHz | 165.59 MHz | 171.61 MHz |
+| LUT4, CCU2C, flip-flops (synthesis) | 939, 18, 543 | 954, 18, 543 | 943, 18, 552 |
+| LUT4 (nextpnr, columns, seed 1) | 1,063 | 1,036 | 1,025 |
+| Copy buffers | 54 | 12 | 12 |
+
+Every run of 4b1c227 meets 160 MHz on the lane clock. As before, every run
+fails only the report's crossing rule on the unconstrained `fb_clk`. The
+fall of 07fac3f on seed 2 alone (165.59 MHz) was the schedule decode, which
+4b1c227 removed. `scripts/check_tmr.py` on the netlist of each run passes:
+
+```
+check_tmr: PASS 2 triplicated groups (tmr_cell 1, tx_frame_copy 1), 60 flip-flops in copies, 1 synchronizer groups, 0 tree nodes, 0 errors
+```
+
+With the LUTs of copy a's `tx_frame_copy` deleted from that netlist, it
+fails with three errors, among them `frame_state.copy_a: no voter logic`.
+
+### Checks
+
+`tb/lane/run.sh proof` (new, in `make unit-lane`) proves with SymbiYosys and
+k-induction that `tx_side_core` gives the outputs of the side of fe97bf5, kept
+as `tb/lane/tx_side_core_reference.sv`, on every tick after a reset, for every
+input. It runs at `TX_FRAME_OFFSET` 52 (the image) and 2 (load count 59), in
+about 50 s each. The page RAMs are replaced by a flip-flop model with both ports
+on the lane clock, so that their words can be compared. The invariants tie
+every register of the two sides together, and each copy's phase to its count
+modulo 5. A copy that loads one count late from the strobe fails in the base
+case at step 2, and so did a phase loaded one step off, which was tried once
+by hand. The proof does not cover the write port on its own clock, which
+`tb_ram_crossing` and the benches cover.
+
+`tb/lane/run.sh lint`, `sim`, `bad` and `flags` pass on both commits. On
+4b1c227 `tb_tx_frame_flip` flips 1,440 bits in 51 cycles with no lane or frame
+state difference, and the same phase bit flipped in two copies (`+double=14`,
+now in `bad`) fails.
