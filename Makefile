@@ -55,7 +55,7 @@ check-report:
 unit: unit-front unit-back unit-lane unit-control unit-clocking
 
 unit-front:
-	for unit in router seed proj xcheck; do tb/core/front/run.sh $$unit || exit 1; done
+	for unit in router seed proj xcheck equiv; do tb/core/front/run.sh $$unit || exit 1; done
 
 unit-back:
 	tb/core/back/lint.sh

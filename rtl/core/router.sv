@@ -88,7 +88,7 @@ module router
   logic [4:0] now;
   logic       next_read;
   logic       read_take, stage_take;
-  logic [2:0] read_group, stage_group;
+  logic [2:0] read_group;
   logic [1:0] read_slot, stage_slot;
 
   assign now       = sched.start ? 5'd0 : tick;
@@ -106,7 +106,6 @@ module router
   always_ff @(posedge clk) begin
     read_group  <= now[4:2];
     read_slot   <= now[1:0];
-    stage_group <= read_group;
     stage_slot  <= read_slot;
   end
 
@@ -209,22 +208,46 @@ module router
     end
 
   // LAYER STREAMS
+  // Each layer selects its lane through its own one-hot copy of the group,
+  // decoded from read_group in the tick before, because one 3-bit select
+  // steering all four layers was the router's worst path in the image. Group 6
+  // is the idle value after the last read. There a layer takes lane 0 of the
+  // layer above, as the indexed select did, and layer 3 takes no lane.
   logic [35:0] stub  [4];
-  logic [6:0]  index [4];
   logic [3:0]  take;
   logic [49:0] code  [4];
 
-  always_comb
-    for (int layer = 0; layer < 4; layer++) begin
-      stub[layer]  = word_q[6 * layer + int'(stage_group)][35:0];
-      index[layer] = {5'(6 * layer + int'(stage_group)), stage_slot};
-      take[layer]  = stage_take && lane_usable[6 * layer + int'(stage_group)]
-                  && slot_mask[6 * layer + int'(stage_group)][stage_slot];
+  for (genvar layer = 0; layer < 4; layer++) begin : g_layer
+    (* keep *) logic [6:0] group_hot;
+    logic [35:0] lane_stub;
+    logic        lane_take;
+    logic [49:0] index_next, index_code, stub_code;
+
+    (* keep *) always_ff @(posedge clk) group_hot <= 7'(1) << read_group;
+
+    always_comb begin
+      lane_stub = '0;
+      lane_take = 1'b0;
+      for (int g = 0; g < 7; g++)
+        if (6 * layer + g < N_LANES_IN) begin
+          lane_stub |= group_hot[g] ? word_q[6 * layer + g][35:0] : 36'd0;
+          lane_take |= group_hot[g] && lane_usable[6 * layer + g] && slot_mask[6 * layer + g][stage_slot];
+        end
     end
 
-  for (genvar layer = 0; layer < 4; layer++) begin : g_encode
-    secded_enc #(.K(INDEX_W + STUB_W)) encode (
-      .data({index[layer], stub[layer]}), .code(code[layer]));
+    assign stub[layer] = lane_stub;
+    assign take[layer] = stage_take && lane_take;
+
+    // The code is linear, so the index part is coded a tick early and added
+    secded_enc #(.K(INDEX_W + STUB_W)) index_encode (
+      .data({5'(6 * layer) + 5'(read_group), read_slot, 36'd0}), .code(index_next));
+
+    always_ff @(posedge clk) index_code <= index_next;
+
+    secded_enc #(.K(INDEX_W + STUB_W)) stub_encode (
+      .data({7'd0, stub[layer]}), .code(stub_code));
+
+    assign code[layer] = index_code ^ stub_code;
   end
 
   always_ff @(posedge clk or posedge rst)

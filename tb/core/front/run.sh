@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
-unit=${1:?usage: run.sh router|seed|proj|xcheck}
+unit=${1:?usage: run.sh router|seed|proj|xcheck|equiv}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${FRONT_BUILD:-$root/build/front}/$unit
 cases_dir=${CASES_DIR:-$root/tests/cases}
@@ -25,6 +25,36 @@ if [ "$unit" = xcheck ]; then
   echo "FAIL xcheck (see $build)"
   echo "0 passed, 1 failed"
   exit 1
+fi
+
+# ROUTER EQUIVALENCE
+# The router against its reference by k-induction, then a copy whose layers
+# ignore the idle group, which must fail. Anything but PASS, and FAIL for the
+# copy, fails the step, so a time-out does too.
+if [ "$unit" = equiv ]; then
+  cd "$root"
+  formal=$build/formal
+  mkdir -p "$formal"
+  command -v sby > /dev/null || { echo "FAIL router proof: sby missing"; echo "0 passed, 1 failed"; exit 1; }
+  sed "s/^\(      for (int g = 0; g < \)7\(; g++)\)$/\16\2/" rtl/core/router.sv > "$formal/router_planted.sv"
+  status=0
+  if [ "$(diff rtl/core/router.sv "$formal/router_planted.sv" | grep -c '^>')" != 1 ]; then
+    echo "FAIL router proof: group loop not found for the planted copy"; status=1
+  fi
+  for task in prove planted; do
+    (cd tb/core/front && timeout 900 sby -f -d "$formal/$task" router_equiv.sby $task) > "$formal/$task.log" 2>&1
+    result=$(cut -d' ' -f1 "$formal/$task/status" 2> /dev/null)
+    case $task:$result in
+      prove:PASS) grep -q 'successful proof by k-induction' "$formal/$task.log" \
+                    && echo "PASS router equivalence: k-induction" \
+                    || { echo "FAIL router proof: no induction result"; status=1; } ;;
+      planted:FAIL) echo "caught planted idle group in the router proof"
+                    grep -m1 'Assert failed' "$formal/$task.log" ;;
+      *) echo "FAIL router proof: $task ended ${result:-without a status} (see $formal/$task.log)"; status=1 ;;
+    esac
+  done
+  [ $status -eq 0 ] && echo "1 passed, 0 failed" || echo "0 passed, 1 failed"
+  exit $status
 fi
 
 case $unit in
