@@ -102,12 +102,13 @@ module extender_core
   end
 
   // PROJECTION UNITS
-  logic [N_PROJ-1:0] par_we, pj_clear;
+  logic [N_PROJ-1:0] par_we;
   logic [2:0]        par_page [N_PROJ];
   logic [5:0]        par_number [N_PROJ];
   logic [71:0]       par_data [N_PROJ];
-  logic [1:0]        pj_page [N_PROJ];
-  logic [N_PROJ-1:0] pj_we [2];               // index 0 layer 3, 1 layer 4
+  logic [N_PROJ-1:0] pj_clear [2];            // index 0 layer 3, 1 layer 4
+  logic [1:0]        pj_page [2][N_PROJ];
+  logic [N_PROJ-1:0] pj_we [2];
   logic [2:0]        pj_region [2][N_PROJ];
   logic [35:0]       pj_word [2][N_PROJ];
   logic [N_PROJ-1:0] projection_truncated;
@@ -123,8 +124,9 @@ module extender_core
       .trk_page_b(trk_page[2*p+1]), .trk_data_b(trk_data[2*p+1]),
       .par_we(par_we[p]), .par_page(par_page[p]), .par_number(par_number[p]),
       .par_data(par_data[p]),
-      .pj_clear(pj_clear[p]), .pj_page(pj_page[p]),
+      .pj3_clear(pj_clear[0][p]), .pj3_page(pj_page[0][p]),
       .pj3_we(pj_we[0][p]), .pj3_region(pj_region[0][p]), .pj3_word(pj_word[0][p]),
+      .pj4_clear(pj_clear[1][p]), .pj4_page(pj_page[1][p]),
       .pj4_we(pj_we[1][p]), .pj4_region(pj_region[1][p]), .pj4_word(pj_word[1][p]),
       .truncated(projection_truncated[p]));
   end
@@ -138,13 +140,16 @@ module extender_core
   for (genvar layer = 3; layer <= 4; layer++) begin : layers
     // Copied per element because some simulators cannot pass a row of a
     // two-dimensional array to an array port.
-    logic [N_PROJ-1:0] layer_we;
+    logic [N_PROJ-1:0] layer_clear, layer_we;
+    logic [1:0]        layer_page [N_PROJ];
     logic [2:0]        layer_region [N_PROJ];
     logic [35:0]       layer_word [N_PROJ];
 
-    assign layer_we = pj_we[layer-3];
+    assign layer_clear = pj_clear[layer-3];
+    assign layer_we    = pj_we[layer-3];
 
     for (genvar p = 0; p < N_PROJ; p++) begin : unit
+      assign layer_page[p]   = pj_page[layer-3][p];
       assign layer_region[p] = pj_region[layer-3][p];
       assign layer_word[p]   = pj_word[layer-3][p];
     end
@@ -158,7 +163,7 @@ module extender_core
         .clk, .rst,
         .sched_a(match_sched_a[ID]), .sched_b(match_sched_b[ID]), .sched_c(match_sched_c[ID]),
         .stub_clear, .stub_page, .stub_we(match_we[ID]), .stub_code(match_code[layer-3]),
-        .pj_clear, .pj_page,
+        .pj_clear(layer_clear), .pj_page(layer_page),
         .pj_we(layer_we), .pj_region(layer_region), .pj_word(layer_word),
         .tb_en(tb_en[2*N_SEED+ID]), .tb_we, .tb_addr, .tb_wdata,
         .tb_rdata(tb_rdata[2*N_SEED+ID]),

@@ -23,11 +23,13 @@ module projection_unit
   output logic [2:0]  par_page,
   output logic [5:0]  par_number,
   output logic [71:0] par_data,
-  output logic        pj_clear,
-  output logic [1:0]  pj_page,
+  output logic        pj3_clear,
+  output logic [1:0]  pj3_page,
   output logic        pj3_we,
   output logic [2:0]  pj3_region,
   output logic [35:0] pj3_word,
+  output logic        pj4_clear,
+  output logic [1:0]  pj4_page,
   output logic        pj4_we,
   output logic [2:0]  pj4_region,
   output logic [35:0] pj4_word,
@@ -191,23 +193,38 @@ module projection_unit
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       par_we    <= 1'b0;
-      pj_clear  <= 1'b0;
       pj3_we    <= 1'b0;
       pj4_we    <= 1'b0;
       truncated <= 1'b0;
     end else begin
       par_we    <= valid[3];
-      pj_clear  <= mark[3];
       pj3_we    <= keep[0];
       pj4_we    <= keep[1];
       truncated <= truncate_next;
     end
 
+  // Each layer's match engines get their own store page and clear, and the
+  // parameter page to the ranker stays apart from both. Merged into one
+  // register, the page reached the overflow flags of every match engine and
+  // the ranker's parameter stores, and was a worst path of the image.
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pj3_clear <= 1'b0;
+      pj4_clear <= 1'b0;
+    end else begin
+      pj3_clear <= mark[3];
+      pj4_clear <= mark[3];
+    end
+
+  (* keep *) always_ff @(posedge clk) begin
+    par_page <= stage_page[3];
+    pj3_page <= stage_page[3][1:0];
+    pj4_page <= stage_page[3][1:0];
+  end
+
   always_ff @(posedge clk) begin
-    par_page   <= stage_page[3];
     par_number <= stage_number[3];
     par_data   <= tracklet[3];
-    pj_page    <= stage_page[3][1:0];
     pj3_region <= phi4[0][15:13];
     pj3_word   <= word[0];
     pj4_region <= phi4[1][15:13];

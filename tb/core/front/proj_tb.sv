@@ -22,8 +22,8 @@ module proj_tb;
   logic [2:0]  par_page   [N_PROJ];
   logic [5:0]  par_number [N_PROJ];
   logic [71:0] par_data   [N_PROJ];
-  logic        pj_clear   [N_PROJ];
-  logic [1:0]  pj_page    [N_PROJ];
+  logic        pj_clear   [N_PROJ][2];
+  logic [1:0]  pj_page    [N_PROJ][2];
   logic        pj_we      [N_PROJ][2];
   logic [2:0]  pj_region  [N_PROJ][2];
   logic [35:0] pj_word    [N_PROJ][2];
@@ -37,8 +37,9 @@ module proj_tb;
       .trk_clear_b(trk_clear[2 * p + 1]), .trk_we_b(trk_we[2 * p + 1]),
       .trk_page_b(trk_page[2 * p + 1]), .trk_data_b(trk_data[2 * p + 1]),
       .par_we(par_we[p]), .par_page(par_page[p]), .par_number(par_number[p]), .par_data(par_data[p]),
-      .pj_clear(pj_clear[p]), .pj_page(pj_page[p]),
+      .pj3_clear(pj_clear[p][0]), .pj3_page(pj_page[p][0]),
       .pj3_we(pj_we[p][0]), .pj3_region(pj_region[p][0]), .pj3_word(pj_word[p][0]),
+      .pj4_clear(pj_clear[p][1]), .pj4_page(pj_page[p][1]),
       .pj4_we(pj_we[p][1]), .pj4_region(pj_region[p][1]), .pj4_word(pj_word[p][1]),
       .truncated(truncated[p]));
   end
@@ -289,13 +290,16 @@ module proj_tb;
           else
             truncated_count[number][p]++;
         end
-        if (!(par_we[p] || pj_clear[p] || pj_we[p][0] || pj_we[p][1])) continue;
+        if (pj_clear[p][1] !== pj_clear[p][0] || pj_page[p][1] !== pj_page[p][0])
+          error($sformatf("cycle %0d unit %0d: layer 4 store clear and page %b %0d, layer 3 %b %0d", cycle, p,
+                          pj_clear[p][1], pj_page[p][1], pj_clear[p][0], pj_page[p][0]));
+        if (!(par_we[p] || pj_clear[p][0] || pj_we[p][0] || pj_we[p][1])) continue;
         number = -1;
         for (int n = 0; n < events; n++) begin
           tick = cycle - (FIRST_START + EVENT_TICKS * n + PROJ_START);
           if (tick >= 0 && tick <= LAST_WRITE) begin
             if ((par_we[p] && int'(par_page[p]) == n % PAGES)
-                || (!par_we[p] && int'(pj_page[p]) == n % PROJ_PAGES))
+                || (!par_we[p] && int'(pj_page[p][0]) == n % PROJ_PAGES))
               number = n;
           end
         end
@@ -303,9 +307,9 @@ module proj_tb;
           error($sformatf("cycle %0d unit %0d: output outside a projection window or on a wrong page", cycle, p));
           continue;
         end
-        if ((pj_clear[p] || pj_we[p][0] || pj_we[p][1]) && int'(pj_page[p]) != number % PROJ_PAGES)
-          error($sformatf("event %0d unit %0d: store page %0d", number, p, pj_page[p]));
-        if (pj_clear[p]) begin
+        if ((pj_clear[p][0] || pj_we[p][0] || pj_we[p][1]) && int'(pj_page[p][0]) != number % PROJ_PAGES)
+          error($sformatf("event %0d unit %0d: store page %0d", number, p, pj_page[p][0]));
+        if (pj_clear[p][0]) begin
           clear_count[number][p]++;
           for (int layer = 0; layer < 2; layer++)
             for (int m = 0; m < N_REGIONS; m++) filled[number][p][layer][m] = 0;

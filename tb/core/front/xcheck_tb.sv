@@ -53,11 +53,11 @@ module xcheck_tb;
       .ecc_uncorrectable(uncorrectable[k]), .truncated(seed_truncated[k]));
   end
 
-  logic        par_we, pj_clear, pj3_we, pj4_we, proj_truncated;
+  logic        par_we, pj3_clear, pj4_clear, pj3_we, pj4_we, proj_truncated;
   logic [2:0]  par_page, pj3_region, pj4_region;
   logic [5:0]  par_number;
   logic [71:0] par_data;
-  logic [1:0]  pj_page;
+  logic [1:0]  pj3_page, pj4_page;
   logic [35:0] pj3_word, pj4_word;
 
   projection_unit #(.UNIT(0)) projection (
@@ -65,8 +65,8 @@ module xcheck_tb;
     .trk_clear_a(trk_clear[0]), .trk_we_a(trk_we[0]), .trk_page_a(trk_page[0]),
     .trk_data_a(trk_data[0]), .trk_clear_b(trk_clear[1]), .trk_we_b(trk_we[1]),
     .trk_page_b(trk_page[1]), .trk_data_b(trk_data[1]), .par_we, .par_page, .par_number,
-    .par_data, .pj_clear, .pj_page, .pj3_we, .pj3_region, .pj3_word, .pj4_we, .pj4_region,
-    .pj4_word, .truncated(proj_truncated));
+    .par_data, .pj3_clear, .pj3_page, .pj3_we, .pj3_region, .pj3_word, .pj4_clear, .pj4_page,
+    .pj4_we, .pj4_region, .pj4_word, .truncated(proj_truncated));
 
   // MAILBOXES
   // Every lane sends four stubs near phi 1000 with BX 0, so seed engine 0 pairs them.
@@ -101,7 +101,7 @@ module xcheck_tb;
           || $isunknown({mb_raddr[0], mb_raddr[5], mb_raddr[23]})
           || $isunknown({trk_clear[0], trk_we[0], corrected[0], uncorrectable[0], seed_truncated[0]})
           || $isunknown({trk_clear[1], trk_we[1], corrected[1], uncorrectable[1], seed_truncated[1]})
-          || $isunknown({par_we, pj_clear, pj3_we, pj4_we, proj_truncated})) begin
+          || $isunknown({par_we, pj3_clear, pj4_clear, pj3_we, pj4_we, proj_truncated})) begin
         unknown++;
         if (unknown <= 10) $display("ERROR unknown control output in cycle %0d", cycle);
       end
