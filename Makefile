@@ -61,6 +61,7 @@ unit-back:
 	tb/core/back/lint.sh
 	tb/core/back/run.sh all
 	tb/core/back/run.sh selftest
+	tb/core/back/run.sh equiv
 
 # The lane units are timed out of context by make unit-timing, outside CI.
 unit-lane:

@@ -58,6 +58,8 @@ module ranker (
   // the next take resets its output, so the words are combined with an OR.
   logic [ENGINES-1:0][4:0]  ahead_fill;      // fill of the page read ahead
   logic [ENGINES-1:0]       ahead_ready;     // that page holds a result
+  logic [ENGINES-1:0]       ahead_one;       // ahead_fill == 1
+  logic [ENGINES-1:0]       ahead_two;       // ahead_fill == 2
   logic [ENGINES-1:0]       ahead_ready_next;
   logic [ENGINES-1:0][23:0] result_rdata;
   logic [1:0]               ahead_page;
@@ -94,6 +96,8 @@ module ranker (
     always_ff @(posedge clk) begin
       ahead_fill[e]  <= ahead_ready_next[e] ? fill : 5'd0;
       ahead_ready[e] <= ahead_ready_next[e];
+      ahead_one[e]   <= ahead_ready_next[e] && fill == 5'd1;
+      ahead_two[e]   <= ahead_ready_next[e] && fill == 5'd2;
     end
 
     back_ram #(.WIDTH(24), .DEPTH(64)) buffer (
@@ -134,6 +138,16 @@ module ranker (
   logic [6:0]              total_results;
   logic                    total_ready;
 
+  // Flags of the round robin registered ahead, each equal on every tick to
+  // the expression it replaces, so the pick of the next take reaches the
+  // buffer resets through fewer LUTs
+  logic                    left_any;                    // left != 0
+  logic                    ahead_any;                   // ahead_ready != 0
+  logic                    take_spare;                  // takes != limit
+  logic                    take_more;                   // takes < limit - 1
+  logic [4:0]              sweep_after;                 // sweep plus two
+  logic [ENGINES-1:0]      fill_last;                   // latched_fill == sweep_up
+
   function automatic logic at_most_one(input logic [ENGINES-1:0] engines);
     logic seen, more;
     seen = 1'b0;
@@ -145,12 +159,43 @@ module ranker (
     return !more;
   endfunction
 
-  function automatic logic [ENGINES-1:0] first_of(input logic [ENGINES-1:0] engines);
-    logic [ENGINES-1:0] below;
-    below = '0;
-    for (int e = 1; e < ENGINES; e++) below[e] = below[e - 1] | engines[e - 1];
-    return engines & ~below;
+  // Engines below each engine with a bit set, as a parallel prefix of
+  // (any, more than one) pairs in four levels
+  typedef struct packed {
+    logic [ENGINES-1:0] any;
+    logic [ENGINES-1:0] many;
+  } below_t;
+
+  function automatic below_t below_of(input logic [ENGINES-1:0] engines);
+    logic [ENGINES-1:0] any, many, any_in, many_in;
+    below_t below;
+    any  = engines;
+    many = '0;
+    for (int d = 1; d < ENGINES; d *= 2) begin
+      any_in  = any;
+      many_in = many;
+      for (int e = d; e < ENGINES; e++) begin
+        any[e]  = any_in[e] | any_in[e - d];
+        many[e] = many_in[e] | many_in[e - d] | (any_in[e] & any_in[e - d]);
+      end
+    end
+    below.any  = {any[ENGINES-2:0], 1'b0};
+    below.many = {many[ENGINES-2:0], 1'b0};
+    return below;
   endfunction
+
+  function automatic logic [ENGINES-1:0] first_of(input logic [ENGINES-1:0] engines);
+    below_t below;
+    below = below_of(engines);
+    return engines & ~below.any;
+  endfunction
+
+  function automatic logic [ENGINES-1:0] second_of(input below_t below, input logic [ENGINES-1:0] engines);
+    return engines & below.any & ~below.many;
+  endfunction
+
+  below_t left_below;                  // below_of(left)
+  below_t ahead_below;                 // below_of(ahead_ready)
 
   assign predicted  = sched.start && read_ahead && read_page == sched.event_number[1:0];
   assign restart    = sched.start && !predicted;
@@ -164,21 +209,19 @@ module ranker (
   // The next state is worked out from registers both for a window that goes
   // on and for one that begins, and the strobe decision only selects at the
   // end, which keeps the prediction check off the long paths.
-  logic [ENGINES-1:0] pick_ahead, pick_left, after_ahead, after_left, next_ahead, next_left;
+  logic [ENGINES-1:0] after_ahead, after_left, next_ahead, next_left;
   logic               single_next;
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      next_ahead[e] = ahead_ready[e] && ahead_fill[e] != 5'd1;
-      next_left[e]  = alive[e] && latched_fill[e] != sweep_up;
+      next_ahead[e] = ahead_ready[e] && !ahead_one[e];
+      next_left[e]  = alive[e] && !fill_last[e];
     end
-    pick_ahead  = first_of(ahead_ready);
-    pick_left   = first_of(left);
-    after_ahead = ahead_ready & ~pick_ahead;
-    after_left  = left & ~pick_left;
+    after_ahead = ahead_ready & ahead_below.any;
+    after_left  = left & left_below.any;
   end
 
-  assign take = !restart && (begin_now ? ahead_ready != 0 : left != 0 && takes != limit);
+  assign take = !restart && (begin_now ? ahead_any : left_any && take_spare);
 
   always_comb
     if (begin_now) begin
@@ -199,15 +242,15 @@ module ranker (
 
   always_comb
     if (!window_next)   pick_following = first_of(ahead_ready_next);
-    else if (begin_now) pick_following = single_ahead ? first_of(next_ahead) : first_of(after_ahead);
-    else                pick_following = single_left ? first_of(next_left) : first_of(after_left);
+    else if (begin_now) pick_following = single_ahead ? first_of(next_ahead) : second_of(ahead_below, ahead_ready);
+    else                pick_following = single_left ? first_of(next_left) : second_of(left_below, left);
 
   always_ff @(posedge clk) pick_high <= pick_following[ENGINES-1:ENGINES/2] != 0;
 
   // The window reads ahead while a take follows for certain. A take that
   // empties the window is followed by one tick of reading ahead on an idle
   // window, which still comes before the next strobe.
-  assign window_next  = !restart && (begin_now ? ahead_ready != 0 : left != 0 && takes < limit - 6'd1);
+  assign window_next  = !restart && (begin_now ? ahead_any : left_any && take_more);
   assign buffer_raddr = !window_next ? {ahead_page, 4'd0}
                       : begin_now    ? {read_page, 3'd0, single_ahead}
                       :                {event_page[1:0], single_left ? sweep_up[3:0] : sweep[3:0]};
@@ -216,30 +259,54 @@ module ranker (
     if (begin_now) latched_fill <= ahead_fill;
     single_left  <= single_next;
     single_ahead <= at_most_one(ahead_ready_next);
+    ahead_any    <= ahead_ready_next != 0;
+    ahead_below  <= below_of(ahead_ready_next);
     read_page <= ahead_page;
     if (rst) begin
-      sweep      <= '0;
-      sweep_up   <= 5'd1;
-      alive      <= '0;
-      left       <= '0;
-      takes      <= 6'(TAKES);
-      limit      <= 6'(TAKES);
-      read_ahead <= 1'b0;
-      restart_q  <= 1'b0;
-      begin_q    <= 1'b0;
+      sweep       <= '0;
+      sweep_up    <= 5'd1;
+      sweep_after <= 5'd2;
+      alive       <= '0;
+      left        <= '0;
+      left_any    <= 1'b0;
+      left_below  <= '0;
+      takes       <= 6'(TAKES);
+      limit       <= 6'(TAKES);
+      take_spare  <= 1'b0;
+      take_more   <= 1'b0;
+      read_ahead  <= 1'b0;
+      restart_q   <= 1'b0;
+      begin_q     <= 1'b0;
     end else begin
-      event_page <= take_event;
-      takes      <= takes_now + 6'(take);
-      limit      <= limit_now;
-      sweep      <= sweep_next;
-      sweep_up   <= sweep_next + 5'd1;
-      alive      <= alive_kept;
-      left       <= left_next;
-      read_ahead <= !window_next;
-      restart_q  <= restart;
-      begin_q    <= begin_now;
+      event_page  <= take_event;
+      takes       <= takes_now + 6'(take);
+      limit       <= limit_now;
+      sweep       <= sweep_next;
+      sweep_up    <= sweep_next + 5'd1;
+      sweep_after <= sweep_next + 5'd2;
+      alive       <= alive_kept;
+      left        <= left_next;
+      left_any    <= left_next != 0;
+      left_below  <= below_of(left_next);
+      read_ahead  <= !window_next;
+      restart_q   <= restart;
+      begin_q     <= begin_now;
+
+      // A window begins with takes 0 and a limit of 39 or 40
+      take_spare <= begin_now || (take ? takes + 6'd1 != limit : takes != limit);
+      take_more  <= begin_now || (take ? takes + 6'd1 < limit - 6'd1 : takes < limit - 6'd1);
     end
   end
+
+  // The last sweep of each engine, against the sweep_up of the next tick
+  always_ff @(posedge clk)
+    for (int e = 0; e < ENGINES; e++)
+      if (rst)
+        fill_last[e] <= (begin_now ? ahead_fill[e] : latched_fill[e]) == 5'd1;
+      else if (begin_now)
+        fill_last[e] <= single_ahead ? ahead_two[e] : ahead_one[e];
+      else
+        fill_last[e] <= latched_fill[e] == (single_left ? sweep_after : sweep_up);
 
   // Results beyond the takes
   always_comb begin

@@ -307,8 +307,45 @@ PYTHON
   fi
 }
 
+# The ranker's round robin against its reference by k-induction, then a copy
+# whose look-ahead of the last sweep takes a fill of three for two, which must fail.
+# Anything but PASS, and FAIL for the copy, fails the step, so a time-out does too.
+run_equiv() {
+  formal=$root/${BUILD_DIR:-build/back}/formal
+  mkdir -p "$formal"
+  if ! command -v sby > /dev/null; then
+    echo "FAIL ranker proof: sby missing"
+    failed=$((failed + 1))
+    return
+  fi
+  sed "s/fill == 5'd2;/fill == 5'd3;/" rtl/core/ranker.sv > "$formal/ranker_planted.sv"
+  if [ "$(diff rtl/core/ranker.sv "$formal/ranker_planted.sv" | grep -c '^>')" != 1 ]; then
+    echo "FAIL ranker proof: fill compare not found for the planted copy"
+    failed=$((failed + 1))
+  fi
+  for task in prove planted; do
+    (cd tb/core/back && timeout 900 sby -f -d "$formal/$task" ranker_equiv.sby $task) > "$formal/$task.log" 2>&1
+    result=$(cut -d' ' -f1 "$formal/$task/status" 2> /dev/null)
+    case $task:$result in
+      prove:PASS) if grep -q 'successful proof by k-induction' "$formal/$task.log"; then
+                    echo "PASS ranker round robin equivalence: k-induction"
+                    passed=$((passed + 1))
+                  else
+                    echo "FAIL ranker proof: no induction result"
+                    failed=$((failed + 1))
+                  fi ;;
+      planted:FAIL) echo "caught planted fill compare in the ranker proof"
+                    grep -m1 'Assert failed' "$formal/$task.log"
+                    passed=$((passed + 1)) ;;
+      *) echo "FAIL ranker proof: $task ended ${result:-without a status} (see $formal/$task.log)"
+         failed=$((failed + 1)) ;;
+    esac
+  done
+}
+
 case $target in
   match|rank|frame) run_unit "$target" ;;
+  equiv)    run_equiv ;;
   secded)   run_secded ;;
   all)      for unit in match rank frame; do run_unit "$unit"; done
             # Single upsets in every stub word and every window entry

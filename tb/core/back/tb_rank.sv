@@ -192,8 +192,10 @@ module tb_rank;
 
   always @(posedge clk) pick_sent <= dut.pick_following;
 
+  // The take is the lowest engine left, or the lowest ready engine at a window start
   always @(posedge clk)
-    if (!rst && dut.take && pick_sent !== (dut.begin_now ? dut.pick_ahead : dut.pick_left))
+    if (!rst && dut.take && pick_sent !== (dut.begin_now ? dut.ahead_ready & -dut.ahead_ready
+                                                          : dut.left & -dut.left))
       fail("pick sent to the buffers differs");
 
   always @(posedge clk) if (!rst && truncated) truncation_pulses++;
