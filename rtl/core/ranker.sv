@@ -185,7 +185,9 @@ module ranker (
   endfunction
 
   function automatic logic [ENGINES-1:0] first_of(input logic [ENGINES-1:0] engines);
+    /* verilator lint_off UNUSEDSIGNAL */  // the count above one is not needed here
     below_t below;
+    /* verilator lint_on UNUSEDSIGNAL */
     below = below_of(engines);
     return engines & ~below.any;
   endfunction
