@@ -55,12 +55,13 @@ check-report:
 unit: unit-front unit-back unit-lane unit-control unit-clocking
 
 unit-front:
-	for unit in router seed proj xcheck; do tb/core/front/run.sh $$unit || exit 1; done
+	for unit in router seed proj xcheck equiv; do tb/core/front/run.sh $$unit || exit 1; done
 
 unit-back:
 	tb/core/back/lint.sh
 	tb/core/back/run.sh all
 	tb/core/back/run.sh selftest
+	tb/core/back/run.sh equiv
 
 # The lane units are timed out of context by make unit-timing, outside CI.
 unit-lane:
