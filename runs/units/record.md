@@ -787,3 +787,22 @@ by hand. The proof does not cover the write port on its own clock, which
 4b1c227 `tb_tx_frame_flip` flips 1,440 bits in 51 cycles with no lane or frame
 state difference, and the same phase bit flipped in two copies (`+double=14`,
 now in `bad`) fails.
+
+`tb/top/run.sh ci` (the runs of `make sim`) passed on 4b1c227 in 28 minutes,
+in a copy of the script that runs the table and register checks in series
+instead of beside the others, to stay on two cores. All 32 runs passed, and the
+six that must fail did. `scripts/fault_campaign.py ci` (the runs of `make
+campaign-ci`, built with `-j 2` and run as two jobs) passed with 5,631
+protected flip-flops in its list, 540 protected flips and both planted faults
+caught. Its first attempt failed on its own `bad_name` self-check, because
+changing `-j 3` to `-j 2` left a stray `2` in the self-check's lint command.
+
+Not run: `make unit-timing` as a whole, the whole-image synthesis, `make
+check-tmr` and place and route of the image. The image's transmit encoder paths
+(9.08 ns on seed 4 of 7b6602b) lie inside the encoders and were not changed.
+Each copy now takes 50 LUT4 and 3 CCU2C in the side rows of its lane column
+(Y 83 to 93), against 14 voter LUTs before, and the image placement was not run
+to show that they fit. `tb/lane/run.sh equiv` was not run, because its
+transmit reference has the ports of d9e6dff. The full fault campaign was not
+run. The proof covers runs from reset without upsets. Single upsets of the new
+phase bits are covered by `tb_tx_frame_flip` alone.
