@@ -757,7 +757,8 @@ The fix came in two steps, each with every output unchanged on every tick:
 | LUT4 (nextpnr, columns, seed 1) | 1,063 | 1,036 | 1,025 |
 | Copy buffers | 54 | 12 | 12 |
 
-Every run of 4b1c227 meets 160 MHz on the lane clock. As before, every run
+Every run of 4b1c227 meets 160 MHz on the lane clock, and seeds 3 and 4 in the
+columns gave 183.39 and 176.40 MHz (not run on fe97bf5). As before, every run
 fails only the report's crossing rule on the unconstrained `fb_clk`. The
 fall of 07fac3f on seed 2 alone (165.59 MHz) was the schedule decode, which
 4b1c227 removed. `scripts/check_tmr.py` on the netlist of each run passes:
