@@ -698,3 +698,162 @@ single `window` register used to feed that condition directly, so the voter
 adds one LUT and its route. The unit misses 160 MHz in the columns by 0.55 ns
 and meets it alone. The whole image was not placed with this change, and its
 worst lane paths on 03dadad are not in the transmit side (`runs/pnr/record.md`).
+
+## Router group select, projection page and ranker pick (RTL of cab490c)
+
+The last routed runs of the image (`runs/pnr/record.md`, 7b6602b) missed the
+processing clock by up to 0.92 ns on three paths: the router's group select
+into `outer_code` (13.42 ns with 10.87 ns of routing, seed 3), the ranker's
+`left` into the output reset of result buffer 13 (12.52 ns with 9.69 ns of
+routing, seed 2), and a projection unit's `par_page` into a match engine's
+`overflow_page` (12.72 ns, seed 4). We changed the three units so that each
+of these paths starts from registers that serve fewer loads or passes through
+fewer LUTs. Every output keeps its value on every tick and no latency was
+added.
+
+### Causes and changes
+
+**Router.** `stage_group` (3 bits) selected one of six mailbox words for each
+of the four layers, so three flip-flops drove the 36-bit selects of all
+layers, the lane usable and slot mask selects, and the index field of every
+layer code, and the selected stub then went through the SECDED encoder. Each
+layer now has its own one-hot copy of the group (`g_layer[l].group_hot`),
+decoded from `read_group` one tick ahead. The copies sit in an `always_ff`
+with a `keep` attribute. Without it Yosys merged the four copies into one (7
+flip-flops instead of 28 in the synthesized router). The index part of each
+layer code is coded a tick ahead from `read_group` and `read_slot` and added
+to the code of the stub, since the code is linear. Group 6 is the idle value
+after the last read. The old select then took lane 0 of the layer above, and
+for layer 3 a lane that does not exist, so the one-hot select keeps lane 0 of
+the layer above for layers 0 to 2 and takes no lane for layer 3.
+
+**Projection unit.** `pj_page` and `par_page[1:0]` are loaded from the same
+stage, so synthesis merged them into one register. That register drove the
+write addresses, fill counts and overflow flags of the 9 to 13 match engines
+that hold a store for the unit, and the parameter stores in the ranker. The
+unit now has a kept page and clear for each layer (`pj3_page`, `pj4_page`,
+`pj3_clear`, `pj4_clear`) and a kept `par_page`. A keep on the layer copies
+alone was not enough, because Yosys then merged `par_page` into them.
+
+**Ranker.** The pick of the next take (`pick_following`) resets the output
+register of every result buffer but one, so its 16 outputs go to 16 EBRs that
+the image spreads over the block RAM rows. In the synthesized ranker it was 8
+to 10 LUT levels deep, with `limit`, `left`, `sweep_up`, `latched_fill` and
+`ahead_fill` among the deepest sources. Every flag of the round robin that is
+known one tick early is now registered with its source (`left_any`,
+`ahead_any`, `take_spare`, `take_more`, the last sweep of each engine
+`fill_last`, the fill compares `ahead_one` and `ahead_two`). The engines below
+each engine with a bit set are kept as registered prefixes of `left` and
+`ahead_ready` (`left_below`, `ahead_below`), so the second engine of either
+vector takes one LUT per engine. The remaining prefixes are parallel, four
+levels deep. `pick_following` is now 5 to 8 LUT levels deep:
+
+| Levels into the buffer resets | 5 | 6 | 7 | 8 | 9 | 10 |
+|---|---|---|---|---|---|---|
+| fe97bf5, buffers | 0 | 0 | 0 | 12 | 3 | 1 |
+| cab490c, buffers | 1 | 4 | 10 | 1 | 0 | 0 |
+
+A bit of `left` now reaches only the reset of its own buffer, so a copy of
+`left` per buffer group would have no group to serve and was not made. The
+deepest inputs are now the voted schedule (the strobe decision) and the
+prefix of the next sweep. The merge flag path into the share matrix, which
+limits the ranker out of context, was not changed.
+
+### Results
+
+`SEED=N flow/ooc_timing.sh UNIT 107 DIR $(cat rtl/files.f)`, before on the
+RTL of fe97bf5 and after on cab490c. Out-of-context runs place the unit alone
+and do not show the block RAM placement of the image, so they cannot show
+the ranker's reset fan-out or the routes from the projection units to the
+match engines. A run is stopped as stalled once the static placer passes
+2,500 iterations without legalising the EBRs, as in the ranker sections
+above. Seeds 3 and 4 of the ranker were added because a seed stalled on each
+side.
+
+| Router | Before | Worst path before | After | Worst path after |
+|---|---|---|---|---|
+| seed 1 | 121.18 MHz | `stage_group` to `outer_we`, 8.25 ns | 140.08 MHz | `group_hot` of layer 1 to `outer_we`, 7.14 ns |
+| seed 2 | 121.02 MHz | `stage_group` to `inner_code`, 8.26 ns | 131.72 MHz | `group_hot` of layer 1 to `outer_we`, 7.59 ns |
+
+| Ranker | Before | Worst path before | After | Worst path after |
+|---|---|---|---|---|
+| seed 1 | 105.63 MHz | `merge_q` to `share_row`, 9.47 ns | 108.15 MHz | `merge_q` to `share_row`, 9.25 ns |
+| seed 2 | 98.70 MHz | `merge_q` to `share_row`, 10.13 ns | stalled (EBR overlap 21.4%) | |
+| seed 3 | 105.45 MHz | `ahead_ready` to the read address of buffer 3, 9.48 ns | 111.67 MHz | `item_c` to `share_row`, 8.95 ns |
+| seed 4 | stalled (EBR overlap 21.4%) | | 108.05 MHz | `quality_merged_c` to `share_row`, 9.26 ns |
+
+```
+  clk: 9.48 ns (2.01 logic, 7.47 routing)              fe97bf5, seed 3
+    from ahead_ready_TRELLIS_FF_Q_15.Q
+    to   g_buffer[3].buffer.mem.0.0.ADB9
+  clk: 9.25 ns (1.84 logic, 7.41 routing)              cab490c, seed 1
+    from merge_q_TRELLIS_FF_Q.Q
+    to   share_row_TRELLIS_FF_Q_93.DI
+Info: Max frequency for clock 'clk': 108.15 MHz (PASS at 107.00 MHz)
+```
+
+The router gains 10 to 19 MHz. Every ranker seed that placed after the change
+meets 107 MHz, and the round robin is off its worst paths, but the remaining
+worst paths are the share matrix paths of the earlier sections, so the
+figures mostly show the spread between placements.
+
+| Unit, synthesized alone | LUT4 sites before | LUT4 sites after | Flip-flops before | Flip-flops after |
+|---|---|---|---|---|
+| router | 2,794 | 2,615 | 1,827 | 1,886 |
+| projection unit (one of six) | 435 | 438 | 503 | 508 |
+| ranker | 6,766 | 7,030 | 2,600 | 2,712 |
+
+The sites are counted by `flow/unit_area.py` on the synthesis of each run.
+Over the image the change adds about 100 sites and 200 flip-flops.
+
+In the synthesis of the whole image (`make synth`, counted by
+`flow/unit_area.py`) the image has 61,821 LUT4 sites and 50,218 flip-flops
+(46,773 LUT4, 4,506 CCU2C, 200 DP16KD). The ranker takes 7,939 sites and 2,712
+flip-flops, the router 2,354 and 1,845, and the six projection units 2,548 and
+3,056. The image was not synthesized before the change, so these figures have
+no partner. In that netlist all 28 flip-flops of the router's one-hot copies
+are present, each match engine of layer 3 takes its page from the `pj3_page`
+registers and each of layer 4 from `pj4_page`, the two clear copies of each
+projection unit drive the engines of one layer each, and `par_page` has its
+own three flip-flops. `scripts/check_tmr.py` passes on it:
+
+```
+check_tmr: PASS 133 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 131), 5409 flip-flops in copies, 17 synchronizer groups, 171 tree nodes, 0 errors
+```
+
+### Checks
+
+- The router against the router of fe97bf5 (`tb/core/front/router_equiv.sby`,
+  kept reference `tb/core/front/router_reference.sv`) by k-induction, every
+  output on every tick, in `make unit-front`. The reference leaves layer 3's
+  code undefined in the tick after group 6, so that code is not compared
+  there, and the reference lane is assumed to exist. A copy whose layers
+  ignore group 6 fails in the base case.
+- The ranker's round robin against the ranker of fe97bf5
+  (`tb/core/back/ranker_equiv.sby`) by k-induction, in `make unit-back`. It
+  compares the buffer resets and read addresses, the fill read page and every
+  signal that the round robin passes to the rest of the ranker, whose code is
+  the reference's, and it relates each new flag and prefix to the reference's
+  registers. The RAM wrappers are free models, and the page fill reads of the
+  two rankers are tied together. A copy that takes a fill of three for two
+  fails in the base case. A first form that compared the outputs and the
+  whole list and share state as well passed its base case, but its induction
+  ran out of its 20-minute limit, so it was cut down to the round robin.
+- `make unit-front` (router 21 passed, seed 19, projection 21, the four-state
+  front-end run, the router proof) and `make unit-back` (lint, 62 passed with
+  the ranker's 20 cases and its late window run, 7 self-tests failed as
+  expected, the ranker proof) pass, and so do `tb/core/back/run.sh rank` in
+  Verilator (20 of 20) and `make lint`. The ranker bench's check of the pick
+  sent to the buffers now finds the lowest engine itself, because the signals
+  it read are gone. The projection bench checks on every tick that the layer
+  4 page and clear equal those of layer 3.
+- `make sim` (`tb/top/run.sh ci`) passed in 20 min 10 s with its jobs held to
+  two cores: every run passed with 0 failed checks, the six runs that must
+  fail did, and the four-state run passed (5 passed, 0 failed).
+
+Not run: place and route of the image, so none of the three image paths is
+measured after the change, and the out-of-context figures above say nothing
+about the block RAM placement that made them long. The whole fault campaign,
+`make campaign-ci`, coverage and `make unit-timing` as a whole were not run
+either. The new registers are datapath registers outside the protected
+state, and no `tmr_reg` was changed.
