@@ -1371,3 +1371,95 @@ the routed runs above, which the router has so far beaten by 20 to 40 MHz:
 The right lane estimate has recovered, but the processing estimate is the
 lowest of the three, so the next routed run must show whether the framer
 rule still helps the processing clock as it did on 4421040.
+
+## Kept framer with the table port registered ahead (fe97bf5), whole lane cores on their side (2ca1cef)
+
+Three place-and-route runs shared the machine from 21:20 on 2026-12-23, with
+the CI checks and out-of-context unit runs beside them. The first is
+`make pnr-seeds` on fe97bf5, which places for the first time the kept receive
+framer (9dc1130), the side rule that takes only framer cells (3b4271c) and the
+table port's enables registered in its port state (c71f441). The second,
+2ca1cef, keeps the whole receive lane core as a hierarchy and takes every cell
+under `rx[n].lane_receiver.core.` to its side (X 10 to 36 or 90 to 116), which
+is the rule of 4421040 without the cells that synthesis had named after a
+framer. Both place the same netlist apart from that hierarchy: 68,102 and
+68,182 LUT4 sites after packing, 50,017 and 50,041 flip-flops.
+
+| Netlist | Seed | left lane (120 MHz) | right lane (120 MHz) | processing (80 MHz) | router1 |
+|---|---|---|---|---|---|
+| fe97bf5 | 1 | 101.41 MHz | 120.32 MHz | 68.99 MHz | 106 min |
+| fe97bf5 | 2 | 118.54 MHz | 127.39 MHz | 73.75 MHz | 119 min |
+| fe97bf5 | 3 | 113.38 MHz | 127.11 MHz | 69.71 MHz | 124 min |
+| fe97bf5 | 4 | 112.37 MHz | 117.08 MHz | 73.02 MHz | 113 min |
+| 2ca1cef | 1 | 111.94 MHz | 119.46 MHz | 76.80 MHz | 103 min |
+| 2ca1cef | 2 | 118.68 MHz | 119.69 MHz | 72.13 MHz | 95 min |
+| 2ca1cef | 3 | 107.63 MHz | 115.81 MHz | 75.49 MHz | 118 min |
+| 2ca1cef | 4 | 113.29 MHz | 120.90 MHz | 75.96 MHz | 110 min |
+
+On all eight seeds every copy cell was inside its region, no hold violation
+was reported and all 63 crossing checks of `flow/report.py` passed. The right
+lane met 120 MHz for the first time with the regions, on seeds 1 to 3 of
+fe97bf5 and seed 4 of 2ca1cef, and the left lane came within 1.5 MHz on seed 2
+of both. No seed met all three clocks. The processing clock is worse than on
+7b6602b (74.50 to 79.88 MHz), most of all on fe97bf5, where the placement
+estimates had already fallen to 51.58 to 55.18 MHz against 60.57 to 63.18 MHz
+for 2ca1cef.
+
+```
+  proc_clk: 14.49 ns (3.61 logic, 10.89 routing), fe97bf5 seed 1
+    from control.tables.port_state.copy_c.q_TRELLIS_FF_Q_48.Q
+    to   control.tables.port_state.copy_c.q_TRELLIS_FF_Q_123.M
+  proc_clk: 14.35 ns (2.56 logic, 11.79 routing), fe97bf5 seed 3
+    from core.projection[0].unit.par_page_TRELLIS_FF_Q_1.Q
+    to   core.layers[4].match[3].engine.overflow_page_TRELLIS_FF_Q_2.DI
+  proc_clk: 13.86 ns (2.56 logic, 11.31 routing), 2ca1cef seed 2
+    from reference.choice.copy_b.q_TRELLIS_FF_Q_5.Q
+    to   reference.choice.copy_c.q_TRELLIS_FF_Q_2.M
+  $glbnet$sclk_left: 9.86 ns (1.48 logic, 8.39 routing), fe97bf5 seed 1
+    from reference_left_crossing.level_last_LUT4_C_Z_TRELLIS_FF_Q_CE_TRELLIS_FF_CE_1.Q
+    to   reference_right_crossing.source_state.copy_a.q_TRELLIS_FF_Q_1.DI
+  $glbnet$sclk_right: 8.64 ns (2.19 logic, 6.44 routing), 2ca1cef seed 3
+    from reference_right_crossing.level_state.copy_c.q_TRELLIS_FF_Q.Q
+    to   tx_right.core.frame_state.copy_c.q_TRELLIS_FF_Q_1.DI
+```
+
+The registered table port enables (finding G10) made the port's own loop the
+worst processing path on seeds 1 and 4 of fe97bf5 and seed 3 of 2ca1cef (13.25
+to 14.49 ns). Copy c's bit reaches copy a's voter in the top band, the scrub
+timer's carry chain (`scrub_due`), the IDLE branch of the state, the table
+select decoded from the next table number and the enable of copy c, eight LUT
+levels and a carry chain spread over X 84 to 108, before a buffer LUT in copy
+c's band. Decoding the enables one tick ahead moved the decode behind the
+next-state logic instead of taking it off the path. The other processing paths
+are the projection unit's page into the match engines' overflow flags (13.16 to
+14.35 ns) and the reference choice, whose voted lane number selects among the
+24 lanes' flags around Y 29 and returns to the control bands (13.02 and 13.86
+ns).
+
+The worst left lane path is the same on seven of the eight seeds. The
+reference lane number of `side_reference` (a register beside the transmit side
+at X 7, Y 83, named by synthesis after a crossing net) selects one of the
+twelve lanes' frame strobes, which come from rows 38 to 81, and the selected
+strobe returns to the source copies of the right-going reference crossing in
+the lane columns at Y 84 (8.43 to 9.86 ns, about 7.4 ns of routing). The
+right lane paths are the aligner's lock state between its copies (7.85 to 8.54
+ns on fe97bf5) and the strobe crossings into the transmit frame state (8.27 to
+8.64 ns on 2ca1cef).
+
+Two forms of a finer rule for the lane cores did not place. With each lane's
+core kept in X 10 to 36 and the rows of its lane group (e5f78b0), and again
+with X 10 to 28 and 98 to 116 kept for the lane cores alone (ca9e347), the
+static placer's strict legaliser ran for 13 and 15 minutes on every seed
+without a line of output and was stopped. The legaliser places the region
+cells by searching outward from their analytic positions, and the lane boxes
+of 16 rows are far smaller than the side columns that legalise in a minute.
+This was not traced further.
+
+The routed figures lead to three changes, none of them routed yet: each
+transmit frame state copy steps inside its own kept hierarchy (07fac3f,
+4b1c227), the router, projection unit and ranker paths of 7b6602b are
+registered ahead or kept apart (e084868, 75ed467, cab490c), and 2ca1cef's lane
+rule is merged. Router1 took 95 to 124 minutes per seed, against 157 to 259 on
+the last runs, with at most ten place-and-route processes on the machine. The
+pictures are seed 1 of each netlist (`placement_regions_seed1_fe97bf5.png` and
+`placement_regions_seed1_2ca1cef.png`).
