@@ -1450,10 +1450,9 @@ Two forms of a finer rule for the lane cores did not place. With each lane's
 core kept in X 10 to 36 and the rows of its lane group (e5f78b0), and again
 with X 10 to 28 and 98 to 116 kept for the lane cores alone (ca9e347), the
 static placer's strict legaliser ran for 13 and 15 minutes on every seed
-without a line of output and was stopped. The legaliser places the region
-cells by searching outward from their analytic positions, and the lane boxes
-of 16 rows are far smaller than the side columns that legalise in a minute.
-This was not traced further.
+without a line of output and was stopped. The side columns of 2ca1cef
+legalised normally. Why the boxes of 16 rows stall the legaliser was not
+traced, because the nextpnr build carries no symbols.
 
 The routed figures lead to three changes, none of them routed yet: each
 transmit frame state copy steps inside its own kept hierarchy (07fac3f,
