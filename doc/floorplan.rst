@@ -13,7 +13,10 @@ Copy regions
 
 A copy cell is a cell whose hierarchical name holds a path component
 ``copy_a``, ``copy_b`` or ``copy_c``, which covers the kept ``tmr_cell``
-instances of ``tmr_reg`` and the sequencer and clock monitor copies. The
+instances of ``tmr_reg``, the sequencer and clock monitor copies and the
+transmit frame state copies (``tx_frame_copy``), whose kept hierarchy holds
+each copy's voter and next-state logic, so that the whole step is placed in
+the copy's region. The
 three synchronizer chains of each transmit side's page-sequence crossing
 (``tx_left.core.seq_crossing.sync_a`` and so on) count as copies of their
 letter and go to the control regions, beside the voter of the frame builder's
@@ -51,7 +54,11 @@ placer, the framers followed their mailboxes towards the router, which reads
 them on the processing clock (lane 1's framer around X 63 on seed 1 of
 03dadad), and a lane tick then crossed from the lane columns to the framer and
 back. The router's mailbox reads cross the distance instead, on the clock with
-the longer period.
+the longer period. The lane core (``rx_lane_core``) is a kept hierarchy, so
+the rule takes exactly the cells under ``rx[n].lane_receiver.core``. Taken by
+the lane index in flattened names, it also kept on the left two LUTs of the
+right transmit side that synthesis had named after a left framer's net
+(4421040).
 
 .. list-table:: Regions, inclusive tile coordinates
    :header-rows: 1
