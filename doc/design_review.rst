@@ -833,7 +833,8 @@ against ``interface.rst`` (output when an input lane is lost).
      - The k-induction proof against the same-tick port in
        ``tb/control/run.sh``, with a planted write-back enable that must fail,
        the field check of ``tb_spi`` (``+break=fields`` fails), the ``tables``
-       scenario and ``make campaign-ci``. Not yet placed and routed.
+       scenario and ``make campaign-ci``. Routed on fe97bf5, where the port's
+       own loop became the worst processing path instead (G13).
    * - G11
      - medium
      - The rank tree's extra nodes were placed beside the control bands, and
@@ -872,13 +873,43 @@ against ``interface.rst`` (output when an input lane is lost).
      - The receive framer is a kept hierarchy (9dc1130).
      - The synthesis of 9dc1130, in which the left lane time feeds only the
        twelve framer instances, 30 LUTs and the ten carry cells of the
-       increment, and ``make test``. Not yet placed and routed.
+       increment, and ``make test``. Routed on all four seeds of fe97bf5, where
+       no lane timer path is among the worst lane paths.
    * - U7
      - medium
      - A region rule that takes cells by the lane in their flattened name kept
        on the left two LUTs of the right transmit side's path that synthesis
        had named after a left framer's net. The right lane fell to 77.17 and
        76.18 MHz on both seeds of 4421040.
-     - The side rule takes only cells under a kept framer (3b4271c).
-     - A placement of 9dc1130 with the rule (``runs/pnr/record.md``). Not yet
-       routed.
+     - The side rule takes only cells under a kept hierarchy, first the framer
+       (3b4271c) and then the whole lane core (2ca1cef).
+     - Seeds 1 to 4 of fe97bf5 and 2ca1cef (``runs/pnr/record.md``), where the
+       right lane reached 115.81 to 127.39 MHz.
+   * - G13
+     - medium
+     - With the enables decoded one tick ahead (G10), the decode follows the
+       whole next-state logic of the table port: a copy's voter, the scrub
+       timer's carry chain, the IDLE branch and the table select of the next
+       table number. On seeds 1 and 4 of fe97bf5 and seed 3 of 2ca1cef that
+       loop was the worst processing path (13.25 to 14.49 ns against 12.5 ns).
+     - Not fixed. The enables must take the late signals at their last level,
+       or each copy must step from its own voter inside its band.
+     - The routed runs of fe97bf5 and 2ca1cef (``runs/pnr/record.md``).
+   * - G14
+     - medium
+     - Each transmit side selects its reference strobe from the twelve lanes
+       of its side by a binary lane number kept beside the transmit side, so
+       one lane tick runs from Y 83 to the lane's strobe (Y 38 to 81), through
+       the multiplexer and back to the reference crossing's source copies at
+       Y 84. It is the worst left lane path on seven of eight seeds of
+       fe97bf5 and 2ca1cef (8.43 to 9.86 ns against 8.33 ns).
+     - Not fixed. A one-hot select loaded like the lane number would let each
+       bit sit beside its lane.
+     - The routed runs of fe97bf5 and 2ca1cef (``runs/pnr/record.md``).
+   * - U8
+     - low
+     - Each lane core kept in the rows of its lane group, with or without the
+       other logic kept out of those boxes (e5f78b0, ca9e347), stalled the
+       static placer's strict legaliser on every seed.
+     - Not fixed. The lane cores are kept on their side only (2ca1cef).
+     - The stopped runs of ``runs/pnr/record.md``.
