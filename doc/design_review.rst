@@ -874,7 +874,7 @@ against ``interface.rst`` (output when an input lane is lost).
      - The synthesis of 9dc1130, in which the left lane time feeds only the
        twelve framer instances, 30 LUTs and the ten carry cells of the
        increment, and ``make test``. Routed on all four seeds of fe97bf5, where
-       no lane timer path is among the worst lane paths.
+       the worst path of neither lane clock runs through the lane timer.
    * - U7
      - medium
      - A region rule that takes cells by the lane in their flattened name kept
