@@ -20,31 +20,39 @@ module side_reference
 
   // LANE NUMBER
   // The number is taken only after two equal samples, so a tick in which its
-  // bits cross at different edges never selects a third lane.
-  logic [5:0] lane_sync, lane_last;
-  logic [4:0] lane;
-  logic       lane_ready;
+  // bits cross at different edges never selects a third lane. It is held as
+  // one bit per lane of this side, so that each bit can be placed beside its
+  // lane and no select register fans out to all twelve strobes. Lanes of the
+  // other side set no bit.
+  localparam logic [4:0]  RESET_OFFSET = 5'(0 - FIRST_LANE);
+  localparam logic [11:0] RESET_HOT    = RESET_OFFSET < 5'd12 ? 12'd1 << RESET_OFFSET : 12'd0;    // lane 0
+
+  logic [5:0]  lane_sync, lane_last;
+  logic [11:0] lane_decoded;
+  logic        lane_ready;
+  (* keep *) logic [11:0] lane_hot;    // reference lane, one bit per local lane
 
   sync_tmr #(.WIDTH(6)) lane_crossing (
     .clk, .rst, .in_a({ready, lane_a}), .in_b({ready, lane_b}), .in_c({ready, lane_c}), .q(lane_sync));
 
+  for (genvar k = 0; k < 12; k++) begin : decode
+    assign lane_decoded[k] = lane_sync[4:0] == 5'(FIRST_LANE + k);
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       lane_last  <= '0;
-      lane       <= '0;
+      lane_hot   <= RESET_HOT;
       lane_ready <= 1'b0;
     end else begin
       lane_last <= lane_sync;
-      if (lane_sync == lane_last) {lane_ready, lane} <= lane_sync;
+      if (lane_sync == lane_last) {lane_ready, lane_hot} <= {lane_sync[5], lane_decoded};
     end
 
   // STROBE
-  logic [4:0] offset;
   logic [STROBE_TICKS-1:0] delay;
 
-  assign offset       = lane - 5'(FIRST_LANE);
-  // lanes of the other side wrap to offsets of 12 and above
-  assign local_strobe = offset < 5'd12 && lane_strobe[offset[3:0]];
+  assign local_strobe = |(lane_hot & lane_strobe);
 
   // The local path is delayed to the depth of strobe_sync on the shared lane clock
   always_ff @(posedge clk or posedge rst)
@@ -61,6 +69,6 @@ module side_reference
   // lanes do not cross, and that side follows by its mark.
   always_ff @(posedge clk or posedge rst)
     if (rst) ref_orbit <= 1'b0;
-    else     ref_orbit <= lane_ready && delay[STROBE_TICKS-2] && offset < 5'd12 && lane_orbit[offset[3:0]];
+    else     ref_orbit <= lane_ready && delay[STROBE_TICKS-2] && |(lane_hot & lane_orbit);
 
 endmodule
