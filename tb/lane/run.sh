@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Lane unit checks: lint, testbenches, checks on bad inputs, the transmit side proof, unit synthesis and timing.
+# Lane unit checks: lint, testbenches, checks on bad inputs, the transmit side proofs, unit synthesis and timing.
 # Usage: tb/lane/run.sh [lint|sim|bad|flags|proof|timing|all|equiv [REVISION]|coverage|eye]
 set -u
 cd "$(dirname "$0")/../.."
@@ -147,8 +147,10 @@ flags() {
 
 # The transmit side against its kept reference by k-induction, at the image's frame
 # offset and at one that loads count 59, then a copy whose frame state loads one
-# count late from the strobe, which must fail. Anything but PASS, and FAIL for the
-# copy, fails the step, so a time-out or a missing tool does too.
+# count late from the strobe, which must fail. The side reference follows on both
+# sides, with a left copy that resets to no lane and a right copy that decodes the
+# lane number without its first lane, which must fail. Anything but PASS, and FAIL
+# for a copy, fails the step, so a time-out or a missing tool does too.
 proof() {
   local dir=build/lane/formal task result
   mkdir -p "$dir"
@@ -170,6 +172,31 @@ proof() {
         fi ;;
       planted:FAIL) echo "pass  proof_planted: caught, $(grep -m1 'Assert failed' "$dir/$task.log" | sed 's/.*: ##  *//')" ;;
       *) echo "FAIL  proof_$task: ended ${result:-without a status} (see $dir/$task.log)"; failures=$((failures + 1)) ;;
+    esac
+  done
+
+  mkdir -p "$dir/reset" "$dir/decode"
+  sed "s/^\(      lane_hot   <= \)RESET_HOT;/\1'0;/" rtl/lane/side_reference.sv > "$dir/reset/side_reference.sv"
+  sed "s/^\(    assign lane_decoded\[k\] = lane_sync\[4:0\] == 5'(\)FIRST_LANE + k);/\1k);/" \
+    rtl/lane/side_reference.sv > "$dir/decode/side_reference.sv"
+  local plant
+  for plant in reset decode; do
+    if [ "$(diff rtl/lane/side_reference.sv "$dir/$plant/side_reference.sv" | grep -c '^>')" != 1 ]; then
+      echo "FAIL  proof: $plant line not found for the planted side reference"; failures=$((failures + 1)); return
+    fi
+  done
+  for task in left right plant_reset plant_decode; do
+    (cd tb/lane && timeout 900 sby -f -d "../../$dir/side_$task" side_reference_equiv.sby $task) > "$dir/side_$task.log" 2>&1
+    result=$(cut -d' ' -f1 "$dir/side_$task/status" 2> /dev/null)
+    case $task:$result in
+      left:PASS|right:PASS)
+        if grep -q 'successful proof by k-induction' "$dir/side_$task.log"; then
+          echo "pass  proof_side_$task: k-induction"
+        else
+          echo "FAIL  proof_side_$task: no induction result"; failures=$((failures + 1))
+        fi ;;
+      plant_*:FAIL) echo "pass  proof_side_$task: caught, $(grep -m1 'Assert failed' "$dir/side_$task.log" | sed 's/.*: ##  *//')" ;;
+      *) echo "FAIL  proof_side_$task: ended ${result:-without a status} (see $dir/side_$task.log)"; failures=$((failures + 1)) ;;
     esac
   done
 }
