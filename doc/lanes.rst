@@ -305,6 +305,54 @@ on its own side and delays it by ``STROBE_TICKS`` (4), and otherwise takes
 the other side's selected strobe through ``strobe_sync``. Both sides therefore
 use ``TX_FRAME_OFFSET`` minus ``STROBE_TICKS`` (52).
 
+Reference lane select
+~~~~~~~~~~~~~~~~~~~~~
+
+``side_reference`` holds the reference lane as ``lane_hot``, one flip-flop per
+receive lane of its side. Bit k is set when the lane number equals
+``FIRST_LANE + k``, so a lane of the other side sets no bit. The bits are
+loaded together with ``lane_ready`` on every tick in which the voted number
+from the three chains equals the sample before it. The local strobe is the OR
+of ``lane_hot[k]`` and ``lane_strobe[k]`` over the twelve lanes, and
+``ref_orbit`` takes ``lane_orbit`` through the same bits.
+
+.. list-table:: Reference select registers
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Reset
+     - Class
+   * - ``lane_last``
+     - 6
+     - 0
+     - datapath, reloaded every tick
+   * - ``lane_hot``
+     - 12
+     - bit 0 on the left side (lane 0), none on the right
+     - datapath, reloaded while two samples agree
+   * - ``lane_ready``
+     - 1
+     - 0
+     - datapath, reloaded while two samples agree
+
+We replaced the 5-bit lane number by the one-hot bits because its flip-flops
+sat beside the transmit side (Y 83 to 93) and selected among strobes from the
+lane group rows (Y 36 to 81). In the last routed image the path from the
+number through the select of lane 2 into ``reference_right_crossing`` was the
+longest on the left lane clock (9.86 ns, 8.39 ns of it routing). A bit of
+``lane_hot`` is read only with its own lane's strobe and orbit flag, so the
+placer can put it beside that lane. The long route then lies on the load path
+from the chains, which passes through the compare and one decode LUT.
+
+The bits are datapath, as the number was. The reference lane is chosen and
+held triplicated in the processing domain and reaches the side through three
+voted chains, which are protected. In normal operation the two samples agree
+on every tick, so a flipped bit of ``lane_hot`` is repaired on the next tick.
+For that tick it can add a second lane's strobe or drop the reference strobe.
+``lane_hot`` has a ``keep`` attribute, which keeps its name on the flip-flops
+of the synthesized image (``reference_left.lane_hot[0]`` and so on).
+
 Latencies
 ---------
 
@@ -445,8 +493,9 @@ Testbenches
 -----------
 
 ``tb/lane/run.sh`` runs lint, the testbenches, the checks on bad inputs, the
-upsets of the frame period flags, the transmit side proof and the unit timing
-(``all``). The reference vectors come from the line-code and CRC model.
+upsets of the frame period flags, the transmit side and side reference proofs
+and the unit timing (``all``). The reference vectors come from the line-code
+and CRC model.
 
 .. list-table:: Testbenches
    :header-rows: 1
@@ -514,6 +563,14 @@ upsets of the frame period flags, the transmit side proof and the unit timing
        page RAMs are modelled in flip-flops with both ports on the lane clock.
        A copy whose frame state loads one count late from the strobe must fail
        (``proof``)
+   * - ``side_reference_equiv``
+     - k-induction proof (SymbiYosys) that ``side_reference`` gives the same
+       ``local_strobe``, ``ref_strobe`` and ``ref_orbit`` on every tick as the
+       module of 9d99495 with its 5-bit lane number, kept in
+       ``tb/lane/side_reference_reference.sv``, for every input sequence after
+       a reset, resets in traffic included, at ``FIRST_LANE`` 0 and 12. A left
+       copy that resets to no lane and a right copy that decodes the number
+       without ``FIRST_LANE`` must fail (``proof``)
    * - ``tb_ram_crossing``
      - the crossing check of ``ram_dual_clock``, silent on reads three read
        clocks after the write and raising an error on reads two clocks after

@@ -966,3 +966,134 @@ about the block RAM placement that made them long. The whole fault campaign,
 `make campaign-ci`, coverage and `make unit-timing` as a whole were not run
 either. The new registers are datapath registers outside the protected
 state, and no `tmr_reg` was changed.
+
+## Reference lane select of the side reference (RTL of 3cedb2d)
+
+In the latest routed image the worst left lane-clock path took 9.86 ns (1.48
+ns logic, 8.39 ns routing) against the 8.33 ns tick. It started at a
+flip-flop of `reference_left`'s 5-bit lane number, which synthesis had named
+after a net of the reference strobe. The number went through the 12:1 select
+of `local_strobe` into the source copy a of `reference_right_crossing`:
+
+| Cell | Tile |
+|---|---|
+| lane number flip-flop of `reference_left` | X 7, Y 83 |
+| frame strobe LUT of rx[2] and one LUT more | X 17, Y 38 |
+| LUT | X 17, Y 60 |
+| `reference_left.local_strobe` LUT | X 7, Y 60 |
+| `reference_right_crossing.source_state.d` LUT | X 7, Y 84 |
+| region buffer and `source_state.copy_a` flip-flop | X 3, Y 84 |
+
+The number is loaded beside the chains of its crossing in the side rows (Y
+83 to 93), while the twelve frame strobes come from the lane group rows (Y 36
+to 81). In the synthesized unit two of its bits drove 12 LUTs each and two
+more 6 each, so the placer could not keep them near any one lane, and the
+path ran up to Y 38 and back down to Y 84.
+
+### Change
+
+`side_reference` now holds the reference lane as `lane_hot`, one flip-flop
+per lane of its side. It is loaded under the same condition as the number
+was, when the voted number equals the sample before it, and bit k is set when
+the number is `FIRST_LANE + k`. The reset value is the decode of lane 0, so
+bit 0 on the left and no bit on the right. `local_strobe` is the OR of
+`lane_hot & lane_strobe`, and `ref_orbit` takes `lane_orbit` through the same
+bits. Each bit now drives two LUTs, those of its own lane's strobe and orbit
+flag. No latency was added.
+
+`side_reference` synthesized alone (`read_slang`, `synth_ecp5 -nowidelut`):
+
+| | 9d99495, left | 3cedb2d, left | 9d99495, right | 3cedb2d, right |
+|---|---|---|---|---|
+| flip-flops | 49 | 56 | 49 | 56 |
+| LUT4 | 36 | 44 | 35 | 44 |
+| select flip-flops, largest fan-out | 5, 12 | 12, 2 | 5, 12 | 12, 2 |
+| LUT levels, select to `local_strobe` | 3 | 2 to 3 | 2 to 3 | 2 to 3 |
+| LUT levels, `lane_orbit` to `ref_orbit` | 3 | 4 | 3 | 4 |
+
+The flip-flops exist without the `keep` attribute as well (56 in both forms),
+but without it their nets lose the name `lane_hot`, so the attribute was kept
+for the timing and campaign reports. In the image synthesis (`make synth`,
+46,833 LUT4, 4,498 CCU2C, 50,274 flip-flops, 200 DP16KD, 88 MULT18X18D) all
+24 flip-flops are present, `reference_left.lane_hot[0]` to `[11]` and
+`reference_right.lane_hot[0]` to `[11]`, and `scripts/check_tmr.py` passes:
+
+```
+check_tmr: PASS 133 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 129, tx_frame_copy 2), 5427 flip-flops in copies, 17 synchronizer groups, 171 tree nodes, 0 errors
+```
+
+The image was not synthesized before the change in this session, so those
+figures have no partner.
+
+`lane_hot` is datapath, like `lane`, `lane_last` and `lane_ready` before it.
+The protected list of the specification (Single-upset protection) names the
+lane alignment state and the strobe crossings but not the lane number in the
+sides. The reference choice itself is triplicated in the processing domain
+and reaches each side through the three voted chains of `lane_crossing`,
+which are protected. The two samples agree on every tick of normal operation,
+so a flipped bit is replaced on the next tick.
+
+### Other selects among the lanes
+
+On the lane clocks nothing else selects among the twelve lanes' signals by a
+register. `rtl/top/extender_top.sv` reads `lane_strobe` and `lane_orbit` only
+in the two `side_reference` instances, and `lane_aligned` only in the 12-bit
+flag registers of each side, bit for bit. The transmit sides read only
+`ref_strobe` and `ref_orbit`, and `lane_error_line` has no reader. The right
+side's select is the same module and changed with it. The reference select in
+the processing domain (`reference_select`) already uses a registered one-hot
+select.
+
+### Checks
+
+- `tb/lane/run.sh proof` proves `side_reference` against the module of
+  9d99495, kept as `tb/lane/side_reference_reference.sv`, by k-induction
+  (SymbiYosys, depth 4). It compares `local_strobe`, `ref_strobe` and
+  `ref_orbit` on every tick from a reset, with every input free and resets in
+  traffic, at `FIRST_LANE` 0 and 12. The invariants tie `lane_hot` to the
+  decode of the reference's number and every other register to its twin. A
+  left copy that resets to no lane and a right copy that decodes the number
+  without `FIRST_LANE` fail in the base case:
+
+```
+pass  proof_side_left: k-induction
+pass  proof_side_right: k-induction
+pass  proof_side_plant_reset: caught, 0:00:00  Assert failed in side_reference_equiv: side_reference_equiv.sv:45.15-45.50 (_witness_.check_170)
+pass  proof_side_plant_decode: caught, 0:00:00  Assert failed in side_reference_equiv: side_reference_equiv.sv:60.7-60.47 (_witness_.check_180)
+```
+
+- `tb/lane/run.sh lint`, `sim` (13 runs, `tb_tx_peer` with its two linked
+  `side_reference` instances among them), `bad` (17 caught), `flags` (112 of
+  112 flag upsets within the datapath rule) and `proof` (the transmit side's
+  three tasks and the four above) pass. Lint of `side_reference` at
+  `FIRST_LANE` 12 was run by hand and passes.
+- `tb/top/run.sh ci` passed in 1,400 s from a copy of the checkout whose
+  script runs the table, register and limit groups in series in one
+  background job, to stay on two cores. All 32 runs passed, the six that
+  must fail did, and the four-state run passed (5 passed, 0 failed). The
+  three reference runs (reference lanes, lost commas and early frames on
+  lane 0) change the reference lane in traffic.
+- `scripts/fault_campaign.py ci` passed in 722 s (build 476 s), from the same
+  copy with Verilator at `-j 2` and `--jobs 2`. Its list holds
+  `reference_left.lane_hot` and `reference_right.lane_hot` as datapath
+  variables of the top level, and the six `lane_crossing` chain stages of each
+  side as protected. The short form flips no top-level datapath register, so
+  it did not flip `lane_hot`. Among its 540 protected flips were three chain
+  stages of the lane number (`reference_left` sync_c stage 1 and
+  `reference_right` sync_a stage 0 and sync_c stage 1), and among its 24 timed
+  crossing flips the source copies a and c and the relay of
+  `reference_right_crossing`. Every run passed and both planted faults were
+  caught.
+
+Not run: place and route of the image, which is the only evidence that
+counts here. The path above is measured on the image before the change and
+nothing is measured after it. Out-of-context timing of `side_reference` alone
+would not show it, because the path is set by where the lanes and the side
+rows lie in the image. The image run must show where the placer puts each
+bit of `lane_hot`, the new load path from the chains in the side rows to
+those bits, and the path that is left from each frame strobe through the OR
+into the crossing's source copies in the side rows, which still spans the
+lane groups. The orbit flags now reach `ref_orbit` through four LUT levels
+in the unit synthesis against three before. `tb/lane/run.sh equiv`,
+`timing` and `coverage`, `make unit-timing`, `make pack` and the full fault
+campaign were not run either.
