@@ -972,7 +972,7 @@ state, and no `tmr_reg` was changed.
 In the latest routed image the worst left lane-clock path took 9.86 ns (1.48
 ns logic, 8.39 ns routing) against the 8.33 ns tick. It started at a
 flip-flop of `reference_left`'s 5-bit lane number, which synthesis had named
-after a net of the reference strobe. The number went through the 12:1 select
+after a `strobe_sync` net. The number went through the 12:1 select
 of `local_strobe` into the source copy a of `reference_right_crossing`:
 
 | Cell | Tile |
@@ -1076,14 +1076,32 @@ pass  proof_side_plant_decode: caught, 0:00:00  Assert failed in side_reference_
 - `scripts/fault_campaign.py ci` passed in 722 s (build 476 s), from the same
   copy with Verilator at `-j 2` and `--jobs 2`. Its list holds
   `reference_left.lane_hot` and `reference_right.lane_hot` as datapath
-  variables of the top level, and the six `lane_crossing` chain stages of each
-  side as protected. The short form flips no top-level datapath register, so
-  it did not flip `lane_hot`. Among its 540 protected flips were three chain
-  stages of the lane number (`reference_left` sync_c stage 1 and
-  `reference_right` sync_a stage 0 and sync_c stage 1), and among its 24 timed
-  crossing flips the source copies a and c and the relay of
+  variables of the top level, and the six chain stage variables of each
+  side's `lane_crossing` as protected. The short form flips no top-level
+  datapath register, so it did not flip `lane_hot`. Among its 540 protected
+  flips were three chain stages of the lane number (`reference_left` sync_c
+  stage 1 and `reference_right` sync_a stage 0 and sync_c stage 1), and among
+  its 24 timed crossing flips the source copies a and c and the relay of
   `reference_right_crossing`. Every run passed and both planted faults were
   caught.
+- `scripts/fault_campaign.py full` passed in 1,901 s (build 633 s) in the
+  same copy, on the elaborated netlist of the image synthesis above. Its
+  top-level run flipped bit 6 of `reference_left.lane_hot`, bit 7 of
+  `reference_right.lane_hot` and two bits of `reference_left.lane_last`, among
+  24 flips with no output change. Neither `lane_hot` flip touched a reference
+  bit, because the campaign's events keep the reference on lane 0 and bit 7
+  on the right stands for lane 19. Every run passed, and the three planted faults were
+  caught, the double flip again only by its flips not being applied:
+
+```
+datapath_top       24 pass          197s  no change 24
+protected       10815 pass          202s  corrected 20206, tables_repaired 4864, tables_flipped 4864
+campaign full: 1901 s in all
+fault_campaign: PASS full
+```
+
+- `make lint` passes, and `make pack` packs the image synthesis above
+  (65,738 of 83,640 TRELLIS_COMB, 50,274 TRELLIS_FF).
 
 Not run: place and route of the image, which is the only evidence that
 counts here. The path above is measured on the image before the change and
@@ -1094,6 +1112,6 @@ bit of `lane_hot`, the new load path from the chains in the side rows to
 those bits, and the path that is left from each frame strobe through the OR
 into the crossing's source copies in the side rows, which still spans the
 lane groups. The orbit flags now reach `ref_orbit` through four LUT levels
-in the unit synthesis against three before. `tb/lane/run.sh equiv`,
-`timing` and `coverage`, `make unit-timing`, `make pack` and the full fault
-campaign were not run either.
+in the unit synthesis against three before. `tb/lane/run.sh equiv`, `timing`
+and `coverage`, `make unit-timing` and the netlist form of the campaign were
+not run.
