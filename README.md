@@ -384,7 +384,8 @@ found by a check or by reasoning, with its reason.
     `tb/control/table_port_reference.sv` keeps the table port of 7b6602b as the
     reference of its equivalence proof, and `tb/core/front/router_reference.sv`
     and `tb/core/back/ranker_reference.sv` keep the router and the ranker of
-    fe97bf5 for theirs. The spy RAM and the
+    fe97bf5 for theirs, and `tb/lane/side_reference_reference.sv` keeps the
+    side reference of 9d99495. The spy RAM and the
     control benches' declarations were merged in ad49f28, and the region
     scripts of `flow/` take their module loader from `flow/flow_modules.py`.
 15. **PHASE_OFFSET 8 is refused on a derived case only.** Since the
