@@ -52,9 +52,9 @@ module table_port
     logic        op_valid;                // access names an existing word
     logic [5:0]  scrub_table;
     logic [7:0]  scrub_word;
-    logic [15:0] timer;
     logic [7:0]  address;                 // word of the current access
     logic [17:0] code;                    // codeword to write
+    logic [16:0] elapsed;                 // ticks since the last scrub, plus one
     logic [17:0] held;                    // codeword as read
   } port_t;
 
@@ -66,7 +66,9 @@ module table_port
 
   assign now = port_t'(now_q);
 
-  tmr_reg #(.WIDTH(PORT_W), .ALWAYS_LOAD(1'b1)) port_state (
+  // The elapsed count sits just above the held word, so this reset value sets
+  // it to 1 and clears the rest of the state.
+  tmr_reg #(.WIDTH(PORT_W), .RESET_VALUE(PORT_W'(1) << 18), .ALWAYS_LOAD(1'b1)) port_state (
     .clk, .rst, .load(1'b1), .d(next), .q(now_q), .q_copy(now_copy));
 
   // SPI TARGET
@@ -121,7 +123,7 @@ module table_port
   // PORT B
   // Every output comes straight from the voters of the port state, because
   // the tables are spread over the whole device. The enables and the write
-  // flag are therefore decoded one tick ahead, from the next state.
+  // flag are therefore decoded one tick ahead.
   assign tb_en    = now.enable;
   assign tb_we    = now.write;
   assign tb_addr  = {2'b00, now.address};
@@ -153,93 +155,110 @@ module table_port
   // SEQUENCE
   // An SPI access is taken only in IDLE, so it never falls between the read
   // and the write-back of a scrub.
-  logic scrub_due, scrub_last;
+  // The request and the scrub-due compare arrive late, so the next state of
+  // each outcome of IDLE is built without them and they pick one at the end.
+  // The timer is kept as elapsed ticks plus one, which leaves the compare
+  // without an increment in front of it.
+  port_t stay_next, access_next, scrub_next;
+  logic  idle, scrub_due, scrub_last;
 
-  assign scrub_due  = {1'b0, now.timer} + 17'd1 >= {1'b0, scrub_interval};
+  assign idle       = now.state == IDLE;
+  assign scrub_due  = now.elapsed >= {1'b0, scrub_interval};
   assign scrub_last = now.scrub_word == last_word(now.scrub_table);
 
+  // every state but a taken IDLE
   always_comb begin
-    next                = now;
+    stay_next           = now;
     request_done        = 1'b0;
     request_read_data   = '0;
     scrub_corrected     = 1'b0;
     scrub_uncorrectable = 1'b0;
 
-    if (now.timer != '1) next.timer = now.timer + 16'd1;
+    if (!now.elapsed[16]) stay_next.elapsed = now.elapsed + 17'd1;
 
     case (now.state)
-      IDLE:
-        if (request) begin
-          if (request_write) next.state = SPI_WRITE;
-          else               next.state = READ;
-          next.address  = request_address;
-          next.code     = spi_code;
-          next.scrub_op = 1'b0;
-          next.op_table = spi_table;
-          next.op_valid = spi_valid;
-        end else if (scrub_due) begin
-          next.state    = READ;
-          next.address  = now.scrub_word;
-          next.scrub_op = 1'b1;
-          next.op_table = now.scrub_table;
-          next.op_valid = 1'b1;
-          next.timer    = '0;
-        end
+      IDLE: ;
       SPI_WRITE: begin
-        request_done = 1'b1;
-        next.state   = IDLE;
+        request_done    = 1'b1;
+        stay_next.state = IDLE;
       end
       READ:
-        next.state = GATHER;
+        stay_next.state = GATHER;
       GATHER:
-        next.state = HOLD;
+        stay_next.state = HOLD;
       HOLD: begin
-        next.held  = gathered;
-        next.state = CHECK;
+        stay_next.held  = gathered;
+        stay_next.state = CHECK;
       end
       CHECK:
         if (!now.scrub_op) begin
           request_done      = 1'b1;
           request_read_data = now.op_valid ? held_data : '0;
-          next.state        = IDLE;
+          stay_next.state   = IDLE;
         end else begin
           scrub_corrected     = correctable;
           scrub_uncorrectable = double_error || (single_error && !correctable);
-          next.code           = corrected_code;
-          if (correctable) next.state = WRITE_BACK;
-          else             next.state = IDLE;
+          stay_next.code      = corrected_code;
+          if (correctable) stay_next.state = WRITE_BACK;
+          else             stay_next.state = IDLE;
         end
       WRITE_BACK:
-        next.state = IDLE;
+        stay_next.state = IDLE;
       default:
-        next.state = IDLE;
+        stay_next.state = IDLE;
     endcase
 
     // step to the next word after every finished scrub
     if (now.scrub_op && (now.state == WRITE_BACK || now.state == CHECK && !correctable)) begin
-      next.scrub_word = scrub_last ? 8'd0 : now.scrub_word + 8'd1;
-      if (scrub_last) next.scrub_table = (now.scrub_table == 6'(N_TABLES - 1)) ? 6'd0 : now.scrub_table + 6'd1;
+      stay_next.scrub_word = scrub_last ? 8'd0 : now.scrub_word + 8'd1;
+      if (scrub_last) stay_next.scrub_table = (now.scrub_table == 6'(N_TABLES - 1)) ? 6'd0 : now.scrub_table + 6'd1;
     end
 
-    // port B of the next tick
-    // An SPI write takes its mask from the request of the IDLE tick. The
-    // request fields are held until the command is done, so the mask is the
-    // one that the write tick itself would give.
-    next.enable = '0;
-    next.write  = 1'b0;
-    case (next.state)
-      SPI_WRITE: begin
-        next.enable = next.op_valid ? spi_mask : '0;
-        next.write  = 1'b1;
-      end
-      READ:
-        if (next.op_valid) next.enable = table_select(next.op_table);
-      WRITE_BACK: begin
-        next.enable = table_select(next.op_table);
-        next.write  = 1'b1;
-      end
-      default: ;
-    endcase
+  end
+
+  // SPI access taken
+  always_comb begin
+    access_next          = stay_next;
+    if (request_write) access_next.state = SPI_WRITE;
+    else               access_next.state = READ;
+    access_next.address  = request_address;
+    access_next.code     = spi_code;
+    access_next.scrub_op = 1'b0;
+    access_next.op_table = spi_table;
+    access_next.op_valid = spi_valid;
+  end
+
+  // scrub read taken
+  always_comb begin
+    scrub_next          = stay_next;
+    scrub_next.state    = READ;
+    scrub_next.address  = now.scrub_word;
+    scrub_next.scrub_op = 1'b1;
+    scrub_next.op_table = now.scrub_table;
+    scrub_next.op_valid = 1'b1;
+    scrub_next.elapsed  = 17'd1;
+  end
+
+  // PORT B OF THE NEXT TICK
+  // An SPI write takes its mask from the request of the IDLE tick. The
+  // request fields are held until the command is done, so the mask is the
+  // one that the write tick itself would give.
+  logic [N_TABLES-1:0] access_enable, scrub_enable, write_back_select;
+
+  assign access_enable     = !spi_valid ? '0 : request_write ? spi_mask : table_select(spi_table);
+  assign scrub_enable      = table_select(now.scrub_table);
+  assign write_back_select = (now.state == CHECK && now.scrub_op) ? table_select(now.op_table) : '0;
+
+  always_comb begin
+    if (idle && request)        next = access_next;
+    else if (idle && scrub_due) next = scrub_next;
+    else                        next = stay_next;
+
+    if (!idle)          next.enable = correctable ? write_back_select : '0;
+    else if (request)   next.enable = access_enable;
+    else if (scrub_due) next.enable = scrub_enable;
+    else                next.enable = '0;
+    next.write = idle ? request && request_write : correctable && now.state == CHECK && now.scrub_op;
   end
 
 endmodule

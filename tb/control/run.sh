@@ -57,7 +57,7 @@ run() {
 command -v sby > /dev/null || { echo "FAIL table port proof: sby missing"; status=1; }
 formal=build/control/formal
 mkdir -p $formal
-sed "s/^\(        next\.enable = table_select(next\.op_table)\);$/\1 ^ 40'd1;/" rtl/control/table_port.sv \
+sed "/^  assign write_back_select = /s/table_select(now\.op_table)/(table_select(now.op_table) ^ 40'd1)/" rtl/control/table_port.sv \
   > $formal/table_port_planted.sv
 if [ "$(diff rtl/control/table_port.sv $formal/table_port_planted.sv | grep -c '^>')" != 1 ]; then
   echo "FAIL table port proof: write-back enable line not found for the planted copy"; status=1
