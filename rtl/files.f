@@ -27,6 +27,7 @@ rtl/control/strobe_tree.sv
 rtl/control/sync_chain.sv
 rtl/control/sync_tmr.sv
 rtl/control/table_port.sv
+rtl/control/table_port_copy.sv
 rtl/control/tree_node.sv
 rtl/core/back_pulse.sv
 rtl/core/back_ram.sv

@@ -1,6 +1,8 @@
 // State layouts of the triplicated control copies.
 package control_pkg;
 
+  import extender_pkg::*;
+
   localparam int TREE_DEPTH = 3;            // registers from sequencer to leaf
   localparam int REF_DEPTH  = 1;            // registers from the reference mux to the sequencer logic
   localparam int RANK_EXTRA = 2;            // rank tree registers beyond TREE_DEPTH
@@ -39,5 +41,33 @@ package control_pkg;
   } monitor_state_t;
 
   localparam int MONITOR_STATE_W = $bits(monitor_state_t);
+
+  // Port B sequencer of the tables
+  typedef enum logic [2:0] {
+    PORT_IDLE, PORT_SPI_WRITE, PORT_READ, PORT_HOLD, PORT_CHECK, PORT_WRITE_BACK, PORT_GATHER
+  } port_state_t;
+
+  typedef struct packed {
+    logic [N_TABLES-1:0] enable;            // port B enables of this tick
+    logic                write;             // port B write of this tick
+    port_state_t         state;
+    logic                scrub_op;          // current read belongs to the scrubber
+    logic [5:0]          op_table;          // table of the current access
+    logic                op_valid;          // access names an existing word
+    logic [5:0]          scrub_table;
+    logic [7:0]          scrub_word;
+    logic [7:0]          address;           // word of the current access
+    logic [TABLE_W-1:0]  code;              // codeword to write
+    logic [15:0]         elapsed;           // ticks since the last scrub plus one, held at 65,535
+    logic [TABLE_W-1:0]  held;              // codeword as read
+  } table_port_t;
+
+  localparam int TABLE_PORT_W = $bits(table_port_t);
+
+  function automatic logic [N_TABLES-1:0] table_select(logic [5:0] table_index);
+    logic [N_TABLES-1:0] one_hot;
+    for (int i = 0; i < N_TABLES; i++) one_hot[i] = table_index == 6'(i);
+    return one_hot;
+  endfunction
 
 endpackage

@@ -1,6 +1,7 @@
 // Port B sequencer of the 40 tables, shared by SPI table access and the scrubber.
 module table_port
   import extender_pkg::*;
+  import control_pkg::*;
 (
   input  logic                              clk,
   input  logic                              rst,
@@ -26,50 +27,6 @@ module table_port
   output logic                              scrub_corrected,
   output logic                              scrub_uncorrectable
 );
-
-  typedef enum logic [2:0] {IDLE, SPI_WRITE, READ, HOLD, CHECK, WRITE_BACK, GATHER} port_state_t;
-
-  // TABLE GEOMETRY
-  function automatic logic [7:0] last_word(logic [5:0] table_index);
-    if (table_index < 6'd12)      return 8'd127;
-    else if (table_index < 6'd24) return 8'd255;
-    else                          return 8'd15;
-  endfunction
-
-  function automatic logic [N_TABLES-1:0] table_select(logic [5:0] table_index);
-    logic [N_TABLES-1:0] one_hot;
-    for (int i = 0; i < N_TABLES; i++) one_hot[i] = table_index == 6'(i);
-    return one_hot;
-  endfunction
-
-  // PROTECTED STATE
-  typedef struct packed {
-    logic [N_TABLES-1:0] enable;          // port B enables of this tick
-    logic        write;                   // port B write of this tick
-    port_state_t state;
-    logic        scrub_op;                // current read belongs to the scrubber
-    logic [5:0]  op_table;                // table of the current access
-    logic        op_valid;                // access names an existing word
-    logic [5:0]  scrub_table;
-    logic [7:0]  scrub_word;
-    logic [7:0]  address;                 // word of the current access
-    logic [17:0] code;                    // codeword to write
-    logic [16:0] elapsed;                 // ticks since the last scrub, plus one
-    logic [17:0] held;                    // codeword as read
-  } port_t;
-
-  localparam int PORT_W = $bits(port_t);
-
-  port_t now, next;
-  logic [PORT_W-1:0] now_q;
-  logic [PORT_W-1:0] now_copy [3];
-
-  assign now = port_t'(now_q);
-
-  // The elapsed count sits just above the held word, so this reset value sets
-  // it to 1 and clears the rest of the state.
-  tmr_reg #(.WIDTH(PORT_W), .RESET_VALUE(PORT_W'(1) << 18), .ALWAYS_LOAD(1'b1)) port_state (
-    .clk, .rst, .load(1'b1), .d(next), .q(now_q), .q_copy(now_copy));
 
   // SPI TARGET
   logic [5:0]          spi_table;
@@ -105,20 +62,67 @@ module table_port
     endcase
   end
 
-  // CODE
-  logic [TABLE_W-1:0] spi_code, corrected_code;
-  logic [11:0]        held_data;
-  logic               single_error, double_error;
-  logic [4:0]         syndrome;
-  logic               correctable;
+  // An SPI write takes its mask from the request of the IDLE tick. The
+  // request fields are held until the command is done, so the mask is the
+  // one that the write tick itself would give.
+  logic [TABLE_W-1:0]  spi_code;
+  logic [N_TABLES-1:0] spi_enable;
 
   secded_enc #(.K(12)) encoder (.code(spi_code), .data(request_data));
 
+  assign spi_enable = !spi_valid ? '0 : request_write ? spi_mask : table_select(spi_table);
+
+  // PROTECTED STATE
+  // Each copy steps from its own vote, so the region rule places the whole
+  // step in the copy's band and only the voter inputs cross between bands.
+  // The port's outputs come from the vote of copy a.
+  logic [TABLE_PORT_W-1:0]   state_a, state_b, state_c, voted_a;
+  logic [TABLE_W-1:0]        gathered;
+
+  // The testbenches and the proof read the rest of the vote.
+  /* verilator lint_off UNUSEDSIGNAL */
+  table_port_t               now;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  table_port_copy copy_a (
+    .clk, .rst, .scrub_interval, .request, .request_write, .request_address,
+    .request_table(spi_table), .request_valid(spi_valid), .request_code(spi_code), .request_enable(spi_enable),
+    .gathered, .peer_1(state_b), .peer_2(state_c), .q(state_a), .voted(voted_a));
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  table_port_copy copy_b (
+    .clk, .rst, .scrub_interval, .request, .request_write, .request_address,
+    .request_table(spi_table), .request_valid(spi_valid), .request_code(spi_code), .request_enable(spi_enable),
+    .gathered, .peer_1(state_c), .peer_2(state_a), .q(state_b), .voted());
+
+  table_port_copy copy_c (
+    .clk, .rst, .scrub_interval, .request, .request_write, .request_address,
+    .request_table(spi_table), .request_valid(spi_valid), .request_code(spi_code), .request_enable(spi_enable),
+    .gathered, .peer_1(state_a), .peer_2(state_b), .q(state_c), .voted());
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign now = table_port_t'(voted_a);
+
+  // RESULTS
+  // Decoded from copy a's vote outside the copies. Inside copy a, synthesis
+  // merged the read word into the logic of the next codeword, eight LUTs deep.
+  logic [11:0] held_data;
+  logic        single_error, double_error, correctable, check;
+  logic [4:0]  syndrome;
+
+  /* verilator lint_off PINCONNECTEMPTY */
   secded_dec #(.K(12)) decoder (
-    .code(now.held), .data(held_data), .corrected_code, .single_error, .double_error, .syndrome);
+    .code(now.held), .data(held_data), .corrected_code(), .single_error, .double_error, .syndrome);
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // A parity error whose syndrome points past the word is three or more flips.
   assign correctable = single_error && int'(syndrome) < TABLE_W;
+  assign check       = now.state == PORT_CHECK;
+
+  assign request_done        = now.state == PORT_SPI_WRITE || check && !now.scrub_op;
+  assign request_read_data   = check && !now.scrub_op && now.op_valid ? held_data : '0;
+  assign scrub_corrected     = check && now.scrub_op && correctable;
+  assign scrub_uncorrectable = check && now.scrub_op && (double_error || single_error && !correctable);
 
   // PORT B
   // Every output comes straight from the voters of the port state, because
@@ -137,7 +141,6 @@ module table_port
   // scrubber could then write back a wrong codeword.
   logic [N_TABLES-1:0]              read_strobe;
   logic [N_TABLES-1:0][TABLE_W-1:0] read_word;
-  logic [TABLE_W-1:0]               gathered;
 
   /* verilator lint_off PINCONNECTEMPTY */
   tmr_reg #(.WIDTH(N_TABLES), .ALWAYS_LOAD(1'b1)) read_strobes (
@@ -150,115 +153,6 @@ module table_port
   always_comb begin
     gathered = '0;
     for (int i = 0; i < N_TABLES; i++) gathered |= read_word[i];
-  end
-
-  // SEQUENCE
-  // An SPI access is taken only in IDLE, so it never falls between the read
-  // and the write-back of a scrub.
-  // The request and the scrub-due compare arrive late, so the next state of
-  // each outcome of IDLE is built without them and they pick one at the end.
-  // The timer is kept as elapsed ticks plus one, which leaves the compare
-  // without an increment in front of it.
-  port_t stay_next, access_next, scrub_next;
-  logic  idle, scrub_due, scrub_last;
-
-  assign idle       = now.state == IDLE;
-  assign scrub_due  = now.elapsed >= {1'b0, scrub_interval};
-  assign scrub_last = now.scrub_word == last_word(now.scrub_table);
-
-  // every state but a taken IDLE
-  always_comb begin
-    stay_next           = now;
-    request_done        = 1'b0;
-    request_read_data   = '0;
-    scrub_corrected     = 1'b0;
-    scrub_uncorrectable = 1'b0;
-
-    if (!now.elapsed[16]) stay_next.elapsed = now.elapsed + 17'd1;
-
-    case (now.state)
-      IDLE: ;
-      SPI_WRITE: begin
-        request_done    = 1'b1;
-        stay_next.state = IDLE;
-      end
-      READ:
-        stay_next.state = GATHER;
-      GATHER:
-        stay_next.state = HOLD;
-      HOLD: begin
-        stay_next.held  = gathered;
-        stay_next.state = CHECK;
-      end
-      CHECK:
-        if (!now.scrub_op) begin
-          request_done      = 1'b1;
-          request_read_data = now.op_valid ? held_data : '0;
-          stay_next.state   = IDLE;
-        end else begin
-          scrub_corrected     = correctable;
-          scrub_uncorrectable = double_error || (single_error && !correctable);
-          stay_next.code      = corrected_code;
-          if (correctable) stay_next.state = WRITE_BACK;
-          else             stay_next.state = IDLE;
-        end
-      WRITE_BACK:
-        stay_next.state = IDLE;
-      default:
-        stay_next.state = IDLE;
-    endcase
-
-    // step to the next word after every finished scrub
-    if (now.scrub_op && (now.state == WRITE_BACK || now.state == CHECK && !correctable)) begin
-      stay_next.scrub_word = scrub_last ? 8'd0 : now.scrub_word + 8'd1;
-      if (scrub_last) stay_next.scrub_table = (now.scrub_table == 6'(N_TABLES - 1)) ? 6'd0 : now.scrub_table + 6'd1;
-    end
-
-  end
-
-  // SPI access taken
-  always_comb begin
-    access_next          = stay_next;
-    if (request_write) access_next.state = SPI_WRITE;
-    else               access_next.state = READ;
-    access_next.address  = request_address;
-    access_next.code     = spi_code;
-    access_next.scrub_op = 1'b0;
-    access_next.op_table = spi_table;
-    access_next.op_valid = spi_valid;
-  end
-
-  // scrub read taken
-  always_comb begin
-    scrub_next          = stay_next;
-    scrub_next.state    = READ;
-    scrub_next.address  = now.scrub_word;
-    scrub_next.scrub_op = 1'b1;
-    scrub_next.op_table = now.scrub_table;
-    scrub_next.op_valid = 1'b1;
-    scrub_next.elapsed  = 17'd1;
-  end
-
-  // PORT B OF THE NEXT TICK
-  // An SPI write takes its mask from the request of the IDLE tick. The
-  // request fields are held until the command is done, so the mask is the
-  // one that the write tick itself would give.
-  logic [N_TABLES-1:0] access_enable, scrub_enable, write_back_select;
-
-  assign access_enable     = !spi_valid ? '0 : request_write ? spi_mask : table_select(spi_table);
-  assign scrub_enable      = table_select(now.scrub_table);
-  assign write_back_select = (now.state == CHECK && now.scrub_op) ? table_select(now.op_table) : '0;
-
-  always_comb begin
-    if (idle && request)        next = access_next;
-    else if (idle && scrub_due) next = scrub_next;
-    else                        next = stay_next;
-
-    if (!idle)          next.enable = correctable ? write_back_select : '0;
-    else if (request)   next.enable = access_enable;
-    else if (scrub_due) next.enable = scrub_enable;
-    else                next.enable = '0;
-    next.write = idle ? request && request_write : correctable && now.state == CHECK && now.scrub_op;
   end
 
 endmodule

@@ -57,9 +57,9 @@ run() {
 command -v sby > /dev/null || { echo "FAIL table port proof: sby missing"; status=1; }
 formal=build/control/formal
 mkdir -p $formal
-sed "/^  assign write_back_select = /s/table_select(now\.op_table)/(table_select(now.op_table) ^ 40'd1)/" rtl/control/table_port.sv \
-  > $formal/table_port_planted.sv
-if [ "$(diff rtl/control/table_port.sv $formal/table_port_planted.sv | grep -c '^>')" != 1 ]; then
+sed "/^  assign write_back_select = /s/table_select(now\.op_table)/(table_select(now.op_table) ^ 40'd1)/" \
+  rtl/control/table_port_copy.sv > $formal/table_port_copy_planted.sv
+if [ "$(diff rtl/control/table_port_copy.sv $formal/table_port_copy_planted.sv | grep -c '^>')" != 1 ]; then
   echo "FAIL table port proof: write-back enable line not found for the planted copy"; status=1
 fi
 for task in prove planted; do

@@ -22,5 +22,6 @@ rtl/control/counter_tmr.sv
 rtl/control/config_register.sv
 rtl/control/control_regs.sv
 rtl/control/table_port.sv
+rtl/control/table_port_copy.sv
 rtl/control/spy_buffer.sv
 rtl/control/control.sv

@@ -80,7 +80,7 @@ module table_port_equiv
       assert (port.now.op_table == reference.now.op_table && port.now.op_valid == reference.now.op_valid);
       assert (port.now.scrub_table == reference.now.scrub_table);
       assert (port.now.scrub_word == reference.now.scrub_word);
-      assert (port.now.elapsed == {1'b0, reference.now.timer} + 17'd1);
+      assert (port.now.elapsed == (reference.now.timer == '1 ? '1 : reference.now.timer + 16'd1));
       assert (port.now.address == reference.now.address && port.now.code == reference.now.code);
       assert (port.now.held == reference.now.held);
       assert (port.read_strobe == reference.read_strobe && port.read_word == reference.read_word);

@@ -375,16 +375,16 @@ module tb_spi;
     while (!flipped) begin
       @(negedge proc_clk);
       if (dut.tables.now.state == 3'd4 && dut.tables.now.scrub_table == 6'd26 && dut.tables.now.scrub_word == 8'd9) begin
-        logic [$bits(dut.tables.port_state.copy_b.q)-1:0] upset;
-        upset = dut.tables.port_state.copy_b.q ^ 'h00004;
-        force dut.tables.port_state.copy_b.q = upset;
-        release dut.tables.port_state.copy_b.q;
+        logic [$bits(dut.tables.copy_b.q)-1:0] upset;
+        upset = dut.tables.copy_b.q ^ 'h00004;
+        force dut.tables.copy_b.q = upset;
+        release dut.tables.copy_b.q;
         if (break_mode == "held") begin
-          upset = dut.tables.port_state.copy_c.q ^ 'h00024;
-          force dut.tables.port_state.copy_b.q = upset;
-          release dut.tables.port_state.copy_b.q;
-          force dut.tables.port_state.copy_c.q = upset;
-          release dut.tables.port_state.copy_c.q;
+          upset = dut.tables.copy_c.q ^ 'h00024;
+          force dut.tables.copy_b.q = upset;
+          release dut.tables.copy_b.q;
+          force dut.tables.copy_c.q = upset;
+          release dut.tables.copy_c.q;
         end
         flipped = 1'b1;
       end

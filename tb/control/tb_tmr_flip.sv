@@ -151,7 +151,7 @@ module tb_tmr_flip;
     `FLIP_ALL(registers.corrected_counter.count, 1)
     `FLIP_ALL(registers.uncorrectable_counter.count, 1)
     `FLIP_ALL(registers.truncation_counter.count, 1)
-    `FLIP_ALL(tables.port_state, 1)
+    `FLIP_ALL(tables, 1)
     `FLIP_ALL(registers.spy_trigger_reg.value, 1)
     `FLIP_ALL(spy.capture, 1)
     `FLIP_ALL(spy.read_sequence, 1)
