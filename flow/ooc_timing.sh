@@ -1,12 +1,17 @@
 #!/bin/sh
-# Usage: [SEED=N] ooc_timing.sh [--lane-columns] TOP MHZ OUTPUT_DIR FILE...
+# Usage: [SEED=N] ooc_timing.sh [--lane-columns | --control-bands] TOP MHZ OUTPUT_DIR FILE...
 set -eu
 
-# --lane-columns keeps every copy in the left lane columns of the image (flow/lane_columns.py)
+# --lane-columns keeps every copy in the left lane columns of the image (flow/lane_columns.py),
+# --control-bands in the control bands (flow/control_bands.py)
 scripts=""
-if [ "$1" = "--lane-columns" ]; then
-  columns=$(dirname "$0")/lane_columns.py
-  scripts="--pre-pack $columns --pre-place $columns --pre-route $columns"
+case "$1" in
+  --lane-columns)  regions=$(dirname "$0")/lane_columns.py ;;
+  --control-bands) regions=$(dirname "$0")/control_bands.py ;;
+  *)               regions="" ;;
+esac
+if [ -n "$regions" ]; then
+  scripts="--pre-pack $regions --pre-place $regions --pre-route $regions"
   shift
 fi
 
