@@ -546,6 +546,28 @@ proves by k-induction that every output of the port equals that of the
 same-tick decode (``tb/control/table_port_reference.sv``) on every tick after
 reset, with that rule as the only input assumption.
 
+The port state is held in three kept copies (``table_port_copy``), in the way
+of the sequencer. Each copy votes its two peers and steps from its own vote,
+so the region rule places the whole step of a copy in the band of its letter
+and only the voter inputs cross between bands. With a single next state
+computed from the vote of copy a, every tick ran from the band of copy a to
+the flip-flops of the other two bands through a buffer LUT in each, and an
+enable of copy c made the worst processing path of the routed image. The SPI decode, the encoder of the write word and the enables of an SPI
+access depend on the request fields alone and are computed once for the three
+copies. The outputs of the port, the read word and the scrub flags among them,
+are decoded from the vote of copy a.
+
+Inside a copy the request and the scrub-due compare arrive last. The next
+state is therefore built for each outcome of ``IDLE`` (stay, SPI access,
+scrub read) without them, and the two signals pick one at the end. The scrub
+timer is held as the ticks since the last scrub plus one (``elapsed``), and a
+scrub is due when ``elapsed`` reaches ``SCRUB_INTERVAL``. This is the earlier
+compare of the timer plus one without the increment in front of it. The count
+stops at 65,535, where every interval is due, so it gives the same verdict as
+the timer on every tick. The compare reads the register in the same tick as
+before, so a write to ``SCRUB_INTERVAL`` takes effect on the same tick. The
+proof ties ``elapsed`` to the timer of the reference.
+
 The scrubber walks bend tables 0 to 11 (128 words), inverse radius tables 12
 to 23 (256 words) and window tables 24 to 39 (16 words), 4,864 words in all,
 one read every ``SCRUB_INTERVAL`` ticks (3.9 ms per pass at the default of 64).
@@ -686,10 +708,10 @@ Protected state
    * - acknowledge, execution state and done (4 bits)
      - processing
      - ``tmr_reg``
-   * - port state, scrub address, interval timer, access address, write and
-       held words (85 bits)
+   * - port state, port B enables and write flag, scrub address, elapsed
+       count, access address, write and held words (126 bits)
      - processing
-     - ``tmr_reg``
+     - three kept copies with own logic
    * - table read strobes (40 bits)
      - processing
      - ``tmr_reg``
@@ -818,3 +840,40 @@ runs from the scrub timer through the scrub-due compare and the table select
 into an enable of the port state (8.97 ns). The wire from the port to the
 tables lies outside the block, so the path that the change shortens is timed
 only in the full image, which has not been placed and routed with it.
+
+We timed the block again on seeds 1 and 2 before the table port copies
+(9d99495), with the late pick alone (856d7b6) and with the copies (f37c8ee).
+A free placement out of context puts the three copies side by side, so we
+also ran ``flow/ooc_timing.sh --control-bands``, which keeps every copy cell in
+its control band as the image does.
+
+.. list-table:: Out-of-context figures with the table port copies, processing clock, target 107 MHz
+   :header-rows: 1
+
+   * - Run
+     - 9d99495
+     - 856d7b6
+     - f37c8ee
+   * - free, seeds 1 and 2
+     - 111.53 and 110.01 MHz
+     - 115.74 and 120.08 MHz
+     - 114.04 and 118.05 MHz
+   * - bands, seeds 1 and 2
+     - 92.29 and 92.48 MHz
+     - 92.39 and 102.17 MHz
+     - 104.10 and 110.58 MHz
+   * - LUT4 / CCU2C / flip-flops (synthesis)
+     - 6,055 / 417 / 5,119
+     - 6,189 / 416 / 5,122
+     - 7,004 / 457 / 5,119
+   * - copy buffers (bands)
+     - 932
+     - 935
+     - 554
+
+In the bands the block missed 107 MHz on the table port enables before the
+change, and with the copies the port is off the worst path on both seeds.
+Seed 1 still misses, on the ECC flags decoded from copy a's vote into the
+counter copies. The copies cost about 950 LUT4 in synthesis, of which the 378
+copy buffers that the port state no longer needs take back part in the packed
+block. The routed image was not run with these changes.

@@ -13,8 +13,8 @@ Copy regions
 
 A copy cell is a cell whose hierarchical name holds a path component
 ``copy_a``, ``copy_b`` or ``copy_c``, which covers the kept ``tmr_cell``
-instances of ``tmr_reg`` and the sequencer and clock monitor copies. The
-three synchronizer chains of each transmit side's page-sequence crossing
+instances of ``tmr_reg`` and the sequencer, clock monitor and table port
+copies. The three synchronizer chains of each transmit side's page-sequence crossing
 (``tx_left.core.seq_crossing.sync_a`` and so on) count as copies of their
 letter and go to the control regions, beside the voter of the frame builder's
 page counter that feeds them, so that the crossing path stays short and the

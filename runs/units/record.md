@@ -966,3 +966,144 @@ about the block RAM placement that made them long. The whole fault campaign,
 `make campaign-ci`, coverage and `make unit-timing` as a whole were not run
 either. The new registers are datapath registers outside the protected
 state, and no `tmr_reg` was changed.
+
+## Table port copies with their own next state (856d7b6, f37c8ee)
+
+On the last routed image the worst processing path was 14.49 ns (3.61 ns
+logic, 10.89 ns routing). That run is not in `runs/pnr/record.md` on this
+branch, and its report lines are not kept here. The path ran from copy c of the table port state (X 84, Y 16) to
+the voter of copy a (Y 6), through the increment and compare carry chains of
+the scrub-due test, the `IDLE` branch of the state case, `next.op_table`, the
+table select and the enable case, and back through a region buffer into
+copy c (Y 15). The port kept its state in one `tmr_reg`, so one next state
+computed from copy a's vote fed all three copies and every tick crossed the
+control bands twice. The late scrub-due compare entered the deepest part of
+the logic.
+
+Two changes, each with every output of the port unchanged on every tick:
+
+- 856d7b6: the next state is built for each outcome of `IDLE` (stay, SPI
+  access, scrub read) from the vote alone, and the request and scrub-due
+  compare pick one at the end. The timer is held as `elapsed`, the ticks since
+  the last scrub plus one, so the compare has no increment in front of it.
+- f37c8ee: the state moves into three kept `table_port_copy` instances, each
+  with its voter and its own next-state logic, as in `sequencer_copy`. The SPI
+  decode, encoder and access enables are shared, and the port outputs are
+  decoded from copy a's vote outside the copies. `elapsed` stops at 65,535
+  (16 bits), where every interval is due, so the port state keeps its 126 bits.
+
+A due bit registered a tick ahead was not used. `SCRUB_INTERVAL` is written
+by SPI at any tick, and the port does not see the value of the next tick, so
+such a bit would be wrong in the tick after a write. `elapsed` is compared
+with the register of the same tick, as the timer was.
+
+Out of context the control block is placed freely and its copies end up side
+by side, so the band crossings of the image do not appear. We added
+`--control-bands` to `flow/ooc_timing.sh` (`flow/control_bands.py`), which
+keeps every copy cell in its control region of `flow/regions.py` with the
+buffers and mover of the image flow. On 9d99495 it gives the image's path
+shape: copy c to copy a's voter, two carry chains, four LUTs, a region buffer
+and copy a's enable flip-flop. The runs on 9d99495 and 856d7b6 took the RTL
+of those commits with the flow scripts of cf41fa9. The rest of the image
+(tables, engines, lanes) is absent from these runs too.
+
+### Results
+
+`SEED=N flow/ooc_timing.sh [--control-bands] control 107 DIR $(cat rtl/files.f)`,
+processing clock, target 107 MHz:
+
+| Run | 9d99495 | 856d7b6 | f37c8ee |
+|---|---|---|---|
+| free, seed 1 | 111.53 MHz | 115.74 MHz | 114.04 MHz |
+| free, seed 2 | 110.01 MHz | 120.08 MHz | 118.05 MHz |
+| bands, seed 1 | 92.29 MHz | 92.39 MHz | 104.10 MHz |
+| bands, seed 2 | 92.48 MHz | 102.17 MHz | 110.58 MHz |
+| LUT4, CCU2C, flip-flops (synthesis) | 6,055, 417, 5,119 | 6,189, 416, 5,122 | 7,004, 457, 5,119 |
+| LUT4 (nextpnr, bands, seed 1) | 8,209 | 8,344 | 8,888 |
+| copy buffers | 932 | 935 | 554 |
+
+The band runs fail 107 MHz on every seed before the change and on seed 1 after
+it. On 9d99495 and 856d7b6 the worst path in the bands is the table port
+state on both seeds. With the copies it is the outputs decoded from copy a's
+vote into the ECC counter (seed 1) and the spy trigger into the spy verdict
+(seed 2):
+
+```
+  proc_clk: 10.84 ns (3.01 logic, 7.83 routing)              9d99495, bands, seed 1
+    from tables.port_state.copy_c.q_TRELLIS_FF_Q_50.Q
+    to   tables.port_state.copy_a.q_TRELLIS_FF_Q_89.M
+  proc_clk: 9.61 ns (1.84 logic, 7.77 routing)               f37c8ee, bands, seed 1
+    from tables.copy_c.q_TRELLIS_FF_Q_92.Q
+    to   registers.uncorrectable_counter.count.copy_c.q_TRELLIS_FF_Q_12.DI
+  proc_clk: 9.04 ns (2.91 logic, 6.14 routing)               f37c8ee, bands, seed 2
+    from registers.spy_trigger_reg.value.copy_b.q_TRELLIS_FF_Q_15.Q
+    to   spy.verdict.copy_a.q_TRELLIS_FF_Q_2.M
+```
+
+Logic depth into the 40 enable flip-flops of copy c. The first row is the
+worst enable path of the timing reports. The other rows count LUT4 levels,
+with the voter, on the synthesized block (`flow/logic_depth.py`), because
+after the change no enable path is the worst path of a band run.
+
+| Enable path | 9d99495 | 856d7b6 | f37c8ee |
+|---|---|---|---|
+| timing report | voter, 2 carry chains, 4 LUT4, buffer (bands, seed 1) | voter, 1 carry chain, 4 LUT4, buffer (bands, seed 1) | voter and 8 LUT4 from the held word (free, seed 1, 8.77 ns) |
+| from the timer or `elapsed` | 6 LUT4, 1 chain | 5 LUT4, 1 chain | 5 LUT4, 1 chain |
+| from any port state bit | 8 LUT4 | 8 LUT4 | 9 LUT4 |
+| from the SPI execution state | 7 LUT4 | 6 LUT4 | 7 LUT4 |
+
+The depth in levels hardly moved. Synthesis (ABC9) takes the compare output
+for as early as any register and maps the late pick into the middle of the
+enable logic. Kept nets around the pick (tried on 856d7b6) did not hold the
+structure, added 127 LUT4 and gave 11.39 ns in the bands on seed 1. The
+copies help because every level of a copy's step is placed in its own band,
+and the buffers on the port state (378 of them) are gone.
+
+The copies cost LUTs. `table_port` synthesized alone takes 1,222 LUT4 sites
+on 9d99495, 1,304 on 856d7b6 and 2,151 with the copies (about 515 per copy,
+126 of them the voter), counted by `flow/unit_area.py`. In the packed block
+the 378 buffers that are no longer needed take back part of it, for a net of
+about 680 LUT4 (8,209 to 8,888).
+
+In the synthesis of the whole image on f37c8ee (`make check-tmr`, which runs
+`make synth`, 9.5 minutes on one core) the image has 62,909 LUT4 sites and
+50,260 flip-flops (47,785 LUT4, 4,544 CCU2C, 200 DP16KD, 88 MULT18X18D), of
+which `control.tables` takes 2,120 sites and 1,218 flip-flops. The image was
+not synthesized on 9d99495, so these figures have no partner.
+`scripts/check_tmr.py` passes on it, with the table port as one more group of
+kept copies:
+
+```
+check_tmr: PASS 133 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, table_port_copy 1, tmr_cell 128, tx_frame_copy 2), 5427 flip-flops in copies, 17 synchronizer groups, 171 tree nodes, 0 errors
+```
+
+With the LUT4 cells of copy a's `table_port_copy` deleted from the control
+block's netlist (free run, seed 1), it fails with two errors
+(`tables.copy_a: peer_1 bits [0, 1, ...] read by no voter logic`).
+
+### Checks
+
+- `make unit-control` (`tb/control/run.sh`) passes on f37c8ee: lint, the
+  table port proof by k-induction against `table_port_reference.sv` with the
+  invariant tying `elapsed` to the reference's timer, the planted write-back
+  enable of table 0 caught in the base case, and every bench with its break
+  modes (sequencer 30,244 checks, reference 28,373, SPI 342, flip 33 with 551
+  flips, spy 91, and all 19 break modes caught). The proof took 17 s.
+  `tb_tmr_flip` flips every bit of the three `table_port_copy` registers, the
+  16 bits of `elapsed` among them, and `tb_spi`'s held-word upset now forces
+  `tables.copy_b.q`.
+- The same run passes on 856d7b6. A first form of it kept `elapsed` as the
+  lowest field of the state, and `tb_spi +break=held` was then not caught,
+  because the bench flips bits 2 and 5 of the state by position and those had
+  become `elapsed`. The field was moved above the held word before the commit.
+- `make lint` passes on cf41fa9.
+
+Not run: place and route of the image, so the 14.49 ns path is not measured
+after the change, and the band runs leave out the image's other logic around
+the bands. The fill of the bands with about 680 more LUT4 was not checked in
+the image. `make sim`, the fault campaign, coverage and `make unit-timing` as a
+whole were not run. The decoder path from the held word into the write-back
+enable (9 LUT4 in a copy) and the outputs decoded from copy a's vote are now
+the deepest table port paths, and `scrub_interval` still reaches copies b and
+c from copy a's voter of the configuration register.
+
