@@ -1097,12 +1097,22 @@ block's netlist (free run, seed 1), it fails with two errors
   because the bench flips bits 2 and 5 of the state by position and those had
   become `elapsed`. The field was moved above the held word before the commit.
 - `make lint` passes on cf41fa9.
+- Five runs of `tb/top/run.sh ci` on f37c8ee, built in Verilator with `-j 2`
+  and run one at a time: `tables` (6,961 passed, 0 failed), `tables_skip`
+  (must fail, 26 failed, first `ERROR table load: table 2 copy 0 word dd`),
+  `spy` with registers (12,435 passed), `nominal` (475 passed) and `resets`
+  (8,835 passed).
+- `scripts/fault_campaign.py ci` (the runs of `make campaign-ci`) passes on
+  f37c8ee in 666 s, in a copy that builds with `-j 2` and runs two jobs. Its
+  list holds 5,631 protected flip-flops, as before the change, and 19 of its
+  540 protected flips fell on the table port copies. Both planted faults were
+  caught.
 
 Not run: place and route of the image, so the 14.49 ns path is not measured
 after the change, and the band runs leave out the image's other logic around
 the bands. The fill of the bands with about 680 more LUT4 was not checked in
-the image. `make sim`, the fault campaign, coverage and `make unit-timing` as a
-whole were not run. The decoder path from the held word into the write-back
+the image. The rest of `make sim`, the full fault campaign, coverage and
+`make unit-timing` as a whole were not run. The decoder path from the held word into the write-back
 enable (9 LUT4 in a copy) and the outputs decoded from copy a's vote are now
 the deepest table port paths, and `scrub_interval` still reaches copies b and
 c from copy a's voter of the configuration register.
