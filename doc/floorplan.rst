@@ -13,10 +13,10 @@ Copy regions
 
 A copy cell is a cell whose hierarchical name holds a path component
 ``copy_a``, ``copy_b`` or ``copy_c``, which covers the kept ``tmr_cell``
-instances of ``tmr_reg``, the sequencer and clock monitor copies and the
-transmit frame state copies (``tx_frame_copy``), whose kept hierarchy holds
-each copy's voter and next-state logic, so that the whole step is placed in
-the copy's region. The
+instances of ``tmr_reg``, the sequencer, clock monitor and table port copies
+and the transmit frame state copies (``tx_frame_copy``). The kept table port
+and transmit frame state copies hold each copy's voter and next-state logic,
+so the whole step is placed in the copy's region. The
 three synchronizer chains of each transmit side's page-sequence crossing
 (``tx_left.core.seq_crossing.sync_a`` and so on) count as copies of their
 letter and go to the control regions, beside the voter of the frame builder's

@@ -1,6 +1,7 @@
 // Port B sequencer of the 40 tables, shared by SPI table access and the scrubber.
 module table_port
   import extender_pkg::*;
+  import control_pkg::*;
 (
   input  logic                              clk,
   input  logic                              rst,
@@ -26,48 +27,6 @@ module table_port
   output logic                              scrub_corrected,
   output logic                              scrub_uncorrectable
 );
-
-  typedef enum logic [2:0] {IDLE, SPI_WRITE, READ, HOLD, CHECK, WRITE_BACK, GATHER} port_state_t;
-
-  // TABLE GEOMETRY
-  function automatic logic [7:0] last_word(logic [5:0] table_index);
-    if (table_index < 6'd12)      return 8'd127;
-    else if (table_index < 6'd24) return 8'd255;
-    else                          return 8'd15;
-  endfunction
-
-  function automatic logic [N_TABLES-1:0] table_select(logic [5:0] table_index);
-    logic [N_TABLES-1:0] one_hot;
-    for (int i = 0; i < N_TABLES; i++) one_hot[i] = table_index == 6'(i);
-    return one_hot;
-  endfunction
-
-  // PROTECTED STATE
-  typedef struct packed {
-    logic [N_TABLES-1:0] enable;          // port B enables of this tick
-    logic        write;                   // port B write of this tick
-    port_state_t state;
-    logic        scrub_op;                // current read belongs to the scrubber
-    logic [5:0]  op_table;                // table of the current access
-    logic        op_valid;                // access names an existing word
-    logic [5:0]  scrub_table;
-    logic [7:0]  scrub_word;
-    logic [15:0] timer;
-    logic [7:0]  address;                 // word of the current access
-    logic [17:0] code;                    // codeword to write
-    logic [17:0] held;                    // codeword as read
-  } port_t;
-
-  localparam int PORT_W = $bits(port_t);
-
-  port_t now, next;
-  logic [PORT_W-1:0] now_q;
-  logic [PORT_W-1:0] now_copy [3];
-
-  assign now = port_t'(now_q);
-
-  tmr_reg #(.WIDTH(PORT_W), .ALWAYS_LOAD(1'b1)) port_state (
-    .clk, .rst, .load(1'b1), .d(next), .q(now_q), .q_copy(now_copy));
 
   // SPI TARGET
   logic [5:0]          spi_table;
@@ -103,25 +62,72 @@ module table_port
     endcase
   end
 
-  // CODE
-  logic [TABLE_W-1:0] spi_code, corrected_code;
-  logic [11:0]        held_data;
-  logic               single_error, double_error;
-  logic [4:0]         syndrome;
-  logic               correctable;
+  // An SPI write takes its mask from the request of the IDLE tick. The
+  // request fields are held until the command is done, so the mask is the
+  // one that the write tick itself would give.
+  logic [TABLE_W-1:0]  spi_code;
+  logic [N_TABLES-1:0] spi_enable;
 
   secded_enc #(.K(12)) encoder (.code(spi_code), .data(request_data));
 
+  assign spi_enable = !spi_valid ? '0 : request_write ? spi_mask : table_select(spi_table);
+
+  // PROTECTED STATE
+  // Each copy steps from its own vote, so the region rule places the whole
+  // step in the copy's band and only the voter inputs cross between bands.
+  // The port's outputs come from the vote of copy a.
+  logic [TABLE_PORT_W-1:0]   state_a, state_b, state_c, voted_a;
+  logic [TABLE_W-1:0]        gathered;
+
+  // The testbenches and the proof read the rest of the vote.
+  /* verilator lint_off UNUSEDSIGNAL */
+  table_port_t               now;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  table_port_copy copy_a (
+    .clk, .rst, .scrub_interval, .request, .request_write, .request_address,
+    .request_table(spi_table), .request_valid(spi_valid), .request_code(spi_code), .request_enable(spi_enable),
+    .gathered, .peer_1(state_b), .peer_2(state_c), .q(state_a), .voted(voted_a));
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  table_port_copy copy_b (
+    .clk, .rst, .scrub_interval, .request, .request_write, .request_address,
+    .request_table(spi_table), .request_valid(spi_valid), .request_code(spi_code), .request_enable(spi_enable),
+    .gathered, .peer_1(state_c), .peer_2(state_a), .q(state_b), .voted());
+
+  table_port_copy copy_c (
+    .clk, .rst, .scrub_interval, .request, .request_write, .request_address,
+    .request_table(spi_table), .request_valid(spi_valid), .request_code(spi_code), .request_enable(spi_enable),
+    .gathered, .peer_1(state_a), .peer_2(state_b), .q(state_c), .voted());
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign now = table_port_t'(voted_a);
+
+  // RESULTS
+  // Decoded from copy a's vote outside the copies. Inside copy a, synthesis
+  // merged the read word into the logic of the next codeword, eight LUTs deep.
+  logic [11:0] held_data;
+  logic        single_error, double_error, correctable, check;
+  logic [4:0]  syndrome;
+
+  /* verilator lint_off PINCONNECTEMPTY */
   secded_dec #(.K(12)) decoder (
-    .code(now.held), .data(held_data), .corrected_code, .single_error, .double_error, .syndrome);
+    .code(now.held), .data(held_data), .corrected_code(), .single_error, .double_error, .syndrome);
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // A parity error whose syndrome points past the word is three or more flips.
   assign correctable = single_error && int'(syndrome) < TABLE_W;
+  assign check       = now.state == PORT_CHECK;
+
+  assign request_done        = now.state == PORT_SPI_WRITE || check && !now.scrub_op;
+  assign request_read_data   = check && !now.scrub_op && now.op_valid ? held_data : '0;
+  assign scrub_corrected     = check && now.scrub_op && correctable;
+  assign scrub_uncorrectable = check && now.scrub_op && (double_error || single_error && !correctable);
 
   // PORT B
   // Every output comes straight from the voters of the port state, because
   // the tables are spread over the whole device. The enables and the write
-  // flag are therefore decoded one tick ahead, from the next state.
+  // flag are therefore decoded one tick ahead.
   assign tb_en    = now.enable;
   assign tb_we    = now.write;
   assign tb_addr  = {2'b00, now.address};
@@ -135,7 +141,6 @@ module table_port
   // scrubber could then write back a wrong codeword.
   logic [N_TABLES-1:0]              read_strobe;
   logic [N_TABLES-1:0][TABLE_W-1:0] read_word;
-  logic [TABLE_W-1:0]               gathered;
 
   /* verilator lint_off PINCONNECTEMPTY */
   tmr_reg #(.WIDTH(N_TABLES), .ALWAYS_LOAD(1'b1)) read_strobes (
@@ -148,98 +153,6 @@ module table_port
   always_comb begin
     gathered = '0;
     for (int i = 0; i < N_TABLES; i++) gathered |= read_word[i];
-  end
-
-  // SEQUENCE
-  // An SPI access is taken only in IDLE, so it never falls between the read
-  // and the write-back of a scrub.
-  logic scrub_due, scrub_last;
-
-  assign scrub_due  = {1'b0, now.timer} + 17'd1 >= {1'b0, scrub_interval};
-  assign scrub_last = now.scrub_word == last_word(now.scrub_table);
-
-  always_comb begin
-    next                = now;
-    request_done        = 1'b0;
-    request_read_data   = '0;
-    scrub_corrected     = 1'b0;
-    scrub_uncorrectable = 1'b0;
-
-    if (now.timer != '1) next.timer = now.timer + 16'd1;
-
-    case (now.state)
-      IDLE:
-        if (request) begin
-          if (request_write) next.state = SPI_WRITE;
-          else               next.state = READ;
-          next.address  = request_address;
-          next.code     = spi_code;
-          next.scrub_op = 1'b0;
-          next.op_table = spi_table;
-          next.op_valid = spi_valid;
-        end else if (scrub_due) begin
-          next.state    = READ;
-          next.address  = now.scrub_word;
-          next.scrub_op = 1'b1;
-          next.op_table = now.scrub_table;
-          next.op_valid = 1'b1;
-          next.timer    = '0;
-        end
-      SPI_WRITE: begin
-        request_done = 1'b1;
-        next.state   = IDLE;
-      end
-      READ:
-        next.state = GATHER;
-      GATHER:
-        next.state = HOLD;
-      HOLD: begin
-        next.held  = gathered;
-        next.state = CHECK;
-      end
-      CHECK:
-        if (!now.scrub_op) begin
-          request_done      = 1'b1;
-          request_read_data = now.op_valid ? held_data : '0;
-          next.state        = IDLE;
-        end else begin
-          scrub_corrected     = correctable;
-          scrub_uncorrectable = double_error || (single_error && !correctable);
-          next.code           = corrected_code;
-          if (correctable) next.state = WRITE_BACK;
-          else             next.state = IDLE;
-        end
-      WRITE_BACK:
-        next.state = IDLE;
-      default:
-        next.state = IDLE;
-    endcase
-
-    // step to the next word after every finished scrub
-    if (now.scrub_op && (now.state == WRITE_BACK || now.state == CHECK && !correctable)) begin
-      next.scrub_word = scrub_last ? 8'd0 : now.scrub_word + 8'd1;
-      if (scrub_last) next.scrub_table = (now.scrub_table == 6'(N_TABLES - 1)) ? 6'd0 : now.scrub_table + 6'd1;
-    end
-
-    // port B of the next tick
-    // An SPI write takes its mask from the request of the IDLE tick. The
-    // request fields are held until the command is done, so the mask is the
-    // one that the write tick itself would give.
-    next.enable = '0;
-    next.write  = 1'b0;
-    case (next.state)
-      SPI_WRITE: begin
-        next.enable = next.op_valid ? spi_mask : '0;
-        next.write  = 1'b1;
-      end
-      READ:
-        if (next.op_valid) next.enable = table_select(next.op_table);
-      WRITE_BACK: begin
-        next.enable = table_select(next.op_table);
-        next.write  = 1'b1;
-      end
-      default: ;
-    endcase
   end
 
 endmodule
