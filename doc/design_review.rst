@@ -892,9 +892,17 @@ against ``interface.rst`` (output when an input lane is lost).
        timer's carry chain, the IDLE branch and the table select of the next
        table number. On seeds 1 and 4 of fe97bf5 and seed 3 of 2ca1cef that
        loop was the worst processing path (13.25 to 14.49 ns against 12.5 ns).
-     - Not fixed. The enables must take the late signals at their last level,
-       or each copy must step from its own voter inside its band.
-     - The routed runs of fe97bf5 and 2ca1cef (``runs/pnr/record.md``).
+     - Each IDLE outcome's next state is built from the vote alone and the
+       request and the scrub compare pick one at the end, the scrub timer is
+       kept as the elapsed count so its compare needs no increment, and each
+       port copy steps from its own voter inside a kept ``table_port_copy``
+       in its band (856d7b6, f37c8ee).
+     - The k-induction proof of ``tb/control/run.sh`` and its planted fault,
+       ``tb_tmr_flip`` over all three copies, ``tb_spi``, and the control block
+       timed with its copies held in the bands (``ooc_timing.sh
+       --control-bands``, 92.29 and 92.48 MHz before, 104.10 and 110.58 MHz
+       after, ``runs/units/record.md``). Not yet placed and routed in the
+       image.
    * - G14
      - medium
      - Each transmit side selects its reference strobe from the twelve lanes
@@ -903,9 +911,12 @@ against ``interface.rst`` (output when an input lane is lost).
        the multiplexer and back to the reference crossing's source copies at
        Y 84. It is the worst left lane path on seven of eight seeds of
        fe97bf5 and 2ca1cef (8.43 to 9.86 ns against 8.33 ns).
-     - Not fixed. A one-hot select loaded like the lane number would let each
-       bit sit beside its lane.
-     - The routed runs of fe97bf5 and 2ca1cef (``runs/pnr/record.md``).
+     - The lane number is held as a one-hot register per local lane, loaded
+       on the same two equal samples (3cedb2d).
+     - The k-induction proof of ``tb/lane/run.sh proof`` for both sides, with
+       two planted copies that fail. Not yet placed and routed in the image,
+       where the frame strobes still run from the lane rows to the crossing's
+       source copies at Y 84.
    * - U8
      - low
      - Each lane core kept in the rows of its lane group, with or without the
