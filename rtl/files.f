@@ -17,6 +17,7 @@ rtl/control/config_register.sv
 rtl/control/control.sv
 rtl/control/control_regs.sv
 rtl/control/counter_tmr.sv
+rtl/control/reference_copy.sv
 rtl/control/reference_select.sv
 rtl/control/sequencer.sv
 rtl/control/sequencer_copy.sv

@@ -5,7 +5,7 @@ module reference_select
   input  logic                  clk,
   input  logic                  rst,
   input  logic [N_LANES_IN-1:0] lane_enable,
-  input  logic [N_LANES_IN-1:0] lane_aligned,     // synchronized into this domain
+  input  logic [N_LANES_IN-1:0] lane_aligned [3], // synchronized, voted once per copy
   input  logic                  phase_loaded,
   input  logic [1:0]            mb_seq  [N_LANES_IN],
   input  logic [13:0]           mb_head [N_LANES_IN],
@@ -17,61 +17,27 @@ module reference_select
   output logic                  ref_ready         // the transmit sides may load from the lane
 );
 
-  localparam int GROUP  = 4;
-  localparam int GROUPS = N_LANES_IN / GROUP;
-
-  logic [N_LANES_IN-1:0] usable;
-  logic [GROUPS-1:0]     group_usable, group_first;
-  logic [1:0]            group_lowest [GROUPS];
-  logic [4:0]            lowest, lane_next;
-  logic                  any_usable, lost, lost_next;
-
-  assign usable     = lane_enable & lane_aligned;
-  assign any_usable = |group_usable;
-
-  // LOWEST USABLE LANE
-  // Groups of four lanes, then a priority over the six groups and an AND-OR of
-  // their indices. A priority chain over 24 lanes took nine LUT levels behind the
-  // voted flags.
-  always_comb begin
-    logic earlier;
-    for (int g = 0; g < GROUPS; g++) begin
-      group_usable[g] = |usable[GROUP * g +: GROUP];
-      group_lowest[g] = usable[GROUP * g]     ? 2'd0
-                      : usable[GROUP * g + 1] ? 2'd1
-                      : usable[GROUP * g + 2] ? 2'd2
-                      :                         2'd3;
-    end
-
-    earlier = 1'b0;
-    for (int g = 0; g < GROUPS; g++) begin
-      group_first[g] = group_usable[g] && !earlier;
-      earlier |= group_usable[g];
-    end
-
-    lowest = '0;
-    for (int g = 0; g < GROUPS; g++)
-      lowest |= {5{group_first[g]}} & {3'(g), group_lowest[g]};
-  end
-
   // CHOICE
-  // A lane must be unusable on two ticks in a row before it is replaced, so an
-  // upset in its aligned flag or synchronizer never moves the reference.
-  always_comb begin
-    lost_next = !usable[ref_lane];
-    lane_next = ref_lane;
-    if (any_usable && (!phase_loaded || (lost && lost_next))) lane_next = lowest;
-  end
+  // Each copy steps from its own vote, so its next-state logic is placed in its
+  // own band with the lane flags voted there.
+  logic [N_LANES_IN+5:0] state_a, state_b, state_c;
+  logic [N_LANES_IN-1:0] select_next;
 
-  logic [5:0] choice_copy [3];
+  reference_copy copy_a (
+    .clk, .rst, .lane_enable, .lane_aligned(lane_aligned[0]), .phase_loaded,
+    .peer_1(state_b), .peer_2(state_c), .q(state_a), .select(select_next), .lane(ref_lane_copy[0]));
 
-  tmr_reg #(.WIDTH(6), .ALWAYS_LOAD(1'b1)) choice (
-    .clk, .rst, .load(1'b1), .d({lane_next, lost_next}), .q({ref_lane, lost}),
-    .q_copy(choice_copy));
+  /* verilator lint_off PINCONNECTEMPTY */
+  reference_copy copy_b (
+    .clk, .rst, .lane_enable, .lane_aligned(lane_aligned[1]), .phase_loaded,
+    .peer_1(state_c), .peer_2(state_a), .q(state_b), .select(), .lane(ref_lane_copy[1]));
 
-  for (genvar c = 0; c < 3; c++) begin : copy
-    assign ref_lane_copy[c] = choice_copy[c][5:1];
-  end
+  reference_copy copy_c (
+    .clk, .rst, .lane_enable, .lane_aligned(lane_aligned[2]), .phase_loaded,
+    .peer_1(state_a), .peer_2(state_b), .q(state_c), .select(), .lane(ref_lane_copy[2]));
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign ref_lane = ref_lane_copy[0];
 
   // LOAD PERMISSION
   // Lanes align in no fixed order, so the transmit sides wait until every enabled
@@ -79,20 +45,15 @@ module reference_select
   // take the same lane as the phase. The flag is registered for its synchronizers.
   always_ff @(posedge clk or posedge rst)
     if (rst) ref_ready <= 1'b0;
-    else     ref_ready <= &(lane_aligned | ~lane_enable) || phase_loaded;
+    else     ref_ready <= &(lane_aligned[0] | ~lane_enable) || phase_loaded;
 
   // LANE MUX
-  // The select is a registered one-hot word, so the mux is an AND-OR of two
-  // LUT levels in front of the sequencer copies. It follows the choice one tick
-  // later. ref_switch is high in every tick in which the select differs from the
-  // tick before, which covers a change of lane and both ticks of an upset in the
-  // select.
-  logic [N_LANES_IN-1:0] select, select_last, select_next;
-
-  always_comb begin
-    select_next = '0;
-    select_next[ref_lane] = 1'b1;
-  end
+  // The select is the one-hot choice of copy a, registered, so the mux is an
+  // AND-OR of two LUT levels in front of the sequencer copies. It follows the
+  // choice one tick later. ref_switch is high in every tick in which the select
+  // differs from the tick before, which covers a change of lane and both ticks
+  // of an upset in the select.
+  logic [N_LANES_IN-1:0] select, select_last;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -216,6 +216,8 @@ module extender_top
     else           mismatch_toggle_right <= mismatch_toggle_right ^ tx_mismatch[1];
 
   logic [N_LANES_IN+1:0] flags_sample, flags_last, flags_agreed, flags_held;
+  logic [N_LANES_IN+1:0] flags_copy [3];
+  logic [N_LANES_IN-1:0] lane_aligned_copy [3];    // voted in each control band
   logic [N_LANES_IN-1:0] aligned_sample;
   logic [1:0]            loaded_sample;
 
@@ -252,12 +254,14 @@ module extender_top
   assign flags_agreed = (flags_sample & ~(flags_sample ^ flags_last))
                       | (flags_held & (flags_sample ^ flags_last));
 
-  /* verilator lint_off PINCONNECTEMPTY */
   tmr_reg #(.WIDTH(N_LANES_IN + 2), .ALWAYS_LOAD(1'b1)) flags_state (
-    .clk(proc_clk), .rst(proc_rst), .load(1'b1), .d(flags_agreed), .q(flags_held), .q_copy());
-  /* verilator lint_on PINCONNECTEMPTY */
+    .clk(proc_clk), .rst(proc_rst), .load(1'b1), .d(flags_agreed), .q(flags_held), .q_copy(flags_copy));
 
   assign {lane_aligned_proc, tx_loaded_proc} = flags_held;
+
+  for (genvar c = 0; c < 3; c++) begin : flags_vote
+    assign lane_aligned_copy[c] = flags_copy[c][N_LANES_IN+1:2];
+  end
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) mismatch_last <= '0;
@@ -327,7 +331,7 @@ module extender_top
   logic        ref_switch;
 
   reference_select reference (
-    .clk(proc_clk), .rst(proc_rst), .lane_enable(cfg.lane_enable), .lane_aligned(lane_aligned_proc),
+    .clk(proc_clk), .rst(proc_rst), .lane_enable(cfg.lane_enable), .lane_aligned(lane_aligned_copy),
     .phase_loaded, .mb_seq, .mb_head, .ref_seq, .ref_head, .ref_switch,
     .ref_lane(reference_lane), .ref_lane_copy(reference_lane_copy), .ref_ready(reference_ready));
 

@@ -76,8 +76,30 @@ for task in prove planted; do
   esac
 done
 
+# REFERENCE CHOICE EQUIVALENCE
+# The per-copy choice against the choice stepped from the vote of copy a, then a
+# copy whose loss test ignores the lane enable, which must fail.
+sed "s/^\(  assign lost_next = !(|(\)usable\( & select));\)$/\1lane_aligned\2/" rtl/control/reference_copy.sv \
+  > $formal/reference_copy_planted.sv
+if [ "$(diff rtl/control/reference_copy.sv $formal/reference_copy_planted.sv | grep -c '^>')" != 1 ]; then
+  echo "FAIL reference choice proof: loss test line not found for the planted copy"; status=1
+fi
+for task in prove planted; do
+  (cd tb/control && timeout 900 sby -f -d ../../$formal/reference_$task reference_select_equiv.sby $task) \
+    > $formal/reference_$task.log 2>&1
+  result=$(cut -d' ' -f1 $formal/reference_$task/status 2> /dev/null)
+  case $task:$result in
+    prove:PASS) grep -q 'successful proof by k-induction' $formal/reference_$task.log \
+                  && echo "PASS reference choice equivalence: k-induction" \
+                  || { echo "FAIL reference choice proof: no induction result"; status=1; } ;;
+    planted:FAIL) echo "caught planted loss test in the reference choice proof"
+                  grep -m1 'Assert failed' $formal/reference_$task.log ;;
+    *) echo "FAIL reference choice proof: $task ended ${result:-without a status} (see $formal/reference_$task.log)"; status=1 ;;
+  esac
+done
+
 run tb_sequencer load jitter reload reset clock tree hold switch early
-run tb_reference glitch
+run tb_reference glitch double
 run tb_spi read dropped held range fields
 run tb_tmr_flip double
 run tb_spy late header collision

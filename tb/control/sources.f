@@ -14,6 +14,7 @@ rtl/control/strobe_tree.sv
 rtl/control/sequencer_copy.sv
 rtl/control/sequencer_trees.sv
 rtl/control/sequencer.sv
+rtl/control/reference_copy.sv
 rtl/control/reference_select.sv
 rtl/control/clock_monitor_copy.sv
 rtl/control/clock_monitor.sv

@@ -1,4 +1,4 @@
-// Reference lane choice: lowest usable lane, sticky once loaded, two-tick loss rule and lane mux.
+// Reference lane choice: lowest usable lane, sticky once loaded, two-tick loss rule, lane mux and upsets of the copies.
 `timescale 1ns/1ps
 module tb_reference;
   import extender_pkg::*;
@@ -21,8 +21,24 @@ module tb_reference;
   logic [4:0]            ref_lane;
   logic [4:0]            ref_lane_copy [3];
   logic                  ref_ready;
+  logic [N_LANES_IN-1:0] aligned_copy [3];
 
-  reference_select dut (.*);
+  assign aligned_copy = '{lane_aligned, lane_aligned, lane_aligned};
+
+  reference_select dut (
+    .clk, .rst, .lane_enable, .lane_aligned(aligned_copy), .phase_loaded, .mb_seq, .mb_head,
+    .ref_seq, .ref_head, .ref_switch, .ref_lane, .ref_lane_copy, .ref_ready);
+
+  // UNDISTURBED TWIN
+  logic [1:0]  twin_seq;
+  logic [13:0] twin_head;
+  logic        twin_switch, twin_ready;
+  logic [4:0]  twin_lane, twin_lane_copy [3];
+
+  reference_select twin (
+    .clk, .rst, .lane_enable, .lane_aligned(aligned_copy), .phase_loaded, .mb_seq, .mb_head,
+    .ref_seq(twin_seq), .ref_head(twin_head), .ref_switch(twin_switch), .ref_lane(twin_lane),
+    .ref_lane_copy(twin_lane_copy), .ref_ready(twin_ready));
 
   // Every lane shows its own number in its head and a sequence that moves each tick
   int tick = 0;
@@ -49,6 +65,14 @@ module tb_reference;
     for (int c = 0; c < 3; c++) `CHECK(ref_lane_copy[c] == ref_lane, "copies of the choice differ")
   end
 
+  int differences = 0;
+
+  always @(negedge clk) if (!upset)
+    if ({ref_seq, ref_head, ref_switch, ref_lane, ref_lane_copy[0], ref_lane_copy[1], ref_lane_copy[2], ref_ready}
+        !== {twin_seq, twin_head, twin_switch, twin_lane, twin_lane_copy[0], twin_lane_copy[1], twin_lane_copy[2],
+             twin_ready})
+      differences++;
+
   always @(posedge clk) begin
     if (!rst && ref_switch) switches <= switches + 1;
     lane_older  <= lane_before;
@@ -68,6 +92,30 @@ module tb_reference;
   task automatic expect_lane(int lane, string message);
     `CHECK(ref_lane == 5'(lane), $sformatf("%s: lane %0d, expected %0d", message, ref_lane, lane))
   endtask
+
+  // FLIP HELPERS
+  logic [63:0] flip_value;
+  int          flips = 0, unrepaired = 0;
+  bit          flipping = 1'b0;
+
+  `define FLIP_ONE(COPY, BIT) \
+    begin \
+      flip_value = 64'(dut.COPY.q) ^ (64'd1 << (BIT)); \
+      force dut.COPY.q = flip_value; \
+      release dut.COPY.q; \
+    end
+
+  // Lane losses of one and of several ticks, so that flips meet changes of the choice
+  always @(posedge clk) begin
+    #2;
+    if (flipping) case ($urandom % 8)
+      0: lane_aligned = lane_aligned & ~(24'd1 << ref_lane);
+      1: lane_aligned = '1;
+      2: lane_aligned[$urandom % N_LANES_IN] = 1'b0;
+      3: phase_loaded = !phase_loaded;
+      default: ;
+    endcase
+  end
 
   // SCENARIO
   int switches_seen;
@@ -165,9 +213,44 @@ module tb_reference;
       @(negedge clk);
       lane_enable  = (i % 2) ? 24'($urandom) : 24'($urandom | $urandom);
       lane_aligned = (i % 3) ? 24'($urandom & $urandom & $urandom) : 24'($urandom);
-      #1 `CHECK(dut.lowest == 5'(lowest_of(lane_enable & lane_aligned)),
-                $sformatf("lowest usable lane %0d for %06h", dut.lowest, lane_enable & lane_aligned))
+      #1 `CHECK(dut.copy_a.lowest == 5'(lowest_of(lane_enable & lane_aligned)),
+                $sformatf("lowest usable lane %0d for %06h", dut.copy_a.lowest, lane_enable & lane_aligned))
+      `CHECK(dut.copy_b.lowest == dut.copy_a.lowest && dut.copy_c.lowest == dut.copy_a.lowest,
+             "copies find different lowest lanes")
     end
+    `CHECK(differences == 0, $sformatf("twin differed on %0d ticks before the flips", differences))
+
+    // FLIPS
+    // Every bit of every copy once, while the lane flags change under a loaded
+    // phase. +break=double flips the same bit in a second copy and must show.
+    phase_loaded = 1'b1;
+    lane_enable = '1;
+    lane_aligned = '1;
+    ticks(4);
+    switches_seen = switches;
+    flipping = 1'b1;
+    for (int c = 0; c < 3; c++)
+      for (int b = 0; b < $bits(dut.copy_a.q); b++) begin
+        repeat (2 + $urandom % 6) @(posedge clk);
+        #3;
+        case (c)
+          0: `FLIP_ONE(copy_a, b)
+          1: `FLIP_ONE(copy_b, b)
+          default: `FLIP_ONE(copy_c, b)
+        endcase
+        if (break_mode == "double") `FLIP_ONE(copy_c, b)
+        flips++;
+        repeat (2) @(posedge clk);
+        #1;
+        if (dut.copy_a.q !== twin.copy_a.q || dut.copy_b.q !== twin.copy_b.q || dut.copy_c.q !== twin.copy_c.q)
+          unrepaired++;
+      end
+    flipping = 1'b0;
+    `CHECK(flips == 3 * $bits(dut.copy_a.q), $sformatf("only %0d flips", flips))
+    `CHECK(switches - switches_seen >= 20, $sformatf("only %0d lane changes during the flips", switches - switches_seen))
+    `CHECK(unrepaired == 0, $sformatf("%0d flips not repaired", unrepaired))
+    `CHECK(differences == 0, $sformatf("outputs differed from the twin on %0d ticks", differences))
+    $display("flips %0d, lane changes %0d", flips, switches - switches_seen);
 
     // a processing reset starts again from the lowest usable lane
     lane_aligned = '1;
