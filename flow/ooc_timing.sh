@@ -1,12 +1,17 @@
 #!/bin/sh
-# Usage: [SEED=N] ooc_timing.sh [--lane-columns] TOP MHZ OUTPUT_DIR FILE...
+# Usage: [SEED=N] ooc_timing.sh [--lane-columns | --regions] TOP MHZ OUTPUT_DIR FILE...
 set -eu
 
-# --lane-columns keeps every copy in the left lane columns of the image (flow/lane_columns.py)
+# --lane-columns keeps every copy in the left lane columns of the image (flow/lane_columns.py).
+# --regions applies the image's region rules (flow/regions.py), so control copies take their bands.
 scripts=""
 if [ "$1" = "--lane-columns" ]; then
   columns=$(dirname "$0")/lane_columns.py
   scripts="--pre-pack $columns --pre-place $columns --pre-route $columns"
+  shift
+elif [ "$1" = "--regions" ]; then
+  flow=$(dirname "$0")
+  scripts="--pre-pack $flow/copy_buffers.py --pre-place $flow/regions.py --pre-route $flow/region_mover.py"
   shift
 fi
 
