@@ -275,10 +275,10 @@ the dropped aligned flag.
    * - two equal samples, then ``flags_state``
      -
      - ``A0`` + 3
-   * - ``choice`` marks the lane unusable
+   * - the choice copies mark the lane unusable
      -
      - ``A0`` + 4
-   * - ``choice`` takes the new lane (``reference_lane``)
+   * - the choice copies take the new lane (``reference_lane``)
      -
      - ``A0`` + 5
    * - select and ``ref_switch``
@@ -310,10 +310,20 @@ Reference lane
 ``reference_select`` sits beside the control block in the top level and
 chooses the reference lane by the rule of the specification. It reads the lane
 enables of ``cfg`` and the aligned flag of every lane, which each side
-registers on its lane clock and sends through the lane status synchronizer. Its
-state is a ``tmr_reg`` of six bits (``choice``), the lane number and a flag that
-the lane was unusable on the previous tick, so a flag that drops for one tick
-after an upset in its register or synchronizer never moves the reference.
+registers on its lane clock and sends through the lane status synchronizer.
+Its state is held in three kept copies (``reference_copy``, instances
+``copy_a`` to ``copy_c``), each with its own voter and next-state logic. A
+copy holds 30 bits:
+
+* the lane number (5 bits), which gives ``ref_lane`` and ``ref_lane_copy``
+* the same lane one-hot (24 bits), which gives the select of the mux
+* a flag that the lane was unusable on the previous tick
+
+A flag that drops for one tick after an upset in its register or synchronizer
+therefore never moves the reference. Each copy reads the lane flags through
+the voter of its own copy of ``flags_state``, so the loop from a copy's
+register to its next state stays in that copy's band. The chosen lane's flag
+is an AND-OR of the flags with the one-hot word.
 
 The lowest usable lane is found in groups of four lanes, each with its own
 flag and index, followed by a priority over the six group flags and an AND-OR
@@ -322,16 +332,21 @@ from the lane flags to the next choice in a synthesis of the module alone, and
 the groups take five. The filtered aligned flags reach the encoder through
 the voter of ``flags_state`` in the top level, and this path was the worst
 processing path of routed seed 2 of the release netlist (12.54 ns).
-``tb_reference`` compares the encoder with a plain search over 4,000 random
-lane patterns.
+``tb_reference`` compares the encoder of every copy with a plain search over
+4,000 random lane patterns, and it flips each of the 90 bits of the copies once
+while the lane flags change, against an undisturbed twin (``+break=double``
+flips the same bit in two copies and must fail).
 
 .. list-table:: reference_select ports
    :header-rows: 1
 
    * - Port
      - Use
-   * - ``lane_enable``, ``lane_aligned``, ``phase_loaded``
-     - inputs of the choice, all in the processing domain
+   * - ``lane_enable``, ``phase_loaded``
+     - inputs of the choice, in the processing domain
+   * - ``lane_aligned``
+     - the filtered aligned flags, one word per copy from the voter of that
+       copy's ``flags_state``
    * - ``mb_seq``, ``mb_head``
      - frame count and head word of every lane
    * - ``ref_seq``, ``ref_head``
@@ -343,7 +358,8 @@ lane patterns.
      - voted lane number for the router, and one copy per chain for the two
        transmit sides
 
-The mux is an AND-OR over a registered one-hot select, two LUT levels in front
+The mux is an AND-OR over a registered one-hot select, which is loaded from the
+one-hot word voted by copy a. It takes two LUT levels in front
 of the reference stages of the sequencer copies, and it follows the choice one
 tick later. Without the stages the mux fed the sequencer's next-state logic
 directly, which made the worst processing path of three routed seeds (12.42
@@ -671,9 +687,9 @@ Protected state
    * - sequencer state (42 bits)
      - processing
      - three kept copies with own logic
-   * - reference lane choice (6 bits)
+   * - reference lane choice (30 bits)
      - processing
-     - ``tmr_reg``
+     - three kept copies with own logic
    * - clock monitor state (26 bits)
      - crystal
      - three kept copies with own logic
@@ -818,3 +834,63 @@ runs from the scrub timer through the scrub-due compare and the table select
 into an enable of the port state (8.97 ns). The wire from the port to the
 tables lies outside the block, so the path that the change shortens is timed
 only in the full image, which has not been placed and routed with it.
+
+Reference choice in its copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the routed image of 2ca1cef the choice closed a loop through three bands.
+Copy b's lane bit reached copy a's voter, the voted number went to the
+multiplexer of the 24 lane flags near Y 29, and the result came back through
+the loss test and the next lane to copy c's flip-flop in its band (13.86 ns on
+seed 2, 11.31 ns of it routing, and 13.02 ns on another seed). Each copy now
+steps from its own vote inside ``reference_copy`` and tests the loss with its
+one-hot word, so the whole step is placed in the copy's band and the voted
+number no longer selects a flag. Every output is the same on every tick, and
+the choice still changes on the tick it did, so the reference to page budget
+above (finding D1) and the accepted ``PHASE_OFFSET`` range of 5 to 7 are
+unchanged.
+
+We timed the module alone with ``flow/ooc_timing.sh reference_select 107``
+before and after the change, once without constraints and once with
+``--regions``, which applies the image's region rules so that every cell of a
+copy is placed in its band and a copy flip-flop fed from outside gets a buffer
+in its band. Out of context the lane flags are free ports, so neither form
+has the flags' own routing from the status crossings, and the plain form has
+no bands at all.
+
+.. list-table:: reference_select out of context, 107 MHz
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - LUT4 / flip-flops (nextpnr)
+     - 449 / 67
+     - 737 / 139
+   * - plain, seeds 1 and 2
+     - 167.59 and 165.86 MHz
+     - 168.10 and 170.50 MHz
+   * - bands, seeds 1 and 2
+     - 139.47 and 142.76 MHz
+     - 167.03 and 181.82 MHz
+   * - copy buffers in the bands
+     - 18
+     - 0
+
+In the bands the old loop ran as in the image, from copy c's band (Y 15) to
+copy a's voter (Y 6), through six LUTs near Y 8 and back through a buffer to
+Y 15 (7.17 ns on seed 1). The new worst path leaves its band once, from a
+peer's flip-flop to the voter of copy b, and stays there (5.99 ns).
+
+The one-hot words and the three sets of next-state logic cost 72 flip-flops
+and about 290 LUT4. ``flow/ooc_timing.sh control 107`` cannot show the change,
+because ``reference_select`` sits outside the control block, and the block's
+synthesized netlist is the same file before and after. It gives 111.53 MHz on
+seed 1 and 110.01 MHz on seed 2.
+
+``tb/control/reference_select_equiv.sby`` proves by k-induction that every
+output equals that of the module of 609523e
+(``tb/control/reference_select_reference.sv``) on every tick, with the three
+flag words tied together as the voters of ``flags_state`` give them. A copy
+whose loss test ignores the lane enable must fail it. The image has not been
+placed and routed with the change.

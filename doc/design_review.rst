@@ -913,3 +913,20 @@ against ``interface.rst`` (output when an input lane is lost).
        static placer's strict legaliser on every seed.
      - Not fixed. The lane cores are kept on their side only (2ca1cef).
      - The stopped runs of ``runs/pnr/record.md``.
+   * - G15
+     - medium
+     - The reference choice computed its next state once, from the lane
+       number voted by copy a, and that number selected one of the 24 lane
+       flags. One processing tick ran from copy b's register in its band to
+       copy a's voter, to the flag multiplexer near Y 29 and back to copy c's
+       flip-flop (13.86 ns on seed 2 of 2ca1cef, 11.31 ns of it routing, and
+       13.02 ns on another seed).
+     - Each copy steps from its own voter inside a kept ``reference_copy``,
+       reads the flags voted in its own band and tests the loss of its lane
+       with a one-hot copy of the choice. Every output is unchanged on every
+       tick.
+     - K-induction proof against the former choice and ``tb_reference`` with
+       every copy bit flipped, in ``make unit-control``. Timed alone with the
+       region rules (``flow/ooc_timing.sh --regions``), 139.47 and 142.76 MHz
+       before, 167.03 and 181.82 MHz after. Not yet placed and routed in the
+       image.

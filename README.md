@@ -385,7 +385,9 @@ found by a check or by reasoning, with its reason.
     reference of its equivalence proof, and `tb/core/front/router_reference.sv`
     and `tb/core/back/ranker_reference.sv` keep the router and the ranker of
     fe97bf5 for theirs, as `tb/lane/tx_side_core_reference.sv` keeps the
-    transmit side of fe97bf5 for the transmit side proof. The spy RAM and the
+    transmit side of fe97bf5 for the transmit side proof and
+    `tb/control/reference_select_reference.sv` keeps the reference choice of
+    609523e for its proof. The spy RAM and the
     control benches' declarations were merged in ad49f28, and the region
     scripts of `flow/` take their module loader from `flow/flow_modules.py`.
 15. **PHASE_OFFSET 8 is refused on a derived case only.** Since the

@@ -966,3 +966,136 @@ about the block RAM placement that made them long. The whole fault campaign,
 `make campaign-ci`, coverage and `make unit-timing` as a whole were not run
 either. The new registers are datapath registers outside the protected
 state, and no `tmr_reg` was changed.
+
+## Reference choice with per-copy next state (b39d00a)
+
+The last routed image (`runs/pnr/record.md`, 2ca1cef seed 2) had the reference
+choice among its worst processing paths:
+
+```
+  proc_clk: 13.86 ns (2.56 logic, 11.31 routing), 2ca1cef seed 2
+    from reference.choice.copy_b.q_TRELLIS_FF_Q_5.Q
+    to   reference.choice.copy_c.q_TRELLIS_FF_Q_2.M
+```
+
+`choice` was a `tmr_reg` whose next state was computed once, outside the
+copies, from the lane number voted by copy a. That number selected one of the
+24 lane flags, so the tick ran from copy b's band to copy a's voter at X 64,
+to the flag multiplexer at (43,29), back to the `lane_next` LUTs near Y 9 to
+12 and through a region buffer into copy c's band. Only the voters were kept
+in the bands, and the placer put the rest between the bands and the flags.
+
+Each copy is now a kept `reference_copy` with its register, its voter and the
+whole next-state logic, in the way of `sequencer_copy`, so the region rule
+places the step in the copy's band. A copy holds 30 bits: the lane number, the
+same lane one-hot and the loss flag. The chosen lane's flag is an AND-OR of
+the lane flags with the voted one-hot word, so the number no longer goes out
+to a multiplexer. Each copy reads the lane flags from the voter of its own
+`flags_state` copy, which sits in the same band. The mux select is loaded from
+copy a's voted one-hot word instead of a decode of the number. Every output is
+unchanged on every tick and no tick was added between the reference Gray
+count and the page count.
+
+### Results
+
+`SEED=N flow/ooc_timing.sh [--regions] reference_select 107 DIR FILES` on
+609523e and b39d00a, seeds 1 and 2. `--regions` is new: it runs nextpnr with
+the image's region scripts (`copy_buffers.py`, `regions.py`,
+`region_mover.py`), so every copy cell takes its control band and a copy
+flip-flop fed from outside gets a buffer in its band. The 609523e runs used
+this script on that commit's files. Out of context the lane flags are free
+input ports, so neither form has their routing from the status crossings,
+and the plain form has no bands.
+
+| Run | 609523e | b39d00a |
+|---|---|---|
+| plain, seed 1 | 167.59 MHz | 168.10 MHz |
+| plain, seed 2 | 165.86 MHz | 170.50 MHz |
+| bands, seed 1 | 139.47 MHz | 167.03 MHz |
+| bands, seed 2 | 142.76 MHz | 181.82 MHz |
+| copy buffers in the bands | 18 | 0 |
+| LUT4 / flip-flops (nextpnr, plain) | 449 / 67 | 737 / 139 |
+| LUT levels on the worst path, plain seed 1 | 7 | 6 |
+| `reference` in the image synthesis, LUT4 sites / flip-flops | 341 / 43 | 451 / 115 |
+
+In the bands the old loop has the shape of the image path, only shorter:
+
+```
+Info:    routing  1.06  1.45 Net choice.reg_c[1] (57,15) -> (58,6)
+Info:      logic  0.18  1.63 Source choice.copy_a.voted_LUT4_Z_1.F
+Info:    routing  0.98  6.87 Net lane_next[0] (58,8) -> (57,15)
+Info:      logic  0.18  7.05 Source $region_buffer_2.F
+Info: 1.84 ns logic, 5.34 ns routing
+```
+
+After the change the worst path crosses bands once, from copy a's flip-flop
+at (61,6) to copy b's voter at (61,12), and the rest of the step stays in
+copy b's band (5.99 ns on seed 1).
+
+In the plain runs both worst paths are the choice loop, before from
+`choice.copy_c` into `choice.copy_b` (5.97 ns, 1.65 ns logic) and after inside
+copy c (5.95 ns, 1.48 ns logic). `flow/ooc_timing.sh control 107` cannot show
+the change, because `reference_select` sits in the top level beside the
+control block. The block's synthesized netlist is the same file on both
+commits, and it gives 111.53 MHz on seed 1 and 110.01 MHz on seed 2.
+
+The image synthesis (`flow/synth.sh extender_top`, counted by
+`flow/unit_area.py`) went from 46,804 to 48,573 LUT4 and from 50,260 to
+50,332 flip-flops. The 72 flip-flops are the one-hot words. Of the LUT4
+difference, 1,289 sites fall in the seed engines and 213 in the router, whose
+RTL did not change, which is the name and order dependence of the mapping
+noted in `runs/pnr/record.md`. `scripts/check_tmr.py` passes on the image
+netlist:
+
+```
+check_tmr: PASS 133 triplicated groups (clock_monitor_copy 1, reference_copy 1, sequencer_copy 1, tmr_cell 128, tx_frame_copy 2), 5499 flip-flops in copies, 17 synchronizer groups, 171 tree nodes, 0 errors
+```
+
+### Checks
+
+- `tb/control/reference_select_equiv.sby` (new, in `make unit-control`)
+  proves by k-induction that `reference_select` gives the same `ref_seq`,
+  `ref_head`, `ref_switch`, `ref_lane`, the three `ref_lane_copy` words and
+  `ref_ready` as the module of 609523e (`tb/control/reference_select_reference.sv`)
+  on every tick. The three flag words are tied to one input, as the voters of
+  `flags_state` give them. The invariants relate each copy's lane and loss
+  flag to the reference's copies, its one-hot word to its lane number, and the
+  mux registers and the load permission to the reference's. A copy whose
+  loss test reads `lane_aligned` instead of the usable flags fails in the base
+  case at step 2, and `tb/control/run.sh` fails unless it does.
+- `tb_reference` now runs an undisturbed twin beside the module and compares
+  every output on every tick. After its scenario it flips each of the 90 copy
+  bits once, at random ticks while lane flags drop and return and the phase
+  flag toggles (94 lane changes during the 90 flips), and requires every copy
+  to be repaired within two ticks and no output to differ. `+break=double`
+  flips the same bit in a second copy and must fail. The encoder check of
+  4,000 random patterns now reads `copy_a.lowest` and requires all three
+  copies to agree.
+- `make unit-control` passed twice (lint, both proofs with their planted
+  copies caught, `tb_sequencer` 30,244 checks, `tb_reference` 35,888,
+  `tb_spi` 342, `tb_tmr_flip` 33, `tb_spy` 91, every break mode caught), the
+  second time with `+break=double` of `tb_reference` in the list. The control
+  block's `tb_tmr_flip` does not contain `reference_select`, so
+  `tb_reference` is the flip bench of the choice.
+- `make lint` passes on the image with the new ports.
+- `tb/top/run.sh ci` passed in 40 min 10 s from a copy of b39d00a in which
+  the table, register and limit groups ran after the main runs instead of
+  beside them and Verilator built with one job, to stay within two cores. All
+  32 runs ended as required: 26 passed with 0 failed checks, among them
+  `reference` (2,842 passed) and the four `lane_loss` runs, and the 6 runs
+  that must fail did. The nominal latency was 3,561.43 to 3,561.68 ns, as
+  before.
+- `make campaign-ci` (`scripts/fault_campaign.py ci --jobs 2`, run from the
+  same copy with Verilator building with two jobs) passed in 410 s: 540
+  protected flips with no output change, seven of them in the choice copies
+  (copy a bit 21, copy b bits 5, 12 and 29, copy c bits 6, 14 and 24), the
+  datapath, strobe tick and crossing runs, and both planted faults caught.
+  The fault list holds the three copies as `reference.copy_a.q` to
+  `reference.copy_c.q` (30 bits each).
+
+Not run: place and route of the image, so the 13.86 ns path is not measured
+after the change, and the region runs above leave out the flags' own routing
+from the status crossings into the bands. The whole fault campaign,
+`make unit-timing` and coverage were not run. The proof ties the three flag
+words together, as the image gives them, so it does not cover flag words
+that differ between the bands.
