@@ -1032,6 +1032,16 @@ After the change the worst path crosses bands once, from copy a's flip-flop
 at (61,6) to copy b's voter at (61,12), and the rest of the step stays in
 copy b's band (5.99 ns on seed 1).
 
+To see what the one-hot words add, we also timed in the bands a form of
+b39d00a without them, in a copy that was not committed. Each copy kept only
+the lane number and the loss flag and tested `usable[lane]`, and the mux select
+was decoded from copy a's number. It gave 175.35 and 165.18 MHz on seeds 1 and
+2 with 681 LUT4 and 67 flip-flops. Most of the gain therefore comes from
+stepping each copy in its band, and most of the added LUTs from the three
+copies of the lowest-lane encoder and next-state logic. The one-hot words take
+one LUT level off the loop for 72 flip-flops and 56 LUT4, which two seeds do
+not separate from the placement spread.
+
 In the plain runs both worst paths are the choice loop, before from
 `choice.copy_c` into `choice.copy_b` (5.97 ns, 1.65 ns logic) and after inside
 copy c (5.95 ns, 1.48 ns logic). `flow/ooc_timing.sh control 107` cannot show
