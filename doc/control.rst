@@ -880,7 +880,10 @@ no bands at all.
 In the bands the old loop ran as in the image, from copy c's band (Y 15) to
 copy a's voter (Y 6), through six LUTs near Y 8 and back through a buffer to
 Y 15 (7.17 ns on seed 1). The new worst path leaves its band once, from a
-peer's flip-flop to the voter of copy b, and stays there (5.99 ns).
+peer's flip-flop to the voter of copy b, and stays there (5.99 ns). A form
+without the one-hot words, timed the same way but not kept, gave 175.35 and
+165.18 MHz with 67 flip-flops, so the gain comes from the per-copy step, and
+the one-hot words did not shorten the worst paths in the bands.
 
 The one-hot words and the three sets of next-state logic cost 72 flip-flops
 and about 290 LUT4. ``flow/ooc_timing.sh control 107`` cannot show the change,

@@ -1016,6 +1016,7 @@ and the plain form has no bands.
 | copy buffers in the bands | 18 | 0 |
 | LUT4 / flip-flops (nextpnr, plain) | 449 / 67 | 737 / 139 |
 | LUT levels on the worst path, plain seed 1 | 7 | 6 |
+| LUT levels on the worst path, bands, seeds 1 and 2 | 8 and 8, one of them the copy buffer | 7 and 7 |
 | `reference` in the image synthesis, LUT4 sites / flip-flops | 341 / 43 | 451 / 115 |
 
 In the bands the old loop has the shape of the image path, only shorter:
@@ -1038,9 +1039,12 @@ the lane number and the loss flag and tested `usable[lane]`, and the mux select
 was decoded from copy a's number. It gave 175.35 and 165.18 MHz on seeds 1 and
 2 with 681 LUT4 and 67 flip-flops. Most of the gain therefore comes from
 stepping each copy in its band, and most of the added LUTs from the three
-copies of the lowest-lane encoder and next-state logic. The one-hot words take
-one LUT level off the loop for 72 flip-flops and 56 LUT4, which two seeds do
-not separate from the placement spread.
+copies of the lowest-lane encoder and next-state logic. The one-hot words
+took one LUT level off the loop in the plain runs (7 to 6), but in the bands
+the worst paths of both forms have seven LUTs, because synthesis did not merge
+the vote of a one-hot bit with its flag. For 72 flip-flops and 56 LUT4 they
+gave no gain that two seeds can separate from the placement spread, so the
+form without them is the cheaper choice if the image shows the same.
 
 In the plain runs both worst paths are the choice loop, before from
 `choice.copy_c` into `choice.copy_b` (5.97 ns, 1.65 ns logic) and after inside
