@@ -1,9 +1,10 @@
 #!/bin/sh
-# Usage: [SEED=N] ooc_timing.sh [--lane-columns | --control-bands] TOP MHZ OUTPUT_DIR FILE...
+# Usage: [SEED=N] ooc_timing.sh [--lane-columns | --control-bands | --regions] TOP MHZ OUTPUT_DIR FILE...
 set -eu
 
 # --lane-columns keeps every copy in the left lane columns of the image (flow/lane_columns.py),
-# --control-bands in the control bands (flow/control_bands.py)
+# --control-bands in the control bands (flow/control_bands.py), and --regions applies the
+# image's own region rules (flow/regions.py) to the unit's copies.
 scripts=""
 case "$1" in
   --lane-columns)  regions=$(dirname "$0")/lane_columns.py ;;
@@ -12,6 +13,10 @@ case "$1" in
 esac
 if [ -n "$regions" ]; then
   scripts="--pre-pack $regions --pre-place $regions --pre-route $regions"
+  shift
+elif [ "$1" = "--regions" ]; then
+  flow=$(dirname "$0")
+  scripts="--pre-pack $flow/copy_buffers.py --pre-place $flow/regions.py --pre-route $flow/region_mover.py"
   shift
 fi
 

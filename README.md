@@ -387,9 +387,12 @@ found by a check or by reasoning, with its reason.
     reference of its equivalence proof, and `tb/core/front/router_reference.sv`
     and `tb/core/back/ranker_reference.sv` keep the router and the ranker of
     fe97bf5 for theirs, `tb/lane/tx_side_core_reference.sv` keeps the
-    transmit side of fe97bf5 for the transmit side proof, and
-    `tb/lane/side_reference_reference.sv` keeps the side reference of 9d99495.
-    The spy RAM and the
+    transmit side of fe97bf5 for the transmit side proof,
+    `tb/lane/side_reference_reference.sv` keeps the side reference of 9d99495,
+    and `tb/control/reference_select_reference.sv` keeps the reference choice
+    of 609523e for its proof. `flow/ooc_timing.sh` has two options that hold a
+    unit's copies in the control bands (`--control-bands` and `--regions`). The
+    spy RAM and the
     control benches' declarations were merged in ad49f28, and the region
     scripts of `flow/` take their module loader from `flow/flow_modules.py`.
 15. **PHASE_OFFSET 8 is refused on a derived case only.** Since the
