@@ -1462,3 +1462,41 @@ rule is merged. Router1 took 95 to 124 minutes per seed, against 157 to 259 on
 the last runs, with at most ten place-and-route processes on the machine. The
 pictures are seed 1 of each netlist (`placement_regions_seed1_fe97bf5.png` and
 `placement_regions_seed1_2ca1cef.png`).
+
+## Transmit frame copies, router, projection and ranker changes (f48f0a9)
+
+f48f0a9 merges 2ca1cef's lane core rule with the transmit frame state copies
+that step inside their own hierarchy (07fac3f, 4b1c227) and the router,
+projection unit and ranker changes of e084868, 75ed467 and cab490c. It was
+placed on seeds 1 and 2 from 23:20 and on seeds 3 and 4 from 00:00, beside the
+last seeds of fe97bf5 and 2ca1cef. After packing it holds 68,370 LUT4 sites
+and 50,260 flip-flops.
+
+| Seed | left lane (120 MHz) | right lane (120 MHz) | processing (80 MHz) | router1 |
+|---|---|---|---|---|
+| 1 | 112.37 MHz | 124.41 MHz | 75.86 MHz | 154 min |
+| 2 | 110.83 MHz | 130.04 MHz | 72.70 MHz | 171 min |
+SEEDROWS
+
+```
+  proc_clk: 13.18 ns (3.61 logic, 9.58 routing), seed 1
+    from control.tables.port_state.copy_c.q_TRELLIS_FF_Q_49.Q
+    to   control.tables.port_state.copy_c.q_TRELLIS_FF_Q_88.M
+  $glbnet$sclk_left: 8.90 ns (1.48 logic, 7.42 routing), seed 1
+    from rx[2].lane_receiver.frame_strobe_LUT4_D_Z_TRELLIS_FF_Q_CE_TRELLIS_FF_CE_Q_TRELLIS_FF_Q.Q
+    to   reference_right_crossing.source_state.copy_a.q_TRELLIS_FF_Q_1.DI
+  $glbnet$sclk_right: 8.04 ns (1.29 logic, 6.74 routing), seed 1
+    from reference_right_crossing.level_last_LUT4_C_Z_TRELLIS_FF_Q_CE_TRELLIS_FF_CE_1.Q
+    to   reference_left_crossing.source_state.copy_a.q_TRELLIS_FF_Q_1.DI
+```
+
+On seeds 1 and 2 every copy cell was inside its region, no hold violation was
+reported and all 63 crossing checks passed. The right lane met 120 MHz on both
+(124.41 and 130.04 MHz). The transmit encoders, the router, the projection
+pages and the ranker's pick are on neither seed's worst path. The worst processing path is again the table
+port's loop (G13) and the worst lane paths are again the binary reference lane
+select of each side into the other side's reference crossing (G14), on the
+right lane too, where it meets 120 MHz. Both are changed on the merged main
+branch (f37c8ee and 3cedb2d), as is the reference choice (G15, b39d00a), and
+none of the three has been placed and routed. The picture is seed 1
+(`placement_regions_seed1_f48f0a9.png`).
