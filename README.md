@@ -400,7 +400,8 @@ found by a check or by reasoning, with its reason.
     `tb/lane/side_reference_reference.sv` keeps the side reference of 9d99495,
     and `tb/control/reference_select_reference.sv` keeps the reference choice
     of 609523e for its proof. `flow/ooc_timing.sh` has two options that hold a
-    unit's copies in the control bands (`--control-bands` and `--regions`). The
+    unit's copies in the control bands (`--control-bands` and `--regions`), and
+    `flow/control_bands.py` repeats the setup of `flow/lane_columns.py`. The
     spy RAM and the
     control benches' declarations were merged in ad49f28, and the region
     scripts of `flow/` take their module loader from `flow/flow_modules.py`.
