@@ -117,7 +117,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | About 50,000 LUTs (customer estimate) | not met | 58,904 LUT4 sites (table below); the mapping moves by up to 3.5% between commits of equal logic (46,173 and 47,807 LUT4 cells on 7b6602b and 130931f, `runs/pnr/record.md`), so LUT figures compare only on one commit | f2bbfff, 7b6602b, 130931f |
 | Each unit out of context a third faster than its clock | not met by the ranker (known issue 4) | `make unit-timing`, seed 1: ranker 102.32 MHz against 107; control 117.05, match engine 116.05, router 121.18, seed engine 154.77, projection unit 159.59, frame builder 222.12 MHz on 52d7764, and on a73c305 ranker 102.32, control 113.19, match engine 111.56 and seed engine 153.75 MHz; receive lane core 177.09 and 181.46 MHz in the lane columns, transmit side 178.03 and 165.07 MHz against 160, the transmit side failing only the report's crossing rule; transmit side 168.32 MHz alone and 146.95 MHz in the lane columns against 160 with the frame period flags in its copies (6841ec3), and with each copy's next state in its kept hierarchy and the count modulo 5 in the copies 180.64 and 171.61 MHz alone and 176.87 and 177.27 MHz in the lane columns on seeds 1 and 2 (4b1c227), ranker 105.63 and 98.70 MHz on seeds 1 and 2 of f044cea (`runs/units/record.md`); control 111.53 MHz with the table port's enables registered ahead, against 113.19 MHz before on 7b6602b (`doc/control.rst`) | 52d7764, a73c305, 6841ec3, 4b1c227, f044cea, c71f441 |
 | Copies placed in three separate regions | met on every routed seed | `flow/placement_check.py` (copies present with equal flip-flop counts, every copy cell inside its region) on seeds 1 to 4 of the window set 1 netlist (543 to 608 cells moved back before routing, 3.5 to 3.8 tiles on average); on seeds 1 to 4 of the release run of f2bbfff | 52d7764, f2bbfff |
-| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | not met (known issue 1) | f48f0a9 with the transmit frame copies and the router, projection and ranker changes (`runs/pnr/record.md`): processing 75.86 and 72.70 MHz, left lane 112.37 and 110.83 MHz, right lane 124.41 and 130.04 MHz on seeds 1 and 2, no hold violation, placement and crossing checks passing; fe97bf5 with the kept framer and the table port's enables registered ahead (`runs/pnr/record.md`): processing 68.99, 73.75, 69.71 and 73.02 MHz, left lane 101.41, 118.54, 113.38 and 112.37 MHz, right lane 120.32, 127.39, 127.11 and 117.08 MHz on seeds 1 to 4; 2ca1cef with each whole lane core on its side: processing 76.80, 72.13, 75.49 and 75.96 MHz, left lane 111.94, 118.68, 107.63 and 113.29 MHz, right lane 119.46, 119.69, 115.81 and 120.90 MHz; no hold violation, placement check and all crossing checks passing on all eight; 7b6602b with the lane status chains beside their lanes and the rank leaf among the ranker (`runs/pnr/record.md`): processing 77.24, 79.88, 74.50 and 78.62 MHz, left lane 107.68, 95.98, 110.52 and 111.30 MHz, right lane 104.30, 102.34, 103.01 and 110.16 MHz on seeds 1 to 4; the same netlist with the receive lane cells kept on their side (4421040): processing 79.99 and 81.83 MHz, left lane 111.56 and 108.13 MHz, right lane 77.17 and 76.18 MHz on seeds 1 and 2; no hold violation and placement check passing on all six; netlist of 03dadad with the seed engines' cut copies: processing 76.70 and 74.33 MHz, left lane 101.73 and 99.82 MHz, right lane 101.55 and 99.98 MHz on seeds 1 and 2, and 77.40, 101.63 and 114.36 MHz on seed 3 and 76.48, 102.35 and 112.89 MHz on seed 4, no hold violation, placement check passing, the lane status crossing outside its window on seeds 1 and 3 (4.961 and 4.226 ns against 4.167 ns); window set 1 netlist of 1de2ee0 with the lane ranges of 3dee9d4 (`runs/pnr/record.md`): processing 73.92, 72.87, 73.13 and 72.36 MHz, left lane 106.58, 106.84, 101.06 and 102.94 MHz, right lane 108.62, 113.46, 103.30 and 111.99 MHz on seeds 1 to 4, no hold violation, all 61 crossing inputs inside their windows, placement check passing; 5b91184 with the same flow: processing 80.55 and 80.78 MHz, left lane 98.93 and 104.35 MHz, right lane 114.19 and 114.88 MHz on seeds 2 and 3; 17219d5: processing 82.04, 81.78, 78.47 and 79.04 MHz, left lane 108.20, 101.28, 101.40 and 91.33 MHz, right lane 112.31, 117.34, 121.57 and 123.89 MHz; release run of f2bbfff: processing 77.83 to 80.51 MHz, lanes 77.51 to 104.05 MHz | f48f0a9, fe97bf5, 2ca1cef, 7b6602b, 4421040, 03dadad, 52d7764 (RTL of 1de2ee0), 3dee9d4 with 5b91184, 17219d5, f2bbfff |
+| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | not met (known issue 1) | f48f0a9 with the transmit frame copies and the router, projection and ranker changes (`runs/pnr/record.md`): processing 75.86, 72.70, 75.63 and 73.77 MHz, left lane 112.37, 110.83, 106.69 and 109.65 MHz, right lane 124.41, 130.04, 123.53 and 127.62 MHz on seeds 1 to 4, no hold violation, placement and crossing checks passing; fe97bf5 with the kept framer and the table port's enables registered ahead (`runs/pnr/record.md`): processing 68.99, 73.75, 69.71 and 73.02 MHz, left lane 101.41, 118.54, 113.38 and 112.37 MHz, right lane 120.32, 127.39, 127.11 and 117.08 MHz on seeds 1 to 4; 2ca1cef with each whole lane core on its side: processing 76.80, 72.13, 75.49 and 75.96 MHz, left lane 111.94, 118.68, 107.63 and 113.29 MHz, right lane 119.46, 119.69, 115.81 and 120.90 MHz; no hold violation, placement check and all crossing checks passing on all eight; 7b6602b with the lane status chains beside their lanes and the rank leaf among the ranker (`runs/pnr/record.md`): processing 77.24, 79.88, 74.50 and 78.62 MHz, left lane 107.68, 95.98, 110.52 and 111.30 MHz, right lane 104.30, 102.34, 103.01 and 110.16 MHz on seeds 1 to 4; the same netlist with the receive lane cells kept on their side (4421040): processing 79.99 and 81.83 MHz, left lane 111.56 and 108.13 MHz, right lane 77.17 and 76.18 MHz on seeds 1 and 2; no hold violation and placement check passing on all six; netlist of 03dadad with the seed engines' cut copies: processing 76.70 and 74.33 MHz, left lane 101.73 and 99.82 MHz, right lane 101.55 and 99.98 MHz on seeds 1 and 2, and 77.40, 101.63 and 114.36 MHz on seed 3 and 76.48, 102.35 and 112.89 MHz on seed 4, no hold violation, placement check passing, the lane status crossing outside its window on seeds 1 and 3 (4.961 and 4.226 ns against 4.167 ns); window set 1 netlist of 1de2ee0 with the lane ranges of 3dee9d4 (`runs/pnr/record.md`): processing 73.92, 72.87, 73.13 and 72.36 MHz, left lane 106.58, 106.84, 101.06 and 102.94 MHz, right lane 108.62, 113.46, 103.30 and 111.99 MHz on seeds 1 to 4, no hold violation, all 61 crossing inputs inside their windows, placement check passing; 5b91184 with the same flow: processing 80.55 and 80.78 MHz, left lane 98.93 and 104.35 MHz, right lane 114.19 and 114.88 MHz on seeds 2 and 3; 17219d5: processing 82.04, 81.78, 78.47 and 79.04 MHz, left lane 108.20, 101.28, 101.40 and 91.33 MHz, right lane 112.31, 117.34, 121.57 and 123.89 MHz; release run of f2bbfff: processing 77.83 to 80.51 MHz, lanes 77.51 to 104.05 MHz | f48f0a9, fe97bf5, 2ca1cef, 7b6602b, 4421040, 03dadad, 52d7764 (RTL of 1de2ee0), 3dee9d4 with 5b91184, 17219d5, f2bbfff |
 | Every clock crossing synchronized and bounded in the routed delays | met on all routed seeds of fe97bf5 and 2ca1cef (63 checks each) and on the six of 7b6602b and 4421040, where the lane status chains arrive at 0.96 to 2.52 ns against 4.167 ns; met on the release run; not met on seeds 1 and 3 of 03dadad, where the single lane status chain arrived at 4.961 and 4.226 ns | synchronizer inputs on the lane clocks at most 3.68 ns against 4.17 ns and the others at most 3.71 ns against 6.25 ns, clock pairs at most 14.02 ns against 25 ns, on seeds 1 to 4 of the release run | fe97bf5, 2ca1cef, 7b6602b, 4421040, f2bbfff |
 | Each external interface has a timing budget | met in `doc/interface_timing.rst`, with assumed figures marked (known issue 21) | input lanes keep ±250 ps, MISO 3.2 ns at 20 MHz | 43acbeb |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset; 40 us in the release | f2bbfff |
@@ -245,9 +245,10 @@ found by a check or by reasoning, with its reason.
    seeds the worst left lane path was the reference strobe select of the
    transmit side (G14). f48f0a9 adds the transmit frame state copies that
    step in their own hierarchy and the router, projection and ranker changes:
-   on seeds 1 and 2 the right lane met 120 MHz (124.41 and 130.04 MHz), the
-   left lane reached 112.37 and 110.83 MHz and processing 75.86 and 72.70
-   MHz, again limited by G13 and G14. The table port copies with their own next state
+   on all four seeds the right lane met 120 MHz (123.53 to 130.04 MHz), the
+   left lane reached 106.69 to 112.37 MHz and processing 72.70 to 75.86 MHz,
+   again limited by G13 and G14, and on seed 4 by a left transmit encoder
+   (9.12 ns). The table port copies with their own next state
    (f37c8ee), the one-hot reference strobe select (3cedb2d) and the reference
    choice copies (b39d00a, G15) are merged but not routed. Two finer lane rules, each
    lane core in the rows of its lane group, stalled the placer's legaliser

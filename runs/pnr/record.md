@@ -1469,14 +1469,15 @@ f48f0a9 merges 2ca1cef's lane core rule with the transmit frame state copies
 that step inside their own hierarchy (07fac3f, 4b1c227) and the router,
 projection unit and ranker changes of e084868, 75ed467 and cab490c. It was
 placed on seeds 1 and 2 from 23:20 and on seeds 3 and 4 from 00:00, beside the
-last seeds of fe97bf5 and 2ca1cef. After packing it holds 68,370 LUT4 sites
+last seeds of fe97bf5 and 2ca1cef and the CI checks. After packing it holds 68,370 LUT4 sites
 and 50,260 flip-flops.
 
 | Seed | left lane (120 MHz) | right lane (120 MHz) | processing (80 MHz) | router1 |
 |---|---|---|---|---|
 | 1 | 112.37 MHz | 124.41 MHz | 75.86 MHz | 154 min |
 | 2 | 110.83 MHz | 130.04 MHz | 72.70 MHz | 171 min |
-SEEDROWS
+| 3 | 106.69 MHz | 123.53 MHz | 75.63 MHz | 133 min |
+| 4 | 109.65 MHz | 127.62 MHz | 73.77 MHz | 140 min |
 
 ```
   proc_clk: 13.18 ns (3.61 logic, 9.58 routing), seed 1
@@ -1490,10 +1491,12 @@ SEEDROWS
     to   reference_left_crossing.source_state.copy_a.q_TRELLIS_FF_Q_1.DI
 ```
 
-On seeds 1 and 2 every copy cell was inside its region, no hold violation was
-reported and all 63 crossing checks passed. The right lane met 120 MHz on both
-(124.41 and 130.04 MHz). The transmit encoders, the router, the projection
-pages and the ranker's pick are on neither seed's worst path. The worst processing path is again the table
+On all four seeds every copy cell was inside its region, no hold violation
+was reported and all 63 crossing checks passed. The right lane met 120 MHz on
+all four (123.53 to 130.04 MHz). The router, the projection pages and the
+ranker's pick are on no seed's worst path. A transmit encoder, from its next
+byte into its disparity carry, is the worst right lane path of seed 3 (8.10
+ns) and the worst left lane path of seed 4 (9.12 ns, 6.74 ns of routing). The worst processing path is again the table
 port's loop (G13) and the worst lane paths are again the binary reference lane
 select of each side into the other side's reference crossing (G14), on the
 right lane too, where it meets 120 MHz. Both are changed on the merged main
