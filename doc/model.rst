@@ -171,9 +171,11 @@ is what the specification requires of the image (Low-momentum window set).
      - kept entry beyond the twelfth
 
 The truncation total of an event (``truncations`` in ``case.json``) is the sum
-of the eight truncation counters. The specification does not list which items
-the TRUNCATIONS register counts, so this sum is our reading, and the control
-unit must count the same items.
+of the eight truncation counters. Its reports (``reports``) are the units that
+drop any of these items: each seed engine with pairs beyond 40, each
+projection unit with tracklets beyond 40, each match engine with a full store,
+projections beyond its window or results beyond 16, and the ranker. Each of
+them reports once in the TRUNCATIONS register.
 
 Where the specification leaves a choice open, the model settles it as follows:
 

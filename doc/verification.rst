@@ -291,7 +291,7 @@ The vectors do not depend on ``PHASE_OFFSET``. Every case is generated with
 the register defaults, which ``case.json`` records and the image has after
 reset, and the offset enters none of the model's arithmetic. The latency stamp
 is masked in the frame comparison. The testbench reads only the truncation
-total of ``case.json``, for the register check, so a run at another offset is
+counts of ``case.json``, for the register check, so a run at another offset is
 a plusarg of the testbench on the same case.
 
 .. list-table:: Plusargs for the page hand-over
@@ -408,13 +408,15 @@ The register check runs after the traffic when the case has tables or with
 EVENT_COUNT with the frames sent since the orbit marker, PHASE_MISMATCH and
 FRAME_COUNTER_MISMATCH with 0, ECC_CORRECTED with at least the number of
 upsets the testbench made (0 without), ECC_UNCORRECTABLE with 0, TRUNCATIONS
-with the range from one to the model's item count, and LANE_ERRORS, cleared
+with the model's reports, and LANE_ERRORS, cleared
 first, with the refused frames of the fillers that follow. The interface does
 not give the tick in which a counter moves, so a frame whose router window
-starts within 400 ns of a read or a clear may count or not. Where
-``case.json`` gives ``truncation_reports`` (the ``store_overflow`` case, one
-unit reporting in each of two events), TRUNCATIONS must equal it exactly,
-because a unit reports once per event. After the traffic, while only fillers
+starts within 400 ns of a read or a clear may count or not. A unit reports
+once per event in which it drops an item, and units of one event may report
+in one tick, so TRUNCATIONS must lie between ``truncation_events`` (events
+with a report) and ``truncation_reports`` (units that report, summed over the
+events) of ``case.json``. The ``rank_truncation`` case sends one event with
+ranker drops of all three kinds among empty events, which must read 1. After the traffic, while only fillers
 arrive and no engine reads a table, ECC_CORRECTED is cleared and four words
 just ahead of the scrubber are upset. Each must be written back and
 ECC_CORRECTED must read exactly 4. LATENCY must
@@ -654,7 +656,8 @@ Running
        cores, the ``tables`` scenario with the short load, the ``spy``
        scenario with the register check and the short readback, and the
        planted faults ``skip`` and ``mask``, which must fail, the
-       ``store_overflow`` case with the register check, the ``reference``
+       ``store_overflow`` and ``rank_truncation`` cases with the register
+       check, the ``reference``
        scenario and ``lane_loss`` with stray commas on lane 0 and with whole
        frames on lane 0 shifted by 22 characters. Last the four set 1 cases, and ``set1_change`` with
        ``+set_edge`` early and late and too_late, which must fail

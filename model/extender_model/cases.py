@@ -11,7 +11,7 @@ from .generator import (EventGenerator, Track, TruthStub, assemble, curvature, d
                         event_bx, fiducial_phi0_range, pileup_stub, random_track, track_stub)
 from .formats import OutputHeader, Tracklet
 from .model import (Config, LaneFrame, build_input_frame, match_one, project, residual, run_event,
-                    seed_pair, truncations)
+                    seed_pair, truncation_reports, truncations)
 from .tables import (check_window_table, default_bend, default_invdr, read_hex, window_address,
                      window_entry, write_hex)
 from .vectors import COMMAND, write_case, write_frames_out
@@ -57,6 +57,7 @@ def case_info(name, seed, events, results, config, generator=None, checks=None):
             "bx": result.bx,
             "lane_errors": result.counters["lane_errors"],
             "truncations": truncations(result.counters),
+            "reports": truncation_reports(result),
             "candidates": len(result.candidates),
             "counters": {key: value for key, value in sorted(result.counters.items()) if value},
         })
@@ -70,6 +71,8 @@ def case_info(name, seed, events, results, config, generator=None, checks=None):
         "generator": generator or {},
         "totals": {key: value for key, value in sorted(total.items())},
         "truncations": sum(item["truncations"] for item in per_event),
+        "truncation_reports": sum(item["reports"] for item in per_event),
+        "truncation_events": sum(1 for item in per_event if item["reports"]),
         "checks": checks or {},
         "per_event": per_event,
     }
@@ -854,12 +857,43 @@ def store_overflow(config):
             continue
         ((unit, engine), extra), = over.items()
         assert extra == overflow[number] == truncations(result.counters)
+        assert truncation_reports(result) == 1, number
         checks[f"event {number}"] = {"unit": unit, "engine": engine, "projections": 4 + extra,
                                      "dropped": extra}
-    # One engine reports once in each event with a drop, and no other unit reports.
-    checks["truncation_reports"] = len(overflow)
     return events, results, case_info("store_overflow", seed, events, results, config,
                                       {"tracks_per_event": 2, "pileup_mean": 4.0}, checks)
+
+
+def spread_event(generator, number, config, attempts=200):
+    """Event of 24 tracks, one in each 24th of the slice, whose only drops are in the ranker."""
+    ranker = ("rank_dropped", "list_dropped", "candidates_dropped")
+    for _ in range(attempts):
+        tracks = [track_within(generator.rng, {1: (C.PHI_RANGE * i // 24, C.PHI_RANGE * (i + 1) // 24)},
+                               0.35) for i in range(24)]
+        event = generator.event(number, tracks, pileup_mean=0)
+        if any(len(found) != len(C.LAYERS) for found in event.track_index):
+            continue
+        result = run_event(number, event.bx, event.frames, config)
+        if all(result.counters[key] for key in ranker) and truncations(result.counters) == sum(
+                result.counters[key] for key in ranker):
+            return event
+    raise RuntimeError("no spread event that drops in the ranker alone")
+
+
+def rank_truncation(config):
+    """One event whose drops are all in the ranker, among empty events."""
+    seed = 1012
+    generator = EventGenerator(seed, tracks_per_event=0, pileup_mean=0.0, first_bx=0)
+    events = [spread_event(generator, number, config) if number == 2
+              else generator.event(number, [], pileup_mean=0) for number in range(11)]
+    results = run_case(events, config)
+    crowd = results[2]
+    for number, result in enumerate(results):
+        assert truncation_reports(result) == (number == 2), number
+    checks = {"event 2": {key: crowd.counters[key] for key in
+                          ("rank_dropped", "list_dropped", "candidates_dropped")}}
+    return events, results, case_info("rank_truncation", seed, events, results, config,
+                                      {"tracks_per_event": 24, "pileup_mean": 0.0}, checks)
 
 
 def reference_lanes(config):
@@ -890,6 +924,7 @@ CASES = {
     "lane_loss": lane_loss,
     "spy_events": spy_events,
     "store_overflow": store_overflow,
+    "rank_truncation": rank_truncation,
     "reference_lanes": reference_lanes,
     "window_39": window_39,
     "window_40": window_40,

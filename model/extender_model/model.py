@@ -422,6 +422,25 @@ def truncations(counters):
     return sum(counters[key] for key in keys)
 
 
+def truncation_reports(result):
+    """Units that dropped an item in the event, each of which reports once."""
+    seeds = sum(1 for _, dropped in result.pairs if dropped)
+    units = sum(1 for p in range(C.N_PROJ)
+                if len(result.tracklets[2 * p]) + len(result.tracklets[2 * p + 1]) > C.MAX_TRACKLETS)
+    engines = set()
+    for (p, engine), count in result.stats.get("store_demand", {}).items():
+        if count > C.PROJ_SLOTS and p in C.ENGINE_UNITS[engine]:
+            engines.add(engine)
+    for engine in range(C.N_MATCH):
+        stubs = len(result.match_stubs[engine])
+        if stubs and len(result.proj_stores[engine]) > C.WINDOW_TICKS // stubs:
+            engines.add(engine)
+        if result.stats["result_demand"][engine] > C.RESULT_SLOTS:
+            engines.add(engine)
+    ranker = any(result.counters[key] for key in ("rank_dropped", "list_dropped", "candidates_dropped"))
+    return seeds + units + len(engines) + int(ranker)
+
+
 # EVENT
 
 def run_event(number, bx, frames, config, valid=True, window_set=None):

@@ -770,30 +770,33 @@ module ranker (
     end
   end
 
-  logic [2:0] excess;
-
   always_ff @(posedge clk)
-    if (rst) begin
-      cand_count <= '0;
-      excess     <= '0;
-    end else begin
-      excess <= '0;
-      if (select) begin
-        for (int c = 0; c < OUTPUTS; c++) out_slot[c] <= selected[c];
-        cand_count <= kept_total > 5'(OUTPUTS) ? 4'(OUTPUTS) : 4'(kept_total);
-        excess     <= kept_total > 5'(OUTPUTS) ? 3'(kept_total - 5'(OUTPUTS)) : 3'd0;
-      end
+    if (rst) cand_count <= '0;
+    else if (select) begin
+      for (int c = 0; c < OUTPUTS; c++) out_slot[c] <= selected[c];
+      cand_count <= kept_total > 5'(OUTPUTS) ? 4'(OUTPUTS) : 4'(kept_total);
     end
 
   // TRUNCATION PULSES
-  logic [5:0] truncations;
+  // One pulse per event with a drop, at its select tick. Results beyond the
+  // takes are known by the first insertion of the event, or in that tick
+  // after a restart. The flag of the list drops is taken at the snapshot,
+  // which is also the first insertion of the next event.
+  logic beyond_held, beyond_now, dropped_run, event_dropped;
+
+  assign beyond_now = total_ready ? total_results > 7'(limit) : beyond_held;
 
   always_ff @(posedge clk)
-    if (rst) truncations <= '0;
-    else     truncations <= (total_ready && total_results > 7'(limit) ? 6'(total_results - 7'(limit)) : 6'd0)
-                            + 6'(list_drop) + 6'(excess);
-
-  back_pulse #(.ADD_W(6), .WIDTH(8)) truncation_pulse (
-    .clk, .rst, .add(truncations), .pulse(truncated));
+    if (rst) begin
+      beyond_held   <= 1'b0;
+      dropped_run   <= 1'b0;
+      event_dropped <= 1'b0;
+      truncated     <= 1'b0;
+    end else begin
+      beyond_held   <= beyond_now;
+      dropped_run   <= (fresh ? beyond_now : dropped_run) || list_drop;
+      if (snapshot) event_dropped <= dropped_run;
+      truncated     <= select && (event_dropped || kept_total > 5'(OUTPUTS));
+    end
 
 endmodule

@@ -110,6 +110,10 @@ register_checks() {
   # and event
   expect_pass $build/store_overflow_$1.log $sim +scenario=nominal +case=tests/cases/store_overflow \
     +registers
+
+  # Ranker drops of three kinds in one event among empty events, which make one report
+  expect_pass $build/rank_truncation_$1.log $sim +scenario=nominal +case=tests/cases/rank_truncation \
+    +registers
   if [ "$1" = release ]; then
     expect_fail $build/registers_reports.log $sim +scenario=nominal \
       +case=tests/cases/store_overflow +registers +register_fault=reports

@@ -30,7 +30,8 @@
   int          table_reads = 0;
   int          ecc_flips = 0;                      // words upset by the testbench
   int          case_truncations = -1;
-  int          case_reports = -1;                  // truncation reports that the case states
+  int          case_reports = -1;                  // units that drop, once per event
+  int          case_report_events = -1;            // events with such a unit
   bit          engine_done = 1'b0;
 
   function automatic int table_copies(int kind);
@@ -177,29 +178,16 @@
     return errors;
   endfunction
 
-  // Item count of the model's truncations, from the top-level line of case.json
-  function automatic int load_case_truncations(string path);
+  // A count on the top level of case.json, or -1 where the case does not give it
+  function automatic int load_case_count(string path, string key);
     int handle, value;
-    string line;
+    string line, prefix;
+    prefix = {" \"", key, "\": "};
     handle = $fopen(path, "r");
     if (handle == 0) return -1;
     while ($fgets(line, handle) > 0)
-      if ($sscanf(line, " \"truncations\": %d,", value) == 1 && line.substr(0, 2) == " \"t") begin
-        $fclose(handle);
-        return value;
-      end
-    $fclose(handle);
-    return -1;
-  endfunction
-
-  // Reports of the units, where the case states them (one unit reporting in each event)
-  function automatic int load_case_reports(string path);
-    int handle, value;
-    string line;
-    handle = $fopen(path, "r");
-    if (handle == 0) return -1;
-    while ($fgets(line, handle) > 0)
-      if ($sscanf(line, " \"truncation_reports\": %d", value) == 1) begin
+      if (line.len() > prefix.len() && line.substr(0, prefix.len() - 1) == prefix
+          && $sscanf(line.substr(prefix.len(), line.len() - 1), "%d", value) == 1) begin
         $fclose(handle);
         return value;
       end
@@ -354,8 +342,9 @@
     void'($value$plusargs("table_load=%s", table_load));
     void'($value$plusargs("table_fault=%s", table_fault));
     void'($value$plusargs("register_fault=%s", register_fault));
-    case_truncations = load_case_truncations({case_dir, "/case.json"});
-    case_reports = load_case_reports({case_dir, "/case.json"});
+    case_truncations = load_case_count({case_dir, "/case.json"}, "truncations");
+    case_reports = load_case_count({case_dir, "/case.json"}, "truncation_reports");
+    case_report_events = load_case_count({case_dir, "/case.json"}, "truncation_events");
     if (scenario == "spy") spy_before_traffic();
     errors = load_table_file({case_dir, "/tables.txt"});
     check_registers = $test$plusargs("registers") || (errors >= 0 && table_fault == "");
@@ -901,16 +890,18 @@
                     frame_mismatch_ready);
     expect_register(REG_ECC_CORRECTED, "ECC_CORRECTED", ecc_flips, (ecc_flips == 0) ? 0 : 65535);
     expect_register(REG_ECC_UNCORRECTABLE, "ECC_UNCORRECTABLE", 0, 0);
+    // Units of one event may report in one tick, which counts once
     if (case_truncations < 0) fail("no truncation count in case.json");
-    else if (case_reports >= 0) begin
+    else if (case_reports >= 0 && case_report_events >= 0) begin
       if (register_fault == "reports") begin
         note("planted fault: one truncation report more expected");
         case_reports++;
+        case_report_events++;
       end
-      note($sformatf("TRUNCATIONS expected %0d, one per reporting unit and event, the model drops %0d items",
-                     case_reports * (source.pass_number + 1),
+      note($sformatf("TRUNCATIONS expected %0d to %0d, one per reporting unit and event, the model drops %0d items",
+                     case_report_events * (source.pass_number + 1), case_reports * (source.pass_number + 1),
                      case_truncations * (source.pass_number + 1)));
-      expect_register(REG_TRUNCATIONS, "TRUNCATIONS", case_reports * (source.pass_number + 1),
+      expect_register(REG_TRUNCATIONS, "TRUNCATIONS", case_report_events * (source.pass_number + 1),
                       case_reports * (source.pass_number + 1));
     end else expect_register(REG_TRUNCATIONS, "TRUNCATIONS", (case_truncations > 0) ? 1 : 0,
                              case_truncations * (source.pass_number + 1));

@@ -101,8 +101,9 @@ run_case() {
   return 0
 }
 
-dropped() {
-  python3 -c "import json,sys; t=json.load(open(sys.argv[1]))['totals']; print(sum(t.get(k, 0) for k in sys.argv[2:]))" "$@"
+# Events in which the model drops any of the named items, which the unit reports once each
+events_dropping() {
+  python3 -c "import json,sys; e=json.load(open(sys.argv[1]))['per_event']; print(sum(any(x['counters'].get(k, 0) for k in sys.argv[2:]) for x in e))" "$@"
 }
 
 # Events of each match engine in which the model drops a projection beyond the window or a
@@ -165,7 +166,7 @@ run_unit() {
       [ "$(basename "$directory")" = two_writers ] && extra="$extra +two_writers=1"
     fi
     if [ "$unit" = rank ]; then
-      extra="+truncations=$(dropped "$directory/case.json" rank_dropped list_dropped candidates_dropped)"
+      extra="+truncations=$(events_dropping "$directory/case.json" rank_dropped list_dropped candidates_dropped)"
     fi
     run_case "$unit" "$directory" $extra
   done

@@ -252,7 +252,7 @@ module tb_rank;
     if (checked != events) fail($sformatf("%0d of %0d events checked", checked, events));
     if (expect_truncations >= 0) begin
       if (truncation_pulses != expect_truncations)
-        fail($sformatf("%0d truncation pulses, the model drops %0d", truncation_pulses, expect_truncations));
+        fail($sformatf("%0d truncation pulses, the model drops in %0d events", truncation_pulses, expect_truncations));
       else
         passed++;
     end
