@@ -252,7 +252,8 @@ bits that the far end aligns per lane. The 1.94 ns from edge clock to pin and
 the 0.44 ns of the input buffer are outside the latency stamp, which counts
 lane ticks from the first stub bit in to the first payload bit out at the
 IOLOGIC. The latency at the pins is therefore about 2.4 ns plus the clock tree
-delays above the simulated 3.553 us, still inside the specification's 3.6 us.
+delays above the simulated figures (``specification.rst``, Latency), still
+inside the specification's 3.6 us.
 nextpnr does not time ODDRX2F against the edge clock, nor the pad.
 
 Bunch clock and crystal

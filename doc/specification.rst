@@ -322,16 +322,67 @@ stub bit is at tick 0 and its last bit ends at tick 30.
      - 281
 
 The design latency is 281 ticks (3.51 us) against the specification's limit
-of 3.6 us (288 ticks), a margin of 7 ticks. The RTL is three ticks longer than
-this budget, because the receive mailbox advances 8 lane ticks after the last
-bit instead of 6 and the transmit side needs 22 lane ticks from the page pick
-to the first payload bit. The top-level testbench measures 3.553 us on the pins
-(426.4 lane ticks) on every event, 47 ns inside the limit. The output frame is started by the
-transmit frame counter, which is loaded once from the reference lane frame
-strobe, so the latency is a constant of the design and every event sees the
-same value. The crossings on the path add at most one lane tick of uncertainty
-when a side is aligned, well inside one bunch clock. The reference lane is
-lane 0 unless it is disabled or not aligned (see Reference lane).
+of 3.6 us (288 ticks), a margin of 7 ticks. In the RTL the receive mailbox
+advances 8 lane ticks after the last bit instead of 6, and the output frame is
+started by the transmit frame counter, which is loaded from the reference lane
+frame strobe and placed far enough after it for the page pick
+(``TX_FRAME_OFFSET``). The reference lane is lane 0 unless it is disabled or
+not aligned (see Reference lane).
+
+The next table counts lane ticks (8.33 ns) from the lane clock edge that opens
+the input word in which IDDRX2F samples the first bit of the reference lane's
+K28.5.
+
+.. list-table:: Pin latency in lane ticks
+   :header-rows: 1
+
+   * - Step
+     - Lane ticks
+   * - IDDRX2F, the rest of the comma, decode and framer to ``frame_strobe``
+     - 9
+   * - side reference delay (``STROBE_TICKS``)
+     - 4
+   * - count 0 of the event's output frame (``TX_FRAME_OFFSET`` 52 and six
+       frame periods)
+     - 412
+   * - six characters and ODDRX2F to the first payload bit on the pin
+     - 17
+   * - less the 60 line bits from the first bit of K28.5 to the first stub bit
+     - -15
+   * - Total
+     - 427 (3,558.33 ns)
+
+The latency is these 3,558.33 ns plus the time from the start of the first
+K28.5 bit on the pin to that edge, which is negative when the edge comes first.
+Two things set it.
+
+* The input phase against the lane clock. The bit is sampled d + u after its
+  start, where d is the DELAYF delay (0 to 3.175 ns) and u the sampling point
+  inside the delayed bit (0 to 2.083 ns), by one of the four sampling edges of
+  its word, which lie 0 to 6.25 ns after the edge that opens the word. The
+  latency therefore lies between 3,552.1 and 3,563.6 ns. For one phase the eye
+  search keeps the centre of the widest run of good taps. As the phase moves,
+  the latency falls with it and jumps back by one lane tick where the sampling
+  edge passes into the next word, so over all phases it fills one lane tick.
+  The tap that the search keeps sets where that lane tick lies. With the
+  IDDRX2F window of the simulation models (0.382 ns) and ``TAP_STEP`` 4 it is
+  3,553.7 to 3,562.0 ns.
+* The clock source. The phase holds while the lanes run on the bunch clock.
+  During an outage they run on the crystal and every frame is invalid. When the
+  bunch clock returns, the edge and lane clocks restart, the lanes realign and
+  the transmit frame counters load again, so the latency can take another value
+  in the range.
+
+The top-level testbench measured 3,553.92 to 3,562.26 ns with every input lane
+delayed by 0 to 8.25 ns in steps of 0.25 ns, falling with the delay and jumping
+back between 7.50 and 7.75 ns. This is the window above to within the 0.26 ns
+sampling step of the testbench's receiver. In outage runs of 1 to 20 us with
+the bunch clock at +50 ppm it was 3,556.08 ns before the outage and 3,553.58 to
+3,562.07 ns after it. Other runs over different input lane phases measured
+3,550.6 to 3,562.0 ns. Their lowest value lies 1.5 ns below the bound derived
+above, and the derivation does not explain it. Every figure here is inside the
+limit of 3.6 us, and all of them lie within 13 ns of each other, inside one
+bunch clock.
 
 Router
 ------

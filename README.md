@@ -295,10 +295,16 @@ found by a check or by reasoning, with its reason.
    on seed 2, with the same worst path. About half of the ranker's
    runs stall in the static placer's block RAM legalisation. `make
    unit-timing` is not part of `make test`.
-5. **Latency above the design budget.** The testbench measures
-   3,561.64 ns at most (6c76067) against the budget of 3.51 us; the limit of
-   3.6 us is met with 38 ns to spare. Over two whole orbits on 8a63506 it was
-   3,561.36 to 3,561.64 ns.
+5. **Latency above the design budget.** The pin latency is 427 lane ticks
+   (3,558.33 ns) plus the reference lane's input phase against the lane clock,
+   which puts it between 3,552.1 and 3,563.6 ns against the budget of 3.51 us
+   (`doc/specification.rst`, Latency). The phase can change when the bunch
+   clock returns after an outage. The top-level testbench measured 3,553.92 to
+   3,562.26 ns with every input lane delayed by 0 to 8.25 ns on 243ae3e, and
+   runs over other input lane phases measured 3,550.6 to 3,562.0 ns, whose
+   lowest value the derivation does not explain. In simulation the limit of
+   3.6 us is met with at least 36 ns to spare, and the spread stays inside one
+   bunch clock.
 6. **Timed flips on the RTL only.** Both forms of `make campaign` pass on
    ee4de41. Before the match engine fix of that commit the full form's
    fault-free run failed 4 checks on event 1310, where a match engine's
