@@ -590,9 +590,8 @@ one read every ``SCRUB_INTERVAL`` ticks (3.9 ms per pass at the default of 64).
 When the decoder reports a single error it writes back the held codeword with
 the flagged bit inverted. A parity error whose syndrome points beyond the
 18-bit word, and every double error, is counted as uncorrectable and left
-alone. The specification's rule "write back on a non-zero syndrome" is read
-as "write back on a single error", since flipping the position named by a
-double-error syndrome would add a third error.
+alone, because flipping the position named by a double-error syndrome would
+add a third error.
 
 SPI accesses are taken only while the port is idle, so an SPI write never
 falls between a scrub read and its write-back. A read-modify-write takes six

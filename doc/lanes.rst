@@ -36,8 +36,9 @@ the disparity follows the received code; a code valid at neither is a code
 error and decodes as 0. K28.y needs no table of its own, because its 4-bit
 codes are those of D.x.y with y complemented where the code is balanced and
 the block before it is 110000. This matches the line-code model bit for bit
-over all 2048 inputs. A K28.5 of the wrong disparity is not flagged, because
-either version marks the frame start.
+over all 2048 inputs. The decoder flags a K28.5 of the wrong disparity as a
+disparity error, as the standard does, and the lane ignores that flag on a
+comma, because either version marks the frame start.
 
 Every function of the 6-bit block is written as two kept parts of four of its
 bits and one LUT that combines them with the other two bits. Synthesis from
@@ -45,10 +46,11 @@ the code tables took about three times as many LUTs, because it does not know
 which codes never occur.
 
 The framer expects K28.5 and then 23 data characters with no idle. A comma
-before character 23, or data after it, is a framing error and the frame is
-dropped. Header bytes 1 to 5 are kept as received, the CRC-8 runs over bytes 1
-to 4 and 6 to 23, and the payload is shifted in nibbles so that every stub ends
-on bit 0 of the shift register.
+before character 23 is a framing error and the frame is dropped. Data in place
+of the next K28.5 is a framing error too, but it keeps the complete frame, and
+no frame starts there. Header bytes 1 to 5 are kept as received, the CRC-8
+runs over bytes 1 to 4 and 6 to 23, and the payload is shifted in nibbles so
+that every stub ends on bit 0 of the shift register.
 
 The framer's step (``advance``) and its data enables (header shift, nibble
 shift, CRC step, time capture) are registers. They are loaded one tick ahead
@@ -375,7 +377,7 @@ Latencies
      - first bit of K28.5 at the pin
      - 2
 
-``TX_FRAME_OFFSET`` defaults to 55. The derivation is in ``tx_side_core``; the
+``TX_FRAME_OFFSET`` defaults to 56. The derivation is in ``tx_side_core``; the
 top level sets the final value with the processing schedule.
 
 Unit results

@@ -948,9 +948,10 @@ synchronously. The board reset pin resets every domain.
        processing-in-reset and refuses commands. Transmit frames are invalid
        until new events are written.
    * - Lane clock, one side
-     - That side's lanes lose alignment and realign. Their mailboxes are
-       cleared, so the router sees no frame from them until they have
-       realigned, and events are sent without their stubs. The side's
+     - That side's lanes lose alignment and realign. The lane reset clears
+       the mailbox header and stops the frame count, while the mailbox words
+       keep their contents, so the router sees no new frame from them until
+       they have realigned, and events are sent without their stubs. The side's
        transmit frame counter is loaded again from the other side's. The
        other side's output is not affected (``interface.rst``, output when
        an input lane is lost).
@@ -1019,11 +1020,13 @@ Scrubber
 ~~~~~~~~
 
 The scrubber walks every table word through port B, one read every
-``SCRUB_INTERVAL`` ticks. When the syndrome is non-zero it writes back the
-codeword it read with the flagged bit inverted. It never re-encodes data, so an
-upset in its held word leaves at most one correctable error. A scrub
-read-modify-write and an SPI table write share one port sequencer and never
-interleave; an SPI write waits until a scrub write-back has finished.
+``SCRUB_INTERVAL`` ticks. A single error is written back as the codeword that
+was read with the flagged bit inverted. A double error, or a parity error whose
+syndrome points beyond the word, is counted as uncorrectable and left alone.
+The scrubber never re-encodes data, so an upset in its held word leaves at most
+one correctable error. A scrub read-modify-write and an SPI table write share
+one port sequencer and never interleave; an SPI write waits until a scrub
+write-back has finished.
 
 Fault campaign
 ~~~~~~~~~~~~~~
