@@ -56,7 +56,8 @@ Ports
      - LVCMOS33
      - bit 0 bunch clock present and in use, bit 1 phase loaded, bit 2 every
        enabled input lane aligned and both transmit sides loaded, bit 3 error
-       seen
+       seen, set while PHASE_MISMATCH, LANE_ERRORS, FRAME_COUNTER_MISMATCH or
+       ECC_UNCORRECTABLE is non-zero
 
 An LVDS port is named by its true pin. The complement pin of the pair is
 implied by the LVDS I/O type and is not a port of the RTL. Pin numbers and
@@ -239,9 +240,13 @@ In every row the lane loses its alignment and the reference moves as for a
 stopped lane, and LANE_ERRORS counts the lane's frames as for any lost lane.
 Every output frame stays valid and exact up to a reload. At the reload the
 five events before the orbit marker event are in flight and go out invalid on
-all eight output lanes, and valid output resumes with the orbit marker event. A new reference within one lane
-tick of the old one keeps the phase, the latency and the frame timing of both
-transmit sides, and status bit 1 stays high.
+all eight output lanes, and valid output resumes with the orbit marker event.
+A jump of every input lane by several characters reloads the phase in the same
+way, and in the testbench a jump of 2 to 4 characters cut the frame of the
+sixth event before the orbit marker event, while with 5 characters (104 ns
+early) the sixth was never sent and the seventh was cut on lanes 0 to 3. A new
+reference within one lane tick of the old one keeps the phase, the latency and
+the frame timing of both transmit sides, and status bit 1 stays high.
 
 The transmit counters take the strobe at the frame's comma, about 58 lane
 ticks before its frame count, so each counts all three mismatches before the
@@ -374,17 +379,22 @@ their defaults by the board reset only.
      - PHASE_OFFSET
      - RW
      - 5
-     - router start after the crossed reference strobe, 5 to 7
+     - router start after the crossed reference strobe, 5 to 7. A write moves
+       the compare window at once and the router start at the next phase load.
+       A change of more than one tick while the phase is loaded therefore
+       reloads the phase after three mismatches, at the next orbit marker
+       frame, so the offset is written before the phase load.
    * - 0x09
      - HOLDOFF
      - RW
      - 4000
-     - crystal periods of PLL_BX lock before the bunch clock is used again
+     - crystal periods of PLL_BX lock before the bunch clock is used again,
+       16 bits
    * - 0x0A
      - SCRUB_INTERVAL
      - RW
      - 64
-     - processing ticks between scrub reads
+     - processing ticks between scrub reads, 16 bits
    * - 0x0B
      - RINV_MAX_SET1
      - RW
@@ -405,7 +415,7 @@ their defaults by the board reset only.
      - LANE_ERRORS
      - R
      -
-     - frames refused by the router
+     - frames refused by the router, each counted, also several in one event
    * - 0x13
      - FRAME_COUNTER_MISMATCH
      - R
@@ -479,7 +489,7 @@ Table address map
    * - 0x1
      - bend cut, all 12 seed engines
      - 128, address ``{set, bend1, bend2}``
-     - bit 0 pass
+     - bit 0 pass, bits 11:1 stored and read back, unused
    * - 0x2
      - inverse radius difference, all 12 seed engines
      - 256, address ``droff mod 256``

@@ -38,7 +38,9 @@ codes are those of D.x.y with y complemented where the code is balanced and
 the block before it is 110000. This matches the line-code model bit for bit
 over all 2048 inputs. The decoder flags a K28.5 of the wrong disparity as a
 disparity error, as the standard does, and the lane ignores that flag on a
-comma, because either version marks the frame start.
+comma, because either version marks the frame start. In the stand-alone coder
+(``enc_8b10b``, ``dec_8b10b``), ``code[9]`` is bit a, sent first, and ``rd_in``
+and ``rd_out`` are 1 for positive running disparity.
 
 Every function of the 6-bit block is written as two kept parts of four of its
 bits and one LUT that combines them with the other two bits. Synthesis from

@@ -773,7 +773,8 @@ event's BX and orbit marker, and have the valid flag cleared, a candidate count
 of 0 and an all-zero payload. The same
 holds for the frames sent while the processing domain is in reset: the
 transmit side marks a frame invalid unless the output frame buffer page was
-rewritten since the previous frame.
+rewritten since the previous frame. Before the first phase load the BX and
+orbit fields of the invalid frames are free.
 
 Spy buffers
 -----------
@@ -840,7 +841,12 @@ the bunch clock lost when PLL_BX loses lock or no bunch-clock edge is seen for
 four crystal periods, and then selects PLL_XO. The processing clock never
 stops, so tables and configuration are kept, and every frame sent meanwhile is
 invalid. When PLL_BX has been locked for ``HOLDOFF`` crystal periods the
-monitor selects it again, and the lanes are reset and realigned.
+monitor selects it again, and the lanes are reset and realigned. After a board
+reset the image runs on the crystal and takes the bunch clock in the same way,
+after ``HOLDOFF`` crystal periods of lock. At the default ``HOLDOFF`` the lanes
+have aligned about 150 us after PLL_BX locks (100 us of lock and about 50 us of
+eye search), and the first phase load comes at the next orbit marker frame, at
+most one orbit (89.1 us) later.
 
 Reference lane
 ~~~~~~~~~~~~~~
