@@ -322,16 +322,67 @@ stub bit is at tick 0 and its last bit ends at tick 30.
      - 281
 
 The design latency is 281 ticks (3.51 us) against the specification's limit
-of 3.6 us (288 ticks), a margin of 7 ticks. The RTL is three ticks longer than
-this budget, because the receive mailbox advances 8 lane ticks after the last
-bit instead of 6 and the transmit side needs 22 lane ticks from the page pick
-to the first payload bit. The top-level testbench measures 3.553 us on the pins
-(426.4 lane ticks) on every event, 47 ns inside the limit. The output frame is started by the
-transmit frame counter, which is loaded once from the reference lane frame
-strobe, so the latency is a constant of the design and every event sees the
-same value. The crossings on the path add at most one lane tick of uncertainty
-when a side is aligned, well inside one bunch clock. The reference lane is
-lane 0 unless it is disabled or not aligned (see Reference lane).
+of 3.6 us (288 ticks), a margin of 7 ticks. In the RTL the receive mailbox
+advances 8 lane ticks after the last bit instead of 6, and the output frame is
+started by the transmit frame counter, which is loaded from the reference lane
+frame strobe and placed far enough after it for the page pick
+(``TX_FRAME_OFFSET``). The reference lane is lane 0 unless it is disabled or
+not aligned (see Reference lane).
+
+The next table counts lane ticks (8.33 ns) from the lane clock edge that opens
+the input word in which IDDRX2F samples the first bit of the reference lane's
+K28.5.
+
+.. list-table:: Pin latency in lane ticks
+   :header-rows: 1
+
+   * - Step
+     - Lane ticks
+   * - IDDRX2F, the rest of the comma, decode and framer to ``frame_strobe``
+     - 9
+   * - side reference delay (``STROBE_TICKS``)
+     - 4
+   * - count 0 of the event's output frame (``TX_FRAME_OFFSET`` 52 and six
+       frame periods)
+     - 412
+   * - six characters and ODDRX2F to the first payload bit on the pin
+     - 17
+   * - less the 60 line bits from the first bit of K28.5 to the first stub bit
+     - -15
+   * - Total
+     - 427 (3,558.33 ns)
+
+The latency is these 3,558.33 ns plus the time from the start of the first
+K28.5 bit on the pin to that edge, which is negative when the edge comes first.
+Two things set it.
+
+* The input phase against the lane clock. The bit is sampled d + u after its
+  start, where d is the DELAYF delay (0 to 3.175 ns) and u the sampling point
+  inside the delayed bit (0 to 2.083 ns), by one of the four sampling edges of
+  its word, which lie 0 to 6.25 ns after the edge that opens the word. The
+  latency therefore lies between 3,552.1 and 3,563.6 ns. For one phase the eye
+  search keeps the centre of the widest run of good taps. As the phase moves,
+  the latency falls with it and jumps back by one lane tick where the sampling
+  edge passes into the next word, so over all phases it fills one lane tick.
+  The tap that the search keeps sets where that lane tick lies. With the
+  IDDRX2F window of the simulation models (0.382 ns) and ``TAP_STEP`` 4 it is
+  3,553.7 to 3,562.0 ns.
+* The clock source. The phase holds while the lanes run on the bunch clock.
+  During an outage they run on the crystal and every frame is invalid. When the
+  bunch clock returns, the edge and lane clocks restart, the lanes realign and
+  the transmit frame counters load again, so the latency can take another value
+  in the range.
+
+The top-level testbench measured 3,553.92 to 3,562.26 ns with every input lane
+delayed by 0 to 8.25 ns in steps of 0.25 ns, falling with the delay and jumping
+back between 7.50 and 7.75 ns. This is the window above to within the 0.26 ns
+sampling step of the testbench's receiver. In outage runs of 1 to 20 us with
+the bunch clock at +50 ppm it was 3,556.08 ns before the outage and 3,553.58 to
+3,562.07 ns after it. Other runs over different input lane phases measured
+3,550.6 to 3,562.0 ns. Their lowest value lies 1.5 ns below the bound derived
+above, and the derivation does not explain it. Every figure here is inside the
+limit of 3.6 us, and all of them lie within 13 ns of each other, inside one
+bunch clock.
 
 Router
 ------
@@ -722,7 +773,8 @@ event's BX and orbit marker, and have the valid flag cleared, a candidate count
 of 0 and an all-zero payload. The same
 holds for the frames sent while the processing domain is in reset: the
 transmit side marks a frame invalid unless the output frame buffer page was
-rewritten since the previous frame.
+rewritten since the previous frame. Before the first phase load the BX and
+orbit fields of the invalid frames are free.
 
 Spy buffers
 -----------
@@ -789,7 +841,12 @@ the bunch clock lost when PLL_BX loses lock or no bunch-clock edge is seen for
 four crystal periods, and then selects PLL_XO. The processing clock never
 stops, so tables and configuration are kept, and every frame sent meanwhile is
 invalid. When PLL_BX has been locked for ``HOLDOFF`` crystal periods the
-monitor selects it again, and the lanes are reset and realigned.
+monitor selects it again, and the lanes are reset and realigned. After a board
+reset the image runs on the crystal and takes the bunch clock in the same way,
+after ``HOLDOFF`` crystal periods of lock. At the default ``HOLDOFF`` the lanes
+have aligned about 150 us after PLL_BX locks (100 us of lock and about 50 us of
+eye search), and the first phase load comes at the next orbit marker frame, at
+most one orbit (89.1 us) later.
 
 Reference lane
 ~~~~~~~~~~~~~~
@@ -897,9 +954,10 @@ synchronously. The board reset pin resets every domain.
        processing-in-reset and refuses commands. Transmit frames are invalid
        until new events are written.
    * - Lane clock, one side
-     - That side's lanes lose alignment and realign. Their mailboxes are
-       cleared, so the router sees no frame from them until they have
-       realigned, and events are sent without their stubs. The side's
+     - That side's lanes lose alignment and realign. The lane reset clears
+       the mailbox header and stops the frame count, while the mailbox words
+       keep their contents, so the router sees no new frame from them until
+       they have realigned, and events are sent without their stubs. The side's
        transmit frame counter is loaded again from the other side's. The
        other side's output is not affected (``interface.rst``, output when
        an input lane is lost).
@@ -968,11 +1026,13 @@ Scrubber
 ~~~~~~~~
 
 The scrubber walks every table word through port B, one read every
-``SCRUB_INTERVAL`` ticks. When the syndrome is non-zero it writes back the
-codeword it read with the flagged bit inverted. It never re-encodes data, so an
-upset in its held word leaves at most one correctable error. A scrub
-read-modify-write and an SPI table write share one port sequencer and never
-interleave; an SPI write waits until a scrub write-back has finished.
+``SCRUB_INTERVAL`` ticks. A single error is written back as the codeword that
+was read with the flagged bit inverted. A double error, or a parity error whose
+syndrome points beyond the word, is counted as uncorrectable and left alone.
+The scrubber never re-encodes data, so an upset in its held word leaves at most
+one correctable error. A scrub read-modify-write and an SPI table write share
+one port sequencer and never interleave; an SPI write waits until a scrub
+write-back has finished.
 
 Fault campaign
 ~~~~~~~~~~~~~~
