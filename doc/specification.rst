@@ -378,11 +378,8 @@ delayed by 0 to 8.25 ns in steps of 0.25 ns, falling with the delay and jumping
 back between 7.50 and 7.75 ns. This is the window above to within the 0.26 ns
 sampling step of the testbench's receiver. In outage runs of 1 to 20 us with
 the bunch clock at +50 ppm it was 3,556.08 ns before the outage and 3,553.58 to
-3,562.07 ns after it. Other runs over different input lane phases measured
-3,550.6 to 3,562.0 ns. Their lowest value lies 1.5 ns below the bound derived
-above, and the derivation does not explain it. Every figure here is inside the
-limit of 3.6 us, and all of them lie within 13 ns of each other, inside one
-bunch clock.
+3,562.07 ns after it. These runs were made on 243ae3e. Every figure here is
+inside the limit of 3.6 us and within one bunch clock of the others.
 
 Router
 ------

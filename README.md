@@ -300,9 +300,10 @@ found by a check or by reasoning, with its reason.
    which puts it between 3,552.1 and 3,563.6 ns against the budget of 3.51 us
    (`doc/specification.rst`, Latency). The phase can change when the bunch
    clock returns after an outage. The top-level testbench measured 3,553.92 to
-   3,562.26 ns with every input lane delayed by 0 to 8.25 ns on 243ae3e, and
-   runs over other input lane phases measured 3,550.6 to 3,562.0 ns, whose
-   lowest value the derivation does not explain. In simulation the limit of
+   3,562.26 ns with every input lane delayed by 0 to 8.25 ns on 243ae3e. A
+   pin latency of 3,550.6 ns has been measured over other input lane phases,
+   1.5 ns below the derived bound. No run here reproduced it, so the
+   derivation misses a term that is not yet found. In simulation the limit of
    3.6 us is met with at least 36 ns to spare, and the spread stays inside one
    bunch clock.
 6. **Timed flips on the RTL only.** Both forms of `make campaign` pass on
