@@ -6,7 +6,8 @@ requirements and the plan. Findings R1 to R9 come from that review. Findings
 S1 to S5 were found while the specification was written, by working the
 event schedule, the memory budget and the geometry through concrete cases.
 Findings T1 to T9 were found by the top-level testbench and the first
-whole-image synthesis, and they changed the design.
+whole-image synthesis, and they changed the design. Finding T10 is a register
+count that the top-level register check let pass.
 Findings C1 to C6 are cases from a second review of the plan. Findings V1 to
 V4 come from a review of the output hand-over through block RAM, which
 replaced the flip-flop pages of S2. Findings L1 to L9 come from working the
@@ -941,3 +942,17 @@ against ``interface.rst`` (output when an input lane is lost).
        region rules (``flow/ooc_timing.sh --regions``), 139.47 and 142.76 MHz
        before, 167.03 and 181.82 MHz after. Not yet placed and routed in the
        image.
+   * - T10
+     - medium
+     - The ranker added the results left after its window, the list drops and
+       the kept candidates beyond twelve into one pulse per item, so an event
+       with 22 ranker drops read 22 in TRUNCATIONS instead of 1. The register
+       check took the range from one to the item count and let it pass, and
+       the ranker unit testbench expected one pulse per item.
+     - The ranker gathers one flag per event and pulses once at its select
+       tick (1c88f51). The model gives the reporting units of every event, and
+       the register check and the ranker unit testbench compare against them.
+     - The ``rank_truncation`` case with the register check in ``tb/top/run.sh
+       ci`` (TRUNCATIONS 22 on the former RTL, 1 now), and the ranker unit
+       testbench on ``rank_limits`` and ``rank_truncation``, both of which fail
+       on the former RTL.
