@@ -403,7 +403,8 @@ found by a check or by reasoning, with its reason.
     `tb/control/table_port_reference.sv` keeps the table port of 7b6602b as the
     reference of its equivalence proof, and `tb/core/front/router_reference.sv`
     and `tb/core/back/ranker_reference.sv` keep the router and the ranker of
-    fe97bf5 for theirs, `tb/lane/tx_side_core_reference.sv` keeps the
+    fe97bf5 for theirs (the ranker's with the truncation pulses of 1c88f51, so
+    that the rest of the two rankers is the same), `tb/lane/tx_side_core_reference.sv` keeps the
     transmit side of fe97bf5 for the transmit side proof,
     `tb/lane/side_reference_reference.sv` keeps the side reference of 9d99495,
     and `tb/control/reference_select_reference.sv` keeps the reference choice
