@@ -13,9 +13,9 @@ V4 come from a review of the output hand-over through block RAM, which
 replaced the flip-flop pages of S2. Findings L1 to L9 come from working the
 loss of one input lane through the design, and from the runs of the fix.
 Findings P1 to P5 were found while the spy buffers were specified and built,
-findings F1 to F4 by the whole-image fault campaign, findings G1 to G9
+findings F1 to F4 by the whole-image fault campaign, findings G1 to G16
 by the place-and-route runs with the copy regions and the lane clocks, and
-findings U1 to U4 by the unit testbenches, the unit timing and the checks of
+findings U1 to U8 by the unit testbenches, the unit timing and the checks of
 the testbenches themselves.
 Findings D1 to D5 come from a review of the plan for closing with the copy
 regions and for the low-momentum window set, made after the first full-size
@@ -902,8 +902,8 @@ against ``interface.rst`` (output when an input lane is lost).
        ``tb_tmr_flip`` over all three copies, ``tb_spi``, and the control block
        timed with its copies held in the bands (``ooc_timing.sh
        --control-bands``, 92.29 and 92.48 MHz before, 104.10 and 110.58 MHz
-       after, ``runs/units/record.md``). Not yet placed and routed in the
-       image.
+       after, ``runs/units/record.md``). In the image the loop is on no worst
+       path of the four seeds of 243ae3e and 1c88f51 (``runs/pnr/record.md``).
    * - G14
      - medium
      - Each transmit side selects its reference strobe from the twelve lanes
@@ -915,9 +915,11 @@ against ``interface.rst`` (output when an input lane is lost).
      - The lane number is held as a one-hot register per local lane, loaded
        on the same two equal samples (3cedb2d).
      - The k-induction proof of ``tb/lane/run.sh proof`` for both sides, with
-       two planted copies that fail. Not yet placed and routed in the image,
-       where the frame strobes still run from the lane rows to the crossing's
-       source copies at Y 84.
+       two planted copies that fail. In the image the left lane reached 128.80
+       to 140.45 MHz on the eight seeds of 243ae3e and 1c88f51
+       (``runs/pnr/record.md``). The frame strobes still run from the lane rows
+       to the crossing's source copies, 7.17 to 7.95 ns on three seeds of
+       1c88f51.
    * - U8
      - low
      - Each lane core kept in the rows of its lane group, with or without the
@@ -940,8 +942,8 @@ against ``interface.rst`` (output when an input lane is lost).
      - K-induction proof against the former choice and ``tb_reference`` with
        every copy bit flipped, in ``make unit-control``. Timed alone with the
        region rules (``flow/ooc_timing.sh --regions``), 139.47 and 142.76 MHz
-       before, 167.03 and 181.82 MHz after. Not yet placed and routed in the
-       image.
+       before, 167.03 and 181.82 MHz after. In the image the choice is on no
+       worst path of the eight seeds of 243ae3e and 1c88f51.
    * - T10
      - medium
      - The ranker added the results left after its window, the list drops and
@@ -956,3 +958,15 @@ against ``interface.rst`` (output when an input lane is lost).
        ci`` (TRUNCATIONS 22 on the former RTL, 1 now), and the ranker unit
        testbench on ``rank_limits`` and ``rank_truncation``, both of which fail
        on the former RTL.
+   * - G16
+     - medium
+     - The voted rank strobe starts the ranker's pick of the next take, which
+       goes to ``pick_high`` and to the read-port resets of the 16 result
+       buffers in their block RAM rows. On seeds 1 to 3 of 243ae3e it was the
+       worst processing path, from the last rank tree node of one sequencer
+       copy (12.51 to 12.66 ns against 12.5 ns, about 9.5 ns of it routing).
+     - None yet. On 1c88f51, whose ranker differs only in its truncation
+       flags, it is on no seed's worst path, and the processing clock met 80
+       MHz on seeds 1 and 3. The pick could reach the buffers from a register
+       if the ranker took its strobe one tick earlier.
+     - The routed seeds of 243ae3e and 1c88f51 (``runs/pnr/record.md``).

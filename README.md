@@ -88,14 +88,14 @@ seed meets the lane clocks, and only seed 3 meets the processing clock.
   clock on seeds 1, 2 and 4 (77.83 to 79.74 MHz, known issue 3), the
   customer's LUT estimate.
 
-The next two releases are not made. Release 1.1 needs the image closed with
-its copy regions, which four routed attempts have missed (known issue 1), and
-release 2.0 adds window set 1, which is in the RTL, the model, the tests and
-the fault campaign but is measured against release 1.1. The last routed run is
-of the netlist of f48f0a9 (`runs/pnr/record.md`), which met the right lane
-clock but not the left lane or processing clocks. The lane clocks have missed
-120 MHz in three different attempts at the lane logic and the crossings, which
-known issue 1 lists with their best figures.
+The next two releases are not made. The image of 1c88f51, which holds window
+set 1, is closed with its copy regions: `make pnr-seeds` in a clean clone met
+every clock on the committed seed 1 and on seed 3, hold too, with every copy
+inside its region and every crossing inside its bound (`runs/pnr/record.md`).
+The other steps of `make release` passed on the same commit in a second clean
+clone (`runs/release/record.md`). `make release` has not run on it as one
+command, so no commit is named release 1.1 yet, and release 2.0 is measured
+against that release (known issue 1).
 
 ## What is met and what is open
 
@@ -105,26 +105,26 @@ older than the files around it; the run records in `runs/` say what was run.
 | Target | Status | Figure | Commit |
 |---|---|---|---|
 | At least 95% of isolated tracks above 2 GeV found as triplets | met in the model | 0.9996 +- 0.0001 on 10,000 events with pileup 12 per layer (`runs/model/study.md`) | a042ab4 |
-| Window set 1: at least 95% of isolated tracks above its 1.6 GeV threshold | met in the model; the RTL matches the model on the five set 1 cases (0152174), the image is not closed with it (known issue 13) | 0.99880 +- 0.00024 on 10,000 events with pileup 12, set 0 0.99960 +- 0.00014 on the same study; at pileup 20 set 0 finds 0.94585 and set 1 0.94085 (known issue 11); the truncation of every stage is in `runs/model/study.md` | dff7eb0 (model of 1de2ee0), the same figures as 7018e6e |
-| Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, full match windows of 39, 40 and more ticks, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane (stopped, disabled, stray commas, whole frames shifted on the reference lane), a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches, and in the long simulations of eff4c54 | `make test` in a clean clone of 29bf5b2 (the table port, reference select and reference choice changes merged): 18 of 18 checks in 772 s; `.ci/run` in a fresh clone of 727534d with an empty environment (PATH only, empty HOME): 18 of 18 checks in 1,352 s beside four place-and-route runs and three out-of-context or proof jobs; `make test` on 7b2c8f8 (the transmit frame copies, the router, projection and ranker changes and the lane core rule): 18 of 18 checks; `.ci/run` in a fresh clone of a75cda0 with an empty environment (PATH only): 18 of 18 checks in 1,455 s beside three place-and-route runs; `make test` on 9dc1130 (the kept framer): 18 of 18 checks; on 0241759 (the lane status chains, the table port registered ahead and its proof): 18 of 18 checks, beside seven place-and-route runs; `.ci/run` in a fresh clone of cf9f864 with an empty environment (PATH only): 18 of 18 checks in 1,223 s; on e7679f4 18 of 18 in 1,231 s (top-level simulations 1,202 s beside place and route and the fault campaign); 17 of 17 on eff4c54 in 1,272 s; the image failed 32 checks of `window_40` before ee4de41 | 29bf5b2, 727534d, 7b2c8f8, a75cda0, 9dc1130, 0241759, cf9f864, e7679f4, eff4c54 |
+| Window set 1: at least 95% of isolated tracks above its 1.6 GeV threshold | met in the model; the RTL matches the model on the five set 1 cases (0152174), the image of 1c88f51 is closed with it, release 2.0 is not made (known issue 13) | 0.99880 +- 0.00024 on 10,000 events with pileup 12, set 0 0.99960 +- 0.00014 on the same study; at pileup 20 set 0 finds 0.94585 and set 1 0.94085 (known issue 11); the truncation of every stage is in `runs/model/study.md` | dff7eb0 (model of 1de2ee0), the same figures as 7018e6e |
+| Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, full match windows of 39, 40 and more ticks, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane (stopped, disabled, stray commas, whole frames shifted on the reference lane), a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches, and in the long simulations of eff4c54 | `make test` in a clean clone of 1c88f51 (the ranker's truncation flags) with an empty environment: 18 of 18 checks in 16 min, beside eight place-and-route runs; `make test` in a clean clone of 29bf5b2 (the table port, reference select and reference choice changes merged): 18 of 18 checks in 772 s; `.ci/run` in a fresh clone of 727534d with an empty environment (PATH only, empty HOME): 18 of 18 checks in 1,352 s beside four place-and-route runs and three out-of-context or proof jobs; `make test` on 7b2c8f8 (the transmit frame copies, the router, projection and ranker changes and the lane core rule): 18 of 18 checks; `.ci/run` in a fresh clone of a75cda0 with an empty environment (PATH only): 18 of 18 checks in 1,455 s beside three place-and-route runs; `make test` on 9dc1130 (the kept framer): 18 of 18 checks; on 0241759 (the lane status chains, the table port registered ahead and its proof): 18 of 18 checks, beside seven place-and-route runs; `.ci/run` in a fresh clone of cf9f864 with an empty environment (PATH only): 18 of 18 checks in 1,223 s; on e7679f4 18 of 18 in 1,231 s (top-level simulations 1,202 s beside place and route and the fault campaign); 17 of 17 on eff4c54 in 1,272 s; the image failed 32 checks of `window_40` before ee4de41 | 1c88f51, 29bf5b2, 727534d, 7b2c8f8, a75cda0, 9dc1130, 0241759, cf9f864, e7679f4, eff4c54 |
 | Latency at most 3.6 us, constant to one bunch clock | met in simulation | 427 lane ticks (3,558.33 ns) plus the reference lane's input phase against the lane clock, 3,552.1 to 3,563.6 ns (`doc/specification.rst`, Latency); 3,553.92 to 3,562.26 ns over input lane delays of 0 to 8.25 ns on 243ae3e, and one run outside the bound (known issue 5); 3,561.42 to 3,561.68 ns over two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, `tb/top/run.sh release`) on eff4c54, and 3,561.36 to 3,561.64 ns on the window set 1 RTL of 8a63506 before the PLL model fix; 3,561.40 to 3,561.64 ns on the nominal case since the transmit frame starts one lane tick later (6c76067), unchanged by the reference register (5b91184); before that 3,553.03 to 3,553.31 ns over two orbits (f2bbfff) | 243ae3e, eff4c54, 8a63506, 6c76067, 5b91184 |
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | f2bbfff |
-| Every single upset in protected state masked | met in simulation: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample, and the datapath rule on every judged flip | `make campaign` on 6f4f4ab, with the transmit frame period flags in the copies, both forms passing: 10,674 protected flips, 547 datapath flips judged with 22 spoiling one event and none more, netlist form 240 and 6 flips unchanged, every plant caught (`runs/campaign/record.md`); the flags in mismatch frames flipped by `tb_tx_frame_flip`, 112 of 112 within the rule; on 96cbe84: 10,644 protected flips (every copy and synchronizer flip-flop with the seed engines' cut copies, 4,864 table words of both window sets, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,359 sequencer copy, set history and tree flips at their strobe ticks and 135 crossing flips unchanged; 592 datapath flips all judged, 21 spoiling one event, none more; 817 of 1,609 events in set 1 with a set change every 24 events; netlist form 240 of 240 kept-copy flips and 6 array flips unchanged, in set 1; planted voter bypass, SECDED-off and double flip caught; the same on ee4de41, and a set bit taken from one copy caught on 3f912a7 | 6f4f4ab, 96cbe84, ee4de41 |
+| Every single upset in protected state masked | met in simulation: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample, and the datapath rule on every judged flip | `make campaign` on 1c88f51, both forms passing: 10,887 protected flips, 546 datapath flips judged with 16 spoiling one event and none more, netlist form 240 and 6 flips with one datapath flip spoiling one event (`runs/release/record.md`); on 6f4f4ab, with the transmit frame period flags in the copies, both forms passing: 10,674 protected flips, 547 datapath flips judged with 22 spoiling one event and none more, netlist form 240 and 6 flips unchanged, every plant caught (`runs/campaign/record.md`); the flags in mismatch frames flipped by `tb_tx_frame_flip`, 112 of 112 within the rule; on 96cbe84: 10,644 protected flips (every copy and synchronizer flip-flop with the seed engines' cut copies, 4,864 table words of both window sets, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,359 sequencer copy, set history and tree flips at their strobe ticks and 135 crossing flips unchanged; 592 datapath flips all judged, 21 spoiling one event, none more; 817 of 1,609 events in set 1 with a set change every 24 events; netlist form 240 of 240 kept-copy flips and 6 array flips unchanged, in set 1; planted voter bypass, SECDED-off and double flip caught; the same on ee4de41, and a set bit taken from one copy caught on 3f912a7 | 1c88f51, 6f4f4ab, 96cbe84, ee4de41 |
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | f2bbfff |
 | Triplication survives synthesis | met | `check_tmr: PASS 133 triplicated groups (clock_monitor_copy 1, sequencer_copy 1, tmr_cell 131), 5409 flip-flops in copies, 17 synchronizer groups, 171 tree nodes`, with the table port's registered enables; 5256 flip-flops in copies on 96cbe84 | 0241759, 96cbe84 |
 | Every port has its pin and I/O standard | met | 43 pins, LPF generated from the pin plan and checked against the device database | bde52a9 |
-| Fits the device | met, placed and routed with the copy regions | 58,904 LUT4 sites after synthesis, 47,622 flip-flops, 200 of 208 DP16KD, 88 MULT18X18D; after packing with the copy buffers 65,192 of 83,640 logic cells (78%) | f2bbfff |
+| Fits the device | met, placed and routed with the copy regions | 1c88f51 after packing with the copy buffers: 69,214 LUT4 of 83,640 (83%), 50,332 flip-flops, 200 of 208 DP16KD, 88 MULT18X18D; f2bbfff: 58,904 LUT4 sites after synthesis, 47,622 flip-flops, 200 of 208 DP16KD, 88 MULT18X18D; after packing with the copy buffers 65,192 of 83,640 logic cells (78%) | 1c88f51, f2bbfff |
 | About 50,000 LUTs (customer estimate) | not met | 58,904 LUT4 sites (table below); the mapping moves by up to 3.5% between commits of equal logic (46,173 and 47,807 LUT4 cells on 7b6602b and 130931f, `runs/pnr/record.md`), so LUT figures compare only on one commit | f2bbfff, 7b6602b, 130931f |
 | Each unit out of context a third faster than its clock | not met by the ranker (known issue 4) | `make unit-timing`, seed 1: ranker 102.32 MHz against 107; control 117.05, match engine 116.05, router 121.18, seed engine 154.77, projection unit 159.59, frame builder 222.12 MHz on 52d7764, and on a73c305 ranker 102.32, control 113.19, match engine 111.56 and seed engine 153.75 MHz; receive lane core 177.09 and 181.46 MHz in the lane columns, transmit side 178.03 and 165.07 MHz against 160, the transmit side failing only the report's crossing rule; transmit side 168.32 MHz alone and 146.95 MHz in the lane columns against 160 with the frame period flags in its copies (6841ec3), and with each copy's next state in its kept hierarchy and the count modulo 5 in the copies 180.64 and 171.61 MHz alone and 176.87 and 177.27 MHz in the lane columns on seeds 1 and 2 (4b1c227), ranker 105.63 and 98.70 MHz on seeds 1 and 2 of f044cea (`runs/units/record.md`); control 111.53 MHz with the table port's enables registered ahead, against 113.19 MHz before on 7b6602b (`doc/control.rst`) | 52d7764, a73c305, 6841ec3, 4b1c227, f044cea, c71f441 |
-| Copies placed in three separate regions | met on every routed seed | `flow/placement_check.py` (copies present with equal flip-flop counts, every copy cell inside its region) on seeds 1 to 4 of the window set 1 netlist (543 to 608 cells moved back before routing, 3.5 to 3.8 tiles on average); on seeds 1 to 4 of the release run of f2bbfff | 52d7764, f2bbfff |
-| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | not met (known issue 1) | f48f0a9 with the transmit frame copies and the router, projection and ranker changes (`runs/pnr/record.md`): processing 75.86, 72.70, 75.63 and 73.77 MHz, left lane 112.37, 110.83, 106.69 and 109.65 MHz, right lane 124.41, 130.04, 123.53 and 127.62 MHz on seeds 1 to 4, no hold violation, placement and crossing checks passing; fe97bf5 with the kept framer and the table port's enables registered ahead (`runs/pnr/record.md`): processing 68.99, 73.75, 69.71 and 73.02 MHz, left lane 101.41, 118.54, 113.38 and 112.37 MHz, right lane 120.32, 127.39, 127.11 and 117.08 MHz on seeds 1 to 4; 2ca1cef with each whole lane core on its side: processing 76.80, 72.13, 75.49 and 75.96 MHz, left lane 111.94, 118.68, 107.63 and 113.29 MHz, right lane 119.46, 119.69, 115.81 and 120.90 MHz; no hold violation, placement check and all crossing checks passing on all eight; 7b6602b with the lane status chains beside their lanes and the rank leaf among the ranker (`runs/pnr/record.md`): processing 77.24, 79.88, 74.50 and 78.62 MHz, left lane 107.68, 95.98, 110.52 and 111.30 MHz, right lane 104.30, 102.34, 103.01 and 110.16 MHz on seeds 1 to 4; the same netlist with the receive lane cells kept on their side (4421040): processing 79.99 and 81.83 MHz, left lane 111.56 and 108.13 MHz, right lane 77.17 and 76.18 MHz on seeds 1 and 2; no hold violation and placement check passing on all six; netlist of 03dadad with the seed engines' cut copies: processing 76.70 and 74.33 MHz, left lane 101.73 and 99.82 MHz, right lane 101.55 and 99.98 MHz on seeds 1 and 2, and 77.40, 101.63 and 114.36 MHz on seed 3 and 76.48, 102.35 and 112.89 MHz on seed 4, no hold violation, placement check passing, the lane status crossing outside its window on seeds 1 and 3 (4.961 and 4.226 ns against 4.167 ns); window set 1 netlist of 1de2ee0 with the lane ranges of 3dee9d4 (`runs/pnr/record.md`): processing 73.92, 72.87, 73.13 and 72.36 MHz, left lane 106.58, 106.84, 101.06 and 102.94 MHz, right lane 108.62, 113.46, 103.30 and 111.99 MHz on seeds 1 to 4, no hold violation, all 61 crossing inputs inside their windows, placement check passing; 5b91184 with the same flow: processing 80.55 and 80.78 MHz, left lane 98.93 and 104.35 MHz, right lane 114.19 and 114.88 MHz on seeds 2 and 3; 17219d5: processing 82.04, 81.78, 78.47 and 79.04 MHz, left lane 108.20, 101.28, 101.40 and 91.33 MHz, right lane 112.31, 117.34, 121.57 and 123.89 MHz; release run of f2bbfff: processing 77.83 to 80.51 MHz, lanes 77.51 to 104.05 MHz | f48f0a9, fe97bf5, 2ca1cef, 7b6602b, 4421040, 03dadad, 52d7764 (RTL of 1de2ee0), 3dee9d4 with 5b91184, 17219d5, f2bbfff |
-| Every clock crossing synchronized and bounded in the routed delays | met on all routed seeds of fe97bf5 and 2ca1cef (63 checks each) and on the six of 7b6602b and 4421040, where the lane status chains arrive at 0.96 to 2.52 ns against 4.167 ns; met on the release run; not met on seeds 1 and 3 of 03dadad, where the single lane status chain arrived at 4.961 and 4.226 ns | synchronizer inputs on the lane clocks at most 3.68 ns against 4.17 ns and the others at most 3.71 ns against 6.25 ns, clock pairs at most 14.02 ns against 25 ns, on seeds 1 to 4 of the release run | fe97bf5, 2ca1cef, 7b6602b, 4421040, f2bbfff |
+| Copies placed in three separate regions | met on every routed seed | `flow/placement_check.py` (copies present with equal flip-flop counts, every copy cell inside its region) on seeds 1 to 4 of 1c88f51 and 243ae3e, on seeds 1 to 4 of the window set 1 netlist (543 to 608 cells moved back before routing, 3.5 to 3.8 tiles on average); on seeds 1 to 4 of the release run of f2bbfff | 1c88f51, 243ae3e, 52d7764, f2bbfff |
+| Closed at 80 MHz, hold too, on the committed seed and one of three others, without allow-fail | met on 1c88f51 by `make pnr-seeds`; `make release` not yet run on it as one command (known issue 1) | 1c88f51 (`runs/pnr/record.md`): every clock met on seeds 1 and 3, processing 81.09 and 82.28 MHz, left lane 127.08 and 140.45 MHz, right lane 136.91 and 139.39 MHz; seeds 2 and 4 processing 79.62 and 79.74 MHz, lanes met; no hold violation, placement check and all 63 crossing checks passing on all four; 243ae3e (the same RTL but the ranker's truncation flags): both lane clocks met on all four seeds (left 128.80 to 140.33 MHz, right 125.69 to 131.94 MHz), processing 79.57, 79.00, 79.92 and 81.32 MHz, every clock met on seed 4 only; f48f0a9 with the transmit frame copies and the router, projection and ranker changes (`runs/pnr/record.md`): processing 75.86, 72.70, 75.63 and 73.77 MHz, left lane 112.37, 110.83, 106.69 and 109.65 MHz, right lane 124.41, 130.04, 123.53 and 127.62 MHz on seeds 1 to 4, no hold violation, placement and crossing checks passing; fe97bf5 with the kept framer and the table port's enables registered ahead (`runs/pnr/record.md`): processing 68.99, 73.75, 69.71 and 73.02 MHz, left lane 101.41, 118.54, 113.38 and 112.37 MHz, right lane 120.32, 127.39, 127.11 and 117.08 MHz on seeds 1 to 4; 2ca1cef with each whole lane core on its side: processing 76.80, 72.13, 75.49 and 75.96 MHz, left lane 111.94, 118.68, 107.63 and 113.29 MHz, right lane 119.46, 119.69, 115.81 and 120.90 MHz; no hold violation, placement check and all crossing checks passing on all eight; 7b6602b with the lane status chains beside their lanes and the rank leaf among the ranker (`runs/pnr/record.md`): processing 77.24, 79.88, 74.50 and 78.62 MHz, left lane 107.68, 95.98, 110.52 and 111.30 MHz, right lane 104.30, 102.34, 103.01 and 110.16 MHz on seeds 1 to 4; the same netlist with the receive lane cells kept on their side (4421040): processing 79.99 and 81.83 MHz, left lane 111.56 and 108.13 MHz, right lane 77.17 and 76.18 MHz on seeds 1 and 2; no hold violation and placement check passing on all six; netlist of 03dadad with the seed engines' cut copies: processing 76.70 and 74.33 MHz, left lane 101.73 and 99.82 MHz, right lane 101.55 and 99.98 MHz on seeds 1 and 2, and 77.40, 101.63 and 114.36 MHz on seed 3 and 76.48, 102.35 and 112.89 MHz on seed 4, no hold violation, placement check passing, the lane status crossing outside its window on seeds 1 and 3 (4.961 and 4.226 ns against 4.167 ns); window set 1 netlist of 1de2ee0 with the lane ranges of 3dee9d4 (`runs/pnr/record.md`): processing 73.92, 72.87, 73.13 and 72.36 MHz, left lane 106.58, 106.84, 101.06 and 102.94 MHz, right lane 108.62, 113.46, 103.30 and 111.99 MHz on seeds 1 to 4, no hold violation, all 61 crossing inputs inside their windows, placement check passing; 5b91184 with the same flow: processing 80.55 and 80.78 MHz, left lane 98.93 and 104.35 MHz, right lane 114.19 and 114.88 MHz on seeds 2 and 3; 17219d5: processing 82.04, 81.78, 78.47 and 79.04 MHz, left lane 108.20, 101.28, 101.40 and 91.33 MHz, right lane 112.31, 117.34, 121.57 and 123.89 MHz; release run of f2bbfff: processing 77.83 to 80.51 MHz, lanes 77.51 to 104.05 MHz | 1c88f51, 243ae3e, f48f0a9, fe97bf5, 2ca1cef, 7b6602b, 4421040, 03dadad, 52d7764 (RTL of 1de2ee0), 3dee9d4 with 5b91184, 17219d5, f2bbfff |
+| Every clock crossing synchronized and bounded in the routed delays | met on all routed seeds of 1c88f51, 243ae3e, f48f0a9, fe97bf5 and 2ca1cef (63 checks each) and on the six of 7b6602b and 4421040, where the lane status chains arrive at 0.96 to 2.52 ns against 4.167 ns; met on the release run; not met on seeds 1 and 3 of 03dadad, where the single lane status chain arrived at 4.961 and 4.226 ns | synchronizer inputs on the lane clocks at most 3.68 ns against 4.17 ns and the others at most 3.71 ns against 6.25 ns, clock pairs at most 14.02 ns against 25 ns, on seeds 1 to 4 of the release run | 1c88f51, 243ae3e, fe97bf5, 2ca1cef, 7b6602b, 4421040, f2bbfff |
 | Each external interface has a timing budget | met in `doc/interface_timing.rst`, with assumed figures marked (known issue 21) | input lanes keep ±250 ps, MISO 3.2 ns at 20 MHz | 43acbeb |
 | No unknown control output after reset (four-state run) | met | 5 passed, 0 failed, 6 us after reset; 40 us in the release | f2bbfff |
-| 90% line coverage of the RTL | met on every file but the four packages | 97.8% of 2,552 lines in 55 files (`make coverage`: lines in processes, continuous assignments and signals of wiring files, from the top-level ci runs and every unit bench built in Verilator), both in the release run of 1de2ee0 and with the set 1 cases added to its list on the RTL of 1de2ee0; 95.9% of 2,502 lines on f2bbfff | 1de2ee0 |
-| Smoke test on the synthesized netlist | met on two cases | `make smoke` on the netlist of 96cbe84: `rank_limits` 155 passed and the window set 1 case `set1_four_writes` 162 passed, 0 failed, stub page guard off, as on ee4de41; `rank_limits` alone on f2bbfff | 96cbe84, ee4de41, f2bbfff |
-| Long simulations at the stated rates (`tb/top/run.sh release`) | met | `RELEASE_JOBS=6 tb/top/run.sh release` in a clean clone of 5d94a05 (before the lane timer change) ended `release: every run passed` in 69 min, with the spy, shifted-frame and planted runs added since eff4c54; on eff4c54, three at a time in 67 min beside place and route: 133 of 133 runs as expected, among them two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, latency 3,561.42 to 3,561.68 ns), the full load of 128 bend words (20,904 passed), every case, drift, outages, every reset alone and the lane resets at four more phases of the frame, lane loss with stray commas, offsets, the set 1 cases and every planted fault (`runs/simulation/record.md`); 3 of 116 failed on 8a63506 | 5d94a05, eff4c54, 8a63506 |
-| Bitstream packs | met | `ecppack` of every routed seed of the release run | f2bbfff |
+| 90% line coverage of the RTL | met on every file but the four packages | 97.9% of 2,616 lines in 58 files on 1c88f51 (`runs/release/record.md`); 97.8% of 2,552 lines in 55 files (`make coverage`: lines in processes, continuous assignments and signals of wiring files, from the top-level ci runs and every unit bench built in Verilator), both in the release run of 1de2ee0 and with the set 1 cases added to its list on the RTL of 1de2ee0; 95.9% of 2,502 lines on f2bbfff | 1c88f51, 1de2ee0 |
+| Smoke test on the synthesized netlist | met on two cases | `make smoke` on the netlist of 1c88f51: `rank_limits` 155 passed and `set1_four_writes` 162 passed, 0 failed; on the netlist of 96cbe84: `rank_limits` 155 passed and the window set 1 case `set1_four_writes` 162 passed, 0 failed, stub page guard off, as on ee4de41; `rank_limits` alone on f2bbfff | 1c88f51, 96cbe84, ee4de41, f2bbfff |
+| Long simulations at the stated rates (`tb/top/run.sh release`) | met | `make sim-long` in a clean clone of 1c88f51 with an empty environment ended `release: every run passed` in 3,799 s, two whole orbits at 3,561.42 to 3,561.68 ns; `RELEASE_JOBS=6 tb/top/run.sh release` in a clean clone of 5d94a05 (before the lane timer change) ended `release: every run passed` in 69 min, with the spy, shifted-frame and planted runs added since eff4c54; on eff4c54, three at a time in 67 min beside place and route: 133 of 133 runs as expected, among them two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, latency 3,561.42 to 3,561.68 ns), the full load of 128 bend words (20,904 passed), every case, drift, outages, every reset alone and the lane resets at four more phases of the frame, lane loss with stray commas, offsets, the set 1 cases and every planted fault (`runs/simulation/record.md`); 3 of 116 failed on 8a63506 | 1c88f51, 5d94a05, eff4c54, 8a63506 |
+| Bitstream packs | met | `ecppack` of every routed seed of 1c88f51 and of the release run | 1c88f51, f2bbfff |
 
 ## Resources at release 1.0
 
@@ -196,64 +196,37 @@ copies to each of the 12 engines, and every copy keeps its own voter (12,266
 LUT4 sites on 96cbe84 against 10,592 on 1de2ee0). The fault campaign runs with set 1 traffic and set changes
 since 3f912a7 (known issue 6). The pin latency over two orbits of the set 1
 RTL (8a63506) is 3,561.36 to 3,561.64 ns, within one lane tick of the
-3,561.40 to 3,561.64 ns of 5b91184, but release 1.1 is not closed, so there is
-no closed figure to hold it against. Placed and routed on all four seeds, the
-set 1 netlist misses the processing clock by about 7 MHz more than 5b91184 did
-(known issue 1). Release 2.0 is therefore not made.
+3,561.40 to 3,561.64 ns of 5b91184, but release 1.1 is not made, so there is
+no released figure to hold it against. The closed image of 1c88f51 holds the
+set 1 RTL, and release 2.0 waits for release 1.1 (known issue 1).
 
 ## Known issues
 
 Each item is a missed target, a failing test, a part not built or a weakness
 found by a check or by reasoning, with its reason.
 
-1. **Image not closed with the copy regions.** Release 1.1 needs both lane
-   clocks at 120 MHz and the processing clock at 80 MHz. Three different
-   attempts at the lane logic and the crossings have missed the lane clocks,
-   so that target stays open with its best figures, and the work on window set
-   1 went on: the strobe relays (5b961a0: left 85.95 to 97.32 MHz, right 105.21
-   to 109.17 MHz), the lane logic registered ahead with the strobe chains on
-   the destination side (17219d5: left 91.33 to 108.20 MHz, right 112.31 to
-   123.89 MHz, the right side met on seeds 3 and 4, processing on seeds 1 and
-   2, no seed all three), and the lane copies in three disjoint row ranges
-   near their pins (3dee9d4 on 5b91184: left 98.93 and 104.35 MHz, right
-   114.19 and 114.88 MHz, processing 80.55 and 80.78 MHz). A fourth, fabric
-   columns beside the lane columns for the transmit logic (1de2ee0), stopped
-   every seed in the annealer's refinement and was taken out (52d7764). What
-   limits the lane clocks is logic that one lane tick carries across half the
-   device: the framers and the lane timers' increments sit in the middle of
-   the device beside the mailboxes, the router and the lanes that read them,
-   while the lane copies and crossings sit in the lane columns at the edges.
-   On 03dadad the worst paths were the table port into a window table's
-   write address, the rank tree's extra node into the ranker, the lane timer's
-   single increment and a lane copy through its framer and back. On 7b6602b,
-   with the lane status chains beside their lanes and the rank leaf among the
-   ranker, all four seeds routed at left 95.98 to 111.30 MHz, right 102.34 to
-   110.16 MHz and processing 74.50 to 79.88 MHz; with every receive lane cell
-   kept on its side (4421040) processing met 80 MHz on one seed (81.83 MHz),
-   but synthesis had named two LUTs of the right transmit side after a left
-   framer's net, the rule kept them on the left and the right lane fell to 77
-   MHz. The last runs (`runs/pnr/record.md`) are of fe97bf5, with the framer a
-   kept hierarchy (9dc1130), the side rule on framer cells only (3b4271c) and
-   the table port's enables registered ahead (c71f441), and of 2ca1cef, which
-   keeps the whole lane core as a hierarchy on its side. The right lane met 120
-   MHz on seeds 1 to 3 of fe97bf5 (120.32 to 127.39 MHz) and on seed 4 of
-   2ca1cef (120.90 MHz), and the left lane reached 118.54 and 118.68 MHz on
-   seed 2 of each, but the processing clock fell to 68.99 to 76.80 MHz. Its
-   worst paths were the table port's own loop, which the registered enables
-   had lengthened (finding G13), the projection unit's page into the match
-   engines' overflow flags and the reference choice. On seven of the eight
-   seeds the worst left lane path was the reference strobe select of the
-   transmit side (G14). f48f0a9 adds the transmit frame state copies that
-   step in their own hierarchy and the router, projection and ranker changes:
-   on all four seeds the right lane met 120 MHz (123.53 to 130.04 MHz), the
-   left lane reached 106.69 to 112.37 MHz and processing 72.70 to 75.86 MHz,
-   again limited by G13 and G14, and on seed 4 by a left transmit encoder
-   (9.12 ns). The table port copies with their own next state
-   (f37c8ee), the one-hot reference strobe select (3cedb2d) and the reference
-   choice copies (b39d00a, G15) are merged but not routed. Two finer lane rules, each
-   lane core in the rows of its lane group, stalled the placer's legaliser
-   (U8). A table write register beside each engine is not made. Router1 took
-   95 to 171 minutes per seed on the last runs.
+1. **Closed image without its release run, and a thin processing margin.**
+   `make pnr-seeds` passed on 1c88f51 in a clean clone: seeds 1 and 3 meet
+   both lane clocks at 120 MHz and the processing clock at 80 MHz (81.09 and
+   82.28 MHz), hold too, with every copy inside its region and all 63
+   crossing checks passing (`runs/pnr/record.md`). The other steps of `make
+   release` passed on the same commit in a second clean clone, but `make
+   release` has not run on it as one command, so release 1.1 is not named,
+   and release 2.0, which is measured against it, waits too. The processing
+   clock has little margin. Seeds 2 and 4 of 1c88f51 miss by 0.060 and 0.040
+   ns, and 243ae3e, whose RTL differs only in the ranker's truncation flags,
+   met every clock on seed 4 alone, missing by 0.013 to 0.159 ns on seeds 1
+   to 3. The limiting paths move with the placement: the voted rank strobe
+   into the ranker's pick of the next take (finding G16) on 243ae3e, and the
+   projection units into the match engines' overflow flags and the router's
+   page into a seed engine's stub memory on 1c88f51. A change of RTL or flow
+   can therefore lose the closure on the committed seed. The lane clocks met
+   on all eight seeds (left 127.08 to 140.45 MHz, right 125.69 to 139.39 MHz)
+   once the table port copies (G13), the one-hot reference strobe select
+   (G14) and the reference choice copies (G15) were routed. Earlier attempts
+   and their figures are in `runs/pnr/record.md`. Two finer lane rules
+   stalled the placer's legaliser (U8). Router1 took 126 to 193 minutes per
+   seed on the last two runs.
 2. **LUT use above the estimate.** 58,904 LUT4 sites against 50,300 (commit
    f2bbfff, table above). The receive lanes, the match engines, the ranker
    with the frame builder and transmit sides, and the control block with the
@@ -370,9 +343,10 @@ found by a check or by reasoning, with its reason.
     on a75cda0), although their ci runs now go in four chains side by side
     (f2684f2), which took 733 s alone beside place and route. The CI figure on
     the CI machine itself, or on an idle machine, is not known here.
-13. **Window set 1 not closed.** The RTL of
+13. **Window set 1 without its release.** The RTL of
     0152174 runs the set 1 cases bit-exact and the campaign runs with set 1
-    traffic (3f912a7), but the image is not closed with it (known issue 1).
+    traffic (3f912a7), and the closed image of 1c88f51 holds it, but release
+    2.0 is not made, because release 1.1 is not (known issue 1).
     The full table load of `tb/top/run.sh release`, which writes and reads
     back all 128 bend words and ends at 16.07 ms, failed 545 checks on
     8a63506, because the behavioural EHXPLLL (`sim/ecp5/ehxplll.sv`) rounded

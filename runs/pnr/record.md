@@ -1503,3 +1503,99 @@ right lane too, where it meets 120 MHz. Both are changed on the merged main
 branch (f37c8ee and 3cedb2d), as is the reference choice (G15, b39d00a), and
 none of the three has been placed and routed. The picture is seed 1
 (`placement_regions_seed1_f48f0a9.png`).
+
+## Table port copies, one-hot reference select and reference choice copies (243ae3e)
+
+243ae3e holds the three changes that f48f0a9 had not routed: the table port
+copies that each step from their own voter (G13, f37c8ee), the one-hot
+reference strobe select of each transmit side (G14, 3cedb2d) and the
+reference choice copies (G15, b39d00a). A clean clone ran `make pnr-seeds`
+from 14:33 on 2026-12-24, beside the seeds of 1c88f51 and the release-form
+checks. Synthesis took 4 minutes and placement about 13, and after packing the
+image holds 69,226 LUT4 sites and 50,346 flip-flops.
+
+| Seed | left lane (120 MHz) | right lane (120 MHz) | processing (80 MHz) | router1 |
+|---|---|---|---|---|
+| 1 | 135.37 MHz | 126.45 MHz | 79.57 MHz (-0.068 ns) | 138 min |
+| 2 | 140.33 MHz | 125.69 MHz | 79.00 MHz (-0.159 ns) | 126 min |
+| 3 | 128.80 MHz | 131.94 MHz | 79.92 MHz (-0.013 ns) | 142 min |
+| 4 | 138.54 MHz | 130.77 MHz | 81.32 MHz | 136 min |
+
+```
+  proc_clk: 12.57 ns (2.91 logic, 9.65 routing), seed 1
+    from control.sequencer.trees_a.rank_extra[1].node.q_TRELLIS_FF_Q_10.Q
+    to   core.ranker.pick_high_TRELLIS_FF_Q.DI
+  proc_clk: 12.66 ns (2.82 logic, 9.84 routing), seed 2
+    from control.sequencer.trees_c.rank_extra[1].node.q_TRELLIS_FF_Q_10.Q
+    to   core.ranker.g_buffer[11].buffer.mem.0.0.RSTB
+  proc_clk: 12.30 ns (2.91 logic, 9.38 routing), seed 4
+    from core.projection[2].unit.pj3_region_TRELLIS_FF_Q.Q
+    to   core.layers[3].match[5].engine.overflow_page_TRELLIS_FF_Q_2.DI
+  $glbnet$sclk_right: 7.96 ns (2.38 logic, 5.58 routing), seed 2
+    from tx_right.core.lane[2].encoder.byte_next_TRELLIS_FF_DI.Q
+    to   tx_right.core.lane[2].encoder.six_minus_q_..._TRELLIS_FF_DI.DI
+```
+
+Both lane clocks meet 120 MHz on all four seeds, with
+the left lane at 128.80 to 140.33 MHz against 106.69 to 112.37 MHz on
+f48f0a9. The reference select (G14) is on no seed's worst path. Seed 4
+meets every clock. On seeds 1 to 3 the processing clock misses by 0.013 to
+0.159 ns, and on each the worst path starts at the last rank tree node of one
+sequencer copy and runs through the voted rank strobe into the ranker's pick
+of the next take, to `pick_high` or to the reset of a result buffer's read
+port (finding G16). The table port loop (G13) and the reference choice (G15)
+are on no seed's worst path. The worst lane paths are 7.13 to 7.96 ns: a
+transmit encoder's next byte into its 6-bit block, the aligner's lock state
+between its copies and the reference crossing into a payload RAM address.
+On every seed every copy cell was inside its region, no hold violation was
+reported and all 63 crossing checks passed. `make pnr-seeds` failed, since
+seed 1 misses. The picture is seed 1 (`placement_regions_seed1_243ae3e.png`).
+
+## Ranker truncation flags (1c88f51): closed on seeds 1 and 3
+
+1c88f51 is 243ae3e with the ranker's truncation pulses made one per event
+(finding T10), which replaces a 6-bit sum and its pulse counter by four flags.
+A clean clone ran `make pnr-seeds` from 15:23 on 2026-12-24, beside the seeds
+of 243ae3e and the release-form checks (`runs/release/record.md`). After
+packing it holds 69,214 LUT4 sites and 50,332 flip-flops.
+
+| Seed | left lane (120 MHz) | right lane (120 MHz) | processing (80 MHz) | router1 |
+|---|---|---|---|---|
+| 1 | 127.08 MHz | 136.91 MHz | 81.09 MHz | 177 min |
+| 2 | 134.55 MHz | 125.82 MHz | 79.62 MHz (-0.060 ns) | 175 min |
+| 3 | 140.45 MHz | 139.39 MHz | 82.28 MHz | 160 min |
+| 4 | 131.48 MHz | 127.78 MHz | 79.74 MHz (-0.040 ns) | 193 min |
+
+```
+  proc_clk: 12.33 ns (2.38 logic, 9.96 routing), seed 1
+    from core.projection[1].unit.mark_TRELLIS_FF_DI.Q
+    to   core.layers[4].match[6].engine.overflow_page_TRELLIS_FF_Q_1.DI
+  proc_clk: 12.56 ns (1.98 logic, 10.58 routing), seed 2
+    from core.router.page_TRELLIS_FF_Q_2.Q
+    to   core.seed[8].engine.inner_memory.waddr_..._TRELLIS_FF_Q.M
+  proc_clk: 12.54 ns (2.56 logic, 9.98 routing), seed 4
+    from core.projection[0].unit.pj4_region_TRELLIS_FF_Q_2.Q
+    to   core.layers[4].match[1].engine.overflow_page_TRELLIS_FF_Q_1.DI
+  $glbnet$sclk_left: 7.87 ns (1.29 logic, 6.57 routing), seed 1
+    from rx[11].lane_receiver.core.framer.frame_strobe_TRELLIS_FF_Q.Q
+    to   reference_right_crossing.source_state.copy_c.q_TRELLIS_FF_Q_1.DI
+timing met on seeds: 1 3
+```
+
+Seeds 1 and 3 meet every clock, so `make pnr-seeds` passed: the committed
+seed and one of the three others, with no allow-fail or allow-unconstrained
+option. On all four seeds every copy cell was inside its region, no hold
+violation was reported and all 63 crossing checks passed, and each seed
+wrote its bitstream. Seeds 2 and 4 miss the processing clock by 0.060 and
+0.040 ns, on the router's page into a seed engine's stub memory write address
+and on a projection unit's region into a match engine's overflow flag. The
+rank strobe path of G16, the worst on three seeds of 243ae3e, is on no
+seed's worst path here, although the two netlists differ only in the ranker's
+truncation flags, so the processing clock sits within about 0.2 ns of its
+period on either netlist and which paths limit it moves with the placement.
+The worst lane paths are 7.12 to 7.95 ns: a lane's frame strobe into the
+other side's reference crossing, the aligner's lock state between its copies
+and the left lane timer into a transmit encoder's byte select. Router1 took
+longer than on 243ae3e (160 to 193 minutes against 126 to 142), while eight
+seeds and the release-form checks shared the machine. The picture is seed 1
+(`placement_regions_seed1_1c88f51.png`).

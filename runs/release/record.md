@@ -1,5 +1,38 @@
 # Release runs
 
+## Release-form checks of 1c88f51
+
+1c88f51 changes the ranker's truncation pulses to one per event (finding
+T10), so the image was checked again with the steps of `make release`, split
+over two fresh clones of the commit because its place and route had to start
+first. One clone ran `make pnr-seeds` from 15:23 on 2026-12-24
+(`runs/pnr/record.md`). The other ran `make test` and then
+`scripts/run_checks.sh sim-long,lane-eye coverage smoke,campaign`, the same
+targets that `make release` runs, in an empty environment (`env -i
+PATH=$PATH HOME=<empty folder>`) at a lower priority than the place-and-route
+seeds of this commit and of 243ae3e beside it.
+
+| Step | Result | Time |
+|---|---|---|
+| `make test` | 18 passed, 0 failed | 16 min |
+| `tb/top/run.sh release` (`make sim-long`) | `release: every run passed`, among them two whole orbits (363 events, latency 3,561.42 to 3,561.68 ns) and the `rank_truncation` register check | 3,799 s |
+| `make lane-eye` | 24 lanes at five delays, least setup slack 674 ps and hold slack 710 ps; the off-centre planted run caught | 384 s |
+| `make coverage` | 97.9% of 2,616 lines in 58 files, the four packages outside | 1,286 s |
+| `make smoke` | `rank_limits` 155 passed and `set1_four_writes` 162 passed, 0 failed, on the netlist | 867 s |
+| `make campaign`, full form | passes: 10,887 protected flips (20,358 corrections, 4,864 table words repaired), datapath_0 to datapath_3 (546 flips, 530 without change, 16 spoiling one event), datapath_top 24 flips without change; every plant and self-check caught | 910 s |
+| `make campaign`, netlist form | passes: 240 of 240 kept-copy flips and 6 of 6 array flips applied, outputs unchanged but for one datapath flip spoiling one event | 705 s |
+| `make pnr-seeds`, copy regions (other clone) | passed: every clock met on seeds 1 and 3 (processing 81.09 and 82.28 MHz, left lane 127.08 and 140.45 MHz, right lane 136.91 and 139.39 MHz), seeds 2 and 4 miss the processing clock by 0.060 and 0.040 ns; every copy cell inside its region, no hold violation and all 63 crossing checks passing on all four; every seed wrote its bitstream | 160 to 193 min of router1 |
+
+The steps passed, but they ran in two clones and `make release` itself has
+not run on 1c88f51 as one command.
+
+```
+coverage: 97.9% of 2616 lines in 58 files of rtl/ (2159 in processes, 380 assignments, 77 signals of wiring files)
+protected       10887 pass          138s  corrected 20358, tables_repaired 4864, tables_flipped 4864
+fault_campaign: PASS full
+fault_campaign: PASS netlist
+```
+
 ## Release run of 1de2ee0 (failed, stopped)
 
 `make release` ran once from a fresh clone of commit 1de2ee0 in an empty
