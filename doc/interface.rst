@@ -242,11 +242,13 @@ Every output frame stays valid and exact up to a reload. At the reload the
 five events before the orbit marker event are in flight and go out invalid on
 all eight output lanes, and valid output resumes with the orbit marker event.
 A jump of every input lane by several characters reloads the phase in the same
-way, and in the testbench a jump of 2 to 4 characters cut the frame of the
-sixth event before the orbit marker event, while with 5 characters (104 ns
-early) the sixth was never sent and the seventh was cut on lanes 0 to 3. A new
-reference within one lane tick of the old one keeps the phase, the latency and
-the frame timing of both transmit sides, and status bit 1 stays high.
+way. Each side then loses, cut or left out, the frame on the wire when it moves
+to the new timing. That is the frame of the sixth event before the orbit marker
+event on the side of the reference lane and of the fifth on the other side. A
+side can also lose the frame before it (a jump of 5 characters, 104 ns early).
+A new reference within one lane tick of the old one keeps the phase and the
+frame timing of both transmit sides, so the latency from the new reference lane
+moves by the skew between the two lanes, and status bit 1 stays high.
 
 The transmit counters take the strobe at the frame's comma, about 58 lane
 ticks before its frame count, so each counts all three mismatches before the

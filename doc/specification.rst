@@ -354,7 +354,7 @@ K28.5.
 
 The latency is these 3,558.33 ns plus the time from the start of the first
 K28.5 bit on the pin to that edge, which is negative when the edge comes first.
-Two things set it.
+Three things set it.
 
 * The input phase against the lane clock. The bit is sampled d + u after its
   start, where d is the DELAYF delay (0 to 3.175 ns) and u the sampling point
@@ -372,14 +372,10 @@ Two things set it.
   bunch clock returns, the edge and lane clocks restart, the lanes realign and
   the transmit frame counters load again, so the latency can take another value
   in the range.
-
-The top-level testbench measured 3,553.92 to 3,562.26 ns with every input lane
-delayed by 0 to 8.25 ns in steps of 0.25 ns, falling with the delay and jumping
-back between 7.50 and 7.75 ns. This is the window above to within the 0.26 ns
-sampling step of the testbench's receiver. In outage runs of 1 to 20 us with
-the bunch clock at +50 ppm it was 3,556.08 ns before the outage and 3,553.58 to
-3,562.07 ns after it. These runs were made on 243ae3e. Every figure here is
-inside the limit of 3.6 us and within one bunch clock of the others.
+* A reference change within one lane tick. The transmit frame counters keep
+  the timing of the lane that they were loaded from, so from the new reference
+  lane the latency moves by the skew between the two lanes, up to one lane tick
+  either way (3,543.8 to 3,571.9 ns).
 
 Router
 ------

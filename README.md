@@ -107,7 +107,7 @@ older than the files around it; the run records in `runs/` say what was run.
 | At least 95% of isolated tracks above 2 GeV found as triplets | met in the model | 0.9996 +- 0.0001 on 10,000 events with pileup 12 per layer (`runs/model/study.md`) | a042ab4 |
 | Window set 1: at least 95% of isolated tracks above its 1.6 GeV threshold | met in the model; the RTL matches the model on the five set 1 cases (0152174), the image of 1c88f51 is closed with it, release 2.0 is not made (known issue 13) | 0.99880 +- 0.00024 on 10,000 events with pileup 12, set 0 0.99960 +- 0.00014 on the same study; at pileup 20 set 0 finds 0.94585 and set 1 0.94085 (known issue 11); the truncation of every stage is in `runs/model/study.md` | dff7eb0 (model of 1de2ee0), the same figures as 7018e6e |
 | Bit-exact agreement of RTL and model | met on the top-level testbench for every vector case, the set 1 cases, full match windows of 39, 40 and more ticks, drifting clocks, clock outages, every reset with the case sent again after it, loss of one input lane (stopped, disabled, stray commas, whole frames shifted on the reference lane), a reference change onto a lane 250 ns late up to its reload, tables loaded over SPI, PHASE_OFFSET 5 and 7 and input lanes up to 22 ns late, and on the unit benches, and in the long simulations of eff4c54 | `make test` in a clean clone of 1c88f51 (the ranker's truncation flags) with an empty environment: 18 of 18 checks in 16 min, beside eight place-and-route runs; `make test` in a clean clone of 29bf5b2 (the table port, reference select and reference choice changes merged): 18 of 18 checks in 772 s; `.ci/run` in a fresh clone of f1198a0 with an empty environment (PATH only, empty HOME): 18 of 18 checks in 791 s on an idle machine; of 727534d: 18 of 18 checks in 1,352 s beside four place-and-route runs and three out-of-context or proof jobs; `make test` on 7b2c8f8 (the transmit frame copies, the router, projection and ranker changes and the lane core rule): 18 of 18 checks; `.ci/run` in a fresh clone of a75cda0 with an empty environment (PATH only): 18 of 18 checks in 1,455 s beside three place-and-route runs; `make test` on 9dc1130 (the kept framer): 18 of 18 checks; on 0241759 (the lane status chains, the table port registered ahead and its proof): 18 of 18 checks, beside seven place-and-route runs; `.ci/run` in a fresh clone of cf9f864 with an empty environment (PATH only): 18 of 18 checks in 1,223 s; on e7679f4 18 of 18 in 1,231 s (top-level simulations 1,202 s beside place and route and the fault campaign); 17 of 17 on eff4c54 in 1,272 s; the image failed 32 checks of `window_40` before ee4de41 | 1c88f51, 29bf5b2, 727534d, 7b2c8f8, a75cda0, 9dc1130, 0241759, cf9f864, e7679f4, eff4c54 |
-| Latency at most 3.6 us, constant to one bunch clock | met in simulation | 427 lane ticks (3,558.33 ns) plus the reference lane's input phase against the lane clock, 3,552.1 to 3,563.6 ns (`doc/specification.rst`, Latency); 3,553.92 to 3,562.26 ns over input lane delays of 0 to 8.25 ns on 243ae3e, and one run outside the bound (known issue 5); 3,561.42 to 3,561.68 ns over two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, `tb/top/run.sh release`) on eff4c54, and 3,561.36 to 3,561.64 ns on the window set 1 RTL of 8a63506 before the PLL model fix; 3,561.40 to 3,561.64 ns on the nominal case since the transmit frame starts one lane tick later (6c76067), unchanged by the reference register (5b91184); before that 3,553.03 to 3,553.31 ns over two orbits (f2bbfff) | 243ae3e, eff4c54, 8a63506, 6c76067, 5b91184 |
+| Latency at most 3.6 us, constant to one bunch clock | met in simulation | 427 lane ticks (3,558.33 ns) plus the reference lane's input phase against the lane clock, 3,552.1 to 3,563.6 ns (`doc/specification.rst`, Latency); after a change of reference lane within one lane tick, the latency from the new reference lane moves by the skew between the two lanes, 3,543.8 to 3,571.9 ns (known issue 5); 3,553.92 to 3,562.26 ns over input lane delays of 0 to 8.25 ns on 243ae3e (`runs/simulation/record.md`); 3,561.42 to 3,561.68 ns over two whole orbits of back-to-back events with `max_occupancy` mixed in (363 events, `tb/top/run.sh release`) on eff4c54, and 3,561.36 to 3,561.64 ns on the window set 1 RTL of 8a63506 before the PLL model fix; 3,561.40 to 3,561.64 ns on the nominal case since the transmit frame starts one lane tick later (6c76067), unchanged by the reference register (5b91184); before that 3,553.03 to 3,553.31 ns over two orbits (f2bbfff) | 243ae3e, eff4c54, 8a63506, 6c76067, 5b91184 |
 | Latency stamp on every event | met in simulation, within one lane tick of the pin measurement, and read back in LATENCY | | f2bbfff |
 | Every single upset in protected state masked | met in simulation: whole-image campaign with flips timed at the strobe ticks and crossing pulses, netlist sample, and the datapath rule on every judged flip | `make campaign` on 1c88f51, both forms passing: 10,887 protected flips, 546 datapath flips judged with 16 spoiling one event and none more, netlist form 240 and 6 flips with one datapath flip spoiling one event (`runs/release/record.md`); on 6f4f4ab, with the transmit frame period flags in the copies, both forms passing: 10,674 protected flips, 547 datapath flips judged with 22 spoiling one event and none more, netlist form 240 and 6 flips unchanged, every plant caught (`runs/campaign/record.md`); the flags in mismatch frames flipped by `tb_tx_frame_flip`, 112 of 112 within the rule; on 96cbe84: 10,644 protected flips (every copy and synchronizer flip-flop with the seed engines' cut copies, 4,864 table words of both window sets, every stub word of 320 pages) with unchanged outputs and every table word repaired; 1,359 sequencer copy, set history and tree flips at their strobe ticks and 135 crossing flips unchanged; 592 datapath flips all judged, 21 spoiling one event, none more; 817 of 1,609 events in set 1 with a set change every 24 events; netlist form 240 of 240 kept-copy flips and 6 array flips unchanged, in set 1; planted voter bypass, SECDED-off and double flip caught; the same on ee4de41, and a set bit taken from one copy caught on 3f912a7 | 1c88f51, 6f4f4ab, 96cbe84, ee4de41 |
 | Planted faults caught by the checks | met | 3 of 3 run (two RTL lines, one constraint line); a fourth drawn fault is listed as equivalent with its reason | f2bbfff |
@@ -272,13 +272,15 @@ found by a check or by reasoning, with its reason.
    (3,558.33 ns) plus the reference lane's input phase against the lane clock,
    which puts it between 3,552.1 and 3,563.6 ns against the budget of 3.51 us
    (`doc/specification.rst`, Latency). The phase can change when the bunch
-   clock returns after an outage. The top-level testbench measured 3,553.92 to
-   3,562.26 ns with every input lane delayed by 0 to 8.25 ns on 243ae3e. A
-   pin latency of 3,550.6 ns has been measured over other input lane phases,
-   1.5 ns below the derived bound. No run here reproduced it, so the
-   derivation misses a term that is not yet found. In simulation the limit of
-   3.6 us is met with at least 36 ns to spare, and the spread stays inside one
-   bunch clock.
+   clock returns after an outage. After a change of reference lane within one
+   lane tick the transmit frame counters keep the old lane's timing, so the
+   latency from the new reference lane moves by the skew between the two
+   lanes, up to one lane tick either way (3,543.8 to 3,571.9 ns). The
+   top-level testbench measured 3,553.92 to 3,562.26 ns with every input lane
+   delayed by 0 to 8.25 ns on 243ae3e. No recorded run measures the latency
+   from a new reference lane. The derived range is inside the limit of 3.6 us
+   with 28.1 ns to spare, and a reference change moves the latency by less
+   than one bunch clock.
 6. **Timed flips on the RTL only.** Both forms of `make campaign` pass on
    ee4de41. Before the match engine fix of that commit the full form's
    fault-free run failed 4 checks on event 1310, where a match engine's

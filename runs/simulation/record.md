@@ -651,3 +651,16 @@ the whole `tb/top/run.sh ci` and `release` sets with these runs in them.
 With the same build, `+loss=commas +lost_lanes=0` still gives 4827 passed, 0
 failed, as before the change, and `+loss=stopped +lost_lanes=0,12` 7922
 passed, 0 failed.
+
+## Pin latency over input lane delays and outages (RTL of 243ae3e)
+
+The `nominal` case ran with every input lane delayed by 0 to 8.25 ns in steps
+of 0.25 ns (`+lane_delay_ns`). The pin latency was 3,553.92 to 3,562.26 ns. It
+fell with the delay and jumped back by one lane tick between 7.50 and 7.75 ns,
+which is the derived window of the simulation models (3,553.7 to 3,562.0 ns,
+`doc/specification.rst`, Latency) to within the 0.26 ns sampling step of the
+testbench's receiver. In outage runs of 1 to 20 us with the bunch clock at
++50 ppm it was 3,556.08 ns before the outage and 3,553.58 to 3,562.07 ns after
+it. Every figure is inside the limit of 3.6 us. Not run here: the latency from
+a new reference lane after a change of reference, which the derivation bounds
+at 3,543.8 to 3,571.9 ns.
