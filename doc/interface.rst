@@ -133,9 +133,10 @@ while its side is in lane reset and until that side has realigned, which
 takes about 50 us with the default eye search. A lost lane never stops the
 output. Every event is sent as a valid frame on all eight lanes and equals the
 model's output for the same input frames without the lost lane's frame (its
-stubs are missing and the router counts a lane error for it). The latency
-stays the same. Frames are lost only on the transmit side of a side in lane
-reset.
+stubs are missing and the router counts a lane error for it). The output
+frames keep their timing, so the latency changes only where the reference lane
+moves, by the skew between the two lanes (below). Frames are lost only on the
+transmit side of a side in lane reset.
 
 .. list-table:: Outcome of a lost input lane
    :header-rows: 1
